@@ -1,0 +1,346 @@
+Piedmont-RFPWM interface
+========================
+
+This page gives what is seen at the ports and registers of ``piedmont``. The
+arithmetic behind the frame is in the specification (:doc:`spec`).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Description
+   * - ``clk_dp``
+     - in
+     - 1
+     -
+     - east
+     - datapath clock, 1228.8 MHz
+   * - ``rst_dp_n``
+     - in
+     - 1
+     - async
+     - east
+     - clk_dp domain reset, active low
+   * - ``iq_i``, ``iq_q``
+     - in
+     - 16 each
+     - clk_dp
+     - west
+     - baseband sample, two's complement
+   * - ``iq_valid``
+     - in
+     - 1
+     - clk_dp
+     - west
+     - the sample is valid
+   * - ``iq_tx_on``
+     - in
+     - 1
+     - clk_dp
+     - west
+     - TDD transmit window; a sample is taken only while it is 1
+   * - ``dtc_level``
+     - out
+     - 3
+     - clk_dp
+     - east
+     - supply level
+   * - ``dtc_rise_code``, ``dtc_fall_code``
+     - out
+     - 40 each
+     - clk_dp
+     - east
+     - edge codes, slot ``k`` in bits ``10k+9 .. 10k``
+   * - ``dtc_rise_valid``, ``dtc_fall_valid``
+     - out
+     - 4 each
+     - clk_dp
+     - east
+     - presence flags, slot ``k`` in bit ``k``
+   * - ``clk_obs``
+     - in
+     - 1
+     -
+     - south
+     - observation clock, 491.52 MHz
+   * - ``rst_obs_n``
+     - in
+     - 1
+     - async
+     - south
+     - clk_obs domain reset, active low
+   * - ``obs_i``, ``obs_q``
+     - in
+     - 16 each
+     - clk_obs
+     - south
+     - observed sample from the observation ADC
+   * - ``obs_valid``
+     - in
+     - 1
+     - clk_obs
+     - south
+     - the observed sample is valid
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - AHB-Lite clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - north
+     - AHB-Lite reset, active low
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - hclk
+     - north
+     - AHB-Lite slave outputs
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - north
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 selects scan_clk at every clock root and opens every clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - north
+     - scan shift enable
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16 each
+     - scan_clk
+     - north
+     - scan chain ends; ``scan_out`` is 0 in the RTL
+
+In functional mode ``scan_mode`` and ``scan_en`` are 0.
+
+Frame
+-----
+
+A frame is launched at every rising edge of clk_dp. Slot ``k`` of a frame is
+``dtc_rise_valid[k]`` with ``dtc_rise_code[10k+9:10k]`` and
+``dtc_fall_valid[k]`` with ``dtc_fall_code[10k+9:10k]``. A code is the edge's
+position within the slot in 1/1024 of a slot, and is 0 when its flag is 0.
+Slot 0 is the earliest. Where a slot has both flags, the edge with the smaller
+code comes first, and on equal codes the one that changes the output from the
+state in which the slot starts. The output starts low after reset, and at
+every slot boundary it is in the state that the edges before it leave.
+
+The frame of the sample presented in cycle ``n`` is on ``dtc_*`` in cycle
+``n + 31``. No presence flag is set in a frame whose sample was not valid, so
+a frame shows no edges while no valid sample is in flight. ``dtc_level``
+follows the level selector's dwell rule and returns to 0 at most 15 cycles
+after the last valid sample's frame.
+
+AHB-Lite slave
+--------------
+
+The slave takes single 32-bit transfers. ``ahb_hburst`` and ``ahb_hprot`` are
+not used, and each beat of a burst is taken as a single transfer. A transfer
+with ``ahb_hsize`` other than word, or with ``ahb_haddr[1:0]`` not 0, ends with
+ERROR. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes
+two cycles, as AHB-Lite requires, and nothing changes.
+
+Wait states: the hclk registers answer with none, a capture read with one,
+and a clk_dp register or a LUT commit after its handshake with clk_dp (about
+ten hclk cycles).
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Contents
+   * - ``0x0000``
+     - ``ID``
+     - R
+     - hclk
+     - ``0x50494544``
+     - block identifier
+   * - ``0x0004``
+     - ``STATUS``
+     - R
+     - hclk
+     - 0
+     - see below
+   * - ``0x0008``
+     - ``CAPTURE_ARM``
+     - W (reads 0)
+     - hclk
+     - 0
+     - bit 0 arms the transmit capture, bit 1 the observation capture
+   * - ``0x0010``
+     - ``DWELL``
+     - RW
+     - clk_dp
+     - 2
+     - bits 3:0 minimum dwell in cycles
+   * - ``0x0014``
+     - ``NCO_FCW``
+     - RW
+     - clk_dp
+     - 0
+     - carrier phase step per slot, 32 bits
+   * - ``0x0018``
+     - ``NCO_RECIP``
+     - RW
+     - clk_dp
+     - 0
+     - bits 15:0 reciprocal of the phase step per slot
+   * - ``0x0020 + 4L``
+     - ``GAIN[L]``, L = 0 .. 7
+     - RW
+     - clk_dp
+     - ``0x4000``
+     - bits 15:0 level scaling, unsigned, ``0x4000`` is 1.0
+   * - ``0x0040 + 4(j-1)``
+     - ``DPD_TAP[j]``, j = 1 .. 5
+     - RW
+     - clk_dp
+     - 0
+     - bits 15:0 width coefficient ``WCOEF[j]``, bits 31:16 phase
+       coefficient ``PCOEF[j]``, signed Q15
+   * - ``0x1000 + 8m``
+     - ``LUT_LO``, m = 0 .. 255
+     - W
+     - hclk
+     -
+     - low half of a LUT word, held in a staging register
+   * - ``0x1004 + 8m``
+     - ``LUT_HI``, m = 0 .. 255
+     - W
+     - clk_dp
+     -
+     - high half of LUT word ``m``; commits ``{LUT_HI, staged LUT_LO}`` to
+       word ``m`` of all four LUTs
+   * - ``0x2000 + 4m``
+     - ``TX_CAPTURE[m]``, m = 0 .. 255
+     - R
+     - hclk
+     -
+     - transmitted sample ``m``, ``{Q, I}``
+   * - ``0x3000 + 4m``
+     - ``OBS_CAPTURE[m]``, m = 0 .. 255
+     - R
+     - hclk
+     -
+     - observed sample ``m``, ``{Q, I}``
+
+Every other address ends with ERROR, and so does a read of ``LUT_LO`` or
+``LUT_HI`` or a write to ``ID``, ``STATUS`` or a capture window. Bits of a
+register that are not listed read 0 and are ignored on a write.
+``DPD_TAP[j]`` for ``j`` above ``DPD_DEPTH`` reads 0 and ignores writes.
+
+LUT word ``m`` serves level ``m >> 5`` and breakpoint ``m mod 32``. Its fields
+are ``w0`` in bits 15:0, ``ws`` in 31:16, ``a0`` in 47:32 and ``as`` in 63:48.
+A LUT commit writes all four copies in one clk_dp cycle.
+
+``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``TX_ACTIVE``
+     - clk_dp is transmitting or draining (synchronized, a few cycles late)
+   * - 1
+     - ``TX_DONE``
+     - the transmit capture of the latest arm holds its 256 samples
+   * - 2
+     - ``OBS_DONE``
+     - the observation capture of the latest arm holds its 256 samples
+   * - 3
+     - ``TX_PENDING``
+     - a transmit arm has not yet been acknowledged by clk_dp
+   * - 4
+     - ``OBS_PENDING``
+     - an observation arm has not yet been acknowledged by clk_obs
+   * - 5
+     - ``DP_RESET``
+     - hclk sees clk_dp in reset
+   * - 6
+     - ``OBS_RESET``
+     - hclk sees clk_obs in reset
+
+Captures
+--------
+
+Writing ``CAPTURE_ARM`` with a bit set arms that capture. ``TX_DONE`` or
+``OBS_DONE`` clears in the cycle of the write. Each arm carries a sequence
+bit, which the capture domain returns with its acknowledge and with its done
+toggle. The done flag is set only by a done toggle whose sequence bit matches
+the latest arm, so a capture that completes just before a re-arm never marks
+the new one as done. Once armed, a capture takes the next 256 valid samples
+of its own domain (``iq_valid & iq_tx_on`` for the transmit capture,
+``obs_valid`` for the observation capture) into consecutive entries 0 to 255,
+and then stops. An arm of a running capture restarts it at entry 0.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write to a clk_dp register or a ``LUT_HI`` commit while
+       ``TX_ACTIVE`` is 1 in clk_dp
+     - ERROR, and nothing changes. A ``LUT_LO`` write is taken.
+   * - ``iq_tx_on`` rises while a LUT commit is in its handshake
+     - the commit is judged in clk_dp in the cycle that it arrives. If
+       transmitting has begun, ERROR and nothing is written; otherwise the
+       word is written, and the burst's first valid sample reaches the lanes
+       at least 13 cycles later, after the write
+   * - Any access to a clk_dp register or a ``LUT_HI`` commit while hclk sees
+       clk_dp in reset, or while ``rst_dp_n`` is asserted during its
+       handshake
+     - ERROR, and nothing changes
+   * - A ``CAPTURE_ARM`` write whose set bit names a capture that is pending
+       or whose domain is in reset
+     - ERROR, and neither capture is armed
+   * - A transfer in the first four hclk edges after ``hresetn`` rises
+     - ERROR
+   * - A status read in the transfer right after an arm
+     - the done flag of that capture reads 0
+   * - A capture read while that capture runs
+     - OKAY, with the entry's old or new sample; the order is free
+   * - A register read while transmitting
+     - OKAY with the register's value
+   * - A write to ``CAPTURE_ARM`` with both bits set
+     - both captures are armed together, or ERROR as above

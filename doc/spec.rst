@@ -1,0 +1,468 @@
+Piedmont-RFPWM specification
+============================
+
+Piedmont-RFPWM is the multilevel polar RF-PWM modulator of one transmit chain.
+Each cycle of ``clk_dp`` (1228.8 MHz) it takes one baseband I/Q sample from the
+DFE upsampler, converts it to envelope and phase, chooses one of eight supply
+levels with a second-order noise-shaped selector, and drives one 91-bit frame
+to the DTC drivers. The frame carries the supply level and, for each of four
+PWM slots, a rising and a falling edge code with presence flags. One sample
+goes in and four slots come out every cycle, with no stall.
+
+The block is ASAP7, hardened flat as the level ``piedmont``. Ports, registers
+and the outcome of every access are in the interface description
+(:doc:`interface`). This document gives the arithmetic bit by bit, the
+pipeline, the clocking and reset behaviour, the floorplan, the clock trunk
+plan, the power grid and the scan plan.
+
+Notation
+--------
+
+Every value is an integer. ``a >>> n`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat(x, lo, hi)`` clamps ``x`` to the closed
+range. ``x mod 2^n`` keeps the low ``n`` bits. A phase is a fraction of a turn
+in unsigned binary, so a 16-bit phase has 65536 steps per turn and wraps. The
+sample presented in clk_dp cycle ``n`` is called sample ``n``. Slot ``s = 4n + k``
+is slot ``k`` (lane ``k``) of sample ``n``.
+
+Input register
+--------------
+
+The input register samples ``iq_i``, ``iq_q`` (two's complement), ``iq_valid``
+and ``iq_tx_on`` at every rising edge of clk_dp, on the ungated trunk. It
+forms two flags that travel with the sample through the whole pipeline:
+
+* ``valid = iq_valid & iq_tx_on``
+* ``first = iq_tx_on & ~tx_on_previous``, where ``tx_on_previous`` is
+  ``iq_tx_on`` as sampled one cycle earlier (0 after reset). A sample with
+  ``first`` set starts a burst, whether or not it is valid.
+
+Every unit treats a sample with ``valid`` low as carrying no data, as
+described below, so the frame is a function of the valid samples, their
+timing, and the registers alone.
+
+Polar conversion (``polar_cordic``)
+-----------------------------------
+
+A vectoring CORDIC converts ``(I, Q)`` to a 17-bit envelope and a 16-bit
+phase. The internal ``x`` and ``y`` are 20-bit signed and the angle ``z`` is a
+20-bit phase (``2^20`` per turn).
+
+1. Quadrant fold. If ``I < 0``: ``x = (-I) << 2``, ``y = (-Q) << 2``,
+   ``z0 = 2^19``. Otherwise ``x = I << 2``, ``y = Q << 2``, ``z0 = 0``. Then
+   ``z = 0``.
+2. Sixteen iterations, ``i = 0 .. 15``. If ``y >= 0``:
+   ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + A[i]``.
+   Otherwise ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+   ``z' = z - A[i]``. Both right-hand sides use the values before the
+   iteration.
+3. Gain correction. ``env = sat((x16 * 19898) >> 16, 0, 131071)`` where
+   ``x16`` is ``x`` after the last iteration. 19898 is ``2^15 / K`` rounded,
+   with ``K = 1.646760`` the CORDIC gain, so ``env`` is close to
+   ``2 * sqrt(I^2 + Q^2)``.
+4. Phase. ``phase = ((z0 + z + 8) mod 2^20) >> 4``, a 16-bit phase.
+
+The arctangent table is ``A[i] = round(atan(2^-i) * 2^20 / (2 pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - A[i]
+     - 131072
+     - 77376
+     - 40884
+     - 20753
+     - 10417
+     - 5213
+     - 2607
+     - 1304
+   * - i
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - A[i]
+     - 652
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+The fold takes one stage, the iterations two per stage over eight stages, and
+the gain correction one stage, so the unit has ten stages. ``x`` never exceeds
+``4 * 46341 * K = 305250``, which fits 20 bits.
+
+Level selector (``level_selector``)
+-----------------------------------
+
+The supply has eight levels. Level ``L`` has base ``B(L) = L * 2^14`` and a
+span of ``2^14``, so levels 0 to 7 cover the envelope range ``0 .. 2^17 - 1``.
+The loop state is two error terms ``e1`` and ``e2`` (17-bit signed), the
+current level ``level`` (3 bits) and a dwell count ``count`` (4 bits). The
+register ``DWELL`` gives the minimum dwell ``dwell_min`` (0 to 15 cycles).
+After reset, ``e1 = e2 = 0``, ``level = 0`` and ``count = 15``.
+
+For every sample, valid or not, in one cycle:
+
+1. If ``first`` is set, ``e1`` and ``e2`` are taken as 0 for this sample.
+2. ``fb = 2 * e1 - e2`` (19-bit signed).
+3. If the sample is valid, ``v = env + fb`` (20-bit signed) and the candidate
+   level is ``cand = 0`` when ``v < 0``, else ``min(v >> 14, 7)``. This is a
+   compare on the top six bits of ``v``. If the sample is not valid,
+   ``cand = 0``.
+4. The level changes only when the current one has been held long enough:
+   ``new_level = cand`` if ``cand != level`` and ``count >= dwell_min``,
+   else ``new_level = level``.
+5. ``count`` becomes 1 when the level changes, else ``min(count + 1, 15)``.
+   A level therefore stays for at least ``dwell_min`` cycles, and the rule
+   holds for every change of ``dtc_level``, the return to level 0 after a
+   burst included. ``count`` is kept across bursts.
+6. If the sample is valid: ``t = v - B(new_level)``,
+   ``r = sat(t, 0, 2^14 - 1)``, ``e = sat(t - r, -2^16, 2^16 - 1)``, and then
+   ``e2 = e1``, ``e1 = e`` (with ``e1`` taken as 0 on a ``first`` sample). If
+   the sample is not valid, ``e1`` and ``e2`` keep their values, or become 0
+   on a ``first`` sample.
+
+The error ``e`` is the part of ``v`` that no pulse at ``new_level`` can
+deliver. It is non-zero only when the dwell holds a level that ``v`` has left,
+and the saturation bounds it, so ``fb`` lies within ``+-3 * 2^16`` and ``v``
+within 20 bits.
+
+The selector passes on, for every sample: ``new_level``, ``fb``, the valid
+flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.
+``env_prev`` is the envelope of the previous sample if that sample was valid,
+else ``env_cur``. The unit has three stages: an input register, the one-cycle
+loop, and an output register.
+
+Slot lanes (``slot_lane``)
+--------------------------
+
+Each of the four lanes computes one slot of every sample. Lane ``k`` works on
+slot position ``(k + 1) / 4`` between the previous sample and this one, so
+slot 3 lies on the sample itself.
+
+1. Interpolation. ``d = env_cur - env_prev`` (18-bit signed),
+   ``env_k = env_prev + ((d * (k + 1)) >>> 2)``.
+2. Error feedback and level. ``x = env_k + fb``,
+   ``r = sat(x - B(level), 0, 2^14 - 1)``. Adding ``fb`` to every slot
+   delivers the correction that the loop counts for the sample, and slot 3
+   reproduces the loop's own ``v``.
+3. Level scaling. ``u = min((r * GAIN[level]) >> 14, 2^14 - 1)``, where
+   ``GAIN[L]`` is a 16-bit unsigned register per level (``0x4000`` is 1.0).
+4. LUT address. ``addr = {level, u[13:9]}`` (8 bits), ``frac = u[8:0]``.
+5. LUT read. The word holds, from bit 0 up: ``w0`` (width, unsigned),
+   ``ws`` (width slope, signed), ``a0`` (AM-PM phase) and ``as`` (AM-PM slope,
+   signed), 16 bits each.
+6. Interpolation of the breakpoints.
+   ``wi = sat(w0 + ((ws * frac) >>> 9), 0, 32768)`` and
+   ``ai = (a0 + ((as * frac) >>> 9)) mod 2^16``. A width is a fraction of a
+   carrier cycle (65536 per cycle), so 32768 is a 50% duty.
+7. The uncorrected width of the slot is ``uw = wi`` for a valid sample and
+   ``uw = 0`` otherwise.
+8. Predistortion over the ``DPD_DEPTH`` previous slots, taken before their
+   own correction:
+   ``cw = (sum over j = 1 .. DPD_DEPTH of WCOEF[j] * uw[s - j]) >>> 15`` and
+   ``cp = (sum over j of PCOEF[j] * uw[s - j]) >>> 15``, with the
+   coefficients 16-bit signed (Q15). Then
+   ``width = sat(uw + cw, 0, 32768)`` and
+   ``corr = (ai + cp) mod 2^16``.
+
+Slot ``s - j`` lies in lane ``(k - j) mod 4`` of sample ``n`` (when
+``k >= j``), ``n - 1`` or ``n - 2``. No lane waits for another lane's result
+in the same cycle, because every lane registers its ``uw`` at the same stage
+and keeps ``ceil(DPD_DEPTH / 4)`` cycles of history. The lane has twelve
+stages, from the level selector's output register to the lane's output
+register.
+
+The lane's SRAM address is registered in the lane, the macro reads at the
+next edge, and its data are registered at the macro's pin face at the edge
+after that, so the interpolation multipliers get a full cycle.
+
+Phase interpolation (``phase_align``)
+-------------------------------------
+
+``phase_prev`` is the phase of the previous sample if that sample was valid,
+else the current phase. ``dp`` is ``phase_cur - phase_prev`` as a 16-bit
+signed value, and slot ``k`` gets
+``p[k] = (phase_prev + ((dp * (k + 1)) >>> 2)) mod 2^16``. The unit delays
+``p[k]`` to the edge slices, 15 cycles after the CORDIC output.
+
+Carrier NCO (``carrier_nco``)
+-----------------------------
+
+A 32-bit phase accumulator advances by ``4 * NCO_FCW`` per sample. It is 0
+for the sample that has ``first`` set, so for the ``m``-th sample after it
+(``m = 0`` for the first) the start phase of slot ``k`` is
+``phi[k] = (((4 * m + k) * NCO_FCW) mod 2^32) >> 16``. The carrier frequency
+is ``NCO_FCW / 2^32`` times the slot rate (4915.2 MHz). Outside a burst the
+accumulator's value is not used.
+
+Edge slices (``edge_slice``)
+----------------------------
+
+The edge slice of lane ``k`` turns the slot's width and phase into edge codes.
+All phase arithmetic is modulo ``2^16``.
+
+1. Output phase ``psi = p[k] + corr``. The pulse is centred where the carrier
+   phase equals ``theta = -psi``, because the upconverted signal
+   ``A cos(wt + psi)`` peaks there.
+2. Rise target ``rho = theta - (width >> 1)``; the fall target is
+   ``rho + width``.
+3. Output state at the slot's start:
+   ``h = ((phi[k] - rho) mod 2^16) < width``, and ``hv = h & valid``.
+4. Distances to the next rise and fall strictly after the slot's start
+   (17 bits, 1 to 65536): ``dr = ((rho - phi[k] - 1) mod 2^16) + 1`` and
+   ``df = ((rho + width - phi[k] - 1) mod 2^16) + 1``.
+5. Codes. ``cr = (dr * NCO_RECIP) >> 16`` and ``cf = (df * NCO_RECIP) >> 16``.
+   ``NCO_RECIP`` is the reciprocal of the phase step per slot, programmed as
+   ``min(round(2^26 / (NCO_FCW >> 16)), 65535)``, so a distance of one slot
+   gives code 1024. A code below 1024 lies inside the slot.
+6. Output state at the slot's end. ``hn`` is the ``hv`` of the next slot:
+   lane ``k + 1`` of the same sample for ``k < 3``, and lane 0 of the next
+   sample for lane 3.
+
+Joining the intervals in this way, each slot starts in the state in which
+the previous slot ended, so edges alternate by construction, whatever the
+width and phase do between slots. The slot's flags and codes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - valid
+     - hv
+     - hn
+     - Rise
+     - Fall
+   * - 0
+     - 0
+     - any
+     - none
+     - none
+   * - 1
+     - 0
+     - 1
+     - ``min(cr, 1023)``
+     - none
+   * - 1
+     - 1
+     - 0
+     - none
+     - ``min(cf, 1023)``
+   * - 1
+     - 0
+     - 0
+     - ``cr`` if ``dr < df`` and ``cf < 1024``, else none
+     - ``cf`` under the same condition
+   * - 1
+     - 1
+     - 1
+     - ``cr`` if ``df < dr`` and ``cr < 1024``, else none
+     - ``cf`` under the same condition
+
+A code without its flag is 0. The rise of a slot with ``hv = 0, hn = 1`` is
+forced into the slot at code 1023 at most, and so is the fall of a slot with
+``hv = 1, hn = 0``. This gives three properties:
+
+* The last valid slot before an invalid sample (the end of a burst or a gap
+  in ``iq_valid``) ends low, because the invalid sample's ``hv`` is 0. A pulse
+  cut off by the end of a burst gets its fall at code 1023 at the latest.
+* After a gap, no fall comes before the first rise.
+* Where the target moves so far within one slot that two rises would be due,
+  the slot carries the net change of state only, and the surplus pulse is
+  dropped. The edges still alternate.
+
+Within one slot with both flags set, the edge with the smaller code comes
+first; on equal codes the rise comes first when the slot starts low.
+
+The edge slice has five stages. The fifth is the frame register, which drives
+``dtc_rise_code[10k+9:10k]``, ``dtc_rise_valid[k]``,
+``dtc_fall_code[10k+9:10k]`` and ``dtc_fall_valid[k]``. The level of the
+sample travels with it through lane 0 and edge slice 0, whose frame register
+drives ``dtc_level``.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Stages
+     - Output register at edge
+   * - input register
+     - 1
+     - t
+   * - ``polar_cordic``
+     - 10
+     - t + 10
+   * - ``level_selector``
+     - 3
+     - t + 13
+   * - ``slot_lane`` (and ``phase_align``, ``carrier_nco`` alongside)
+     - 12
+     - t + 25
+   * - ``edge_slice``
+     - 5
+     - t + 30
+
+The sample taken by the input register at edge ``t`` leaves on ``dtc_*`` from
+edge ``t + 30``. Counted as the testbench counts it, from the cycle in which
+the sample is presented on ``iq_*`` to the cycle in which its frame is on
+``dtc_*``, the latency is 31 cycles, against the limit of 40. The nine spare
+cycles are for timing fixes. The latency is fixed and does not depend on data,
+registers or clock gating. A unit may place its own registers freely, but its
+output stage is fixed by this table.
+
+Every frame is defined, whether or not its sample was valid. After a reset of
+clk_dp, every output is 0 until the first sample after the reset reaches the
+frame.
+
+Clocks and clock gating
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port side
+     - Frequency
+     - Period
+     - Contents
+   * - ``clk_dp``
+     - east
+     - 1228.8 MHz
+     - 813.8 ps
+     - input register, CORDIC, level selector, phase and NCO, lanes, edge
+       slices, transmit capture write, LUT SRAMs, clk_dp register bank
+   * - ``clk_obs``
+     - south
+     - 491.52 MHz
+     - 2034.5 ps
+     - observation input register and capture write
+   * - ``hclk``
+     - north
+     - 400 MHz
+     - 2500 ps
+     - AHB-Lite slave, hclk registers, capture read ports
+   * - ``scan_clk``
+     - north
+     - 100 MHz
+     - 10000 ps
+     - every flop, in scan mode only
+
+The three functional clocks are asynchronous to one another. A clock mux at
+the root of each functional clock selects ``scan_clk`` while ``scan_mode`` is
+1. Every clock gate is an ICG cell behind the ``clock_gate`` wrapper, whose
+test enable is ``scan_mode``, so every gate is open in scan mode.
+
+The regional gates of clk_dp and their enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Open while
+   * - front
+     - ``polar_cordic``
+     - transmitting or draining, or clk_dp in reset
+   * - level
+     - ``level_selector``, ``phase_align``, ``carrier_nco``
+     - transmitting or draining, or clk_dp in reset
+   * - lane0 to lane3
+     - ``slot_lane`` and ``edge_slice`` of the lane, the lane's LUT SRAM
+     - transmitting or draining, a LUT write, or clk_dp in reset
+   * - capture
+     - ``tx_capture`` write side and its SRAM write clock
+     - the transmit capture is armed or running, or clk_dp in reset
+   * - bank
+     - the clk_dp configuration registers
+     - a register write, or clk_dp in reset
+
+*Transmitting* is ``iq_tx_on`` as sampled by the input register.
+*Draining* lasts 64 cycles after it falls. In the drain the pipeline carries
+the last samples to the frame, the level selector returns to level 0 after
+its dwell, and that level reaches ``dtc_level``. The last valid sample reaches
+the frame 30 cycles after the input register, and the dwell adds at most 15,
+so 64 cycles leave margin. When ``iq_tx_on`` rises, every transmit gate opens
+for the next edge, the one at which the CORDIC takes the first sample.
+
+The enables are registered in ordinary leaf flops on the ungated trunk, so
+they arrive at the gates about 140 ps after the gates' own clock. The input
+register, the gating controller, the handshake receivers and the bank's
+request logic are on the ungated trunk. ``clk_obs`` has one gate, open while
+the observation capture is armed or running or clk_obs is in reset. The hclk
+register storage sits behind a gate that opens only for a write, so an idle
+bus costs leakage alone.
+
+Resets
+------
+
+``rst_dp_n``, ``rst_obs_n`` and ``hresetn`` are active low and asynchronous.
+Each enters every domain that must see it through a two-flop reset
+synchronizer (asserted asynchronously, released on the clock) followed by two
+ordinary flops in that domain. Logic and clock-gate enables use only the
+output of those two flops, so a reset asserts and releases synchronously in
+every domain that uses it, and no gate latch sees an enable that changes
+asynchronously. The synchronizer flops are the only flops with an asynchronous
+reset. Every other control flop resets synchronously. While a domain's reset
+is asserted, every clock gate of that domain is open. In scan mode the
+synchronized resets are held inactive.
+
+A domain leaves reset four of its own rising edges after its reset input is
+released (two synchronizer stages and two delay flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Resets
+     - Effect on the other domains
+   * - ``rst_dp_n``
+     - 16 clk_dp cycles (13.1 ns)
+     - the whole clk_dp domain: pipeline, frame (to 0), level loop, NCO,
+       configuration registers (to their reset values), transmit capture
+     - an AHB access to a clk_dp register, a LUT commit or a transmit arm
+       ends with ERROR while hclk sees clk_dp in reset; one already waiting
+       for clk_dp ends with ERROR; the hclk transmit-capture flags clear.
+       The LUT contents are kept.
+   * - ``rst_obs_n``
+     - 16 clk_obs cycles (32.6 ns)
+     - the observation input and capture
+     - an observation arm ends with ERROR while hclk sees clk_obs in reset;
+       the hclk observation flags clear
+   * - ``hresetn``
+     - 16 hclk cycles (40 ns)
+     - the AHB slave and every hclk register
+     - the handshake receivers in clk_dp and clk_obs return to idle, and a
+       running capture stops. The clk_dp configuration registers, the LUT
+       and the transmit pipeline are not affected.
+
+The minimum lengths cover the slowest domain that each reset must reach
+through its synchronizer and delay flops (four edges of hclk are 10 ns), with
+margin. A reset of one domain alone never disturbs another domain's datapath.
+
+A transfer whose address phase is sampled by the slave while its own reset is
+still held after ``hresetn`` has risen (the first four hclk edges) is seen by
+a decode flop outside the synchronous reset and ends with an ERROR response.
+A transfer that ends OKAY always takes effect.
+
+No port accepts a transfer while the logic behind it is in reset: samples on
+``iq_*`` and ``obs_*`` are dropped, and the frame is 0.
