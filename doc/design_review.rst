@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and had only the requirements and the plan. Each finding below is a
+concrete case that broke the plan, with its fix in the specification and the
+test or run that covers it. Findings R1 to R11 come from the first round on
+the architecture. Findings S1 to S6 come from a second reading of the plan,
+and were settled in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A carrier of 3.5 GHz advances 0.712 turn per slot. When each slot
+       judges its edge against its own width and phase, a rise target that
+       moves across a slot boundary is seen in neither slot or in both.
+     - high
+     - Each slot tests a half-open interval that ends on the next slot's
+       target. The specification carries this as the output state at each
+       slot boundary (Edge slices).
+     - bench run ``sweep``; edge alternation assertion in every run
+   * - R2
+     - A LUT reload during the uplink opens the lane gates, and the frame
+       register clocks written breakpoints out with presence flags set.
+     - high
+     - A valid bit travels with every sample; a slot without a valid sample
+       has no flags and zero codes.
+     - bench run ``bursts``; no-flag-without-valid assertion in every run
+   * - R3
+     - Interpolating the residual between samples on two levels (0.370 on
+       level 2, then 0.380 on level 3) gives slots 25% low.
+     - medium
+     - Each lane interpolates the envelope, then subtracts the cycle's level
+       base and clamps.
+     - bench run ``levels``, compared slot by slot with the reference model
+   * - R4
+     - At a predistortion depth of 5, lane 0 needs lane 3 of two cycles
+       earlier, and one cycle of history is not enough.
+     - medium
+     - Each lane keeps ``ceil(DPD_DEPTH / 4)`` cycles of width history.
+     - bench run ``dpd`` at the chosen depth, and ``make test-depth5``
+   * - R5
+     - Tap errors of 30 ps and leaf errors of 20 ps on opposite sides give
+       100 ps of skew and put the input register 73 ps from the port
+       registers' mean.
+     - high
+     - Taps are held to 10 ps of budget, each region is built to the leaf
+       budget, and port registers lie within 15 ps.
+     - the clock script on every routed run, and the sign-off's port skew
+       check
+   * - R6
+     - Enable flops placed beside their gates are clocked about 140 ps
+       before every other leaf.
+     - medium
+     - Enables launch from ordinary leaf flops and give up about 140 ps of
+       their 813.8 ps.
+     - the sign-off's gating checks in both modes at both corners
+   * - R7
+     - The lanes hold about 32,000 cells and four LUTs; the east 55% of the
+       core would run at 69% utilization and the west at 36%.
+     - medium
+     - The lanes take the east 70% of the die, sized from the synthesized
+       areas.
+     - the floorplan check in CI and the density map of the placed run
+   * - R8
+     - Double width on M6 and M7 is not in their width tables, and M7 is
+       vertical.
+     - low
+     - The trunk runs on M6 at 0.16 um with double spacing, and M7 carries
+       only drops.
+     - the router's check and the sign-off routing check on the first routed
+       run
+   * - R9
+     - A write whose address phase falls in the two hclk cycles after
+       ``hresetn`` is dropped and answered OKAY.
+     - high
+     - A decode flop outside the synchronous reset sees every address phase,
+       and a transfer in the release window ends with ERROR.
+     - bench run ``resets``, with an access in the first cycle after each
+       reset
+   * - R10
+     - A status read right after a re-arm still shows the previous capture as
+       done.
+     - medium
+     - The hclk done flag clears in the cycle of the arm write.
+     - bench run ``capture``
+   * - R11
+     - The loop's error winds up over the zero-input drain and the next burst
+       starts saturated.
+     - medium
+     - The error terms clear when ``iq_tx_on`` rises.
+     - bench run ``bursts``, compared with the reference model
+   * - S1
+     - The envelope steps from 290 to 330 on levels of 100 with a dwell of
+       one sample. The loop counts 990 as delivered, but lanes that use the
+       uncorrected envelope deliver 960, so the error is never repaid.
+     - high
+     - The level selector passes its feedback sum with each sample, and
+       every lane adds it to the interpolated envelope before subtracting the
+       level base.
+     - reference model self-test (bounded loop error), bench run ``levels``
+   * - S2
+     - A pulse whose fall is due in the slot after the last valid sample
+       loses its fall, and the DTC output stays high through the uplink.
+     - high
+     - The output state at a boundary before an invalid sample is low, so
+       the last valid slot gets its fall at code 1023 at the latest, and no
+       fall comes before the first rise after a gap.
+     - bench run ``sweep``; output-low-when-idle assertion in every run
+   * - S3
+     - With a dwell of 8, the last valid sample changes the level from 3 to
+       5 and ``dtc_level`` drops to 0 in the next cycle; after a short
+       uplink, the dwell count clears and the level leaves 0 too early.
+     - medium
+     - The dwell applies to every change of ``dtc_level``, the return to 0
+       included; the dwell count is kept across bursts; the drain lasts 64
+       cycles.
+     - bench run ``levels``; dwell assertion in every run
+   * - S4
+     - At 4.7 GHz with the I/Q passing near the origin, one slot's interval
+       can hold two rises, and the frame has one rise flag per slot.
+     - medium
+     - The slot carries only the net change between its start and end
+       states, so the surplus pulse is dropped and the edges still
+       alternate. The suggested carry of a surplus edge into the next slot
+       was not taken, because the state rule needs no chain across lanes.
+     - bench run ``sweep`` with origin crossings at both carrier limits
+   * - S5
+     - A reset synchronizer asserts asynchronously into a running domain and
+       can send a short enable to a clock-gate latch.
+     - high
+     - Every synchronized reset passes two ordinary flops before it reaches
+       logic or a gate enable; the minimum reset lengths and the AHB release
+       window follow.
+     - the sign-off's crossing and structure checks, bench run ``resets``
+   * - S6
+     - A capture completes just before a re-arm; its done toggle arrives
+       after the arm has cleared the flag and marks the new capture as done.
+     - medium
+     - Each arm carries a sequence bit that the capture domain returns with
+       done; a further arm is refused until the last one is acknowledged.
+     - bench run ``capture``
