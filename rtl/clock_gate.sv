@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_mode,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_mode),
+    .GCLK (gclk)
+  );
+
+endmodule
