@@ -1,0 +1,196 @@
+// clk_dp configuration registers and LUT commit
+
+module dp_register_bank #(
+  parameter int DPD_DEPTH = 3
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         hrst,
+  input  logic         scan_mode,
+  input  logic         req_toggle,
+  input  logic [1:0]   req_kind,
+  input  logic [7:0]   req_addr,
+  input  logic [31:0]  req_wdata,
+  input  logic [31:0]  lut_low,
+  input  logic         tx_active,
+  output logic         ack_toggle,
+  output logic         ack_error,
+  output logic [31:0]  read_data,
+  output logic         lut_open,
+  output logic         lut_write,
+  output logic [7:0]   lut_addr,
+  output logic [63:0]  lut_wdata,
+  output logic [3:0]   dwell_min,
+  output logic [31:0]  fcw,
+  output logic [15:0]  recip,
+  output logic [127:0] gain,
+  output logic [79:0]  wcoef,
+  output logic [79:0]  pcoef
+);
+
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_LUT = 2'd2;
+
+  localparam logic [4:0] INDEX_DWELL = 5'd4;
+  localparam logic [4:0] INDEX_FCW = 5'd5;
+  localparam logic [4:0] INDEX_RECIP = 5'd6;
+
+  logic        link_rst;
+  logic        req_sync;
+  logic        req_seen;
+  logic        request;
+  logic        refused;
+  logic        write_go;
+  logic        read_go;
+  logic        fail_go;
+  logic        enable_bank;
+  logic        gclk_bank;
+  logic [31:0] read_mux;
+
+  // Either domain's reset returns the receiver to idle
+  assign link_rst = rst | hrst;
+
+  bit_sync u_req_sync (
+    .clk (clk),
+    .d   (req_toggle),
+    .q   (req_sync)
+  );
+
+  assign request = (req_sync != req_seen) & ~link_rst;
+  assign refused = (req_kind != KIND_READ) & tx_active;
+
+  // Judge each request in the cycle it arrives.
+  // In reset the acknowledge follows the request toggle with the error bit set,
+  // so a request that meets a reset ends with ERROR and both ends stay in step.
+  always_ff @(posedge clk) begin
+    if (link_rst) begin
+      req_seen <= req_sync;
+      ack_toggle <= req_sync;
+      ack_error <= 1'b1;
+      write_go <= 1'b0;
+      read_go <= 1'b0;
+      fail_go <= 1'b0;
+      lut_open <= 1'b0;
+      lut_write <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+      write_go <= request & (req_kind == KIND_WRITE) & ~refused;
+      lut_open <= request & (req_kind == KIND_LUT) & ~refused;
+      read_go <= request & (req_kind == KIND_READ);
+      fail_go <= request & refused;
+      lut_write <= lut_open;
+      if (write_go | read_go | fail_go | lut_write) begin
+        ack_toggle <= ~ack_toggle;
+        ack_error <= fail_go;
+      end
+    end
+  end
+
+  // Open the bank gate for one write edge, and for every edge in reset
+  always_ff @(posedge clk) begin
+    enable_bank <= (request & (req_kind != KIND_READ) & ~refused) | rst;
+  end
+
+  clock_gate u_gate_bank (
+    .clk       (clk),
+    .enable    (enable_bank),
+    .scan_mode (scan_mode),
+    .gclk      (gclk_bank)
+  );
+
+  // Configuration registers
+  always_ff @(posedge gclk_bank) begin
+    if (rst) begin
+      dwell_min <= 4'd2;
+      fcw <= '0;
+      recip <= '0;
+    end else if (write_go) begin
+      if (req_addr[4:0] == INDEX_DWELL) begin
+        dwell_min <= req_wdata[3:0];
+      end
+      if (req_addr[4:0] == INDEX_FCW) begin
+        fcw <= req_wdata;
+      end
+      if (req_addr[4:0] == INDEX_RECIP) begin
+        recip <= req_wdata[15:0];
+      end
+    end
+  end
+
+  for (genvar level = 0; level < 8; level++) begin : g_gain
+    logic [15:0] value;
+
+    always_ff @(posedge gclk_bank) begin
+      if (rst) begin
+        value <= 16'h4000;
+      end else if (write_go && req_addr[4:0] == 5'(8 + level)) begin
+        value <= req_wdata[15:0];
+      end
+    end
+
+    assign gain[16*level +: 16] = value;
+  end
+
+  // Taps above DPD_DEPTH have no flops and read 0
+  for (genvar tap = 1; tap <= 5; tap++) begin : g_tap
+    logic [15:0] width_coef;
+    logic [15:0] phase_coef;
+
+    if (tap <= DPD_DEPTH) begin : g_used
+      always_ff @(posedge gclk_bank) begin
+        if (rst) begin
+          width_coef <= '0;
+          phase_coef <= '0;
+        end else if (write_go && req_addr[4:0] == 5'(15 + tap)) begin
+          width_coef <= req_wdata[15:0];
+          phase_coef <= req_wdata[31:16];
+        end
+      end
+    end else begin : g_unused
+      assign width_coef = '0;
+      assign phase_coef = '0;
+    end
+
+    assign wcoef[16*(tap-1) +: 16] = width_coef;
+    assign pcoef[16*(tap-1) +: 16] = phase_coef;
+  end
+
+  // Stage the LUT word for the lanes' write edge
+  always_ff @(posedge gclk_bank) begin
+    if (lut_open) begin
+      lut_addr <= req_addr;
+      lut_wdata <= {req_wdata, lut_low};
+    end
+  end
+
+  // Read back
+  always_comb begin
+    case (req_addr[4:0])
+      INDEX_DWELL: read_mux = {28'd0, dwell_min};
+      INDEX_FCW: read_mux = fcw;
+      INDEX_RECIP: read_mux = {16'd0, recip};
+      5'd8: read_mux = {16'd0, gain[15:0]};
+      5'd9: read_mux = {16'd0, gain[31:16]};
+      5'd10: read_mux = {16'd0, gain[47:32]};
+      5'd11: read_mux = {16'd0, gain[63:48]};
+      5'd12: read_mux = {16'd0, gain[79:64]};
+      5'd13: read_mux = {16'd0, gain[95:80]};
+      5'd14: read_mux = {16'd0, gain[111:96]};
+      5'd15: read_mux = {16'd0, gain[127:112]};
+      5'd16: read_mux = {pcoef[15:0], wcoef[15:0]};
+      5'd17: read_mux = {pcoef[31:16], wcoef[31:16]};
+      5'd18: read_mux = {pcoef[47:32], wcoef[47:32]};
+      5'd19: read_mux = {pcoef[63:48], wcoef[63:48]};
+      5'd20: read_mux = {pcoef[79:64], wcoef[79:64]};
+      default: read_mux = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      read_data <= read_mux;
+    end
+  end
+
+endmodule
