@@ -101,8 +101,6 @@ module ahb_slave (
   logic        obs_done;
   logic        tx_done_next;
   logic        obs_done_next;
-  logic        tx_pending;
-  logic        obs_pending;
   logic        tx_pending_next;
   logic        obs_pending_next;
   logic [31:0] status_next;
@@ -228,8 +226,6 @@ module ahb_slave (
   assign tx_arm_next = tx_arm_toggle ^ (arm_go & hwdata[0]);
   assign obs_arm_next = obs_arm_toggle ^ (arm_go & hwdata[1]);
 
-  assign tx_pending = (tx_arm_toggle != tx_ack_sync) & ~rst_dp_hclk;
-  assign obs_pending = (obs_arm_toggle != obs_ack_sync) & ~rst_obs_hclk;
   assign tx_pending_next = (tx_arm_next != tx_ack_sync) & ~rst_dp_hclk;
   assign obs_pending_next = (obs_arm_next != obs_ack_sync) & ~rst_obs_hclk;
 
@@ -265,8 +261,8 @@ module ahb_slave (
       low_pending <= accept & hwrite & low_write;
 
       if (accept) begin
-        arm_block_tx <= tx_pending | rst_dp_hclk;
-        arm_block_obs <= obs_pending | rst_obs_hclk;
+        arm_block_tx <= tx_pending_next | rst_dp_hclk;
+        arm_block_obs <= obs_pending_next | rst_obs_hclk;
         capture_obs <= at_obs_capture;
         capture_high <= haddr[2];
       end
