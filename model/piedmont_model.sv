@@ -322,12 +322,12 @@ package piedmont_model_pkg;
 
         envelope_slot = envelope_previous + (((envelope - envelope_previous) * (longint'(k) + 1)) >>> 2);
         residual = sat(envelope_slot + fb - level * 16384, 0, 16383);
-        scaled = sat((residual * longint'(gain[3'(level)])) >> 14, 0, 16383);
+        scaled = sat((residual * longint'(gain[level[2:0]])) >> 14, 0, 16383);
         frac = scaled % 512;
         address = level * 32 + scaled / 512;
-        if (valid && !lut_written[8'(address)])
+        if (valid && !lut_written[address[7:0]])
           $error("piedmont_model: a valid slot reads LUT word %0d, which was never written", address);
-        word = lut[8'(address)];
+        word = lut[address[7:0]];
         interpolated_width = sat(longint'(word[15:0]) + ((longint'(signed'(word[31:16])) * frac) >>> 9), 0, 32768);
         amplitude_phase[k] = (longint'(word[47:32]) + ((longint'(signed'(word[63:48])) * frac) >>> 9)) & PHASE_MASK;
         widths[MAX_DEPTH + k] = valid ? interpolated_width : 0;

@@ -84,8 +84,14 @@ module model_selftest;
   endfunction
 
   function automatic void load_random_lut();
-    for (int index = 0; index < 256; index++)
-      model.write_lut(index, {32'(random_next()), 32'(random_next())});
+    for (int index = 0; index < 256; index++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+
+      low = 32'(random_next());
+      high = 32'(random_next());
+      model.write_lut(index, {high, low});
+    end
   endfunction
 
   function automatic void set_carrier(logic [31:0] fcw);
@@ -309,6 +315,7 @@ module model_selftest;
 
   // Random samples, gaps and bursts, with stream properties checked every cycle
   task automatic test_random_stream(int seed, int depth, bit full_scale);
+    int step;
     int angle;
     int amplitude;
     int burst_left;
@@ -323,9 +330,18 @@ module model_selftest;
       load_smooth_lut();
     for (int level = 0; level < 8; level++)
       model.write_reg(16'(32 + 4 * level), 32'(random_range(12000, 20000)));
-    for (int tap = 1; tap <= depth; tap++)
-      model.write_reg(16'(64 + 4 * (tap - 1)), {16'(random_range(-3000, 3000)), 16'(random_range(-3000, 3000))});
-    set_carrier(32'(random_range(16'h0100, 16'hd000)) << 16 | 32'(random_range(0, 65535)));
+
+    // draw one value per statement, because operand order is free in SystemVerilog
+    for (int tap = 1; tap <= depth; tap++) begin
+      logic [15:0] width_coefficient;
+      logic [15:0] phase_coefficient;
+
+      width_coefficient = 16'(random_range(-3000, 3000));
+      phase_coefficient = 16'(random_range(-3000, 3000));
+      model.write_reg(16'(64 + 4 * (tap - 1)), {phase_coefficient, width_coefficient});
+    end
+    step = random_range('h0100, 'hd000);
+    set_carrier({16'(step), 16'(random_range(0, 65535))});
 
     angle = 0;
     amplitude = 20000;
@@ -377,7 +393,10 @@ module model_selftest;
       complain($sformatf("stream too quiet: %0d valid frames, %0d rises", valid_frames, rises));
     $display("  %0d valid frames, %0d rises, worst error sum %0d, %0d samples after clipping", valid_frames, rises,
              worst_error, clipped_total);
-    finish_test($sformatf("random stream seed=%0d depth=%0d %s", seed, depth, full_scale ? "full scale" : "smooth"));
+    if (full_scale)
+      finish_test($sformatf("random stream seed=%0d depth=%0d full scale", seed, depth));
+    else
+      finish_test($sformatf("random stream seed=%0d depth=%0d smooth", seed, depth));
   endtask
 
   // A burst after a long gap gives the frames of a burst after reset
