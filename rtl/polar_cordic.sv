@@ -28,11 +28,14 @@ module polar_cordic (
     localparam logic [14:0] GAIN = 15'd19898;
 
     // x never goes negative and stays below 305250, so it is held in 19 bits
-    // unsigned. z starts at the fold angle plus the rounding offset of the
-    // final shift, so the phase is its top 16 bits.
-    logic [18:0]        x [ROTATIONS + 1];
-    logic signed [19:0] y [ROTATIONS + 1];
-    logic [19:0]        z [ROTATIONS + 1];
+    // unsigned. Each stage's two rotation directions are registered and
+    // applied to z one stage later, which keeps the angle sums off the x and
+    // y carry chains. z starts at the fold angle plus the rounding offset of
+    // the final shift, so the phase is its top 16 bits.
+    logic [18:0]        x [1:ROTATIONS];
+    logic signed [19:0] y [1:ROTATIONS-1];
+    logic [19:0]        z [2:ROTATIONS];
+    logic [1:0]         turn [1:ROTATIONS];
 
     logic [STAGES-1:0] valid_pipe;
     logic [STAGES-1:0] first_pipe;
@@ -52,21 +55,19 @@ module polar_cordic (
     assign out_first = first_pipe[STAGES-1];
 
     // Fold into the right half plane
-    logic signed [19:0] wide_i;
-    logic signed [19:0] wide_q;
-
-    assign wide_i = {{2{in_i[15]}}, in_i, 2'b00};
-    assign wide_q = {{2{in_q[15]}}, in_q, 2'b00};
+    logic [16:0]        fold_i;
+    logic signed [17:0] fold_q;
+    logic               left_half;
+    logic               left_half_delayed;
 
     always_ff @(posedge clk) begin
+        left_half <= in_i[15];
         if (in_i[15]) begin
-            x[0] <= 19'(-wide_i);
-            y[0] <= -wide_q;
-            z[0] <= 20'h80008;
+            fold_i <= 17'(-18'(signed'(in_i)));
+            fold_q <= -18'(signed'(in_q));
         end else begin
-            x[0] <= 19'(wide_i);
-            y[0] <= wide_q;
-            z[0] <= 20'h00008;
+            fold_i <= 17'(in_i);
+            fold_q <= 18'(signed'(in_q));
         end
     end
 
@@ -76,40 +77,81 @@ module polar_cordic (
         localparam int SECOND = 2 * stage + 1;
 
         logic signed [19:0] x_in;
+        logic signed [19:0] y_in;
         logic signed [19:0] x_mid;
         logic signed [19:0] y_mid;
-        logic [19:0]        z_mid;
         logic signed [19:0] x_out;
         logic signed [19:0] y_out;
-        logic [19:0]        z_out;
 
-        assign x_in = {1'b0, x[stage]};
+        if (stage == 0) begin : g_scale
+            assign x_in = {1'b0, fold_i, 2'b00};
+            assign y_in = {fold_q, 2'b00};
+        end else begin : g_chain
+            assign x_in = {1'b0, x[stage]};
+            assign y_in = y[stage];
+        end
 
         always_comb begin
-            if (!y[stage][19]) begin
-                x_mid = x_in + (y[stage] >>> FIRST);
-                y_mid = y[stage] - (x_in >>> FIRST);
-                z_mid = z[stage] + ATAN[FIRST];
+            if (!y_in[19]) begin
+                x_mid = x_in + (y_in >>> FIRST);
+                y_mid = y_in - (x_in >>> FIRST);
             end else begin
-                x_mid = x_in - (y[stage] >>> FIRST);
-                y_mid = y[stage] + (x_in >>> FIRST);
-                z_mid = z[stage] - ATAN[FIRST];
+                x_mid = x_in - (y_in >>> FIRST);
+                y_mid = y_in + (x_in >>> FIRST);
             end
             if (!y_mid[19]) begin
                 x_out = x_mid + (y_mid >>> SECOND);
                 y_out = y_mid - (x_mid >>> SECOND);
-                z_out = z_mid + ATAN[SECOND];
             end else begin
                 x_out = x_mid - (y_mid >>> SECOND);
                 y_out = y_mid + (x_mid >>> SECOND);
-                z_out = z_mid - ATAN[SECOND];
             end
         end
 
         always_ff @(posedge clk) begin
             x[stage+1] <= x_out[18:0];
-            y[stage+1] <= y_out;
-            z[stage+1] <= z_out;
+            turn[stage+1] <= {y_mid[19], y_in[19]};
+        end
+
+        // Drop y after the last rotation
+        if (stage < ROTATIONS - 1) begin : g_keep_y
+            always_ff @(posedge clk) begin
+                y[stage+1] <= y_out;
+            end
+        end
+
+        // Apply the previous stage's two angles
+        if (stage == 0) begin : g_angle_wait
+            always_ff @(posedge clk) begin
+                left_half_delayed <= left_half;
+            end
+        end else begin : g_angle
+            localparam int EARLIER = 2 * stage - 2;
+            localparam int LATER = 2 * stage - 1;
+            localparam logic [19:0] BOTH = ATAN[EARLIER] + ATAN[LATER];
+            localparam logic [19:0] APART = ATAN[EARLIER] - ATAN[LATER];
+
+            logic [19:0] angle;
+            logic [19:0] z_in;
+
+            always_comb begin
+                case (turn[stage])
+                    2'b00: angle = BOTH;
+                    2'b10: angle = APART;
+                    2'b01: angle = -APART;
+                    default: angle = -BOTH;
+                endcase
+            end
+
+            if (stage == 1) begin : g_start
+                assign z_in = {left_half_delayed, 19'd8};
+            end else begin : g_sum
+                assign z_in = z[stage];
+            end
+
+            always_ff @(posedge clk) begin
+                z[stage+1] <= z_in + angle;
+            end
         end
     end
 
@@ -120,9 +162,27 @@ module polar_cordic (
 
     assign product = x[ROTATIONS] * GAIN;
 
+    // Apply the last two angles
+    localparam logic [19:0] LAST_BOTH = ATAN[14] + ATAN[15];
+    localparam logic [19:0] LAST_APART = ATAN[14] - ATAN[15];
+
+    logic [19:0] angle_last;
+    logic [19:0] z_last;
+
+    always_comb begin
+        case (turn[ROTATIONS])
+            2'b00: angle_last = LAST_BOTH;
+            2'b10: angle_last = LAST_APART;
+            2'b01: angle_last = -LAST_APART;
+            default: angle_last = -LAST_BOTH;
+        endcase
+    end
+
+    assign z_last = z[ROTATIONS] + angle_last;
+
     always_ff @(posedge clk) begin
         env <= product[32:16];
-        phase <= z[ROTATIONS][19:4];
+        phase <= z_last[19:4];
     end
 
 endmodule
