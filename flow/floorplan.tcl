@@ -1,0 +1,379 @@
+# Floorplan
+
+source flow/common.tcl
+read_libraries
+read_verilog $netlist_file
+link_design piedmont
+read_constraints
+set block [ord::get_db_block]
+
+# Units and the instances that make them up
+set units {
+  front   {u_input u_cordic}
+  level   {u_level u_phase u_nco u_gate}
+  ahb     {u_ahb u_dp_regs}
+  tx_cap  {u_tx_capture}
+  obs_cap {u_obs_capture}
+  lane0   {g_lane[0].u_lane g_lane[0].u_edge}
+  lane1   {g_lane[1].u_lane g_lane[1].u_edge}
+  lane2   {g_lane[2].u_lane g_lane[2].u_edge}
+  lane3   {g_lane[3].u_lane g_lane[3].u_edge}
+}
+set lut_width 16.72
+set lut_height 42.0
+set capture_ram_width 8.36
+set capture_ram_height 33.6
+
+# Label every cell with its unit: named cells by path, the logic in front of them by its nearest register, since a flat netlist names only registers
+set db [ord::get_db]
+set queue {}
+dict for {unit prefixes} $units {
+  foreach prefix $prefixes {
+    foreach inst [insts_under $prefix] {
+      dict set unit_of $inst $unit
+      lappend queue $inst
+    }
+  }
+}
+while {[llength $queue] > 0} {
+  set next {}
+  foreach inst $queue {
+    set unit [dict get $unit_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[dict exists $unit_of $source] || [$master isBlock] ||
+            [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+          continue
+        }
+        dict set unit_of $source $unit
+        lappend next $source
+      }
+    }
+  }
+  set queue $next
+}
+
+# Cells that only feed others, such as output buffers, go with the cells that drive them
+foreach inst [dict keys $unit_of] {
+  lappend queue $inst
+}
+while {[llength $queue] > 0} {
+  set next {}
+  foreach inst $queue {
+    set unit [dict get $unit_of $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set sink [$load getInst]
+        set master [$sink getMaster]
+        if {![$load isInputSignal] || [dict exists $unit_of $sink] || [$master isBlock] ||
+            [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+          continue
+        }
+        dict set unit_of $sink $unit
+        lappend next $sink
+      }
+    }
+  }
+  set queue $next
+}
+
+# Measure cell area per unit, each flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+dict for {unit prefixes} $units {
+  dict set unit_area $unit 0.0
+}
+dict set unit_area other 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set twin [scan_master_name [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [$db findMaster $twin]
+    set area [expr {[to_um [$twin_master getWidth]] * [to_um [$twin_master getHeight]]}]
+  }
+  set unit [expr {[dict exists $unit_of $inst] ? [dict get $unit_of $inst] : "other"}]
+  dict set unit_area $unit [expr {[dict get $unit_area $unit] + $area}]
+  set cell_area [expr {$cell_area + $area}]
+}
+dict for {unit area} $unit_area {
+  puts [format "unit %-8s %9.1f um2" $unit $area]
+}
+puts [format "cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
+
+# Size the core at 54% utilization with a 1.6:1 outline
+set utilization 0.54
+set aspect 1.6
+set margin 2.16
+set row_height 0.27
+set site_width 0.054
+set core_area_target [expr {($cell_area + $macro_area) / $utilization}]
+set b [expr {(2.0 * $aspect - 2.0) * $margin}]
+set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area_target)) / (2.0 * $aspect)}]
+set rows [expr {2 * round($core_height / $row_height / 2.0)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area_target / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set x0 $margin
+set y0 $margin
+set x1 [expr {$margin + $core_width}]
+set y1 [expr {$margin + $core_height}]
+set y_centre [expr {$y0 + $rows / 2 * $row_height}]
+puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $rows \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Split west and east so that both halves have the same cell density
+set halo 1.08
+set lut_keepout [expr {4 * ($lut_width + $halo) * ($lut_height + $halo)}]
+set capture_keepout [expr {2 * ($capture_ram_width + $halo) * ($capture_ram_height + $halo)}]
+set lane_area 0.0
+foreach lane {lane0 lane1 lane2 lane3} {
+  set lane_area [expr {$lane_area + [dict get $unit_area $lane]}]
+}
+set core_area [expr {$core_width * $core_height}]
+set density [expr {$cell_area / ($core_area - $lut_keepout - $capture_keepout)}]
+set east_width [expr {($lane_area / $density + $lut_keepout) / $core_height}]
+set x_lanes [expr {$x1 - round($east_width / $site_width) * $site_width}]
+set quadrant_width [expr {($x1 - $x_lanes) / 2.0}]
+puts [format "free-area density %.3f, lanes take the east %.1f%%" $density [expr {100.0 * ($x1 - $x_lanes) / $core_width}]]
+
+proc snap {value} {
+  return [expr {$::x0 + round(($value - $::x0) / $::site_width) * $::site_width}]
+}
+
+# Place the macros and keep their halos free of rows
+proc place_ram {inst x y} {
+  $inst setOrient MY
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus FIRM
+  set keep [um $::halo]
+  odb::dbBox_create $inst $keep $keep $keep $keep
+  puts [format "macro %s at %.3f %.3f MY" [plain_name $inst] $x $y]
+}
+
+# Lanes 0 and 1 hold their LUT against the north edge and lanes 2 and 3 against the south edge, at the west side of the quadrant, so the pin face (west in N) looks east into the lane
+foreach lane {0 1 2 3} {
+  set x_quadrant [expr {$x_lanes + ($lane % 2) * $quadrant_width}]
+  set y_ram [expr {$lane < 2 ? $y1 - $lut_height : $y0}]
+  set inst [lindex [insts_under "g_lane\[$lane\].u_lane.u_lut.u_ram"] 0]
+  place_ram $inst [snap $x_quadrant] $y_ram
+  dict set quadrant $lane [list [snap $x_quadrant] [expr {$lane < 2 ? $y_centre : $y0}] \
+    [snap [expr {$x_quadrant + $quadrant_width}]] [expr {$lane < 2 ? $y1 : $y_centre}]]
+}
+place_ram [lindex [insts_under u_tx_capture.u_ram.u_ram] 0] $x0 [expr {$y1 - $capture_ram_height}]
+place_ram [lindex [insts_under u_obs_capture.u_ram.u_ram] 0] $x0 $y0
+
+# Lay out the west part: the capture SRAMs in the west corners, and between the SRAM column and the level column, from north to south, transmit capture, AHB, front and observation capture
+set level_width [expr {[dict get $unit_area level] / $density / $core_height}]
+set x_level [snap [expr {$x_lanes - $level_width}]]
+set x_column [snap [expr {$x0 + $capture_ram_width + $halo}]]
+set band_width [expr {$x_level - $x_column}]
+proc band_height {area} {
+  return [expr {max(2, round($area / $::density / $::band_width / $::row_height)) * $::row_height}]
+}
+set y_tx [expr {$y1 - [band_height [dict get $unit_area tx_cap]]}]
+set y_ahb [expr {$y_tx - [band_height [dict get $unit_area ahb]]}]
+set y_obs [expr {$y0 + [band_height [dict get $unit_area obs_cap]]}]
+set y_ram_top [expr {$y0 + $capture_ram_height + $halo}]
+set y_ram_bottom [expr {$y1 - $capture_ram_height - $halo}]
+
+set regions [dict create \
+  front   [list [list $x0 $y_ram_top $x_column $y_ram_bottom] [list $x_column $y_obs $x_level $y_ahb]] \
+  level   [list [list $x_level $y0 $x_lanes $y1]] \
+  ahb     [list [list $x_column $y_ahb $x_level $y_tx]] \
+  tx_cap  [list [list $x_column $y_tx $x_level $y1]] \
+  obs_cap [list [list $x_column $y0 $x_level $y_obs]]]
+foreach lane {0 1 2 3} {
+  dict set regions lane$lane [list [dict get $quadrant $lane]]
+}
+
+# Taps, with rows cut around the macros
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Pins by interface and side
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc lane_ports {lane} {
+  set names {}
+  for {set bit [expr {10 * $lane}]} {$bit < 10 * $lane + 10} {incr bit} {
+    lappend names "dtc_rise_code\[$bit\]" "dtc_fall_code\[$bit\]"
+  }
+  lappend names "dtc_rise_valid\[$lane\]" "dtc_fall_valid\[$lane\]"
+  return $names
+}
+
+set quarter [expr {$core_height / 4.0}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $y_ram_top $y_ram_bottom] -pin_names [ports {iq_*}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $x_column $x_level] \
+  -pin_names [ports {obs_* clk_obs rst_obs_n}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $x_column $x_lanes] -pin_names [ports {ahb_* hclk hresetn}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $x_lanes $x1] -pin_names [ports {scan_*}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$y_centre + $quarter}] $y1] \
+  -pin_names [concat [lane_ports 0] [ports {dtc_level*}]]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$y_centre + 1.0}] [expr {$y_centre + $quarter}]] -pin_names [lane_ports 1]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$y_centre - $quarter}] [expr {$y_centre - 1.0}]] \
+  -pin_names [concat [lane_ports 3] [ports rst_dp_n]]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $y0 [expr {$y_centre - $quarter}]] -pin_names [lane_ports 2]
+
+# The clock trunk starts at the middle of the east edge
+place_pin -pin_name clk_dp -layer M4 -location [list $die_width $y_centre] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# Cells of no unit, such as the clock muxes and reset synchronizers, join the region nearest to their port
+proc box_distance {box x y} {
+  lassign $box left bottom right top
+  set dx [expr {max($left - $x, 0, $x - $right)}]
+  set dy [expr {max($bottom - $y, 0, $y - $top)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[dict exists $unit_of $inst] || [$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set unit level
+  set best {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      set x [to_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+      set y [to_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+      dict for {name boxes} $regions {
+        foreach box $boxes {
+          set distance [box_distance $box $x $y]
+          if {$best eq {} || $distance < $best} {
+            set best $distance
+            set unit $name
+          }
+        }
+      }
+    }
+  }
+  dict set unit_of $inst $unit
+}
+
+# Regions guide global placement; each holds its own unit
+set region_report [open $report_dir/floorplan.txt w]
+puts $region_report [format "die %.3f %.3f core %.3f %.3f %.3f %.3f" $die_width $die_height $x0 $y0 $x1 $y1]
+dict for {unit boxes} $regions {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region [um $left] [um $bottom] [um $right] [um $top]
+    set box_area [expr {$box_area + ($right - $left) * ($top - $bottom)}]
+    puts $region_report [format "region %s %.3f %.3f %.3f %.3f" $unit $left $bottom $right $top]
+  }
+  set members 0
+  dict for {inst label} $unit_of {
+    if {$label eq $unit && ![[$inst getMaster] isBlock] && ![string match u_gate.u_gate_* [plain_name $inst]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "region %-8s %5d cells, %8.1f um2 of cells in %8.1f um2" $unit $members [dict get $unit_area $unit] $box_area]
+}
+
+# Regional clock gates at their trunk taps, on the centre line
+proc centre_x {box} {
+  return [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+}
+
+proc place_gate {gate x above} {
+  set block [ord::get_db_block]
+  set inst {}
+  foreach candidate [insts_under u_gate.u_gate_$gate] {
+    if {[string match ICG* [[$candidate getMaster] getName]]} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq {}} {
+    error "no clock gate cell under u_gate.u_gate_$gate"
+  }
+  set y [expr {$above ? $::y_centre : $::y_centre - $::row_height}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == [um $y]} {
+      set orient [$row getOrient]
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  set left [um [snap $x]]
+
+  # Step east past taps or other gates already in the row
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} {
+        continue
+      }
+      set bbox [$other getBBox]
+      if {[$bbox yMin] < [um [expr {$y + $::row_height}]] && [$bbox yMax] > [um $y] &&
+          [$bbox xMin] < $left + $width && [$bbox xMax] > $left} {
+        set left [um [snap [to_um [$bbox xMax]]]]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $left [um $y]
+  $inst setPlacementStatus FIRM
+  puts $::region_report [format "tap %s %.3f %.3f" $gate [to_um $left] $y]
+  puts [format "gate %-8s at %.3f %.3f" $gate [to_um $left] $y]
+}
+
+place_gate capture [expr {$x_column + 1.0}] 1
+place_gate front [centre_x [lindex [dict get $regions front] 1]] 1
+place_gate level [centre_x [lindex [dict get $regions level] 0]] 0
+foreach lane {0 1 2 3} {
+  lassign [dict get $quadrant $lane] left bottom right top
+  set logic_left [expr {$left + $lut_width + $halo}]
+  place_gate lane$lane [expr {($logic_left + $right) / 2.0}] [expr {$lane < 2}]
+}
+puts $region_report [format "tap always_on %.3f %.3f" [expr {($x0 + $x_column) / 2.0}] $y_centre]
+puts $region_report [format "tap root %.3f %.3f" $x1 $y_centre]
+close $region_report
+
+save_stage floorplan
