@@ -144,6 +144,13 @@ deliver. It is non-zero only when the dwell holds a level that ``v`` has left,
 and the saturation bounds it, so ``fb`` lies within ``+-3 * 2^16`` and ``v``
 within 20 bits.
 
+Note that the loop state is bounded but the shaping is not unconditionally
+stable. With ``dwell_min`` of 3 or more and a full-swing envelope that
+changes within a few tens of samples, the error terms sit at their
+saturation, the level swings between 0 and 7, and the accumulated error grows
+without bound. The reference model reproduces this, and it stands as an open
+limit of the level loop. Keep ``dwell_min`` at 2 or less for such signals.
+
 The selector passes on, for every sample: ``new_level``, ``fb``, the valid
 flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.
 ``env_prev`` is the envelope of the previous sample if that sample was valid,
@@ -225,7 +232,10 @@ All phase arithmetic is modulo ``2^16``.
 2. Rise target ``rho = theta - (width >> 1)``; the fall target is
    ``rho + width``.
 3. Output state at the slot's start:
-   ``h = ((phi[k] - rho) mod 2^16) < width``, and ``hv = h & valid``.
+   ``h = ((phi[k] - rho) mod 2^16) < width``. The slot's start state is
+   ``hv = h & valid & (k > 0 | previous_valid)``, where ``previous_valid`` is
+   the valid flag of the previous sample. The first slot after an invalid
+   sample therefore starts low, which is where the output is.
 4. Distances to the next rise and fall strictly after the slot's start
    (17 bits, 1 to 65536): ``dr = ((rho - phi[k] - 1) mod 2^16) + 1`` and
    ``df = ((rho + width - phi[k] - 1) mod 2^16) + 1``.
@@ -267,15 +277,18 @@ width and phase do between slots. The slot's flags and codes are:
    * - 1
      - 0
      - 0
-     - ``cr`` if ``dr < df`` and ``cf < 1024``, else none
-     - ``cf`` under the same condition
+     - ``cr`` if ``dr < df`` and ``cr < 1024``, else none
+     - ``min(cf, 1023)`` under the same condition
    * - 1
      - 1
      - 1
-     - ``cr`` if ``df < dr`` and ``cr < 1024``, else none
+     - ``min(cr, 1023)`` if ``df < dr`` and ``cf < 1024``, else none
      - ``cf`` under the same condition
 
-A code without its flag is 0. The rise of a slot with ``hv = 0, hn = 1`` is
+A code without its flag is 0. In a slot that starts and ends in the same
+state, the second edge is held to code 1023 because the reciprocal is rounded:
+an edge in the last phase step of a slot can give code 1024, and the pulse
+must not be lost for it. The rise of a slot with ``hv = 0, hn = 1`` is
 forced into the slot at code 1023 at most, and so is the fall of a slot with
 ``hv = 1, hn = 0``. This gives three properties:
 
