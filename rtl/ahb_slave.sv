@@ -267,7 +267,9 @@ module ahb_slave (
         capture_high <= haddr[2];
       end
 
-      if (accept && dp_access) begin
+      // Take the request address on every address phase to keep the decode
+      // out of its path. No handshake is in flight while a new one can start.
+      if (take) begin
         req_kind <= !hwrite ? KIND_READ : at_lut ? KIND_LUT : KIND_WRITE;
         req_addr <= at_lut ? haddr[10:3] : {3'd0, haddr[6:2]};
       end
@@ -277,17 +279,14 @@ module ahb_slave (
         req_toggle <= ~req_toggle;
       end
 
-      // Read data
-      if (accept && !hwrite && at_id) begin
-        hrdata <= BLOCK_ID;
-      end else if (accept && !hwrite && at_status) begin
-        hrdata <= status_next;
-      end else if (accept && !hwrite && at_arm) begin
-        hrdata <= '0;
-      end else if (state == STATE_CAPTURE) begin
+      // Read data. A zero-wait read loads its value on every address phase,
+      // whatever the decode, to keep the address-to-data path short.
+      if (state == STATE_CAPTURE) begin
         hrdata <= capture_obs ? (capture_high ? obs_read_data[63:32] : obs_read_data[31:0]) : (capture_high ? tx_read_data[63:32] : tx_read_data[31:0]);
       end else if (dp_answer && !ack_error && req_kind == KIND_READ) begin
         hrdata <= dp_read_data;
+      end else if (take) begin
+        hrdata <= at_id ? BLOCK_ID : at_status ? status_next : 32'd0;
       end
     end
   end

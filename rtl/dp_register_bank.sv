@@ -17,7 +17,7 @@ module dp_register_bank #(
   output logic         ack_error,
   output logic [31:0]  read_data,
   output logic         lut_open,
-  output logic         lut_write,
+  output logic [3:0]   lut_write,
   output logic [7:0]   lut_addr,
   output logic [63:0]  lut_wdata,
   output logic [3:0]   dwell_min,
@@ -42,6 +42,8 @@ module dp_register_bank #(
   logic        request;
   logic        refused;
   logic        write_go;
+  logic [15:0] write_decode;
+  logic [15:0] write_select;
   logic        read_go;
   logic        fail_go;
   logic        enable_bank;
@@ -72,19 +74,34 @@ module dp_register_bank #(
       read_go <= 1'b0;
       fail_go <= 1'b0;
       lut_open <= 1'b0;
-      lut_write <= 1'b0;
+      lut_write <= '0;
+      write_select <= '0;
     end else begin
       req_seen <= req_sync;
       write_go <= request & (req_kind == KIND_WRITE) & ~refused;
       lut_open <= request & (req_kind == KIND_LUT) & ~refused;
       read_go <= request & (req_kind == KIND_READ);
       fail_go <= request & refused;
-      lut_write <= lut_open;
-      if (write_go | read_go | fail_go | lut_write) begin
+      lut_write <= {4{lut_open}};
+      write_select <= write_decode & {16{request & (req_kind == KIND_WRITE) & ~refused}};
+      if (write_go | read_go | fail_go | lut_write[0]) begin
         ack_toggle <= ~ack_toggle;
         ack_error <= fail_go;
       end
     end
+  end
+
+  // Decode the register write a cycle ahead, so that each register has its own select flop
+  always_comb begin
+    write_decode = '0;
+    case (req_addr[4:0])
+      INDEX_DWELL: write_decode[0] = 1'b1;
+      INDEX_FCW: write_decode[1] = 1'b1;
+      INDEX_RECIP: write_decode[2] = 1'b1;
+      5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15: write_decode[3 + int'(req_addr[2:0])] = 1'b1;
+      5'd16, 5'd17, 5'd18, 5'd19, 5'd20: write_decode[11 + int'(req_addr[2:0])] = 1'b1;
+      default: write_decode = '0;
+    endcase
   end
 
   // Open the bank gate for one write edge, and for every edge in reset
@@ -105,14 +122,14 @@ module dp_register_bank #(
       dwell_min <= 4'd2;
       fcw <= '0;
       recip <= '0;
-    end else if (write_go) begin
-      if (req_addr[4:0] == INDEX_DWELL) begin
+    end else begin
+      if (write_select[0]) begin
         dwell_min <= req_wdata[3:0];
       end
-      if (req_addr[4:0] == INDEX_FCW) begin
+      if (write_select[1]) begin
         fcw <= req_wdata;
       end
-      if (req_addr[4:0] == INDEX_RECIP) begin
+      if (write_select[2]) begin
         recip <= req_wdata[15:0];
       end
     end
@@ -124,7 +141,7 @@ module dp_register_bank #(
     always_ff @(posedge gclk_bank) begin
       if (rst) begin
         value <= 16'h4000;
-      end else if (write_go && req_addr[4:0] == 5'(8 + level)) begin
+      end else if (write_select[3 + level]) begin
         value <= req_wdata[15:0];
       end
     end
@@ -142,7 +159,7 @@ module dp_register_bank #(
         if (rst) begin
           width_coef <= '0;
           phase_coef <= '0;
-        end else if (write_go && req_addr[4:0] == 5'(15 + tap)) begin
+        end else if (write_select[10 + tap]) begin
           width_coef <= req_wdata[15:0];
           phase_coef <= req_wdata[31:16];
         end

@@ -19,23 +19,28 @@ module gating_ctrl (
   localparam logic [6:0] DRAIN_CYCLES = 7'd64;
 
   logic [6:0] drain_count;
+  logic       draining;
   logic       enable_front;
   logic       enable_level;
   logic [3:0] enable_lane;
   logic       enable_capture;
 
-  // Count the drain after the transmit window closes
+  // Count the drain after the transmit window closes.
+  // draining mirrors a non-zero count in its own flop to keep the enables short.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_count <= '0;
+      draining <= 1'b0;
     end else if (s_tx_on) begin
       drain_count <= DRAIN_CYCLES;
-    end else if (drain_count != '0) begin
+      draining <= 1'b1;
+    end else if (draining) begin
       drain_count <= drain_count - 7'd1;
+      draining <= drain_count != 7'd1;
     end
   end
 
-  assign tx_active = s_tx_on | (drain_count != '0);
+  assign tx_active = s_tx_on | draining;
 
   // Register the status copy that hclk synchronizes
   always_ff @(posedge clk) begin

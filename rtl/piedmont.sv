@@ -102,7 +102,7 @@ module piedmont #(
   logic         ack_error;
   logic [31:0]  dp_read_data;
   logic         lut_open;
-  logic         lut_write;
+  logic [3:0]   lut_write;
   logic [7:0]   lut_addr;
   logic [63:0]  lut_wdata;
   logic [3:0]   dwell_min;
@@ -249,7 +249,7 @@ module piedmont #(
       .pcoef     (pcoef),
       .width_out (width_all[16*k +: 16]),
       .width_all (width_all),
-      .lut_write (lut_write),
+      .lut_write (lut_write[k]),
       .lut_addr  (lut_addr),
       .lut_wdata (lut_wdata),
       .scan_mode (scan_mode),
