@@ -1,0 +1,495 @@
+Piedmont-RFPWM floorplan
+========================
+
+The block is one flat level in ASAP7, placed on a die 1.6 times as wide as
+it is high. Samples enter on the west edge and frames leave on the east edge,
+so the data flows from west to east: the front end (input register and
+CORDIC) and the bus logic fill the west part, the level column stands against
+the lanes, and the four slot lanes with their LUT SRAMs fill the east part as
+four quadrants. The ``clk_dp`` trunk runs along the die's horizontal centre
+line from the east edge, between the north and the south lanes.
+
+The layout scripts are in ``flow/``, one per stage. Each stage reads the
+database of the stage before it and writes ``build/piedmont/STAGE.odb`` and
+``STAGE.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Contents
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - outline, regions, SRAMs, taps, pins, regional clock gates
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - power grid
+   * - ``scan_swap``
+     - ``flow/scan_swap.tcl``
+     - every flop with a scan twin becomes a scan flop
+   * - ``global_place``
+     - ``flow/global_place.tcl``
+     - global placement, first within the regions, then timing-driven
+   * - ``scan_stitch``
+     - ``flow/scan_stitch.tcl``
+     - 16 chains, stitched by location
+   * - ``detail_place``
+     - ``flow/detail_place.tcl``
+     - port buffers, repair of slew and load, legal placement
+   * - (report)
+     - ``flow/report_placed.tcl``
+     - timing at SS with the planned latencies, density map
+
+The figures below are those of the netlist synthesized from the RTL with
+``DPD_DEPTH`` = 3. The floorplan script computes every size from the netlist
+in hand and writes the outline, regions and taps to
+``build/piedmont/reports/floorplan.txt``, so they move a little with the RTL.
+
+Outline
+-------
+
+The core is sized so that the standard cells and the SRAMs fill 54% of it.
+Each flop is counted at the area of its scan twin, since the swap comes after
+the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells, scan flops counted
+     - 6,902.9 um2
+   * - SRAMs (4 x 16.72 x 42.0, 2 x 8.36 x 33.6)
+     - 3,370.8 um2
+   * - Core area needed at 54%
+     - 19,025 um2
+   * - Core
+     - 176.148 x 108.000 um (400 rows of 0.27 um)
+   * - Margin from core to die
+     - 2.16 um on each side
+   * - Die
+     - 180.468 x 112.320 um, 1.607 to 1
+
+The height is solved from the area and the 1.6:1 outline of the die, rounded
+to an even number of rows so that the centre line falls on a row boundary,
+and the width is then rounded to whole sites (0.054 um).
+
+The east part is as wide as the lanes need at the same cell density as the
+west part. The cell density over the core less the SRAM keep-outs is 0.451,
+so the lanes' 5,419.8 um2 of cells need 12,017 um2, and with the four LUT
+keep-outs (3,067 um2) they take the east 79.3% of the core width. The level
+unit is smaller than its first estimate, which moves the split east of 70%.
+
+Regions
+-------
+
+Each unit is placed in its own region. A flat netlist names only the
+registers and the cells of kept modules by path, so the script also gives
+each unnamed cell the unit of the nearest register that it feeds, and a cell
+that only feeds others (an output buffer, say) the unit of its driver. Cells
+of no unit, such as the clock muxes and reset synchronizers, join the region
+nearest to their port. Regions are sized from their unit's area at the
+common density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box (um, from the die origin)
+     - Cells (um2)
+   * - front
+     - ``u_input``, ``u_cordic``
+     - 2.16-11.61 x 36.84-75.48 and 11.61-30.83 x 6.75-69.93
+     - 699.8
+   * - level
+     - ``u_level``, ``u_phase``, ``u_nco``, ``u_gate``
+     - 30.83-38.66 x 2.16-110.16
+     - 381.2
+   * - ahb
+     - ``u_ahb``, ``u_dp_regs``
+     - 11.61-30.83 x 69.93-107.19
+     - 323.7
+   * - tx_cap
+     - ``u_tx_capture``
+     - 11.61-30.83 x 107.19-110.16
+     - 26.2
+   * - obs_cap
+     - ``u_obs_capture``
+     - 11.61-30.83 x 2.16-6.75
+     - 40.5
+   * - lane0, lane1
+     - ``g_lane[k].u_lane``, ``g_lane[k].u_edge``
+     - north quadrants, 38.66-108.49 and 108.49-178.31 x 56.16-110.16
+     - 1,387.5 and 1,350.2
+   * - lane2, lane3
+     - as above
+     - south quadrants, same columns, 2.16-56.16
+     - 1,348.7 and 1,333.4
+
+Note that the placer closes every region that holds cells to all other cells.
+The regions therefore guide only the first pass of global placement. They are
+then removed, so that the timing-driven pass, repair and the clock tree can
+put buffers anywhere, and cells stay near the places that the regions gave
+them.
+
+SRAMs
+-----
+
+Every SRAM has all its signal pins on its west face on M4. Each is placed in
+orientation FN (``MY``), which turns that face east, toward its logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Lower left (um)
+   * - ``g_lane[0].u_lane.u_lut.u_ram``
+     - west side of lane 0, against the north core edge
+     - 38.664, 68.160
+   * - ``g_lane[1].u_lane.u_lut.u_ram``
+     - west side of lane 1, against the north core edge
+     - 108.486, 68.160
+   * - ``g_lane[2].u_lane.u_lut.u_ram``
+     - west side of lane 2, against the south core edge
+     - 38.664, 2.160
+   * - ``g_lane[3].u_lane.u_lut.u_ram``
+     - west side of lane 3, against the south core edge
+     - 108.486, 2.160
+   * - ``u_tx_capture.u_ram.u_ram``
+     - north-west corner
+     - 2.160, 76.560
+   * - ``u_obs_capture.u_ram.u_ram``
+     - south-west corner
+     - 2.160, 2.160
+
+Each SRAM has a halo of 1.08 um (four rows, twenty sites) on every side, and
+the rows are cut back by the same amount, so no cell blocks the M4 pins. The
+SRAM pins need about five hold buffers an input. A LUT has 74 inputs besides
+its clock, so it needs about 370 ``BUFx2`` cells (27 um2), which fill about a
+fifth of a 3 um strip along its 42 um pin face. The lane's own region holds
+that strip, so no wider channel is needed. The SRAMs lie flush with the core
+edges, so no row beside them is shorter than the 14 um that a tap needs. The
+north and south LUTs of one column leave a gap of 24 um around the centre
+line for the trunk and the lanes' crossing wires.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Stretch (um)
+   * - ``iq_*``
+     - west
+     - 36.84-75.48, between the capture SRAMs
+   * - ``obs_*``, ``clk_obs``, ``rst_obs_n``
+     - south
+     - 11.61-30.83, under the observation capture
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - north
+     - 11.61-38.66, over the AHB region
+   * - ``scan_*``
+     - north
+     - 38.66-178.31, over the lanes
+   * - lane 0 frame bits and ``dtc_level``
+     - east
+     - upper quarter of the core
+   * - lane 1 frame bits
+     - east
+     - second quarter, above the centre line
+   * - ``clk_dp``
+     - east
+     - at the centre line, 56.16
+   * - lane 3 frame bits and ``rst_dp_n``
+     - east
+     - third quarter, below the centre line
+   * - lane 2 frame bits
+     - east
+     - lower quarter
+
+Lane ``k``'s frame bits are ``dtc_rise_code[10k+9:10k]``,
+``dtc_fall_code[10k+9:10k]``, ``dtc_rise_valid[k]`` and ``dtc_fall_valid[k]``.
+Horizontal pins are on M4 and vertical pins on M5.
+
+Clock trunk plan
+----------------
+
+The ``clk_dp`` port, its clock mux and the root buffer sit at the middle of
+the east edge. From there the trunk runs west along the centre line
+(y = 56.16 um) on M6, which is horizontal in this kit, 0.16 um wide with
+double spacing. M7 carries only the vertical drops from the trunk to the
+gates. The power grid leaves the trunk a channel: the M6 straps are offset so
+that the centre line falls in the middle of the 4.7 um gap between two strap
+pairs.
+
+Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx1`` cell)
+that the floorplan fixes at its tap, on the row just above or just below the
+centre line. The always-on leaves (input register, gating controller,
+handshake receivers, bank gate) hang on an ungated trunk buffer at the west
+end. The tap positions and latency budgets at SS are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Gate
+     - Position x, y (um)
+     - Port to tap (ps)
+     - Port to leaf (ps)
+   * - lane1
+     - ``u_gate.u_gate_lane1``
+     - 152.28, 56.16
+     - 120
+     - 260
+   * - lane3
+     - ``u_gate.u_gate_lane3``
+     - 152.28, 55.89
+     - 120
+     - 260
+   * - lane0
+     - ``u_gate.u_gate_lane0``
+     - 82.46, 56.16
+     - 120
+     - 260
+   * - lane2
+     - ``u_gate.u_gate_lane2``
+     - 82.46, 55.89
+     - 120
+     - 260
+   * - level
+     - ``u_gate.u_gate_level``
+     - 34.78, 55.89
+     - 120
+     - 260
+   * - front
+     - ``u_gate.u_gate_front``
+     - 21.22, 56.16
+     - 120
+     - 260
+   * - capture
+     - ``u_gate.u_gate_capture``
+     - 12.64, 56.16
+     - 120
+     - 260
+   * - always-on
+     - none (trunk buffer)
+     - 6.89, 56.16
+     - 120
+     - 260
+
+A lane's tap lies at the middle of the lane's logic, east of its LUT. The
+front and level taps lie in their regions, the capture tap at the west end of
+the band that holds the transmit capture, and the capture drop runs north to
+it on M7. The SRAM clock pins are leaves of their lane's or capture's gated
+tree, at 260 ps like the flops.
+
+The budget of 120 ps to every tap is made up of the clock mux and the root
+buffer (about 45 ps), two trunk repeaters (about 50 ps) and the trunk wire.
+The trunk is at most 172 um long; at 0.16 um width it has about 410 ohm and
+40 fF, or about 6 ps of wire delay end to end, so the trunk's spread comes
+from its buffers, not its wire. The lane1 and lane3 taps are 26 um from the
+root and get delay cells to meet the same 120 ps as the far taps. From a tap
+to its leaves, the gate takes about 40 ps and a regional tree of two or three
+buffer levels the remaining 100 ps.
+
+The requirement accepts a routed tap within 30 ps of its budget, but tap and
+leaf errors add. The plan therefore holds every tap within 10 ps of 120 ps
+and builds each region's tree to the leaf budget of 260 ps, not to a fixed
+depth below its gate, so the region's tree absorbs its tap's error. Every
+leaf must lie within 30 ps of 260 ps, which keeps the skew across all regions
+under 60 ps against the limit of 80 ps, and the port registers (the input
+register and the four frame registers) within 15 ps of 260 ps, against the
+sign-off bound of 5% of the period (40.7 ps) from their mean arrival. The
+insertion delay of 260 ps leaves 90 ps under the limit of 350 ps.
+
+The gate enables launch from ordinary leaf flops at 260 ps into gates clocked
+at 120 ps, so each enable path gives up 140 ps of its period. The placed
+timing report holds the gates' clock pins at 120 ps and every other clock pin
+of ``clk_dp`` at 260 ps, so that the gating checks see this loss before the
+tree is built.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Purpose
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54 (one pair)
+     - cell supply
+   * - M5
+     - vertical straps, VDD and VSS
+     - 0.12
+     - 5.4
+     - joins the rails; over the SRAMs 2.7, to their M4 pins
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4, offset 2.364
+     - joins M5; keeps the trunk channel free
+   * - M7
+     - vertical straps under each M9 strap
+     - 0.544
+     - 21.6
+     - joins M6 to M8, which both run horizontally
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 21.6
+     - block supply pins
+   * - M9
+     - vertical straps
+     - 1.6
+     - 21.6
+     - block supply pins, where the supply is fed
+
+The vias between M6 and M7 are cut at a pitch of 0.078 um and those from M7
+to M9 at 0.114 um, because the default arrays break the via spacing rules
+there. The platform's layer values give M8 and M9 no resistance, so the flow
+gives them the extraction rules' values (8.4e-3 and 8.9e-3) for its own
+analysis.
+
+The limit is 2.5% of 0.63 V, or 15.8 mV, on each rail. The drop is estimated
+layer by layer for about 30 mW of cells, with the densest bins at 1.35 times
+the mean density (3.4 uA per um2), and the SRAMs at their stated 3.0 mW and
+1.2 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Drop (mV)
+   * - M1 and M2 rail between two M5 straps
+     - 0.1
+   * - M5 strap between two M6 straps
+     - 0.3
+   * - M6 strap between two M7 straps
+     - 1.4
+   * - M7 strap between two M8 straps
+     - 3.2
+   * - M6 strap carrying a LUT's 4.8 mA to the nearest M7 straps
+     - about 6
+   * - Worst path, LUT corner
+     - about 10 (1.6%)
+
+These are estimates that rest on the SRAMs' stated power. The sign-off IR
+check, fed at the M9 straps, gives the figure that counts.
+
+Scan
+----
+
+After the power grid, every flop that has a scan twin is swapped in place for
+it (``DFFHQNx1`` to ``SDFHx1`` and so on), keeping its name, region, data,
+clock and output. The reset synchronizers' flops have an asynchronous reset
+and no scan twin, so they stay as they are (14 flops). Each scan flop's SE
+pin joins ``scan_en``, and its SI pin is held on its own output until the
+chains are stitched.
+
+After global placement the flops are stitched by location into 16 chains.
+The script traces each flop's clock pin back through gates and muxes to one
+of ``clk_dp``, ``clk_obs`` and ``hclk``, and keeps every chain in one domain.
+Each domain gets as many chains as it needs for 600 flops at most, and the
+rest go to the domain with the longest chains. Within a domain the flops are
+cut into vertical strips of equal count, and each chain runs through its
+strip as a snake from north to south in bands of 5.4 um. The chains are
+matched to ``scan_in[i]`` and ``scan_out[i]`` from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains
+     - Flops per chain
+   * - ``clk_dp``
+     - 6,274
+     - 14
+     - 448 or 449
+   * - ``hclk``
+     - 142
+     - 1
+     - 142
+   * - ``clk_obs``
+     - 93
+     - 1
+     - 93
+
+A chain never ends on a synchronizer's first stage: a flop whose data come
+from a flop of another domain, or from a reset synchronizer, is moved off the
+end of its chain. A scan flop has only QN and shifts in the complement of SI,
+so every flop of a chain inverts, and a chain of odd length delivers the
+complement of its input at ``scan_out``. The stitch writes each chain in
+order, with its domain, length and polarity, to
+``build/piedmont/reports/scan_chains.txt`` for the scan shift simulation. In
+the detailed placement stage, ``scan_en`` gets its buffer tree from repair,
+which must be told to buffer a port under case analysis.
+
+Placement
+---------
+
+Global placement runs twice. The first pass holds each unit in its region at
+a target density of 0.55. The regions are then removed, and a timing-driven
+pass goes on from those places, which sizes and buffers the high-fanout nets
+of the multipliers. Detailed placement then buffers the ports, repairs slew,
+load and fanout, legalizes and improves the placement.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a placed DEF and fails unless all of
+the following hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Target
+   * - outline
+     - die aspect 1.6 to within 0.02
+   * - utilization
+     - cells and SRAMs over the core between 54% and 60%, which leaves ten
+       points below 70% for the clock tree and hold buffers
+   * - keepouts
+     - every SRAM inside the core with a halo of at least 1.08 um on every
+       side, no cell in a halo, no SRAMs overlapping
+   * - macro_orientation
+     - every SRAM in FN, the LUTs of lanes 0 and 1 on the north edge and of
+       lanes 2 and 3 on the south edge, the capture SRAMs in the west corners
+   * - pin_sides
+     - every signal port on its side as in the pin table, ``clk_dp`` at the
+       middle of the east edge
+   * - clock_gates
+     - the seven regional gates fixed within one row of the centre line
+   * - trunk_channel
+     - no M6 supply shape within 0.5 um of the centre line
+   * - scan_chains
+     - 16 chains traced from ``scan_in`` to ``scan_out``, each in one domain,
+       at most 600 flops, not ending on a synchronizer's first stage, every
+       scan flop in one chain, no plain flop but the reset synchronizers, and
+       every SE pin on ``scan_en``
+   * - routing_layers
+     - every ``set_routing_layers`` in ``flow/`` within M1 to M7
+
+Run it with the DEF in ``DEF`` (and the folder of flow scripts in
+``FLOW_DIR``, default ``flow``):
+
+.. code-block:: sh
+
+   DEF=build/piedmont/detail_place.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+``tests/cases/floorplan_bad.def`` breaks six of the rules, and
+``tests/cases/floorplan_bad_layers.tcl`` sets a routing layer above M7. Run
+against them, the check must exit 1 and report each line of
+``tests/cases/floorplan_bad.expect``.
