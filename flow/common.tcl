@@ -35,7 +35,8 @@ proc read_libraries {} {
 proc read_constraints {} {
   read_sdc $::sdc_file
 
-  # Weak cells and the sub-unit drives stay out of repair; scan flops and clock gates are placed only by the flow
+  # Weak cells and the sub-unit drives stay out of repair; scan flops and clock gates are
+  # placed only by the flow
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
   source $::platform_dir/setRC.tcl
   # The platform gives M8 and M9 no resistance, which the grid analysis needs

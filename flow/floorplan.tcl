@@ -24,7 +24,8 @@ set lut_height 42.0
 set capture_ram_width 8.36
 set capture_ram_height 33.6
 
-# Label every cell with its unit: named cells by path, the logic in front of them by its nearest register, since a flat netlist names only registers
+# Label every cell with its unit: named cells by path, the logic in front of them by its
+# nearest register, since a flat netlist names only registers
 set db [ord::get_db]
 set queue {}
 dict for {unit prefixes} $units {
@@ -175,7 +176,9 @@ proc place_ram {inst x y} {
   puts [format "macro %s at %.3f %.3f MY" [plain_name $inst] $x $y]
 }
 
-# Lanes 0 and 1 hold their LUT against the north edge and lanes 2 and 3 against the south edge, at the west side of the quadrant, so the pin face (west in N) looks east into the lane
+# Lanes 0 and 1 hold their LUT against the north edge and lanes 2 and 3 against the south
+# edge, at the west side of the quadrant, so the pin face (west in N) looks east into the
+# lane
 foreach lane {0 1 2 3} {
   set x_quadrant [expr {$x_lanes + ($lane % 2) * $quadrant_width}]
   set y_ram [expr {$lane < 2 ? $y1 - $lut_height : $y0}]
@@ -187,7 +190,9 @@ foreach lane {0 1 2 3} {
 place_ram [lindex [insts_under u_tx_capture.u_ram.u_ram] 0] $x0 [expr {$y1 - $capture_ram_height}]
 place_ram [lindex [insts_under u_obs_capture.u_ram.u_ram] 0] $x0 $y0
 
-# Lay out the west part: the capture SRAMs in the west corners, and between the SRAM column and the level column, from north to south, transmit capture, AHB, front and observation capture
+# Lay out the west part: the capture SRAMs in the west corners, and between the SRAM column
+# and the level column, from north to south, transmit capture, AHB, front and observation
+# capture
 set level_width [expr {[dict get $unit_area level] / $density / $core_height}]
 set x_level [snap [expr {$x_lanes - $level_width}]]
 set x_column [snap [expr {$x0 + $capture_ram_width + $halo}]]
@@ -255,7 +260,8 @@ set_io_pin_constraint -region [format "right:%.2f-%.2f" $y0 [expr {$y_centre - $
 place_pin -pin_name clk_dp -layer M4 -location [list $die_width $y_centre] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
-# Cells of no unit, such as the clock muxes and reset synchronizers, join the region nearest to their port
+# Cells of no unit, such as the clock muxes and reset synchronizers, join the region nearest
+# to their port
 proc box_distance {box x y} {
   lassign $box left bottom right top
   set dx [expr {max($left - $x, 0, $x - $right)}]

@@ -10,7 +10,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Keep the M6 straps off the clock trunk: the centre line falls in the middle of the gap between two strap pairs
+# Keep the M6 straps off the clock trunk: the centre line falls in the middle of the gap
+# between two strap pairs
 set core [$block getCoreArea]
 set half_height [expr {[to_um [expr {[$core yMax] - [$core yMin]}]] / 2.0}]
 set m6_pitch 5.4

@@ -82,7 +82,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Mark the first stage of each synchronizer: a flop fed by a flop of another domain, or by one with no scan twin
+# Mark the first stage of each synchronizer: a flop fed by a flop of another domain, or by
+# one with no scan twin
 set first_stages 0
 foreach flop $flops {
   set crossing($flop) 0
@@ -130,7 +131,8 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cut each domain into vertical strips of equal count, and run each chain as a snake from north to south
+# Cut each domain into vertical strips of equal count, and run each chain as a snake from
+# north to south
 set band [um 5.4]
 set all_chains {}
 foreach clock $functional_clocks {
