@@ -173,6 +173,12 @@ proc place_ram {inst x y} {
   $inst setPlacementStatus FIRM
   set keep [um $::halo]
   odb::dbBox_create $inst $keep $keep $keep $keep
+
+  # Block the halo as a placement blockage as well as by the cut rows
+  set box [$inst getBBox]
+  create_blockage -inst [$inst getName] -region [list \
+    [expr {max($::x0, [to_um [$box xMin]] - $::halo)}] [expr {max($::y0, [to_um [$box yMin]] - $::halo)}] \
+    [expr {min($::x1, [to_um [$box xMax]] + $::halo)}] [expr {min($::y1, [to_um [$box yMax]] + $::halo)}]]
   puts [format "macro %s at %.3f %.3f MY" [plain_name $inst] $x $y]
 }
 
