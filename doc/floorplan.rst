@@ -165,8 +165,10 @@ orientation FN (``MY``), which turns that face east, toward its logic.
      - south-west corner
      - 2.160, 2.160
 
-Each SRAM has a halo of 1.08 um (four rows, twenty sites) on every side, and
-the rows are cut back by the same amount, so no cell blocks the M4 pins. The
+Each SRAM has a halo of 1.08 um (four rows, twenty sites) on every side. The
+rows are cut back by the same amount and a placement blockage covers the
+halo, so no cell blocks the M4 pins. Global placement still lets some cells
+into the halos, and detailed placement moves them out. The
 SRAM pins need about five hold buffers an input. A LUT has 74 inputs besides
 its clock, so it needs about 370 ``BUFx2`` cells (27 um2), which fill about a
 fifth of a 3 um strip along its 42 um pin face. The lane's own region holds
@@ -448,8 +450,8 @@ load and fanout, legalizes and improves the placement.
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.tcl`` reads a placed DEF and fails unless all of
-the following hold:
+``scripts/check_floorplan.tcl`` reads the DEF of the legal placement
+(``detail_place``) and fails unless all of the following hold:
 
 .. list-table::
    :header-rows: 1
