@@ -1,0 +1,37 @@
+# Synthesis, layout and equivalence commands
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# Tool releases count as stage inputs, so a new release reruns every stage
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -n 1; $(LAYOUT_TOOL) -version 2>&1 | head -n 1; $(EQUIV_TOOL) --version 2>&1 | head -n 1)
+
+# Slow corner Liberty, macros last: RVT and LVT for synthesis, and SLVT too
+# for the layout netlists, where repair may use it
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+vt_liberty = $(foreach vt,$(1), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LIBERTY := $(call vt_liberty,RVT LVT) $(MACRO_LIBERTY)
+EQUIV_LIBERTY := $(call vt_liberty,RVT LVT SLVT) $(MACRO_LIBERTY)
+export LIBERTY EQUIV_LIBERTY
+
+# Synthesis into folder $(1), log $(2)
+define run_synthesis
+$(SYNTH_TOOL) --run-record $(1)/synth_record.json tools/synth.tcl $(1) $(DPD_DEPTH) $(THREADS) > $(2) 2>&1
+endef
+
+# Layout script $(1), log $(2)
+define run_layout
+BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
+endef
+
+# Equivalence of layout stage $(1) with the RTL, in folder $(2)
+define run_equivalence
+BUILD_DIR=$(BUILD) THREADS=$(THREADS) bash tools/equivalence.sh $(1) $(2) $(DPD_DEPTH)
+endef
