@@ -59,25 +59,25 @@ the floorplan.
    * - Quantity
      - Value
    * - Standard cells, scan flops counted
-     - 6,902.9 um2
+     - 6,953.3 um2
    * - SRAMs (4 x 16.72 x 42.0, 2 x 8.36 x 33.6)
      - 3,370.8 um2
    * - Core area needed at 54%
-     - 19,025 um2
+     - 19,119 um2
    * - Core
-     - 176.148 x 108.000 um (400 rows of 0.27 um)
+     - 176.148 x 108.540 um (402 rows of 0.27 um)
    * - Margin from core to die
      - 2.16 um on each side
    * - Die
-     - 180.468 x 112.320 um, 1.607 to 1
+     - 180.468 x 112.860 um, 1.599 to 1
 
 The height is solved from the area and the 1.6:1 outline of the die, rounded
 to an even number of rows so that the centre line falls on a row boundary,
 and the width is then rounded to whole sites (0.054 um).
 
 The east part is as wide as the lanes need at the same cell density as the
-west part. The cell density over the core less the SRAM keep-outs is 0.451,
-so the lanes' 5,419.8 um2 of cells need 12,017 um2, and with the four LUT
+west part. The cell density over the core less the SRAM keep-outs is 0.452,
+so the lanes' 5,466.2 um2 of cells need 12,093 um2, and with the four LUT
 keep-outs (3,067 um2) they take the east 79.3% of the core width. The level
 unit is smaller than its first estimate, which moves the split east of 70%.
 
@@ -101,32 +101,32 @@ common density:
      - Cells (um2)
    * - front
      - ``u_input``, ``u_cordic``
-     - 2.16-11.61 x 36.84-75.48 and 11.61-30.83 x 6.75-69.93
-     - 699.8
+     - 2.16-11.61 x 36.84-76.02 and 11.61-30.78 x 6.75-69.66
+     - 698.1
    * - level
      - ``u_level``, ``u_phase``, ``u_nco``, ``u_gate``
-     - 30.83-38.66 x 2.16-110.16
-     - 381.2
+     - 30.78-38.56 x 2.16-110.70
+     - 381.8
    * - ahb
      - ``u_ahb``, ``u_dp_regs``
-     - 11.61-30.83 x 69.93-107.19
-     - 323.7
+     - 11.61-30.78 x 69.66-107.73
+     - 329.0
    * - tx_cap
      - ``u_tx_capture``
-     - 11.61-30.83 x 107.19-110.16
-     - 26.2
+     - 11.61-30.78 x 107.73-110.70
+     - 26.0
    * - obs_cap
      - ``u_obs_capture``
-     - 11.61-30.83 x 2.16-6.75
-     - 40.5
+     - 11.61-30.78 x 2.16-6.75
+     - 40.6
    * - lane0, lane1
      - ``g_lane[k].u_lane``, ``g_lane[k].u_edge``
-     - north quadrants, 38.66-108.49 and 108.49-178.31 x 56.16-110.16
-     - 1,387.5 and 1,350.2
+     - north quadrants, 38.56-108.43 and 108.43-178.31 x 56.43-110.70
+     - 1,397.5 and 1,359.6
    * - lane2, lane3
      - as above
-     - south quadrants, same columns, 2.16-56.16
-     - 1,348.7 and 1,333.4
+     - south quadrants, same columns, 2.16-56.43
+     - 1,364.0 and 1,345.1
 
 Note that the placer closes every region that holds cells to all other cells.
 The regions therefore guide only the first pass of global placement. They are
@@ -148,19 +148,19 @@ orientation FN (``MY``), which turns that face east, toward its logic.
      - Lower left (um)
    * - ``g_lane[0].u_lane.u_lut.u_ram``
      - west side of lane 0, against the north core edge
-     - 38.664, 68.160
+     - 38.556, 68.700
    * - ``g_lane[1].u_lane.u_lut.u_ram``
      - west side of lane 1, against the north core edge
-     - 108.486, 68.160
+     - 108.432, 68.700
    * - ``g_lane[2].u_lane.u_lut.u_ram``
      - west side of lane 2, against the south core edge
-     - 38.664, 2.160
+     - 38.556, 2.160
    * - ``g_lane[3].u_lane.u_lut.u_ram``
      - west side of lane 3, against the south core edge
-     - 108.486, 2.160
+     - 108.432, 2.160
    * - ``u_tx_capture.u_ram.u_ram``
      - north-west corner
-     - 2.160, 76.560
+     - 2.160, 77.100
    * - ``u_obs_capture.u_ram.u_ram``
      - south-west corner
      - 2.160, 2.160
@@ -188,16 +188,16 @@ Pins
      - Stretch (um)
    * - ``iq_*``
      - west
-     - 36.84-75.48, between the capture SRAMs
+     - 36.84-76.02, between the capture SRAMs
    * - ``obs_*``, ``clk_obs``, ``rst_obs_n``
      - south
-     - 11.61-30.83, under the observation capture
+     - 11.61-30.78, under the observation capture
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - north
-     - 11.61-38.66, over the AHB region
+     - 11.61-38.56, over the AHB region
    * - ``scan_*``
      - north
-     - 38.66-178.31, over the lanes
+     - 38.56-178.31, over the lanes
    * - lane 0 frame bits and ``dtc_level``
      - east
      - upper quarter of the core
@@ -206,7 +206,7 @@ Pins
      - second quarter, above the centre line
    * - ``clk_dp``
      - east
-     - at the centre line, 56.16
+     - at the centre line, 56.43
    * - lane 3 frame bits and ``rst_dp_n``
      - east
      - third quarter, below the centre line
@@ -223,7 +223,7 @@ Clock trunk plan
 
 The ``clk_dp`` port, its clock mux and the root buffer sit at the middle of
 the east edge. From there the trunk runs west along the centre line
-(y = 56.16 um) on M6, which is horizontal in this kit, 0.16 um wide with
+(y = 56.43 um) on M6, which is horizontal in this kit, 0.16 um wide with
 double spacing. M7 carries only the vertical drops from the trunk to the
 gates. The power grid leaves the trunk a channel: the M6 straps are offset so
 that the centre line falls in the middle of the 4.7 um gap between two strap
@@ -245,42 +245,42 @@ end. The tap positions and latency budgets at SS are:
      - Port to leaf (ps)
    * - lane1
      - ``u_gate.u_gate_lane1``
-     - 152.28, 56.16
+     - 152.28, 56.43
      - 120
      - 260
    * - lane3
      - ``u_gate.u_gate_lane3``
-     - 152.28, 55.89
+     - 152.28, 56.16
      - 120
      - 260
    * - lane0
      - ``u_gate.u_gate_lane0``
-     - 82.46, 56.16
+     - 82.40, 56.43
      - 120
      - 260
    * - lane2
      - ``u_gate.u_gate_lane2``
-     - 82.46, 55.89
+     - 82.40, 56.16
      - 120
      - 260
    * - level
      - ``u_gate.u_gate_level``
-     - 34.78, 55.89
+     - 34.67, 56.16
      - 120
      - 260
    * - front
      - ``u_gate.u_gate_front``
-     - 21.22, 56.16
+     - 21.22, 56.43
      - 120
      - 260
    * - capture
      - ``u_gate.u_gate_capture``
-     - 12.64, 56.16
+     - 12.64, 56.43
      - 120
      - 260
    * - always-on
      - none (trunk buffer)
-     - 6.89, 56.16
+     - 6.89, 56.43
      - 120
      - 260
 
@@ -339,7 +339,7 @@ Power grid
    * - M6
      - horizontal straps
      - 0.288
-     - 5.4, offset 2.364
+     - 5.4, offset 2.634
      - joins M5; keeps the trunk channel free
    * - M7
      - vertical straps under each M9 strap
@@ -416,9 +416,9 @@ matched to ``scan_in[i]`` and ``scan_out[i]`` from west to east.
      - Chains
      - Flops per chain
    * - ``clk_dp``
-     - 6,274
+     - 6,292
      - 14
-     - 448 or 449
+     - 449 or 450
    * - ``hclk``
      - 142
      - 1
