@@ -21,17 +21,11 @@ LIBERTY := $(call vt_liberty,RVT LVT) $(MACRO_LIBERTY)
 EQUIV_LIBERTY := $(call vt_liberty,RVT LVT SLVT) $(MACRO_LIBERTY)
 export LIBERTY EQUIV_LIBERTY
 
-# Synthesis into folder $(1), log $(2)
-define run_synthesis
-$(SYNTH_TOOL) --run-record $(1)/synth_record.json tools/synth.tcl $(1) $(DPD_DEPTH) $(THREADS) > $(2) 2>&1
-endef
+# Synthesis script: output folder, predistortion depth and thread count follow
+SYNTHESIZE = $(SYNTH_TOOL) --run-record $(BUILD)/synth_record.json tools/synth.tcl
 
-# Layout script $(1), log $(2)
-define run_layout
-BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1
-endef
+# Layout script runner: the script follows
+LAYOUT = $(LAYOUT_TOOL) -exit
 
-# Equivalence of layout stage $(1) with the RTL, in folder $(2)
-define run_equivalence
-BUILD_DIR=$(BUILD) THREADS=$(THREADS) bash tools/equivalence.sh $(1) $(2) $(DPD_DEPTH)
-endef
+# Equivalence job: layout stage, folder and predistortion depth follow
+EQUIVALENCE = bash tools/equivalence.sh
