@@ -43,29 +43,32 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+set arrival(clk_dp) [at_mean_arrival clk_dp]
+set arrival(clk_obs) [at_mean_arrival clk_obs]
+set arrival(hclk) [at_mean_arrival hclk]
 
 # I/Q from the DFE, west
 set iq_ports [get_ports {iq_i* iq_q* iq_valid iq_tx_on}]
-set_input_delay {*}[at_mean_arrival clk_dp] -max 330.0 $iq_ports
-set_input_delay {*}[at_mean_arrival clk_dp] -min 0.0 $iq_ports
+set_input_delay {*}$arrival(clk_dp) -max 330.0 $iq_ports
+set_input_delay {*}$arrival(clk_dp) -min 0.0 $iq_ports
 
 # Edge frame to the DTC drivers, east
 set dtc_ports [get_ports {dtc_*}]
-set_output_delay {*}[at_mean_arrival clk_dp] -max 410.0 $dtc_ports
-set_output_delay {*}[at_mean_arrival clk_dp] -min 0.0 $dtc_ports
+set_output_delay {*}$arrival(clk_dp) -max 410.0 $dtc_ports
+set_output_delay {*}$arrival(clk_dp) -min 0.0 $dtc_ports
 
 # Observation ADC, south
 set obs_ports [get_ports {obs_i* obs_q* obs_valid}]
-set_input_delay {*}[at_mean_arrival clk_obs] -max 810.0 $obs_ports
-set_input_delay {*}[at_mean_arrival clk_obs] -min 0.0 $obs_ports
+set_input_delay {*}$arrival(clk_obs) -max 810.0 $obs_ports
+set_input_delay {*}$arrival(clk_obs) -min 0.0 $obs_ports
 
 # AHB-Lite, north
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
-set_input_delay {*}[at_mean_arrival hclk] -max 1100.0 $ahb_inputs
-set_input_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_inputs
+set_input_delay {*}$arrival(hclk) -max 1100.0 $ahb_inputs
+set_input_delay {*}$arrival(hclk) -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_output_delay {*}[at_mean_arrival hclk] -max 1100.0 $ahb_outputs
-set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
+set_output_delay {*}$arrival(hclk) -max 1100.0 $ahb_outputs
+set_output_delay {*}$arrival(hclk) -min 0.0 $ahb_outputs
 
 # Asynchronous resets
 # Each reset port reaches only the clear pins of its reset synchronizers, which
@@ -95,3 +98,36 @@ set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks hclk] -to [get_cloc
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_obs]
 set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks hclk]
+
+# Scan ports
+# The chains carry nothing in functional mode, but each chain end is timed
+# against its own chain's clock, with no outside delay, so that every scan
+# register stays constrained.
+set chain_clock [dict create]
+foreach clock {clk_dp clk_obs hclk} {
+  foreach register [all_registers -clock $clock -cells] {
+    dict set chain_clock [get_full_name $register] $clock
+  }
+}
+foreach port [get_ports {scan_in*}] {
+  foreach register [get_fanout -from $port -flat -only_cells -endpoints_only] {
+    set name [get_full_name $register]
+    if {[dict exists $chain_clock $name]} {
+      set clock [dict get $chain_clock $name]
+      set_input_delay {*}$arrival($clock) -max 0.0 $port
+      set_input_delay {*}$arrival($clock) -min 0.0 $port
+      break
+    }
+  }
+}
+foreach port [get_ports {scan_out*}] {
+  foreach register [get_fanin -to $port -flat -only_cells -startpoints_only] {
+    set name [get_full_name $register]
+    if {[dict exists $chain_clock $name]} {
+      set clock [dict get $chain_clock $name]
+      set_output_delay {*}$arrival($clock) -max 0.0 $port
+      set_output_delay {*}$arrival($clock) -min 0.0 $port
+      break
+    }
+  }
+}

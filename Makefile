@@ -1,0 +1,134 @@
+# Piedmont-RFPWM build
+
+DESIGN := piedmont
+BUILD := build/$(DESIGN)
+CONFIG := signoff/$(DESIGN).toml
+THREADS := 8
+DPD_DEPTH := 3
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth floorplan place detail eqcheck early check-floorplan check-selftest bench test signoff clean FORCE
+
+all: place
+
+# Write $(1) from the content of files $(2) and the words $(3), touching it only when they change
+define digest
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# Synthesis
+synth: $(BUILD)/synth.v $(BUILD)/unit_cells.txt
+
+$(BUILD)/synth.digest: FORCE
+	$(call digest,$@,tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(RTL) $(LIBERTY),$(DPD_DEPTH) $(TOOL_VERSIONS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.digest
+	@echo "synthesis: DPD_DEPTH=$(DPD_DEPTH), log $(BUILD)/synth.log"
+	@$(SYNTHESIZE) $(BUILD) $(DPD_DEPTH) $(THREADS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/synth.log | cut -c 1-240
+
+$(BUILD)/unit_cells.txt: $(BUILD)/synth.v scripts/unit_cells.py
+	@python3 scripts/unit_cells.py $< > $@
+	@cat $@
+
+# Layout stages, each from the database of the one before
+LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS)
+
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+PREVIOUS_floorplan := $(BUILD)/synth.v
+PREVIOUS_pdn := $(BUILD)/floorplan.def
+PREVIOUS_scan_swap := $(BUILD)/pdn.def
+PREVIOUS_global_place := $(BUILD)/scan_swap.def
+PREVIOUS_scan_stitch := $(BUILD)/global_place.def
+PREVIOUS_detail_place := $(BUILD)/scan_stitch.def
+
+define stage_rules
+$(BUILD)/$(1).digest: $(PREVIOUS_$(1)) FORCE
+	$$(call digest,$$@,flow/common.tcl flow/$(1).tcl $(FUNC_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
+
+$(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
+	@echo "layout: $(1), log $(BUILD)/logs/$(1).log"
+	@mkdir -p $(BUILD)/logs
+	@$$(LAYOUT_ENV) $$(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
+	@$$(LAYOUT_ENV) STAGE=$(1) $$(LAYOUT) scripts/check_stage.tcl > $(BUILD)/logs/$(1).check.log 2>&1 || { grep "^check:" $(BUILD)/logs/$(1).check.log || tail -n 30 $(BUILD)/logs/$(1).check.log; exit 1; }
+	@grep "^check:" $(BUILD)/logs/$(1).check.log
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+floorplan: $(BUILD)/scan_swap.def
+place: $(BUILD)/scan_stitch.def
+detail: $(BUILD)/detail_place.def
+
+# The legal placement is what the checks below judge
+PLACED := detail_place
+
+# Equivalence of the placed, stitched netlist with the RTL
+eqcheck: $(BUILD)/equivalence/passed
+
+$(BUILD)/equivalence.digest: $(BUILD)/$(PLACED).def FORCE
+	$(call digest,$@,tools/equivalence.sh tools/tools.mk scripts/equivalence_netlist.tcl $(RTL) $(EQUIV_LIBERTY) $(BUILD)/$(PLACED).def $(BUILD)/synth.v,$(DPD_DEPTH) $(TOOL_VERSIONS))
+
+$(BUILD)/equivalence/passed: $(BUILD)/equivalence.digest
+	@rm -f $@
+	@BUILD_DIR=$(BUILD) THREADS=$(THREADS) $(EQUIVALENCE) $(PLACED) $(BUILD)/equivalence $(DPD_DEPTH)
+	@touch $@
+
+# Sign-off checks of the constraints on the placed design, in both modes
+early: $(BUILD)/$(PLACED).def
+	signoff run $(CONFIG) --early $< --out build/signoff/$(DESIGN).early
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/$(PLACED).def
+	@mkdir -p $(BUILD)/logs
+	@$(LAYOUT_ENV) DEF=$< $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -v "^read \|^\[INFO" $(BUILD)/logs/check_floorplan.log | tail -n 30; exit 1; }
+	@grep -v "^read \|^\[INFO" $(BUILD)/logs/check_floorplan.log | tail -n 20
+
+# Stage check against a damaged grid stage and constraints that match nothing
+check-selftest: $(BUILD)/pdn.def
+	@rm -rf $(BUILD)/damaged && mkdir -p $(BUILD)/damaged
+	@$(LAYOUT_ENV) DAMAGED_DIR=$(BUILD)/damaged $(LAYOUT) tests/cases/stage_bad.tcl > $(BUILD)/damaged/damage.log 2>&1 || { tail -n 20 $(BUILD)/damaged/damage.log; exit 1; }
+	@$(LAYOUT_ENV) BUILD_DIR=$(BUILD)/damaged SDC=tests/cases/stage_bad.sdc STAGE=pdn $(LAYOUT) scripts/check_stage.tcl > $(BUILD)/damaged/check.log 2>&1; \
+	  status=$$?; grep "^check:" $(BUILD)/damaged/check.log; \
+	  test $$status -ne 0 || { echo "stage check passed a damaged stage"; exit 1; }
+	@grep -o "^check: FAIL [a-z_]* [a-z]*" $(BUILD)/damaged/check.log | sed 's/^check: //' | diff tests/cases/stage_bad.expect - \
+	  && echo "stage check: every damage found"
+
+# Testbench, design description and lock
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+
+# What CI runs: every step is tried, and each one that fails is counted
+TEST_STEPS := bench detail check-selftest eqcheck early check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Everything that exists so far, then the whole sign-off
+signoff: detail
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
