@@ -46,12 +46,16 @@ module edge_slice #(
   end
 
   // Find start state and edge distances
+  // Lane 0 of a sample that follows an invalid one starts low, because the invalid slot
+  // drove no edges and the slot before it ended low.
   logic [15:0] fall_offset;
+  logic        previous_valid;
   logic [16:0] rise_distance_2;
   logic [16:0] fall_distance_2;
   logic        high_2;
 
   assign fall_offset = width_1 + ~offset_1;
+  assign previous_valid = (LANE == 0) ? valid_pipe[2] : 1'b1;
 
   always_ff @(posedge clk) begin
     rise_distance_2 <= 17'h10000 - {1'b0, offset_1};
@@ -62,7 +66,7 @@ module edge_slice #(
     if (rst) begin
       high_2 <= 1'b0;
     end else begin
-      high_2 <= valid_pipe[1] & (offset_1 < width_1);
+      high_2 <= valid_pipe[1] & previous_valid & (offset_1 < width_1);
     end
   end
 
