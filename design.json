@@ -1,0 +1,69 @@
+{
+  "top": "piedmont",
+  "files": [
+    "rtl/bit_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
+    "rtl/clock_reset_ctrl.sv",
+    "rtl/capture_ram.sv",
+    "rtl/lut_ram.sv",
+    "rtl/input_register.sv",
+    "rtl/polar_cordic.sv",
+    "rtl/level_selector.sv",
+    "rtl/phase_align.sv",
+    "rtl/carrier_nco.sv",
+    "rtl/slot_lane.sv",
+    "rtl/edge_slice.sv",
+    "rtl/gating_ctrl.sv",
+    "rtl/dp_register_bank.sv",
+    "rtl/ahb_slave.sv",
+    "rtl/tx_capture.sv",
+    "rtl/obs_capture.sv",
+    "rtl/piedmont.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_dp", "period_ns": 0.8138, "target_ns": 0.8138},
+    {"port": "clk_obs", "period_ns": 2.0345, "target_ns": 2.0345},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_dp_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false},
+    {"port": "rst_obs_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tb_piedmont",
+    "files": [
+      "model/piedmont_model.sv",
+      "tb/piedmont_bench_pkg.sv",
+      "tb/piedmont_bench.sv",
+      "tb/tb_piedmont.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=ahb +seed=3",
+      "+test=capture +seed=4",
+      "+test=resets +seed=5",
+      "+test=bursts +seed=6",
+      "+test=levels +seed=7",
+      "+test=sweep +seed=8",
+      "+test=dpd +seed=9"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/piedmont_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/piedmont_func.sdc", "constraints/piedmont_shift.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
