@@ -62,6 +62,7 @@ module ahb_slave (
   localparam logic [2:0] STATE_DP_DATA = 3'd4;
   localparam logic [2:0] STATE_DP_WAIT = 3'd5;
   localparam logic [2:0] STATE_CAPTURE = 3'd6;
+  localparam logic [2:0] STATE_ARM_CHECK = 3'd7;
 
   logic [2:0]  state;
   logic [2:0]  state_next;
@@ -93,6 +94,7 @@ module ahb_slave (
 
   logic        arm_block_tx;
   logic        arm_block_obs;
+  logic        arm_may_fail;
   logic        arm_error;
   logic        arm_go;
   logic        tx_arm_next;
@@ -184,7 +186,7 @@ module ahb_slave (
     end else if (!accept) begin
       address_next = STATE_IDLE;
     end else if (at_arm && hwrite) begin
-      address_next = STATE_ARM;
+      address_next = arm_may_fail ? STATE_ARM_CHECK : STATE_ARM;
     end else if (dp_access) begin
       address_next = STATE_DP_DATA;
     end else if (at_tx_capture || at_obs_capture) begin
@@ -194,9 +196,12 @@ module ahb_slave (
     end
   end
 
-  // Judge a capture arm on its write data
+  // Judge a capture arm on its write data.
+  // An arm that may be refused takes one wait state, so that the response
+  // never depends on HWDATA in the same cycle.
+  assign arm_may_fail = tx_pending_next | rst_dp_hclk | obs_pending_next | rst_obs_hclk;
   assign arm_error = (hwdata[0] & arm_block_tx) | (hwdata[1] & arm_block_obs);
-  assign arm_go = (state == STATE_ARM) & ~arm_error;
+  assign arm_go = (state == STATE_ARM) | ((state == STATE_ARM_CHECK) & ~arm_error);
 
   // Wait for the acknowledge from clk_dp, or give up when clk_dp enters reset
   assign dp_answer = (state == STATE_DP_WAIT) & (ack_sync == req_toggle) & ~rst_dp_hclk;
@@ -205,7 +210,8 @@ module ahb_slave (
     case (state)
       STATE_IDLE: state_next = address_next;
       STATE_ERROR2: state_next = address_next;
-      STATE_ARM: state_next = arm_error ? STATE_ERROR2 : address_next;
+      STATE_ARM: state_next = address_next;
+      STATE_ARM_CHECK: state_next = arm_error ? STATE_ERROR1 : STATE_IDLE;
       STATE_ERROR1: state_next = STATE_ERROR2;
       STATE_DP_DATA: state_next = STATE_DP_WAIT;
       STATE_DP_WAIT: begin
@@ -327,8 +333,8 @@ module ahb_slave (
   end
 
   // Response
-  assign state_ready = (state == STATE_IDLE) | (state == STATE_ERROR2) | ((state == STATE_ARM) & ~arm_error);
-  assign state_error = (state == STATE_ERROR1) | (state == STATE_ERROR2) | ((state == STATE_ARM) & arm_error);
+  assign state_ready = (state == STATE_IDLE) | (state == STATE_ERROR2) | (state == STATE_ARM);
+  assign state_error = (state == STATE_ERROR1) | (state == STATE_ERROR2);
 
   assign hreadyout = state_ready & ~window_first;
   assign hresp = state_error | window_first | window_second;
