@@ -28,7 +28,6 @@ module slot_lane #(
 
   localparam int HISTORY = (DPD_DEPTH + 3) / 4;
 
-
   // Locate predistortion tap j
   function automatic int tap_lane(int j);
     return (LANE - j + 8) % 4;
@@ -63,57 +62,59 @@ module slot_lane #(
     end
   end
 
-  // Interpolate envelope, add feedback, remove level base
-  // The sum is four times the offset, so the shift by two is the only rounding.
-  logic signed [22:0] prev_term;
-  logic signed [22:0] cur_term;
-  logic signed [22:0] fb_term;
-  logic signed [22:0] base_term;
-  logic signed [22:0] offset_sum;
-  logic [13:0]        residual_1;
-  logic [15:0]        scale_1;
+  // Interpolate envelope
+  // The sum is four times the slot's envelope, so the shift by two further down is the
+  // only rounding.
+  logic [18:0]        envelope_sum_1;
+  logic signed [18:0] fb_1;
 
-  assign prev_term = 23'((3 - LANE) * env_prev);
-  assign cur_term = 23'((LANE + 1) * env_cur);
-  assign fb_term = {{2{fb[18]}}, fb, 2'b00};
-  assign base_term = {4'b0, level, 16'b0};
-  assign offset_sum = prev_term + cur_term + fb_term - base_term;
+  always_ff @(posedge clk) begin
+    envelope_sum_1 <= 19'((3 - LANE) * env_prev) + 19'((LANE + 1) * env_cur);
+    fb_1 <= fb;
+  end
+
+  // Add feedback, remove level base, clamp
+  logic signed [22:0] offset_sum;
+  logic [13:0]        residual_2;
+  logic [15:0]        scale_2;
+
+  assign offset_sum = $signed({4'b0, envelope_sum_1}) + $signed({fb_1[18], fb_1[18], fb_1, 2'b00}) - $signed({4'b0, level_pipe[1], 16'b0});
 
   always_ff @(posedge clk) begin
     if (offset_sum[22]) begin
-      residual_1 <= '0;
+      residual_2 <= '0;
     end else if (offset_sum[21:16] != '0) begin
-      residual_1 <= '1;
+      residual_2 <= '1;
     end else begin
-      residual_1 <= offset_sum[15:2];
+      residual_2 <= offset_sum[15:2];
     end
-    scale_1 <= gain[16*level+:16];
+    scale_2 <= gain[16*level_pipe[1]+:16];
   end
 
   // Scale residual by level gain, one gain byte at a time
   logic [21:0] scaled_low;
-  logic [13:0] scaled_low_2;
-  logic [21:0] scaled_high_2;
+  logic [13:0] scaled_low_3;
+  logic [21:0] scaled_high_3;
 
-  assign scaled_low = residual_1 * scale_1[7:0];
+  assign scaled_low = residual_2 * scale_2[7:0];
 
   always_ff @(posedge clk) begin
-    scaled_low_2 <= scaled_low[21:8];
-    scaled_high_2 <= residual_1 * scale_1[15:8];
+    scaled_low_3 <= scaled_low[21:8];
+    scaled_high_3 <= residual_2 * scale_2[15:8];
   end
 
   // Add halves, clamp, register LUT address
   logic [21:0] scaled_sum;
   logic [13:0] amplitude;
-  logic [7:0]  address_3;
-  logic [8:0]  fraction_3;
+  logic [7:0]  address_4;
+  logic [8:0]  fraction_4;
 
-  assign scaled_sum = scaled_high_2 + {8'b0, scaled_low_2};
+  assign scaled_sum = scaled_high_3 + {8'b0, scaled_low_3};
   assign amplitude = (scaled_sum[21:20] != '0) ? '1 : scaled_sum[19:6];
 
   always_ff @(posedge clk) begin
-    address_3 <= {level_pipe[2], amplitude[13:9]};
-    fraction_3 <= amplitude[8:0];
+    address_4 <= {level_pipe[3], amplitude[13:9]};
+    fraction_4 <= amplitude[8:0];
   end
 
   // Read LUT and register its word at the macro
@@ -122,13 +123,13 @@ module slot_lane #(
   logic        ram_write;
   logic [7:0]  ram_address;
   logic [63:0] ram_word;
-  logic [8:0]  fraction_4;
   logic [8:0]  fraction_5;
-  logic [63:0] word_5;
+  logic [8:0]  fraction_6;
+  logic [63:0] word_6;
 
-  assign ram_enable = ~scan_mode & (lut_write | valid_pipe[3]);
+  assign ram_enable = ~scan_mode & (lut_write | valid_pipe[4]);
   assign ram_write = ~scan_mode & lut_write;
-  assign ram_address = lut_write ? lut_addr : address_3;
+  assign ram_address = lut_write ? lut_addr : address_4;
 
   lut_ram u_lut (
       .clk    (clk),
@@ -140,44 +141,44 @@ module slot_lane #(
   );
 
   always_ff @(posedge clk) begin
-    fraction_4 <= fraction_3;
     fraction_5 <= fraction_4;
-    word_5 <= ram_word;
+    fraction_6 <= fraction_5;
+    word_6 <= ram_word;
   end
 
   // Multiply slopes by fraction
   logic signed [25:0] width_slope_product;
   logic signed [25:0] phase_slope_product;
-  logic [15:0]        base_width_6;
-  logic [15:0]        base_phase_6;
-  logic signed [15:0] width_step_6;
-  logic signed [15:0] phase_step_6;
+  logic [15:0]        base_width_7;
+  logic [15:0]        base_phase_7;
+  logic signed [15:0] width_step_7;
+  logic signed [15:0] phase_step_7;
 
-  assign width_slope_product = $signed(word_5[31:16]) * $signed({1'b0, fraction_5});
-  assign phase_slope_product = $signed(word_5[63:48]) * $signed({1'b0, fraction_5});
+  assign width_slope_product = $signed(word_6[31:16]) * $signed({1'b0, fraction_6});
+  assign phase_slope_product = $signed(word_6[63:48]) * $signed({1'b0, fraction_6});
 
   always_ff @(posedge clk) begin
-    base_width_6 <= word_5[15:0];
-    base_phase_6 <= word_5[47:32];
-    width_step_6 <= width_slope_product[24:9];
-    phase_step_6 <= phase_slope_product[24:9];
+    base_width_7 <= word_6[15:0];
+    base_phase_7 <= word_6[47:32];
+    width_step_7 <= width_slope_product[24:9];
+    phase_step_7 <= phase_slope_product[24:9];
   end
 
   // Interpolate width and phase, export width
   logic signed [17:0] width_sum;
   logic [15:0]        width_clamped;
-  logic [15:0]        phase_7;
+  logic [15:0]        phase_8;
 
-  assign width_sum = $signed({2'b00, base_width_6}) + $signed({{2{width_step_6[15]}}, width_step_6});
+  assign width_sum = $signed({2'b00, base_width_7}) + $signed({{2{width_step_7[15]}}, width_step_7});
   assign width_clamped = width_sum[17] ? 16'd0 : (width_sum > 18'sd32768) ? 16'd32768 : width_sum[15:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       width_out <= '0;
     end else begin
-      width_out <= valid_pipe[6] ? width_clamped : 16'd0;
+      width_out <= valid_pipe[7] ? width_clamped : 16'd0;
     end
-    phase_7 <= base_phase_6 + phase_step_6;
+    phase_8 <= base_phase_7 + phase_step_7;
   end
 
   // Keep width history of all lanes
@@ -223,21 +224,21 @@ module slot_lane #(
   end
 
   // Delay own width and phase
-  logic [15:0] own_width_8;
-  logic [15:0] phase_8;
+  logic [15:0] own_width_9;
+  logic [15:0] phase_9;
 
   always_ff @(posedge clk) begin
-    own_width_8 <= width_out;
-    phase_8 <= phase_7;
+    own_width_9 <= width_out;
+    phase_9 <= phase_8;
   end
 
   // Multiply coefficients by tap width bytes
-  logic [23:0] width_low_9 [1:DPD_DEPTH];
-  logic [23:0] width_high_9 [1:DPD_DEPTH];
-  logic [23:0] phase_low_9 [1:DPD_DEPTH];
-  logic [23:0] phase_high_9 [1:DPD_DEPTH];
-  logic [15:0] own_width_9;
-  logic [15:0] phase_9;
+  logic [23:0] width_low_10 [1:DPD_DEPTH];
+  logic [23:0] width_high_10 [1:DPD_DEPTH];
+  logic [23:0] phase_low_10 [1:DPD_DEPTH];
+  logic [23:0] phase_high_10 [1:DPD_DEPTH];
+  logic [15:0] own_width_10;
+  logic [15:0] phase_10;
 
   for (genvar j = 1; j <= DPD_DEPTH; j++) begin : g_tap
     logic [15:0]        tap_width;
@@ -253,65 +254,57 @@ module slot_lane #(
     assign phase_high = $signed(phase_coefficient[j]) * $signed({1'b0, tap_width[15:8]});
 
     always_ff @(posedge clk) begin
-      width_low_9[j] <= width_low[23:0];
-      width_high_9[j] <= width_high[23:0];
-      phase_low_9[j] <= phase_low[23:0];
-      phase_high_9[j] <= phase_high[23:0];
+      width_low_10[j] <= width_low[23:0];
+      width_high_10[j] <= width_high[23:0];
+      phase_low_10[j] <= phase_low[23:0];
+      phase_high_10[j] <= phase_high[23:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    own_width_9 <= own_width_8;
-    phase_9 <= phase_8;
+    own_width_10 <= own_width_9;
+    phase_10 <= phase_9;
   end
 
   // Sum taps
   // The phase sum is kept modulo 2^31 because only its bits 30:15 reach the output.
   logic signed [34:0] width_tap_sum;
   logic [30:0]        phase_tap_sum;
-  logic signed [19:0] width_correction_10;
-  logic [15:0]        phase_correction_10;
-  logic [15:0]        own_width_10;
-  logic [15:0]        phase_10;
+  logic signed [19:0] width_correction_11;
+  logic [15:0]        phase_correction_11;
+  logic [15:0]        own_width_11;
+  logic [15:0]        phase_11;
 
   always_comb begin
     width_tap_sum = '0;
     phase_tap_sum = '0;
     for (int j = 1; j <= DPD_DEPTH; j++) begin
-      width_tap_sum = width_tap_sum + {{11{width_low_9[j][23]}}, width_low_9[j]} + {{3{width_high_9[j][23]}}, width_high_9[j], 8'b0};
-      phase_tap_sum = phase_tap_sum + {{7{phase_low_9[j][23]}}, phase_low_9[j]} + {phase_high_9[j][22:0], 8'b0};
+      width_tap_sum = width_tap_sum + {{11{width_low_10[j][23]}}, width_low_10[j]} + {{3{width_high_10[j][23]}}, width_high_10[j], 8'b0};
+      phase_tap_sum = phase_tap_sum + {{7{phase_low_10[j][23]}}, phase_low_10[j]} + {phase_high_10[j][22:0], 8'b0};
     end
   end
 
   always_ff @(posedge clk) begin
-    width_correction_10 <= width_tap_sum[34:15];
-    phase_correction_10 <= phase_tap_sum[30:15];
-    own_width_10 <= own_width_9;
-    phase_10 <= phase_9;
+    width_correction_11 <= width_tap_sum[34:15];
+    phase_correction_11 <= phase_tap_sum[30:15];
+    own_width_11 <= own_width_10;
+    phase_11 <= phase_10;
   end
 
-  // Apply correction
+  // Apply correction into the output register
   logic signed [20:0] corrected_sum;
-  logic [15:0]        width_11;
-  logic [15:0]        corr_11;
 
-  assign corrected_sum = $signed({5'b0, own_width_10}) + width_correction_10;
+  assign corrected_sum = $signed({5'b0, own_width_11}) + width_correction_11;
 
   always_ff @(posedge clk) begin
     if (corrected_sum[20]) begin
-      width_11 <= '0;
+      width <= '0;
     end else if (corrected_sum > 21'sd32768) begin
-      width_11 <= 16'd32768;
+      width <= 16'd32768;
     end else begin
-      width_11 <= corrected_sum[15:0];
+      width <= corrected_sum[15:0];
     end
-    corr_11 <= phase_10 + phase_correction_10;
-  end
-
-  // Register outputs
-  always_ff @(posedge clk) begin
-    width <= width_11;
-    corr <= corr_11;
+    corr <= phase_11 + phase_correction_11;
   end
 
   always_ff @(posedge clk) begin
