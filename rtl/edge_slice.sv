@@ -36,29 +36,34 @@ module edge_slice #(
     end
   end
 
-  // Offset slot start from rise target
-  logic [15:0] offset_1;
+  // Offset slot start from rise target, in two sums
+  // The phases come from the level region, so their sum is registered before the rest.
+  logic [15:0] phase_sum_1;
+  logic [15:0] pulse_offset_1;
   logic [15:0] width_1;
 
   always_ff @(posedge clk) begin
-    offset_1 <= slot_start + slot_phase + corr + {1'b0, width[15:1]};
+    phase_sum_1 <= slot_start + slot_phase;
+    pulse_offset_1 <= corr + {1'b0, width[15:1]};
     width_1 <= width;
   end
 
   // Find start state and edge distances
   // Lane 0 of a sample that follows an invalid one starts low, because the invalid slot
   // drove no edges and the slot before it ended low.
+  logic [15:0] offset;
   logic [15:0] fall_offset;
   logic        previous_valid;
   logic [16:0] rise_distance_2;
   logic [16:0] fall_distance_2;
   logic        high_2;
 
-  assign fall_offset = width_1 + ~offset_1;
+  assign offset = phase_sum_1 + pulse_offset_1;
+  assign fall_offset = width_1 + ~offset;
   assign previous_valid = (LANE == 0) ? valid_pipe[2] : 1'b1;
 
   always_ff @(posedge clk) begin
-    rise_distance_2 <= 17'h10000 - {1'b0, offset_1};
+    rise_distance_2 <= 17'h10000 - {1'b0, offset};
     fall_distance_2 <= {1'b0, fall_offset} + 17'd1;
   end
 
@@ -66,7 +71,7 @@ module edge_slice #(
     if (rst) begin
       high_2 <= 1'b0;
     end else begin
-      high_2 <= valid_pipe[1] & previous_valid & (offset_1 < width_1);
+      high_2 <= valid_pipe[1] & previous_valid & (offset < width_1);
     end
   end
 
