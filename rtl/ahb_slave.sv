@@ -224,7 +224,6 @@ module ahb_slave (
         end
       end
       STATE_CAPTURE: state_next = STATE_IDLE;
-      default: state_next = STATE_IDLE;
     endcase
   end
 

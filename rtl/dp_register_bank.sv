@@ -42,7 +42,7 @@ module dp_register_bank #(
   logic        request;
   logic        refused;
   logic        write_go;
-  logic [15:0] write_decode;
+  logic [15:0] register_select;
   logic [15:0] write_select;
   logic        read_go;
   logic        fail_go;
@@ -62,7 +62,8 @@ module dp_register_bank #(
   assign request = (req_sync != req_seen) & ~link_rst;
   assign refused = (req_kind != KIND_READ) & tx_active;
 
-  // Judge each request in the cycle it arrives.
+  // Judge each request in the cycle it arrives, and decode a register write
+  // into one select flop per register.
   // In reset the acknowledge follows the request toggle with the error bit set,
   // so a request that meets a reset ends with ERROR and both ends stay in step.
   always_ff @(posedge clk) begin
@@ -83,7 +84,7 @@ module dp_register_bank #(
       read_go <= request & (req_kind == KIND_READ);
       fail_go <= request & refused;
       lut_write <= {4{lut_open}};
-      write_select <= write_decode & {16{request & (req_kind == KIND_WRITE) & ~refused}};
+      write_select <= register_select & {16{request & (req_kind == KIND_WRITE) & ~refused}};
       if (write_go | read_go | fail_go | lut_write[0]) begin
         ack_toggle <= ~ack_toggle;
         ack_error <= fail_go;
@@ -91,17 +92,17 @@ module dp_register_bank #(
     end
   end
 
-  // Decode the register write a cycle ahead, so that each register has its own select flop
+  // Decode the register index, one bit per register
   always_comb begin
-    write_decode = '0;
-    case (req_addr[4:0])
-      INDEX_DWELL: write_decode[0] = 1'b1;
-      INDEX_FCW: write_decode[1] = 1'b1;
-      INDEX_RECIP: write_decode[2] = 1'b1;
-      5'd8, 5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15: write_decode[3 + int'(req_addr[2:0])] = 1'b1;
-      5'd16, 5'd17, 5'd18, 5'd19, 5'd20: write_decode[11 + int'(req_addr[2:0])] = 1'b1;
-      default: write_decode = '0;
-    endcase
+    register_select[0] = req_addr[4:0] == INDEX_DWELL;
+    register_select[1] = req_addr[4:0] == INDEX_FCW;
+    register_select[2] = req_addr[4:0] == INDEX_RECIP;
+    for (int level = 0; level < 8; level++) begin
+      register_select[3 + level] = req_addr[4:0] == 5'(8 + level);
+    end
+    for (int tap = 1; tap <= 5; tap++) begin
+      register_select[10 + tap] = req_addr[4:0] == 5'(15 + tap);
+    end
   end
 
   // Open the bank gate for one write edge, and for every edge in reset
@@ -183,25 +184,13 @@ module dp_register_bank #(
 
   // Read back
   always_comb begin
-    case (req_addr[4:0])
-      INDEX_DWELL: read_mux = {28'd0, dwell_min};
-      INDEX_FCW: read_mux = fcw;
-      INDEX_RECIP: read_mux = {16'd0, recip};
-      5'd8: read_mux = {16'd0, gain[15:0]};
-      5'd9: read_mux = {16'd0, gain[31:16]};
-      5'd10: read_mux = {16'd0, gain[47:32]};
-      5'd11: read_mux = {16'd0, gain[63:48]};
-      5'd12: read_mux = {16'd0, gain[79:64]};
-      5'd13: read_mux = {16'd0, gain[95:80]};
-      5'd14: read_mux = {16'd0, gain[111:96]};
-      5'd15: read_mux = {16'd0, gain[127:112]};
-      5'd16: read_mux = {pcoef[15:0], wcoef[15:0]};
-      5'd17: read_mux = {pcoef[31:16], wcoef[31:16]};
-      5'd18: read_mux = {pcoef[47:32], wcoef[47:32]};
-      5'd19: read_mux = {pcoef[63:48], wcoef[63:48]};
-      5'd20: read_mux = {pcoef[79:64], wcoef[79:64]};
-      default: read_mux = '0;
-    endcase
+    read_mux = ({32{register_select[0]}} & {28'd0, dwell_min}) | ({32{register_select[1]}} & fcw) | ({32{register_select[2]}} & {16'd0, recip});
+    for (int level = 0; level < 8; level++) begin
+      read_mux = read_mux | ({32{register_select[3 + level]}} & {16'd0, gain[16*level +: 16]});
+    end
+    for (int tap = 1; tap <= 5; tap++) begin
+      read_mux = read_mux | ({32{register_select[10 + tap]}} & {pcoef[16*(tap-1) +: 16], wcoef[16*(tap-1) +: 16]});
+    end
   end
 
   always_ff @(posedge clk) begin
