@@ -152,7 +152,7 @@ module edge_slice #(
   logic rise_edge;
   logic fall_edge;
 
-  assign both_edges = h_late ? (h_next & fall_first_4 & rise_inside_4) : (~h_next & rise_first_4 & fall_inside_4);
+  assign both_edges = h_late ? (h_next & fall_first_4 & fall_inside_4) : (~h_next & rise_first_4 & rise_inside_4);
   assign rise_edge = valid_pipe[4] & ((~h_late & h_next) | both_edges);
   assign fall_edge = valid_pipe[4] & ((h_late & ~h_next) | both_edges);
 
