@@ -100,34 +100,9 @@ set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_c
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks hclk]
 
 # Scan ports
-# The chains carry nothing in functional mode, but each chain end is timed
-# against its own chain's clock, with no outside delay, so that every scan
-# register stays constrained.
-set chain_clock [dict create]
-foreach clock {clk_dp clk_obs hclk} {
-  foreach register [all_registers -clock $clock -cells] {
-    dict set chain_clock [get_full_name $register] $clock
-  }
-}
-foreach port [get_ports {scan_in*}] {
-  foreach register [get_fanout -from $port -flat -only_cells -endpoints_only] {
-    set name [get_full_name $register]
-    if {[dict exists $chain_clock $name]} {
-      set clock [dict get $chain_clock $name]
-      set_input_delay {*}$arrival($clock) -max 0.0 $port
-      set_input_delay {*}$arrival($clock) -min 0.0 $port
-      break
-    }
-  }
-}
-foreach port [get_ports {scan_out*}] {
-  foreach register [get_fanin -to $port -flat -only_cells -startpoints_only] {
-    set name [get_full_name $register]
-    if {[dict exists $chain_clock $name]} {
-      set clock [dict get $chain_clock $name]
-      set_output_delay {*}$arrival($clock) -max 0.0 $port
-      set_output_delay {*}$arrival($clock) -min 0.0 $port
-      break
-    }
-  }
-}
+# Functional mode: the scan inputs are held low, so no chain carries data.
+set_case_analysis 0 [get_ports scan_in*]
+# The scan outputs carry nothing in functional mode, so they are bounded to
+# one clk_dp period to keep every chain end timed, and hold is not timed.
+set_max_delay 813.8 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
