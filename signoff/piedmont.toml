@@ -17,3 +17,58 @@ model = ["models/fakeregfile_128x64.sv"]
 workload = "test=workload,seed=1"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# Netlist and layout of the flow
+[files]
+synth = "build/piedmont/synth.v"
+def = "build/piedmont/final.def"
+gds = "build/piedmont/final.gds"
+
+# Functional mode and scan shift, each from its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/piedmont_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/piedmont_shift.sdc"]
+
+# Scan shift: every port is timed against the tester's scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan flops and chains are added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; functional mode holds scan_en at 0"
+
+# Toggles and levels between the three functional clocks, each into a
+# two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_toggle", "u_ahb.tx_arm_toggle", "u_ahb.obs_arm_toggle", "u_dp_regs.ack_toggle", "u_gate.tx_active_q", "u_tx_capture.ack_seq", "u_tx_capture.done_toggle", "u_obs_capture.ack_seq", "u_obs_capture.done_toggle"]
+reason = "request, acknowledge and done toggles, arm sequence bits and the transmit status level, each sampled by a bit_sync"
+
+# Register and LUT requests from hclk, held until clk_dp acknowledges
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_kind", "u_ahb.req_addr", "u_ahb.req_wdata", "u_ahb.lut_low"]
+reason = "the slave holds the request until the acknowledge returns, and the register bank takes it only on the synchronized request toggle"
+
+# Answers and capture sequence bits back to hclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_dp_regs.read_data", "u_dp_regs.ack_error", "u_tx_capture.done_seq", "u_obs_capture.done_seq"]
+reason = "held by their domain until the next request or arm, and read by the slave only on the synchronized acknowledge or done toggle"
+
+# The three asynchronous resets, each into its reset synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_dp_n", "rst_obs_n", "hresetn"]
+reason = "asserted asynchronously and released through two synchronizer flops in every domain that uses them; scan mode holds them released"
