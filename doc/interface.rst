@@ -170,7 +170,15 @@ two cycles, as AHB-Lite requires, and nothing changes.
 
 Wait states: the hclk registers answer with none, a capture read with one,
 and a clk_dp register or a LUT commit after its handshake with clk_dp (about
-ten hclk cycles).
+ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
+capture is pending or its domain is in reset, and none otherwise.
+
+A reset that cuts a clk_dp access at the very end of its handshake can meet a
+write that clk_dp has already performed. The access then ends with ERROR
+although the register holds the new value, so after a reset you must read
+back any register whose write ended with ERROR. Likewise, ``hresetn``
+asserted after a request has left hclk does not stop clk_dp from performing
+it.
 
 Address map
 -----------
