@@ -22,6 +22,19 @@ module carrier_nco (
         end
     end
 
+    // Register the step beside the accumulator
+    // NCO_FCW is written only while the transmitter is off, so the extra
+    // register only delays a new value that no sample uses yet.
+    logic [31:0] step;
+    logic [31:0] step_double;
+    logic [31:0] step_triple;
+
+    always_ff @(posedge clk) begin
+        step <= fcw;
+        step_double <= {fcw[30:0], 1'b0};
+        step_triple <= fcw + {fcw[30:0], 1'b0};
+    end
+
     // Advance four slots per sample
     // The accumulator moves in steps of 4 * fcw from 0, so its two low bits
     // are always 0 and are not stored.
@@ -31,7 +44,7 @@ module carrier_nco (
         if (first_pipe[DELAY-1]) begin
             accumulator <= '0;
         end else begin
-            accumulator <= accumulator + fcw[29:0];
+            accumulator <= accumulator + step[29:0];
         end
     end
 
@@ -42,9 +55,9 @@ module carrier_nco (
     logic [31:0] slot_3;
 
     assign slot_0 = {accumulator, 2'b00};
-    assign slot_1 = slot_0 + fcw;
-    assign slot_2 = slot_0 + {fcw[30:0], 1'b0};
-    assign slot_3 = slot_0 + fcw + {fcw[30:0], 1'b0};
+    assign slot_1 = slot_0 + step;
+    assign slot_2 = slot_0 + step_double;
+    assign slot_3 = slot_0 + step_triple;
 
     always_ff @(posedge clk) begin
         slot_start[15:0] <= slot_0[31:16];
