@@ -1,0 +1,67 @@
+# Own sign-off checks
+
+include tools/checks_tools.mk
+
+DESIGN ?= piedmont
+BUILD ?= build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_DIR := $(BUILD)/checks
+CHECK_THREADS := 4
+
+# Judge the furthest layout that exists: final, then routed, then placed
+CHECK_STAGE ?= $(or $(basename $(notdir $(firstword $(wildcard $(BUILD)/final.def $(BUILD)/route.def)))),detail_place)
+CHECK_DEF = $(BUILD)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(wildcard $(BUILD)/$(CHECK_STAGE).spef)
+CHECK_NETLIST = $(CHECK_DIR)/$(CHECK_STAGE).v
+CHAIN_REPORT := $(BUILD)/reports/scan_chains.txt
+CELL_MODELS := $(CHECK_DIR)/cells/models.done
+
+CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY_BUILD="$(ACTIVITY_BUILD)" \
+  LAYOUT_COMMAND="$(LAYOUT)"
+
+.PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-scan-shift check-four-state
+
+check-own: check-utilization check-slvt check-scan-shift check-four-state
+
+# Run a layout script on a DEF; $(1) is the check's name, $(2) the DEF, $(3) the log.
+# The verdict line is required, so a crash or an unread DEF fails.
+define layout_check
+@mkdir -p $(dir $(3))
+@DEF=$(2) $(LAYOUT) scripts/check_$(1).tcl > $(3) 2>&1; status=$$?; \
+  grep "^$(1):" $(3) || tail -n 20 $(3); \
+  test $$status -eq 0 && grep -q "^$(1): PASS" $(3)
+endef
+
+check-utilization:
+	$(call layout_check,utilization,$(CHECK_DEF),$(CHECK_DIR)/utilization.log)
+
+check-slvt:
+	$(call layout_check,slvt,$(CHECK_DEF),$(CHECK_DIR)/slvt.log)
+
+# Kit cell models in every threshold flavour, outside the repository
+$(CELL_MODELS): scripts/kit_cell_models.sh
+	@bash scripts/kit_cell_models.sh $(FLOW_HOME)/platforms/asap7/verilog/stdcell $(dir $@)
+	@touch $@
+
+# Simulation netlist of the layout under check. The layout is not a prerequisite,
+# so these checks never start a layout stage; they judge what is there.
+check-netlist:
+	@test -f $(CHECK_DEF) || { echo "netlist: FAIL no layout at $(CHECK_DEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	@if [ ! -f $(CHECK_NETLIST) ] || [ $(CHECK_DEF) -nt $(CHECK_NETLIST) ]; then \
+	  DEF=$(CHECK_DEF) NETLIST_OUT=$(CHECK_NETLIST) $(LAYOUT) scripts/write_sim_netlist.tcl \
+	    > $(CHECK_DIR)/$(CHECK_STAGE).netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECK_DIR)/$(CHECK_STAGE).netlist.log; rm -f $(CHECK_NETLIST); exit 1; }; \
+	  grep "^netlist:" $(CHECK_DIR)/$(CHECK_STAGE).netlist.log; \
+	fi
+
+check-scan-shift: check-netlist $(CELL_MODELS)
+	@$(CHECK_ENV) python3 scripts/check_scan_shift.py --chains $(CHAIN_REPORT) --netlist $(CHECK_NETLIST) \
+	  --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/scan_shift
+
+check-four-state: $(CELL_MODELS)
+	@$(CHECK_ENV) python3 scripts/check_four_state.py --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/four_state
+
+# Each check on a bad input must fail with the expected line
+check-own-bad: check-netlist $(CELL_MODELS)
+	@$(CHECK_ENV) bash scripts/check_bad_inputs.sh $(CHECK_DIR) $(CHECK_DEF) $(CHECK_NETLIST) $(CHAIN_REPORT)
