@@ -11,6 +11,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 include tools/tools.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -124,9 +125,12 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything that exists so far, then the whole sign-off
+# Everything that exists so far, then the whole sign-off and the project's own checks
 signoff: detail
-	signoff run $(CONFIG)
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
