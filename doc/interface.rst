@@ -173,12 +173,13 @@ and a clk_dp register or a LUT commit after its handshake with clk_dp (about
 ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
 capture is pending or its domain is in reset, and none otherwise.
 
-A reset that cuts a clk_dp access at the very end of its handshake can meet a
-write that clk_dp has already performed. The access then ends with ERROR
-although the register holds the new value, so after a reset you must read
-back any register whose write ended with ERROR. Likewise, ``hresetn``
-asserted after a request has left hclk does not stop clk_dp from performing
-it.
+A reset that cuts a clk_dp access during its handshake can meet a write that
+clk_dp has already performed, because clk_dp acts on a request four edges
+before its own reset reaches its logic. The access then ends with ERROR,
+and the register or LUT word that it named holds either the old or the new
+value. After such an ERROR, rewrite the register or word before you rely on
+it. Likewise, ``hresetn`` asserted after a request has left hclk does not stop
+clk_dp from performing it.
 
 Address map
 -----------
@@ -336,9 +337,11 @@ Concurrent requests
        word is written, and the burst's first valid sample reaches the lanes
        at least 13 cycles later, after the write
    * - Any access to a clk_dp register or a ``LUT_HI`` commit while hclk sees
-       clk_dp in reset, or while ``rst_dp_n`` is asserted during its
-       handshake
+       clk_dp in reset
      - ERROR, and nothing changes
+   * - ``rst_dp_n`` asserted during the handshake of a clk_dp write or a
+       ``LUT_HI`` commit
+     - ERROR; the register or word holds its old or its new value
    * - A ``CAPTURE_ARM`` write whose set bit names a capture that is pending
        or whose domain is in reset
      - ERROR, and neither capture is armed
