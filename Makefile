@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail eqcheck early check-floorplan check-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail cts eqcheck early check-floorplan check-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -46,17 +46,21 @@ $(BUILD)/unit_cells.txt: $(BUILD)/synth.v scripts/unit_cells.py
 # Layout stages, each from the database of the one before
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS)
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts
 PREVIOUS_floorplan := $(BUILD)/synth.v
 PREVIOUS_pdn := $(BUILD)/floorplan.def
 PREVIOUS_scan_swap := $(BUILD)/pdn.def
 PREVIOUS_global_place := $(BUILD)/scan_swap.def
 PREVIOUS_scan_stitch := $(BUILD)/global_place.def
 PREVIOUS_detail_place := $(BUILD)/scan_stitch.def
+PREVIOUS_cts := $(BUILD)/detail_place.def
+
+# Every file under flow/ that a stage script names is an input of that stage
+stage_files = $(sort flow/common.tcl flow/$(1).tcl $(shell grep -ho 'flow/[A-Za-z0-9_]*\.[a-z]*' flow/$(1).tcl 2>/dev/null))
 
 define stage_rules
 $(BUILD)/$(1).digest: $(PREVIOUS_$(1)) FORCE
-	$$(call digest,$$@,flow/common.tcl flow/$(1).tcl $(FUNC_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
+	$$(call digest,$$@,$$(call stage_files,$(1)) $(FUNC_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
 
 $(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
 	@echo "layout: $(1), log $(BUILD)/logs/$(1).log"
@@ -70,6 +74,7 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 floorplan: $(BUILD)/scan_swap.def
 place: $(BUILD)/scan_stitch.def
 detail: $(BUILD)/detail_place.def
+cts: $(BUILD)/cts.def
 
 # The legal placement is what the checks below judge
 PLACED := detail_place
