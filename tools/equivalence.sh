@@ -6,6 +6,7 @@ stage=$1
 folder=$2
 depth=$3
 build=${BUILD_DIR:-build/piedmont}
+hints=${HINTS_DIR:-$build/synth_stages}
 threads=${THREADS:-8}
 
 # The checker refuses paths through links and inputs in its own folder,
@@ -37,7 +38,7 @@ if grep -E '^(x|undriven|full_case|parallel_case|z) ' "$work/in/findings.txt"; t
 fi
 
 # Take the synthesis stages as hints
-cp -r "$build/synth_stages" "$work/in/stages"
+cp -r "$hints" "$work/in/stages"
 
 # Write the job
 {
@@ -66,14 +67,19 @@ cp -r "$build/synth_stages" "$work/in/stages"
   echo "log_file: 'eqcheck.log'"
 } > "$work/job.yaml"
 
-# Prove it; only exit 0 is a pass
+# Prove it; only exit 0 is a pass. A difference exits 1 and anything else,
+# such as no answer within the budget, exits 2.
 echo "equivalence: proving, log $work/eqcheck.log"
 status=0
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
 grep -h "Verdict" "$work/eqcheck.log" | tail -n 1 | cut -c 1-300 || true
-if [ "$status" -ne 0 ]; then
-  echo "equivalence: FAIL, exit $status"
+if [ "$status" -eq 1 ]; then
+  echo "equivalence: FAIL, the netlists differ"
   grep -h "diagnosis" "$work/eqcheck.log" | head -n 10 | cut -c 1-300 || true
   exit 1
+elif [ "$status" -ne 0 ]; then
+  echo "equivalence: FAIL, no verdict (exit $status)"
+  tail -n 10 "$work/run.log"
+  exit 2
 fi
 echo "equivalence: PASS"
