@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail cts eqcheck early check-floorplan check-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail cts eqcheck early check-floorplan check-selftest eqcheck-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -110,12 +110,23 @@ check-selftest: $(BUILD)/pdn.def
 	@grep -o "^check: FAIL [a-z_]* [a-z]*" $(BUILD)/damaged/check.log | sed 's/^check: //' | diff tests/cases/stage_bad.expect - \
 	  && echo "stage check: every damage found"
 
+# Equivalence against a placed netlist with one gate changed, which must differ
+eqcheck-selftest: $(BUILD)/$(PLACED).def
+	@rm -rf $(BUILD)/damaged_equivalence && mkdir -p $(BUILD)/damaged_equivalence
+	@$(LAYOUT_ENV) DAMAGED_DIR=$(BUILD)/damaged_equivalence $(LAYOUT) tests/cases/equivalence_bad.tcl \
+	  > $(BUILD)/damaged_equivalence/damage.log 2>&1 || { tail -n 20 $(BUILD)/damaged_equivalence/damage.log; exit 1; }
+	@grep "^damaged:" $(BUILD)/damaged_equivalence/damage.log
+	@BUILD_DIR=$(BUILD)/damaged_equivalence HINTS_DIR=$(BUILD)/synth_stages THREADS=$(THREADS) \
+	  $(EQUIVALENCE) $(PLACED) $(BUILD)/damaged_equivalence/equivalence $(DPD_DEPTH); \
+	  status=$$?; test $$status -eq 1 || { echo "equivalence passed or gave no verdict on a changed gate (exit $$status)"; exit 1; }
+	@echo "equivalence: the changed gate was found"
+
 # Testbench, design description and lock
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := bench detail check-selftest eqcheck early check-floorplan
+TEST_STEPS := bench detail check-selftest eqcheck eqcheck-selftest early check-floorplan
 
 test:
 	@passed=0; failed=0; \
