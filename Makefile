@@ -29,7 +29,7 @@ define digest
 endef
 
 # Synthesis
-synth: $(BUILD)/synth.v $(BUILD)/unit_cells.txt
+synth: $(BUILD)/synth.v
 
 $(BUILD)/synth.digest: FORCE
 	$(call digest,$@,tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(RTL) $(LIBERTY),$(DPD_DEPTH) $(TOOL_VERSIONS))
@@ -38,10 +38,8 @@ $(BUILD)/synth.v: $(BUILD)/synth.digest
 	@echo "synthesis: DPD_DEPTH=$(DPD_DEPTH), log $(BUILD)/synth.log"
 	@$(SYNTHESIZE) $(BUILD) $(DPD_DEPTH) $(THREADS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/synth.log | cut -c 1-240
-
-$(BUILD)/unit_cells.txt: $(BUILD)/synth.v scripts/unit_cells.py
-	@python3 scripts/unit_cells.py $< > $@
-	@cat $@
+	@python3 scripts/unit_cells.py $@ > $(BUILD)/unit_cells.txt
+	@cat $(BUILD)/unit_cells.txt
 
 # Layout stages, each from the database of the one before
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS)
