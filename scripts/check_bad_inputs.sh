@@ -17,7 +17,7 @@ expect_failure() {
   shift 2
   "$@" > "$log" 2>&1
   local status=$?
-  grep -E "^(utilization|slvt|scan|scan shift|four-state):.*FAIL" "$log" | head -n 3
+  grep -E "^(utilization|slvt|scan|scan shift|four-state|power):.*FAIL" "$log" | head -n 3
   if [ "$status" -eq 0 ]; then
     echo "bad input: $name passed, so the check is blind to it"
     missed=$((missed + 1))
@@ -48,6 +48,11 @@ python3 tests/cases/four_state_bad_rtl.py "$bad_dir/rtl" || missed=$((missed + 1
 expect_failure four_state "^four-state: ahb_hreadyout is .*X" \
   python3 scripts/check_four_state.py --rtl-dir "$bad_dir/rtl" --cells "$check_dir/cells" \
   --work "$bad_dir/four_state"
+
+echo "bad input: power with the workload's activity taken for idle"
+expect_failure power "^power: FAIL idle .* is 100.0% of full load" \
+  python3 scripts/check_power.py --def "$layout_def" --reuse "$check_dir/power" --idle-from workload \
+  --work "$bad_dir/power"
 
 if [ "$missed" -eq 0 ]; then
   echo "bad inputs: PASS every check failed as it must"

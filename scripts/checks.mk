@@ -19,9 +19,9 @@ CELL_MODELS := $(CHECK_DIR)/cells/models.done
 CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY_BUILD="$(ACTIVITY_BUILD)" \
   LAYOUT_COMMAND="$(LAYOUT)"
 
-.PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-scan-shift check-four-state
+.PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state
 
-check-own: check-utilization check-slvt check-scan-shift check-four-state
+check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
 
 # Run a layout script on a DEF; $(1) is the check's name, $(2) the DEF, $(3) the log.
 # The verdict line is required, so a crash or an unread DEF fails.
@@ -62,6 +62,10 @@ check-scan-shift: check-netlist $(CELL_MODELS)
 check-four-state: $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_four_state.py --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/four_state
 
-# Each check on a bad input must fail with the expected line
+check-power: check-netlist $(CELL_MODELS)
+	@$(CHECK_ENV) python3 scripts/check_power.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power
+
+# Each check on a bad input must fail with the expected line; power reuses the activity of check-power
 check-own-bad: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) bash scripts/check_bad_inputs.sh $(CHECK_DIR) $(CHECK_DEF) $(CHECK_NETLIST) $(CHAIN_REPORT)

@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+# Idle and full-load standard-cell power at SS
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+IDLE_LIMIT = 0.15
+ANNOTATED_LEAST = 0.95
+SAIF_SCOPE = "power_top/bench_top/dut"
+RUNS = {
+    "workload": {"plusargs": ["+test=workload", "+seed=1"], "window": ("stream_start_ns", "stream_end_ns")},
+    "idle": {"plusargs": ["+test=idle", "+seed=2"], "window": ("idle_start_ns", "idle_end_ns")},
+}
+BENCH_FILES = ["model/piedmont_model.sv", "tb/piedmont_bench_pkg.sv", "tb/piedmont_bench.sv", "tb/tb_piedmont.sv",
+               "tests/power/power_top.sv"]
+MACRO_MODELS = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv"]
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+
+
+def say(text):
+    print(f"power: {text}", flush=True)
+
+
+def verdict(passed, text):
+    say(f"{'PASS' if passed else 'FAIL'} {text}")
+    sys.exit(0 if passed else 1)
+
+
+def command_from(variable):
+    value = os.environ.get(variable)
+    if not value:
+        verdict(False, f"{variable} names no command")
+    return shlex.split(value)
+
+
+def period_plusarg():
+    design = json.loads(Path("design.json").read_text())
+    return f"+period_ns={design['clocks'][0]['period_ns']}"
+
+
+def build(work, name, sources):
+    missing = [str(source) for source in sources if not Path(source).is_file()]
+    if missing:
+        verdict(False, f"missing {', '.join(missing)}")
+    file_list = work / f"{name}.f"
+    file_list.write_text("".join(f"{source}\n" for source in sources))
+    folder = work / f"{name}_obj"
+    log = work / f"{name}_build.log"
+    say(f"building the {name} simulation")
+    with open(log, "w") as output:
+        status = subprocess.run(command_from("ACTIVITY_BUILD") + [str(folder), "power_top", str(file_list)],
+                                stdout=output, stderr=subprocess.STDOUT).returncode
+    executable = folder / "Vpower_top"
+    if status != 0 or not executable.is_file():
+        verdict(False, f"the {name} build failed (exit {status}), see {log}")
+    return executable
+
+
+def bench_failures(text):
+    return [line for line in text.splitlines() if line.startswith("BENCH FAIL")]
+
+
+def figures(text):
+    return {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.MULTILINE)}
+
+
+def simulate(work, cells, netlist):
+    # Find each window on the RTL, where the bench runs fast
+    rtl_files = json.loads(Path("design.json").read_text())["files"]
+    rtl_cells = sorted(cells.glob("*_RVT_*.v"))
+    rtl = build(work, "rtl", [*rtl_cells, *MACRO_MODELS, *rtl_files, *BENCH_FILES])
+    windows = {}
+    for run, setting in RUNS.items():
+        say(f"{run} run on the RTL")
+        result = subprocess.run([str(rtl), *setting["plusargs"], period_plusarg(), f"+saif={work}/rtl_{run}.saif"],
+                                capture_output=True, text=True)
+        (work / f"rtl_{run}.log").write_text(result.stdout + result.stderr)
+        found = figures(result.stdout)
+        if result.returncode != 0 or "BENCH PASS" not in result.stdout or bench_failures(result.stdout):
+            verdict(False, f"the {run} run fails on the RTL, see {work}/rtl_{run}.log")
+        if any(name not in found for name in setting["window"]):
+            verdict(False, f"the {run} run printed no {' or '.join(setting['window'])}")
+        windows[run] = tuple(found[name] for name in setting["window"])
+        say(f"{run} window {windows[run][0]:.1f} to {windows[run][1]:.1f} ns")
+
+    # Run the netlist up to each window's start and end; the dumps count from time zero
+    gate_cells = sorted(cells.glob("*.v"))
+    gate = build(work, "gate", [*gate_cells, *MACRO_MODELS, str(netlist), *BENCH_FILES])
+    processes = {}
+    for run, setting in RUNS.items():
+        for edge, stop in zip(("start", "end"), windows[run]):
+            name = f"{run}_{edge}"
+            log = open(work / f"gate_{name}.log", "w")
+            command = [str(gate), *setting["plusargs"], period_plusarg(), f"+saif={work}/gate_{name}.saif",
+                       f"+stop_ns={stop}"]
+            processes[name] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, time.time())
+    say(f"simulating the netlist: {len(processes)} runs side by side")
+    for name, (process, log, started) in processes.items():
+        status = process.wait()
+        log.close()
+        text = (work / f"gate_{name}.log").read_text()
+        if status != 0 or "POWER STOP" not in text:
+            verdict(False, f"the netlist run {name} ended early (exit {status}), see {work}/gate_{name}.log")
+        if bench_failures(text):
+            verdict(False, f"the bench fails on the netlist in {name}: {bench_failures(text)[0]}")
+        say(f"netlist run {name} done in {time.time() - started:.0f} s")
+
+    # Keep the activity between the two dumps of each run
+    for run in RUNS:
+        result = subprocess.run([sys.executable, "scripts/saif_window.py", f"{work}/gate_{run}_start.saif",
+                                 f"{work}/gate_{run}_end.saif", SAIF_SCOPE, f"{work}/{run}.saif"],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            verdict(False, f"no {run} window: {(result.stdout + result.stderr).strip()}")
+        say(result.stdout.strip())
+    return windows
+
+
+def report(work, run, saif, def_file, spef):
+    environment = dict(os.environ, DEF=str(def_file), SAIF=str(saif), SAIF_SCOPE=SAIF_SCOPE)
+    if spef:
+        environment["SPEF"] = str(spef)
+    log = work / f"report_{run}.log"
+    say(f"reporting {run} power")
+    with open(log, "w") as output:
+        status = subprocess.run(command_from("LAYOUT_COMMAND") + ["scripts/report_power.tcl"], env=environment,
+                                stdout=output, stderr=subprocess.STDOUT).returncode
+    text = log.read_text()
+    if status != 0:
+        verdict(False, f"the {run} power report failed (exit {status}), see {log}")
+
+    # Read the groups, in watts, and the share of pins that the activity reached
+    groups = {}
+    for group in GROUPS:
+        row = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.MULTILINE)
+        if not row:
+            verdict(False, f"no {group} row in {log}")
+        groups[group] = [float(value) * 1000.0 for value in row.groups()]
+    annotated = re.search(r"^saif\s+(\d+)$", text, re.MULTILINE)
+    unannotated = re.search(r"^unannotated\s+(\d+)$", text, re.MULTILINE)
+    if not annotated or not unannotated:
+        verdict(False, f"no activity annotation in {log}")
+    share = int(annotated[1]) / max(1, int(annotated[1]) + int(unannotated[1]))
+    if share < ANNOTATED_LEAST:
+        verdict(False, f"the {run} activity reaches only {100 * share:.1f}% of the pins")
+    parasitics = "extracted" if "parasitics from" in text else "placement estimate"
+    cells = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
+    say(f"{run}: standard cells {cells:.3f} mW (sequential {groups['Sequential'][3]:.3f}, combinational "
+        f"{groups['Combinational'][3]:.3f}, clock {groups['Clock'][3]:.3f}, leakage "
+        f"{sum(groups[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.3f}); SRAMs {groups['Macro'][3]:.3f} mW, "
+        f"an estimate and left out; {100 * share:.1f}% of pins annotated; parasitics {parasitics}")
+    return cells, parasitics
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, type=Path)
+    parser.add_argument("--netlist", type=Path)
+    parser.add_argument("--spef", type=Path)
+    parser.add_argument("--cells", type=Path)
+    parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--reuse", type=Path, help="take the window activity of an earlier run from this folder")
+    parser.add_argument("--idle-from", choices=sorted(RUNS), default="idle")
+    arguments = parser.parse_args()
+
+    arguments.work.mkdir(parents=True, exist_ok=True)
+    if not arguments.def_file.is_file():
+        verdict(False, f"missing {arguments.def_file}")
+    if arguments.spef and not arguments.spef.is_file():
+        verdict(False, f"missing {arguments.spef}")
+
+    # Simulate, or take the activity already windowed
+    if arguments.reuse:
+        activity = arguments.reuse
+        say(f"taking the activity of {activity}")
+    else:
+        if not arguments.netlist or not arguments.netlist.is_file() or not arguments.cells:
+            verdict(False, "a netlist and the cell models are needed to simulate")
+        activity = arguments.work
+        simulate(arguments.work, arguments.cells, arguments.netlist)
+    for run in RUNS:
+        if not (activity / f"{run}.saif").is_file():
+            verdict(False, f"missing {activity}/{run}.saif")
+
+    # Report both at SS, with the idle activity taken from the run asked for
+    full, parasitics = report(arguments.work, "workload", activity / "workload.saif", arguments.def_file,
+                              arguments.spef)
+    idle, _ = report(arguments.work, "idle", activity / f"{arguments.idle_from}.saif", arguments.def_file,
+                     arguments.spef)
+    if full <= 0.0:
+        verdict(False, "the full-load power is zero")
+    ratio = idle / full
+    (arguments.work / "power.txt").write_text(
+        f"layout {arguments.def_file}\nparasitics {parasitics}\nactivity gate-level simulation of the netlist\n"
+        f"idle_mw {idle:.4f}\nworkload_mw {full:.4f}\nidle_share {ratio:.4f}\n")
+    if parasitics != "extracted":
+        say("note: placed layout, so the clock nets are ideal and the tree's power is not counted")
+    verdict(ratio <= IDLE_LIMIT, f"idle {idle:.3f} mW is {100 * ratio:.1f}% of full load {full:.3f} mW "
+            f"(limit {100 * IDLE_LIMIT:.0f}%), activity from a gate-level simulation of the netlist")
+
+
+if __name__ == "__main__":
+    main()
