@@ -1,5 +1,6 @@
 # SLVT share of the standard cells
 
+set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(DEF)
 set limit_percent 28.0

@@ -1,5 +1,6 @@
 # Utilization of a placed or routed layout
 
+set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(DEF)
 set utilization_target 54.0

@@ -1,5 +1,6 @@
 # Simulation netlist of a layout
 
+set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(DEF)
 set netlist_file $::env(NETLIST_OUT)
