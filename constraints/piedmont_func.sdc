@@ -100,7 +100,8 @@ set_max_delay 2034.5 -ignore_clock_latency -from [get_clocks clk_obs] -to [get_c
 set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks hclk]
 
 # Scan ports
-# Functional mode: the scan inputs are held low, so no chain carries data.
+# Functional mode: scan_en is 0, so no scan input reaches a register, and
+# the inputs are taken as 0 to leave no untimed check on a chain's first flop.
 set_case_analysis 0 [get_ports scan_in*]
 # The scan outputs carry nothing in functional mode, so they are bounded to
 # one clk_dp period to keep every chain end timed, and hold is not timed.
