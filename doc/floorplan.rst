@@ -72,8 +72,11 @@ the floorplan.
      - 180.468 x 112.860 um, 1.599 to 1
 
 The height is solved from the area and the 1.6:1 outline of the die, rounded
-to an even number of rows so that the centre line falls on a row boundary,
-and the width is then rounded to whole sites (0.054 um).
+down to a multiple of eight rows, and the width is then set from the outline
+and rounded to whole sites (0.054 um), so utilization comes out slightly above
+54%. Eight rows are 2.16 um, or 45 pitches of the M4 tracks, so the centre line
+falls on a row boundary and the SRAMs against the north edge have their M4
+pins on the tracks, where the router can reach them.
 
 The east part is as wide as the lanes need at the same cell density as the
 west part. The cell density over the core less the SRAM keep-outs is 0.452,

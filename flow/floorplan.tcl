@@ -128,9 +128,12 @@ set site_width 0.054
 set core_area_target [expr {($cell_area + $macro_area) / $utilization}]
 set b [expr {(2.0 * $aspect - 2.0) * $margin}]
 set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area_target)) / (2.0 * $aspect)}]
-set rows [expr {2 * round($core_height / $row_height / 2.0)}]
+# Round down to a multiple of eight rows (2.16 um, 45 M4 pitches), so that the north SRAMs
+# sit against the core's top edge with their M4 pins on the M4 tracks, which the router
+# needs. The width then keeps the outline at 1.6:1, and utilization rises a little.
+set rows [expr {8 * int($core_height / $row_height / 8.0)}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area_target / $core_height / $site_width)}]
+set sites [expr {round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
