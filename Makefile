@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail cts eqcheck early check-floorplan check-selftest eqcheck-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail eqcheck early check-floorplan check-selftest eqcheck-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -44,14 +44,13 @@ $(BUILD)/synth.v: $(BUILD)/synth.digest
 # Layout stages, each from the database of the one before
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS)
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts
+STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
 PREVIOUS_floorplan := $(BUILD)/synth.v
 PREVIOUS_pdn := $(BUILD)/floorplan.def
 PREVIOUS_scan_swap := $(BUILD)/pdn.def
 PREVIOUS_global_place := $(BUILD)/scan_swap.def
 PREVIOUS_scan_stitch := $(BUILD)/global_place.def
 PREVIOUS_detail_place := $(BUILD)/scan_stitch.def
-PREVIOUS_cts := $(BUILD)/detail_place.def
 
 # Every file under flow/ that a stage script names is an input of that stage
 stage_files = $(sort flow/common.tcl flow/$(1).tcl $(shell grep -ho 'flow/[A-Za-z0-9_]*\.[a-z]*' flow/$(1).tcl 2>/dev/null))
@@ -72,7 +71,6 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 floorplan: $(BUILD)/scan_swap.def
 place: $(BUILD)/scan_stitch.def
 detail: $(BUILD)/detail_place.def
-cts: $(BUILD)/cts.def
 
 # The legal placement is what the checks below judge
 PLACED := detail_place
