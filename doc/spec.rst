@@ -56,10 +56,12 @@ phase. The internal ``x`` and ``y`` are 20-bit signed and the angle ``z`` is a
    Otherwise ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
    ``z' = z - A[i]``. Both right-hand sides use the values before the
    iteration.
-3. Gain correction. ``env = sat((x16 * 19898) >> 16, 0, 131071)`` where
+3. Gain correction. ``env = sat((x16 * 19898) >> 15, 0, 131071)`` where
    ``x16`` is ``x`` after the last iteration. 19898 is ``2^15 / K`` rounded,
    with ``K = 1.646760`` the CORDIC gain, so ``env`` is close to
-   ``2 * sqrt(I^2 + Q^2)``.
+   ``4 * sqrt(I^2 + Q^2)``. A full-scale sample on either axis (magnitude
+   32767) then reaches the top of level 7, and only samples beyond the unit
+   circle, near the diagonals, are clamped.
 4. Phase. ``phase = ((z0 + z + 8) mod 2^20) >> 4``, a 16-bit phase.
 
 The arctangent table is ``A[i] = round(atan(2^-i) * 2^20 / (2 pi))``:

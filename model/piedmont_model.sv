@@ -75,7 +75,7 @@ package piedmont_model_pkg;
 
     // remove the CORDIC gain
     scaled = longint'(x) * 19898;
-    envelope = int'(sat(scaled >> 16, 0, 131071));
+    envelope = int'(sat(scaled >> 15, 0, 131071));
     phase = ((z0 + z + 8) & 32'h000f_ffff) >> 4;
   endfunction
 

@@ -156,11 +156,12 @@ module polar_cordic (
     end
 
     // Correct the gain
-    // x stays at or below 305250 for every input, so the corrected envelope
-    // stays below 92680 and the clamp at 131071 is left out.
+    // Only inputs beyond the unit circle, on the diagonals, reach the clamp.
     logic [33:0] product;
+    logic [16:0] envelope;
 
     assign product = x[ROTATIONS] * GAIN;
+    assign envelope = (product[33:32] != 2'b00) ? 17'h1ffff : product[31:15];
 
     // Apply the last two angles
     localparam logic [19:0] LAST_BOTH = ATAN[14] + ATAN[15];
@@ -181,7 +182,7 @@ module polar_cordic (
     assign z_last = z[ROTATIONS] + angle_last;
 
     always_ff @(posedge clk) begin
-        env <= product[32:16];
+        env <= envelope;
         phase <= z_last[19:4];
     end
 

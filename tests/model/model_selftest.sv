@@ -194,6 +194,7 @@ module model_selftest;
       int envelope;
       int phase;
       real magnitude;
+      real expected;
       real phase_error;
       real limit;
 
@@ -211,13 +212,14 @@ module model_selftest;
       cordic(i, q, envelope, phase);
       magnitude = $sqrt(real'(int'(signed'(i))) ** 2 + real'(int'(signed'(q))) ** 2);
 
-      // the fixed-point envelope lies within about 4 LSB of 2 |IQ|
-      if (envelope - 2.0 * magnitude > 5.0 || envelope - 2.0 * magnitude < -5.0)
-        complain($sformatf("envelope %0d for (%0d, %0d), expected %.1f", envelope, signed'(i), signed'(q), 2.0 * magnitude));
-      if ($rtoi(2.0 * magnitude - envelope) > worst_envelope)
-        worst_envelope = $rtoi(2.0 * magnitude - envelope);
-      if ($rtoi(envelope - 2.0 * magnitude) > worst_envelope)
-        worst_envelope = $rtoi(envelope - 2.0 * magnitude);
+      // the fixed-point envelope lies within about 8 LSB of 4 |IQ|, clamped
+      expected = 4.0 * magnitude > 131071.0 ? 131071.0 : 4.0 * magnitude;
+      if (envelope - expected > 10.0 || envelope - expected < -10.0)
+        complain($sformatf("envelope %0d for (%0d, %0d), expected %.1f", envelope, signed'(i), signed'(q), expected));
+      if ($rtoi(expected - envelope) > worst_envelope)
+        worst_envelope = $rtoi(expected - envelope);
+      if ($rtoi(envelope - expected) > worst_envelope)
+        worst_envelope = $rtoi(envelope - expected);
 
       // small samples lose phase resolution in the 20-bit datapath
       if (magnitude >= 16.0) begin
