@@ -22,7 +22,7 @@ to_ns = "stream_end_ns"
 [files]
 synth = "build/piedmont/synth.v"
 def = "build/piedmont/final.def"
-gds = "build/piedmont/final.gds"
+gds = "build/piedmont/piedmont.gds"
 
 # Functional mode and scan shift, each from its own constraints
 [[mode]]
