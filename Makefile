@@ -137,8 +137,16 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything that exists so far, then the whole sign-off and the project's own checks
-signoff: detail
+# Clock tree, routing, ECO and GDS, once their make file is in the checkout
+ifneq ($(wildcard flow/backend.mk),)
+include flow/backend.mk
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
+else
+SIGNOFF_LAYOUT := detail
+endif
+
+# The layout as far as it goes, then the whole sign-off and the project's own checks
+signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
