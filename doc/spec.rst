@@ -279,18 +279,20 @@ width and phase do between slots. The slot's flags and codes are:
    * - 1
      - 0
      - 0
-     - ``cr`` if ``dr < df`` and ``cr < 1024``, else none
+     - ``cr`` if ``dr < df``, ``cr < 1024`` and ``cf <= 1024``, else none
      - ``min(cf, 1023)`` under the same condition
    * - 1
      - 1
      - 1
-     - ``min(cr, 1023)`` if ``df < dr`` and ``cf < 1024``, else none
+     - ``min(cr, 1023)`` if ``df < dr``, ``cf < 1024`` and ``cr <= 1024``,
+       else none
      - ``cf`` under the same condition
 
 A code without its flag is 0. In a slot that starts and ends in the same
-state, the second edge is held to code 1023 because the reciprocal is rounded:
-an edge in the last phase step of a slot can give code 1024, and the pulse
-must not be lost for it. The rise of a slot with ``hv = 0, hn = 1`` is
+state, a second edge at code 1024 is held to 1023 because the reciprocal is
+rounded: an edge in the last phase step of a slot can give code 1024, and the
+pulse must not be lost for it. A second edge further out means that the pulse
+belongs to the target's movement, not to the slot, and the pair is dropped. The rise of a slot with ``hv = 0, hn = 1`` is
 forced into the slot at code 1023 at most, and so is the fall of a slot with
 ``hv = 1, hn = 0``. This gives three properties:
 

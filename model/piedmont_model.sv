@@ -89,10 +89,10 @@ package piedmont_model_pkg;
         rise_valid = 1;
       end else if (slot.hv && !hn) begin
         fall_valid = 1;
-      end else if (!slot.hv && slot.dr < slot.df && slot.cr < 1024) begin
+      end else if (!slot.hv && slot.dr < slot.df && slot.cr < 1024 && slot.cf <= 1024) begin
         rise_valid = 1;
         fall_valid = 1;
-      end else if (slot.hv && slot.df < slot.dr && slot.cf < 1024) begin
+      end else if (slot.hv && slot.df < slot.dr && slot.cf < 1024 && slot.cr <= 1024) begin
         rise_valid = 1;
         fall_valid = 1;
       end

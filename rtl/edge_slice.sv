@@ -124,6 +124,8 @@ module edge_slice #(
   logic [9:0]  fall_code_4;
   logic        rise_inside_4;
   logic        fall_inside_4;
+  logic        rise_near_4;
+  logic        fall_near_4;
   logic        rise_first_4;
   logic        fall_first_4;
 
@@ -133,6 +135,8 @@ module edge_slice #(
   always_ff @(posedge clk) begin
     rise_inside_4 <= rise_sum[24:18] == '0;
     fall_inside_4 <= fall_sum[24:18] == '0;
+    rise_near_4 <= (rise_sum[24:18] == '0) || (rise_sum[24:8] == 17'h00400);
+    fall_near_4 <= (fall_sum[24:18] == '0) || (fall_sum[24:8] == 17'h00400);
     rise_code_4 <= (rise_sum[24:18] == '0) ? rise_sum[17:8] : '1;
     fall_code_4 <= (fall_sum[24:18] == '0) ? fall_sum[17:8] : '1;
     rise_first_4 <= rise_first_3;
@@ -152,7 +156,7 @@ module edge_slice #(
   logic rise_edge;
   logic fall_edge;
 
-  assign both_edges = h_late ? (h_next & fall_first_4 & fall_inside_4) : (~h_next & rise_first_4 & rise_inside_4);
+  assign both_edges = h_late ? (h_next & fall_first_4 & fall_inside_4 & rise_near_4) : (~h_next & rise_first_4 & rise_inside_4 & fall_near_4);
   assign rise_edge = valid_pipe[4] & ((~h_late & h_next) | both_edges);
   assign fall_edge = valid_pipe[4] & ((h_late & ~h_next) | both_edges);
 
