@@ -7,17 +7,16 @@ module reset_stage (
   output logic rst
 );
 
-  logic rst_hold_n;
   logic rst_sync_n;
   logic delay1;
   logic delay2;
 
-  // Hold the synchronizer released in scan mode
-  assign rst_hold_n = rst_n | scan_mode;
-
+  // Feed the port straight to the synchronizer
+  // A gate on the asynchronous reset delayed its release by one edge in
+  // simulation, and the tester holds the reset ports high in scan mode anyway.
   reset_sync u_sync (
     .clk        (clk),
-    .rst_n      (rst_hold_n),
+    .rst_n      (rst_n),
     .rst_sync_n (rst_sync_n)
   );
 
