@@ -267,6 +267,11 @@ set_io_pin_constraint -region [format "right:%.2f-%.2f" $y0 [expr {$y_centre - $
 
 # The clock trunk starts at the middle of the east edge
 place_pin -pin_name clk_dp -layer M4 -location [list $die_width $y_centre] -force_to_die_boundary
+
+# scan_clk enters at the east end of the scan stretch, the nearest point to the clk_dp mux,
+# because clk_dp has the deepest tree. The muxes of hclk and clk_obs get the long way, and
+# shift mode needs them later anyway to line their leaves up with those of clk_dp.
+place_pin -pin_name scan_clk -layer M5 -location [list [expr {$x1 - 2.0}] $die_height] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 # Cells of no unit, such as the clock muxes and reset synchronizers, join the region nearest
