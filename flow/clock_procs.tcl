@@ -1,4 +1,4 @@
-# Clock plan and tree tracing
+# Clock plan, tree tracing and delay pads
 
 # Read the trunk plan into ::plan_limit and ::plan_taps (name instance tap leaf)
 proc read_clock_plan {path} {
@@ -144,7 +144,144 @@ proc clock_estimate {} {
   estimate_parasitics -placement
 }
 
+# Put a trunk cell on the row at y, on the free site nearest to x, and fix it there. Only
+# fixed cells count as taken; detailed placement moves the others out of the way.
+proc place_trunk_cell {inst x y} {
+  set block [ord::get_db_block]
+  foreach candidate [$block getRows] {
+    if {[[$candidate getBBox] yMin] == $y} {
+      set row $candidate
+    }
+  }
+  set row_height [[$row getSite] getHeight]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set box [$other getBBox]
+      if {[$box yMin] < $y + $row_height && [$box yMax] > $y} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set site_width [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set row_box [$row getBBox]
+  set origin [lindex [$row getOrigin] 0]
+  set start [expr {$origin + round(double($x - $origin) / $site_width) * $site_width}]
+  for {set step 0} {$step < 2000} {incr step} {
+    set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $site_width}]
+    if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $taken {
+      if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no free site for [$inst getName] near [to_um $x] [to_um $y]"
+}
+
+# Faster flavours of a cell: LVT after RVT, then SLVT
+proc faster_flavours {master_name} {
+  regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour
+  set order {R L SL}
+  set faster {}
+  foreach next [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+    lappend faster $stem$next
+  }
+  return $faster
+}
+
+# Swap a cell to the fastest flavour of its master
+proc fastest_flavour {inst} {
+  set faster [faster_flavours [[$inst getMaster] getName]]
+  if {[llength $faster]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $faster end]]
+  }
+}
+
+# Insert a buffer and give it a plain name; insert_buffer appends a number to the one asked for
+proc add_buffer {name cell args} {
+  set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $cell -buffer_name $name -net_name ${name}_net {*}$args]]]
+  $inst rename $name
+  return $inst
+}
+
+# Take a pad out again, keeping the net on the given side of it
+proc remove_pad {pad keep} {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm Y] getNet]
+  if {$keep eq "input"} {
+    set kept $input_net
+    set dropped $output_net
+  } else {
+    set kept $output_net
+    set dropped $input_net
+  }
+  foreach iterm [$dropped getITerms] {
+    if {[$iterm getInst] ne $pad} {
+      $iterm disconnect
+      $iterm connect $kept
+    }
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $dropped
+}
+
+# Bring an arrival up to its aim with pads put in by insert_command, which returns the new
+# pad. Each pad takes the one of cells that lands closest, and comes out again where even
+# that is further off than without it. The arrival is measured by measure_command after a
+# new estimate.
+proc pad_to {label aim cells measure_command insert_command keep} {
+  set arrival [{*}$measure_command]
+  set count 0
+  while {$aim - $arrival > 2.0 && $count < 24} {
+    set pad [{*}$insert_command $count]
+    estimate_parasitics -placement
+    set best [list [[$pad getMaster] getName] [{*}$measure_command]]
+    foreach master_name $cells {
+      if {abs($aim - [lindex $best 1]) <= 2.0} {
+        break
+      }
+      $pad swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set trial [{*}$measure_command]
+      if {abs($aim - $trial) < abs($aim - [lindex $best 1])} {
+        set best [list $master_name $trial]
+      }
+    }
+    if {abs($aim - [lindex $best 1]) >= abs($aim - $arrival)} {
+      remove_pad $pad $keep
+      estimate_parasitics -placement
+      break
+    }
+    $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    incr count
+    estimate_parasitics -placement
+    set arrival [{*}$measure_command]
+  }
+  puts [format "%s: %d pads, %.1f ps against %.1f ps" $label $count $arrival $aim]
+  return $arrival
+}
+
 # Late arrival at a pin in ps, rise edge
 proc late_arrival {iterm} {
   return [get_property [sta::find_pin [iterm_name $iterm]] arrival_max_rise]
+}
+
+proc mean_arrival {leaves} {
+  set sum 0.0
+  foreach leaf $leaves {
+    set sum [expr {$sum + [late_arrival $leaf]}]
+  }
+  return [expr {$sum / [llength $leaves]}]
 }

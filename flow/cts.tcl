@@ -20,68 +20,6 @@ set core [$block getCoreArea]
 set row_count [expr {([$core yMax] - [$core yMin]) / $row_height}]
 set y_centre [expr {[$core yMin] + $row_count / 2 * $row_height}]
 
-# Put a trunk cell on the row at y, on the free site nearest to x, and fix it there. Only
-# fixed cells count as taken; detailed placement moves the others out of the way.
-proc place_trunk_cell {inst x y} {
-  set block [ord::get_db_block]
-  foreach candidate [$block getRows] {
-    if {[[$candidate getBBox] yMin] == $y} {
-      set row $candidate
-    }
-  }
-  set taken {}
-  foreach other [$block getInsts] {
-    if {$other ne $inst && [$other getPlacementStatus] in {FIRM LOCKED COVER}} {
-      set box [$other getBBox]
-      if {[$box yMin] < $y + $::row_height && [$box yMax] > $y} {
-        lappend taken [list [$box xMin] [$box xMax]]
-      }
-    }
-  }
-  set width [[$inst getMaster] getWidth]
-  set row_box [$row getBBox]
-  set origin [lindex [$row getOrigin] 0]
-  set start [expr {$origin + round(double($x - $origin) / $::site_width) * $::site_width}]
-  for {set step 0} {$step < 2000} {incr step} {
-    set left [expr {$start + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $::site_width}]
-    if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} {
-      continue
-    }
-    set free 1
-    foreach span $taken {
-      if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      $inst setOrient [$row getOrient]
-      $inst setLocation $left $y
-      $inst setPlacementStatus FIRM
-      return
-    }
-  }
-  error "no free site for [$inst getName] near [to_um $x] [to_um $y]"
-}
-
-# Faster flavours of a cell: LVT after RVT, then SLVT
-proc faster_flavours {master_name} {
-  regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour
-  set order {R L SL}
-  set faster {}
-  foreach next [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
-    lappend faster $stem$next
-  }
-  return $faster
-}
-
-# Insert a buffer and give it a plain name; insert_buffer appends a number to the one asked for
-proc add_buffer {name cell args} {
-  set inst [[ord::get_db_block] findInst [get_full_name [insert_buffer -buffer_cell $cell -buffer_name $name -net_name ${name}_net {*}$args]]]
-  $inst rename $name
-  return $inst
-}
-
 # Find the root mux and the trunk net behind it
 set port_net [[$block findBTerm clk_dp] getNet]
 set mux {}
@@ -96,12 +34,6 @@ puts "clk_dp root: [$mux getName] drives [$root_net getName], [llength [$root_ne
 # Move the mux to the clk_dp pin at the east end of the centre line. The mux and every
 # cell on the trunk take the SLVT flavour: in RVT the port, mux, root buffer and tap buffer
 # alone came to about 160 ps at a far tap at SS, against a budget of 120 ps.
-proc fastest_flavour {inst} {
-  set faster [faster_flavours [[$inst getMaster] getName]]
-  if {[llength $faster]} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $faster end]]
-  }
-}
 fastest_flavour $mux
 set east [expr {[$core xMax] - [[$mux getMaster] getWidth]}]
 place_trunk_cell $mux $east $y_centre
@@ -233,66 +165,6 @@ foreach pair $sram_clocks {
 }
 global_connect
 
-set pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
-  BUFx4_ASAP7_75t_SL}
-
-# Take a pad out again, keeping the net on the given side of it
-proc remove_pad {pad keep} {
-  set input_net [[$pad findITerm A] getNet]
-  set output_net [[$pad findITerm Y] getNet]
-  if {$keep eq "input"} {
-    set kept $input_net
-    set dropped $output_net
-  } else {
-    set kept $output_net
-    set dropped $input_net
-  }
-  foreach iterm [$dropped getITerms] {
-    if {[$iterm getInst] ne $pad} {
-      $iterm disconnect
-      $iterm connect $kept
-    }
-  }
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $dropped
-}
-
-# Bring an arrival up to its aim with pads put in by insert_command, which returns the new
-# pad. Each pad takes the cell of pad_cells that lands closest, and comes out again where
-# even that is further off than without it. The arrival is measured by
-# measure_command after a new estimate.
-proc pad_to {label aim measure_command insert_command keep} {
-  set arrival [{*}$measure_command]
-  set count 0
-  while {$aim - $arrival > 2.0 && $count < 12} {
-    set pad [{*}$insert_command $count]
-    estimate_parasitics -placement
-    set best [list [[$pad getMaster] getName] [{*}$measure_command]]
-    foreach master_name $::pad_cells {
-      if {abs($aim - [lindex $best 1]) <= 2.0} {
-        break
-      }
-      $pad swapMaster [[ord::get_db] findMaster $master_name]
-      estimate_parasitics -placement
-      set trial [{*}$measure_command]
-      if {abs($aim - $trial) < abs($aim - [lindex $best 1])} {
-        set best [list $master_name $trial]
-      }
-    }
-    if {abs($aim - [lindex $best 1]) >= abs($aim - $arrival)} {
-      remove_pad $pad $keep
-      estimate_parasitics -placement
-      break
-    }
-    $pad swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    incr count
-    estimate_parasitics -placement
-    set arrival [{*}$measure_command]
-  }
-  puts [format "%s: %d pads, %.1f ps against %.1f ps" $label $count $arrival $aim]
-  return $arrival
-}
-
 proc tap_arrival {instance} {
   return [late_arrival [tap_iterm $instance]]
 }
@@ -307,20 +179,17 @@ proc pad_before_tap {name count} {
 }
 
 # Bring every tap to its budget, near taps by the most pads
+set pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L
+  BUFx4_ASAP7_75t_SL}
 set_propagated_clock [all_clocks]
 clock_estimate
 foreach tap $::plan_taps {
   lassign $tap name instance budget
-  pad_to "tap $name" $budget [list tap_arrival $instance] [list pad_before_tap $name] input
+  pad_to "tap $name" $budget $pad_cells [list tap_arrival $instance] [list pad_before_tap $name] input
 }
 
 proc leaf_mean {instance} {
-  set leaves [clock_leaves [tap_net $instance]]
-  set sum 0.0
-  foreach leaf $leaves {
-    set sum [expr {$sum + [late_arrival $leaf]}]
-  }
-  return [expr {$sum / [llength $leaves]}]
+  return [mean_arrival [clock_leaves [tap_net $instance]]]
 }
 
 # Put a pad between the region's gate, or its always-on buffer, and its tree
@@ -338,7 +207,50 @@ foreach tap $::plan_taps {
 set latest [tcl::mathfunc::max {*}$natural]
 foreach tap $::plan_taps {
   lassign $tap name instance budget leaf_budget
-  pad_to "leaves $name" [expr {max($leaf_budget, $latest)}] [list leaf_mean $instance] [list pad_after_tap $name $instance] output
+  pad_to "leaves $name" [expr {max($leaf_budget, $latest)}] $pad_cells [list leaf_mean $instance] [list pad_after_tap $name $instance] output
+}
+
+# Balance the ungated registers of clk_obs and hclk against their gated ones; the tree
+# builder leaves the gated branch a gate and a level later, which shift mode cannot hold
+
+proc ungated_loads {root} {
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [sta::find_pin [iterm_name $iterm]]
+    }
+  }
+  return $loads
+}
+
+proc ungated_mean {root} {
+  set leaves {}
+  foreach leaf [clock_leaves $root] {
+    if {![string match ICG* [[[$leaf getInst] getMaster] getName]]} {
+      lappend leaves $leaf
+    }
+  }
+  return [mean_arrival $leaves]
+}
+
+proc pad_ungated {port root count} {
+  return [add_buffer ${port}_ungated_pad_$count BUFx4_ASAP7_75t_R -load_pins [ungated_loads $root]]
+}
+
+foreach port {clk_obs hclk} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root [output_net [$iterm getInst]]
+    }
+  }
+  set gated {}
+  foreach leaf [clock_leaves $root] {
+    if {[string match ICG* [[[$leaf getInst] getMaster] getName]]} {
+      lappend gated [mean_arrival [clock_leaves [output_net [$leaf getInst]]]]
+    }
+  }
+  pad_to "$port ungated registers" [tcl::mathfunc::max {*}$gated] $pad_cells [list ungated_mean $root] \
+    [list pad_ungated $port $root] input
 }
 
 # Time the propagated tree from here on; the port budgets follow the mean arrival
