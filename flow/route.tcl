@@ -1,0 +1,58 @@
+# Routing
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_procs.tcl
+load_corners shift_clock
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_wire_rc -clock -layer M5
+
+# Global route. It stops with an error on any overflow, so detailed routing never starts
+# on a congested placement; the report shows where.
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# Repair at the global routes: setup at SS, hold at FF; the routes follow the changes
+estimate_parasitics -global_routing
+report_stage_timing global_route
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_timing global_route_repaired
+
+# Repair antennas where the technology gives rules; ASAP7's gives none
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} {
+    incr antenna_rules
+  }
+}
+if {$antenna_rules > 0} {
+  repair_antennas
+} else {
+  puts "no antenna rules in the technology, no antenna repair"
+}
+
+# Fill the rows before detailed routing, so that the router sees the fillers' rails. Each
+# threshold flavour needs fillers of its own implant.
+set fillers {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+
+save_stage route
