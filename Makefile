@@ -12,12 +12,13 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 include tools/tools.mk
 include scripts/checks.mk
+include tb/bench.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail eqcheck early check-floorplan check-selftest eqcheck-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail eqcheck early check-floorplan check-floorplan-bad model-selftest check-selftest eqcheck-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -96,6 +97,19 @@ check-floorplan: $(BUILD)/$(PLACED).def
 	@$(LAYOUT_ENV) DEF=$< $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -v "^read \|^\[INFO" $(BUILD)/logs/check_floorplan.log | tail -n 30; exit 1; }
 	@grep -v "^read \|^\[INFO" $(BUILD)/logs/check_floorplan.log | tail -n 20
 
+# Floorplan check against a layout that breaks every target
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/logs
+	@$(LAYOUT_ENV) DEF=tests/cases/floorplan_bad.def FLOW_DIR=tests/cases $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_bad.log 2>&1; \
+	  status=$$?; test $$status -ne 0 || { echo "floorplan check passed a bad layout"; exit 1; }
+	@missing=0; while read -r line; do \
+	  grep -q "^$$line" $(BUILD)/logs/check_floorplan_bad.log || { echo "floorplan check missed: $$line"; missing=1; }; \
+	done < tests/cases/floorplan_bad.expect; test $$missing -eq 0 && echo "floorplan check: every fault of the bad layout found"
+
+# Reference model self-test
+model-selftest:
+	@bash tests/model/run_selftest.sh
+
 # Stage check against a damaged grid stage and constraints that match nothing
 check-selftest: $(BUILD)/pdn.def
 	@rm -rf $(BUILD)/damaged && mkdir -p $(BUILD)/damaged
@@ -122,7 +136,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := bench detail check-selftest eqcheck eqcheck-selftest early check-floorplan
+TEST_STEPS := model-selftest test-properties bench detail check-selftest eqcheck eqcheck-selftest early check-floorplan check-floorplan-bad
 
 test:
 	@passed=0; failed=0; \

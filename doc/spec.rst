@@ -453,7 +453,7 @@ released (two synchronizer stages and two delay flops).
      - Resets
      - Effect on the other domains
    * - ``rst_dp_n``
-     - 16 clk_dp cycles (13.1 ns)
+     - 16 clk_dp cycles (13.0 ns)
      - the whole clk_dp domain: pipeline, frame (to 0), level loop, NCO,
        configuration registers (to their reset values), transmit capture
      - an AHB access to a clk_dp register, a LUT commit or a transmit arm
