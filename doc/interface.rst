@@ -2,7 +2,7 @@ Piedmont-RFPWM interface
 ========================
 
 This page gives what is seen at the ports and registers of ``piedmont``. The
-arithmetic behind the frame is in the specification (:doc:`spec`).
+arithmetic behind the frame is in the specification (Piedmont-RFPWM specification).
 
 Ports
 -----

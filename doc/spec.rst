@@ -11,7 +11,7 @@ goes in and four slots come out every cycle, with no stall.
 
 The block is ASAP7, hardened flat as the level ``piedmont``. Ports, registers
 and the outcome of every access are in the interface description
-(:doc:`interface`). This document gives the arithmetic bit by bit, the
+(Piedmont-RFPWM interface). This document gives the arithmetic bit by bit, the
 pipeline, the clocking and reset behaviour, the floorplan, the clock trunk
 plan, the power grid and the scan plan.
 
