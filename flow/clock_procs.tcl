@@ -285,3 +285,24 @@ proc mean_arrival {leaves} {
   }
   return [expr {$sum / [llength $leaves]}]
 }
+
+# Time shift mode with every register clocked. The timer passes no edge through a clock
+# gate whose test enable is held at 1, so scan_mode is left free, and the functional side
+# of each root mux is disabled instead; scan_clk then reaches every register as it does in
+# shift mode. Returns the root muxes by the name of their functional clock.
+proc free_shift_clock {} {
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports scan_mode]
+  set muxes [dict create]
+  foreach port {clk_dp clk_obs hclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set mux [$iterm getInst]
+        dict set muxes $port $mux
+        set_disable_timing -from [[$iterm getMTerm] getName] -to Y [get_cells [string map {[ \\[ ] \\]} [$mux getName]]]
+      }
+    }
+  }
+  return $muxes
+}
+
