@@ -1,0 +1,79 @@
+# Functional timing ECO on the routed design
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_procs.tcl
+source flow/eco_procs.tcl
+load_corners route
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_routing_layers -signal M2-M7 -clock M6-M7
+read_spef $build_dir/route.spef
+read_clock_plan flow/clock_plan.txt
+report_stage_timing eco_before
+
+# Trim the taps and the regions' leaves by the threshold flavour of their pads and tap
+# buffers, which keeps every cell's outline and pins, so no wire moves
+proc set_flavour {inst flavour} {
+  regsub {_(R|L|SL)$} [[$inst getMaster] getName] _$flavour name
+  $inst swapMaster [[ord::get_db] findMaster $name]
+}
+
+proc trim_flavours {label cells aim tolerance measure_command} {
+  set value [{*}$measure_command]
+  foreach inst $cells {
+    if {abs($value - $aim) <= $tolerance} {
+      break
+    }
+    regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+    set best [list $flavour $value]
+    foreach flavour {R L SL} {
+      set_flavour $inst $flavour
+      set trial [{*}$measure_command]
+      if {abs($trial - $aim) < abs([lindex $best 1] - $aim)} {
+        set best [list $flavour $trial]
+      }
+    }
+    set_flavour $inst [lindex $best 0]
+    set value [lindex $best 1]
+  }
+  puts [format "%s: %.1f ps against %.1f ps" $label $value $aim]
+}
+
+proc cells_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc tap_latency {instance} {
+  return [late_arrival [tap_iterm $instance]]
+}
+
+proc leaf_latency {instance} {
+  return [mean_arrival [clock_leaves [tap_net $instance]]]
+}
+
+set target [dict get $plan_limit tap_target]
+foreach tap $plan_taps {
+  lassign $tap name instance budget leaf_budget
+  trim_flavours "tap $name" [concat [cells_named clk_dp_pad_${name}_*] [cells_named clk_dp_tap_$name]] \
+    $budget [expr {$target / 2.0}] [list tap_latency $instance]
+  trim_flavours "leaves $name" [cells_named clk_dp_leaf_pad_${name}_*] $leaf_budget [expr {$target / 2.0}] \
+    [list leaf_latency $instance]
+}
+
+# Repair setup at SS and hold at FF on the extracted parasitics
+note_cells
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+finish_eco eco
+
+save_stage eco

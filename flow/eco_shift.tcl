@@ -1,0 +1,26 @@
+# Shift mode hold ECO
+
+source flow/common.tcl
+source flow/corners.tcl
+source flow/clock_procs.tcl
+source flow/eco_procs.tcl
+set sdc_file constraints/piedmont_shift.sdc
+set ::clock_tree_built 1
+load_corners eco
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M6-M7
+read_spef $build_dir/eco.spef
+
+# Time with every register clocked
+free_shift_clock
+report_stage_timing shift_eco_before
+
+# Repair hold in shift mode on the extracted parasitics; the scan paths and the paths
+# between the clocks move by up to 20 ps from the placement estimate
+note_cells
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5
+finish_eco final
+
+save_stage final
