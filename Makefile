@@ -131,9 +131,9 @@ eqcheck-selftest: $(BUILD)/$(PLACED).def
 	  status=$$?; test $$status -eq 1 || { echo "equivalence passed or gave no verdict on a changed gate (exit $$status)"; exit 1; }
 	@echo "equivalence: the changed gate was found"
 
-# Testbench, design description, lock and mutants
+# Testbench, design description, lock, mutants and coverage
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
 TEST_STEPS := model-selftest test-properties bench detail check-selftest eqcheck eqcheck-selftest early check-floorplan check-floorplan-bad
