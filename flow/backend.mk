@@ -1,0 +1,81 @@
+# Clock tree, routing, ECO and GDS
+
+.PHONY: cts route eco gds check-clocks check-clocks-selftest
+
+PYTHON_EXE ?= python3
+
+# Every layout run of these stages is held to six threads
+BACKEND_THREADS := 6
+CLOCK_FILES := flow/common.tcl flow/corners.tcl flow/clock_procs.tcl flow/clock_plan.txt
+
+BACKEND_STAGES := cts shift_clock route eco final
+PREVIOUS_cts := $(BUILD)/detail_place.def
+PREVIOUS_shift_clock := $(BUILD)/cts.def
+PREVIOUS_route := $(BUILD)/shift_clock.def
+PREVIOUS_eco := $(BUILD)/route.def $(BUILD)/route.spef
+PREVIOUS_final := $(BUILD)/eco.def $(BUILD)/eco.spef
+SCRIPT_cts := flow/cts.tcl
+SCRIPT_shift_clock := flow/shift_clock.tcl
+SCRIPT_route := flow/route.tcl
+SCRIPT_eco := flow/eco.tcl flow/eco_procs.tcl
+SCRIPT_final := flow/eco_shift.tcl flow/eco_procs.tcl
+
+# Redo a stage when its scripts, constraints or the stage before it change
+define backend_rules
+$(BUILD)/$(1).digest: $(PREVIOUS_$(1)) FORCE
+	$$(call digest,$$@,$(CLOCK_FILES) $(SCRIPT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
+
+$(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
+	@echo "layout: $(1), log $(BUILD)/logs/$(1).log"
+	@mkdir -p $(BUILD)/logs
+	@$$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) $$(LAYOUT) $(firstword $(SCRIPT_$(1))) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
+	@$$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$(1) $$(LAYOUT) scripts/check_stage.tcl > $(BUILD)/logs/$(1).check.log 2>&1 || { grep "^check:" $(BUILD)/logs/$(1).check.log || tail -n 30 $(BUILD)/logs/$(1).check.log; exit 1; }
+	@grep "^check:" $(BUILD)/logs/$(1).check.log
+	@grep -h -A3 "^timing after" $(BUILD)/logs/$(1).log | tail -n 4
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_rules,$(stage))))
+
+# Parasitics and timing of a routed stage
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/corners.tcl
+	@echo "extraction: $*, log $(BUILD)/logs/$*_extract.log"
+	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$* $(LAYOUT) flow/extract.tcl > $(BUILD)/logs/$*_extract.log 2>&1 || { tail -n 30 $(BUILD)/logs/$*_extract.log; exit 1; }
+	@grep -h -A3 "^timing after" $(BUILD)/logs/$*_extract.log
+
+# Shift mode timing of a routed stage, on its parasitics
+$(BUILD)/reports/%_shift_timing.txt: $(BUILD)/%.spef flow/shift_timing.tcl flow/clock_procs.tcl $(SHIFT_SDC)
+	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$* $(LAYOUT) flow/shift_timing.tcl > $(BUILD)/logs/$*_shift_timing.log 2>&1 || { tail -n 30 $(BUILD)/logs/$*_shift_timing.log; exit 1; }
+	@grep -h -A3 "^timing after" $(BUILD)/logs/$*_shift_timing.log
+
+# The GDS of the final layout, the SRAMs as black boxes
+$(BUILD)/$(DESIGN).gds: $(BUILD)/final.def flow/gds.py
+	@echo "gds: $@, log $(BUILD)/logs/gds.log"
+	@$(PYTHON_EXE) flow/gds.py $< $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -n 2 $(BUILD)/logs/gds.log
+
+cts: $(BUILD)/shift_clock.def
+route: $(BUILD)/route.def $(BUILD)/route.spef
+eco: $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/reports/final_shift_timing.txt
+gds: $(BUILD)/$(DESIGN).gds
+
+# Clock latencies of the final layout against the trunk plan
+CLOCK_STAGE := final
+check-clocks: $(BUILD)/$(CLOCK_STAGE).def scripts/check_clocks.tcl
+	@mkdir -p $(BUILD)/logs
+	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$(CLOCK_STAGE) $(LAYOUT) scripts/check_clocks.tcl > $(BUILD)/logs/check_clocks.log 2>&1; \
+	  status=$$?; grep -v "^\[\|^read \|^generated-by" $(BUILD)/logs/check_clocks.log | sed -n '/^Clock latencies/,$$p'; \
+	  test -s $(BUILD)/reports/clocks.txt || { tail -n 20 $(BUILD)/logs/check_clocks.log; exit 1; }; \
+	  exit $$status
+
+# The clock check against a detuned plan and an unreadable one: both must fail
+check-clocks-selftest: $(BUILD)/$(CLOCK_STAGE).def scripts/check_clocks.tcl
+	@rm -rf $(BUILD)/clocks_selftest && mkdir -p $(BUILD)/clocks_selftest
+	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$(CLOCK_STAGE) PLAN=tests/cases/clock_plan_detuned.txt OUT_DIR=$(BUILD)/clocks_selftest/detuned \
+	  $(LAYOUT) scripts/check_clocks.tcl > $(BUILD)/clocks_selftest/detuned.log 2>&1; \
+	  status=$$?; test $$status -ne 0 || { echo "clock check passed a detuned plan"; exit 1; }
+	@grep -o "^FAIL func slow tap [a-z_0-9]*" $(BUILD)/clocks_selftest/detuned/clocks.txt | diff tests/cases/clock_plan_detuned.expect - \
+	  && echo "clock check: detuned tap found"
+	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$(CLOCK_STAGE) PLAN=tests/cases/clock_plan_unreadable.txt OUT_DIR=$(BUILD)/clocks_selftest/unreadable \
+	  $(LAYOUT) scripts/check_clocks.tcl > $(BUILD)/clocks_selftest/unreadable.log 2>&1; \
+	  status=$$?; test $$status -ne 0 || { echo "clock check passed an unreadable plan"; exit 1; }
+	@grep -q "clock plan tests/cases/clock_plan_unreadable.txt: unreadable line" $(BUILD)/clocks_selftest/unreadable.log \
+	  && echo "clock check: unreadable plan refused"
