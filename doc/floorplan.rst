@@ -225,82 +225,99 @@ Clock trunk plan
 ----------------
 
 The ``clk_dp`` port, its clock mux and the root buffer sit at the middle of
-the east edge. From there the trunk runs west along the centre line
-(y = 56.43 um) on M6, which is horizontal in this kit, 0.16 um wide with
-double spacing. M7 carries only the vertical drops from the trunk to the
-gates. The power grid leaves the trunk a channel: the M6 straps are offset so
-that the centre line falls in the middle of the 4.7 um gap between two strap
-pairs.
+the east edge. From there the trunk runs west along the centre line on M6,
+which is horizontal in this kit, 0.16 um wide with a spacing of 0.144 um. A
+wire that wide needs 0.072 um by M6's spacing table, so this is double
+spacing. M7 carries only the short vertical drops and jogs of the trunk. The
+power grid leaves the trunk a channel: the M6 straps are offset so that the
+centre line falls in the middle of the 4.7 um gap between two strap pairs.
 
-Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx1`` cell)
+Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx2`` cell)
 that the floorplan fixes at its tap, on the row just above or just below the
-centre line. The always-on leaves (input register, gating controller,
-handshake receivers, bank gate) hang on an ungated trunk buffer at the west
-end. The tap positions and latency budgets at SS are:
+centre line. The register bank's gate (``u_dp_regs.u_gate_bank``) stands in
+the AHB region and has a tap of its own at the west end of the trunk, because
+as a leaf of the always-on tree its registers would come a gate and a tree
+later than every other leaf. The other always-on leaves (input register,
+gating controller, handshake receivers, reset synchronizers) hang on an
+ungated tap buffer at the west end. The tap positions and latency budgets at
+SS are:
 
 .. list-table::
    :header-rows: 1
 
    * - Tap
-     - Gate
+     - Clock pin of the tap
      - Position x, y (um)
      - Port to tap (ps)
      - Port to leaf (ps)
    * - lane1
      - ``u_gate.u_gate_lane1``
-     - 152.28, 56.43
+     - 151.69, 56.16
      - 120
      - 260
    * - lane3
      - ``u_gate.u_gate_lane3``
-     - 152.28, 56.16
+     - 151.96, 55.89
      - 120
      - 260
    * - lane0
      - ``u_gate.u_gate_lane0``
-     - 82.40, 56.43
+     - 82.24, 56.16
      - 120
      - 260
    * - lane2
      - ``u_gate.u_gate_lane2``
-     - 82.40, 56.16
+     - 82.24, 55.89
      - 120
      - 260
    * - level
      - ``u_gate.u_gate_level``
-     - 34.67, 56.16
+     - 34.45, 55.89
      - 120
      - 260
    * - front
      - ``u_gate.u_gate_front``
-     - 21.22, 56.43
+     - 20.95, 56.16
      - 120
      - 260
    * - capture
      - ``u_gate.u_gate_capture``
-     - 12.64, 56.43
+     - 12.64, 56.16
+     - 120
+     - 260
+   * - bank
+     - ``u_dp_regs.u_gate_bank``
+     - tap buffer on the trunk at 25, gate at 23, 93
      - 120
      - 260
    * - always-on
-     - none (trunk buffer)
-     - 6.89, 56.43
+     - output of the tap buffer ``clk_dp_tap_always_on``
+     - 6.89, 56.16
      - 120
      - 260
 
-A lane's tap lies at the middle of the lane's logic, east of its LUT. The
-front and level taps lie in their regions, the capture tap at the west end of
-the band that holds the transmit capture, and the capture drop runs north to
-it on M7. The SRAM clock pins are leaves of their lane's or capture's gated
-tree, at 260 ps like the flops.
+The positions follow the netlist in hand and stand in
+``build/piedmont/reports/floorplan.txt``. The budgets and the limits below are
+kept in ``flow/clock_plan.txt``, which both the clock tree stage and the clock
+check read. A latency is the late arrival of the rising edge at SS, with the
+5% timing derate.
 
-The budget of 120 ps to every tap is made up of the clock mux and the root
-buffer (about 45 ps), two trunk repeaters (about 50 ps) and the trunk wire.
-The trunk is at most 172 um long; at 0.16 um width it has about 410 ohm and
-40 fF, or about 6 ps of wire delay end to end, so the trunk's spread comes
-from its buffers, not its wire. The lane1 and lane3 taps are 26 um from the
-root and get delay cells to meet the same 120 ps as the far taps. From a tap
-to its leaves, the gate takes about 40 ps and a regional tree of two or three
-buffer levels the remaining 100 ps.
+A lane's tap lies at the middle of the lane's logic, east of its LUT. The
+front and level taps lie in their regions and the capture tap at the west end
+of the trunk. The SRAM clock pins are leaves of their lane's or capture's
+gated tree (read clocks of the capture SRAMs on hclk), at 260 ps like the
+flops.
+
+At SS an RVT buffer level takes about 55 ps, and with RVT cells the port, mux,
+root buffer and tap buffer alone came to about 160 ps at a far tap. The mux,
+the root buffer (``BUFx16f``), the tap buffers (``BUFx4``), the regional gates
+and the tree buffers are therefore SLVT (285 of the 307 clock cells). As
+routed, the port and mux take 27 ps and the root buffer with the trunk wire
+another 27 ps, at the near taps and the far ones alike, because the wide M6
+trunk adds almost no delay. A delay pad of about 40 ps and the tap buffer
+(24 ps) then bring every tap to its budget. From a tap to its leaves, the gate
+takes 14 ps, one or two delay pads 25 to 40 ps, and a regional tree of two or
+three levels 85 to 100 ps.
 
 The requirement accepts a routed tap within 30 ps of its budget, but tap and
 leaf errors add. The plan therefore holds every tap within 10 ps of 120 ps
@@ -308,15 +325,233 @@ and builds each region's tree to the leaf budget of 260 ps, not to a fixed
 depth below its gate, so the region's tree absorbs its tap's error. Every
 leaf must lie within 30 ps of 260 ps, which keeps the skew across all regions
 under 60 ps against the limit of 80 ps, and the port registers (the input
-register and the four frame registers) within 15 ps of 260 ps, against the
-sign-off bound of 5% of the period (40.7 ps) from their mean arrival. The
-insertion delay of 260 ps leaves 90 ps under the limit of 350 ps.
+register and the four frame registers) within 15 ps of their mean, against
+the sign-off bound of 5% of the period (40.7 ps). The insertion delay of
+260 ps leaves 90 ps under the limit of 350 ps.
 
 The gate enables launch from ordinary leaf flops at 260 ps into gates clocked
 at 120 ps, so each enable path gives up 140 ps of its period. The placed
 timing report holds the gates' clock pins at 120 ps and every other clock pin
 of ``clk_dp`` at 260 ps, so that the gating checks see this loss before the
 tree is built.
+
+Clock tree and routing stages
+-----------------------------
+
+Five stages follow the legal placement, each in its own script in ``flow/``,
+and ``make eco`` runs them all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Contents
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - trunk, tap buffers, regional trees, SRAM clock buffers, delay pads,
+       repair at SS and FF
+   * - ``shift_clock``
+     - ``flow/shift_clock.tcl``
+     - scan_clk port buffer, delay into the hclk and clk_obs muxes, hold
+       repair in shift mode
+   * - ``route``
+     - ``flow/route.tcl``
+     - global route, repair on the global routes, fill, detailed route
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - trim of taps and leaves, repair on the extracted parasitics, reroute of
+       the touched nets
+   * - ``final``
+     - ``flow/eco_shift.tcl``
+     - hold repair in shift mode on the extracted parasitics, reroute
+
+The clock tree stage moves the mux to the port, places the root buffer, one
+tap buffer beside each gate and the always-on tap buffer, and gives the trunk
+net its rule. The tree builder then builds one tree below each tap net, and
+the trees of clk_obs and hclk. The SRAM clock pins are held off the tree
+while it is built, because the tree builder would give them a macro tree of
+their own. Each then gets a buffer beside it on the level above the leaf
+buffers, since an SRAM clock pin loads 25 fF, as much as 40 flops. Delay pads
+before the tap buffers bring each tap to its budget, and pads after each gate
+bring each region's mean leaf to its budget. The ungated registers of clk_obs
+and hclk are padded to the level of their gated ones.
+
+In shift mode scan_clk reaches all three trees through the root muxes. Its
+pin is at the east end of the scan stretch, near the clk_dp mux, and the
+longer way west makes the hclk and clk_obs registers about 60 ps later than
+those of clk_dp. Hold in shift mode, on the scan paths and between the
+clocks, is repaired in the shift clock stage and again after routing. Note
+that the timer passes no edge through a clock gate whose test enable is held
+at 1, so every shift mode timing here leaves scan_mode free and disables the
+functional side of each root mux instead.
+
+The ECO stages change only threshold flavours on the clock, which keeps every
+outline and pin, and reroute only the nets of new, resized or moved cells.
+Run them with:
+
+.. code-block:: sh
+
+   make eco gds          # build/piedmont/final.def and piedmont.gds
+   make check-clocks     # build/piedmont/reports/clocks.txt
+
+Routed clock
+------------
+
+The clock check (``scripts/check_clocks.tcl``) extracts the final layout and
+times it once for each mode and corner. It fails on a tap more than 30 ps from
+its budget, a leaf more than 30 ps from its region's budget, insertion over
+350 ps, skew over 80 ps, or port registers more than 15 ps from their mean,
+and on any session that gives no table. ``make check-clocks-selftest`` runs it
+against a plan with the lane1 tap detuned to 60 ps, which must fail on that
+tap, and against a plan with an unreadable limit, which must be refused.
+
+The final layout at SS in the functional mode, from
+``build/piedmont/reports/clocks.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Plan (ps)
+     - Routed tap (ps)
+     - Error (ps)
+     - Leaves
+     - Leaf mean (ps)
+     - Leaf range (ps)
+   * - lane1
+     - 120
+     - 120.8
+     - +0.8
+     - 1,183
+     - 263.3
+     - 260.1 to 266.9
+   * - lane3
+     - 120
+     - 120.9
+     - +0.9
+     - 1,151
+     - 259.3
+     - 256.7 to 262.7
+   * - lane0
+     - 120
+     - 116.5
+     - -3.5
+     - 1,241
+     - 260.7
+     - 257.9 to 262.7
+   * - lane2
+     - 120
+     - 116.5
+     - -3.5
+     - 1,167
+     - 258.2
+     - 256.4 to 266.0
+   * - level
+     - 120
+     - 118.3
+     - -1.7
+     - 687
+     - 258.5
+     - 256.9 to 260.0
+   * - front
+     - 120
+     - 119.0
+     - -1.0
+     - 538
+     - 258.6
+     - 257.3 to 260.1
+   * - capture
+     - 120
+     - 119.1
+     - -0.9
+     - 42
+     - 257.0
+     - 256.2 to 258.5
+   * - bank
+     - 120
+     - 113.7
+     - -6.3
+     - 348
+     - 255.0
+     - 252.6 to 257.1
+   * - always-on
+     - 120
+     - 116.8
+     - -3.2
+     - 133
+     - 258.9
+     - 256.6 to 260.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers from their mean (ps)
+   * - functional, SS
+     - 266.9
+     - 14.3
+     - 5.1
+   * - functional, FF
+     - 165.4
+     - 18.1
+     - 7.4
+   * - shift, SS
+     - 302.1
+     - 14.3
+     - not judged
+   * - shift, FF
+     - 184.8
+     - 18.1
+     - not judged
+
+The latest leaves are the SRAM clock pins of lanes 1 and 2. In shift mode the
+latencies count from the scan_clk port, about 35 ps more than from clk_dp at
+SS.
+
+Timing at each stage, with estimated parasitics up to routing and extracted
+ones after it (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Shift hold WNS (ps)
+     - Notes
+   * - ``cts``
+     - +16.2
+     - +5.2
+     -
+     - placement estimate
+   * - ``shift_clock``
+     -
+     -
+     - +7.7
+     - -33.0 on 57 ends before repair
+   * - ``route``, global routes
+     - +9.1
+     - +10.8
+     -
+     - no overflow; tightest place 98% of capacity
+   * - ``route``, extracted
+     - +14.6
+     - +6.1
+     -
+     - 0 router violations
+   * - ``final``, extracted
+     - +14.6
+     - +10.6
+     - +10.6
+     - 0 router violations after each ECO
+
+TNS is 0 at every stage after repair. The whole run from the legal placement
+to the GDS takes about two minutes on six threads. Every figure that times
+the SRAMs rests on their typical-only views with a 10% derate, so it is an
+estimate.
 
 Power grid
 ----------

@@ -134,7 +134,7 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12_A
 
 # Give each SRAM clock pin a leaf buffer of its own beside it, on the level above the
 # register tree's leaf buffers. An SRAM clock pin loads 25 fF, as much as 40 flops, and
-# slows a shared leaf net by about 30 ps.
+# slows the leaf net that it joins by up to 30 ps.
 foreach pair $sram_clocks {
   lassign $pair iterm old_net
   lassign [$iterm getAvgXY] - x y
