@@ -2,9 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-source flow/clock_procs.tcl
 load_corners shift_clock
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal M2-M7 -clock M6-M7
