@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/clock_procs.tcl
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set plan_file [expr {[info exists ::env(PLAN)] ? $::env(PLAN) : "flow/clock_plan.txt"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : $report_dir}]
 set modes {func shift}
@@ -43,6 +43,7 @@ if {![info exists ::env(MODE)]} {
   foreach mode $modes {
     foreach corner $corners {
       puts "timing $mode at $corner"
+      file delete -force $out_dir/clocks/$mode.$corner.txt
       set status [catch {
         exec env MODE=$mode CORNER=$corner SPEF=$spef PLAN=$plan_file OUT_DIR=$out_dir STAGE=$stage \
           [info nameofexecutable] -exit [info script] > $out_dir/clocks/$mode.$corner.log 2>@1
