@@ -5,7 +5,6 @@ source flow/corners.tcl
 source flow/clock_procs.tcl
 source flow/eco_procs.tcl
 load_corners route
-set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal M2-M7 -clock M6-M7

@@ -7,7 +7,6 @@ source flow/eco_procs.tcl
 set sdc_file constraints/piedmont_shift.sdc
 set ::clock_tree_built 1
 load_corners eco
-set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
 read_spef $build_dir/eco.spef
 
