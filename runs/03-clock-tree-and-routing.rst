@@ -126,5 +126,6 @@ at the end; the tightest place at 98% of capacity), and the router left no
 violation in the route or in either ECO. The stages from the legal placement
 to the GDS took about two minutes.
 
-Not run here: the DRC and LVS decks, IR drop and power. ASAP7 has no antenna
-rules, so no antenna repair ran.
+Sign-off's drc (on 44 of the die's 216 windows, stock markers not judged) and
+lvs passed on the GDS, with the SRAMs as black boxes. IR drop and power were
+not run here. ASAP7 has no antenna rules, so no antenna repair ran.
