@@ -65,11 +65,13 @@ the floorplan.
    * - Core area needed at 54%
      - 19,119 um2
    * - Core
-     - 176.148 x 108.540 um (402 rows of 0.27 um)
+     - 175.392 x 108.000 um (400 rows of 0.27 um)
    * - Margin from core to die
      - 2.16 um on each side
    * - Die
-     - 180.468 x 112.860 um, 1.599 to 1
+     - 179.712 x 112.320 um, 1.600 to 1
+   * - Utilization of the floorplan
+     - 54.9%
 
 The height is solved from the area and the 1.6:1 outline of the die, rounded
 down to a multiple of eight rows, and the width is then set from the outline
