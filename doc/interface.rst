@@ -174,12 +174,13 @@ ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
 capture is pending or its domain is in reset, and none otherwise.
 
 A reset that cuts a clk_dp access during its handshake can meet a write that
-clk_dp has already performed, because clk_dp acts on a request four edges
-before its own reset reaches its logic. The access then ends with ERROR,
-and the register or LUT word that it named holds either the old or the new
-value. After such an ERROR, rewrite the register or word before you rely on
-it. Likewise, ``hresetn`` asserted after a request has left hclk does not stop
-clk_dp from performing it.
+clk_dp has already performed, because clk_dp acts on a request two edges
+before the asserted reset reaches its logic. The access then ends with OKAY
+or ERROR. A configuration register named by it holds its reset value or the
+new value, and a LUT word its old or new value, since ``rst_dp_n`` resets the
+registers but not the LUT. After ``rst_dp_n``, rewrite every register and any
+LUT word whose commit the reset may have cut. Likewise, ``hresetn`` asserted
+after a request has left hclk does not stop clk_dp from performing it.
 
 Address map
 -----------
@@ -341,7 +342,8 @@ Concurrent requests
      - ERROR, and nothing changes
    * - ``rst_dp_n`` asserted during the handshake of a clk_dp write or a
        ``LUT_HI`` commit
-     - ERROR; the register or word holds its old or its new value
+     - OKAY or ERROR; the register holds its reset value or the new value,
+       the LUT word its old or its new value
    * - A ``CAPTURE_ARM`` write whose set bit names a capture that is pending
        or whose domain is in reset
      - ERROR, and neither capture is armed

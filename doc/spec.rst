@@ -123,7 +123,8 @@ After reset, ``e1 = e2 = 0``, ``level = 0`` and ``count = 15``.
 For every sample, valid or not, in one cycle:
 
 1. If ``first`` is set, ``e1`` and ``e2`` are taken as 0 for this sample.
-2. ``fb = 2 * e1 - e2`` (19-bit signed).
+2. ``fb = 2 * e1 - e2`` (19-bit signed) while ``dwell_min`` is 0 or 1, and
+   ``fb = e1`` from 2 on.
 3. If the sample is valid, ``v = env + fb`` (20-bit signed) and the candidate
    level is ``cand = 0`` when ``v < 0``, else ``min(v >> 14, 7)``. This is a
    compare on the top six bits of ``v``. If the sample is not valid,
@@ -146,12 +147,16 @@ deliver. It is non-zero only when the dwell holds a level that ``v`` has left,
 and the saturation bounds it, so ``fb`` lies within ``+-3 * 2^16`` and ``v``
 within 20 bits.
 
-Note that the loop state is bounded but the shaping is not unconditionally
-stable. With ``dwell_min`` of 3 or more and a full-swing envelope that
-changes within a few tens of samples, the error terms sit at their
-saturation, the level swings between 0 and 7, and the accumulated error grows
-without bound. The reference model reproduces this, and it stands as an open
-limit of the level loop. Keep ``dwell_min`` at 2 or less for such signals.
+The loop is second order only while the dwell cannot hold a level that
+``v`` has left. From a dwell of 2 on, the second-order loop winds up on the
+clipping error: a 100 MHz noise-like carrier clipped to 7.5 dB PAPR at full
+scale saturated ``e`` about 500 times in 40,000 samples at a dwell of 2, and
+a full-swing sine envelope with a period of 32 samples grew without bound.
+The first-order loop keeps the accumulated error of the same cases bounded
+near ``1.5 * 10^4``, so it is used whenever ``dwell_min`` is 2 or more, at
+the cost of first-order shaping. Note that a dwell of 3 or more on a
+full-swing envelope that changes within a few tens of samples can still
+saturate the error terms; that remains an open limit of the level loop.
 
 The selector passes on, for every sample: ``new_level``, ``fb``, the valid
 flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.

@@ -222,7 +222,13 @@ foreach chain $all_chains port $ports {
   set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  # Rename the tie net that the port leaves behind
+  # Synthesis shares one tie cell between scan_out and other constant pins,
+  # and a net that keeps the port's name reads as a second driver of it.
   if {$old_net ne "NULL"} {
+    if {[$old_net getName] eq "scan_out\[$index\]"} {
+      $old_net rename "scan_out_tie_$index"
+    }
     remove_dead_driver $old_net
   }
   set length [llength $order]

@@ -278,7 +278,8 @@ package piedmont_model_pkg;
         burst_error = 0;
         burst_clipped = 0;
       end
-      fb = 2 * e1 - e2;
+      // second order only while the dwell cannot clip
+      fb = dwell < 4'd2 ? 2 * e1 - e2 : e1;
       v = envelope + fb;
       if (!valid || v < 0)
         candidate = 0;
@@ -444,7 +445,8 @@ package piedmont_model_pkg;
 
     // Sum over the burst's valid samples of the amplitude that slot 3 delivers
     // (level base plus residual) minus the envelope. It equals
-    // e2 - e1 - clipped_sum(), so it stays below 2^17 while nothing is clipped.
+    // e2 - e1 - clipped_sum() for the second-order loop and -e1 - clipped_sum()
+    // for the first-order one, so it stays below 2^17 while nothing is clipped.
     function longint error_sum();
       return burst_error;
     endfunction

@@ -44,8 +44,14 @@ module level_selector (
     logic signed [19:0] term_2;
     logic signed [19:0] envelope;
 
-    assign term_1 = first_in ? 20'sd0 : 20'(error_1) <<< 1;
-    assign term_2 = first_in ? 20'sd0 : 20'(error_2);
+    // Drop to first order once the dwell can clip
+    // The second-order loop winds up on the dwell's clipping error from a
+    // dwell of 2 on, so the error is fed back once and e2 is left out.
+    logic second_order;
+
+    assign second_order = dwell_min < 4'd2;
+    assign term_1 = first_in ? 20'sd0 : second_order ? 20'(error_1) <<< 1 : 20'(error_1);
+    assign term_2 = (first_in || !second_order) ? 20'sd0 : 20'(error_2);
     assign envelope = {3'b000, env_in};
 
     // Sum the envelope and the feedback

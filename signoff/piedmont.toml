@@ -71,4 +71,10 @@ reason = "held by their domain until the next request or arm, and read by the sl
 scheme = "reset"
 modes = ["func"]
 from = ["rst_dp_n", "rst_obs_n", "hresetn"]
-reason = "asserted asynchronously and released through two synchronizer flops in every domain that uses them; scan mode holds them released"
+reason = "asserted asynchronously and released through two synchronizer flops in every domain that uses them; scan mode masks the synchronized resets"
+
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes every beat as a single transfer and ignores the protection attributes, and only htrans[1] tells an active transfer from IDLE or BUSY"

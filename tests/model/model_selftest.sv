@@ -116,7 +116,11 @@ module model_selftest;
     if (model.last_valid()) begin
       longint expected;
 
-      expected = longint'(model.loop_e2()) - longint'(model.loop_e1()) - model.clipped_sum();
+      // the sum telescopes to the loop state, which differs by loop order
+      if (model.read_reg(16'h0010) < 2)
+        expected = longint'(model.loop_e2()) - longint'(model.loop_e1()) - model.clipped_sum();
+      else
+        expected = -longint'(model.loop_e1()) - model.clipped_sum();
       if (model.error_sum() != expected)
         complain($sformatf("error sum %0d, loop state gives %0d", model.error_sum(), expected));
       if (model.clipped_sum() == 0 && (model.error_sum() >= 131072 || model.error_sum() <= -131072))
