@@ -160,9 +160,13 @@ SIGNOFF_LAYOUT := detail
 endif
 
 # The layout as far as it goes, then the whole sign-off and the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 
