@@ -6,7 +6,11 @@ part in it and had only the requirements and the plan. Each finding below is a
 concrete case that broke the plan, with its fix in the specification and the
 test or run that covers it. Findings R1 to R11 come from the first round on
 the architecture. Findings S1 to S6 come from a second reading of the plan,
-and were settled in the specification before the RTL was written.
+and were settled in the specification before the RTL was written. Findings
+T1 to T3 come from a review of the changes made during implementation: the
+envelope scale of 4 |IQ|, the edge rules at gaps and slot ends, the reset
+entry, and the clock plan with its bank tap, SLVT tree and scan clock pin.
+That review found the other changes sound.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +151,28 @@ and were settled in the specification before the RTL was written.
      - Each arm carries a sequence bit that the capture domain returns with
        done; a further arm is refused until the last one is acknowledged.
      - bench run ``capture``
+   * - T1
+     - With the envelope at full scale, a 100 MHz noise-like carrier clipped
+       to 7.5 dB PAPR saturates the error about 500 times in 40,000 samples at
+       the reset dwell of 2, and a full-swing sine envelope with a period of
+       32 samples grows without bound.
+     - high
+     - The loop feeds back first order (``fb = e1``) from a dwell of 2 on;
+       a dwell of 3 or more on fast full-swing envelopes stays an open limit.
+     - reference model self-test and bench run ``levels`` at every dwell;
+       the stability figures were computed outside the bench
+   * - T2
+     - A clk_dp write cut by ``rst_dp_n`` was said to leave the old value,
+       but the reset sets the register to its reset value, and the transfer
+       can end OKAY when the acknowledge leads the reset by one hclk edge.
+     - medium
+     - The interface gives OKAY or ERROR, with the reset value or the new
+       value (a LUT word its old or new value), and asks firmware to rewrite
+       after ``rst_dp_n``.
+     - bench run ``resets``, which sweeps ``rst_dp_n`` across a LUT commit
+   * - T3
+     - The floorplan document still gave the positions of a 402-row core,
+       which put the north SRAMs 0.54 um outside the 400-row core.
+     - medium
+     - The document's figures were taken again from the floorplan report.
+     - the floorplan check in CI, which reads the placed layout itself
