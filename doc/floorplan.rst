@@ -59,11 +59,11 @@ the floorplan.
    * - Quantity
      - Value
    * - Standard cells, scan flops counted
-     - 6,953.3 um2
+     - 6,982.8 um2
    * - SRAMs (4 x 16.72 x 42.0, 2 x 8.36 x 33.6)
      - 3,370.8 um2
    * - Core area needed at 54%
-     - 19,119 um2
+     - 19,173 um2
    * - Core
      - 175.392 x 108.000 um (400 rows of 0.27 um)
    * - Margin from core to die
@@ -71,7 +71,7 @@ the floorplan.
    * - Die
      - 179.712 x 112.320 um, 1.600 to 1
    * - Utilization of the floorplan
-     - 54.9%
+     - 54.7%
 
 The height is solved from the area and the 1.6:1 outline of the die, rounded
 down to a multiple of eight rows, and the width is then set from the outline
@@ -81,9 +81,9 @@ falls on a row boundary and the SRAMs against the north edge have their M4
 pins on the tracks, where the router can reach them.
 
 The east part is as wide as the lanes need at the same cell density as the
-west part. The cell density over the core less the SRAM keep-outs is 0.452,
-so the lanes' 5,466.2 um2 of cells need 12,093 um2, and with the four LUT
-keep-outs (3,067 um2) they take the east 79.3% of the core width. The level
+west part. The cell density over the core less the SRAM keep-outs is 0.459,
+so the lanes' 5,448.7 um2 of cells need 11,876 um2, and with the four LUT
+keep-outs (3,067 um2) they take the east 78.9% of the core width. The level
 unit is smaller than its first estimate, which moves the split east of 70%.
 
 Regions
@@ -106,32 +106,32 @@ common density:
      - Cells (um2)
    * - front
      - ``u_input``, ``u_cordic``
-     - 2.16-11.61 x 36.84-76.02 and 11.61-30.78 x 6.75-69.66
-     - 698.1
+     - 2.16-11.61 x 36.84-75.48 and 11.61-30.73 x 6.75-69.66
+     - 706.8
    * - level
      - ``u_level``, ``u_phase``, ``u_nco``, ``u_gate``
-     - 30.78-38.56 x 2.16-110.70
-     - 381.8
+     - 30.73-39.20 x 2.16-110.16
+     - 420.4
    * - ahb
      - ``u_ahb``, ``u_dp_regs``
-     - 11.61-30.78 x 69.66-107.73
-     - 329.0
+     - 11.61-30.73 x 69.66-107.19
+     - 328.7
    * - tx_cap
      - ``u_tx_capture``
-     - 11.61-30.78 x 107.73-110.70
-     - 26.0
+     - 11.61-30.73 x 107.19-110.16
+     - 26.2
    * - obs_cap
      - ``u_obs_capture``
-     - 11.61-30.78 x 2.16-6.75
-     - 40.6
+     - 11.61-30.73 x 2.16-6.75
+     - 40.5
    * - lane0, lane1
      - ``g_lane[k].u_lane``, ``g_lane[k].u_edge``
-     - north quadrants, 38.56-108.43 and 108.43-178.31 x 56.43-110.70
-     - 1,397.5 and 1,359.6
+     - north quadrants, 39.20-108.38 and 108.38-177.55 x 56.16-110.16
+     - 1,389.6 and 1,363.2
    * - lane2, lane3
      - as above
-     - south quadrants, same columns, 2.16-56.43
-     - 1,364.0 and 1,345.1
+     - south quadrants, same columns, 2.16-56.16
+     - 1,357.3 and 1,338.6
 
 Note that the placer closes every region that holds cells to all other cells.
 The regions therefore guide only the first pass of global placement. They are
@@ -153,19 +153,19 @@ orientation FN (``MY``), which turns that face east, toward its logic.
      - Lower left (um)
    * - ``g_lane[0].u_lane.u_lut.u_ram``
      - west side of lane 0, against the north core edge
-     - 38.556, 68.700
+     - 39.204, 68.160
    * - ``g_lane[1].u_lane.u_lut.u_ram``
      - west side of lane 1, against the north core edge
-     - 108.432, 68.700
+     - 108.378, 68.160
    * - ``g_lane[2].u_lane.u_lut.u_ram``
      - west side of lane 2, against the south core edge
-     - 38.556, 2.160
+     - 39.204, 2.160
    * - ``g_lane[3].u_lane.u_lut.u_ram``
      - west side of lane 3, against the south core edge
-     - 108.432, 2.160
+     - 108.378, 2.160
    * - ``u_tx_capture.u_ram.u_ram``
      - north-west corner
-     - 2.160, 77.100
+     - 2.160, 76.560
    * - ``u_obs_capture.u_ram.u_ram``
      - south-west corner
      - 2.160, 2.160
@@ -193,16 +193,16 @@ Pins
      - Stretch (um)
    * - ``iq_*``
      - west
-     - 36.84-76.02, between the capture SRAMs
+     - 36.84-75.48, between the capture SRAMs
    * - ``obs_*``, ``clk_obs``, ``rst_obs_n``
      - south
-     - 11.61-30.78, under the observation capture
+     - 11.61-30.73, under the observation capture
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - north
-     - 11.61-38.56, over the AHB region
+     - 11.61-39.20, over the AHB region
    * - ``scan_*``
      - north
-     - 38.56-178.31, over the lanes
+     - 39.20-177.55, over the lanes
    * - lane 0 frame bits and ``dtc_level``
      - east
      - upper quarter of the core
@@ -211,7 +211,7 @@ Pins
      - second quarter, above the centre line
    * - ``clk_dp``
      - east
-     - at the centre line, 56.43
+     - at the centre line, 56.16
    * - lane 3 frame bits and ``rst_dp_n``
      - east
      - third quarter, below the centre line
@@ -231,8 +231,10 @@ the east edge. From there the trunk runs west along the centre line on M6,
 which is horizontal in this kit, 0.16 um wide with a spacing of 0.144 um. A
 wire that wide needs 0.072 um by M6's spacing table, so this is double
 spacing. M7 carries only the short vertical drops and jogs of the trunk. The
-power grid leaves the trunk a channel: the M6 straps are offset so that the
-centre line falls in the middle of the 4.7 um gap between two strap pairs.
+power grid leaves the trunk a channel of 4.73 um between two M6 strap pairs,
+from y 53.65 to 58.38. Note that this gap is centred on y 56.02, 0.14 um
+below the centre line, because the strap offset is computed for the lower
+edge of a strap while the power grid places the centre of the strap there.
 
 Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx2`` cell)
 that the floorplan fixes at its tap, on the row just above or just below the
@@ -254,7 +256,7 @@ SS are:
      - Port to leaf (ps)
    * - lane1
      - ``u_gate.u_gate_lane1``
-     - 151.69, 56.16
+     - 151.85, 56.16
      - 120
      - 260
    * - lane3
@@ -264,22 +266,22 @@ SS are:
      - 260
    * - lane0
      - ``u_gate.u_gate_lane0``
-     - 82.24, 56.16
+     - 82.67, 56.16
      - 120
      - 260
    * - lane2
      - ``u_gate.u_gate_lane2``
-     - 82.24, 55.89
+     - 82.67, 55.89
      - 120
      - 260
    * - level
      - ``u_gate.u_gate_level``
-     - 34.45, 55.89
+     - 34.99, 55.89
      - 120
      - 260
    * - front
      - ``u_gate.u_gate_front``
-     - 20.95, 56.16
+     - 21.17, 56.16
      - 120
      - 260
    * - capture
@@ -289,7 +291,7 @@ SS are:
      - 260
    * - bank
      - ``u_dp_regs.u_gate_bank``
-     - tap buffer on the trunk at 25, gate at 23, 93
+     - tap buffer on the trunk at 24.30, gate at 24.68, 94.77
      - 120
      - 260
    * - always-on
@@ -525,29 +527,29 @@ ones after it (setup at SS, hold at FF):
      - Shift hold WNS (ps)
      - Notes
    * - ``cts``
-     - +16.2
-     - +5.2
+     - +19.2
+     - +5.3
      -
      - placement estimate
    * - ``shift_clock``
      -
      -
-     - +7.7
-     - -33.0 on 57 ends before repair
+     - +5.9
+     - -57.5 on 198 ends before repair
    * - ``route``, global routes
-     - +9.1
-     - +10.8
+     - +13.9
+     - +9.3
      -
-     - no overflow; tightest place 98% of capacity
+     - no overflow; tightest place 82% of capacity
    * - ``route``, extracted
-     - +14.6
-     - +6.1
+     - +19.8
+     - +10.0
      -
      - 0 router violations
    * - ``final``, extracted
-     - +14.6
-     - +10.6
-     - +10.6
+     - +18.1
+     - +10.0
+     - +10.0
      - 0 router violations after each ECO
 
 TNS is 0 at every stage after repair. The whole run from the legal placement
@@ -579,7 +581,7 @@ Power grid
    * - M6
      - horizontal straps
      - 0.288
-     - 5.4, offset 2.634
+     - 5.4, offset 2.364
      - joins M5; keeps the trunk channel free
    * - M7
      - vertical straps under each M9 strap
@@ -656,9 +658,9 @@ matched to ``scan_in[i]`` and ``scan_out[i]`` from west to east.
      - Chains
      - Flops per chain
    * - ``clk_dp``
-     - 6,292
+     - 6,481
      - 14
-     - 449 or 450
+     - 462 or 463
    * - ``hclk``
      - 142
      - 1
