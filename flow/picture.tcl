@@ -7,8 +7,9 @@ foreach lef [list asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_2
 }
 read_def $::env(DEF)
 
-# Draw cells, macros and regions, without nets
-set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+# Draw cells, macros and regions, and the signal and clock wires if asked
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES)}]
+set options [list -display_option "Nets/Signal $wires" -display_option "Nets/Clock $wires" \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false}]
 if {[info exists ::env(AREA)]} {

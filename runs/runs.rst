@@ -1,0 +1,63 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at
+SS for setup and FF for hold, in ps; area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 depth trial
+     - 773bb6a
+     - synthesis at depths 2 to 5
+     - -67 to -82 (estimate)
+     -
+     -
+     -
+     -
+     - 8,879 to 11,620
+   * - 02 first placement
+     - c78ceff to d81cb38
+     - detailed placement
+     - +30.6
+     - 0
+     - -4.8 (hclk)
+     -
+     -
+     - about 7,000
+   * - 03 clock tree and routing
+     - 1d27ab1 to 149103c
+     - GDS
+     - +14.6
+     - 0
+     - +10.6
+     - 0
+     - 0 (router)
+     - 7,300
+   * - 04a first sign-off
+     - e4df7e5
+     - sign-off: FAIL (structure, equiv, rtl)
+     - +22.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 7,350
+   * - 04 first whole sign-off
+     - 02a2fdb
+     - sign-off: PASS
+     - +14.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,351
