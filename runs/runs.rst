@@ -46,12 +46,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
    * - 04a first sign-off
      - e4df7e5
      - sign-off: FAIL (structure, equiv, rtl)
-     - +22.2
+     - passed (not kept)
      - 0
-     - +10.5
+     - passed (not kept)
      - 0
      - 0
-     - 7,350
+     - not kept
    * - 04 first whole sign-off
      - 02a2fdb
      - sign-off: PASS
