@@ -488,3 +488,27 @@ A transfer that ends OKAY always takes effect.
 
 No port accepts a transfer while the logic behind it is in reset: samples on
 ``iq_*`` and ``obs_*`` are dropped, and the frame is 0.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 4208e26, with ``DPD_DEPTH`` = 3.
+The figures of the frozen design, from the whole sign-off of run 04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 46,097
+   * - Placed cells (logic cells without taps, fill and buffers added by the
+       layout)
+     - 50,345 (45,968)
+   * - Die
+     - 179.712 x 112.320 um
+   * - Core
+     - 175.392 x 108.000 um
+
+From the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
