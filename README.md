@@ -20,7 +20,8 @@ trunk runs along the centre line from the east edge.
 The block is signed off: `make signoff` at commit 02a2fdb rebuilt it from the
 RTL to GDS and `signoff run signoff/piedmont.toml` ended with SIGNOFF PASS
 (28 checks passed, the rest not applicable), and the project's own checks
-passed (run 04 in `runs/`). The RTL is frozen from that commit. The open items,
+passed (run 04 in `runs/`). The RTL is frozen as of commit 4208e26, whose RTL
+that run built (specification, RTL freeze). The open items,
 none of which a sign-off check fails, are listed at the end.
 
 | Target | Limit | Measured | Run |
