@@ -29,3 +29,14 @@ LAYOUT = $(LAYOUT_TOOL) -exit
 
 # Equivalence job: layout stage, folder and predistortion depth follow
 EQUIVALENCE = bash tools/equivalence.sh
+
+# Every command that the build and the checks call
+TOOL_COMMANDS := signoff $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy verilator openroad klayout
+
+.PHONY: tools-check
+tools-check:
+	@missing=0; \
+	for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 && echo "tools: every command is installed"
