@@ -18,7 +18,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail eqcheck early check-floorplan check-floorplan-bad model-selftest check-selftest eqcheck-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -77,7 +77,7 @@ detail: $(BUILD)/detail_place.def
 PLACED := detail_place
 
 # Equivalence of the placed, stitched netlist with the RTL
-eqcheck: $(BUILD)/equivalence/passed
+equivalence: $(BUILD)/equivalence/passed
 
 $(BUILD)/equivalence.digest: $(BUILD)/$(PLACED).def FORCE
 	$(call digest,$@,tools/equivalence.sh tools/tools.mk scripts/equivalence_netlist.tcl $(RTL) $(EQUIV_LIBERTY) $(BUILD)/$(PLACED).def $(BUILD)/synth.v,$(DPD_DEPTH) $(TOOL_VERSIONS))
@@ -121,7 +121,7 @@ check-selftest: $(BUILD)/pdn.def
 	  && echo "stage check: every damage found"
 
 # Equivalence against a placed netlist with one gate changed, which must differ
-eqcheck-selftest: $(BUILD)/$(PLACED).def
+equivalence-selftest: $(BUILD)/$(PLACED).def
 	@rm -rf $(BUILD)/damaged_equivalence && mkdir -p $(BUILD)/damaged_equivalence
 	@$(LAYOUT_ENV) DAMAGED_DIR=$(BUILD)/damaged_equivalence $(LAYOUT) tests/cases/equivalence_bad.tcl \
 	  > $(BUILD)/damaged_equivalence/damage.log 2>&1 || { tail -n 20 $(BUILD)/damaged_equivalence/damage.log; exit 1; }
@@ -136,7 +136,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest test-properties bench detail check-selftest eqcheck eqcheck-selftest early check-floorplan check-floorplan-bad
+TEST_STEPS := model-selftest test-properties bench detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad
 
 test:
 	@passed=0; failed=0; \
