@@ -151,10 +151,10 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Clock tree, routing, ECO and GDS, once their make file is in the checkout
+# Clock tree, routing, ECO, GDS and hand-off views, once their make file is in the checkout
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff
 else
 SIGNOFF_LAYOUT := detail
 endif

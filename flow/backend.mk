@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and GDS
 
-.PHONY: cts route eco gds check-clocks check-clocks-selftest
+.PHONY: cts route eco gds handoff check-clocks check-clocks-selftest
 
 PYTHON_EXE ?= python3
 
@@ -79,3 +79,55 @@ check-clocks-selftest: $(BUILD)/$(CLOCK_STAGE).def scripts/check_clocks.tcl
 	  status=$$?; test $$status -ne 0 || { echo "clock check passed an unreadable plan"; exit 1; }
 	@grep -q "clock plan tests/cases/clock_plan_unreadable.txt: unreadable line" $(BUILD)/clocks_selftest/unreadable.log \
 	  && echo "clock check: unreadable plan refused"
+
+# Hand-off views of the final layout for chip integration
+HANDOFF := $(BUILD)/handoff
+HANDOFF_THREADS := 4
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/common.tcl flow/clock_procs.tcl
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/$(DESIGN).gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# One extraction model serves both corners, so each corner gets the same file
+$(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.def $(HANDOFF_SCRIPTS)
+	@echo "handoff: abstract and netlist, log $(BUILD)/logs/handoff_abstract.log"
+	@mkdir -p $(BUILD)/logs
+	@$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) VIEW=abstract OUT_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_abstract.log 2>&1 || { tail -n 30 $(BUILD)/logs/handoff_abstract.log; exit 1; }
+
+# The models are written without the outside driver, which write_timing_model would
+# otherwise count into every arc
+$(BUILD)/handoff_sdc/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+	@! grep -q 'set_driving_cell' $@ || { echo "$@: a driving cell is left"; exit 1; }
+
+# Each model in a session of its own, with one corner loaded
+define model_rules
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/handoff_sdc/$(DESIGN)_$(1).sdc $(HANDOFF_SCRIPTS)
+	@echo "handoff: $(1) model at $(2), log $(BUILD)/logs/handoff_$(1)_$(2).log"
+	@mkdir -p $(BUILD)/logs
+	@$$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) SDC=$(BUILD)/handoff_sdc/$(DESIGN)_$(1).sdc VIEW=$(1)_$(2) OUT_DIR=$(HANDOFF) \
+	  $$(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$(1)_$(2).log 2>&1 || { tail -n 30 $(BUILD)/logs/handoff_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
+
+handoff: $(HANDOFF_VIEWS)
+	@missing=0; for view in $^; do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
+	done; test $$missing -eq 0
+	@ls -l $^ | awk '{ printf "%12d  %s\n", $$5, $$NF }'
