@@ -232,9 +232,8 @@ which is horizontal in this kit, 0.16 um wide with a spacing of 0.144 um. A
 wire that wide needs 0.072 um by M6's spacing table, so this is double
 spacing. M7 carries only the short vertical drops and jogs of the trunk. The
 power grid leaves the trunk a channel of 4.73 um between two M6 strap pairs,
-from y 53.65 to 58.38. Note that this gap is centred on y 56.02, 0.14 um
-below the centre line, because the strap offset is computed for the lower
-edge of a strap while the power grid places the centre of the strap there.
+from y 53.80 to 58.52, centred on the centre line. The strap offset allows
+for the grid placing the centre of a strap, not its edge, at the offset.
 
 Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx2`` cell)
 that the floorplan fixes at its tap, on the row just above or just below the
@@ -581,7 +580,7 @@ Power grid
    * - M6
      - horizontal straps
      - 0.288
-     - 5.4, offset 2.364
+     - 5.4, offset 2.508
      - joins M5; keeps the trunk channel free
    * - M7
      - vertical straps under each M9 strap

@@ -12,11 +12,12 @@ set_voltage_domain -power VDD -ground VSS
 
 # Keep the M6 straps off the clock trunk: the centre line falls in the middle of the gap
 # between two strap pairs
+# The grid puts a strap's centre, not its edge, at the offset, hence the half strap width.
 set core [$block getCoreArea]
 set half_height [expr {[to_um [expr {[$core yMax] - [$core yMin]}]] / 2.0}]
 set m6_pitch 5.4
 set m6_pair [expr {2 * 0.288 + 0.096}]
-set m6_offset [expr {fmod($half_height - ($m6_pitch + $m6_pair) / 2.0 + 10 * $m6_pitch, $m6_pitch)}]
+set m6_offset [expr {fmod($half_height - ($m6_pitch + $m6_pair) / 2.0 + 0.288 / 2.0 + 10 * $m6_pitch, $m6_pitch)}]
 puts [format "M6 strap offset %.3f um" $m6_offset]
 
 # Core grid: rails on M1 and M2, straps on M5 and M6, and the block's supply pins on M8 and M9
