@@ -61,3 +61,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,351
+   * - 05 sign-off, centred trunk channel
+     - a4b192f
+     - sign-off: PASS
+     - +20.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,323
