@@ -409,8 +409,8 @@ and on any session that gives no table. ``make check-clocks-selftest`` runs it
 against a plan with the lane1 tap detuned to 60 ps, which must fail on that
 tap, and against a plan with an unreadable limit, which must be refused.
 
-The final layout at SS in the functional mode, from
-``build/piedmont/reports/clocks.txt``:
+The final layout of run 05 (commit a4b192f) at SS in the functional mode,
+from ``build/piedmont/reports/clocks.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -424,67 +424,67 @@ The final layout at SS in the functional mode, from
      - Leaf range (ps)
    * - lane1
      - 120
-     - 120.8
-     - +0.8
+     - 120.3
+     - +0.3
      - 1,183
-     - 263.3
-     - 260.1 to 266.9
+     - 260.1
+     - 257.1 to 261.9
    * - lane3
      - 120
-     - 120.9
-     - +0.9
+     - 120.4
+     - +0.4
      - 1,151
-     - 259.3
-     - 256.7 to 262.7
+     - 264.3
+     - 260.9 to 272.3
    * - lane0
      - 120
-     - 116.5
-     - -3.5
+     - 116.7
+     - -3.3
      - 1,241
-     - 260.7
-     - 257.9 to 262.7
+     - 256.5
+     - 253.4 to 265.4
    * - lane2
      - 120
-     - 116.5
-     - -3.5
+     - 116.7
+     - -3.3
      - 1,167
-     - 258.2
-     - 256.4 to 266.0
+     - 261.0
+     - 257.6 to 263.7
    * - level
      - 120
-     - 118.3
-     - -1.7
+     - 118.1
+     - -1.9
      - 687
-     - 258.5
-     - 256.9 to 260.0
+     - 257.0
+     - 254.8 to 258.1
    * - front
      - 120
-     - 119.0
-     - -1.0
+     - 118.7
+     - -1.3
      - 538
-     - 258.6
-     - 257.3 to 260.1
+     - 262.7
+     - 260.5 to 264.1
    * - capture
      - 120
-     - 119.1
-     - -0.9
+     - 119.2
+     - -0.8
      - 42
-     - 257.0
-     - 256.2 to 258.5
+     - 263.0
+     - 261.6 to 264.4
    * - bank
      - 120
-     - 113.7
-     - -6.3
+     - 114.4
+     - -5.6
      - 348
-     - 255.0
-     - 252.6 to 257.1
+     - 258.5
+     - 257.0 to 259.7
    * - always-on
      - 120
-     - 116.8
-     - -3.2
+     - 117.0
+     - -3.0
      - 133
-     - 258.9
-     - 256.6 to 260.6
+     - 256.0
+     - 254.4 to 257.0
 
 .. list-table::
    :header-rows: 1
@@ -494,23 +494,23 @@ The final layout at SS in the functional mode, from
      - Skew (ps)
      - Port registers from their mean (ps)
    * - functional, SS
-     - 266.9
-     - 14.3
-     - 5.1
+     - 272.3
+     - 18.9
+     - 5.6
    * - functional, FF
-     - 165.4
-     - 18.1
-     - 7.4
+     - 166.1
+     - 15.7
+     - 4.9
    * - shift, SS
-     - 302.1
-     - 14.3
+     - 314.2
+     - 18.9
      - not judged
    * - shift, FF
-     - 184.8
-     - 18.1
+     - 189.0
+     - 15.8
      - not judged
 
-The latest leaves are the SRAM clock pins of lanes 1 and 2. In shift mode the
+The latest leaf is the SRAM clock pin of lane 3. In shift mode the
 latencies count from the scan_clk port, about 35 ps more than from clk_dp at
 SS.
 
