@@ -514,7 +514,7 @@ The latest leaf is the SRAM clock pin of lane 3. In shift mode the
 latencies count from the scan_clk port, about 35 ps more than from clk_dp at
 SS.
 
-Timing at each stage, with estimated parasitics up to routing and extracted
+Timing at each stage of the build before run 05 (commit b9abd04), with estimated parasitics up to routing and extracted
 ones after it (setup at SS, hold at FF):
 
 .. list-table::
