@@ -119,24 +119,19 @@ dict for {unit area} $unit_area {
 }
 puts [format "cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core at 54% utilization with a 1.6:1 outline
-set utilization 0.54
-set aspect 1.6
+# Fix the outline at the frozen size
+# The die was sized at RTL freeze for 54% utilization at 1.6:1 and is now one of the
+# specification's limits, so a later netlist must fit it. The core keeps a 2.16 um
+# margin and 400 rows, a multiple of eight rows (45 M4 pitches), so that the north SRAMs
+# sit against the core's top edge with their M4 pins on the M4 tracks.
+set die_width 179.712
+set die_height 112.320
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set core_area_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {(2.0 * $aspect - 2.0) * $margin}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area_target)) / (2.0 * $aspect)}]
-# Round down to a multiple of eight rows (2.16 um, 45 M4 pitches), so that the north SRAMs
-# sit against the core's top edge with their M4 pins on the M4 tracks, which the router
-# needs. The width then keeps the outline at 1.6:1, and utilization rises a little.
-set rows [expr {8 * int($core_height / $row_height / 8.0)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set rows [expr {round($core_height / $row_height)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -7,6 +7,8 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
 # Targets of the specification
 set aspect_target 1.6
 set aspect_tolerance 0.02
+set die_frozen {179.712 112.320}
+set core_frozen {2.160 2.160 177.552 110.160}
 set utilization_low 54.0
 set utilization_high 60.0
 set halo_least 1.08
@@ -73,6 +75,19 @@ check outline {
   set aspect [expr {double([$die dx]) / [$die dy]}]
   result outline [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] \
     [format "die %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+}
+
+check frozen {
+  set die_size [list [um [$die dx]] [um [$die dy]]]
+  set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set equal 1
+  foreach have [concat $die_size $core_box] want [concat $die_frozen $core_frozen] {
+    if {abs($have - $want) > 0.0005} {
+      set equal 0
+    }
+  }
+  result frozen $equal [format "die %.3f x %.3f um (%.0f um2), core %.3f %.3f %.3f %.3f, frozen %s and %s" \
+    {*}$die_size [expr {[lindex $die_size 0] * [lindex $die_size 1]}] {*}$core_box $die_frozen $core_frozen]
 }
 
 check placement {
