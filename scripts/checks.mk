@@ -19,7 +19,8 @@ CELL_MODELS := $(CHECK_DIR)/cells/models.done
 CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY_BUILD="$(ACTIVITY_BUILD)" \
   LAYOUT_COMMAND="$(LAYOUT)"
 
-.PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state
+.PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state \
+  check-gating
 
 check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
 
@@ -69,3 +70,8 @@ check-power: check-netlist $(CELL_MODELS)
 # Each check on a bad input must fail with the expected line; power reuses the activity of check-power
 check-own-bad: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) bash scripts/check_bad_inputs.sh $(CHECK_DIR) $(CHECK_DEF) $(CHECK_NETLIST) $(CHAIN_REPORT)
+
+# Gated-clock edge counts in each phase, on the RTL of design.json
+check-gating:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/gating/check_gating.sh $(CHECK_DIR)/gating
+

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Gated-clock edge count check
+
+set -uo pipefail
+work=${1:?usage: check_gating.sh WORK_FOLDER}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+threads=${THREADS:-4}
+verilator=${VERILATOR:-verilator}
+seed=${GATING_SEED:-1}
+
+fail() {
+  echo "gating: FAIL $*"
+  exit 1
+}
+
+# Collect kit cells, SRAM models, the RTL of design.json and the testbench
+cells=("$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+[ -f "${cells[0]}" ] || fail "no cell models under $flow_home/platforms/asap7/verilog/stdcell"
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  || fail "design.json cannot be read"
+sources=("${cells[@]}" models/fakeram_256x64.sv models/fakeregfile_128x64.sv $rtl tests/gating/gating_tb.sv)
+for source in "${sources[@]}"; do
+  [ -f "$source" ] || fail "missing $source"
+done
+
+# Build the two-state simulation, registers starting random
+rm -rf "$work"
+mkdir -p "$work"
+echo "gating: building the RTL with Verilator, log $work/build.log"
+"$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --timescale 1ns/1ps \
+  --x-assign unique --x-initial unique --top-module gating_tb --Mdir "$work/obj" -o gating \
+  "${sources[@]}" > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; fail "the build failed"; }
+
+# Run it, printing each judged line as it comes
+echo "gating: simulating, seed $seed, log $work/run.log"
+timeout 120 "$work/obj/gating" +verilator+rand+reset+2 +verilator+seed+"$seed" 2>&1 | tee "$work/run.log" \
+  | grep --line-buffered "^gating:"
+status=${PIPESTATUS[0]}
+[ "$status" -eq 124 ] && fail "the simulation timed out"
+
+# Judge by the exit, the verdict and the counts, which must add up
+verdict=$(grep -E "^GATING (PASS|FAIL)$" "$work/run.log" | tail -n 1)
+summary=$(grep -E "^gating: [0-9]+ passed, [0-9]+ failed$" "$work/run.log" | tail -n 1)
+[ -n "$verdict" ] && [ -n "$summary" ] || fail "the simulation ended without a verdict (exit $status)"
+judged=$(grep -cE "^gating: .* (PASS|FAIL) [0-9]+ edges, expected " "$work/run.log")
+failures=$(grep -cE "^gating: .* FAIL [0-9]+ edges, expected " "$work/run.log")
+read -r claimed_passed claimed_failed < <(echo "$summary" | sed -E 's/^gating: ([0-9]+) passed, ([0-9]+) failed$/\1 \2/')
+[ "$judged" -eq $((claimed_passed + claimed_failed)) ] && [ "$failures" -eq "$claimed_failed" ] \
+  || fail "the summary does not match the $judged judged lines"
+
+# Name each gate with a wrong count
+for gate in $(grep -E "^gating: .* FAIL [0-9]+ edges, expected " "$work/run.log" | sed -E 's/.* ([a-z0-9]+) +FAIL [0-9]+ edges.*/\1/' | sort -u); do
+  wrong=$(grep -cE "^gating: .* $gate +FAIL [0-9]+ edges, expected " "$work/run.log")
+  phases=$(grep -cE "^gating: .* $gate +(PASS|FAIL) [0-9]+ edges, expected " "$work/run.log")
+  echo "gating: $gate is wrong in $wrong of $phases phases"
+done
+[ "$status" -eq 0 ] || fail "the simulation exited with $status"
+[ "$verdict" = "GATING PASS" ] && [ "$failures" -eq 0 ] || fail "$failures of $judged counts are wrong"
+echo "gating: PASS $judged counts of 10 gates"
