@@ -20,7 +20,7 @@ CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY
   LAYOUT_COMMAND="$(LAYOUT)"
 
 .PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state \
-  check-gating
+  check-gating check-gating-bad
 
 check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
 
@@ -75,3 +75,6 @@ check-own-bad: check-netlist $(CELL_MODELS)
 check-gating:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/gating/check_gating.sh $(CHECK_DIR)/gating
 
+# The same check on copies of the project with one gate held open, which must fail at that gate
+check-gating-bad:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/gating/check_gating_bad.sh $(CHECK_DIR)/gating_bad

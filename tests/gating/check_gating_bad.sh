@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Gated-clock check against gates held open
+
+set -uo pipefail
+work=${1:?usage: check_gating_bad.sh WORK_FOLDER}
+
+# Each fault patch and the one gate that the check must name
+faults=(
+  "lane1_gate_test_enable lane1"
+  "capture_gate_enable capture"
+  "front_gate_enable front"
+)
+
+rm -rf "$work"
+mkdir -p "$work"
+missed=0
+for entry in "${faults[@]}"; do
+  read -r name gate <<< "$entry"
+  patch_file=tests/faults/$name.patch
+  copy=$work/$name
+  log=$work/$name.log
+
+  # Plant the fault in a copy of the project, without its build folder
+  mkdir -p "$copy"
+  rsync -a --exclude /build --exclude /.git ./ "$copy/" || { echo "gating-bad: $name FAIL cannot copy the project"; missed=1; continue; }
+  if ! (cd "$copy" && patch -p1 --quiet < "$OLDPWD/$patch_file"); then
+    echo "gating-bad: $name FAIL $patch_file does not apply"
+    missed=1
+    continue
+  fi
+
+  # The check must fail and name this gate and no other
+  echo "gating-bad: $name, expecting $gate"
+  (cd "$copy" && make --no-print-directory check-gating) > "$log" 2>&1
+  status=$?
+  named=$(grep -E "^gating: [a-z0-9]+ is wrong in " "$log" | awk '{print $2}' | sort -u | tr '\n' ' ')
+  grep -E "^gating: [a-z0-9]+ is wrong in |^gating: FAIL" "$log"
+  if [ "$status" -eq 0 ]; then
+    echo "gating-bad: $name FAIL the check passed, see $log"
+    missed=1
+  elif [ "$named" != "$gate " ]; then
+    echo "gating-bad: $name FAIL the check named '${named% }', not $gate, see $log"
+    missed=1
+  else
+    echo "gating-bad: $name PASS the check failed at $gate"
+  fi
+done
+
+if [ "$missed" -eq 0 ]; then
+  echo "gating-bad: PASS every fault found at its gate"
+else
+  echo "gating-bad: FAIL"
+fi
+exit "$missed"
