@@ -147,3 +147,247 @@ of the last ``check-power``.
    * - power
      - the workload's activity taken for idle
      - ``power: FAIL idle ... is 100.0% of full load``
+
+Gated clocks
+------------
+
+The regional gates of clk_dp, the clk_obs gate and the hclk store gate save
+power only, so no test at the ports can show a gate that opens too often.
+``make check-gating`` counts their edges instead. It builds the RTL of
+``design.json`` in Verilator with the kit's ICG cell and the SRAM models, and
+runs its own testbench (``tests/gating/gating_tb.sv``), which drives the
+ports and counts the rising edges at the output of each gate. Registers
+start random. The run takes about 20 seconds, prints one line per gate and
+phase, and ends with ``gating: PASS`` or names each gate whose count is
+wrong. Its logs are in ``build/piedmont/checks/gating``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instance
+   * - front, level, lane0 to lane3, capture
+     - ``u_gate.u_gate_front`` and the others of ``gating_ctrl``
+   * - bank
+     - ``u_dp_regs.u_gate_bank``
+   * - obs
+     - ``u_obs_capture.u_gate_obs``
+   * - store
+     - ``u_ahb.u_gate_store``
+
+The phases follow one another after the first reset, which is not judged
+because the enables start random. Each count is compared with the rule of the
+specification (Clocks and clock gating, and Resets). Gates that the table
+leaves out must pass no edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Expected edges
+   * - idle
+     - 1000 clk_dp cycles, transmitter off, bus idle
+     - none
+   * - registers
+     - 14 writes to ``DWELL``, ``NCO_FCW``, ``NCO_RECIP``, ``GAIN[0..7]``
+       and ``DPD_TAP[1..3]``, then 14 reads
+     - bank 14, store 1 to 14
+   * - lut
+     - 8 LUT commits, ``LUT_LO`` then ``LUT_HI``
+     - lane0 to lane3 8 each, bank 8, store 1 to 16
+   * - transmit
+     - 300 samples with ``iq_tx_on`` high and 10% gaps in ``iq_valid``, a
+       write refused while transmitting and a read
+     - front, level, lane0 to lane3 300 each, store 0 to 1
+   * - drain
+     - 200 cycles from the edge that samples ``iq_tx_on`` low
+     - front, level, lane0 to lane3 65 each
+   * - capture
+     - 600 samples with a valid one in every cycle, both captures armed after
+       50, ``obs_valid`` high in every clk_obs cycle
+     - front, level, lane0 to lane3 665 each, capture 257, obs 257 to 258,
+       store 0 to 1
+   * - armed
+     - both captures armed with no sample to take, 640 clk_dp cycles
+     - capture and obs every edge of their clock from at most four edges
+       after the arm's transfer, store 0 to 1
+   * - bus reset
+     - ``hresetn`` low for 16 hclk cycles, both captures armed
+     - store 18, capture 4, obs 4
+   * - dp reset
+     - ``rst_dp_n`` low for 16 clk_dp cycles
+     - front, level, lane0 to lane3, capture and bank 18 each
+   * - obs reset
+     - ``rst_obs_n`` low for 16 clk_obs cycles
+     - obs 18
+   * - idle again
+     - 1000 clk_dp cycles
+     - none
+
+The enables are registered, so a gate passes one edge for each cycle in which
+its condition holds, one edge later. A write and a LUT commit each take one
+edge of the bank gate, and a commit one edge of every lane gate. At the start
+of a burst the transmit gates take ``iq_tx_on`` from the port and pass the
+edge at which the CORDIC takes the first sample, so 300 samples give 300
+edges up to the edge that samples ``iq_tx_on`` low. The 64 drain cycles then
+reach the gates through the enable register, which gives 65 edges after that
+edge. The transmit capture passes one edge for the arm's arrival and one for
+each of its 256 samples. The observation capture may pass one more, because
+its input register marks a sample valid only at an edge that the gate passed.
+A reset is asserted in its domain at the second edge after its port falls and
+released at the fourth edge after it rises, so a port held low for 16 edges
+gives 18 gate edges. For the same reason ``hresetn`` stops each running
+capture at the third edge of its clock, and its gate passes 4 edges.
+
+A count is given as a range only where the specification leaves a latency
+open. The store gate opens only for a write, which bounds its count by the
+number of writes. An arm crosses into the capture's clock through a
+synchronizer, which may delay the opening by up to four edges.
+
+``make check-gating`` at commit 4647096 met all 110 counts of the 10 gates
+in 21 seconds.
+
+``make check-gating-bad`` applies each patch in ``tests/faults`` to a copy of
+the project in ``build/piedmont/checks/gating_bad``, runs the check there,
+and passes only when the check fails and names the patch's gate and no
+other. At commit 4647096 each of the three failed in 11 of 11 phases at its
+own gate, in 63 seconds for all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Expected line
+   * - ``lane1_gate_test_enable.patch``
+     - test enable of lane 1's gate tied high
+     - ``gating: lane1 is wrong in 11 of 11 phases``
+   * - ``capture_gate_enable.patch``
+     - capture enable stuck at 1
+     - ``gating: capture is wrong in 11 of 11 phases``
+   * - ``front_gate_enable.patch``
+     - ``iq_tx_on`` stuck at 1 in the front enable
+     - ``gating: front is wrong in 11 of 11 phases``
+
+The check runs at ``DPD_DEPTH`` 3 in functional mode only. It does not cover
+scan mode, where every gate is open, or a synthesized netlist.
+
+Mutants that the ports cannot show
+----------------------------------
+
+The mutant analysis of runs 04 and 05 left four survivors that this section
+accounts for. Three hold a clock gate open and are caught by the gated-clock
+check, as its patches plant them. The fourth cannot be shown by any sequence
+of legal bus transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What the extra edges load
+     - Caught by
+   * - 14
+     - ``rtl/clock_gate.sv:10``, SE of ``u_gate.u_gate_lane1.u_cell``
+       stuck at 1
+     - lane 1's slot lane, edge slice and LUT SRAM clock, while every
+       transmit gate is closed
+     - ``check-gating``, lane1
+   * - 93
+     - ``rtl/gating_ctrl.sv:64``, ``capture_busy | rst`` stuck at 1
+     - the transmit capture's staging registers and SRAM write clock, while
+       no capture runs
+     - ``check-gating``, capture
+   * - 94
+     - ``rtl/gating_ctrl.sv:58``, ``iq_tx_on`` stuck at 1 in the front
+       enable
+     - the CORDIC, while the transmitter is off and drained
+     - ``check-gating``, front
+   * - 24
+     - ``rtl/dp_register_bank.sv:104``, ``req_addr[4]`` stuck at 1 in the
+       decode of ``DPD_TAP[3]``
+     - no clock change
+     - no test
+
+The arguments below hold from the first clk_dp reset on, in functional mode.
+Scan mode opens every gate in the design and in the mutants alike, and
+``scan_mode`` is static. An *extra edge* is an edge that a mutant's gate
+passes and the design's gate blocks.
+
+Every enable is a flop on the ungated trunk. No trunk register reads a
+register behind the front or a lane gate, and the hclk side reads the
+transmit capture only through its SRAM's read port. The trunk (input
+register, gating controller, register bank's request logic, capture control
+and the hclk side) is therefore the same in the design and in mutants 14 and
+94 at every edge, and in mutant 93 as long as the capture memory is, which is
+shown below. A mutant differs only in the registers behind its gate.
+
+Mutants 14 and 94 rest on one property of the datapath: the data of a sample
+whose valid flag is 0 reach no output and no other sample. The level
+selector takes level 0 as the candidate for such a sample and keeps its error
+terms, and gives the next sample its own envelope as ``env_prev``.
+``phase_align`` does the same with the phase, and the NCO reads only the
+first flag. A lane exports ``width_out`` = 0 for an invalid slot
+(``valid_pipe[7]``), which is all that any lane's predistortion history
+receives from it, and enables its LUT only for a LUT write or a valid slot
+(``valid_pipe[4]``). An edge slice sets ``high_2``, and so ``h_early`` and
+``h_late``, only for a valid slot, and its frame register loads zero flags
+and codes when ``valid_pipe[4]`` is 0. The data of a valid sample pass only
+edges at which both gates are open, because the transmit gates open at the
+edge after the input register takes a sample with ``iq_tx_on`` high and stay
+open through the drain, and every stage is loaded from the stage before it.
+
+An extra edge of the front or a lane gate follows a cycle with ``iq_tx_on``
+low, no transmission, no drain, no LUT commit and no reset. The last sample
+taken with ``iq_tx_on`` high reached the frame 30 edges after the input
+register, within the 64-cycle drain, so at that edge every valid and first
+flag of the CORDIC, the level selector, the lanes and the edge slices is 0 in
+the design. The samples that the extra edges shift in carry 0 flags as well,
+so the flags agree at every edge, and a register can differ only where it
+holds the data of an invalid sample.
+
+Mutant 94. The CORDIC is a ten-stage pipeline with no other state. Its extra
+edges shift in invalid samples from the input register, and the level
+selector reads its output only at edges of the level gate, which are the same
+in both. Any sample that differs is invalid and goes no further.
+
+Mutant 14. While lane 1 takes an extra edge, every other transmit gate is
+closed, so its inputs from the level region and the other lanes are held,
+and ``lut_write`` is 0 because it follows ``lut_open``, which was 0. The LUT
+neither reads nor writes. The flag pipelines load 0, and the history loads
+the held ``width_all``, which is 0. The coefficient and reciprocal copies load
+the bank's values, which the design's copies also hold before any valid slot
+uses them, since a register write is refused while transmitting and the first
+valid sample reaches the multipliers many edges after the gates open. The
+level pipeline loads the held level, which reaches only the data of invalid
+slots and ``edge_level[1]``, which drives nothing. Lane 1 drives
+``width_out``, ``h_late[1]`` and its slot of the frame, all 0 at such an edge
+in both.
+
+Mutant 93. The design's capture gate blocks an edge only when ``start`` and
+``running`` were both 0 in the cycle before the previous edge, so
+``running`` is 0 at that edge and the last edge that the gate passed loaded
+``write_enable`` with 0. An extra edge loads ``running & s_valid & ~start``,
+which is 0. ``write_enable`` therefore agrees at every edge, and every SRAM
+write happens in both with the same word, half and sample, because they were
+loaded at the previous edge, at which ``running`` was set and both gates
+were open. Extra edges write nothing and load only the staging registers,
+which feed nothing but the SRAM. The read port is on hclk, so the capture
+memory and every output agree.
+
+Mutant 24. The mutated compare is the one of ``DPD_TAP[3]`` (the constant
+18), so the decode exists at ``DPD_DEPTH`` 3 and at every depth above it. With
+bit 4 held high it also selects ``DPD_TAP[3]`` for register index 2, which is
+``CAPTURE_ARM`` and stays in hclk. A request reaches clk_dp only for a clk_dp
+register (indices 4 to 6 and 8 to 20) or for a LUT commit, whose kind selects
+no register for a write or a read. The slave takes ``req_addr`` on every
+address phase, and AHB-Lite allows none while the slave holds HREADYOUT low
+in the data phase of the request. No sequence of legal transfers at any depth
+can show the mutant, and the depth-5 build of the testbench (``make -f
+tb/bench.mk test-depth5``) passes with it. A sequence that breaks AHB-Lite
+does show it: an address phase to ``0x0008`` taken with ``ahb_hready`` high
+while the slave holds HREADYOUT low for a ``DWELL`` write. The design then
+writes no register, and the mutant writes the ``DWELL`` data into
+``DPD_TAP[3]``. The interface gives no outcome for such a sequence, so the
+mutant stays a survivor.
