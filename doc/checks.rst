@@ -384,8 +384,9 @@ register (indices 4 to 6 and 8 to 20) or for a LUT commit, whose kind selects
 no register for a write or a read. The slave takes ``req_addr`` on every
 address phase, and AHB-Lite allows none while the slave holds HREADYOUT low
 in the data phase of the request. No sequence of legal transfers at any depth
-can show the mutant, and the depth-5 build of the testbench (``make -f
-tb/bench.mk test-depth5``) passes with it. A sequence that breaks AHB-Lite
+can show the mutant. The depth-5 build of the testbench (``make -f
+tb/bench.mk test-depth5``) passed with the decode changed in a copy of commit
+4647096, in both its runs. A sequence that breaks AHB-Lite
 does show it: an address phase to ``0x0008`` taken with ``ahb_hready`` high
 while the slave holds HREADYOUT low for a ``DWELL`` write. The design then
 writes no register, and the mutant writes the ``DWELL`` data into
