@@ -3,7 +3,9 @@ Piedmont-RFPWM own checks
 
 The sign-off command judges timing, layout, power grid, the testbench and
 equivalence. Five targets of the specification are left to the project's own
-scripts, which read the layout and simulate the netlist and the RTL. Each
+scripts, which read the layout and simulate the netlist and the RTL. A sixth
+script counts the edges of every gated clock on the RTL, because no sign-off
+check and no port of the block can see a clock gate that stays open. Each
 prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its
 figure, and fails when it cannot run: a missing layout, report or simulation
 summary, a line of the chain table that it does not understand, or a crash.
@@ -47,6 +49,11 @@ power check runs its four netlist simulations side by side, one thread each.
      - ``scripts/check_power.py``, ``scripts/report_power.tcl``
      - the layout and its netlist, the testbench
      - idle power is above 15% of full load
+   * - ``check-gating``
+     - ``tests/gating/check_gating.sh``, ``tests/gating/gating_tb.sv``
+     - the RTL of ``design.json``
+     - a gated clock passes an edge where the specification keeps it
+       stopped, or misses one where it runs
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``

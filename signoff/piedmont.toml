@@ -78,3 +78,19 @@ reason = "asserted asynchronously and released through two synchronizer flops in
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave takes every beat as a single transfer and ignores the protection attributes, and only htrans[1] tells an active transfer from IDLE or BUSY"
+
+# Clock gates held open, which only the gated-clock edge counts can see
+[[fault]]
+patch = "tests/faults/lane1_gate_test_enable.patch"
+command = "make check-gating"
+says = "gating: lane1 is wrong in"
+
+[[fault]]
+patch = "tests/faults/capture_gate_enable.patch"
+command = "make check-gating"
+says = "gating: capture is wrong in"
+
+[[fault]]
+patch = "tests/faults/front_gate_enable.patch"
+command = "make check-gating"
+says = "gating: front is wrong in"
