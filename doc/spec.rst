@@ -418,7 +418,10 @@ The regional gates of clk_dp and their enables:
      - a register write, or clk_dp in reset
 
 *Transmitting* is ``iq_tx_on`` as sampled by the input register.
-*Draining* lasts 64 cycles after it falls. In the drain the pipeline carries
+*Draining* lasts 64 cycles after it falls. Because the enables are
+registered, the transmit gates pass exactly 65 edges after the edge at which
+the input register takes ``iq_tx_on`` low, and none after that until the next
+transmit, LUT write or reset. In the drain the pipeline carries
 the last samples to the frame, the level selector returns to level 0 after
 its dwell, and that level reaches ``dtc_level``. The last valid sample reaches
 the frame 30 cycles after the input register, and the dwell adds at most 15,
