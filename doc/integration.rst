@@ -1,0 +1,770 @@
+Piedmont-RFPWM integration notes
+================================
+
+``piedmont`` is the RF-PWM modulator of one transmit chain, handed over as a
+hard block. The radio-unit chip places eight copies, one per chain. Each copy
+takes baseband samples from its DFE upsampler on the west edge, drives its
+frame to the DTC drivers on the east edge, takes its clock from the TX PLL at
+the middle of the east edge, and is programmed over AHB-Lite from the north
+edge. This page gives what you need, beyond the hand-off views, to place,
+supply, clock, constrain and program a copy. The views and how they are built
+are described in Piedmont-RFPWM hand-off views.
+
+Every figure here is from run 05 (commit a4b192f), the sign-off run whose
+final layout the views were written from. Each table names its source. When a
+later release run replaces the views, its reports replace these tables.
+
+Outline and pins
+----------------
+
+The block as routed in run 05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 179.712 x 112.320 um, 3,328 sites wide and 416 rows high
+   * - Core
+     - 175.392 x 108.000 um, 2.16 um inside the die on every side
+   * - Signal pins
+     - 296, on M4 on the west and east edges and on M5 on the north and
+       south edges, each 0.024 x 0.084 um on a track of its layer
+   * - Supply pins
+     - ``VDD`` and ``VSS``, straps on M8 and M9 (see Supply)
+   * - Contents
+     - 50,045 standard cells and six SRAMs
+
+The outline was frozen with the RTL and is held by the specification's limit
+on die area, so later releases keep it.
+
+The pins are grouped by interface, each on the edge that faces its partner.
+The stretches below are read from the hand-off abstract of run 05, in block
+coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Stretch (um)
+     - Why there
+   * - ``iq_i``, ``iq_q``, ``iq_valid``, ``iq_tx_on``
+     - west
+     - M4
+     - y 69.900 to 75.468
+     - The DFE upsampler lies west, and the input register and CORDIC sit
+       in the west part of the block.
+   * - ``dtc_level`` and lane 0 frame bits
+     - east
+     - M4
+     - y 83.244 to 95.340
+     - The DTC drivers lie east. The north lanes' bits leave above the
+       centre line and the south lanes' below it, each near its quadrant.
+   * - lane 1 frame bits
+     - east
+     - M4
+     - y 59.916 to 77.676
+     - as above
+   * - ``clk_dp``
+     - east
+     - M4
+     - y 56.172
+     - The TX PLL lies east. The trunk runs west from this pin along the
+       centre line, between the north and south lanes.
+   * - ``rst_dp_n`` and lane 3 frame bits
+     - east
+     - M4
+     - y 38.028 to 55.116
+     - as for the frame, and ``rst_dp_n`` beside its clock
+   * - lane 2 frame bits
+     - east
+     - M4
+     - y 20.076 to 29.100
+     - as for the frame
+   * - ``obs_i``, ``obs_q``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
+     - south
+     - M5
+     - x 11.628 to 27.948
+     - The observation ADC lies south, under the observation capture.
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - north
+     - M5
+     - x 11.628 to 39.180
+     - The bus fabric lies north, over the AHB slave.
+   * - ``scan_*``
+     - north
+     - M5
+     - x 39.276 to 177.516, ``scan_clk`` at 175.548
+     - over the lanes, with ``scan_clk`` next to the clk_dp root
+
+Lane ``k``'s frame bits are ``dtc_rise_code[10k+9:10k]``,
+``dtc_fall_code[10k+9:10k]``, ``dtc_rise_valid[k]`` and ``dtc_fall_valid[k]``.
+
+Orientation
+~~~~~~~~~~~
+
+A copy must keep the data flowing from west to east and its pins on the tracks
+of their layers. Signal pins lie on the platform's M4 and M5 tracks (pitch
+0.048 um, offset 0.012 um from the origin), and the outline is a whole number
+of sites (0.054 um) and rows (0.27 um). The table gives the grid that the
+lower-left corner of the placed outline must lie on, counted from the origin
+of the top's tracks and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Pin sides
+     - Lower-left corner
+     - Use
+   * - ``N`` (R0)
+     - as signed off
+     - x a multiple of 0.432 um, y a multiple of 2.16 um
+     - allowed
+   * - ``FS`` (MX)
+     - west and east kept, ``clk_dp`` stays on the centre line. The AHB and
+       scan pins face south and the observation pins north.
+     - x a multiple of 0.432 um, y 1.08 um plus a multiple of 2.16 um
+     - allowed where the bus fabric lies south of the copy and the
+       observation ADC north of it
+   * - ``FN`` (MY), ``S`` (R180)
+     - I/Q enters on the east edge and the frame leaves on the west edge
+     -
+     - not allowed
+   * - ``E``, ``W``, ``FE``, ``FW``
+     - M4 pins land on the north and south edges, across their layer's
+       direction, and the 179.712 um side is not a whole number of rows
+     -
+     - not allowed
+
+The grid of ``N`` is the least common multiple of the site width and the M5
+pitch in x, and of two rows and the M4 pitch in y. ``FS`` mirrors the M4 pins
+about the middle of the block, which puts them half a track off unless the
+copy moves by 1.08 um (four rows). The flip changes no timing, and the
+hand-off views serve both orientations. No run has placed a copy in ``FS``.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract obstructs M1 to M9 and the threshold-voltage layers over the
+whole outline, so the top can neither route nor place cells across the block.
+Only the Pad layer above M9 is free. Inside, the block routes signals on M2 to
+M7, within the specification's limit of M1 to M7, and its grid uses M1, M2
+and M5 to M9. The top reaches the west and east pins on M4 and the north and
+south pins on M5, from outside the outline.
+
+Supply
+------
+
+The supply pins are the block's top straps. The grid script places them at
+offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
+with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
+coordinates (run 05 abstract):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Net
+     - Width (um)
+     - Pitch (um)
+     - Strap centres (um)
+     - Extent (um)
+   * - M9
+     - vertical
+     - ``VSS``
+     - 1.6
+     - 21.6
+     - x 6.76 to 157.96, eight straps
+     - y 2.151 to 110.169
+   * - M9
+     - vertical
+     - ``VDD``
+     - 1.6
+     - 21.6
+     - x 17.56 to 168.76, eight straps
+     - y 2.151 to 110.169
+   * - M8
+     - horizontal
+     - ``VSS``
+     - 1.6
+     - 21.6
+     - y 6.16 to 92.56, five straps
+     - x 2.16 to 177.552
+   * - M8
+     - horizontal
+     - ``VDD``
+     - 1.6
+     - 21.6
+     - y 16.96 to 103.36, five straps
+     - x 2.16 to 177.552
+
+The straps stop at the core edge, and the abstract obstructs M8 and M9 around
+them, so the top cannot reach them from the side. Connect them from above,
+with Pad-layer straps across the block and V9 vias onto every M9 strap of each
+net. The M8 straps are joined to the M9 straps inside the block and need no
+connection of their own. The rest of the block's grid is described in
+Piedmont-RFPWM floorplan, Power grid.
+
+Sign-off fed each net at all eight of its M9 straps over their whole length,
+as ideal sources. The drop that it found is the block's part of the
+specification's 2.5% per rail, and what is left belongs to the top's grid
+from its supply to those straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop (run 05)
+     - Worst point (um)
+     - Left for the top
+   * - ``VDD``
+     - 2.30% (14.5 mV), estimate
+     - observation capture SRAM, 6.34, 19.104
+     - 0.20% (1.25 mV)
+   * - ``VSS``
+     - 1.54% (9.72 mV), estimate
+     - lane 0 LUT clock buffer, 57.456, 110.16
+     - 0.96% (6.03 mV)
+
+The drop is static, at SS (0.63 V), with the standard cells at the activity of
+the sustained workload and each SRAM at its Liberty power plus the stated
+3.0 mW for a 256x64 and 1.2 mW for a 128x64 macro. It rests on the SRAMs'
+typical-only views and stated power, so it is an estimate, and it exists for
+SS only. Little is left on ``VDD``, so the top's connection to the ``VDD``
+straps of each copy must be close to ideal, with a via at every crossing.
+
+Clocks
+------
+
+The pin positions are those of the run 05 abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Pin
+     - Mode
+   * - ``clk_dp``
+     - TX PLL
+     - 1228.8 MHz (813.8 ps)
+     - east edge, y 56.172, M4
+     - functional
+   * - ``clk_obs``
+     - observation ADC
+     - 491.52 MHz (2034.5 ps)
+     - south edge, x 27.948, M5
+     - functional
+   * - ``hclk``
+     - bus fabric
+     - 400 MHz (2500 ps)
+     - north edge, x 31.020, M5
+     - functional
+   * - ``scan_clk``
+     - tester
+     - 100 MHz (10 ns)
+     - north edge, x 175.548, M5
+     - scan shift
+
+The three functional clocks are asynchronous to one another, and every
+crossing between them is synchronized inside the block, so the top needs no
+relation between them. While ``scan_mode`` is 1, a mux at the root of each
+functional clock selects ``scan_clk``. Keep ``clk_dp`` running while the
+transmitter is off. The idle figures assume it, and every clk_dp register
+access and LUT commit waits for a handshake with clk_dp. Stopping it has not
+been verified.
+
+Insertion delay and arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Arrivals are counted from the block's clock pin, as the late arrival of the
+rising edge with the 5% timing derate, on the extracted final layout. The
+latest leaf includes the SRAM clock pins. The port registers are the
+registers on the clock's own interface: the I/Q inputs and the frame for
+``clk_dp``, the observation inputs for ``clk_obs``, the AHB-Lite ports for
+``hclk``, and in shift mode the first and last flops of the 16 chains. The
+budget reference is the point from which the SDC counts every port budget: the
+mean arrival over all registers of the clock, midway between early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Corner
+     - Latest leaf (ps)
+     - Port registers
+     - Mean at the port registers (ps)
+     - Range at the port registers (ps)
+     - Budget reference (ps)
+   * - ``clk_dp``
+     - functional
+     - SS
+     - 272.3
+     - 132
+     - 258.9
+     - 253.4 to 264.5
+     - 248.2
+   * - ``clk_dp``
+     - functional
+     - FF
+     - 166.1
+     - 132
+     - 157.6
+     - 152.6 to 162.4
+     - 157.3
+   * - ``clk_obs``
+     - functional
+     - SS
+     - 296.7
+     - 33
+     - 286.8
+     - 207.3 to 289.7
+     - 251.4
+   * - ``clk_obs``
+     - functional
+     - FF
+     - 167.0
+     - 33
+     - 160.4
+     - 113.5 to 162.2
+     - 140.4
+   * - ``hclk``
+     - functional
+     - SS
+     - 280.1
+     - 123
+     - 242.0
+     - 200.0 to 280.1
+     - 221.6
+   * - ``hclk``
+     - functional
+     - FF
+     - 158.0
+     - 123
+     - 135.1
+     - 109.6 to 158.0
+     - 123.7
+   * - ``scan_clk``
+     - shift
+     - SS
+     - 411.3
+     - 32
+     - 312.5
+     - 296.9 to 407.8
+     - 288.6
+   * - ``scan_clk``
+     - shift
+     - FF
+     - 228.2
+     - 32
+     - 185.4
+     - 175.3 to 224.0
+     - 178.8
+
+The ``clk_dp`` latest leaf and port-register figures of the functional mode
+are those of the clock check (``build/piedmont/reports/clocks.txt``). The
+other latest-leaf and port-register figures were measured on the same layout
+and extraction in the same way, and the budget references come from the
+sign-off report (``build/signoff/piedmont/report.json``), all of run 05. The
+specification's insertion limit of 350 ps binds ``clk_dp`` alone. In shift
+mode ``scan_clk`` reaches the ``clk_dp`` registers by 314.2 ps at SS and the
+hclk and clk_obs registers up to about 100 ps later.
+
+To meet the budgets of the next section as they stand, clock the DFE's output
+registers and the DTC drivers' input registers at the mean port-register
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 258.9 ps later
+at SS and 157.6 ps at FF. A top tree that is early or late moves that
+difference from one side of each budget to the other. The block's tree is
+built of SLVT cells and is 1.64 times as slow at SS as at FF, so a top tree
+of other cells matches it at one corner only. Time both corners with the
+hand-off models, which carry the block's own arrivals. The same applies to
+``clk_obs`` against the observation ADC and to ``hclk`` against the bus
+fabric, where the budgets are wide.
+
+Port timing
+-----------
+
+Each budget was signed off against the mean clock arrival of the previous
+section, at every corner, with the committed SDC of each mode
+(``constraints/piedmont_func.sdc``, ``constraints/piedmont_shift.sdc``) and the
+limits of ``signoff/piedmont.limits.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - I/Q from the DFE
+     - ``iq_*``
+     - ``clk_dp``
+     - 330, 0
+     -
+   * - Frame to the DTC drivers
+     - ``dtc_*``
+     - ``clk_dp``
+     -
+     - 410, 0
+   * - Observation ADC
+     - ``obs_*``
+     - ``clk_obs``
+     - 810, 0
+     -
+   * - AHB-Lite
+     - ``ahb_*`` inputs and outputs
+     - ``hclk``
+     - 1100, 0
+     - 1100, 0
+   * - Resets
+     - ``rst_dp_n``, ``rst_obs_n``, ``hresetn``
+     - none
+     - asynchronous, see below
+     -
+   * - Scan, functional mode
+     - ``scan_mode``, ``scan_en``, ``scan_in*``
+     -
+     - held at 0
+     -
+   * - Scan, functional mode
+     - ``scan_out*``
+     -
+     -
+     - carries nothing, bounded to 813.8 ps inside the block
+   * - Every port, shift mode
+     - all but ``scan_clk`` and ``scan_mode``
+     - ``scan_clk``
+     - 3000, 0
+     - 3000, 0
+
+Every input was driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
+10 fF, in both modes. Sign-off timed every corner, and setup is tightest at
+SS (0.63 V, 100 C) and hold at FF. The setup uncertainty is 3% of each period (25.0 ps on ``clk_dp``, 61.1 ps on
+``clk_obs``, 75.0 ps on ``hclk``) and 300 ps on ``scan_clk``, and the hold
+uncertainty is 8 ps on every clock. Cells and wires carry 5% on-chip
+variation and the SRAMs 10%. The hand-off Liberty models leave out the
+driving cell and take the top's own slew and load (Piedmont-RFPWM hand-off
+views, Timing models).
+
+The resets need no timing relation to any clock. Each reset pin reaches only
+the clear pins of its reset synchronizers, whose spread inside the block is
+bounded to one ``clk_dp`` period, and its release is taken on each clock by
+the synchronizers. A reset must still be free of glitches, because any low
+pulse clears the synchronizers.
+
+Functional mode takes ``scan_mode``, ``scan_en`` and ``scan_in`` as 0. Tie
+them low at the top, or have the test controller hold them low outside test.
+
+Resets
+------
+
+All three resets are active low, asserted asynchronously and released through
+a synchronizer and two delay flops in every domain that they enter
+(Piedmont-RFPWM specification, Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Enters
+     - Alone, it resets
+     - AHB-Lite during and after it
+   * - ``rst_dp_n``
+     - 16 clk_dp cycles (13.0 ns)
+     - clk_dp, hclk
+     - the whole clk_dp domain (pipeline, frame to 0, level loop, NCO,
+       configuration registers, transmit capture). The LUT contents are
+       kept.
+     - A clk_dp register access, a ``LUT_HI`` commit or a transmit arm ends
+       with ERROR while ``STATUS.DP_RESET`` is 1, which lasts until four
+       hclk edges after release. hclk registers answer throughout.
+   * - ``rst_obs_n``
+     - 16 clk_obs cycles (32.6 ns)
+     - clk_obs, hclk
+     - the observation input and capture
+     - An observation arm ends with ERROR while ``STATUS.OBS_RESET`` is 1,
+       until four hclk edges after release.
+   * - ``hresetn``
+     - 16 hclk cycles (40 ns)
+     - hclk, clk_dp, clk_obs
+     - the AHB-Lite slave and the hclk registers. The handshake receivers
+       return to idle and a running capture stops. The clk_dp registers,
+       the LUT and the pipeline are not affected.
+     - Every transfer in the first four hclk edges after release ends with
+       ERROR.
+
+A domain leaves reset four of its own rising edges after its reset pin rises.
+While a domain is in reset its port takes nothing: samples on ``iq_*`` or
+``obs_*`` are dropped and the frame is 0. A reset of one domain never
+disturbs the datapath of another.
+
+After ``rst_dp_n``, wait until ``DP_RESET`` reads 0, then rewrite every clk_dp
+register and any LUT word whose commit the reset may have cut
+(Piedmont-RFPWM interface, AHB-Lite slave).
+
+Scan
+----
+
+``scan_mode`` is static. Hold it at 1 through the whole test and at 0 in
+functional operation. While it is 1, every root mux selects ``scan_clk``,
+every clock gate is open and the synchronized resets are held inactive.
+``scan_en`` at 1 shifts and at 0 captures. Shift mode leaves ``scan_en`` free,
+so shift and capture were both timed at 100 MHz. Hold ``rst_dp_n``,
+``rst_obs_n`` and ``hresetn`` high through the test, because the 14 reset
+synchronizer flops clear straight from the pins and lie in no chain.
+
+The 6,716 scan flops form 16 chains, each in one clock domain, from
+``scan_in[i]`` to ``scan_out[i]``. Traced on the final layout of run 05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - ``scan_out``
+   * - 0 to 4, 6, 7, 10 to 15
+     - clk_dp
+     - 463
+     - inverted
+   * - 8
+     - clk_dp
+     - 462
+     - true
+   * - 5
+     - hclk
+     - 142
+     - true
+   * - 9
+     - clk_obs
+     - 93
+     - inverted
+
+The kit's scan flops have only an inverting output, so a chain of odd length
+delivers the complement of its input. Shifting a whole pattern takes 463
+cycles, 4.63 us at 100 MHz. The RTL ties ``scan_out`` to 0 (Piedmont-RFPWM
+interface, Ports), so a chip-level scan simulation must use the hand-off
+netlist.
+
+Run 05's scan shift simulation shifted a pattern through every chain and
+found each length and polarity as stitched. No test patterns were generated,
+and capture was timed but not simulated.
+
+Firmware sequences
+------------------
+
+The register map and the outcome of every access are in Piedmont-RFPWM
+interface. The sequences below matter at the chip level, because they set the
+block's idle power and decide which accesses succeed.
+
+Start and end of transmit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating follows ``iq_tx_on`` alone, and firmware has no gating register.
+When the DFE raises ``iq_tx_on``, every transmit gate opens for the next
+``clk_dp`` edge, the one at which the CORDIC takes the first sample. A sample
+is taken only while ``iq_tx_on`` and ``iq_valid`` are both 1. Its frame
+leaves 31 cycles after the sample is presented, whatever the data, registers
+or gating.
+
+When the DFE lowers ``iq_tx_on``, the block drains for 64 cycles (52 ns). The
+last frames leave, and ``dtc_level`` returns to 0 at most 15 cycles after the
+last valid sample's frame. The gates then close, and ``STATUS.TX_ACTIVE``
+falls a few hclk cycles later. The DFE must hold ``iq_tx_on`` low through the
+uplink slots, because a high ``iq_tx_on`` keeps every gate open even without
+valid samples, and the idle power of the Power section no longer holds.
+
+LUT writes
+~~~~~~~~~~
+
+Write the clk_dp registers and the LUT only between transmit slots, while
+``STATUS.TX_ACTIVE`` is 0. A clk_dp register write or a ``LUT_HI`` commit
+made while clk_dp is transmitting or draining ends with ERROR and changes
+nothing. For each word ``m``, write ``LUT_LO`` and then ``LUT_HI``, which
+commits the word to all four lane LUTs in one clk_dp cycle after a handshake
+of about ten hclk cycles. A full table of 256 words takes roughly 3,000 hclk
+cycles (about 8 us), an estimate from those wait states. A commit whose
+handshake meets the rise of ``iq_tx_on`` is judged when it reaches clk_dp, and
+if transmitting has begun there it ends with ERROR and writes nothing. Finish
+the table before the DFE's next transmit slot, and repeat every commit that
+ended with ERROR. The lane gates open only for the commit.
+
+Captures
+~~~~~~~~
+
+Write ``CAPTURE_ARM`` with bit 0 for the transmit capture, bit 1 for the
+observation capture, or both. The write ends with ERROR, and arms nothing,
+while a named capture is still pending or its domain is in reset. The
+capture then takes the next 256 valid samples of its own domain. Poll
+``STATUS.TX_DONE`` or ``STATUS.OBS_DONE``, then read ``TX_CAPTURE[m]``
+(``0x2000 + 4m``) or ``OBS_CAPTURE[m]`` (``0x3000 + 4m``), each ``{Q, I}``. A
+read while its capture runs returns the entry's old or new sample. An armed
+capture keeps its clock gate open until it has its 256 samples, so arm it
+just before the slot that you want to capture.
+
+Several copies
+~~~~~~~~~~~~~~
+
+Each copy decodes ``ahb_haddr[15:0]`` and answers ERROR outside its map, so
+give each copy its own ``ahb_hsel`` and a 64 KiB window. ``ID`` reads
+``0x50494544`` in every copy, so firmware must tell the copies apart by
+address.
+
+SRAMs
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Cell
+     - Use
+   * - ``g_lane[0..3].u_lane.u_lut.u_ram``
+     - ``fakeram_256x64``
+     - lane LUTs, one per lane
+   * - ``u_tx_capture.u_ram.u_ram``, ``u_obs_capture.u_ram.u_ram``
+     - ``fakeregfile_128x64``
+     - transmit and observation captures
+
+The kit provides no layout for these memories, and the block's GDS holds both
+cells empty. You must merge the memories' own GDS at the top under these cell
+names before DRC, LVS or tape-out. Their Liberty views are typical only, and
+the SDC derates them by 10% each way at both corners.
+
+Every figure that rests on these views or on the stated macro power is an
+estimate: the IR drop of the Supply section, the power figures that include
+the SRAMs, the paths inside the block that start or end at an SRAM, and the
+``ahb_haddr`` arcs of the hand-off models (Piedmont-RFPWM hand-off views,
+Estimates).
+
+Clock trunk plan and routed latencies
+-------------------------------------
+
+``clk_dp`` is built as a planned trunk with one regional gate per region
+(Piedmont-RFPWM floorplan, Clock trunk plan). The plan budgets each tap and
+each region's leaves at SS in the functional mode, and the specification
+accepts a routed tap within 30 ps of its budget. Run 05, clock check, SS,
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Tap budget (ps)
+     - Routed tap (ps)
+     - Error (ps)
+     - Leaf budget (ps)
+     - Routed leaf mean (ps)
+   * - lane1
+     - 120
+     - 120.3
+     - +0.3
+     - 260
+     - 260.1
+   * - lane3
+     - 120
+     - 120.4
+     - +0.4
+     - 260
+     - 264.3
+   * - lane0
+     - 120
+     - 116.7
+     - -3.3
+     - 260
+     - 256.5
+   * - lane2
+     - 120
+     - 116.7
+     - -3.3
+     - 260
+     - 261.0
+   * - level
+     - 120
+     - 118.1
+     - -1.9
+     - 260
+     - 257.0
+   * - front
+     - 120
+     - 118.7
+     - -1.3
+     - 260
+     - 262.7
+   * - capture
+     - 120
+     - 119.2
+     - -0.8
+     - 260
+     - 263.0
+   * - bank
+     - 120
+     - 114.4
+     - -5.6
+     - 260
+     - 258.5
+   * - always-on
+     - 120
+     - 117.0
+     - -3.0
+     - 260
+     - 256.0
+
+The budgets exist for SS in the functional mode only. Leaf ranges, the other
+corner and shift mode are given in Piedmont-RFPWM floorplan, Routed clock.
+
+Power
+-----
+
+Power was computed at SS only, on the final layout with its extraction, with
+activity from a gate-level simulation of the testbench. Idle is the
+testbench's idle window, with the transmitter off, the bus idle and every
+clock running. Full load is its sustained stream of one sample a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Standard cells, idle
+     - 1.235 mW
+     - run 05, power check
+   * - Standard cells, full load
+     - 27.670 mW
+     - run 05, power check
+   * - Idle over full load, standard cells
+     - 4.5% (the specification's limit is 15%)
+     - run 05, power check
+   * - SRAMs, idle, from their Liberty views alone
+     - 2.92 mW, estimate
+     - run 05, power check, idle report
+   * - Whole block, full load, SRAMs at their Liberty power plus the stated
+       3.0 and 1.2 mW each
+     - 58.0 mW, of which 30.6 mW in the SRAMs, estimate
+     - run 05, sign-off
+
+Not covered
+-----------
+
+* The ``FS`` orientation and the top's connection to the supply straps are
+  derived from the views. No top-level run has tried them.
+* The IR drop, the SRAM power and every SRAM path are estimates, for the
+  reasons given under SRAMs. The IR drop and power exist for SS only.
+* The SRAMs' layouts are not part of the hand-off and must come from the
+  memory provider.
+* Both SPEF files hold the same extraction, and the Liberty models leave out
+  the path exceptions given with ``-to`` (Piedmont-RFPWM hand-off views).
+* The clock check judges the port registers in the functional mode only. The
+  shift-mode figures of the Clocks section were measured but have no limit.
+* No scan test patterns exist, and sign-off's DRC ran on 44 of the die's 216
+  windows.
