@@ -74,7 +74,7 @@ simulation through every chain and the four-state reset check. It takes about
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification, interface, floorplan and clock plan, design review, own checks |
+| `doc/` | specification, interface, floorplan and clock plan, integration notes, design review, own checks |
 | `rtl/`, `models/` | RTL, one module per file; simulation models of the SRAMs |
 | `model/`, `tb/`, `tests/` | reference model, testbench, test cases and self-tests |
 | `constraints/` | SDC for the functional and scan shift modes |
