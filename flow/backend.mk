@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and GDS
 
-.PHONY: cts route eco gds handoff check-clocks check-clocks-selftest
+.PHONY: cts route eco gds handoff check-clocks check-clocks-selftest report-integration
 
 PYTHON_EXE ?= python3
 
@@ -131,3 +131,14 @@ handoff: $(HANDOFF_VIEWS)
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
 	done; test $$missing -eq 0
 	@ls -l $^ | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+# Clock arrivals and scan chains of the final layout for the integration notes. The layout
+# is not a prerequisite, so the report never starts a layout stage.
+INTEGRATION_THREADS := 4
+report-integration:
+	@mkdir -p $(BUILD)/logs
+	@$(LAYOUT_ENV) THREADS=$(INTEGRATION_THREADS) STAGE=final $(LAYOUT) scripts/report_integration.tcl \
+	  > $(BUILD)/logs/report_integration.log 2>&1; \
+	  status=$$?; grep -v "^\[\|^read \|^generated-by" $(BUILD)/logs/report_integration.log; \
+	  exit $$status
+	@test -s $(BUILD)/reports/integration_clocks.txt && test -s $(BUILD)/reports/integration_scan.txt
