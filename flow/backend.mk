@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and GDS
 
-.PHONY: cts route eco gds handoff check-clocks check-clocks-selftest report-integration
+.PHONY: cts route eco gds handoff check-clocks check-clocks-selftest report-integration report-integration-bad
 
 PYTHON_EXE ?= python3
 
@@ -142,3 +142,18 @@ report-integration:
 	  status=$$?; grep -v "^\[\|^read \|^generated-by" $(BUILD)/logs/report_integration.log; \
 	  exit $$status
 	@test -s $(BUILD)/reports/integration_clocks.txt && test -s $(BUILD)/reports/integration_scan.txt
+
+# The report on a layout with a cut chain and no extraction: neither section may be written
+report-integration-bad:
+	@rm -rf $(BUILD)/integration_bad && mkdir -p $(BUILD)/integration_bad
+	@$(LAYOUT_ENV) THREADS=$(INTEGRATION_THREADS) DEF=tests/cases/integration_bad.def OUT_DIR=$(BUILD)/integration_bad \
+	  $(LAYOUT) scripts/report_integration.tcl > $(BUILD)/integration_bad/report.log 2>&1; \
+	  status=$$?; grep "FAIL" $(BUILD)/integration_bad/report.log; \
+	  test $$status -ne 0 || { echo "integration report passed a bad layout"; exit 1; }
+	@missing=0; while read -r line; do \
+	  grep -qxF "$$line" $(BUILD)/integration_bad/report.log || { echo "integration report missed: $$line"; missing=1; }; \
+	done < tests/cases/integration_bad.expect; test $$missing -eq 0
+	@for section in clocks scan; do \
+	  test ! -e $(BUILD)/integration_bad/integration_$$section.txt || { echo "integration report wrote $$section of a bad layout"; exit 1; }; \
+	done
+	@echo "integration report: the bad layout failed both sections"
