@@ -159,7 +159,8 @@ else
 SIGNOFF_LAYOUT := detail
 endif
 
-# The layout as far as it goes, then the whole sign-off and the project's own checks
+# The layout as far as it goes, then the whole sign-off, the project's own checks and
+# the integration report
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -167,6 +168,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory report-integration || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 
