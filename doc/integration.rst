@@ -368,14 +368,19 @@ mean arrival over all registers of the clock, midway between early and late.
      - 175.3 to 224.0
      - 178.8
 
-The ``clk_dp`` latest leaf and port-register figures of the functional mode
-are those of the clock check (``build/piedmont/reports/clocks.txt``). The
-other latest-leaf and port-register figures were measured on the same layout
-and extraction in the same way, and the budget references come from the
-sign-off report (``build/signoff/piedmont/report.json``), all of run 05. The
-specification's insertion limit of 350 ps binds ``clk_dp`` alone. In shift
-mode ``scan_clk`` reaches the ``clk_dp`` registers by 314.2 ps at SS and the
-hclk and clk_obs registers up to about 100 ps later.
+The latest-leaf and port-register figures are those of the integration
+report on the final layout of run 05 and its extraction. You can renew them
+with ``make report-integration`` (``scripts/report_integration.tcl``), which
+writes ``build/piedmont/reports/integration_clocks.txt`` and which ``make
+signoff`` also runs. Its ``clk_dp`` figures in the functional mode agree with
+those of the clock check (``build/piedmont/reports/clocks.txt``). The budget
+references are copied from run 05's sign-off report
+(``build/signoff/piedmont/report.json``, figures
+``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the project
+computes them. The specification's insertion limit of 350 ps binds ``clk_dp``
+alone. In shift mode ``scan_clk`` reaches the ``clk_dp`` leaves by 314.2 ps at
+SS (clock check), and its latest leaf, the observation capture SRAM, 97.1 ps
+later.
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
@@ -523,7 +528,9 @@ so shift and capture were both timed at 100 MHz. Hold ``rst_dp_n``,
 synchronizer flops clear straight from the pins and lie in no chain.
 
 The 6,716 scan flops form 16 chains, each in one clock domain, from
-``scan_in[i]`` to ``scan_out[i]``. Traced on the final layout of run 05:
+``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on the
+final layout of run 05 (``build/piedmont/reports/integration_scan.txt``,
+written by ``make report-integration``):
 
 .. list-table::
    :header-rows: 1
@@ -765,6 +772,6 @@ Not covered
 * Both SPEF files hold the same extraction, and the Liberty models leave out
   the path exceptions given with ``-to`` (Piedmont-RFPWM hand-off views).
 * The clock check judges the port registers in the functional mode only. The
-  shift-mode figures of the Clocks section were measured but have no limit.
+  shift-mode figures of the Clocks section are reported but have no limit.
 * No scan test patterns exist, and sign-off's DRC ran on 44 of the die's 216
   windows.

@@ -62,15 +62,18 @@ It runs the model self-test, the bench property test, `signoff run --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through detailed
 placement with its stage checks, equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed layout, and the floorplan and scan
-check, each with its failing case. It takes about 10 minutes.
+check, each with its failing case, and the failing case of the integration
+report. It takes about 10 minutes.
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (`make
 handoff`: GDS, abstract LEF, netlist, SPEF, SDC and Liberty for both modes at
 the slow and fast corners), runs the whole sign-off and then
 the project's own checks (`doc/checks.rst`): the clock check against the trunk
 plan, utilization, SLVT share, idle and full-load power, the scan shift
-simulation through every chain and the four-state reset check. It takes about
-35 minutes. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`.
+simulation through every chain and the four-state reset check. It also writes
+the clock arrivals and scan chains of the integration notes (`make
+report-integration`). It takes about 35 minutes. Add `SIGNOFF_ARGS=--record`
+to renew `runs/signoff.csv`.
 
 | Folder | Contents |
 | --- | --- |
