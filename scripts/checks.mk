@@ -78,3 +78,19 @@ check-gating:
 # The same check on copies of the project with one gate held open, which must fail at that gate
 check-gating-bad:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/gating/check_gating_bad.sh $(CHECK_DIR)/gating_bad
+
+# Worst paths and clock gate enables of the routed layout, in both modes. A placed stage
+# (PATHS_STAGE=detail_place) is timed on its estimate, in the functional mode only.
+PATHS_STAGE ?= final
+PATHS_MODES ?= func shift
+PATHS_ENV = BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) STAGE=$(PATHS_STAGE)
+
+.PHONY: report-paths
+
+report-paths:
+	@mkdir -p $(BUILD)/logs
+	@$(PATHS_ENV) MODES="$(PATHS_MODES)" $(LAYOUT) scripts/report_paths.tcl > $(BUILD)/logs/report_paths.log 2>&1; \
+	  status=$$?; grep "^timing \|^session \|^paths: " $(BUILD)/logs/report_paths.log; \
+	  test -s $(BUILD)/reports/paths.txt || { grep -q "^paths: " $(BUILD)/logs/report_paths.log || tail -n 20 $(BUILD)/logs/report_paths.log; exit 1; }; \
+	  echo "paths: report in $(BUILD)/reports/paths.txt"; exit $$status
+
