@@ -85,7 +85,7 @@ PATHS_STAGE ?= final
 PATHS_MODES ?= func shift
 PATHS_ENV = BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) STAGE=$(PATHS_STAGE)
 
-.PHONY: report-paths
+.PHONY: report-paths report-paths-bad
 
 report-paths:
 	@mkdir -p $(BUILD)/logs
@@ -94,3 +94,13 @@ report-paths:
 	  test -s $(BUILD)/reports/paths.txt || { grep -q "^paths: " $(BUILD)/logs/report_paths.log || tail -n 20 $(BUILD)/logs/report_paths.log; exit 1; }; \
 	  echo "paths: report in $(BUILD)/reports/paths.txt"; exit $$status
 
+# The path report against exceptions on two gate enables: it must fail and name both
+report-paths-bad:
+	@rm -rf $(BUILD)/paths_bad && mkdir -p $(BUILD)/paths_bad
+	@$(PATHS_ENV) MODES=func FUNC_SDC=tests/cases/paths_exception.sdc OUT_DIR=$(BUILD)/paths_bad \
+	  $(LAYOUT) scripts/report_paths.tcl > $(BUILD)/paths_bad/report.log 2>&1; \
+	  status=$$?; test $$status -ne 0 || { echo "path report passed exceptions on gate enables"; exit 1; }
+	@missing=0; while IFS= read -r line; do \
+	  grep -qxF "$$line" $(BUILD)/paths_bad/paths.txt || { echo "path report missed: $$line"; missing=1; }; \
+	done < tests/cases/paths_exception.expect; \
+	test $$missing -eq 0 && echo "path report: both exceptions on gate enables found"
