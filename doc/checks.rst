@@ -124,6 +124,62 @@ typical-only views, so it is an estimate. On a placed layout the clock nets
 are ideal, so the clock tree's own power is not counted and the idle figure
 is low by that amount.
 
+Worst paths and gate enables
+----------------------------
+
+``make report-paths`` writes ``build/piedmont/reports/paths.txt``, a plain
+text report of the final layout that you can paste into a run record. It is
+not one of the specification's targets, but the requirement that every clock
+gate enable meets setup and hold in both modes and at both corners, with no
+exception, is checked here. The report reads ``final.odb`` with the flow's
+own extraction (``final.spef``) and the constraints of both modes, and times
+each mode and corner in a session of its own with one corner's Liberty
+loaded, as sign-off does. The derates and uncertainties are those of the
+constraints. Shift mode is timed as the flow times it, with ``scan_mode``
+left free and the functional input of each root clock mux disabled, because
+the timer passes no clock edge through a gate whose test enable is held at 1.
+
+For each mode the report gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Contents
+   * - setup at SS, hold at FF
+     - the ten worst endpoints: slack, data delay from the launching clock
+       pin, the part of it spent in nets (wire) and its share, the delay of
+       the buffers and inverters that the layout stages added, and the
+       distance from the launching to the capturing cell
+   * - clock gate enables
+     - every ICG cell's ``ENA`` pin: its clock, the worst setup and hold
+       slack at SS and at FF, and the register that launches it
+
+An enable is covered by an exception when a path into it from any launching
+pin is a false path, a max or min delay, or is checked at another edge than
+the next one for setup and the same one for hold. The report also counts the
+exceptions of each mode as read, and refuses constraints that hold a
+``-through`` exception, which this test cannot judge.
+
+The report exits with 1 and ends with ``paths: FAIL`` when a session gives no
+result, a section is empty, a loaded net has no parasitics, a gate enable has
+no timed path, an exception covers one, or an enable misses setup or hold.
+Note that the worst paths are reported, not judged. Sign-off extracts the
+layout again with its own extraction, so its slack differs from the report's
+path by path, and sign-off's figure counts.
+
+Set ``PATHS_STAGE`` to report another routed stage that has its SPEF. A
+placed stage has no tree, so ``make report-paths PATHS_STAGE=detail_place
+PATHS_MODES=func`` times the functional mode on the placement estimate with
+the clock plan's latencies, as the placed stage report does. This is the way
+to compare worst paths between two placements.
+
+``make report-paths-bad`` runs the report in the functional mode against
+``tests/cases/paths_exception.sdc``, which adds a two-cycle setup path to the
+lane 1 gate's enable and a false hold path to the level gate's enable. The
+report must exit non-zero and print every line of
+``tests/cases/paths_exception.expect``.
+
 Bad inputs
 ----------
 
