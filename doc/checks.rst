@@ -147,13 +147,26 @@ For each mode the report gives:
    * - Section
      - Contents
    * - setup at SS, hold at FF
-     - the ten worst endpoints: slack, data delay from the launching clock
-       pin, the part of it spent in nets (wire) and its share, the delay of
-       the buffers and inverters that the layout stages added, and the
-       distance from the launching to the capturing cell
+     - the ten worst endpoints: slack, the clock term, data delay from the
+       launching clock pin, the part of it spent in nets (wire) and its
+       share, the delay of the buffers and inverters that the layout stages
+       added, and the distance from the launching to the capturing cell
+   * - between units (functional mode only)
+     - the worst setup path from one unit to another, for the ten worst
+       pairs of units, with the same figures
    * - clock gate enables
      - every ICG cell's ``ENA`` pin: its clock, the worst setup and hold
        slack at SS and at FF, and the register that launches it
+
+The clock term is the launching clock's arrival less the capturing clock's,
+net of the common path's pessimism. It comes off setup slack and adds to hold
+slack. Within one region it is a few ps. Between two regions it is larger,
+because the regional trees part at the root, so only the trunk's pessimism
+is removed. The wire column holds only the nets' own delay; a wire's
+capacitance shows in its driver's delay. A path between units is found among
+the ten worst paths into each endpoint within 200 ps of the worst slack, and
+units are the instances that the floorplan gives regions (``u_level``,
+``g_lane[1].u_edge`` and so on).
 
 An enable is covered by an exception when a path into it from any launching
 pin is a false path, a max or min delay, or is checked at another edge than

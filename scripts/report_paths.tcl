@@ -67,7 +67,7 @@ if {![info exists ::env(MODE)]} {
       }
       foreach line [lrange $lines 0 end-1] {
         switch -- [lindex $line 0] {
-          path - enable {
+          path - enable - between {
             lappend records [list $mode $corner {*}$line]
           }
           fail {
@@ -120,6 +120,8 @@ if {![info exists ::env(MODE)]} {
     puts $report "Where the two differ, sign-off's figure counts."
   }
   puts $report ""
+  puts $report "Clock is the launching clock's arrival less the capturing clock's, net of the common path's"
+  puts $report "pessimism. It comes off setup slack and adds to hold slack."
   puts $report "Data is the delay from the launching clock pin (or input port) to the endpoint, and wire is the"
   puts $report "part of it spent in nets, from each driver to its loads. Note that a wire's capacitance shows in"
   puts $report "its driver's cell delay, not in the wire column. Buffers is the delay of the buffers and inverters"
@@ -143,13 +145,32 @@ if {![info exists ::env(MODE)]} {
         lappend failures "$mode $corner: no $check paths"
         continue
       }
-      puts $report [format "  %3s %8s %7s %7s %6s %8s %8s  %s" "" slack data wire share buffers distance "start / end"]
+      puts $report [format "  %3s %7s %7s %7s %7s %6s %7s %8s  %s" "" slack clock data wire share buffers distance "start / end"]
       foreach row [lsort -integer -index 4 $rows] {
-        lassign $row - - - - rank slack data wire buffers distance start end kind
-        puts $report [format "  %3d %8.1f %7.1f %7.1f %5.1f%% %8.1f %8.1f  %s%s" $rank $slack $data $wire \
+        lassign $row - - - - rank slack clock data wire buffers distance start end kind
+        puts $report [format "  %3d %7.1f %7s %7.1f %7.1f %5.1f%% %7.1f %8.1f  %s%s" $rank $slack $clock $data $wire \
           [expr {$data > 0 ? 100.0 * $wire / $data : 0.0}] $buffers $distance $start \
           [expr {$kind eq "clock" ? "" : "  ($kind)"}]]
-        puts $report [format "  %3s %8s %7s %7s %6s %8s %8s  %s" "" "" "" "" "" "" "" $end]
+        puts $report [format "  %3s %7s %7s %7s %7s %6s %7s %8s  %s" "" "" "" "" "" "" "" "" $end]
+      }
+    }
+  }
+
+  # Write the worst paths between units
+  if {"func" in $modes} {
+    set rows [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 0 $records func] between]
+    puts $report ""
+    puts $report "Setup at SS, functional mode: worst path between two units"
+    puts $report ""
+    if {[llength $rows] == 0} {
+      puts $report "  none within 200 ps of the worst setup slack"
+    } else {
+      puts $report [format "  %-36s %7s %7s %7s %7s %6s %7s %8s  %s" units slack clock data wire share buffers distance "start / end"]
+      foreach row [lsort -integer -index 4 $rows] {
+        lassign $row - - - - rank slack clock data wire buffers distance start end units
+        puts $report [format "  %-36s %7.1f %7s %7.1f %7.1f %5.1f%% %7.1f %8.1f  %s" [join $units " to "] $slack $clock $data $wire \
+          [expr {$data > 0 ? 100.0 * $wire / $data : 0.0}] $buffers $distance $start]
+        puts $report [format "  %-36s %7s %7s %7s %7s %6s %7s %8s  %s" "" "" "" "" "" "" "" "" $end]
       }
     }
   }
@@ -345,6 +366,7 @@ proc path_figures {path_end kind} {
   set first [lindex $points 0]
   set start_pin [get_property $first pin]
   set start_time [get_property $first arrival]
+  set clock -
   if {![is_port $start_pin]} {
     set clock_pins [get_pins -of_objects [get_cells -of_objects $start_pin] -filter "is_register_clock == 1"]
     if {[llength $clock_pins] != 1} {
@@ -356,6 +378,8 @@ proc path_figures {path_end kind} {
     } else {
       set start_time [get_property $start_pin arrival_${kind}_rise]
     }
+    set capture [expr {[ps [$path_end target_clk_arrival]] - [ps [$path_end target_clk_time]]}]
+    set clock [format "%.1f" [expr {$start_time - $capture - [ps [$path_end crpr]] + 0.0}]]
   }
   set wire 0.0
   set buffers 0.0
@@ -378,7 +402,7 @@ proc path_figures {path_end kind} {
   lassign [location $start_pin] x0 y0
   lassign [location $end_pin] x1 y1
   set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  return [list $data $wire $buffers $distance [get_full_name $start_pin] [get_full_name $end_pin]]
+  return [list $clock $data $wire $buffers $distance [get_full_name $start_pin] [get_full_name $end_pin]]
 }
 
 # Find the worst endpoints
@@ -390,11 +414,49 @@ foreach path_end [find_timing_paths -path_delay $kind -sort_by_slack -group_path
     continue
   }
   incr rank
+  if {$rank == 1} {
+    set worst_slack [get_property $path_end slack]
+  }
   set path_kind [expr {[$path_end is_path_delay] ? "max delay" : ([$path_end is_output_delay] ? "output" : "clock")}]
   puts $part [list path $check $rank [get_property $path_end slack] {*}[path_figures $path_end $kind] $path_kind]
 }
 if {$rank == 0} {
   puts $part [list fail "no $check paths"]
+}
+
+# Find the worst setup path between each two units, among the ten worst paths into each
+# endpoint within 200 ps of the worst; a floorplan that parts two units shows here
+proc unit {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(g_lane\[\d+\]\.u_\w+)\.} $name -> unit] || [regexp {^(u_\w+)\.} $name -> unit]} {
+    return $unit
+  }
+  return [expr {[is_port $pin] ? "ports" : "other"}]
+}
+
+if {$mode eq "func" && $corner eq "slow" && $rank > 0} {
+  set window [expr {$worst_slack + 200.0}]
+  set pairs [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 10 \
+      -unique_paths_to_endpoint -slack_max $window] {
+    if {[$path_end check_role] ni {setup "output setup"} || [$path_end is_path_delay]} {
+      continue
+    }
+    set from [unit [get_property $path_end startpoint]]
+    set to [unit [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {$from ne $to && (![dict exists $pairs "$from $to"] || $slack < [lindex [dict get $pairs "$from $to"] 0])} {
+      dict set pairs "$from $to" [list $slack $path_end]
+    }
+  }
+  set rank 0
+  foreach {key value} [lsort -stride 2 -index {1 0} -real [dict get $pairs]] {
+    if {[incr rank] > $path_count} {
+      break
+    }
+    lassign $value slack path_end
+    puts $part [list between setup $rank $slack {*}[path_figures $path_end max] "$key"]
+  }
 }
 
 # Count the exceptions as read. A -through exception can cover some paths between two
