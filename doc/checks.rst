@@ -164,9 +164,9 @@ slack. Within one region it is a few ps. Between two regions it is larger,
 because the regional trees part at the root, so only the trunk's pessimism
 is removed. The wire column holds only the nets' own delay; a wire's
 capacitance shows in its driver's delay. A path between units is found among
-the ten worst paths into each endpoint within 200 ps of the worst slack, and
-units are the instances that the floorplan gives regions (``u_level``,
-``g_lane[1].u_edge`` and so on).
+the ten worst paths into each endpoint within 200 ps of the worst slack. A
+unit is a top-level instance, with each lane's two counted apart
+(``u_level``, ``g_lane[1].u_lane``, ``g_lane[1].u_edge`` and so on).
 
 An enable is covered by an exception when a path into it from any launching
 pin is a false path, a max or min delay, or is checked at another edge than
