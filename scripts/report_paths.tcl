@@ -303,28 +303,42 @@ if {!$placed} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [split [sta::redirect_string_end] "\n"]
-  set unannotated 0
+  set found {}
+  set listed {none 0 partial 0}
   set loaded 0
+  set section {}
   foreach line $annotation {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partially]} {
+      set section [expr {$partially eq "" ? "none" : "partial"}]
+      dict set found $section $count
+      continue
+    }
+    if {$line eq ""} {
       continue
     }
     set pin [sta::find_pin [string map {\\ ""} $line]]
-    if {$pin eq "NULL" || $pin eq ""} {
-      puts $part [list fail "unannotated driver '$line' not found"]
+    if {$section eq {} || $pin eq "NULL" || $pin eq ""} {
+      puts $part [list fail "unreadable line of the annotation report: '$line'"]
       continue
     }
-    incr unannotated
+    dict incr listed $section
+    if {$section eq "partial"} {
+      puts $part [list fail "driver $line has only part of its parasitics"]
+      continue
+    }
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr loaded
       puts $part [list fail "net [$net getName] has a load but no parasitics"]
     }
   }
-  if {![regexp -line {^Found (\d+) unannotated drivers\.$} [join $annotation "\n"] -> count] || $count != $unannotated} {
-    puts $part [list fail "the parasitic annotation report could not be read"]
+  foreach section {none partial} {
+    if {![dict exists $found $section] || [dict get $found $section] != [dict get $listed $section]} {
+      puts $part [list fail "the parasitic annotation report could not be read"]
+    }
   }
+  set unannotated [dict get $listed none]
   puts $part [list parasitics "$unannotated drivers without parasitics, $loaded of them with a load"]
 }
 
