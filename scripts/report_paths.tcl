@@ -342,7 +342,7 @@ if {!$placed} {
   puts $part [list parasitics "$unannotated drivers without parasitics, $loaded of them with a load"]
 }
 
-# Pin helpers
+# Pin location and kind
 proc location {pin} {
   if {[is_port $pin]} {
     set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
