@@ -30,8 +30,11 @@ fanout 11 (61.7 ps) and one from a rebuilt cone (9.3 ps), not repeaters on a
 long wire. The paths from the NCO to the edge slices of lanes 0 and 3 have
 +52.8 and +55.4 ps, and those of lanes 1 and 2 are not among the ten worst
 pairs of units, because each edge slice's first register stage
-(``phase_sum_1``) is placed between the level column and its lane. The worst
-path between two units is also the worst path of sign-off::
+(``phase_sum_1``) is placed between the level column and its lane. The
+picture of the legal placement (``flow/picture.tcl``) and the placed density
+map (``flow/report_placed.tcl``) show every unit packed in its region, most
+10 um bins at 40 to 59%, and no empty band that a path has to cross. The
+worst path between two units is also the worst path of sign-off::
 
      units                                  slack   clock    data    wire  share buffers distance  start / end
      u_dp_regs to u_level                    22.9    29.9   711.4     7.3   1.0%    14.3      9.4  u_dp_regs.dwell_min[3]$_SDFFE_PP0P_/CLK
@@ -46,8 +49,8 @@ within a region. Sign-off's own extraction gives it 2.3 ps less, and the lane
 1 path 8.3 ps more, than the flow's, which is why the two rank the paths
 differently.
 
-Why the slack stops at +20 ps
------------------------------
+Why the slack stops near +20 ps
+-------------------------------
 
 The slack is set by the flow's setup repair, not by the paths. Before detailed
 routing the repair sizes every cell together, for slack and for area, on
@@ -151,8 +154,8 @@ the leading paths are short, and a placement change cannot keep slack that
 the later repairs give back. The margin of trial B is not committed. It changes
 three stage scripts, so the whole layout, the clock check, IR drop and DRC
 must be run again with ``make signoff``, and it spends SLVT cells and some
-idle power on setup slack that sign-off does not ask for. If more setup margin is wanted, trial B
-is the change to make.
+idle power on setup slack that sign-off does not ask for. If more setup
+margin is wanted, trial B is the change to make.
 
 Not checked
 -----------
