@@ -159,8 +159,8 @@ else
 SIGNOFF_LAYOUT := detail
 endif
 
-# The layout as far as it goes, then the whole sign-off, the project's own checks and
-# the integration report
+# The layout as far as it goes, then the whole sign-off, the project's own checks, and
+# the integration and path reports
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -169,6 +169,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory report-integration || status=1; \
+	$(MAKE) --no-print-directory report-paths || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 

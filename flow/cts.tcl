@@ -260,7 +260,9 @@ clock_estimate
 report_stage_timing cts_before_repair
 
 # Repair setup at SS and hold at FF; both corners are loaded
-repair_timing -setup
+# The setup margin of 30 ps is about the clock term that a path between two regions
+# loses to the tree. Every repair keeps it, so a later one does not give it back.
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

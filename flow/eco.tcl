@@ -68,10 +68,12 @@ foreach tap $plan_taps {
 }
 
 # Repair setup at SS and hold at FF on the extracted parasitics
+# The setup margin of 30 ps is about the clock term that a path between two regions
+# loses to the tree. Every repair keeps it, so a later one does not give it back.
 note_cells
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 finish_eco eco
 

@@ -13,10 +13,12 @@ set_wire_rc -clock -layer M5
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Repair at the global routes: setup at SS, hold at FF; the routes follow the changes
+# The setup margin of 30 ps is about the clock term that a path between two regions
+# loses to the tree. Every repair keeps it, so a later one does not give it back.
 estimate_parasitics -global_routing
 report_stage_timing global_route
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
