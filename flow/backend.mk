@@ -2,6 +2,8 @@
 
 .PHONY: cts route eco gds handoff check-clocks check-clocks-selftest report-integration report-integration-bad
 
+.PHONY: cts route eco gds handoff handoff-selftest check-clocks check-clocks-selftest
+
 PYTHON_EXE ?= python3
 
 # Every layout run of these stages is held to six threads
@@ -85,7 +87,8 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/common.tcl flow/clock_procs.tcl
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/common.tcl flow/corners.tcl flow/clock_procs.tcl
+MODEL_SDC := $(BUILD)/handoff_sdc
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc \
@@ -100,28 +103,29 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(BUILD)/final.spef
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(@D)
-	@cp $< $@
-
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.def $(HANDOFF_SCRIPTS)
 	@echo "handoff: abstract and netlist, log $(BUILD)/logs/handoff_abstract.log"
 	@mkdir -p $(BUILD)/logs
 	@$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) VIEW=abstract OUT_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_abstract.log 2>&1 || { tail -n 30 $(BUILD)/logs/handoff_abstract.log; exit 1; }
 
-# The models are written without the outside driver, which write_timing_model would
-# otherwise count into every arc
-$(BUILD)/handoff_sdc/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	@mkdir -p $(@D)
-	@grep -v '^set_driving_cell' $< > $@
-	@! grep -q 'set_driving_cell' $@ || { echo "$@: a driving cell is left"; exit 1; }
+# Each mode's constraints resolved on the final layout, with a copy for the models that
+# leaves out the outside drivers, which a model writer may count into every arc
+define constraints_rules
+$(HANDOFF)/$(DESIGN)_$(1).sdc $(MODEL_SDC)/$(DESIGN)_$(1).sdc &: $(BUILD)/final.def constraints/$(DESIGN)_$(1).sdc $(HANDOFF_SCRIPTS)
+	@echo "handoff: $(1) constraints, log $(BUILD)/logs/handoff_$(1)_constraints.log"
+	@mkdir -p $(BUILD)/logs $(HANDOFF) $(MODEL_SDC)
+	@$$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) VIEW=constraints_$(1) OUT_DIR=$(HANDOFF) MODEL_SDC_DIR=$(MODEL_SDC) \
+	  $$(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$(1)_constraints.log 2>&1 || { tail -n 30 $(BUILD)/logs/handoff_$(1)_constraints.log; exit 1; }
+	@! grep -q 'set_driving_cell' $(MODEL_SDC)/$(DESIGN)_$(1).sdc || { echo "$(MODEL_SDC)/$(DESIGN)_$(1).sdc: a driving cell is left"; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call constraints_rules,$(mode))))
 
 # Each model in a session of its own, with one corner loaded
 define model_rules
-$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/handoff_sdc/$(DESIGN)_$(1).sdc $(HANDOFF_SCRIPTS)
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/final.def $(BUILD)/final.spef $(MODEL_SDC)/$(DESIGN)_$(1).sdc $(HANDOFF_SCRIPTS)
 	@echo "handoff: $(1) model at $(2), log $(BUILD)/logs/handoff_$(1)_$(2).log"
 	@mkdir -p $(BUILD)/logs
-	@$$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) SDC=$(BUILD)/handoff_sdc/$(DESIGN)_$(1).sdc VIEW=$(1)_$(2) OUT_DIR=$(HANDOFF) \
+	@$$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) VIEW=model_$(1)_$(2) OUT_DIR=$(HANDOFF) MODEL_SDC_DIR=$(MODEL_SDC) \
 	  $$(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$(1)_$(2).log 2>&1 || { tail -n 30 $(BUILD)/logs/handoff_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
