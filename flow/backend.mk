@@ -130,8 +130,45 @@ $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib: $(BUILD)/final.def $(BUILD)/final.spef $(MOD
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
 
-handoff: $(HANDOFF_VIEWS)
-	@missing=0; for view in $^; do \
+# Read-back of the views, each in a fresh session that sources none of the flow's scripts
+# and reads only the views and the kit's own files
+READ_BACK := $(BUILD)/handoff_check
+TIMER := sta -no_init -exit
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+KIT_LIBERTY_slow := $(call vt_liberty,RVT LVT SLVT) $(MACRO_LIBERTY)
+KIT_LIBERTY_fast := $(subst _SS_,_FF_,$(KIT_LIBERTY_slow))
+DRIVER_LIBERTY_slow := $(strip $(foreach lib,$(KIT_LIBERTY_slow),$(if $(findstring _INVBUF_RVT_,$(lib)),$(lib))))
+DRIVER_LIBERTY_fast := $(subst _SS_,_FF_,$(DRIVER_LIBERTY_slow))
+FINAL_REPORT_func := $(BUILD)/reports/final_extracted_timing.txt
+FINAL_REPORT_shift := $(BUILD)/reports/final_shift_timing.txt
+
+# The timing report of the extraction comes with the parasitics
+$(FINAL_REPORT_func): $(BUILD)/final.spef
+
+# Run a read-back; $(1) is the log, and a failing run shows its verdict lines
+define read_back
+@mkdir -p $(@D)
+@rm -f $@
+@$(2) > $(1) 2>&1; status=$$?; \
+  test $$status -eq 0 && test -s $@ || { grep "^readback: FAIL" $(1) || tail -n 20 $(1); exit 1; }
+endef
+
+# The netlist with its parasitics and constraints at each corner, against the final report
+define timing_read_back_rules
+$(READ_BACK)/timing_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(DESIGN)_$(1).sdc \
+  $(FINAL_REPORT_$(1)) scripts/read_back_timing.tcl
+	@echo "readback: $(1) netlist at $(2), log $(READ_BACK)/timing_$(1)_$(2).log"
+	$$(call read_back,$(READ_BACK)/timing_$(1)_$(2).log,MODE=$(1) CORNER=$(2) VIEWS=$(HANDOFF) RESULT=$$@ \
+	  REFERENCE=$(FINAL_REPORT_$(1)) LIBERTY="$(KIT_LIBERTY_$(2))" $(TIMER) scripts/read_back_timing.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_read_back_rules,$(mode),$(corner)))))
+
+READ_BACK_RESULTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READ_BACK)/timing_$(mode)_$(corner).txt))
+
+handoff: $(HANDOFF_VIEWS) $(READ_BACK_RESULTS)
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
 	done; test $$missing -eq 0
 	@ls -l $^ | awk '{ printf "%12d  %s\n", $$5, $$NF }'
@@ -161,3 +198,9 @@ report-integration-bad:
 	  test ! -e $(BUILD)/integration_bad/integration_$$section.txt || { echo "integration report wrote $$section of a bad layout"; exit 1; }; \
 	done
 	@echo "integration report: the bad layout failed both sections"
+
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+	@cat $(READ_BACK_RESULTS) | sed 's/^/readback: /'
+	@echo "readback: $$(cat $(READ_BACK_RESULTS) | grep -c '^PASS') passed, $$(cat $(READ_BACK_RESULTS) | grep -c '^FAIL') failed"
+	@! grep -q '^FAIL' $(READ_BACK_RESULTS)
+
