@@ -162,10 +162,26 @@ $(READ_BACK)/timing_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$
 	@echo "readback: $(1) netlist at $(2), log $(READ_BACK)/timing_$(1)_$(2).log"
 	$$(call read_back,$(READ_BACK)/timing_$(1)_$(2).log,MODE=$(1) CORNER=$(2) VIEWS=$(HANDOFF) RESULT=$$@ \
 	  REFERENCE=$(FINAL_REPORT_$(1)) LIBERTY="$(KIT_LIBERTY_$(2))" $(TIMER) scripts/read_back_timing.tcl)
+
+# The netlist's port paths under the top's view of the constraints
+$(READ_BACK)/ports_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(DESIGN)_$(1).sdc \
+  scripts/read_back_model.tcl
+	@echo "readback: $(1) port paths of the netlist at $(2), log $(READ_BACK)/ports_$(1)_$(2).log"
+	$$(call read_back,$(READ_BACK)/ports_$(1)_$(2).log,ROLE=netlist MODE=$(1) CORNER=$(2) VIEWS=$(HANDOFF) \
+	  WORK_DIR=$(READ_BACK)/$(1)_$(2) TABLE=$$@ RESULT=$(READ_BACK)/ports_$(1)_$(2).result KIT_LEF="$(KIT_LEF)" \
+	  LIBERTY="$(KIT_LIBERTY_$(2))" $(LAYOUT) scripts/read_back_model.tcl)
+
+# The abstract and the model in an empty top, against the netlist's port paths
+$(READ_BACK)/model_$(1)_$(2).txt: $(READ_BACK)/ports_$(1)_$(2).txt $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib \
+  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(1).sdc scripts/read_back_model.tcl
+	@echo "readback: $(1) model at $(2) in an empty top, log $(READ_BACK)/model_$(1)_$(2).log"
+	$$(call read_back,$(READ_BACK)/model_$(1)_$(2).log,ROLE=model MODE=$(1) CORNER=$(2) VIEWS=$(HANDOFF) \
+	  WORK_DIR=$(READ_BACK)/$(1)_$(2) TABLE=$$< RESULT=$$@ KIT_LEF="$(KIT_LEF)" \
+	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_$(2)) $(LAYOUT) scripts/read_back_model.tcl)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_read_back_rules,$(mode),$(corner)))))
 
-READ_BACK_RESULTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READ_BACK)/timing_$(mode)_$(corner).txt))
+READ_BACK_RESULTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READ_BACK)/timing_$(mode)_$(corner).txt $(READ_BACK)/model_$(mode)_$(corner).txt))
 
 handoff: $(HANDOFF_VIEWS) $(READ_BACK_RESULTS)
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
