@@ -181,7 +181,13 @@ $(READ_BACK)/model_$(1)_$(2).txt: $(READ_BACK)/ports_$(1)_$(2).txt $(HANDOFF)/$(
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_read_back_rules,$(mode),$(corner)))))
 
-READ_BACK_RESULTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READ_BACK)/timing_$(mode)_$(corner).txt $(READ_BACK)/model_$(mode)_$(corner).txt))
+# The stream against the abstract
+$(READ_BACK)/gds.txt: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef scripts/read_back_gds.py
+	@echo "readback: stream, log $(READ_BACK)/gds.log"
+	$(call read_back,$(READ_BACK)/gds.log,$(PYTHON_EXE) scripts/read_back_gds.py $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $@)
+
+READ_BACK_RESULTS := $(READ_BACK)/gds.txt \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READ_BACK)/timing_$(mode)_$(corner).txt $(READ_BACK)/model_$(mode)_$(corner).txt))
 
 handoff: $(HANDOFF_VIEWS) $(READ_BACK_RESULTS)
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
