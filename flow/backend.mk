@@ -226,3 +226,29 @@ report-integration-bad:
 	@echo "readback: $$(cat $(READ_BACK_RESULTS) | grep -c '^PASS') passed, $$(cat $(READ_BACK_RESULTS) | grep -c '^FAIL') failed"
 	@! grep -q '^FAIL' $(READ_BACK_RESULTS)
 
+# The read-back against damaged views: every damage must be found
+HANDOFF_DAMAGED := $(BUILD)/handoff_damaged
+handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)/ports_shift_slow.txt \
+  tests/cases/handoff_bad.sh tests/cases/handoff_bad.expect
+	@rm -rf $(HANDOFF_DAMAGED) && mkdir -p $(HANDOFF_DAMAGED)/check
+	@bash tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_DAMAGED)/views
+	@MODE=func CORNER=slow VIEWS=$(HANDOFF_DAMAGED)/views RESULT=$(HANDOFF_DAMAGED)/check/timing.txt \
+	  REFERENCE=$(FINAL_REPORT_func) LIBERTY="$(KIT_LIBERTY_slow)" \
+	  $(TIMER) scripts/read_back_timing.tcl > $(HANDOFF_DAMAGED)/check/timing.log 2>&1; \
+	  test $$? -ne 0 || { echo "readback passed a damaged netlist view"; exit 1; }
+	@ROLE=model MODE=func CORNER=fast VIEWS=$(HANDOFF_DAMAGED)/views WORK_DIR=$(HANDOFF_DAMAGED)/check/func_fast \
+	  TABLE=$(READ_BACK)/ports_func_fast.txt RESULT=$(HANDOFF_DAMAGED)/check/model_func_fast.txt KIT_LEF="$(KIT_LEF)" \
+	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_fast) $(LAYOUT) scripts/read_back_model.tcl > $(HANDOFF_DAMAGED)/check/model_func_fast.log 2>&1; \
+	  test $$? -ne 0 || { echo "readback passed a fast model with the slow timing"; exit 1; }
+	@ROLE=model MODE=shift CORNER=slow VIEWS=$(HANDOFF_DAMAGED)/views WORK_DIR=$(HANDOFF_DAMAGED)/check/shift_slow \
+	  TABLE=$(READ_BACK)/ports_shift_slow.txt RESULT=$(HANDOFF_DAMAGED)/check/model_shift_slow.txt KIT_LEF="$(KIT_LEF)" \
+	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_slow) $(LAYOUT) scripts/read_back_model.tcl > $(HANDOFF_DAMAGED)/check/model_shift_slow.log 2>&1; \
+	  test $$? -ne 0 || { echo "readback passed a cut model"; exit 1; }
+	@$(PYTHON_EXE) scripts/read_back_gds.py $(HANDOFF_DAMAGED)/views/$(DESIGN).gds $(HANDOFF_DAMAGED)/views/$(DESIGN).lef \
+	  $(HANDOFF_DAMAGED)/check/gds.txt > $(HANDOFF_DAMAGED)/check/gds.log 2>&1; \
+	  test $$? -ne 0 || { echo "readback passed a cut stream"; exit 1; }
+	@missed=0; while read -r line; do \
+	  grep -q "^readback: $$line" $(HANDOFF_DAMAGED)/check/*.log || { echo "readback missed: $$line"; missed=1; }; \
+	done < tests/cases/handoff_bad.expect; \
+	grep -h "^readback: FAIL" $(HANDOFF_DAMAGED)/check/*.log; \
+	test $$missed -eq 0 && echo "readback: every damage found"
