@@ -20,6 +20,10 @@ proc result {passed text} {
   }
 }
 
+proc format_slack {value} {
+  return [expr {$value eq {} ? "none" : [format %.2f $value]}]
+}
+
 proc finish {} {
   set file [open $::result_path w]
   puts $file [join $::results "\n"]
@@ -107,32 +111,37 @@ proc port_constraints {source target inside} {
   return $left_out
 }
 
-# Worst setup and hold slack of the paths from the inputs and to the outputs, by clock.
-# The exceptions given with set_max_delay are left out, because the model drops those
-# given with -to.
+# Worst setup and hold slack of the paths from each input and to each output, by clock.
+# Paths under a set_max_delay are left out: the model drops the bounds given with -to,
+# and one with -ignore_clock_latency has no equal on a model whose arcs hold the latency.
 proc port_table {} {
   set table [dict create]
   foreach {side check} {max setup min hold} {
-    foreach direction {input output} {
-      if {$direction eq "input"} {
-        set ends [find_timing_paths -path_delay $side -from [all_inputs] -group_path_count 1 -endpoint_path_count 1]
-      } else {
-        set ends [find_timing_paths -path_delay $side -to [all_outputs] -group_path_count 1 -endpoint_path_count 1]
-      }
-      foreach path_end $ends {
-        set clock [$path_end target_clk]
-        if {[$path_end is_path_delay] || $clock eq "NULL"} {
-          continue
-        }
-        set key "$check $direction [get_name $clock]"
-        set slack [expr {[$path_end slack] * 1e12}]
-        if {![dict exists $table $key] || $slack < [dict get $table $key]} {
-          dict set table $key $slack
-        }
-      }
+    foreach port [all_inputs] {
+      set ends [find_timing_paths -path_delay $side -from $port -group_path_count 1 -endpoint_path_count 1]
+      add_path_ends table $ends [list $check input [get_name $port]]
+    }
+    foreach port [all_outputs] {
+      set ends [find_timing_paths -path_delay $side -to $port -group_path_count 1 -endpoint_path_count 1]
+      add_path_ends table $ends [list $check output [get_name $port]]
     }
   }
   return $table
+}
+
+proc add_path_ends {table_name ends prefix} {
+  upvar 1 $table_name table
+  foreach path_end $ends {
+    set clock [$path_end target_clk]
+    if {[$path_end is_path_delay] || $clock eq "NULL"} {
+      continue
+    }
+    set key [concat $prefix [list [get_name $clock]]]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $table $key] || $slack < [dict get $table $key]} {
+      dict set table $key $slack
+    }
+  }
 }
 
 lassign [netlist_ports $views/piedmont.v] ports declarations
@@ -160,7 +169,7 @@ if {$role eq "netlist"} {
     puts $file [format "%s %.3f" $key $slack]
   }
   close $file
-  result [expr {[dict size $table] > 0}] "ports: [dict size $table] port groups timed"
+  result [expr {[dict size $table] > 0}] "ports: [dict size $table] port paths timed"
   finish
 }
 
@@ -222,32 +231,65 @@ set left_out [port_constraints $views/piedmont_$mode.sdc $work_dir/ports_model.s
 read_step constraints [list read_sdc $work_dir/ports_model.sdc]
 set table [port_table]
 
-# Compare with the netlist's table
+# Compare with the netlist's table, port by port, and report each check, side and clock
 set file [open $table_path]
 set expected [dict create]
 foreach line [split [string trim [read $file]] "\n"] {
-  if {[llength $line] != 4 || ![string is double -strict [lindex $line 3]]} {
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
     result 0 "ports: unreadable line '$line' in $table_path"
     finish
   }
-  dict set expected [lrange $line 0 2] [lindex $line 3]
+  dict set expected [lrange $line 0 3] [lindex $line 4]
 }
 close $file
 if {[dict size $expected] == 0} {
-  result 0 "ports: no port groups in $table_path"
+  result 0 "ports: no port paths in $table_path"
 }
+set groups [dict create]
 foreach key [lsort -unique [concat [dict keys $expected] [dict keys $table]]] {
+  lassign $key check direction port clock
+  set group "$check $direction $clock"
   if {![dict exists $table $key]} {
-    result 0 "$key: not timed on the model"
-    continue
+    dict lappend groups $group [list $port missing]
+  } elseif {![dict exists $expected $key]} {
+    dict lappend groups $group [list $port extra]
+  } else {
+    set difference [expr {abs([dict get $table $key] - [dict get $expected $key])}]
+    dict lappend groups $group [list $port $difference [dict get $table $key] [dict get $expected $key]]
   }
-  if {![dict exists $expected $key]} {
-    result 0 [format "%s: %.2f ps on the model, not timed on the netlist" $key [dict get $table $key]]
-    continue
+}
+dict for {group entries} $groups {
+  set largest 0.0
+  set worst_model {}
+  set worst_netlist {}
+  set faults {}
+  foreach entry $entries {
+    lassign $entry port difference model netlist
+    if {$difference eq "missing"} {
+      lappend faults "$port not timed on the model"
+      continue
+    }
+    if {$difference eq "extra"} {
+      lappend faults "$port not timed on the netlist"
+      continue
+    }
+    set largest [expr {max($largest, $difference)}]
+    if {$worst_model eq {} || $model < $worst_model} {
+      set worst_model $model
+    }
+    if {$worst_netlist eq {} || $netlist < $worst_netlist} {
+      set worst_netlist $netlist
+    }
+    if {$difference > 1.0} {
+      lappend faults [format "%s %.2f ps apart" $port $difference]
+    }
   }
-  set difference [expr {abs([dict get $table $key] - [dict get $expected $key])}]
-  result [expr {$difference <= 1.0}] [format "%s: model %.2f ps, netlist %.2f ps, %.2f ps apart" \
-    $key [dict get $table $key] [dict get $expected $key] $difference]
+  set text [format "%s: %d ports, worst %s ps on the model and %s ps on the netlist, at most %.2f ps apart" \
+    $group [llength $entries] [format_slack $worst_model] [format_slack $worst_netlist] $largest]
+  if {[llength $faults]} {
+    append text ", [join [lrange $faults 0 2] {, }][expr {[llength $faults] > 3 ? " and [expr {[llength $faults] - 3}] more" : ""}]"
+  }
+  result [expr {[llength $faults] == 0}] $text
 }
 puts "readback: $left_out constraints on objects inside the block left out at the top"
 finish
