@@ -229,9 +229,12 @@ report-integration-bad:
 # The read-back against damaged views: every damage must be found
 HANDOFF_DAMAGED := $(BUILD)/handoff_damaged
 handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)/ports_shift_slow.txt \
-  tests/cases/handoff_bad.sh tests/cases/handoff_bad.expect
+  tests/cases/handoff_bad.sh tests/cases/handoff_bad_model.tcl tests/cases/handoff_bad.expect
 	@rm -rf $(HANDOFF_DAMAGED) && mkdir -p $(HANDOFF_DAMAGED)/check
 	@bash tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_DAMAGED)/views
+	@$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) MODEL_SDC=$(MODEL_SDC)/$(DESIGN)_func.sdc DAMAGED_DIR=$(HANDOFF_DAMAGED)/views \
+	  $(LAYOUT) tests/cases/handoff_bad_model.tcl > $(HANDOFF_DAMAGED)/damage_model.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/damage_model.log; exit 1; }
+	@grep "^damaged:" $(HANDOFF_DAMAGED)/damage_model.log
 	@MODE=func CORNER=slow VIEWS=$(HANDOFF_DAMAGED)/views RESULT=$(HANDOFF_DAMAGED)/check/timing.txt \
 	  REFERENCE=$(FINAL_REPORT_func) LIBERTY="$(KIT_LIBERTY_slow)" \
 	  $(TIMER) scripts/read_back_timing.tcl > $(HANDOFF_DAMAGED)/check/timing.log 2>&1; \
@@ -239,7 +242,7 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	@ROLE=model MODE=func CORNER=fast VIEWS=$(HANDOFF_DAMAGED)/views WORK_DIR=$(HANDOFF_DAMAGED)/check/func_fast \
 	  TABLE=$(READ_BACK)/ports_func_fast.txt RESULT=$(HANDOFF_DAMAGED)/check/model_func_fast.txt KIT_LEF="$(KIT_LEF)" \
 	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_fast) $(LAYOUT) scripts/read_back_model.tcl > $(HANDOFF_DAMAGED)/check/model_func_fast.log 2>&1; \
-	  test $$? -ne 0 || { echo "readback passed a fast model with the slow timing"; exit 1; }
+	  test $$? -ne 0 || { echo "readback passed a fast model written with both corners loaded"; exit 1; }
 	@ROLE=model MODE=shift CORNER=slow VIEWS=$(HANDOFF_DAMAGED)/views WORK_DIR=$(HANDOFF_DAMAGED)/check/shift_slow \
 	  TABLE=$(READ_BACK)/ports_shift_slow.txt RESULT=$(HANDOFF_DAMAGED)/check/model_shift_slow.txt KIT_LEF="$(KIT_LEF)" \
 	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_slow) $(LAYOUT) scripts/read_back_model.tcl > $(HANDOFF_DAMAGED)/check/model_shift_slow.log 2>&1; \

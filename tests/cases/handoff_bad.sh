@@ -32,10 +32,6 @@ sed 's/^set_clock_uncertainty -setup 25\.0* clk_dp$/set_clock_uncertainty -setup
 awk '/^\*D_NET \*1 /{ skip = 1 } skip && /^\*END/{ skip = 0; next } !skip' "$views/piedmont_slow.spef" \
   | replace piedmont_slow.spef "first net without parasitics"
 
-# Give the fast functional model the slow corner's timing
-sed 's/piedmont_func_slow/piedmont_func_fast/' "$views/piedmont_func_slow.lib" \
-  | replace piedmont_func_fast.lib "slow timing under the fast name"
-
 # Cut the slow shift model and the stream short
 head -c 200000 "$views/piedmont_shift_slow.lib" | replace piedmont_shift_slow.lib "cut at 200 kB"
 head -c 100000 "$views/piedmont.gds" | replace piedmont.gds "cut at 100 kB"
