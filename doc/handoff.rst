@@ -2,19 +2,25 @@ Piedmont-RFPWM hand-off views
 =============================
 
 ``piedmont`` goes to chip integration as a hard block of 179.712 x 112.32 um
-with 296 signal pins and the ``VDD`` and ``VSS`` pins. Its views are written
-from the final layout, after the shift mode hold ECO, so they match the GDS
-and the extraction that sign-off judges.
+with 296 signal pins and the ``VDD`` and ``VSS`` pins, placed eight times, once
+per transmit chain. Its views are written from the final layout, after the
+shift mode hold ECO, so they match the GDS and the extraction that sign-off
+judges. Every view reads without the project's scripts and without the
+sign-off command: you need only the views, the ASAP7 platform's cell LEF and
+Liberty files, and the SRAMs' own views.
 
 Building the views
 ------------------
 
 Run ``make handoff``. It builds the layout and its extraction first where they
 are out of date, then writes every view to ``build/piedmont/handoff``, with
-one log a layout session in ``build/piedmont/logs/handoff_*.log``. The target
-fails when any view is missing or empty, and ends by listing the files with
-their sizes. The sessions use four threads and take about a minute together,
-so ``make signoff`` builds the views too.
+one log a session in ``build/piedmont/logs/handoff_*.log``. It ends by reading
+each view back in the tool that would use it (see below), with one result file
+and log a session in ``build/piedmont/handoff_check``, and prints every result
+line and a count of passes and failures. The target fails when a view is
+missing or empty, can't be read, or times differently from the layout.
+``make handoff`` at commit 2972946 took 4 min 21 s with four threads, views
+and read-back together. ``make signoff`` builds the views too.
 
 Views
 -----
@@ -39,21 +45,76 @@ Views
      - the extraction of the final layout, copied
    * - Constraints
      - ``piedmont_func.sdc``, ``piedmont_shift.sdc``
-     - the committed SDC of each mode, copied
+     - ``write_sdc`` on the final layout, one session a mode
    * - Timing
      - ``piedmont_func_slow.lib``, ``piedmont_func_fast.lib``,
        ``piedmont_shift_slow.lib``, ``piedmont_shift_fast.lib``
-     - ``write_timing_model`` on the final layout and its parasitics
+     - ``write_timing_model`` on the final layout and its parasitics, one
+       session a mode and corner
 
 The abstract carries every pin shape, the signal pins on M4 and M5 and the
 supply pins on M8 and M9, and blocks M1 to M9 over the whole die, so the top
-cannot route across the block. You must merge the SRAMs' own GDS at the top, because the
-block's GDS holds them only as black boxes.
+cannot route across the block. You must merge the SRAMs' own GDS at the top,
+because the block's GDS holds them only as black boxes.
+
+The netlist also holds the fill, decap and tap cells, which have no timing
+view. A timer makes black boxes of their 22 masters, which is harmless. It
+also holds two inverters that repair left without a load (``rebuffer1065``
+and ``rebuffer1072``).
 
 The platform's extraction rules hold one model, so both corners get the same
-SPEF file. The SDC copies are unchanged and still set the outside driver.
-They source the sign-off command's SDC helper for ``at_mean_arrival``, so you
-need it wherever you read them.
+SPEF file.
+
+Constraints
+-----------
+
+The committed SDC of each mode computes its port delays with the sign-off
+command's helper, which finds the register nearest the mean clock arrival. The
+hand-off SDC has that resolved. A layout session of its own for each mode
+loads the final layout the way the final timing report does (both corners,
+the clock tree built, the SDC read before the parasitics), reads the
+committed SDC and writes the constraints back with ``write_sdc``. Each port
+delay then names its reference pin, every clock is set propagated, and the
+driving cells name no library, so the file reads at either corner alone.
+Read it after the netlist and the SPEF, as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin of the port delays
+     - Ports
+   * - ``clk_dp``
+     - ``g_lane[0].u_lane.phase_coefficient[1][12]$_DFF_P_/CLK``
+     - I/Q inputs, edge frame outputs
+   * - ``clk_obs``
+     - ``u_obs_capture.write_enable$_SDFF_PP0_/CLK``
+     - observation inputs
+   * - ``hclk``
+     - ``u_tx_capture.u_ram.u_ram/rclk``
+     - AHB-Lite inputs and outputs
+   * - ``scan_clk``
+     - ``g_lane[0].u_lane.address_4[1]$_DFF_P_/CLK``
+     - every port in shift mode
+
+The shift mode file is timed as the layout flow times shift mode. Because the
+timer passes no clock edge through a clock gate whose test enable is held
+at 1, ``scan_mode`` is left free and the functional arcs of the three root
+clock muxes are disabled (``set_disable_timing``), so that every register is
+clocked by ``scan_clk``. The test enables of the ten clock gates are then
+unconstrained endpoints, and ``scan_mode`` has no input delay.
+
+Note that the reference pins were chosen before the parasitics were read, as
+the final timing report chooses them. Timed in the layout tool on the views of
+commit 2972946 at the slow corner, the ``hclk`` reference (a read clock pin of
+the transmit capture SRAM, not a register) arrives 18.3 ps before the mean of
+the 150 ``hclk`` registers, the ``clk_obs`` reference 19.4 ps after the mean
+of its 97 registers, and the ``clk_dp`` reference 3.3 ps before the mean of
+its 6,489. Sign-off picks its own reference on the extracted layout at each
+corner, so its port slacks can differ from the hand-off SDC's by that much.
+The least slack on the ``hclk`` and ``clk_obs`` ports is 26.8 ps (hold of
+the ``hclk`` inputs at the fast corner, in OpenSTA), more than the 11.6 ps by
+which the ``hclk`` reference misses the mean at that corner.
 
 Timing models
 -------------
@@ -63,23 +124,178 @@ mode and corner (``piedmont_func_slow``), with times in ps. Setup at the top
 is read from the slow models and hold from the fast ones.
 
 Every model is written in a session of its own, with only its corner's
-Liberty loaded. With both corners loaded, the fast model takes the slow
-clock-to-output, which would hide hold misses at the top. The model reads a
-copy of its mode's SDC without the ``set_driving_cell`` lines, made in
-``build/piedmont/handoff_sdc`` at run time. ``write_timing_model`` would
-otherwise add the driving cell of the clock port to every arc (about 25 ps on
-ASAP7). At the top, the block's inputs are then timed with the top's own
-drivers.
+Liberty loaded, because a fast model written with both corners loaded differs
+from the block (the read-back's failing case below finds it 5 ps off). The
+model reads a copy of its mode's hand-off SDC without the ``set_driving_cell``
+lines (``build/piedmont/handoff_sdc``), because a model writer may count the
+clock port's driver into every arc. At the top, the block's inputs are then
+timed with the top's own drivers.
 
-The shift models are timed as the layout flow times shift mode, with
-``scan_mode`` released and the functional clock arcs of the root muxes
-disabled, so that every register is clocked by ``scan_clk``.
+The setup and hold arcs of a model already hold the block's 5% derates and
+the SRAMs' 10%. Its clock-to-output arcs carry no derate. Apply your own
+derates to the model as to any cell, as the read-back does.
 
-Note that the models leave out path exceptions given with ``-to``. In the
-functional SDC these are the bounds on the clock domain crossings, which lie
-inside the block, and the bound on ``scan_out*``, which carries nothing in
-functional mode. The clock-to-output arcs of ``scan_out*`` in the functional
-models can be ignored for that reason.
+The shift models are timed like the shift SDC, with the functional clock arcs
+of the root muxes disabled.
+
+The models leave out path exceptions given with ``-to``, and the resolved SDC
+does not change that, because it holds the same exceptions as the committed
+one. In the functional SDC these are the bounds on the clock domain crossings,
+which lie inside the block, and the bound on ``scan_out*``, which carries
+nothing in functional mode. The clock-to-output arcs of ``scan_out*`` in the
+functional models can be ignored for that reason. The reset inputs are
+bounded with ``-ignore_clock_latency`` in the block, while their recovery and
+removal arcs in the models hold the clock latency.
+
+Reading the views back
+----------------------
+
+``make handoff`` reads every view in a fresh session that sources none of the
+project's scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Read by
+     - Checked
+   * - GDS, abstract
+     - KLayout, ``scripts/read_back_gds.py``
+     - one top cell ``piedmont``, the outline of the abstract, a label for
+       every pin of the abstract and no other, and no empty cell but the
+       SRAMs
+   * - Netlist, SPEF, SDC
+     - OpenSTA (``sta``), ``scripts/read_back_timing.tcl``, one session a
+       mode and corner
+     - no message on reading and linking but the black boxes of fill, decap
+       and tap cells, no file sourced by the SDC, parasitics on every net
+       with a load, every endpoint constrained (in shift mode, all but the
+       ten test enables), and the worst setup at the slow corner and hold at
+       the fast one within 1 ps of the final timing report
+   * - Abstract, model
+     - the layout tool, ``scripts/read_back_model.tcl``, one session a mode
+       and corner
+     - the pins of abstract, model and netlist agree, a small top with one
+       ``piedmont`` links, and each port's worst setup and hold slack, clock
+       by clock, is within 1 ps of the netlist's under the same port
+       constraints
+
+The final timing reports are ``build/piedmont/reports/final_extracted_timing.txt``
+for the functional mode and ``final_shift_timing.txt`` for shift mode, both
+written in the layout flow with both corners loaded. They give setup at the
+slow corner and hold at the fast one only.
+
+For the model, the port constraints are the hand-off SDC as the top sees the
+block: the port delays count from the ideal clock at the block's pins, with
+the reference pins, the outside drivers and every command that names an
+object inside the block taken out, and the paths under a ``set_max_delay``
+left out. The netlist is timed in the layout tool under the same constraints
+(``build/piedmont/handoff_check/ports_*.txt``). The outside drivers are left
+out because the model gives each pin a lumped capacitance where the netlist
+has the wire's resistance too, which moves the arrival on ``scan_en``, the
+widest input net, by more than the 1 ps allowed.
+
+Results of ``make handoff`` at commit 2972946:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Final report (ps)
+     - Apart (ps)
+   * - func
+     - slow
+     - 13.84
+     - 33.14
+     - setup 13.8
+     - 0.04
+   * - func
+     - fast
+     - 275.74
+     - 9.92
+     - hold 9.9
+     - 0.02
+   * - shift
+     - slow
+     - 5,911.35
+     - 22.60
+     - setup 5,911.3
+     - 0.05
+   * - shift
+     - fast
+     - 6,291.45
+     - 9.92
+     - hold 9.9
+     - 0.02
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Port checks
+     - Largest difference from the netlist (ps)
+   * - ``piedmont_func_slow``
+     - 494
+     - 0.48 (setup, ``clk_dp`` outputs)
+   * - ``piedmont_func_fast``
+     - 494
+     - 0.34 (setup, ``clk_dp`` outputs)
+   * - ``piedmont_shift_slow``
+     - 566
+     - 0.85 (setup, outputs)
+   * - ``piedmont_shift_fast``
+     - 566
+     - 0.46 (setup, outputs)
+
+The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
+pins, and the two SRAM masters as its only empty cells.
+
+Failing case
+------------
+
+``make handoff-selftest`` damages copies of the views with
+``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
+reads them back and fails unless every line of
+``tests/cases/handoff_bad.expect`` is found. At commit 2972946 it found all
+five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Damage
+     - Found as
+   * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
+     - setup 8.84 ps at the slow corner, 4.96 ps from the final report
+   * - first net of the slow SPEF left out
+     - one loaded net without parasitics
+   * - fast functional model written with both corners loaded
+     - ``clk_dp`` inputs and outputs and two ``ahb_hwdata`` inputs up to
+       5.34 ps from the netlist
+   * - slow shift model cut at 200 kB
+     - unreadable
+   * - GDS cut at 100 kB
+     - unreadable
+
+What is not checked
+-------------------
+
+* Setup at the fast corner and hold at the slow one are printed but not
+  compared, because the final timing reports don't give them.
+* OpenSTA and the layout tool's timer take an output delay's reference pin
+  differently. On the ``clk_dp`` outputs the layout tool is 28.4 ps (slow) and
+  16.8 ps (fast) stricter for both setup and hold, and the inputs agree
+  within 0.8 ps (both timers on the views of commit 2972946). The slacks
+  compared above are on paths inside the block. The fast setup of 275.74 ps
+  is on ``dtc_fall_code[31]``, where the layout tool gives 258.96 ps.
+* The model comparison leaves out the paths under a ``set_max_delay`` (reset
+  inputs, ``scan_out*`` in functional mode, the crossings), the models'
+  minimum period and pulse width arcs, and their pin capacitances.
+* The GDS read-back runs no DRC or LVS. Sign-off runs both on the block.
+* The abstract's blockages are not compared with the GDS.
+* The SPEF check finds nets without parasitics, and does not judge values.
 
 Estimates
 ---------
@@ -102,4 +318,5 @@ therefore an estimate:
 No output arc starts at an SRAM, and no other input reaches one without a
 register between. The LUT SRAMs (``fakeram_256x64``) are reached from
 registers alone, so their typical view affects only paths inside the block,
-which sign-off judges on the flat layout.
+which sign-off judges on the flat layout. The model comparison's checks of
+the ``hclk`` inputs rest on the same SRAM views, and are estimates too.
