@@ -170,6 +170,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory report-integration || status=1; \
 	$(MAKE) --no-print-directory report-paths || status=1; \
+	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 

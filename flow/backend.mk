@@ -1,8 +1,6 @@
 # Clock tree, routing, ECO and GDS
 
-.PHONY: cts route eco gds handoff check-clocks check-clocks-selftest report-integration report-integration-bad
-
-.PHONY: cts route eco gds handoff handoff-selftest check-clocks check-clocks-selftest
+.PHONY: cts route eco gds handoff handoff-selftest check-clocks check-clocks-selftest report-integration report-integration-bad
 
 PYTHON_EXE ?= python3
 
