@@ -13,6 +13,7 @@ SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 include tools/tools.mk
 include scripts/checks.mk
 include tb/bench.mk
+include tests/shaping/shaping.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -140,7 +140,10 @@ package piedmont_model_pkg;
     local longint sample_v;
     local longint sample_fb;
     local longint sample_level;
+    local longint sample_slot_envelope [4];
+    local longint sample_residual [4];
     local bit sample_valid;
+    local bit sample_saturated;
     local longint burst_error;
     local longint burst_clipped;
 
@@ -189,7 +192,12 @@ package piedmont_model_pkg;
       sample_v = 0;
       sample_fb = 0;
       sample_level = 0;
+      foreach (sample_residual[k]) begin
+        sample_slot_envelope[k] = 0;
+        sample_residual[k] = 0;
+      end
       sample_valid = 0;
+      sample_saturated = 0;
       burst_error = 0;
       burst_clipped = 0;
     endfunction
@@ -272,6 +280,7 @@ package piedmont_model_pkg;
       phase = longint'(phase_cordic);
 
       // level loop
+      sample_saturated = 0;
       if (first) begin
         e1 = 0;
         e2 = 0;
@@ -301,6 +310,7 @@ package piedmont_model_pkg;
         e = sat(t - r, -65536, 65535);
         burst_error += fb - (t - r);
         burst_clipped += (t - r) - e;
+        sample_saturated = e != t - r;
         e2 = e1;
         e1 = e;
       end
@@ -323,6 +333,8 @@ package piedmont_model_pkg;
 
         envelope_slot = envelope_previous + (((envelope - envelope_previous) * (longint'(k) + 1)) >>> 2);
         residual = sat(envelope_slot + fb - level * 16384, 0, 16383);
+        sample_slot_envelope[k] = envelope_slot;
+        sample_residual[k] = residual;
         scaled = sat((residual * longint'(gain[level[2:0]])) >> 14, 0, 16383);
         frac = scaled % 512;
         address = level * 32 + scaled / 512;
@@ -428,6 +440,20 @@ package piedmont_model_pkg;
 
     function int last_fb();
       return int'(sample_fb);
+    endfunction
+
+    // Interpolated envelope and residual of slot k
+    function int last_slot_envelope(int k);
+      return int'(sample_slot_envelope[k]);
+    endfunction
+
+    function int last_residual(int k);
+      return int'(sample_residual[k]);
+    endfunction
+
+    // The loop's error hit its saturation bound
+    function bit last_saturated();
+      return sample_saturated;
     endfunction
 
     // Only meaningful for a valid sample

@@ -1,0 +1,33 @@
+# Level loop shaping analysis
+
+SHAPING_BUILD := build/shaping
+SHAPING_PATCH ?=
+
+.PHONY: shaping shaping-broken shaping-variant
+
+# In-band error, saturation and feedback range of the level loop on the reference model
+shaping:
+	@python3 tests/shaping/shaping.py --build $(SHAPING_BUILD)/model
+
+# Apply $(1) to a copy of the model in folder $(2)
+define shaping_copy
+@rm -rf $(2) && mkdir -p $(2)
+@cp model/piedmont_model.sv $(2)/piedmont_model.sv
+@patch --quiet --no-backup-if-mismatch $(2)/piedmont_model.sv $(1) || { echo "shaping: $(1) does not apply to the model"; exit 1; }
+endef
+
+# The analysis on the loop without error feedback must fail its bounds, not crash
+shaping-broken:
+	$(call shaping_copy,tests/shaping/no_feedback.patch,$(SHAPING_BUILD)/broken)
+	@python3 tests/shaping/shaping.py --model $(SHAPING_BUILD)/broken/piedmont_model.sv --build $(SHAPING_BUILD)/broken \
+	  | tee $(SHAPING_BUILD)/broken/run.log; status=$${PIPESTATUS[0]}; \
+	  test $$status -eq 1 && grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(SHAPING_BUILD)/broken/run.log \
+	  || { echo "shaping: the loop without feedback ended with exit $$status, not with failed bounds"; exit 1; }
+	@echo "shaping: the loop without feedback fails its bounds"
+
+# The analysis on a copy of the model with SHAPING_PATCH applied, for figures only
+shaping-variant:
+	@test -n "$(SHAPING_PATCH)" || { echo "shaping: give SHAPING_PATCH"; exit 1; }
+	$(call shaping_copy,$(SHAPING_PATCH),$(SHAPING_BUILD)/variant)
+	@python3 tests/shaping/shaping.py --model $(SHAPING_BUILD)/variant/piedmont_model.sv --build $(SHAPING_BUILD)/variant; \
+	  test $$? -le 1
