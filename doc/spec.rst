@@ -115,16 +115,45 @@ Level selector (``level_selector``)
 
 The supply has eight levels. Level ``L`` has base ``B(L) = L * 2^14`` and a
 span of ``2^14``, so levels 0 to 7 cover the envelope range ``0 .. 2^17 - 1``.
-The loop state is two error terms ``e1`` and ``e2`` (17-bit signed), the
-current level ``level`` (3 bits) and a dwell count ``count`` (4 bits). The
-register ``DWELL`` gives the minimum dwell ``dwell_min`` (0 to 15 cycles).
-After reset, ``e1 = e2 = 0``, ``level = 0`` and ``count = 15``.
+The register ``DWELL`` gives the minimum dwell ``dwell_min`` (0 to 15 cycles).
+The loop shapes the error of all four slots of a sample with a second-order
+noise transfer function, at every dwell. Its state advances only on valid
+samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Width
+     - Contents
+   * - ``e1``, ``e2``
+     - 17-bit signed
+     - slot 3 error of the last and of the second-last valid sample
+   * - ``s1``, ``s2``, ``s3``
+     - 19-bit signed
+     - sum of the slot 0, 1 and 2 errors of the last three valid samples
+   * - ``fb1``, ``fb2``
+     - 19-bit signed
+     - ``fb`` of the last two valid samples
+   * - ``q1``
+     - 4-bit unsigned
+     - remainder of the last valid sample's feedback sum
+   * - ``level``
+     - 3 bits
+     - current level
+   * - ``count``
+     - 4 bits
+     - cycles since the last level change, up to 15
+
+After reset every state is 0, except ``count = 15``.
 
 For every sample, valid or not, in one cycle:
 
-1. If ``first`` is set, ``e1`` and ``e2`` are taken as 0 for this sample.
-2. ``fb = 2 * e1 - e2`` (19-bit signed) while ``dwell_min`` is 0 or 1, and
-   ``fb = e1`` from 2 on.
+1. If ``first`` is set, ``e1``, ``e2``, ``s1`` to ``s3``, ``fb1``, ``fb2``
+   and ``q1`` are taken as 0 for this sample.
+2. The feedback sum is
+   ``F = 4 * e1 - 3 * e2 + 5 * s2 - 4 * s3 + 16 * fb1 - 4 * fb2 + q1``
+   (24-bit signed, in sixteenths of an LSB), and ``fb = F >>> 4``.
 3. If the sample is valid, ``v = env + fb`` (20-bit signed) and the candidate
    level is ``cand = 0`` when ``v < 0``, else ``min(v >> 14, 7)``. This is a
    compare on the top six bits of ``v``. If the sample is not valid,
@@ -136,33 +165,72 @@ For every sample, valid or not, in one cycle:
    A level therefore stays for at least ``dwell_min`` cycles, and the rule
    holds for every change of ``dtc_level``, the return to level 0 after a
    burst included. ``count`` is kept across bursts.
-6. If the sample is valid: ``t = v - B(new_level)``,
-   ``r = sat(t, 0, 2^14 - 1)``, ``e = sat(t - r, -2^16, 2^16 - 1)``, and then
-   ``e2 = e1``, ``e1 = e`` (with ``e1`` taken as 0 on a ``first`` sample). If
-   the sample is not valid, ``e1`` and ``e2`` keep their values, or become 0
-   on a ``first`` sample.
+6. If the sample is valid, for each slot ``k = 0 .. 3``:
+   ``t[k] = env_k + fb - B(new_level)``, ``r[k] = sat(t[k], 0, 2^14 - 1)``
+   and ``c[k] = sat(t[k] - r[k], -2^16, 2^16 - 1)``, where ``env_k`` is the
+   slot's interpolated envelope (Slot lanes, step 1). ``env_3`` is ``env``,
+   so ``t[3] = v - B(new_level)``. Then ``e2 = e1``, ``e1 = c[3]``,
+   ``s3 = s2``, ``s2 = s1``, ``s1 = c[0] + c[1] + c[2]``, ``fb2 = fb1``,
+   ``fb1 = fb`` and ``q1 = F mod 16``. If the sample is not valid, the state
+   keeps its values, or becomes 0 on a ``first`` sample.
 
-The error ``e`` is the part of ``v`` that no pulse at ``new_level`` can
-deliver. It is non-zero only when the dwell holds a level that ``v`` has left,
-and the saturation bounds it, so ``fb`` lies within ``+-3 * 2^16`` and ``v``
-within 20 bits.
+``r[k]`` is the residual that lane ``k`` delivers (Slot lanes, step 2), and
+``c[k]`` the part of ``env_k + fb`` that no pulse at ``new_level`` can
+deliver. It is non-zero when the dwell holds a level that the envelope has
+left, when the level changes and slots 0 to 2, which lie between the previous
+envelope and this one, fall outside the new level's span, and at the ends of
+the envelope range.
 
-The loop is second order only while the dwell cannot hold a level that
-``v`` has left. From a dwell of 2 on, the second-order loop winds up on the
-clipping error: a 100 MHz noise-like carrier clipped to 7.5 dB PAPR at full
-scale saturated ``e`` about 500 times in 40,000 samples at a dwell of 2, and
-a full-swing sine envelope with a period of 32 samples grew without bound.
-The first-order loop keeps the accumulated error of the same cases bounded
-near ``1.5 * 10^4``, so it is used whenever ``dwell_min`` is 2 or more, at
-the cost of first-order shaping. Note that a dwell of 3 or more on a
-full-swing envelope that changes within a few tens of samples can still
-saturate the error terms; that remains an open limit of the level loop.
+Slot ``k`` delivers ``B(new_level) + r[k] = env_k + fb - c[k]``, so the mean
+over the four slots misses the mean of ``env_k`` by
+``fb - (c[0] + c[1] + c[2] + c[3]) / 4``. With ``u = c[3] / 4`` and
+``w = (c[0] + c[1] + c[2]) / 4``, and with ``z^-1`` a delay of one valid
+sample, step 2 is, but for the rounding,
+
+``fb = ((z^-1 - 3/4 z^-2) u + (5/4 z^-2 - z^-3) w) / (1 - z^-1 + 1/4 z^-2)``
+
+and the mean error is ``-Na(z) u - Nb(z) w`` with
+
+``Na = (1 - z^-1)^2 / (1 - z^-1 / 2)^2`` and
+``Nb = (1 - z^-1)^2 (1 + z^-1) / (1 - z^-1 / 2)^2``.
+
+Both have a double zero at DC. The error of slots 0 to 2 depends on the level
+of its own sample, which the loop cycle decides, so it is computed in the
+next cycle and first fed back to the sample after next. ``Nb`` is the
+transfer function that keeps the double zero with that extra delay, and it
+has a third zero at ``z = -1``. The double pole at 1/2 holds the gain of
+``Na`` to at most 16/9 (at ``z = -1``) and that of ``Nb`` to 2.38 (near
+246 MHz), which keeps the loop bounded while the dwell holds a level.
+Feeding back ``q1`` turns the rounding of ``fb`` into first-order shaped
+noise, so the sum of the error over a burst stays bounded.
+
+The taps of the two filters sum in magnitude to 1.5 and 2.0, ``|u|`` is at
+most ``2^14``, ``|w|`` at most ``3 * 2^14``, and the fed-back remainder adds
+less than 2, so ``|fb|`` is at most 122,882 and ``v`` fits 20 bits.
+
+The analysis of the level loop (Level loop shaping analysis,
+``tests/shaping``) measures the in-band error of the delivered envelope and
+the saturation of ``c`` at dwells 0 to 4 and 8, and gives the acceptance
+bounds. On the bench's workload signal the in-band error is -61.2 dB at the
+reset dwell of 2 and -44.0 dB at a dwell of 3, without saturation
+(``make shaping``). Note that
+a dwell of 3 or more on a full-scale, 100 MHz noise-like envelope still
+saturates ``c`` in a few samples in ten thousand (161 of 40,000 at a dwell
+of 4), and that a dwell of 8 cannot follow such an envelope at all. These are
+open limits of the level loop.
 
 The selector passes on, for every sample: ``new_level``, ``fb``, the valid
 flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.
 ``env_prev`` is the envelope of the previous sample if that sample was valid,
 else ``env_cur``. The unit has three stages: an input register, the one-cycle
-loop, and an output register.
+loop, and an output register. The input register also takes ``16 * env``
+(0 for an invalid sample) plus every term of ``F`` but ``4 * e1``, formed in
+the cycle before from the state that the loop cycle leaves. Only when ``s2``
+is the slot sum of the sample just before is ``5 * s2`` kept apart, because
+that sum is taken late in the same cycle. The loop cycle passes these two
+registers and ``4 * e1`` through one carry-save row, adds, compares the top
+bits and selects. It also forms the values of slots 0 to 2 beside ``v``, and
+their errors are taken from those registered values in the next cycle.
 
 Slot lanes (``slot_lane``)
 --------------------------
@@ -175,8 +243,9 @@ slot 3 lies on the sample itself.
    ``env_k = env_prev + ((d * (k + 1)) >>> 2)``.
 2. Error feedback and level. ``x = env_k + fb``,
    ``r = sat(x - B(level), 0, 2^14 - 1)``. Adding ``fb`` to every slot
-   delivers the correction that the loop counts for the sample, and slot 3
-   reproduces the loop's own ``v``.
+   delivers the correction that the loop counts for the sample. The loop
+   counts what each slot fails to deliver (Level selector, step 6), and
+   slot 3 reproduces the loop's own ``v``.
 3. Level scaling. ``u = min((r * GAIN[level]) >> 14, 2^14 - 1)``, where
    ``GAIN[L]`` is a 16-bit unsigned register per level (``0x4000`` is 1.0).
 4. LUT address. ``addr = {level, u[13:9]}`` (8 bits), ``frac = u[8:0]``.

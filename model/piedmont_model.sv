@@ -115,9 +115,15 @@ package piedmont_model_pkg;
     local logic [63:0] lut [256];
     local bit lut_written [256];
 
-    // level loop
+    // level loop: slot 3 errors, slot 0 to 2 error sums and feedback of the last valid samples
     local longint e1;
     local longint e2;
+    local longint s1;
+    local longint s2;
+    local longint s3;
+    local longint fb1;
+    local longint fb2;
+    local longint q1;
     local longint level;
     local longint count;
 
@@ -167,8 +173,7 @@ package piedmont_model_pkg;
       for (int tap = 1; tap <= MAX_DEPTH; tap++)
         dpd_tap[tap] = '0;
 
-      e1 = 0;
-      e2 = 0;
+      clear_loop();
       level = 0;
       count = 15;
 
@@ -200,6 +205,17 @@ package piedmont_model_pkg;
       sample_saturated = 0;
       burst_error = 0;
       burst_clipped = 0;
+    endfunction
+
+    function void clear_loop();
+      e1 = 0;
+      e2 = 0;
+      s1 = 0;
+      s2 = 0;
+      s3 = 0;
+      fb1 = 0;
+      fb2 = 0;
+      q1 = 0;
     endfunction
 
     function void write_reg(logic [15:0] addr, logic [31:0] data);
@@ -257,6 +273,7 @@ package piedmont_model_pkg;
       longint phase;
       longint envelope_previous;
       longint phase_previous;
+      longint feedback_sum;
       longint fb;
       longint v;
       longint candidate;
@@ -279,16 +296,19 @@ package piedmont_model_pkg;
       envelope = longint'(envelope_cordic);
       phase = longint'(phase_cordic);
 
+      // previous sample as seen by the interpolators
+      envelope_previous = previous_valid ? previous_envelope : envelope;
+      phase_previous = previous_valid ? previous_phase : phase;
+
       // level loop
       sample_saturated = 0;
       if (first) begin
-        e1 = 0;
-        e2 = 0;
+        clear_loop();
         burst_error = 0;
         burst_clipped = 0;
       end
-      // second order only while the dwell cannot clip
-      fb = dwell < 4'd2 ? 2 * e1 - e2 : e1;
+      feedback_sum = 4 * e1 - 3 * e2 + 5 * s2 - 4 * s3 + 16 * fb1 - 4 * fb2 + q1;
+      fb = feedback_sum >>> 4;
       v = envelope + fb;
       if (!valid || v < 0)
         candidate = 0;
@@ -300,24 +320,40 @@ package piedmont_model_pkg;
       end else if (count < 15) begin
         count = count + 1;
       end
+
+      // every slot's undelivered part, slot 3 apart from the others
       if (valid) begin
-        longint t;
-        longint r;
+        longint slot_sum;
         longint e;
 
-        t = v - level * 16384;
-        r = sat(t, 0, 16383);
-        e = sat(t - r, -65536, 65535);
-        burst_error += fb - (t - r);
-        burst_clipped += (t - r) - e;
-        sample_saturated = e != t - r;
+        slot_sum = 0;
+        e = 0;
+        for (int k = 0; k < 4; k++) begin
+          longint t;
+          longint r;
+          longint c;
+
+          t = envelope_previous + (((envelope - envelope_previous) * (longint'(k) + 1)) >>> 2) + fb - level * 16384;
+          r = sat(t, 0, 16383);
+          c = sat(t - r, -65536, 65535);
+          burst_error += fb - (t - r);
+          burst_clipped += (t - r) - c;
+          if (c != t - r)
+            sample_saturated = 1;
+          if (k == 3)
+            e = c;
+          else
+            slot_sum += c;
+        end
         e2 = e1;
         e1 = e;
+        s3 = s2;
+        s2 = s1;
+        s1 = slot_sum;
+        fb2 = fb1;
+        fb1 = fb;
+        q1 = feedback_sum & 15;
       end
-
-      // previous sample as seen by the interpolators
-      envelope_previous = previous_valid ? previous_envelope : envelope;
-      phase_previous = previous_valid ? previous_phase : phase;
 
       // slot lanes up to the uncorrected width
       for (int k = 0; k < MAX_DEPTH; k++)
@@ -469,10 +505,25 @@ package piedmont_model_pkg;
       return int'(e2);
     endfunction
 
-    // Sum over the burst's valid samples of the amplitude that slot 3 delivers
-    // (level base plus residual) minus the envelope. It equals
-    // e2 - e1 - clipped_sum() for the second-order loop and -e1 - clipped_sum()
-    // for the first-order one, so it stays below 2^17 while nothing is clipped.
+    // Slot 0 to 2 error sum of the j-th last valid sample, j = 1 to 3
+    function int loop_s(int j);
+      return int'(j == 1 ? s1 : j == 2 ? s2 : s3);
+    endfunction
+
+    // Feedback of the j-th last valid sample, j = 1 or 2
+    function int loop_fb(int j);
+      return int'(j == 1 ? fb1 : fb2);
+    endfunction
+
+    function int loop_q1();
+      return int'(q1);
+    endfunction
+
+    // Sum over the burst's valid samples and their four slots of the amplitude
+    // delivered (level base plus residual) minus the slot's envelope. The loop's
+    // recursion telescopes it to
+    // 3 e2 - e1 - s1 - s2 + 4 s3 - 12 fb1 + 4 fb2 - q1 - clipped_sum(),
+    // so it stays bounded while nothing is clipped.
     function longint error_sum();
       return burst_error;
     endfunction

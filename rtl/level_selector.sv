@@ -14,61 +14,87 @@ module level_selector (
     output logic               out_valid
 );
 
-    // Register the input
-    logic [16:0] env_in;
-    logic        valid_in;
-    logic        first_in;
+    // Input register
+    // Besides the sample, it takes 16 env plus every term of the feedback sum
+    // F but 4 e1 and 5 s2, formed in the cycle before, so the loop cycle adds
+    // only the newest slot 3 error and slot_term. slot_term is 5 s2 when s2 is
+    // the slot sum taken late in that cycle, else 0. The envelope counts as 0
+    // in an invalid sample, so no unknown envelope after reset enters the sum.
+    logic [16:0]        env_in;
+    logic signed [17:0] step;
+    logic               valid_in;
+    logic               first_in;
+    logic signed [24:0] partial;
+    logic signed [21:0] slot_term;
+    logic signed [24:0] partial_next;
+    logic signed [21:0] slot_term_next;
 
+    // Take the step from the previous envelope, 0 after an invalid sample
     always_ff @(posedge clk) begin
         env_in <= env;
+        step <= valid_in ? signed'({1'b0, env_in}) - signed'({1'b0, env}) : 18'sd0;
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             valid_in <= 1'b0;
             first_in <= 1'b0;
+            partial <= 25'sd0;
+            slot_term <= 22'sd0;
         end else begin
             valid_in <= in_valid;
             first_in <= in_first;
+            partial <= partial_next;
+            slot_term <= slot_term_next;
         end
     end
 
     // Loop state
+    // error_1 is the slot 3 error and fb_1 the feedback of the last valid
+    // sample. slot_sum_1 and slot_sum_2 are the slot 0 to 2 error sums of the
+    // last valid samples whose sums are known.
     logic signed [16:0] error_1;
-    logic signed [16:0] error_2;
+    logic signed [18:0] fb_1;
+    logic signed [18:0] slot_sum_1;
+    logic signed [18:0] slot_sum_2;
     logic [2:0]         level_now;
     logic [3:0]         count;
 
-    // Clear the error terms at the start of a burst
-    logic signed [19:0] term_1;
-    logic signed [19:0] term_2;
-    logic signed [19:0] envelope;
-
-    // Drop to first order once the dwell can clip
-    // The second-order loop winds up on the dwell's clipping error from a
-    // dwell of 2 on, so the error is fed back once and e2 is left out.
-    logic second_order;
-
-    assign second_order = dwell_min < 4'd2;
-    assign term_1 = first_in ? 20'sd0 : second_order ? 20'(error_1) <<< 1 : 20'(error_1);
-    assign term_2 = (first_in || !second_order) ? 20'sd0 : 20'(error_2);
-    assign envelope = {3'b000, env_in};
-
     // Sum the envelope and the feedback
-    // The sum is also formed against the held level's base and against the
-    // saturation points in parallel, so the decision only drives the final
-    // selects.
+    // |fb| stays within 122,882, so v and the offsets fit 20 bits. The three
+    // operands pass one carry-save row, shared by v, by its offsets against
+    // the held level's base and the saturation points, by the feedback and by
+    // the slot values, so that the decision only drives the final selects.
+    localparam logic signed [24:0] SPAN_16 = 25'sd262128;
+    localparam logic signed [24:0] TOP_16 = 25'sd2097136;
+
+    logic signed [24:0] newest_16;
+    logic signed [24:0] slot_16;
+    logic signed [24:0] save_sum;
+    logic signed [24:0] save_carry;
+    logic signed [24:0] held_base_16;
+    logic signed [24:0] sum_16;
+    logic signed [24:0] held_offset_16;
+    logic signed [24:0] held_excess_16;
+    logic signed [24:0] top_excess_16;
     logic signed [19:0] sum;
     logic signed [19:0] held_offset;
     logic signed [19:0] held_excess;
     logic signed [19:0] top_excess;
-    logic signed [18:0] feedback;
 
-    assign sum = envelope + term_1 - term_2;
-    assign held_offset = envelope + term_1 - term_2 - {3'b000, level_now, 14'd0};
-    assign held_excess = envelope + term_1 - term_2 - {3'b000, level_now, 14'd0} - 20'sd16383;
-    assign top_excess = envelope + term_1 - term_2 - 20'sd131071;
-    assign feedback = 19'(term_1 - term_2);
+    assign newest_16 = 25'(error_1) <<< 2;
+    assign slot_16 = 25'(slot_term);
+    assign save_sum = partial ^ slot_16 ^ newest_16;
+    assign save_carry = ((partial & slot_16) | (partial & newest_16) | (slot_16 & newest_16)) <<< 1;
+    assign held_base_16 = {4'b0000, level_now, 18'd0};
+    assign sum_16 = save_sum + save_carry;
+    assign held_offset_16 = save_sum + save_carry - held_base_16;
+    assign held_excess_16 = save_sum + save_carry - held_base_16 - SPAN_16;
+    assign top_excess_16 = save_sum + save_carry - TOP_16;
+    assign sum = 20'(sum_16 >>> 4);
+    assign held_offset = 20'(held_offset_16 >>> 4);
+    assign held_excess = 20'(held_excess_16 >>> 4);
+    assign top_excess = 20'(top_excess_16 >>> 4);
 
     // Pick the candidate level
     logic [2:0] candidate;
@@ -90,7 +116,7 @@ module level_selector (
     assign dwell_done = count >= dwell_min;
     assign change = (candidate != level_now) && dwell_done;
 
-    // Saturate the undelivered part for either outcome
+    // Saturate the undelivered part of slot 3 for either outcome
     localparam logic signed [16:0] ERROR_MIN = 17'h10000;
     localparam logic signed [16:0] ERROR_MAX = 17'h0ffff;
 
@@ -117,20 +143,149 @@ module level_selector (
         end
     end
 
+    // Take the feedback and the slot values
+    // Slot k lies (3 - k) (env_prev - env) / 4 from slot 3, rounded down, and
+    // slot 3 is v itself. The slot values are summed from the carry-save row
+    // beside v, not from v. Their errors are taken in the next cycle, once
+    // the level is known.
+    logic [16:0]        env_loop;
+    logic               valid_loop;
+    logic [16:0]        env_used;
+    logic signed [19:0] step_3;
+    logic signed [19:0] offset [0:2];
+    logic signed [24:0] slot_sum_16 [0:2];
+    logic signed [24:0] feedback_16;
+    logic signed [18:0] feedback;
+    logic signed [18:0] feedback_loop;
+    logic signed [19:0] slot_next [0:2];
+    logic signed [19:0] slot_loop [0:2];
+
+    assign env_used = valid_in ? env_in : 17'd0;
+    assign step_3 = (20'(step) <<< 1) + 20'(step);
+    assign offset[0] = step_3 >>> 2;
+    assign offset[1] = 20'(step >>> 1);
+    assign offset[2] = 20'(step >>> 2);
+    assign feedback_16 = save_sum + save_carry - signed'({4'b0000, env_used, 4'd0});
+    assign feedback = 19'(feedback_16 >>> 4);
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            slot_sum_16[k] = save_sum + save_carry + (25'(offset[k]) <<< 4);
+            slot_next[k] = 20'(slot_sum_16[k] >>> 4);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        env_loop <= env_in;
+        feedback_loop <= feedback;
+        for (int k = 0; k < 3; k++) begin
+            slot_loop[k] <= slot_next[k];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid_loop <= 1'b0;
+        end else begin
+            valid_loop <= valid_in;
+        end
+    end
+
+    // Saturate the undelivered part of the last sample's slots 0 to 2
+    // level_now still holds that sample's level in this cycle. Only the top
+    // six bits meet the level, so the compares use them alone. A slot above
+    // the span gives its offset and a flag, and the 16383 that the residual
+    // delivers is taken off once for all flagged slots.
+    logic signed [6:0]  slot_top [0:2];
+    logic [13:0]        slot_low [0:2];
+    logic signed [17:0] slot_raw [0:2];
+    logic               slot_above [0:2];
+    logic [1:0]         above_count;
+    logic signed [18:0] above_sum;
+    logic signed [18:0] slot_sum_new;
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            slot_top[k] = 7'(signed'(slot_loop[k][19:14])) - signed'({4'b0000, level_now});
+            slot_low[k] = slot_loop[k][13:0];
+            slot_above[k] = slot_top[k] > 7'sd0;
+            if (slot_top[k] < -7'sd4) begin
+                slot_raw[k] = -18'sd65536;
+            end else if (slot_top[k] > 7'sd4 || (slot_top[k] == 7'sd4 && slot_low[k] == 14'h3fff)) begin
+                slot_raw[k] = 18'sd81918;
+            end else if (slot_top[k] != 7'sd0) begin
+                slot_raw[k] = {slot_top[k][3:0], slot_low[k]};
+            end else begin
+                slot_raw[k] = 18'sd0;
+            end
+        end
+    end
+
+    assign above_count = 2'(slot_above[0]) + 2'(slot_above[1]) + 2'(slot_above[2]);
+    assign above_sum = 19'(above_count) * 19'sd16383;
+    assign slot_sum_new = 19'(slot_raw[0]) + 19'(slot_raw[1]) + 19'(slot_raw[2]) - above_sum;
+
+    // Advance the partial sum to the next sample
+    // After a valid sample the terms of F other than 4 e1 grow by
+    // e1 + 5 s1 - 4 s2 - 4 fb1 of the state before it, and slot_term joins
+    // partial; after an invalid one they stay. When the last sample was valid,
+    // its s1 is the sum taken in this cycle, and 5 s1 goes to slot_term. A
+    // burst start on either sample clears the state.
+    logic               clear_next;
+    logic               advance;
+    logic [16:0]        env_next;
+    logic signed [18:0] state_sum_1;
+    logic signed [18:0] state_sum_2;
+
+    assign clear_next = in_first || first_in;
+    assign advance = valid_in && !clear_next;
+    assign env_next = in_valid ? env : 17'd0;
+    assign state_sum_1 = valid_loop ? 19'sd0 : slot_sum_1;
+    assign state_sum_2 = valid_loop ? slot_sum_1 : slot_sum_2;
+
+    always_comb begin
+        if (clear_next) begin
+            partial_next = signed'({4'b0000, env_next, 4'd0});
+        end else if (advance) begin
+            partial_next = signed'({4'b0000, env_next, 4'd0}) + partial - signed'({4'b0000, env_used, 4'd0})
+                           + 25'(error_1) + 25'(slot_term) + (25'(state_sum_1) <<< 2) + 25'(state_sum_1)
+                           - (25'(state_sum_2) <<< 2) - (25'(fb_1) <<< 2);
+        end else begin
+            partial_next = signed'({4'b0000, env_next, 4'd0}) + partial - signed'({4'b0000, env_used, 4'd0});
+        end
+    end
+
+    always_comb begin
+        if (clear_next) begin
+            slot_term_next = 22'sd0;
+        end else if (!valid_in) begin
+            slot_term_next = slot_term;
+        end else if (valid_loop) begin
+            slot_term_next = (22'(slot_sum_new) <<< 2) + 22'(slot_sum_new);
+        end else begin
+            slot_term_next = 22'sd0;
+        end
+    end
+
     // Update the loop
+    // e1 clears in the cycle before a burst's first sample, which keeps the
+    // burst start off the loop's path.
     always_ff @(posedge clk) begin
         if (rst) begin
             error_1 <= 17'sd0;
-            error_2 <= 17'sd0;
+            fb_1 <= 19'sd0;
             level_now <= 3'd0;
             count <= 4'd15;
         end else begin
-            if (valid_in) begin
-                error_1 <= change ? error_moved : error_held;
-                error_2 <= first_in ? 17'sd0 : error_1;
-            end else if (first_in) begin
+            if (in_first) begin
                 error_1 <= 17'sd0;
-                error_2 <= 17'sd0;
+            end else if (valid_in) begin
+                error_1 <= change ? error_moved : error_held;
+            end
+            if (valid_in) begin
+                fb_1 <= feedback;
+            end else if (first_in) begin
+                fb_1 <= 19'sd0;
             end
             if (change) begin
                 level_now <= candidate;
@@ -141,21 +296,14 @@ module level_selector (
         end
     end
 
-    // Keep the sample beside its decision
-    logic [16:0]        env_loop;
-    logic signed [18:0] feedback_loop;
-    logic               valid_loop;
-
+    // Shift in the last sample's slot sum once it is known
     always_ff @(posedge clk) begin
-        env_loop <= env_in;
-        feedback_loop <= feedback;
-    end
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            valid_loop <= 1'b0;
-        end else begin
-            valid_loop <= valid_in;
+        if (rst || first_in) begin
+            slot_sum_1 <= 19'sd0;
+            slot_sum_2 <= 19'sd0;
+        end else if (valid_loop) begin
+            slot_sum_1 <= slot_sum_new;
+            slot_sum_2 <= slot_sum_1;
         end
     end
 

@@ -6,6 +6,10 @@ module model_selftest;
   localparam real TURN = 65536.0;
   localparam real PI = 3.14159265358979;
 
+  // Bounds that the loop state sets on the error sum and on fb
+  localparam longint ERROR_SUM_LIMIT = 64'd3407919;
+  localparam longint FB_LIMIT = 64'd122882;
+
   int passed;
   int failed;
   int errors;
@@ -116,15 +120,16 @@ module model_selftest;
     if (model.last_valid()) begin
       longint expected;
 
-      // the sum telescopes to the loop state, which differs by loop order
-      if (model.read_reg(16'h0010) < 2)
-        expected = longint'(model.loop_e2()) - longint'(model.loop_e1()) - model.clipped_sum();
-      else
-        expected = -longint'(model.loop_e1()) - model.clipped_sum();
+      // the recursion telescopes the sum to the loop state
+      expected = 3 * longint'(model.loop_e2()) - longint'(model.loop_e1()) - longint'(model.loop_s(1))
+                 - longint'(model.loop_s(2)) + 4 * longint'(model.loop_s(3)) - 12 * longint'(model.loop_fb(1))
+                 + 4 * longint'(model.loop_fb(2)) - longint'(model.loop_q1()) - model.clipped_sum();
       if (model.error_sum() != expected)
         complain($sformatf("error sum %0d, loop state gives %0d", model.error_sum(), expected));
-      if (model.clipped_sum() == 0 && (model.error_sum() >= 131072 || model.error_sum() <= -131072))
+      if (model.clipped_sum() == 0 && (model.error_sum() > ERROR_SUM_LIMIT || model.error_sum() < -ERROR_SUM_LIMIT))
         complain($sformatf("error sum %0d out of bounds without clipping", model.error_sum()));
+      if (longint'(model.loop_fb(1)) > FB_LIMIT || longint'(model.loop_fb(1)) < -FB_LIMIT)
+        complain($sformatf("feedback %0d beyond its bound", model.loop_fb(1)));
       if (model.error_sum() > worst_error)
         worst_error = model.error_sum();
       if (-model.error_sum() > worst_error)
