@@ -10,7 +10,15 @@ and were settled in the specification before the RTL was written. Findings
 T1 to T3 come from a review of the changes made during implementation: the
 envelope scale of 4 |IQ|, the edge rules at gaps and slot ends, the reset
 entry, and the clock plan with its bank tap, SLVT tree and scan clock pin.
-That review found the other changes sound.
+That review found the other changes sound. Findings U1 to U3 come from a
+review of the level loop change made after the RTL freeze (second-order
+shaping of the error of all four slots at every dwell), and their fixes are
+proposals that the specification, model and RTL do not yet carry. In that
+change the widths of ``fb``, ``v`` and ``F``, the first sample of a burst and
+the samples after a gap, the rounding remainder, dwells up to 15 with
+full-scale steps, the return to level 0 after a burst, the latency and the
+match of the lanes' residuals with the loop's were worked through and found
+sound.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +184,65 @@ That review found the other changes sound.
      - medium
      - The document's figures were taken again from the floorplan report.
      - the floorplan check in CI, which reads the placed layout itself
+   * - U1
+     - At ``DWELL`` 0, one burst has the envelope at 0 for five samples, at
+       60,000 (I = 15,000) for one, at 0 for 100 and then at 60,000 again.
+       The pulse leaves ``fb`` at -17,955. At envelope 0 every ``c[k]``
+       equals ``fb``, so step 2 becomes
+       ``fb(n) = 1.25 fb(n-1) + 0.5 fb(n-2) - 0.75 fb(n-3)``, with roots 1,
+       1 and -0.75, and ``fb`` runs to -65,536 and stays there through the
+       pause. The samples after it deliver 0, 9,464, 42,723 and 82,009 for
+       60,000. A full-scale envelope does the same with a positive ``fb``.
+       Noise with a 100-sample pause every 2,000 samples gives -46.5 dB in
+       band at a dwell of 0 and -45.5 dB at 2, against -58.7 and -58.0 dB
+       without pauses. The double pole at 1/2 does not bound a held level
+       either, since there too only the saturation of ``c`` does.
+     - high
+     - In step 6 take ``x = env_k + fb``, ``xc = sat(x, 0, 2^17 - 1)`` and
+       ``t[k] = xc + ((x - xc) >>> 1) - B(new_level)``, so that half of what
+       lies beyond the envelope range is counted. ``r[k]`` and the lanes do
+       not change, and at the range ends the roots shrink to magnitudes of
+       0.85 and 0.52. On the model so changed, ``make shaping`` passes all
+       48 checks, within 0.9 dB at dwells 0 to 2 and 0.5 to 6.4 dB better
+       at 3 and 4, and the paused noise gives -56.9 and -53.4 dB. Counting
+       nothing beyond the range also cures the pause but loses 2.4 dB at a
+       dwell of 2 with one invalid sample in 500. The specification is to
+       say that the saturation of ``c`` alone bounds the loop under a held
+       level.
+     - the model self-test with the pulse above, requiring ``|fb|`` below
+       ``2^14`` within 30 samples; a shaping case with the pauses, held to
+       -50 dB at dwells 0 to 2
+   * - U2
+     - The specification forms the input register's sum from the state that
+       the loop cycle leaves, whose ``fb1`` and ``q1`` come from the loop's
+       own adder. The RTL instead keeps that sum as a nine-operand
+       accumulator, and in the cycle after the loop sums the slot 0 to 2
+       errors and multiplies them by 5 for the sample after next. Both are
+       one-cycle recurrences that the specification does not name. Through
+       the same flow to detailed placement, with the planned latencies, the
+       level unit's worst slack falls from 135.6 ps to 6.9 ps (``level_now``
+       to the slot error sum), the decision loop's from 135.6 to 31.7 ps,
+       and the block's from +2.4 to -18.5 ps in lane 2. The unit grew from
+       837 to 2,618 cells.
+     - medium
+     - Form ``5 * s`` in one carry-save tree from the three slot errors, the
+       same shifted by two and the constant for the slots above the span,
+       with a single carry-propagate adder, instead of adding the sum and
+       then ``4 s + s``. The specification is to describe the partial sum as
+       an accumulator of the state before the loop cycle and to list its
+       three one-cycle recurrences.
+     - timing of the level unit's registers at detailed placement, added to
+       the placed timing report; the sign-off's setup check after routing
+   * - U3
+     - The floorplan document gives the level region 30.73 to 39.20 um with
+       420.4 um2 of cells and the lanes the east 78.9% of the core. From the
+       changed RTL the floorplan makes it 29.43 to 42.28 um with 658.8 um2
+       and the lanes 77.1%. Synthesis gives 47,913 cells against the frozen
+       46,097, and the legal placement's utilization rises from 55.8% to
+       57.0%.
+     - low
+     - Take the document's figures again from the floorplan report of the
+       changed RTL, and give the change's cell count beside the figures of
+       the RTL freeze. The frozen die still holds, since 57.0% lies within
+       the floorplan check's 54 to 60%.
+     - the floorplan check in CI and the floorplan report
