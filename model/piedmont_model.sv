@@ -329,15 +329,20 @@ package piedmont_model_pkg;
         slot_sum = 0;
         e = 0;
         for (int k = 0; k < 4; k++) begin
+          longint x;
+          longint bounded;
           longint t;
           longint r;
           longint c;
 
-          t = envelope_previous + (((envelope - envelope_previous) * (longint'(k) + 1)) >>> 2) + fb - level * 16384;
+          // count half of what lies beyond the envelope range
+          x = envelope_previous + (((envelope - envelope_previous) * (longint'(k) + 1)) >>> 2) + fb;
+          bounded = sat(x, 0, 131072);
+          t = bounded + ((x - bounded) >>> 1) - level * 16384;
           r = sat(t, 0, 16383);
           c = sat(t - r, -65536, 65535);
-          burst_error += fb - (t - r);
-          burst_clipped += (t - r) - c;
+          burst_error += fb - (x - level * 16384 - r);
+          burst_clipped += (x - level * 16384 - r) - c;
           if (c != t - r)
             sample_saturated = 1;
           if (k == 3)
@@ -523,12 +528,13 @@ package piedmont_model_pkg;
     // delivered (level base plus residual) minus the slot's envelope. The loop's
     // recursion telescopes it to
     // 3 e2 - e1 - s1 - s2 + 4 s3 - 12 fb1 + 4 fb2 - q1 - clipped_sum(),
-    // so it stays bounded while nothing is clipped.
+    // so it stays bounded while nothing is discarded.
     function longint error_sum();
       return burst_error;
     endfunction
 
-    // Sum over the burst of the error that the loop's saturation discarded
+    // Sum over the burst of the error that the loop did not count: the half
+    // beyond the envelope range and what its saturation discarded
     function longint clipped_sum();
       return burst_clipped;
     endfunction

@@ -461,6 +461,38 @@ module model_selftest;
     finish_test("burst restart");
   endtask
 
+  // A lone pulse or dip at DWELL 0 leaves an error beyond the envelope range,
+  // and the held envelope at the range end must let it die out
+  task automatic test_range_pulse(logic [15:0] held, logic [15:0] pulse, string name);
+    int worst_fb;
+    int delivered;
+
+    start_stream(3, 0);
+    load_smooth_lut();
+    worst_fb = 0;
+    for (int sample = 0; sample < 110; sample++) begin
+      drive(sample == 5 || sample >= 106 ? pulse : held, 16'd0, 1, 1);
+      if (sample >= 36 && sample < 106) begin
+        if (model.last_fb() > worst_fb)
+          worst_fb = model.last_fb();
+        if (-model.last_fb() > worst_fb)
+          worst_fb = -model.last_fb();
+      end
+    end
+
+    // the last pulse sample is delivered like the first
+    delivered = 0;
+    for (int k = 0; k < 4; k++)
+      delivered += model.last_level() * 16384 + model.last_residual(k);
+    $display("  largest |fb| from 31 to 100 samples after the pulse %0d, last pulse sample delivers %0d for %0d",
+             worst_fb, delivered / 4, model.last_envelope());
+    if (worst_fb >= 16384)
+      complain($sformatf("|fb| reaches %0d more than 30 samples after the pulse", worst_fb));
+    for (int cycle = 0; cycle < 64; cycle++)
+      drive(16'd0, 16'd0, 0, 0);
+    finish_test(name);
+  endtask
+
   initial begin
     passed = 0;
     failed = 0;
@@ -474,6 +506,8 @@ module model_selftest;
     test_constant_carrier(32'h5dc0_0000, 20000, 30000);
     test_constant_carrier(32'h2000_3039, 2000, 5000);
     test_burst_restart();
+    test_range_pulse(16'd0, 16'd15000, "range pulse from envelope 0");
+    test_range_pulse(16'd32767, 16'd17767, "range dip from full scale");
     for (int depth = 2; depth <= 5; depth++) begin
       test_random_stream(depth * 11, depth, 0);
       test_random_stream(depth * 13, depth, 1);
