@@ -3,7 +3,7 @@
 SHAPING_BUILD := build/shaping
 SHAPING_PATCH ?=
 
-.PHONY: shaping shaping-broken shaping-variant
+.PHONY: shaping shaping-broken shaping-range shaping-variant
 
 # In-band error, saturation and feedback range of the level loop on the reference model
 shaping:
@@ -24,6 +24,15 @@ shaping-broken:
 	  test $$status -eq 1 && grep -Eq "^[0-9]+ passed, [1-9][0-9]* failed$$" $(SHAPING_BUILD)/broken/run.log \
 	  || { echo "shaping: the loop without feedback ended with exit $$status, not with failed bounds"; exit 1; }
 	@echo "shaping: the loop without feedback fails its bounds"
+
+# The loop that counts all of the error beyond the envelope range must fail the paused noise
+shaping-range:
+	$(call shaping_copy,tests/shaping/whole_range.patch,$(SHAPING_BUILD)/range)
+	@python3 tests/shaping/shaping.py --model $(SHAPING_BUILD)/range/piedmont_model.sv --build $(SHAPING_BUILD)/range \
+	  | tee $(SHAPING_BUILD)/range/run.log; status=$${PIPESTATUS[0]}; \
+	  test $$status -eq 1 && grep -Eq "^FAIL noise_pauses dwell [012]: in-band" $(SHAPING_BUILD)/range/run.log \
+	  || { echo "shaping: the loop that counts the whole range ended with exit $$status, not with a failed noise_pauses bound"; exit 1; }
+	@echo "shaping: the loop that counts the whole range fails the paused noise"
 
 # The analysis on a copy of the model with SHAPING_PATCH applied, for figures only
 shaping-variant:

@@ -16,7 +16,9 @@ FULL_SCALE = 32767
 SAMPLES = 40000
 SEGMENT = 4096
 DWELLS = (0, 1, 2, 3, 4, 8)
-CASES = ("workload", "noise", "sine32")
+CASES = ("workload", "noise", "noise_pauses", "sine32")
+PAUSE_PERIOD = 2000
+PAUSE_LENGTH = 100
 
 # Acceptance per dwell: the in-band error bound in dB relative to the signal,
 # and the saturated samples allowed in the workload and in the two stress
@@ -29,6 +31,10 @@ BOUNDS = {
     4: (-32.0, 400, 400),
 }
 FB_LIMIT = 2 ** 18
+
+# Each pause edge is a full-scale step outside the channel, which the slot
+# interpolation cannot follow, so one saturated sample is allowed per edge
+PAUSE_EDGES = 2 * (SAMPLES // PAUSE_PERIOD)
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
@@ -71,6 +77,14 @@ def noise_signal(count):
     return to_int16(band.real), to_int16(band.imag)
 
 
+def noise_pauses_signal(count):
+    # The noise case with the envelope held at 0 for a stretch of every period
+    i, q = noise_signal(count)
+    paused = (np.arange(count) % PAUSE_PERIOD) >= PAUSE_PERIOD // 2
+    paused &= (np.arange(count) % PAUSE_PERIOD) < PAUSE_PERIOD // 2 + PAUSE_LENGTH
+    return np.where(paused, 0, i), np.where(paused, 0, q)
+
+
 def sine32_signal(count):
     # Envelope from 0 to full scale and back every 32 samples, on the I axis
     n = np.arange(count)
@@ -78,7 +92,8 @@ def sine32_signal(count):
     return to_int16(magnitude), np.zeros(count, dtype=np.int64)
 
 
-SIGNALS = {"workload": workload_signal, "noise": noise_signal, "sine32": sine32_signal}
+SIGNALS = {"workload": workload_signal, "noise": noise_signal, "noise_pauses": noise_pauses_signal,
+           "sine32": sine32_signal}
 
 
 # Figures
@@ -157,6 +172,8 @@ def judge(results):
         if dwell in BOUNDS:
             bound, workload_saturation, stress_saturation = BOUNDS[dwell]
             allowed = workload_saturation if case == "workload" else stress_saturation
+            if case == "noise_pauses":
+                allowed = max(allowed, PAUSE_EDGES)
             checks.append((figure["in_band_db"] <= bound,
                            f"in-band error {figure['in_band_db']:.1f} dB, bound {bound:.1f} dB"))
             checks.append((figure["saturated"] <= allowed, f"{figure['saturated']} saturated samples, {allowed} allowed"))
@@ -205,11 +222,11 @@ def main():
         return 2
 
     # Table
-    report = [f"{'case':10s} {'dwell':>5s} {'in-band dB':>10s} {'total dB':>9s} {'saturated':>9s} {'peak |fb|':>9s}"]
+    report = [f"{'case':12s} {'dwell':>5s} {'in-band dB':>10s} {'total dB':>9s} {'saturated':>9s} {'peak |fb|':>9s}"]
     for case in CASES:
         for dwell in DWELLS:
             figure = results[(case, dwell)]
-            report.append(f"{case:10s} {dwell:5d} {figure['in_band_db']:10.1f} {figure['total_db']:9.1f} "
+            report.append(f"{case:12s} {dwell:5d} {figure['in_band_db']:10.1f} {figure['total_db']:9.1f} "
                           f"{figure['saturated']:9d} {figure['peak_fb']:9d}")
     print("\n".join(report))
     (folder / "results.txt").write_text("\n".join(report) + "\n")
