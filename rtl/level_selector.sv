@@ -66,35 +66,46 @@ module level_selector (
     // the held level's base and the saturation points, by the feedback and by
     // the slot values, so that the decision only drives the final selects.
     localparam logic signed [24:0] SPAN_16 = 25'sd262128;
-    localparam logic signed [24:0] TOP_16 = 25'sd2097136;
+    localparam logic signed [24:0] TOP_32 = 25'sd2097120;
+    localparam logic signed [24:0] HIGH_32 = 25'sd1572896;
 
     logic signed [24:0] newest_16;
     logic signed [24:0] slot_16;
     logic signed [24:0] save_sum;
     logic signed [24:0] save_carry;
     logic signed [24:0] held_base_16;
+    logic signed [24:0] held_base_32;
     logic signed [24:0] sum_16;
     logic signed [24:0] held_offset_16;
     logic signed [24:0] held_excess_16;
-    logic signed [24:0] top_excess_16;
+    logic signed [24:0] top_excess_32;
+    logic signed [24:0] held_low_32;
+    logic signed [24:0] held_high_32;
     logic signed [19:0] sum;
     logic signed [19:0] held_offset;
     logic signed [19:0] held_excess;
     logic signed [19:0] top_excess;
+    logic signed [19:0] held_low;
+    logic signed [19:0] held_high;
 
     assign newest_16 = 25'(error_1) <<< 2;
     assign slot_16 = 25'(slot_term);
     assign save_sum = partial ^ slot_16 ^ newest_16;
     assign save_carry = ((partial & slot_16) | (partial & newest_16) | (slot_16 & newest_16)) <<< 1;
     assign held_base_16 = {4'b0000, level_now, 18'd0};
+    assign held_base_32 = {3'b000, level_now, 19'd0};
     assign sum_16 = save_sum + save_carry;
     assign held_offset_16 = save_sum + save_carry - held_base_16;
     assign held_excess_16 = save_sum + save_carry - held_base_16 - SPAN_16;
-    assign top_excess_16 = save_sum + save_carry - TOP_16;
+    assign top_excess_32 = save_sum + save_carry - TOP_32;
+    assign held_low_32 = save_sum + save_carry - held_base_32;
+    assign held_high_32 = save_sum + save_carry + HIGH_32 - held_base_32;
     assign sum = 20'(sum_16 >>> 4);
     assign held_offset = 20'(held_offset_16 >>> 4);
     assign held_excess = 20'(held_excess_16 >>> 4);
-    assign top_excess = 20'(top_excess_16 >>> 4);
+    assign top_excess = 20'(top_excess_32 >>> 5);
+    assign held_low = 20'(held_low_32 >>> 5);
+    assign held_high = 20'(held_high_32 >>> 5);
 
     // Pick the candidate level
     logic [2:0] candidate;
@@ -117,15 +128,25 @@ module level_selector (
     assign change = (candidate != level_now) && dwell_done;
 
     // Saturate the undelivered part of slot 3 for either outcome
+    // Only half of what lies beyond the envelope range is counted, so every
+    // sum from v below 0 or from 2^17 up is taken in 32nds and shifted by 5.
+    // At exactly 2^17 both forms agree.
     localparam logic signed [16:0] ERROR_MIN = 17'h10000;
     localparam logic signed [16:0] ERROR_MAX = 17'h0ffff;
 
     logic signed [16:0] error_held;
     logic signed [16:0] error_moved;
+    logic signed [19:0] sum_half;
+
+    assign sum_half = 20'(sum_16 >>> 5);
 
     always_comb begin
-        if (held_offset[19]) begin
+        if (sum[19]) begin
+            error_held = (held_low < -20'sd65536) ? ERROR_MIN : 17'(held_low);
+        end else if (held_offset[19]) begin
             error_held = (held_offset < -20'sd65536) ? ERROR_MIN : 17'(held_offset);
+        end else if (sum[18:17] != 2'b00) begin
+            error_held = (held_high > 20'sd65535) ? ERROR_MAX : 17'(held_high);
         end else if (held_offset[19:14] != 6'd0) begin
             error_held = (held_excess > 20'sd65535) ? ERROR_MAX : 17'(held_excess);
         end else begin
@@ -135,7 +156,7 @@ module level_selector (
 
     always_comb begin
         if (sum[19]) begin
-            error_moved = (sum < -20'sd65536) ? ERROR_MIN : 17'(sum);
+            error_moved = (sum_half < -20'sd65536) ? ERROR_MIN : 17'(sum_half);
         end else if (sum[18:17] != 2'b00) begin
             error_moved = (top_excess > 20'sd65535) ? ERROR_MAX : 17'(top_excess);
         end else begin
@@ -192,10 +213,12 @@ module level_selector (
     end
 
     // Saturate the undelivered part of the last sample's slots 0 to 2
-    // level_now still holds that sample's level in this cycle. Only the top
-    // six bits meet the level, so the compares use them alone. A slot above
-    // the span gives its offset and a flag, and the 16383 that the residual
+    // level_now still holds that sample's level in this cycle. A slot value
+    // beyond the envelope range is first halved towards it. Only the top six
+    // bits meet the level, so the compares use them alone. A slot above the
+    // span gives its offset and a flag, and the 16383 that the residual
     // delivers is taken off once for all flagged slots.
+    logic signed [19:0] slot_value [0:2];
     logic signed [6:0]  slot_top [0:2];
     logic [13:0]        slot_low [0:2];
     logic signed [17:0] slot_raw [0:2];
@@ -206,8 +229,20 @@ module level_selector (
 
     always_comb begin
         for (int k = 0; k < 3; k++) begin
-            slot_top[k] = 7'(signed'(slot_loop[k][19:14])) - signed'({4'b0000, level_now});
-            slot_low[k] = slot_loop[k][13:0];
+            if (slot_loop[k][19]) begin
+                slot_value[k] = slot_loop[k] >>> 1;
+            end else if (slot_loop[k][18:17] != 2'b00) begin
+                slot_value[k] = (slot_loop[k] >>> 1) + 20'sd65536;
+            end else begin
+                slot_value[k] = slot_loop[k];
+            end
+        end
+    end
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            slot_top[k] = 7'(signed'(slot_value[k][19:14])) - signed'({4'b0000, level_now});
+            slot_low[k] = slot_value[k][13:0];
             slot_above[k] = slot_top[k] > 7'sd0;
             if (slot_top[k] < -7'sd4) begin
                 slot_raw[k] = -18'sd65536;
@@ -223,6 +258,7 @@ module level_selector (
 
     assign above_count = 2'(slot_above[0]) + 2'(slot_above[1]) + 2'(slot_above[2]);
     assign above_sum = 19'(above_count) * 19'sd16383;
+
     assign slot_sum_new = 19'(slot_raw[0]) + 19'(slot_raw[1]) + 19'(slot_raw[2]) - above_sum;
 
     // Advance the partial sum to the next sample
