@@ -259,7 +259,55 @@ module level_selector (
     assign above_count = 2'(slot_above[0]) + 2'(slot_above[1]) + 2'(slot_above[2]);
     assign above_sum = 19'(above_count) * 19'sd16383;
 
-    assign slot_sum_new = 19'(slot_raw[0]) + 19'(slot_raw[1]) + 19'(slot_raw[2]) - above_sum;
+    // Compress the three slot errors
+    logic signed [21:0] raw_wide [0:2];
+    logic signed [21:0] raw_sum;
+    logic signed [21:0] raw_carry;
+
+    always_comb begin
+        for (int k = 0; k < 3; k++) begin
+            raw_wide[k] = 22'(slot_raw[k]);
+        end
+    end
+
+    assign raw_sum = raw_wide[0] ^ raw_wide[1] ^ raw_wide[2];
+    assign raw_carry = ((raw_wide[0] & raw_wide[1]) | (raw_wide[0] & raw_wide[2]) | (raw_wide[1] & raw_wide[2])) <<< 1;
+    assign slot_sum_new = 19'(raw_sum + raw_carry - 22'(above_sum));
+
+    // Form 5 s from the compressed sum and carry
+    // The sum, the carry, both shifted by two and the span constant for the
+    // flagged slots pass three more carry-save rows and a single final adder,
+    // because this cycle closes the loop that feeds each sample's slot errors
+    // to the sample after next.
+    logic signed [21:0] above_five;
+    logic signed [21:0] sum_four;
+    logic signed [21:0] carry_four;
+    logic signed [21:0] five_sum_1;
+    logic signed [21:0] five_carry_1;
+    logic signed [21:0] five_sum_2;
+    logic signed [21:0] five_carry_2;
+    logic signed [21:0] five_sum_3;
+    logic signed [21:0] five_carry_3;
+    logic signed [21:0] slot_five;
+
+    always_comb begin
+        case (above_count)
+            2'd0: above_five = 22'sd0;
+            2'd1: above_five = -22'sd81915;
+            2'd2: above_five = -22'sd163830;
+            default: above_five = -22'sd245745;
+        endcase
+    end
+
+    assign sum_four = raw_sum <<< 2;
+    assign carry_four = raw_carry <<< 2;
+    assign five_sum_1 = raw_sum ^ raw_carry ^ sum_four;
+    assign five_carry_1 = ((raw_sum & raw_carry) | (raw_sum & sum_four) | (raw_carry & sum_four)) <<< 1;
+    assign five_sum_2 = five_sum_1 ^ five_carry_1 ^ carry_four;
+    assign five_carry_2 = ((five_sum_1 & five_carry_1) | (five_sum_1 & carry_four) | (five_carry_1 & carry_four)) <<< 1;
+    assign five_sum_3 = five_sum_2 ^ five_carry_2 ^ above_five;
+    assign five_carry_3 = ((five_sum_2 & five_carry_2) | (five_sum_2 & above_five) | (five_carry_2 & above_five)) <<< 1;
+    assign slot_five = five_sum_3 + five_carry_3;
 
     // Advance the partial sum to the next sample
     // After a valid sample the terms of F other than 4 e1 grow by
@@ -297,7 +345,7 @@ module level_selector (
         end else if (!valid_in) begin
             slot_term_next = slot_term;
         end else if (valid_loop) begin
-            slot_term_next = (22'(slot_sum_new) <<< 2) + 22'(slot_sum_new);
+            slot_term_next = slot_five;
         end else begin
             slot_term_next = 22'sd0;
         end
