@@ -166,22 +166,29 @@ For every sample, valid or not, in one cycle:
    holds for every change of ``dtc_level``, the return to level 0 after a
    burst included. ``count`` is kept across bursts.
 6. If the sample is valid, for each slot ``k = 0 .. 3``:
-   ``t[k] = env_k + fb - B(new_level)``, ``r[k] = sat(t[k], 0, 2^14 - 1)``
-   and ``c[k] = sat(t[k] - r[k], -2^16, 2^16 - 1)``, where ``env_k`` is the
+   ``x[k] = env_k + fb``, ``xb[k] = sat(x[k], 0, 2^17)``,
+   ``t[k] = xb[k] + ((x[k] - xb[k]) >>> 1) - B(new_level)``,
+   ``r[k] = sat(t[k], 0, 2^14 - 1)`` and
+   ``c[k] = sat(t[k] - r[k], -2^16, 2^16 - 1)``, where ``env_k`` is the
    slot's interpolated envelope (Slot lanes, step 1). ``env_3`` is ``env``,
-   so ``t[3] = v - B(new_level)``. Then ``e2 = e1``, ``e1 = c[3]``,
+   so ``x[3] = v``. ``r[k]`` equals ``sat(x[k] - B(new_level), 0, 2^14 - 1)``.
+   Then ``e2 = e1``, ``e1 = c[3]``,
    ``s3 = s2``, ``s2 = s1``, ``s1 = c[0] + c[1] + c[2]``, ``fb2 = fb1``,
    ``fb1 = fb`` and ``q1 = F mod 16``. If the sample is not valid, the state
    keeps its values, or becomes 0 on a ``first`` sample.
 
 ``r[k]`` is the residual that lane ``k`` delivers (Slot lanes, step 2), and
 ``c[k]`` the part of ``env_k + fb`` that no pulse at ``new_level`` can
-deliver. It is non-zero when the dwell holds a level that the envelope has
+deliver, of which only half is counted where it lies beyond the envelope
+range. It is non-zero when the dwell holds a level that the envelope has
 left, when the level changes and slots 0 to 2, which lie between the previous
 envelope and this one, fall outside the new level's span, and at the ends of
-the envelope range.
+the envelope range. The upper bound of ``xb`` is ``2^17``, one above the
+range, so that the halved value above it is ``(x >>> 1) + 2^16``, which
+needs no carry below bit 16. Both forms give the same ``t`` at ``2^17``.
 
-Slot ``k`` delivers ``B(new_level) + r[k] = env_k + fb - c[k]``, so the mean
+Within the envelope range slot ``k`` delivers
+``B(new_level) + r[k] = env_k + fb - c[k]``, so the mean
 over the four slots misses the mean of ``env_k`` by
 ``fb - (c[0] + c[1] + c[2] + c[3]) / 4``. With ``u = c[3] / 4`` and
 ``w = (c[0] + c[1] + c[2]) / 4``, and with ``z^-1`` a delay of one valid
@@ -200,37 +207,97 @@ next cycle and first fed back to the sample after next. ``Nb`` is the
 transfer function that keeps the double zero with that extra delay, and it
 has a third zero at ``z = -1``. The double pole at 1/2 holds the gain of
 ``Na`` to at most 16/9 (at ``z = -1``) and that of ``Nb`` to 2.38 (near
-246 MHz), which keeps the loop bounded while the dwell holds a level.
-Feeding back ``q1`` turns the rounding of ``fb`` into first-order shaped
-noise, so the sum of the error over a burst stays bounded.
+246 MHz). Feeding back ``q1`` turns the rounding of ``fb`` into first-order
+shaped noise, so the sum of the error over a burst stays bounded.
 
-The taps of the two filters sum in magnitude to 1.5 and 2.0, ``|u|`` is at
-most ``2^14``, ``|w|`` at most ``3 * 2^14``, and the fed-back remainder adds
-less than 2, so ``|fb|`` is at most 122,882 and ``v`` fits 20 bits.
+The double pole does not bound the loop where ``c`` follows ``fb`` one for
+one: under a held level that the envelope has left, and at the ends of the
+envelope range. There every ``c[k]`` moves with ``fb``, and at envelope 0
+every ``c[k]`` equals ``fb``, so step 2 becomes
+``fb(n) = 1.25 fb(n-1) + 0.5 fb(n-2) - 0.75 fb(n-3)``, whose roots are 1, 1
+and -0.75. In these cases the saturation of ``c``, not the double pole,
+bounds the loop. Under a
+held level this lasts at most the dwell. At the range ends it can last as
+long as the envelope stays there, for example through a pause at envelope 0
+after a pulse, and the next samples are then delivered far from their
+envelope. Counting half of what lies beyond the range makes every ``c[k]``
+equal to ``fb / 2`` there, and the recurrence becomes
+``fb(n) = 1.125 fb(n-1) + 0.125 fb(n-2) - 0.375 fb(n-3)``, with roots of
+magnitude 0.85 (a complex pair) and 0.52. An error left at a range end then
+dies out in about 20 samples.
+
+The taps of the two filters sum in magnitude to 1.5 and 2.0. Because ``c``
+saturates at ``2^16``, ``|u|`` is at most ``2^14`` and ``|w|`` at most
+``3 * 2^14``, and the fed-back remainder adds less than 2, so ``|fb|`` is at
+most 122,882 and ``v`` fits 20 bits.
 
 The analysis of the level loop (Level loop shaping analysis,
 ``tests/shaping``) measures the in-band error of the delivered envelope and
 the saturation of ``c`` at dwells 0 to 4 and 8, and gives the acceptance
 bounds. On the bench's workload signal the in-band error is -61.2 dB at the
-reset dwell of 2 and -44.0 dB at a dwell of 3, without saturation
-(``make shaping``). Note that
-a dwell of 3 or more on a full-scale, 100 MHz noise-like envelope still
-saturates ``c`` in a few samples in ten thousand (161 of 40,000 at a dwell
-of 4), and that a dwell of 8 cannot follow such an envelope at all. These are
-open limits of the level loop.
+reset dwell of 2 and -44.5 dB at a dwell of 3, without saturation
+(``make shaping``). Note that a dwell of 4 on a full-scale, 100 MHz
+noise-like envelope still saturates ``c`` in a few samples in ten thousand
+(17 of 40,000), and that a dwell of 8 cannot follow such an envelope at all.
+These are open limits of the level loop.
 
 The selector passes on, for every sample: ``new_level``, ``fb``, the valid
 flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.
 ``env_prev`` is the envelope of the previous sample if that sample was valid,
 else ``env_cur``. The unit has three stages: an input register, the one-cycle
-loop, and an output register. The input register also takes ``16 * env``
-(0 for an invalid sample) plus every term of ``F`` but ``4 * e1``, formed in
-the cycle before from the state that the loop cycle leaves. Only when ``s2``
-is the slot sum of the sample just before is ``5 * s2`` kept apart, because
-that sum is taken late in the same cycle. The loop cycle passes these two
-registers and ``4 * e1`` through one carry-save row, adds, compares the top
-bits and selects. It also forms the values of slots 0 to 2 beside ``v``, and
-their errors are taken from those registered values in the next cycle.
+loop, and an output register.
+
+Beside the sample, the input register holds two sums. ``partial`` is an
+accumulator of ``16 * env`` (0 for an invalid sample) and every term of
+``F`` but ``4 * e1``. Because ``16 * fb + q1 = F``, a valid sample changes
+``F - 4 * e1`` by ``e1 + 5 * s1 - 4 * s2 - 4 * fb1`` of the state before it,
+and the accumulator adds that sum and replaces the envelope term by the next
+sample's. After an invalid sample only the envelope term changes, and a
+``first`` sample on either side clears the state terms. ``slot_term`` holds
+``5 * s2`` when ``s2`` is the slot sum of the sample just before, which is
+taken late in the same cycle, and is 0 otherwise. It joins the accumulator
+one valid sample later. The loop cycle passes ``partial``, ``slot_term`` and
+``4 * e1`` through one carry-save row, adds, compares the top bits and
+selects. It also forms the values of slots 0 to 2 beside ``v`` from the same
+row, and their errors are taken from those registered values in the next
+cycle, halved beyond the envelope range before the level compare.
+
+The unit has three recurrences of one cycle. None can be pipelined, because
+every cycle can bring a valid sample, and each sample needs the result of the
+one before, or for the slot errors of the one before that, in its own loop
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recurrence
+     - Registers
+     - Operands in the cycle
+     - Why it takes one cycle
+   * - decision loop
+     - ``level``, ``count``, ``e1``, ``fb1``
+     - ``partial``, ``slot_term`` and ``4 * e1`` through one carry-save row,
+       the final add, the compare of the top six bits of ``v`` with the
+       level and the dwell, and the select and saturation of ``c[3]`` for
+       either outcome
+     - the decision and ``c[3]`` of a sample enter ``v`` of the next one
+   * - accumulator
+     - ``partial``
+     - ``partial``, ``16 * env`` of the next sample and of this one,
+       ``e1``, ``slot_term``, ``5 * s1`` when ``s1`` is known, ``-4 * s2``
+       and ``-4 * fb1``
+     - the next sample's sum must be in the input register when its loop
+       cycle starts, and it uses ``e1`` and ``fb1`` that the loop cycle left
+       one cycle earlier
+   * - slot error sum
+     - ``slot_term``, ``s1``
+     - the registered values of slots 0 to 2, halved beyond the range, their
+       compare with ``level`` and saturation, and ``5 * s`` from one
+       carry-save tree (the three errors, the same shifted by two and the
+       span constant of the slots above their span) with a single final adder
+     - ``c[0]`` to ``c[2]`` need the level that the loop cycle has just
+       decided, and ``5 * s`` enters the loop cycle of the sample after next,
+       one cycle later
 
 Slot lanes (``slot_lane``)
 --------------------------
@@ -244,8 +311,9 @@ slot 3 lies on the sample itself.
 2. Error feedback and level. ``x = env_k + fb``,
    ``r = sat(x - B(level), 0, 2^14 - 1)``. Adding ``fb`` to every slot
    delivers the correction that the loop counts for the sample. The loop
-   counts what each slot fails to deliver (Level selector, step 6), and
-   slot 3 reproduces the loop's own ``v``.
+   counts what each slot fails to deliver, only half of it beyond the
+   envelope range (Level selector, step 6), and slot 3 reproduces the loop's
+   own ``v``.
 3. Level scaling. ``u = min((r * GAIN[level]) >> 14, 2^14 - 1)``, where
    ``GAIN[L]`` is a 16-bit unsigned register per level (``0x4000`` is 1.0).
 4. LUT address. ``addr = {level, u[13:9]}`` (8 bits), ``frac = u[8:0]``.
