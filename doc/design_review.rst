@@ -8,12 +8,13 @@ test or run that covers it. Findings R1 to R11 come from the first round on
 the architecture. Findings S1 to S6 come from a second reading of the plan,
 and were settled in the specification before the RTL was written. Findings
 T1 to T3 come from a review of the changes made during implementation: the
-envelope scale of 4 |IQ|, the edge rules at gaps and slot ends, the reset
+envelope scale of ``4 * |IQ|``, the edge rules at gaps and slot ends, the reset
 entry, and the clock plan with its bank tap, SLVT tree and scan clock pin.
 That review found the other changes sound. Findings U1 to U3 come from a
 review of the level loop change made after the RTL freeze (second-order
-shaping of the error of all four slots at every dwell), and their fixes are
-proposals that the specification, model and RTL do not yet carry. In that
+shaping of the error of all four slots at every dwell). The specification,
+model and RTL carry the fixes of U1 and U2, and the fix of U3 is still a
+proposal. In that
 change the widths of ``fb``, ``v`` and ``F``, the first sample of a burst and
 the samples after a gap, the rounding remainder, dwells up to 15 with
 full-scale steps, the return to level 0 after a burst, the latency and the
@@ -198,20 +199,22 @@ sound.
        without pauses. The double pole at 1/2 does not bound a held level
        either, since there too only the saturation of ``c`` does.
      - high
-     - In step 6 take ``x = env_k + fb``, ``xc = sat(x, 0, 2^17 - 1)`` and
-       ``t[k] = xc + ((x - xc) >>> 1) - B(new_level)``, so that half of what
-       lies beyond the envelope range is counted. ``r[k]`` and the lanes do
-       not change, and at the range ends the roots shrink to magnitudes of
-       0.85 and 0.52. On the model so changed, ``make shaping`` passes all
-       48 checks, within 0.9 dB at dwells 0 to 2 and 0.5 to 6.4 dB better
-       at 3 and 4, and the paused noise gives -56.9 and -53.4 dB. Counting
-       nothing beyond the range also cures the pause but loses 2.4 dB at a
-       dwell of 2 with one invalid sample in 500. The specification is to
-       say that the saturation of ``c`` alone bounds the loop under a held
-       level.
-     - the model self-test with the pulse above, requiring ``|fb|`` below
-       ``2^14`` within 30 samples; a shaping case with the pauses, held to
-       -50 dB at dwells 0 to 2
+     - Fixed. Step 6 takes ``x = env_k + fb``, ``xb = sat(x, 0, 2^17)`` and
+       ``t[k] = xb + ((x - xb) >>> 1) - B(new_level)``, so that only half
+       of what lies beyond the envelope range is counted. The bound is
+       ``2^17``, one above the range, so that the halved value is a shift.
+       ``r[k]`` and the lanes do not change, and at the range ends the roots
+       shrink to magnitudes of 0.85 and 0.52. The specification states that
+       the saturation of ``c``, not the double pole, bounds the loop where
+       ``c`` moves with ``fb``. ``make shaping`` passes all 64 checks, and
+       the paused noise gives -56.3 dB at dwells 0 and 1 and -50.3 dB at 2,
+       against -46.8 and -44.5 dB on the loop that counts all of it.
+     - model self-test cases ``range pulse from envelope 0`` and
+       ``range dip from full scale``, which require ``|fb|`` below ``2^14``
+       from 30 samples after the pulse; shaping case ``noise_pauses``, held
+       to -50 dB at dwells 0 to 2, which ``make shaping-range`` shows
+       failing without the halving; every bench run, compared with the
+       reference model
    * - U2
      - The specification forms the input register's sum from the state that
        the loop cycle leaves, whose ``fb1`` and ``q1`` come from the loop's
@@ -225,14 +228,19 @@ sound.
        and the block's from +2.4 to -18.5 ps in lane 2. The unit grew from
        837 to 2,618 cells.
      - medium
-     - Form ``5 * s`` in one carry-save tree from the three slot errors, the
-       same shifted by two and the constant for the slots above the span,
-       with a single carry-propagate adder, instead of adding the sum and
-       then ``4 s + s``. The specification is to describe the partial sum as
-       an accumulator of the state before the loop cycle and to list its
-       three one-cycle recurrences.
-     - timing of the level unit's registers at detailed placement, added to
-       the placed timing report; the sign-off's setup check after routing
+     - Fixed. The three slot errors pass one carry-save row, and ``5 * s``
+       is formed from its sum and carry, both shifted by two, and the span
+       constant of the flagged slots in three more rows with a single final
+       adder. The specification describes the input register's sum as an
+       accumulator and lists the unit's three one-cycle recurrences with
+       their operands. At detailed placement the unit's worst slack is now
+       14.5 ps (from 6.9 ps, ``slot_loop`` to ``slot_term``), and the
+       decision loop's 22.8 ps (from 31.7 ps, because of the halving of
+       U1). The block's worst is -52.6 ps, on a lane multiplier path that
+       the change does not touch, against -18.5 ps.
+     - every bench run, compared with the reference model; the timing of
+       the level unit's registers at detailed placement; the sign-off's
+       setup check after routing
    * - U3
      - The floorplan document gives the level region 30.73 to 39.20 um with
        420.4 um2 of cells and the lanes the east 78.9% of the core. From the
