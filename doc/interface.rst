@@ -173,6 +173,16 @@ and a clk_dp register or a LUT commit after its handshake with clk_dp (about
 ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
 capture is pending or its domain is in reset, and none otherwise.
 
+``ahb_hrdata`` is defined in every cycle, inside a data phase or not. While
+the slave is in reset, from the third hclk edge after ``hresetn`` falls to the
+fourth after it rises, it is 0. Every address phase that the slave takes
+(``ahb_hsel`` and ``ahb_hready`` high, ``ahb_htrans`` NONSEQ or SEQ) loads it,
+whatever the direction, size or response: with the ID for an address in the
+``ID`` word, with STATUS for one in the ``STATUS`` word, and with 0 for any
+other. A read of a clk_dp register or a capture entry that ends OKAY puts its
+data on it in the last cycle of its data phase. In every other cycle it keeps
+its value.
+
 A reset that cuts a clk_dp access during its handshake can meet a write that
 clk_dp has already performed, because clk_dp acts on a request two edges
 before the asserted reset reaches its logic. The access then ends with OKAY
