@@ -56,7 +56,9 @@
       "+test=bursts +seed=6",
       "+test=levels +seed=7",
       "+test=sweep +seed=8",
-      "+test=dpd +seed=9"
+      "+test=dpd +seed=9",
+      "+test=reset_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_handshakes +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

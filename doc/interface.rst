@@ -354,6 +354,8 @@ Concurrent requests
        ``LUT_HI`` commit
      - OKAY or ERROR; the register holds its reset value or the new value,
        the LUT word its old or its new value
+   * - ``rst_dp_n`` asserted during the handshake of a clk_dp register read
+     - OKAY with the value that the register held before the reset, or ERROR
    * - A ``CAPTURE_ARM`` write whose set bit names a capture that is pending
        or whose domain is in reset
      - ERROR, and neither capture is armed
