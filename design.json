@@ -58,7 +58,8 @@
       "+test=sweep +seed=8",
       "+test=dpd +seed=9",
       "+test=reset_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_handshakes +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_handshakes +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=scan +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

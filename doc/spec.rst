@@ -530,6 +530,14 @@ the root of each functional clock selects ``scan_clk`` while ``scan_mode`` is
 1. Every clock gate is an ICG cell behind the ``clock_gate`` wrapper, whose
 test enable is ``scan_mode``, so every gate is open in scan mode.
 
+The SRAMs are idle in scan mode: their enables are held low, so the lanes
+neither read nor write a LUT word, and the captures neither write nor read an
+entry. With ``scan_en`` at 0 the rest of the design then works as in
+functional mode, with every register on ``scan_clk``. The frame's level, the
+registers, ``STATUS`` and the sample counts of the captures behave as
+specified, but the edges of the frame rest on the last data that the LUTs
+delivered, and a capture read returns no defined data.
+
 The regional gates of clk_dp and their enables:
 
 .. list-table::
