@@ -40,6 +40,8 @@
     "files": [
       "model/piedmont_model.sv",
       "tb/piedmont_bench_pkg.sv",
+      "tb/piedmont_pins.sv",
+      "tb/piedmont_harness.sv",
       "tb/piedmont_bench.sv",
       "tb/tb_piedmont.sv"
     ],

@@ -13,13 +13,13 @@ from pathlib import Path
 
 IDLE_LIMIT = 0.15
 ANNOTATED_LEAST = 0.95
-SAIF_SCOPE = "power_top/bench_top/dut"
+SAIF_SCOPE = "power_top/bench_top/harness/dut"
 RUNS = {
     "workload": {"plusargs": ["+test=workload", "+seed=1"], "window": ("stream_start_ns", "stream_end_ns")},
     "idle": {"plusargs": ["+test=idle", "+seed=2"], "window": ("idle_start_ns", "idle_end_ns")},
 }
-BENCH_FILES = ["model/piedmont_model.sv", "tb/piedmont_bench_pkg.sv", "tb/piedmont_bench.sv", "tb/tb_piedmont.sv",
-               "tests/power/power_top.sv"]
+BENCH_FILES = ["model/piedmont_model.sv", "tb/piedmont_bench_pkg.sv", "tb/piedmont_pins.sv", "tb/piedmont_harness.sv",
+               "tb/piedmont_bench.sv", "tb/tb_piedmont.sv", "tests/power/power_top.sv"]
 MACRO_MODELS = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv"]
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 

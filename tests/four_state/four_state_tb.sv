@@ -2,43 +2,9 @@
 
 module four_state_tb;
 
-  logic        clk_dp;
-  logic        rst_dp_n;
-  logic [15:0] iq_i;
-  logic [15:0] iq_q;
-  logic        iq_valid;
-  logic        iq_tx_on;
-  logic [2:0]  dtc_level;
-  logic [39:0] dtc_rise_code;
-  logic [3:0]  dtc_rise_valid;
-  logic [39:0] dtc_fall_code;
-  logic [3:0]  dtc_fall_valid;
-  logic        clk_obs;
-  logic        rst_obs_n;
-  logic [15:0] obs_i;
-  logic [15:0] obs_q;
-  logic        obs_valid;
-  logic        hclk;
-  logic        hresetn;
-  logic        ahb_hsel;
-  logic [15:0] ahb_haddr;
-  logic [1:0]  ahb_htrans;
-  logic        ahb_hwrite;
-  logic [2:0]  ahb_hsize;
-  logic [2:0]  ahb_hburst;
-  logic [3:0]  ahb_hprot;
-  logic [31:0] ahb_hwdata;
-  logic        ahb_hready;
-  logic [31:0] ahb_hrdata;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic        scan_clk;
-  logic        scan_mode;
-  logic        scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  piedmont_pins pins ();
 
-  piedmont dut (.*);
+  piedmont_harness harness (.pins);
 
   localparam int RESET_CYCLES = 16;
   localparam logic [31:0] FCW_3G5 = 32'hB64AAAAB;
@@ -55,23 +21,23 @@ module four_state_tb;
 
   // Clocks at their functional periods
   initial begin
-    clk_dp = 1'b0;
-    forever #0.4069 clk_dp = ~clk_dp;
+    pins.clk_dp = 1'b0;
+    forever #0.4069 pins.clk_dp = ~pins.clk_dp;
   end
 
   initial begin
-    clk_obs = 1'b0;
+    pins.clk_obs = 1'b0;
     #0.3;
-    forever #1.01725 clk_obs = ~clk_obs;
+    forever #1.01725 pins.clk_obs = ~pins.clk_obs;
   end
 
   initial begin
-    hclk = 1'b0;
+    pins.hclk = 1'b0;
     #0.7;
-    forever #1.25 hclk = ~hclk;
+    forever #1.25 pins.hclk = ~pins.hclk;
   end
 
-  assign ahb_hready = ahb_hreadyout;
+  assign pins.ahb_hready = pins.ahb_hreadyout;
 
   // Count every failure and print the first twenty
   int printed;
@@ -90,24 +56,24 @@ module four_state_tb;
     printed++;
   endtask
 
-  always @(posedge clk_dp) begin
+  always @(posedge pins.clk_dp) begin
     if (checking) begin
       dp_samples++;
-      if ($isunknown(dtc_level)) note_unknown("dtc_level", 64'(dtc_level));
-      if ($isunknown(dtc_rise_valid)) note_unknown("dtc_rise_valid", 64'(dtc_rise_valid));
-      if ($isunknown(dtc_fall_valid)) note_unknown("dtc_fall_valid", 64'(dtc_fall_valid));
-      if ($isunknown(dtc_rise_code)) note_unknown("dtc_rise_code", 64'(dtc_rise_code));
-      if ($isunknown(dtc_fall_code)) note_unknown("dtc_fall_code", 64'(dtc_fall_code));
-      if ($isunknown(scan_out)) note_unknown("scan_out", 64'(scan_out));
-      if ((dtc_rise_valid | dtc_fall_valid) != 4'b0000) edge_frames++;
+      if ($isunknown(pins.dtc_level)) note_unknown("dtc_level", 64'(pins.dtc_level));
+      if ($isunknown(pins.dtc_rise_valid)) note_unknown("dtc_rise_valid", 64'(pins.dtc_rise_valid));
+      if ($isunknown(pins.dtc_fall_valid)) note_unknown("dtc_fall_valid", 64'(pins.dtc_fall_valid));
+      if ($isunknown(pins.dtc_rise_code)) note_unknown("dtc_rise_code", 64'(pins.dtc_rise_code));
+      if ($isunknown(pins.dtc_fall_code)) note_unknown("dtc_fall_code", 64'(pins.dtc_fall_code));
+      if ($isunknown(pins.scan_out)) note_unknown("scan_out", 64'(pins.scan_out));
+      if ((pins.dtc_rise_valid | pins.dtc_fall_valid) != 4'b0000) edge_frames++;
     end
   end
 
-  always @(posedge hclk) begin
+  always @(posedge pins.hclk) begin
     if (checking) begin
       bus_samples++;
-      if ($isunknown(ahb_hreadyout)) note_unknown("ahb_hreadyout", 64'(ahb_hreadyout));
-      if ($isunknown(ahb_hresp)) note_unknown("ahb_hresp", 64'(ahb_hresp));
+      if ($isunknown(pins.ahb_hreadyout)) note_unknown("ahb_hreadyout", 64'(pins.ahb_hreadyout));
+      if ($isunknown(pins.ahb_hresp)) note_unknown("ahb_hresp", 64'(pins.ahb_hresp));
     end
   end
 
@@ -116,24 +82,24 @@ module four_state_tb;
                           output logic [31:0] read_data, output logic response);
     int waits;
 
-    @(negedge hclk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = 2'b10;
-    ahb_haddr = address;
-    ahb_hwrite = write;
-    @(negedge hclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = write ? write_data : 32'h0;
+    @(negedge pins.hclk);
+    pins.ahb_hsel = 1'b1;
+    pins.ahb_htrans = 2'b10;
+    pins.ahb_haddr = address;
+    pins.ahb_hwrite = write;
+    @(negedge pins.hclk);
+    pins.ahb_hsel = 1'b0;
+    pins.ahb_htrans = 2'b00;
+    pins.ahb_hwdata = write ? write_data : 32'h0;
     waits = 0;
-    while (ahb_hreadyout !== 1'b1 && waits < 100) begin
-      @(negedge hclk);
+    while (pins.ahb_hreadyout !== 1'b1 && waits < 100) begin
+      @(negedge pins.hclk);
       waits++;
     end
     if (waits >= 100)
       note_error($sformatf("transfer to %h never ended", address));
-    read_data = ahb_hrdata;
-    response = ahb_hresp;
+    read_data = pins.ahb_hrdata;
+    response = pins.ahb_hresp;
     if (!write && response === 1'b0) begin
       reads++;
       if ($isunknown(read_data))
@@ -165,48 +131,31 @@ module four_state_tb;
     errors = 0;
 
     // Hold every input known and every reset asserted from time zero
-    rst_dp_n = 1'b0;
-    rst_obs_n = 1'b0;
-    hresetn = 1'b0;
-    iq_i = '0;
-    iq_q = '0;
-    iq_valid = 1'b0;
-    iq_tx_on = 1'b0;
-    obs_i = '0;
-    obs_q = '0;
-    obs_valid = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    ahb_hburst = '0;
-    ahb_hprot = 4'b0011;
-    ahb_hwdata = '0;
-    scan_clk = 1'b0;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    pins.rst_dp_n = 1'b0;
+    pins.rst_obs_n = 1'b0;
+    pins.hresetn = 1'b0;
+    pins.scan_clk = 1'b0;
+    pins.idle_inputs();
 
     // Release each reset after its minimum length in its own clock
     $display("four-state: resets asserted from an unknown state");
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge clk_dp);
-        rst_dp_n = 1'b1;
+        repeat (RESET_CYCLES) @(posedge pins.clk_dp);
+        pins.rst_dp_n = 1'b1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge clk_obs);
-        rst_obs_n = 1'b1;
+        repeat (RESET_CYCLES) @(posedge pins.clk_obs);
+        pins.rst_obs_n = 1'b1;
       end
       begin
-        repeat (RESET_CYCLES) @(posedge hclk);
-        hresetn = 1'b1;
+        repeat (RESET_CYCLES) @(posedge pins.hclk);
+        pins.hresetn = 1'b1;
       end
     join
 
     // Judge the outputs from the end of the release window on
-    repeat (4) @(posedge hclk);
+    repeat (4) @(posedge pins.hclk);
     #0.1;
     checking = 1'b1;
     $display("four-state: resets released, checking the control outputs");
@@ -232,24 +181,24 @@ module four_state_tb;
 
     // Run a burst with the transmitter on but no valid sample, then valid samples
     $display("four-state: transmitting");
-    @(negedge clk_dp);
-    iq_tx_on = 1'b1;
-    repeat (40) @(negedge clk_dp);
+    @(negedge pins.clk_dp);
+    pins.iq_tx_on = 1'b1;
+    repeat (40) @(negedge pins.clk_dp);
     for (int sample = 0; sample < 200; sample++) begin
-      @(negedge clk_dp);
-      iq_valid = 1'b1;
-      iq_i = 16'(sample * 173);
-      iq_q = 16'(12000 - sample * 97);
+      @(negedge pins.clk_dp);
+      pins.iq_valid = 1'b1;
+      pins.iq_i = 16'(sample * 173);
+      pins.iq_q = 16'(12000 - sample * 97);
     end
-    @(negedge clk_dp);
-    iq_valid = 1'b0;
-    iq_tx_on = 1'b0;
-    iq_i = '0;
-    iq_q = '0;
+    @(negedge pins.clk_dp);
+    pins.iq_valid = 1'b0;
+    pins.iq_tx_on = 1'b0;
+    pins.iq_i = '0;
+    pins.iq_q = '0;
 
     // Read status while the pipeline drains, then idle
     expect_transfer(16'h0004, 1'b0, 32'h0, 1'b0);
-    repeat (120) @(posedge clk_dp);
+    repeat (120) @(posedge pins.clk_dp);
     expect_transfer(16'h0004, 1'b0, 32'h0, 1'b0);
 
     checking = 1'b0;

@@ -12,7 +12,7 @@ module power_top;
     if (!$value$plusargs("saif=%s", saif_file))
       saif_file = "activity.saif";
     $dumpfile(saif_file);
-    $dumpvars(0, bench_top.dut);
+    $dumpvars(0, bench_top.harness.dut);
     if ($value$plusargs("stop_ns=%f", stop_ns)) begin
       #(stop_ns);
       $display("POWER STOP at %0.1f ns", $realtime);

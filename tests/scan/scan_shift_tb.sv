@@ -6,43 +6,9 @@ module scan_shift_tb;
   localparam int LENGTH_LIMIT = 1024;
   localparam int SHIFT_LIMIT = 2 * LENGTH_LIMIT + 16;
 
-  logic        clk_dp;
-  logic        rst_dp_n;
-  logic [15:0] iq_i;
-  logic [15:0] iq_q;
-  logic        iq_valid;
-  logic        iq_tx_on;
-  logic [2:0]  dtc_level;
-  logic [39:0] dtc_rise_code;
-  logic [3:0]  dtc_rise_valid;
-  logic [39:0] dtc_fall_code;
-  logic [3:0]  dtc_fall_valid;
-  logic        clk_obs;
-  logic        rst_obs_n;
-  logic [15:0] obs_i;
-  logic [15:0] obs_q;
-  logic        obs_valid;
-  logic        hclk;
-  logic        hresetn;
-  logic        ahb_hsel;
-  logic [15:0] ahb_haddr;
-  logic [1:0]  ahb_htrans;
-  logic        ahb_hwrite;
-  logic [2:0]  ahb_hsize;
-  logic [2:0]  ahb_hburst;
-  logic [3:0]  ahb_hprot;
-  logic [31:0] ahb_hwdata;
-  logic        ahb_hready;
-  logic [31:0] ahb_hrdata;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic        scan_clk;
-  logic        scan_mode;
-  logic        scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  piedmont_pins pins ();
 
-  piedmont dut (.*);
+  piedmont_harness harness (.pins);
 
   int expected_length [CHAINS];
   bit inverted [CHAINS];
@@ -92,42 +58,27 @@ module scan_shift_tb;
     end
 
     // Hold the functional clocks and every functional input; resets inactive
-    clk_dp = 1'b0;
-    clk_obs = 1'b0;
-    hclk = 1'b0;
-    rst_dp_n = 1'b1;
-    rst_obs_n = 1'b1;
-    hresetn = 1'b1;
-    iq_i = '0;
-    iq_q = '0;
-    iq_valid = 1'b0;
-    iq_tx_on = 1'b0;
-    obs_i = '0;
-    obs_q = '0;
-    obs_valid = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = '0;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    ahb_hburst = '0;
-    ahb_hprot = '0;
-    ahb_hwdata = '0;
-    ahb_hready = 1'b1;
-    scan_mode = 1'b1;
-    scan_en = 1'b1;
-    scan_in = '0;
+    pins.clk_dp = 1'b0;
+    pins.clk_obs = 1'b0;
+    pins.hclk = 1'b0;
+    pins.rst_dp_n = 1'b1;
+    pins.rst_obs_n = 1'b1;
+    pins.hresetn = 1'b1;
+    pins.idle_inputs();
+    pins.ahb_hready = 1'b1;
+    pins.scan_mode = 1'b1;
+    pins.scan_en = 1'b1;
     $display("scan: shifting %0d cycles through %0d chains from an unknown state", shift_cycles, CHAINS);
 
     // Shift at 100 MHz: drive with the clock low, observe before it falls
-    scan_clk = 1'b0;
+    pins.scan_clk = 1'b0;
     #20.0;
     for (int cycle = 0; cycle < shift_cycles; cycle++) begin
       pattern[cycle] = next_pattern();
-      scan_in = pattern[cycle];
-      #5.0 scan_clk = 1'b1;
-      #4.0 observed[cycle] = scan_out;
-      #1.0 scan_clk = 1'b0;
+      pins.scan_in = pattern[cycle];
+      #5.0 pins.scan_clk = 1'b1;
+      #4.0 observed[cycle] = pins.scan_out;
+      #1.0 pins.scan_clk = 1'b0;
       if (cycle % 256 == 255)
         $display("scan: %0d cycles shifted", cycle + 1);
     end
