@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 CHAIN = 5
-POSITION = 200
 
 netlist_in, chains_report, netlist_out = (Path(argument) for argument in sys.argv[1:4])
 
@@ -19,7 +18,9 @@ for line in chains_report.read_text().splitlines():
         current = int(header[1])
     elif current == CHAIN:
         members.append(line.strip())
-flop = members[POSITION]
+# Cut in the middle, since the stitch sets each chain's length
+position = len(members) // 2
+flop = members[position]
 
 # Tie its scan input low, so the flops before it never reach scan_out
 text = netlist_in.read_text()
@@ -33,4 +34,4 @@ if count != 1:
     sys.exit(f"cut chain: {flop} has {count} scan inputs")
 netlist_out.parent.mkdir(parents=True, exist_ok=True)
 netlist_out.write_text(text[:start] + cut + text[end:])
-print(f"cut chain: chain {CHAIN} cut at flop {POSITION} ({flop}), written to {netlist_out}")
+print(f"cut chain: chain {CHAIN} cut at flop {position} ({flop}), written to {netlist_out}")
