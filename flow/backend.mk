@@ -191,7 +191,10 @@ handoff: $(HANDOFF_VIEWS) $(READ_BACK_RESULTS)
 	@missing=0; for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
 	done; test $$missing -eq 0
-	@ls -l $^ | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+	@cat $(READ_BACK_RESULTS) | sed 's/^/readback: /'
+	@echo "readback: $$(cat $(READ_BACK_RESULTS) | grep -c '^PASS') passed, $$(cat $(READ_BACK_RESULTS) | grep -c '^FAIL') failed"
+	@! grep -q '^FAIL' $(READ_BACK_RESULTS)
 
 # Clock arrivals and scan chains of the final layout for the integration notes. The layout
 # is not a prerequisite, so the report never starts a layout stage.
@@ -218,11 +221,6 @@ report-integration-bad:
 	  test ! -e $(BUILD)/integration_bad/integration_$$section.txt || { echo "integration report wrote $$section of a bad layout"; exit 1; }; \
 	done
 	@echo "integration report: the bad layout failed both sections"
-
-	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
-	@cat $(READ_BACK_RESULTS) | sed 's/^/readback: /'
-	@echo "readback: $$(cat $(READ_BACK_RESULTS) | grep -c '^PASS') passed, $$(cat $(READ_BACK_RESULTS) | grep -c '^FAIL') failed"
-	@! grep -q '^FAIL' $(READ_BACK_RESULTS)
 
 # The read-back against damaged views: every damage must be found
 HANDOFF_DAMAGED := $(BUILD)/handoff_damaged
