@@ -41,17 +41,21 @@ database of the stage before it and writes ``build/piedmont/STAGE.odb`` and
      - ``flow/report_placed.tcl``
      - timing at SS with the planned latencies, density map
 
-The figures below are those of the netlist synthesized from the RTL with
-``DPD_DEPTH`` = 3. The floorplan script computes every size from the netlist
-in hand and writes the outline, regions and taps to
-``build/piedmont/reports/floorplan.txt``, so they move a little with the RTL.
+The figures below are those of run 07 (commit ce3e701), whose netlist was
+synthesized from the RTL with ``DPD_DEPTH`` = 3. The outline is fixed, but the
+floorplan script derives the regions, SRAM positions, pin stretches and taps
+from the netlist in hand and writes them with the outline to
+``build/piedmont/reports/floorplan.txt``, so they move with the RTL.
 
 Outline
 -------
 
-The core is sized so that the standard cells and the SRAMs fill 54% of it.
-Each flop is counted at the area of its scan twin, since the swap comes after
-the floorplan.
+The die is frozen at the size it was given at the RTL freeze and is one of
+the specification's limits, so the floorplan script no longer sizes it from
+the netlist. Utilization follows from the netlist instead. Each flop is
+counted at the area of its scan twin, since the swap comes after the
+floorplan. The figures of run 07 (commit ce3e701), from
+``build/piedmont/logs/floorplan.log``:
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +63,11 @@ the floorplan.
    * - Quantity
      - Value
    * - Standard cells, scan flops counted
-     - 6,982.8 um2
+     - 7,273.9 um2
    * - SRAMs (4 x 16.72 x 42.0, 2 x 8.36 x 33.6)
      - 3,370.8 um2
-   * - Core area needed at 54%
-     - 19,173 um2
+   * - Core area
+     - 18,942.3 um2
    * - Core
      - 175.392 x 108.000 um (400 rows of 0.27 um)
    * - Margin from core to die
@@ -71,20 +75,23 @@ the floorplan.
    * - Die
      - 179.712 x 112.320 um, 1.600 to 1
    * - Utilization of the floorplan
-     - 54.7%
+     - 56.2%
 
-The height is solved from the area and the 1.6:1 outline of the die, rounded
-down to a multiple of eight rows, and the width is then set from the outline
-and rounded to whole sites (0.054 um), so utilization comes out slightly above
-54%. Eight rows are 2.16 um, or 45 pitches of the M4 tracks, so the centre line
-falls on a row boundary and the SRAMs against the north edge have their M4
-pins on the tracks, where the router can reach them.
+At the RTL freeze the height was solved from the area at 54% utilization and
+the 1.6:1 outline of the die, rounded down to a multiple of eight rows, and
+the width was then set from the outline and rounded to whole sites
+(0.054 um). Eight rows are 2.16 um, or 45 pitches of the M4 tracks, so the
+centre line falls on a row boundary and the SRAMs against the north edge have
+their M4 pins on the tracks, where the router can reach them. A later netlist
+must fit this die, and the floorplan check holds its utilization between 54%
+and 60%.
 
 The east part is as wide as the lanes need at the same cell density as the
-west part. The cell density over the core less the SRAM keep-outs is 0.459,
-so the lanes' 5,448.7 um2 of cells need 11,876 um2, and with the four LUT
-keep-outs (3,067 um2) they take the east 78.9% of the core width. The level
-unit is smaller than its first estimate, which moves the split east of 70%.
+west part. The cell density over the core less the SRAM keep-outs is 0.478,
+so the lanes' 5,440.1 um2 of cells need 11,383 um2, and with the four LUT
+keep-outs (3,067 um2) they take the east 76.3% of the core width. The level
+unit grew from 837 to 3,153 cells with the level loop change, which moves the
+split back toward 70%, but it stays east of it.
 
 Regions
 -------
@@ -95,7 +102,8 @@ each unnamed cell the unit of the nearest register that it feeds, and a cell
 that only feeds others (an output buffer, say) the unit of its driver. Cells
 of no unit, such as the clock muxes and reset synchronizers, join the region
 nearest to their port. Regions are sized from their unit's area at the
-common density:
+common density. The regions of run 07 (commit ce3e701), from
+``build/piedmont/reports/floorplan.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -106,32 +114,32 @@ common density:
      - Cells (um2)
    * - front
      - ``u_input``, ``u_cordic``
-     - 2.16-11.61 x 36.84-75.48 and 11.61-30.73 x 6.75-69.66
-     - 706.8
+     - 2.16-11.61 x 36.84-75.48 and 11.61-29.86 x 6.75-69.39
+     - 709.4
    * - level
      - ``u_level``, ``u_phase``, ``u_nco``, ``u_gate``
-     - 30.73-39.20 x 2.16-110.16
-     - 420.4
+     - 29.86-43.74 x 2.16-110.16
+     - 717.2
    * - ahb
      - ``u_ahb``, ``u_dp_regs``
-     - 11.61-30.73 x 69.66-107.19
-     - 328.7
+     - 11.61-29.86 x 69.39-107.19
+     - 329.1
    * - tx_cap
      - ``u_tx_capture``
-     - 11.61-30.73 x 107.19-110.16
+     - 11.61-29.86 x 107.19-110.16
      - 26.2
    * - obs_cap
      - ``u_obs_capture``
-     - 11.61-30.73 x 2.16-6.75
+     - 11.61-29.86 x 2.16-6.75
      - 40.5
    * - lane0, lane1
      - ``g_lane[k].u_lane``, ``g_lane[k].u_edge``
-     - north quadrants, 39.20-108.38 and 108.38-177.55 x 56.16-110.16
-     - 1,389.6 and 1,363.2
+     - north quadrants, 43.74-110.65 and 110.65-177.55 x 56.16-110.16
+     - 1,391.2 and 1,363.0
    * - lane2, lane3
      - as above
      - south quadrants, same columns, 2.16-56.16
-     - 1,357.3 and 1,338.6
+     - 1,352.5 and 1,333.4
 
 Note that the placer closes every region that holds cells to all other cells.
 The regions therefore guide only the first pass of global placement. They are
@@ -143,7 +151,9 @@ SRAMs
 -----
 
 Every SRAM has all its signal pins on its west face on M4. Each is placed in
-orientation FN (``MY``), which turns that face east, toward its logic.
+orientation FN (``MY``), which turns that face east, toward its logic. The
+positions of run 07 (commit ce3e701), from
+``build/piedmont/logs/floorplan.log``:
 
 .. list-table::
    :header-rows: 1
@@ -153,16 +163,16 @@ orientation FN (``MY``), which turns that face east, toward its logic.
      - Lower left (um)
    * - ``g_lane[0].u_lane.u_lut.u_ram``
      - west side of lane 0, against the north core edge
-     - 39.204, 68.160
+     - 43.740, 68.160
    * - ``g_lane[1].u_lane.u_lut.u_ram``
      - west side of lane 1, against the north core edge
-     - 108.378, 68.160
+     - 110.646, 68.160
    * - ``g_lane[2].u_lane.u_lut.u_ram``
      - west side of lane 2, against the south core edge
-     - 39.204, 2.160
+     - 43.740, 2.160
    * - ``g_lane[3].u_lane.u_lut.u_ram``
      - west side of lane 3, against the south core edge
-     - 108.378, 2.160
+     - 110.646, 2.160
    * - ``u_tx_capture.u_ram.u_ram``
      - north-west corner
      - 2.160, 76.560
@@ -185,6 +195,9 @@ line for the trunk and the lanes' crossing wires.
 Pins
 ----
 
+The stretches of run 07 (commit ce3e701), from the pin constraints in
+``build/piedmont/logs/floorplan.log``:
+
 .. list-table::
    :header-rows: 1
 
@@ -196,13 +209,13 @@ Pins
      - 36.84-75.48, between the capture SRAMs
    * - ``obs_*``, ``clk_obs``, ``rst_obs_n``
      - south
-     - 11.61-30.73, under the observation capture
+     - 11.61-29.86, under the observation capture
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - north
-     - 11.61-39.20, over the AHB region
+     - 11.61-43.74, over the AHB region
    * - ``scan_*``
      - north
-     - 39.20-177.55, over the lanes
+     - 43.74-177.55, over the lanes
    * - lane 0 frame bits and ``dtc_level``
      - east
      - upper quarter of the core
@@ -242,8 +255,8 @@ the AHB region and has a tap of its own at the west end of the trunk, because
 as a leaf of the always-on tree its registers would come a gate and a tree
 later than every other leaf. The other always-on leaves (input register,
 gating controller, handshake receivers, reset synchronizers) hang on an
-ungated tap buffer at the west end. The tap positions and latency budgets at
-SS are:
+ungated tap buffer at the west end. The tap positions of run 07
+(commit ce3e701) and the latency budgets at SS are:
 
 .. list-table::
    :header-rows: 1
@@ -255,32 +268,32 @@ SS are:
      - Port to leaf (ps)
    * - lane1
      - ``u_gate.u_gate_lane1``
-     - 151.85, 56.16
+     - 152.98, 56.16
      - 120
      - 260
    * - lane3
      - ``u_gate.u_gate_lane3``
-     - 151.96, 55.89
+     - 152.98, 55.89
      - 120
      - 260
    * - lane0
      - ``u_gate.u_gate_lane0``
-     - 82.67, 56.16
+     - 86.08, 56.16
      - 120
      - 260
    * - lane2
      - ``u_gate.u_gate_lane2``
-     - 82.67, 55.89
+     - 86.08, 55.89
      - 120
      - 260
    * - level
      - ``u_gate.u_gate_level``
-     - 34.99, 55.89
+     - 36.77, 55.89
      - 120
      - 260
    * - front
      - ``u_gate.u_gate_front``
-     - 21.17, 56.16
+     - 20.74, 56.16
      - 120
      - 260
    * - capture
@@ -290,7 +303,7 @@ SS are:
      - 260
    * - bank
      - ``u_dp_regs.u_gate_bank``
-     - tap buffer on the trunk at 24.30, gate at 24.68, 94.77
+     - tap buffer on the trunk at 18.79, gate at 19.17, 99.09
      - 120
      - 260
    * - always-on
@@ -299,11 +312,13 @@ SS are:
      - 120
      - 260
 
-The positions follow the netlist in hand and stand in
-``build/piedmont/reports/floorplan.txt``. The budgets and the limits below are
-kept in ``flow/clock_plan.txt``, which both the clock tree stage and the clock
-check read. A latency is the late arrival of the rising edge at SS, with the
-5% timing derate.
+The gate positions follow the netlist in hand and stand in
+``build/piedmont/reports/floorplan.txt``. The bank's tap buffer is placed by
+the clock tree stage and its gate by placement, so their positions come from
+``build/piedmont/logs/cts.log`` and ``build/piedmont/final.def``. The budgets
+and the limits below are kept in ``flow/clock_plan.txt``, which both the clock
+tree stage and the clock check read. A latency is the late arrival of the
+rising edge at SS, with the 5% timing derate.
 
 A lane's tap lies at the middle of the lane's logic, east of its LUT. The
 front and level taps lie in their regions and the capture tap at the west end
@@ -409,8 +424,8 @@ and on any session that gives no table. ``make check-clocks-selftest`` runs it
 against a plan with the lane1 tap detuned to 60 ps, which must fail on that
 tap, and against a plan with an unreadable limit, which must be refused.
 
-The final layout of run 05 (commit a4b192f) at SS in the functional mode,
-from ``build/piedmont/reports/clocks.txt``:
+The final layout of run 07 (commit ce3e701) at SS in the functional mode,
+from the clock check's table in ``build/piedmont/reports/clocks.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -424,67 +439,67 @@ from ``build/piedmont/reports/clocks.txt``:
      - Leaf range (ps)
    * - lane1
      - 120
-     - 120.3
-     - +0.3
+     - 120.5
+     - +0.5
      - 1,183
-     - 260.1
-     - 257.1 to 261.9
+     - 258.6
+     - 255.8 to 260.8
    * - lane3
      - 120
-     - 120.4
-     - +0.4
+     - 120.5
+     - +0.5
      - 1,151
-     - 264.3
-     - 260.9 to 272.3
+     - 259.3
+     - 255.4 to 265.7
    * - lane0
      - 120
-     - 116.7
-     - -3.3
+     - 116.8
+     - -3.2
      - 1,241
-     - 256.5
-     - 253.4 to 265.4
+     - 256.6
+     - 254.3 to 265.9
    * - lane2
      - 120
-     - 116.7
-     - -3.3
+     - 116.9
+     - -3.1
      - 1,167
-     - 261.0
-     - 257.6 to 263.7
+     - 260.4
+     - 256.9 to 266.9
    * - level
      - 120
-     - 118.1
-     - -1.9
-     - 687
-     - 257.0
-     - 254.8 to 258.1
+     - 118.4
+     - -1.6
+     - 852
+     - 258.6
+     - 257.0 to 260.2
    * - front
      - 120
-     - 118.7
-     - -1.3
+     - 118.6
+     - -1.4
      - 538
-     - 262.7
-     - 260.5 to 264.1
+     - 256.4
+     - 253.0 to 258.4
    * - capture
      - 120
-     - 119.2
-     - -0.8
+     - 119.0
+     - -1.0
      - 42
-     - 263.0
-     - 261.6 to 264.4
+     - 257.2
+     - 256.3 to 270.7
    * - bank
      - 120
-     - 114.4
-     - -5.6
+     - 115.9
+     - -4.1
      - 348
-     - 258.5
-     - 257.0 to 259.7
+     - 251.0
+     - 249.4 to 252.2
    * - always-on
      - 120
-     - 117.0
-     - -3.0
+     - 116.9
+     - -3.1
      - 133
-     - 256.0
-     - 254.4 to 257.0
+     - 254.1
+     - 251.8 to 255.6
 
 .. list-table::
    :header-rows: 1
@@ -494,25 +509,25 @@ from ``build/piedmont/reports/clocks.txt``:
      - Skew (ps)
      - Port registers from their mean (ps)
    * - functional, SS
-     - 272.3
-     - 18.9
-     - 5.6
-   * - functional, FF
-     - 166.1
-     - 15.7
+     - 270.7
+     - 21.3
      - 4.9
+   * - functional, FF
+     - 163.5
+     - 18.0
+     - 6.5
    * - shift, SS
-     - 314.2
-     - 18.9
+     - 313.9
+     - 21.3
      - not judged
    * - shift, FF
-     - 189.0
-     - 15.8
+     - 187.2
+     - 18.0
      - not judged
 
-The latest leaf is the SRAM clock pin of lane 3. In shift mode the
-latencies count from the scan_clk port, about 35 ps more than from clk_dp at
-SS.
+The latest leaf is the write clock pin of the transmit capture SRAM at SS
+and the clock pin of the lane 0 LUT at FF. In shift mode the latencies count
+from the scan_clk port, about 43 ps more than from clk_dp at SS.
 
 Timing at each stage of the build before run 05 (commit b9abd04), with estimated parasitics up to routing and extracted
 ones after it (setup at SS, hold at FF):
@@ -647,7 +662,8 @@ Each domain gets as many chains as it needs for 600 flops at most, and the
 rest go to the domain with the longest chains. Within a domain the flops are
 cut into vertical strips of equal count, and each chain runs through its
 strip as a snake from north to south in bands of 5.4 um. The chains are
-matched to ``scan_in[i]`` and ``scan_out[i]`` from west to east.
+matched to ``scan_in[i]`` and ``scan_out[i]`` from west to east. The chains
+of run 07 (commit ce3e701), from ``build/piedmont/logs/scan_stitch.log``:
 
 .. list-table::
    :header-rows: 1
@@ -657,9 +673,9 @@ matched to ``scan_in[i]`` and ``scan_out[i]`` from west to east.
      - Chains
      - Flops per chain
    * - ``clk_dp``
-     - 6,481
+     - 6,646
      - 14
-     - 462 or 463
+     - 474 or 475
    * - ``hclk``
      - 142
      - 1
