@@ -660,3 +660,23 @@ The figures of the frozen design, from the whole sign-off of run 04:
 
 From the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it.
+
+The level loop was changed after the freeze, so that the level selector
+shapes the error of all four slots to second order at every dwell (Level
+selector). The reason was a review finding that the block never shaped
+second order at the reset dwell, because the loop fell back to first order
+from a dwell of 2 on. The change grows the level unit, and the die and core
+stay as frozen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen design (commit 4208e26)
+     - Level loop change (run 07, commit ce3e701)
+   * - Synthesized cells
+     - 46,097
+     - 48,231
+   * - Level unit cells (``u_level``)
+     - 837
+     - 3,153
