@@ -13,8 +13,8 @@ entry, and the clock plan with its bank tap, SLVT tree and scan clock pin.
 That review found the other changes sound. Findings U1 to U3 come from a
 review of the level loop change made after the RTL freeze (second-order
 shaping of the error of all four slots at every dwell). The specification,
-model and RTL carry the fixes of U1 and U2, and the fix of U3 is still a
-proposal. In that
+model and RTL carry the fixes of U1 and U2, and the floorplan document and
+the specification's RTL freeze section carry that of U3. In that
 change the widths of ``fb``, ``v`` and ``F``, the first sample of a burst and
 the samples after a gap, the rounding remainder, dwells up to 15 with
 full-scale steps, the return to level 0 after a burst, the latency and the
@@ -249,8 +249,15 @@ sound.
        46,097, and the legal placement's utilization rises from 55.8% to
        57.0%.
      - low
-     - Take the document's figures again from the floorplan report of the
-       changed RTL, and give the change's cell count beside the figures of
-       the RTL freeze. The frozen die still holds, since 57.0% lies within
-       the floorplan check's 54 to 60%.
-     - the floorplan check in CI and the floorplan report
+     - Fixed. The floorplan document takes its area table, density and
+       east split, regions, SRAM positions, pin stretches, tap positions and
+       routed clock table from run 07 (commit ce3e701), and says that the
+       die is frozen and utilization follows from the netlist. The level
+       region is now 29.86 to 43.74 um with 717.2 um2 of cells, and the
+       lanes take the east 76.3%. The specification's RTL freeze section
+       gives the change beside the frozen figures: 48,231 synthesized cells
+       against 46,097, and a level unit of 3,153 cells against 837. The
+       frozen die still holds, since the floorplan fills 56.2% of the core
+       and the legal placement 56.7%.
+     - the floorplan check (``make check-floorplan``), which holds
+       utilization within 54 to 60%; the figures of run 07
