@@ -353,9 +353,10 @@ Mutants that the ports cannot show
 ----------------------------------
 
 The mutant analysis of runs 04 and 05 left four survivors that this section
-accounts for. Three hold a clock gate open and are caught by the gated-clock
-check, as its patches plant them. The fourth cannot be shown by any sequence
-of legal bus transfers.
+accounts for, and the testbench of the release leaves a fifth (108). Three
+hold a clock gate open and are caught by the gated-clock check, as its
+patches plant them. The other two cannot be shown by any sequence of legal
+bus transfers.
 
 .. list-table::
    :header-rows: 1
@@ -384,6 +385,11 @@ of legal bus transfers.
      - ``rtl/dp_register_bank.sv:104``, ``req_addr[4]`` stuck at 1 in the
        decode of ``DPD_TAP[3]``
      - no clock change
+     - no test
+   * - 108
+     - ``rtl/ahb_slave.sv:321``, ``state == STATE_DP_DATA`` stuck at 1 in
+       the load of ``req_wdata``
+     - ``ahb_hwdata`` into ``req_wdata`` at every edge of the store gate
      - no test
 
 The arguments below hold from the first clk_dp reset on, in functional mode.
@@ -468,3 +474,30 @@ while the slave holds HREADYOUT low for a ``DWELL`` write. The design then
 writes no register, and the mutant writes the ``DWELL`` data into
 ``DPD_TAP[3]``. The interface gives no outcome for such a sequence, so the
 mutant stays a survivor.
+
+Mutant 108. The store gate passes an edge only after an accepted write to
+``LUT_LO``, to a clk_dp register or to ``LUT_HI``, and at edges in hclk reset.
+For a clk_dp write or a ``LUT_HI`` commit the design and the mutant load the
+same ``ahb_hwdata`` at the same edge, the one at which the request toggle
+flips. The mutant loads ``req_wdata`` in two more places, and clk_dp reads
+neither value:
+
+* At the edge after a ``LUT_LO`` write. clk_dp reads ``req_wdata`` only at
+  the bank gate's edge, the fourth clk_dp edge after the request toggle
+  flips, and the acknowledge toggles at that same edge. The slave holds
+  HREADYOUT low until the synchronized acknowledge returns, so no later
+  address phase, and no ``LUT_LO`` write, is taken before clk_dp has loaded
+  the data. The next request loads its own data before its toggle flips.
+* At edges in hclk reset. The store gate first passes an edge four hclk edges
+  after ``hresetn`` falls (two delay flops, the enable register and the gate),
+  which is at least 5.0 ns after the toggle of a request that the slave sent
+  before its state was reset. clk_dp loads that request's data at most four
+  clk_dp edges (3.3 ns) after the toggle. Where ``hresetn`` falls early
+  enough to shorten that gap, the clk_dp copy of the reset reaches the
+  request receiver, two clk_dp edges after the fall, before the request is
+  registered, and the request is refused without a load.
+
+The ``reset_handshakes`` run of the testbench, which asserts ``hresetn`` in
+each cycle of a clk_dp write, passes on the mutant too. The margins above
+rest on the specification's clock periods, and the mutant stays a survivor.
+
