@@ -166,10 +166,11 @@ sound.
        the reset dwell of 2, and a full-swing sine envelope with a period of
        32 samples grows without bound.
      - high
-     - The loop feeds back first order (``fb = e1``) from a dwell of 2 on;
-       a dwell of 3 or more on fast full-swing envelopes stays an open limit.
-     - reference model self-test and bench run ``levels`` at every dwell;
-       the stability figures were computed outside the bench
+     - The loop fed back first order (``fb = e1``) from a dwell of 2 on.
+       That fix was replaced after the RTL freeze by the bounded
+       second-order loop of the Level selector section (rows U1 to U3).
+     - the level loop analysis (``make shaping``), which now repeats these
+       cases at dwells 0 to 4 and 8; model self-test; bench run ``levels``
    * - T2
      - A clk_dp write cut by ``rst_dp_n`` was said to leave the old value,
        but the reset sets the register to its reset value, and the transfer
