@@ -256,7 +256,7 @@ sound.
        die is frozen and utilization follows from the netlist. The level
        region is now 29.86 to 43.74 um with 717.2 um2 of cells, and the
        lanes take the east 76.3%. The specification's RTL freeze section
-       gives the change beside the frozen figures: 48,231 synthesized cells
+       gives the change beside the frozen figures: 48,225 synthesized cells
        against 46,097, and a level unit of 3,153 cells against 837. The
        frozen die still holds, since the floorplan fills 56.2% of the core
        and the legal placement 56.7%.

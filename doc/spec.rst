@@ -676,7 +676,7 @@ stay as frozen:
      - Level loop change (run 07, commit ce3e701)
    * - Synthesized cells
      - 46,097
-     - 48,231
+     - 48,225
    * - Level unit cells (``u_level``)
      - 837
      - 3,153

@@ -5,16 +5,16 @@ piedmont,bench_latency_cycles,31
 piedmont,bench_slots_per_cycle,4
 piedmont,bench_stream_end_ns,10338.4
 piedmont,bench_stream_start_ns,5453.6
-piedmont,cell_area_um2,7322.57
+piedmont,cell_area_um2,7604.16
 piedmont,core_area_um2,18942.3
 piedmont,die_area_um2,20185.3
 piedmont,excepted_endpoints,948
 piedmont,exceptions,16
-piedmont,hold_slack_ns,0.009187
+piedmont,hold_slack_ns,0.009707
 piedmont,max_delays_ns,2.8483
 piedmont,period_ns,0.8138
-piedmont,power_mw,57.9771
-piedmont,setup_slack_ns,0.02063
-piedmont,synth_cells,46097
-piedmont,timed_endpoints,35043
-piedmont,wire_length_um,253032
+piedmont,power_mw,60.3304
+piedmont,setup_slack_ns,0.041847
+piedmont,synth_cells,48225
+piedmont,timed_endpoints,35868
+piedmont,wire_length_um,261792
