@@ -79,3 +79,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - not checked
      - 0 (router)
      - 7,322
+   * - 07 sign-off after the closure round
+     - ce3e701
+     - sign-off: PASS
+     - +41.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,604
