@@ -19,7 +19,7 @@ each view back in the tool that would use it (see below), with one result file
 and log a session in ``build/piedmont/handoff_check``, and prints every result
 line and a count of passes and failures. The target fails when a view is
 missing or empty, can't be read, or times differently from the layout.
-``make handoff`` at commit 2972946 took 4 min 21 s with four threads, views
+``make handoff`` at commit a8f1ec4 took 4 min 21 s with four threads, views
 and read-back together. ``make signoff`` builds the views too.
 
 Views
@@ -106,7 +106,7 @@ unconstrained endpoints, and ``scan_mode`` has no input delay.
 
 Note that the reference pins were chosen before the parasitics were read, as
 the final timing report chooses them. Timed in the layout tool on the views of
-commit 2972946 at the slow corner, the ``hclk`` reference (a read clock pin of
+commit a8f1ec4 at the slow corner, the ``hclk`` reference (a read clock pin of
 the transmit capture SRAM, not a register) arrives 18.3 ps before the mean of
 the 150 ``hclk`` registers, the ``clk_obs`` reference 19.4 ps after the mean
 of its 97 registers, and the ``clk_dp`` reference 3.3 ps before the mean of
@@ -195,7 +195,7 @@ out because the model gives each pin a lumped capacitance where the netlist
 has the wire's resistance too, which moves the arrival on ``scan_en``, the
 widest input net, by more than the 1 ps allowed.
 
-Results of ``make handoff`` at commit 2972946:
+Results of ``make handoff`` at commit a8f1ec4:
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ Failing case
 ``make handoff-selftest`` damages copies of the views with
 ``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
 reads them back and fails unless every line of
-``tests/cases/handoff_bad.expect`` is found. At commit 2972946 it found all
+``tests/cases/handoff_bad.expect`` is found. At commit a8f1ec4 it found all
 five:
 
 .. list-table::
@@ -287,7 +287,7 @@ What is not checked
 * OpenSTA and the layout tool's timer take an output delay's reference pin
   differently. On the ``clk_dp`` outputs the layout tool is 28.4 ps (slow) and
   16.8 ps (fast) stricter for both setup and hold, and the inputs agree
-  within 0.8 ps (both timers on the views of commit 2972946). The slacks
+  within 0.8 ps (both timers on the views of commit a8f1ec4). The slacks
   compared above are on paths inside the block. The fast setup of 275.74 ps
   is on ``dtc_fall_code[31]``, where the layout tool gives 258.96 ps.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset

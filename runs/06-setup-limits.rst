@@ -5,7 +5,7 @@ Run 05 signed off with +20.6 ps of setup slack at SS. At the first placement
 (run 02) the worst path ran from the carrier NCO in the level column to the
 east edge slices with about 150 ps of wire, so the question was whether a
 floorplan-made path still leads. This run read the final layout of run 05 with
-the new path report (``make report-paths`` at commit 92313df), ran sign-off's
+the new path report (``make report-paths`` at commit 90561ef), ran sign-off's
 slack group on the same layout (``signoff run signoff/piedmont.toml --only
 slack``), and timed its legal placement with ``make report-paths
 PATHS_STAGE=detail_place PATHS_MODES=func``.
@@ -96,7 +96,7 @@ Trials
 ------
 
 Two trials ran the stages after the legal placement of run 05 in build folders
-of their own, with the scripts of commit 92313df except for
+of their own, with the scripts of commit 90561ef except for
 ``-setup_margin 30`` on ``repair_timing -setup``. 30 ps is about the clock
 term that a path between two regions loses to the tree.
 

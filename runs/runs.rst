@@ -71,7 +71,7 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 7,323
    * - 06 setup limits, repair margin trial
-     - 92313df, trial B not committed
+     - 90561ef, trial B not committed
      - final, sign-off's slack group only
      - +50.8 (trial B)
      - 0
