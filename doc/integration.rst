@@ -10,14 +10,14 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-Every figure here is from run 05 (commit a4b192f), the sign-off run whose
+Every figure here is from run 07 (commit ce3e701), the sign-off run whose
 final layout the views were written from. Each table names its source. When a
 later release run replaces the views, its reports replace these tables.
 
 Outline and pins
 ----------------
 
-The block as routed in run 05:
+The block as routed in run 07:
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +34,13 @@ The block as routed in run 05:
    * - Supply pins
      - ``VDD`` and ``VSS``, straps on M8 and M9 (see Supply)
    * - Contents
-     - 50,045 standard cells and six SRAMs
+     - 51,951 standard cells and six SRAMs
 
 The outline was frozen with the RTL and is held by the specification's limit
 on die area, so later releases keep it.
 
 The pins are grouped by interface, each on the edge that faces its partner.
-The stretches below are read from the hand-off abstract of run 05, in block
+The stretches below are read from the hand-off abstract of run 07, in block
 coordinates:
 
 .. list-table::
@@ -54,19 +54,19 @@ coordinates:
    * - ``iq_i``, ``iq_q``, ``iq_valid``, ``iq_tx_on``
      - west
      - M4
-     - y 69.900 to 75.468
+     - y 70.284 to 75.468
      - The DFE upsampler lies west, and the input register and CORDIC sit
        in the west part of the block.
    * - ``dtc_level`` and lane 0 frame bits
      - east
      - M4
-     - y 83.244 to 95.340
+     - y 88.140 to 97.644
      - The DTC drivers lie east. The north lanes' bits leave above the
        centre line and the south lanes' below it, each near its quadrant.
    * - lane 1 frame bits
      - east
      - M4
-     - y 59.916 to 77.676
+     - y 62.508 to 83.148
      - as above
    * - ``clk_dp``
      - east
@@ -77,27 +77,27 @@ coordinates:
    * - ``rst_dp_n`` and lane 3 frame bits
      - east
      - M4
-     - y 38.028 to 55.116
+     - y 35.244 to 55.116
      - as for the frame, and ``rst_dp_n`` beside its clock
    * - lane 2 frame bits
      - east
      - M4
-     - y 20.076 to 29.100
+     - y 19.020 to 29.100
      - as for the frame
    * - ``obs_i``, ``obs_q``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
      - south
      - M5
-     - x 11.628 to 27.948
+     - x 11.628 to 20.364
      - The observation ADC lies south, under the observation capture.
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - north
      - M5
-     - x 11.628 to 39.180
+     - x 11.628 to 43.692
      - The bus fabric lies north, over the AHB slave.
    * - ``scan_*``
      - north
      - M5
-     - x 39.276 to 177.516, ``scan_clk`` at 175.548
+     - x 43.788 to 177.516, ``scan_clk`` at 175.548
      - over the lanes, with ``scan_clk`` next to the clk_dp root
 
 Lane ``k``'s frame bits are ``dtc_rise_code[10k+9:10k]``,
@@ -162,7 +162,7 @@ Supply
 The supply pins are the block's top straps. The grid script places them at
 offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
 with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
-coordinates (run 05 abstract):
+coordinates (run 07 abstract):
 
 .. list-table::
    :header-rows: 1
@@ -219,17 +219,17 @@ from its supply to those straps:
    :header-rows: 1
 
    * - Rail
-     - Block's drop (run 05)
+     - Block's drop (run 07)
      - Worst point (um)
      - Left for the top
    * - ``VDD``
-     - 2.30% (14.5 mV), estimate
+     - 2.31% (14.6 mV), estimate
      - observation capture SRAM, 6.34, 19.104
-     - 0.20% (1.25 mV)
+     - 0.19% (1.19 mV)
    * - ``VSS``
-     - 1.54% (9.72 mV), estimate
-     - lane 0 LUT clock buffer, 57.456, 110.16
-     - 0.96% (6.03 mV)
+     - 1.70% (10.7 mV), estimate
+     - lane 1 LUT clock buffer, 129.006, 110.16
+     - 0.80% (5.03 mV)
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity of
 the sustained workload and each SRAM at its Liberty power plus the stated
@@ -241,7 +241,7 @@ straps of each copy must be close to ideal, with a via at every crossing.
 Clocks
 ------
 
-The pin positions are those of the run 05 abstract:
+The pin positions are those of the run 07 abstract:
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +259,12 @@ The pin positions are those of the run 05 abstract:
    * - ``clk_obs``
      - observation ADC
      - 491.52 MHz (2034.5 ps)
-     - south edge, x 27.948, M5
+     - south edge, x 20.364, M5
      - functional
    * - ``hclk``
      - bus fabric
      - 400 MHz (2500 ps)
-     - north edge, x 31.020, M5
+     - north edge, x 20.844, M5
      - functional
    * - ``scan_clk``
      - tester
@@ -306,88 +306,88 @@ mean arrival over all registers of the clock, midway between early and late.
    * - ``clk_dp``
      - functional
      - SS
-     - 272.3
+     - 270.7
      - 132
-     - 258.9
-     - 253.4 to 264.5
-     - 248.2
+     - 256.8
+     - 251.8 to 260.3
+     - 246.1
    * - ``clk_dp``
      - functional
      - FF
-     - 166.1
+     - 163.5
      - 132
-     - 157.6
-     - 152.6 to 162.4
-     - 157.3
+     - 155.9
+     - 149.4 to 160.7
+     - 156.2
    * - ``clk_obs``
      - functional
      - SS
-     - 296.7
+     - 303.0
      - 33
-     - 286.8
-     - 207.3 to 289.7
-     - 251.4
+     - 292.9
+     - 202.0 to 296.4
+     - 255.1
    * - ``clk_obs``
      - functional
      - FF
-     - 167.0
+     - 164.1
      - 33
-     - 160.4
-     - 113.5 to 162.2
-     - 140.4
+     - 157.5
+     - 105.0 to 159.9
+     - 136.7
    * - ``hclk``
      - functional
      - SS
-     - 280.1
+     - 289.0
      - 123
-     - 242.0
-     - 200.0 to 280.1
-     - 221.6
+     - 248.9
+     - 204.6 to 289.0
+     - 225.6
    * - ``hclk``
      - functional
      - FF
-     - 158.0
+     - 162.9
      - 123
-     - 135.1
-     - 109.6 to 158.0
-     - 123.7
+     - 138.6
+     - 111.5 to 162.9
+     - 125.8
    * - ``scan_clk``
      - shift
      - SS
-     - 411.3
+     - 444.5
      - 32
-     - 312.5
-     - 296.9 to 407.8
-     - 288.6
+     - 316.1
+     - 294.1 to 443.3
+     - 288.9
    * - ``scan_clk``
      - shift
      - FF
-     - 228.2
+     - 240.4
      - 32
-     - 185.4
-     - 175.3 to 224.0
+     - 186.7
+     - 171.0 to 239.8
      - 178.8
 
 The latest-leaf and port-register figures are those of the integration
-report on the final layout of run 05 and its extraction. You can renew them
+report on the final layout of run 07 and its extraction. You can renew them
 with ``make report-integration`` (``scripts/report_integration.tcl``), which
 writes ``build/piedmont/reports/integration_clocks.txt`` and which ``make
 signoff`` also runs. Its ``clk_dp`` figures in the functional mode agree with
 those of the clock check (``build/piedmont/reports/clocks.txt``). The budget
-references are copied from run 05's sign-off report
+references are copied from run 07's sign-off report
 (``build/signoff/piedmont/report.json``, figures
 ``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the project
 computes them. The specification's insertion limit of 350 ps binds ``clk_dp``
-alone. In shift mode ``scan_clk`` reaches the ``clk_dp`` leaves by 314.2 ps at
-SS (clock check), and its latest leaf, the observation capture SRAM, 97.1 ps
+alone. In shift mode ``scan_clk`` reaches the ``clk_dp`` leaves by 313.9 ps at
+SS (clock check), and its latest leaf, the observation capture SRAM, 130.6 ps
 later.
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
-arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 258.9 ps later
-at SS and 157.6 ps at FF. A top tree that is early or late moves that
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 256.8 ps later
+at SS and 155.9 ps at FF. A top tree that is early or late moves that
 difference from one side of each budget to the other. The block's tree is
-built of SLVT cells and is 1.64 times as slow at SS as at FF, so a top tree
+built of SLVT cells and is 1.65 times as slow at SS as at FF, so a top tree
 of other cells matches it at one corner only. Time both corners with the
 hand-off models, which carry the block's own arrivals. The same applies to
 ``clk_obs`` against the observation ADC and to ``hclk`` against the bus
@@ -527,9 +527,9 @@ so shift and capture were both timed at 100 MHz. Hold ``rst_dp_n``,
 ``rst_obs_n`` and ``hresetn`` high through the test, because the 14 reset
 synchronizer flops clear straight from the pins and lie in no chain.
 
-The 6,716 scan flops form 16 chains, each in one clock domain, from
+The 6,881 scan flops form 16 chains, each in one clock domain, from
 ``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on the
-final layout of run 05 (``build/piedmont/reports/integration_scan.txt``,
+final layout of run 07 (``build/piedmont/reports/integration_scan.txt``,
 written by ``make report-integration``):
 
 .. list-table::
@@ -539,13 +539,13 @@ written by ``make report-integration``):
      - Domain
      - Flops each
      - ``scan_out``
-   * - 0 to 4, 6, 7, 10 to 15
+   * - 0 to 3, 6, 7, 10, 11, 13, 14
      - clk_dp
-     - 463
+     - 475
      - inverted
-   * - 8
+   * - 4, 8, 12, 15
      - clk_dp
-     - 462
+     - 474
      - true
    * - 5
      - hclk
@@ -557,12 +557,12 @@ written by ``make report-integration``):
      - inverted
 
 The kit's scan flops have only an inverting output, so a chain of odd length
-delivers the complement of its input. Shifting a whole pattern takes 463
-cycles, 4.63 us at 100 MHz. The RTL ties ``scan_out`` to 0 (Piedmont-RFPWM
+delivers the complement of its input. Shifting a whole pattern takes 475
+cycles, 4.75 us at 100 MHz. The RTL ties ``scan_out`` to 0 (Piedmont-RFPWM
 interface, Ports), so a chip-level scan simulation must use the hand-off
 netlist.
 
-Run 05's scan shift simulation shifted a pattern through every chain and
+Run 07's scan shift simulation shifted a pattern through every chain and
 found each length and polarity as stitched. No test patterns were generated,
 and capture was timed but not simulated.
 
@@ -659,7 +659,7 @@ Clock trunk plan and routed latencies
 ``clk_dp`` is built as a planned trunk with one regional gate per region
 (Piedmont-RFPWM floorplan, Clock trunk plan). The plan budgets each tap and
 each region's leaves at SS in the functional mode, and the specification
-accepts a routed tap within 30 ps of its budget. Run 05, clock check, SS,
+accepts a routed tap within 30 ps of its budget. Run 07, clock check, SS,
 functional mode:
 
 .. list-table::
@@ -673,58 +673,58 @@ functional mode:
      - Routed leaf mean (ps)
    * - lane1
      - 120
-     - 120.3
-     - +0.3
+     - 120.5
+     - +0.5
      - 260
-     - 260.1
+     - 258.6
    * - lane3
      - 120
-     - 120.4
-     - +0.4
+     - 120.5
+     - +0.5
      - 260
-     - 264.3
+     - 259.3
    * - lane0
      - 120
-     - 116.7
-     - -3.3
+     - 116.8
+     - -3.2
      - 260
-     - 256.5
+     - 256.6
    * - lane2
      - 120
-     - 116.7
-     - -3.3
+     - 116.9
+     - -3.1
      - 260
-     - 261.0
+     - 260.4
    * - level
      - 120
-     - 118.1
-     - -1.9
+     - 118.4
+     - -1.6
      - 260
-     - 257.0
+     - 258.6
    * - front
      - 120
-     - 118.7
-     - -1.3
+     - 118.6
+     - -1.4
      - 260
-     - 262.7
+     - 256.4
    * - capture
      - 120
-     - 119.2
-     - -0.8
+     - 119.0
+     - -1.0
      - 260
-     - 263.0
+     - 257.2
    * - bank
      - 120
-     - 114.4
-     - -5.6
+     - 115.9
+     - -4.1
      - 260
-     - 258.5
+     - 251.0
    * - always-on
      - 120
-     - 117.0
-     - -3.0
+     - 116.9
+     - -3.1
      - 260
-     - 256.0
+     - 254.1
 
 The budgets exist for SS in the functional mode only. Leaf ranges, the other
 corner and shift mode are given in Piedmont-RFPWM floorplan, Routed clock.
@@ -744,21 +744,21 @@ clock running. Full load is its sustained stream of one sample a cycle.
      - Value
      - Source
    * - Standard cells, idle
-     - 1.235 mW
-     - run 05, power check
+     - 1.565 mW
+     - run 07, power check
    * - Standard cells, full load
-     - 27.670 mW
-     - run 05, power check
+     - 30.100 mW
+     - run 07, power check
    * - Idle over full load, standard cells
-     - 4.5% (the specification's limit is 15%)
-     - run 05, power check
+     - 5.2% (the specification's limit is 15%)
+     - run 07, power check
    * - SRAMs, idle, from their Liberty views alone
      - 2.92 mW, estimate
-     - run 05, power check, idle report
+     - run 07, power check, idle report
    * - Whole block, full load, SRAMs at their Liberty power plus the stated
        3.0 and 1.2 mW each
-     - 58.0 mW, of which 30.6 mW in the SRAMs, estimate
-     - run 05, sign-off
+     - 60.3 mW, of which 30.6 mW in the SRAMs, estimate
+     - run 07, sign-off
 
 Not covered
 -----------
