@@ -88,3 +88,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,604
+   * - 08 release 1.0
+     - 2d4cc2e
+     - release sign-off: PASS
+     - +41.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,604
