@@ -195,7 +195,7 @@ out because the model gives each pin a lumped capacitance where the netlist
 has the wire's resistance too, which moves the arrival on ``scan_en``, the
 widest input net, by more than the 1 ps allowed.
 
-Results of ``make handoff`` at commit a8f1ec4:
+Results of ``make handoff`` in the release run (run 08, commit 2d4cc2e):
 
 .. list-table::
    :header-rows: 1
@@ -208,28 +208,28 @@ Results of ``make handoff`` at commit a8f1ec4:
      - Apart (ps)
    * - func
      - slow
-     - 13.84
-     - 33.14
-     - setup 13.8
-     - 0.04
+     - 46.03
+     - 32.99
+     - setup 45.8
+     - 0.23
    * - func
      - fast
-     - 275.74
-     - 9.92
+     - 270.96
+     - 9.93
      - hold 9.9
-     - 0.02
+     - 0.03
    * - shift
      - slow
-     - 5,911.35
-     - 22.60
-     - setup 5,911.3
-     - 0.05
+     - 5,729.63
+     - 32.99
+     - setup 5,729.2
+     - 0.43
    * - shift
      - fast
-     - 6,291.45
-     - 9.92
+     - 6,194.49
+     - 9.93
      - hold 9.9
-     - 0.02
+     - 0.03
 
 .. list-table::
    :header-rows: 1
@@ -239,16 +239,16 @@ Results of ``make handoff`` at commit a8f1ec4:
      - Largest difference from the netlist (ps)
    * - ``piedmont_func_slow``
      - 494
-     - 0.48 (setup, ``clk_dp`` outputs)
+     - 0.38 (setup, ``hclk`` outputs)
    * - ``piedmont_func_fast``
      - 494
-     - 0.34 (setup, ``clk_dp`` outputs)
+     - 0.31 (setup, ``clk_dp`` outputs)
    * - ``piedmont_shift_slow``
      - 566
-     - 0.85 (setup, outputs)
+     - 0.92 (setup, outputs)
    * - ``piedmont_shift_fast``
      - 566
-     - 0.46 (setup, outputs)
+     - 0.62 (setup, outputs)
 
 The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
 pins, and the two SRAM masters as its only empty cells.
@@ -259,7 +259,7 @@ Failing case
 ``make handoff-selftest`` damages copies of the views with
 ``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
 reads them back and fails unless every line of
-``tests/cases/handoff_bad.expect`` is found. At commit a8f1ec4 it found all
+``tests/cases/handoff_bad.expect`` is found. In run 08 it found all
 five:
 
 .. list-table::
@@ -268,12 +268,12 @@ five:
    * - Damage
      - Found as
    * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
-     - setup 8.84 ps at the slow corner, 4.96 ps from the final report
+     - setup 41.03 ps at the slow corner, 4.77 ps from the final report
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
    * - fast functional model written with both corners loaded
      - ``clk_dp`` inputs and outputs and two ``ahb_hwdata`` inputs up to
-       5.34 ps from the netlist
+       5.95 ps from the netlist
    * - slow shift model cut at 200 kB
      - unreadable
    * - GDS cut at 100 kB
@@ -287,9 +287,9 @@ What is not checked
 * OpenSTA and the layout tool's timer take an output delay's reference pin
   differently. On the ``clk_dp`` outputs the layout tool is 28.4 ps (slow) and
   16.8 ps (fast) stricter for both setup and hold, and the inputs agree
-  within 0.8 ps (both timers on the views of commit a8f1ec4). The slacks
-  compared above are on paths inside the block. The fast setup of 275.74 ps
-  is on ``dtc_fall_code[31]``, where the layout tool gives 258.96 ps.
+  within 0.8 ps (both timers on the views of commit a8f1ec4, the layout of
+  run 05; not measured again on run 08's). The slacks compared above are on
+  paths inside the block.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.

@@ -83,7 +83,7 @@ sign-off and then the project's own checks (`doc/checks.rst`): the clock
 check against the trunk plan, the integration and path reports, the
 read-back's failing cases, utilization, SLVT share, idle and full-load
 power, the scan shift simulation through every chain and the four-state
-reset check. It takes about 45 minutes. Add `SIGNOFF_ARGS=--record` to renew
+reset check. It takes about 35 minutes. Add `SIGNOFF_ARGS=--record` to renew
 `runs/signoff.csv`, or `SIGNOFF_ARGS=--release` for the release bars, in a
 run of its own.
 
@@ -119,7 +119,8 @@ run of its own.
   (the crossing bounds inside the block and the `scan_out` bound), and both
   corners share one extraction, because the platform's rules hold one model
   (hand-off views document). OpenSTA and the layout tool take an output
-  delay's reference pin differently, by up to 28 ps on the clk_dp outputs.
+  delay's reference pin differently, by up to 28 ps on the clk_dp outputs
+  (measured on the views of run 05).
 - Sign-off's DRC ran on 44 of the die's 216 windows, as the command draws
   them.
 - The simulator's random start gives every word of one SRAM the same value,
