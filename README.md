@@ -20,8 +20,9 @@ trunk runs along the centre line from the east edge.
 
 Release 1.0. `make signoff SIGNOFF_ARGS=--release` rebuilt the block from a
 clean clone at commit 2d4cc2e, from the RTL to GDS and the hand-off views,
-and the sign-off's release run ended with SIGNOFF PASS (30 checks passed, the rest not applicable), with the
-project's own checks passing (run 08 in `runs/`). The run before it, run 07 at
+and the sign-off's release run ended with SIGNOFF PASS (30 checks passed, the
+rest not applicable), with the project's own checks passing (run 08 in
+`runs/`). The run before it, run 07 at
 commit ce3e701, built the same layout and recorded the figures in
 `runs/signoff.csv`. Every figure below is from run 08 unless the table says
 otherwise. The level loop was redesigned after the RTL freeze (specification,
