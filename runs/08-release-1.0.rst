@@ -97,7 +97,10 @@ Not run or not judged
 
 * Sign-off's DRC ran on 44 of the die's 216 windows, as the command draws
   them, and did not judge the 18,366 markers in the 15 rules that stock
-  blocks break too. The SRAMs are black boxes in DRC and LVS.
+  blocks break too. Three more draws on the same GDS (``signoff run
+  signoff/piedmont.toml --only drc --seed N`` for N = 1, 2 and 3) passed too,
+  44 windows each. The draws may overlap, so together they do not cover the
+  die. The SRAMs are black boxes in DRC and LVS.
 * The kit has no antenna rules and no LVS deck. Sign-off traced the GDS's
   metal and vias to the cells' pins and extracted no device.
 * The equivalence of the final netlist with the RTL is a proof for all but

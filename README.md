@@ -123,7 +123,8 @@ run of its own.
   delay's reference pin differently, by up to 28 ps on the clk_dp outputs
   (measured on the views of run 05).
 - Sign-off's DRC ran on 44 of the die's 216 windows, as the command draws
-  them.
+  them. Three more draws (seeds 1 to 3) passed on the release's GDS, and
+  may overlap, so the die is not covered whole (run 08).
 - The simulator's random start gives every word of one SRAM the same value,
   and starts some output flops at 0 (testbench notes), so the random-start
   reset runs do not cover those start states.
