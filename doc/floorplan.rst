@@ -645,6 +645,151 @@ the mean density (3.4 uA per um2), and the SRAMs at their stated 3.0 mW and
 These are estimates that rest on the SRAMs' stated power. The sign-off IR
 check, fed at the M9 straps, gives the figure that counts.
 
+Supply ECO of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 drops 2.31% (14.6 mV) on ``VDD`` and 1.70% (10.7 mV) on ``VSS``
+in the sign-off IR check (run 08), which leaves the chip's grid almost nothing
+of the 2.5% per rail. The block's share is 1.25% per rail (see
+Piedmont-RFPWM specification, Supply). Release 1.1 reaches it with an ECO on
+release 1.0's routed database that adds supply metal only, on M7 and M8.
+
+Where the drop arises
+^^^^^^^^^^^^^^^^^^^^^
+
+``make report-ir-layers`` (``scripts/report_ir_layers.py``) follows the
+current of each rail from a pin back to the M9 straps through the check's own
+files, ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, with the check's
+layer resistances, the strap widths and the via cut counts, and splits the
+drop by layer. Its drops agree with the check's voltage files to within 0.2 mV
+on average and 3.1 mV at worst (release 1.0). For the sign-off of run 08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point (um)
+     - Rail
+     - Drop (mV)
+     - M6
+     - M7
+     - Rest
+   * - observation capture SRAM (6.34, 18.72)
+     - ``VDD``
+     - 14.0
+     - 11.7
+     - 0.8
+     - 1.5 (V5, V6, M4, M5)
+   * - bottom row (13.80, 3.51)
+     - ``VDD``
+     - 9.0
+     - 0.2
+     - 7.0
+     - 1.8 (M5 and the rail vias)
+   * - lane 1 LUT (119.01, 71.28)
+     - ``VSS``
+     - 9.3
+     - 4.8
+     - 1.2
+     - 3.3 (V5, M4, M5, V6)
+   * - top row (128.93, 110.16)
+     - ``VSS``
+     - 10.1
+     - 2.6
+     - 0.8
+     - 6.7 (M1 and M2 rails, M5, rail vias)
+   * - median of the cells' pins
+     - both
+     - about 4
+     - 0.6 to 0.7
+     - 1.9 to 2.1
+     - about 1
+
+Two layers hold most of it:
+
+* M7. Each net has one M7 strap every 21.6 um, so each strap collects the
+  current of a band 21.6 um wide and carries it up to 10.8 um to the next M8
+  strap of its net. At the core's bottom edge the first ``VDD`` M8 strap
+  (y 16.96) is 12 um above the lowest rows, and at the top edge the last
+  ``VSS`` M8 strap (y 92.56) is 15 um below the highest ones, where the M7 run
+  alone gives 7 mV.
+* M6. An SRAM's current rises through its M5 straps to the M6 straps over it
+  and then runs along M6 to the nearest M7 strap of its net, up to 15 um away
+  for the observation capture SRAM, whose nearest ``VDD`` M7 strap is at
+  x 17.96.
+
+The rails, M5 and the SRAMs' own pins add about 1 mV at most pins and up to
+6.7 mV in the top row, where a large clock buffer sits 2.7 um from the
+nearest M5 strap. That part is left as it is, because more M5 straps would
+displace M5 signal wires all over the core.
+
+Planned straps
+^^^^^^^^^^^^^^
+
+The ECO adds to each net one M7 strap in every 21.6 um and one M8 strap in
+every 21.6 um, each beside a strap of the other net, so that every net has an
+M7 strap about every 10.8 um and an M8 strap about every 10.8 um. The M7 and
+M8 straps of release 1.0 keep their shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Width (um)
+     - Pitch (um)
+     - Centres (um)
+     - Extent (um)
+   * - M7
+     - ``VDD``
+     - 0.544
+     - 21.6
+     - x 6.52 to 157.72, 0.64 west of each ``VSS`` M7 strap
+     - y 2.76 to 107.796
+   * - M7
+     - ``VSS``
+     - 0.544
+     - 21.6
+     - x 17.32 to 168.52, 0.64 west of each ``VDD`` M7 strap
+     - y 4.524 to 107.412
+   * - M7
+     - ``VDD``
+     - 0.544
+     - 21.6
+     - release 1.0's ``VDD`` M7 straps (x 17.96 to 169.16), lengthened
+     - y 2.76 to 4.908, down to the new bottom M8 strap
+   * - M8
+     - ``VDD``
+     - 1.6
+     - 21.6
+     - y 3.56 to 89.96, 2.6 below each ``VSS`` M8 strap
+     - x 2.16 to 177.552
+   * - M8
+     - ``VSS``
+     - 1.6
+     - 21.6
+     - y 19.56 to 105.96, 2.6 above each ``VDD`` M8 strap
+     - x 2.16 to 177.552
+
+Vias join each new M7 strap to every M6 strap of its net (V6, 4 x 7 cuts),
+every M7 strap to every M8 strap of its net where release 1.0 has no via
+(V7, 14 x 5 cuts), and each new M8 strap to the M9 straps of its net (V8,
+14 x 14 cuts), with the via arrays of release 1.0's grid. A new strap stands
+0.096 um from its neighbour on M7 and 1.0 um on M8, the layers' spacing for
+wide metal. The new M8 straps are not pins. The abstract obstructs M8 over the
+whole block already, so the chip sees no change.
+
+M8 and M9 carry no signals. Each new M7 strap takes 0.64 um, or ten of the
+0.064 um M7 tracks, over 103 to 105 um of height, and the lengthened straps
+take 2.1 um at the bottom edge: 160 of the 2,740 M7 tracks across the core,
+5.8%. Release 1.0 uses about 17,200 um of M7 for signals, 6% of that layer's
+tracks, so the ECO reroutes only the signal nets with an M7 wire or via within
+0.08 um of the new metal (spacing and end-of-line keep-out).
+
+The new M7 straps halve the current that each M7 strap carries and the M6 run
+to it, and the new M8 straps halve the M7 run to M8, so both parts should fall
+to about a quarter. The observation capture SRAM gets a ``VDD`` M7 strap at
+x 6.52, over its centre.
+
 Scan
 ----
 

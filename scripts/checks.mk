@@ -104,3 +104,13 @@ report-paths-bad:
 	  grep -qxF "$$line" $(BUILD)/paths_bad/paths.txt || { echo "path report missed: $$line"; missing=1; }; \
 	done < tests/cases/paths_exception.expect; \
 	test $$missing -eq 0 && echo "path report: both exceptions on gate enables found"
+
+# Supply drop by layer, from the IR files of a sign-off run, at the worst pin and at the
+# places that the floorplan document names
+IR_RUN ?= build/signoff/$(DESIGN)
+IR_PLACES := obs_sram=6.34,19.104;vdd_bottom_row=13.80,3.51;vss_top_row=128.93,110.16;lane1_lut=119.01,71.28
+
+.PHONY: report-ir-layers
+
+report-ir-layers:
+	@python3 scripts/report_ir_layers.py $(IR_RUN)/ir --places "$(IR_PLACES)"
