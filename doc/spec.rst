@@ -637,6 +637,31 @@ A transfer that ends OKAY always takes effect.
 No port accepts a transfer while the logic behind it is in reset: samples on
 ``iq_*`` and ``obs_*`` are dropped, and the frame is 0.
 
+Supply
+------
+
+The block has one supply, ``VDD`` at 0.63 V at SS, and ``VSS``. The
+specification allows a static drop of 2.5% per rail, with the standard cells
+at the workload's activity, 3.0 mW for each 256x64 SRAM and 1.2 mW for each
+128x64 SRAM. The block's drop and the chip grid's drop from the bumps to the
+block's straps add, so the limit is shared between the two levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share per rail
+     - Measured
+   * - block, from its M9 straps to every cell and SRAM pin
+     - 1.25% (7.9 mV)
+     - by the sign-off IR check, fed ideally at every M9 strap of the rail
+   * - chip grid, from the bumps to the block's M9 straps, for eight copies
+     - 1.25% (7.9 mV)
+     - by the chip's own analysis
+
+Release 1.0 used 2.31% on ``VDD``. Release 1.1 meets the block's share with a
+supply ECO that changes only metal (see Piedmont-RFPWM floorplan, Power grid).
+
 RTL freeze
 ----------
 
