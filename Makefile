@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail equivalence early grid-lock check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -30,9 +30,14 @@ define digest
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
+# A folder whose netlist and layout come from the supply ECO (FROZEN_LAYOUT=1, with
+# BACKEND_STAGES empty) gets no synthesis and no layout stage
+FROZEN_LAYOUT ?=
+
 # Synthesis
 synth: $(BUILD)/synth.v
 
+ifeq ($(FROZEN_LAYOUT),)
 $(BUILD)/synth.digest: FORCE
 	$(call digest,$@,tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(RTL) $(LIBERTY),$(DPD_DEPTH) $(TOOL_VERSIONS))
 
@@ -42,6 +47,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.digest
 	@grep -h "FLOW-040" $(BUILD)/synth.log | cut -c 1-240
 	@python3 scripts/unit_cells.py $@ > $(BUILD)/unit_cells.txt
 	@cat $(BUILD)/unit_cells.txt
+endif
 
 # Layout stages, each from the database of the one before
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS)
@@ -68,7 +74,9 @@ $(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
 	@$$(LAYOUT_ENV) STAGE=$(1) $$(LAYOUT) scripts/check_stage.tcl > $(BUILD)/logs/$(1).check.log 2>&1 || { grep "^check:" $(BUILD)/logs/$(1).check.log || tail -n 30 $(BUILD)/logs/$(1).check.log; exit 1; }
 	@grep "^check:" $(BUILD)/logs/$(1).check.log
 endef
+ifeq ($(FROZEN_LAYOUT),)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+endif
 
 floorplan: $(BUILD)/scan_swap.def
 place: $(BUILD)/scan_stitch.def
@@ -136,8 +144,12 @@ equivalence-selftest: $(BUILD)/$(PLACED).def
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
+# The supply ECO's configuration against the locked limits
+grid-lock:
+	signoff run signoff/$(DESIGN)_grid.toml --only lock --out build/signoff/$(DESIGN)-grid.lock
+
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench grid-lock detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \
@@ -155,13 +167,14 @@ test:
 # Clock tree, routing, ECO, GDS and hand-off views, once their make file is in the checkout
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff
+include eco/grid.mk
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid
 else
 SIGNOFF_LAYOUT := detail
 endif
 
 # The layout as far as it goes, then the whole sign-off, the project's own checks, and
-# the integration and path reports
+# the integration and path reports: release 1.0 first, then its supply ECO
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
@@ -173,9 +186,10 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory report-paths || status=1; \
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	if [ -f flow/backend.mk ]; then $(GRID_MAKE) grid-signoff || status=1; fi; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(GRID_BUILD)
 
 FORCE:
