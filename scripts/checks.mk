@@ -114,3 +114,12 @@ IR_PLACES := obs_sram=6.34,19.104;vdd_bottom_row=13.80,3.51;vss_top_row=128.93,1
 
 report-ir-layers:
 	@python3 scripts/report_ir_layers.py $(IR_RUN)/ir --places "$(IR_PLACES)"
+
+# Pictures of each rail's drop from the same IR files
+IR_MAP_DIR ?= $(BUILD)/reports/ir_map
+IR_TITLE ?= $(DESIGN), static IR drop
+
+.PHONY: ir-maps
+
+ir-maps:
+	@python3 scripts/ir_map.py $(IR_RUN)/ir $(IR_MAP_DIR) --def $(IR_RUN)/layout/final.def --title "$(IR_TITLE)"
