@@ -9,7 +9,7 @@ grid_build = "build/piedmont_grid"
 # Release 1.0's synthesized netlist, and the layout after the supply ECO
 [files]
 synth = "build/piedmont/synth.v"
-def = "$grid_build/grid.def"
+def = "$grid_build/final.def"
 gds = "$grid_build/piedmont.gds"
 
 # Metal-only change on release 1.0's final layout
