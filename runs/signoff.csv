@@ -18,3 +18,22 @@ piedmont,setup_slack_ns,0.041847
 piedmont,synth_cells,48225
 piedmont,timed_endpoints,35868
 piedmont,wire_length_um,261792
+piedmont-grid,bench_idle_end_ns,3651.4
+piedmont-grid,bench_idle_start_ns,395.4
+piedmont-grid,bench_latency_cycles,31
+piedmont-grid,bench_slots_per_cycle,4
+piedmont-grid,bench_stream_end_ns,10338.4
+piedmont-grid,bench_stream_start_ns,5453.6
+piedmont-grid,cell_area_um2,7604.16
+piedmont-grid,core_area_um2,18942.3
+piedmont-grid,die_area_um2,20185.3
+piedmont-grid,excepted_endpoints,948
+piedmont-grid,exceptions,16
+piedmont-grid,hold_slack_ns,0.009712
+piedmont-grid,max_delays_ns,2.8483
+piedmont-grid,period_ns,0.8138
+piedmont-grid,power_mw,60.3473
+piedmont-grid,setup_slack_ns,0.041674
+piedmont-grid,synth_cells,48225
+piedmont-grid,timed_endpoints,35868
+piedmont-grid,wire_length_um,261843
