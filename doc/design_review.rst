@@ -19,6 +19,12 @@ change the widths of ``fb``, ``v`` and ``F``, the first sample of a burst and
 the samples after a gap, the rounding remainder, dwells up to 15 with
 full-scale steps, the return to level 0 after a burst, the latency and the
 match of the lanes' residuals with the loop's were worked through and found
+sound. Findings V1 to V6 come from a review of the supply ECO of release 1.1
+(floorplan document, Power grid, and the specification's Supply section).
+In that change the strap centres and extents, the spacing and width rules of
+M7 and M8, the via cut spacing, the reach of every via, the M7 track count,
+the clock trunk's distance from the new metal, the abstract's pins and
+obstructions, and the goal's meaning per rail were worked through and found
 sound.
 
 .. list-table::
@@ -262,3 +268,70 @@ sound.
        and the legal placement 56.7%.
      - the floorplan check (``make check-floorplan``), which holds
        utilization within 54 to 60%; the figures of run 07
+   * - V1
+     - Sign-off feeds each rail ideally along the whole length of its eight
+       M9 straps, and the abstract shows the chip only those straps, so the
+       resistance along an M9 strap (0.25 ohm/um, about 12 mA a ``VDD``
+       strap) is counted at neither level. Fed instead at five 1.6 x 1.6 um
+       contacts a strap, 21.6 um apart, the review's model of the planned
+       grid drops 5.65 mV on ``VDD`` and 6.43 mV on ``VSS`` against 5.15 and
+       4.91 mV. The extra grows with the square of the contact pitch.
+     - medium
+     - The integration notes say that the chip's share covers its grid down
+       to the block's M9 straps, the run along them included, give the
+       straps' resistance and current, and ask for a via onto every M9 strap
+       at each crossing of the top's straps, at most 21.6 um apart. The
+       block's figure keeps release 1.0's feed points, so that the two
+       releases compare.
+     - integration notes, Supply; the sign-off IR check of both
+       configurations
+   * - V2
+     - The plan speaks of signal nets only, but nine of the nets that the
+       new M7 metal displaces are clock nets of the regional trees and of
+       hclk (``clknet_2_2__f__0129_`` has M7 at x 136.064 to 136.096,
+       y 41.2 to 44.1, inside the new ``VDD`` strap at x 135.848 to
+       136.392). The sign-off's ``clock_tree`` key compares cells, places
+       and sinks, not wires.
+     - low
+     - The run record names the rerouted clock nets, which keep their
+       routing rules, and the clock check on the ECO's layout renews the
+       routed clock figures in the floorplan document and the integration
+       notes.
+     - the clock check on the ECO's layout (``make signoff``)
+   * - V3
+     - Nothing bounds the reroute: an ECO that rerouted every one of the
+       58,443 nets would still pass the frozen table and the goal.
+     - low
+     - The ECO's configuration bounds ``nets_rerouted`` at 150: the 127
+       nets that the ECO finds displaced and the few neighbours that the
+       router moves while it repairs them. The supply shapes below M7 are
+       not compared, because the sign-off's frozen layers would also hold
+       the rerouted signal wires; the ECO script adds shapes only on M7 and
+       M8 and vias V6 to V8, and its log counts them.
+     - the goals and frozen checks of the ECO's sign-off
+   * - V4
+     - The plan's estimate leaves out M8. A new ``VDD`` M7 strap at x 6.52
+       lies under the ``VSS`` M9 strap at x 6.76, so its current runs up to
+       11 um along M8 to a ``VDD`` M9 strap: 2.14 mV at the observation
+       capture SRAM and 1.48 mV at the lane 2 LUT in the review's model. The
+       gaps between one net's M8 straps alternate 13.4 and 8.2 um, so the
+       longest M7 run is 6.7 um, not 5.4 um.
+     - low
+     - The estimate in the floorplan document gives the M8 part and the
+       real gaps. No design change, because the model still meets 1.25%.
+     - ``make report-ir-layers`` on the ECO's sign-off IR files
+   * - V5
+     - The plan credits 7 mV of M7 run to the top edge too, where its own
+       table gives 0.8 mV of M7 in the top row on ``VSS``. The 7.0 mV is
+       the bottom row's on ``VDD``.
+     - low
+     - The floorplan document gives the 7 mV for the bottom edge only.
+     - reading the text against the table
+   * - V6
+     - The integration notes give the top 2.5% minus the block's drop.
+       Renewed that way after the ECO, they would hand the top 1.68%
+       (10.6 mV), against the specification's share of 1.25%.
+     - low
+     - The integration notes give the specification's share per rail and
+       the block's margin under it.
+     - integration notes, Supply, against the specification's Supply table

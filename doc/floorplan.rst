@@ -709,9 +709,9 @@ Two layers hold most of it:
 * M7. Each net has one M7 strap every 21.6 um, so each strap collects the
   current of a band 21.6 um wide and carries it up to 10.8 um to the next M8
   strap of its net. At the core's bottom edge the first ``VDD`` M8 strap
-  (y 16.96) is 12 um above the lowest rows, and at the top edge the last
-  ``VSS`` M8 strap (y 92.56) is 15 um below the highest ones, where the M7 run
-  alone gives 7 mV.
+  (y 16.96) is 12 um above the lowest rows, where the M7 run alone gives
+  7.0 mV (bottom row in the table). At the top edge the last ``VSS`` M8 strap
+  (y 92.56) is 15 um below the highest rows.
 * M6. An SRAM's current rises through its M5 straps to the M6 straps over it
   and then runs along M6 to the nearest M7 strap of its net, up to 15 um away
   for the observation capture SRAM, whose nearest ``VDD`` M7 strap is at
@@ -786,9 +786,12 @@ tracks, so the ECO reroutes only the signal nets with an M7 wire or via within
 0.08 um of the new metal (spacing and end-of-line keep-out).
 
 The new M7 straps halve the current that each M7 strap carries and the M6 run
-to it, and the new M8 straps halve the M7 run to M8, so both parts should fall
-to about a quarter. The observation capture SRAM gets a ``VDD`` M7 strap at
-x 6.52, over its centre.
+to it, and the new M8 straps shorten the M7 run to M8. The gaps between the
+M8 straps of one net alternate between 13.4 and 8.2 um, so the longest M7 run
+becomes 6.7 um. The observation capture SRAM gets a ``VDD`` M7 strap at
+x 6.52, over its centre. That strap lies under a ``VSS`` M9 strap, so its
+current runs up to 11 um along M8 to a ``VDD`` M9 strap, which adds a new M8
+part of about 2 mV there (design review V4).
 
 Scan
 ----

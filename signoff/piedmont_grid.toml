@@ -22,3 +22,9 @@ reason = "the ECO adds supply straps and vias on M7 and M8 and reroutes only the
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.25
+
+# Only the nets that the new M7 metal displaces (127) and the few neighbours that the router
+# moves while it repairs them are rerouted
+[[goal]]
+figure = "nets_rerouted"
+max = 150
