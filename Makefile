@@ -186,6 +186,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory report-paths || status=1; \
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
 	if [ -f flow/backend.mk ]; then $(GRID_MAKE) grid-signoff || status=1; fi; \
 	exit $$status
 

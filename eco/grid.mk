@@ -48,6 +48,7 @@ grid-signoff:
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
+	$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid || status=1; \
 	exit $$status
 
 # The ECO's abstract must keep release 1.0's outline and every pin shape
