@@ -613,8 +613,9 @@ Power grid
      - 21.6
      - block supply pins, where the supply is fed
 
-The vias between M6 and M7 are cut at a pitch of 0.078 um and those from M7
-to M9 at 0.114 um, because the default arrays break the via spacing rules
+Release 1.1 adds one M7 and one M8 strap per net in every 21.6 um, by the
+supply ECO below. The vias between M6 and M7 are cut at a pitch of 0.078 um
+and those from M7 to M9 at 0.114 um, because the default arrays break the via spacing rules
 there. The platform's layer values give M8 and M9 no resistance, so the flow
 gives them the extraction rules' values (8.4e-3 and 8.9e-3) for its own
 analysis.
@@ -792,6 +793,57 @@ becomes 6.7 um. The observation capture SRAM gets a ``VDD`` M7 strap at
 x 6.52, over its centre. That strap lies under a ``VSS`` M9 strap, so its
 current runs up to 11 um along M8 to a ``VDD`` M9 strap, which adds a new M8
 part of about 2 mV there (design review V4).
+
+Result
+^^^^^^
+
+``make grid`` runs the ECO (``eco/grid.tcl``) on ``build/piedmont/final.odb``
+and writes ``build/piedmont_grid``. It added the 16 straps, the 8 lengthened
+ends and the 10 M8 straps with 320 V6, 240 V7 and 80 V8 arrays, found 127
+signal nets with M7 metal within 0.08 um of the new metal, and rerouted them
+with 0 router violations. The sign-off of the ECO's configuration
+(``signoff/piedmont_grid.toml``, run 09, commit 70ecb37) passed every check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 08)
+     - Release 1.1 (run 09)
+   * - IR drop ``VDD``, estimate
+     - 2.31% (14.6 mV), observation capture SRAM
+     - 0.82% (5.15 mV), lane 1 LUT clock buffer in the top row
+   * - IR drop ``VSS``, estimate
+     - 1.70% (10.7 mV), lane 1 LUT clock buffer in the top row
+     - 0.78% (4.93 mV), a regional clock buffer at 108.86, 33.48
+   * - setup at SS, hold at FF
+     - +41.8 ps, +9.7 ps
+     - +41.7 ps, +9.7 ps
+   * - signal wire, of it on M7
+     - 261,792 um, 17,163 um
+     - 261,843 um, 16,529 um
+   * - nets rerouted, cells added, removed, resized, moved
+     -
+     - 141, 0, 0, 0, 0
+   * - largest tap error, ``clk_dp`` insertion at SS
+     - 4.1 ps, 270.7 ps
+     - 3.0 ps, 273.3 ps
+
+Of the 141 rerouted nets, 127 are the displaced ones and the rest are
+neighbours that the router moved while it repaired them. Nine are clock nets
+of the regional trees and of hclk (``clknet_2_2__f__0129_`` and eight more,
+listed in run 09's record), which keep their routing rules. The new metal
+lies above the M6 trunk and beside these nets, so every tap and leaf arrives
+0.1 to 3.3 ps later than in release 1.0's routed clock table, and the clock
+check on the ECO's layout passes with the largest tap error 3.0 ps.
+
+By layer (``make report-ir-layers`` on run 09's files), the observation
+capture SRAM now drops 4.6 mV on ``VDD``, of which 0.7 mV on M6, 0.5 mV on
+M7 and 2.1 mV on M8, and the median pin 0.4 mV on M6 and 0.2 to 0.3 mV on M7.
+The worst ``VDD`` pin is now the lane 1 LUT's clock buffer in the top row,
+where the rails to the nearest M5 strap (about 3 mV on M1, M2 and their vias)
+are most of the drop, and the worst ``VSS`` pin is a regional clock buffer
+whose largest part is the vias from its M1 rail to M2.
 
 Scan
 ----

@@ -97,3 +97,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,604
+   * - 09 supply ECO on release 1.0
+     - 70ecb37
+     - ECO sign-off: PASS, IR 0.82% and 0.78%
+     - +41.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,604
