@@ -10,14 +10,28 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-Every figure here is from run 07 (commit ce3e701), the sign-off run whose
-final layout the views were written from. Each table names its source. When a
-later release run replaces the views, its reports replace these tables.
+This page describes release 1.1. It is release 1.0 with a supply ECO that
+adds M7 and M8 straps inside the block and reroutes 141 signal nets around
+them, with every cell, pin and the outline left as they were
+(Piedmont-RFPWM floorplan, Power grid, Supply ECO of release 1.1). The
+hand-off views were written from the ECO's layout, and reading them back gave
+68 checks passed and none failed (Piedmont-RFPWM hand-off views, Reading the
+views back).
+
+The figures that the ECO can change (clock arrivals and routed taps, IR drop,
+power) and the scan chains are from run 09, the sign-off of the ECO's layout
+at commit 70ecb37, whose reports are under ``build/piedmont_grid/``. The
+outline, the pin positions and the supply pin shapes cannot change in a
+metal-only ECO, and ``make check-lef-pins`` finds the ECO's abstract equal to
+release 1.0's in its outline and all 298 pins. Those figures are therefore
+given as read from release 1.0's layout (run 07, commit ce3e701, under
+``build/piedmont/``), and they hold for both releases. Each table names its
+source.
 
 Outline and pins
 ----------------
 
-The block as routed in run 07:
+The block as routed in run 07, and unchanged by the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +176,7 @@ Supply
 The supply pins are the block's top straps. The grid script places them at
 offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
 with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
-coordinates (run 07 abstract):
+coordinates (run 07 abstract, the same in release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -205,38 +219,66 @@ coordinates (run 07 abstract):
 
 The straps stop at the core edge, and the abstract obstructs M8 and M9 around
 them, so the top cannot reach them from the side. Connect them from above,
-with Pad-layer straps across the block and V9 vias onto every M9 strap of each
-net. The M8 straps are joined to the M9 straps inside the block and need no
-connection of their own. The rest of the block's grid is described in
+with Pad-layer straps across the block and V9 vias onto the M9 straps, at the
+pitch given at the end of this section. The M8 straps are joined to the M9
+straps inside the block and need no connection of their own.
+
+Release 1.1 adds, inside the block, one M8 strap per net in every 21.6 um
+(``VDD`` at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7 strap
+per net in every 21.6 um. The new straps are not pins. The new M8 straps lie
+under the obstruction of M8 and M9 that the abstract already had, so the top
+sees no change. The rest of the block's grid and the ECO are described in
 Piedmont-RFPWM floorplan, Power grid.
 
-Sign-off fed each net at all eight of its M9 straps over their whole length,
-as ideal sources. The drop that it found is the block's part of the
-specification's 2.5% per rail, and what is left belongs to the top's grid
-from its supply to those straps:
+The specification shares the static drop of 2.5% per rail between the block
+and the chip's grid, 1.25% each, because their drops add
+(Piedmont-RFPWM specification, Supply). The block's drop in the sign-off IR
+check of run 09 (``build/signoff/piedmont-grid/ir/VDD.log`` and
+``VSS.log``), beside release 1.0's:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's drop (run 07)
-     - Worst point (um)
-     - Left for the top
+     - Block's share
+     - Block's drop, release 1.1 (run 09)
+     - Worst point, release 1.1 (um)
+     - Margin under the share
+     - Block's drop and worst point, release 1.0 (run 07)
    * - ``VDD``
-     - 2.31% (14.6 mV), estimate
-     - observation capture SRAM, 6.34, 19.104
-     - 0.19% (1.19 mV)
+     - 1.25% (7.9 mV)
+     - 0.82% (5.15 mV), estimate
+     - lane 1 LUT clock buffer
+       (``clkbuf_sram_g_lane__1___u_lane_u_lut_u_ram_clk``), 129.006, 109.89
+     - 0.43% (2.7 mV)
+     - 2.31% (14.6 mV), observation capture SRAM, 6.34, 19.104
    * - ``VSS``
-     - 1.70% (10.7 mV), estimate
-     - lane 1 LUT clock buffer, 129.006, 110.16
-     - 0.80% (5.03 mV)
+     - 1.25% (7.9 mV)
+     - 0.78% (4.93 mV), estimate
+     - clock buffer of the lane 3 tree (``clkbuf_2_0__f__0129_``), 108.864,
+       33.48
+     - 0.47% (2.9 mV)
+     - 1.70% (10.7 mV), lane 1 LUT clock buffer, 129.006, 110.16
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity of
 the sustained workload and each SRAM at its Liberty power plus the stated
 3.0 mW for a 256x64 and 1.2 mW for a 128x64 macro. It rests on the SRAMs'
 typical-only views and stated power, so it is an estimate, and it exists for
-SS only. Little is left on ``VDD``, so the top's connection to the ``VDD``
-straps of each copy must be close to ideal, with a via at every crossing.
+SS only.
+
+Sign-off feeds each rail as an ideal source along the whole length of its
+eight M9 straps. Release 1.1 was judged with the same feed points as release
+1.0, so that the two releases compare. The chip's 1.25% must therefore cover
+its own grid down to the block's M9 straps, including the run along each strap
+between the top's vias. An M9 strap is 1.6 um wide, and the sign-off's M9
+resistance of 0.401 ohm per square gives 0.25 ohm/um along it. At full load
+each ``VDD`` strap carries about 12 mA (60.3 mW at 0.63 V over eight straps).
+Fed instead at five 1.6 x 1.6 um contacts per M9 strap, 21.6 um apart, the
+design review's model of release 1.1's grid drops 5.65 mV on ``VDD`` and
+6.43 mV on ``VSS``, against 5.15 and 4.91 mV with the ideal feed (Design
+review, row V1). That extra drop grows with the square of the contact pitch.
+Cross each copy with the top's straps at most 21.6 um apart, and place a V9
+via onto every M9 strap of the net at each crossing.
 
 Clocks
 ------
@@ -306,86 +348,87 @@ mean arrival over all registers of the clock, midway between early and late.
    * - ``clk_dp``
      - functional
      - SS
-     - 270.7
+     - 273.3
      - 132
-     - 256.8
-     - 251.8 to 260.3
-     - 246.1
+     - 258.0
+     - 253.4 to 261.5
+     - 247.5
    * - ``clk_dp``
      - functional
      - FF
-     - 163.5
-     - 132
-     - 155.9
-     - 149.4 to 160.7
-     - 156.2
-   * - ``clk_obs``
-     - functional
-     - SS
-     - 303.0
-     - 33
-     - 292.9
-     - 202.0 to 296.4
-     - 255.1
-   * - ``clk_obs``
-     - functional
-     - FF
      - 164.1
+     - 132
+     - 156.7
+     - 150.6 to 161.4
+     - 157.0
+   * - ``clk_obs``
+     - functional
+     - SS
+     - 305.8
      - 33
-     - 157.5
-     - 105.0 to 159.9
-     - 136.7
+     - 295.7
+     - 204.6 to 299.2
+     - 257.4
+   * - ``clk_obs``
+     - functional
+     - FF
+     - 165.3
+     - 33
+     - 158.7
+     - 106.1 to 161.1
+     - 137.8
    * - ``hclk``
      - functional
      - SS
-     - 289.0
+     - 290.8
      - 123
-     - 248.9
-     - 204.6 to 289.0
-     - 225.6
+     - 250.6
+     - 206.2 to 290.8
+     - 226.9
    * - ``hclk``
      - functional
      - FF
-     - 162.9
+     - 163.7
      - 123
-     - 138.6
-     - 111.5 to 162.9
-     - 125.8
+     - 139.4
+     - 112.2 to 163.7
+     - 126.3
    * - ``scan_clk``
      - shift
      - SS
-     - 444.5
+     - 447.7
      - 32
-     - 316.1
-     - 294.1 to 443.3
-     - 288.9
+     - 318.3
+     - 297.3 to 446.7
+     - 290.9
    * - ``scan_clk``
      - shift
      - FF
-     - 240.4
+     - 241.9
      - 32
-     - 186.7
-     - 171.0 to 239.8
-     - 178.8
+     - 187.9
+     - 173.0 to 241.2
+     - 180.0
 
 The latest-leaf and port-register figures are those of the integration
-report on the final layout of run 07 and its extraction. You can renew them
-with ``make report-integration`` (``scripts/report_integration.tcl``), which
-writes ``build/piedmont/reports/integration_clocks.txt`` and which ``make
-signoff`` also runs. Its ``clk_dp`` figures in the functional mode agree with
-those of the clock check (``build/piedmont/reports/clocks.txt``). The budget
-references are copied from run 07's sign-off report
-(``build/signoff/piedmont/report.json``, figures
-``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the project
-computes them. The specification's insertion limit of 350 ps binds ``clk_dp``
-alone. In shift mode ``scan_clk`` reaches the ``clk_dp`` leaves by 313.9 ps at
-SS (clock check), and its latest leaf, the observation capture SRAM, 130.6 ps
-later.
+report (``scripts/report_integration.tcl``) on the ECO's final layout and its
+extraction in run 09, ``build/piedmont_grid/reports/integration_clocks.txt``.
+``make signoff`` writes this report for both releases, release 1.0's into
+``build/piedmont/reports/``. Its ``clk_dp`` figures in the functional mode
+agree with those of the clock check
+(``build/piedmont_grid/reports/clocks.txt``). The budget references are copied
+from run 09's sign-off report (``build/signoff/piedmont-grid/report.json``,
+figures ``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the
+project computes them. With the new supply metal beside the clock wires, every
+arrival in the table is 0.5 to 3.4 ps later than in release 1.0. The
+specification's insertion limit of 350 ps binds ``clk_dp`` alone. In shift
+mode ``scan_clk`` reaches the ``clk_dp`` leaves by 317.2 ps at SS (clock
+check), and its latest leaf, the observation capture SRAM, 130.5 ps later.
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
-arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 256.8 ps later
-at SS and 155.9 ps at FF. A top tree that is early or late moves that
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 258.0 ps later
+at SS and 156.7 ps at FF. A top tree that is early or late moves that
 difference from one side of each budget to the other. The block's tree is
 built of SLVT cells and is 1.65 times as slow at SS as at FF, so a top tree
 of other cells matches it at one corner only. Time both corners with the
@@ -529,8 +572,8 @@ synchronizer flops clear straight from the pins and lie in no chain.
 
 The 6,881 scan flops form 16 chains, each in one clock domain, from
 ``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on the
-final layout of run 07 (``build/piedmont/reports/integration_scan.txt``,
-written by ``make report-integration``):
+final layout of run 09 (``build/piedmont_grid/reports/integration_scan.txt``),
+and found the same chains as in release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +605,9 @@ cycles, 4.75 us at 100 MHz. The RTL ties ``scan_out`` to 0 (Piedmont-RFPWM
 interface, Ports), so a chip-level scan simulation must use the hand-off
 netlist.
 
-Run 07's scan shift simulation shifted a pattern through every chain and
-found each length and polarity as stitched. No test patterns were generated,
-and capture was timed but not simulated.
+Run 09's scan shift simulation, on the netlist of the ECO's layout, shifted a
+pattern through every chain and found each length and polarity as stitched.
+No test patterns were generated, and capture was timed but not simulated.
 
 Firmware sequences
 ------------------
@@ -659,8 +702,8 @@ Clock trunk plan and routed latencies
 ``clk_dp`` is built as a planned trunk with one regional gate per region
 (Piedmont-RFPWM floorplan, Clock trunk plan). The plan budgets each tap and
 each region's leaves at SS in the functional mode, and the specification
-accepts a routed tap within 30 ps of its budget. Run 07, clock check, SS,
-functional mode:
+accepts a routed tap within 30 ps of its budget. Run 09, clock check
+(``build/piedmont_grid/reports/clocks.txt``), SS, functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -673,61 +716,62 @@ functional mode:
      - Routed leaf mean (ps)
    * - lane1
      - 120
-     - 120.5
-     - +0.5
+     - 120.6
+     - +0.6
      - 260
-     - 258.6
+     - 259.8
    * - lane3
      - 120
-     - 120.5
-     - +0.5
+     - 120.7
+     - +0.7
      - 260
-     - 259.3
+     - 260.6
    * - lane0
      - 120
-     - 116.8
-     - -3.2
+     - 117.0
+     - -3.0
      - 260
-     - 256.6
+     - 257.8
    * - lane2
      - 120
-     - 116.9
-     - -3.1
+     - 117.1
+     - -2.9
      - 260
-     - 260.4
+     - 261.4
    * - level
      - 120
-     - 118.4
-     - -1.6
+     - 119.4
+     - -0.6
      - 260
-     - 258.6
+     - 260.0
    * - front
      - 120
-     - 118.6
-     - -1.4
+     - 119.6
+     - -0.4
      - 260
-     - 256.4
+     - 258.3
    * - capture
      - 120
-     - 119.0
-     - -1.0
+     - 120.0
+     - 0.0
      - 260
-     - 257.2
+     - 259.7
    * - bank
      - 120
-     - 115.9
-     - -4.1
+     - 117.5
+     - -2.5
      - 260
-     - 251.0
+     - 253.5
    * - always-on
      - 120
-     - 116.9
-     - -3.1
+     - 117.9
+     - -2.1
      - 260
-     - 254.1
+     - 255.6
 
-The budgets exist for SS in the functional mode only. Leaf ranges, the other
-corner and shift mode are given in Piedmont-RFPWM floorplan, Routed clock.
+The budgets exist for SS in the functional mode only. The same report gives
+the leaf ranges, the FF corner and shift mode, and Piedmont-RFPWM floorplan,
+Routed clock, describes the check.
 
 Power
 -----
@@ -744,21 +788,21 @@ clock running. Full load is its sustained stream of one sample a cycle.
      - Value
      - Source
    * - Standard cells, idle
-     - 1.565 mW
-     - run 07, power check
+     - 1.566 mW
+     - run 09, power check
    * - Standard cells, full load
-     - 30.100 mW
-     - run 07, power check
+     - 30.110 mW
+     - run 09, power check
    * - Idle over full load, standard cells
      - 5.2% (the specification's limit is 15%)
-     - run 07, power check
+     - run 09, power check
    * - SRAMs, idle, from their Liberty views alone
      - 2.92 mW, estimate
-     - run 07, power check, idle report
+     - run 09, power check, idle report
    * - Whole block, full load, SRAMs at their Liberty power plus the stated
        3.0 and 1.2 mW each
      - 60.3 mW, of which 30.6 mW in the SRAMs, estimate
-     - run 07, sign-off
+     - run 09, sign-off
 
 Not covered
 -----------
@@ -767,6 +811,8 @@ Not covered
   derived from the views. No top-level run has tried them.
 * The IR drop, the SRAM power and every SRAM path are estimates, for the
   reasons given under SRAMs. The IR drop and power exist for SS only.
+* No sign-off run fed the grid through vias from the top's straps. The drop
+  for such a feed rests on the design review's model alone.
 * The SRAMs' layouts are not part of the hand-off and must come from the
   memory provider.
 * Both SPEF files hold the same extraction, and the Liberty models leave out
