@@ -224,6 +224,36 @@ of the last ``check-power``.
      - the workload's activity taken for idle
      - ``power: FAIL idle ... is 100.0% of full load``
 
+Supply ECO
+----------
+
+``make signoff`` runs the clock check, the path and integration reports, the
+read-back's failing cases and every check above twice: on release 1.0's
+layout in ``build/piedmont`` and on the supply ECO's layout in
+``build/piedmont_grid``, where the ECO's own final layout and netlist stand
+in for the flow's stages (``eco/grid.mk``). Two targets belong to the ECO
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails when
+   * - ``check-lef-pins``
+     - ``scripts/compare_lef_pins.py``
+     - the ECO's abstract differs from release 1.0's in its size or in any
+       pin (a missing, added or changed port or shape)
+   * - ``check-lef-pins-bad``
+     - the same script
+     - the comparison passes a copy of the abstract with one ``VDD`` strap
+       moved by 5 nm, or misses the line ``lef pins: FAIL VDD differs``
+
+``make report-ir-layers`` and ``make ir-maps`` report, and do not judge, the
+drop of a sign-off run's IR files by layer and as a picture per rail
+(``scripts/report_ir_layers.py``, ``scripts/ir_map.py``). Both fail on a
+missing or unreadable file.
+
 Gated clocks
 ------------
 

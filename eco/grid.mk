@@ -9,7 +9,7 @@ GRID_SCRIPTS := eco/grid.tcl eco/grid_procs.tcl flow/common.tcl flow/corners.tcl
 # come from the ECO stage below, never from release 1.0's stages.
 GRID_MAKE = $(MAKE) --no-print-directory BUILD=$(GRID_BUILD) CONFIG=$(GRID_CONFIG) FROZEN_LAYOUT=1 BACKEND_STAGES=
 
-.PHONY: grid grid-views grid-signoff check-lef-pins check-lef-pins-bad
+.PHONY: grid grid-views grid-signoff check-lef-pins check-lef-pins-bad ir-top-vias
 
 ifeq ($(BUILD),build/$(DESIGN))
 
@@ -49,6 +49,7 @@ grid-signoff:
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid || status=1; \
+	$(MAKE) --no-print-directory ir-top-vias || status=1; \
 	exit $$status
 
 # The ECO's abstract must keep release 1.0's outline and every pin shape
@@ -65,3 +66,10 @@ check-lef-pins-bad:
 	  status=$$?; grep "FAIL VDD differs" $(GRID_BUILD)/lef_pins_bad/compare.log; \
 	  test $$status -ne 0 && grep -q "FAIL VDD differs" $(GRID_BUILD)/lef_pins_bad/compare.log \
 	  && echo "lef pins: the moved supply pin was found"
+
+# The ECO's drop with each rail fed through one via on each M9 strap at every 21.6 um, as a
+# top grid would feed it, beside the sign-off's ideal feed along the whole strap
+ir-top-vias:
+	signoff run signoff/$(DESIGN)_grid_vias.toml --only ir --out build/signoff/$(DESIGN)-grid-vias
+	@$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid-vias \
+	  IR_MAP_DIR=$(GRID_BUILD)/reports/ir_map_vias

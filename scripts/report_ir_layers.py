@@ -45,6 +45,17 @@ def ohms_of(net):
     return dict(zip(words[0::2], map(float, words[1::2])))
 
 
+def sources_of(net):
+    # The feed boxes of the analysis (layer, box in database units), from its own script
+    text = open(f"{args.ir_dir}/{net}.tcl").read()
+    found = re.search(r"set ::so::sources \[list (.*)\]\s*$", text, re.M)
+    boxes = re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]',
+                       found.group(1) if found else "")
+    if not boxes:
+        fail(f"{net}: no feed points in {net}.tcl")
+    return [(layer, *(int(value) / 1000.0 for value in box)) for layer, *box in boxes]
+
+
 def layer_key(a, b):
     if a == b:
         return a
@@ -82,9 +93,18 @@ for net in ("VDD", "VSS"):
         edges[a].append((b, drop))
         edges[b].append((a, drop))
 
-    # Drop of every node: the least summed drop from the M9 straps, which follows the current
+    # Drop of every node: the least summed drop from the feed points, which follows the current
+    feeds = sources_of(net)
+
+    def fed(node):
+        return any(node[0] == layer and x0 <= node[1] <= x1 and y0 <= node[2] <= y1
+                   for layer, x0, y0, x1, y1 in feeds)
+
     order = itertools.count()
-    heap = [(0.0, next(order), node, None) for node in edges if node[0] == "M9"]
+    heap = [(0.0, next(order), node, None) for node in edges if node[0] == "M9" and fed(node)]
+    if not heap:
+        fail(f"{net}: no node of the grid lies on a feed point")
+    print(f"{net}: {len(feeds)} feed boxes, {len(heap)} nodes fed")
     heapq.heapify(heap)
     drop_at, previous = {}, {}
     while heap:
