@@ -282,9 +282,11 @@ sound.
        straps' resistance and current, and ask for a via onto every M9 strap
        at each crossing of the top's straps, at most 21.6 um apart. The
        block's figure keeps release 1.0's feed points, so that the two
-       releases compare.
+       releases compare, and a second IR check feeds release 1.1 through
+       one via on each M9 strap every 21.6 um: 0.90% on ``VDD`` and 1.02% on
+       ``VSS`` (run 11).
      - integration notes, Supply; the sign-off IR check of both
-       configurations
+       configurations; ``make ir-top-vias``
    * - V2
      - The plan speaks of signal nets only, but nine of the nets that the
        new M7 metal displaces are clock nets of the regional trees and of

@@ -273,10 +273,12 @@ its own grid down to the block's M9 straps, including the run along each strap
 between the top's vias. An M9 strap is 1.6 um wide, and the sign-off's M9
 resistance of 0.401 ohm per square gives 0.25 ohm/um along it. At full load
 each ``VDD`` strap carries about 12 mA (60.3 mW at 0.63 V over eight straps).
-Fed instead at five 1.6 x 1.6 um contacts per M9 strap, 21.6 um apart, the
-design review's model of release 1.1's grid drops 5.65 mV on ``VDD`` and
-6.43 mV on ``VSS``, against 5.15 and 4.91 mV with the ideal feed (Design
-review, row V1). That extra drop grows with the square of the contact pitch.
+Fed instead through one via on each M9 strap where a top strap of the same
+net crosses it, with the top's straps over the block's own M8 supply straps
+(21.6 um apart for each net, 40 points a rail), the block drops 0.90%
+(5.65 mV) on ``VDD`` and 1.02% (6.43 mV) on ``VSS``, still within its share
+(run 11, ``make ir-top-vias``, ``signoff/piedmont_grid_vias.toml``). The
+difference grows with the square of the via pitch along the straps.
 Cross each copy with the top's straps at most 21.6 um apart, and place a V9
 via onto every M9 strap of the net at each crossing.
 
@@ -811,8 +813,9 @@ Not covered
   derived from the views. No top-level run has tried them.
 * The IR drop, the SRAM power and every SRAM path are estimates, for the
   reasons given under SRAMs. The IR drop and power exist for SS only.
-* No sign-off run fed the grid through vias from the top's straps. The drop
-  for such a feed rests on the design review's model alone.
+* The feed through the top's vias was judged for one strap pattern only
+  (top straps over the block's M8 supply straps, run 11). A sparser pattern
+  drops more.
 * The SRAMs' layouts are not part of the hand-off and must come from the
   memory provider.
 * Both SPEF files hold the same extraction, and the Liberty models leave out
