@@ -202,7 +202,9 @@ out because the model gives each pin a lumped capacitance where the netlist
 has the wire's resistance too, which moves the arrival on ``scan_en``, the
 widest input net, by more than the 1 ps allowed.
 
-Results of ``make handoff`` in the release run (run 08, commit 2d4cc2e):
+Results of the read-back of release 1.1's views in its release run (run 10,
+commit 70cbaba, ``build/piedmont_grid/handoff_check``). Release 1.0's views,
+read back in the same run, gave run 08's figures again:
 
 .. list-table::
    :header-rows: 1
@@ -215,25 +217,25 @@ Results of ``make handoff`` in the release run (run 08, commit 2d4cc2e):
      - Apart (ps)
    * - func
      - slow
-     - 46.03
-     - 32.99
-     - setup 45.8
-     - 0.23
+     - 45.92
+     - 32.96
+     - setup 45.7
+     - 0.22
    * - func
      - fast
-     - 270.96
+     - 270.90
      - 9.93
      - hold 9.9
      - 0.03
    * - shift
      - slow
-     - 5,729.63
-     - 32.99
-     - setup 5,729.2
-     - 0.43
+     - 5,728.98
+     - 32.96
+     - setup 5,728.5
+     - 0.48
    * - shift
      - fast
-     - 6,194.49
+     - 6,194.08
      - 9.93
      - hold 9.9
      - 0.03
@@ -252,10 +254,10 @@ Results of ``make handoff`` in the release run (run 08, commit 2d4cc2e):
      - 0.31 (setup, ``clk_dp`` outputs)
    * - ``piedmont_shift_slow``
      - 566
-     - 0.92 (setup, outputs)
+     - 0.91 (setup, outputs)
    * - ``piedmont_shift_fast``
      - 566
-     - 0.62 (setup, outputs)
+     - 0.61 (setup, outputs)
 
 The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
 pins, and the two SRAM masters as its only empty cells.
@@ -266,8 +268,8 @@ Failing case
 ``make handoff-selftest`` damages copies of the views with
 ``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
 reads them back and fails unless every line of
-``tests/cases/handoff_bad.expect`` is found. In run 08 it found all
-five:
+``tests/cases/handoff_bad.expect`` is found. In run 10 it found all
+five on release 1.1's views:
 
 .. list-table::
    :header-rows: 1
@@ -275,12 +277,12 @@ five:
    * - Damage
      - Found as
    * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
-     - setup 41.03 ps at the slow corner, 4.77 ps from the final report
+     - setup 40.92 ps at the slow corner, 4.78 ps from the final report
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
    * - fast functional model written with both corners loaded
      - ``clk_dp`` inputs and outputs and two ``ahb_hwdata`` inputs up to
-       5.95 ps from the netlist
+       5.97 ps from the netlist
    * - slow shift model cut at 200 kB
      - unreadable
    * - GDS cut at 100 kB

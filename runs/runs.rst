@@ -106,6 +106,15 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,604
+   * - 10 release 1.1
+     - 70cbaba
+     - release sign-off of both configurations: PASS
+     - +41.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,604
    * - 11 release 1.1 fed through vias
      - 1216251
      - IR check only: PASS, 0.90% and 1.02%

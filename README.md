@@ -18,42 +18,54 @@ trunk runs along the centre line from the east edge.
 
 ## Status
 
-Release 1.0. `make signoff SIGNOFF_ARGS=--release` rebuilt the block from a
-clean clone at commit 2d4cc2e, from the RTL to GDS and the hand-off views,
-and the sign-off's release run ended with SIGNOFF PASS (30 checks passed, the
-rest not applicable), with the project's own checks passing (run 08 in
-`runs/`). The run before it, run 07 at
-commit ce3e701, built the same layout and recorded the figures in
-`runs/signoff.csv`. Every figure below is from run 08 unless the table says
-otherwise. The level loop was redesigned after the RTL freeze (specification,
-Level selector, and design review rows U1 to U3), and the die keeps the
-frozen outline. The items that stay open, none of which a sign-off check
-fails, are listed at the end.
+Release 1.1. `make signoff SIGNOFF_ARGS=--release` rebuilt release 1.0 and
+then its supply ECO from a clean clone at commit 70cbaba, and the
+sign-off's release runs of both configurations ended with SIGNOFF PASS, with
+the project's own checks passing on both layouts (run 10 in `runs/`). Every
+figure below is release 1.1's, from run 10, unless the table says otherwise.
+The commits after 70cbaba add the via-fed IR check of run 11 and change
+documents and records only.
+
+Release 1.1 is release 1.0 with more supply metal. A metal-only ECO on
+release 1.0's routed database (`eco/grid.tcl`) adds one M7 and one M8 strap
+per net in every 21.6 um and reroutes the 141 nets that the new metal
+displaced, so the block's static drop falls from 2.31% to 0.82% on VDD and
+from 1.70% to 0.78% on VSS. That is within the block's share of 1.25% per
+rail, which leaves the chip's grid the other half of the specification's
+2.5% (specification, Supply; floorplan document, Power grid). Every cell,
+the netlist, the clock tree, the pins and the outline are release 1.0's.
+The items that stay open, none of which a sign-off check fails, are listed
+at the end.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| clk_dp setup at SS, 5% OCV, 25 ps uncertainty | >= 0 ps | +41.8 ps | 08 |
-| Hold at FF, 8 ps uncertainty, both modes | >= 0 ps | +9.7 ps | 08 |
-| Every clock gate enable, both modes, SS and FF, no exception | >= 0 ps | setup +374.6 ps, hold +44.9 ps at the least | 08, path report |
-| clk_dp insertion delay (SRAM clock pins included) | <= 350 ps | 270.7 ps (SS, func), 313.9 ps (SS, shift) | 08, clock check |
-| clk_dp skew across all regions | <= 80 ps | 21.3 ps (SS), 18.0 ps (FF) | 08, clock check |
-| Routed tap latency against the trunk plan | <= 30 ps | 4.1 ps at most | 08, clock check |
-| Port registers from their mean arrival | 5% of period | 4.9 ps (SS), 6.5 ps (FF) | 08, clock check |
-| I/Q in to frame out | <= 40 cycles | 31 cycles | 08, bench |
-| Throughput | 4 slots per cycle | 4.000 | 08, bench |
-| Static IR drop per rail (3.0 mW per 256x64, 1.2 mW per 128x64 macro) | <= 2.5% | 2.31% (14.6 mV), estimate | 08 |
-| SLVT share of cells | <= 28% | 13.7% (7,095 of 51,951) | 08, own check |
-| Idle over full-load standard-cell power at SS | <= 15% | 5.2% (1.565 of 30.100 mW) | 08, own check |
-| Outline | 20,186 um2 at most, 1.6:1 | 179.712 x 112.320 um (20,185 um2), 1.600:1 | 08 |
-| Starting utilization | 54% | 56.2% at the floorplan, 58.4% routed, in the frozen outline | 08 |
-| Signal routing layers | M1 to M7 | M2 to M7 used, none above | 08 |
-| Placed cells | about 50,000 | 51,951 (48,039 logic cells), DPD_DEPTH 3 | 08 |
-| Mutants caught | 85% and 70% | 93.3% and 85% | 08 |
-| Coverage of lines and branches | 90% | 100% and 99.6% | 08 |
+| clk_dp setup at SS, 5% OCV, 25 ps uncertainty | >= 0 ps | +41.7 ps | 10 |
+| Hold at FF, 8 ps uncertainty, both modes | >= 0 ps | +9.7 ps | 10 |
+| Every clock gate enable, both modes, SS and FF, no exception | >= 0 ps | setup +372.5 ps, hold +44.9 ps at the least | 10, path report |
+| clk_dp insertion delay (SRAM clock pins included) | <= 350 ps | 273.3 ps (SS, func), 317.2 ps (SS, shift) | 10, clock check |
+| clk_dp skew across all regions | <= 80 ps | 21.3 ps (SS), 17.1 ps (FF) | 10, clock check |
+| Routed tap latency against the trunk plan | <= 30 ps | 3.0 ps at most | 10, clock check |
+| Port registers from their mean arrival | 5% of period | 4.6 ps (SS), 6.1 ps (FF) | 10, clock check |
+| I/Q in to frame out | <= 40 cycles | 31 cycles | 10, bench |
+| Throughput | 4 slots per cycle | 4.000 | 10, bench |
+| Static IR drop per rail (3.0 mW per 256x64, 1.2 mW per 128x64 macro) | <= 2.5%, of it 1.25% for the block | VDD 0.82% (5.15 mV), VSS 0.78% (4.93 mV), estimates | 10 |
+| SLVT share of cells | <= 28% | 13.7% (7,095 of 51,951) | 10, own check |
+| Idle over full-load standard-cell power at SS | <= 15% | 5.2% (1.566 of 30.110 mW) | 10, own check |
+| Outline | 20,186 um2 at most, 1.6:1 | 179.712 x 112.320 um (20,185 um2), 1.600:1 | 10 |
+| Starting utilization | 54% | 56.2% at the floorplan, 58.4% routed, in the frozen outline | 10 |
+| Signal routing layers | M1 to M7 | M2 to M7 used, none above | 10 |
+| Placed cells | about 50,000 | 51,951 (48,039 logic cells), DPD_DEPTH 3 | 10 |
+| Mutants caught | 85% and 70% | 93.3% and 85% | 10 |
+| Coverage of lines and branches | 90% | 100% and 99.6% | 10 |
+
+![Static IR drop on VDD, release 1.1](doc/images/ir_1.1_VDD.png)
+
+The picture shows the worst VDD drop in each 2.16 um square of release 1.1,
+on the same scale as release 1.0's in run 10's record (`make ir-maps`).
 
 Power figures that include the SRAMs rest on their typical-only Liberty views
 and the stated macro powers, and are estimates. Full-load power at SS with the
-SRAMs is 60.3 mW, of which 30.6 mW are macro power (run 08). The level loop's
+SRAMs is 60.3 mW, of which 30.6 mW are macro power (run 10). The level loop's
 own figures (in-band error of the delivered envelope, saturation) are the
 project's analysis, `make shaping` (tests/shaping/README.rst): -61.2 dB in the
 100 MHz channel at the reset dwell of 2 on the workload's signal.
@@ -71,7 +83,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model self-test, the level loop analysis with its two failing
 loops, the bench property test, the gated-clock check with its failing cases,
-`signoff run --only lock,design,bench,mutants,coverage`, the flow from
+`signoff run --only lock,design,bench,mutants,coverage`, the lock check of
+the supply ECO's configuration, the flow from
 synthesis through detailed placement with its stage checks, equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed layout,
 and the floorplan and scan check, each with its failing case, and the failing
@@ -84,9 +97,21 @@ sign-off and then the project's own checks (`doc/checks.rst`): the clock
 check against the trunk plan, the integration and path reports, the
 read-back's failing cases, utilization, SLVT share, idle and full-load
 power, the scan shift simulation through every chain and the four-state
-reset check. It takes about 35 minutes. Add `SIGNOFF_ARGS=--record` to renew
-`runs/signoff.csv`, or `SIGNOFF_ARGS=--release` for the release bars, in a
-run of its own.
+reset check. It does this first for release 1.0's layout
+(`signoff/piedmont.toml`, `build/piedmont`) and then for the supply ECO on it
+(`make grid`, `signoff/piedmont_grid.toml`, `build/piedmont_grid`), whose
+hand-off views are release 1.1's, and it compares the two abstracts' pins and
+draws each rail's drop, and last judges the ECO's drop fed through vias
+(`make ir-top-vias`). It took 67 minutes in run 10, before the via-fed
+check was added, which takes about 10 more. Add
+`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
+`SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
+
+Release 1.0 is commit 2d4cc2e (run 08). Its RTL, constraints and layout
+scripts are unchanged on later commits, so `make eco gds handoff` still
+builds release 1.0's routed database and views in `build/piedmont`, and
+`signoff run signoff/piedmont.toml` judges them. To build release 1.0 from
+its own commit, check out 2d4cc2e and run `make signoff` there.
 
 | Folder | Contents |
 | --- | --- |
@@ -95,8 +120,9 @@ run of its own.
 | `model/`, `tb/`, `tests/` | reference model, testbench, test cases and self-tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/`, `scripts/` | layout stages and the project's own checks |
+| `eco/` | supply ECO of release 1.1 on release 1.0's final layout |
 | `tools/` | tool commands, synthesis script and notes |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0 and of its supply ECO, and the specification's locked limits |
 | `runs/` | run table and run records |
 
 ## Open items
@@ -107,24 +133,26 @@ run of its own.
   band), because no level sequence that holds each level that long can track
   it. The paused-noise case meets the analysis's -50 dB bound at the reset
   dwell of 2 by 0.3 dB only (tests/shaping/README.rst).
-- Five mutants of the sign-off's draw survive (run 08). Three hold a clock
+- Five mutants of the sign-off's draw survive (run 10). Three hold a clock
   gate open and change only power: the gated-clock check (`make
   check-gating`) catches each, and the sign-off's faults check plants them.
   Two (the `DPD_TAP[3]` decode and the load of `req_wdata`) can be shown only
   by a bus master that breaks AHB-Lite (own checks, Mutants that the ports
   cannot show).
-- The block uses 2.31% of the 2.5% IR-drop limit on VDD, an estimate with
-  ideal supplies at its M9 straps, which leaves the top 0.19% for its own
-  grid (integration notes, Supply).
+- The block's IR drop (0.82% and 0.78%, estimates) is judged, as in
+  release 1.0, with each rail fed ideally along its eight M9 straps. Fed
+  through one via on each M9 strap every 21.6 um, it is 0.90% and 1.02%
+  (run 11, `make ir-top-vias`); a top grid with sparser straps drops more
+  (integration notes, Supply).
 - The hand-off Liberty models leave out the path exceptions given with `-to`
   (the crossing bounds inside the block and the `scan_out` bound), and both
   corners share one extraction, because the platform's rules hold one model
   (hand-off views document). OpenSTA and the layout tool take an output
   delay's reference pin differently, by up to 28 ps on the clk_dp outputs
   (measured on the views of run 05).
-- Sign-off's DRC ran on 44 of the die's 216 windows, as the command draws
-  them. Three more draws (seeds 1 to 3) passed on the release's GDS, and
-  may overlap, so the die is not covered whole (run 08).
+- Sign-off's DRC ran on 44 of the die's 216 windows in each release run, as
+  the command draws them. Three more draws (seeds 1 to 3) passed on release
+  1.0's GDS (run 08). They may overlap, so the die is not covered whole.
 - The simulator's random start gives every word of one SRAM the same value,
   and starts some output flops at 0 (testbench notes), so the random-start
   reset runs do not cover those start states.
