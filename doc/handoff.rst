@@ -23,9 +23,11 @@ missing or empty, can't be read, or times differently from the layout.
 and read-back together. ``make signoff`` builds the views too.
 
 Those are release 1.0's views. Release 1.1's come from the supply ECO's
-layout: ``make grid`` runs the ECO and then the same view and read-back rules
-on ``build/piedmont_grid``, so its views are in ``build/piedmont_grid/handoff``
-and its read-back in ``build/piedmont_grid/handoff_check``. The ECO changes
+layout: ``make grid``, which ``make handoff`` runs after release 1.0's views,
+runs the ECO and then the same view and read-back rules on
+``build/piedmont_grid``, so release 1.1's views are in
+``build/piedmont_grid/handoff`` and their read-back in
+``build/piedmont_grid/handoff_check``. Give these to chip integration. The ECO changes
 metal only, so release 1.1's abstract has release 1.0's outline and pins,
 which ``make check-lef-pins`` compares one by one.
 

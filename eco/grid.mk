@@ -33,6 +33,9 @@ $(GRID_BUILD)/final.def: $(GRID_BUILD)/grid.digest $(BUILD)/reports/scan_chains.
 grid: $(GRID_BUILD)/final.def
 	@$(GRID_MAKE) grid-views
 
+# The current release's views are the ECO's, so the views of release 1.0 are followed by them
+handoff: grid
+
 endif
 
 # Parasitics, shift timing, GDS and hand-off views of the ECO's layout

@@ -23,7 +23,8 @@ then its supply ECO from a clean clone at commit 70cbaba, and the
 sign-off's release runs of both configurations ended with SIGNOFF PASS, with
 the project's own checks passing on both layouts (run 10 in `runs/`). Every
 figure below is release 1.1's, from run 10, unless the table says otherwise.
-The commits after 70cbaba add the via-fed IR check of run 11 and change
+The commits after 70cbaba add the via-fed IR check of run 11, let `make
+handoff` build release 1.1's views after release 1.0's, and change
 documents and records only.
 
 Release 1.1 is release 1.0 with more supply metal. A metal-only ECO on
@@ -159,4 +160,5 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
 - The `FS` orientation and the top's connection to the supply straps are
   worked out from the views and have not been tried in a top-level run.
 - One early commit message names the equivalence self-test target by an old
-  name that held the tool's name.
+  name that held the tool's name, and commit 216b2d5 regenerated the layout
+  pictures without saying so in its message.
