@@ -20,7 +20,9 @@ views back).
 
 The figures that the ECO can change (clock arrivals and routed taps, IR drop,
 power) and the scan chains are from run 09, the sign-off of the ECO's layout
-at commit 70ecb37, whose reports are under ``build/piedmont_grid/``. The
+at commit 70ecb37, whose reports are under ``build/piedmont_grid/``. Run 10,
+the release run of 1.1 at commit 70cbaba, built the same layout to the byte
+and gave the same sign-off figures. The
 outline, the pin positions and the supply pin shapes cannot change in a
 metal-only ECO, and ``make check-lef-pins`` finds the ECO's abstract equal to
 release 1.0's in its outline and all 298 pins. Those figures are therefore
