@@ -117,8 +117,11 @@ The drop of each rail, on one scale for both releases, from ``make ir-maps``
 What was not checked
 --------------------
 
-The sign-off's DRC drew its windows as in release 1.0 and did not cover the
-whole die. The IR figures rest on the SRAMs' stated power and typical-only
+The sign-off's DRC ran on 44 of the die's 216 windows. After the run, three
+more draws on release 1.1's GDS (``signoff run signoff/piedmont_grid.toml
+--only drc --seed N`` for seeds 1 to 3, each with its own ``--out``) passed
+too, with 0 judged markers. The draws may overlap, so the die is not covered
+whole. The IR figures rest on the SRAMs' stated power and typical-only
 views, and exist for SS only. The release IR check feeds each rail along its
 whole M9 straps, and run 11 gives the drop through one via on each strap
 every 21.6 um.

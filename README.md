@@ -152,8 +152,9 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
   delay's reference pin differently, by up to 28 ps on the clk_dp outputs
   (measured on the views of run 05).
 - Sign-off's DRC ran on 44 of the die's 216 windows in each release run, as
-  the command draws them. Three more draws (seeds 1 to 3) passed on release
-  1.0's GDS (run 08). They may overlap, so the die is not covered whole.
+  the command draws them. Three more draws (seeds 1 to 3) passed on each
+  release's GDS (runs 08 and 10). They may overlap, so the die is not
+  covered whole.
 - The simulator's random start gives every word of one SRAM the same value,
   and starts some output flops at 0 (testbench notes), so the random-start
   reset runs do not cover those start states.
