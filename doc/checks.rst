@@ -248,6 +248,15 @@ alone:
      - the same script
      - the comparison passes a copy of the abstract with one ``VDD`` strap
        moved by 5 nm, or misses the line ``lef pins: FAIL VDD differs``
+   * - ``check-supply-metal``
+     - ``scripts/compare_supply.py``
+     - a supply wire or via of release 1.0's final layout is missing or
+       changed in the ECO's, or the ECO added supply metal other than M7 and
+       M8 straps and V6 to V8 vias
+   * - ``check-supply-metal-bad``
+     - the same script
+     - the comparison passes a copy of the ECO's layout with one ``VDD`` M6
+       strap moved by 48 nm, or misses that strap in its report
 
 ``make report-ir-layers`` and ``make ir-maps`` report, and do not judge, the
 drop of a sign-off run's IR files by layer and as a picture per rail

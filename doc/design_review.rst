@@ -306,11 +306,12 @@ sound.
      - low
      - The ECO's configuration bounds ``nets_rerouted`` at 150: the 127
        nets that the ECO finds displaced and the few neighbours that the
-       router moves while it repairs them. The supply shapes below M7 are
-       not compared, because the sign-off's frozen layers would also hold
-       the rerouted signal wires; the ECO script adds shapes only on M7 and
-       M8 and vias V6 to V8, and its log counts them.
-     - the goals and frozen checks of the ECO's sign-off
+       router moves while it repairs them. The sign-off's frozen layers
+       would also hold the rerouted signal wires, so an own check compares
+       the supply metal instead: every supply shape of release 1.0 must be
+       kept, and new ones may lie only on M7 and M8 or be V6 to V8 vias.
+     - the goals and frozen checks of the ECO's sign-off;
+       ``make check-supply-metal`` with its failing case
    * - V4
      - The plan's estimate leaves out M8. A new ``VDD`` M7 strap at x 6.52
        lies under the ``VSS`` M9 strap at x 6.76, so its current runs up to

@@ -9,7 +9,7 @@ GRID_SCRIPTS := eco/grid.tcl eco/grid_procs.tcl flow/common.tcl flow/corners.tcl
 # come from the ECO stage below, never from release 1.0's stages.
 GRID_MAKE = $(MAKE) --no-print-directory BUILD=$(GRID_BUILD) CONFIG=$(GRID_CONFIG) FROZEN_LAYOUT=1 BACKEND_STAGES=
 
-.PHONY: grid grid-views grid-signoff check-lef-pins check-lef-pins-bad ir-top-vias
+.PHONY: grid grid-views grid-signoff check-lef-pins check-lef-pins-bad check-supply-metal check-supply-metal-bad ir-top-vias
 
 ifeq ($(BUILD),build/$(DESIGN))
 
@@ -51,6 +51,7 @@ grid-signoff:
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
+	$(MAKE) --no-print-directory check-supply-metal check-supply-metal-bad || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid || status=1; \
 	$(MAKE) --no-print-directory ir-top-vias || status=1; \
 	exit $$status
@@ -69,6 +70,21 @@ check-lef-pins-bad:
 	  status=$$?; grep "FAIL VDD differs" $(GRID_BUILD)/lef_pins_bad/compare.log; \
 	  test $$status -ne 0 && grep -q "FAIL VDD differs" $(GRID_BUILD)/lef_pins_bad/compare.log \
 	  && echo "lef pins: the moved supply pin was found"
+
+# Release 1.0's supply shapes all kept, and new ones only on M7, M8 and the vias V6 to V8
+check-supply-metal:
+	@python3 scripts/compare_supply.py $(RELEASE_BUILD)/final.def $(GRID_BUILD)/final.def
+
+# The same comparison against a copy with one M6 strap moved by 48 nm, which must fail
+check-supply-metal-bad:
+	@mkdir -p $(GRID_BUILD)/supply_metal_bad
+	@sed '0,/NEW M6 288 + SHAPE STRIPE ( 2892 107652 )/s//NEW M6 288 + SHAPE STRIPE ( 2892 107700 )/' \
+	  $(GRID_BUILD)/final.def > $(GRID_BUILD)/supply_metal_bad/final.def
+	@python3 scripts/compare_supply.py $(RELEASE_BUILD)/final.def $(GRID_BUILD)/supply_metal_bad/final.def \
+	  > $(GRID_BUILD)/supply_metal_bad/compare.log 2>&1; \
+	  status=$$?; grep "FAIL VDD" $(GRID_BUILD)/supply_metal_bad/compare.log; \
+	  test $$status -ne 0 && grep -q "FAIL VDD: 1 x 'M6 288 + SHAPE STRIPE ( 2892 107652 )" $(GRID_BUILD)/supply_metal_bad/compare.log \
+	  && echo "supply metal: the moved M6 strap was found"
 
 # The ECO's drop with each rail fed through one via on each M9 strap at every 21.6 um, as a
 # top grid would feed it, beside the sign-off's ideal feed along the whole strap

@@ -114,6 +114,13 @@ The drop of each rail, on one scale for both releases, from ``make ir-maps``
 
 .. image:: ../doc/images/ir_1.1_VSS.png
 
+After the run, the supply metal check that was added later (``make
+check-supply-metal``) compared the two final layouts of this build::
+
+   supply metal: VDD: 25136 start shapes, 0 removed or changed, added 16 M7, 5 M8, 160 via6_7, 120 via7_8, 40 via8_9
+   supply metal: VSS: 25255 start shapes, 0 removed or changed, added 8 M7, 5 M8, 160 via6_7, 120 via7_8, 40 via8_9
+   supply metal: PASS every start shape kept, added metal only on M7, M8 and V6 to V8
+
 What was not checked
 --------------------
 

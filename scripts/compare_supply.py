@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# Supply metal against a start layout
+
+import collections
+import re
+import sys
+
+# Only these may be added: straps on M7 and M8, and vias from M6 up to M9
+ADDED_LAYERS = {"M7", "M8"}
+ADDED_VIAS = ("via6_7_", "via7_8_", "via8_9_")
+
+
+def fail(message):
+    print(f"supply metal: FAIL {message}")
+    sys.exit(1)
+
+
+def supply_shapes(path):
+    # Each wire or via of the special nets, as its DEF text with the spacing evened out
+    shapes = collections.defaultdict(collections.Counter)
+    net = None
+    inside = False
+    try:
+        with open(path) as layout:
+            for line in layout:
+                if line.startswith("SPECIALNETS"):
+                    inside = True
+                    continue
+                if line.startswith("END SPECIALNETS"):
+                    break
+                if not inside:
+                    continue
+                text = line.strip()
+                if text.startswith("- "):
+                    net = text.split()[1]
+                    continue
+                found = re.match(r"(?:\+ ROUTED|NEW) (.*?)\s*;?$", text)
+                if found and net:
+                    shapes[net][" ".join(found.group(1).split())] += 1
+    except OSError as error:
+        fail(str(error))
+    if not shapes:
+        fail(f"{path}: no special nets")
+    return shapes
+
+
+start_path, final_path = sys.argv[1], sys.argv[2]
+print(f"supply metal: {start_path} against {final_path}")
+start = supply_shapes(start_path)
+final = supply_shapes(final_path)
+faults = []
+for net in sorted(set(start) | set(final)):
+    removed = start[net] - final[net]
+    added = final[net] - start[net]
+    for shape, count in removed.items():
+        faults.append(f"{net}: {count} x '{shape}' removed or changed")
+    layers = collections.Counter()
+    for shape, count in added.items():
+        words = shape.split()
+        via = words[-1] if not words[-1].endswith(")") else ""
+        if via.startswith(ADDED_VIAS) or (not via and words[0] in ADDED_LAYERS):
+            layers[via.rsplit("_", 6)[0] if via else words[0]] += count
+        else:
+            faults.append(f"{net}: {count} x '{shape}' added where only M7, M8 and V6 to V8 may be")
+    print(f"supply metal: {net}: {sum(start[net].values())} start shapes, {sum(removed.values())} removed "
+          "or changed, added " + (", ".join(f"{count} {name}" for name, count in sorted(layers.items())) or "none"))
+for fault in faults[:20]:
+    print(f"supply metal: FAIL {fault}")
+if faults:
+    fail(f"{len(faults)} differences outside M7, M8 and V6 to V8")
+print("supply metal: PASS every start shape kept, added metal only on M7, M8 and V6 to V8")
