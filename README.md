@@ -23,9 +23,9 @@ then its supply ECO from a clean clone at commit 70cbaba, and the
 sign-off's release runs of both configurations ended with SIGNOFF PASS, with
 the project's own checks passing on both layouts (run 10 in `runs/`). Every
 figure below is release 1.1's, from run 10, unless the table says otherwise.
-The commits after 70cbaba add the via-fed IR check of run 11, let `make
-handoff` build release 1.1's views after release 1.0's, and change
-documents and records only.
+The commits after 70cbaba add the via-fed IR check of run 11 and the supply
+metal check, let `make handoff` build release 1.1's views after release
+1.0's, and change documents and records only.
 
 Release 1.1 is release 1.0 with more supply metal. A metal-only ECO on
 release 1.0's routed database (`eco/grid.tcl`) adds one M7 and one M8 strap
@@ -102,7 +102,7 @@ reset check. It does this first for release 1.0's layout
 (`signoff/piedmont.toml`, `build/piedmont`) and then for the supply ECO on it
 (`make grid`, `signoff/piedmont_grid.toml`, `build/piedmont_grid`), whose
 hand-off views are release 1.1's, and it compares the two abstracts' pins and
-draws each rail's drop, and last judges the ECO's drop fed through vias
+the two layouts' supply metal, draws each rail's drop, and last judges the ECO's drop fed through vias
 (`make ir-top-vias`). It took 67 minutes in run 10, before the via-fed
 check was added, which takes about 10 more. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
