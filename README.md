@@ -101,10 +101,10 @@ power, the scan shift simulation through every chain and the four-state
 reset check. It does this first for release 1.0's layout
 (`signoff/piedmont.toml`, `build/piedmont`) and then for the supply ECO on it
 (`make grid`, `signoff/piedmont_grid.toml`, `build/piedmont_grid`), whose
-hand-off views are release 1.1's, and it compares the two abstracts' pins and
-the two layouts' supply metal, draws each rail's drop, and last judges the ECO's drop fed through vias
-(`make ir-top-vias`). It took 67 minutes in run 10, before the via-fed
-check was added, which takes about 10 more. Add
+hand-off views are release 1.1's. It compares the two abstracts' pins and
+the two layouts' supply metal, draws each rail's drop, and last judges the
+ECO's drop fed through vias (`make ir-top-vias`). It took 67 minutes in run
+10, before the via-fed check was added, which takes about 10 more. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
 
