@@ -124,3 +124,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      -
      -
      - 7,604
+   * - 12 make signoff at the final scripts
+     - b7d4396
+     - sign-off of both configurations: PASS, own checks PASS
+     - +41.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 7,604

@@ -25,7 +25,10 @@ the project's own checks passing on both layouts (run 10 in `runs/`). Every
 figure below is release 1.1's, from run 10, unless the table says otherwise.
 The commits after 70cbaba add the via-fed IR check of run 11 and the supply
 metal check, let `make handoff` build release 1.1's views after release
-1.0's, and change documents and records only.
+1.0's, and change documents and records only. `make signoff` at commit
+b7d4396, with those additions, ended with SIGNOFF PASS for both
+configurations, every own check passing and the same figures, in 63 minutes
+(run 12, not a release run).
 
 Release 1.1 is release 1.0 with more supply metal. A metal-only ECO on
 release 1.0's routed database (`eco/grid.tcl`) adds one M7 and one M8 strap
@@ -103,8 +106,9 @@ reset check. It does this first for release 1.0's layout
 (`make grid`, `signoff/piedmont_grid.toml`, `build/piedmont_grid`), whose
 hand-off views are release 1.1's. It compares the two abstracts' pins and
 the two layouts' supply metal, draws each rail's drop, and last judges the
-ECO's drop fed through vias (`make ir-top-vias`). It took 67 minutes in run
-10, before the via-fed check was added, which takes about 10 more. Add
+ECO's drop fed through vias (`make ir-top-vias`). It took 63 minutes in run
+12 on an up-to-date build and 67 in run 10 from a clean clone, without the
+via-fed check. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
 
