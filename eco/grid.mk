@@ -16,6 +16,10 @@ ifeq ($(BUILD),build/$(DESIGN))
 $(GRID_BUILD)/grid.digest: $(BUILD)/final.def FORCE
 	$(call digest,$@,$(GRID_SCRIPTS) $(FUNC_SDC) $(BUILD)/final.def $(BUILD)/synth.v,$(TOOL_VERSIONS))
 
+# The scan stitch stage writes the chain report beside its layout; naming the stage here lets a
+# build that starts empty make the ECO in the same call
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/scan_stitch.def ;
+
 # A new ECO layout clears every view and report made from the one before
 $(GRID_BUILD)/final.def: $(GRID_BUILD)/grid.digest $(BUILD)/reports/scan_chains.txt scripts/check_stage.tcl
 	@echo "layout: supply ECO on $(BUILD)/final.odb, log $(GRID_BUILD)/logs/grid.log"
