@@ -845,6 +845,226 @@ where the rails to the nearest M5 strap (about 3 mV on M1, M2 and their vias)
 are most of the drop, and the worst ``VSS`` pin is a regional clock buffer
 whose largest part is the vias from its M1 rail to M2.
 
+Power recovery of release 1.2
+-----------------------------
+
+Release 1.2 must draw at most 27.09 mW of standard-cell power at full load
+by the project's power check, and 26.80 mW by the sign-off's figure, at
+least 10% below release 1.1 (Piedmont-RFPWM specification, Power). Closure
+raised the full-load figure from 27.67 mW (run 05) to 30.10 mW (run 07),
+and release 1.1 signs off with 41.7 ps of setup slack at SS, so part of the
+power that closure spent can be given back. Release 1.2 does that with an
+ECO on release 1.1's routed database, which changes cells and leaves the
+function, the registers, the scan chains, the supply metal, the pins and the
+outline as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown comes from the sign-off's power check on release 1.1 (run 13,
+``power/instances.tsv``), joined with each cell's class, floorplan region
+and worst setup slack by ``make report-power-breakdown``
+(``scripts/report_power_classes.tcl`` and
+``scripts/report_power_breakdown.py``). The standard cells draw 29.786 mW, of
+which 18.59 mW is internal, 10.56 mW switching and 0.64 mW leakage (the
+sign-off's groups: 11.342 mW sequential, 14.300 mW combinational, 4.144 mW
+clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+     - Share
+   * - flops
+     - 6,895
+     - 9.744
+     - 1.540
+     - 0.058
+     - 11.342
+     - 38.1%
+   * - clock buffers, pads and gates
+     - 315
+     - 1.819
+     - 2.184
+     - 0.065
+     - 4.068
+     - 13.7%
+   * - hold buffers
+     - 2,167
+     - 0.189
+     - 0.058
+     - 0.005
+     - 0.251
+     - 0.8%
+   * - repair and port buffers
+     - 2,395
+     - 0.176
+     - 0.578
+     - 0.029
+     - 0.783
+     - 2.6%
+   * - arithmetic (full and half adders, majority, XOR)
+     - 10,107
+     - 2.613
+     - 1.914
+     - 0.151
+     - 4.678
+     - 15.7%
+   * - other logic
+     - 30,072
+     - 4.050
+     - 4.285
+     - 0.329
+     - 8.664
+     - 29.1%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold voltage
+     - Cells
+     - Internal (mW)
+     - Total (mW)
+     - Of it, flops and clock cells
+   * - R
+     - 24,523
+     - 9.002
+     - 11.895
+     - 8.309 mW (5,408 cells)
+   * - L
+     - 20,333
+     - 6.137
+     - 10.172
+     - 3.058 mW (1,506 cells)
+   * - SL
+     - 7,095
+     - 3.452
+     - 7.718
+     - 4.043 mW (296 clock cells)
+
+By region the four lanes draw 18.7 to 19.3% each, the front end 11.5%, the
+level loop 9.1%, the bus 3.2% and the captures 0.2%. Each lane's share is
+spread over its CORDIC-fed multipliers, LUT interpolation and edge unit, so
+no single region holds the recovery.
+
+The kit's L and SL cells cost more internal energy than the R cell of the
+same function and size: averaged over the SS tables, an SL inverter takes
+3.8 times an R inverter's, an SL full adder 2.8 times and an SL ``BUFx12``
+2.0 times, and the L cells 1.2 to 1.7 times. Leakage is only 0.64 mW, so a
+threshold swap pays back through internal energy, not leakage. Of 14,926
+endpoints at SS, 4 have under 50 ps of slack, 290 have 50 to 75 ps, and
+12,909 have 150 ps or more. Every data cell has at least 41.5 ps through it.
+
+What each measure can recover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds assume every candidate takes the cheapest cell, with the wires
+unchanged. Cells on one path share its slack, so a real ECO takes a part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Candidates
+     - Bound
+   * - data cells (logic, arithmetic, repair buffers) from L or SL to R,
+       with at least 40 ps of setup slack
+     - 25,615
+     - 1.91 mW
+   * - flops from L to R, at least 40 ps
+     - 1,503
+     - 0.43 mW
+   * - data cells one size down, fanout at most two, at least 40 ps
+     - 2,331
+     - 0.17 mW
+   * - repair buffers removed, at least 65 ps
+     - 2,377
+     - 0.77 mW
+   * - clock buffers and pads from SL to L
+     - 296
+     - 0.67 mW
+
+The bounds add up to 3.95 mW against the 2.99 mW that the target needs. The
+threshold swaps are the largest part and move no cell and no wire, because
+the kit's R, L and SL cells of one function share their outline and pins.
+Downsizing and buffer removal reach less and need legalization and routing.
+The clock tree draws 13.7%, almost all of it in SL cells, and its internal
+energy is the largest single part after the flops. The flops' own power is
+mostly the clock pin's, which no cell change can remove.
+
+Margins
+~~~~~~~
+
+The ECO times the design itself, so its margins come from the difference
+between its own timing and the sign-off's on release 1.1. With the
+sign-off's extraction of release 1.1 read into the layout tool, the ten
+worst clk_dp endpoints came out 0.1 to 0.3 ps below the sign-off's slack,
+clk_obs 1.1 ps below and hclk 14 ps below. With the flow's own extraction
+one endpoint (``g_lane[1].u_edge.phase_sum_1[15]``) read 12.9 ps better than
+the sign-off (54.6 against 41.7 ps). The ECO therefore times with the
+sign-off's extraction of release 1.1, which stays valid on every net whose
+wires do not change, and re-extracts only after rerouting. It keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Kept by the ECO
+     - Reason
+   * - setup at SS, both modes
+     - 15 ps
+     - 12.9 ps, the largest gap between the flow's own extraction and the
+       sign-off's, plus 2 ps
+   * - hold at FF, both modes
+     - 5 ps, and no hold buffer is removed
+     - a slower data cell only adds hold slack, but a swapped flop changes
+       its clock pin load by up to 0.014 fF and so the leaf's latency
+   * - every gate enable, SS and FF, both modes
+     - 15 ps setup, 5 ps hold
+     - no exception covers them, so they are timed as other paths
+   * - slew, capacitance and fanout at SS and FF
+     - no new violation
+     - an R cell drives less current than the L or SL cell that it replaces
+
+Plan
+~~~~
+
+Three attempts are planned, each on release 1.1's final database, each
+judged at the ECO's own timing and power first and then by the sign-off's
+``timing``, ``power`` and ``ir`` checks.
+
+1. Threshold swaps alone. The stock power recovery of the resizer
+   (``repair_timing -recover_power``) runs with a setup margin of 15 ps and
+   may only change a cell's threshold voltage (``-skip_size_down``,
+   ``-match_cell_footprint``, no buffer removal or pin swap). It may touch
+   data cells and flops. Clock cells, hold buffers, SRAMs, tap, fill and
+   decap cells are ``dont_touch``. The script then checks, class by class,
+   that every changed cell kept its function, size and place, reverts any
+   swap that leaves a slew or capacitance violation, and reports the swaps
+   by class and flavour. No wire moves, so the sign-off's extraction of
+   release 1.1 still applies. Expected: about 1.2 to 1.8 mW.
+2. The same, with downsizing of data cells and removal of the repair
+   buffers that no longer serve a path. Changed cells are legalized with
+   the unchanged ones locked, the fill is rebuilt, only the nets of changed
+   cells are rerouted, and the layout is extracted again. Expected: a
+   further 0.3 to 0.6 mW.
+3. The same, with the clock tree's leaf buffers from SL to L, each region's
+   leaf pads trimmed again to the leaf budget of 260 ps, as the clock tree
+   stage trims them. The trunk, its tap buffers and pads and the gates stay.
+   The clock check must then pass again: every tap within 30 ps of its
+   budget, insertion at most 350 ps, skew at most 80 ps and the port
+   registers within 5% of the period. ``clock_tree`` leaves the frozen keep
+   list of that attempt only. Expected: up to 0.6 mW.
+
+If none of the three reaches the target, the miss is listed with the best
+figure and its cause, and release 1.2 is the best attempt that passes every
+other check.
+
 Scan
 ----
 

@@ -780,6 +780,12 @@ Routed clock, describes the check.
 Power
 -----
 
+Release 1.2 is to cut the full-load standard-cell power by at least 10%
+against release 1.1, to at most 27.09 mW by the project's power check and
+26.80 mW by the sign-off's figure, because the chip carries eight copies and
+3 mW a chain is 24 mW of the chip's thermal budget (Piedmont-RFPWM
+specification, Power). The figures below are release 1.1's.
+
 Power was computed at SS only, on the final layout with its extraction, with
 activity from a gate-level simulation of the testbench. Idle is the
 testbench's idle window, with the transmitter off, the bus idle and every

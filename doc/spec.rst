@@ -662,6 +662,39 @@ block's straps add, so the limit is shared between the two levels:
 Release 1.0 used 2.31% on ``VDD``. Release 1.1 meets the block's share with a
 supply ECO that changes only metal (see Piedmont-RFPWM floorplan, Power grid).
 
+Power
+-----
+
+Standard-cell power is measured at SS on the workload's sustained stream of
+one sample a cycle, with activity from a gate-level simulation of the final
+netlist. The radio-unit chip carries eight transmit chains, so every
+milliwatt of this block costs eight of the chip's thermal budget, and 3 mW a
+chain is 24 mW of the chip. Release 1.2 must therefore draw at least 10% less
+standard-cell power at full load than release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 limit
+   * - Full-load standard-cell power, the project's power check
+     - 30.110 mW (run 10)
+     - 27.09 mW
+   * - Sign-off ``power_mw - macro_power_mw``
+     - 29.78 mW (60.347 - 30.561 mW, rounded down). Run 10's report is
+       not kept, so both figures come from run 13, the sign-off's power
+       check on release 1.1 rebuilt, whose ``power_mw`` equals the
+       60.3473 mW on record for release 1.1
+     - 26.80 mW, a goal of the release's sign-off configuration
+
+Every other limit of this specification still holds for release 1.2 without
+change: setup at SS and hold at FF in both modes, every gate enable, the
+trunk plan at every tap, insertion and skew, the port budgets and port
+register arrival, idle power at most 15% of full load, SLVT at most 28% of the
+cells, signal routing on M1 to M7, and the block's 1.25% per rail of static
+drop.
+
 RTL freeze
 ----------
 

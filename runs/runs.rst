@@ -133,3 +133,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,604
+   * - 13 power breakdown of release 1.1
+     - ed27e47
+     - sign-off timing, power and IR only: PASS, 29.786 mW of standard cells
+     - +41.7
+     - 0
+     - +9.7
+     - 0
+     -
+     - 7,604

@@ -1,0 +1,149 @@
+# Cell classes, regions and setup slack of a final layout
+
+source flow/common.tcl
+source flow/corners.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : $report_dir}]
+set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$stage.spef"}]
+set floorplan_file [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "$report_dir/floorplan.txt"}]
+foreach file [list $build_dir/$stage.odb $spef_file $floorplan_file] {
+  if {![file exists $file]} {
+    puts "classes: FAIL $file is missing"
+    exit 1
+  }
+}
+file mkdir $out_dir
+
+# Time the functional mode on the extracted parasitics
+load_corners $stage
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $spef_file
+set block [ord::get_db_block]
+
+# Read the regions of the floorplan
+set regions {}
+set region_file [open $floorplan_file]
+while {[gets $region_file line] >= 0} {
+  if {[lindex $line 0] eq "region"} {
+    lappend regions [lrange $line 1 end]
+  }
+}
+close $region_file
+if {$regions eq {}} {
+  puts "classes: FAIL no region in $floorplan_file"
+  exit 1
+}
+
+# A cell outside every box joins the nearest one
+proc region_of {x y} {
+  set best {}
+  set best_distance {}
+  foreach region $::regions {
+    lassign $region name left bottom right top
+    set dx [expr {max(0.0, max($left - $x, $x - $right))}]
+    set dy [expr {max(0.0, max($bottom - $y, $y - $top))}]
+    set distance [expr {hypot($dx, $dy)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Cells that drive a clock net belong to the tree, gates and pads included
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cell_class {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    return sram
+  }
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    return physical
+  }
+  if {[drives_clock $inst] || [string match ICG* $master]} {
+    return clock
+  }
+  if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} {
+    return flop
+  }
+  if {[string match hold* $name]} {
+    return hold_buffer
+  }
+  if {[regexp {^(rebuffer|split|wire|input|output|load_slew|remap|gate_clone|clone)} $name]} {
+    return repair
+  }
+  if {[regexp {^(FA|HA|MAJ|XOR|XNOR)} $master]} {
+    return arithmetic
+  }
+  return logic
+}
+
+# Worst setup slack at SS through each output pin, in ps
+proc worst_slack {inst} {
+  set worst {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq {}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack eq ""} {
+      continue
+    }
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq {} ? "inf" : [format %.2f $worst]}]
+}
+
+# Loads on the output nets
+proc fanout {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal]} {
+      incr count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    }
+  }
+  return $count
+}
+
+# Write one row for each cell
+puts "classes: writing $out_dir/cells.tsv"
+set table [open $out_dir/cells.tsv w]
+puts $table "instance\tmaster\tclass\tregion\tslack_ps\tfanout"
+foreach inst [$block getInsts] {
+  set class [cell_class $inst]
+  set box [$inst getBBox]
+  set x [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2.0}]
+  set y [expr {([to_um [$box yMin]] + [to_um [$box yMax]]) / 2.0}]
+  set slack [expr {$class in {physical sram} ? "inf" : [worst_slack $inst]}]
+  puts $table "[plain_name $inst]\t[[$inst getMaster] getName]\t$class\t[region_of $x $y]\t$slack\t[fanout $inst]"
+}
+close $table
+
+# Setup slack of every endpoint at SS
+puts "classes: writing $out_dir/endpoints.tsv"
+set table [open $out_dir/endpoints.tsv w]
+puts $table "endpoint\tslack_ps"
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1] {
+  puts $table "[get_full_name [get_property $path_end endpoint]]\t[format %.2f [sta::time_sta_ui [$path_end slack]]]"
+}
+close $table
+puts "classes: done"
