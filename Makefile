@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail equivalence early grid-lock check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail equivalence early grid-lock power-lock check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -144,12 +144,15 @@ equivalence-selftest: $(BUILD)/$(PLACED).def
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
-# The supply ECO's configuration against the locked limits
+# The supply and power ECOs' configurations against the locked limits
 grid-lock:
 	signoff run signoff/$(DESIGN)_grid.toml --only lock --out build/signoff/$(DESIGN)-grid.lock
 
+power-lock:
+	signoff run signoff/$(DESIGN)_power.toml --only lock --out build/signoff/$(DESIGN)-power.lock
+
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench grid-lock detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench grid-lock power-lock detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \
@@ -168,7 +171,8 @@ test:
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include eco/grid.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid
+include eco/power.mk
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid power
 else
 SIGNOFF_LAYOUT := detail
 endif
@@ -188,9 +192,10 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
 	if [ -f flow/backend.mk ]; then $(GRID_MAKE) grid-signoff || status=1; fi; \
+	if [ -f flow/backend.mk ]; then $(POWER_MAKE) power-signoff || status=1; fi; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(GRID_BUILD)
+	rm -rf $(BUILD) $(GRID_BUILD) $(POWER_BUILD)
 
 FORCE:

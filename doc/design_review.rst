@@ -25,7 +25,9 @@ In that change the strap centres and extents, the spacing and width rules of
 M7 and M8, the via cut spacing, the reach of every via, the M7 track count,
 the clock trunk's distance from the new metal, the abstract's pins and
 obstructions, and the goal's meaning per rail were worked through and found
-sound.
+sound. Findings W1 to W10 come from a review of the power recovery plan of
+release 1.2 (floorplan document, Power recovery of release 1.2, and the
+specification's Power section), made before the ECO's first run.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,109 @@ sound.
      - The integration notes give the specification's share per rail and
        the block's margin under it.
      - integration notes, Supply, against the specification's Supply table
+   * - W1
+     - The resizer's power recovery, as planned for attempt 1
+       (``repair_timing -recover_power 100 -setup_margin 15
+       -skip_size_down -match_cell_footprint``), changed no cell on a copy
+       of release 1.1, with and without those options and with no
+       ``dont_touch`` at all. WNS stayed at 41.5 ps.
+     - high
+     - Fixed. The ECO swaps cells in its own loop, one at a time, timing
+       every path through the cell after each swap and taking the swap back
+       where a path falls under the margin.
+     - run 14, swaps by class and flavour in the ECO's log
+   * - W2
+     - The flow's ``dont_use`` covers ``SDF*``, and all 1,503 L flops are
+       ``SDFHx*`` cells, so the resizer could never swap them and the
+       0.425 mW flop bound was out of its reach.
+     - high
+     - Fixed. The own loop swaps masters directly and is not bound by
+       ``dont_use``. The flops are candidates like the data cells.
+     - run 14, flop swaps in the ECO's log
+   * - W3
+     - The bounds counted the switching power of removed buffers (0.570 mW
+       of 0.772 mW, which the load keeps) and 266 port buffers, all 296 SL
+       clock cells where the attempt changes the 245 leaves, and overlaps
+       between swaps and downsizing. Corrected without the flops, they add
+       to 2.71 mW, under the 2.99 mW that the target needs.
+     - high
+     - Fixed. The bounds now count each measure after the ones before it,
+       only internal power and leakage for removals, no port buffers, and
+       the leaves and the tree above them apart. With the flops they add to
+       3.189 mW, so the plan says that a miss is likely.
+     - ``make report-power-breakdown``, floorplan document's table
+   * - W4
+     - Over all 14,353 endpoints at SS, the flow's own extraction read up to
+       26.0 ps better than the sign-off
+       (``g_lane[1].u_lane.width_coefficient[1][3]``), so the 15 ps margin,
+       taken from ten endpoints, does not cover a rerouted net. Own timing
+       with the sign-off's extraction read up to 9.3 ps better
+       (``u_gate.enable_lane[1]``), not within 0.3 ps.
+     - high
+     - Fixed. The margins come from all endpoints
+       (``make report-power-breakdown`` compares with the sign-off's
+       ``sta.tsv``). The ECO times with the sign-off's extraction, on which
+       15 ps covers the 9.3 ps. An attempt that reroutes is judged by the
+       sign-off's own timing.
+     - the comparison in ``make report-power-breakdown``; each attempt's
+       sign-off timing
+   * - W5
+     - ``rebuffer1165`` (``BUFx2_ASAP7_75t_R``, 985 ps of setup slack)
+       has 22.5 ps of hold slack at FF and 31.8 ps of its own delay, so its
+       removal can miss hold by 9 ps. Own hold at FF read up to 17.7 ps
+       better than the sign-off with the flow's extraction, so a 5 ps hold
+       margin has no basis.
+     - medium
+     - Fixed. A buffer is removed only where its hold slack at FF exceeds
+       its delay by 10 ps. With the sign-off's extraction own hold read at
+       most 9.1 ps better, so no change stays on a hold path with under
+       10 ps, and the worst hold may not fall under release 1.1's.
+     - the ECO's undo step; the sign-off's hold at FF in both modes
+   * - W6
+     - The classes tested only nets typed CLOCK, so the root mux
+       ``u_clk_rst.u_mux_dp.u_cell`` (``AO22x2_ASAP7_75t_SL``),
+       ``clk_dp_root``, 8 tap buffers and 7 tap pads were data logic and
+       swap or downsize candidates. ``AO22x2`` to ``AO22x1`` on the root
+       mux adds about 6 ps to every tap.
+     - medium
+     - Fixed. The clock class holds every cell that the walk from the clock
+       ports reaches before a register or SRAM (333 cells), and all of them
+       are ``dont_touch`` except the trees that attempt 2 changes on
+       purpose.
+     - ``make check-clocks`` on each attempt; the ECO's change counts by
+       class
+   * - W7
+     - Attempts 1 and 3 were to be judged without the clock check, although
+       attempt 1 swaps flop clock pins (0.020 fF at FF each, not 0.014 fF,
+       which is SS) and attempt 3 reroutes nets. No attempt named the SLVT
+       check, the idle share or the frozen check.
+     - medium
+     - Fixed. Each attempt is judged with the sign-off's timing, power, IR
+       and frozen checks, the clock check, the SLVT share and the idle
+       share. The released one gets the whole sign-off and every own check.
+     - the run records of the attempts; ``make signoff``
+   * - W8
+     - Release 1.1's keep list would fail on every attempt: a swap changes
+       the netlist and the base layers, attempt 3 moves cells and rebuilds
+       fill, and its reroute exceeds 150 nets.
+     - medium
+     - Fixed. Each attempt has its own keep list and reroute bound
+       (floorplan document, Plan), and the configuration holds the released
+       one's.
+     - the sign-off's frozen check on each attempt
+   * - W9
+     - Lane 1 has no leaf pad and lane 3's only pad is already SL, so
+       neither can be trimmed faster after its leaves go from SL to L; their
+       leaves move from 259.8 and 260.6 ps to about 265 and 266 ps.
+     - low
+     - Fixed in the plan, which gives these figures. Both stay within 30 ps
+       of the leaf budget.
+     - ``make check-clocks`` at SS and FF on attempt 2
+   * - W10
+     - The project's check needs 3.02 mW, not 2.99 mW. The endpoint count
+       of 14,926 held 434 duplicates. The specification and the integration
+       notes cite runs 10 and 09 for the same 30.110 mW.
+     - low
+     - Fixed. The plan gives both figures and counts each endpoint once
+       (14,492). Runs 09 and 10 both measured 30.110 mW on the same layout.
+     - ``make report-power-breakdown``

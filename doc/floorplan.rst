@@ -887,13 +887,13 @@ clock).
      - 0.058
      - 11.342
      - 38.1%
-   * - clock buffers, pads and gates
-     - 315
-     - 1.819
-     - 2.184
-     - 0.065
-     - 4.068
-     - 13.7%
+   * - clock network: muxes, trunk, gates and trees
+     - 333
+     - 1.866
+     - 2.212
+     - 0.066
+     - 4.144
+     - 13.9%
    * - hold buffers
      - 2,167
      - 0.189
@@ -916,12 +916,12 @@ clock).
      - 4.678
      - 15.7%
    * - other logic
-     - 30,072
-     - 4.050
-     - 4.285
-     - 0.329
-     - 8.664
-     - 29.1%
+     - 30,054
+     - 4.003
+     - 4.257
+     - 0.328
+     - 8.588
+     - 28.8%
 
 .. list-table::
    :header-rows: 1
@@ -935,17 +935,17 @@ clock).
      - 24,523
      - 9.002
      - 11.895
-     - 8.309 mW (5,408 cells)
+     - 8.311 mW (5,410 cells)
    * - L
      - 20,333
      - 6.137
      - 10.172
-     - 3.058 mW (1,506 cells)
+     - 3.073 mW (1,513 cells)
    * - SL
      - 7,095
      - 3.452
      - 7.718
-     - 4.043 mW (296 clock cells)
+     - 4.102 mW (305 clock cells)
 
 By region the four lanes draw 18.7 to 19.3% each, the front end 11.5%, the
 level loop 9.1%, the bus 3.2% and the captures 0.2%. Each lane's share is
@@ -956,15 +956,18 @@ The kit's L and SL cells cost more internal energy than the R cell of the
 same function and size: averaged over the SS tables, an SL inverter takes
 3.8 times an R inverter's, an SL full adder 2.8 times and an SL ``BUFx12``
 2.0 times, and the L cells 1.2 to 1.7 times. Leakage is only 0.64 mW, so a
-threshold swap pays back through internal energy, not leakage. Of 14,926
-endpoints at SS, 4 have under 50 ps of slack, 290 have 50 to 75 ps, and
-12,909 have 150 ps or more. Every data cell has at least 41.5 ps through it.
+threshold swap pays back through internal energy, not leakage. Of the 14,492
+endpoints at SS, 4 have under 50 ps of setup slack, 290 have 50 to 75 ps,
+and 12,475 have 150 ps or more.
 
 What each measure can recover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bounds assume every candidate takes the cheapest cell, with the wires
-unchanged. Cells on one path share its slack, so a real ECO takes a part.
+The clock class holds every cell between a clock port and the clock pins of
+registers and SRAMs (333 cells, the root muxes and the trunk's buffers and
+pads included). The bounds assume that every candidate takes the cheapest
+cell, with the wires unchanged, and each counts what the measures above it
+leave. Cells on one path share its slack, so a real ECO takes a part.
 
 .. list-table::
    :header-rows: 1
@@ -974,41 +977,60 @@ unchanged. Cells on one path share its slack, so a real ECO takes a part.
      - Bound
    * - data cells (logic, arithmetic, repair buffers) from L or SL to R,
        with at least 40 ps of setup slack
-     - 25,615
-     - 1.91 mW
+     - 25,599
+     - 1.894 mW
    * - flops from L to R, at least 40 ps
      - 1,503
-     - 0.43 mW
-   * - data cells one size down, fanout at most two, at least 40 ps
-     - 2,331
-     - 0.17 mW
-   * - repair buffers removed, at least 65 ps
-     - 2,377
-     - 0.77 mW
-   * - clock buffers and pads from SL to L
-     - 296
-     - 0.67 mW
+     - 0.425 mW
+   * - data cells one size down after the swap, fanout at most two
+     - 2,322
+     - 0.164 mW
+   * - repair buffers removed after the swap, at least 65 ps (their
+       internal power and leakage; the switching power of the load stays)
+     - 516
+     - 0.041 mW
+   * - clock leaf buffers from SL to L
+     - 245
+     - 0.537 mW
+   * - clock tree buffers above the leaves from SL to L
+     - 40
+     - 0.128 mW
+   * - all of the above
+     - 30,225
+     - 3.189 mW
 
-The bounds add up to 3.95 mW against the 2.99 mW that the target needs. The
-threshold swaps are the largest part and move no cell and no wire, because
-the kit's R, L and SL cells of one function share their outline and pins.
-Downsizing and buffer removal reach less and need legalization and routing.
-The clock tree draws 13.7%, almost all of it in SL cells, and its internal
-energy is the largest single part after the flops. The flops' own power is
-mostly the clock pin's, which no cell change can remove.
+The target needs 2.99 mW by the sign-off's figure and 3.02 mW by the
+project's check, so it is reached only if almost every candidate is taken,
+and a miss is likely. The threshold swaps are the largest part and move no
+cell and no wire, because the kit's R, L and SL cells of one function share
+their outline and pins. Downsizing and buffer removal reach little and need
+legalization and routing. The flops' own power is mostly the clock pin's,
+which no cell change can remove.
 
 Margins
 ~~~~~~~
 
 The ECO times the design itself, so its margins come from the difference
-between its own timing and the sign-off's on release 1.1. With the
-sign-off's extraction of release 1.1 read into the layout tool, the ten
-worst clk_dp endpoints came out 0.1 to 0.3 ps below the sign-off's slack,
-clk_obs 1.1 ps below and hclk 14 ps below. With the flow's own extraction
-one endpoint (``g_lane[1].u_edge.phase_sum_1[15]``) read 12.9 ps better than
-the sign-off (54.6 against 41.7 ps). The ECO therefore times with the
-sign-off's extraction of release 1.1, which stays valid on every net whose
-wires do not change, and re-extracts only after rerouting. It keeps:
+between its own timing and the sign-off's on release 1.1, endpoint by
+endpoint (``make report-power-breakdown`` against the sign-off's
+``timing/func/*/sta.tsv`` of run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own timing
+     - Setup at SS, own minus sign-off
+     - Hold at FF, own minus sign-off
+   * - with the sign-off's extraction of release 1.1
+     - -40.0 to +9.3 ps over 14,492 endpoints, at most +0.1 ps where the
+       sign-off has under 100 ps
+     - -23.9 to +9.1 ps over 14,453 endpoints
+   * - with the flow's own extraction
+     - up to +26.0 ps (``g_lane[1].u_lane.width_coefficient[1][3]``)
+     - up to +17.7 ps
+
+The ECO therefore times with the sign-off's extraction of release 1.1, which
+stays valid on every net whose wires do not change. It keeps:
 
 .. list-table::
    :header-rows: 1
@@ -1018,48 +1040,66 @@ wires do not change, and re-extracts only after rerouting. It keeps:
      - Reason
    * - setup at SS, both modes
      - 15 ps
-     - 12.9 ps, the largest gap between the flow's own extraction and the
-       sign-off's, plus 2 ps
+     - 9.3 ps, the most that own timing read above the sign-off's, plus
+       5.7 ps
    * - hold at FF, both modes
-     - 5 ps, and no hold buffer is removed
-     - a slower data cell only adds hold slack, but a swapped flop changes
-       its clock pin load by up to 0.014 fF and so the leaf's latency
+     - no changed cell on a path with under 10 ps, no hold buffer removed,
+       and the worst hold no lower than release 1.1's
+     - own hold read up to 9.1 ps above the sign-off's. A slower data cell
+       only adds hold slack, but a swapped flop changes its clock pin load
+       by up to 0.020 fF at FF and so its leaf's latency.
    * - every gate enable, SS and FF, both modes
-     - 15 ps setup, 5 ps hold
+     - as setup and hold
      - no exception covers them, so they are timed as other paths
    * - slew, capacitance and fanout at SS and FF
      - no new violation
      - an R cell drives less current than the L or SL cell that it replaces
 
+An attempt that reroutes nets is judged only by the sign-off's timing on
+the new layout, because the flow's own extraction reads up to 26 ps too
+well.
+
 Plan
 ~~~~
 
-Three attempts are planned, each on release 1.1's final database, each
-judged at the ECO's own timing and power first and then by the sign-off's
-``timing``, ``power`` and ``ir`` checks.
+Three attempts are planned, each on release 1.1's final database
+(``eco/power.tcl``, ``make power POWER_MEASURES=...``). Each is judged with
+the ECO's own timing and the project's power check, then with the sign-off's
+``timing``, ``power``, ``ir`` and ``frozen`` checks, the clock check and the
+SLVT share. The attempt that is released then gets the whole sign-off and
+every own check.
 
-1. Threshold swaps alone. The stock power recovery of the resizer
-   (``repair_timing -recover_power``) runs with a setup margin of 15 ps and
-   may only change a cell's threshold voltage (``-skip_size_down``,
-   ``-match_cell_footprint``, no buffer removal or pin swap). It may touch
-   data cells and flops. Clock cells, hold buffers, SRAMs, tap, fill and
-   decap cells are ``dont_touch``. The script then checks, class by class,
-   that every changed cell kept its function, size and place, reverts any
-   swap that leaves a slew or capacitance violation, and reports the swaps
-   by class and flavour. No wire moves, so the sign-off's extraction of
-   release 1.1 still applies. Expected: about 1.2 to 1.8 mW.
-2. The same, with downsizing of data cells and removal of the repair
-   buffers that no longer serve a path. Changed cells are legalized with
-   the unchanged ones locked, the fill is rebuilt, only the nets of changed
-   cells are rerouted, and the layout is extracted again. Expected: a
-   further 0.3 to 0.6 mW.
-3. The same, with the clock tree's leaf buffers from SL to L, each region's
-   leaf pads trimmed again to the leaf budget of 260 ps, as the clock tree
-   stage trims them. The trunk, its tap buffers and pads and the gates stay.
-   The clock check must then pass again: every tap within 30 ps of its
-   budget, insertion at most 350 ps, skew at most 80 ps and the port
-   registers within 5% of the period. ``clock_tree`` leaves the frozen keep
-   list of that attempt only. Expected: up to 0.6 mW.
+1. Threshold swaps (``threshold``). Data cells and flops in L or SL with at
+   least 17 ps of setup slack are taken one at a time, the most slack first.
+   Each is swapped to R (an SL cell to L where R fails) and kept only if
+   every path through it keeps 15 ps. The swap is the project's own, not
+   the resizer's power recovery, which changed no cell on release 1.1, and
+   which the flow's ``dont_use`` of the scan flops would bar from the flops.
+   The clock network, the hold buffers, SRAMs, tap, fill and decap cells
+   are ``dont_touch``. The script then undoes every change on a cell that
+   drives a pin over a slew, load or fanout limit, and on every path under
+   the setup or hold margin, and reports the swaps by class and flavour. No
+   wire moves. Frozen keep list: ``ports``, ``logic``, ``clock_tree``,
+   ``placement``, ``pins``, ``pin_order``, ``outline``, and no net rerouted.
+   Expected: about 1.2 to 1.8 mW.
+2. The same, with the clock tree's leaf buffers and the tree buffers above
+   them from SL to L (``threshold clock_leaves``), each region's leaf pads
+   trimmed again toward the leaf budget of 260 ps where a faster pad
+   exists. Lane 1 has no leaf pad and lane 3's only pad is already SL, so
+   their leaves move from 259.8 and 260.6 ps to about 265 and 266 ps at SS
+   (5.3 to 5.6 ps a level at SS, 2.2 to 2.4 ps at FF), within 30 ps of
+   the budget. The trunk, its tap buffers and pads and the gates stay. The
+   clock check must pass again: every tap within 30 ps of its budget,
+   insertion at most 350 ps, skew at most 80 ps and the port registers
+   within 5% of the period. ``clock_tree`` leaves the keep list. Expected:
+   up to 0.6 mW more.
+3. The same, with downsizing of data cells and removal of repair buffers
+   (``threshold clock_leaves size``), each removal only where the buffer's
+   hold slack at FF exceeds its own delay by 10 ps. Changed cells are
+   legalized with the unchanged ones locked, the fill is rebuilt, the nets
+   of resized, moved and removed cells are rerouted, and the layout is
+   judged by the sign-off's timing. ``placement`` leaves the keep list and
+   the count of rerouted nets becomes a goal. Expected: up to 0.2 mW more.
 
 If none of the three reaches the target, the miss is listed with the best
 figure and its cause, and release 1.2 is the best attempt that passes every

@@ -33,11 +33,19 @@ specification's new power limit rests on:
 
 ``make report-power-breakdown POWER_RUN=...`` on the same layout wrote the
 tables of the floorplan document's section on power recovery. Its timing
-reads the sign-off's extraction of this run (``parasitics/SS.spef``), with
-which the layout tool's setup slack lay 0.1 to 0.3 ps below the sign-off's on
-the ten worst clk_dp endpoints that the sign-off reports. With the flow's own
-extraction (``final.spef``) the same endpoints lay between 4.1 ps below and
-12.9 ps above the sign-off's slack:
+reads the sign-off's extraction of this run (``parasitics/SS.spef``) and
+compares each endpoint with the sign-off's own slack (``timing/func/SS`` and
+``FF/sta.tsv``)::
+
+   own timing against the sign-off's, func mode (ps, own minus sign-off)
+   check     endpoints  least                                             most, at  most, sign-off slack under 100
+   setup SS      14492  -40.0              +9.3 u_gate.enable_lane[1]$_SDFF_PP1_/D                            +0.1
+   hold FF       14453  -23.9  +9.1 g_lane[3].u_lane.width_low_10[1][19]$_DFF_P_/D                            +9.1
+
+With the flow's own extraction (``final.spef``) the ten worst clk_dp
+endpoints that the sign-off reports lay between 4.1 ps below and 12.9 ps
+above the sign-off's slack, and over all endpoints up to 26.0 ps above it
+(design review, W4):
 
 .. list-table::
    :header-rows: 1
@@ -65,4 +73,4 @@ extraction (``final.spef``) the same endpoints lay between 4.1 ps below and
 
 The sign-off sets a resistance for each via layer before it extracts, which
 the flow's extraction does not, and that is the likely cause of the gap. The
-ECO's margins follow from this table.
+ECO's margins follow from these comparisons.

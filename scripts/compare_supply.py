@@ -44,8 +44,10 @@ def supply_shapes(path):
     return shapes
 
 
+# With --exact the layouts must hold the same supply metal, as after a change of cells only
+exact = "--exact" in sys.argv[3:]
 start_path, final_path = sys.argv[1], sys.argv[2]
-print(f"supply metal: {start_path} against {final_path}")
+print(f"supply metal: {start_path} against {final_path}" + (", no metal added" if exact else ""))
 start = supply_shapes(start_path)
 final = supply_shapes(final_path)
 faults = []
@@ -58,14 +60,18 @@ for net in sorted(set(start) | set(final)):
     for shape, count in added.items():
         words = shape.split()
         via = words[-1] if not words[-1].endswith(")") else ""
-        if via.startswith(ADDED_VIAS) or (not via and words[0] in ADDED_LAYERS):
+        if not exact and (via.startswith(ADDED_VIAS) or (not via and words[0] in ADDED_LAYERS)):
             layers[via.rsplit("_", 6)[0] if via else words[0]] += count
         else:
-            faults.append(f"{net}: {count} x '{shape}' added where only M7, M8 and V6 to V8 may be")
+            faults.append(f"{net}: {count} x '{shape}' added" + ("" if exact else
+                          " where only M7, M8 and V6 to V8 may be"))
     print(f"supply metal: {net}: {sum(start[net].values())} start shapes, {sum(removed.values())} removed "
           "or changed, added " + (", ".join(f"{count} {name}" for name, count in sorted(layers.items())) or "none"))
 for fault in faults[:20]:
     print(f"supply metal: FAIL {fault}")
 if faults:
-    fail(f"{len(faults)} differences outside M7, M8 and V6 to V8")
-print("supply metal: PASS every start shape kept, added metal only on M7, M8 and V6 to V8")
+    fail(f"{len(faults)} differences" + ("" if exact else " outside M7, M8 and V6 to V8"))
+if exact:
+    print("supply metal: PASS the same supply metal as the start")
+else:
+    print("supply metal: PASS every start shape kept, added metal only on M7, M8 and V6 to V8")

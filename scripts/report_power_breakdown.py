@@ -148,7 +148,7 @@ table("by class and threshold voltage (mW)", header,
                                                                 for flavour in FLAVOURS]))
 
 # Endpoint slack at SS
-slacks = [float(row["slack_ps"]) for row in endpoints]
+slacks = [float(row["setup_ps"]) for row in endpoints if row["setup_ps"] != "inf"]
 if not slacks:
     fail("no endpoint slack")
 rows = []
@@ -158,6 +158,39 @@ for low, high in zip(SLACK_BINS, [*SLACK_BINS[1:], None]):
 below = sum(1 for slack in slacks if slack < SLACK_BINS[0])
 rows.insert(0, ["below 0", below])
 table(f"endpoints by setup slack at SS, own timing (ps), worst {min(slacks):.1f}", ["slack", "endpoints"], rows)
+
+# Own timing against the sign-off's, endpoint by endpoint; a positive gap is own optimism
+def signoff_slacks(path, kind):
+    slacks = {}
+    try:
+        rows = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(str(error))
+    for line in rows:
+        fields = line.split("\t")
+        if fields[0] == "slack" and fields[1] == kind:
+            slacks[fields[5]] = min(slacks.get(fields[5], float("inf")), 1000.0 * float(fields[4]))
+    if not slacks:
+        fail(f"no {kind} slack in {path}")
+    return slacks
+
+
+rows = []
+for kind, corner, column in (("max", "SS", "setup_ps"), ("min", "FF", "hold_ps")):
+    reference = signoff_slacks(f"{args.signoff_dir}/timing/func/{corner}/sta.tsv", kind)
+    gaps = []
+    for row in endpoints:
+        if row["endpoint"] in reference and row[column] != "inf":
+            gaps.append((float(row[column]) - reference[row["endpoint"]], row["endpoint"],
+                         reference[row["endpoint"]]))
+    if not gaps:
+        fail(f"no endpoint in common with the sign-off's {kind} slack")
+    gaps.sort()
+    near = [gap for gap in gaps if gap[2] < 100.0]
+    rows.append([f"{column[:-3]} {corner}", len(gaps), f"{gaps[0][0]:+.1f}", f"{gaps[-1][0]:+.1f} {gaps[-1][1]}",
+                 f"{max(gap[0] for gap in near):+.1f}" if near else "-"])
+table("own timing against the sign-off's, func mode (ps, own minus sign-off)",
+      ["check", "endpoints", "least", "most, at", "most, sign-off slack under 100"], rows)
 
 # Cells by their own worst slack, with the power that their flavour costs
 energies = liberty_figures()
@@ -186,41 +219,60 @@ def swap_gain(row, flavour):
     return internal + leak
 
 
-rows = []
-for label, classes, least in (("data cells to R, slack >= margin + 25 ps", ("arithmetic", "logic", "repair"), 25),
-                              ("data cells to R, slack >= margin + 50 ps", ("arithmetic", "logic", "repair"), 50),
-                              ("flops to R, slack >= margin + 25 ps", ("flop",), 25),
-                              ("clock cells SL to L", ("clock",), None),
-                              ("clock cells SL to R", ("clock",), None)):
-    flavour = "L" if label.endswith("to L") else "R"
-    chosen = [row for row in standard if row["class"] in classes and row["flavour"] in ("L", "SL")
-              and (least is None or row["slack"] >= args.margin + least)]
-    if flavour == "L":
-        chosen = [row for row in chosen if row["flavour"] == "SL"]
-    gain = sum(swap_gain(row, flavour) for row in chosen)
-    rows.append([label, len(chosen), milliwatts(gain)])
-
 # One size down within the same function and flavour
 def smaller(master):
     found = re.match(r"^(.*?x)(\d+)(f?)(_ASAP7_75t_(?:R|L|SL))$", master)
     if not found:
         return None
-    sizes = [int(size) for size in range(1, int(found[2])) if f"{found[1]}{size}{found[3]}{found[4]}" in energies]
+    sizes = [size for size in range(1, int(found[2])) if f"{found[1]}{size}{found[3]}{found[4]}" in energies]
     return f"{found[1]}{max(sizes)}{found[3]}{found[4]}" if sizes else None
 
 
+def energy_ratio(master, target):
+    if master not in energies or target not in energies or energies[master][0] <= 0:
+        return None
+    return energies[target][0] / energies[master][0]
+
+
+def data_class(row):
+    return row["class"] in ("arithmetic", "logic", "repair")
+
+
+# Each bound counts what the measures before it leave: swaps first, then sizes and removals
+# on the swapped cells, and the clock tree apart
+least = args.margin + 25
+swapped = [row for row in standard if data_class(row) and row["flavour"] in ("L", "SL") and row["slack"] >= least]
+flops = [row for row in standard if row["class"] == "flop" and row["flavour"] == "L" and row["slack"] >= least]
 downsized = []
-gain = 0.0
+downsize_gain = 0.0
 for row in standard:
     target = smaller(row["master"])
-    if (row["class"] in ("arithmetic", "logic", "repair") and target and row["slack"] >= args.margin + 25
-            and int(row["fanout"]) <= 2):
-        downsized.append(row)
-        gain += row["internal"] * max(0.0, 1.0 - energies[target][0] / energies[row["master"]][0])
-rows.append(["data cells one size down, fanout <= 2, slack >= margin + 25 ps", len(downsized), milliwatts(gain)])
-repair = [row for row in standard if row["class"] == "repair" and row["slack"] >= args.margin + 50]
-rows.append(["repair buffers removed, slack >= margin + 50 ps", len(repair),
-             milliwatts(sum(row["total"] for row in repair))])
+    if data_class(row) and target and row["slack"] >= least and int(row["fanout"]) <= 2:
+        big = energy_ratio(row["master"], other_flavour(row["master"], "R"))
+        small = energy_ratio(row["master"], other_flavour(target, "R"))
+        if big is not None and small is not None:
+            downsized.append(row)
+            downsize_gain += row["internal"] * max(0.0, big - small)
+removed = [row for row in standard if row["class"] == "repair" and row["slack"] >= args.margin + 50
+           and re.match(r"(rebuffer|split)", row["instance"]) and row["master"].startswith("BUF")]
+removal_gain = sum(row["internal"] * (energy_ratio(row["master"], other_flavour(row["master"], "R")) or 1.0)
+                   + row["leakage"] for row in removed)
+leaves = [row for row in standard if row["class"] == "clock" and row["instance"].startswith("clkbuf_leaf_")
+          and row["flavour"] == "SL"]
+tree = [row for row in standard if row["class"] == "clock" and row["instance"].startswith("clkbuf_")
+        and not row["instance"].startswith("clkbuf_leaf_") and row["flavour"] == "SL"]
+rows = [
+    [f"data cells from L or SL to R, slack >= {least:.0f} ps", len(swapped),
+     milliwatts(sum(swap_gain(row, "R") for row in swapped))],
+    [f"flops from L to R, slack >= {least:.0f} ps", len(flops), milliwatts(sum(swap_gain(row, "R") for row in flops))],
+    [f"data cells one size down after the swap, fanout <= 2, slack >= {least:.0f} ps", len(downsized),
+     milliwatts(downsize_gain)],
+    [f"repair buffers removed after the swap, internal and leakage, slack >= {args.margin + 50:.0f} ps",
+     len(removed), milliwatts(removal_gain)],
+    ["clock leaf buffers from SL to L", len(leaves), milliwatts(sum(swap_gain(row, "L") for row in leaves))],
+    ["clock tree buffers above the leaves from SL to L", len(tree), milliwatts(sum(swap_gain(row, "L") for row in tree))],
+]
+rows.append(["all of the above", sum(row[1] for row in rows), f"{sum(float(row[2]) for row in rows):.3f}"])
 table(f"upper bounds of recovery (mW), own setup margin {args.margin:.0f} ps; internal energy and leakage "
       "from the SS Liberty, wires unchanged", ["measure", "cells", "mW at most"], rows)
 

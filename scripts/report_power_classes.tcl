@@ -1,7 +1,9 @@
-# Cell classes, regions and setup slack of a final layout
+# Cell classes, regions and slack of a final layout
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_procs.tcl
+source eco/power_procs.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : $report_dir}]
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$stage.spef"}]
@@ -20,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $spef_file
 set block [ord::get_db_block]
+puts "classes: [find_clock_network] cells on the clock network"
 
 # Read the regions of the floorplan
 set regions {}
@@ -52,66 +55,6 @@ proc region_of {x y} {
   return $best
 }
 
-# Cells that drive a clock net belong to the tree, gates and pads included
-proc drives_clock {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc cell_class {inst} {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} {
-    return sram
-  }
-  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
-    return physical
-  }
-  if {[drives_clock $inst] || [string match ICG* $master]} {
-    return clock
-  }
-  if {[regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master]} {
-    return flop
-  }
-  if {[string match hold* $name]} {
-    return hold_buffer
-  }
-  if {[regexp {^(rebuffer|split|wire|input|output|load_slew|remap|gate_clone|clone)} $name]} {
-    return repair
-  }
-  if {[regexp {^(FA|HA|MAJ|XOR|XNOR)} $master]} {
-    return arithmetic
-  }
-  return logic
-}
-
-# Worst setup slack at SS through each output pin, in ps
-proc worst_slack {inst} {
-  set worst {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq {}} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack eq ""} {
-      continue
-    }
-    if {$worst eq {} || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq {} ? "inf" : [format %.2f $worst]}]
-}
-
 # Loads on the output nets
 proc fanout {inst} {
   set count 0
@@ -133,17 +76,38 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([to_um [$box xMin]] + [to_um [$box xMax]]) / 2.0}]
   set y [expr {([to_um [$box yMin]] + [to_um [$box yMax]]) / 2.0}]
-  set slack [expr {$class in {physical sram} ? "inf" : [worst_slack $inst]}]
+  set slack [expr {$class in {physical sram} ? "inf" : [cell_slack $inst]}]
+  if {$slack ne "inf"} {
+    set slack [format %.2f $slack]
+  }
   puts $table "[plain_name $inst]\t[[$inst getMaster] getName]\t$class\t[region_of $x $y]\t$slack\t[fanout $inst]"
 }
 close $table
 
-# Setup slack of every endpoint at SS
+# Setup slack at SS and hold slack at FF of every endpoint, the worst of its path groups
+proc endpoint_slacks {kind corner} {
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
 puts "classes: writing $out_dir/endpoints.tsv"
+set setup [endpoint_slacks max slow]
+set hold [endpoint_slacks min fast]
 set table [open $out_dir/endpoints.tsv w]
-puts $table "endpoint\tslack_ps"
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1] {
-  puts $table "[get_full_name [get_property $path_end endpoint]]\t[format %.2f [sta::time_sta_ui [$path_end slack]]]"
+puts $table "endpoint\tsetup_ps\thold_ps"
+foreach name [lsort [dict keys [dict merge $setup $hold]]] {
+  set values {}
+  foreach slacks [list $setup $hold] {
+    lappend values [expr {[dict exists $slacks $name] ? [format %.2f [dict get $slacks $name]] : "inf"}]
+  }
+  puts $table "$name\t[join $values \t]"
 }
 close $table
 puts "classes: done"
