@@ -6,8 +6,9 @@ POWER_SCRIPTS := eco/power.tcl eco/power_procs.tcl flow/common.tcl flow/corners.
   flow/eco_procs.tcl flow/clock_plan.txt
 POWER_MEASURES ?= threshold
 
-# The sign-off's extraction of release 1.1, with which the ECO times the layout
-POWER_START_RUN := build/signoff/$(DESIGN)-grid-parasitics
+# The sign-off's extraction and power of release 1.1, with which the ECO times the layout and
+# orders its swaps
+POWER_START_RUN := build/signoff/$(DESIGN)-grid-power-start
 POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) CONFIG=$(POWER_CONFIG) FROZEN_LAYOUT=1 BACKEND_STAGES=
 
 .PHONY: power power-signoff check-lef-pins-power check-supply-metal-power check-supply-metal-power-bad
@@ -15,10 +16,10 @@ POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(POWER_BUILD) CONFIG=$(POWER_CO
 ifeq ($(BUILD),build/$(DESIGN))
 
 $(POWER_START_RUN)/parasitics/SS.spef: $(GRID_BUILD)/final.def
-	@echo "extraction: sign-off's parasitics of release 1.1, log $(POWER_START_RUN).log"
+	@echo "sign-off: parasitics and power of release 1.1, log $(POWER_START_RUN).log"
 	@mkdir -p $(POWER_START_RUN)
-	@signoff run $(GRID_CONFIG) --only parasitics --out $(POWER_START_RUN) > $(POWER_START_RUN).log 2>&1; \
-	  tail -n 1 $(POWER_START_RUN).log; test -s $@
+	@signoff run $(GRID_CONFIG) --only parasitics,power --out $(POWER_START_RUN) > $(POWER_START_RUN).log 2>&1; \
+	  tail -n 1 $(POWER_START_RUN).log; test -s $@ && test -s $(POWER_START_RUN)/power/instances.tsv
 
 $(POWER_BUILD)/power.digest: $(GRID_BUILD)/final.def FORCE
 	$(call digest,$@,$(POWER_SCRIPTS) $(FUNC_SDC) $(GRID_BUILD)/final.def $(GRID_BUILD)/synth.v,$(POWER_MEASURES) $(TOOL_VERSIONS))
@@ -31,6 +32,7 @@ $(POWER_BUILD)/final.def: $(POWER_BUILD)/power.digest $(POWER_START_RUN)/parasit
 	@cp $(GRID_BUILD)/synth.v $(POWER_BUILD)/synth.v
 	@cp $(GRID_BUILD)/reports/scan_chains.txt $(POWER_BUILD)/reports/scan_chains.txt
 	@BUILD_DIR=$(POWER_BUILD) START_DIR=$(GRID_BUILD) START_PARASITICS=$(POWER_START_RUN)/parasitics/SS.spef \
+	  START_POWER=$(POWER_START_RUN)/power/instances.tsv \
 	  POWER_MEASURES="$(POWER_MEASURES)" NETLIST=$(POWER_BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
 	  $(LAYOUT) eco/power.tcl > $(POWER_BUILD)/logs/power.log 2>&1 || { tail -n 30 $(POWER_BUILD)/logs/power.log; exit 1; }
 	@grep -A30 "^power ECO: changes" $(POWER_BUILD)/logs/power.log | grep "^  \|^power ECO:"

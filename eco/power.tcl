@@ -7,6 +7,7 @@ source flow/eco_procs.tcl
 source eco/power_procs.tcl
 set start_dir [expr {[info exists ::env(START_DIR)] ? $::env(START_DIR) : "build/piedmont_grid"}]
 set start_parasitics $::env(START_PARASITICS)
+set start_power $::env(START_POWER)
 set measures [expr {[info exists ::env(POWER_MEASURES)] ? $::env(POWER_MEASURES) : "threshold"}]
 set setup_margin 15
 set hold_margin 5
@@ -31,17 +32,81 @@ puts [format "release 1.1: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack
 set violators_before [limit_violators]
 puts "release 1.1: [dict size $violators_before] cells drive a pin over a slew, load or fanout limit"
 
-# Keep the clock tree, the hold buffers, the SRAMs and the physical cells out of the recovery
+# Keep the clock network, the hold buffers, the SRAMs and the physical cells out of the recovery
+# scan_clk is a clock in shift mode only
+puts "clock network: [find_clock_network scan_clk] cells"
 note_cells
 set kept [dict create]
 foreach inst [$block getInsts] {
   set class [cell_class $inst]
-  if {$class in {clock hold_buffer sram physical} && !("clock_leaves" in $measures && $class eq "clock")} {
+  if {$class in {clock hold_buffer sram physical}} {
     $inst setDoNotTouch 1
     dict incr kept $class
   }
 }
 puts "kept out of the recovery: $kept"
+
+# Slow the clock trees below the gates from SL to L, then trim each region's leaf pads back
+# toward the leaf budget where a faster pad exists. The trunk, its pads and the gates stay.
+if {"clock_leaves" in $measures} {
+  read_clock_plan flow/clock_plan.txt
+  set tree {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [dict exists $::clock_network [$inst getName]] &&
+        [flavour_of [[$inst getMaster] getName]] eq "SL"} {
+      lappend tree $inst
+    }
+  }
+  foreach tap $::plan_taps {
+    lassign $tap name instance budget leaf_budget
+    dict set leaves_before $name [leaf_latency $instance]
+  }
+  foreach inst $tree {
+    $inst setDoNotTouch 0
+    set_master $inst [regsub {_SL$} [[$inst getMaster] getName] _L]
+  }
+  puts "clock trees: [llength $tree] buffers from SL to L"
+
+  # With common_leaves, every region's leaves move by the rise of the regions whose pads
+  # cannot be made faster, so that the port registers in the lanes and the front stay
+  # together; the capture region holds its latency. A shift measured in one session does
+  # not depend on the parasitics' offset against the clock check.
+  set shift 0.0
+  if {"common_leaves" in $measures} {
+    set rises {}
+    foreach tap $::plan_taps {
+      lassign $tap name instance
+      set faster 0
+      foreach pad [cells_named clk_dp_leaf_pad_${name}_*] {
+        if {[flavour_of [[$pad getMaster] getName]] ne "SL"} {
+          set faster 1
+        }
+      }
+      if {!$faster} {
+        lappend rises [expr {[leaf_latency $instance] - [dict get $leaves_before $name]}]
+      }
+    }
+    if {[llength $rises]} {
+      set shift [expr {[tcl::mathop::+ {*}$rises] / [llength $rises]}]
+    }
+    puts [format "clock trees: leaves aimed %.1f ps later, the mean rise of %d regions without a faster pad" \
+      $shift [llength $rises]]
+  }
+  foreach tap $::plan_taps {
+    lassign $tap name instance budget leaf_budget
+    set pads [cells_named clk_dp_leaf_pad_${name}_*]
+    foreach pad $pads {
+      $pad setDoNotTouch 0
+    }
+    set swapped [leaf_latency $instance]
+    if {"common_leaves" in $measures} {
+      set leaf_budget [expr {[dict get $leaves_before $name] + ($name eq "capture" ? 0.0 : $shift)}]
+    }
+    set trimmed [trim_pads $pads $leaf_budget [list leaf_latency $instance]]
+    puts [format "leaves %s: %.1f ps before, %.1f ps after the swap, %.1f ps after trimming %d pads, aim %.1f ps" \
+      $name [dict get $leaves_before $name] $swapped $trimmed [llength $pads] $leaf_budget]
+  }
+}
 
 # Swap data cells and flops to a slower flavour, one cell at a time, most slack first, and
 # keep a swap only where every path through the cell keeps the setup margin. The kit's R, L
@@ -61,6 +126,21 @@ if {"threshold" in $measures} {
     }
   }
   puts "threshold swaps: [llength $candidates] candidates"
+
+  # Take the cells that save the most first: release 1.1's internal power of the cell, times
+  # the share that an R cell saves (about 0.58 of an SL cell's and 0.26 of an L cell's energy)
+  if {"power_order" in $measures} {
+    set internal [read_instance_power $start_power]
+    set ordered {}
+    foreach candidate $candidates {
+      set inst [find_inst [lindex $candidate 1]]
+      set share [expr {[flavour_of [[$inst getMaster] getName]] eq "SL" ? 0.58 : 0.26}]
+      set power [expr {[dict exists $internal [plain_name $inst]] ? [dict get $internal [plain_name $inst]] : 0.0}]
+      lappend ordered [list [expr {$power * $share}] [lindex $candidate 1]]
+    }
+    set candidates $ordered
+    puts "threshold swaps: ordered by the power that each saves"
+  }
   set tried 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     set inst [find_inst [lindex $candidate 1]]

@@ -2,15 +2,20 @@
 
 # Every cell between a clock port and the clock pins of registers and SRAMs: muxes, the
 # trunk's buffers and pads, gates and trees. Registers and SRAMs end the walk.
-proc find_clock_network {} {
+# Ports of clocks that the loaded constraints do not define can be added.
+proc find_clock_network {{extra_ports {}}} {
   set ::clock_network [dict create]
-  set pending {}
+  set ports $extra_ports
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
-      if {$bterm ne "NULL"} {
-        lappend pending [$bterm getNet]
-      }
+      lappend ports [get_full_name $source]
+    }
+  }
+  set pending {}
+  foreach port $ports {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm ne "NULL"} {
+      lappend pending [$bterm getNet]
     }
   }
   set seen [dict create]
@@ -189,4 +194,57 @@ proc cell_slack {inst} {
     }
   }
   return $worst
+}
+
+proc cells_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Mean late arrival at SS of a tap's leaves, in ps
+proc leaf_latency {instance} {
+  return [mean_arrival [clock_leaves [tap_net $instance]]]
+}
+
+# Give each pad in turn the flavour that brings the measure nearest to the aim
+proc trim_pads {pads aim measure_command} {
+  set value [{*}$measure_command]
+  foreach pad $pads {
+    set master [[$pad getMaster] getName]
+    set best [list [flavour_of $master] $value]
+    foreach flavour {R L SL} {
+      set_master $pad [regsub {_(R|L|SL)$} $master _$flavour]
+      set trial [{*}$measure_command]
+      if {abs($trial - $aim) < abs([lindex $best 1] - $aim)} {
+        set best [list $flavour $trial]
+      }
+    }
+    set_master $pad [regsub {_(R|L|SL)$} $master _[lindex $best 0]]
+    set value [lindex $best 1]
+  }
+  return $value
+}
+
+# Internal power of each instance in watts, from a sign-off power report
+proc read_instance_power {path} {
+  set power [dict create]
+  set file [open $path]
+  gets $file header
+  if {[lrange [split $header "\t"] 0 2] ne {instance cell internal_w}} {
+    error "$path: unexpected header '$header'"
+  }
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    dict set power [lindex $fields 0] [lindex $fields 2]
+  }
+  close $file
+  if {[dict size $power] == 0} {
+    error "$path: no instance"
+  }
+  return $power
 }

@@ -22,7 +22,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $spef_file
 set block [ord::get_db_block]
-puts "classes: [find_clock_network] cells on the clock network"
+puts "classes: [find_clock_network scan_clk] cells on the clock network"
 
 # Read the regions of the floorplan
 set regions {}
