@@ -1105,6 +1105,52 @@ If none of the three reaches the target, the miss is listed with the best
 figure and its cause, and release 1.2 is the best attempt that passes every
 other check.
 
+Result
+~~~~~~
+
+The three attempts ran as planned, with the changes that each result asked
+for (runs 14 to 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Sign-off standard-cell power
+     - Own check, full load
+     - What failed
+   * - 1, threshold swaps, most slack first
+     - 28.386 mW (-4.7%)
+     - 28.710 mW
+     - only the target
+   * - 2, swaps by the power that each saves, clock trees SL to L, each
+       region trimmed to 260 ps
+     - 27.807 mW (-6.6%)
+     - 28.170 mW
+     - the target; port registers 21.9 ps from their mean at SS (limit
+       15 ps); the shift-mode model's read-back at ``scan_out[0]``
+       (1.12 ps, 1 ps allowed)
+   * - 3, attempt 1's swaps, clock trees SL to L, every region moved by the
+       same 20.4 ps
+     - 27.760 mW (-6.8%)
+     - 28.170 mW
+     - the target; the same read-back (1.11 ps)
+
+The downsizing and buffer removal of the plan's third attempt were not run,
+because their bound on the swapped layout (0.14 mW) lies far below the
+remaining gap of 1.0 mW. The order by power swapped more flops but fewer
+data cells and gained nothing over the order by slack. The clock trees gave
+0.63 mW, and held together they keep the port registers within 9.2 ps.
+
+Release 1.2 is attempt 1, the best attempt that passes every check other
+than the target: its model read-back passes, and it leaves the clock tree
+as release 1.1 built it. Attempts 2 and 3 change the clock trees, and with
+them the shift-mode model of ``scan_out[0]`` moves 1.11 ps from the
+netlist, which the hand-off's read-back does not allow. The target is
+listed as missed in ``signoff/pending``. The recovery is limited by the
+paths' slack at the 15 ps margin, and most of the power that is left lies
+in the flops' clock pins and the clock network's wires, which a change of
+cells cannot reach.
+
 Scan
 ----
 

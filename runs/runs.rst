@@ -142,3 +142,30 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      -
      - 7,604
+   * - 14 power ECO attempt 1, threshold swaps
+     - 35365a4
+     - ECO, sign-off timing, power, IR, frozen: 28.386 mW; frozen failed on the scan clock buffer
+     - +15.0
+     - 0
+     - +10.3
+     - 0
+     -
+     - 7,604
+   * - 15 power ECO attempt 2, power order and clock trees
+     - 8d08a56
+     - ECO, same checks: 27.807 mW; port registers 21.9 ps, model read-back 1.12 ps
+     - +15.0
+     - 0
+     - +9.8
+     - 0
+     -
+     - 7,604
+   * - 16 power ECO attempt 3, clock trees held together
+     - 8d08a56
+     - ECO, same checks: 27.760 mW; model read-back 1.11 ps
+     - +15.0
+     - 0
+     - +9.8
+     - 0
+     -
+     - 7,604
