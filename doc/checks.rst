@@ -263,6 +263,41 @@ drop of a sign-off run's IR files by layer and as a picture per rail
 (``scripts/report_ir_layers.py``, ``scripts/ir_map.py``). Both fail on a
 missing or unreadable file.
 
+Power ECO
+---------
+
+``make signoff`` runs the same checks a third time on release 1.2's layout
+in ``build/piedmont_power`` (``eco/power.mk``). Two targets belong to this
+ECO alone, and ``check-lef-pins-bad`` above covers the failing case of the
+abstract's comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails when
+   * - ``check-lef-pins-power``
+     - ``scripts/compare_lef_pins.py``
+     - release 1.2's abstract differs from release 1.1's in its size or in
+       any pin
+   * - ``check-supply-metal-power``
+     - ``scripts/compare_supply.py --exact``
+     - any supply wire or via of release 1.1's final layout is missing,
+       changed or added in release 1.2's
+   * - ``check-supply-metal-power-bad``
+     - the same script
+     - the comparison passes release 1.0's supply metal, which lacks the
+       supply ECO's straps, against release 1.2's, or misses the first
+       added ``VDD`` M8 strap in its report
+
+``make report-power-breakdown`` reports, and does not judge, the power of
+a sign-off run by class, region and threshold voltage, the endpoints' slack,
+the own timing against the sign-off's endpoint by endpoint, and the bounds
+of each recovery measure (``scripts/report_power_classes.tcl``,
+``scripts/report_power_breakdown.py``). It fails on a missing file, a cell
+without a power row, or a sign-off timing file without slack rows.
+
 Gated clocks
 ------------
 

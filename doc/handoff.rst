@@ -27,9 +27,18 @@ layout: ``make grid``, which ``make handoff`` runs after release 1.0's views,
 runs the ECO and then the same view and read-back rules on
 ``build/piedmont_grid``, so release 1.1's views are in
 ``build/piedmont_grid/handoff`` and their read-back in
-``build/piedmont_grid/handoff_check``. Give these to chip integration. The ECO changes
+``build/piedmont_grid/handoff_check``. The ECO changes
 metal only, so release 1.1's abstract has release 1.0's outline and pins,
 which ``make check-lef-pins`` compares one by one.
+
+Release 1.2's views come from the power ECO on release 1.1's layout: ``make
+power``, which ``make handoff`` runs after release 1.1's views, writes them
+to ``build/piedmont_power/handoff`` and reads them back in
+``build/piedmont_power/handoff_check``. Give these to chip integration. The
+ECO changes cells' threshold voltages only, so the abstract keeps release
+1.1's outline and pins (``make check-lef-pins-power``), and the Liberty
+models of both modes and corners are written again from the new layout,
+because every path through a swapped cell is slower.
 
 Views
 -----

@@ -10,25 +10,36 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 1.1. It is release 1.0 with a supply ECO that
-adds M7 and M8 straps inside the block and reroutes 141 signal nets around
-them, with every cell, pin and the outline left as they were
-(Piedmont-RFPWM floorplan, Power grid, Supply ECO of release 1.1). The
-hand-off views were written from the ECO's layout, and reading them back gave
-68 checks passed and none failed (Piedmont-RFPWM hand-off views, Reading the
-views back).
+This page describes release 1.2. It is release 1.1 with a power recovery
+ECO that moves 17,446 cells to a slower threshold voltage of the same
+outline and pins, with every place, wire, supply shape, pin and the outline
+left as they were, and the clock network untouched (Piedmont-RFPWM
+floorplan, Power recovery of release 1.2). Release 1.1 was release 1.0 with
+a supply ECO that added M7 and M8 straps inside the block and rerouted 141
+signal nets around them (Piedmont-RFPWM floorplan, Power grid, Supply ECO
+of release 1.1). The hand-off views were written from the power ECO's
+layout, and reading them back gave 68 checks passed and none failed
+(Piedmont-RFPWM hand-off views, Reading the views back).
 
-The figures that the ECO can change (clock arrivals and routed taps, IR drop,
-power) and the scan chains are from run 09, the sign-off of the ECO's layout
-at commit 70ecb37, whose reports are under ``build/piedmont_grid/``. Run 10,
-the release run of 1.1 at commit 70cbaba, built the same layout to the byte
-and gave the same sign-off figures. The
-outline, the pin positions and the supply pin shapes cannot change in a
-metal-only ECO, and ``make check-lef-pins`` finds the ECO's abstract equal to
-release 1.0's in its outline and all 298 pins. Those figures are therefore
-given as read from release 1.0's layout (run 07, commit ce3e701, under
-``build/piedmont/``), and they hold for both releases. Each table names its
-source.
+For chip integration, release 1.2 changes the timing models and the power.
+The Liberty models of both modes and corners were written again, because
+every path through a swapped cell is slower: the block's worst setup slack
+at SS is now +15.0 ps inside the block, and the port arcs in the models
+are release 1.2's. The abstract, the outline, the pins, the supply metal,
+the clock trees and the scan chains are release 1.1's, and ``make
+check-lef-pins-power`` finds the abstract equal to release 1.1's in its
+outline and all 298 pins. Full-load standard-cell power falls from 30.110
+to 28.710 mW and idle from 1.566 to 1.196 mW (Power, below), 4.6% less,
+which misses the specification's aim of 10% (Piedmont-RFPWM specification,
+Power).
+
+The figures that the power ECO can change (clock arrivals, IR drop, power)
+are from run 17, the sign-off of the power ECO's layout, whose reports are
+under ``build/piedmont_power/``. The supply figures of release 1.1 come
+from run 09, the sign-off of the supply ECO at commit 70ecb37. The outline,
+the pin positions and the supply pin shapes were read from release 1.0's
+layout (run 07, commit ce3e701, under ``build/piedmont/``), and hold for all
+three releases. Each table names its source.
 
 Outline and pins
 ----------------
@@ -261,6 +272,10 @@ check of run 09 (``build/signoff/piedmont-grid/ir/VDD.log`` and
        33.48
      - 0.47% (2.9 mV)
      - 1.70% (10.7 mV), lane 1 LUT clock buffer, 129.006, 110.16
+
+Release 1.2 draws less power through the same grid. Its drop is 0.81%
+(5.11 mV) on ``VDD`` and 0.77% (4.84 mV) on ``VSS``, at the same worst
+points, estimates (run 17).
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity of
 the sustained workload and each SRAM at its Liberty power plus the stated
@@ -780,11 +795,15 @@ Routed clock, describes the check.
 Power
 -----
 
-Release 1.2 is to cut the full-load standard-cell power by at least 10%
+Release 1.2 was to cut the full-load standard-cell power by at least 10%
 against release 1.1, to at most 27.09 mW by the project's power check and
 26.80 mW by the sign-off's figure, because the chip carries eight copies and
 3 mW a chain is 24 mW of the chip's thermal budget (Piedmont-RFPWM
-specification, Power). The figures below are release 1.1's.
+specification, Power). Release 1.2 recovers 1.40 mW, 4.6%, and misses that
+aim. The best of the three attempts reached 28.17 mW, but changed the clock
+trees and failed the read-back of a hand-off model (Piedmont-RFPWM
+floorplan, Power recovery of release 1.2). For eight copies the chip saves
+11.2 mW at full load against release 1.1.
 
 Power was computed at SS only, on the final layout with its extraction, with
 activity from a gate-level simulation of the testbench. Idle is the
@@ -795,24 +814,35 @@ clock running. Full load is its sustained stream of one sample a cycle.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1 (run 10)
+     - Release 1.2 (run 17)
      - Source
    * - Standard cells, idle
      - 1.566 mW
-     - run 09, power check
+     - 1.196 mW
+     - power check
    * - Standard cells, full load
      - 30.110 mW
-     - run 09, power check
+     - 28.710 mW
+     - power check
    * - Idle over full load, standard cells
-     - 5.2% (the specification's limit is 15%)
-     - run 09, power check
+     - 5.2%
+     - 4.2% (the specification's limit is 15%)
+     - power check
+   * - Standard cells, full load, sign-off's figure
+       (``power_mw - macro_power_mw``)
+     - 29.786 mW (run 13)
+     - 28.386 mW
+     - sign-off
    * - SRAMs, idle, from their Liberty views alone
      - 2.92 mW, estimate
-     - run 09, power check, idle report
+     - 2.92 mW, estimate
+     - power check, idle report
    * - Whole block, full load, SRAMs at their Liberty power plus the stated
        3.0 and 1.2 mW each
      - 60.3 mW, of which 30.6 mW in the SRAMs, estimate
-     - run 09, sign-off
+     - 58.9 mW, of which 30.6 mW in the SRAMs, estimate
+     - sign-off
 
 Not covered
 -----------

@@ -695,6 +695,11 @@ register arrival, idle power at most 15% of full load, SLVT at most 28% of the
 cells, signal routing on M1 to M7, and the block's 1.25% per rail of static
 drop.
 
+Release 1.2 reaches 28.71 mW by the project's power check and 28.39 mW by
+the sign-off's figure (run 17), 4.6% and 4.7% below release 1.1, and so
+misses this limit, which stays open (Piedmont-RFPWM floorplan, Power
+recovery of release 1.2). Every other limit holds for release 1.2.
+
 RTL freeze
 ----------
 
