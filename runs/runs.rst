@@ -169,3 +169,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      -
      - 7,604
+   * - 17 whole sign-off of release 1.2's layout
+     - a49b4e0
+     - sign-off: all passed but the power goal (open, 28.386 mW) and the record; own checks PASS
+     - +15.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 7,604

@@ -37,3 +37,23 @@ piedmont-grid,setup_slack_ns,0.041674
 piedmont-grid,synth_cells,48225
 piedmont-grid,timed_endpoints,35868
 piedmont-grid,wire_length_um,261843
+piedmont-power,bench_idle_end_ns,3651.4
+piedmont-power,bench_idle_start_ns,395.4
+piedmont-power,bench_latency_cycles,31
+piedmont-power,bench_slots_per_cycle,4
+piedmont-power,bench_stream_end_ns,10338.4
+piedmont-power,bench_stream_start_ns,5453.6
+piedmont-power,cell_area_um2,7604.16
+piedmont-power,core_area_um2,18942.3
+piedmont-power,die_area_um2,20185.3
+piedmont-power,excepted_endpoints,948
+piedmont-power,exceptions,16
+piedmont-power,hold_slack_ns,0.010329
+piedmont-power,max_delays_ns,2.8483
+piedmont-power,period_ns,0.8138
+piedmont-power,power_mw,58.9476
+piedmont-power,setup_slack_ns,0.014975
+piedmont-power,std_cell_power_mw,28.3862
+piedmont-power,synth_cells,48225
+piedmont-power,timed_endpoints,35868
+piedmont-power,wire_length_um,261843
