@@ -178,3 +178,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,604
+   * - 18 release 1.2
+     - 765ac13
+     - release sign-off: 1.0 PASS, 1.1 PASS, 1.2 FAIL on the open power goal only; own checks PASS
+     - +15.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 7,604

@@ -18,12 +18,15 @@ trunk runs along the centre line from the east edge.
 
 ## Status
 
-Release 1.2, not signed off: it misses the specification's power target,
-which stays open in `tb/pending`. The whole sign-off of its layout (run 17
-in `runs/`) passed every check but that goal and the record of its new
-configuration, which was then written, and every own check passed. Every
-figure below is release 1.2's, from run 17, unless the table says
-otherwise.
+Release 1.2, commit 765ac13, not signed off: it misses the specification's
+power target, which stays open in `tb/pending`. `make signoff
+SIGNOFF_ARGS=--release` from a clean clone at 765ac13 rebuilt all three
+releases in 68 minutes (run 18 in `runs/`). Releases 1.0 and 1.1 ended with
+SIGNOFF PASS, and release 1.2's run failed only on that open goal, which the
+release bars do not allow; every own check passed on all three layouts.
+Every figure below is release 1.2's, from run 17, the whole sign-off of the
+same layout, which run 18 repeated, unless the table says otherwise. The
+commits after 765ac13 change documents and records only.
 
 Release 1.2 is release 1.1 with less power. A power recovery ECO on release
 1.1's routed database (`eco/power.tcl`) swaps 17,446 data cells and flops to
