@@ -122,8 +122,7 @@ whose hand-off views are release 1.2's. It compares each ECO's abstract
 pins and supply metal with those of the release before, draws each rail's
 drop, judges the supply ECO's drop fed through vias (`make ir-top-vias`),
 and writes the power ECO's breakdown (`make report-power-breakdown`). It
-took 63 minutes for the first two configurations in run 12 on an
-up-to-date build, and the power ECO's part took about 25 minutes in run 17.
+took 68 minutes from a clean clone in run 18.
 Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
