@@ -202,6 +202,10 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
   reset runs do not cover those start states.
 - The `FS` orientation and the top's connection to the supply straps are
   worked out from the views and have not been tried in a top-level run.
+- The power ECO's make rules (`eco/power.mk`) repeat the shape of the
+  supply ECO's rule and of the sign-off target's list of own checks, and
+  `eco/power_procs.tcl` repeats a small helper of `flow/eco.tcl`, which as a
+  release 1.0 script stays as it is.
 - One early commit message names the equivalence self-test target by an old
   name that held the tool's name, and commit 216b2d5 regenerated the layout
   pictures without saying so in its message.
