@@ -8,6 +8,7 @@ depth=$3
 build=${BUILD_DIR:-build/piedmont}
 hints=${HINTS_DIR:-$build/synth_stages}
 threads=${THREADS:-8}
+rtl_dir=${RTL_DIR:-rtl}
 
 # The checker refuses paths through links and inputs in its own folder,
 # so it runs in the resolved folder with its inputs one level below.
@@ -21,13 +22,13 @@ STAGE=$stage NETLIST_OUT=$work/in/net.v laypnr -exit scripts/equivalence_netlist
   || { tail -n 20 "$work/netlist.log"; exit 1; }
 
 # Write the reference from the RTL, without scan outputs
-echo "equivalence: reference from the RTL, DPD_DEPTH=$depth"
+echo "equivalence: reference from $rtl_dir, DPD_DEPTH=$depth"
 libs=()
 for lib in $EQUIV_LIBERTY; do
   libs+=(--lib "$lib")
 done
 gatesyn ref --top piedmont "${libs[@]}" -G "DPD_DEPTH=$depth" --remove-port scan_out \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" rtl/*.sv > "$work/ref.log" 2>&1 \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$rtl_dir"/*.sv > "$work/ref.log" 2>&1 \
   || { tail -n 20 "$work/ref.log"; exit 1; }
 
 # Values that the RTL leaves open would let any netlist pass under the
