@@ -11,6 +11,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 include tools/tools.mk
+include tools/sat.mk
 include scripts/checks.mk
 include tb/bench.mk
 include tests/shaping/shaping.mk
@@ -172,6 +173,7 @@ ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
 include eco/grid.mk
 include eco/power.mk
+include eco/sat.mk
 SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid power
 else
 SIGNOFF_LAYOUT := detail

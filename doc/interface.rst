@@ -240,6 +240,13 @@ Address map
      - clk_dp
      - 0
      - bits 15:0 reciprocal of the phase step per slot
+   * - ``0x001C``
+     - ``LEVEL_SAT``
+     - RW
+     - clk_dp
+     - 0
+     - bits 15:0 count of saturated samples, held at ``0xFFFF``; a write of
+       any value clears it. Release 1.3 only
    * - ``0x0020 + 4L``
      - ``GAIN[L]``, L = 0 .. 7
      - RW
@@ -280,9 +287,18 @@ Address map
      - observed sample ``m``, ``{Q, I}``
 
 Every other address ends with ERROR, and so does a read of ``LUT_LO`` or
-``LUT_HI`` or a write to ``ID``, ``STATUS`` or a capture window. Bits of a
+``LUT_HI`` or a write to ``ID``, ``STATUS`` or a capture window. In releases
+1.0 to 1.2, which have no ``LEVEL_SAT``, an access to ``0x001C`` also ends
+with ERROR. Bits of a
 register that are not listed read 0 and are ignored on a write.
 ``DPD_TAP[j]`` for ``j`` above ``DPD_DEPTH`` reads 0 and ignores writes.
+
+``LEVEL_SAT`` counts the valid samples in which the level selector's error
+terms ``c[0]`` to ``c[3]`` saturate, each such sample once (Piedmont-RFPWM
+specification, Level selector, Saturation count). The count of a sample is in
+the register 16 clk_dp cycles after the input register takes the sample, so
+a read after ``TX_ACTIVE`` has fallen returns the count of the whole burst.
+Bits 31:16 read 0. ``rst_dp_n`` clears the count, and ``hresetn`` does not.
 
 LUT word ``m`` serves level ``m >> 5`` and breakpoint ``m mod 32``. Its fields
 are ``w0`` in bits 15:0, ``ws`` in 31:16, ``a0`` in 47:32 and ``as`` in 63:48.
@@ -366,6 +382,19 @@ Concurrent requests
    * - A capture read while that capture runs
      - OKAY, with the entry's old or new sample; the order is free
    * - A register read while transmitting
-     - OKAY with the register's value
+     - OKAY with the register's value. For ``LEVEL_SAT`` this is the count
+       so far, which later samples of the burst can still raise
+   * - A read of ``LEVEL_SAT`` in the clk_dp cycle in which the count
+       changes
+     - OKAY with the count before the change. The whole count is taken at
+       one clk_dp edge, so no read returns a mix of the two values
+   * - A write to ``LEVEL_SAT`` that meets an increment
+     - cannot happen. A write is refused while ``TX_ACTIVE`` is 1 in clk_dp,
+       and the first sample of the next burst changes the count 16 cycles
+       after the input register takes it, while the write has cleared it
+       two cycles after it was judged. If the two met, the clear would win
+   * - ``rst_dp_n`` asserted during the handshake of a ``LEVEL_SAT`` write
+     - OKAY or ERROR, as for every clk_dp write. The count is 0 after the
+       reset either way, since the reset value and a cleared count are both 0
    * - A write to ``CAPTURE_ARM`` with both bits set
      - both captures are armed together, or ERROR as above

@@ -239,7 +239,8 @@ reset dwell of 2 and -44.5 dB at a dwell of 3, without saturation
 (``make shaping``). Note that a dwell of 4 on a full-scale, 100 MHz
 noise-like envelope still saturates ``c`` in a few samples in ten thousand
 (17 of 40,000), and that a dwell of 8 cannot follow such an envelope at all.
-These are open limits of the level loop.
+These are open limits of the level loop. Release 1.3 lets firmware see them
+through a count of saturated samples (Saturation count, below).
 
 The selector passes on, for every sample: ``new_level``, ``fb``, the valid
 flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.
@@ -298,6 +299,56 @@ cycle.
      - ``c[0]`` to ``c[2]`` need the level that the loop cycle has just
        decided, and ``5 * s`` enters the loop cycle of the sample after next,
        one cycle later
+
+Saturation count
+~~~~~~~~~~~~~~~~
+
+Release 1.3 counts the valid samples in which the loop saturates, so that
+firmware can tell when a dwell or a drive level has pushed the loop past its
+range. Releases 1.0 to 1.2 have no such count. A valid sample is saturated
+when the clamp of step 6 acts on any of its four slots, that is when
+``t[k] - r[k]`` lies outside ``-2^16 .. 2^16 - 1`` for some ``k``. Because
+``r[k]`` is 0 below the level's base and ``2^14 - 1`` above its span, this
+is ``t[k] < -2^16`` or ``t[k] > 2^16 + 2^14 - 2``. A value that lands exactly
+on a bound is not saturated. Each saturated sample adds 1 to the count
+``LEVEL_SAT`` (Piedmont-RFPWM interface, Address map), once however many of
+its slots saturate, and the count holds at ``0xFFFF``.
+
+The mark is not taken inside the loop cycle. The decision loop and the slot
+error sum each fill their cycle, so the mark is formed from registers that
+no recurrence reads back, and the nets of the three recurrences gain no load:
+
+1. In the cycle after the loop cycle, the registered values of slots 0 to 2
+   are taken, and for slot 3 ``v`` is formed again as the registered
+   envelope plus the registered ``fb``. Each is halved beyond the envelope
+   range as for the slot errors. Its top six bits (``t[k] >>> 14`` before
+   the level base is taken off) and a flag for its low 14 bits all at 1 are
+   registered beside the output register.
+2. In the next cycle the top bits are compared with the sample's level,
+   which the output register now holds. A slot is saturated when the
+   difference is below -4 or above 4, or is 4 with the low bits all at 1.
+   The register ``saturated`` takes the OR of the four slots and the valid
+   flag, so it is 1 for exactly one cycle for each saturated sample.
+
+For a sample taken by the input register at edge ``t``, ``saturated`` is set
+at edge ``t + 14`` and the count changes at edge ``t + 16``. The count lives
+in the clk_dp register bank behind the bank gate (Clocks and clock gating).
+The gate's enable adds ``saturated``, so it passes one edge for each
+saturated sample, and a flop on the ungated trunk holds the mark for that
+edge. A write to ``LEVEL_SAT`` opens the gate like every register write and
+clears the count, and the count is 0 while clk_dp is in reset. The count's
+16 flops see an edge only for a saturated sample, a write or a reset, so an
+idle transmitter pays no clock power for them.
+
+The level gate stays open for 64 cycles after the input register takes
+``iq_tx_on`` low, and the last valid sample sets ``saturated`` 14 cycles after
+the input register, so ``saturated`` is always 0 once the level gate has
+closed and the bank gate closes with it. A write is refused while
+``TX_ACTIVE`` is 1 in clk_dp, so a write to ``LEVEL_SAT`` is taken only when
+no valid sample has entered the input register for at least 64 cycles. The first
+valid sample after it changes the count 16 edges after the input register
+takes it, and the write clears the count two edges after it is judged. A
+clear therefore never meets an increment. If it did, the clear would win.
 
 Slot lanes (``slot_lane``)
 --------------------------
@@ -559,8 +610,10 @@ The regional gates of clk_dp and their enables:
      - ``tx_capture`` write side and its SRAM write clock
      - the transmit capture is armed or running, or clk_dp in reset
    * - bank
-     - the clk_dp configuration registers
-     - a register write, or clk_dp in reset
+     - the clk_dp configuration registers, and in release 1.3 the count of
+       saturated samples
+     - a register write, a saturated sample (release 1.3), or clk_dp in
+       reset
 
 *Transmitting* is ``iq_tx_on`` as sampled by the input register.
 *Draining* lasts 64 cycles after it falls. Because the enables are

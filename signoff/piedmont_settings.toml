@@ -1,7 +1,6 @@
-# Piedmont-RFPWM sign-off settings of release 1.0 and its supply ECO
+# Piedmont-RFPWM sign-off settings of every release
 
 include = "signoff/piedmont.limits.toml"
-design = "design.json"
 
 # SRAM simulation models of the project's own
 [[macro]]
