@@ -3,7 +3,7 @@
 SAT_BUILD := build/$(DESIGN)_sat
 SAT_SRC := $(SAT_BUILD)/src
 SAT_CONFIG := signoff/$(DESIGN)_sat.toml
-SAT_PATCHES := eco/sat_rtl.patch eco/sat_model.patch
+SAT_PATCHES := eco/sat_rtl.patch eco/sat_model.patch eco/sat_bench.patch
 
 .PHONY: sat-src sat-synth sat-lock
 
