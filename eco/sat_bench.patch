@@ -228,7 +228,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
          wait_tx_idle();
          dp_write(ADDR_DWELL, 32'(dwell));
          note($sformatf("levels: DWELL %0d", dwell));
-@@ -1376,9 +1480,155 @@
+@@ -1376,9 +1480,167 @@
            send(polar_sample(level_magnitude(4, 9), 0.6));
          for (int n = 0; n < 30; n++)
            send(polar_sample(level_magnitude(random_range(0, top_level), random_range(0, 20)), uniform()));
@@ -340,6 +340,18 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
 +        samples.push_back(envelope_sample(81918 + step));
 +        send_bound_case(samples, step, $sformatf("slot 3 at t = %0d", 81918 + step));
 +      end
++
++      // one-sample bursts one bit short of the upper bound, under level 0 held by the dwell
++      for (int group = 0; group < 3; group++) begin
++        samples = '{envelope_sample(120000)};
++        repeat (16)
++          samples.push_back(make_sample(0, 0, 1'b0, 1'b0));
++        for (int bit_index = 1 + 5 * group; bit_index <= 5 + 5 * group && bit_index < 14; bit_index++) begin
++          samples.push_back(envelope_sample(81919 - (1 << bit_index)));
++          samples.push_back(make_sample(0, 0, 1'b0, 1'b0));
++        end
++        send_bound_case(samples, 0, $sformatf("slots at t = 81919 less one bit, group %0d", group));
++      end
 +      end_burst();
 +      dp_cycles(LATENCY + 20);
 +      wait_tx_idle();
@@ -384,7 +396,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
      endtask
  
      // Width and phase swept slowly across slot boundaries, at carriers near both limits
-@@ -1436,6 +1686,8 @@
+@@ -1436,6 +1698,8 @@
          end_burst();
          dp_cycles(LATENCY + 8);
        end
@@ -393,7 +405,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
      endtask
  
      // Large predistortion coefficients at the built depth
-@@ -1459,6 +1711,7 @@
+@@ -1459,6 +1723,7 @@
        end_burst();
        dp_cycles(LATENCY + 8);
        wait_tx_idle();
@@ -401,7 +413,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
      endtask
  
      // Each reset alone in mid-traffic, swept across handshakes, and all together
-@@ -1467,6 +1720,7 @@
+@@ -1467,6 +1732,7 @@
        ahb_result_t result;
        int handshake_waits;
        int obs_start;
@@ -409,7 +421,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
  
        build_lut(lut_table, 0.01, 1.0);
        program_transmit(3.5e9, 1'b0);
-@@ -1476,8 +1730,13 @@
+@@ -1476,8 +1742,13 @@
        // rst_dp_n alone, samples still arriving while it is low
        note("resets: rst_dp_n in mid-traffic");
        arm(2'b01, EXPECT_OKAY);
@@ -423,7 +435,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        // held for 60 cycles, so that three accesses fit while hclk sees the reset
        fork
          pulse_dp_reset(60);
-@@ -1499,6 +1758,13 @@
+@@ -1499,6 +1770,13 @@
        check_dp_register(ADDR_NCO_FCW);
        check_dp_register(ADDR_DWELL);
        check_dp_register(ADDR_GAIN);
@@ -437,7 +449,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        wait_sent();
        end_burst();
        dp_cycles(LATENCY + 4);
-@@ -1506,10 +1772,27 @@
+@@ -1506,10 +1784,27 @@
        set_carrier(3.5e9);
        set_gains(16'h0);
  
@@ -465,7 +477,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        send_signal(1200, 1.0, 0);
        dp_cycles(200);
        pulse_bus_reset();
-@@ -1524,6 +1807,9 @@
+@@ -1524,6 +1819,9 @@
        wait_tx_idle();
        check_dp_register(ADDR_NCO_FCW);
        check_dp_register(ADDR_GAIN + 16'd12);
@@ -475,7 +487,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
  
        // rst_obs_n alone while its capture runs
        note("resets: rst_obs_n in mid-traffic");
-@@ -1553,6 +1839,10 @@
+@@ -1553,6 +1851,10 @@
        end_burst();
        wait_tx_idle();
  
@@ -486,7 +498,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        // transfers on the first five edges after hresetn
        note("resets: transfers on the edges after hresetn");
        for (int edge_index = 1; edge_index <= 5; edge_index++) begin
-@@ -1565,6 +1855,28 @@
+@@ -1565,6 +1867,28 @@
          check_dp_register(ADDR_DWELL);
        end
  
@@ -515,7 +527,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        // length of an undisturbed LUT commit
        lut_write(32, lut_table[32]);
        handshake_waits = ahb_results[1].waits;
-@@ -1700,6 +2012,27 @@
+@@ -1700,6 +2024,27 @@
        dp_cycles(LATENCY + 4);
        wait_status(DP_RESET, 1'b0, 20, "clk_dp reset released");
        check_dp_register(ADDR_DWELL);
@@ -543,7 +555,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        obs_valid_budget = -1;
      endtask
  
-@@ -1804,6 +2137,7 @@
+@@ -1804,6 +2149,7 @@
          register_addresses.push_back(ADDR_GAIN + 16'(4 * level));
        for (int tap = 0; tap < 5; tap++)
          register_addresses.push_back(ADDR_DPD_TAP + 16'(4 * tap));
@@ -551,7 +563,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        foreach (register_addresses[index])
          check_dp_register(register_addresses[index]);
        rest_tx_on = 0;
-@@ -1926,6 +2260,41 @@
+@@ -1926,6 +2272,41 @@
          check_dp_register(addr);
        end
  
@@ -593,7 +605,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        // hresetn in each clk_dp cycle of a register read and of a LUT commit
        note("reset_handshakes: hresetn across a clk_dp read and a LUT commit");
        dp_write(ADDR_NCO_RECIP, 32'd1438);
-@@ -2138,9 +2507,11 @@
+@@ -2138,9 +2519,11 @@
        check_read(ADDR_STATUS, 32'h0, "STATUS in scan mode");
        dp_write(ADDR_DWELL, 32'd4);
        dp_write(ADDR_GAIN + 16'd12, 32'h3c00);
@@ -606,7 +618,7 @@ Release 1.3 testbench: checks of LEVEL_SAT at 0x001C against the model, across b
        send_signal(200, 1.0, 10);
        end_burst();
        dp_cycles(LATENCY + 4);
-@@ -2209,6 +2580,8 @@
+@@ -2209,6 +2592,8 @@
        end_burst();
        foreach (register_addresses[index])
          check_dp_register(register_addresses[index]);
