@@ -293,8 +293,9 @@ with ERROR. Bits of a
 register that are not listed read 0 and are ignored on a write.
 ``DPD_TAP[j]`` for ``j`` above ``DPD_DEPTH`` reads 0 and ignores writes.
 
-``LEVEL_SAT`` counts the valid samples in which the level selector's error
-terms ``c[0]`` to ``c[3]`` saturate, each such sample once (Piedmont-RFPWM
+``LEVEL_SAT`` counts the valid samples in which the clamp of the level
+selector's error terms ``c[0]`` to ``c[3]`` acts, each such sample once. A
+value that lands exactly on a bound of ``c`` is not counted (Piedmont-RFPWM
 specification, Level selector, Saturation count). The count of a sample is in
 the register 16 clk_dp cycles after the input register takes the sample, so
 a read after ``TX_ACTIVE`` has fallen returns the count of the whole burst.

@@ -314,21 +314,32 @@ on a bound is not saturated. Each saturated sample adds 1 to the count
 ``LEVEL_SAT`` (Piedmont-RFPWM interface, Address map), once however many of
 its slots saturate, and the count holds at ``0xFFFF``.
 
-The mark is not taken inside the loop cycle. The decision loop and the slot
-error sum each fill their cycle, so the mark is formed from registers that
-no recurrence reads back, and the nets of the three recurrences gain no load:
+The slot values ``x[k]`` are monotonic in ``k``, because the interpolation,
+the added ``fb`` and the halving beyond the range all keep order, so slots 0
+and 3 hold the extremes of ``t[k]``. A sample saturates exactly when slot 0 or
+slot 3 does, and only those two are compared.
 
-1. In the cycle after the loop cycle, the registered values of slots 0 to 2
-   are taken, and for slot 3 ``v`` is formed again as the registered
-   envelope plus the registered ``fb``. Each is halved beyond the envelope
-   range as for the slot errors. Its top six bits (``t[k] >>> 14`` before
-   the level base is taken off) and a flag for its low 14 bits all at 1 are
-   registered beside the output register.
-2. In the next cycle the top bits are compared with the sample's level,
-   which the output register now holds. A slot is saturated when the
+The mark is not taken inside the loop cycle. The decision loop and the slot
+error sum each fill their cycle, so the mark is formed from registers beside
+the loop, and no net of the decision loop gains a load:
+
+1. In the cycle after the loop cycle, the registered value of slot 0 is
+   halved beyond the envelope range as for the slot errors. Its top six bits
+   (``t[0] >>> 14`` before the level base is taken off) and a flag for its low
+   14 bits all at 1 are registered beside the output register. For slot 3,
+   ``v`` is formed again as the registered envelope plus the registered
+   ``fb``: the low 15 bits and their carry are added in this cycle and
+   registered with the high bits of both operands.
+2. In the next cycle the high bits of ``v`` are added and ``v`` is halved in
+   the same way. The top bits of both slots are compared with the sample's
+   level, which the output register now holds. A slot is saturated when the
    difference is below -4 or above 4, or is 4 with the low bits all at 1.
-   The register ``saturated`` takes the OR of the four slots and the valid
+   The register ``saturated`` takes the OR of the two slots and the valid
    flag, so it is 1 for exactly one cycle for each saturated sample.
+
+The registered slot 0 value also feeds the slot error sum, a recurrence. In
+the layout each of its bits drives the mark's logic through one buffer beside
+its register, so that the recurrence's nets gain one buffer input each.
 
 For a sample taken by the input register at edge ``t``, ``saturated`` is set
 at edge ``t + 14`` and the count changes at edge ``t + 16``. The count lives
