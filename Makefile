@@ -153,7 +153,7 @@ power-lock:
 	signoff run signoff/$(DESIGN)_power.toml --only lock --out build/signoff/$(DESIGN)-power.lock
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench grid-lock power-lock detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench grid-lock power-lock sat-function detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \
@@ -174,7 +174,7 @@ include flow/backend.mk
 include eco/grid.mk
 include eco/power.mk
 include eco/sat.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid power
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid power sat
 else
 SIGNOFF_LAYOUT := detail
 endif
@@ -195,9 +195,10 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
 	if [ -f flow/backend.mk ]; then $(GRID_MAKE) grid-signoff || status=1; fi; \
 	if [ -f flow/backend.mk ]; then $(POWER_MAKE) power-signoff || status=1; fi; \
+	if [ -f flow/backend.mk ]; then $(SAT_MAKE) sat-signoff || status=1; fi; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(GRID_BUILD) $(POWER_BUILD)
+	rm -rf $(BUILD) $(GRID_BUILD) $(POWER_BUILD) $(SAT_BUILD)
 
 FORCE:

@@ -24,3 +24,9 @@ max = 1.25
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 28.486
+
+# Function change on release 1.2's final layout: new cells beside unmoved start cells
+[frozen]
+start = "build/piedmont_power/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO adds the count's registers and logic and two clock leaf buffers, and removes the slave's old decode cones; every other cell keeps its place, the clock tree keeps its cells, places and sinks apart from the cells listed, and the ports, pins and outline stay release 1.2's"
