@@ -1151,6 +1151,165 @@ paths' slack at the 15 ps margin, and most of the power that is left lies
 in the flops' clock pins and the clock network's wires, which a change of
 cells cannot reach.
 
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds ``LEVEL_SAT``, the count of saturated level-loop samples
+(Piedmont-RFPWM specification, Level selector, Saturation count), to release
+1.2's routed layout. Release 1.0's RTL, testbench, model, constraints and
+layout scripts stay as they are. The RTL, model and testbench changes are
+patches in ``eco/`` that ``make sat-src`` applies to a copy in
+``build/piedmont_sat/src``, and ``make sat`` synthesizes that copy with the
+unchanged synthesis script and edits release 1.2's final database
+(``eco/sat.tcl``).
+
+The patch
+~~~~~~~~~
+
+``eco/sat_patch.py`` compares the patched synthesis with release 1.2's
+netlist register by register and writes the edits as layout commands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Cells
+   * - ``level_selector``
+     - 30 new registers (slot 0 top bits and flag, the low 15 bits of ``v``
+       and its carry, the high bits of both operands, ``saturated``), with
+       their cones copied from the patched synthesis, and one buffer behind
+       each of the 20 ``slot_loop[0]`` bits that the cones read
+     - 30 registers, 177 logic
+   * - ``dp_register_bank``
+     - 18 new registers (``level_sat[15:0]``, ``saturated_seen``,
+       ``write_select[16]``) with copied cones. The read data and the bank
+       gate's enable are edited by hand: ``read_data[15:0]`` take
+       ``old D | (select & count)``, decoded from ``req_addr`` and
+       ``read_go`` in four gates, and ``enable_bank`` takes
+       ``old D | saturated``
+     - 18 registers, 122 logic (38 of them the hand edits)
+   * - ``ahb_slave``
+     - ``state[2:0]``, ``enable_store``, ``arm_block_tx``,
+       ``arm_block_obs``, ``capture_obs`` and ``capture_high`` take new
+       cones from the patched synthesis, and the 43 gates of their old cones
+       that nothing else reads are removed
+     - 108 logic added, 43 removed
+   * - reset and gating controls, input register, top
+     - copies of the small gates that the new cones share with them
+       (synchronized reset, ``tx_active``), and one buffer behind the
+       reset flop that ends scan chain 5, so that its port's timing model
+       does not move
+     - 11 logic
+
+That is 466 cells added and 43 removed. The read data's cone holds the whole
+register read mux and the address decode, so it is edited by hand rather than
+copied, and the project's equivalence run and the sign-off's ``equiv`` and
+``rtl`` prove the result. The slave's changed registers have small cones,
+and synthesis merged their decode into gates that have no net of their own,
+so those cones are copied.
+
+Placement
+~~~~~~~~~
+
+Every start cell is locked. Each unit's new cells are seeded at the median of
+the start cells that they connect to, the level selector's cells are then
+moved 30 times to the mean of their neighbours so that its two carry chains
+line up between the registers that they join, the buffers behind
+``slot_loop[0]`` and the gates on input ports go beside their drivers, and
+the legalizer places them in the nearest free sites. The start cells fill
+52% to 68% of the boxes that the new cells take, so the new cells land in
+the gaps between them. No start cell moves.
+
+Clock, scan and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Scan chain
+   * - 30 in ``level_selector``
+     - a new leaf buffer, a copy of the nearest leaf buffer of the level
+       gate's tree, driven from the same tree net
+     - chain 3, 475 to 505 flops
+   * - 16 of ``level_sat``
+     - a new leaf buffer, a copy of the bank gate's leaf buffer, from the
+       same net
+     - chain 8, 474 to 492 flops, with the two below
+   * - ``saturated_seen``, ``write_select[16]``
+     - the nearest leaf of the ungated trunk tap, one flop each
+     - chain 8
+
+The new leaf buffers keep the start leaves' loads, so the start registers'
+latency moves only by the one buffer input that each parent net gains.
+Chain 3's flops are stitched behind the flop nearest to them and chain 8's
+likewise. Both chains stay under the flow's limit of 600 flops, and the scan
+shift simulation flushes every chain from the new chain report. The new
+cells keep the threshold voltage that synthesis chose (R and L), and the new
+registers are scan flops of the same flavour. The bank gate opens only for a
+saturated sample, a write or a reset, and the level gate only while
+transmitting, so the new registers add no clock power while idle, apart from
+``saturated_seen`` and ``write_select[16]`` on the ungated trunk.
+
+Routing
+~~~~~~~
+
+The nets of new and changed cells, and the nets that lost a load or a driver
+to the sweep, are rerouted incrementally. Filler cells are removed before
+the edit and placed again after it. The router may move neighbouring wires
+to make room.
+
+Margins and repair
+~~~~~~~~~~~~~~~~~~
+
+The stage times release 1.2 with the sign-off's extraction of it, which the
+own timing matches within 0.3 ps. New nets have no such extraction, so the
+routed ECO is extracted by the flow's own extraction, which read between
+40 ps better and 9.3 ps worse than the sign-off at setup on release 1.1
+(Power recovery of release 1.2, Margins). ``eco/sat_timing.tcl`` then
+repairs, on that extraction, every endpoint that the ECO touched (its new and
+changed registers and every register of the level selector): each must keep
+release 1.2's own slack, read the same way, or 15 ps for a new endpoint, and
+cells on its worst path are swapped to a faster threshold voltage of the same
+outline, one at a time, each kept only if the endpoint gains and hold at FF
+stays above 10 ps everywhere. No cell moves and no wire changes. The result
+is judged by the sign-off's timing on the new layout.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - cells added
+     - at most 470
+     - the 466 of the patch, the two leaf buffers and a buffer that the
+       repair of the new logic may add
+   * - cells removed
+     - at most 43
+     - the sweep of the slave's old cones
+   * - cells moved
+     - 0
+     - every start cell is locked
+   * - cells resized
+     - at most 150
+     - threshold swaps on the touched paths; the trial swapped 92 start cells
+   * - nets rerouted
+     - at most 800
+     - the stage reroutes 634 nets, and the router moves neighbours while it
+       repairs them; the sign-off counted 744 on the trial
+   * - standard-cell power
+     - at most 28.486 mW
+     - 0.10 mW above release 1.2's 28.386 mW
+   * - static drop per rail
+     - at most 1.25%
+     - release 1.1's share
+
 Scan
 ----
 

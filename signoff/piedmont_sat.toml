@@ -29,4 +29,123 @@ max = 28.486
 [frozen]
 start = "build/piedmont_power/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The two new leaf buffers and the 48 new registers join the clock tree; the 43 removed cells are
+# the slave's old cones, with their hold and repair buffers
+except = [
+  "clkbuf_sat_leaf_1",
+  "clkbuf_sat_leaf_2",
+  "u_dp_regs.level_sat[0]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[10]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[11]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[12]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[13]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[14]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[15]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[1]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[2]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[3]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[4]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[5]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[6]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[7]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[8]$_SDFFE_PP0P_",
+  "u_dp_regs.level_sat[9]$_SDFFE_PP0P_",
+  "u_dp_regs.saturated_seen$_SDFF_PP0_",
+  "u_dp_regs.write_select[16]$_SDFF_PP0_",
+  "u_level.mark_env_high[0]$_DFF_P_",
+  "u_level.mark_env_high[1]$_DFF_P_",
+  "u_level.mark_fb_high[0]$_DFF_P_",
+  "u_level.mark_fb_high[1]$_DFF_P_",
+  "u_level.mark_fb_high[2]$_DFF_P_",
+  "u_level.mark_fb_high[3]$_DFF_P_",
+  "u_level.mark_low[0]$_DFF_P_",
+  "u_level.mark_low[10]$_DFF_P_",
+  "u_level.mark_low[11]$_DFF_P_",
+  "u_level.mark_low[12]$_DFF_P_",
+  "u_level.mark_low[13]$_DFF_P_",
+  "u_level.mark_low[14]$_DFF_P_",
+  "u_level.mark_low[15]$_DFF_P_",
+  "u_level.mark_low[1]$_DFF_P_",
+  "u_level.mark_low[2]$_DFF_P_",
+  "u_level.mark_low[3]$_DFF_P_",
+  "u_level.mark_low[4]$_DFF_P_",
+  "u_level.mark_low[5]$_DFF_P_",
+  "u_level.mark_low[6]$_DFF_P_",
+  "u_level.mark_low[7]$_DFF_P_",
+  "u_level.mark_low[8]$_DFF_P_",
+  "u_level.mark_low[9]$_DFF_P_",
+  "u_level.mark_ones$_DFF_P_",
+  "u_level.mark_top[0]$_DFF_P_",
+  "u_level.mark_top[1]$_DFF_P_",
+  "u_level.mark_top[2]$_DFF_P_",
+  "u_level.mark_top[3]$_DFF_P_",
+  "u_level.mark_top[4]$_DFF_P_",
+  "u_level.mark_top[5]$_DFF_P_",
+  "u_level.saturated$_SDFF_PP0_",
+  "hold4155",
+  "hold4156",
+  "hold4539",
+  "hold4540",
+  "hold4541",
+  "hold4544",
+  "hold4545",
+  "rebuffer3085",
+  "u_ahb._0521_",
+  "u_ahb._0522_",
+  "u_ahb._0562_",
+  "u_ahb._0564_",
+  "u_ahb._0565_",
+  "u_ahb._0566_",
+  "u_ahb._0568_",
+  "u_ahb._0569_",
+  "u_ahb._0683_",
+  "u_ahb._0685_",
+  "u_ahb._0686_",
+  "u_ahb._0693_",
+  "u_ahb._0776_",
+  "u_ahb._0791_",
+  "u_ahb._0794_",
+  "u_ahb._0795_",
+  "u_ahb._0796_",
+  "u_ahb._0798_",
+  "u_ahb._0799_",
+  "u_ahb._0813_",
+  "u_ahb._0815_",
+  "u_ahb._0816_",
+  "u_ahb._0817_",
+  "u_ahb._0818_",
+  "u_ahb._0819_",
+  "u_ahb._0820_",
+  "u_ahb._0822_",
+  "u_ahb._0823_",
+  "u_ahb._0828_",
+  "u_ahb._0829_",
+  "u_ahb._0833_",
+  "u_ahb._0834_",
+  "u_ahb._0835_",
+  "u_ahb._0838_",
+  "u_ahb._0841_"
+]
 reason = "the ECO adds the count's registers and logic and two clock leaf buffers, and removes the slave's old decode cones; every other cell keeps its place, the clock tree keeps its cells, places and sinks apart from the cells listed, and the ports, pins and outline stay release 1.2's"
+
+# The ECO's own targets, set from the patch before the recorded run (floorplan document,
+# Functional ECO of release 1.3, Targets)
+[[goal]]
+figure = "cells_added"
+max = 470
+
+[[goal]]
+figure = "cells_removed"
+max = 43
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
