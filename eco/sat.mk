@@ -40,7 +40,7 @@ $(SAT_BUILD)/synth.v: $(SAT_BUILD)/synth.digest
 
 # The ECO stage on release 1.2's final database, timed with the sign-off's extraction of it
 SAT_SCRIPTS := eco/sat.tcl eco/sat_procs.tcl eco/sat_patch.py eco/sat_timing.tcl eco/power_procs.tcl flow/common.tcl \
-  flow/corners.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/extract.tcl
+  flow/corners.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/extract.tcl flow/eco_shift.tcl
 SAT_START_RUN := build/signoff/$(DESIGN)-power-sat-start
 SAT_MAKE = $(MAKE) --no-print-directory BUILD=$(SAT_BUILD) CONFIG=$(SAT_CONFIG) FROZEN_LAYOUT=1 BACKEND_STAGES=
 
@@ -58,7 +58,7 @@ $(SAT_BUILD)/sat.digest: $(POWER_BUILD)/final.def $(SAT_BUILD)/synth.v power FOR
 # A new ECO layout clears every view and report made from the one before
 $(SAT_BUILD)/final.def: $(SAT_BUILD)/sat.digest $(SAT_START_RUN)/parasitics/SS.spef scripts/check_stage.tcl
 	@echo "layout: functional ECO on $(POWER_BUILD)/final.odb, log $(SAT_BUILD)/logs/sat.log"
-	@rm -rf $(SAT_BUILD)/final.* $(SAT_BUILD)/sat_routed.* $(SAT_BUILD)/reports $(SAT_BUILD)/handoff $(SAT_BUILD)/$(DESIGN).gds
+	@rm -rf $(SAT_BUILD)/final.* $(SAT_BUILD)/sat_routed.* $(SAT_BUILD)/eco.* $(SAT_BUILD)/reports $(SAT_BUILD)/handoff $(SAT_BUILD)/$(DESIGN).gds
 	@mkdir -p $(SAT_BUILD)/logs $(SAT_BUILD)/reports
 	@BUILD_DIR=$(SAT_BUILD) START_DIR=$(POWER_BUILD) START_PARASITICS=$(SAT_START_RUN)/parasitics/SS.spef \
 	  NETLIST=$(SAT_BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
@@ -73,6 +73,11 @@ $(SAT_BUILD)/final.def: $(SAT_BUILD)/sat.digest $(SAT_START_RUN)/parasitics/SS.s
 	@BUILD_DIR=$(SAT_BUILD) START_DIR=$(POWER_BUILD) NETLIST=$(SAT_BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) \
 	  $(LAYOUT) eco/sat_timing.tcl > $(SAT_BUILD)/logs/sat_timing.log 2>&1 || { tail -n 30 $(SAT_BUILD)/logs/sat_timing.log; exit 1; }
 	@grep "^timing repair" $(SAT_BUILD)/logs/sat_timing.log | tail -n 12
+	@cp $(SAT_BUILD)/sat_routed.spef $(SAT_BUILD)/eco.spef
+	@echo "layout: shift mode hold repair, log $(SAT_BUILD)/logs/eco_shift.log"
+	@BUILD_DIR=$(SAT_BUILD) NETLIST=$(SAT_BUILD)/synth.v THREADS=$(BACKEND_THREADS) \
+	  $(LAYOUT) flow/eco_shift.tcl > $(SAT_BUILD)/logs/eco_shift.log 2>&1 || { tail -n 30 $(SAT_BUILD)/logs/eco_shift.log; exit 1; }
+	@grep -A3 "^timing after" $(SAT_BUILD)/logs/eco_shift.log
 	@BUILD_DIR=$(SAT_BUILD) NETLIST=$(SAT_BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(BACKEND_THREADS) STAGE=final \
 	  $(LAYOUT) scripts/check_stage.tcl > $(SAT_BUILD)/logs/final.check.log 2>&1 || { grep "^check:" $(SAT_BUILD)/logs/final.check.log || tail -n 30 $(SAT_BUILD)/logs/final.check.log; exit 1; }
 	@grep "^check:" $(SAT_BUILD)/logs/final.check.log

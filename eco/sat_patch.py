@@ -240,7 +240,8 @@ class Patch:
             sys.exit(f"patch: no register of the start netlist shares the clock of {cell}")
         unit = cell.rsplit(".", 1)[0]
         self.cells[(unit, "register")] += 1
-        self.commands.append(f"eco_flop {{{cell}}} {scan_master} {{{data}}} {{{output}}} {tcl_list(sorted(references))}")
+        self.commands.append(f"eco_flop {{{database_name(cell)}}} {scan_master} {{{data}}} {{{output}}} "
+                             f"{tcl_list(sorted(references))}")
 
     def copy_register(self, key):
         """A changed register of the start netlist, whose next state now comes from a copied cone."""
@@ -264,6 +265,11 @@ class Patch:
 
     def old_pin(self, key, pin):
         return self.old.cells[self.old_registers[key]][1][pin]
+
+
+def database_name(name):
+    """A register's name as the database holds the synthesized ones, with escaped brackets."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def tcl_list(items):

@@ -178,4 +178,4 @@ foreach name $endpoints {
 puts [format "timing repair: %d endpoints under their target; setup %.1f ps at SS, hold %.1f ps at FF" \
         $left [worst_slack max slow] [worst_slack min fast]]
 report_changes "timing repair"
-save_stage final
+save_stage eco
