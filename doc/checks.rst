@@ -298,6 +298,48 @@ of each recovery measure (``scripts/report_power_classes.tcl``,
 ``scripts/report_power_breakdown.py``). It fails on a missing file, a cell
 without a power row, or a sign-off timing file without slack rows.
 
+Functional ECO
+--------------
+
+``make signoff`` runs the same checks a fourth time on release 1.3's layout
+in ``build/piedmont_sat`` (``eco/sat.mk``), with the sign-off configuration
+``signoff/piedmont_sat.toml``, which names the patched copy's design
+description (``designs/piedmont_sat.json``) and its synthesized netlist. The
+targets that belong to this ECO alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Fails when
+   * - ``sat-function``
+     - the sign-off's lock, design, bench, mutants and coverage on the
+       patched copy, in CI
+     - any of them fails
+   * - ``sat-equivalence``
+     - ``tools/equivalence.sh`` with the patched copy's RTL
+     - the ECO's final netlist differs from the patched RTL, or the proof
+       gives no verdict
+   * - ``check-lef-pins-sat``
+     - ``scripts/compare_lef_pins.py``
+     - release 1.3's abstract differs from release 1.2's in its size or in
+       any pin
+   * - ``check-supply-metal-sat``
+     - ``scripts/compare_supply.py --exact``
+     - any supply wire or via of release 1.2's final layout is missing,
+       changed or added in release 1.3's
+   * - ``ir-top-vias-sat``
+     - the sign-off's IR check with feed points on the top's vias
+     - the drop of release 1.3 fed through vias exceeds the limit
+
+The failing cases of the two comparison scripts are those of
+``check-lef-pins-bad`` and ``check-supply-metal-power-bad`` above, which run
+the same scripts. ``equivalence-selftest`` shows the equivalence job failing
+on a changed gate. The gated-clock edge check (Gated clocks, below) builds
+release 1.0's RTL, so it does not count the bank gate's edges for saturated
+samples, and it has no failing case for the bank gate.
+
 Gated clocks
 ------------
 

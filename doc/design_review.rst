@@ -27,7 +27,21 @@ the clock trunk's distance from the new metal, the abstract's pins and
 obstructions, and the goal's meaning per rail were worked through and found
 sound. Findings W1 to W10 come from a review of the power recovery plan of
 release 1.2 (floorplan document, Power recovery of release 1.2, and the
-specification's Power section), made before the ECO's first run.
+specification's Power section), made before the ECO's first run. Findings X1
+to X7 come from a review of the functional ECO of release 1.3 (the
+specification's Saturation count, the interface's ``LEVEL_SAT`` rows and the
+floorplan document's Functional ECO of release 1.3), worked on the stage's
+trial build before the recorded run. In that review a clear while the bank
+gate is closed, a read in the cycle that the count changes, ``rst_dp_n``
+during a clear, the drain of ``saturated`` before the level gate closes (51
+edges of margin), the new leaf buffers' effect on their parents (1.0 to
+1.4 fF), the idle clock power, the alignment of the two-cycle ``v`` with the
+level and valid flag, the claim that slots 1 and 2 never saturate alone (a
+sweep of 400,000 cases) and the polarity of the hand edits were worked
+through and found sound. Before that review, the testbench's author found
+that slots 1 and 2 could never decide the mark and that the interface
+described the count by the bound rather than the clamp. Both were fixed
+before the trial build.
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +460,74 @@ specification's Power section), made before the ECO's first run.
      - Fixed. The plan gives both figures and counts each endpoint once
        (14,492). Runs 09 and 10 both measured 30.110 mW on the same layout.
      - ``make report-power-breakdown``
+   * - X1
+     - The ECO created its registers under names with plain brackets, while
+       the database holds the synthesized ones escaped. The sign-off's
+       extraction named them escaped, so its timing found 105 nets without
+       parasitics, the new clock leaves among them, and read their wires as
+       empty.
+     - high
+     - Fixed. The patch writes the registers' names escaped as the database
+       does (``eco/sat_patch.py``), and the frozen table names them so.
+     - the sign-off's ``parasitics`` and ``slack`` on run 19
+   * - X2
+     - Stitching the count registers into chain 8 reconnected the next
+       flop's scan input and left out the hold buffer on that hop
+       (``hold4981``), which then drove nothing. The hop from the bank tree
+       to the level tree missed hold by 1.8 ps at FF in both modes.
+     - high
+     - Fixed. The last new register takes over the pin through which the
+       flop before fed the hop, so the hold buffer stays in it, and the
+       stage ends with the flow's shift-mode hold repair.
+     - the sign-off's ``slack`` in both modes at SS and FF on run 19
+   * - X3
+     - The sweep of the slave's old cones removed seven hold buffers, and
+       nothing in the stage repaired hold on the copied cones:
+       ``ahb_haddr[12]`` to ``u_ahb.capture_obs`` missed hold by 6.3 ps at
+       SS in shift mode.
+     - high
+     - Fixed. The stage runs the flow's shift-mode hold repair
+       (``flow/eco_shift.tcl``) on the repaired database, and the sign-off
+       times hold in both modes at both corners.
+     - the sign-off's ``slack`` on run 19
+   * - X4
+     - The five copied reset gates were seeded at one point for their unit,
+       about 53 um from the reset registers that drive them. The reset net
+       grew from under 1 fF to 8.6 to 11.3 fF, and the worst setup at SS
+       fell to 2.0 ps in a lane, an endpoint that the repair did not look at.
+     - medium
+     - Fixed. A unit with fewer than eight new cells places each beside the
+       register that drives it, and the repair takes in every endpoint
+       under 15 ps of setup as well as the touched registers.
+     - sign-off setup at SS on run 19
+   * - X5
+     - The plan's margins quoted the figures of own timing with the
+       sign-off's extraction as if they were the flow's own extraction,
+       which read up to 26.0 ps better at setup and 17.7 ps at hold on
+       release 1.1. The repair's targets on that extraction can therefore
+       pass paths that the sign-off fails.
+     - medium
+     - Fixed in the plan's text. The repair stays on the flow's own
+       extraction, and the sign-off's timing on the new layout judges the
+       result. No path is released on the repair's own figures.
+     - the sign-off's ``slack`` on run 19
+   * - X6
+     - ``hresetn`` asserted about one clk_dp cycle after a request has left
+       hclk makes clk_dp mask the synchronized request (``link_rst``), so
+       the write, a ``LEVEL_SAT`` clear among them, is not performed. The
+       interface said that it always is.
+     - medium
+     - Fixed in the interface: a write that ``hresetn`` meets may or may
+       not be performed, and firmware reads the register back. This holds
+       for every clk_dp register since release 1.0.
+     - not covered: the bench asserts ``hresetn`` in mid-traffic but not in
+       each clk_dp cycle of a write's handshake (open item)
+   * - X7
+     - The bank gate clocks all 348 bank flops, so each saturated sample
+       costs about 1.6 uW a flop, up to about 0.5 mW at one saturated sample
+       a cycle. The workload saturates nothing, so no limit is broken.
+     - low
+     - Fixed in the specification, which gives the figure.
+     - the power check on the workload (no saturation); a saturating
+       stream's power is not measured
+

@@ -1212,8 +1212,10 @@ so those cones are copied.
 Placement
 ~~~~~~~~~
 
-Every start cell is locked. Each unit's new cells are seeded at the median of
-the start cells that they connect to, the level selector's cells are then
+Every start cell is locked. A unit with fewer than eight new cells (the
+copied reset and gating gates) places each beside the register that drives
+it. Each other unit's new cells are seeded at the median of the start cells
+that they connect to, the level selector's cells are then
 moved 30 times to the mean of their neighbours so that its two carry chains
 line up between the registers that they join, the buffers behind
 ``slot_loop[0]`` and the gates on input ports go beside their drivers, and
@@ -1266,16 +1268,21 @@ Margins and repair
 
 The stage times release 1.2 with the sign-off's extraction of it, which the
 own timing matches within 0.3 ps. New nets have no such extraction, so the
-routed ECO is extracted by the flow's own extraction, which read between
-40 ps better and 9.3 ps worse than the sign-off at setup on release 1.1
+routed ECO is extracted by the flow's own extraction, which read up to
+26.0 ps better than the sign-off at setup and 17.7 ps at hold on release 1.1
 (Power recovery of release 1.2, Margins). ``eco/sat_timing.tcl`` then
 repairs, on that extraction, every endpoint that the ECO touched (its new and
 changed registers and every register of the level selector): each must keep
 release 1.2's own slack, read the same way, or 15 ps for a new endpoint, and
 cells on its worst path are swapped to a faster threshold voltage of the same
 outline, one at a time, each kept only if the endpoint gains and hold at FF
-stays above 10 ps everywhere. No cell moves and no wire changes. The result
-is judged by the sign-off's timing on the new layout.
+stays above 10 ps everywhere. Every endpoint under 15 ps of setup joins the
+touched ones, so that a path across a start net that gained a load is
+repaired too. No cell moves and no wire changes. The flow's shift-mode hold
+repair (``flow/eco_shift.tcl``) then runs on the repaired database, because
+the sweep removes hold buffers with the slave's old cones. The targets on the
+flow's own extraction do not cover its optimism, so the result is judged only
+by the sign-off's timing on the new layout.
 
 Targets
 ~~~~~~~

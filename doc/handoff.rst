@@ -34,11 +34,20 @@ which ``make check-lef-pins`` compares one by one.
 Release 1.2's views come from the power ECO on release 1.1's layout: ``make
 power``, which ``make handoff`` runs after release 1.1's views, writes them
 to ``build/piedmont_power/handoff`` and reads them back in
-``build/piedmont_power/handoff_check``. Give these to chip integration. The
-ECO changes cells' threshold voltages only, so the abstract keeps release
-1.1's outline and pins (``make check-lef-pins-power``), and the Liberty
-models of both modes and corners are written again from the new layout,
-because every path through a swapped cell is slower.
+``build/piedmont_power/handoff_check``. The ECO changes cells' threshold
+voltages only, so the abstract keeps release 1.1's outline and pins (``make
+check-lef-pins-power``), and the Liberty models of both modes and corners are
+written again from the new layout, because every path through a swapped cell
+is slower.
+
+Release 1.3's views come from the functional ECO on release 1.2's layout:
+``make sat``, which ``make handoff`` runs after release 1.2's views, writes
+them to ``build/piedmont_sat/handoff`` and reads them back in
+``build/piedmont_sat/handoff_check``. Give these to chip integration. The
+netlist holds the count of saturated samples, so the netlist, SPEF, GDS and
+the Liberty models of both modes and corners are new. Each model is written
+in a session of its own corner. The abstract keeps release 1.2's outline and
+pins (``make check-lef-pins-sat``).
 
 Views
 -----

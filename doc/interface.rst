@@ -189,8 +189,11 @@ before the asserted reset reaches its logic. The access then ends with OKAY
 or ERROR. A configuration register named by it holds its reset value or the
 new value, and a LUT word its old or new value, since ``rst_dp_n`` resets the
 registers but not the LUT. After ``rst_dp_n``, rewrite every register and any
-LUT word whose commit the reset may have cut. Likewise, ``hresetn`` asserted
-after a request has left hclk does not stop clk_dp from performing it.
+LUT word whose commit the reset may have cut. ``hresetn`` asserted after a
+request has left hclk can meet the request in clk_dp within about one clk_dp
+cycle of its arrival, and clk_dp then drops it. Such a write, a clear of
+``LEVEL_SAT`` among them, may or may not be performed, so read the register
+back after ``hresetn``.
 
 Address map
 -----------

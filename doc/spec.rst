@@ -349,7 +349,10 @@ saturated sample, and a flop on the ungated trunk holds the mark for that
 edge. A write to ``LEVEL_SAT`` opens the gate like every register write and
 clears the count, and the count is 0 while clk_dp is in reset. The count's
 16 flops see an edge only for a saturated sample, a write or a reset, so an
-idle transmitter pays no clock power for them.
+idle transmitter pays no clock power for them. Each edge that a saturated
+sample opens clocks every flop behind the bank gate, about 350, so a stream
+that saturates every sample adds about 0.5 mW at full load. A stream that
+saturates a few samples in ten thousand adds nothing that can be measured.
 
 The level gate stays open for 64 cycles after the input register takes
 ``iq_tx_on`` low, and the last valid sample sets ``saturated`` 14 cycles after

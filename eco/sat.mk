@@ -5,7 +5,7 @@ SAT_SRC := $(SAT_BUILD)/src
 SAT_CONFIG := signoff/$(DESIGN)_sat.toml
 SAT_PATCHES := eco/sat_rtl.patch eco/sat_model.patch eco/sat_bench.patch
 
-.PHONY: sat sat-src sat-synth sat-lock sat-function sat-equivalence sat-signoff check-lef-pins-sat check-supply-metal-sat
+.PHONY: sat sat-src sat-synth sat-lock sat-function sat-equivalence sat-signoff check-lef-pins-sat check-supply-metal-sat ir-top-vias-sat
 
 # Copy release 1.0's sources and apply the patches; rtl/, model/ and tb/ stay as they are
 sat-src: $(SAT_SRC)/applied
@@ -103,6 +103,7 @@ sat-signoff:
 	$(MAKE) --no-print-directory check-supply-metal-sat || status=1; \
 	$(MAKE) --no-print-directory sat-equivalence || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-sat || status=1; \
+	$(MAKE) --no-print-directory ir-top-vias-sat || status=1; \
 	exit $$status
 
 # The ECO's abstract must keep release 1.2's outline and every pin shape
@@ -125,3 +126,7 @@ sat-function: sat-src
 sat-equivalence:
 	@BUILD_DIR=$(SAT_BUILD) HINTS_DIR=$(SAT_BUILD)/synth_stages RTL_DIR=$(SAT_SRC)/rtl THREADS=$(THREADS) \
 	  $(EQUIVALENCE) final $(SAT_BUILD)/equivalence $(DPD_DEPTH)
+
+# The drop of release 1.3 fed through vias from the top's straps, as for release 1.1
+ir-top-vias-sat:
+	signoff run signoff/$(DESIGN)_grid_vias.toml -D layout_build=$(SAT_BUILD) --only ir --out build/signoff/$(DESIGN)-sat-vias

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_procs.tcl
 source flow/eco_procs.tcl
 source eco/power_procs.tcl
 source eco/sat_procs.tcl

@@ -144,6 +144,32 @@ proc place_in_groups {cells beside} {
     }
     dict lappend groups [unit_of $name] $inst
   }
+
+  # A few copied gates of a control unit go beside the register that drives them
+  dict for {unit members} $groups {
+    if {[llength $members] >= 8} {
+      continue
+    }
+    foreach inst $members {
+      set anchor [input_register $inst]
+      if {$anchor ne {}} {
+        $inst setLocation [[$anchor getBBox] xMin] [[$anchor getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+      }
+    }
+    set unplaced {}
+    foreach inst $members {
+      if {![$inst isPlaced]} {
+        lappend unplaced $inst
+      }
+    }
+    if {[llength $unplaced]} {
+      dict set groups $unit $unplaced
+    } else {
+      dict unset groups $unit
+    }
+  }
   set pending [dict keys $groups]
   while {[llength $pending]} {
     set waiting {}
@@ -207,6 +233,23 @@ proc relax_new_cells {cells beside units rounds} {
     }
   }
   puts "placement: [llength $free] new cells relaxed over $rounds rounds"
+}
+
+# The start register that drives one of a cell's inputs, or {}
+proc input_register {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set driver [$other getInst]
+      if {[$other isOutputSignal] && [dict exists $::cells_before [$driver getName]] &&
+          [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return {}
 }
 
 proc distance {a b} {
@@ -336,8 +379,34 @@ proc nearest_path {start flops} {
   return $order
 }
 
-# Insert flops into a chain behind its flop nearest to them: the flop before feeds the
-# first new SI, and the last new QN feeds the SI or scan_out that the flop before fed
+# The load pin on a net that leads to a scan input or port, directly or through buffers such
+# as a hold buffer
+proc path_pin {net target} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$iterm eq $target} {
+      return $iterm
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [output_net $inst]
+      if {$next ne "NULL" && ([llength [$next getBTerms]] && $target in [$next getBTerms] ||
+                              [path_pin $next $target] ne {})} {
+        return $iterm
+      }
+    }
+  }
+  if {$target in [$net getBTerms]} {
+    return $target
+  }
+  return {}
+}
+
+# Insert flops into a chain behind its flop nearest to them: the flop before feeds the first
+# new SI, and the last new QN takes over the pin through which the flop before fed the next SI
+# or scan_out, so that a hold buffer on that hop stays in it
 proc insert_into_chain {chains index flops} {
   set block [ord::get_db_block]
   set position [lsearch -index 0 $chains $index]
@@ -348,19 +417,21 @@ proc insert_into_chain {chains index flops} {
   set at [lsearch -exact $members $anchor]
   set previous [[$anchor findITerm QN] getNet]
   if {$at == [llength $members] - 1} {
-    set port [$block findBTerm "scan_out\[$index\]"]
-    $port disconnect
-    set follower $port
+    set target [$block findBTerm "scan_out\[$index\]"]
   } else {
-    set follower [[lindex $members [expr {$at + 1}]] findITerm SI]
-    dict set ::eco_nets [[$follower getNet] getName] 1
-    $follower disconnect
+    set target [[lindex $members [expr {$at + 1}]] findITerm SI]
   }
+  set pin [path_pin $previous $target]
+  if {$pin eq {}} {
+    error "scan: no path from [plain_name $anchor] to the next scan input of chain $index"
+  }
+  dict set ::eco_nets [$previous getName] 1
+  $pin disconnect
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  $follower connect $previous
+  $pin connect $previous
   set names [lmap flop $flops {plain_name $flop}]
   lset chains $position 2 [linsert $order [expr {$at + 1}] {*}$names]
   puts "scan: [llength $flops] flops into chain $index behind [plain_name $anchor], [llength [lindex $chains $position 2]] flops"

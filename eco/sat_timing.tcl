@@ -16,14 +16,20 @@ set touched_patterns {
   u_dp_regs.enable_bank* u_ahb.state* u_ahb.enable_store* u_ahb.arm_block* u_ahb.capture_obs* u_ahb.capture_high*
 }
 
-proc touched_endpoints {} {
+# The endpoints of the touched registers, and every endpoint under a slack, which takes in
+# those whose paths cross a start net that gained a load
+proc touched_endpoints {slack} {
   set endpoints {}
   foreach pattern $::touched_patterns {
     foreach pin [get_pins -quiet $pattern/D] {
       lappend endpoints [get_full_name $pin]
     }
   }
-  return $endpoints
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max [sta::time_ui_sta $slack] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [$path_end pin]]
+  }
+  return [lsort -unique $endpoints]
 }
 
 # Worst setup slack at an endpoint over every path group, in ps
@@ -58,14 +64,14 @@ if {[info exists ::env(START_SLACK_ONLY)]} {
   read_sdc $sdc_file
   read_spef $start_dir/final.spef
   set file [open $report_dir/start_slack.txt w]
-  foreach name [touched_endpoints] {
+  foreach name [touched_endpoints 40] {
     set slack [endpoint_slack $name]
     if {$slack ne {}} {
       puts $file "$name $slack"
     }
   }
   close $file
-  puts "start slack: [llength [touched_endpoints]] endpoints"
+  puts "start slack: written"
   exit
 }
 
@@ -145,7 +151,7 @@ set hold_floor [expr {min($hold_guard, [worst_slack min fast])}]
 puts [format "routed ECO: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack max slow] [worst_slack min fast]]
 note_cells
 set endpoints {}
-foreach name [touched_endpoints] {
+foreach name [touched_endpoints $setup_margin] {
   if {[endpoint_slack $name] ne {}} {
     lappend endpoints $name
   }

@@ -3,11 +3,15 @@
 include = "signoff/piedmont_design.toml"
 name = "piedmont-grid-vias"
 
-# Release 1.1's layout, as in piedmont_grid.toml
+# Release 1.1's layout, as in piedmont_grid.toml; -D layout_build=build/piedmont_sat serves
+# release 1.3's layout
+[vars]
+layout_build = "build/piedmont_grid"
+
 [files]
 synth = "build/piedmont/synth.v"
-def = "build/piedmont_grid/final.def"
-gds = "build/piedmont_grid/piedmont.gds"
+def = "$layout_build/final.def"
+gds = "$layout_build/piedmont.gds"
 
 # Feed points: one V9 on each M9 strap where a top strap of the same net crosses it, with
 # the top's straps over the block's M8 supply straps, 21.6 um apart for each net. The
