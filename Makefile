@@ -180,8 +180,8 @@ SIGNOFF_LAYOUT := detail
 endif
 
 # The layout as far as it goes, then the whole sign-off, the project's own checks, and
-# the integration and path reports: release 1.0 first, then its supply ECO
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the integration and path reports: release 1.0 first, then its supply, power and functional
+# ECOs (releases 1.1 to 1.3). SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 signoff: $(SIGNOFF_LAYOUT)

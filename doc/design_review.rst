@@ -486,9 +486,10 @@ before the trial build.
        ``ahb_haddr[12]`` to ``u_ahb.capture_obs`` missed hold by 6.3 ps at
        SS in shift mode.
      - high
-     - Fixed. The stage runs the flow's shift-mode hold repair
-       (``flow/eco_shift.tcl``) on the repaired database, and the sign-off
-       times hold in both modes at both corners.
+     - Fixed. The slave's decode is now edited by hand, so no gate and no
+       hold buffer is removed, and the stage runs the flow's shift-mode hold
+       repair (``flow/eco_shift.tcl``) on the repaired database. The
+       sign-off times hold in both modes at both corners.
      - the sign-off's ``slack`` on run 19
    * - X4
      - The five copied reset gates were seeded at one point for their unit,

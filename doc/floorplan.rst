@@ -1190,24 +1190,26 @@ netlist register by register and writes the edits as layout commands:
        ``old D | saturated``
      - 18 registers, 122 logic (38 of them the hand edits)
    * - ``ahb_slave``
-     - ``state[2:0]``, ``enable_store``, ``arm_block_tx``,
-       ``arm_block_obs``, ``capture_obs`` and ``capture_high`` take new
-       cones from the patched synthesis, and the 43 gates of their old cones
-       that nothing else reads are removed
-     - 108 logic added, 43 removed
+     - the decode's five gates that read ``haddr[2]`` take it through a new
+       AND gate that holds it at 0 at index 7, so that ``0x001C`` is
+       decoded as ``0x0018``, a clk_dp register like it. The request
+       address and ``capture_high`` keep the port's bit. Index 7 is found in
+       five gates from ``haddr[15:3]``
+     - 6 logic, 5 pins moved
    * - reset and gating controls, input register, top
      - copies of the small gates that the new cones share with them
-       (synchronized reset, ``tx_active``), and one buffer behind the
-       reset flop that ends scan chain 5, so that its port's timing model
-       does not move
-     - 11 logic
+       (synchronized reset, ``tx_active``)
+     - 7 logic
 
-That is 466 cells added and 43 removed. The read data's cone holds the whole
-register read mux and the address decode, so it is edited by hand rather than
-copied, and the project's equivalence run and the sign-off's ``equiv`` and
-``rtl`` prove the result. The slave's changed registers have small cones,
-and synthesis merged their decode into gates that have no net of their own,
-so those cones are copied.
+That is 366 cells added and none removed. The read data's cone holds the
+whole register read mux and the address decode, and the slave's changed
+registers share their decode with the rest of the slave, so both are edited
+by hand rather than copied, and the project's equivalence run and the
+sign-off's ``equiv`` and ``rtl`` prove the result. A copy of the slave's
+cones was tried first: it removed 43 gates with seven hold buffers, and the
+hand-off model of ``ahb_hwdata[0]`` then read 1.4 to 2.5 ps away from the
+netlist in shift mode, over the read-back's 1 ps, because the copied path
+from that port differs from release 1.2's.
 
 Placement
 ~~~~~~~~~
@@ -1258,8 +1260,7 @@ transmitting, so the new registers add no clock power while idle, apart from
 Routing
 ~~~~~~~
 
-The nets of new and changed cells, and the nets that lost a load or a driver
-to the sweep, are rerouted incrementally. Filler cells are removed before
+The nets of new and changed cells are rerouted incrementally. Filler cells are removed before
 the edit and placed again after it. The router may move neighbouring wires
 to make room.
 
@@ -1280,7 +1281,8 @@ stays above 10 ps everywhere. Every endpoint under 15 ps of setup joins the
 touched ones, so that a path across a start net that gained a load is
 repaired too. No cell moves and no wire changes. The flow's shift-mode hold
 repair (``flow/eco_shift.tcl``) then runs on the repaired database, because
-the sweep removes hold buffers with the slave's old cones. The targets on the
+the new scan hops and the new cones from the ports have had no hold repair.
+The targets on the
 flow's own extraction do not cover its optimism, so the result is judged only
 by the sign-off's timing on the new layout.
 
@@ -1294,12 +1296,12 @@ Targets
      - Target
      - Reason
    * - cells added
-     - at most 470
-     - the 466 of the patch, the two leaf buffers and a buffer that the
-       repair of the new logic may add
+     - at most 400
+     - the 366 of the patch, the two leaf buffers, and the hold buffers of
+       the shift-mode repair
    * - cells removed
-     - at most 43
-     - the sweep of the slave's old cones
+     - 0
+     - the hand edits remove no gate
    * - cells moved
      - 0
      - every start cell is locked
@@ -1308,8 +1310,8 @@ Targets
      - threshold swaps on the touched paths; the trial swapped 92 start cells
    * - nets rerouted
      - at most 800
-     - the stage reroutes 634 nets, and the router moves neighbours while it
-       repairs them; the sign-off counted 744 on the trial
+     - the trial with copied slave cones rerouted 634 nets and the sign-off
+       counted 744, the router moving neighbours while it repairs them
    * - standard-cell power
      - at most 28.486 mW
      - 0.10 mW above release 1.2's 28.386 mW

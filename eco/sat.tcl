@@ -44,7 +44,7 @@ puts "patch: [llength $::eco_added] cells added, [llength $::eco_removed] remove
 # The level selector's mark holds long carry chains, so its cells are then spread between the
 # registers that they join.
 place_in_groups $::eco_added $::eco_beside
-relax_new_cells $::eco_added $::eco_beside u_level 30
+relax_new_cells $::eco_added $::eco_beside {u_level u_ahb} 30
 legalize_new_cells
 report_new_cells $::eco_added
 

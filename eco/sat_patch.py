@@ -97,15 +97,6 @@ def is_sequential(master):
     return bool(SEQUENTIAL.match(master))
 
 
-# Registers whose next state changes although they exist in release 1.2: the slave's address
-# decode now takes 0x001C as a clk_dp register. Their cones in the slave are small, so they are
-# copied from the patched netlist.
-COPIED_REGISTERS = [
-    "u_ahb.state[0]", "u_ahb.state[1]", "u_ahb.state[2]", "u_ahb.enable_store",
-    "u_ahb.arm_block_tx", "u_ahb.arm_block_obs", "u_ahb.capture_obs", "u_ahb.capture_high",
-]
-
-
 # Registers that the level loop's slot error sum reads: the copied mark logic sees them through
 # a buffer, so that the recurrence's nets gain one input pin each. A register that ends a scan
 # chain is buffered too, so that the port's timing model hardly moves.
@@ -243,15 +234,6 @@ class Patch:
         self.commands.append(f"eco_flop {{{database_name(cell)}}} {scan_master} {{{data}}} {{{output}}} "
                              f"{tcl_list(sorted(references))}")
 
-    def copy_register(self, key):
-        """A changed register of the start netlist, whose next state now comes from a copied cone."""
-        cell = self.new_registers[key]
-        data = self.map_net(self.new.cells[cell][1]["D"])
-        old_cell = self.old_registers[key]
-        old_data = self.old.cells[old_cell][1]["D"]
-        self.commands.append(f"eco_connect {{{old_cell}}} D {{{data}}}")
-        self.commands.append(f"eco_sweep {{{old_data}}}")
-
     def edit(self, unit, master, connections):
         name = self.fresh(unit, "cell")
         self.cells[(unit, "logic")] += 1
@@ -278,6 +260,66 @@ def tcl_list(items):
 
 def tcl_pairs(connections):
     return "{" + " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items())) + "}"
+
+
+def forward_registers(netlist, net, seen):
+    """The registers and macros that a net reaches through logic."""
+    found = set()
+    for cell, _ in netlist.loads.get(net, []):
+        master, pins = netlist.cells[cell]
+        if is_sequential(master):
+            found.add(register_key(cell))
+            continue
+        if cell in seen:
+            continue
+        seen.add(cell)
+        for pin, output in pins.items():
+            if netlist.driver.get(output) == (cell, pin):
+                found |= forward_registers(netlist, output, seen)
+    return found
+
+
+def slave_edits(patch):
+    """Make the slave's decode take 0x001C as it takes 0x0018, a clk_dp register.
+
+    The two addresses differ in haddr[2] alone, and the slave treats every clk_dp register
+    alike, so the decode's gates read haddr[2] as 0 at index 7. The request address and
+    capture_high, which carry haddr[2] itself, keep the port's bit.
+    """
+    unit = "u_ahb"
+    bit = lambda index: patch.port_net(f"ahb_haddr[{index}]")
+    address_two = bit(2)
+    decode_pins = []
+    for cell, pin in patch.old.loads[address_two]:
+        master, pins = patch.old.cells[cell]
+        reached = set()
+        for output_pin, output in pins.items():
+            if patch.old.driver.get(output) == (cell, output_pin):
+                reached |= forward_registers(patch.old, output, set())
+        if not reached <= {f"u_ahb.req_addr[{index}]" for index in range(8)} | {"u_ahb.capture_high"}:
+            decode_pins.append((cell, pin))
+
+    # Detect index 7 without bit 2: haddr[15:5] all 0, haddr[4] and haddr[3] at 1
+    nets = {name: patch.fresh(unit, "net") for name in ("high", "middle", "low", "seven", "not_seven", "two")}
+    for net in nets.values():
+        patch.commands.append(f"eco_net {{{net}}}")
+    gates = [
+        patch.edit(unit, "OR4x1_ASAP7_75t_R", {"A": bit(15), "B": bit(14), "C": bit(13), "D": bit(12), "Y": nets["high"]}),
+        patch.edit(unit, "OR4x1_ASAP7_75t_R", {"A": bit(11), "B": bit(10), "C": bit(9), "D": bit(8), "Y": nets["middle"]}),
+        patch.edit(unit, "OR3x1_ASAP7_75t_R", {"A": bit(7), "B": bit(6), "C": bit(5), "Y": nets["low"]}),
+    ]
+    patch.edit(unit, "NOR3x1_ASAP7_75t_R", {"A": nets["high"], "B": nets["middle"], "C": nets["low"], "Y": nets["seven"]})
+    patch.edit(unit, "NAND3x1_ASAP7_75t_R", {"A": nets["seven"], "B": bit(4), "C": bit(3), "Y": nets["not_seven"]})
+    gates.append(patch.edit(unit, "AND2x2_ASAP7_75t_R", {"A": address_two, "B": nets["not_seven"], "Y": nets["two"]}))
+    for gate, index in zip(gates, (15, 11, 7, 2)):
+        driver = patch.old.driver.get(bit(index))
+        if driver:
+            patch.commands.append(f"eco_beside {{{gate}}} {{{driver[0]}}}")
+
+    # Give the decode's gates the edited bit
+    for cell, pin in decode_pins:
+        patch.commands.append(f"eco_connect {{{cell}}} {pin} {{{nets['two']}}}")
+    print(f"patch: slave decode, {len(decode_pins)} pins of haddr[2] moved to the edited bit")
 
 
 def hand_edits(patch):
@@ -338,13 +380,13 @@ def main():
     gone = sorted(key for key in patch.old_registers if key not in patch.new_registers)
     if gone:
         sys.exit(f"patch: registers of the start netlist missing from the patched one: {gone[:10]}")
-    print(f"patch: {len(added)} registers to add, {len(COPIED_REGISTERS)} to take from copied cones")
+    print(f"patch: {len(added)} registers to add")
 
-    # Add the new registers with their cones, then the changed ones, then the hand edits
+    # Add the new registers with their cones, then edit the slave's decode and the register
+    # bank by hand
     for key in added:
         patch.add_register(key)
-    for key in COPIED_REGISTERS:
-        patch.copy_register(key)
+    slave_edits(patch)
     hand_edits(patch)
 
     with open(args.out, "w") as out:

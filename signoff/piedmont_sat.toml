@@ -29,8 +29,7 @@ max = 28.486
 [frozen]
 start = "build/piedmont_power/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The two new leaf buffers and the 48 new registers join the clock tree; the 43 removed cells are
-# the slave's old cones, with their hold and repair buffers
+# The two new leaf buffers and the 48 new registers join the clock tree
 except = [
   "clkbuf_sat_leaf_1",
   "clkbuf_sat_leaf_2",
@@ -81,62 +80,19 @@ except = [
   "u_level.mark_top[3]$_DFF_P_",
   "u_level.mark_top[4]$_DFF_P_",
   "u_level.mark_top[5]$_DFF_P_",
-  "u_level.saturated$_SDFF_PP0_",
-  "hold4155",
-  "hold4156",
-  "hold4539",
-  "hold4540",
-  "hold4541",
-  "hold4544",
-  "hold4545",
-  "rebuffer3085",
-  "u_ahb._0521_",
-  "u_ahb._0522_",
-  "u_ahb._0562_",
-  "u_ahb._0564_",
-  "u_ahb._0565_",
-  "u_ahb._0566_",
-  "u_ahb._0568_",
-  "u_ahb._0569_",
-  "u_ahb._0683_",
-  "u_ahb._0685_",
-  "u_ahb._0686_",
-  "u_ahb._0693_",
-  "u_ahb._0776_",
-  "u_ahb._0791_",
-  "u_ahb._0794_",
-  "u_ahb._0795_",
-  "u_ahb._0796_",
-  "u_ahb._0798_",
-  "u_ahb._0799_",
-  "u_ahb._0813_",
-  "u_ahb._0815_",
-  "u_ahb._0816_",
-  "u_ahb._0817_",
-  "u_ahb._0818_",
-  "u_ahb._0819_",
-  "u_ahb._0820_",
-  "u_ahb._0822_",
-  "u_ahb._0823_",
-  "u_ahb._0828_",
-  "u_ahb._0829_",
-  "u_ahb._0833_",
-  "u_ahb._0834_",
-  "u_ahb._0835_",
-  "u_ahb._0838_",
-  "u_ahb._0841_"
+  "u_level.saturated$_SDFF_PP0_"
 ]
-reason = "the ECO adds the count's registers and logic and two clock leaf buffers, and removes the slave's old decode cones; every other cell keeps its place, the clock tree keeps its cells, places and sinks apart from the cells listed, and the ports, pins and outline stay release 1.2's"
+reason = "the ECO adds the count's registers and logic and two clock leaf buffers, and edits the slave's decode by hand; every other cell keeps its place, the clock tree keeps its cells, places and sinks apart from the cells listed, and the ports, pins and outline stay release 1.2's"
 
 # The ECO's own targets, set from the patch before the recorded run (floorplan document,
 # Functional ECO of release 1.3, Targets)
 [[goal]]
 figure = "cells_added"
-max = 470
+max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 43
+max = 0
 
 [[goal]]
 figure = "cells_moved"
