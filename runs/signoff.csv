@@ -57,3 +57,23 @@ piedmont-power,std_cell_power_mw,28.3862
 piedmont-power,synth_cells,48225
 piedmont-power,timed_endpoints,35868
 piedmont-power,wire_length_um,261843
+piedmont-sat,bench_idle_end_ns,3651.4
+piedmont-sat,bench_idle_start_ns,395.4
+piedmont-sat,bench_latency_cycles,31
+piedmont-sat,bench_slots_per_cycle,4
+piedmont-sat,bench_stream_end_ns,10338.4
+piedmont-sat,bench_stream_start_ns,5453.6
+piedmont-sat,cell_area_um2,7651.22
+piedmont-sat,core_area_um2,18942.3
+piedmont-sat,die_area_um2,20185.3
+piedmont-sat,excepted_endpoints,950
+piedmont-sat,exceptions,16
+piedmont-sat,hold_slack_ns,0.010417
+piedmont-sat,max_delays_ns,2.8483
+piedmont-sat,period_ns,0.8138
+piedmont-sat,power_mw,59.1319
+piedmont-sat,setup_slack_ns,0.014648
+piedmont-sat,std_cell_power_mw,28.5705
+piedmont-sat,synth_cells,48718
+piedmont-sat,timed_endpoints,36108
+piedmont-sat,wire_length_um,264571
