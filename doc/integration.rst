@@ -10,32 +10,44 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 1.2. It is release 1.1 with a power recovery
-ECO that moves 17,446 cells to a slower threshold voltage of the same
-outline and pins, with every place, wire, supply shape, pin and the outline
-left as they were, and the clock network untouched (Piedmont-RFPWM
-floorplan, Power recovery of release 1.2). Release 1.1 was release 1.0 with
-a supply ECO that added M7 and M8 straps inside the block and rerouted 141
-signal nets around them (Piedmont-RFPWM floorplan, Power grid, Supply ECO
-of release 1.1). The hand-off views were written from the power ECO's
-layout, and reading them back gave 68 checks passed and none failed
-(Piedmont-RFPWM hand-off views, Reading the views back).
+This page describes release 1.3. It is release 1.2 with ``LEVEL_SAT``, a
+register that counts the samples in which the level loop's error terms
+saturate (Piedmont-RFPWM interface, Address map), added as a functional ECO
+on release 1.2's routed database: 382 cells beside unmoved ones, two clock
+leaf buffers, and 94 cells swapped to a faster threshold voltage of the same
+outline (Piedmont-RFPWM floorplan, Functional ECO of release 1.3). Release
+1.2 was release 1.1 with a power recovery ECO that moved 17,446 cells to a
+slower threshold voltage, and release 1.1 was release 1.0 with a supply ECO
+that added M7 and M8 straps inside the block. The hand-off views were written
+from the functional ECO's layout, and reading them back gave 68 checks passed
+and none failed (Piedmont-RFPWM hand-off views, Reading the views back).
 
-For chip integration, release 1.2 changes the timing models and the power.
-The Liberty models of both modes and corners were written again, because
-every path through a swapped cell is slower: the block's worst setup slack
-at SS is now +15.0 ps inside the block, and the port arcs in the models
-are release 1.2's. The abstract, the outline, the pins, the supply metal,
-the clock trees and the scan chains are release 1.1's, and ``make
-check-lef-pins-power`` finds the abstract equal to release 1.1's in its
-outline and all 298 pins. Full-load standard-cell power falls from 30.110
-to 28.710 mW and idle from 1.566 to 1.196 mW (Power, below), 4.6% less,
-which misses the specification's aim of 10% (Piedmont-RFPWM specification,
-Power).
+For chip integration, release 1.3 changes the netlist, the timing models and
+the power. The netlist, SPEF and GDS hold the new logic, and the Liberty
+models of both modes and corners were written again, each corner in a
+session of its own. The block's worst setup slack at SS is +14.6 ps inside
+the block. The abstract, the outline, the pins and the supply metal are
+release 1.2's, and ``make check-lef-pins-sat`` finds the abstract equal to
+release 1.2's in its outline and all 298 pins. The clock trunk, its taps and
+gates are unchanged; two leaf buffers were added below the level and bank
+gates, and the skew at SS is 23.8 ps. Scan chains 3 and 8 grew to 505 and
+492 flops. Full-load standard-cell power rises from 28.710 to 28.940 mW and
+idle from 1.196 to 1.213 mW (Power, below).
 
-The figures that the power ECO can change (clock arrivals, IR drop, power)
-are from run 17, the sign-off of the power ECO's layout, whose reports are
-under ``build/piedmont_power/``. The supply figures of release 1.1 come
+For firmware, ``0x001C`` is now ``LEVEL_SAT`` and ends OKAY. Read it after
+``TX_ACTIVE`` has fallen to get a burst's count, and write it (any value)
+while the transmitter is off to clear it. In releases 1.0 to 1.2 the address
+ends with ERROR, so firmware that must run on every release can tell them
+apart by that response.
+
+The power figures below are from run 19, the sign-off of the functional
+ECO's layout, whose reports are under ``build/piedmont_sat/``. The clock,
+port and drop tables are release 1.2's, from run 17 under
+``build/piedmont_power/``, and name their run. Release 1.3 keeps them within
+a few picoseconds (taps within 3.0 ps of the plan, port registers within 4.5
+and 6.0 ps of their mean, skew 23.8 and 17.1 ps, drop 0.81% and 0.77%); the
+integration report of run 19 in ``build/piedmont_sat/reports/integration``
+gives its own tables. The supply figures of release 1.1 come
 from run 09, the sign-off of the supply ECO at commit 70ecb37. The outline,
 the pin positions and the supply pin shapes were read from release 1.0's
 layout (run 07, commit ce3e701, under ``build/piedmont/``), and hold for all
@@ -803,7 +815,9 @@ specification, Power). Release 1.2 recovers 1.40 mW, 4.6%, and misses that
 aim. The best of the three attempts reached 28.17 mW, but changed the clock
 trees and failed the read-back of a hand-off model (Piedmont-RFPWM
 floorplan, Power recovery of release 1.2). For eight copies the chip saves
-11.2 mW at full load against release 1.1.
+11.2 mW at full load against release 1.1. Release 1.3's count adds 0.18 mW a
+copy by the sign-off's figure, and each saturated sample clocks the register
+bank once more (Piedmont-RFPWM specification, Saturation count).
 
 Power was computed at SS only, on the final layout with its extraction, with
 activity from a gate-level simulation of the testbench. Idle is the
@@ -816,25 +830,31 @@ clock running. Full load is its sustained stream of one sample a cycle.
    * - Figure
      - Release 1.1 (run 10)
      - Release 1.2 (run 17)
+     - Release 1.3 (run 19)
      - Source
    * - Standard cells, idle
      - 1.566 mW
      - 1.196 mW
+     - 1.213 mW
      - power check
    * - Standard cells, full load
      - 30.110 mW
      - 28.710 mW
+     - 28.940 mW
      - power check
    * - Idle over full load, standard cells
      - 5.2%
+     - 4.2%
      - 4.2% (the specification's limit is 15%)
      - power check
    * - Standard cells, full load, sign-off's figure
        (``power_mw - macro_power_mw``)
      - 29.786 mW (run 13)
      - 28.386 mW
+     - 28.570 mW
      - sign-off
    * - SRAMs, idle, from their Liberty views alone
+     - 2.92 mW, estimate
      - 2.92 mW, estimate
      - 2.92 mW, estimate
      - power check, idle report
@@ -842,6 +862,7 @@ clock running. Full load is its sustained stream of one sample a cycle.
        3.0 and 1.2 mW each
      - 60.3 mW, of which 30.6 mW in the SRAMs, estimate
      - 58.9 mW, of which 30.6 mW in the SRAMs, estimate
+     - 59.1 mW, of which 30.6 mW in the SRAMs, estimate
      - sign-off
 
 Not covered
