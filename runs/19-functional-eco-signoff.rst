@@ -87,6 +87,8 @@ slave's decode is edited by hand instead.
      - 505 and 492 flops
 
 The skew at SS widened from 21.3 to 23.8 ps, between the bank leaves at
-249.6 ps and the capture SRAM at 273.3 ps. The via-fed drop
-of release 1.3 (``make ir-top-vias-sat``) and the three further DRC draws
-were run in the release run (run 20), not here.
+249.6 ps and the capture SRAM at 273.3 ps. Fed through one via on each M9
+strap every 21.6 um (``make ir-top-vias-sat``), release 1.3 drops 0.88% on
+VDD and 1.01% on VSS, within the block's 1.25%, against 0.90% and 1.02% for
+release 1.1 (run 11). Three further DRC draws (``signoff run signoff/piedmont_sat.toml --only drc
+--seed N`` for seeds 1 to 3) passed on release 1.3's GDS.

@@ -187,3 +187,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,604
+   * - 19 release 1.3 sign-off
+     - d4cf376
+     - functional ECO, whole sign-off with record: all pass but the ECO's power goal (28.570 against 28.486 mW); own checks PASS
+     - +14.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 7,651
