@@ -26,18 +26,17 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/start.v
 puts [exec python3 eco/sat_patch.py --patched $netlist_file --start $build_dir/start.v \
         --lef {*}$lef_files --out $build_dir/patch.tcl]
 
-# Apply the patch: new nets, gates and registers, the changed registers' inputs, and the sweep
-# of the gates that no longer serve
+# Apply the patch: new nets, gates and registers, and the hand edits of changed registers'
+# inputs
 note_cells
 remove_fillers
 global_route -start_incremental
 set ::eco_added {}
-set ::eco_removed {}
 set ::eco_nets [dict create]
 set ::eco_flops [dict create]
 set ::eco_beside [dict create]
 source $build_dir/patch.tcl
-puts "patch: [llength $::eco_added] cells added, [llength $::eco_removed] removed"
+puts "patch: [llength $::eco_added] cells added"
 
 # Place each unit's new cells as a group beside their fan-in and fan-out, the buffers behind
 # the loop's registers beside those registers, and legalize them with every start cell locked.

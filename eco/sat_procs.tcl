@@ -54,38 +54,6 @@ proc eco_connect {name pin net} {
   $iterm connect [patch_net $net]
 }
 
-# Remove the gates that drove a net which no longer has a load, and then theirs
-proc eco_sweep {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} {
-      return
-    }
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs [[$input getNet] getName]
-      }
-    }
-    lappend ::eco_removed [$driver getName]
-    odb::dbInst_destroy $driver
-  }
-  odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] {
-    dict set ::eco_nets $input 1
-    eco_sweep $input
-  }
-}
-
 # Placement of the new cells
 
 # The unit of a cell's name, or top for a cell outside every unit
