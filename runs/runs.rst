@@ -196,3 +196,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,651
+   * - 20 release 1.3
+     - dd3e5cd
+     - release sign-off: 1.0 PASS, 1.1 PASS, 1.2 and 1.3 FAIL only on their power goals; own checks PASS (1.3's self-test passed when rerun alone)
+     - +14.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 7,651

@@ -18,70 +18,75 @@ trunk runs along the centre line from the east edge.
 
 ## Status
 
-Release 1.2, commit 765ac13, not signed off: it misses the specification's
-power target, which stays open in `tb/pending`. `make signoff
-SIGNOFF_ARGS=--release` from a clean clone at 765ac13 rebuilt all three
-releases in 68 minutes (run 18 in `runs/`). Releases 1.0 and 1.1 ended with
-SIGNOFF PASS, and release 1.2's run failed only on that open goal, which the
-release bars do not allow; every own check passed on all three layouts.
-Every figure below is release 1.2's, from run 17, the whole sign-off of the
-same layout, which run 18 repeated, unless the table says otherwise. The
-commits after 765ac13 change documents and records only.
+Release 1.3, commit dd3e5cd, not signed off: it misses its own
+power goal and, like release 1.2, the specification's power target, both
+listed in `tb/pending`. `make signoff SIGNOFF_ARGS=--release` from a clean
+clone at dd3e5cd rebuilt all four releases (run 20): releases 1.0 and 1.1
+ended with SIGNOFF PASS, and releases 1.2 and 1.3 failed only on their
+power goals, which the release bars do not allow. Every own check passed
+but release 1.3's hand-off self-test, which failed while a second copy of
+the same step ran in the same folder, and passed when run again alone. Every figure below is release
+1.3's, from run 19, the whole sign-off of the same layout, unless the table
+says otherwise. The commits after dd3e5cd change documents and records and
+remove an unused procedure from the ECO's scripts, which rebuild the same
+layout.
 
-Release 1.2 is release 1.1 with less power. A power recovery ECO on release
-1.1's routed database (`eco/power.tcl`) swaps 17,446 data cells and flops to
-a slower threshold voltage of the same outline and pins, one at a time,
-keeping 15 ps of setup slack at SS on the sign-off's extraction of release
-1.1. No cell moves and no wire changes, and the clock network, the pins,
-the supply metal and the outline are release 1.1's. Full-load
-standard-cell power falls from 30.110 to 28.710 mW (4.6%) by the project's
-power check and from 29.786 to 28.386 mW by the sign-off's figure, against
-a target of 10% (27.09 and 26.80 mW) that the eight transmit chains of the
-chip set (specification, Power). Three attempts were made (runs 14 to 16).
-The best, which also slowed the clock trees, reached 27.760 mW at sign-off,
-still 0.96 mW short, and its shift-mode timing model fails the hand-off
-read-back by 0.11 ps, so release 1.2 is the first attempt (floorplan
-document, Power recovery of release 1.2). The paths' slack limits the
-swaps, and most of the power left lies in the flops' clock pins and the
-clock wires.
+Release 1.3 is release 1.2 with `LEVEL_SAT` (`0x001C`), a count of the
+samples in which the level loop's error terms saturate, so that firmware
+can see when a dwell or a drive level pushes the loop past its range
+(specification, Level selector, Saturation count). It is a functional ECO
+on release 1.2's routed database (`eco/sat.tcl`): the RTL, model and
+testbench changes are patches in `eco/` that make applies to a copy
+(`make sat-src`), the copy is synthesized, and the stage adds 48 registers
+and 318 logic cells beside release 1.2's unmoved cells, two clock leaf
+buffers for the new registers, the new registers into scan chains 3 and 8,
+and hand edits of the bus slave's decode and the register bank's read data.
+It then swaps 94 cells on the touched paths to a faster threshold voltage
+and repairs shift-mode hold. Equivalence with the patched RTL is proved by
+the sign-off and by the project's own run. Standard-cell power rises by
+0.18 mW to 28.570 mW at sign-off, where the release allowed 0.10 mW, because
+the mark's logic follows the slot values in every cycle.
 
-Release 1.1 added supply metal to release 1.0 (`eco/grid.tcl`, run 10):
-one M7 and one M8 strap per net in every 21.6 um, which brought the static
-drop within the block's share of 1.25% per rail. The items that stay open
-are listed at the end.
+Release 1.2 (commit 765ac13, run 18) cut release 1.1's standard-cell power
+by 4.6% with threshold swaps, against a target of 10% that stays open
+(floorplan document, Power recovery of release 1.2). Release 1.1 (commit
+70cbaba, run 10) added supply metal to release 1.0, which brought the
+static drop within the block's share of 1.25% per rail. The items that stay
+open are listed at the end.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Full-load standard-cell power at SS, 10% under release 1.1 | <= 27.09 mW (own check), <= 26.80 mW (sign-off) | **28.710 mW and 28.386 mW, missed** (release 1.1: 30.110 and 29.786 mW) | 17, own check and sign-off |
-| clk_dp setup at SS, 5% OCV, 25 ps uncertainty | >= 0 ps | +15.0 ps | 17 |
-| Hold at FF, 8 ps uncertainty, both modes | >= 0 ps | +10.3 ps | 17 |
-| Every clock gate enable, both modes, SS and FF, no exception | >= 0 ps | setup +372.5 ps, hold +44.9 ps at the least | 17, path report |
-| clk_dp insertion delay (SRAM clock pins included) | <= 350 ps | 273.3 ps (SS, func), 317.2 ps (SS, shift) | 17, clock check |
-| clk_dp skew across all regions | <= 80 ps | 21.3 ps (SS), 17.1 ps (FF) | 17, clock check |
-| Routed tap latency against the trunk plan | <= 30 ps | 3.0 ps at most | 17, clock check |
-| Port registers from their mean arrival | 5% of period | 4.6 ps (SS), 6.0 ps (FF) | 17, clock check |
-| I/Q in to frame out | <= 40 cycles | 31 cycles | 17, bench |
-| Throughput | 4 slots per cycle | 4.000 | 17, bench |
-| Static IR drop per rail (3.0 mW per 256x64, 1.2 mW per 128x64 macro) | <= 2.5%, of it 1.25% for the block | VDD 0.81% (5.11 mV), VSS 0.77% (4.84 mV), estimates | 17 |
-| SLVT share of cells | <= 28% | 7.3% (3,790 of 51,951) | 17, own check |
-| Idle over full-load standard-cell power at SS | <= 15% | 4.2% (1.196 of 28.710 mW) | 17, own check |
-| Outline | 20,186 um2 at most, 1.6:1 | 179.712 x 112.320 um (20,185 um2), 1.600:1 | 17 |
-| Starting utilization | 54% | 56.2% at the floorplan, 58.4% routed, in the frozen outline | 17 |
-| Signal routing layers | M1 to M7 | M2 to M7 used, none above | 17 |
-| Placed cells | about 50,000 | 51,951 (48,039 logic cells), DPD_DEPTH 3 | 17 |
-| Mutants caught | 85% and 70% | 93.3% and 85% | 17 |
-| Coverage of lines and branches | 90% | 100% and 99.6% | 17 |
+| `LEVEL_SAT` adds at most 0.10 mW of standard-cell power to release 1.2 | <= 28.486 mW (sign-off) | **28.570 mW, missed** (release 1.2: 28.386 mW) | 19, sign-off |
+| Full-load standard-cell power at SS, 10% under release 1.1 | <= 27.09 mW (own check), <= 26.80 mW (sign-off) | **28.940 mW and 28.570 mW, missed** (release 1.1: 30.110 and 29.786 mW) | 19, own check and sign-off |
+| clk_dp setup at SS, 5% OCV, 25 ps uncertainty | >= 0 ps | +14.6 ps | 19 |
+| Hold at FF, 8 ps uncertainty, both modes | >= 0 ps | +10.4 ps | 19 |
+| Every clock gate enable, both modes, SS and FF, no exception | >= 0 ps | setup +372.4 ps, hold +45.1 ps at the least | 19, path report |
+| clk_dp insertion delay (SRAM clock pins included) | <= 350 ps | 273.3 ps (SS, func), 317.2 ps (SS, shift) | 19, clock check |
+| clk_dp skew across all regions | <= 80 ps | 23.8 ps (SS), 17.1 ps (FF) | 19, clock check |
+| Routed tap latency against the trunk plan | <= 30 ps | 3.0 ps at most | 19, clock check |
+| Port registers from their mean arrival | 5% of period | 4.5 ps (SS), 6.0 ps (FF) | 19, clock check |
+| I/Q in to frame out | <= 40 cycles | 31 cycles | 19, bench |
+| Throughput | 4 slots per cycle | 4.000 | 19, bench |
+| Static IR drop per rail (3.0 mW per 256x64, 1.2 mW per 128x64 macro) | <= 2.5%, of it 1.25% for the block | VDD 0.81% (5.12 mV), VSS 0.77% (4.84 mV), estimates | 19 |
+| SLVT share of cells | <= 28% | 7.4% | 19, own check |
+| Idle over full-load standard-cell power at SS | <= 15% | 4.2% (1.213 of 28.940 mW) | 19, own check |
+| Outline | 20,186 um2 at most, 1.6:1 | 179.712 x 112.320 um (20,185 um2), 1.600:1 | 19 |
+| Starting utilization | 54% | 56.2% at the floorplan, 58.6% routed, in the frozen outline | 19 |
+| Signal routing layers | M1 to M7 | M2 to M7 used, none above | 19 |
+| Placed cells | about 50,000 | 52,333, of which 382 added by release 1.3's ECO, DPD_DEPTH 3 | 19 |
+| Mutants caught | 85% and 70% | 93.3% and 85% on the patched RTL | 19 |
+| Coverage of lines and branches | 90% | 100% and 99.6% on the patched RTL | 19 |
 
 ![Static IR drop on VDD, release 1.1](doc/images/ir_1.1_VDD.png)
 
 The picture shows the worst VDD drop in each 2.16 um square of release 1.1,
 on the same scale as release 1.0's in run 10's record (`make ir-maps`).
-Release 1.2 draws less power through the same grid, and its drop differs
-from release 1.1's by under 0.05 points on either rail.
+Releases 1.2 and 1.3 draw less power through the same grid, and their drop
+differs from release 1.1's by under 0.05 points on either rail.
 
 Power figures that include the SRAMs rest on their typical-only Liberty views
 and the stated macro powers, and are estimates. Full-load power at SS with the
-SRAMs is 58.9 mW, of which 30.6 mW are macro power (run 17). The level loop's
+SRAMs is 59.1 mW, of which 30.6 mW are macro power (run 19). The level loop's
 own figures (in-band error of the delivered envelope, saturation) are the
 project's analysis, `make shaping` (tests/shaping/README.rst): -61.2 dB in the
 100 MHz channel at the reset dwell of 2 on the workload's signal.
@@ -100,7 +105,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model self-test, the level loop analysis with its two failing
 loops, the bench property test, the gated-clock check with its failing cases,
 `signoff run --only lock,design,bench,mutants,coverage`, the lock checks of
-the two ECOs' configurations, the flow from
+the supply and power ECOs' configurations, the same function checks on
+release 1.3's patched copy (`make sat-function`), the flow from
 synthesis through detailed placement with its stage checks, equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed layout,
 and the floorplan and scan check, each with its failing case, and the failing
@@ -116,16 +122,26 @@ power, the scan shift simulation through every chain and the four-state
 reset check. It does this first for release 1.0's layout
 (`signoff/piedmont.toml`, `build/piedmont`) and then for the supply ECO on it
 (`make grid`, `signoff/piedmont_grid.toml`, `build/piedmont_grid`), whose
-views were release 1.1's, and last for the power ECO on that
+views were release 1.1's, then for the power ECO on that
 (`make power`, `signoff/piedmont_power.toml`, `build/piedmont_power`),
-whose hand-off views are release 1.2's. It compares each ECO's abstract
-pins and supply metal with those of the release before, draws each rail's
-drop, judges the supply ECO's drop fed through vias (`make ir-top-vias`),
-and writes the power ECO's breakdown (`make report-power-breakdown`). It
-took 68 minutes from a clean clone in run 18.
+whose views were release 1.2's, and last for the functional ECO on that
+(`make sat`, `signoff/piedmont_sat.toml`, `build/piedmont_sat`), whose
+hand-off views are release 1.3's. It compares each ECO's abstract pins and
+supply metal with those of the release before, draws each rail's drop,
+judges the drop of releases 1.1 and 1.3 fed through vias (`make
+ir-top-vias`, `make ir-top-vias-sat`), writes the power ECO's breakdown
+(`make report-power-breakdown`), and proves release 1.3's netlist equal to
+the patched RTL (`make sat-equivalence`). It took 98 minutes from a clean
+clone in run 20.
 Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
+
+Release 1.2 is commit 765ac13 (run 18). The power ECO and the scripts
+before it are unchanged on later commits, so `make power` still builds
+release 1.2's routed database and views in `build/piedmont_power`, and
+`signoff run signoff/piedmont_power.toml` judges them. To build release 1.2
+from its own commit, check out 765ac13 and run `make signoff` there.
 
 Release 1.1 is commit 70cbaba (run 10). The supply ECO and the scripts
 before it are unchanged on later commits, so `make grid` still builds
@@ -146,12 +162,42 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
 | `model/`, `tb/`, `tests/` | reference model, testbench, test cases and self-tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/`, `scripts/` | layout stages and the project's own checks |
-| `eco/` | supply ECO of release 1.1 on release 1.0's final layout, power ECO of release 1.2 on release 1.1's |
+| `eco/` | supply ECO of release 1.1 on release 1.0's final layout, power ECO of release 1.2 on release 1.1's, functional ECO of release 1.3 on release 1.2's with its RTL, model and testbench patches |
 | `tools/` | tool commands, synthesis script and notes |
-| `signoff/` | sign-off configurations of release 1.0, of its supply ECO and of the power ECO, and the specification's locked limits |
+| `signoff/`, `designs/` | sign-off configurations of release 1.0 and of the three ECOs, the patched copy's design description, and the specification's locked limits |
 | `runs/` | run table and run records |
 
 ## Open items
+
+- Release 1.3 misses its power goal: 28.570 mW of standard-cell power at
+  sign-off against at most 28.486 mW, 0.18 mW above release 1.2 where
+  0.10 mW was allowed (run 19, `tb/pending`). The saturation mark's logic
+  follows the slot values in every cycle while transmitting, and the
+  repair of the touched paths swapped 94 cells to faster flavours. Gating
+  the mark's registers, or slowing the new cells where their paths have
+  slack, was not tried.
+- Release 1.3's timing repair works on the flow's own extraction, which can
+  read up to 26 ps better at setup and 17.7 ps at hold than the sign-off's,
+  so only the sign-off's timing of run 19 stands for the result. A first
+  trial on the copied slave cones failed the sign-off's shift hold by
+  6.3 ps although its own figures passed (design review, X3 and X5).
+- The level loop's slot error sum (`slot_sum_1`) ends 0.07 ps under
+  release 1.2's setup slack at SS (+16.47 against +16.55 ps), where the
+  release asked for release 1.2's slack or better on the loop's paths; the
+  decision loop and the accumulator gain 0.05 to 3.7 ps (run 20's record).
+- `hresetn` asserted within about one clk_dp cycle of a write's arrival in
+  clk_dp drops the write, a `LEVEL_SAT` clear among them, in every release
+  (interface, Address map; design review, X6). The bench asserts `hresetn`
+  in mid-traffic but not in each cycle of a write's handshake.
+- The gated-clock edge check builds release 1.0's RTL, so it does not count
+  the bank gate's edges for saturated samples, and no fault case holds the
+  bank gate open. A mutant that holds it open (seed 5 of the draw) changes
+  clock power only. One mutant of a seed-6 draw in the mark's halving above
+  2^17 needs a slot within 8 LSB of the bound at levels 4 to 6, which no
+  bench run reaches; it survives that draw.
+- Each saturated sample clocks every flop behind the bank gate, about
+  0.5 mW at one saturated sample a cycle (specification, Saturation count);
+  no power run with a saturating stream was made.
 
 - The power target of release 1.2 is missed: 28.710 mW by the project's
   power check against 27.09 mW, and 28.386 mW by the sign-off's figure
@@ -180,12 +226,13 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
   Two (the `DPD_TAP[3]` decode and the load of `req_wdata`) can be shown only
   by a bus master that breaks AHB-Lite (own checks, Mutants that the ports
   cannot show).
-- The block's IR drop (0.81% and 0.77% in release 1.2, estimates) is
+- The block's IR drop (0.81% and 0.77% in release 1.3, estimates) is
   judged, as in release 1.0, with each rail fed ideally along its eight M9
   straps. Fed through one via on each M9 strap every 21.6 um, release 1.1
-  dropped 0.90% and 1.02% (run 11, `make ir-top-vias`), and release 1.2,
-  which draws less, was not judged that way; a top grid with sparser straps
-  drops more (integration notes, Supply).
+  dropped 0.90% and 1.02% (run 11, `make ir-top-vias`) and release 1.3
+  0.88% and 1.01% (run 19, `make ir-top-vias-sat`); release 1.2 was not
+  judged that way. A top grid with sparser straps drops more (integration
+  notes, Supply).
 - The hand-off Liberty models leave out the path exceptions given with `-to`
   (the crossing bounds inside the block and the `scan_out` bound), and both
   corners share one extraction, because the platform's rules hold one model
@@ -194,9 +241,9 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
   (measured on the views of run 05).
 - Sign-off's DRC ran on 44 of the die's 216 windows in each release run, as
   the command draws them. Three more draws (seeds 1 to 3) passed on
-  the GDS of releases 1.0 and 1.1 (runs 08 and 10), and were run on release
-  1.2's (run 17). They may overlap, so the die is not covered whole, and a
-  threshold swap changes implant layers across the whole die.
+  the GDS of releases 1.0 and 1.1 (runs 08 and 10), and on releases 1.2's
+  and 1.3's (runs 17 and 19). They may overlap, so the die is not covered
+  whole, and a threshold swap changes implant layers across the whole die.
 - The simulator's random start gives every word of one SRAM the same value,
   and starts some output flops at 0 (testbench notes), so the random-start
   reset runs do not cover those start states.
@@ -205,7 +252,10 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
 - The power ECO's make rules (`eco/power.mk`) repeat the shape of the
   supply ECO's rule and of the sign-off target's list of own checks, and
   `eco/power_procs.tcl` repeats a small helper of `flow/eco.tcl`, which as a
-  release 1.0 script stays as it is.
+  release 1.0 script stays as it is. Release 1.3's `eco/sat.mk` repeats the
+  same rule shapes again, `eco/sat.tcl` and `eco/sat_timing.tcl` repeat the
+  power ECO's loading of the start database, `cell_hold` in
+  `eco/sat_timing.tcl` mirrors `cell_slack` of `eco/power_procs.tcl`.
 - One early commit message names the equivalence self-test target by an old
   name that held the tool's name, and commit 216b2d5 regenerated the layout
   pictures without saying so in its message.
