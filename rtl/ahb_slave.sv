@@ -162,7 +162,7 @@ module ahb_slave (
   assign at_id = haddr[15:2] == 14'h0000;
   assign at_status = haddr[15:2] == 14'h0001;
   assign at_arm = haddr[15:2] == 14'h0002;
-  assign at_dp_register = (haddr[15:2] >= 14'h0004 && haddr[15:2] <= 14'h0006) || (haddr[15:2] >= 14'h0008 && haddr[15:2] <= 14'h0014);
+  assign at_dp_register = haddr[15:2] >= 14'h0004 && haddr[15:2] <= 14'h0014;
   assign at_lut = haddr[15:11] == 5'b00010;
   assign at_tx_capture = haddr[15:10] == 6'b001000;
   assign at_obs_capture = haddr[15:10] == 6'b001100;

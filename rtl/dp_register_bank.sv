@@ -13,6 +13,7 @@ module dp_register_bank #(
   input  logic [31:0]  req_wdata,
   input  logic [31:0]  lut_low,
   input  logic         tx_active,
+  input  logic         saturated,
   output logic         ack_toggle,
   output logic         ack_error,
   output logic [31:0]  read_data,
@@ -35,6 +36,7 @@ module dp_register_bank #(
   localparam logic [4:0] INDEX_DWELL = 5'd4;
   localparam logic [4:0] INDEX_FCW = 5'd5;
   localparam logic [4:0] INDEX_RECIP = 5'd6;
+  localparam logic [4:0] INDEX_LEVEL_SAT = 5'd7;
 
   logic        link_rst;
   logic        req_sync;
@@ -42,13 +44,15 @@ module dp_register_bank #(
   logic        request;
   logic        refused;
   logic        write_go;
-  logic [15:0] register_select;
-  logic [15:0] write_select;
+  logic [16:0] register_select;
+  logic [16:0] write_select;
   logic        read_go;
   logic        fail_go;
   logic        enable_bank;
   logic        gclk_bank;
   logic [31:0] read_mux;
+  logic        saturated_seen;
+  logic [15:0] level_sat;
 
   // Either domain's reset returns the receiver to idle
   assign link_rst = rst | hrst;
@@ -84,7 +88,7 @@ module dp_register_bank #(
       read_go <= request & (req_kind == KIND_READ);
       fail_go <= request & refused;
       lut_write <= {4{lut_open}};
-      write_select <= register_select & {16{request & (req_kind == KIND_WRITE) & ~refused}};
+      write_select <= register_select & {17{request & (req_kind == KIND_WRITE) & ~refused}};
       if (write_go | read_go | fail_go | lut_write[0]) begin
         ack_toggle <= ~ack_toggle;
         ack_error <= fail_go;
@@ -103,11 +107,24 @@ module dp_register_bank #(
     for (int tap = 1; tap <= 5; tap++) begin
       register_select[10 + tap] = req_addr[4:0] == 5'(15 + tap);
     end
+    register_select[16] = req_addr[4:0] == INDEX_LEVEL_SAT;
   end
 
-  // Open the bank gate for one write edge, and for every edge in reset
+  // Open the bank gate for one write edge, for the count of each saturated
+  // sample, and for every edge in reset
   always_ff @(posedge clk) begin
-    enable_bank <= (request & (req_kind != KIND_READ) & ~refused) | rst;
+    enable_bank <= (request & (req_kind != KIND_READ) & ~refused) | rst | saturated;
+  end
+
+  // Hold the mark for the gated edge that counts it.
+  // It is on the free clock, so it returns to 0 after the mark while the
+  // bank gate is closed again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      saturated_seen <= 1'b0;
+    end else begin
+      saturated_seen <= saturated;
+    end
   end
 
   clock_gate u_gate_bank (
@@ -174,6 +191,16 @@ module dp_register_bank #(
     assign pcoef[16*(tap-1) +: 16] = phase_coef;
   end
 
+  // Count saturated samples up to 0xFFFF. A write of any value clears the
+  // count.
+  always_ff @(posedge gclk_bank) begin
+    if (rst || write_select[16]) begin
+      level_sat <= '0;
+    end else if (saturated_seen && level_sat != 16'hffff) begin
+      level_sat <= level_sat + 16'd1;
+    end
+  end
+
   // Stage the LUT word for the lanes' write edge
   always_ff @(posedge gclk_bank) begin
     if (lut_open) begin
@@ -191,6 +218,7 @@ module dp_register_bank #(
     for (int tap = 1; tap <= 5; tap++) begin
       read_mux = read_mux | ({32{register_select[10 + tap]}} & {pcoef[16*(tap-1) +: 16], wcoef[16*(tap-1) +: 16]});
     end
+    read_mux = read_mux | ({32{register_select[16]}} & {16'd0, level_sat});
   end
 
   always_ff @(posedge clk) begin

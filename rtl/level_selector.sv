@@ -11,7 +11,8 @@ module level_selector (
     output logic signed [18:0] fb,
     output logic [16:0]        env_cur,
     output logic [16:0]        env_prev,
-    output logic               out_valid
+    output logic               out_valid,
+    output logic               saturated
 );
 
     // Input register
@@ -405,6 +406,79 @@ module level_selector (
         end else begin
             level <= level_now;
             out_valid <= valid_loop;
+        end
+    end
+
+    // Mark a saturated sample
+    // The mark is taken behind the loop, from the registered slot 0 value,
+    // envelope and feedback and then the output level, so that no net of the
+    // decision loop gains a load. A slot counts when the clamp of its c acts,
+    // that is when t is below -2^16 or above 2^16 + 2^14 - 2. The slot values
+    // are monotonic in k, so slots 0 and 3 hold the extremes and slots 1 and
+    // 2 never saturate alone. Slot 3's value is v, formed again from the
+    // envelope and the feedback over two cycles, the low 15 bits in the first.
+    logic signed [19:0] mark_halved [0:1];
+    logic signed [5:0]  mark_top;
+    logic               mark_ones;
+    logic [15:0]        mark_low;
+    logic [1:0]         mark_env_high;
+    logic signed [3:0]  mark_fb_high;
+    logic signed [4:0]  mark_high;
+    logic signed [19:0] mark_v;
+    logic signed [5:0]  mark_top_v;
+    logic               mark_ones_v;
+    logic signed [6:0]  mark_offset [0:1];
+    logic [1:0]         mark_slot;
+
+    always_ff @(posedge clk) begin
+        mark_low <= {1'b0, env_loop[14:0]} + {1'b0, feedback_loop[14:0]};
+        mark_env_high <= env_loop[16:15];
+        mark_fb_high <= feedback_loop[18:15];
+    end
+
+    assign mark_high = 5'(mark_fb_high) + signed'({3'b000, mark_env_high}) + signed'({4'b0000, mark_low[15]});
+    assign mark_v = {mark_high, mark_low[14:0]};
+
+    // Halve what lies beyond the envelope range, as for the slot errors
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            logic signed [19:0] value;
+            value = (k == 0) ? slot_loop[0] : mark_v;
+            if (value[19]) begin
+                mark_halved[k] = value >>> 1;
+            end else if (value[18:17] != 2'b00) begin
+                mark_halved[k] = (value >>> 1) + 20'sd65536;
+            end else begin
+                mark_halved[k] = value;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        mark_top <= mark_halved[0][19:14];
+        mark_ones <= &mark_halved[0][13:0];
+    end
+
+    assign mark_top_v = mark_halved[1][19:14];
+    assign mark_ones_v = &mark_halved[1][13:0];
+
+    // Compare with the level of the same sample, now in the output register
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            logic signed [5:0] top;
+            logic              ones;
+            top = (k == 0) ? mark_top : mark_top_v;
+            ones = (k == 0) ? mark_ones : mark_ones_v;
+            mark_offset[k] = 7'(top) - signed'({4'b0000, level});
+            mark_slot[k] = (mark_offset[k] < -7'sd4) || (mark_offset[k] > 7'sd4) || (mark_offset[k] == 7'sd4 && ones);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            saturated <= 1'b0;
+        end else begin
+            saturated <= out_valid && (mark_slot != 2'd0);
         end
     end
 

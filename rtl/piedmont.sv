@@ -85,6 +85,7 @@ module piedmont #(
   logic [16:0]  select_env_cur;
   logic [16:0]  select_env_prev;
   logic         select_valid;
+  logic         select_saturated;
 
   logic [63:0]  slot_phase;
   logic [63:0]  slot_start;
@@ -207,7 +208,8 @@ module piedmont #(
     .fb        (select_fb),
     .env_cur   (select_env_cur),
     .env_prev  (select_env_prev),
-    .out_valid (select_valid)
+    .out_valid (select_valid),
+    .saturated (select_saturated)
   );
 
   phase_align u_phase (
@@ -306,6 +308,7 @@ module piedmont #(
     .req_wdata    (req_wdata),
     .lut_low      (lut_low),
     .tx_active    (tx_active),
+    .saturated    (select_saturated),
     .ack_toggle   (ack_toggle),
     .ack_error    (ack_error),
     .read_data    (dp_read_data),
