@@ -1319,6 +1319,189 @@ Targets
      - at most 1.25%
      - release 1.1's share
 
+Release 2.0
+-----------
+
+Release 2.0 is the block implemented again from synthesis, with
+``LEVEL_SAT`` in the sources, release 1.1's supply metal laid by the grid
+stage, and power planned into synthesis, the clock tree and placement. It
+keeps release 1.3's outline, pins and function, so that chip integration
+can drop it in where release 1.3 sits.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 draws 28.570 mW of standard-cell power at sign-off (run 19).
+That is release 1.1's 29.786 mW (run 13, table in Power recovery of release
+1.2), less release 1.2's 1.400 mW of threshold swaps, plus 0.184 mW for
+``LEVEL_SAT``. Release 1.2 took almost all of its saving from the data cells
+(arithmetic 4.678 to 4.357 mW, other logic 8.588 to 7.659 mW), while flops
+(11.342 to 11.231 mW) and the clock network (4.144 to 4.142 mW) stayed where
+release 1.1 left them. The swaps stopped at the 15 ps margin, with 2.0 mW of
+internal power still in L and SL cells on paths under 25 ps (run 14).
+
+Synthesis decides the starting mix. With R and L cells offered, it reached
+within 127 ps of the period at its own estimate and gave 21,516 R and 27,202
+L cells (48,724 cells). With R cells alone it missed by 322 ps on the slot
+error sum (``slot_loop[0]`` to ``slot_term``) and then relaxed the whole
+clock, which would leave every other path unsized. Synthesis therefore keeps
+both flavours, and release 2.0 sets the threshold voltage after placement,
+where the placed timing shows which paths are short.
+
+Measures
+~~~~~~~~
+
+Each bound below comes from release 1.1's breakdown (run 13), counts what
+the measures above it leave, and assumes the cheapest cell on every
+candidate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure, in the order applied
+     - Bound
+     - Cost
+   * - b. Clock trees below the regional gates in L (``BUFx8``, ``BUFx12``
+       and ``BUFx16f``), built so by the clock tree stage. The root mux,
+       root buffer, tap buffers and gates stay SL, so the trunk plan's tap
+       budgets stand.
+     - 0.665 mW (leaves 0.537, upper levels 0.128); 0.63 mW measured in
+       run 15
+     - about 20 ps more from gate to leaf at SS, so the leaf budget moves
+       from 260 to 280 ps. Area unchanged.
+   * - a, d. Threshold voltage by slack. After the tree and its repair,
+       every data cell and flop in L or SL goes to R, an SL cell to L where
+       R fails, if every path through it keeps 30 ps at SS on the placed
+       estimate. Global-route repair then gives L or SL back where the
+       routes show a path short.
+     - 2.32 mW (data cells 1.894, flops 0.425); release 1.2 took 1.40 mW
+       at a 15 ps margin on routed slack
+     - setup slack down to the flow's margin of 30 ps, then repair. No area
+       or placement change, since the flavours share outline and pins.
+   * - c. Hold and repair buffers. R cells are slower, so hold repair needs
+       fewer buffers. No margin changes (hold 5 ps, setup 30 ps).
+     - 0.251 mW hold, 0.783 mW repair buffers
+     - none
+   * - d. Flop size. 94% of the flops are already ``SDFHx1``, the smallest
+       scan flop, and every flop's clock pin toggles each cycle behind its
+       regional gate.
+     - not applied
+     - flops whose data stays still under the workload could be gated, but
+       that changes the RTL, and no report yet shows such a group
+   * - e. Placement of the busiest nets (LUT read data, CORDIC stages)
+     - not applied
+     - the placer is timing-driven and has no activity-driven mode
+   * - f. ``LEVEL_SAT``'s mark, kept in release 1.3's form. Its cells take
+       part in the threshold measure like every other data cell.
+     - 0.184 mW in release 1.3, of which 92 faster cells on the touched
+       paths
+     - none; a cheaper form would change the RTL for a small gain
+
+Expected: 29.786 + 0.184 - 0.63 - (1.4 to 2.0) mW, about 27.3 to 27.9 mW by
+the sign-off, against the goal of 28.386 mW (release 1.2, now with
+``LEVEL_SAT``) and the specification's target of 26.80 mW, which is likely
+missed.
+
+Clock plan with slower trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk cells keep their flavour, so the tap budgets of 120 ps stand. The
+regional trees in L take about 20 ps more at SS (run 16: the leaves moved
+from 258 to 261 ps to 277 to 283 ps). Every region's leaf budget becomes
+280 ps, so the regions stay aligned and the port registers keep their
+spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 19)
+     - Release 2.0, planned
+     - Limit
+   * - tap latency
+     - within 3.0 ps of 120 ps
+     - the same
+     - 30 ps from the plan
+   * - leaf budget
+     - 260 ps
+     - 280 ps
+     - 30 ps from the plan
+   * - insertion at SS, func and shift
+     - 273.3 and 317.2 ps
+     - about 293 and 337 ps
+     - 350 ps
+   * - skew at SS and FF
+     - 23.8 and 17.1 ps
+     - under 40 ps
+     - 80 ps
+   * - port registers from their mean, SS and FF
+     - 4.5 and 6.0 ps
+     - under 10 ps, every region aligned at 280 ps
+     - 40.7 ps (5% of the period)
+   * - gate enables, least setup at SS and hold at FF
+     - +372.4 and +45.1 ps
+     - about +352 and +65 ps, since enables launch from leaves 20 ps
+       later into gates that stay at 120 ps
+     - 0 ps
+
+Shift mode adds the scan clock's port and mux ahead of the same trees, so
+it keeps 13 ps under the limit. If the clock check finds shift insertion
+over 345 ps, the upper tree levels go back to SL and only the leaf level
+stays in L (0.537 mW of the bound).
+
+Implementation
+~~~~~~~~~~~~~~
+
+The stages are those of release 1.0, with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+   * - synthesis
+     - the merged sources, R and L cells as before
+   * - grid
+     - release 1.1's M7 and M8 straps and their vias laid with the grid,
+       so the supply metal equals release 1.3's
+   * - clock tree
+     - trees in L, leaf budget 280 ps, then the threshold measure after
+       setup and hold repair
+   * - route and ECO
+     - unchanged: repair at 30 ps setup and 5 ps hold margin
+
+The abstract's pins are compared with a table of release 1.3's pins, and the
+supply metal with a digest of release 1.3's, each written by its generator
+and committed.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - standard-cell power at sign-off
+     - at most 28.386 mW (goal)
+     - release 1.2's figure, now with ``LEVEL_SAT``
+   * - standard-cell power, own check
+     - at most 28.710 mW
+     - release 1.2's figure
+   * - the specification's power target
+     - 26.80 mW sign-off, 27.09 mW own check
+     - reported against, likely missed
+   * - static drop per rail, ideal and through vias
+     - at most 1.25%
+     - the block's share since release 1.1
+   * - every other limit
+     - as in release 1.3
+     - the specification's limits are unchanged
+
+A goal that the first layout misses gets up to three attempts, each with
+its cause and figures in a run record.
+
 Scan
 ----
 
