@@ -249,7 +249,7 @@ Address map
      - clk_dp
      - 0
      - bits 15:0 count of saturated samples, held at ``0xFFFF``; a write of
-       any value clears it. Release 1.3 only
+       any value clears it. Present from release 1.3 on
    * - ``0x0020 + 4L``
      - ``GAIN[L]``, L = 0 .. 7
      - RW
@@ -290,9 +290,7 @@ Address map
      - observed sample ``m``, ``{Q, I}``
 
 Every other address ends with ERROR, and so does a read of ``LUT_LO`` or
-``LUT_HI`` or a write to ``ID``, ``STATUS`` or a capture window. In releases
-1.0 to 1.2, which have no ``LEVEL_SAT``, an access to ``0x001C`` also ends
-with ERROR. Bits of a
+``LUT_HI`` or a write to ``ID``, ``STATUS`` or a capture window. Bits of a
 register that are not listed read 0 and are ignored on a write.
 ``DPD_TAP[j]`` for ``j`` above ``DPD_DEPTH`` reads 0 and ignores writes.
 
@@ -303,6 +301,11 @@ specification, Level selector, Saturation count). The count of a sample is in
 the register 16 clk_dp cycles after the input register takes the sample, so
 a read after ``TX_ACTIVE`` has fallen returns the count of the whole burst.
 Bits 31:16 read 0. ``rst_dp_n`` clears the count, and ``hresetn`` does not.
+
+``LEVEL_SAT`` is part of the design from release 2.0 on. Release 1.3 has it
+as an ECO, with the same function and the same outcome of every access.
+Releases 1.0 to 1.2 have no ``LEVEL_SAT``, and an access to ``0x001C`` ends
+with ERROR there.
 
 LUT word ``m`` serves level ``m >> 5`` and breakpoint ``m mod 32``. Its fields
 are ``w0`` in bits 15:0, ``ws`` in 31:16, ``a0`` in 47:32 and ``as`` in 63:48.
@@ -353,6 +356,9 @@ and then stops. An arm of a running capture restarts it at entry 0.
 
 Concurrent requests
 -------------------
+
+The rows on ``LEVEL_SAT`` hold from release 1.3 on, that is for releases 1.3
+and 2.0 (Address map).
 
 .. list-table::
    :header-rows: 1

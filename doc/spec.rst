@@ -239,8 +239,8 @@ reset dwell of 2 and -44.5 dB at a dwell of 3, without saturation
 (``make shaping``). Note that a dwell of 4 on a full-scale, 100 MHz
 noise-like envelope still saturates ``c`` in a few samples in ten thousand
 (17 of 40,000), and that a dwell of 8 cannot follow such an envelope at all.
-These are open limits of the level loop. Release 1.3 lets firmware see them
-through a count of saturated samples (Saturation count, below).
+These are open limits of the level loop, which firmware can see through a
+count of saturated samples (Saturation count, below).
 
 The selector passes on, for every sample: ``new_level``, ``fb``, the valid
 flag, the envelope ``env_cur`` and the previous envelope ``env_prev``.
@@ -303,11 +303,16 @@ cycle.
 Saturation count
 ~~~~~~~~~~~~~~~~
 
-Release 1.3 counts the valid samples in which the loop saturates, so that
+The block counts the valid samples in which the loop saturates, so that
 firmware can tell when a dwell or a drive level has pushed the loop past its
-range. Releases 1.0 to 1.2 have no such count. A valid sample is saturated
-when the clamp of step 6 acts on any of its four slots, that is when
-``t[k] - r[k]`` lies outside ``-2^16 .. 2^16 - 1`` for some ``k``. Because
+range. The count is part of the design from release 2.0 on, built in from
+synthesis with the level selector and the clk_dp register bank that hold it.
+Release 1.3 has the same function, added by an ECO on release 1.2's routed
+database, and releases 1.0 to 1.2 have no such count.
+
+A valid sample is saturated when the clamp of step 6 acts on any of its
+four slots, that is when ``t[k] - r[k]`` lies outside
+``-2^16 .. 2^16 - 1`` for some ``k``. Because
 ``r[k]`` is 0 below the level's base and ``2^14 - 1`` above its span, this
 is ``t[k] < -2^16`` or ``t[k] > 2^16 + 2^14 - 2``. A value that lands exactly
 on a bound is not saturated. Each saturated sample adds 1 to the count
@@ -624,10 +629,10 @@ The regional gates of clk_dp and their enables:
      - ``tx_capture`` write side and its SRAM write clock
      - the transmit capture is armed or running, or clk_dp in reset
    * - bank
-     - the clk_dp configuration registers, and in release 1.3 the count of
-       saturated samples
-     - a register write, a saturated sample (release 1.3), or clk_dp in
-       reset
+     - the clk_dp configuration registers, and from release 1.3 on the count
+       of saturated samples
+     - a register write, a saturated sample (from release 1.3 on), or clk_dp
+       in reset
 
 *Transmitting* is ``iq_tx_on`` as sampled by the input register.
 *Draining* lasts 64 cycles after it falls. Because the enables are
