@@ -11,7 +11,6 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 include tools/tools.mk
-include tools/sat.mk
 include scripts/checks.mk
 include tb/bench.mk
 include tests/shaping/shaping.mk
@@ -20,7 +19,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail equivalence early grid-lock power-lock check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -31,14 +30,9 @@ define digest
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-# A folder whose netlist and layout come from the supply ECO (FROZEN_LAYOUT=1, with
-# BACKEND_STAGES empty) gets no synthesis and no layout stage
-FROZEN_LAYOUT ?=
-
 # Synthesis
 synth: $(BUILD)/synth.v
 
-ifeq ($(FROZEN_LAYOUT),)
 $(BUILD)/synth.digest: FORCE
 	$(call digest,$@,tools/synth.tcl tools/tools.mk $(FUNC_SDC) $(RTL) $(LIBERTY),$(DPD_DEPTH) $(TOOL_VERSIONS))
 
@@ -48,7 +42,6 @@ $(BUILD)/synth.v: $(BUILD)/synth.digest
 	@grep -h "FLOW-040" $(BUILD)/synth.log | cut -c 1-240
 	@python3 scripts/unit_cells.py $@ > $(BUILD)/unit_cells.txt
 	@cat $(BUILD)/unit_cells.txt
-endif
 
 # Layout stages, each from the database of the one before
 LAYOUT_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v SDC=$(FUNC_SDC) THREADS=$(THREADS)
@@ -75,9 +68,7 @@ $(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
 	@$$(LAYOUT_ENV) STAGE=$(1) $$(LAYOUT) scripts/check_stage.tcl > $(BUILD)/logs/$(1).check.log 2>&1 || { grep "^check:" $(BUILD)/logs/$(1).check.log || tail -n 30 $(BUILD)/logs/$(1).check.log; exit 1; }
 	@grep "^check:" $(BUILD)/logs/$(1).check.log
 endef
-ifeq ($(FROZEN_LAYOUT),)
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
-endif
 
 floorplan: $(BUILD)/scan_swap.def
 place: $(BUILD)/scan_stitch.def
@@ -145,15 +136,8 @@ equivalence-selftest: $(BUILD)/$(PLACED).def
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
-# The supply and power ECOs' configurations against the locked limits
-grid-lock:
-	signoff run signoff/$(DESIGN)_grid.toml --only lock --out build/signoff/$(DESIGN)-grid.lock
-
-power-lock:
-	signoff run signoff/$(DESIGN)_power.toml --only lock --out build/signoff/$(DESIGN)-power.lock
-
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench grid-lock power-lock sat-function detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \
@@ -171,17 +155,13 @@ test:
 # Clock tree, routing, ECO, GDS and hand-off views, once their make file is in the checkout
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
-include eco/grid.mk
-include eco/power.mk
-include eco/sat.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff grid power sat
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff
 else
 SIGNOFF_LAYOUT := detail
 endif
 
 # The layout as far as it goes, then the whole sign-off, the project's own checks, and
-# the integration and path reports: release 1.0 first, then its supply, power and functional
-# ECOs (releases 1.1 to 1.3). SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the integration and path reports. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 signoff: $(SIGNOFF_LAYOUT)
@@ -193,12 +173,9 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
-	if [ -f flow/backend.mk ]; then $(GRID_MAKE) grid-signoff || status=1; fi; \
-	if [ -f flow/backend.mk ]; then $(POWER_MAKE) power-signoff || status=1; fi; \
-	if [ -f flow/backend.mk ]; then $(SAT_MAKE) sat-signoff || status=1; fi; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(GRID_BUILD) $(POWER_BUILD) $(SAT_BUILD)
+	rm -rf $(BUILD)
 
 FORCE:

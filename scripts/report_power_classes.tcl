@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_procs.tcl
-source eco/power_procs.tcl
+source flow/power_procs.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : $report_dir}]
 set spef_file [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/$stage.spef"}]

@@ -18,6 +18,10 @@ trunk runs along the centre line from the east edge.
 
 ## Status
 
+The sources on main hold `LEVEL_SAT`, and release 2.0 is implemented anew
+from them (floorplan document, Release 2.0). Until it is recorded, the
+latest database is release 1.3.
+
 Release 1.3, commit dd3e5cd, not signed off: it misses its own
 power goal and, like release 1.2, the specification's power target, both
 listed in `tb/pending`. `make signoff SIGNOFF_ARGS=--release` from a clean
@@ -35,8 +39,8 @@ Release 1.3 is release 1.2 with `LEVEL_SAT` (`0x001C`), a count of the
 samples in which the level loop's error terms saturate, so that firmware
 can see when a dwell or a drive level pushes the loop past its range
 (specification, Level selector, Saturation count). It is a functional ECO
-on release 1.2's routed database (`eco/sat.tcl`): the RTL, model and
-testbench changes are patches in `eco/` that make applies to a copy
+on release 1.2's routed database (`eco/sat.tcl` at dd3e5cd): the RTL, model and
+testbench changes were patches in `eco/` that make applied to a copy
 (`make sat-src`), the copy is synthesized, and the stage adds 48 registers
 and 318 logic cells beside release 1.2's unmoved cells, two clock leaf
 buffers for the new registers, the new registers into scan chains 3 and 8,
@@ -104,9 +108,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model self-test, the level loop analysis with its two failing
 loops, the bench property test, the gated-clock check with its failing cases,
-`signoff run --only lock,design,bench,mutants,coverage`, the lock checks of
-the supply and power ECOs' configurations, the same function checks on
-release 1.3's patched copy (`make sat-function`), the flow from
+`signoff run --only lock,design,bench,mutants,coverage`, the flow from
 synthesis through detailed placement with its stage checks, equivalence of
 the placed netlist with the RTL, `signoff run --early` on the placed layout,
 and the floorplan and scan check, each with its failing case, and the failing
@@ -119,41 +121,20 @@ sign-off and then the project's own checks (`doc/checks.rst`): the clock
 check against the trunk plan, the integration and path reports, the
 read-back's failing cases, utilization, SLVT share, idle and full-load
 power, the scan shift simulation through every chain and the four-state
-reset check. It does this first for release 1.0's layout
-(`signoff/piedmont.toml`, `build/piedmont`) and then for the supply ECO on it
-(`make grid`, `signoff/piedmont_grid.toml`, `build/piedmont_grid`), whose
-views were release 1.1's, then for the power ECO on that
-(`make power`, `signoff/piedmont_power.toml`, `build/piedmont_power`),
-whose views were release 1.2's, and last for the functional ECO on that
-(`make sat`, `signoff/piedmont_sat.toml`, `build/piedmont_sat`), whose
-hand-off views are release 1.3's. It compares each ECO's abstract pins and
-supply metal with those of the release before, draws each rail's drop,
-judges the drop of releases 1.1 and 1.3 fed through vias (`make
-ir-top-vias`, `make ir-top-vias-sat`), writes the power ECO's breakdown
-(`make report-power-breakdown`), and proves release 1.3's netlist equal to
-the patched RTL (`make sat-equivalence`). It took 98 minutes from a clean
-clone in run 20.
-Add
-`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
+reset check. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
 
-Release 1.2 is commit 765ac13 (run 18). The power ECO and the scripts
-before it are unchanged on later commits, so `make power` still builds
-release 1.2's routed database and views in `build/piedmont_power`, and
-`signoff run signoff/piedmont_power.toml` judges them. To build release 1.2
-from its own commit, check out 765ac13 and run `make signoff` there.
+Releases 1.1 to 1.3 were built as ECOs in a chain on release 1.0's routed
+database, from release 1.0's sources with patches. The sources now hold
+`LEVEL_SAT`, so those ECO stages no longer run on main and have left it.
+Each earlier release is built and judged from its own commit:
 
-Release 1.1 is commit 70cbaba (run 10). The supply ECO and the scripts
-before it are unchanged on later commits, so `make grid` still builds
-release 1.1's routed database and views in `build/piedmont_grid`, and
-`signoff run signoff/piedmont_grid.toml` judges them. To build release 1.1
-from its own commit, check out 70cbaba and run `make signoff` there.
-
-Release 1.0 is commit 2d4cc2e (run 08). Its RTL, constraints and layout
-scripts are unchanged on later commits, so `make eco gds handoff` still
-builds release 1.0's routed database and views in `build/piedmont`, and
-`signoff run signoff/piedmont.toml` judges them. To build release 1.0 from
-its own commit, check out 2d4cc2e and run `make signoff` there.
+| Release | Commit | Build and judge | Run |
+| --- | --- | --- | --- |
+| 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
+| 1.2, threshold swaps | 765ac13 | `make signoff` (releases 1.0 to 1.2); `make power` builds release 1.2's database | 17, 18 |
+| 1.1, supply metal | 70cbaba | `make signoff` (releases 1.0 and 1.1); `make grid` builds release 1.1's database | 09, 10 |
+| 1.0 | 2d4cc2e | `make signoff` | 08 |
 
 | Folder | Contents |
 | --- | --- |
@@ -162,9 +143,8 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
 | `model/`, `tb/`, `tests/` | reference model, testbench, test cases and self-tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/`, `scripts/` | layout stages and the project's own checks |
-| `eco/` | supply ECO of release 1.1 on release 1.0's final layout, power ECO of release 1.2 on release 1.1's, functional ECO of release 1.3 on release 1.2's with its RTL, model and testbench patches |
 | `tools/` | tool commands, synthesis script and notes |
-| `signoff/`, `designs/` | sign-off configurations of release 1.0 and of the three ECOs, the patched copy's design description, and the specification's locked limits |
+| `signoff/` | sign-off configuration, the via-fed drop configuration and the specification's locked limits |
 | `runs/` | run table and run records |
 
 ## Open items
@@ -249,13 +229,6 @@ its own commit, check out 2d4cc2e and run `make signoff` there.
   reset runs do not cover those start states.
 - The `FS` orientation and the top's connection to the supply straps are
   worked out from the views and have not been tried in a top-level run.
-- The power ECO's make rules (`eco/power.mk`) repeat the shape of the
-  supply ECO's rule and of the sign-off target's list of own checks, and
-  `eco/power_procs.tcl` repeats a small helper of `flow/eco.tcl`, which as a
-  release 1.0 script stays as it is. Release 1.3's `eco/sat.mk` repeats the
-  same rule shapes again, `eco/sat.tcl` and `eco/sat_timing.tcl` repeat the
-  power ECO's loading of the start database, `cell_hold` in
-  `eco/sat_timing.tcl` mirrors `cell_slack` of `eco/power_procs.tcl`.
 - One early commit message names the equivalence self-test target by an old
   name that held the tool's name, and commit 216b2d5 regenerated the layout
   pictures without saying so in its message.
