@@ -41,7 +41,13 @@ sweep of 400,000 cases) and the polarity of the hand edits were worked
 through and found sound. Before that review, the testbench's author found
 that slots 1 and 2 could never decide the mark and that the interface
 described the count by the bound rather than the clamp. Both were fixed
-before the trial build.
+before the trial build. Findings Y1 to Y8 come from a review of release
+2.0's plan (floorplan document, Release 2.0), made before its first layout
+run. In that review the shift-mode insertion with the slower trees (about
+337 ps), the port registers' spread at FF (under 10 ps), the decision loop
+at SS with the threshold measure, the SLVT share, the static drop with the
+new cell mix, the idle share, and the skew and tap target with the leaf
+budget of 280 ps were worked through and found sound.
 
 .. list-table::
    :header-rows: 1
@@ -532,3 +538,131 @@ before the trial build.
      - the power check on the workload (no saturation); a saturating
        stream's power is not measured
 
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The floorplan stage derives the lane split, the SRAM positions and
+       the pin stretches from the netlist's cell areas, and the pin placer
+       then places the pins within them. One site of the lane split
+       (0.054 um) follows from about 3.7 um2 of cell area, or 2.8 um2 within
+       the lanes, and the merged ``LEVEL_SAT`` alone adds 48 registers and
+       318 logic cells. The LUTs, their M5 straps and the ``scan_*`` and
+       ``ahb_*`` stretches then move, so the abstract's pins and the supply
+       metal differ from release 1.3's, which the plan only compares after
+       the layout.
+     - high
+     - Fixed in the plan. The floorplan stage of release 2.0 takes the
+       outline, the six SRAM positions and all 298 pins (name, layer, shape
+       and position) from tables written from release 1.3's layout, fixes
+       them, and derives only the regions and taps from the netlist. The
+       supply metal then follows from the same SRAM positions.
+     - the comparison of the abstract's pins and of the supply metal with
+       release 1.3's on the first layout, and the floorplan check
+   * - Y2
+     - Release 1.2's attempts 2 and 3 put the same L trees in and failed the
+       hand-off read-back in shift mode at SS, with ``scan_out[0]`` 1.12 and
+       1.11 ps from the netlist against the 1 ps allowed. Release 1.3, with
+       SL trees, reads 0.92 ps on the same group. The plan names no measure
+       for this, so the first layout can miss the read-back with no
+       planned remedy.
+     - high
+     - Fixed in the plan. The hand-off views are written and read back on
+       the first routed layout before the power figures are judged. Where a
+       port reads more than 1 ps from the netlist, the clock path from its
+       regional gate to the flop that drives the port goes back to SL, as
+       in release 1.3, and the 1 ps stays.
+     - the hand-off read-back in shift mode at SS and FF on the first
+       layout
+   * - Y3
+     - In release 1.3 the mark reads each of the 20 ``slot_loop[0]`` bits
+       through one buffer beside its register, and ``slot_term`` and
+       ``slot_sum_1`` keep +15.65 and +16.47 ps at SS. Synthesized and
+       placed freely, the mark's halving and compare gates load those nets
+       directly. An ``SDFHx2`` flop in L takes 3.7 ps more per fF at SS
+       (75.1 ps at 2.88 fF, 85.8 ps at 5.76 fF, 40 ps clock slew), so two
+       gate inputs (about 1.2 fF) 10 um away (about 1.5 fF of wire) cost
+       about 10 ps of the slot error sum, which cannot be pipelined.
+     - medium
+     - Fixed in the plan. Synthesis keeps one buffer behind each
+       ``slot_loop[0]`` bit in front of the mark's logic, placement puts
+       each beside its register, and the mark's first registers are placed
+       in the level region beside the output register, as in release 1.3.
+     - the sign-off's slack at SS on ``slot_term`` and ``slot_sum_1``
+       against release 1.3's figures
+   * - Y4
+     - The measure swaps flops to R at the clock tree stage, and the
+       global-route repair is to give L or SL back where a path falls
+       short. The flow's repair may not use ``SDF*`` cells (the
+       ``dont_use`` of W2), so no swapped flop can be given back. An
+       ``SDFHx1`` in R takes 103.4 ps from clock to QN at SS against 77.5 ps
+       in L (2.88 fF, 40 ps clock slew), so a flop swapped on a path with
+       56 ps at placement leaves 30 ps, and a loss in routing must be found
+       in data cells that the measure has already slowed.
+     - medium
+     - Fixed in the plan. After the global-route repair the measure's own
+       loop runs in reverse and takes flops and data cells back to L (SL
+       where L fails) on every endpoint under 30 ps, because the resizer
+       may not touch scan flops.
+     - the sign-off's slack at SS in both modes on the first layout, and
+       the count of cells given back in the stage's log
+   * - Y5
+     - The plan expects gate-enable hold at FF to rise from +45.1 to about
+       +65 ps. The 20 ps that an L tree adds at SS is about 8 ps at FF
+       (``BUFx8`` at 23 fF, 35.6 to 42.4 ps at SS and 21.9 to 24.7 ps at
+       FF), and about 12 ps where SL pads bring a region to 280 ps, so the
+       trees give about +53 to +57 ps, and hold is still met. The setup
+       figure of +352 ps leaves out the enable flops in R, about 26 ps
+       slower at SS.
+     - low
+     - Fixed in the plan's table: about +53 to +57 ps of hold at FF from
+       the trees, and about +325 ps of setup at SS before the data cells'
+       swaps.
+     - the path report's gate enables in both modes at SS and FF on the
+       first layout
+   * - Y6
+     - Measure c expects fewer hold buffers because R cells are slower, but
+       the threshold measure runs after the clock tree stage's hold repair.
+       The buffers inserted there on paths of L cells stay after the swaps
+       (2,167 in release 1.1, 0.251 mW), so the saving is not taken.
+     - low
+     - Fixed in the plan. The clock tree stage repairs setup, runs the
+       threshold measure, and then repairs hold, so that hold repair sees
+       the R cells.
+     - hold buffers by class (``make report-power-breakdown``) on the first
+       layout against release 1.3's
+   * - Y7
+     - The expected 1.4 to 2.0 mW of the threshold measure rests on release
+       1.2, which took 1.40 mW at a 15 ps margin. Release 2.0 keeps 30 ps,
+       and the 2.0 mW left in release 1.2 lies on paths with under 25 ps,
+       which a 30 ps margin never reaches. The upper end has no basis, and
+       the expected power is 27.9 mW or more (29.786 + 0.184 - 0.63 -
+       1.40), under the goal of 28.386 mW only if the route repair gives
+       back less than 0.45 mW.
+     - low
+     - Fixed in the plan. The expectation reads 27.9 mW or more, at most
+       0.45 mW under the goal, and the first run records what the route
+       repair gives back.
+     - the sign-off's power goal and ``make report-power-breakdown`` on the
+       first layout
+   * - Y8
+     - The clock tree stage, the ECO stage and the clock check read
+       ``flow/clock_plan.txt``, and the grid and clock tree scripts in
+       ``flow/`` also rebuild release 1.0, from which releases 1.1 to 1.3
+       start. Changed in place to 280 ps, L trees and laid straps, release
+       1.0 would no longer rebuild as signed off, the supply ECO would lay
+       its straps a second time, and release 1.3's clock check would judge
+       its 260 ps leaves against 280 ps.
+     - medium
+     - Fixed in the plan. Release 2.0 builds in its own folder with its own
+       clock plan, and the leaf budget, the trees' cells and the laid
+       straps are stage settings whose defaults stay release 1.0's, so that
+       ``make signoff`` still rebuilds releases 1.0 to 1.3 as signed off.
+     - ``make signoff``, in which release 1.3's final layout keeps run 19's
+       SHA-256
