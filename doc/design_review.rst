@@ -590,12 +590,13 @@ budget of 280 ps were worked through and found sound.
        gate inputs (about 1.2 fF) 10 um away (about 1.5 fF of wire) cost
        about 10 ps of the slot error sum, which cannot be pipelined.
      - medium
-     - Fixed in the plan. Synthesis keeps one buffer behind each
-       ``slot_loop[0]`` bit in front of the mark's logic, placement puts
-       each beside its register, and the mark's first registers are placed
-       in the level region beside the output register, as in release 1.3.
+     - Not changed in the plan. Timing repair buffers the loads of a
+       critical net that are not on its critical path, as it does for every
+       other fanout, so the mark gets no placement rule of its own. If the
+       loop's slack falls under release 1.3's, a buffer goes in beside each
+       ``slot_loop[0]`` register in front of the mark, as in release 1.3.
      - the sign-off's slack at SS on ``slot_term`` and ``slot_sum_1``
-       against release 1.3's figures
+       against release 1.3's figures, in the run record
    * - Y4
      - The measure swaps flops to R at the clock tree stage, and the
        global-route repair is to give L or SL back where a path falls
@@ -606,10 +607,11 @@ budget of 280 ps were worked through and found sound.
        56 ps at placement leaves 30 ps, and a loss in routing must be found
        in data cells that the measure has already slowed.
      - medium
-     - Fixed in the plan. After the global-route repair the measure's own
-       loop runs in reverse and takes flops and data cells back to L (SL
-       where L fails) on every endpoint under 30 ps, because the resizer
-       may not touch scan flops.
+     - Fixed in the plan. Before each repair on routes (global route and
+       the ECO stage), the flops at either end of every path under 30 ps go
+       back to a faster flavour by the flow's own loop, because the resizer
+       may not touch scan flops. The repair then gives data cells L or SL
+       where it needs them.
      - the sign-off's slack at SS in both modes on the first layout, and
        the count of cells given back in the stage's log
    * - Y5
@@ -660,9 +662,8 @@ budget of 280 ps were worked through and found sound.
        its straps a second time, and release 1.3's clock check would judge
        its 260 ps leaves against 280 ps.
      - medium
-     - Fixed in the plan. Release 2.0 builds in its own folder with its own
-       clock plan, and the leaf budget, the trees' cells and the laid
-       straps are stage settings whose defaults stay release 1.0's, so that
-       ``make signoff`` still rebuilds releases 1.0 to 1.3 as signed off.
-     - ``make signoff``, in which release 1.3's final layout keeps run 19's
-       SHA-256
+     - Not taken. Releases 1.0 to 1.3 are built and judged from their own
+       commits (README, table of releases), where release 1.0's scripts and
+       clock plan stay as they were, so main's flow serves release 2.0
+       alone.
+     - the README's table of releases

@@ -1372,14 +1372,17 @@ candidate.
    * - a, d. Threshold voltage by slack. After the tree and its repair,
        every data cell and flop in L or SL goes to R, an SL cell to L where
        R fails, if every path through it keeps 30 ps at SS on the placed
-       estimate. Global-route repair then gives L or SL back where the
-       routes show a path short.
+       estimate. Before each repair on routes, the flops at either end of
+       every path under 30 ps go back to a faster flavour by the flow's own
+       loop, since the resizer may not touch scan flops, and the repair
+       gives data cells L or SL where the routes show a path short.
      - 2.32 mW (data cells 1.894, flops 0.425); release 1.2 took 1.40 mW
        at a 15 ps margin on routed slack
      - setup slack down to the flow's margin of 30 ps, then repair. No area
        or placement change, since the flavours share outline and pins.
-   * - c. Hold and repair buffers. R cells are slower, so hold repair needs
-       fewer buffers. No margin changes (hold 5 ps, setup 30 ps).
+   * - c. Hold and repair buffers. Hold repair runs after the threshold
+       measure, so it sees the slower R cells and needs fewer buffers. No
+       margin changes (hold 5 ps, setup 30 ps).
      - 0.251 mW hold, 0.783 mW repair buffers
      - none
    * - d. Flop size. 94% of the flops are already ``SDFHx1``, the smallest
@@ -1397,10 +1400,12 @@ candidate.
        paths
      - none; a cheaper form would change the RTL for a small gain
 
-Expected: 29.786 + 0.184 - 0.63 - (1.4 to 2.0) mW, about 27.3 to 27.9 mW by
-the sign-off, against the goal of 28.386 mW (release 1.2, now with
-``LEVEL_SAT``) and the specification's target of 26.80 mW, which is likely
-missed.
+Expected: 29.786 + 0.184 - 0.63 - 1.40 mW, about 27.9 mW or more by the
+sign-off, since release 1.2 took 1.40 mW at a 15 ps margin and a 30 ps
+margin takes less. That is under the goal of 28.386 mW (release 1.2, now
+with ``LEVEL_SAT``) only if the route repair gives back less than 0.45 mW,
+which the first run records. The specification's target of 26.80 mW is
+likely missed.
 
 Clock plan with slower trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1440,14 +1445,22 @@ spread.
      - 40.7 ps (5% of the period)
    * - gate enables, least setup at SS and hold at FF
      - +372.4 and +45.1 ps
-     - about +352 and +65 ps, since enables launch from leaves 20 ps
-       later into gates that stay at 120 ps
+     - about +325 and +53 to +57 ps, since enables launch from leaves
+       20 ps later at SS (8 to 12 ps at FF) into gates that stay at 120 ps,
+       from flops in R
      - 0 ps
 
 Shift mode adds the scan clock's port and mux ahead of the same trees, so
 it keeps 13 ps under the limit. If the clock check finds shift insertion
 over 345 ps, the upper tree levels go back to SL and only the leaf level
 stays in L (0.537 mW of the bound).
+
+Release 1.2's attempts with L trees failed the hand-off read-back in shift
+mode (``scan_out[0]`` 1.12 and 1.11 ps from the netlist, 1 ps allowed). The
+views are therefore written and read back on the first routed layout before
+its power is judged. Where a port reads more than 1 ps from the netlist, the
+clock path from its regional gate to the flop that drives the port goes back
+to SL, and the 1 ps stays.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1461,18 +1474,25 @@ The stages are those of release 1.0, with these changes:
      - Change
    * - synthesis
      - the merged sources, R and L cells as before
+   * - floorplan
+     - the outline, the six SRAM places and all 296 signal pins (name,
+       layer, shape and place) taken from tables written from release
+       1.3's layout; only the regions and taps come from the netlist, and
+       the lanes start at the lane 0 LUT
    * - grid
      - release 1.1's M7 and M8 straps and their vias laid with the grid,
        so the supply metal equals release 1.3's
    * - clock tree
-     - trees in L, leaf budget 280 ps, then the threshold measure after
-       setup and hold repair
+     - trees in L, leaf budget 280 ps, setup repair, then the threshold
+       measure, then hold repair
    * - route and ECO
-     - unchanged: repair at 30 ps setup and 5 ps hold margin
+     - flops at the ends of paths under 30 ps back to a faster flavour, then
+       repair at 30 ps setup and 5 ps hold margin as before
 
-The abstract's pins are compared with a table of release 1.3's pins, and the
+The floorplan stage places every pin and SRAM from release 1.3's tables,
+and the abstract's pins are then compared with the same pin table, and the
 supply metal with a digest of release 1.3's, each written by its generator
-and committed.
+and committed under ``tests/reference``.
 
 Targets
 ~~~~~~~
