@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad model-selftest check-selftest equivalence-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad model-selftest check-selftest check-grid equivalence-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -121,6 +121,10 @@ check-selftest: $(BUILD)/pdn.def
 	@grep -o "^check: FAIL [a-z_]* [a-z]*" $(BUILD)/damaged/check.log | sed 's/^check: //' | diff tests/cases/stage_bad.expect - \
 	  && echo "stage check: every damage found"
 
+# Supply metal of the grid stage against release 1.3's
+check-grid: $(BUILD)/pdn.def
+	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $<
+
 # Equivalence against a placed netlist with one gate changed, which must differ
 equivalence-selftest: $(BUILD)/$(PLACED).def
 	@rm -rf $(BUILD)/damaged_equivalence && mkdir -p $(BUILD)/damaged_equivalence
@@ -137,7 +141,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench detail check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping shaping-broken shaping-range test-properties check-gating check-gating-bad bench detail check-grid check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \
@@ -173,6 +177,9 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
+	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
+	$(MAKE) --no-print-directory check-supply-metal check-supply-metal-bad || status=1; \
+	$(MAKE) --no-print-directory ir-top-vias || status=1; \
 	exit $$status
 
 clean:

@@ -14,10 +14,10 @@ PREVIOUS_shift_clock := $(BUILD)/cts.def
 PREVIOUS_route := $(BUILD)/shift_clock.def
 PREVIOUS_eco := $(BUILD)/route.def $(BUILD)/route.spef
 PREVIOUS_final := $(BUILD)/eco.def $(BUILD)/eco.spef
-SCRIPT_cts := flow/cts.tcl
+SCRIPT_cts := flow/cts.tcl flow/eco_procs.tcl flow/power_procs.tcl
 SCRIPT_shift_clock := flow/shift_clock.tcl
-SCRIPT_route := flow/route.tcl
-SCRIPT_eco := flow/eco.tcl flow/eco_procs.tcl
+SCRIPT_route := flow/route.tcl flow/power_procs.tcl
+SCRIPT_eco := flow/eco.tcl flow/eco_procs.tcl flow/power_procs.tcl
 SCRIPT_final := flow/eco_shift.tcl flow/eco_procs.tcl
 
 # Redo a stage when its scripts, constraints or the stage before it change
@@ -251,3 +251,43 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	done < tests/cases/handoff_bad.expect; \
 	grep -h "^readback: FAIL" $(HANDOFF_DAMAGED)/check/*.log; \
 	test $$missed -eq 0 && echo "readback: every damage found"
+
+# Drop-in against release 1.3: the abstract's pins and size, and the supply metal, each
+# against a table written from release 1.3's views (tests/reference)
+.PHONY: check-lef-pins check-lef-pins-bad check-supply-metal check-supply-metal-bad ir-top-vias
+PINS_REFERENCE := tests/reference/release_1.3_pins.txt
+SUPPLY_REFERENCE := tests/reference/release_1.3_supply.txt
+
+check-lef-pins: $(HANDOFF)/$(DESIGN).lef
+	@python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $<
+
+# The same comparison against a copy with one supply pin shape moved by 5 nm, which must fail
+check-lef-pins-bad: $(HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(BUILD)/lef_pins_bad
+	@sed '/PIN VDD/,/END VDD/ s/RECT  16.76 2.151 18.36/RECT  16.765 2.151 18.365/' $< > $(BUILD)/lef_pins_bad/$(DESIGN).lef
+	@python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $(BUILD)/lef_pins_bad/$(DESIGN).lef \
+	  > $(BUILD)/lef_pins_bad/compare.log 2>&1; \
+	  status=$$?; grep "FAIL VDD differs" $(BUILD)/lef_pins_bad/compare.log; \
+	  test $$status -ne 0 && grep -q "FAIL VDD differs" $(BUILD)/lef_pins_bad/compare.log \
+	  && echo "lef pins: the moved supply pin was found"
+
+check-supply-metal: $(BUILD)/final.def
+	@python3 scripts/compare_supply.py $(SUPPLY_REFERENCE) $<
+
+# The same comparison against a copy with one M6 strap moved by 48 nm, which must fail
+check-supply-metal-bad: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/supply_metal_bad
+	@sed '0,/NEW M6 288 + SHAPE STRIPE ( 2892 107652 )/s//NEW M6 288 + SHAPE STRIPE ( 2892 107700 )/' $< \
+	  > $(BUILD)/supply_metal_bad/final.def
+	@python3 scripts/compare_supply.py $(SUPPLY_REFERENCE) $(BUILD)/supply_metal_bad/final.def \
+	  > $(BUILD)/supply_metal_bad/compare.log 2>&1; \
+	  status=$$?; grep "FAIL VDD" $(BUILD)/supply_metal_bad/compare.log; \
+	  test $$status -ne 0 && grep -q "FAIL VDD M6: 20 shapes against 20, same count, other shapes" \
+	  $(BUILD)/supply_metal_bad/compare.log && echo "supply metal: the moved M6 strap was found"
+
+# The drop with each rail fed through one via on each M9 strap at every 21.6 um, as a top
+# grid would feed it, beside the sign-off's ideal feed along the whole strap
+ir-top-vias: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_grid_vias.toml --only ir --out build/signoff/$(DESIGN)-grid-vias
+	@$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid-vias \
+	  IR_MAP_DIR=$(BUILD)/reports/ir_map_vias

@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_procs.tcl
+source flow/eco_procs.tcl
+source flow/power_procs.tcl
 load_corners detail_place
 set block [ord::get_db_block]
 read_clock_plan flow/clock_plan.txt
@@ -127,9 +129,10 @@ foreach port {clk_obs hclk} {
 }
 puts "tree nets: $tree_nets"
 
-# Build the trees of SLVT buffers: RVT ones take about 55 ps a level at SS, and three levels
-# below a lane gate would put its leaves over 330 ps
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+# Build the trees of LVT buffers. SLVT ones draw about 0.6 mW more across the trees, and L
+# adds about 20 ps from gate to leaf at SS, which the plan's leaf budget of 280 ps holds.
+# RVT ones take about 55 ps a level, and three levels below a lane gate would pass 330 ps.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 20
 
 # Give each SRAM clock pin a leaf buffer of its own beside it, on the level above the
@@ -263,6 +266,10 @@ report_stage_timing cts_before_repair
 # The setup margin of 30 ps is about the clock term that a path between two regions
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
 repair_timing -setup -setup_margin 30
+
+# Take every data cell and flop to R where its paths keep the setup margin, ahead of hold
+# repair, so that hold repair sees the slower cells
+recover_threshold "threshold voltage" 30
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/power_procs.tcl
 source flow/clock_procs.tcl
 source flow/eco_procs.tcl
 load_corners route
@@ -70,6 +71,8 @@ foreach tap $plan_taps {
 # Repair setup at SS and hold at FF on the extracted parasitics
 # The setup margin of 30 ps is about the clock term that a path between two regions
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
+# Give flops on paths under the margin a faster flavour, which the repair cannot
+speed_up_flops "flops" 30
 note_cells
 remove_fillers
 global_route -start_incremental

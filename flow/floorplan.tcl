@@ -156,9 +156,35 @@ foreach lane {lane0 lane1 lane2 lane3} {
 set core_area [expr {$core_width * $core_height}]
 set density [expr {$cell_area / ($core_area - $lut_keepout - $capture_keepout)}]
 set east_width [expr {($lane_area / $density + $lut_keepout) / $core_height}]
-set x_lanes [expr {$x1 - round($east_width / $site_width) * $site_width}]
-set quadrant_width [expr {($x1 - $x_lanes) / 2.0}]
-puts [format "free-area density %.3f, lanes take the east %.1f%%" $density [expr {100.0 * ($x1 - $x_lanes) / $core_width}]]
+set x_lanes_by_area [expr {$x1 - round($east_width / $site_width) * $site_width}]
+
+# Take the SRAM places and the pins from tables of release 1.3's layout, so that the block
+# drops in where release 1.3 sits. The east part starts at the lane 0 LUT, as it did when
+# release 1.0 split it by area.
+proc read_table {path} {
+  set rows {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend rows $line
+    }
+  }
+  close $file
+  return $rows
+}
+
+set macro_places [dict create]
+foreach row [read_table tests/reference/release_1.3_macros.txt] {
+  lassign $row name x y
+  dict set macro_places $name [list $x $y]
+}
+if {[dict size $macro_places] != 6} {
+  error "release 1.3's table holds [dict size $macro_places] SRAM places, not 6"
+}
+set x_lanes [lindex [dict get $macro_places {g_lane[0].u_lane.u_lut.u_ram}] 0]
+set quadrant_width [expr {[lindex [dict get $macro_places {g_lane[1].u_lane.u_lut.u_ram}] 0] - $x_lanes}]
+puts [format "free-area density %.3f, lanes take the east %.1f%% (%.1f%% by this netlist's area)" $density \
+  [expr {100.0 * ($x1 - $x_lanes) / $core_width}] [expr {100.0 * ($x1 - $x_lanes_by_area) / $core_width}]]
 
 proc snap {value} {
   return [expr {$::x0 + round(($value - $::x0) / $::site_width) * $::site_width}]
@@ -185,14 +211,14 @@ proc place_ram {inst x y} {
 # lane
 foreach lane {0 1 2 3} {
   set x_quadrant [expr {$x_lanes + ($lane % 2) * $quadrant_width}]
-  set y_ram [expr {$lane < 2 ? $y1 - $lut_height : $y0}]
   set inst [lindex [insts_under "g_lane\[$lane\].u_lane.u_lut.u_ram"] 0]
-  place_ram $inst [snap $x_quadrant] $y_ram
+  place_ram $inst {*}[dict get $macro_places [plain_name $inst]]
   dict set quadrant $lane [list [snap $x_quadrant] [expr {$lane < 2 ? $y_centre : $y0}] \
     [snap [expr {$x_quadrant + $quadrant_width}]] [expr {$lane < 2 ? $y1 : $y_centre}]]
 }
-place_ram [lindex [insts_under u_tx_capture.u_ram.u_ram] 0] $x0 [expr {$y1 - $capture_ram_height}]
-place_ram [lindex [insts_under u_obs_capture.u_ram.u_ram] 0] $x0 $y0
+foreach name {u_tx_capture.u_ram.u_ram u_obs_capture.u_ram.u_ram} {
+  place_ram [lindex [insts_under $name] 0] {*}[dict get $macro_places $name]
+}
 
 # Lay out the west part: the capture SRAMs in the west corners, and between the SRAM column
 # and the level column, from north to south, transmit capture, AHB, front and observation
@@ -224,50 +250,37 @@ foreach lane {0 1 2 3} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Pins by interface and side
-proc ports {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
+# Place every signal pin where release 1.3's abstract has it. Release 1.0 placed them by
+# interface and side: the I/Q inputs west between the capture SRAMs, the bus north of the
+# west part, the observation port south, scan north-east, each lane's DTC codes east beside
+# its quadrant, and clk_dp at the middle of the east edge, where the trunk starts.
+set placed_pins 0
+foreach row [read_table tests/reference/release_1.3_pins.txt] {
+  if {![regexp {^PIN (\S+) .*USE (\S+) ; PORT LAYER (\S+) ; RECT (\S+) (\S+) (\S+) (\S+) ; END$} $row -> \
+          name use layer left bottom right top]} {
+    if {[string match "PIN VDD *" $row] || [string match "PIN VSS *" $row] || [string match "SIZE *" $row]} {
+      continue
     }
+    error "release 1.3's pin table: unreadable row '$row'"
   }
-  return [lsort -dictionary $names]
-}
-
-proc lane_ports {lane} {
-  set names {}
-  for {set bit [expr {10 * $lane}]} {$bit < 10 * $lane + 10} {incr bit} {
-    lappend names "dtc_rise_code\[$bit\]" "dtc_fall_code\[$bit\]"
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "release 1.3's pin $name is not a port of this netlist"
   }
-  lappend names "dtc_rise_valid\[$lane\]" "dtc_fall_valid\[$lane\]"
-  return $names
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
+    -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+  incr placed_pins
 }
-
-set quarter [expr {$core_height / 4.0}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $y_ram_top $y_ram_bottom] -pin_names [ports {iq_*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $x_column $x_level] \
-  -pin_names [ports {obs_* clk_obs rst_obs_n}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $x_column $x_lanes] -pin_names [ports {ahb_* hclk hresetn}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $x_lanes $x1] -pin_names [ports {scan_*}]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$y_centre + $quarter}] $y1] \
-  -pin_names [concat [lane_ports 0] [ports {dtc_level*}]]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$y_centre + 1.0}] [expr {$y_centre + $quarter}]] -pin_names [lane_ports 1]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$y_centre - $quarter}] [expr {$y_centre - 1.0}]] \
-  -pin_names [concat [lane_ports 3] [ports rst_dp_n]]
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $y0 [expr {$y_centre - $quarter}]] -pin_names [lane_ports 2]
-
-# The clock trunk starts at the middle of the east edge
-place_pin -pin_name clk_dp -layer M4 -location [list $die_width $y_centre] -force_to_die_boundary
-
-# scan_clk enters at the east end of the scan stretch, the nearest point to the clk_dp mux,
-# because clk_dp has the deepest tree. The muxes of hclk and clk_obs get the long way, and
-# shift mode needs them later anyway to line their leaves up with those of clk_dp.
-place_pin -pin_name scan_clk -layer M5 -location [list [expr {$x1 - 2.0}] $die_height] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr ports
+  }
+}
+if {$placed_pins != $ports} {
+  error "$placed_pins pins placed from release 1.3's table, the netlist has $ports signal ports"
+}
+puts "pins: $placed_pins placed as in release 1.3"
 
 # Cells of no unit, such as the clock muxes and reset synchronizers, join the region nearest
 # to their port

@@ -1,4 +1,4 @@
-# Supply ECO helpers
+# Supply strap helpers
 
 # Straps of a net on a layer, as {centre low high} in database units along and across
 proc straps_of {net_name layer_name} {
@@ -77,62 +77,4 @@ proc join_crossings {net_name verticals horizontals via_name} {
       add_via $net_name $via_name $x $y
     }
   }
-}
-
-# Signal nets with a wire or via on a layer inside any of the boxes
-proc nets_crossing {layer_name boxes} {
-  set found [dict create]
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        if {[[$via getTopLayer] getName] ne $layer_name && [[$via getBottomLayer] getName] ne $layer_name} {
-          continue
-        }
-      } elseif {[[$shape getTechLayer] getName] ne $layer_name} {
-        continue
-      }
-      set hit 0
-      foreach box $boxes {
-        lassign $box x_low y_low x_high y_high
-        if {[$shape xMax] > $x_low && [$shape xMin] < $x_high && [$shape yMax] > $y_low && [$shape yMin] < $y_high} {
-          set hit 1
-          break
-        }
-      }
-      if {$hit} {
-        dict set found [$net getName] $net
-        break
-      }
-    }
-  }
-  return $found
-}
-
-# Length of signal wire on a layer
-proc wire_length {layer_name} {
-  set total 0
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer_name} {
-        incr total [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
-      }
-    }
-  }
-  return $total
 }

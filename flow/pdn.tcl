@@ -48,6 +48,89 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen
+
+# Second M7 and M8 strap of each net in every 21.6 um, as release 1.1 laid them: an M7
+# strap 0.64 um (ten tracks) west of each M7 strap of the other net, and an M8 strap
+# 2.6 um from each M8 strap of the other net, below a VSS strap and above a VDD strap.
+# The extra M8 straps are not pins, so the abstract's pins stay release 1.3's.
+source flow/grid_procs.tcl
+foreach net {VDD VSS} {
+  foreach layer {M6 M7 M8 M9} {
+    set grid($net,$layer) [straps_of $net $layer]
+  }
+}
+array set other {VDD VSS VSS VDD}
+array set added_straps {M7 0 M8 0}
+array set added_vias {}
+set m7_width [um 0.544]
+set m7_offset [um 0.64]
+set m8_width [um 1.6]
+set m8_offset [dict create VDD [um -2.6] VSS [um 2.6]]
+foreach net {VDD VSS} {
+  set new($net,M8) {}
+  foreach strap $grid($other($net),M8) {
+    lassign $strap y x_low x_high
+    lappend new($net,M8) [list [expr {$y + [dict get $m8_offset $net]}] $x_low $x_high $m8_width]
+  }
+}
+
+# Run every M7 strap from the lowest to the highest M6 or M8 strap edge of its net, so that
+# it reaches the extra M8 straps at the core's edges
+foreach net {VDD VSS} {
+  set low {}
+  set high {}
+  foreach strap [concat $grid($net,M6) $grid($net,M8) $new($net,M8)] {
+    lassign $strap centre - - width
+    lappend low [expr {$centre - $width / 2}]
+    lappend high [expr {$centre + $width / 2}]
+  }
+  set y_low [tcl::mathfunc::min {*}$low]
+  set y_high [tcl::mathfunc::max {*}$high]
+  set new($net,M7) {}
+  foreach strap $grid($other($net),M7) {
+    lassign $strap x
+    lappend new($net,M7) [list [expr {$x - $m7_offset}] $y_low $y_high $m7_width]
+  }
+  set extensions($net) {}
+  set all($net,M7) {}
+  foreach strap $grid($net,M7) {
+    lassign $strap x strap_low strap_high width
+    if {$y_low < $strap_low} {
+      lappend extensions($net) [list $x $y_low $strap_low $width]
+    }
+    if {$y_high > $strap_high} {
+      lappend extensions($net) [list $x $strap_high $y_high $width]
+    }
+    lappend all($net,M7) [list $x [expr {min($y_low, $strap_low)}] [expr {max($y_high, $strap_high)}] $width]
+  }
+  lappend all($net,M7) {*}$new($net,M7)
+  set all($net,M8) [concat $grid($net,M8) $new($net,M8)]
+}
+
+# Draw the straps
+foreach net {VDD VSS} {
+  foreach strap [concat $new($net,M7) $extensions($net)] {
+    lassign $strap x y_low y_high width
+    add_strap $net M7 vertical $x $y_low $y_high $width
+  }
+  foreach strap $new($net,M8) {
+    lassign $strap y x_low x_high width
+    add_strap $net M8 horizontal $y $x_low $x_high $width
+  }
+}
+puts "added straps: M7 $added_straps(M7), M8 $added_straps(M8)"
+
+# Join M6 to each new M7 strap, every M7 strap to every M8 strap of its net, and each new M8
+# strap to the M9 straps, with the grid's own via definitions
+foreach net {VDD VSS} {
+  join_crossings $net $new($net,M7) $grid($net,M6) via6_7_544_288_4_7_78_78
+  join_crossings $net $all($net,M7) $all($net,M8) via7_8_544_1600_14_5_114_114
+  join_crossings $net $grid($net,M9) $new($net,M8) via8_9_1600_1600_14_14_114_114
+}
+foreach via [lsort [array names added_vias]] {
+  puts "added vias: $via $added_vias($via)"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -248,3 +248,133 @@ proc read_instance_power {path} {
   }
   return $power
 }
+
+# Undo the noted changes on every cell of the paths that end under a margin
+proc undo_on_paths {kind corner margin} {
+  set undone 0
+  foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path_end points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq {}} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $::cells_before $name]} {
+        set master [lindex [dict get $::cells_before $name] 0]
+        if {[[$inst getMaster] getName] ne $master} {
+          set_master $inst $master
+          incr undone
+        }
+      }
+    }
+  }
+  return $undone
+}
+
+# Give every data cell and flop in L or SL the slowest flavour that keeps each path through
+# it at the setup margin, most slack first. The kit's R, L and SL cells of one function share
+# outline and pins, so no cell moves and no wire changes. The clock network, hold buffers,
+# SRAMs and physical cells keep their cells. Changes on a cell that then drives a pin over a
+# slew, load or fanout limit, or that sit on a path under the margin, are undone.
+proc recover_threshold {label setup_margin} {
+  set block [ord::get_db_block]
+  find_clock_network scan_clk
+  note_cells
+  set violators_before [limit_violators]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [cell_class $inst] ni {logic arithmetic repair flop}} {
+      continue
+    }
+    if {[flavour_of [[$inst getMaster] getName]] in {L SL}} {
+      set slack [cell_slack $inst]
+      if {$slack >= $setup_margin + 2.0} {
+        lappend candidates [list $slack [$inst getName]]
+      }
+    }
+  }
+  puts "$label: [llength $candidates] candidates with [expr {$setup_margin + 2.0}] ps of setup slack or more"
+
+  set tried 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set inst [find_inst [lindex $candidate 1]]
+    set master [[$inst getMaster] getName]
+    set kept 0
+    foreach flavour [expr {[flavour_of $master] eq "SL" ? {R L} : {R}}] {
+      set_master $inst [regsub {_(L|SL)$} $master _$flavour]
+      if {[cell_slack $inst] >= $setup_margin} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      set_master $inst $master
+    }
+    if {[incr tried] % 5000 == 0} {
+      puts "$label: $tried tried, setup [format %.1f [worst_slack max slow]] ps"
+    }
+  }
+
+  for {set round 1} {$round <= 5} {incr round} {
+    set undone 0
+    dict for {name corner} [limit_violators] {
+      if {[dict exists $violators_before $name] || ![dict exists $::cells_before $name]} {
+        continue
+      }
+      set inst [find_inst $name]
+      set master [lindex [dict get $::cells_before $name] 0]
+      if {[[$inst getMaster] getName] ne $master} {
+        set_master $inst $master
+        incr undone
+      }
+    }
+    incr undone [undo_on_paths max slow $setup_margin]
+    puts "$label, round $round: $undone changes undone on limits and the margin"
+    if {$undone == 0} {
+      break
+    }
+  }
+  report_changes $label
+}
+
+# Give the flops at either end of every path under the setup margin the next faster flavour.
+# The resizer may not use scan flops, so its repair cannot do this.
+proc speed_up_flops {label margin} {
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set flops [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                        -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq {}} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          dict set flops [$inst getName] $inst
+        }
+      }
+    }
+    set changed 0
+    dict for {name inst} $flops {
+      set master [[$inst getMaster] getName]
+      set faster [dict get {R L L SL SL {}} [flavour_of $master]]
+      if {$faster ne {}} {
+        set_master $inst [regsub {_(R|L|SL)$} $master _$faster]
+        incr changed
+      }
+    }
+    puts "$label, round $round: [dict size $flops] flops on paths under $margin ps, $changed made faster"
+    incr total $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $total
+}

@@ -4,9 +4,9 @@ source flow/common.tcl
 load_stage detail_place
 set block [ord::get_db_block]
 
-# Ideal clocks at the planned latencies: every clk_dp leaf at 260 ps, each regional gate at
+# Ideal clocks at the planned latencies: every clk_dp leaf at 280 ps, each regional gate at
 # its tap at 120 ps
-set leaf_latency 260
+set leaf_latency 280
 set tap_latency 120
 set_clock_latency $leaf_latency [get_clocks clk_dp]
 

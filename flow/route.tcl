@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/power_procs.tcl
 load_corners shift_clock
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -17,6 +18,8 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
 estimate_parasitics -global_routing
 report_stage_timing global_route
+# Give flops on paths under the margin a faster flavour, which the repair cannot
+speed_up_flops "flops" 30
 global_route -start_incremental
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5

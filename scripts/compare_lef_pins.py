@@ -5,12 +5,37 @@ import re
 import sys
 
 
+TABLE_TITLE = "# Abstract pins and size"
+
+
 def pins_of(path):
     try:
         text = open(path).read()
     except OSError as error:
         print(f"lef pins: FAIL {error}")
         sys.exit(1)
+
+    # A committed table holds one line a pin, as written by --table
+    if text.startswith(TABLE_TITLE):
+        pins = {}
+        size = None
+        for line in text.splitlines()[1:]:
+            if line.startswith("#") or not line.strip():
+                continue
+            kind, rest = line.split(" ", 1)
+            if kind == "SIZE":
+                size = rest
+            elif kind == "PIN":
+                name, body = rest.split(" ", 1)
+                pins[name] = body
+            else:
+                print(f"lef pins: FAIL {path}: unreadable line '{line[:60]}'")
+                sys.exit(1)
+        if not pins or size is None:
+            print(f"lef pins: FAIL {path}: no pins or no size")
+            sys.exit(1)
+        return pins, size
+
     pins = {}
     for match in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.S | re.M):
         pins[match.group(1)] = " ".join(match.group(2).split())
@@ -20,6 +45,16 @@ def pins_of(path):
         sys.exit(1)
     return pins, size.group(1)
 
+
+# Write the table of an abstract, to be committed as the reference of a later release
+if sys.argv[1] == "--table":
+    pins, size = pins_of(sys.argv[2])
+    print(TABLE_TITLE)
+    print(f"# written by scripts/compare_lef_pins.py --table from the abstract of {sys.argv[3]}")
+    print(f"SIZE {size}")
+    for name in sorted(pins):
+        print(f"PIN {name} {pins[name]}")
+    sys.exit(0)
 
 reference, reference_size = pins_of(sys.argv[1])
 candidate, candidate_size = pins_of(sys.argv[2])

@@ -2,8 +2,11 @@
 # Supply metal against a start layout
 
 import collections
+import hashlib
 import re
 import sys
+
+TABLE_TITLE = "# Supply metal digests"
 
 # Only these may be added: straps on M7 and M8, and vias from M6 up to M9
 ADDED_LAYERS = {"M7", "M8"}
@@ -43,6 +46,69 @@ def supply_shapes(path):
         fail(f"{path}: no special nets")
     return shapes
 
+
+def digests(shapes):
+    # Count and digest of each net's shapes on each layer or via, in sorted order
+    table = {}
+    for net, counter in shapes.items():
+        groups = collections.defaultdict(list)
+        for shape, count in counter.items():
+            words = shape.split()
+            key = words[-1] if not words[-1].endswith(")") else words[0]
+            groups[key].extend([shape] * count)
+        for key, group in groups.items():
+            text = "\n".join(sorted(group)).encode()
+            table[(net, key)] = (len(group), hashlib.sha256(text).hexdigest()[:16])
+    return table
+
+
+def read_table(path):
+    table = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(str(error))
+    for line in lines[1:]:
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        if len(words) != 4 or not words[2].isdigit():
+            fail(f"{path}: unreadable line '{line[:60]}'")
+        table[(words[0], words[1])] = (int(words[2]), words[3])
+    if not table:
+        fail(f"{path}: no digests")
+    return table
+
+
+# Write the digest table of a layout, to be committed as the reference of a later release
+if sys.argv[1] == "--table":
+    print(TABLE_TITLE)
+    print(f"# written by scripts/compare_supply.py --table from the layout of {sys.argv[3]}")
+    for (net, key), (count, digest) in sorted(digests(supply_shapes(sys.argv[2])).items()):
+        print(f"{net} {key} {count} {digest}")
+    sys.exit(0)
+
+# Against a committed table the layout must hold the same supply metal on every layer and via
+with open(sys.argv[1]) as first:
+    is_table = first.readline().startswith(TABLE_TITLE)
+if is_table:
+    print(f"supply metal: {sys.argv[2]} against the digests of {sys.argv[1]}")
+    reference = read_table(sys.argv[1])
+    candidate = digests(supply_shapes(sys.argv[2]))
+    faults = []
+    for key in sorted(set(reference) | set(candidate)):
+        want = reference.get(key)
+        have = candidate.get(key)
+        if want != have:
+            faults.append(f"{key[0]} {key[1]}: {have[0] if have else 0} shapes against "
+                          f"{want[0] if want else 0}" + (", same count, other shapes" if want and have
+                                                          and want[0] == have[0] else ""))
+    for fault in faults[:20]:
+        print(f"supply metal: FAIL {fault}")
+    if faults:
+        fail(f"{len(faults)} layers or vias differ")
+    print(f"supply metal: PASS the same supply metal on all {len(reference)} layers and vias of both nets")
+    sys.exit(0)
 
 # With --exact the layouts must hold the same supply metal, as after a change of cells only
 exact = "--exact" in sys.argv[3:]

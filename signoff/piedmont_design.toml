@@ -1,4 +1,4 @@
-# Piedmont-RFPWM sign-off settings of releases 1.0 to 1.2
+# Piedmont-RFPWM sign-off settings
 
 include = "signoff/piedmont_settings.toml"
 design = "design.json"

@@ -1,12 +1,11 @@
-# Piedmont-RFPWM, release 1.1 fed through vias from the top's straps
+# Piedmont-RFPWM fed through vias from the top's straps
 
 include = "signoff/piedmont_design.toml"
 name = "piedmont-grid-vias"
 
-# Release 1.1's layout, as in piedmont_grid.toml; -D layout_build=build/piedmont_sat serves
-# release 1.3's layout
+# The flow's layout; -D layout_build=DIR serves another build of it
 [vars]
-layout_build = "build/piedmont_grid"
+layout_build = "build/piedmont"
 
 [files]
 synth = "build/piedmont/synth.v"
