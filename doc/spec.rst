@@ -342,9 +342,12 @@ the loop, and no net of the decision loop gains a load:
    The register ``saturated`` takes the OR of the two slots and the valid
    flag, so it is 1 for exactly one cycle for each saturated sample.
 
-The registered slot 0 value also feeds the slot error sum, a recurrence. In
-the layout each of its bits drives the mark's logic through one buffer beside
-its register, so that the recurrence's nets gain one buffer input each.
+The registered slot 0 value also feeds the slot error sum, a recurrence, so
+the mark's load on those nets must not cost the recurrence its slack. Release
+1.3's ECO drove the mark's logic from each bit through one buffer beside its
+register. From release 2.0 the layout's timing repair isolates these loads
+like any other fanout off a critical path, and the sign-off's slack of the
+slot error sum is compared with release 1.3's.
 
 For a sample taken by the input register at edge ``t``, ``saturated`` is set
 at edge ``t + 14`` and the count changes at edge ``t + 16``. The count lives
