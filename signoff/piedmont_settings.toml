@@ -87,3 +87,8 @@ says = "gating: capture is wrong in"
 patch = "tests/faults/front_gate_enable.patch"
 command = "make check-gating"
 says = "gating: front is wrong in"
+
+[[fault]]
+patch = "tests/faults/bank_gate_enable.patch"
+command = "make check-gating"
+says = "gating: bank is wrong in"

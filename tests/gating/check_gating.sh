@@ -13,12 +13,12 @@ fail() {
   exit 1
 }
 
-# Collect kit cells, SRAM models, the RTL of design.json and the testbench
+# Collect kit cells, SRAM models, the RTL of design.json, the reference model and the testbench
 cells=("$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 [ -f "${cells[0]}" ] || fail "no cell models under $flow_home/platforms/asap7/verilog/stdcell"
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
   || fail "design.json cannot be read"
-sources=("${cells[@]}" models/fakeram_256x64.sv models/fakeregfile_128x64.sv $rtl tests/gating/gating_tb.sv)
+sources=("${cells[@]}" models/fakeram_256x64.sv models/fakeregfile_128x64.sv $rtl model/piedmont_model.sv tests/gating/gating_tb.sv)
 for source in "${sources[@]}"; do
   [ -f "$source" ] || fail "missing $source"
 done
@@ -54,6 +54,16 @@ for gate in $(grep -E "^gating: .* FAIL [0-9]+ edges, expected " "$work/run.log"
   phases=$(grep -cE "^gating: .* $gate +(PASS|FAIL) [0-9]+ edges, expected " "$work/run.log")
   echo "gating: $gate is wrong in $wrong of $phases phases"
 done
+
+# The saturation count read back after the saturating stream
+read_backs=$(grep -cE "^gating: .* LEVEL_SAT (PASS|FAIL) reads " "$work/run.log")
+read_failures=$(grep -cE "^gating: .* LEVEL_SAT FAIL reads " "$work/run.log")
+[ "$read_failures" -eq 0 ] || echo "gating: LEVEL_SAT is wrong in $read_failures of $read_backs read-backs"
+stimulus_errors=$(sed -nE 's/^gating: ([0-9]+) stimulus errors$/\1/p' "$work/run.log" | tail -n 1)
+
 [ "$status" -eq 0 ] || fail "the simulation exited with $status"
-[ "$verdict" = "GATING PASS" ] && [ "$failures" -eq 0 ] || fail "$failures of $judged counts are wrong"
-echo "gating: PASS $judged counts of 10 gates"
+[ "$read_backs" -gt 0 ] || fail "no LEVEL_SAT read-back was judged"
+[ "${stimulus_errors:-1}" -eq 0 ] || fail "${stimulus_errors:-unknown} stimulus errors"
+[ "$verdict" = "GATING PASS" ] && [ "$failures" -eq 0 ] && [ "$read_failures" -eq 0 ] \
+  || fail "$failures of $judged counts and $read_failures of $read_backs LEVEL_SAT read-backs are wrong"
+echo "gating: PASS $judged counts of 10 gates and $read_backs LEVEL_SAT read-back"

@@ -9,6 +9,8 @@ faults=(
   "lane1_gate_test_enable lane1"
   "capture_gate_enable capture"
   "front_gate_enable front"
+  "bank_gate_enable bank"
+  "bank_gate_saturated bank"
 )
 
 rm -rf "$work"

@@ -43,12 +43,17 @@ module gating_tb;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 100;
 
+  // A sample taken by the input register at edge t is counted at edge t + 16
+  localparam int COUNT_DELAY = 16;
+  localparam int SATURATING_SAMPLES = 400;
+
   // Register addresses
   localparam logic [15:0] ADDR_STATUS = 16'h0004;
   localparam logic [15:0] ADDR_CAPTURE_ARM = 16'h0008;
   localparam logic [15:0] ADDR_DWELL = 16'h0010;
   localparam logic [15:0] ADDR_NCO_FCW = 16'h0014;
   localparam logic [15:0] ADDR_NCO_RECIP = 16'h0018;
+  localparam logic [15:0] ADDR_LEVEL_SAT = 16'h001C;
   localparam logic [15:0] ADDR_GAIN = 16'h0020;
   localparam logic [15:0] ADDR_DPD_TAP = 16'h0040;
   localparam logic [15:0] ADDR_LUT = 16'h1000;
@@ -100,7 +105,24 @@ module gating_tb;
   longint bus_edges;
   int edges [GATES];
 
-  always @(posedge clk_dp) dp_edges++;
+  // Step the model with the sample that the input register takes, and note
+  // the bank edge that counts each saturated sample
+  piedmont_model_pkg::piedmont_model model;
+  longint count_edges [$];
+
+  always @(posedge clk_dp) begin
+    dp_edges++;
+    if (model != null) begin
+      if (!rst_dp_n) begin
+        model.reset_dp();
+      end else begin
+        void'(model.step(iq_i, iq_q, iq_valid, iq_tx_on));
+        if (model.last_saturated())
+          count_edges.push_back(dp_edges + COUNT_DELAY);
+      end
+    end
+  end
+
   always @(posedge clk_obs) obs_edges++;
   always @(posedge hclk) bus_edges++;
 
@@ -132,6 +154,7 @@ module gating_tb;
   longint phase_dp;
   longint phase_obs;
   longint phase_bus;
+  int phase_saturated;
   int passed;
   int failed;
   int stimulus_errors;
@@ -160,13 +183,28 @@ module gating_tb;
       expect_edges(gate, low, high);
   endfunction
 
+  // Saturated samples whose count edge lies in the phase so far
+  function automatic int saturated_in_phase();
+    int count;
+
+    count = 0;
+    foreach (count_edges[index])
+      if (count_edges[index] > phase_dp && count_edges[index] <= dp_edges)
+        count++;
+    return count;
+  endfunction
+
+  // The bank gate passes one more edge for each saturated sample counted in the phase
   task automatic end_phase();
     int count;
     bit good;
     string expected;
 
-    $display("gating: %s took %0d clk_dp, %0d clk_obs and %0d hclk edges", phase_name, dp_edges - phase_dp,
-             obs_edges - phase_obs, bus_edges - phase_bus);
+    phase_saturated = saturated_in_phase();
+    minimum[BANK] += phase_saturated;
+    maximum[BANK] += phase_saturated;
+    $display("gating: %s took %0d clk_dp, %0d clk_obs and %0d hclk edges, %0d saturated samples counted",
+             phase_name, dp_edges - phase_dp, obs_edges - phase_obs, bus_edges - phase_bus, phase_saturated);
     for (int gate = 0; gate < GATES; gate++) begin
       count = edges[gate] - phase_start[gate];
       good = count >= minimum[gate] && count <= maximum[gate];
@@ -182,6 +220,22 @@ module gating_tb;
         failed++;
     end
   endtask
+
+  // LEVEL_SAT must hold the model's count, which is also the number of
+  // saturated samples since the clear
+  int level_sat_failures;
+
+  function automatic void check_level_sat(logic [31:0] value, int saturated);
+    logic [31:0] expected;
+    bit good;
+
+    expected = model.read_reg(ADDR_LEVEL_SAT);
+    good = value === expected && expected == 32'(saturated);
+    $display("gating: %-10s LEVEL_SAT %s reads %0d, expected %0d, %0d saturated samples", phase_name,
+             good ? "PASS" : "FAIL", value, expected, saturated);
+    if (!good)
+      level_sat_failures++;
+  endfunction
 
   function automatic void stimulus_error(string text);
     stimulus_errors++;
@@ -228,6 +282,10 @@ module gating_tb;
     if (response !== expected_response)
       stimulus_error($sformatf("%s of 0x%04h ended %s", write ? "write" : "read", address,
                                response ? "ERROR" : "OKAY"));
+
+    // Mirror every clk_dp register write that was taken
+    if (write && response === 1'b0 && address >= ADDR_DWELL && address < ADDR_LUT)
+      model.write_reg(address, write_data);
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -245,6 +303,14 @@ module gating_tb;
     iq_valid = valid;
     iq_i = 16'($urandom);
     iq_q = 16'($urandom);
+  endtask
+
+  task automatic present_value(logic [15:0] i, logic [15:0] q);
+    @(negedge clk_dp);
+    iq_tx_on = 1'b1;
+    iq_valid = 1'b1;
+    iq_i = i;
+    iq_q = q;
   endtask
 
   // Run a burst of samples, then drop iq_tx_on and wait for the edge that samples it low
@@ -308,11 +374,22 @@ module gating_tb;
     int after_arm_dp;
     int after_arm_obs;
     int writes;
+    int saturated_before;
+    int saturated;
+    logic [31:0] read_data;
+    logic response;
 
     passed = 0;
     failed = 0;
     stimulus_errors = 0;
+    level_sat_failures = 0;
     obs_on = 1'b0;
+
+    // Mark every LUT word written in the model, which checks LUT reads.
+    // The LUT does not reach the level loop, which is all that is compared.
+    model = new(3);
+    for (int index = 0; index < 256; index++)
+      model.write_lut(index, 64'h0);
 
     // Hold every input and every reset from time zero
     rst_dp_n = 1'b0;
@@ -423,6 +500,35 @@ module gating_tb;
     expect_transmit(65, 65);
     end_phase();
 
+    // Full-scale envelope steps every five samples at a dwell of 8, which the
+    // loop cannot follow, so the clamp of c acts in many samples
+    begin_phase("saturating");
+    expect_transfer(ADDR_DWELL, 1'b1, 32'd8, 1'b0);
+    expect_transfer(ADDR_LEVEL_SAT, 1'b1, 32'h0, 1'b0);
+    saturated_before = count_edges.size();
+    for (int sample = 0; sample < SATURATING_SAMPLES; sample++) begin
+      if ((sample / 5) % 2 == 0)
+        present_value(16'sd32767, 16'sd32767);
+      else
+        present_value(16'sd0, 16'sd0);
+    end
+    present(1'b0, 1'b0);
+    @(negedge clk_dp);
+    idle_cycles(200);
+    saturated = count_edges.size() - saturated_before;
+    if (saturated == 0)
+      stimulus_error("no sample saturated, so the bank gate's count went unchecked");
+    transfer(ADDR_LEVEL_SAT, 1'b0, 32'h0, read_data, response);
+    if (response !== 1'b0)
+      stimulus_error("LEVEL_SAT read ended ERROR");
+    check_level_sat(read_data, saturated);
+    expect_transfer(ADDR_DWELL, 1'b1, 32'd3, 1'b0);
+    idle_cycles(40);
+    expect_transmit(SATURATING_SAMPLES + 65, SATURATING_SAMPLES + 65);
+    expect_edges(BANK, 3, 3);
+    expect_edges(STORE, 1, 3);
+    end_phase();
+
     // Arm both captures in a burst with a valid sample in every cycle of both clocks
     begin_phase("capture");
     obs_on = 1'b1;
@@ -495,8 +601,9 @@ module gating_tb;
     end_phase();
 
     $display("gating: %0d stimulus errors", stimulus_errors);
+    $display("gating: %0d LEVEL_SAT read-backs wrong", level_sat_failures);
     $display("gating: %0d passed, %0d failed", passed, failed);
-    if (failed == 0 && stimulus_errors == 0)
+    if (failed == 0 && stimulus_errors == 0 && level_sat_failures == 0)
       $display("GATING PASS");
     else
       $display("GATING FAIL");
