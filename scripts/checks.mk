@@ -20,7 +20,7 @@ CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY
   LAYOUT_COMMAND="$(LAYOUT)"
 
 .PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state \
-  check-gating check-gating-bad
+  check-gating check-gating-bad check-reset-write check-reset-write-bad
 
 check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
 
@@ -78,6 +78,14 @@ check-gating:
 # The same check on copies of the project with one gate held open, which must fail at that gate
 check-gating-bad:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/gating/check_gating_bad.sh $(CHECK_DIR)/gating_bad
+
+# hresetn in each clk_dp cycle of a register write and of a LEVEL_SAT clear, on the RTL of design.json
+check-reset-write:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/reset_write/check_reset_write.sh $(CHECK_DIR)/reset_write
+
+# The same check on a copy whose NCO_FCW write hresetn corrupts, which must fail there
+check-reset-write-bad:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/reset_write/check_reset_write_bad.sh $(CHECK_DIR)/reset_write_bad
 
 # Worst paths and clock gate enables of the routed layout, in both modes. A placed stage
 # (PATHS_STAGE=detail_place) is timed on its estimate, in the functional mode only.

@@ -92,3 +92,9 @@ says = "gating: front is wrong in"
 patch = "tests/faults/bank_gate_enable.patch"
 command = "make check-gating"
 says = "gating: bank is wrong in"
+
+# A clk_dp register write that hresetn corrupts, which only the bus reset sweep can see
+[[fault]]
+patch = "tests/faults/fcw_bus_reset.patch"
+command = "make check-reset-write"
+says = "write corrupt"
