@@ -17,6 +17,12 @@ SAIF_SCOPE = "power_top/bench_top/harness/dut"
 RUNS = {
     "workload": {"plusargs": ["+test=workload", "+seed=1"], "window": ("stream_start_ns", "stream_end_ns")},
     "idle": {"plusargs": ["+test=idle", "+seed=2"], "window": ("idle_start_ns", "idle_end_ns")},
+    "saturating": {"plusargs": ["+test=levels", "+seed=7", "+window=saturating"],
+                   "window": ("saturating_start_ns", "saturating_end_ns")},
+}
+SATURATED = {
+    "workload": r"workload: LEVEL_SAT (\d+) expected",
+    "saturating": r"levels: (\d+) saturated samples since the clear",
 }
 BENCH_FILES = ["model/piedmont_model.sv", "tb/piedmont_bench_pkg.sv", "tb/piedmont_pins.sv", "tb/piedmont_harness.sv",
                "tb/piedmont_bench.sv", "tb/tb_piedmont.sv", "tests/power/power_top.sv"]
@@ -71,13 +77,15 @@ def figures(text):
     return {name: float(value) for name, value in re.findall(r"^FIGURE (\S+) (\S+)$", text, re.MULTILINE)}
 
 
-def simulate(work, cells, netlist):
+def simulate(work, cells, netlist, runs):
     # Find each window on the RTL, where the bench runs fast
     rtl_files = json.loads(Path("design.json").read_text())["files"]
     rtl_cells = sorted(cells.glob("*_RVT_*.v"))
     rtl = build(work, "rtl", [*rtl_cells, *MACRO_MODELS, *rtl_files, *BENCH_FILES])
     windows = {}
-    for run, setting in RUNS.items():
+    saturated = {}
+    for run in runs:
+        setting = RUNS[run]
         say(f"{run} run on the RTL")
         result = subprocess.run([str(rtl), *setting["plusargs"], period_plusarg(), f"+saif={work}/rtl_{run}.saif"],
                                 capture_output=True, text=True)
@@ -85,16 +93,23 @@ def simulate(work, cells, netlist):
         found = figures(result.stdout)
         if result.returncode != 0 or "BENCH PASS" not in result.stdout or bench_failures(result.stdout):
             verdict(False, f"the {run} run fails on the RTL, see {work}/rtl_{run}.log")
+        if "POWER WINDOW FAIL" in result.stdout:
+            verdict(False, f"no {run} window: {re.search(r'POWER WINDOW FAIL.*', result.stdout)[0]}")
         if any(name not in found for name in setting["window"]):
             verdict(False, f"the {run} run printed no {' or '.join(setting['window'])}")
         windows[run] = tuple(found[name] for name in setting["window"])
         say(f"{run} window {windows[run][0]:.1f} to {windows[run][1]:.1f} ns")
+        count = re.search(SATURATED[run], result.stdout) if run in SATURATED else None
+        if count:
+            saturated[run] = int(count[1])
+            say(f"{run}: {saturated[run]} saturated samples in the burst")
 
     # Run the netlist up to each window's start and end; the dumps count from time zero
     gate_cells = sorted(cells.glob("*.v"))
     gate = build(work, "gate", [*gate_cells, *MACRO_MODELS, str(netlist), *BENCH_FILES])
     processes = {}
-    for run, setting in RUNS.items():
+    for run in runs:
+        setting = RUNS[run]
         for edge, stop in zip(("start", "end"), windows[run]):
             name = f"{run}_{edge}"
             log = open(work / f"gate_{name}.log", "w")
@@ -113,14 +128,14 @@ def simulate(work, cells, netlist):
         say(f"netlist run {name} done in {time.time() - started:.0f} s")
 
     # Keep the activity between the two dumps of each run
-    for run in RUNS:
+    for run in runs:
         result = subprocess.run([sys.executable, "scripts/saif_window.py", f"{work}/gate_{run}_start.saif",
                                  f"{work}/gate_{run}_end.saif", SAIF_SCOPE, f"{work}/{run}.saif"],
                                 capture_output=True, text=True)
         if result.returncode != 0:
             verdict(False, f"no {run} window: {(result.stdout + result.stderr).strip()}")
         say(result.stdout.strip())
-    return windows
+    return saturated
 
 
 def report(work, run, saif, def_file, spef):
@@ -159,6 +174,32 @@ def report(work, run, saif, def_file, spef):
     return cells, parasitics
 
 
+# Full load on the saturating stream beside the workload. A report only, so it
+# fails only when a figure cannot be had.
+def report_saturating(arguments, activity, saturated):
+    if not arguments.reuse and saturated.get("saturating", 0) == 0:
+        verdict(False, "the saturating run printed no count of saturated samples, or the count is 0")
+    full, parasitics = report(arguments.work, "workload", activity / "workload.saif", arguments.def_file,
+                              arguments.spef)
+    stream, _ = report(arguments.work, "saturating", activity / "saturating.saif", arguments.def_file,
+                       arguments.spef)
+    if full <= 0.0 or stream <= 0.0:
+        verdict(False, "a full-load power is zero")
+    counts = {run: (str(saturated[run]) if run in saturated else "unknown") for run in ("workload", "saturating")}
+    (arguments.work / "power_saturating.txt").write_text(
+        f"layout {arguments.def_file}\nparasitics {parasitics}\nactivity gate-level simulation of the netlist\n"
+        f"workload_mw {full:.4f}\nsaturating_mw {stream:.4f}\n"
+        f"workload_saturated {counts['workload']}\nsaturating_saturated {counts['saturating']}\n")
+    if parasitics != "extracted":
+        say("note: placed layout, so the clock nets are ideal and the tree's power is not counted")
+    if saturated:
+        say(f"saturated samples: {counts['workload']} in the workload's stream, {counts['saturating']} in the "
+            f"saturating run's burst, which holds its window")
+    say(f"REPORT full load {stream:.3f} mW on the saturating stream, {full:.3f} mW on the workload "
+        f"({stream - full:+.3f} mW), activity from a gate-level simulation of the netlist")
+    sys.exit(0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
@@ -168,7 +209,10 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--reuse", type=Path, help="take the window activity of an earlier run from this folder")
     parser.add_argument("--idle-from", choices=sorted(RUNS), default="idle")
+    parser.add_argument("--saturating", action="store_true",
+                        help="report full load on the saturating stream beside the workload, and judge nothing")
     arguments = parser.parse_args()
+    runs = ("workload", "saturating") if arguments.saturating else ("workload", "idle")
 
     arguments.work.mkdir(parents=True, exist_ok=True)
     if not arguments.def_file.is_file():
@@ -179,15 +223,18 @@ def main():
     # Simulate, or take the activity already windowed
     if arguments.reuse:
         activity = arguments.reuse
+        saturated = {}
         say(f"taking the activity of {activity}")
     else:
         if not arguments.netlist or not arguments.netlist.is_file() or not arguments.cells:
             verdict(False, "a netlist and the cell models are needed to simulate")
         activity = arguments.work
-        simulate(arguments.work, arguments.cells, arguments.netlist)
-    for run in RUNS:
+        saturated = simulate(arguments.work, arguments.cells, arguments.netlist, runs)
+    for run in runs:
         if not (activity / f"{run}.saif").is_file():
             verdict(False, f"missing {activity}/{run}.saif")
+    if arguments.saturating:
+        report_saturating(arguments, activity, saturated)
 
     # Report both at SS, with the idle activity taken from the run asked for
     full, parasitics = report(arguments.work, "workload", activity / "workload.saif", arguments.def_file,

@@ -67,6 +67,13 @@ check-power: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_power.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power
 
+# Full load on the testbench's saturating stream beside the workload, reported and not judged
+.PHONY: report-power-saturating
+
+report-power-saturating: check-netlist $(CELL_MODELS)
+	@$(CHECK_ENV) python3 scripts/check_power.py --saturating --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power_saturating
+
 # Each check on a bad input must fail with the expected line; power reuses the activity of check-power
 check-own-bad: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) bash scripts/check_bad_inputs.sh $(CHECK_DIR) $(CHECK_DEF) $(CHECK_NETLIST) $(CHAIN_REPORT)

@@ -17,4 +17,4 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 # Annotate the simulated activity and report
 read_saif -scope $::env(SAIF_SCOPE) $::env(SAIF)
 report_activity_annotation
-report_power
+report_power -digits 5
