@@ -5,7 +5,8 @@ The sign-off command judges timing, layout, power grid, the testbench and
 equivalence. Five targets of the specification are left to the project's own
 scripts, which read the layout and simulate the netlist and the RTL. A sixth
 script counts the edges of every gated clock on the RTL, because no sign-off
-check and no port of the block can see a clock gate that stays open. Each
+check and no port of the block can see a clock gate that stays open, and a
+seventh asserts ``hresetn`` in every clk_dp cycle of a register write. Each
 prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its
 figure, and fails when it cannot run: a missing layout, report or simulation
 summary, a line of the chain table that it does not understand, or a crash.
@@ -54,6 +55,12 @@ power check runs its four netlist simulations side by side, one thread each.
      - the RTL of ``design.json``
      - a gated clock passes an edge where the specification keeps it
        stopped, or misses one where it runs
+   * - ``check-reset-write``
+     - ``tests/reset_write/check_reset_write.sh``,
+       ``tests/reset_write/reset_write_tb.sv``
+     - the RTL of ``design.json``
+     - a register write cut by ``hresetn`` leaves a value other than the old
+       or the new one, or leaves the bus busy
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
@@ -123,6 +130,28 @@ SRAM power is reported but left out of the figure. It rests on the SRAMs'
 typical-only views, so it is an estimate. On a placed layout the clock nets
 are ideal, so the clock tree's own power is not counted and the idle figure
 is low by that amount.
+
+The workload's stream is not free of saturation. Its last quarter is random
+full-scale samples, of which 167 saturate the level loop at the workload's
+dwell of 3. ``make report-power-saturating`` reports, and does not judge,
+full load on a stream that saturates nearly every sample, beside the
+workload's figure from the same netlist. The testbench's workload run has no
+such stream, so the window is taken from its ``levels`` run (``+test=levels
++seed=7``), which ends with a burst of 66,000 samples that step between full
+scale and zero in every cycle at a dwell of 0. 65,999 of them saturate.
+``tests/power/power_top.sv`` with ``+window=saturating`` opens a window of
+6000 clk_dp cycles, as long as the workload's, 1000 cycles into the first
+burst of valid samples that long, and prints its start and end as the
+workload run prints its own. Note that the levels run sets every ``GAIN`` to
+0 and no predistortion, so the two figures differ in more than the bank
+gate's edges: the sequential and clock groups carry the cost of the
+saturated samples, and the combinational group loses the lanes'
+multiplications. The report fails when a run fails on the RTL or the
+netlist, when the window is missing or broken, or when the run saturates no
+sample. It writes ``power_saturating.txt`` in
+``build/piedmont/checks/power_saturating``. Set ``BUILD`` to report another
+release's layout, for example ``make report-power-saturating
+BUILD=build/piedmont_sat FROZEN_LAYOUT=1 BACKEND_STAGES=`` for release 1.3.
 
 Worst paths and gate enables
 ----------------------------
@@ -336,9 +365,10 @@ targets that belong to this ECO alone:
 The failing cases of the two comparison scripts are those of
 ``check-lef-pins-bad`` and ``check-supply-metal-power-bad`` above, which run
 the same scripts. ``equivalence-selftest`` shows the equivalence job failing
-on a changed gate. The gated-clock edge check (Gated clocks, below) builds
-release 1.0's RTL, so it does not count the bank gate's edges for saturated
-samples, and it has no failing case for the bank gate.
+on a changed gate. The gated-clock edge check (Gated clocks, below) counts
+the bank gate's edges for saturated samples on the RTL of ``design.json``,
+which is release 1.3's, and two of its failing cases hold the bank gate open
+or leave the saturated-sample mark out of its enable.
 
 Gated clocks
 ------------
@@ -349,9 +379,19 @@ power only, so no test at the ports can show a gate that opens too often.
 ``design.json`` in Verilator with the kit's ICG cell and the SRAM models, and
 runs its own testbench (``tests/gating/gating_tb.sv``), which drives the
 ports and counts the rising edges at the output of each gate. Registers
-start random. The run takes about 20 seconds, prints one line per gate and
+start random. The run takes about 10 seconds, prints one line per gate and
 phase, and ends with ``gating: PASS`` or names each gate whose count is
 wrong. Its logs are in ``build/piedmont/checks/gating``.
+
+The bank gate also opens for each saturated sample (specification, Level
+selector, Saturation count), which the ports do not show. The reference model
+is therefore built beside the RTL and stepped with every sample that the
+input register takes, and it takes every register write that ends with OKAY.
+A sample that saturates in the model adds one edge to the bank's count of the
+phase in which its count lands, 16 clk_dp edges after the input register
+took it. The random samples of the transmit and capture phases saturate a few
+in a hundred at a dwell of 3, and a burst can end with a saturated sample
+whose edge lands in the next phase.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +435,11 @@ leaves out must pass no edge.
    * - drain
      - 200 cycles from the edge that samples ``iq_tx_on`` low
      - front, level, lane0 to lane3 65 each
+   * - saturating
+     - ``DWELL`` set to 8, ``LEVEL_SAT`` cleared, 400 valid samples that
+       step between full scale and zero every five samples, the drain, a
+       ``LEVEL_SAT`` read and ``DWELL`` set back to 3
+     - front, level, lane0 to lane3 465 each, bank 3, store 1 to 3
    * - capture
      - 600 samples with a valid one in every cycle, both captures armed after
        50, ``obs_valid`` high in every clk_obs cycle
@@ -417,6 +462,12 @@ leaves out must pass no edge.
      - 1000 clk_dp cycles
      - none
 
+The bank's counts in the table leave out the saturated samples, which every
+phase adds. In the saturating phase, ``LEVEL_SAT`` must read the model's
+count, which must equal the saturated samples since the clear and must not
+be 0. The check prints this read-back beside the counts and fails when it is
+wrong.
+
 The enables are registered, so a gate passes one edge for each cycle in which
 its condition holds, one edge later. A write and a LUT commit each take one
 edge of the bank gate, and a commit one edge of every lane gate. At the start
@@ -437,14 +488,16 @@ open. The store gate opens only for a write, which bounds its count by the
 number of writes. An arm crosses into the capture's clock through a
 synchronizer, which may delay the opening by up to four edges.
 
-``make check-gating`` at commit 4647096 met all 110 counts of the 10 gates
-in 21 seconds.
+On release 1.3's RTL, ``make check-gating`` met all 120 counts of the 10
+gates and the ``LEVEL_SAT`` read-back in 10 seconds. The seed-1 run saturated
+30 samples in the transmit phase, 179 of 400 in the saturating phase and 62
+in the capture phase.
 
-``make check-gating-bad`` applies each patch in ``tests/faults`` to a copy of
-the project in ``build/piedmont/checks/gating_bad``, runs the check there,
-and passes only when the check fails and names the patch's gate and no
-other. At commit 4647096 each of the three failed in 11 of 11 phases at its
-own gate, in 63 seconds for all three.
+``make check-gating-bad`` applies each gate patch in ``tests/faults`` to a
+copy of the project in ``build/piedmont/checks/gating_bad``, runs the check
+there, and passes only when the check fails and names the patch's gate and
+no other. On release 1.3's RTL each of the five failed at its own gate, in 45
+seconds for all five.
 
 .. list-table::
    :header-rows: 1
@@ -454,16 +507,112 @@ own gate, in 63 seconds for all three.
      - Expected line
    * - ``lane1_gate_test_enable.patch``
      - test enable of lane 1's gate tied high
-     - ``gating: lane1 is wrong in 11 of 11 phases``
+     - ``gating: lane1 is wrong in 12 of 12 phases``
    * - ``capture_gate_enable.patch``
      - capture enable stuck at 1
-     - ``gating: capture is wrong in 11 of 11 phases``
+     - ``gating: capture is wrong in 12 of 12 phases``
    * - ``front_gate_enable.patch``
      - ``iq_tx_on`` stuck at 1 in the front enable
-     - ``gating: front is wrong in 11 of 11 phases``
+     - ``gating: front is wrong in 12 of 12 phases``
+   * - ``bank_gate_enable.patch``
+     - bank enable stuck at 1
+     - ``gating: bank is wrong in 12 of 12 phases``
+   * - ``bank_gate_saturated.patch``
+     - ``saturated`` left out of the bank enable
+     - ``gating: bank is wrong in 3 of 12 phases``, and ``LEVEL_SAT`` reads 0
 
 The check runs at ``DPD_DEPTH`` 3 in functional mode only. It does not cover
 scan mode, where every gate is open, or a synthesized netlist.
+
+Bus reset across register writes
+--------------------------------
+
+``hresetn`` asserted while a clk_dp register write is in its handshake can
+meet the request in clk_dp and drop it, so the write may or may not be
+performed (Piedmont-RFPWM interface, Address map). ``make check-reset-write``
+asserts ``hresetn`` in every clk_dp cycle of a write and checks that the
+outcome is one of the two. It builds the RTL of ``design.json`` as the
+gated-clock check does and runs its own testbench
+(``tests/reset_write/reset_write_tb.sv``). Registers start random. The run
+takes about 5 seconds and its logs are in ``build/piedmont/checks/reset_write``.
+
+The testbench first times an undisturbed ``NCO_FCW`` write from its address
+phase to the edge that ends it, in clk_dp edges, and sweeps an offset from 0
+to one edge past that. For each offset it starts a write, asserts ``hresetn``
+at the falling clk_dp edge after that many rising edges, holds it for 16
+hclk cycles, and reads the register and ``DWELL`` back once the slave takes
+transfers again. The master drops the transfer at the first hclk cycle with
+``hresetn`` low, as a master in reset does, and drives other data on
+``HWDATA`` from then on. The sweep is made for two registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Write
+     - Before the write
+     - Allowed after ``hresetn``
+   * - ``NCO_FCW``
+     - the old value with every bit inverted
+     - the value of the previous offset
+     - the old or the new value
+   * - ``LEVEL_SAT``
+     - ``0xFFFFFFFF``, which clears the count
+     - the count of a saturating burst, never 0
+     - the count or 0
+
+An offset fails when the register holds any other value, when the transfer
+ended with OKAY and the write was not performed or with ERROR and it was,
+when the transfer never ends, when ``DWELL`` changed, when the slave does not
+show HREADYOUT high with OKAY eight hclk cycles after ``hresetn`` rises, or
+when a bus output is unknown at an hclk edge. Each offset prints whether the
+request had left hclk when ``hresetn`` fell, how the transfer ended and
+whether the write was performed. The run ends with ``reset_write: PASS`` and
+the number of offsets of each outcome.
+
+On release 1.3's RTL an undisturbed write ends 18 clk_dp edges after its
+address phase, and all 40 offsets passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offsets
+     - Request
+     - Transfer
+     - Write
+   * - 0 to 2
+     - still in hclk
+     - dropped
+     - not performed
+   * - 3
+     - left hclk (``NCO_FCW``), still in hclk (``LEVEL_SAT``)
+     - dropped
+     - not performed
+   * - 4 to 17 (``NCO_FCW``), 4 to 15 (``LEVEL_SAT``)
+     - left hclk
+     - dropped
+     - performed
+   * - 18 and 19 (``NCO_FCW``), 16 to 19 (``LEVEL_SAT``)
+     - left hclk
+     - OKAY
+     - performed
+
+Offset 3 of the ``NCO_FCW`` sweep is the case of the interface: the request
+had left hclk, and clk_dp dropped it when its copy of the reset arrived.
+
+``make check-reset-write-bad`` applies ``tests/faults/fcw_bus_reset.patch``,
+which clears the upper half of the data of an ``NCO_FCW`` write that meets
+``hresetn`` in clk_dp, to a copy of the project in
+``build/piedmont/checks/reset_write_bad``, and runs the check there. It
+passes only when the check fails at corrupt ``NCO_FCW`` writes and at no
+other offset. On release 1.3's RTL the check failed at one offset:
+
+``reset_write: NCO_FCW offset 4 FAIL, request sent, transfer dropped, write corrupt 0x0000ffff``
+
+The patch is also one of the sign-off's faults. The check runs at
+``DPD_DEPTH`` 3 in functional mode on the RTL only, and each offset meets
+the clocks at one phase, which moves from offset to offset because hclk and
+clk_dp are not related.
 
 Mutants that the ports cannot show
 ----------------------------------
@@ -614,6 +763,9 @@ neither value:
   registered, and the request is refused without a load.
 
 The ``reset_handshakes`` run of the testbench, which asserts ``hresetn`` in
-each cycle of a clk_dp write, passes on the mutant too. The margins above
-rest on the specification's clock periods, and the mutant stays a survivor.
+each cycle of a clk_dp read and a LUT commit, passes on the mutant too, and
+so does ``make check-reset-write``, which asserts it in each clk_dp cycle of
+a register write and drives other data on ``HWDATA`` once the master drops
+the transfer. The margins above rest on the specification's clock periods,
+and the mutant stays a survivor.
 

@@ -527,16 +527,19 @@ budget of 280 ps were worked through and found sound.
      - Fixed in the interface: a write that ``hresetn`` meets may or may
        not be performed, and firmware reads the register back. This holds
        for every clk_dp register since release 1.0.
-     - not covered: the bench asserts ``hresetn`` in mid-traffic but not in
-       each clk_dp cycle of a write's handshake (open item)
+     - ``make check-reset-write``, which asserts ``hresetn`` in each clk_dp
+       cycle of an ``NCO_FCW`` write and of a ``LEVEL_SAT`` clear (own
+       checks, Bus reset across register writes)
    * - X7
      - The bank gate clocks all 348 bank flops, so each saturated sample
        costs about 1.6 uW a flop, up to about 0.5 mW at one saturated sample
-       a cycle. The workload saturates nothing, so no limit is broken.
+       a cycle. The workload saturates only 167 of its 6000 samples, so no
+       limit is broken.
      - low
      - Fixed in the specification, which gives the figure.
-     - the power check on the workload (no saturation); a saturating
-       stream's power is not measured
+     - the power check on the workload, and ``make
+       report-power-saturating``, which reports full load on a stream that
+       saturates nearly every sample (own checks, Power)
 
 .. list-table::
    :header-rows: 1

@@ -167,17 +167,20 @@ Each earlier release is built and judged from its own commit:
   decision loop and the accumulator gain 0.05 to 3.7 ps (run 20's record).
 - `hresetn` asserted within about one clk_dp cycle of a write's arrival in
   clk_dp drops the write, a `LEVEL_SAT` clear among them, in every release
-  (interface, Address map; design review, X6). The bench asserts `hresetn`
-  in mid-traffic but not in each cycle of a write's handshake.
-- The gated-clock edge check builds release 1.0's RTL, so it does not count
-  the bank gate's edges for saturated samples, and no fault case holds the
-  bank gate open. A mutant that holds it open (seed 5 of the draw) changes
-  clock power only. One mutant of a seed-6 draw in the mark's halving above
-  2^17 needs a slot within 8 LSB of the bound at levels 4 to 6, which no
-  bench run reaches; it survives that draw.
+  (interface, Address map; design review, X6). `make check-reset-write`
+  asserts it in each clk_dp cycle of a write and shows the drop at one
+  offset after the request has left hclk.
+- A mutant that holds the bank gate open (seed 5 of the draw) changes clock
+  power only. The gated-clock edge check counts the bank gate's edges for
+  saturated samples and catches it (`tests/faults/bank_gate_enable.patch`).
+  One mutant of a seed-6 draw in the mark's halving above 2^17 needs a slot
+  within 8 LSB of the bound at levels 4 to 6, which no bench run reaches; it
+  survives that draw.
 - Each saturated sample clocks every flop behind the bank gate, about
-  0.5 mW at one saturated sample a cycle (specification, Saturation count);
-  no power run with a saturating stream was made.
+  0.5 mW at one saturated sample a cycle (specification, Saturation count).
+  `make report-power-saturating` reports full load on a stream that
+  saturates nearly every sample beside the workload; its figure for the
+  release's layout is not yet recorded.
 
 - The power target of release 1.2 is missed: 28.710 mW by the project's
   power check against 27.09 mW, and 28.386 mW by the sign-off's figure
