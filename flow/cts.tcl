@@ -114,19 +114,21 @@ foreach tap $::plan_taps {
   }
   lappend tree_nets [$net getName]
 }
+set bus_tree_nets {}
 foreach port {clk_obs hclk} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       set root [output_net [$iterm getInst]]
     }
   }
-  lappend tree_nets [$root getName]
+  lappend bus_tree_nets [$root getName]
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend tree_nets [[output_net [$iterm getInst]] getName]
+      lappend bus_tree_nets [[output_net [$iterm getInst]] getName]
     }
   }
 }
+lappend tree_nets {*}$bus_tree_nets
 puts "tree nets: $tree_nets"
 
 # Build the trees of LVT buffers. SLVT ones draw about 0.6 mW more across the trees, and L
@@ -134,6 +136,27 @@ puts "tree nets: $tree_nets"
 # RVT ones take about 55 ps a level, and three levels below a lane gate would pass 330 ps.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 20
+
+# Keep the trees of clk_obs and hclk in SL, as before. With them in L the hand-off model's
+# shift-mode output arcs lay 1.01 ps from the netlist at ahb_hresp, over the read-back's
+# 1 ps. These trees are small and run at half the rate of clk_dp or less.
+set pending {}
+foreach name $bus_tree_nets {
+  lappend pending [$block findNet $name]
+}
+set bus_buffers 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [is_clock_buffer $inst]} {
+      set_master $inst [regsub {_(R|L)$} [[$inst getMaster] getName] _SL]
+      incr bus_buffers
+      lappend pending [output_net $inst]
+    }
+  }
+}
+puts "clk_obs and hclk trees: $bus_buffers buffers in SL"
 
 # Give each SRAM clock pin a leaf buffer of its own beside it, on the level above the
 # register tree's leaf buffers. An SRAM clock pin loads 25 fF, as much as 40 flops, and

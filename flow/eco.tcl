@@ -71,12 +71,15 @@ foreach tap $plan_taps {
 # Repair setup at SS and hold at FF on the extracted parasitics
 # The setup margin of 30 ps is about the clock term that a path between two regions
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
-# Give flops on paths under the margin a faster flavour, which the repair cannot
-speed_up_flops "flops" 30
+# Give flops on paths under 15 ps a faster flavour, which the repair cannot. Own timing
+# reads at most about 14 ps better than the sign-off's, and the repair mends the rest.
+speed_up_flops "flops" 15
 note_cells
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 30
+# Change only the cells of failing paths. Sized all together, the repair took 19,248 cells
+# of paths that met back to L or SL and undid the threshold measure.
+repair_timing -setup -setup_margin 30 -few_cells
 repair_timing -hold -hold_margin 5
 finish_eco eco
 
