@@ -151,7 +151,7 @@ netlist, when the window is missing or broken, or when the run saturates no
 sample. It writes ``power_saturating.txt`` in
 ``build/piedmont/checks/power_saturating``. Set ``BUILD`` to report another
 release's layout, for example ``make report-power-saturating
-BUILD=build/piedmont_sat FROZEN_LAYOUT=1 BACKEND_STAGES=`` for release 1.3.
+BUILD=build/piedmont_sat`` for a copy of release 1.3's build.
 
 Worst paths and gate enables
 ----------------------------
@@ -253,15 +253,15 @@ of the last ``check-power``.
      - the workload's activity taken for idle
      - ``power: FAIL idle ... is 100.0% of full load``
 
-Supply ECO
-----------
+Drop-in against release 1.3
+---------------------------
 
-``make signoff`` runs the clock check, the path and integration reports, the
-read-back's failing cases and every check above twice: on release 1.0's
-layout in ``build/piedmont`` and on the supply ECO's layout in
-``build/piedmont_grid``, where the ECO's own final layout and netlist stand
-in for the flow's stages (``eco/grid.mk``). Two targets belong to the ECO
-alone:
+Release 2.0 must drop in where release 1.3 sits. The floorplan stage places
+the SRAMs and every signal pin from tables written from release 1.3's
+layout, and the grid stage lays release 1.1's straps. These targets check
+the result against the same tables (``tests/reference``, each written by
+the script named in its first lines from release 1.3's views at commit
+dd3e5cd):
 
 .. list-table::
    :header-rows: 1
@@ -269,56 +269,36 @@ alone:
    * - Target
      - Script
      - Fails when
+   * - ``check-grid``
+     - ``scripts/compare_supply.py``, in CI
+     - the grid stage's supply metal differs from release 1.3's on any
+       layer or via of either net (count or shapes, by a digest of each
+       layer's sorted shapes)
+   * - ``check-supply-metal``
+     - the same script
+     - the final layout's supply metal differs from release 1.3's
+   * - ``check-supply-metal-bad``
+     - the same script
+     - the comparison passes a copy of the final layout with one ``VDD`` M6
+       strap moved by 48 nm, or does not name ``VDD M6`` in its report
    * - ``check-lef-pins``
      - ``scripts/compare_lef_pins.py``
-     - the ECO's abstract differs from release 1.0's in its size or in any
-       pin (a missing, added or changed port or shape)
+     - the hand-off abstract differs from release 1.3's in its size or in
+       any pin (a missing, added or changed port or shape)
    * - ``check-lef-pins-bad``
      - the same script
      - the comparison passes a copy of the abstract with one ``VDD`` strap
        moved by 5 nm, or misses the line ``lef pins: FAIL VDD differs``
-   * - ``check-supply-metal``
-     - ``scripts/compare_supply.py``
-     - a supply wire or via of release 1.0's final layout is missing or
-       changed in the ECO's, or the ECO added supply metal other than M7 and
-       M8 straps and V6 to V8 vias
-   * - ``check-supply-metal-bad``
-     - the same script
-     - the comparison passes a copy of the ECO's layout with one ``VDD`` M6
-       strap moved by 48 nm, or misses that strap in its report
+   * - ``ir-top-vias``
+     - the sign-off's IR check with ``signoff/piedmont_grid_vias.toml``
+     - the drop with each rail fed through one via on each M9 strap every
+       21.6 um exceeds the block's share
 
-``make report-ir-layers`` and ``make ir-maps`` report, and do not judge, the
-drop of a sign-off run's IR files by layer and as a picture per rail
-(``scripts/report_ir_layers.py``, ``scripts/ir_map.py``). Both fail on a
+``make signoff`` runs all but ``check-grid``, which CI runs on the placed
+layout. ``make report-ir-layers`` and ``make ir-maps`` report, and do not
+judge, the drop of a sign-off run's IR files by layer and as a picture per
+rail (``scripts/report_ir_layers.py``, ``scripts/ir_map.py``). Both fail on a
 missing or unreadable file.
-
-Power ECO
----------
-
-``make signoff`` runs the same checks a third time on release 1.2's layout
-in ``build/piedmont_power`` (``eco/power.mk``). Two targets belong to this
-ECO alone, and ``check-lef-pins-bad`` above covers the failing case of the
-abstract's comparison:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Script
-     - Fails when
-   * - ``check-lef-pins-power``
-     - ``scripts/compare_lef_pins.py``
-     - release 1.2's abstract differs from release 1.1's in its size or in
-       any pin
-   * - ``check-supply-metal-power``
-     - ``scripts/compare_supply.py --exact``
-     - any supply wire or via of release 1.1's final layout is missing,
-       changed or added in release 1.2's
-   * - ``check-supply-metal-power-bad``
-     - the same script
-     - the comparison passes release 1.0's supply metal, which lacks the
-       supply ECO's straps, against release 1.2's, or misses the first
-       added ``VDD`` M8 strap in its report
 
 ``make report-power-breakdown`` reports, and does not judge, the power of
 a sign-off run by class, region and threshold voltage, the endpoints' slack,
@@ -326,49 +306,6 @@ the own timing against the sign-off's endpoint by endpoint, and the bounds
 of each recovery measure (``scripts/report_power_classes.tcl``,
 ``scripts/report_power_breakdown.py``). It fails on a missing file, a cell
 without a power row, or a sign-off timing file without slack rows.
-
-Functional ECO
---------------
-
-``make signoff`` runs the same checks a fourth time on release 1.3's layout
-in ``build/piedmont_sat`` (``eco/sat.mk``), with the sign-off configuration
-``signoff/piedmont_sat.toml``, which names the patched copy's design
-description (``designs/piedmont_sat.json``) and its synthesized netlist. The
-targets that belong to this ECO alone:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Script
-     - Fails when
-   * - ``sat-function``
-     - the sign-off's lock, design, bench, mutants and coverage on the
-       patched copy, in CI
-     - any of them fails
-   * - ``sat-equivalence``
-     - ``tools/equivalence.sh`` with the patched copy's RTL
-     - the ECO's final netlist differs from the patched RTL, or the proof
-       gives no verdict
-   * - ``check-lef-pins-sat``
-     - ``scripts/compare_lef_pins.py``
-     - release 1.3's abstract differs from release 1.2's in its size or in
-       any pin
-   * - ``check-supply-metal-sat``
-     - ``scripts/compare_supply.py --exact``
-     - any supply wire or via of release 1.2's final layout is missing,
-       changed or added in release 1.3's
-   * - ``ir-top-vias-sat``
-     - the sign-off's IR check with feed points on the top's vias
-     - the drop of release 1.3 fed through vias exceeds the limit
-
-The failing cases of the two comparison scripts are those of
-``check-lef-pins-bad`` and ``check-supply-metal-power-bad`` above, which run
-the same scripts. ``equivalence-selftest`` shows the equivalence job failing
-on a changed gate. The gated-clock edge check (Gated clocks, below) counts
-the bank gate's edges for saturated samples on the RTL of ``design.json``,
-which is release 1.3's, and two of its failing cases hold the bank gate open
-or leave the saturated-sample mark out of its enable.
 
 Gated clocks
 ------------
