@@ -16,7 +16,7 @@ PREVIOUS_eco := $(BUILD)/route.def $(BUILD)/route.spef
 PREVIOUS_final := $(BUILD)/eco.def $(BUILD)/eco.spef
 SCRIPT_cts := flow/cts.tcl flow/eco_procs.tcl flow/power_procs.tcl
 SCRIPT_shift_clock := flow/shift_clock.tcl
-SCRIPT_route := flow/route.tcl flow/power_procs.tcl
+SCRIPT_route := flow/route.tcl flow/eco_procs.tcl flow/power_procs.tcl
 SCRIPT_eco := flow/eco.tcl flow/eco_procs.tcl flow/power_procs.tcl
 SCRIPT_final := flow/eco_shift.tcl flow/eco_procs.tcl
 

@@ -2,6 +2,8 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/clock_procs.tcl
+source flow/eco_procs.tcl
 source flow/power_procs.tcl
 load_corners shift_clock
 set ::clock_tree_built 1
@@ -31,6 +33,11 @@ check_placement -verbose
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing global_route_repaired
+
+# Take L and SL cells to R where the global routes leave every path through them the
+# margin. The placement estimate read many of these paths 20 to 40 ps worse.
+recover_threshold "threshold voltage on global routes" 30
+report_stage_timing global_route_threshold
 
 # Repair antennas where the technology gives rules; ASAP7's gives none
 set antenna_rules 0
