@@ -290,9 +290,10 @@ report_stage_timing cts_before_repair
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
 repair_timing -setup -setup_margin 30
 
-# Take every data cell and flop to R where its paths keep the setup margin, ahead of hold
-# repair, so that hold repair sees the slower cells
-recover_threshold "threshold voltage" 30
+# Take every data cell and flop to R where its paths keep 20 ps of setup, ahead of hold
+# repair, so that hold repair sees the slower cells. The placement estimate reads these
+# paths 20 to 40 ps worse than the routes do, and the later stages keep 20 ps.
+recover_threshold "threshold voltage" 20
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -68,9 +68,8 @@ foreach tap $plan_taps {
     [list leaf_latency $instance]
 }
 
-# Repair setup at SS and hold at FF on the extracted parasitics
-# The setup margin of 30 ps is about the clock term that a path between two regions
-# loses to the tree. Every repair keeps it, so a later one does not give it back.
+# Repair setup at SS and hold at FF on the extracted parasitics, keeping 20 ps of setup as
+# the routing stage does
 # Give flops on paths under 15 ps a faster flavour, which the repair cannot. Own timing
 # reads at most about 14 ps better than the sign-off's, and the repair mends the rest.
 speed_up_flops "flops" 15
@@ -79,7 +78,7 @@ remove_fillers
 global_route -start_incremental
 # Change only the cells of failing paths. Sized all together, the repair took 19,248 cells
 # of paths that met back to L or SL and undid the threshold measure.
-repair_timing -setup -setup_margin 30 -few_cells
+repair_timing -setup -setup_margin 20 -few_cells
 repair_timing -hold -hold_margin 5
 finish_eco eco
 
