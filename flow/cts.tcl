@@ -137,9 +137,10 @@ puts "tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -max_skew 20
 
-# Keep the trees of clk_obs and hclk in SL, as before. With them in L the hand-off model's
-# shift-mode output arcs lay 1.01 ps from the netlist at ahb_hresp, over the read-back's
-# 1 ps. These trees are small and run at half the rate of clk_dp or less.
+# Keep the trees of clk_obs and hclk in SL, as before. With either in L the hand-off model's
+# shift-mode output arcs lay 1.01 ps (ahb_hresp) or 1.12 ps (scan_out[0]) from the netlist,
+# over the read-back's 1 ps, and SL on only the clock paths of the port flops did not mend
+# it. These trees are small and run at half the rate of clk_dp or less.
 set pending {}
 foreach name $bus_tree_nets {
   lappend pending [$block findNet $name]
@@ -290,10 +291,10 @@ report_stage_timing cts_before_repair
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
 repair_timing -setup -setup_margin 30
 
-# Take every data cell and flop to R where its paths keep 20 ps of setup, ahead of hold
+# Take every data cell and flop to R where its paths keep 18 ps of setup, ahead of hold
 # repair, so that hold repair sees the slower cells. The placement estimate reads these
-# paths 20 to 40 ps worse than the routes do, and the later stages keep 20 ps.
-recover_threshold "threshold voltage" 20
+# paths 20 to 40 ps worse than the routes do, and the later stages keep 18 ps.
+recover_threshold "threshold voltage" 18
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

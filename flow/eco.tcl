@@ -68,17 +68,20 @@ foreach tap $plan_taps {
     [list leaf_latency $instance]
 }
 
-# Repair setup at SS and hold at FF on the extracted parasitics, keeping 20 ps of setup as
+# Repair setup at SS and hold at FF on the extracted parasitics, keeping 18 ps of setup as
 # the routing stage does
-# Give flops on paths under 15 ps a faster flavour, which the repair cannot. Own timing
-# reads at most about 14 ps better than the sign-off's, and the repair mends the rest.
-speed_up_flops "flops" 15
 note_cells
 remove_fillers
 global_route -start_incremental
 # Change only the cells of failing paths. Sized all together, the repair took 19,248 cells
 # of paths that met back to L or SL and undid the threshold measure.
-repair_timing -setup -setup_margin 20 -few_cells
+repair_timing -setup -setup_margin 18 -few_cells
+
+# Give the flops of paths that the repair left under the margin a faster flavour, which the
+# repair cannot, and repair those paths again
+if {[speed_up_flops "flops" 18] > 0} {
+  repair_timing -setup -setup_margin 18 -few_cells
+}
 repair_timing -hold -hold_margin 5
 finish_eco eco
 

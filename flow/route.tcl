@@ -16,17 +16,20 @@ set_wire_rc -clock -layer M5
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Repair at the global routes: setup at SS, hold at FF; the routes follow the changes
-# From here on the tree is in the timing, and repair keeps 20 ps of setup: own timing
+# From here on the tree is in the timing, and repair keeps 18 ps of setup: own timing
 # read at most 14.3 ps better than the sign-off's on release 2.0's layouts.
 estimate_parasitics -global_routing
 report_stage_timing global_route
-# Give flops on paths under 15 ps a faster flavour, which the repair cannot. Own timing
-# reads at most about 14 ps better than the sign-off's, and the repair mends the rest.
-speed_up_flops "flops" 15
 global_route -start_incremental
 # Change only the cells of failing paths. Sized all together, the repair took 19,248 cells
 # of paths that met back to L or SL and undid the threshold measure.
-repair_timing -setup -setup_margin 20 -few_cells
+repair_timing -setup -setup_margin 18 -few_cells
+
+# Give the flops of paths that the repair left under the margin a faster flavour, which the
+# repair cannot, and repair those paths again
+if {[speed_up_flops "flops" 18] > 0} {
+  repair_timing -setup -setup_margin 18 -few_cells
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
@@ -36,7 +39,7 @@ report_stage_timing global_route_repaired
 
 # Take L and SL cells to R where the global routes leave every path through them the
 # margin. The placement estimate read many of these paths 20 to 40 ps worse.
-recover_threshold "threshold voltage on global routes" 20
+recover_threshold "threshold voltage on global routes" 18
 report_stage_timing global_route_threshold
 
 # Repair antennas where the technology gives rules; ASAP7's gives none
