@@ -22,32 +22,15 @@ missing or empty, can't be read, or times differently from the layout.
 ``make handoff`` at commit a8f1ec4 took 4 min 21 s with four threads, views
 and read-back together. ``make signoff`` builds the views too.
 
-Those are release 1.0's views. Release 1.1's come from the supply ECO's
-layout: ``make grid``, which ``make handoff`` runs after release 1.0's views,
-runs the ECO and then the same view and read-back rules on
-``build/piedmont_grid``, so release 1.1's views are in
-``build/piedmont_grid/handoff`` and their read-back in
-``build/piedmont_grid/handoff_check``. The ECO changes
-metal only, so release 1.1's abstract has release 1.0's outline and pins,
-which ``make check-lef-pins`` compares one by one.
-
-Release 1.2's views come from the power ECO on release 1.1's layout: ``make
-power``, which ``make handoff`` runs after release 1.1's views, writes them
-to ``build/piedmont_power/handoff`` and reads them back in
-``build/piedmont_power/handoff_check``. The ECO changes cells' threshold
-voltages only, so the abstract keeps release 1.1's outline and pins (``make
-check-lef-pins-power``), and the Liberty models of both modes and corners are
-written again from the new layout, because every path through a swapped cell
-is slower.
-
-Release 1.3's views come from the functional ECO on release 1.2's layout:
-``make sat``, which ``make handoff`` runs after release 1.2's views, writes
-them to ``build/piedmont_sat/handoff`` and reads them back in
-``build/piedmont_sat/handoff_check``. Give these to chip integration. The
-netlist holds the count of saturated samples, so the netlist, SPEF, GDS and
-the Liberty models of both modes and corners are new. Each model is written
-in a session of its own corner. The abstract keeps release 1.2's outline and
-pins (``make check-lef-pins-sat``).
+The views are release 2.0's, built from synthesis of the sources with
+``LEVEL_SAT``. Its abstract keeps release 1.3's outline and every pin's name,
+layer, shape and place (``make check-lef-pins`` compares them with the table
+of release 1.3's pins), and its supply metal is release 1.3's (``make
+check-supply-metal``), so the block drops in where release 1.3 sits. The
+netlist, SPEF, GDS and the Liberty models of both modes and corners are new,
+each model written in a session of its own corner. Give these to chip
+integration. Releases 1.0 to 1.3 wrote their views from the layouts of their
+own commits (README, table of releases).
 
 Views
 -----
