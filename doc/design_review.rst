@@ -47,7 +47,13 @@ run. In that review the shift-mode insertion with the slower trees (about
 337 ps), the port registers' spread at FF (under 10 ps), the decision loop
 at SS with the threshold measure, the SLVT share, the static drop with the
 new cell mix, the idle share, and the skew and tap target with the leaf
-budget of 280 ps were worked through and found sound.
+budget of 280 ps were worked through and found sound. Release 2.0's whole
+sign-off (run 23) covered the Y rows: the pins and supply metal equal release
+1.3's (Y1), the read-back passes with the bus clock trees in SL (Y2, after
+runs 21 and 22 showed either bus tree in L failing it), the decision loop
+gained 12 to 16 ps of setup over release 1.3 (Y3), no flop had to go faster
+after the repair (Y4), the gate enables keep +377.8 ps of setup and +40.8 ps
+of hold at the least (Y5), and the sign-off's power goal is met (Y7).
 
 .. list-table::
    :header-rows: 1

@@ -205,3 +205,30 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,651
+   * - 21 release 2.0 first layouts
+     - 30b788f, b465d93
+     - GDS, sign-off timing, power and IR: the route repair undid the threshold measure (29.60 mW); then 28.756 mW, goal missed
+     - +39.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not recorded
+   * - 22 release 2.0 power attempts
+     - 04e4dc6 to 41cb70b
+     - GDS, sign-off timing, power and IR of five attempts: 28.516, 28.403, 28.556 and 28.392 mW, and 28.325 mW with a failed read-back
+     - +22.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - not recorded
+   * - 23 release 2.0 sign-off
+     - 41cb70b
+     - whole sign-off with record: SIGNOFF PASS, both goals met (28.382 mW); own checks PASS, own power check 28.768 mW against 28.710 mW
+     - +23.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,674
