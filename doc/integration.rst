@@ -10,53 +10,52 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 1.3. It is release 1.2 with ``LEVEL_SAT``, a
-register that counts the samples in which the level loop's error terms
-saturate (Piedmont-RFPWM interface, Address map), added as a functional ECO
-on release 1.2's routed database: 382 cells beside unmoved ones, two clock
-leaf buffers, and 94 cells swapped to a faster threshold voltage of the same
-outline (Piedmont-RFPWM floorplan, Functional ECO of release 1.3). Release
-1.2 was release 1.1 with a power recovery ECO that moved 17,446 cells to a
-slower threshold voltage, and release 1.1 was release 1.0 with a supply ECO
-that added M7 and M8 straps inside the block. The hand-off views were written
-from the functional ECO's layout, and reading them back gave 68 checks passed
-and none failed (Piedmont-RFPWM hand-off views, Reading the views back).
+This page describes release 2.0, the block implemented anew from synthesis
+of the sources that hold ``LEVEL_SAT``, with power planned into synthesis,
+the clock tree and placement (Piedmont-RFPWM floorplan, Release 2.0). It
+replaces release 1.3, which was release 1.2 with ``LEVEL_SAT`` added as a
+functional ECO. Release 2.0 was signed off in run 23 (``make signoff
+SIGNOFF_ARGS=--record`` at commit 41cb70b), which ended with SIGNOFF PASS,
+and every one of the project's own checks passed. The hand-off views were
+written from that layout, and reading them back gave 68 checks passed and
+none failed (Piedmont-RFPWM hand-off views, Reading the views back).
 
-For chip integration, release 1.3 changes the netlist, the timing models and
-the power. The netlist, SPEF and GDS hold the new logic, and the Liberty
-models of both modes and corners were written again, each corner in a
-session of its own. The block's worst setup slack at SS is +14.6 ps inside
-the block. The abstract, the outline, the pins and the supply metal are
-release 1.2's, and ``make check-lef-pins-sat`` finds the abstract equal to
-release 1.2's in its outline and all 298 pins. The clock trunk, its taps and
-gates are unchanged; two leaf buffers were added below the level and bank
-gates, and the skew at SS is 23.8 ps. Scan chains 3 and 8 grew to 505 and
-492 flops. Full-load standard-cell power rises from 28.710 to 28.940 mW and
-idle from 1.196 to 1.213 mW (Power, below).
+For chip integration, release 2.0 drops in where release 1.3 sits. The
+outline, all 298 pins and the supply metal are release 1.3's. In run 23,
+``make check-lef-pins`` found the abstract's outline and every pin equal to a
+table of release 1.3's pins, and ``make check-supply-metal`` found the same
+supply metal on all 40 layers and vias of both nets. The netlist, SPEF and
+GDS are new, and the Liberty models of both modes and corners were written
+again, each corner in a session of its own. By the sign-off, the worst setup
+slack inside the block is +23.8 ps at SS and the worst hold slack +10.0 ps at
+FF. The clock
+trunk, its taps and gates are planned as before, but the trees below the
+regional gates are now LVT cells, and the leaf budget is 280 ps instead of
+260 ps. The ``clk_dp`` insertion at SS therefore rose from 273.3 to
+296.0 ps, and the mean arrival at the port registers from 258.0 to 276.2 ps
+at SS and from 156.6 to 162.7 ps at FF (Clocks, below). The scan chains were
+stitched again and hold 6,929 flops. Full-load standard-cell power falls
+from 28.940 to 28.768 mW and idle from 1.213 to 1.137 mW (Power, below).
 
-For firmware, ``0x001C`` is now ``LEVEL_SAT`` and ends OKAY. Read it after
-``TX_ACTIVE`` has fallen to get a burst's count, and write it (any value)
-while the transmitter is off to clear it. In releases 1.0 to 1.2 the address
-ends with ERROR, so firmware that must run on every release can tell them
-apart by that response.
+For firmware, nothing changes since release 1.3. ``0x001C`` is
+``LEVEL_SAT`` (Piedmont-RFPWM interface, Address map) and ends OKAY. Read it
+after ``TX_ACTIVE`` has fallen to get a burst's count, and write it (any
+value) while the transmitter is off to clear it. In releases 1.0 to 1.2 the
+address ends with ERROR, so firmware that must run on every release can tell
+them apart by that response.
 
-The power figures below are from run 19, the sign-off of the functional
-ECO's layout, whose reports are under ``build/piedmont_sat/``. The clock,
-port and drop tables are release 1.2's, from run 17 under
-``build/piedmont_power/``, and name their run. Release 1.3 keeps them within
-a few picoseconds (taps within 3.0 ps of the plan, port registers within 4.5
-and 6.0 ps of their mean, skew 23.8 and 17.1 ps, drop 0.81% and 0.77%); the
-integration report of run 19 in ``build/piedmont_sat/reports/integration``
-gives its own tables. The supply figures of release 1.1 come
-from run 09, the sign-off of the supply ECO at commit 70ecb37. The outline,
-the pin positions and the supply pin shapes were read from release 1.0's
-layout (run 07, commit ce3e701, under ``build/piedmont/``), and hold for all
-three releases. Each table names its source.
+The figures of this page are release 2.0's from run 23, with the layout's
+reports under ``build/piedmont/`` and the sign-off's under
+``build/signoff/piedmont/``. The release 1.3 figures given for comparison
+are from run 19. The outline, the pin positions and the supply pin shapes
+were read from release 1.0's layout (run 07, commit ce3e701), and run 23's
+checks found them unchanged in release 2.0. Each table names its source.
 
 Outline and pins
 ----------------
 
-The block as routed in run 07, and unchanged by the ECO:
+The outline and pins as routed in run 07, which run 23 found unchanged in
+release 2.0, and release 2.0's contents (run 23):
 
 .. list-table::
    :header-rows: 1
@@ -73,14 +72,15 @@ The block as routed in run 07, and unchanged by the ECO:
    * - Supply pins
      - ``VDD`` and ``VSS``, straps on M8 and M9 (see Supply)
    * - Contents
-     - 51,951 standard cells and six SRAMs
+     - 52,720 standard cells and six SRAMs
 
 The outline was frozen with the RTL and is held by the specification's limit
 on die area, so later releases keep it.
 
 The pins are grouped by interface, each on the edge that faces its partner.
 The stretches below are read from the hand-off abstract of run 07, in block
-coordinates:
+coordinates, and release 2.0's abstract holds every pin in the same place
+(run 23):
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +201,8 @@ Supply
 The supply pins are the block's top straps. The grid script places them at
 offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
 with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
-coordinates (run 07 abstract, the same in release 1.1):
+coordinates (run 07 abstract, the same up to release 2.0 by run 23's check of
+the supply metal):
 
 .. list-table::
    :header-rows: 1
@@ -248,46 +249,47 @@ with Pad-layer straps across the block and V9 vias onto the M9 straps, at the
 pitch given at the end of this section. The M8 straps are joined to the M9
 straps inside the block and need no connection of their own.
 
-Release 1.1 adds, inside the block, one M8 strap per net in every 21.6 um
-(``VDD`` at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7 strap
-per net in every 21.6 um. The new straps are not pins. The new M8 straps lie
-under the obstruction of M8 and M9 that the abstract already had, so the top
-sees no change. The rest of the block's grid and the ECO are described in
-Piedmont-RFPWM floorplan, Power grid.
+Since release 1.1 the block also holds, inside, one M8 strap per net in every
+21.6 um (``VDD`` at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7
+strap per net in every 21.6 um. Release 1.1 added them as an ECO, and release
+2.0 lays them with its power grid. These straps are not pins. The inner M8
+straps lie under the obstruction of M8 and M9 that the abstract has, so the
+top sees nothing of them. The rest of the block's grid and release 1.1's ECO
+are described in Piedmont-RFPWM floorplan, Power grid.
 
 The specification shares the static drop of 2.5% per rail between the block
 and the chip's grid, 1.25% each, because their drops add
 (Piedmont-RFPWM specification, Supply). The block's drop in the sign-off IR
-check of run 09 (``build/signoff/piedmont-grid/ir/VDD.log`` and
-``VSS.log``), beside release 1.0's:
+check of run 23 (``build/signoff/piedmont/ir/VDD.log`` and ``VSS.log``),
+beside release 1.3's:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Block's share
-     - Block's drop, release 1.1 (run 09)
-     - Worst point, release 1.1 (um)
+     - Block's drop, release 2.0 (run 23)
+     - Worst point, release 2.0 (um)
      - Margin under the share
-     - Block's drop and worst point, release 1.0 (run 07)
+     - Block's drop, release 1.3 (run 19)
    * - ``VDD``
      - 1.25% (7.9 mV)
-     - 0.82% (5.15 mV), estimate
-     - lane 1 LUT clock buffer
-       (``clkbuf_sram_g_lane__1___u_lane_u_lut_u_ram_clk``), 129.006, 109.89
-     - 0.43% (2.7 mV)
-     - 2.31% (14.6 mV), observation capture SRAM, 6.34, 19.104
+     - 0.78% (4.94 mV), estimate
+     - clock buffer ``clkbuf_2_2__f__0131_``, 108.864, 81.81
+     - 0.47% (2.9 mV)
+     - 0.81% (5.12 mV)
    * - ``VSS``
      - 1.25% (7.9 mV)
-     - 0.78% (4.93 mV), estimate
-     - clock buffer of the lane 3 tree (``clkbuf_2_0__f__0129_``), 108.864,
-       33.48
-     - 0.47% (2.9 mV)
-     - 1.70% (10.7 mV), lane 1 LUT clock buffer, 129.006, 110.16
+     - 1.01% (6.38 mV), estimate
+     - the same clock buffer, 108.864, 81.54
+     - 0.24% (1.5 mV)
+     - 0.77% (4.84 mV)
 
-Release 1.2 draws less power through the same grid. Its drop is 0.81%
-(5.11 mV) on ``VDD`` and 0.77% (4.84 mV) on ``VSS``, at the same worst
-points, estimates (run 17).
+The worst point on both rails is a level-2 buffer of the lane 1 clock tree,
+a ``BUFx16f`` in LVT. Release 2.0 draws less power than release 1.3 through
+the same grid, but its ``VSS`` drop is 0.24 points higher. Release 1.3's
+worst points were the lane 1 LUT clock buffer on ``VDD`` and a clock buffer
+of the lane 3 tree on ``VSS``.
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity of
 the sustained workload and each SRAM at its Liberty power plus the stated
@@ -296,25 +298,26 @@ typical-only views and stated power, so it is an estimate, and it exists for
 SS only.
 
 Sign-off feeds each rail as an ideal source along the whole length of its
-eight M9 straps. Release 1.1 was judged with the same feed points as release
-1.0, so that the two releases compare. The chip's 1.25% must therefore cover
+eight M9 straps. Every release has been judged with the same feed points, so
+that the releases compare. The chip's 1.25% must therefore cover
 its own grid down to the block's M9 straps, including the run along each strap
 between the top's vias. An M9 strap is 1.6 um wide, and the sign-off's M9
 resistance of 0.401 ohm per square gives 0.25 ohm/um along it. At full load
-each ``VDD`` strap carries about 12 mA (60.3 mW at 0.63 V over eight straps).
+each ``VDD`` strap carries about 12 mA (58.9 mW at 0.63 V over eight straps).
 Fed instead through one via on each M9 strap where a top strap of the same
 net crosses it, with the top's straps over the block's own M8 supply straps
-(21.6 um apart for each net, 40 points a rail), the block drops 0.90%
-(5.65 mV) on ``VDD`` and 1.02% (6.43 mV) on ``VSS``, still within its share
-(run 11, ``make ir-top-vias``, ``signoff/piedmont_grid_vias.toml``). The
-difference grows with the square of the via pitch along the straps.
+(21.6 um apart for each net, 40 points a rail), the block drops 0.85%
+(5.38 mV) on ``VDD`` and 1.14% (7.21 mV) on ``VSS``, still within its share
+(run 23, ``make ir-top-vias``, ``signoff/piedmont_grid_vias.toml``). That
+leaves 0.11% (0.7 mV) of the share on ``VSS``, and the difference grows with
+the square of the via pitch along the straps.
 Cross each copy with the top's straps at most 21.6 um apart, and place a V9
 via onto every M9 strap of the net at each crossing.
 
 Clocks
 ------
 
-The pin positions are those of the run 07 abstract:
+The pin positions are those of the run 07 abstract, unchanged in release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -379,93 +382,95 @@ mean arrival over all registers of the clock, midway between early and late.
    * - ``clk_dp``
      - functional
      - SS
-     - 273.3
+     - 296.0
      - 132
-     - 258.0
-     - 253.4 to 261.5
-     - 247.5
+     - 276.2
+     - 268.8 to 284.7
+     - 265.0
    * - ``clk_dp``
      - functional
      - FF
-     - 164.1
+     - 174.1
      - 132
-     - 156.7
-     - 150.6 to 161.4
-     - 157.0
+     - 162.7
+     - 155.9 to 169.9
+     - 163.0
    * - ``clk_obs``
      - functional
      - SS
-     - 305.8
+     - 323.2
      - 33
-     - 295.7
-     - 204.6 to 299.2
-     - 257.4
+     - 313.8
+     - 232.5 to 316.7
+     - 278.6
    * - ``clk_obs``
      - functional
      - FF
-     - 165.3
+     - 180.8
      - 33
-     - 158.7
-     - 106.1 to 161.1
-     - 137.8
+     - 174.7
+     - 125.6 to 176.8
+     - 154.6
    * - ``hclk``
      - functional
      - SS
-     - 290.8
+     - 302.1
      - 123
-     - 250.6
-     - 206.2 to 290.8
-     - 226.9
+     - 260.8
+     - 215.5 to 302.1
+     - 236.9
    * - ``hclk``
      - functional
      - FF
-     - 163.7
+     - 170.6
      - 123
-     - 139.4
-     - 112.2 to 163.7
-     - 126.3
+     - 146.0
+     - 118.5 to 170.6
+     - 132.8
    * - ``scan_clk``
      - shift
      - SS
-     - 447.7
+     - 446.8
      - 32
-     - 318.3
-     - 297.3 to 446.7
-     - 290.9
+     - 328.9
+     - 311.0 to 446.6
+     - 304.7
    * - ``scan_clk``
      - shift
      - FF
-     - 241.9
+     - 245.4
      - 32
-     - 187.9
-     - 173.0 to 241.2
-     - 180.0
+     - 191.3
+     - 178.6 to 245.1
+     - 184.2
 
 The latest-leaf and port-register figures are those of the integration
-report (``scripts/report_integration.tcl``) on the ECO's final layout and its
-extraction in run 09, ``build/piedmont_grid/reports/integration_clocks.txt``.
-``make signoff`` writes this report for both releases, release 1.0's into
-``build/piedmont/reports/``. Its ``clk_dp`` figures in the functional mode
-agree with those of the clock check
-(``build/piedmont_grid/reports/clocks.txt``). The budget references are copied
-from run 09's sign-off report (``build/signoff/piedmont-grid/report.json``,
+report (``scripts/report_integration.tcl``) on release 2.0's final layout and
+its extraction in run 23, ``build/piedmont/reports/integration_clocks.txt``.
+Its ``clk_dp`` figures in the functional mode agree with those of the clock
+check (``build/piedmont/reports/clocks.txt``). The budget references are
+copied from run 23's sign-off report (``build/signoff/piedmont/report.json``,
 figures ``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the
-project computes them. With the new supply metal beside the clock wires, every
-arrival in the table is 0.5 to 3.4 ps later than in release 1.0. The
-specification's insertion limit of 350 ps binds ``clk_dp`` alone. In shift
-mode ``scan_clk`` reaches the ``clk_dp`` leaves by 317.2 ps at SS (clock
-check), and its latest leaf, the observation capture SRAM, 130.5 ps later.
+project computes them. The ``clk_dp`` trees below the regional gates are LVT
+cells with a leaf budget of 280 ps, so ``clk_dp`` arrives later than in
+release 1.3 (run 19): at the port registers by 18.2 ps at SS and 6.1 ps at
+FF on the mean, and at the latest leaf by 22.7 ps at SS. The specification's
+insertion limit of 350 ps binds ``clk_dp`` alone. In shift mode ``scan_clk``
+reaches the ``clk_dp`` leaves by 335.7 ps at SS (clock check), and its latest
+leaf, a register of the AHB-Lite slave in the hclk tree, 111.1 ps later.
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
-arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 258.0 ps later
-at SS and 156.7 ps at FF. A top tree that is early or late moves that
-difference from one side of each budget to the other. The block's tree is
-built of SLVT cells and is 1.65 times as slow at SS as at FF, so a top tree
-of other cells matches it at one corner only. Time both corners with the
-hand-off models, which carry the block's own arrivals. The same applies to
-``clk_obs`` against the observation ADC and to ``hclk`` against the bus
-fabric, where the budgets are wide.
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 276.2 ps later
+at SS and 162.7 ps at FF. A top tree that is early or late moves that
+difference from one side of each budget to the other. A top tree balanced
+for release 1.3 is now 18.2 ps early at SS and 6.1 ps early at FF, and must
+be lengthened by as much. The block's trunk is built of SLVT cells and its
+regional trees of LVT cells, and the tree is 1.70 times as slow at SS as at
+FF, so a top tree of other cells matches it at one corner only. Time both
+corners with the hand-off models, which carry the block's own arrivals. The
+same applies to ``clk_obs`` against the observation ADC and to ``hclk``
+against the bus fabric, where the budgets are wide.
 
 Port timing
 -----------
@@ -601,10 +606,10 @@ so shift and capture were both timed at 100 MHz. Hold ``rst_dp_n``,
 ``rst_obs_n`` and ``hresetn`` high through the test, because the 14 reset
 synchronizer flops clear straight from the pins and lie in no chain.
 
-The 6,881 scan flops form 16 chains, each in one clock domain, from
-``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on the
-final layout of run 09 (``build/piedmont_grid/reports/integration_scan.txt``),
-and found the same chains as in release 1.0:
+The 6,929 scan flops form 16 chains, each in one clock domain, from
+``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on
+release 2.0's final layout in run 23
+(``build/piedmont/reports/integration_scan.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -613,15 +618,15 @@ and found the same chains as in release 1.0:
      - Domain
      - Flops each
      - ``scan_out``
-   * - 0 to 3, 6, 7, 10, 11, 13, 14
+   * - 0, 1
      - clk_dp
-     - 475
+     - 479
      - inverted
-   * - 4, 8, 12, 15
+   * - 2, 3, 5 to 8, 10 to 15
      - clk_dp
-     - 474
+     - 478
      - true
-   * - 5
+   * - 4
      - hclk
      - 142
      - true
@@ -630,13 +635,16 @@ and found the same chains as in release 1.0:
      - 93
      - inverted
 
-The kit's scan flops have only an inverting output, so a chain of odd length
-delivers the complement of its input. Shifting a whole pattern takes 475
-cycles, 4.75 us at 100 MHz. The RTL ties ``scan_out`` to 0 (Piedmont-RFPWM
-interface, Ports), so a chip-level scan simulation must use the hand-off
-netlist.
+The chains were stitched again for release 2.0, so their lengths, their
+polarities and the place of the hclk chain (chain 5 in release 1.3) differ
+from release 1.3's. Take a chip-level test program's chains from this
+table. The kit's scan flops have only an inverting output, so a chain of odd
+length delivers the complement of its input. Shifting a whole pattern takes
+479 cycles, 4.79 us at 100 MHz. The RTL ties ``scan_out`` to 0
+(Piedmont-RFPWM interface, Ports), so a chip-level scan simulation must use
+the hand-off netlist.
 
-Run 09's scan shift simulation, on the netlist of the ECO's layout, shifted a
+Run 23's scan shift simulation, on the netlist of the final layout, shifted a
 pattern through every chain and found each length and polarity as stitched.
 No test patterns were generated, and capture was timed but not simulated.
 
@@ -733,8 +741,11 @@ Clock trunk plan and routed latencies
 ``clk_dp`` is built as a planned trunk with one regional gate per region
 (Piedmont-RFPWM floorplan, Clock trunk plan). The plan budgets each tap and
 each region's leaves at SS in the functional mode, and the specification
-accepts a routed tap within 30 ps of its budget. Run 09, clock check
-(``build/piedmont_grid/reports/clocks.txt``), SS, functional mode:
+accepts a routed tap within 30 ps of its budget. Release 2.0 keeps the tap
+budgets of 120 ps, and its leaf budget is 280 ps instead of release 1.3's
+260 ps because the trees below the regional gates are LVT cells
+(Piedmont-RFPWM floorplan, Release 2.0). Run 23, clock check
+(``build/piedmont/reports/clocks.txt``), SS, functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -747,77 +758,80 @@ accepts a routed tap within 30 ps of its budget. Run 09, clock check
      - Routed leaf mean (ps)
    * - lane1
      - 120
-     - 120.6
-     - +0.6
-     - 260
-     - 259.8
+     - 120.8
+     - +0.8
+     - 280
+     - 278.4
    * - lane3
      - 120
-     - 120.7
-     - +0.7
-     - 260
-     - 260.6
+     - 120.9
+     - +0.9
+     - 280
+     - 284.9
    * - lane0
      - 120
-     - 117.0
-     - -3.0
-     - 260
-     - 257.8
+     - 116.3
+     - -3.7
+     - 280
+     - 276.2
    * - lane2
      - 120
-     - 117.1
-     - -2.9
-     - 260
-     - 261.4
+     - 116.4
+     - -3.6
+     - 280
+     - 279.8
    * - level
      - 120
-     - 119.4
-     - -0.6
-     - 260
-     - 260.0
+     - 118.1
+     - -1.9
+     - 280
+     - 276.7
    * - front
      - 120
-     - 119.6
-     - -0.4
-     - 260
-     - 258.3
+     - 118.6
+     - -1.4
+     - 280
+     - 271.2
    * - capture
      - 120
-     - 120.0
-     - 0.0
-     - 260
-     - 259.7
+     - 119.2
+     - -0.8
+     - 280
+     - 276.4
    * - bank
      - 120
-     - 117.5
-     - -2.5
-     - 260
-     - 253.5
+     - 114.5
+     - -5.5
+     - 280
+     - 280.1
    * - always-on
      - 120
-     - 117.9
-     - -2.1
-     - 260
-     - 255.6
+     - 116.9
+     - -3.1
+     - 280
+     - 270.7
 
-The budgets exist for SS in the functional mode only. The same report gives
-the leaf ranges, the FF corner and shift mode, and Piedmont-RFPWM floorplan,
-Routed clock, describes the check.
+Every tap lies within 5.5 ps of its budget, and every region's leaves within
+16.0 ps of 280 ps (lane3, up to 296.0 ps). The budgets exist for SS in the
+functional mode only. The same report gives the leaf ranges, the FF corner
+and shift mode, and Piedmont-RFPWM floorplan, Routed clock, describes the
+check.
 
 Power
 -----
 
 Release 1.2 was to cut the full-load standard-cell power by at least 10%
-against release 1.1, to at most 27.09 mW by the project's power check and
-26.80 mW by the sign-off's figure, because the chip carries eight copies and
-3 mW a chain is 24 mW of the chip's thermal budget (Piedmont-RFPWM
-specification, Power). Release 1.2 recovers 1.40 mW, 4.6%, and misses that
-aim. The best of the three attempts reached 28.17 mW, but changed the clock
-trees and failed the read-back of a hand-off model (Piedmont-RFPWM
-floorplan, Power recovery of release 1.2). For eight copies the chip saves
-11.2 mW at full load against release 1.1. Release 1.3's count adds 0.18 mW a
-copy by the sign-off's figure, and each saturated sample clocks the register
-bank once more (Piedmont-RFPWM specification, Saturation count).
+against release 1.1 (30.110 mW by the project's power check, 29.786 mW by the
+sign-off's figure), to at most 27.09 and 26.80 mW, because the chip carries
+eight copies and 3 mW a chain is 24 mW of the chip's thermal budget
+(Piedmont-RFPWM specification, Power). Releases 1.2 and 1.3 missed that
+target, and release 2.0 misses it too. Release 2.0 draws 28.382 mW by the
+sign-off's figure, 0.188 mW less than release 1.3 and within the goal of its
+sign-off configuration (28.386 mW, release 1.2's figure with ``LEVEL_SAT``
+added). By the power check it draws 28.768 mW, 0.172 mW less than release
+1.3 and 0.058 mW more than release 1.2. For eight copies the chip saves
+about 1.5 mW at full load against release 1.3. Each saturated sample clocks
+the register bank once more (Piedmont-RFPWM specification, Saturation count).
 
 Power was computed at SS only, on the final layout with its extraction, with
 activity from a gate-level simulation of the testbench. Idle is the
@@ -828,41 +842,34 @@ clock running. Full load is its sustained stream of one sample a cycle.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (run 10)
-     - Release 1.2 (run 17)
      - Release 1.3 (run 19)
+     - Release 2.0 (run 23)
      - Source
    * - Standard cells, idle
-     - 1.566 mW
-     - 1.196 mW
      - 1.213 mW
+     - 1.137 mW
      - power check
    * - Standard cells, full load
-     - 30.110 mW
-     - 28.710 mW
      - 28.940 mW
+     - 28.768 mW
      - power check
    * - Idle over full load, standard cells
-     - 5.2%
      - 4.2%
-     - 4.2% (the specification's limit is 15%)
+     - 4.0% (the specification's limit is 15%)
      - power check
    * - Standard cells, full load, sign-off's figure
        (``power_mw - macro_power_mw``)
-     - 29.786 mW (run 13)
-     - 28.386 mW
      - 28.570 mW
+     - 28.382 mW
      - sign-off
    * - SRAMs, idle, from their Liberty views alone
      - 2.92 mW, estimate
-     - 2.92 mW, estimate
-     - 2.92 mW, estimate
+     - 2.93 mW, estimate
      - power check, idle report
    * - Whole block, full load, SRAMs at their Liberty power plus the stated
        3.0 and 1.2 mW each
-     - 60.3 mW, of which 30.6 mW in the SRAMs, estimate
-     - 58.9 mW, of which 30.6 mW in the SRAMs, estimate
      - 59.1 mW, of which 30.6 mW in the SRAMs, estimate
+     - 58.9 mW, of which 30.6 mW in the SRAMs, estimate
      - sign-off
 
 Not covered
@@ -873,7 +880,7 @@ Not covered
 * The IR drop, the SRAM power and every SRAM path are estimates, for the
   reasons given under SRAMs. The IR drop and power exist for SS only.
 * The feed through the top's vias was judged for one strap pattern only
-  (top straps over the block's M8 supply straps, run 11). A sparser pattern
+  (top straps over the block's M8 supply straps, run 23). A sparser pattern
   drops more.
 * The SRAMs' layouts are not part of the hand-off and must come from the
   memory provider.
