@@ -205,9 +205,9 @@ out because the model gives each pin a lumped capacitance where the netlist
 has the wire's resistance too, which moves the arrival on ``scan_en``, the
 widest input net, by more than the 1 ps allowed.
 
-Results of the read-back of release 1.1's views in its release run (run 10,
-commit 70cbaba, ``build/piedmont_grid/handoff_check``). Release 1.0's views,
-read back in the same run, gave run 08's figures again:
+Results of the read-back of release 2.0's views in its sign-off run (run 23,
+commit 41cb70b, ``build/piedmont/handoff_check``), 68 checks passed and none
+failed:
 
 .. list-table::
    :header-rows: 1
@@ -220,28 +220,28 @@ read back in the same run, gave run 08's figures again:
      - Apart (ps)
    * - func
      - slow
-     - 45.92
-     - 32.96
-     - setup 45.7
-     - 0.22
+     - 18.56
+     - 32.24
+     - setup 18.6
+     - 0.04
    * - func
      - fast
-     - 270.90
-     - 9.93
-     - hold 9.9
-     - 0.03
+     - 236.19
+     - 10.22
+     - hold 10.2
+     - 0.02
    * - shift
      - slow
-     - 5,728.98
-     - 32.96
-     - setup 5,728.5
-     - 0.48
+     - 5,766.47
+     - 32.24
+     - setup 5,766.1
+     - 0.37
    * - shift
      - fast
-     - 6,194.08
-     - 9.93
-     - hold 9.9
-     - 0.03
+     - 6,244.40
+     - 10.22
+     - hold 10.2
+     - 0.02
 
 .. list-table::
    :header-rows: 1
@@ -251,16 +251,16 @@ read back in the same run, gave run 08's figures again:
      - Largest difference from the netlist (ps)
    * - ``piedmont_func_slow``
      - 494
-     - 0.38 (setup, ``hclk`` outputs)
+     - 0.41 (setup, ``hclk`` outputs)
    * - ``piedmont_func_fast``
      - 494
      - 0.31 (setup, ``clk_dp`` outputs)
    * - ``piedmont_shift_slow``
      - 566
-     - 0.91 (setup, outputs)
+     - 0.97 (setup, outputs)
    * - ``piedmont_shift_fast``
      - 566
-     - 0.61 (setup, outputs)
+     - 0.65 (setup, outputs)
 
 The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
 pins, and the two SRAM masters as its only empty cells.
@@ -271,8 +271,8 @@ Failing case
 ``make handoff-selftest`` damages copies of the views with
 ``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
 reads them back and fails unless every line of
-``tests/cases/handoff_bad.expect`` is found. In run 10 it found all
-five on release 1.1's views:
+``tests/cases/handoff_bad.expect`` is found. In run 23 it found all
+five on release 2.0's views:
 
 .. list-table::
    :header-rows: 1
@@ -280,12 +280,12 @@ five on release 1.1's views:
    * - Damage
      - Found as
    * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
-     - setup 40.92 ps at the slow corner, 4.78 ps from the final report
+     - setup 13.56 ps at the slow corner, 5.04 ps from the final report
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
    * - fast functional model written with both corners loaded
      - ``clk_dp`` inputs and outputs and two ``ahb_hwdata`` inputs up to
-       5.97 ps from the netlist
+       5.31 ps from the netlist
    * - slow shift model cut at 200 kB
      - unreadable
    * - GDS cut at 100 kB
