@@ -35,7 +35,9 @@ regional gates are now LVT cells, and the leaf budget is 280 ps instead of
 296.0 ps, and the mean arrival at the port registers from 258.0 to 276.2 ps
 at SS and from 156.6 to 162.7 ps at FF (Clocks, below). The scan chains were
 stitched again and hold 6,929 flops. Full-load standard-cell power falls
-from 28.940 to 28.768 mW and idle from 1.213 to 1.137 mW (Power, below).
+from 28.856 to 28.768 mW by the project's power check and from 28.570 to
+28.382 mW by the sign-off's figure, and idle from 1.213 to 1.137 mW (Power,
+below).
 
 For firmware, nothing changes since release 1.3. ``0x001C`` is
 ``LEVEL_SAT`` (Piedmont-RFPWM interface, Address map) and ends OKAY. Read it
@@ -850,7 +852,8 @@ clock running. Full load is its sustained stream of one sample a cycle.
      - 1.137 mW
      - power check
    * - Standard cells, full load
-     - 28.940 mW
+     - 28.856 mW (28.940 mW in run 19, with the check's groups rounded to
+       three digits)
      - 28.768 mW
      - power check
    * - Idle over full load, standard cells
