@@ -232,3 +232,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,674
+   * - 24 release 2.0
+     - c37bd87
+     - release sign-off from a clean clone: SIGNOFF PASS under the release bars; own checks PASS; final DEF equal to run 23's
+     - +23.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,674
