@@ -114,18 +114,19 @@ check against the trunk plan, the integration and path reports, the
 read-back's failing cases, utilization, SLVT share, idle and full-load
 power, the scan shift simulation through every chain and the four-state
 reset check, the abstract's pins and the supply metal against release 1.3's,
-and the drop fed through vias (`make ir-top-vias`). It took about 36 minutes
-on eight threads in run 23, from the clock tree stage on. Add
+and the drop fed through vias (`make ir-top-vias`). It took 32 minutes on
+eight threads from a clean clone in run 24. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
 
 Releases 1.1 to 1.3 were built as ECOs in a chain on release 1.0's routed
 database, from release 1.0's sources with patches. The sources now hold
 `LEVEL_SAT`, so those ECO stages no longer run on main and have left it.
-Each earlier release is built and judged from its own commit:
+Each release is built and judged from its own commit:
 
 | Release | Commit | Build and judge | Run |
 | --- | --- | --- | --- |
+| 2.0, built anew with `LEVEL_SAT` | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
 | 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
 | 1.2, threshold swaps | 765ac13 | `make signoff` (releases 1.0 to 1.2); `make power` builds release 1.2's database | 17, 18 |
 | 1.1, supply metal | 70cbaba | `make signoff` (releases 1.0 and 1.1); `make grid` builds release 1.1's database | 09, 10 |
