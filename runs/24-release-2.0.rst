@@ -34,3 +34,12 @@ all passed), and ``make report-power-saturating`` (28.688 mW on the
 testbench's saturating burst against 28.768 mW on the workload, run 23's
 layout). The project's power check still reads 28.768 mW against release
 1.2's 28.710 mW, listed in ``tb/pending``.
+
+CI (``bash .ci/run``) on a clean clone of the following commit failed one
+step, the equivalence self-test: the damaged gate that the test case picks,
+the first AND of the level selector, now lies in the saturation mark, and
+the proof ended with no verdict (exit 2) after 12 minutes instead of finding
+the difference. Commit 893f46b picks the first such AND that drives a
+register's data pin, and the proof then reports the netlist not equivalent
+in about 90 seconds. The release's layout and sign-off do not read the test
+case.

@@ -26,7 +26,10 @@ rebuilds unchanged). The release run from a clean clone at c37bd87
 PASS under the release bars, with every own check passing and the final
 layout byte for byte run 23's. Every figure below is run 23's
 unless the table says otherwise. The commits after c37bd87 change documents
-and records only.
+and records, and the damaged gate of the equivalence self-test (commit
+893f46b): at c37bd87 that test case picked a gate in the saturation mark,
+where the proof ended without a verdict after 12 minutes, so CI failed that
+one step. No layout stage reads the test case.
 
 Release 2.0 is the block implemented anew from synthesis of the sources,
 which now hold `LEVEL_SAT`, the count of level-loop samples that saturate
