@@ -107,7 +107,7 @@ placement with its stage checks, the grid stage's supply metal against
 release 1.3's, equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, and the floorplan and scan check, each with
 its failing case, and the failing case of the integration report. It takes
-about 8 minutes.
+about 6 minutes (323 s on a clean clone of commit a563738).
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (`make
 handoff`: GDS, abstract LEF, netlist, SPEF, SDC and Liberty for both modes at
