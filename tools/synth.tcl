@@ -30,7 +30,9 @@ read_rtl -top piedmont -parameter DPD_DEPTH=$dpd_depth [lsort [glob rtl/*.sv]]
 read_sdc -read_dir /opt/signoff constraints/piedmont_func.sdc
 
 set_thread_count $threads
-synthesize -stages $out_dir/synth_stages
+# High effort also builds at medium and keeps the better; at 678.1 ps it placed 24 ps
+# closer to the period than medium
+synthesize -effort high -stages $out_dir/synth_stages
 
 report_results > $out_dir/synth_results.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
