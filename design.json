@@ -25,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_dp", "period_ns": 0.8138, "target_ns": 0.8138},
+    {"port": "clk_dp", "period_ns": 0.6781, "target_ns": 0.6781},
     {"port": "clk_obs", "period_ns": 2.0345, "target_ns": 2.0345},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
     {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}

@@ -3,7 +3,11 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name clk_dp -period 813.8 [get_ports clk_dp]
+# clk_dp runs at 1474.56 MHz, 12 times the NR sample rate, from release 3.0 on
+# (1228.8 MHz, 813.8 ps, in release 2.0). Every bound below that follows
+# clk_dp's period is derived from this variable.
+set clk_dp_period 678.1
+create_clock -name clk_dp -period $clk_dp_period [get_ports clk_dp]
 set_clock_uncertainty -setup 25.0 [get_clocks clk_dp]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_dp]
 
@@ -75,7 +79,7 @@ set_output_delay {*}$arrival(hclk) -min 0.0 $ahb_outputs
 # release on their own clock, so the port path is bounded to one clk_dp period
 # to keep the synchronizers of one reset together, and removal is not timed.
 set reset_ports [get_ports {rst_dp_n rst_obs_n hresetn}]
-set_max_delay 813.8 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_dp_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Crossings between clk_dp and hclk
@@ -83,11 +87,11 @@ set_false_path -hold -from $reset_ports
 # two-flop synchronizer, so a bound of one clk_dp period keeps every data bit
 # settled before the synchronized toggle qualifies it. Hold is not timed
 # across asynchronous clocks.
-set_max_delay 813.8 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dp]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_dp]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_dp]
 # The acknowledge toggle, read data and status return to hclk under the same
 # handshake, with the same bound.
-set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks hclk]
+set_max_delay $clk_dp_period -ignore_clock_latency -from [get_clocks clk_dp] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_dp] -to [get_clocks hclk]
 
 # Crossings between clk_obs and hclk
@@ -105,5 +109,5 @@ set_false_path -hold -from [get_clocks clk_obs] -to [get_clocks hclk]
 set_case_analysis 0 [get_ports scan_in*]
 # The scan outputs carry nothing in functional mode, so they are bounded to
 # one clk_dp period to keep every chain end timed, and hold is not timed.
-set_max_delay 813.8 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $clk_dp_period -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

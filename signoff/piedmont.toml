@@ -1,4 +1,4 @@
-# Piedmont-RFPWM sign-off configuration, release 2.0
+# Piedmont-RFPWM sign-off configuration, release 3.0
 
 include = "signoff/piedmont_design.toml"
 
@@ -8,14 +8,19 @@ synth = "build/piedmont/synth.v"
 def = "build/piedmont/final.def"
 gds = "build/piedmont/piedmont.gds"
 
+# clk_dp at 1474.56 MHz, 12 times the NR rate
+[[goal]]
+figure = "period_ns"
+max = 0.6781
+
 # The block keeps half of the specification's drop on each rail, as since release 1.1
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.25
 
-# Standard-cell power at most release 1.2's 28.386 mW (sign-off, run 17), now with LEVEL_SAT
-# inside
+# Standard-cell energy per clk_dp cycle at most 10% above release 2.0's 23.10 pJ (28.382 mW
+# at 1228.8 MHz, run 23), that is 37.46 mW at 1474.56 MHz
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 28.386
+max = 37.46
