@@ -8,7 +8,13 @@ estimate_parasitics -placement
 # held by case analysis in the functional constraints, so it needs -case_ports to get its
 # tree
 buffer_ports
+
+# Repair slew and load with L buffers only. At 678.1 ps an R slew buffer on a lane's gain
+# register took 60 ps of a multiplier path; the threshold measure after the tree takes
+# every buffer that keeps its margin back to R.
+set_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
 repair_design -case_ports
+unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
 
 detailed_placement
 improve_placement
