@@ -9,7 +9,7 @@ import sys
 
 import numpy as np
 
-SAMPLE_RATE = 1228.8e6
+DEFAULT_RATE = 1228.8
 CHANNEL_EDGE = 50e6
 SPAN = 16384
 FULL_SCALE = 32767
@@ -46,7 +46,9 @@ def to_int16(values):
 
 # Stimulus
 
-def workload_signal(count):
+# The workload, the sine and the pauses are timed in samples, as the bench sends them, so
+# they move in frequency with the rate. Only the noise is held to the channel in Hz.
+def workload_signal(count, rate):
     # The bench's workload: three tones and low-pass noise at its full scale
     rng = np.random.default_rng(1)
     full_scale = 32768.0
@@ -64,12 +66,12 @@ def workload_signal(count):
     return to_int16(signal.real), to_int16(signal.imag)
 
 
-def noise_signal(count):
+def noise_signal(count, rate):
     # Complex Gaussian noise in the channel, clipped 7.5 dB above its mean power at full scale
     rng = np.random.default_rng(2)
     white = rng.standard_normal(count) + 1j * rng.standard_normal(count)
     spectrum = np.fft.fft(white)
-    spectrum[np.abs(np.fft.fftfreq(count, 1.0 / SAMPLE_RATE)) > CHANNEL_EDGE] = 0.0
+    spectrum[np.abs(np.fft.fftfreq(count, 1.0 / rate)) > CHANNEL_EDGE] = 0.0
     band = np.fft.ifft(spectrum)
     band *= FULL_SCALE * 10.0 ** (-7.5 / 20.0) / np.sqrt(np.mean(np.abs(band) ** 2))
     magnitude = np.abs(band)
@@ -77,15 +79,15 @@ def noise_signal(count):
     return to_int16(band.real), to_int16(band.imag)
 
 
-def noise_pauses_signal(count):
+def noise_pauses_signal(count, rate):
     # The noise case with the envelope held at 0 for a stretch of every period
-    i, q = noise_signal(count)
+    i, q = noise_signal(count, rate)
     paused = (np.arange(count) % PAUSE_PERIOD) >= PAUSE_PERIOD // 2
     paused &= (np.arange(count) % PAUSE_PERIOD) < PAUSE_PERIOD // 2 + PAUSE_LENGTH
     return np.where(paused, 0, i), np.where(paused, 0, q)
 
 
-def sine32_signal(count):
+def sine32_signal(count, rate):
     # Envelope from 0 to full scale and back every 32 samples, on the I axis
     n = np.arange(count)
     magnitude = FULL_SCALE * (1.0 - np.cos(2.0 * np.pi * n / 32.0)) / 2.0
@@ -103,7 +105,7 @@ def blackman_harris(length):
     return 0.35875 - 0.48829 * np.cos(angle) + 0.14128 * np.cos(2 * angle) - 0.01168 * np.cos(3 * angle)
 
 
-def in_band_power(error):
+def in_band_power(error, rate):
     # Welch average with half-overlapped segments, scaled so that all bins sum to the mean square
     window = blackman_harris(SEGMENT)
     total = np.zeros(SEGMENT)
@@ -112,11 +114,11 @@ def in_band_power(error):
         total += np.abs(np.fft.fft(error[start:start + SEGMENT] * window)) ** 2
         segments += 1
     density = total / segments / np.sum(window ** 2) / SEGMENT
-    frequency = np.fft.fftfreq(SEGMENT, 1.0 / SAMPLE_RATE)
+    frequency = np.fft.fftfreq(SEGMENT, 1.0 / rate)
     return density[np.abs(frequency) <= CHANNEL_EDGE].sum()
 
 
-def figures(rows):
+def figures(rows, rate):
     level = rows[:, 1]
     fb = rows[:, 2]
     slot_envelope = rows[:, 3:7].astype(float)
@@ -127,7 +129,7 @@ def figures(rows):
     error = delivered - ideal
     signal = np.mean(ideal ** 2)
     return {
-        "in_band_db": 10.0 * np.log10(max(in_band_power(error), 1e-30) / signal),
+        "in_band_db": 10.0 * np.log10(max(in_band_power(error, rate), 1e-30) / signal),
         "total_db": 10.0 * np.log10(max(np.mean(error ** 2), 1e-30) / signal),
         "saturated": int(saturated.sum()),
         "peak_fb": int(np.abs(fb).max()),
@@ -189,17 +191,24 @@ def main():
     parser = argparse.ArgumentParser(description="In-band error of the level loop on the reference model")
     parser.add_argument("--model", default=str(ROOT / "model/piedmont_model.sv"))
     parser.add_argument("--build", default=str(ROOT / "build/shaping"))
+    parser.add_argument("--rate", type=float, default=DEFAULT_RATE, help="sample rate in MSPS, the clk_dp frequency")
     parser.add_argument("--samples", type=int, default=SAMPLES)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.rate * 1e6 <= 2 * CHANNEL_EDGE:
+        parser.error(f"a rate of {arguments.rate} MSPS cannot hold the {2 * CHANNEL_EDGE / 1e6:.0f} MHz channel")
+    rate = arguments.rate * 1e6
 
     folder = pathlib.Path(arguments.build)
     folder.mkdir(parents=True, exist_ok=True)
+    (folder / "results.txt").unlink(missing_ok=True)
+    print(f"shaping: {arguments.rate:g} MSPS, channel |f| <= {CHANNEL_EDGE / 1e6:g} MHz, "
+          f"oversampling {rate / (2 * CHANNEL_EDGE):.2f}", flush=True)
     try:
         binary = build(pathlib.Path(arguments.model), folder)
         stimuli = {}
         for case in CASES:
-            i, q = SIGNALS[case](arguments.samples)
+            i, q = SIGNALS[case](arguments.samples, rate)
             stimuli[case] = folder / f"{case}.txt"
             np.savetxt(stimuli[case], np.column_stack([i, q]), fmt="%d")
             power = np.mean(i.astype(float) ** 2 + q.astype(float) ** 2)
@@ -212,7 +221,7 @@ def main():
                     for case in CASES for dwell in DWELLS}
             for job in concurrent.futures.as_completed(jobs):
                 case, dwell = jobs[job]
-                results[(case, dwell)] = figures(job.result())
+                results[(case, dwell)] = figures(job.result(), rate)
                 figure = results[(case, dwell)]
                 print(f"shaping: {case} at dwell {dwell}: in-band {figure['in_band_db']:.1f} dB, "
                       f"{figure['saturated']} saturated", flush=True)
@@ -229,10 +238,11 @@ def main():
             report.append(f"{case:12s} {dwell:5d} {figure['in_band_db']:10.1f} {figure['total_db']:9.1f} "
                           f"{figure['saturated']:9d} {figure['peak_fb']:9d}")
     print("\n".join(report))
-    (folder / "results.txt").write_text("\n".join(report) + "\n")
 
     passed, failed = judge(results)
-    print(f"{passed} passed, {failed} failed")
+    verdict = f"{passed} passed, {failed} failed"
+    print(verdict)
+    (folder / "results.txt").write_text(f"rate {arguments.rate:g} MSPS\n" + "\n".join(report) + f"\n{verdict}\n")
     return 0 if failed == 0 else 1
 
 
