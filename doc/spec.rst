@@ -2,12 +2,13 @@ Piedmont-RFPWM specification
 ============================
 
 Piedmont-RFPWM is the multilevel polar RF-PWM modulator of one transmit chain.
-Each cycle of ``clk_dp`` (1228.8 MHz) it takes one baseband I/Q sample from the
-DFE upsampler, converts it to envelope and phase, chooses one of eight supply
-levels with a second-order noise-shaped selector, and drives one 91-bit frame
-to the DTC drivers. The frame carries the supply level and, for each of four
-PWM slots, a rising and a falling edge code with presence flags. One sample
-goes in and four slots come out every cycle, with no stall.
+Each cycle of ``clk_dp`` (1474.56 MHz in release 3.0, 1228.8 MHz in release
+2.0) it takes one baseband I/Q sample from the DFE upsampler, converts it to
+envelope and phase, chooses one of eight supply levels with a second-order
+noise-shaped selector, and drives one 91-bit frame to the DTC drivers. The
+frame carries the supply level and, for each of four PWM slots, a rising and a
+falling edge code with presence flags. One sample goes in and four slots come
+out every cycle, with no stall.
 
 The block is ASAP7, hardened flat as the level ``piedmont``. Ports, registers
 and the outcome of every access are in the interface description
@@ -116,6 +117,9 @@ Level selector (``level_selector``)
 The supply has eight levels. Level ``L`` has base ``B(L) = L * 2^14`` and a
 span of ``2^14``, so levels 0 to 7 cover the envelope range ``0 .. 2^17 - 1``.
 The register ``DWELL`` gives the minimum dwell ``dwell_min`` (0 to 15 cycles).
+A level is therefore held for at least ``max(dwell_min, 1)`` clk_dp periods,
+which at the reset value of 2 is 1.36 ns in release 3.0 and 1.63 ns in
+release 2.0 (Piedmont-RFPWM interface, Carrier and dwell settings).
 The loop shapes the error of all four slots of a sample with a second-order
 noise transfer function, at every dwell. Its state advances only on valid
 samples:
@@ -207,7 +211,8 @@ next cycle and first fed back to the sample after next. ``Nb`` is the
 transfer function that keeps the double zero with that extra delay, and it
 has a third zero at ``z = -1``. The double pole at 1/2 holds the gain of
 ``Na`` to at most 16/9 (at ``z = -1``) and that of ``Nb`` to 2.38 (near
-246 MHz). Feeding back ``q1`` turns the rounding of ``fb`` into first-order
+0.200 of the sample rate, 295 MHz in release 3.0 and 246 MHz in release
+2.0). Feeding back ``q1`` turns the rounding of ``fb`` into first-order
 shaped noise, so the sum of the error over a burst stays bounded.
 
 The double pole does not bound the loop where ``c`` follows ``fb`` one for
@@ -234,11 +239,14 @@ most 122,882 and ``v`` fits 20 bits.
 The analysis of the level loop (Level loop shaping analysis,
 ``tests/shaping``) measures the in-band error of the delivered envelope and
 the saturation of ``c`` at dwells 0 to 4 and 8, and gives the acceptance
-bounds. On the bench's workload signal the in-band error is -61.2 dB at the
-reset dwell of 2 and -44.5 dB at a dwell of 3, without saturation
-(``make shaping``). Note that a dwell of 4 on a full-scale, 100 MHz
+bounds. The channel is 100 MHz at both speed grades, so it is a smaller part
+of the band at 1474.56 MHz. On the bench's workload signal the in-band error
+is -66.5 dB at the reset dwell of 2 and -51.9 dB at a dwell of 3 at
+1474.56 MHz, and -61.2 dB and -44.5 dB at 1228.8 MHz, without saturation
+(``make shaping-rates``). Note that a dwell of 4 on a full-scale, 100 MHz
 noise-like envelope still saturates ``c`` in a few samples in ten thousand
-(17 of 40,000), and that a dwell of 8 cannot follow such an envelope at all.
+(4 of 40,000 at 1474.56 MHz, 17 at 1228.8 MHz), and that a dwell of 8 cannot
+follow such an envelope at all.
 These are open limits of the level loop, which firmware can see through a
 count of saturated samples (Saturation count, below).
 
@@ -434,8 +442,20 @@ A 32-bit phase accumulator advances by ``4 * NCO_FCW`` per sample. It is 0
 for the sample that has ``first`` set, so for the ``m``-th sample after it
 (``m = 0`` for the first) the start phase of slot ``k`` is
 ``phi[k] = (((4 * m + k) * NCO_FCW) mod 2^32) >> 16``. The carrier frequency
-is ``NCO_FCW / 2^32`` times the slot rate (4915.2 MHz). Outside a burst the
-accumulator's value is not used.
+is ``NCO_FCW / 2^32`` times the slot rate, which is four times the clk_dp
+frequency (5898.24 MHz in release 3.0, 4915.2 MHz in release 2.0). Outside a
+burst the accumulator's value is not used.
+
+For a carrier ``f_c`` and a clk_dp frequency ``f_clk``, firmware writes
+``NCO_FCW = round(f_c * 2^32 / (4 * f_clk))``, and the step of the carrier is
+``4 * f_clk / 2^32`` (1.373 Hz in release 3.0, 1.144 Hz in release 2.0). For
+a 3.5 GHz carrier at 1474.56 MHz, ``NCO_FCW`` is
+``round(3500 / 5898.24 * 2^32) = 2,548,622,222`` (``0x97E8E38E``), which
+gives 3,499,999,999.7 Hz. Its phase step per slot is ``NCO_FCW >> 16 =
+38,888``, so ``NCO_RECIP`` is ``round(2^26 / 38,888) = 1726`` (``0x06BE``).
+The same carrier at 1228.8 MHz takes ``0xB64AAAAB`` and ``0x059E`` (1438).
+The words for other carriers are listed in Piedmont-RFPWM interface, Carrier
+and dwell settings.
 
 Edge slices (``edge_slice``)
 ----------------------------
@@ -556,10 +576,11 @@ Latency
 The sample taken by the input register at edge ``t`` leaves on ``dtc_*`` from
 edge ``t + 30``. Counted as the testbench counts it, from the cycle in which
 the sample is presented on ``iq_*`` to the cycle in which its frame is on
-``dtc_*``, the latency is 31 cycles, against the limit of 40. The nine spare
-cycles are for timing fixes. The latency is fixed and does not depend on data,
-registers or clock gating. A unit may place its own registers freely, but its
-output stage is fixed by this table.
+``dtc_*``, the latency is 31 cycles (21.0 ns at 1474.56 MHz, 25.2 ns at
+1228.8 MHz), against the limit of 40. The nine spare cycles are for timing
+fixes. The latency is fixed and does not depend on data, registers or clock
+gating. A unit may place its own registers freely, but its output stage is
+fixed by this table.
 
 Every frame is defined, whether or not its sample was valid. After a reset of
 clk_dp, every output is 0 until the first sample after the reset reaches the
@@ -576,12 +597,17 @@ Clocks and clock gating
      - Frequency
      - Period
      - Contents
-   * - ``clk_dp``
+   * - ``clk_dp``, release 3.0
+     - east
+     - 1474.56 MHz
+     - 678.1 ps
+     - input register, CORDIC, level selector, phase and NCO, lanes, edge
+       slices, transmit capture write, LUT SRAMs, clk_dp register bank
+   * - ``clk_dp``, release 2.0
      - east
      - 1228.8 MHz
      - 813.8 ps
-     - input register, CORDIC, level selector, phase and NCO, lanes, edge
-       slices, transmit capture write, LUT SRAMs, clk_dp register bank
+     - as for release 3.0
    * - ``clk_obs``
      - south
      - 491.52 MHz
@@ -597,6 +623,12 @@ Clocks and clock gating
      - 100 MHz
      - 10000 ps
      - every flop, in scan mode only
+
+Release 3.0 is the faster speed grade of the same design, with the same
+function, ports and outline. Its clk_dp runs at 12 times the NR sample rate
+of 122.88 MSPS, and release 2.0's at 10 times. Every figure of this
+specification that is counted in clk_dp cycles or slots holds for both. The
+periods are given rounded down to 0.1 ps (678.17 ps and 813.80 ps).
 
 The three functional clocks are asynchronous to one another. A clock mux at
 the root of each functional clock selects ``scan_clk`` while ``scan_mode`` is
@@ -681,7 +713,7 @@ released (two synchronizer stages and two delay flops).
      - Resets
      - Effect on the other domains
    * - ``rst_dp_n``
-     - 16 clk_dp cycles (13.0 ns)
+     - 16 clk_dp cycles (10.9 ns at 1474.56 MHz, 13.0 ns at 1228.8 MHz)
      - the whole clk_dp domain: pipeline, frame (to 0), level loop, NCO,
        configuration registers (to their reset values), transmit capture
      - an AHB access to a clk_dp register, a LUT commit or a transmit arm
