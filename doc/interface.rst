@@ -21,7 +21,7 @@ Ports
      - 1
      -
      - east
-     - datapath clock, 1228.8 MHz
+     - datapath clock, 1474.56 MHz in release 3.0, 1228.8 MHz in release 2.0
    * - ``rst_dp_n``
      - in
      - 1
@@ -147,7 +147,9 @@ Frame
 A frame is launched at every rising edge of clk_dp. Slot ``k`` of a frame is
 ``dtc_rise_valid[k]`` with ``dtc_rise_code[10k+9:10k]`` and
 ``dtc_fall_valid[k]`` with ``dtc_fall_code[10k+9:10k]``. A code is the edge's
-position within the slot in 1/1024 of a slot, and is 0 when its flag is 0.
+position within the slot in 1/1024 of a slot, and is 0 when its flag is 0. A
+slot is a quarter of a clk_dp period, so the step of a code in ps depends on
+the speed grade (Carrier and dwell settings).
 Slot 0 is the earliest. Where a slot has both flags, the edge with the smaller
 code comes first, and on equal codes the one that changes the output from the
 state in which the slot starts. The output starts low after reset, and at
@@ -340,6 +342,96 @@ A LUT commit writes all four copies in one clk_dp cycle.
    * - 6
      - ``OBS_RESET``
      - hclk sees clk_obs in reset
+
+Carrier and dwell settings
+--------------------------
+
+The carrier, the edge codes and the dwell are counted in slots and clk_dp
+cycles, so their values in time and frequency follow the clk_dp frequency
+``f_clk`` of the speed grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - Release 3.0
+     - Release 2.0
+   * - clk_dp
+     - ``f_clk``
+     - 1474.56 MHz (678.1 ps)
+     - 1228.8 MHz (813.8 ps)
+   * - slot rate
+     - ``4 * f_clk``
+     - 5898.24 MHz
+     - 4915.2 MHz
+   * - slot
+     - ``1 / (4 * f_clk)``
+     - 169.5 ps
+     - 203.5 ps
+   * - step of an edge code
+     - a slot over 1024
+     - 0.1656 ps
+     - 0.1987 ps
+   * - step of the carrier in ``NCO_FCW``
+     - ``4 * f_clk / 2^32``
+     - 1.373 Hz
+     - 1.144 Hz
+   * - latency from ``iq_*`` to ``dtc_*``
+     - 31 cycles
+     - 21.0 ns
+     - 25.2 ns
+   * - shortest hold of a level, reset ``DWELL`` of 2
+     - ``max(DWELL, 1)`` cycles
+     - 1.36 ns
+     - 1.63 ns
+   * - shortest hold of a level, ``DWELL`` of 15
+     - ``max(DWELL, 1)`` cycles
+     - 10.2 ns
+     - 12.2 ns
+
+For a carrier ``f_c``, write ``NCO_FCW = round(f_c * 2^32 / (4 * f_clk))`` and
+``NCO_RECIP = min(round(2^26 / (NCO_FCW >> 16)), 65535)``, both rounded to
+the nearest integer with halves up. ``NCO_RECIP`` follows from ``NCO_FCW``
+alone, but the same carrier needs a different pair of words at each speed
+grade. Some carriers of the 3.5 GHz band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - ``NCO_FCW``, release 3.0
+     - ``NCO_RECIP``, release 3.0
+     - ``NCO_FCW``, release 2.0
+     - ``NCO_RECIP``, release 2.0
+   * - 3300 MHz
+     - ``0x8F3AAAAB``
+     - ``0x0726`` (1830)
+     - ``0xABE00000``
+     - ``0x05F5`` (1525)
+   * - 3500 MHz
+     - ``0x97E8E38E``
+     - ``0x06BE`` (1726)
+     - ``0xB64AAAAB``
+     - ``0x059E`` (1438)
+   * - 3600 MHz
+     - ``0x9C400000``
+     - ``0x068E`` (1678)
+     - ``0xBB800000``
+     - ``0x0576`` (1398)
+   * - 3700 MHz
+     - ``0xA0971C72``
+     - ``0x0660`` (1632)
+     - ``0xC0B55555``
+     - ``0x0550`` (1360)
+   * - 3800 MHz
+     - ``0xA4EE38E4``
+     - ``0x0635`` (1589)
+     - ``0xC5EAAAAB``
+     - ``0x052D`` (1325)
+
+Each of these words puts the carrier within 0.61 Hz of its nominal
+frequency.
 
 Captures
 --------
