@@ -46,12 +46,164 @@ value) while the transmitter is off to clear it. In releases 1.0 to 1.2 the
 address ends with ERROR, so firmware that must run on every release can tell
 them apart by that response.
 
-The figures of this page are release 2.0's from run 23, with the layout's
-reports under ``build/piedmont/`` and the sign-off's under
-``build/signoff/piedmont/``. The release 1.3 figures given for comparison
-are from run 19. The outline, the pin positions and the supply pin shapes
-were read from release 1.0's layout (run 07, commit ce3e701), and run 23's
-checks found them unchanged in release 2.0. Each table names its source.
+Outside the section on release 3.0, the figures of this page are release
+2.0's from run 23, with the layout's reports under ``build/piedmont/`` and
+the sign-off's under ``build/signoff/piedmont/``. The release 1.3 figures
+given for comparison are from run 19. The outline, the pin positions and the
+supply pin shapes were read from release 1.0's layout (run 07, commit
+ce3e701), and run 23's checks found them unchanged in release 2.0. Each table
+names its source. Release 3.0, the faster speed grade, is described in the
+next section.
+
+Release 3.0
+-----------
+
+Release 3.0 is the faster speed grade of the block. Its ``clk_dp`` runs at
+1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, where
+release 2.0 runs at 1228.8 MHz (813.8 ps), 10 times that rate. The block
+still takes one sample and delivers four slots in every cycle, and its
+function, registers and latency in cycles are those of release 2.0. Release
+2.0 remains the database for a product with ``clk_dp`` at 1228.8 MHz.
+
+Chip integration
+~~~~~~~~~~~~~~~~
+
+The outline, the 296 signal pins and the ``VDD`` and ``VSS`` supply pins are
+those of release 2.0 (Outline and pins, Supply), so a copy of release 3.0
+drops in where a copy of release 2.0 sits, in the same orientations. The TX
+PLL must deliver ``clk_dp`` at 1474.56 MHz, and the DFE upsampler one sample
+in each of its cycles. The DTC drivers take the same frame, but a slot lasts
+169.5 ps instead of 203.5 ps, so one step of an edge code is 0.1656 ps
+instead of 0.1987 ps (Piedmont-RFPWM interface, Carrier and dwell settings).
+
+The timing models of both modes and corners, the SDC, the netlist, the SPEF
+and the GDS are written again from release 3.0's own layout, and so are the
+figures that rest on it: the slack, the clock arrival at the port registers,
+the port timing, the IR drop and the power. They come with the release's
+layout run and are given in that run's record. The figures in the other
+sections of this page are those of release 2.0 and earlier releases. Time a
+copy of release 3.0 with its own models and arrivals, and take its power from
+its own run, not from release 2.0's.
+
+Firmware
+~~~~~~~~
+
+The register map and the outcome of every access are those of release 2.0,
+and ``ID`` reads ``0x50494544`` in both releases. The carrier words and the
+dwell depend on the speed grade, so firmware must take the grade from the
+chip's configuration.
+
+For a carrier ``f_c``, write
+``NCO_FCW = round(f_c * 2^32 / 5898.24 MHz)``, where 5898.24 MHz is the slot
+rate of four times ``clk_dp``, and
+``NCO_RECIP = min(round(2^26 / (NCO_FCW >> 16)), 65535)``. The carrier then
+moves in steps of 1.373 Hz. A word of release 2.0 puts the carrier 1.2 times
+as high on release 3.0, so release 2.0's 3.5 GHz word (``0xB64AAAAB``) gives
+4.2 GHz. The words at 1474.56 MHz for some carriers of the 3.5 GHz band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - ``NCO_FCW``
+     - ``NCO_RECIP``
+   * - 3300 MHz
+     - ``0x8F3AAAAB``
+     - ``0x0726`` (1830)
+   * - 3500 MHz
+     - ``0x97E8E38E``
+     - ``0x06BE`` (1726)
+   * - 3600 MHz
+     - ``0x9C400000``
+     - ``0x068E`` (1678)
+   * - 3700 MHz
+     - ``0xA0971C72``
+     - ``0x0660`` (1632)
+   * - 3800 MHz
+     - ``0xA4EE38E4``
+     - ``0x0635`` (1589)
+
+``DWELL`` counts ``clk_dp`` cycles, and a level is held for at least
+``max(DWELL, 1)`` cycles. At 1474.56 MHz the same value therefore holds a
+level for 5/6 of the time that it does on release 2.0. If the supply
+modulator needs the hold that it had on release 2.0, write the value of the
+last column, which is release 2.0's value times 1.2, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``DWELL``
+     - Shortest hold, release 3.0 (ns)
+     - Shortest hold, release 2.0 (ns)
+     - ``DWELL`` on release 3.0 for release 2.0's hold
+   * - 0 or 1
+     - 0.68
+     - 0.81
+     - 2
+   * - 2 (reset value)
+     - 1.36
+     - 1.63
+     - 3
+   * - 3
+     - 2.03
+     - 2.44
+     - 4
+   * - 4
+     - 2.71
+     - 3.26
+     - 5
+   * - 5
+     - 3.39
+     - 4.07
+     - 6
+   * - 8
+     - 5.43
+     - 6.51
+     - 10
+   * - 12
+     - 8.14
+     - 9.77
+     - 15
+   * - 13 to 15
+     - 8.82 to 10.17
+     - 10.58 to 12.21
+     - none
+
+A longer dwell costs in-band error. On the workload's signal
+the level loop gives -66.5 dB in the channel at a dwell of 2 and -51.9 dB at
+a dwell of 3 on release 3.0, against -61.2 dB at release 2.0's reset dwell
+(Level loop shaping analysis, Results at both clk_dp rates).
+
+The other times that are counted in ``clk_dp`` cycles shrink in the same
+ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Cycles
+     - Release 3.0
+     - Release 2.0
+   * - From a sample on ``iq_*`` to its frame on ``dtc_*``
+     - 31
+     - 21.0 ns
+     - 25.2 ns
+   * - Drain after ``iq_tx_on`` falls
+     - 64
+     - 43.4 ns
+     - 52.1 ns
+   * - Return of ``dtc_level`` to 0 after the last valid frame, at most
+     - 15
+     - 10.2 ns
+     - 12.2 ns
+   * - ``rst_dp_n`` low, at least
+     - 16
+     - 10.9 ns
+     - 13.0 ns
+   * - Transmit capture of 256 samples in an unbroken stream
+     - 256
+     - 173.6 ns
+     - 208.3 ns
 
 Outline and pins
 ----------------
