@@ -1,6 +1,6 @@
 # Level loop shaping analysis
 
-SHAPING_RATE ?= 1228.8
+SHAPING_RATE ?= 1474.56
 SHAPING_RATES := 1228.8 1474.56
 SHAPING_BUILD := build/shaping/$(SHAPING_RATE)
 SHAPING_PATCH ?=
