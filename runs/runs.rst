@@ -241,3 +241,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,674
+   * - 25 release 3.0 trial
+     - f1e6739
+     - synthesis and placement at 678.1 ps: 72 failing endpoints, two beyond 5% (lane 3, -35.4 ps); the clock tree stage met setup and hold
+     - -35.4
+     - -530.3
+     - +6.5
+     - not run
+     - not run
+     - 11,321

@@ -109,6 +109,13 @@ report-paths:
 	  test -s $(BUILD)/reports/paths.txt || { grep -q "^paths: " $(BUILD)/logs/report_paths.log || tail -n 20 $(BUILD)/logs/report_paths.log; exit 1; }; \
 	  echo "paths: report in $(BUILD)/reports/paths.txt"; exit $$status
 
+# Placed setup at SS by unit, with the decision loop, lane SRAM and port paths
+.PHONY: report-units
+
+report-units: $(BUILD)/detail_place.def
+	@BUILD_DIR=$(BUILD) $(LAYOUT) scripts/report_units.tcl > $(BUILD)/logs/report_units.log 2>&1 || { tail -n 20 $(BUILD)/logs/report_units.log; exit 1; }
+	@echo "units: report in $(BUILD)/reports/units.txt"
+
 # The path report against exceptions on two gate enables: it must fail and name both
 report-paths-bad:
 	@rm -rf $(BUILD)/paths_bad && mkdir -p $(BUILD)/paths_bad
