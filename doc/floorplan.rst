@@ -1566,6 +1566,277 @@ trees cost what the plan gave: insertion 296.0 and 335.7 ps, skew 27.3 ps,
 port registers within 8.5 ps. The project's power check reads 28.768 mW,
 over release 1.2's 28.710 mW.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1474.56 MHz speed grade of the block: clk_dp at 678.1 ps,
+12 times the NR rate, on release 2.0's outline, pins and function. Every
+limit of the specification holds at the new clock. Setup uncertainty stays
+25 ps and hold uncertainty 8 ps, and the port budgets stay in ps as the
+specification gives them, because they describe the circuits outside the
+block. Release 2.0 stays the 1228.8 MHz database.
+
+Period budget
+~~~~~~~~~~~~~
+
+The table splits one period at SS for a path between two registers in
+different regions, with figures of the placed trial below and of release
+2.0's sign-off (run 23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 678.1 ps
+     - Source
+   * - setup uncertainty
+     - 25 ps
+     - the specification's limit, unchanged
+   * - clock to QN of an ``SDFHx1`` in L, and its setup
+     - about 72 and 42 ps
+     - the trial's worst paths
+   * - clock term within a region
+     - up to 20 ps
+     - skew of one regional tree (release 2.0: 27.3 ps over the whole block)
+   * - clock term between regions
+     - up to 30 ps
+     - two trees below the common trunk, with 5% derates on 160 ps each
+       that reconvergence credit does not cover; the clock tree stage keeps
+       this as its repair margin
+   * - OCV on the data
+     - 5% of the data delay, about 25 ps
+     - the constraints' derates
+   * - logic and wires
+     - about 485 ps
+     - what is left (release 2.0: about 620 ps)
+
+A path of release 2.0 that used its whole budget is therefore about 135 ps,
+a fifth, too long.
+
+Trial at 678.1 ps
+~~~~~~~~~~~~~~~~~
+
+The trial synthesized and placed release 2.0's sources at 678.1 ps on the
+frozen outline (run 25). With the synthesis settings of release 2.0, 1,123
+of 13,895 clk_dp endpoints failed at placement and 281 lay more than 5% of
+the period (33.9 ps) short. Every datapath unit missed by 43 to 58 ps, with
+no unit far behind the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst placed slack, release 2.0's synthesis
+     - High-effort synthesis
+     - Worst path (high effort)
+   * - ``u_level``
+     - -58.3 ps
+     - +5.5 ps
+     - ``slot_loop`` to ``slot_term``
+   * - lanes (``g_lane[*].u_lane``)
+     - -49.8 to -52.2 ps
+     - -35.4 to -2.7 ps
+     - gain register ``scale_2`` into the scaling multiplier
+   * - edge slices (``g_lane[*].u_edge``)
+     - -43.4 to -55.3 ps
+     - -15.6 to +0.5 ps
+     - ``reciprocal`` into the edge-time multipliers
+   * - ``u_cordic``
+     - -48.5 ps
+     - -5.8 ps
+     - one rotation stage
+   * - ``u_phase``, ``u_nco``
+     - -32.4, -25.4 ps
+     - +9.7, +16.3 ps
+     - slot phase and slot start sums
+
+The paths of release 2.0's synthesis were short chains of slow full adders
+(``FAx1``, about 40 ps each) after a high-fanout operand, and synthesis at
+its default effort had estimated the layout 302 ps short and stopped sizing
+for it. Synthesis at high effort, which also builds at the default effort
+and keeps the better, placed within 5.2% of the period, with 72 failing
+endpoints. The decision loop meets at placement (``slot_term`` +5.5 ps,
+``slot_sum_1`` +21.1 ps, ``error_1`` +12.8 ps), so it needs no change in
+its one-cycle form. Effort ``max`` and four tries estimated better and placed
+14 to 15 ps worse, and SLVT offered to synthesis placed 94 ps short with 45%
+of the cells in SLVT (tools' notes).
+
+A slew buffer in R that the placement's repair put on lane 3's gain register
+took 60 ps of the worst path. The placement's slew and load repair now uses
+L buffers only, and the threshold measure after the tree takes every buffer
+that keeps its margin back to R.
+
+No RTL change was needed. Two endpoints of lane 3's scaling multiplier stay
+short of the 5% by up to 1.5 ps, at the same gain register, which is an
+``SDFHx1`` driving 13 fF of spread loads at a slew of 170 ps. The repair
+after the tree sizes exactly such drivers, and the clock tree stage then met
+setup at SS with 17.7 ps and hold at FF with 6.5 ps (run 25).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis keeps R and L. After the tree the repair may use L and SL, and the
+threshold measure of release 2.0 takes every data cell and flop whose paths
+keep 18 ps back to R, after the tree and again on the global routes. In the
+trial's clock tree stage the repair changed 35,555 cells' flavour and the
+measure took 19,305 back, which left 37,481 R, 8,190 L and 10,932 SL cells
+(19.3% SLVT). The global-route repair adds SL cells where routes show a path
+short, and the global-route measure takes others back. The SLVT share is
+expected between 15 and 22%, under the specification's 28%. If it passes 25%
+on a layout, the flow's margin after the tree drops from 30 to 20 ps, which
+release 2.0's attempt 2 showed to leave fewer fast cells.
+
+Clock plan
+~~~~~~~~~~
+
+The trunk, the taps and the regional trees stay those of release 2.0, since
+none of their terms follows the period: the tap budget stays 120 ps and the
+leaf budget 280 ps. The trial's clock tree stage brought the taps to 114.1 to
+125.7 ps and the regions' mean leaves to 276.4 to 287.3 ps before routing.
+No path between regions needs useful skew: the worst of them at placement
+keep 7.9 ps (``u_level`` to lane 2) or more, against 30 ps that the repair
+margin gives. The trees lose ``BUFx16f`` (see Supply drop), which adds at
+most one ``BUFx12`` level where a ``BUFx16f`` drove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run 23)
+     - Release 3.0, planned
+     - Limit
+   * - tap latency
+     - within 5.5 ps of 120 ps
+     - the same
+     - 30 ps from the plan
+   * - leaf budget
+     - 280 ps
+     - 280 ps
+     - 30 ps from the plan
+   * - insertion at SS, func and shift
+     - 296.0 and 335.7 ps
+     - about 296 and 336 ps, up to 10 ps more with ``BUFx12`` in place of
+       ``BUFx16f``
+     - 350 ps
+   * - skew at SS and FF
+     - 27.3 and 18.5 ps
+     - under 40 ps
+     - 80 ps
+   * - port registers from their mean, SS and FF
+     - 8.5 and 7.2 ps
+     - under 15 ps
+     - 33.9 ps (5% of 678.1 ps)
+   * - gate enables, least setup at SS
+     - +377.8 ps
+     - about +240 ps (135.7 ps less), placed +263.3 ps
+     - 0 ps
+   * - gate enables, least hold at FF
+     - +40.8 ps (clk_obs gate)
+     - the same, since hold does not follow the period
+     - 0 ps
+
+Shift mode runs at the scan clock's 10 ns and keeps its trees, so its
+insertion moves with the functional trees only.
+
+Crossings and synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds on the reset ports, the crossings between clk_dp and hclk and the
+scan outputs follow clk_dp's period from one variable in the functional
+constraints, and are now 678.1 ps. At placement the tightest of them, the
+register bank's read data from hclk, keeps 64 ps. The handshakes count
+synchronizer cycles of the receiving clock, so they stay correct at any
+ratio of the clocks.
+
+A two-flop synchronizer in clk_dp gives its first flop one period less its
+clock to output and setup, about 570 ps against 705 ps at 1228.8 MHz. The
+mean time between failures falls by the exponential of 135 ps over the
+flop's resolution time constant, for which the kit gives no figure. The
+second stage remains a full flop, as in release 2.0.
+
+Supply drop
+~~~~~~~~~~~
+
+Release 2.0's worst drop, 1.01% on VSS fed ideally and 1.14% through vias,
+sat in the M1 rail and V1 vias under one ``BUFx16f`` of lane 1's clock tree
+(2.3 mV of 7.21 mV), with M7 and V5 above. Every other point stayed under
+0.85%. The block's current rises with the clock by about a fifth, and by a
+few percent more for the faster cells, so a drop of that form would read about
+1.37% through vias, over the block's 1.25%.
+
+The spot's cause is one large clock buffer that switches twice per cycle
+into a single rail segment, which no other cell of the block loads as
+hard. The clock tree stage therefore builds the regional trees of ``BUFx8``
+and ``BUFx12`` only. A ``BUFx12`` draws about three quarters of a
+``BUFx16f``'s current, and the tree builder then spreads the load over more
+buffers. The rest of the block is expected at about 0.98% (VDD) and 1.0%
+(VSS) fed ideally and under 1.1% through vias. If the first layout still
+reads over 1.2% through vias at a clock buffer, the rows under the lanes
+get M5 straps at half the pitch, below the top straps, so the abstract's
+supply pins stay release 2.0's.
+
+Power
+~~~~~
+
+Release 2.0 draws 28.382 mW at 1228.8 MHz by the sign-off, 23.10 pJ per
+cycle, of which 17.445 mW internal, 10.565 mW switching and 0.372 mW leakage
+(run 23's instance report). The dynamic part scales with the clock, so the
+same cells at 1474.56 MHz draw about 34.0 mW. The extra L and SL cells, upsizing and repair buffers add
+about 4 to 5% of the data and flop power (release 1.2's threshold swaps took
+5% of the total out), so release 3.0 is expected at 35 to 36.5 mW by the
+sign-off, against the goal of 37.46 mW, and at 29 to 30.5 mW when the same
+layout runs at 1228.8 MHz. The idle share stays about 4% of full load.
+
+Implementation
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change from release 2.0
+   * - synthesis
+     - high effort
+   * - floorplan and grid
+     - none: outline, SRAM places, pins and supply metal from the same
+       tables and grid
+   * - detailed placement
+     - slew and load repair with L buffers
+   * - clock tree
+     - regional trees of ``BUFx8`` and ``BUFx12`` in L, no ``BUFx16f``
+   * - route and ECO
+     - as in release 2.0 (repair of failing paths at 18 ps, threshold
+       measure on the global routes, flops faster only after repair)
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - clk_dp period
+     - at most 678.1 ps (goal ``period_ns``)
+     - 1474.56 MHz
+   * - standard-cell power at sign-off
+     - at most 37.46 mW (goal)
+     - 10% more energy per cycle than release 2.0
+   * - standard-cell power, own check
+     - at most 37.97 mW
+     - 10% more energy per cycle than release 2.0's 28.768 mW
+   * - static drop per rail, ideal and through vias
+     - at most 1.25%
+     - the block's share since release 1.1
+   * - every other limit
+     - the specification's, at the new clock
+     - unchanged
+
+A goal that the first layout misses gets three attempts, each with its
+cause and figures in a run record. If the period is missed, the block is
+released at the fastest period that the attempts reach.
+
 Scan
 ----
 
