@@ -134,8 +134,9 @@ puts "tree nets: $tree_nets"
 # Build the trees of LVT buffers. SLVT ones draw about 0.6 mW more across the trees, and L
 # adds about 20 ps from gate to leaf at SS, which the plan's leaf budget of 280 ps holds.
 # RVT ones take about 55 ps a level, and three levels below a lane gate would pass 330 ps.
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 20
+# No BUFx16f: release 2.0's worst supply drop sat in the rail under one of them, and at
+# 1474.56 MHz its current would take the drop through vias past the block's 1.25%.
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 20
 
 # Keep the trees of clk_obs and hclk in SL, as before. With either in L the hand-off model's
 # shift-mode output arcs lay 1.01 ps (ahb_hresp) or 1.12 ps (scan_out[0]) from the netlist,
