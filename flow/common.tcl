@@ -36,8 +36,9 @@ proc read_constraints {} {
   read_sdc $::sdc_file
 
   # Weak cells and the sub-unit drives stay out of repair; scan flops and clock gates are
-  # placed only by the flow
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+  # placed only by the flow. BUFx16f stays out too: its current in one rail segment made
+  # release 2.0's worst supply drop.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* BUFx16f_ASAP7*}
   source $::platform_dir/setRC.tcl
   # The platform gives M8 and M9 no resistance, which the grid analysis needs
   set_layer_rc -layer M8 -resistance 8.4e-3

@@ -281,10 +281,12 @@ foreach port {clk_obs hclk} {
     [list pad_ungated $port $root] input
 }
 
-# Time the propagated tree from here on; the port budgets follow the mean arrival
+# Time the propagated tree from here on. The constraints are read once the wires are
+# estimated, because the port budgets take as reference the register nearest the mean
+# arrival, which without wires is a different one.
 set ::clock_tree_built 1
-read_sdc $sdc_file
 clock_estimate
+read_sdc $sdc_file
 report_stage_timing cts_before_repair
 
 # Repair setup at SS and hold at FF; both corners are loaded

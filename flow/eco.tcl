@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal M2-M7 -clock M6-M7
 read_spef $build_dir/route.spef
+
+# Read the constraints again on the extracted parasitics, for the port budgets' reference
+read_sdc $sdc_file
 read_clock_plan flow/clock_plan.txt
 report_stage_timing eco_before
 

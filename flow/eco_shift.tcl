@@ -10,7 +10,9 @@ load_corners eco
 set_routing_layers -signal M2-M7 -clock M6-M7
 read_spef $build_dir/eco.spef
 
-# Time with every register clocked
+# Read the constraints again on the extracted parasitics, for the port budgets' reference,
+# and time with every register clocked
+read_sdc $sdc_file
 free_shift_clock
 report_stage_timing shift_eco_before
 

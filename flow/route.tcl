@@ -19,6 +19,10 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 # From here on the tree is in the timing, and repair keeps 18 ps of setup: own timing
 # read at most 14.3 ps better than the sign-off's on release 2.0's layouts.
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routes' parasitics, so that the port budgets take their
+# reference register as the sign-off does
+read_sdc $sdc_file
 report_stage_timing global_route
 global_route -start_incremental
 # Change only the cells of failing paths. Sized all together, the repair took 19,248 cells
