@@ -46,9 +46,18 @@ def command_from(variable):
     return shlex.split(value)
 
 
-def period_plusarg():
+PERIOD_NS = None
+
+
+def period_ns():
+    if PERIOD_NS is not None:
+        return PERIOD_NS
     design = json.loads(Path("design.json").read_text())
-    return f"+period_ns={design['clocks'][0]['period_ns']}"
+    return design["clocks"][0]["period_ns"]
+
+
+def period_plusarg():
+    return f"+period_ns={period_ns()}"
 
 
 def build(work, name, sources):
@@ -140,6 +149,8 @@ def simulate(work, cells, netlist, runs):
 
 def report(work, run, saif, def_file, spef):
     environment = dict(os.environ, DEF=str(def_file), SAIF=str(saif), SAIF_SCOPE=SAIF_SCOPE)
+    if PERIOD_NS is not None:
+        environment["CLK_DP_PERIOD_PS"] = f"{1000.0 * PERIOD_NS:.1f}"
     if spef:
         environment["SPEF"] = str(spef)
     log = work / f"report_{run}.log"
@@ -211,7 +222,13 @@ def main():
     parser.add_argument("--idle-from", choices=sorted(RUNS), default="idle")
     parser.add_argument("--saturating", action="store_true",
                         help="report full load on the saturating stream beside the workload, and judge nothing")
+    parser.add_argument("--period-ns", type=float,
+                        help="run the testbench and time the power at this clk_dp period, not the design's")
     arguments = parser.parse_args()
+    global PERIOD_NS
+    PERIOD_NS = arguments.period_ns
+    if PERIOD_NS is not None:
+        say(f"clk_dp period {PERIOD_NS} ns, not the design's {json.loads(Path('design.json').read_text())['clocks'][0]['period_ns']} ns")
     runs = ("workload", "saturating") if arguments.saturating else ("workload", "idle")
 
     arguments.work.mkdir(parents=True, exist_ok=True)
@@ -250,7 +267,8 @@ def main():
     if parasitics != "extracted":
         say("note: placed layout, so the clock nets are ideal and the tree's power is not counted")
     verdict(ratio <= IDLE_LIMIT, f"idle {idle:.3f} mW is {100 * ratio:.1f}% of full load {full:.3f} mW "
-            f"(limit {100 * IDLE_LIMIT:.0f}%), activity from a gate-level simulation of the netlist")
+            f"(limit {100 * IDLE_LIMIT:.0f}%) at a clk_dp period of {period_ns()} ns, activity from a gate-level "
+            f"simulation of the netlist")
 
 
 if __name__ == "__main__":

@@ -74,6 +74,13 @@ report-power-saturating: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_power.py --saturating --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power_saturating
 
+# Idle and full load of the same layout with clk_dp at 1228.8 MHz, release 2.0's clock
+.PHONY: report-power-1228
+
+report-power-1228: check-netlist $(CELL_MODELS)
+	@$(CHECK_ENV) python3 scripts/check_power.py --period-ns 0.8138 --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
+	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power_1228
+
 # Each check on a bad input must fail with the expected line; power reuses the activity of check-power
 check-own-bad: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) bash scripts/check_bad_inputs.sh $(CHECK_DIR) $(CHECK_DEF) $(CHECK_NETLIST) $(CHAIN_REPORT)
