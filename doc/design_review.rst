@@ -55,6 +55,17 @@ gained 12 to 16 ps of setup over release 1.3 (Y3), no flop had to go faster
 after the repair (Y4), the gate enables keep +377.8 ps of setup and +40.8 ps
 of hold at the least (Y5), and the sign-off's power goal is met (Y7).
 
+Findings Z1 to Z11 come from a review of release 3.0's plan (floorplan
+document, Release 3.0), made before its first routed layout. The figures
+marked as the trial's clock tree database were timed again in the layout
+tool on run 25's ``cts`` and ``shift_clock`` databases, with the functional
+constraints read afresh, both corners, and the clock tree stage's own
+parasitic estimate. The SRAM read into the multipliers (+347.3 to +359.9 ps
+at SS on that database), the hold repair's order after the threshold
+measure, the gate enables' hold and the period arithmetic of the power goal
+(23.10 pJ a cycle, 10% more at 1474.56 MHz, 37.46 mW) were worked through and
+found sound.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
@@ -676,3 +687,176 @@ of hold at the least (Y5), and the sign-off's power goal is met (Y7).
        clock plan stay as they were, so main's flow serves release 2.0
        alone.
      - the README's table of releases
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The timer takes the decision loop's longest carry whatever the data,
+       so the full-width borrow of the 25-bit partial sum (``error_1`` at -1
+       with the sum crossing zero) is covered, and no multicycle exception
+       exists, so the loop is timed as one cycle. On the trial's clock tree
+       database it keeps +8.5 ps into ``slot_term``, +9.6 ps into
+       ``slot_sum_1``, +5.3 ps into ``error_1`` and +7.8 ps into
+       ``partial`` at SS, under the 18 ps that the route repair keeps. The
+       worst paths into ``slot_term`` and ``slot_sum_1`` do not start at
+       ``slot_loop`` but at the synchronous clear from
+       ``u_clk_rst.u_rst_dp.delay2``, which takes about 275 ps through seven
+       repair inverters, an ``INVx1`` in R at 128 ps of slew (67.8 ps) and a
+       ``BUFx3`` in R with 26 loads (89.8 ps).
+     - medium
+     - Fixed in the plan if the first routed layout reads under 0 ps on
+       these endpoints: the level unit gets its own copy of the last reset
+       stage, placed in its region, so the clear no longer crosses the
+       block. The loop itself stays in its one-cycle form.
+     - the sign-off's slack at SS on ``slot_term``, ``slot_sum_1``,
+       ``error_1`` and ``partial``, in the run record
+   * - Z2
+     - A path across the boundary between the level region and the lanes,
+       ``u_level.env_cur[0]`` (``SDFHx1`` in R, 89.6 ps to QN) into
+       ``g_lane[1].u_lane.envelope_sum_1[17]`` (``SDFHx1`` in R, 41.3 ps
+       setup), reads -24.0 ps at SS on the trial's clock tree database. Its
+       launch clock arrives at 345.9 ps and its capture clock at 261.0 ps.
+       The plan says that no path between regions needs useful skew, from
+       the placed +7.9 ps, and the threshold measure took both end flops to
+       R.
+     - high
+     - Fixed in the plan: the flops at both ends of a path between regions
+       stay out of the threshold measure, and the clock tree stage's final
+       report lists the worst path between each pair of regions. A pair
+       under 0 ps there goes to the route stage's flop loop before routing.
+     - the clock tree stage's report of paths between regions, and the
+       sign-off's setup at SS
+   * - Z3
+     - The port budgets stay in ps, so the whole 135.7 ps cut comes out of
+       the port paths: from the reference register to the frame port
+       678.1 - 410 - 25 = 243.1 ps remain (378.8 ps at 813.8 ps), and 323.1 ps
+       from the I/Q port to its register. On the trial's clock tree database
+       ``dtc_fall_code[25]`` reads -13.2 ps at SS in the layout tool. Its
+       register (``g_lane[2].u_edge.fall_code[5]``) was taken to R by the
+       threshold measure (100.8 ps to QN), drives an ``INVx2`` in R
+       (51.2 ps) and an output ``BUFx2`` (69.9 ps), and clocks 39.3 ps after
+       the reference register ``u_nco.first_pipe[2]``, against the plan's
+       15 ps. ``dtc_fall_code[38]`` reads -8.0 ps of hold at FF on the same
+       database.
+     - high
+     - Fixed in the plan: the input register and the four frame registers,
+       and the cells between them and their ports, stay out of the threshold
+       measure. The clock check measures the port registers against the
+       reference register that the constraints choose, not only against
+       their own mean.
+     - the sign-off's port budgets at SS and FF, and the clock check's
+       port registers on the first layout
+   * - Z4
+     - The shift clock stage repairs hold in shift mode against a 10 ns
+       setup and inserted 925 hold buffers on the trial (its log). On
+       ``iq_tx_on`` into ``u_input.s_valid`` it put five (``hold7798``,
+       ``hold8996``, ``hold8239``, ``hold8240``, ``hold9010``), 180.8 ps in
+       all, so the worst I/Q input went from +23.5 ps on the clock tree
+       database to -31.5 ps at SS on the shift clock database. Release 2.0
+       had 135.7 ps more to hide such buffers. The final stage repeats the
+       same repair after routing.
+     - high
+     - Fixed in the flow before routing: after each shift-mode hold repair
+       (shift clock and final stages) the stage reads the functional
+       constraints again and fails on a clk_dp endpoint under 0 ps at SS.
+       The shift-mode constraints take hold from the I/Q, observation and
+       AHB inputs out of shift mode, because these ports are held still
+       while the chains shift.
+     - the stages' functional setup report, and the sign-off's setup at SS
+       in functional mode
+   * - Z5
+     - The gate enables on the trial's clock tree database keep +259.5 ps of
+       setup at SS (lane 3) and +108.0 ps of hold at FF (bank gate) in
+       functional mode, close to the plan's +240 ps. Shift mode was not
+       timed in this review.
+     - low
+     - Not changed. The margin is large at both corners.
+     - the path report's gate enables in both modes at SS and FF on the
+       first layout
+   * - Z6
+     - The trial's clock tree database holds 10,932 SL of 56,603 cells
+       (19.3%) and the shift clock database 10,932 of 57,528 (19.0%), under
+       the 28% limit. The plan's remedy above 25% lowers "the flow's margin
+       after the tree from 30 to 20 ps", but the threshold measure already
+       runs at 18 ps, and 30 ps is the repair margin that the plan keeps for
+       the clock term between regions (Z2).
+     - low
+     - Fixed in the plan's text: above 25% the clock tree stage's setup
+       repair first runs with SL cells excluded, and SL is allowed only for
+       the endpoints still failing after that pass.
+     - the SLVT check on every layout
+   * - Z7
+     - The cause of release 2.0's drop is named wrongly. In run 23's VSS map
+       the worst point, ``clkbuf_2_2__f__0131_`` (24.75 uW), reads 6.378 mV
+       at x 108.86 um, while two ``BUFx16f`` of the same tree that draw more
+       (26.15 and 25.44 uW) read 2.826 and 2.648 mV, and the root buffer
+       (25.04 uW) 4.500 mV. The rows there end at lane 1's LUT halo (x 110.646
+       less 1.08 um), and the worst point more than 10 um away is the same
+       row end beside lane 3's LUT (4.741 mV). The rail end fed from one side
+       is the cause. A ``BUFx12`` there (three quarters of the current)
+       gives (7.21 - 2.3) x 1.25 + 2.3 x 0.75 x 1.25 = 8.3 mV, 1.31% through
+       vias, over the block's 1.25%.
+     - high
+     - Fixed in the plan: the grid stage adds a vertical M2 supply pair
+       along the west side of each LUT halo with a via to every M1 rail
+       end, so every rail end is fed from both sides. It lies inside the
+       block, so the abstract's supply pins stay release 2.0's. The trees
+       keep ``BUFx8`` and ``BUFx12``.
+     - the sign-off's static drop, ideal and through vias, and the drop map
+       at the LUT row ends on the first layout
+   * - Z8
+     - Only the tree builder is kept from ``BUFx16f``. Repair may still use
+       it, and the trial's shift clock database has one from repair
+       (``rebuffer2957``, R). The root buffer stays a ``BUFx16f`` in SL,
+       which drew 25.04 uW in run 23, as much as the buffer at the hot spot,
+       and reads 4.500 mV (0.71%) at the east edge.
+     - medium
+     - Fixed in the flow: every repair (detailed placement, clock tree,
+       route, ECO) excludes ``BUFx16f``. The root buffer stays, because its
+       place at the edge reads about 0.89% at the new current.
+     - a count of ``BUFx16f`` by stage in the stage logs, and the drop map
+   * - Z9
+     - The plan gives a two-flop synchronizer in clk_dp about 570 ps to
+       settle. On the trial's clock tree database the first to second stage
+       keeps 507.7 ps at SS (``u_dp_regs.u_req_sync``), 510.3 ps
+       (``u_tx_capture.u_arm_sync``) and 516.3 to 519.3 ps (reset
+       synchronizers), after uncertainty, setup and skew. The bounds of one
+       clk_dp period on the crossings follow the constraints' variable and
+       are correct at 678.1 ps.
+     - low
+     - Fixed in the plan's text with the trial's figures. No mean time
+       between failures is stated, because the kit gives no resolution time
+       constant.
+     - the crossings check of the sign-off, and the same paths in the
+       sign-off's setup report
+   * - Z10
+     - The layout tool takes the reference pin of an output delay 28.4 ps
+       (SS) and 16.8 ps (FF) more strictly than the sign-off's timer on the
+       clk_dp outputs, measured on run 05 only. With 243.1 ps left on the
+       frame path, that is 12% of its budget. The repair then works on a
+       frame figure that the sign-off may not see (Z3), and the flop loop
+       can make frame registers faster than the sign-off needs.
+     - medium
+     - Not changed in the flow, because the stricter view is the safe side.
+       The first routed layout measures the offset again in both timers and
+       records it with the port budgets.
+     - the hand-off read-back in both modes at SS and FF, and the run
+       record of the first layout
+   * - Z11
+     - The plan quotes the clock tree stage's +17.7 ps of setup at SS as
+       the trial's result, but the stage chose its port reference registers
+       before its repair, threshold measure and hold repair, and did not
+       read the constraints again. A fresh load of the same database reads
+       -24.0 ps (Z2) and -13.2 ps (Z3).
+     - medium
+     - Fixed in the flow: every stage reads the constraints again before
+       its final report, as the sign-off does, and the plan quotes only such
+       figures.
+     - the stage reports against the sign-off's setup on the first layout
