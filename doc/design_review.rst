@@ -707,9 +707,10 @@ found sound.
        ``partial`` at SS, under the 18 ps that the route repair keeps. The
        worst paths into ``slot_term`` and ``slot_sum_1`` do not start at
        ``slot_loop`` but at the synchronous clear from
-       ``u_clk_rst.u_rst_dp.delay2``, which takes about 275 ps through seven
-       repair inverters, an ``INVx1`` in R at 128 ps of slew (67.8 ps) and a
-       ``BUFx3`` in R with 26 loads (89.8 ps).
+       ``u_clk_rst.u_rst_dp.delay2``. It reaches ``slot_term`` 507.6 ps
+       after the flop's output, of which 207.5 ps pass in a ``NOR2`` and six
+       repair buffers, 67.8 ps in an ``INVx1`` in R at 128 ps of slew and
+       89.8 ps in a ``BUFx3`` in R with 26 loads.
      - medium
      - Fixed in the plan if the first routed layout reads under 0 ps on
        these endpoints: the level unit gets its own copy of the last reset
@@ -804,9 +805,9 @@ found sound.
        gives (7.21 - 2.3) x 1.25 + 2.3 x 0.75 x 1.25 = 8.3 mV, 1.31% through
        vias, over the block's 1.25%.
      - high
-     - Fixed in the plan: the grid stage adds a vertical M2 supply pair
-       along the west side of each LUT halo with a via to every M1 rail
-       end, so every rail end is fed from both sides. It lies inside the
+     - Fixed in the plan: the grid stage adds a vertical M3 supply pair
+       along the west side of each LUT halo with a via stack to every M1
+       rail end, so every rail end is fed from both sides. It lies inside the
        block, so the abstract's supply pins stay release 2.0's. The trees
        keep ``BUFx8`` and ``BUFx12``.
      - the sign-off's static drop, ideal and through vias, and the drop map
@@ -854,7 +855,9 @@ found sound.
        the trial's result, but the stage chose its port reference registers
        before its repair, threshold measure and hold repair, and did not
        read the constraints again. A fresh load of the same database reads
-       -24.0 ps (Z2) and -13.2 ps (Z3).
+       -13.2 ps on the frame (Z3) and -24.0 ps between regions (Z2). The
+       first follows from the reference register. The cause of the second
+       was not found in this review.
      - medium
      - Fixed in the flow: every stage reads the constraints again before
        its final report, as the sign-off does, and the plan quotes only such
