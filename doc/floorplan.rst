@@ -1683,8 +1683,18 @@ measure took 19,305 back, which left 37,481 R, 8,190 L and 10,932 SL cells
 (19.3% SLVT). The global-route repair adds SL cells where routes show a path
 short, and the global-route measure takes others back. The SLVT share is
 expected between 15 and 22%, under the specification's 28%. If it passes 25%
-on a layout, the flow's margin after the tree drops from 30 to 20 ps, which
-release 2.0's attempt 2 showed to leave fewer fast cells.
+on a layout, the clock tree stage's setup repair first runs with SL cells
+excluded, and SL is allowed only for the endpoints that still fail after that
+pass. The 30 ps repair margin stays, because it covers the clock term between
+regions.
+
+The measure leaves out the input register, the four frame registers and the
+cells between them and their ports, because the port budgets stay in ps and
+the period cut comes out of them whole (243.1 ps from the reference register
+to a frame port). It also leaves out the flops at both ends of every path
+between regions. On the trial's clock tree database, timed afresh, a frame
+register taken to R read -13.2 ps at SS and a level-to-lane path with both
+flops in R read -24.0 ps.
 
 Clock plan
 ~~~~~~~~~~
@@ -1693,9 +1703,12 @@ The trunk, the taps and the regional trees stay those of release 2.0, since
 none of their terms follows the period: the tap budget stays 120 ps and the
 leaf budget 280 ps. The trial's clock tree stage brought the taps to 114.1 to
 125.7 ps and the regions' mean leaves to 276.4 to 287.3 ps before routing.
-No path between regions needs useful skew: the worst of them at placement
-keep 7.9 ps (``u_level`` to lane 2) or more, against 30 ps that the repair
-margin gives. The trees lose ``BUFx16f`` (see Supply drop), which adds at
+No path between regions is planned with useful skew. The worst of them at
+placement keep 7.9 ps (``u_level`` to lane 2) or more, but the clock tree
+stage's final report lists the worst path between each pair of regions, and a
+pair under 0 ps there goes to the route stage's flop loop before routing. Every
+stage reads the constraints again before its final report, so that the port
+reference registers are chosen on the database it saves. The trees lose ``BUFx16f`` (see Supply drop), which adds at
 most one ``BUFx12`` level where a ``BUFx16f`` drove.
 
 .. list-table::
@@ -1749,7 +1762,9 @@ synchronizer cycles of the receiving clock, so they stay correct at any
 ratio of the clocks.
 
 A two-flop synchronizer in clk_dp gives its first flop one period less its
-clock to output and setup, about 570 ps against 705 ps at 1228.8 MHz. The
+clock to output, setup, uncertainty and skew. On the trial's clock tree
+database that is 507.7 ps at the least (``u_dp_regs.u_req_sync``), about
+135 ps less than at 1228.8 MHz. The
 mean time between failures falls by the exponential of 135 ps over the
 flop's resolution time constant, for which the kit gives no figure. The
 second stage remains a full flop, as in release 2.0.
@@ -1764,16 +1779,21 @@ sat in the M1 rail and V1 vias under one ``BUFx16f`` of lane 1's clock tree
 few percent more for the faster cells, so a drop of that form would read about
 1.37% through vias, over the block's 1.25%.
 
-The spot's cause is one large clock buffer that switches twice per cycle
-into a single rail segment, which no other cell of the block loads as
-hard. The clock tree stage therefore builds the regional trees of ``BUFx8``
-and ``BUFx12`` only. A ``BUFx12`` draws about three quarters of a
-``BUFx16f``'s current, and the tree builder then spreads the load over more
-buffers. The rest of the block is expected at about 0.98% (VDD) and 1.0%
-(VSS) fed ideally and under 1.1% through vias. If the first layout still
-reads over 1.2% through vias at a clock buffer, the rows under the lanes
-get M5 straps at half the pitch, below the top straps, so the abstract's
-supply pins stay release 2.0's.
+The spot's cause is its place, not the buffer alone. It sits at x 108.86 um,
+where the rows end at lane 1's LUT halo, so the M1 rail is fed from one side
+only. Two ``BUFx16f`` of the same tree that draw more (26.15 and 25.44 uW
+against 24.75 uW) read 2.8 and 2.6 mV in the middle of their rows, and the
+worst point elsewhere is the same row end beside lane 3's LUT (4.74 mV). A
+``BUFx12`` at the spot would still read about 1.31% through vias at the new
+current. The grid stage therefore adds a vertical M3 supply pair along the
+west side of each LUT halo with a via stack to every M1 rail end, so that
+every rail end is fed from both sides. It lies inside the block, so the
+abstract's supply pins stay release 2.0's. The regional trees are built of
+``BUFx8`` and ``BUFx12``, and no repair uses ``BUFx16f``. The root buffer
+stays a ``BUFx16f`` in SL, which reads 0.71% at the east edge in release 2.0
+and about 0.89% at the new current. If the first layout still reads over
+1.2% through vias, the rows under the lanes get M5 straps at half the pitch,
+below the top straps.
 
 Power
 ~~~~~
@@ -1798,12 +1818,17 @@ Implementation
    * - synthesis
      - high effort
    * - floorplan and grid
-     - none: outline, SRAM places, pins and supply metal from the same
-       tables and grid
+     - outline, SRAM places and pins from the same tables, and an M3 supply
+       pair with vias to the rail ends beside each LUT halo
    * - detailed placement
      - slew and load repair with L buffers
    * - clock tree
-     - regional trees of ``BUFx8`` and ``BUFx12`` in L, no ``BUFx16f``
+     - regional trees of ``BUFx8`` and ``BUFx12`` in L, no ``BUFx16f`` in
+       any repair, port registers and the end flops of paths between
+       regions kept out of the threshold measure
+   * - shift clock and final
+     - after each shift-mode hold repair, functional setup at SS timed
+       again, and the stage fails on a clk_dp endpoint under 0 ps
    * - route and ECO
      - as in release 2.0 (repair of failing paths at 18 ps, threshold
        measure on the global routes, flops faster only after repair)
