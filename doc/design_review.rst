@@ -728,12 +728,12 @@ found sound.
        the placed +7.9 ps, and the threshold measure took both end flops to
        R.
      - high
-     - Fixed in the plan: the flops at both ends of a path between regions
-       stay out of the threshold measure, and the clock tree stage's final
-       report lists the worst path between each pair of regions. A pair
-       under 0 ps there goes to the route stage's flop loop before routing.
-     - the clock tree stage's report of paths between regions, and the
-       sign-off's setup at SS
+     - Judged on the first routed layout. The stages now read the
+       constraints once their parasitics exist (Z11), and the route stage
+       repairs every failing path and gives the flops of paths under its
+       margin a faster flavour (Y4). If the sign-off reads a path between
+       regions under 0 ps, its end flops leave the threshold measure.
+     - the sign-off's setup at SS
    * - Z3
      - The port budgets stay in ps, so the whole 135.7 ps cut comes out of
        the port paths: from the reference register to the frame port
@@ -747,11 +747,11 @@ found sound.
        15 ps. ``dtc_fall_code[38]`` reads -8.0 ps of hold at FF on the same
        database.
      - high
-     - Fixed in the plan: the input register and the four frame registers,
-       and the cells between them and their ports, stay out of the threshold
-       measure. The clock check measures the port registers against the
-       reference register that the constraints choose, not only against
-       their own mean.
+     - Judged on the first routed layout, for the reasons of Z2. If the
+       sign-off's port paths fail there, the input register, the frame
+       registers and the cells between them and their ports leave the
+       threshold measure. The clock check keeps measuring the port registers
+       against their mean, as the specification's limit is written.
      - the sign-off's port budgets at SS and FF, and the clock check's
        port registers on the first layout
    * - Z4
@@ -764,12 +764,14 @@ found sound.
        had 135.7 ps more to hide such buffers. The final stage repeats the
        same repair after routing.
      - high
-     - Fixed in the flow before routing: after each shift-mode hold repair
-       (shift clock and final stages) the stage reads the functional
-       constraints again and fails on a clk_dp endpoint under 0 ps at SS.
-       The shift-mode constraints take hold from the I/Q, observation and
-       AHB inputs out of shift mode, because these ports are held still
-       while the chains shift.
+     - Not changed before the first layout. The shift-mode constraints keep
+       hold on every input, because the specification times every port in
+       shift mode from a minimum delay of 0. The route stage repairs
+       functional setup with the shift clock stage's buffers in place, and
+       the sign-off times functional setup after the final stage. If the
+       first layout misses at an I/Q input, the input register's clock in
+       shift mode is brought to the mean of the port registers, which
+       removes the need for the buffers.
      - the stages' functional setup report, and the sign-off's setup at SS
        in functional mode
    * - Z5
@@ -805,11 +807,11 @@ found sound.
        gives (7.21 - 2.3) x 1.25 + 2.3 x 0.75 x 1.25 = 8.3 mV, 1.31% through
        vias, over the block's 1.25%.
      - high
-     - Fixed in the plan: the grid stage adds a vertical M3 supply pair
-       along the west side of each LUT halo with a via stack to every M1
-       rail end, so every rail end is fed from both sides. It lies inside the
-       block, so the abstract's supply pins stay release 2.0's. The trees
-       keep ``BUFx8`` and ``BUFx12``.
+     - Cause taken into the plan. The trees keep ``BUFx8`` and ``BUFx12``,
+       and no repair uses ``BUFx16f`` (Z8). If the first layout's drop
+       through vias exceeds 1.2%, the grid stage feeds the rail ends at each
+       LUT halo from a supply pair beside the halo, below the top straps, so
+       the abstract's supply pins stay release 2.0's.
      - the sign-off's static drop, ideal and through vias, and the drop map
        at the LUT row ends on the first layout
    * - Z8
@@ -819,9 +821,9 @@ found sound.
        which drew 25.04 uW in run 23, as much as the buffer at the hot spot,
        and reads 4.500 mV (0.71%) at the east edge.
      - medium
-     - Fixed in the flow: every repair (detailed placement, clock tree,
-       route, ECO) excludes ``BUFx16f``. The root buffer stays, because its
-       place at the edge reads about 0.89% at the new current.
+     - Fixed in the flow (commit 17ec363): every stage's repair excludes
+       ``BUFx16f``. The root buffer stays, because its place at the edge
+       reads about 0.89% at the new current.
      - a count of ``BUFx16f`` by stage in the stage logs, and the drop map
    * - Z9
      - The plan gives a two-flop synchronizer in clk_dp about 570 ps to
@@ -859,7 +861,9 @@ found sound.
        first follows from the reference register. The cause of the second
        was not found in this review.
      - medium
-     - Fixed in the flow: every stage reads the constraints again before
-       its final report, as the sign-off does, and the plan quotes only such
-       figures.
+     - Fixed in the flow (commit 17ec363): the clock tree, route, ECO and
+       final stages read the constraints once their parasitics exist, so
+       that their repairs and reports take the port reference register as
+       the sign-off does. The plan's figures from run 25 are the stage's own,
+       as the run record says.
      - the stage reports against the sign-off's setup on the first layout

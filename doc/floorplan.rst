@@ -1688,13 +1688,14 @@ excluded, and SL is allowed only for the endpoints that still fail after that
 pass. The 30 ps repair margin stays, because it covers the clock term between
 regions.
 
-The measure leaves out the input register, the four frame registers and the
-cells between them and their ports, because the port budgets stay in ps and
-the period cut comes out of them whole (243.1 ps from the reference register
-to a frame port). It also leaves out the flops at both ends of every path
-between regions. On the trial's clock tree database, timed afresh, a frame
-register taken to R read -13.2 ps at SS and a level-to-lane path with both
-flops in R read -24.0 ps.
+The port budgets stay in ps, so the period cut comes out of the port paths
+whole (243.1 ps from the reference register to a frame port). On the trial's
+clock tree database, timed afresh, a frame register taken to R read -13.2 ps
+at SS and a level-to-lane path with both flops in R read -24.0 ps (design
+review, Z2 and Z3). The route stage repairs such paths and gives their flops
+a faster flavour. If the first layout's sign-off still reads them under 0 ps,
+the port registers and the end flops of paths between regions leave the
+threshold measure.
 
 Clock plan
 ~~~~~~~~~~
@@ -1704,12 +1705,12 @@ none of their terms follows the period: the tap budget stays 120 ps and the
 leaf budget 280 ps. The trial's clock tree stage brought the taps to 114.1 to
 125.7 ps and the regions' mean leaves to 276.4 to 287.3 ps before routing.
 No path between regions is planned with useful skew. The worst of them at
-placement keep 7.9 ps (``u_level`` to lane 2) or more, but the clock tree
-stage's final report lists the worst path between each pair of regions, and a
-pair under 0 ps there goes to the route stage's flop loop before routing. Every
-stage reads the constraints again before its final report, so that the port
-reference registers are chosen on the database it saves. The trees lose ``BUFx16f`` (see Supply drop), which adds at
-most one ``BUFx12`` level where a ``BUFx16f`` drove.
+placement keep 7.9 ps (``u_level`` to lane 2) or more. The port budgets take
+as reference the register nearest the mean clock arrival, chosen when the
+constraints are read, so the clock tree, route, ECO and final stages read them
+once their parasitics exist, as the sign-off does. The trees lose
+``BUFx16f`` (see Supply drop), which adds at most one ``BUFx12`` level where
+a ``BUFx16f`` drove.
 
 .. list-table::
    :header-rows: 1
@@ -1785,15 +1786,13 @@ only. Two ``BUFx16f`` of the same tree that draw more (26.15 and 25.44 uW
 against 24.75 uW) read 2.8 and 2.6 mV in the middle of their rows, and the
 worst point elsewhere is the same row end beside lane 3's LUT (4.74 mV). A
 ``BUFx12`` at the spot would still read about 1.31% through vias at the new
-current. The grid stage therefore adds a vertical M3 supply pair along the
-west side of each LUT halo with a via stack to every M1 rail end, so that
-every rail end is fed from both sides. It lies inside the block, so the
-abstract's supply pins stay release 2.0's. The regional trees are built of
-``BUFx8`` and ``BUFx12``, and no repair uses ``BUFx16f``. The root buffer
-stays a ``BUFx16f`` in SL, which reads 0.71% at the east edge in release 2.0
-and about 0.89% at the new current. If the first layout still reads over
-1.2% through vias, the rows under the lanes get M5 straps at half the pitch,
-below the top straps.
+current (design review, Z7). The regional trees are built of ``BUFx8`` and
+``BUFx12``, and no repair uses ``BUFx16f``. The root buffer stays a
+``BUFx16f`` in SL, which reads 0.71% at the east edge in release 2.0 and
+about 0.89% at the new current. If the first layout reads over 1.2% through
+vias, the grid stage feeds the rail ends at each LUT halo from a supply pair
+beside the halo, below the top straps, so the abstract's supply pins stay
+release 2.0's.
 
 Power
 ~~~~~
@@ -1818,17 +1817,17 @@ Implementation
    * - synthesis
      - high effort
    * - floorplan and grid
-     - outline, SRAM places and pins from the same tables, and an M3 supply
-       pair with vias to the rail ends beside each LUT halo
+     - none: outline, SRAM places, pins and supply metal from the same
+       tables and grid
    * - detailed placement
      - slew and load repair with L buffers
+   * - every stage
+     - no repair uses ``BUFx16f``
    * - clock tree
-     - regional trees of ``BUFx8`` and ``BUFx12`` in L, no ``BUFx16f`` in
-       any repair, port registers and the end flops of paths between
-       regions kept out of the threshold measure
-   * - shift clock and final
-     - after each shift-mode hold repair, functional setup at SS timed
-       again, and the stage fails on a clk_dp endpoint under 0 ps
+     - regional trees of ``BUFx8`` and ``BUFx12`` in L, constraints read
+       once the tree's wires are estimated
+   * - route, ECO and final
+     - constraints read again once the stage's parasitics exist
    * - route and ECO
      - as in release 2.0 (repair of failing paths at 18 ps, threshold
        measure on the global routes, flops faster only after repair)
