@@ -291,3 +291,56 @@ ir-top-vias: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN)_grid_vias.toml --only ir --out build/signoff/$(DESIGN)-grid-vias
 	@$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid-vias \
 	  IR_MAP_DIR=$(BUILD)/reports/ir_map_vias
+
+# Port slack of the functional hand-off views in OpenSTA and in the layout tool, one
+# session a timer and corner, compared by port group. The views are not prerequisites,
+# so the report times whatever stands in $(HANDOFF) and never starts the layout.
+.PHONY: report-reference-pin report-reference-pin-bad
+REFERENCE_PIN := $(BUILD)/reference_pin
+REFERENCE_PIN_RESULTS := $(foreach corner,$(HANDOFF_CORNERS),$(REFERENCE_PIN)/sta_$(corner).txt $(REFERENCE_PIN)/layout_$(corner).txt)
+REFERENCE_PIN_TIMER_sta = $(TIMER)
+REFERENCE_PIN_TIMER_layout = KIT_LEF="$(KIT_LEF)" $(LAYOUT)
+
+# Time the views in one session; $(1) is the timer, $(2) the corner, $(3) the folder, $(4) the SDC
+define reference_pin_session
+@mkdir -p $(3)
+@echo "reference pin: $(1) at $(2), log $(3)/$(1)_$(2).log"
+@TIMER_NAME=$(1) CORNER=$(2) VIEWS=$(HANDOFF) SDC=$(4) RESULT=$(3)/$(1)_$(2).txt LIBERTY="$(KIT_LIBERTY_$(2))" \
+  $(REFERENCE_PIN_TIMER_$(1)) scripts/reference_pin_slack.tcl > $(3)/$(1)_$(2).log 2>&1; \
+  status=$$?; grep "^reference pin:" $(3)/$(1)_$(2).log; \
+  test $$status -eq 0 && test -s $(3)/$(1)_$(2).txt || { tail -n 20 $(3)/$(1)_$(2).log; exit 1; }
+endef
+
+define reference_pin_rules
+$(REFERENCE_PIN)/$(1)_$(2).txt: scripts/reference_pin_slack.tcl FORCE
+	$$(call reference_pin_session,$(1),$(2),$(REFERENCE_PIN),$(HANDOFF)/$(DESIGN)_func.sdc)
+endef
+$(foreach timer,sta layout,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call reference_pin_rules,$(timer),$(corner)))))
+
+report-reference-pin: $(REFERENCE_PIN_RESULTS) scripts/compare_reference_pin.py
+	@mkdir -p $(BUILD)/reports
+	@$(PYTHON_EXE) scripts/compare_reference_pin.py $(REFERENCE_PIN) $(BUILD)/reports/reference_pin.txt
+
+# The comparison on three bad inputs, each of which must fail with its line: an SDC without
+# the frame's output delays timed in OpenSTA, a missing session and an unreadable line
+REFERENCE_PIN_BAD := $(BUILD)/reference_pin_bad
+report-reference-pin-bad: $(REFERENCE_PIN_RESULTS) scripts/compare_reference_pin.py tests/cases/reference_pin_bad.expect
+	@rm -rf $(REFERENCE_PIN_BAD) && mkdir -p $(REFERENCE_PIN_BAD)/no_output_delay $(REFERENCE_PIN_BAD)/no_session $(REFERENCE_PIN_BAD)/unreadable
+	@grep -v '^set_output_delay .*get_ports {dtc_' $(HANDOFF)/$(DESIGN)_func.sdc > $(REFERENCE_PIN_BAD)/no_output_delay.sdc
+	$(call reference_pin_session,sta,slow,$(REFERENCE_PIN_BAD)/no_output_delay,$(REFERENCE_PIN_BAD)/no_output_delay.sdc)
+	@cp $(REFERENCE_PIN)/layout_slow.txt $(REFERENCE_PIN)/sta_fast.txt $(REFERENCE_PIN)/layout_fast.txt $(REFERENCE_PIN_BAD)/no_output_delay/
+	@cp $(REFERENCE_PIN_RESULTS) $(REFERENCE_PIN_BAD)/no_session/
+	@rm $(REFERENCE_PIN_BAD)/no_session/layout_fast.txt
+	@cp $(REFERENCE_PIN_RESULTS) $(REFERENCE_PIN_BAD)/unreadable/
+	@sed -i '1s/ [^ ]*$$/ n\/a/' $(REFERENCE_PIN_BAD)/unreadable/layout_fast.txt
+	@for case in no_output_delay no_session unreadable; do \
+	  $(PYTHON_EXE) scripts/compare_reference_pin.py $(REFERENCE_PIN_BAD)/$$case $(REFERENCE_PIN_BAD)/$$case/report.txt \
+	    > $(REFERENCE_PIN_BAD)/$$case.log 2>&1; \
+	  status=$$?; grep -m 3 "FAIL" $(REFERENCE_PIN_BAD)/$$case.log; \
+	  test $$status -ne 0 || { echo "reference pin: the comparison passed the $$case case"; exit 1; }; \
+	  test ! -e $(REFERENCE_PIN_BAD)/$$case/report.txt || { echo "reference pin: the $$case case wrote a report"; exit 1; }; \
+	done
+	@missing=0; while IFS= read -r line; do \
+	  grep -qF "reference pin: FAIL $$line" $(REFERENCE_PIN_BAD)/*.log || { echo "reference pin comparison missed: $$line"; missing=1; }; \
+	done < tests/cases/reference_pin_bad.expect; \
+	test $$missing -eq 0 && echo "reference pin: every bad input failed as it must"
