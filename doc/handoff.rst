@@ -297,11 +297,62 @@ What is not checked
 * Setup at the fast corner and hold at the slow one are printed but not
   compared, because the final timing reports don't give them.
 * OpenSTA and the layout tool's timer take an output delay's reference pin
-  differently. On the ``clk_dp`` outputs the layout tool is 28.4 ps (slow) and
-  16.8 ps (fast) stricter for both setup and hold, and the inputs agree
-  within 0.8 ps (both timers on the views of commit a8f1ec4, the layout of
-  run 05; not measured again on run 08's). The slacks compared above are on
-  paths inside the block.
+  differently, and no limit is set on the difference. ``make
+  report-reference-pin`` measures it on the functional views in
+  ``build/piedmont/handoff``. It times the netlist, SPEF and SDC in a session
+  of each timer at each corner, takes the worst setup and hold slack of every
+  port that has a port delay, and writes the largest difference in each port
+  group, with the stricter timer, to
+  ``build/piedmont/reports/reference_pin.txt``. It fails when a session gives
+  no result, a port is missing in one timer or a line can't be read, and
+  ``make report-reference-pin-bad`` shows each of these failing. On release
+  2.0's views, run 23's layout, the largest differences were (ps):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Setup, slow
+       - Hold, slow
+       - Setup, fast
+       - Hold, fast
+       - Stricter
+     * - ``clk_dp`` outputs (``dtc_*``)
+       - 31.82
+       - 31.72
+       - 17.64
+       - 17.56
+       - layout tool
+     * - ``clk_dp`` inputs (``iq_*``)
+       - 0.64
+       - 0.59
+       - 0.28
+       - 0.24
+       - OpenSTA
+     * - AHB-Lite
+       - 5.74
+       - 8.68
+       - 3.83
+       - 5.41
+       - layout tool
+     * - Observation
+       - 0.33
+       - 0.36
+       - 0.12
+       - 0.12
+       - OpenSTA
+
+  The timing models are written by the layout tool's ``write_timing_model``
+  and read back in the layout tool, so they follow the layout tool. Their arcs
+  count from the block's clock pins and hold no reference pin. If you time the
+  block's netlist in OpenSTA with the hand-off SDC instead, you must add the
+  differences above as margin at each corner on the ports where the layout
+  tool is stricter (the ``clk_dp`` outputs and the AHB ports) to get the
+  layout tool's slack. Raise the ``-max`` port delay and lower the ``-min``
+  one by that much. On the AHB inputs the timers differ by about as much with
+  the reference pins taken out of the SDC (8.63 ps for hold at the slow
+  corner), so that part of the AHB figures does not come from the reference
+  pin.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.

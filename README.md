@@ -211,8 +211,8 @@ Each release is built and judged from its own commit:
   (the crossing bounds inside the block and the `scan_out` bound), and both
   corners share one extraction, because the platform's rules hold one model
   (hand-off views document). OpenSTA and the layout tool take an output
-  delay's reference pin differently, by up to 28 ps on the clk_dp outputs
-  (measured on the views of run 05).
+  delay's reference pin differently, by up to 31.8 ps on the clk_dp outputs
+  on release 2.0's views, run 23's layout (`make report-reference-pin`).
 - Sign-off's DRC ran on 44 of the die's 216 windows in each run, as the
   command draws them. Three more draws (seeds 1 to 3) passed on
   release 2.0's GDS (run 23's layout), as on every earlier release's. They
