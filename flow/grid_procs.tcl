@@ -78,3 +78,60 @@ proc join_crossings {net_name verticals horizontals via_name} {
     }
   }
 }
+
+# Feed the rail ends beside each macro's halo from an M5 pair: the rows end there, so
+# their M1 and M2 rails are otherwise fed from one side only, up to 4.3 um away
+proc feed_rail_ends {macros halo} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [um 0.12]
+  set offset(VDD) [um 0.36]
+  set offset(VSS) [um 0.552]
+  foreach net {VDD VSS} {
+    set rails($net) [straps_of $net M2]
+    set straps($net) [straps_of $net M6]
+  }
+  set others [concat [straps_of VDD M5] [straps_of VSS M5]]
+  set added 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set y_low [expr {max([$core yMin], [$box yMin] - $halo)}]
+    set y_high [expr {min([$core yMax], [$box yMax] + $halo)}]
+    foreach side {-1 1} {
+      set edge [expr {$side < 0 ? [$box xMin] - $halo : [$box xMax] + $halo}]
+      if {$edge - [um 1.0] < [$core xMin] || $edge + [um 1.0] > [$core xMax]} {
+        continue
+      }
+
+      # Skip a side that a grid strap already feeds
+      set fed 0
+      foreach strap $others {
+        set distance [expr {$side * ([lindex $strap 0] - $edge)}]
+        if {$distance > 0 && $distance < [um 1.2] && [lindex $strap 1] < $y_high && [lindex $strap 2] > $y_low} {
+          set fed 1
+        }
+      }
+      if {$fed} {
+        continue
+      }
+
+      # Lay the pair and stack vias to the rails and the M6 straps of each net
+      foreach net {VDD VSS} {
+        set x [expr {$edge + $side * $offset($net)}]
+        add_strap $net M5 vertical $x $y_low $y_high $width
+        foreach rail $rails($net) {
+          lassign $rail y x_low x_high
+          if {$y < $y_low || $y > $y_high || $x - $width / 2 < $x_low || $x + $width / 2 > $x_high} {
+            continue
+          }
+          add_via $net VIA23_1_3_36_36 $x $y
+          add_via $net VIA34_1_2_58_52 $x $y
+          add_via $net VIA45_1_2_58_58 $x $y
+        }
+        join_crossings $net [list [list $x $y_low $y_high $width]] $straps($net) via5_6_120_288_1_2_58_322
+        incr added
+      }
+    }
+  }
+  return $added
+}

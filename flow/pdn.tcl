@@ -127,6 +127,19 @@ foreach net {VDD VSS} {
   join_crossings $net $all($net,M7) $all($net,M8) via7_8_544_1600_14_5_114_114
   join_crossings $net $grid($net,M9) $new($net,M8) via8_9_1600_1600_14_14_114_114
 }
+
+# Feed the rail ends beside every SRAM halo from an M5 pair. Release 3.0's first layout
+# read 1.26% of VSS drop fed through vias at the SRAM clock buffer where the rows start
+# east of lane 1's LUT, 3.7 um from the nearest M5 strap.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set added_straps(M5) 0
+puts "rail end straps: [feed_rail_ends $macros [um 1.08]]"
+
 foreach via [lsort [array names added_vias]] {
   puts "added vias: $via $added_vias($via)"
 }

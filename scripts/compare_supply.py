@@ -88,13 +88,21 @@ if sys.argv[1] == "--table":
         print(f"{net} {key} {count} {digest}")
     sys.exit(0)
 
-# Against a committed table the layout must hold the same supply metal on every layer and via
+# Against a committed table the layout must hold the same supply metal on every layer and via,
+# or with --only on the layers and vias whose names start as given
 with open(sys.argv[1]) as first:
     is_table = first.readline().startswith(TABLE_TITLE)
 if is_table:
-    print(f"supply metal: {sys.argv[2]} against the digests of {sys.argv[1]}")
+    only = sys.argv[sys.argv.index("--only") + 1:] if "--only" in sys.argv else []
+    print(f"supply metal: {sys.argv[2]} against the digests of {sys.argv[1]}"
+          + (f", only {' '.join(only)}" if only else ""))
     reference = read_table(sys.argv[1])
     candidate = digests(supply_shapes(sys.argv[2]))
+    if only:
+        reference = {key: value for key, value in reference.items() if key[1].startswith(tuple(only))}
+        candidate = {key: value for key, value in candidate.items() if key[1].startswith(tuple(only))}
+        if not reference:
+            fail(f"no layer or via of {sys.argv[1]} starts with {' or '.join(only)}")
     faults = []
     for key in sorted(set(reference) | set(candidate)):
         want = reference.get(key)
@@ -107,7 +115,8 @@ if is_table:
         print(f"supply metal: FAIL {fault}")
     if faults:
         fail(f"{len(faults)} layers or vias differ")
-    print(f"supply metal: PASS the same supply metal on all {len(reference)} layers and vias of both nets")
+    print(f"supply metal: PASS the same supply metal on all {len(reference)} "
+          f"{'chosen ' if only else ''}layers and vias of both nets")
     sys.exit(0)
 
 # With --exact the layouts must hold the same supply metal, as after a change of cells only
