@@ -123,7 +123,8 @@ check-selftest: $(BUILD)/pdn.def
 
 # Supply metal of the grid stage against release 1.3's
 check-grid: $(BUILD)/pdn.def
-	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $<
+	@python3 scripts/compare_supply.py tests/reference/release_3.0_supply.txt $<
+	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $< --only $(SUPPLY_UNCHANGED)
 
 # Equivalence against a placed netlist with one gate changed, which must differ
 equivalence-selftest: $(BUILD)/$(PLACED).def

@@ -252,11 +252,15 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	grep -h "^readback: FAIL" $(HANDOFF_DAMAGED)/check/*.log; \
 	test $$missed -eq 0 && echo "readback: every damage found"
 
-# Drop-in against release 1.3: the abstract's pins and size, and the supply metal, each
-# against a table written from release 1.3's views (tests/reference)
+# Drop-in: the abstract's pins and size against release 1.3's, which releases 2.0 and 3.0
+# keep, and the supply metal against release 3.0's and, on the unchanged layers, release
+# 1.3's (tables in tests/reference)
 .PHONY: check-lef-pins check-lef-pins-bad check-supply-metal check-supply-metal-bad ir-top-vias
 PINS_REFERENCE := tests/reference/release_1.3_pins.txt
-SUPPLY_REFERENCE := tests/reference/release_1.3_supply.txt
+SUPPLY_REFERENCE := tests/reference/release_3.0_supply.txt
+# Release 3.0 adds M5 straps and their vias beside the SRAM halos; the rails, the straps from
+# M6 up, which hold the supply pins, and their vias stay release 1.3's
+SUPPLY_UNCHANGED := M1 M2 M6 M7 M8 M9 via1_2_ via6_7_ via7_8_ via8_9_
 
 check-lef-pins: $(HANDOFF)/$(DESIGN).lef
 	@python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $<
@@ -273,6 +277,7 @@ check-lef-pins-bad: $(HANDOFF)/$(DESIGN).lef
 
 check-supply-metal: $(BUILD)/final.def
 	@python3 scripts/compare_supply.py $(SUPPLY_REFERENCE) $<
+	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $< --only $(SUPPLY_UNCHANGED)
 
 # The same comparison against a copy with one M6 strap moved by 48 nm, which must fail
 check-supply-metal-bad: $(BUILD)/final.def
@@ -284,6 +289,11 @@ check-supply-metal-bad: $(BUILD)/final.def
 	  status=$$?; grep "FAIL VDD" $(BUILD)/supply_metal_bad/compare.log; \
 	  test $$status -ne 0 && grep -q "FAIL VDD M6: 20 shapes against 20, same count, other shapes" \
 	  $(BUILD)/supply_metal_bad/compare.log && echo "supply metal: the moved M6 strap was found"
+	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $(BUILD)/supply_metal_bad/final.def \
+	  --only $(SUPPLY_UNCHANGED) > $(BUILD)/supply_metal_bad/compare_unchanged.log 2>&1; \
+	  status=$$?; grep "FAIL VDD" $(BUILD)/supply_metal_bad/compare_unchanged.log; \
+	  test $$status -ne 0 && grep -q "FAIL VDD M6: 20 shapes against 20, same count, other shapes" \
+	  $(BUILD)/supply_metal_bad/compare_unchanged.log && echo "supply metal: the moved M6 strap was found on the unchanged layers"
 
 # The drop with each rail fed through one via on each M9 strap at every 21.6 um, as a top
 # grid would feed it, beside the sign-off's ideal feed along the whole strap
