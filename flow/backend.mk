@@ -36,13 +36,13 @@ endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_rules,$(stage))))
 
 # Parasitics and timing of a routed stage
-$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/corners.tcl
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl flow/corners.tcl flow/report_procs.tcl
 	@echo "extraction: $*, log $(BUILD)/logs/$*_extract.log"
 	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$* $(LAYOUT) flow/extract.tcl > $(BUILD)/logs/$*_extract.log 2>&1 || { tail -n 30 $(BUILD)/logs/$*_extract.log; exit 1; }
 	@grep -h -A3 "^timing after" $(BUILD)/logs/$*_extract.log
 
 # Shift mode timing of a routed stage, on its parasitics
-$(BUILD)/reports/%_shift_timing.txt: $(BUILD)/%.spef flow/shift_timing.tcl flow/clock_procs.tcl $(SHIFT_SDC)
+$(BUILD)/reports/%_shift_timing.txt: $(BUILD)/%.spef flow/shift_timing.tcl flow/clock_procs.tcl flow/report_procs.tcl $(SHIFT_SDC)
 	@$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) STAGE=$* $(LAYOUT) flow/shift_timing.tcl > $(BUILD)/logs/$*_shift_timing.log 2>&1 || { tail -n 30 $(BUILD)/logs/$*_shift_timing.log; exit 1; }
 	@grep -h -A3 "^timing after" $(BUILD)/logs/$*_shift_timing.log
 

@@ -133,20 +133,28 @@ if {[llength $unexpected]} {
   result 1 "constraints: every endpoint constrained"
 }
 
-# Worst setup and hold slack over every path group
+# Worst setup and hold slack over every path group, and over the register and macro
+# endpoints alone. The final report's register rows are the ones compared, because at the
+# output ports OpenSTA and the layout tool take the output delay's reference pin differently
+# (make report-reference-pin).
 foreach {check side} {setup max hold min} {
   set worst {}
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+  set worst_registers {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
     set slack_ps [expr {[$path_end slack] * 1e12}]
     if {$worst eq {} || $slack_ps < $worst} {
       set worst $slack_ps
     }
+    if {![get_property [$path_end pin] is_port] && ($worst_registers eq {} || $slack_ps < $worst_registers)} {
+      set worst_registers $slack_ps
+    }
   }
-  if {$worst eq {}} {
+  if {$worst eq {} || $worst_registers eq {}} {
     result 0 "$check: no paths"
     continue
   }
   set worst_slack($check) $worst
+  set worst_register_slack($check) $worst_registers
 }
 
 # Compare with the final stage's report, which gives setup at the slow corner and hold at
@@ -162,16 +170,17 @@ foreach check {setup hold} {
   if {![info exists worst_slack($check)]} {
     continue
   }
-  set text [format "%s %.2f ps" $check $worst_slack($check)]
+  set text [format "%s %.2f ps at register and macro endpoints (%.2f ps with the ports)" $check \
+    $worst_register_slack($check) $worst_slack($check)]
   if {[dict get $reported $corner] ne $check} {
     result 1 "$text, not in the final report"
     continue
   }
-  if {![regexp -line "^$check\\s+$corner\\s+(-?\[0-9.\]+)\\s" $report -> expected]} {
-    result 0 "$text, no $check row at $corner in $::env(REFERENCE)"
+  if {![regexp -line "^${check}_registers\\s+$corner\\s+(-?\[0-9.\]+)\\s" $report -> expected]} {
+    result 0 "$text, no ${check}_registers row at $corner in $::env(REFERENCE)"
     continue
   }
-  set difference [expr {abs($worst_slack($check) - $expected)}]
+  set difference [expr {abs($worst_register_slack($check) - $expected)}]
   result [expr {$difference <= 1.0}] [format "%s, final report %.1f ps, %.2f ps apart" $text $expected $difference]
 }
 finish
