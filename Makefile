@@ -181,6 +181,8 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
 	$(MAKE) --no-print-directory check-supply-metal check-supply-metal-bad || status=1; \
 	$(MAKE) --no-print-directory ir-top-vias || status=1; \
+	$(MAKE) --no-print-directory report-reference-pin || status=1; \
+	$(MAKE) --no-print-directory report-power-1228 || status=1; \
 	exit $$status
 
 clean:
