@@ -127,6 +127,11 @@ proc feed_rail_ends {macros halo} {
           add_via $net VIA23_1_3_36_36 $x $y
           add_via $net VIA34_1_2_58_52 $x $y
           add_via $net VIA45_1_2_58_58 $x $y
+
+          # Cover both vias' M3 pads with one rectangle, as the grid's own stacks have, since
+          # M3 takes rectangles only
+          odb::dbSBox_create [supply_wire $net] [[ord::get_db_tech] findLayer M3] \
+            [expr {$x - [um 0.045]}] [expr {$y - [um 0.017]}] [expr {$x + [um 0.045]}] [expr {$y + [um 0.017]}] DRCFILL
         }
         join_crossings $net [list [list $x $y_low $y_high $width]] $straps($net) via5_6_120_288_1_2_58_322
         incr added
