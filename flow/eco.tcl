@@ -88,4 +88,10 @@ if {[speed_up_flops "flops" 18] > 0} {
 repair_timing -hold -hold_margin 5
 finish_eco eco
 
+# Stop on any violation the reroute leaves. With no net to reroute the router never ran, and
+# the count is not to be had.
+if {![catch {detailed_route_num_drvs} violations] && $violations > 0} {
+  error "the reroute left $violations violations, see $report_dir/eco_drc.rpt"
+}
+
 save_stage eco

@@ -24,4 +24,10 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5
 finish_eco final
 
+# Stop on any violation the reroute leaves. With no net to reroute the router never ran, and
+# the count is not to be had.
+if {![catch {detailed_route_num_drvs} violations] && $violations > 0} {
+  error "the reroute left $violations violations, see $report_dir/final_drc.rpt"
+}
+
 save_stage final

@@ -75,4 +75,9 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 
+# Stop on any violation the router leaves; the stage check does not read them
+if {$violations > 0} {
+  error "detailed routing left $violations violations, see $report_dir/route_drc.rpt"
+}
+
 save_stage route
