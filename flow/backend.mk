@@ -109,7 +109,7 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.def $(HANDOFF_
 # Each mode's constraints resolved on the final layout, with a copy for the models that
 # leaves out the outside drivers, which a model writer may count into every arc
 define constraints_rules
-$(HANDOFF)/$(DESIGN)_$(1).sdc $(MODEL_SDC)/$(DESIGN)_$(1).sdc &: $(BUILD)/final.def constraints/$(DESIGN)_$(1).sdc $(HANDOFF_SCRIPTS)
+$(HANDOFF)/$(DESIGN)_$(1).sdc $(MODEL_SDC)/$(DESIGN)_$(1).sdc &: $(BUILD)/final.def $(BUILD)/final.spef constraints/$(DESIGN)_$(1).sdc $(HANDOFF_SCRIPTS)
 	@echo "handoff: $(1) constraints, log $(BUILD)/logs/handoff_$(1)_constraints.log"
 	@mkdir -p $(BUILD)/logs $(HANDOFF) $(MODEL_SDC)
 	@$$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) VIEW=constraints_$(1) OUT_DIR=$(HANDOFF) MODEL_SDC_DIR=$(MODEL_SDC) \

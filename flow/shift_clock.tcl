@@ -60,7 +60,13 @@ foreach port {hclk clk_obs} {
 }
 
 # Repair hold in shift mode, which the functional constraints cannot see: the scan paths
-# from QN to SI and the paths between the three clocks, now all clocked by scan_clk
+# from QN to SI and the paths between the three clocks, now all clocked by scan_clk. The
+# constraints are read again on the padded tree's wires first, because the port budgets take
+# as reference the register nearest the mean arrival; chosen without wires, it put seven
+# hold buffers (110.9 ps more than needed) on iq_tx_on, which the functional setup lost.
+clock_estimate
+read_sdc $sdc_file
+free_shift_clock
 report_stage_timing shift_clock_before_repair
 repair_timing -hold -hold_margin 5
 detailed_placement
