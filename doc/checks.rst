@@ -153,6 +153,21 @@ sample. It writes ``power_saturating.txt`` in
 release's layout, for example ``make report-power-saturating
 BUILD=build/piedmont_sat`` for a copy of release 1.3's build.
 
+``make report-power-1228`` runs the power check with clk_dp at 1228.8 MHz,
+release 2.0's clock, so that a layout of release 3.0 can be compared with
+release 2.0's at the same clock. It passes ``--period-ns 0.8138`` to
+``scripts/check_power.py``, which runs the testbench on the RTL and the
+netlist at that period and has ``scripts/report_power.tcl`` define clk_dp at
+813.8 ps before the power is reported. It reports full load and idle as
+``check-power`` does and judges the idle share as well, so it fails when idle
+is above 15% of full load at 1228.8 MHz, and wherever ``check-power`` would
+fail. Its last line gives the period (``power: PASS idle ... at a clk_dp
+period of 0.8138 ns``), and its work is in
+``build/piedmont/checks/power_1228``. It has no bad input of its own, because
+it reaches its verdict in the same code as ``check-power``, whose bad input
+is given under Bad inputs. ``make signoff`` runs it after the sign-off
+command.
+
 Worst paths and gate enables
 ----------------------------
 
@@ -216,11 +231,107 @@ PATHS_MODES=func`` times the functional mode on the placement estimate with
 the clock plan's latencies, as the placed stage report does. This is the way
 to compare worst paths between two placements.
 
+``make report-units`` gives the placed setup at SS by unit
+(``scripts/report_units.tcl``). It times ``detail_place`` in functional mode
+with the slow Liberty only and parasitics estimated from the placement. The
+clocks are ideal at the clock plan's latencies (``flow/clock_plan.txt``),
+each tap's input at its budget and every other clk_dp pin of a register or
+SRAM at the leaf budget. Each clk_dp endpoint counts once, with its worst
+path, under the unit that holds it. The units are those of the path report,
+with ``ports`` for the output ports. The report,
+``build/piedmont/reports/units.txt``, gives one row a unit, worst first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - WNS
+     - the unit's worst setup slack
+   * - endpoints, failing
+     - the unit's clk_dp endpoints, and those with negative slack
+   * - TNS
+     - the sum of the negative slacks
+   * - below 5%
+     - the endpoints below -33.9 ps, 5% of 678.1 ps
+   * - worst start / end
+     - the first and last pin of the worst path
+
+Note that the 5% threshold is written into the script, and does not follow
+another clk_dp period. Below the units, the
+report gives the worst slack and both ends of the decision loop's paths into
+``slot_term``, ``slot_sum_1``, ``level_now``, ``error_1`` and ``partial``, of
+each lane's LUT SRAM read, of the I/Q inputs and of the edge frame outputs. A
+named path that is not found is printed as ``no path found``. Nothing in the
+report is judged. It fails when the clock plan gives more than one leaf
+budget, when a lane has no LUT SRAM, or when the session stops on an error,
+and then prints the end of ``build/piedmont/logs/report_units.log``. Unlike
+the own checks, it builds the placement first where that is out of date. No
+bad input is kept for it.
+
 ``make report-paths-bad`` runs the report in the functional mode against
 ``tests/cases/paths_exception.sdc``, which adds a two-cycle setup path to the
 lane 1 gate's enable and a false hold path to the level gate's enable. The
 report must exit non-zero and print every line of
 ``tests/cases/paths_exception.expect``.
+
+Port slack in the two timers
+----------------------------
+
+The hand-off models follow the layout tool's timer, while chip integration
+may time the hand-off netlist and SDC in OpenSTA, and the two take an output
+delay's reference pin differently. ``make report-reference-pin`` measures the
+difference. It times the functional netlist, SPEF and SDC in
+``build/piedmont/handoff`` in a session of each timer at each corner
+(``scripts/reference_pin_slack.tcl``), and takes the worst setup and hold
+slack of every port that has a port delay in the SDC.
+``scripts/compare_reference_pin.py`` then compares the timers port by port
+and writes, for each port group, corner and check, the largest difference,
+the stricter timer, both slacks and the port to
+``build/piedmont/reports/reference_pin.txt``. The sessions' results and logs
+are in ``build/piedmont/reference_pin``. The views are not prerequisites, so
+you must build them with ``make handoff`` first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+   * - clk_dp outputs
+     - ``dtc_*``
+   * - clk_dp inputs
+     - ``iq_*``
+   * - AHB ports
+     - ``ahb_*``, inputs and outputs
+   * - observation ports
+     - ``obs_*``
+
+The differences are reported and not judged. The figures of each release and
+the margin that they call for are given in the hand-off views document
+(Piedmont-RFPWM hand-off views, What is not checked). The report fails, and
+writes no file, when a session gives no result, a line of a result can't be
+read, a port is missing in one timer, is timed in one alone or has another
+direction in the other, a port belongs to no group, or a group has no port
+timed for a check at a corner. ``make signoff`` runs it once the views are
+built.
+
+``make report-reference-pin-bad`` runs the four sessions again and then the
+comparison on three bad inputs. Each must fail, write no report and print
+its lines of ``tests/cases/reference_pin_bad.expect``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Expected line
+   * - the SDC without the frame's output delays, timed in OpenSTA at the
+       slow corner
+     - ``reference pin: FAIL dtc_level[0] missing in OpenSTA at slow`` and
+       ``reference pin: FAIL clk_dp outputs setup at slow: no port timed``
+   * - the layout tool's result at the fast corner left out
+     - ``reference pin: FAIL no result from the layout tool at fast``
+   * - the hold slack on the first line of that result replaced by ``n/a``
+     - ``reference pin: FAIL unreadable line 1 in ...``
 
 Bad inputs
 ----------
@@ -253,15 +364,29 @@ of the last ``check-power``.
      - the workload's activity taken for idle
      - ``power: FAIL idle ... is 100.0% of full load``
 
-Drop-in against release 1.3
----------------------------
+Drop-in against earlier releases
+--------------------------------
 
-Release 2.0 must drop in where release 1.3 sits. The floorplan stage places
-the SRAMs and every signal pin from tables written from release 1.3's
-layout, and the grid stage lays release 1.1's straps. These targets check
-the result against the same tables (``tests/reference``, each written by
-the script named in its first lines from release 1.3's views at commit
-dd3e5cd):
+Releases 2.0 and 3.0 must drop in where release 1.3 sits. The floorplan
+stage places the SRAMs and every signal pin from tables written from release
+1.3's layout, and the hand-off abstract is compared with release 1.3's table
+of pins. The grid stage lays release 1.1's straps and, in release 3.0, an M5
+pair beside each SRAM halo side that the rows abut where no strap feeds the
+rail ends. The supply metal is therefore compared with two tables in
+``tests/reference``:
+
+* Release 3.0's table (``release_3.0_supply.txt``) is compared on every
+  layer and via. It was written by ``scripts/compare_supply.py --table``
+  from the grid stage of commit 07c0deb.
+* Release 1.3's table (``release_1.3_supply.txt``) is compared on the
+  layers and vias that release 3.0 leaves unchanged.
+
+The unchanged layers are set in ``SUPPLY_UNCHANGED`` and given to the script
+with ``--only``, which keeps the layers and vias whose names start as given
+(``--only M1 M2 M6 M7 M8 M9 via1_2_ via6_7_ via7_8_ via8_9_``). They hold the
+rails, the straps from M6 up that carry the supply pins, and their vias.
+Release 1.3's tables were each written by the script named in their first
+lines from release 1.3's views at commit dd3e5cd.
 
 .. list-table::
    :header-rows: 1
@@ -271,16 +396,17 @@ dd3e5cd):
      - Fails when
    * - ``check-grid``
      - ``scripts/compare_supply.py``, in CI
-     - the grid stage's supply metal differs from release 1.3's on any
-       layer or via of either net (count or shapes, by a digest of each
-       layer's sorted shapes)
+     - the grid stage's supply metal differs from release 3.0's on any
+       layer or via of either net, or from release 1.3's on an unchanged
+       one (count or shapes, by a digest of each layer's sorted shapes)
    * - ``check-supply-metal``
      - the same script
-     - the final layout's supply metal differs from release 1.3's
+     - the final layout's supply metal differs from either table as
+       ``check-grid`` compares it
    * - ``check-supply-metal-bad``
      - the same script
-     - the comparison passes a copy of the final layout with one ``VDD`` M6
-       strap moved by 48 nm, or does not name ``VDD M6`` in its report
+     - either comparison passes a copy of the final layout with one ``VDD``
+       M6 strap moved by 48 nm, or does not name ``VDD M6`` in its report
    * - ``check-lef-pins``
      - ``scripts/compare_lef_pins.py``
      - the hand-off abstract differs from release 1.3's in its size or in
