@@ -22,15 +22,19 @@ missing or empty, can't be read, or times differently from the layout.
 ``make handoff`` at commit a8f1ec4 took 4 min 21 s with four threads, views
 and read-back together. ``make signoff`` builds the views too.
 
-The views are release 2.0's, built from synthesis of the sources with
-``LEVEL_SAT``. Its abstract keeps release 1.3's outline and every pin's name,
-layer, shape and place (``make check-lef-pins`` compares them with the table
-of release 1.3's pins), and its supply metal is release 1.3's (``make
-check-supply-metal``), so the block drops in where release 1.3 sits. The
-netlist, SPEF, GDS and the Liberty models of both modes and corners are new,
-each model written in a session of its own corner. Give these to chip
-integration. Releases 1.0 to 1.3 wrote their views from the layouts of their
-own commits (README, table of releases).
+The views are release 3.0's, with clk_dp at 1474.56 MHz (678.1 ps),
+synthesized from release 2.0's sources. The abstract keeps release 1.3's
+outline and every pin's name, layer, shape and place, as release 2.0's does
+(``make check-lef-pins`` compares them with the table of release 1.3's pins),
+so the block drops in where release 1.3 or 2.0 sits. The supply metal keeps
+release 1.3's rails and its straps from M6 up, which carry the supply pins,
+and adds an M5 pair beside each SRAM halo to feed the rail ends (``make
+check-supply-metal``). The netlist, SPEF, GDS and the Liberty models of both
+modes and corners are new, each model written in a session of its own
+corner. Give these to chip integration for a product with clk_dp at 1474.56
+MHz. Release 2.0 remains the database for 1228.8 MHz, and releases 1.0 to 2.0
+wrote their views from the layouts of their own commits (README, table of
+releases).
 
 Views
 -----
@@ -81,12 +85,12 @@ Constraints
 The committed SDC of each mode computes its port delays with the sign-off
 command's helper, which finds the register nearest the mean clock arrival. The
 hand-off SDC has that resolved. A layout session of its own for each mode
-loads the final layout the way the final timing report does (both corners,
-the clock tree built, the SDC read before the parasitics), reads the
-committed SDC and writes the constraints back with ``write_sdc``. Each port
-delay then names its reference pin, every clock is set propagated, and the
-driving cells name no library, so the file reads at either corner alone.
-Read it after the netlist and the SPEF, as it is.
+loads the final layout with both corners and the clock tree built, reads the
+committed SDC before the parasitics and writes the constraints back with
+``write_sdc``. Each port delay then names its reference pin, every clock is
+set propagated, and the driving cells name no library, so the file reads at
+either corner alone. Read it after the netlist and the SPEF, as it is. On
+release 3.0's views (run 27) the port delays name these reference pins:
 
 .. list-table::
    :header-rows: 1
@@ -95,16 +99,16 @@ Read it after the netlist and the SPEF, as it is.
      - Reference pin of the port delays
      - Ports
    * - ``clk_dp``
-     - ``g_lane[0].u_lane.phase_coefficient[1][12]$_DFF_P_/CLK``
+     - ``u_cordic.fold_i[10]$_DFF_P_/CLK``
      - I/Q inputs, edge frame outputs
    * - ``clk_obs``
      - ``u_obs_capture.write_enable$_SDFF_PP0_/CLK``
      - observation inputs
    * - ``hclk``
-     - ``u_tx_capture.u_ram.u_ram/rclk``
+     - ``u_obs_capture.u_ram.u_ram/rclk``
      - AHB-Lite inputs and outputs
    * - ``scan_clk``
-     - ``g_lane[0].u_lane.address_4[1]$_DFF_P_/CLK``
+     - ``u_cordic.fold_i[10]$_DFF_P_/CLK``
      - every port in shift mode
 
 The shift mode file is timed as the layout flow times shift mode. Because the
@@ -114,17 +118,19 @@ clock muxes are disabled (``set_disable_timing``), so that every register is
 clocked by ``scan_clk``. The test enables of the ten clock gates are then
 unconstrained endpoints, and ``scan_mode`` has no input delay.
 
-Note that the reference pins were chosen before the parasitics were read, as
-the final timing report chooses them. Timed in the layout tool on the views of
-commit a8f1ec4 at the slow corner, the ``hclk`` reference (a read clock pin of
-the transmit capture SRAM, not a register) arrives 18.3 ps before the mean of
-the 150 ``hclk`` registers, the ``clk_obs`` reference 19.4 ps after the mean
-of its 97 registers, and the ``clk_dp`` reference 3.3 ps before the mean of
-its 6,489. Sign-off picks its own reference on the extracted layout at each
-corner, so its port slacks can differ from the hand-off SDC's by that much.
-The least slack on the ``hclk`` and ``clk_obs`` ports is 26.8 ps (hold of
-the ``hclk`` inputs at the fast corner, in OpenSTA), more than the 11.6 ps by
-which the ``hclk`` reference misses the mean at that corner.
+Note that the reference pins are chosen before the parasitics are read. The
+functional mode's final timing report reads the constraints again once the
+extraction is loaded, so its port slacks can rest on other reference pins than
+the hand-off SDC's. So can sign-off's, which picks its own reference on the
+extracted layout at each corner. The ``hclk`` reference is an SRAM read clock
+pin, not a register. Timed in the layout tool on the views of commit a8f1ec4
+at the slow corner, the ``hclk`` reference (then the transmit capture SRAM's)
+arrived 18.3 ps before the mean of the 150 ``hclk`` registers, the ``clk_obs``
+reference 19.4 ps after the mean of its 97 registers, and the ``clk_dp``
+reference 3.3 ps before the mean of its 6,489. The least slack on the ``hclk``
+and ``clk_obs`` ports of those views was 26.8 ps (hold of the ``hclk`` inputs
+at the fast corner, in OpenSTA), more than the 11.6 ps by which the ``hclk``
+reference missed the mean at that corner.
 
 Timing models
 -------------
@@ -181,7 +187,8 @@ project's scripts:
        and tap cells, no file sourced by the SDC, parasitics on every net
        with a load, every endpoint constrained (in shift mode, all but the
        ten test enables), and the worst setup at the slow corner and hold at
-       the fast one within 1 ps of the final timing report
+       the fast one over the register and macro endpoints within 1 ps of the
+       final timing report
    * - Abstract, model
      - the layout tool, ``scripts/read_back_model.tcl``, one session a mode
        and corner
@@ -193,7 +200,16 @@ project's scripts:
 The final timing reports are ``build/piedmont/reports/final_extracted_timing.txt``
 for the functional mode and ``final_shift_timing.txt`` for shift mode, both
 written in the layout flow with both corners loaded. They give setup at the
-slow corner and hold at the fast one only.
+slow corner and hold at the fast one only. Each ends with the rows
+``setup_registers`` and ``hold_registers``, the worst slack over the register
+and macro endpoints, which the extraction and the shift mode timing write
+(``flow/report_procs.tcl``). The read-back compares OpenSTA's worst at the
+same endpoints with these rows, and prints the worst over every endpoint
+beside it. The ports are left out of the comparison because the two timers
+take an output delay's reference pin differently (What is not checked). On
+release 3.0's second layout the layout tool's worst setup was a frame output
+at 10.0 ps, where OpenSTA read 17.98 ps. At the register endpoints the layout
+tool reads 17.9 ps.
 
 For the model, the port constraints are the hand-off SDC as the top sees the
 block: the port delays count from the ideal clock at the block's pins, with
@@ -207,7 +223,8 @@ widest input net, by more than the 1 ps allowed.
 
 Results of the read-back of release 2.0's views in its sign-off run (run 23,
 commit 41cb70b, ``build/piedmont/handoff_check``), 68 checks passed and none
-failed:
+failed. That read-back compared the worst over every endpoint, before the
+final reports had register rows:
 
 .. list-table::
    :header-rows: 1
@@ -299,43 +316,75 @@ What is not checked
 * OpenSTA and the layout tool's timer take an output delay's reference pin
   differently, and no limit is set on the difference. ``make
   report-reference-pin`` measures it on the functional views in
-  ``build/piedmont/handoff``. It times the netlist, SPEF and SDC in a session
-  of each timer at each corner, takes the worst setup and hold slack of every
-  port that has a port delay, and writes the largest difference in each port
-  group, with the stricter timer, to
-  ``build/piedmont/reports/reference_pin.txt``. It fails when a session gives
-  no result, a port is missing in one timer or a line can't be read, and
-  ``make report-reference-pin-bad`` shows each of these failing. On release
-  2.0's views, run 23's layout, the largest differences were (ps):
+  ``build/piedmont/handoff`` (Piedmont-RFPWM own checks, Port slack in the
+  two timers). It times the netlist, SPEF and SDC in a session of each timer
+  at each corner, takes the worst setup and hold slack of every port that has
+  a port delay, and writes the largest difference in each port group, with
+  the stricter timer, to ``build/piedmont/reports/reference_pin.txt``. On
+  release 3.0's views (run 27) and release 2.0's (run 23's layout) the
+  largest differences were (ps):
 
   .. list-table::
      :header-rows: 1
 
      * - Ports
+       - Release
        - Setup, slow
        - Hold, slow
        - Setup, fast
        - Hold, fast
        - Stricter
      * - ``clk_dp`` outputs (``dtc_*``)
+       - 3.0
+       - 31.50
+       - 31.49
+       - 18.02
+       - 17.97
+       - layout tool
+     * -
+       - 2.0
        - 31.82
        - 31.72
        - 17.64
        - 17.56
        - layout tool
      * - ``clk_dp`` inputs (``iq_*``)
+       - 3.0
+       - 0.66
+       - 0.60
+       - 0.26
+       - 0.28
+       - OpenSTA
+     * -
+       - 2.0
        - 0.64
        - 0.59
        - 0.28
        - 0.24
        - OpenSTA
      * - AHB-Lite
+       - 3.0
+       - 5.48
+       - 16.19
+       - 3.46
+       - 7.09
+       - layout tool
+     * -
+       - 2.0
        - 5.74
        - 8.68
        - 3.83
        - 5.41
        - layout tool
      * - Observation
+       - 3.0
+       - 0.11
+       - 0.13
+       - 0.11
+       - 0.10
+       - OpenSTA
+     * -
+       - 2.0
        - 0.33
        - 0.36
        - 0.12
@@ -345,14 +394,14 @@ What is not checked
   The timing models are written by the layout tool's ``write_timing_model``
   and read back in the layout tool, so they follow the layout tool. Their arcs
   count from the block's clock pins and hold no reference pin. If you time the
-  block's netlist in OpenSTA with the hand-off SDC instead, you must add the
-  differences above as margin at each corner on the ports where the layout
-  tool is stricter (the ``clk_dp`` outputs and the AHB ports) to get the
-  layout tool's slack. Raise the ``-max`` port delay and lower the ``-min``
-  one by that much. On the AHB inputs the timers differ by about as much with
-  the reference pins taken out of the SDC (8.63 ps for hold at the slow
-  corner), so that part of the AHB figures does not come from the reference
-  pin.
+  block's netlist in OpenSTA with the hand-off SDC instead, you must add
+  release 3.0's differences above as margin at each corner on the ports where
+  the layout tool is stricter (the ``clk_dp`` outputs and the AHB ports) to
+  get the layout tool's slack. Raise the ``-max`` port delay and lower the
+  ``-min`` one by that much. On release 2.0's views the AHB inputs differed by
+  about as much with the reference pins taken out of the SDC (8.63 ps for
+  hold at the slow corner), so that part of the AHB figures does not come
+  from the reference pin. This was not measured again on release 3.0's views.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.
