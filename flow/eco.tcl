@@ -71,6 +71,35 @@ foreach tap $plan_taps {
     [list leaf_latency $instance]
 }
 
+# Give the buffers and inverters from each chain's last flop to its scan output the L
+# flavour, which keeps their outlines and pins. On release 3.0's fourth layout the shift
+# model's arcs to three scan outputs, through R inverters at slews of up to 78 ps, lay 1.10
+# to 1.25 ps from the netlist, over the hand-off read-back's 1 ps.
+set swapped 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match *_R [[$driver getMaster] getName]]} {
+      set_flavour $driver L
+      incr swapped
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+puts "scan outputs: $swapped buffers and inverters to L"
+
 # Repair setup at SS and hold at FF on the extracted parasitics, keeping 18 ps of setup as
 # the routing stage does
 note_cells

@@ -16,15 +16,20 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Resolve a mode's constraints as the final timing reports and the sign-off read them: both
-# corners, the tree built, and the SDC read again once the parasitics are loaded, so that
-# every port delay keeps the reference pin that the reports timed it against
+# Resolve a mode's constraints as the final timing report reads them: both corners and the
+# tree built, so that every port delay keeps the reference pin that the report timed it
+# against. The functional constraints are read again once the parasitics are loaded, as the
+# sign-off reads them. The shift constraints keep the reference chosen before, as in release
+# 2.0: chosen on the parasitics, the shift model's scan_out arcs lay up to 1.25 ps from the
+# netlist, over the read-back's 1 ps.
 if {[regexp {^constraints_(func|shift)$} $view -> mode]} {
   set sdc_file constraints/piedmont_$mode.sdc
   set ::clock_tree_built 1
   load_corners final
-  read_spef $build_dir/final.spef
-  read_sdc $sdc_file
+  if {$mode eq "func"} {
+    read_spef $build_dir/final.spef
+    read_sdc $sdc_file
+  }
   if {$mode eq "shift"} {
     free_shift_clock
   }

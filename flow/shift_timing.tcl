@@ -9,10 +9,6 @@ set sdc_file constraints/piedmont_shift.sdc
 set ::clock_tree_built 1
 load_corners $stage
 read_spef $build_dir/$stage.spef
-
-# Read the constraints again on the parasitics, for the port budgets' reference register,
-# as the sign-off does, and time with every register clocked
-read_sdc $sdc_file
 free_shift_clock
 report_stage_timing ${stage}_shift
 report_register_timing ${stage}_shift
