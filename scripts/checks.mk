@@ -173,3 +173,15 @@ report-power-breakdown:
 	  grep -q "^classes: done" $(BUILD)/reports/power_classes/classes.log
 	@python3 scripts/report_power_breakdown.py $(POWER_RUN) $(BUILD)/reports/power_classes \
 	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --margin $(POWER_MARGIN) --out $(BUILD)/reports/power_breakdown.txt
+
+# Worst setup at SS into the decision loop's registers and at the I/Q and frame ports, timed
+# in OpenSTA on the hand-off netlist with a sign-off run's parasitics
+LOOP_RUN ?= build/signoff/$(DESIGN)
+.PHONY: report-loop
+
+report-loop:
+	@mkdir -p $(BUILD)/reports
+	@VIEWS=$(BUILD)/handoff SPEF=$(LOOP_RUN)/parasitics/SS.spef OUT_FILE=$(BUILD)/reports/loop.txt \
+	  LIBERTY="$(KIT_LIBERTY_slow)" sta -no_init -exit scripts/report_loop.tcl > $(BUILD)/logs/report_loop.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/logs/report_loop.log; exit 1; }
+	@cat $(BUILD)/reports/loop.txt
