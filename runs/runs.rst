@@ -250,3 +250,21 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - not run
      - not run
      - 11,321
+   * - 26 release 3.0 layouts
+     - f7dc03a to 5538adc
+     - GDS of four layouts: drop through vias 1.255% at a rail end (layout 1), 2,436 router violations at the new straps' vias (layout 2), -135 ps at the I/Q input from shift-mode hold buffers (layout 3, stopped), clean (layout 4)
+     - +17.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,911
+   * - 27 release 3.0 sign-off
+     - bbbd41f
+     - whole sign-off with record at 678.1 ps: SIGNOFF PASS, goals met (37.009 mW, 0.872%); own checks PASS, own power check 37.583 mW, 31.317 mW at 1228.8 MHz
+     - +12.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,911
