@@ -269,6 +269,15 @@ and then prints the end of ``build/piedmont/logs/report_units.log``. Unlike
 the own checks, it builds the placement first where that is out of date. No
 bad input is kept for it.
 
+``make report-loop`` gives the same named paths on the routed layout
+(``scripts/report_loop.tcl``). OpenSTA times the hand-off netlist with the SS
+extraction of the last sign-off run (``build/signoff/piedmont``, or
+``LOOP_RUN``), reading the functional constraints after it as the sign-off
+does, and writes the worst setup slack into ``slot_term``, ``slot_sum_1``,
+``level_now``, ``error_1`` and ``partial`` and at the I/Q inputs and the frame
+outputs to ``build/piedmont/reports/loop.txt``. Nothing is judged. It fails
+when a file is missing, a pattern matches no pin or a group has no path.
+
 ``make report-paths-bad`` runs the report in the functional mode against
 ``tests/cases/paths_exception.sdc``, which adds a two-cycle setup path to the
 lane 1 gate's enable and a false hold path to the level gate's enable. The

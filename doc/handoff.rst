@@ -86,7 +86,8 @@ The committed SDC of each mode computes its port delays with the sign-off
 command's helper, which finds the register nearest the mean clock arrival. The
 hand-off SDC has that resolved. A layout session of its own for each mode
 loads the final layout with both corners and the clock tree built, reads the
-committed SDC before the parasitics and writes the constraints back with
+committed SDC (the functional one again once the extraction is loaded, as the
+sign-off reads it) and writes the constraints back with
 ``write_sdc``. Each port delay then names its reference pin, every clock is
 set propagated, and the driving cells name no library, so the file reads at
 either corner alone. Read it after the netlist and the SPEF, as it is. On
@@ -99,16 +100,16 @@ release 3.0's views (run 27) the port delays name these reference pins:
      - Reference pin of the port delays
      - Ports
    * - ``clk_dp``
-     - ``u_cordic.fold_i[10]$_DFF_P_/CLK``
+     - ``u_dp_regs.g_tap[3].width_coef[13]$_SDFFE_PP0P_/CLK``
      - I/Q inputs, edge frame outputs
    * - ``clk_obs``
-     - ``u_obs_capture.write_enable$_SDFF_PP0_/CLK``
+     - ``u_obs_capture.write_sample[6]$_DFF_P_/CLK``
      - observation inputs
    * - ``hclk``
-     - ``u_obs_capture.u_ram.u_ram/rclk``
+     - ``u_tx_capture.u_ram.u_ram/rclk``
      - AHB-Lite inputs and outputs
    * - ``scan_clk``
-     - ``u_cordic.fold_i[10]$_DFF_P_/CLK``
+     - ``g_lane[2].u_edge.pulse_offset_1[10]$_DFF_P_/CLK``
      - every port in shift mode
 
 The shift mode file is timed as the layout flow times shift mode. Because the
@@ -118,11 +119,12 @@ clock muxes are disabled (``set_disable_timing``), so that every register is
 clocked by ``scan_clk``. The test enables of the ten clock gates are then
 unconstrained endpoints, and ``scan_mode`` has no input delay.
 
-Note that the reference pins are chosen before the parasitics are read. The
-functional mode's final timing report reads the constraints again once the
-extraction is loaded, so its port slacks can rest on other reference pins than
-the hand-off SDC's. So can sign-off's, which picks its own reference on the
-extracted layout at each corner. The ``hclk`` reference is an SRAM read clock
+Note that the functional reference pins are chosen once the parasitics are
+read, as the final timing report and the sign-off choose them, while the shift
+mode's are chosen before, as the shift mode's final report reads them. Chosen
+on the parasitics, the shift model's arcs to the scan outputs lay up to 1.25 ps
+from the netlist on release 3.0's fourth layout, over the read-back's 1 ps.
+The ``hclk`` reference is an SRAM read clock
 pin, not a register. Timed in the layout tool on the views of commit a8f1ec4
 at the slow corner, the ``hclk`` reference (then the transmit capture SRAM's)
 arrived 18.3 ps before the mean of the 150 ``hclk`` registers, the ``clk_obs``
@@ -207,9 +209,9 @@ and macro endpoints, which the extraction and the shift mode timing write
 same endpoints with these rows, and prints the worst over every endpoint
 beside it. The ports are left out of the comparison because the two timers
 take an output delay's reference pin differently (What is not checked). On
-release 3.0's second layout the layout tool's worst setup was a frame output
-at 10.0 ps, where OpenSTA read 17.98 ps. At the register endpoints the layout
-tool reads 17.9 ps.
+release 3.0's second layout (run 26) the layout tool's worst setup was a
+frame output at 10.0 ps, where OpenSTA read 17.98 ps. At the register
+endpoints the layout tool read 17.9 ps.
 
 For the model, the port constraints are the hand-off SDC as the top sees the
 block: the port delays count from the ideal clock at the block's pins, with
@@ -336,10 +338,10 @@ What is not checked
        - Stricter
      * - ``clk_dp`` outputs (``dtc_*``)
        - 3.0
-       - 31.50
-       - 31.49
-       - 18.02
-       - 17.97
+       - 32.18
+       - 32.14
+       - 19.06
+       - 19.02
        - layout tool
      * -
        - 2.0
@@ -350,10 +352,10 @@ What is not checked
        - layout tool
      * - ``clk_dp`` inputs (``iq_*``)
        - 3.0
-       - 0.66
-       - 0.60
+       - 0.64
+       - 0.56
+       - 0.29
        - 0.26
-       - 0.28
        - OpenSTA
      * -
        - 2.0
@@ -364,10 +366,10 @@ What is not checked
        - OpenSTA
      * - AHB-Lite
        - 3.0
-       - 5.48
-       - 16.19
-       - 3.46
-       - 7.09
+       - 7.43
+       - 7.36
+       - 4.71
+       - 7.06
        - layout tool
      * -
        - 2.0
@@ -378,10 +380,10 @@ What is not checked
        - layout tool
      * - Observation
        - 3.0
-       - 0.11
-       - 0.13
-       - 0.11
+       - 0.18
+       - 0.16
        - 0.10
+       - 0.07
        - OpenSTA
      * -
        - 2.0

@@ -129,8 +129,8 @@ under the limit of 350 ps (release 2.0: 335.7 ps). The sign-off's clocks
 check passed with its own measure.
 
 The hand-off ports in the two timers (``make report-reference-pin``): the
-layout tool is stricter on the clk_dp outputs by up to 31.5 ps at SS and
-18.0 ps at FF, the inputs agree within 0.66 ps, and the AHB ports differ by
-up to 16.2 ps (hold at SS).
+layout tool is stricter on the clk_dp outputs by up to 32.2 ps at SS and
+19.1 ps at FF, the inputs agree within 0.64 ps, and the AHB ports differ by
+up to 7.4 ps.
 
 The DRC draws of seeds 1 to 3 on this GDS are recorded in the README.
