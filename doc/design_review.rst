@@ -64,7 +64,18 @@ parasitic estimate. The SRAM read into the multipliers (+347.3 to +359.9 ps
 at SS on that database), the hold repair's order after the threshold
 measure, the gate enables' hold and the period arithmetic of the power goal
 (23.10 pJ a cycle, 10% more at 1474.56 MHz, 37.46 mW) were worked through and
-found sound.
+found sound. The first routed layouts (run 26) and release 3.0's whole
+sign-off (run 27) settled the Z rows: the decision loop keeps +21.5 to
++38.6 ps at SS on the sign-off's extraction (Z1), no path between regions and
+no port path failed (Z2, Z3: worst setup +12.7 ps, I/Q inputs +29.3 ps, frame
+outputs +61.0 ps), the shift-mode hold buffers at the I/Q input came from the
+reference register chosen before the wires and went once the shift clock
+stage read its constraints on them (Z4, Z11), the gate enables keep +281.1 ps
+of setup and +47.4 ps of hold (Z5), SLVT is 17.5% (Z6), the rail ends at the
+SRAM halos led the drop through vias at 1.255% on layout 1 and an M5 pair
+beside each halo brought it to 0.97% (Z7), the worst drop now sits at the
+root buffer (Z8), and the layout tool is stricter on the frame outputs by
+32.2 ps at SS (Z10).
 
 .. list-table::
    :header-rows: 1

@@ -1817,8 +1817,8 @@ Implementation
    * - synthesis
      - high effort
    * - floorplan and grid
-     - none: outline, SRAM places, pins and supply metal from the same
-       tables and grid
+     - outline, SRAM places and pins from the same tables; from layout 2
+       on, an M5 supply pair beside each SRAM halo side that rows abut
    * - detailed placement
      - slew and load repair with L buffers
    * - every stage
@@ -1826,8 +1826,13 @@ Implementation
    * - clock tree
      - regional trees of ``BUFx8`` and ``BUFx12`` in L, constraints read
        once the tree's wires are estimated
+   * - shift clock
+     - shift-mode constraints read again on the padded tree's wires before
+       hold repair (from layout 4 on)
    * - route, ECO and final
-     - constraints read again once the stage's parasitics exist
+     - constraints read again once the stage's parasitics exist; the stage
+       stops on any router violation; the ECO stage gives the scan outputs'
+       buffers and inverters the L flavour (run 27)
    * - route and ECO
      - as in release 2.0 (repair of failing paths at 18 ps, threshold
        measure on the global routes, flops faster only after repair)
@@ -1860,6 +1865,53 @@ Targets
 A goal that the first layout misses gets three attempts, each with its
 cause and figures in a run record. If the period is missed, the block is
 released at the fastest period that the attempts reach.
+
+Result
+~~~~~~
+
+Four layouts were built (run 26) and the fourth, with the scan outputs'
+cells in L, was signed off in run 27. Every goal was met at the first
+attempt that routed clean, so the period target of 678.1 ps stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - Run 27
+   * - setup at SS, hold at FF (sign-off)
+     - at least 0 ps
+     - +12.7 ps, +9.8 ps
+   * - standard-cell power at sign-off
+     - 35 to 36.5 mW, at most 37.46 mW
+     - 37.009 mW
+   * - own power check at 678.1 ps and at 813.8 ps
+     - at most 37.97 mW; 29 to 30.5 mW
+     - 37.583 mW; 31.317 mW
+   * - SLVT share
+     - 15 to 22%
+     - 17.5%
+   * - drop, ideal feed and through vias
+     - about 1.0% and under 1.1%
+     - 0.87% and 0.97%
+   * - insertion at SS, func and shift
+     - about 296 and 336 ps
+     - 294.7 and 348.9 ps
+   * - skew, port registers at SS
+     - under 40 ps, under 15 ps
+     - 16.8 ps, 4.7 ps
+   * - gate enables, least setup at SS
+     - about +240 ps
+     - +281.1 ps
+
+The power came out 0.5 to 2 mW over the estimate, because the repair after
+the tree left more faster cells than planned: leakage with the SRAMs is
+1.513 mW against 0.372 mW, and repair buffers draw 1.769 mW against
+0.801 mW. The same layout at 1228.8 MHz reads 31.317 mW by the project's
+check, 2.55 mW over release 2.0. The shift insertion ends 1.1 ps under the
+limit of 350 ps, at lane 3's SRAM clock pin. The supply metal added beside
+the SRAM halos (Supply drop) was needed, because layout 1 read 1.255% through
+vias at lane 1's SRAM clock buffer, where the rows start east of the halo.
 
 Scan
 ----
