@@ -79,11 +79,52 @@ instead of 0.1987 ps (Piedmont-RFPWM interface, Carrier and dwell settings).
 The timing models of both modes and corners, the SDC, the netlist, the SPEF
 and the GDS are written again from release 3.0's own layout, and so are the
 figures that rest on it: the slack, the clock arrival at the port registers,
-the port timing, the IR drop and the power. They come with the release's
-layout run and are given in that run's record. The figures in the other
-sections of this page are those of release 2.0 and earlier releases. Time a
-copy of release 3.0 with its own models and arrivals, and take its power from
-its own run, not from release 2.0's.
+the port timing, the IR drop and the power. Run 27 gives them in full. The
+figures in the other sections of this page are those of release 2.0 and
+earlier releases. Time a copy of release 3.0 with its own models and
+arrivals, and take its power from its own run, not from release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (run 27)
+     - Release 2.0 (run 23)
+   * - ``clk_dp`` period
+     - 678.1 ps
+     - 813.8 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +12.7 ps, +9.8 ps
+     - +23.8 ps, +10.0 ps
+   * - Mean clock arrival of the port registers at SS and FF, functional
+       mode (clock check)
+     - 281.8 ps, 174.1 ps
+     - see Clocks
+   * - Insertion at SS, functional and shift mode
+     - 294.7 ps, 348.9 ps
+     - 296.0 ps, 335.7 ps
+   * - Standard-cell power at full load (sign-off, SS)
+     - 37.009 mW
+     - 28.382 mW
+   * - The same layout with ``clk_dp`` at 1228.8 MHz (project's check)
+     - 31.317 mW
+     - 28.768 mW
+   * - Idle share (project's check)
+     - 5.0%
+     - 4.0%
+   * - Block's static drop per rail, ideal feed and through vias
+     - 0.87%, 0.97%
+     - 1.01%, 1.14%
+   * - Layout tool stricter than OpenSTA on the ``clk_dp`` outputs, SS and
+       FF (hand-off views document)
+     - 32.2 ps, 19.1 ps
+     - 31.8 ps, 17.6 ps
+
+The supply pins and the straps from M6 up are release 2.0's. The grid stage
+adds an M5 supply pair beside each SRAM halo inside the block, which the
+abstract does not show. For a product with ``clk_dp`` at 1228.8 MHz, take
+release 2.0: release 3.0's layout draws 2.55 mW more there, for its faster
+cells.
 
 Firmware
 ~~~~~~~~

@@ -815,6 +815,13 @@ second by 0.058 mW, and misses the 10% limit above as release 1.2 does
 (Piedmont-RFPWM floorplan, Release 2.0). Every other limit holds for release
 2.0.
 
+Release 3.0 runs ``clk_dp`` at 1474.56 MHz and may use at most 10% more
+standard-cell energy per cycle than release 2.0 (23.10 pJ): 37.46 mW by the
+sign-off's figure, a goal of its sign-off configuration, and 37.97 mW by the
+project's power check. It reaches 37.009 mW and 37.583 mW (run 27), 25.10 pJ
+per cycle, and 31.317 mW by the project's check with ``clk_dp`` at 1228.8 MHz.
+Every other limit holds for release 3.0 at its clock.
+
 RTL freeze
 ----------
 
