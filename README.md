@@ -1,16 +1,16 @@
 # Piedmont-RFPWM
 
 Piedmont-RFPWM is the multilevel polar RF-PWM modulator of one transmit chain
-of a 5G radio unit. Each cycle of clk_dp (1228.8 MHz) it takes one baseband I/Q
-sample, converts it to envelope and phase in a pipelined CORDIC, chooses one of
-eight supply levels with a second-order noise-shaped selector that holds a
-minimum dwell, and drives a 91-bit frame to the DTC drivers: the level and,
-for each of four PWM slots, a rising and a falling edge code with presence
-flags. It is one flat
+of a 5G radio unit. Each cycle of clk_dp (1474.56 MHz in release 3.0,
+1228.8 MHz in release 2.0) it takes one baseband I/Q sample, converts it to
+envelope and phase in a pipelined CORDIC, chooses one of eight supply levels
+with a second-order noise-shaped selector that holds a minimum dwell, and
+drives a 91-bit frame to the DTC drivers: the level and, for each of four PWM
+slots, a rising and a falling edge code with presence flags. It is one flat
 ASAP7 block of about 50,000 cells with six SRAM macros: four lane LUTs, written
 over AHB-Lite, and two capture memories for firmware.
 
-![Routed layout of piedmont, release 2.0](doc/images/routed.png)
+![Routed layout of piedmont, release 3.0](doc/images/routed.png)
 
 The routed block is 179.7 x 112.3 um. The four slot lanes with their LUTs fill
 the east, the front end, level loop, bus and captures the west, and the clk_dp
@@ -18,75 +18,72 @@ trunk runs along the centre line from the east edge.
 
 ## Status
 
-Release 2.0, commit c37bd87, signed off: `make signoff SIGNOFF_ARGS=--record`
-ended in SIGNOFF PASS for `signoff/piedmont.toml` with both of its goals met
-and every own check passing (run 23, layout of commit 41cb70b, which c37bd87
-rebuilds unchanged). The release run from a clean clone at c37bd87
-(run 24, `make signoff SIGNOFF_ARGS=--release`, 32 minutes) ended in SIGNOFF
-PASS under the release bars, with every own check passing and the final
-layout byte for byte run 23's. Every figure below is run 23's
-unless the table says otherwise. The commits after c37bd87 change documents
-and records, and the damaged gate of the equivalence self-test (commit
-893f46b): at c37bd87 that test case picked a gate in the saturation mark,
-where the proof ended without a verdict after 12 minutes, so CI failed that
-one step. No layout stage reads the test case.
+Release 3.0, the 1474.56 MHz speed grade (clk_dp at 678.1 ps, 12 times the NR
+rate), is signed off: `make signoff SIGNOFF_ARGS=--record` at commit bbbd41f
+ended in SIGNOFF PASS for `signoff/piedmont.toml` with its three goals met and
+every own check passing (run 27). The commits after bbbd41f change documents,
+records and report scripts that no layout stage reads. Release 2.0 (commit
+c37bd87, 1228.8 MHz) stays the database for a 10x product. Every figure below
+is run 27's unless the table says otherwise.
 
-Release 2.0 is the block implemented anew from synthesis of the sources,
-which now hold `LEVEL_SAT`, the count of level-loop samples that saturate
-(specification, Level selector, Saturation count). It keeps release 1.3's
-outline, SRAM places, all 298 pins and its supply metal, so chip integration
-drops it in where release 1.3 sits, and its function is release 1.3's. Power
-is planned into the flow (floorplan document, Release 2.0): the regional
-clock trees are LVT, and after the clock tree and again on the global routes
-every data cell and flop in LVT or SLVT goes to RVT where its paths keep
-18 ps of setup. Release 1.1's supply metal is laid by the grid stage.
+Release 3.0 keeps release 2.0's sources, function, outline, all 298 pins and
+the supply pins, so chip integration drops it in where release 2.0 sits. The
+clock, the timing models, the SDC and the power are new (integration notes,
+Release 3.0). Synthesis runs at high effort, which placed the design 24 ps
+closer to the period than release 2.0's settings (run 25); the grid stage adds
+an M5 supply pair beside each SRAM halo, where the rows' rails ended fed from
+one side (run 26); no clock tree or repair uses `BUFx16f`; and every stage
+reads its constraints once its parasitics exist, as the sign-off does, so that
+the port budgets take the same reference register (floorplan document,
+Release 3.0; design review, Z1 to Z11).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Standard-cell power at sign-off, at most release 1.2's with `LEVEL_SAT` inside | <= 28.386 mW | 28.382 mW (release 1.3: 28.570 mW) | 23, sign-off goal |
-| Full-load standard-cell power, project's check | <= 28.710 mW (release 1.2) | **28.768 mW, missed** (release 1.3: 28.856 mW with the same check) | 23, own check |
-| The specification's 10% power target (release 1.2 and later) | <= 26.80 mW (sign-off), <= 27.09 mW (own check) | **28.382 and 28.768 mW, missed** | 23 |
-| clk_dp setup at SS, 5% OCV, 25 ps uncertainty, both modes | >= 0 ps | +23.8 ps (func), +5,781 ps (shift) | 23 |
-| Hold at FF, 8 ps uncertainty, both modes | >= 0 ps | +10.0 ps | 23 |
-| Every clock gate enable, both modes, SS and FF, no exception | >= 0 ps | setup +377.8 ps, hold +40.8 ps at the least | 23, path report |
-| clk_dp insertion delay (SRAM clock pins included) | <= 350 ps | 296.0 ps (SS, func), 335.7 ps (SS, shift) | 23, clock check |
-| clk_dp skew across all regions | <= 80 ps | 27.3 ps (SS), 18.5 ps (FF) | 23, clock check |
-| Routed tap latency against the trunk plan | <= 30 ps | 5.5 ps at most | 23, clock check |
-| Port registers from their mean arrival | 5% of period | 8.5 ps (SS), 7.2 ps (FF) | 23, clock check |
-| I/Q in to frame out | <= 40 cycles | 31 cycles | 23, bench |
-| Throughput | 4 slots per cycle | 4.000 | 23, bench |
-| Static IR drop per rail, ideal feed (3.0 mW per 256x64, 1.2 mW per 128x64 macro) | <= 2.5%, of it 1.25% for the block | VDD 0.78% (4.94 mV), VSS 1.01% (6.38 mV), estimates | 23 |
-| Static IR drop per rail, fed through one via on each M9 strap every 21.6 um | 1.25% for the block | VDD 0.85% (5.38 mV), VSS 1.14% (7.21 mV) | 23, `make ir-top-vias` |
-| SLVT share of cells | <= 28% | 6.9% | 23, own check |
-| Idle over full-load standard-cell power at SS | <= 15% | 4.0% (1.137 of 28.768 mW) | 23, own check |
-| Outline and pins | release 1.3's | 179.712 x 112.320 um (20,185 um2), 298 pins equal to release 1.3's | 23, `make check-lef-pins` |
-| Supply metal | release 1.3's | equal on all 40 layers and vias | 23, `make check-supply-metal` |
-| Starting utilization | 54% | 56.5% at the floorplan, 58.7% routed, in the frozen outline | 23 |
-| Signal routing layers | M1 to M7 | M2 to M7 used, none above | 23 |
-| Placed cells | about 50,000 | 52,720 standard cells, 48,718 from synthesis, DPD_DEPTH 3 | 23 |
-| Mutants caught | 85% and 70% | 93.3% and 85% | 23 |
-| Coverage of lines and branches | 90% | 100% and 99.6% | 23 |
+| clk_dp period (sign-off goal) | <= 678.1 ps | 678.1 ps | 27 |
+| Standard-cell power at sign-off, 10% more energy per cycle than release 2.0 | <= 37.46 mW | 37.009 mW (25.10 pJ a cycle; release 2.0: 23.10 pJ) | 27, sign-off goal |
+| Full-load standard-cell power, project's check | <= 37.97 mW | 37.583 mW | 27, own check |
+| The same layout at 1228.8 MHz, project's check, beside release 2.0 | reported | 31.317 mW (release 2.0: 28.768 mW) | 27, `make report-power-1228` |
+| clk_dp setup at SS, 5% OCV, 25 ps uncertainty, both modes | >= 0 ps | +12.7 ps (func), +5,804 ps (shift) | 27 |
+| Hold at FF, 8 ps uncertainty, both modes | >= 0 ps | +9.8 ps | 27 |
+| Decision loop at SS (`slot_term`, `slot_sum_1`, `level_now`) | >= 0 ps, one cycle | +23.1, +24.7, +38.6 ps | 27, `make report-loop` |
+| Every clock gate enable, both modes, SS and FF, no exception | >= 0 ps | setup +281.1 ps, hold +47.4 ps at the least | 27, path report |
+| clk_dp insertion delay (SRAM clock pins included) | <= 350 ps | 294.7 ps (SS, func), 348.9 ps (SS, shift) | 27, clock check |
+| clk_dp skew across all regions | <= 80 ps | 16.8 ps (SS), 14.1 ps (FF) | 27, clock check |
+| Routed tap latency against the trunk plan | <= 30 ps | 8.5 ps at most | 27, clock check |
+| Port registers from their mean arrival | 5% of period | 4.7 ps (SS), 6.3 ps (FF) | 27, clock check |
+| I/Q in to frame out | <= 40 cycles | 31 cycles (21.0 ns) | 27, bench at 0.6781 ns |
+| Throughput | 4 slots per cycle | 4.000 | 27, bench |
+| Static IR drop per rail, ideal feed (3.0 mW per 256x64, 1.2 mW per 128x64 macro) | <= 2.5%, of it 1.25% for the block | 0.87% (5.49 mV VSS, 5.42 mV VDD), estimates | 27, sign-off goal |
+| Static IR drop per rail, fed through one via on each M9 strap every 21.6 um | 1.25% for the block | 0.97% (6.10 mV VSS, 6.01 mV VDD) | 27, `make ir-top-vias` |
+| SLVT share of cells | <= 28% | 17.5% | 27, own check |
+| Idle over full-load standard-cell power at SS | <= 15% | 5.0% (1.861 of 37.583 mW) | 27, own check |
+| Outline and pins | release 2.0's | 179.712 x 112.320 um (20,185 um2), 298 pins equal to release 1.3's and 2.0's | 27, `make check-lef-pins` |
+| Supply metal | supply pins and top straps release 2.0's | equal to release 3.0's table on all 40 layers and vias, and to release 1.3's on the rails and the straps from M6 up | 27, `make check-supply-metal` |
+| Starting utilization | 54% | 60.0% routed, in the frozen outline | 27 |
+| Signal routing layers | M1 to M7 | M2 to M7 used, none above | 27 |
+| Placed cells | about 50,000 | 54,630 standard cells, 49,677 from synthesis, DPD_DEPTH 3 | 27 |
+| Mutants caught | 85% and 70% | 93.3% and 85% | 27 |
+| Coverage of lines and branches | 90% | 100% and 99.6% | 27 |
 
-The sign-off's power goal is met by 0.004 mW. The project's power check
-reads release 2.0 at 28.768 mW, 0.058 mW over release 1.2's 28.710 mW of run
-17, which that check read with its groups rounded to three digits; it now
-prints five. Rounded the old way release 2.0 reads 28.76 mW, so it misses
-that figure either way, and the miss is listed in `tb/pending`. Release 2.0
-draws 0.19 mW less than release 1.3 by the sign-off's figure. Runs 21 and
-22 record the first layouts and five power attempts.
+Runs 25 and 26 record the trial at 678.1 ps and four layouts: the first missed
+the drop through vias (1.255% at a rail end beside lane 1's LUT), the second
+left 2,436 router violations at the new straps' vias, the third lost 135 ps at
+the I/Q input to shift-mode hold buffers, and the fourth was clean. The
+read-back of the hand-off views then needed the scan outputs' cells in L
+(run 27).
 
-![Static IR drop on VSS, release 2.0](doc/images/ir_2.0_VSS.png)
+![Static IR drop on VSS, release 3.0](doc/images/ir_3.0_VSS.png)
 
-The picture shows the worst VSS drop in each 2.16 um square of release 2.0
-(`make ir-maps`, run 23). The worst point is a level-2 clock buffer of lane
-1's tree (``BUFx16f``) and its M1 rail and V1 vias.
+The picture shows the worst VSS drop in each 2.16 um square of release 3.0
+(`make ir-maps`, run 27). The worst point is the clk_dp root buffer
+(`BUFx16f`) at the east edge.
 
 Power figures that include the SRAMs rest on their typical-only Liberty views
 and the stated macro powers, and are estimates. Full-load power at SS with the
-SRAMs is 58.9 mW, of which 30.6 mW are macro power (run 23). The level loop's
-own figures (in-band error of the delivered envelope, saturation) are the
-project's analysis, `make shaping` (tests/shaping/README.rst): -61.2 dB in the
-100 MHz channel at the reset dwell of 2 on the workload's signal.
+SRAMs is 70.2 mW, of which 33.2 mW are macro power (run 27). The level loop's
+own figures are the project's analysis, `make shaping` (tests/shaping/README.rst):
+-66.5 dB in the 100 MHz channel at the reset dwell of 2 on the workload's
+signal at 1474.56 MSPS (-61.2 dB at 1228.8 MSPS).
 
 ## Using the repository
 
@@ -99,15 +96,15 @@ The test command, which CI runs through `.ci/run`, is:
 
     make test
 
-It runs the model self-test, the level loop analysis with its two failing
-loops, the bench property test, the gated-clock check and the bus reset sweep
+It runs the model self-test, the level loop analysis at both clk_dp rates with
+its two failing loops, the bench property test, the gated-clock check and the bus reset sweep
 with their failing cases, `signoff run --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through detailed
 placement with its stage checks, the grid stage's supply metal against
-release 1.3's, equivalence of the placed netlist with the RTL, `signoff run
+release 3.0's table and, on the unchanged layers, release 1.3's, equivalence of the placed netlist with the RTL, `signoff run
 --early` on the placed layout, and the floorplan and scan check, each with
 its failing case, and the failing case of the integration report. It takes
-about 6 minutes (323 s on a clean clone of commit a563738).
+about 6 minutes (323 s on a clean clone of commit a563738, release 2.0).
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (`make
 handoff`: GDS, abstract LEF, netlist, SPEF, SDC and Liberty for both modes at
@@ -116,9 +113,11 @@ sign-off and then the project's own checks (`doc/checks.rst`): the clock
 check against the trunk plan, the integration and path reports, the
 read-back's failing cases, utilization, SLVT share, idle and full-load
 power, the scan shift simulation through every chain and the four-state
-reset check, the abstract's pins and the supply metal against release 1.3's,
-and the drop fed through vias (`make ir-top-vias`). It took 32 minutes on
-eight threads from a clean clone in run 24. Add
+reset check, the abstract's pins and the supply metal against the reference
+tables, the drop fed through vias (`make ir-top-vias`), the hand-off ports in
+both timers (`make report-reference-pin`) and the power with clk_dp at
+1228.8 MHz (`make report-power-1228`). It took 32 minutes on eight threads
+from a clean clone in run 24 (release 2.0). Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
 
@@ -129,7 +128,8 @@ Each release is built and judged from its own commit:
 
 | Release | Commit | Build and judge | Run |
 | --- | --- | --- | --- |
-| 2.0, built anew with `LEVEL_SAT` | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
+| 3.0, 1474.56 MHz | bbbd41f (layout of run 27) | `make signoff` (about 35 minutes) | 27 |
+| 2.0, built anew with `LEVEL_SAT`, 1228.8 MHz | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
 | 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
 | 1.2, threshold swaps | 765ac13 | `make signoff` (releases 1.0 to 1.2); `make power` builds release 1.2's database | 17, 18 |
 | 1.1, supply metal | 70cbaba | `make signoff` (releases 1.0 and 1.1); `make grid` builds release 1.1's database | 09, 10 |
@@ -144,79 +144,74 @@ Each release is built and judged from its own commit:
 | `flow/`, `scripts/` | layout stages and the project's own checks |
 | `tools/` | tool commands, synthesis script and notes |
 | `signoff/` | sign-off configuration, the via-fed drop configuration and the specification's locked limits |
+| `tests/reference/` | tables of release 1.3's pins and SRAM places and of the supply metal of releases 1.3 and 3.0, with their generators named |
 | `runs/` | run table and run records |
 
 ## Open items
 
-- The project's power check reads release 2.0 at 28.768 mW of full-load
-  standard-cell power against release 1.2's 28.710 mW (run 23,
-  `tb/pending`). The sign-off's figure meets its goal by 0.004 mW. After
-  five attempts (run 22) the L and SL cells left lie on paths with 25 to
-  50 ps of own slack, which the 18 ps margin holds, and most of the power is
-  in the flops' clock pins (11.3 mW of flops) and the clock network
-  (3.8 mW), which no change of threshold voltage reaches. Gating groups of
-  flops whose data stays still under the workload was not tried, because it
-  changes the RTL and no report yet names such a group.
-- The specification's 10% power target (26.80 mW by the sign-off's figure,
-  27.09 mW by the project's check) is missed by release 2.0 (28.382 and
-  28.768 mW) as by release 1.2 (28.386 and 28.710 mW, run 17), and stays
-  open for both (`tb/pending`).
-- The margins of 18 ps after the clock tree rest on the comparison of own
-  and sign-off timing on release 2.0's layouts: own timing read at most
-  14.3 ps better than the sign-off's (run 21). Run 23's sign-off setup slack
-  is +23.8 ps.
-- The clk_obs and hclk clock trees stay SLVT. With either in LVT the shift
-  mode model of the hand-off lay 1.01 ps (`ahb_hresp`) or 1.12 ps
-  (`scan_out[0]`) from the netlist, over the read-back's 1 ps, and SLVT on
-  only the clock paths of the port flops did not mend it (run 22). Release
-  2.0's read-back reads 0.97 ps at most.
-- The worst static drop on VSS (1.01% ideal, 1.14% fed through vias) lies
-  at one level-2 clock buffer of lane 1's tree, higher than release 1.3's
-  0.77% and 1.01%, and within the block's 1.25%. Spreading the large clock
-  buffers was not tried.
-- Release 1.3 misses its own power goal (28.570 against 28.486 mW, run 19)
-  and its slot error sum ends 0.07 ps under release 1.2's setup slack; both
-  stay listed for release 1.3, whose layout release 2.0 replaces.
+- At placement, before the first clock tree, two endpoints of lane 3's
+  scaling multiplier lay 1.5 ps beyond 5% of the period (-35.4 against
+  -33.9 ps, run 25). Their start is an `SDFHx1` gain register driving 13 fF,
+  which the repair after the tree sizes; no RTL change was made
+  (`tb/pending`).
+- Shift-mode insertion at SS is 348.9 ps at lane 3's SRAM clock pin, 1.1 ps
+  under the limit of 350 ps (run 27's clock check; release 2.0: 335.7 ps).
+  A layout whose shift clock path grows can miss it.
+- The hand-off read-back in shift mode at SS passes with 0.93 ps against
+  the 1 ps allowed, and only since the ECO stage gives the scan outputs'
+  buffers and inverters the L flavour (run 27). The shift-mode hand-off
+  constraints keep the reference register chosen before the parasitics,
+  because chosen on them the scan outputs' arcs lay up to 1.25 ps from the
+  netlist; the functional ones follow the sign-off's choice.
+- Release 3.0's layout draws 31.317 mW at 1228.8 MHz by the project's check,
+  2.55 mW over release 2.0, so release 2.0 stays the 10x database. The extra
+  power is in the faster cells (17.5% SLVT, 1.5 mW of leakage with the SRAMs)
+  and 1,575 more repair buffers (run 27).
+- The project's power check reads release 2.0 at 28.768 mW against release
+  1.2's 28.710 mW, and the specification's 10% target (26.80 mW sign-off,
+  27.09 mW own check) is missed by releases 1.2 and 2.0; both stay listed for
+  those releases (`tb/pending`).
+- The flow's margins of 18 ps rest on the comparison of own and sign-off
+  timing. On run 27 the flow's extraction read +17.9 ps of setup and the
+  sign-off +12.7 ps, on another path.
+- OpenSTA and the layout tool take an output delay's reference pin
+  differently, by up to 32.2 ps (SS) and 19.1 ps (FF) on the clk_dp outputs
+  of release 3.0's views (`make report-reference-pin`). The hand-off models
+  follow the layout tool; a top timed in OpenSTA must add the difference
+  (hand-off views document). The read-back therefore compares the two timers
+  at register and macro endpoints only.
+- The AHB inputs differ between the two timers by about 5 to 9 ps even
+  without reference pins (measured on release 2.0's views only); the cause
+  was not found.
+- The level loop's shaping bounds were set at 1228.8 MSPS. At 1474.56 MSPS
+  the loop without feedback passes every noise bound and misses the workload
+  and paused-noise bounds by only 1.1 to 1.8 dB, though the self-test still
+  fails 13 bounds (tests/shaping/README.rst). The loop still saturates its
+  error terms at a dwell of 3 or more on a full-scale, 100 MHz noise-like
+  envelope (4 of 40,000 samples at a dwell of 4 at 1474.56 MSPS), and a dwell
+  of 8 cannot follow such an envelope.
 - `hresetn` asserted within about one clk_dp cycle of a write's arrival in
   clk_dp drops the write, a `LEVEL_SAT` clear among them, in every release
   (interface, Address map; design review, X6). `make check-reset-write`
-  asserts it in each clk_dp cycle of a write and shows the drop at one
-  offset after the request has left hclk.
-- One mutant of a seed-6 draw in the mark's halving above 2^17 needs a slot
-  within 8 LSB of the bound at levels 4 to 6, which no bench run reaches; it
-  survives that draw.
-- Each saturated sample clocks every flop behind the bank gate
-  (specification, Saturation count). `make report-power-saturating` read
-  28.688 mW of full-load standard-cell power on the testbench's saturating
-  burst against 28.768 mW on the workload (run 23's layout). The saturating
-  run sets every `GAIN` to 0 and no predistortion, so the lanes'
-  multiplications fall out while the bank's flops add, and the difference is
-  not the bank gate's cost alone.
-- The level loop still saturates its error terms at a dwell of 3 or more on
-  a full-scale, 100 MHz noise-like envelope (17 of 40,000 samples at a dwell
-  of 4), and a dwell of 8 cannot follow such an envelope (about -8 dB in
-  band), because no level sequence that holds each level that long can track
-  it. The paused-noise case meets the analysis's -50 dB bound at the reset
-  dwell of 2 by 0.3 dB only (tests/shaping/README.rst).
-- Five mutants of the sign-off's draw survive (run 23). Three hold a clock
-  gate open and change only power: the gated-clock check (`make
+  shows it. At 1474.56 MHz the `rst_dp_n` minimum of 16 cycles is 10.85 ns,
+  0.85 ns over four hclk edges (specification, Resets).
+- Five mutants of the sign-off's draw survive (run 27, as in run 23). Three
+  hold a clock gate open and change only power: the gated-clock check (`make
   check-gating`) catches each, and the sign-off's faults check plants them.
   Two (the `DPD_TAP[3]` decode and the load of `req_wdata`) can be shown only
   by a bus master that breaks AHB-Lite (own checks, Mutants that the ports
-  cannot show).
+  cannot show). One mutant of a seed-6 draw in the mark's halving above
+  2^17 survives that draw.
+- Each saturated sample clocks every flop behind the bank gate. The
+  saturating-stream power (`make report-power-saturating`) was recorded on
+  release 2.0 only (28.688 against 28.768 mW), with every `GAIN` at 0.
 - The IR figures rest on the SRAMs' stated powers, SS only, and one top
-  strap pattern for the via feed. A top grid with sparser straps drops more
-  (integration notes, Supply).
+  strap pattern for the via feed (integration notes, Supply).
 - The hand-off Liberty models leave out the path exceptions given with `-to`
-  (the crossing bounds inside the block and the `scan_out` bound), and both
-  corners share one extraction, because the platform's rules hold one model
-  (hand-off views document). OpenSTA and the layout tool take an output
-  delay's reference pin differently, by up to 31.8 ps on the clk_dp outputs
-  on release 2.0's views, run 23's layout (`make report-reference-pin`).
+  and both corners share one extraction (hand-off views document).
 - Sign-off's DRC ran on 44 of the die's 216 windows in each run, as the
-  command draws them. Three more draws (seeds 1 to 3) passed on
-  release 2.0's GDS (run 23's layout), as on every earlier release's. They
-  may overlap, so the die is not covered whole.
+  command draws them; three more draws (seeds 1 to 3) are run on each
+  release's GDS. They may overlap, so the die is not covered whole.
 - The simulator's random start gives every word of one SRAM the same value,
   and starts some output flops at 0 (testbench notes), so the random-start
   reset runs do not cover those start states.
