@@ -133,4 +133,5 @@ layout tool is stricter on the clk_dp outputs by up to 32.2 ps at SS and
 19.1 ps at FF, the inputs agree within 0.64 ps, and the AHB ports differ by
 up to 7.4 ps.
 
-The DRC draws of seeds 1 to 3 on this GDS are recorded in the README.
+Three further DRC draws on this GDS (``signoff run signoff/piedmont.toml
+--only drc --seed N``, seeds 1 to 3) passed.

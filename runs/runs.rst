@@ -268,3 +268,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,911
+   * - 28 release 3.0
+     - a58042a
+     - release sign-off from a clean clone: SIGNOFF PASS under the release bars; own checks PASS; final DEF equal to run 27's; DRC seeds 1 to 3 passed
+     - +12.7
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,911

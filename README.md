@@ -19,12 +19,17 @@ trunk runs along the centre line from the east edge.
 ## Status
 
 Release 3.0, the 1474.56 MHz speed grade (clk_dp at 678.1 ps, 12 times the NR
-rate), is signed off: `make signoff SIGNOFF_ARGS=--record` at commit bbbd41f
+rate), is commit a58042a, signed off: `make signoff SIGNOFF_ARGS=--record`
 ended in SIGNOFF PASS for `signoff/piedmont.toml` with its three goals met and
-every own check passing (run 27). The commits after bbbd41f change documents,
-records and report scripts that no layout stage reads. Release 2.0 (commit
-c37bd87, 1228.8 MHz) stays the database for a 10x product. Every figure below
-is run 27's unless the table says otherwise.
+every own check passing (run 27, layout of commit bbbd41f, which a58042a
+rebuilds unchanged). The release run from a clean clone of a58042a on an empty
+build folder (run 28, `make signoff SIGNOFF_ARGS=--release`, 27 minutes) ended
+in SIGNOFF PASS under the release bars, with every own check passing and the
+final layout byte for byte run 27's, after `bash .ci/run` passed on a clean
+clone of the same commit (19 passed, 324 s). Three further DRC draws (seeds
+1 to 3) passed on its GDS. The commits after a58042a change records and the
+README only. Release 2.0 (commit c37bd87, 1228.8 MHz) stays the database for a
+10x product. Every figure below is run 27's unless the table says otherwise.
 
 Release 3.0 keeps release 2.0's sources, function, outline, all 298 pins and
 the supply pins, so chip integration drops it in where release 2.0 sits. The
@@ -128,7 +133,7 @@ Each release is built and judged from its own commit:
 
 | Release | Commit | Build and judge | Run |
 | --- | --- | --- | --- |
-| 3.0, 1474.56 MHz | bbbd41f (layout of run 27) | `make signoff` (about 35 minutes) | 27 |
+| 3.0, 1474.56 MHz | a58042a | `make signoff` (27 minutes) | 27, 28 |
 | 2.0, built anew with `LEVEL_SAT`, 1228.8 MHz | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
 | 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
 | 1.2, threshold swaps | 765ac13 | `make signoff` (releases 1.0 to 1.2); `make power` builds release 1.2's database | 17, 18 |
@@ -210,8 +215,12 @@ Each release is built and judged from its own commit:
 - The hand-off Liberty models leave out the path exceptions given with `-to`
   and both corners share one extraction (hand-off views document).
 - Sign-off's DRC ran on 44 of the die's 216 windows in each run, as the
-  command draws them; three more draws (seeds 1 to 3) are run on each
-  release's GDS. They may overlap, so the die is not covered whole.
+  command draws them. Three more draws (seeds 1 to 3) passed on release
+  3.0's GDS, as on every earlier release's. They may overlap, so the die is
+  not covered whole.
+- In the release run's clean clone the lock check had nothing to compare and
+  was not applicable; `signoff lock` passes in the working checkout, and run
+  27's lock check passed.
 - The simulator's random start gives every word of one SRAM the same value,
   and starts some output flops at 0 (testbench notes), so the random-start
   reset runs do not cover those start states.
