@@ -311,7 +311,11 @@ with ERROR there.
 
 LUT word ``m`` serves level ``m >> 5`` and breakpoint ``m mod 32``. Its fields
 are ``w0`` in bits 15:0, ``ws`` in 31:16, ``a0`` in 47:32 and ``as`` in 63:48.
-A LUT commit writes all four copies in one clk_dp cycle.
+A LUT commit writes all four copies in one clk_dp cycle. From release 4.0 on,
+each lane's LUT is held in two banks (words 0 to 127 and 128 to 255;
+Piedmont-RFPWM specification, Memories); the address map, the commit, the
+read-back of nothing (LUT words are write-only) and every outcome of an access
+are those of release 3.0, so firmware sees no change.
 
 ``STATUS``:
 

@@ -548,6 +548,88 @@ The edge slice has five stages. The fifth is the frame register, which drives
 sample travels with it through lane 0 and edge slice 0, whose frame register
 drives ``dtc_level``.
 
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros, release 4.0
+     - Macros, releases 1.0 to 3.0
+     - Clock
+   * - LUT of lane ``k`` (256 words of 64 bits)
+     - two ``fakeram7_128x64`` banks, ``g_lane[k].u_lane.u_lut.u_ram_low``
+       and ``u_ram_high``
+     - one ``fakeram_256x64``, ``g_lane[k].u_lane.u_lut.u_ram``
+     - the lane's gated clk_dp, through one bank gate for each bank from
+       release 4.0 on
+   * - transmit capture
+     - one ``fakeregfile_128x64``
+     - the same
+     - write clk_dp, read hclk
+   * - observation capture
+     - one ``fakeregfile_128x64``
+     - the same
+     - write clk_obs, read hclk
+
+Release 4.0 builds each lane's LUT from two banks of 128 words. The words of
+levels 0 to 3 (LUT addresses ``0x00`` to ``0x7F``) are in the low bank and
+those of levels 4 to 7 (``0x80`` to ``0xFF``) in the high bank. Bit 7 of the
+LUT address, the top bit of the level, is the bank select; bits 6:0 are the
+word address inside the bank. Nothing at the ports or the registers changes,
+and the lane's pipeline, the latency and the frame are release 3.0's.
+
+1. Access. As in every release, a lane makes at most one LUT access a cycle:
+   a write while the lane's LUT write request is set, else a read while a
+   valid sample is at the address stage (stage 4 of the lane). The access
+   enable is held low in scan mode, so shifting never reads or writes an
+   array. The access address is the write address for a write, else the
+   lane's registered address ``{level, u[13:9]}``.
+2. Chip enables. A bank's chip enable is the access enable while the select
+   names that bank, and 0 otherwise, so exactly one bank acts on an access
+   and none acts without one. The write enable goes to both banks; a bank
+   takes it only with its own chip enable.
+3. Clock enables. Each bank is clocked through a bank gate of its own, an ICG
+   cell behind the ``clock_gate`` wrapper, fed by the lane's gated clock.
+   The gate's enable is the bank's chip enable, so a bank sees a rising edge
+   exactly at the edges at which it is read or written. Its test enable is
+   ``scan_mode``, as for every gate, so the bank gates are open in scan mode,
+   while the chip enables are low there.
+4. Reads. The select of an access is registered at the access edge, on the
+   lane's clock, in one select register per lane, which holds between
+   accesses. A read mux after the banks passes the output of the bank that
+   the select register names to the lane's word register, at the macros' pin
+   face (stage 6), so the mux lies in the cycle between the macro's read and
+   the word register, and the interpolation multipliers keep their full
+   cycle.
+5. A bank whose clock is stopped reads nothing and keeps its output
+   register, which holds the word of its last access. The read mux passes it
+   only while that bank was the last one accessed. The word register
+   therefore sees at every cycle what release 3.0's single macro would give:
+   the addressed word after a read, the old contents of the word after a
+   write (the macro reads before it writes at the same edge), and after a
+   cycle without access the word of the last access.
+6. AHB writes. A ``LUT_HI`` commit writes word ``m`` of all four LUTs in one
+   clk_dp cycle, as before; in each lane only the bank that holds word ``m``
+   is clocked and written. Commits are refused while transmitting, so a
+   write never meets a read.
+7. Transmitting. The four lanes of a sample read the same level, so in each
+   cycle with a valid sample at the address stage exactly one bank of each
+   lane is clocked. When the level crosses between 3 and 4, each lane
+   changes bank from one sample to the next, and the select register follows
+   at the same edge as the macro.
+8. Reset. Neither the banks nor the select register are reset, as the LUT
+   was not: the LUT contents survive every reset. After a reset the output
+   of the mux is undefined until the lane's first access, as the macro's was.
+   A valid sample always reaches the word register with the word of its own
+   read, so no undefined word reaches a valid frame.
+
+The bank gates are the only clock gates below a regional gate. Their enables
+come from the lane's stage-4 registers and the register bank's LUT write
+request through a few gates, and are timed at the bank gate's clock pin like
+every other gate's.
+
 Latency
 -------
 
