@@ -66,7 +66,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/piedmont_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/piedmont_func.sdc", "constraints/piedmont_shift.sdc"]},
   "goal": null,

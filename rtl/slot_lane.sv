@@ -133,6 +133,7 @@ module slot_lane #(
 
   lut_ram u_lut (
       .clk    (clk),
+      .scan_mode(scan_mode),
       .ce_in  (ram_enable),
       .we_in  (ram_write),
       .addr_in(ram_address),

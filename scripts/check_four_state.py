@@ -32,7 +32,7 @@ def main():
     cell_models = sorted(arguments.cells.glob("*_RVT_*.v"))
     if not cell_models:
         verdict(False, f"no cell models in {arguments.cells}")
-    sources = [*cell_models, Path("models/fakeram_256x64.sv"), Path("models/fakeregfile_128x64.sv"), *sources,
+    sources = [*cell_models, Path("models/fakeram7_128x64.sv"), Path("models/fakeregfile_128x64.sv"), *sources,
                Path("tb/piedmont_pins.sv"), Path("tb/piedmont_harness.sv"), Path("tests/four_state/four_state_tb.sv")]
     missing = [str(source) for source in sources if not source.is_file()]
     if missing:

@@ -26,7 +26,7 @@ SATURATED = {
 }
 BENCH_FILES = ["model/piedmont_model.sv", "tb/piedmont_bench_pkg.sv", "tb/piedmont_pins.sv", "tb/piedmont_harness.sv",
                "tb/piedmont_bench.sv", "tb/tb_piedmont.sv", "tests/power/power_top.sv"]
-MACRO_MODELS = ["models/fakeram_256x64.sv", "models/fakeregfile_128x64.sv"]
+MACRO_MODELS = ["models/fakeram7_128x64.sv", "models/fakeregfile_128x64.sv"]
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 

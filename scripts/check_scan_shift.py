@@ -72,7 +72,7 @@ def main():
     # Write the file list and run the flush
     arguments.work.mkdir(parents=True, exist_ok=True)
     file_list = arguments.work / "files.f"
-    sources = [*cell_models, Path("models/fakeram_256x64.sv"), Path("models/fakeregfile_128x64.sv"),
+    sources = [*cell_models, Path("models/fakeram7_128x64.sv"), Path("models/fakeregfile_128x64.sv"),
                arguments.netlist, Path("tb/piedmont_pins.sv"), Path("tb/piedmont_harness.sv"),
                Path("tests/scan/scan_shift_tb.sv")]
     file_list.write_text("".join(f"{source}\n" for source in sources))

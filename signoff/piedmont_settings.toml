@@ -4,8 +4,8 @@ include = "signoff/piedmont.limits.toml"
 
 # SRAM simulation models of the project's own
 [[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -18,7 +18,7 @@ cells=("$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 [ -f "${cells[0]}" ] || fail "no cell models under $flow_home/platforms/asap7/verilog/stdcell"
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
   || fail "design.json cannot be read"
-sources=("${cells[@]}" models/fakeram_256x64.sv models/fakeregfile_128x64.sv $rtl model/piedmont_model.sv tests/gating/gating_tb.sv)
+sources=("${cells[@]}" models/fakeram7_128x64.sv models/fakeregfile_128x64.sv $rtl model/piedmont_model.sv tests/gating/gating_tb.sv)
 for source in "${sources[@]}"; do
   [ -f "$source" ] || fail "missing $source"
 done
