@@ -16,7 +16,7 @@ vt_liberty = $(foreach vt,$(1), \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
-MACRO_LIBERTY := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_LIBERTY := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 LIBERTY := $(call vt_liberty,RVT LVT) $(MACRO_LIBERTY)
 EQUIV_LIBERTY := $(call vt_liberty,RVT LVT SLVT) $(MACRO_LIBERTY)
 export LIBERTY EQUIV_LIBERTY
