@@ -19,8 +19,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAM views are typical only, so their delays carry 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 

@@ -134,7 +134,7 @@ READ_BACK := $(BUILD)/handoff_check
 TIMER := sta -no_init -exit
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+  $(KIT_LEF_DIR)/fakeram7_128x64.lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef
 KIT_LIBERTY_slow := $(call vt_liberty,RVT LVT SLVT) $(MACRO_LIBERTY)
 KIT_LIBERTY_fast := $(subst _SS_,_FF_,$(KIT_LIBERTY_slow))
 DRIVER_LIBERTY_slow := $(strip $(foreach lib,$(KIT_LIBERTY_slow),$(if $(findstring _INVBUF_RVT_,$(lib)),$(lib))))

@@ -14,7 +14,7 @@ set lef_files [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeram7_128x64.lef \
   $platform_dir/lef/fakeregfile_128x64.lef]
 
 # Slow corner only: every stage up to placement is timed at SS
@@ -25,7 +25,7 @@ foreach vt {RVT LVT SLVT} {
   }
   lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend liberty_files $platform_dir/lib/NLDM/fakeram_256x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+lappend liberty_files $platform_dir/lib/NLDM/fakeram7_128x64.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
 proc read_libraries {} {
   foreach lef $::lef_files { read_lef $lef }

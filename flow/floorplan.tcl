@@ -21,6 +21,7 @@ set units {
 }
 set lut_width 16.72
 set lut_height 42.0
+set bank_height 21.6
 set capture_ram_width 8.36
 set capture_ram_height 33.6
 
@@ -147,7 +148,7 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f
 
 # Split west and east so that both halves have the same cell density
 set halo 1.08
-set lut_keepout [expr {4 * ($lut_width + $halo) * ($lut_height + $halo)}]
+set lut_keepout [expr {4 * ($lut_width + $halo) * (2 * $bank_height + 3 * $halo)}]
 set capture_keepout [expr {2 * ($capture_ram_width + $halo) * ($capture_ram_height + $halo)}]
 set lane_area 0.0
 foreach lane {lane0 lane1 lane2 lane3} {
@@ -181,8 +182,24 @@ foreach row [read_table tests/reference/release_1.3_macros.txt] {
 if {[dict size $macro_places] != 6} {
   error "release 1.3's table holds [dict size $macro_places] SRAM places, not 6"
 }
-set x_lanes [lindex [dict get $macro_places {g_lane[0].u_lane.u_lut.u_ram}] 0]
-set quadrant_width [expr {[lindex [dict get $macro_places {g_lane[1].u_lane.u_lut.u_ram}] 0] - $x_lanes}]
+
+# Stack each lane's two LUT banks where its single LUT stood: the outer bank against the
+# edge and the inner one a bank and a channel of two halos further in, both with their pins
+# at the old pin face. The high bank is the outer one in the north lanes.
+set bank_step [expr {$bank_height + 2 * $halo}]
+foreach lane {0 1 2 3} {
+  lassign [dict get $macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram"] x y
+  if {$lane < 2} {
+    set y_outer [expr {$y + $lut_height - $bank_height}]
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_high" [list $x $y_outer]
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_low" [list $x [expr {$y_outer - $bank_step}]]
+  } else {
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_low" [list $x $y]
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_high" [list $x [expr {$y + $bank_step}]]
+  }
+}
+set x_lanes [lindex [dict get $macro_places {g_lane[0].u_lane.u_lut.u_ram_low}] 0]
+set quadrant_width [expr {[lindex [dict get $macro_places {g_lane[1].u_lane.u_lut.u_ram_low}] 0] - $x_lanes}]
 puts [format "free-area density %.3f, lanes take the east %.1f%% (%.1f%% by this netlist's area)" $density \
   [expr {100.0 * ($x1 - $x_lanes) / $core_width}] [expr {100.0 * ($x1 - $x_lanes_by_area) / $core_width}]]
 
@@ -211,8 +228,10 @@ proc place_ram {inst x y} {
 # lane
 foreach lane {0 1 2 3} {
   set x_quadrant [expr {$x_lanes + ($lane % 2) * $quadrant_width}]
-  set inst [lindex [insts_under "g_lane\[$lane\].u_lane.u_lut.u_ram"] 0]
-  place_ram $inst {*}[dict get $macro_places [plain_name $inst]]
+  foreach bank {low high} {
+    set inst [lindex [insts_under "g_lane\[$lane\].u_lane.u_lut.u_ram_$bank"] 0]
+    place_ram $inst {*}[dict get $macro_places [plain_name $inst]]
+  }
   dict set quadrant $lane [list [snap $x_quadrant] [expr {$lane < 2 ? $y_centre : $y0}] \
     [snap [expr {$x_quadrant + $quadrant_width}]] [expr {$lane < 2 ? $y1 : $y_centre}]]
 }

@@ -21,7 +21,7 @@ config.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram_256x64.lef",
+    "fakeram7_128x64.lef",
     "fakeregfile_128x64.lef",
 )]
 config.read_lef_with_def = False

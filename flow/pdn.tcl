@@ -42,7 +42,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps over each macro meet its M4 supply pins
-define_pdn_grid -name rams -macro -cells {fakeram_256x64 fakeregfile_128x64} -grid_over_boundary
+define_pdn_grid -name rams -macro -cells {fakeram7_128x64 fakeregfile_128x64} -grid_over_boundary
 add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}

@@ -32,7 +32,7 @@ set pin_sides {
 }
 
 foreach lef [list asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
-    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeregfile_128x64] {
+    asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 fakeregfile_128x64] {
   read_lef $platform_dir/lef/$lef.lef
 }
 read_def $def_file
@@ -123,7 +123,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
     lappend luts $inst
   } else {
     lappend captures $inst
@@ -131,8 +131,8 @@ foreach inst [$block getInsts] {
 }
 
 check macro_count {
-  result macro_count [expr {[llength $luts] == 4 && [llength $captures] == 2}] \
-    "[llength $luts] LUT SRAMs, [llength $captures] capture SRAMs"
+  result macro_count [expr {[llength $luts] == 8 && [llength $captures] == 2}] \
+    "[llength $luts] LUT banks, [llength $captures] capture SRAMs"
 }
 
 check keepouts {
@@ -183,8 +183,11 @@ check keepouts {
     [expr {[llength $problems] ? [join $problems "; "] : "[llength $macros] macros inside the core, halos of $halo_least um kept"}]
 }
 
+# The outer bank of a lane lies against the edge, and the inner one a bank and a
+# channel of two halos further in
 check macro_orientation {
   set problems {}
+  set bank_step 23.76
   foreach inst $luts {
     if {![regexp {g_lane\[(\d)\]} [plain_name $inst] -> lane]} {
       lappend problems "[plain_name $inst] is in no lane"
@@ -195,8 +198,10 @@ check macro_orientation {
     if {[$inst getOrient] ne "MY"} {
       lappend problems "[plain_name $inst] is [$inst getOrient], not MY (FN)"
     }
-    if {$north && [$box yMax] != [$core yMax] || !$north && [$box yMin] != [$core yMin]} {
-      lappend problems "[plain_name $inst] is not against the [expr {$north ? "north" : "south"} ] edge"
+    set outer [expr {$north ? "u_ram_high" : "u_ram_low"}]
+    set step [expr {[string match "*.$outer" [plain_name $inst]] ? 0 : round($bank_step * $units)}]
+    if {$north && [$box yMax] != [$core yMax] - $step || !$north && [$box yMin] != [$core yMin] + $step} {
+      lappend problems "[plain_name $inst] is not stacked against the [expr {$north ? "north" : "south"} ] edge"
     }
     set lut_x($lane) [$box xMin]
   }
@@ -216,7 +221,7 @@ check macro_orientation {
     }
   }
   result macro_orientation [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join $problems "; "] : "pin faces toward the logic, LUTs on their edges"}]
+    [expr {[llength $problems] ? [join $problems "; "] : "pin faces toward the logic, LUT banks stacked on their edges"}]
 }
 
 check pin_sides {

@@ -77,7 +77,7 @@ foreach first $macros {
     }
   }
 }
-result macros [expr {[llength $macros] == 6 && [llength $problems] == 0}] \
+result macros [expr {[llength $macros] == 10 && [llength $problems] == 0}] \
   [expr {[llength $problems] ? [first_lines $problems] : "[llength $macros] macros placed legally"}]
 
 # Supply pins on supply nets, once the grid exists

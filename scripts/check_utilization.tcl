@@ -12,7 +12,7 @@ proc verdict {passed text} {
 
 # Read the technology, the cells and the layout
 foreach lef [list asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
-    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeregfile_128x64] {
+    asap7sc7p5t_28_SL_1x_220121a fakeram7_128x64 fakeregfile_128x64] {
   read_lef $platform_dir/lef/$lef.lef
 }
 if {![file exists $def_file]} {

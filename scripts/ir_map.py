@@ -15,7 +15,7 @@ SQUARE = 2.16
 SCALE_MV = 16.0
 STEPS = 64
 COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-MACROS = {"fakeram_256x64": (16.72, 42.0), "fakeregfile_128x64": (8.36, 33.6)}
+MACROS = {"fakeram7_128x64": (16.72, 21.6), "fakeregfile_128x64": (8.36, 33.6)}
 
 # Colour scale anchors, blue below the limit and warm above it
 ANCHORS = [(0.0, (30, 40, 120)), (0.2, (40, 100, 200)), (0.38, (50, 180, 190)),

@@ -6,11 +6,15 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 180468 112320 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 3262 BY 1 STEP 54 0 ;
 ROW ROW_399 asap7sc7p5t 2160 109890 FS DO 3262 BY 1 STEP 54 0 ;
-COMPONENTS 9 ;
-    - g_lane\[0\].u_lane.u_lut.u_ram fakeram_256x64 + FIXED ( 38664 2160 ) N ;
-    - g_lane\[1\].u_lane.u_lut.u_ram fakeram_256x64 + FIXED ( 108486 68160 ) FN + HALO 1080 1080 1080 1080 ;
-    - g_lane\[2\].u_lane.u_lut.u_ram fakeram_256x64 + FIXED ( 60000 2160 ) FN + HALO 1080 1080 1080 1080 ;
-    - g_lane\[3\].u_lane.u_lut.u_ram fakeram_256x64 + FIXED ( 108486 2160 ) FN + HALO 1080 1080 1080 1080 ;
+COMPONENTS 13 ;
+    - g_lane\[0\].u_lane.u_lut.u_ram_low fakeram7_128x64 + FIXED ( 38664 2160 ) N ;
+    - g_lane\[0\].u_lane.u_lut.u_ram_high fakeram7_128x64 + FIXED ( 38664 25920 ) N ;
+    - g_lane\[1\].u_lane.u_lut.u_ram_high fakeram7_128x64 + FIXED ( 108486 88560 ) FN + HALO 1080 1080 1080 1080 ;
+    - g_lane\[1\].u_lane.u_lut.u_ram_low fakeram7_128x64 + FIXED ( 108486 64800 ) FN + HALO 1080 1080 1080 1080 ;
+    - g_lane\[2\].u_lane.u_lut.u_ram_low fakeram7_128x64 + FIXED ( 60000 2160 ) FN + HALO 1080 1080 1080 1080 ;
+    - g_lane\[2\].u_lane.u_lut.u_ram_high fakeram7_128x64 + FIXED ( 60000 25920 ) FN + HALO 1080 1080 1080 1080 ;
+    - g_lane\[3\].u_lane.u_lut.u_ram_low fakeram7_128x64 + FIXED ( 108486 2160 ) FN + HALO 1080 1080 1080 1080 ;
+    - g_lane\[3\].u_lane.u_lut.u_ram_high fakeram7_128x64 + FIXED ( 108486 25920 ) FN + HALO 1080 1080 1080 1080 ;
     - u_tx_capture.u_ram.u_ram fakeregfile_128x64 + FIXED ( 2160 76560 ) FN + HALO 1080 1080 1080 1080 ;
     - u_obs_capture.u_ram.u_ram fakeregfile_128x64 + FIXED ( 2160 2160 ) FN + HALO 1080 1080 1080 1080 ;
     - g_lane\[1\].u_lane.width_q\[0\] SDFHx1_ASAP7_75t_R + PLACED ( 125226 109890 ) FS ;
