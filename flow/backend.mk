@@ -252,15 +252,15 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	grep -h "^readback: FAIL" $(HANDOFF_DAMAGED)/check/*.log; \
 	test $$missed -eq 0 && echo "readback: every damage found"
 
-# Drop-in: the abstract's pins and size against release 1.3's, which releases 2.0 and 3.0
-# keep, and the supply metal against release 3.0's and, on the unchanged layers, release
+# Drop-in: the abstract's pins and size against release 1.3's, which releases 2.0 to 4.0
+# keep, and the supply metal against release 4.0's and, on the unchanged layers, release
 # 1.3's (tables in tests/reference)
 .PHONY: check-lef-pins check-lef-pins-bad check-supply-metal check-supply-metal-bad ir-top-vias
 PINS_REFERENCE := tests/reference/release_1.3_pins.txt
-SUPPLY_REFERENCE := tests/reference/release_3.0_supply.txt
-# Release 3.0 adds M5 straps and their vias beside the SRAM halos; the rails, the straps from
-# M6 up, which hold the supply pins, and their vias stay release 1.3's
-SUPPLY_UNCHANGED := M1 M2 M6 M7 M8 M9 via1_2_ via6_7_ via7_8_ via8_9_
+SUPPLY_REFERENCE := tests/reference/release_4.0_supply.txt
+# The rails and M5 follow the halos of release 4.0's ten macros, and the straps from M6
+# up, which hold the supply pins, and their vias stay release 1.3's
+SUPPLY_UNCHANGED := M6 M7 M8 M9 via6_7_ via7_8_ via8_9_
 
 check-lef-pins: $(HANDOFF)/$(DESIGN).lef
 	@python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $<
