@@ -138,11 +138,15 @@ group_row $report "decision loop into level_now" -to [get_pins -hierarchical u_l
 group_row $report "decision loop into error_1" -to [get_pins -hierarchical u_level.error_1*/D]
 group_row $report "decision loop into partial" -to [get_pins -hierarchical u_level.partial*/D]
 foreach lane {0 1 2 3} {
-  set ram [sta::find_instance "g_lane\\\[$lane\\\].u_lane.u_lut.u_ram"]
-  if {$ram eq "NULL" || $ram eq ""} {
-    error "no SRAM in lane $lane"
+  foreach bank {low high} {
+    set ram [sta::find_instance "g_lane\\\[$lane\\\].u_lane.u_lut.u_ram_$bank"]
+    if {$ram eq "NULL" || $ram eq ""} {
+      error "no $bank LUT bank in lane $lane"
+    }
+    group_row $report "lane $lane $bank bank read" -from $ram
+    group_row $report "lane $lane $bank bank gate enable" \
+      -to [get_pins "g_lane\\\[$lane\\\].u_lane.u_lut.u_gate_$bank.u_cell/ENA"]
   }
-  group_row $report "lane $lane SRAM read" -from $ram
 }
 group_row $report "I/Q ports in" -from [get_ports {iq_i* iq_q* iq_valid iq_tx_on}]
 group_row $report "edge frame out" -to [get_ports dtc_*]

@@ -1,4 +1,4 @@
-# Piedmont-RFPWM sign-off configuration, release 3.0
+# Piedmont-RFPWM sign-off configuration, release 4.0
 
 include = "signoff/piedmont_design.toml"
 
@@ -24,3 +24,9 @@ max = 1.25
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 37.46
+
+# Total power at SS with the SRAMs' Liberty and stated power at most release 3.0's
+# 70.23 mW (run 27)
+[[goal]]
+figure = "power_mw"
+max = 70.23
