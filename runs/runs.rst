@@ -277,3 +277,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,911
+   * - 29 release 4.0 trial
+     - ced3d67
+     - detailed placement, banked LUTs at 678.1 ps: placed setup by unit, bank reads and bank gate enables
+     - -45.5 (placed)
+     - -989.6
+     -
+     -
+     -
+     - 11,189
