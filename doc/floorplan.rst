@@ -1913,6 +1913,185 @@ limit of 350 ps, at lane 3's SRAM clock pin. The supply metal added beside
 the SRAM halos (Supply drop) was needed, because layout 1 read 1.255% through
 vias at lane 1's SRAM clock buffer, where the rows start east of the halo.
 
+Release 4.0
+-----------
+
+Release 4.0 keeps release 3.0's outline, pins, clock period (678.1 ps) and
+every unit except the LUT's memory wrapper. Each lane's LUT is built from two
+``fakeram7_128x64`` banks, each clocked through its own bank gate only at its
+accesses (Piedmont-RFPWM specification, Memories). The block then holds ten
+macros.
+
+Macro places
+~~~~~~~~~~~~
+
+A bank is 16.72 x 21.6 um, with its 138 signal pins on the west face on M4 at
+a pitch of 0.144 um (every M4 track), against 0.288 um on the 256x64 macro.
+Each lane's two banks stand in the column of its old LUT, mirrored so that the
+pin faces look east into the lane, where the word register and the
+interpolation multipliers are. The outer bank lies against the die edge, and
+the inner one 23.76 um further in, which leaves a channel of two halos
+(2.16 um, eight rows) between them. In the north lanes the high bank is the
+outer one, and in the south lanes the low bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Low bank (x, y in um)
+     - High bank
+     - Release 3.0's LUT
+   * - 0
+     - 43.740, 64.800
+     - 43.740, 88.560
+     - 43.740, 68.160
+   * - 1
+     - 110.646, 64.800
+     - 110.646, 88.560
+     - 110.646, 68.160
+   * - 2
+     - 43.740, 2.160
+     - 43.740, 25.920
+     - 43.740, 2.160
+   * - 3
+     - 110.646, 2.160
+     - 110.646, 25.920
+     - 110.646, 2.160
+
+The floorplan stage derives these places from the table of release 1.3's
+layout, so the capture SRAMs, the regions and the pins stay where they were.
+The inner banks reach 3.36 um nearer the centre line than the old LUTs did,
+and stay 8.6 um clear of it, so the trunk's channel is kept. The read mux of
+a lane joins pins 23.76 um apart in y, and its 64 cells and the select
+register are placed by the placer in the lane's region beside the pin faces.
+All M4 tracks of a pin face carry a pin, so the pins leave on M4 eastward and
+turn onto M5 in the first microns, as on the capture SRAMs.
+
+Bank gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank gates are ``ICGx2`` cells behind the ``clock_gate`` wrapper
+(``g_lane[k].u_lane.u_lut.u_gate_low`` and ``u_gate_high``). Their enables
+are the banks' chip enables, formed from the lane's stage-4 registers (valid
+and address bit 7) and from the register bank's LUT write request and
+address, through the address mux and an AND.
+
+The placed trial (run 29) timed these enables at -18.8 to +62.9 ps with the
+gates clocked at the leaf budget of 280 ps. The worst start in every lane is
+the register bank's ``lut_write[k]`` or ``lut_addr[7]``, about 100 um west of
+the lanes, and the lane's own stage-4 registers are not near critical. Hung
+one level above the leaves, the gates are clocked some 40 ps earlier, so
+these paths need that much more. Three remedies are open, in this order:
+
+1. Buffer the long wires from the register bank. The repair at the clock
+   tree stage takes the paths with their real clock, and a buffered 100 um
+   wire on M4 and M5 takes about 40 ps against the 80 to 100 ps of the
+   unbuffered estimate.
+2. Clock the bank gates later, at the leaf level, which the enables then
+   meet by about 20 ps, and take the extra 40 ps of the bank pins'
+   insertion from the shift offset of the scan_clk path (next section).
+3. Register the LUT write request and address in each lane, one cycle
+   before use. The commit's handshake hides the extra cycle from the bus, and
+   the register bank already holds both for several cycles, but the write
+   then reaches the bank a cycle later, which the specification's Memories
+   section and the reset cases of the interface must say.
+
+Clock plan
+~~~~~~~~~~
+
+The trunk, taps, tap budgets (120 ps) and leaf budget (280 ps) are release
+3.0's. Release 3.0 hung each SRAM clock pin on a leaf buffer of its own
+(``clkbuf_sram_*``) on the level above the register tree's leaf buffers.
+Release 4.0 hangs each bank gate's clock pin there in its place, and the gate
+drives the bank's clock pin alone from beside it. The gate's delay into
+the 25 fF pin, about 35 to 45 ps at SS, takes the place of the leaf buffer's
+(46 ps in run 27), so the bank pins land at about the flops' level.
+
+Release 3.0 ended at 348.9 ps of insertion in shift mode, 13 ps over its plan.
+The cause is on the scan_clk side only. In the shift-mode session at SS on
+the sign-off's parasitics, the scan_clk port to the output of the clk_dp
+root mux took 69.7 ps in release 3.0 against 56.4 ps in release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc (capture path, ps)
+     - Release 2.0
+     - Release 3.0
+   * - port wire and driver into the port buffer
+     - 4.9
+     - 11.7
+   * - port buffer (``BUFx6f`` SL)
+     - 25.0
+     - 28.5
+   * - clk_dp root mux
+     - 26.5
+     - 29.4
+
+The placer put the port buffer 7 um further from the pin (x 154.4 um against
+161.5 um), and its net also carries the west branch to the hclk and clk_obs
+muxes, whose first buffer it moved from x 97.4 to 81.5 um. The shift
+offset of every clk_dp leaf thus grew from 39.7 to 54.2 ps, and the latest
+leaf, lane 3's SRAM clock pin at 294.7 ps in functional mode, came to
+348.9 ps. The functional side was on plan.
+
+Release 4.0 must keep insertion at SS at 340 ps or less in both modes. The
+clock tree stage therefore places the scan_clk port buffer at the pin, and
+puts the west branch behind a buffer of its own beside it, so that the port
+buffer drives only the clk_dp mux. The aim is a shift offset of at most
+42 ps, so the latest leaf at about 295 ps in functional mode reaches at most
+337 ps in shift mode. The project's clock check walks through the bank gates
+to the bank pins, counts them as leaves of their lane, and holds insertion
+to 340 ps.
+
+Supply
+~~~~~~
+
+The grid stage lays release 3.0's grid, with M5 straps over every bank and a
+supply pair on M5 beside each halo side that cuts the rails. The supply pins
+of the abstract stay release 1.3's (``make check-lef-pins``). The rails and
+the macro straps change with the new halos, so release 4.0 gets a supply
+metal table of its own, written by ``scripts/compare_supply.py --table`` from
+its grid stage, and the straps and vias from M6 up stay release 1.3's.
+
+The LUTs' stated power falls from 12.0 to 9.6 mW, and each bank draws its
+current through its own M4 pins and straps, so the static drop should stay at
+or below release 3.0's 0.87% (ideal feed) and 0.97% (through vias).
+
+Power
+~~~~~
+
+The sign-off's power is the standard cells' Liberty power, plus the macros'
+Liberty power and their stated power. A bank's Liberty view charges 1.345 pJ
+at each clock edge, rising and falling, as the 256x64 macro does, and leaks
+129 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (mW)
+     - Release 3.0, run 27
+     - Release 4.0, estimate
+   * - standard cells
+     - 37.01
+     - 37.2 to 37.4 (bank gates, read muxes, select registers)
+   * - LUT macros, Liberty
+     - 16.41 (four macros clocked every cycle)
+     - 16.9 (one bank a lane clocked a cycle, eight leaking)
+   * - capture SRAMs, Liberty
+     - 2.41
+     - 2.41
+   * - stated macro power
+     - 14.40
+     - 12.00
+   * - total
+     - 70.23
+     - about 68.6
+
+The standard-cell goal of 37.46 mW leaves 0.45 mW for the 256 mux cells, 8
+bank gates and 4 select registers, and the mux is the largest part, since
+its selected inputs change with the data every cycle.
+
 Scan
 ----
 
