@@ -7,8 +7,10 @@ envelope and phase in a pipelined CORDIC, chooses one of eight supply levels
 with a second-order noise-shaped selector that holds a minimum dwell, and
 drives a 91-bit frame to the DTC drivers: the level and, for each of four PWM
 slots, a rising and a falling edge code with presence flags. It is one flat
-ASAP7 block of about 50,000 cells with six SRAM macros: four lane LUTs, written
-over AHB-Lite, and two capture memories for firmware.
+ASAP7 block of about 50,000 cells with six SRAM macros in release 3.0: four
+lane LUTs, written over AHB-Lite, and two capture memories for firmware.
+Release 4.0, in progress on main, holds each lane's LUT in two banks, so ten
+macros.
 
 ![Routed layout of piedmont, release 3.0](doc/images/routed.png)
 
@@ -17,6 +19,28 @@ the east, the front end, level loop, bus and captures the west, and the clk_dp
 trunk runs along the centre line from the east edge.
 
 ## Status
+
+Main now holds the work on release 4.0, a derivative whose lane LUTs are two
+`fakeram7_128x64` banks each, clocked through a bank gate only when read or
+written (Piedmont-RFPWM specification, Memories). It is not signed off and
+has no routed layout yet. What stands on main:
+
+| Item | State | Run or check |
+| --- | --- | --- |
+| Locked limits with the 128x64 macro's stated power | copied, `signoff lock` passes | LOCK PASS |
+| Banked LUT wrapper, bank gates, select register and read mux | in the RTL | bench 12/12, coverage 100% lines and 99.6% branches, mutants 29 of 30 caught (none of the new logic survives) |
+| Simulation model of `fakeram7_128x64` | own, named in the sign-off settings | design check, bench |
+| Synthesis and equivalence with the RTL | pass | `make equivalence` |
+| Ten macros placed, grid, legal placement, stage checks | pass | `make detail`, `make check-floorplan`, `make check-grid` against release 4.0's supply table |
+| Placed trial at 678.1 ps | -45.5 ps at 10 lane-1 endpoints beyond 5% of the period; bank gate enables down to -18.8 ps | run 29 |
+| Plan | floorplan document, Release 4.0 | |
+| Clock tree and later stages | not yet adapted to the bank gates: the clock tree stage still hangs each SRAM clock pin on a leaf buffer, and stops on the gated pins, so `make signoff` does not get past it on main | not run |
+| Project clock check through the bank gates, 340 ps insertion target | not written | not run |
+| Tests of the banks outside the locked bench (tables that differ between banks, level crossings, writes after resets, bank gate edge counts) | not on main | not run |
+
+Release 3.0 below is the signed-off release. It builds from its commit
+a58042a (`git checkout a58042a && make signoff`), and its figures below are
+that commit's.
 
 Release 3.0, the 1474.56 MHz speed grade (clk_dp at 678.1 ps, 12 times the NR
 rate), is commit a58042a, signed off: `make signoff SIGNOFF_ARGS=--record`
