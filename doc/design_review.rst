@@ -77,6 +77,29 @@ beside each halo brought it to 0.97% (Z7), the worst drop now sits at the
 root buffer (Z8), and the layout tool is stricter on the frame outputs by
 32.2 ps at SS (Z10).
 
+Findings AA1 to AA13 come from a review of release 4.0's plan (floorplan
+document, Release 4.0, with the specification's Memories section), made
+before its first routed layout. They were worked on the placed trial (run 29),
+the RTL of the banked LUT, the clock tree stage and the clock check as they
+stand, and the kit's Liberty and LEF views. In that review the following
+were worked through and found sound. When the level goes from 3 to 4 and
+back at a dwell of 0 or 1, each lane's chip enables swap at consecutive
+access edges, the select register changes at the same edge as the bank that
+it names, and the word register takes the old select and the old bank word
+at that edge, so every sample gets its own word. The bench's levels run
+alternates level 0 with the top level every cycle at every dwell, which
+covers the change in both directions. An AHB commit to a word of either half
+clocks only that bank and sets the select register to it, and the next valid
+sample reads through its own bank. The read mux keeps +309.3 to +326.2 ps
+at SS on the placed trial, and the select register's fanout (64 ``AO22``
+cells, since the kit has no two-input mux, so 128 select pins in two
+polarities) is not near critical. Idle power is unchanged, because the bank
+gates sit below the lane gates, which are closed while idle, and the extra
+bank leakage (four more banks at 128.9 uW) is macro power, outside the
+standard-cell idle share. The bank model holds its output at an edge with
+its chip enable low, and neither bank nor select register is reset, as the
+specification says.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
@@ -878,3 +901,200 @@ root buffer (Z8), and the layout tool is stricter on the frame outputs by
        the sign-off does. The plan's figures from run 25 are the stage's own,
        as the run record says.
      - the stage reports against the sign-off's setup on the first layout
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AA1
+     - The bank gate enables at SS cannot be closed by the plan's first
+       remedy. The trial reads -18.8 ps with the gates clocked at 280 ps.
+       Hung one level above the leaves, a gate is clocked earlier by a leaf
+       buffer's delay, which was 46 ps in run 27, so the path reads about
+       -64.8 ps. Buffering the 100 um wire saves 40 to 60 ps by the plan's
+       own figures (80 to 100 ps unbuffered, 40 ps buffered), which leaves
+       -24.8 to -4.8 ps, and the clock tree stage repairs to a margin of
+       30 ps. The gate's own setup is large: ``ICGx2`` in R needs 58 to 68 ps
+       on ``ENA`` at SS, by the Liberty view.
+     - high
+     - The plan takes the third remedy. Each lane registers
+       ``lut_write[k]`` and ``lut_addr[7]`` one cycle before use, so every
+       chip enable comes from lane flops. The lane gate must stay open one
+       edge longer after a commit. The interface needs no new outcome, since
+       a commit cut by ``rst_dp_n`` already leaves the old or the new word,
+       and a commit met by a rising ``iq_tx_on`` keeps 12 of its 13 cycles.
+       The first and second remedies are dropped (AA2).
+     - the path report's gate enables at SS and FF on the first clock tree
+       database, and the bench's LUT and reset runs
+   * - AA2
+     - The second remedy breaks the insertion limit. With the gates at the
+       leaf level, the bank pins land a gate delay after the leaves. ``ICGx2``
+       in R takes 40 to 44 ps at SS into the 25 fF pin, so the latest bank
+       pin comes to about 295 + 40 = 335 ps in functional mode. The shift
+       offset cannot give 40 ps back. Release 2.0's arcs (port buffer 25.0 ps,
+       root mux 26.5 ps, against 16.7 ps on the clk_dp side) leave 34.8 ps
+       even with no port wire, so the pin reaches about 370 ps in shift
+       mode, over the 350 ps limit. The bank pins would also move about
+       20 ps later at FF, and the address pins (from ``address_4`` through
+       the address mux, about 58 to 68 ps) would then miss the banks'
+       50 ps hold plus 8 ps of uncertainty.
+     - high
+     - Remedy 2 is struck from the plan.
+     - the clock check in shift mode at SS once it sees the bank pins (AA4)
+   * - AA3
+     - The clock tree stage cannot yet hang the bank gates. It disconnects
+       every macro pin named ``clk`` and looks for the nearest leaf driver
+       under that pin's old net. For a bank the old net is the gate's output,
+       which then holds only its driver, so the search finds nothing and the
+       stage stops at the first bank. The gates' own clock pins stay sinks of
+       the tree builder at the flops' level, which is remedy 2 (AA2). A
+       stage that hung the bank pin on a leaf buffer instead would bypass the
+       gate and clock the bank every cycle, which no timing report shows.
+     - high
+     - The stage leaves the bank pins on their gates, holds the gates'
+       clock pins back from the tree builder instead, and hangs each on its
+       own copy of the nearest leaf driver, on the parent net, as release 3.0
+       did for the SRAM pins. It reports the eight gates that it hung.
+     - the first clock tree run's log, and equivalence on the routed netlist
+   * - AA4
+     - The clock check does not see the bank pins. Its tree walk passes only
+       buffers and inverters, so each bank gate's clock pin is counted as a
+       leaf of its lane, and the bank pins behind the gates never enter the
+       insertion or skew figures. A gate hung one level above the leaves sits
+       about 280 - 46 = 234 ps, 46 ps from the leaf budget, so every lane
+       fails the check's 30 ps leaf limit. The plan also says the check holds
+       insertion to 340 ps, but the clock plan file gives 350 ps.
+     - high
+     - The check walks through a bank gate to its bank pin, counts the bank
+       pin as a leaf of the lane and leaves the gate out. The plan file gets
+       a design target of 340 ps for insertion in both modes, reported like
+       the tap target, beside the limit of 350 ps.
+     - the clock check on the first clock tree database, whose table must
+       list eight bank pins in every mode and corner
+   * - AA5
+     - The shift offset remedy suffices by the arcs. Release 2.0 gave
+       4.9 + 25.0 + 26.5 - 16.7 = 39.7 ps with the port buffer 7 um nearer the
+       pin, and the bank pins land 2 to 6 ps before release 3.0's 294.7 ps
+       with an ``ICGx2`` in R (40 to 44 ps against 46 ps). That gives about
+       333 ps, 7 ps under the target. The new buffer of the west branch,
+       however, adds one level to the hclk and clk_obs trees in shift mode
+       only, which moves the hold of every path between them and clk_dp in
+       shift mode and the shift-mode output arcs that the hand-off read-back
+       compares to 1 ps.
+     - low
+     - Not changed. The shift clock stage repairs the hold on those paths,
+       and the read-back is run again on the new trees.
+     - the clock check in shift mode, the shift clock stage's hold report
+       and the hand-off read-back on the first layout
+   * - AA6
+     - One net, the bank's chip enable, feeds both the gate's ``ENA`` (setup
+       critical) and the bank's ``ce_in``, whose Liberty view has a 50 ps
+       hold at both corners. At FF the local path (``SDFHx1`` in R, 43 to
+       53 ps to ``QN``, then an ``AND2x2``, 16 to 18 ps) gives 59 to 71 ps
+       against 58 ps, with the bank pin at the flops' level. Every ps that
+       the bank pin lands after the lane's flops comes off that margin. A
+       hold buffer before ``ce_in`` (``HB1xp67``, 15 to 17 ps at FF, 34 to
+       39 ps at SS) also delays the setup path from ``lut_write[k]``, which
+       at -64.8 ps on ``ENA`` (AA1) leaves ``ce_in`` itself near -11 ps
+       (44 ps more clock, 10 ps less setup), so the repair cannot add it.
+     - medium
+     - Settled by AA1's fix, which makes every path into the chip enable
+       local. The path report lists the hold of the banks' ``ce_in`` and
+       ``addr_in`` pins at FF apart from the gate enables.
+     - the path report's hold at FF on the first clock tree database
+   * - AA7
+     - Nothing counts the bank gates' edges. The gating testbench counts the
+       ten regional gates only. A bank gate whose enable were ``ce_in``
+       rather than the bank's own chip enable would clock both banks at every
+       access. Every frame would still be right, since the bank model holds
+       its output while its chip enable is low, and only the power would show
+       it (4 x 2 x 1.345 pJ at 1474.56 MHz, 15.9 mW more).
+     - medium
+     - The gating testbench counts each bank gate's rising edges and
+       expects exactly the accesses that name that bank: valid samples at
+       the lane's address stage by address bit 7, and commits by word half.
+       In scan mode it expects one edge per scan_clk edge.
+     - the gating testbench
+   * - AA8
+     - The plan puts the standard cells at 37.2 to 37.4 mW against the goal
+       of 37.46 mW, which leaves 0.06 to 0.26 mW, while release 3.0 came out
+       0.5 to 2 mW over its own estimate. The LUTs' Liberty power does not
+       fall. The same four bank edges a cycle draw 4 x 2 x 1.345 pJ at
+       1474.56 MHz = 15.87 mW, and eight banks leak 1.03 mW against 0.52 mW,
+       so the total falls only through the stated power (14.40 to 12.00 mW).
+     - medium
+     - Not changed in the plan. The read mux, select buffers and bank gates
+       are measured with the workload's activity on the trial's netlist
+       before the clock tree, and any excess is recovered by the threshold
+       measure, not by moving the goal.
+     - the sign-off's power on the first layout
+   * - AA9
+     - The plan argues the static drop from the macros' stated power alone
+       (1.2 mW a bank, 65.7 uA a supply pin against 85.0 uA on the 256x64
+       macro). The drop of release 3.0 sat at a rail end beside an SRAM halo
+       (Z7), and release 4.0 puts new switching cells at the same rail ends:
+       per lane 64 ``AO22`` cells that change with the data every cycle, the
+       select buffers and two bank gates beside the pin faces. The cut rails
+       also grow from 164 to 176 rows a lane, and the inner banks bring 12
+       of them 3.36 um nearer the centre line.
+     - medium
+     - The grid stage keeps a supply pair on M5 beside both halo sides of
+       every bank. If the first layout reads over 0.97% through vias at a pin
+       face, the read mux is placed away from the row ends.
+     - the sign-off's static drop, and the drop map at every pin face on the
+       first layout
+   * - AA10
+     - The plan says every M4 track of a pin face carries a pin. The kit's
+       M4 pitch is 0.048 um (tech LEF and tracks), and the banks' pins sit at
+       0.144 um, on every third track, as on the capture SRAMs, so two free
+       tracks lie between pins. The real demand lies east of the face. In
+       each lane 72 nets (write data, address, write enable) join pins of
+       both banks and 64 read nets leave the far bank, so about 136 vertical
+       runs of at least 23.76 um pass beside the pin faces, or 6.5 um of M5
+       at its 0.048 um pitch.
+     - low
+     - The plan's text is corrected. The router's congestion map is read at
+       the pin faces on the first layout.
+     - the global route's overflow, and the DRC count at the bank pins
+   * - AA11
+     - In scan mode the bank gates are open and the chip enables low, so all
+       eight banks are clocked at every scan_clk edge. That draws
+       8 x 2 x 1.345 pJ at 100 MHz = 2.15 mW, twice release 3.0's 1.08 mW.
+       The select register shifts with its chain, so after shift ``rd_out``
+       shows the last word of whichever bank the shifted bit names, unknown
+       in simulation for a bank not accessed since power-up. In shift mode
+       the enable check of ``ICGx2`` holds only while ``SE`` is 0 and the
+       enable is a constant 0, so no bank gate enable is timed there, and
+       the address and write data pins are held to the banks' 50 ps hold at
+       every shift edge with the skew of functional mode.
+     - low
+     - None. The requirements set no shift power limit, and the scan shift
+       simulation checks the chains, not the captured words.
+     - the scan shift simulation, and the shift-mode hold report
+   * - AA12
+     - The specification's Resets section says that every clock gate of a
+       domain is open while its reset is asserted. The bank gates are not,
+       because their enables are the chip enables, which are low while
+       ``valid`` and ``lut_write`` are held cleared.
+     - low
+     - The Resets section names the bank gates as the exception. No other
+       change is needed, because neither the banks nor the select register
+       are reset.
+     - the four-state simulation, and the gating testbench's reset phase
+   * - AA13
+     - The plan says the bank gate delay is 35 to 45 ps at SS into the 25 fF
+       pin. By the Liberty views that holds for R (40 to 44 ps) and L (32 to
+       37 ps), but an ``ICGx2`` in SL takes 26 to 30 ps. The clock tree
+       stage gives the regional gates the fastest flavour, so if the bank
+       gates are treated alike, the bank pins land about 20 ps before the
+       flops, which costs the same on every bank input's setup and helps
+       their hold.
+     - low
+     - The plan names the bank gates' flavour (R), and the clock tree stage
+       leaves them out of its fastest-flavour step.
+     - the clock check's leaves per lane on the first clock tree database
