@@ -45,6 +45,30 @@ set root_buffer [add_buffer clk_dp_root BUFx16f_ASAP7_75t_SL -net [$root_net get
 place_trunk_cell $root_buffer [expr {$east - [[$root_buffer getMaster] getWidth]}] $y_centre
 set trunk_net [output_net $root_buffer]
 
+# Put the scan_clk port buffer at its pin, driving the clk_dp mux alone, and give the west
+# branch to the hclk and clk_obs muxes a buffer of its own beside it. Left to the placer,
+# the port buffer stood 7 um from the pin with both branches on its net, which made every
+# clk_dp leaf 14.5 ps later in shift mode in release 3.0 than in release 2.0.
+set scan_port [$block findBTerm scan_clk]
+foreach iterm [[$scan_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set scan_buffer [$iterm getInst]
+  }
+}
+set scan_pin_x [expr {([[$scan_port getBBox] xMin] + [[$scan_port getBBox] xMax]) / 2}]
+set top_row_y [expr {[$core yMax] - $row_height}]
+place_trunk_cell $scan_buffer [expr {$scan_pin_x - [[$scan_buffer getMaster] getWidth] / 2}] $top_row_y
+set west_loads {}
+foreach iterm [[output_net $scan_buffer] getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $mux} {
+    lappend west_loads [sta::find_pin [iterm_name $iterm]]
+  }
+}
+set scan_west [add_buffer scan_clk_west BUFx4_ASAP7_75t_SL -load_pins $west_loads]
+lassign [$scan_buffer getLocation] scan_x
+place_trunk_cell $scan_west [expr {$scan_x - [[$scan_west getMaster] getWidth]}] $top_row_y
+puts "scan_clk: [$scan_buffer getName] at the pin for the clk_dp mux, [llength $west_loads] west loads on [$scan_west getName]"
+
 # Give each gated region a tap buffer beside its gate, on the gate's own row
 foreach tap $::plan_taps {
   lassign $tap name instance
@@ -86,8 +110,10 @@ create_ndr -name clock_trunk -width {M6 0.16} -spacing {M6 0.144 M7 *2}
 assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 
 # Disconnect the SRAM clock pins, so that the tree builder does not give them a macro tree
-# of their own; they join the register tree of their clock below
+# of their own; they join the register tree of their clock below. A LUT bank's pin stays
+# on its bank gate, and the gate's clock pin is held back in its place.
 set sram_clocks {}
+set bank_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -95,14 +121,27 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
       set net [$iterm getNet]
-      if {$net ne "NULL"} {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set gate {}
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match *.u_lut.u_gate_* [[$driver getInst] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate ne {}} {
+        set gate_clock [$gate findITerm CLK]
+        lappend bank_gates [list $gate $iterm [$gate_clock getNet]]
+        $gate_clock disconnect
+      } else {
         lappend sram_clocks [list $iterm $net]
         $iterm disconnect
       }
     }
   }
 }
-puts "SRAM clock pins held back: [llength $sram_clocks]"
+puts "SRAM clock pins held back: [llength $sram_clocks], bank gates held back: [llength $bank_gates]"
 
 # Tree nets: each tap's own net, and the roots and gated nets of clk_obs and hclk
 set tree_nets {}
@@ -160,14 +199,10 @@ while {[llength $pending]} {
 }
 puts "clk_obs and hclk trees: $bus_buffers buffers in SL"
 
-# Give each SRAM clock pin a leaf buffer of its own beside it, on the level above the
-# register tree's leaf buffers. An SRAM clock pin loads 25 fF, as much as 40 flops, and
-# slows the leaf net that it joins by up to 30 ps.
-foreach pair $sram_clocks {
-  lassign $pair iterm old_net
-  lassign [$iterm getAvgXY] - x y
+# Driver of the leaf net nearest to a point
+proc nearest_leaf_driver {nets x y} {
   set best {}
-  foreach net [leaf_nets $old_net] {
+  foreach net $nets {
     foreach driver [$net getITerms] {
       if {[$driver isOutputSignal]} {
         lassign [$driver getAvgXY] - driver_x driver_y
@@ -178,7 +213,16 @@ foreach pair $sram_clocks {
       }
     }
   }
-  set leaf_driver [[lindex $best 0] getInst]
+  return [[lindex $best 0] getInst]
+}
+
+# Give each SRAM clock pin a leaf buffer of its own beside it, on the level above the
+# register tree's leaf buffers. An SRAM clock pin loads 25 fF, as much as 40 flops, and
+# slows the leaf net that it joins by up to 30 ps.
+foreach pair $sram_clocks {
+  lassign $pair iterm old_net
+  lassign [$iterm getAvgXY] - x y
+  set leaf_driver [nearest_leaf_driver [leaf_nets $old_net] $x $y]
   set parent_net [[$leaf_driver findITerm A] getNet]
   regsub -all {[^A-Za-z0-9_]} [iterm_name $iterm] _ stem
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$stem]
@@ -190,6 +234,21 @@ foreach pair $sram_clocks {
   $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   puts "SRAM clock [iterm_name $iterm]: [$buffer getName] on [$parent_net getName]"
+}
+
+# Hang each bank gate on the level above the leaf buffers, in place of a leaf buffer, and
+# put it beside its bank's clock pin, which it drives alone. The gate takes a leaf buffer's
+# strength and flavour, since its 25 fF pin is as much load as 40 flops.
+foreach entry $bank_gates {
+  lassign $entry gate pin old_net
+  set_master $gate ICGx4_ASAP7_75t_L
+  lassign [$pin getAvgXY] - x y
+  set leaf_driver [nearest_leaf_driver [leaf_nets $old_net] $x $y]
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent_net
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+  $gate setPlacementStatus PLACED
+  puts "bank gate [$gate getName]: on [$parent_net getName] beside [iterm_name $pin]"
 }
 global_connect
 
