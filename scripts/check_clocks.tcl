@@ -124,6 +124,20 @@ proc arrival {iterm} {
   return $value
 }
 
+# Leaves of a region, through the LUT bank gates to the bank clock pins
+proc region_leaves {net} {
+  set leaves {}
+  foreach leaf [clock_leaves $net] {
+    set inst [$leaf getInst]
+    if {![[$inst getMaster] isBlock] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[region_leaves [output_net $inst]]
+    } else {
+      lappend leaves $leaf
+    }
+  }
+  return $leaves
+}
+
 # Taps and the leaves of each region; budgets hold at SS in the functional mode
 set budgeted [expr {$mode eq "func" && $corner eq "slow"}]
 set tap_limit [dict get $plan_limit tap]
@@ -142,7 +156,7 @@ foreach tap $plan_taps {
   }
   set tap_latency [arrival $tap_pin]
   set values {}
-  foreach leaf [clock_leaves [tap_net $instance]] {
+  foreach leaf [region_leaves [tap_net $instance]] {
     lappend values [arrival $leaf]
     lappend all_leaves [list [arrival $leaf] $name [iterm_name $leaf]]
   }
@@ -176,6 +190,19 @@ set skew_limit [dict get $plan_limit skew]
 lappend notes [list [expr {$last <= $insertion_limit}] [format "insertion %.1f ps at %s, limit %.0f" $last $last_pin $insertion_limit]]
 lappend notes [list [expr {$last - $first <= $skew_limit}] [format "skew %.1f ps (%s %.1f to %s %.1f), limit %.0f" \
   [expr {$last - $first}] $first_region $first $last_region $last $skew_limit]]
+
+# Latest SRAM clock pin, for the record
+set sram_leaves {}
+foreach entry $all_leaves {
+  set inst [[ord::get_db_block] findInst [lindex [split [lindex $entry 2] /] 0]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    lappend sram_leaves $entry
+  }
+}
+if {[llength $sram_leaves]} {
+  lassign [lindex [lsort -real -index 0 $sram_leaves] end] latest - latest_pin
+  lappend notes [list note [format "SRAM clock pins (%d) up to %.1f ps at %s" [llength $sram_leaves] $latest $latest_pin]]
+}
 
 # Registers on the I/Q and frame ports against their own mean, in the functional mode
 if {$mode eq "func"} {
