@@ -956,10 +956,12 @@ specification says.
        stage that hung the bank pin on a leaf buffer instead would bypass the
        gate and clock the bank every cycle, which no timing report shows.
      - high
-     - The stage leaves the bank pins on their gates, holds the gates'
-       clock pins back from the tree builder instead, and hangs each on its
-       own copy of the nearest leaf driver, on the parent net, as release 3.0
-       did for the SRAM pins. It reports the eight gates that it hung.
+     - Fixed in the flow: the stage leaves the bank pins on their gates,
+       holds the gates' clock pins back from the tree builder instead, and
+       hangs each gate itself on the parent net of the nearest leaf driver,
+       in place of the leaf buffer that release 3.0 gave each SRAM pin, as
+       ``ICGx4`` in L beside its bank pin. The log names the eight gates and
+       their nets (clock tree runs of release 4.0's placed database).
      - the first clock tree run's log, and equivalence on the routed netlist
    * - AA4
      - The clock check does not see the bank pins. Its tree walk passes only
@@ -970,10 +972,11 @@ specification says.
        fails the check's 30 ps leaf limit. The plan also says the check holds
        insertion to 340 ps, but the clock plan file gives 350 ps.
      - high
-     - The check walks through a bank gate to its bank pin, counts the bank
-       pin as a leaf of the lane and leaves the gate out. The plan file gets
-       a design target of 340 ps for insertion in both modes, reported like
-       the tap target, beside the limit of 350 ps.
+     - Fixed in the check: it walks through a bank gate to its bank pin,
+       counts the bank pin as a leaf of the lane and leaves the gate out,
+       and notes the latest SRAM clock pin in each mode and corner. The plan
+       file's insertion limit is 340 ps, so the check fails above it in both
+       modes.
      - the clock check on the first clock tree database, whose table must
        list eight bank pins in every mode and corner
    * - AA5

@@ -1996,6 +1996,11 @@ these paths need that much more. Three remedies are open, in this order:
    then reaches the bank a cycle later, which the specification's Memories
    section and the reset cases of the interface must say.
 
+The design review (AA1, AA2) showed that buffering leaves the enables some
+5 to 25 ps short of the repair margin, and that clocking the gates at the
+leaf level puts the bank pins near 370 ps in shift mode. Remedy 3 is therefore
+the plan, and remedy 2 is struck.
+
 Clock plan
 ~~~~~~~~~~
 
