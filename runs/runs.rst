@@ -286,3 +286,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      -
      -
      - 11,189
+   * - 30 release 4.0 clock tree
+     - 093e417
+     - clock tree stage twice: bank gates hung above the leaves; scan_clk port buffer at its pin (shift offset 84.2 to 41.8 ps on the stage estimate)
+     - +12.6 (estimate)
+     - 0
+     - +5.2 (estimate)
+     -
+     -
+     - 11,477
