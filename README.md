@@ -28,15 +28,17 @@ has no routed layout yet. What stands on main:
 | Item | State | Run or check |
 | --- | --- | --- |
 | Locked limits with the 128x64 macro's stated power | copied, `signoff lock` passes | LOCK PASS |
-| Banked LUT wrapper, bank gates, select register and read mux | in the RTL | bench 12/12, coverage 100% lines and 99.6% branches, mutants 29 of 30 caught (none of the new logic survives) |
+| Banked LUT wrapper, bank gates, select register and read mux | in the RTL | `make bench` at commit 8220b7d: bench 12/12, coverage 100% lines and 99.6% branches, mutants 29 of 30 caught (none of the new logic survives) |
 | Simulation model of `fakeram7_128x64` | own, named in the sign-off settings | design check, bench |
 | Synthesis and equivalence with the RTL | pass | `make equivalence` |
 | Ten macros placed, grid, legal placement, stage checks | pass | `make detail`, `make check-floorplan`, `make check-grid` against release 4.0's supply table |
 | Placed trial at 678.1 ps | -45.5 ps at 10 lane-1 endpoints beyond 5% of the period; bank gate enables down to -18.8 ps | run 29 |
-| Plan | floorplan document, Release 4.0 | |
-| Clock tree and later stages | not yet adapted to the bank gates: the clock tree stage still hangs each SRAM clock pin on a leaf buffer, and stops on the gated pins, so `make signoff` does not get past it on main | not run |
-| Project clock check through the bank gates, 340 ps insertion target | not written | not run |
-| Tests of the banks outside the locked bench (tables that differ between banks, level crossings, writes after resets, bank gate edge counts) | not on main | not run |
+| Plan and review | floorplan document, Release 4.0; design review AA1 to AA13, before any routed layout | |
+| Bank gate enables | open: the placed trial reads -18.8 ps at the leaf budget, about 65 ps short with the gates hung above the leaves (review AA1); the plan takes remedy 3, registering the LUT write request and address in each lane, which is not yet in the RTL | run 29 |
+| Clock tree stage | hangs the bank gates above the leaf buffers and puts the scan_clk port buffer at its pin; the shift offset falls from 84.2 to 41.8 ps on the stage's estimate | run 30 |
+| Project clock check | walks through the bank gates to the bank pins, insertion limit 340 ps; on the clock tree stage's estimate it fails (taps 17 to 66 ps over budget, insertion 372.9/414.7 ps), not yet judged on a routed layout | run 30 |
+| Routing and later stages, sign-off | not run for release 4.0 | |
+| Tests of the banks outside the locked bench (tables that differ between banks, level crossings, writes after resets, bank gate edge counts) | not on main (review AA7) | not run |
 
 Release 3.0 below is the signed-off release. It builds from its commit
 a58042a (`git checkout a58042a && make signoff`), and its figures below are
