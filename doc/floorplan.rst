@@ -2008,9 +2008,11 @@ The trunk, taps, tap budgets (120 ps) and leaf budget (280 ps) are release
 3.0's. Release 3.0 hung each SRAM clock pin on a leaf buffer of its own
 (``clkbuf_sram_*``) on the level above the register tree's leaf buffers.
 Release 4.0 hangs each bank gate's clock pin there in its place, and the gate
-drives the bank's clock pin alone from beside it. The gate's delay into
-the 25 fF pin, about 35 to 45 ps at SS, takes the place of the leaf buffer's
-(46 ps in run 27), so the bank pins land at about the flops' level.
+drives the bank's clock pin alone from beside it. The stage makes each bank
+gate an ``ICGx4`` in L, as strong as a leaf buffer. Its delay into the 25 fF
+pin, about 30 to 37 ps at SS by the Liberty views, takes the place of the
+leaf buffer's (46 ps in run 27), so the bank pins land about 10 ps before the
+flops.
 
 Release 3.0 ended at 348.9 ps of insertion in shift mode, 13 ps over its plan.
 The cause is on the scan_clk side only. In the shift-mode session at SS on

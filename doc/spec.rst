@@ -781,8 +781,10 @@ output of those two flops, so a reset asserts and releases synchronously in
 every domain that uses it, and no gate latch sees an enable that changes
 asynchronously. The synchronizer flops are the only flops with an asynchronous
 reset. Every other control flop resets synchronously. While a domain's reset
-is asserted, every clock gate of that domain is open. In scan mode the
-synchronized resets are held inactive.
+is asserted, every regional clock gate of that domain is open. The LUT bank
+gates of release 4.0 are not, since their enables are the banks' chip
+enables, and neither the banks nor the select register are reset. In scan
+mode the synchronized resets are held inactive.
 
 A domain leaves reset four of its own rising edges after its reset input is
 released (two synchronizer stages and two delay flops).
