@@ -2010,7 +2010,8 @@ The trunk, taps, tap budgets (120 ps) and leaf budget (280 ps) are release
 Release 4.0 hangs each bank gate's clock pin there in its place, and the gate
 drives the bank's clock pin alone from beside it. The stage makes each bank
 gate an ``ICGx4`` in L, as strong as a leaf buffer. Its delay into the 25 fF
-pin, about 30 to 37 ps at SS by the Liberty views, takes the place of the
+pin, at most the 32 to 37 ps that an ``ICGx2`` in L takes at SS by the
+Liberty views, takes the place of the
 leaf buffer's (46 ps in run 27), so the bank pins land about 10 ps before the
 flops.
 
