@@ -6,7 +6,9 @@ equivalence. Five targets of the specification are left to the project's own
 scripts, which read the layout and simulate the netlist and the RTL. A sixth
 script counts the edges of every gated clock on the RTL, because no sign-off
 check and no port of the block can see a clock gate that stays open, and a
-seventh asserts ``hresetn`` in every clk_dp cycle of a register write. Each
+seventh asserts ``hresetn`` in every clk_dp cycle of a register write. An
+eighth tests the banked LUT wrapper of release 4.0 against release 3.0's
+single macro. Each
 prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its
 figure, and fails when it cannot run: a missing layout, report or simulation
 summary, a line of the chain table that it does not understand, or a crash.
@@ -61,6 +63,11 @@ power check runs its four netlist simulations side by side, one thread each.
      - the RTL of ``design.json``
      - a register write cut by ``hresetn`` leaves a value other than the old
        or the new one, or leaves the bus busy
+   * - ``check-lut-ram``
+     - ``tests/lut_ram/check_lut_ram.sh``, ``tests/lut_ram/lut_ram_tb.sv``
+     - ``rtl/lut_ram.sv`` and both LUT macro models
+     - the wrapper's read data differ from the single macro's, or a bank
+       gate passes an edge without an access to its bank
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
@@ -685,6 +692,105 @@ The patch is also one of the sign-off's faults. The check runs at
 ``DPD_DEPTH`` 3 in functional mode on the RTL only, and each offset meets
 the clocks at one phase, which moves from offset to offset because hclk and
 clk_dp are not related.
+
+Banked LUT wrapper
+------------------
+
+From release 4.0 each lane's LUT is two banks of 128 words, each behind its
+own clock gate, with a select register and a read mux (Piedmont-RFPWM
+specification, Memories). The lane's word register samples the mux at the
+edge after every read, so the ports cannot show whether the mux still names
+the bank of the last access after a cycle without one. ``make check-lut-ram``
+therefore tests the wrapper ``rtl/lut_ram.sv`` alone. It builds the wrapper
+with the kit's ICG cell and both macro models, and drives it and release
+3.0's macro (``models/fakeram_256x64.sv``) with the same stream
+(``tests/lut_ram/lut_ram_tb.sv``). Registers and arrays start random. Its
+logs are in ``build/piedmont/checks/lut_ram``.
+
+The stream has 40,000 cycles. The first 256 write every word, and the rest
+are random segments of 16 to 165 cycles, each of one kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Cycles
+   * - mixed
+     - 30% idle, 40% reads and 30% writes, at any address
+   * - alternate
+     - an access in every cycle, to the other bank each time, a quarter of
+       them writes
+   * - one bank
+     - 70% accesses to one bank, the rest idle
+   * - sparse
+     - 15% accesses
+   * - write then read
+     - a write, then a read of the same word or of its twin in the other bank
+   * - scan
+     - ``scan_mode`` high and the access enable low, as the lane holds it
+
+In every idle cycle the address, write enable and write data take random
+values, as the lane's address stage does. At each rising edge the check
+compares ``rd_out`` with the macro's read data wherever the macro's data are
+defined, that is after it has read a word that was written. It also counts
+the edges of each bank gate (``u_gate_low`` and ``u_gate_high``). Outside
+scan mode a gate must pass an edge exactly when the cycle accesses its bank,
+and in scan mode it must pass every edge. The check fails as well when the
+stream lacks one of its cases: at least 50 reads and 50 writes of each bank,
+bank changes between back-to-back accesses and across idle cycles, idle
+cycles that address the other bank, reads right after a write of the same
+word and scan-mode cycles, and at least 10 first accesses after scan mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Fails when
+   * - ``rd_out``
+     - a compared word differs from the macro's
+   * - ``low bank``, ``high bank``
+     - the gate passes an edge without an access to its bank or misses one,
+       or its edges do not add up to the bank's accesses
+   * - ``low bank in scan mode``, ``high bank in scan mode``
+     - the gate passes fewer edges than there are scan-mode cycles
+
+On release 4.0's RTL (commit e5bdcdc), with seed 1, the check compared
+39,719 words in 5 seconds. The stream held 14,652 reads and 8,657 writes,
+12,108 bank changes between back-to-back accesses and 1,091 across idle
+cycles, 4,208 idle cycles addressing the other bank and 8,227 scan-mode
+cycles. The gates passed 11,778 edges to the low bank and 11,531 to the high
+bank, one for each access, and every edge in scan mode.
+
+``make check-lut-ram-bad`` applies four patches from ``tests/faults``, each
+to a copy of the project in ``build/piedmont/checks/lut_ram_bad``, and passes
+only when the check fails at the patch's results and passes the others. On
+release 4.0's RTL all four failed as expected, in 18 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Failing lines
+   * - ``lut_select_every_edge.patch``
+     - the select register loads at every edge
+     - ``lut_ram: rd_out FAIL 39719 cycles compared, 8311 wrong``
+   * - ``lut_mux_live_address.patch``
+     - the read mux takes the bank from ``addr_in``
+     - ``lut_ram: rd_out FAIL 39719 cycles compared, 8311 wrong``
+   * - ``lut_bank_gate_enable.patch``
+     - the low bank gate's enable stuck at 1
+     - ``lut_ram: low bank FAIL 31773 edges for 11778 accesses, 19995 cycles
+       with an edge and no access, 0 accesses without an edge``
+   * - ``lut_high_enable_address.patch``
+     - the high bank's chip enable without the access enable
+     - ``lut_ram: rd_out FAIL 39719 cycles compared, 11889 wrong`` and
+       ``lut_ram: high bank FAIL 15738 edges for 11531 accesses, 4207 cycles
+       with an edge and no access, 0 accesses without an edge``
+
+The last patch also fails ``rd_out``, because the stream drives the write
+enable in idle cycles, which a bank must ignore without its chip enable. The
+lane never does so, and at the ports that fault shows only as edges.
 
 Mutants that the ports cannot show
 ----------------------------------

@@ -20,7 +20,7 @@ CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY
   LAYOUT_COMMAND="$(LAYOUT)"
 
 .PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state \
-  check-gating check-gating-bad check-reset-write check-reset-write-bad
+  check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad
 
 check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
 
@@ -100,6 +100,14 @@ check-reset-write:
 # The same check on a copy whose NCO_FCW write hresetn corrupts, which must fail there
 check-reset-write-bad:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/reset_write/check_reset_write_bad.sh $(CHECK_DIR)/reset_write_bad
+
+# The banked LUT wrapper against release 3.0's single macro, on a random access stream
+check-lut-ram:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_ram/check_lut_ram.sh $(CHECK_DIR)/lut_ram
+
+# The same check on copies with a faulty wrapper, which must fail at the fault's result
+check-lut-ram-bad:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_ram/check_lut_ram_bad.sh $(CHECK_DIR)/lut_ram_bad
 
 # Worst paths and clock gate enables of the routed layout, in both modes. A placed stage
 # (PATHS_STAGE=detail_place) is timed on its estimate, in the functional mode only.
