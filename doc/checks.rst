@@ -6,9 +6,9 @@ equivalence. Five targets of the specification are left to the project's own
 scripts, which read the layout and simulate the netlist and the RTL. A sixth
 script counts the edges of every gated clock on the RTL, because no sign-off
 check and no port of the block can see a clock gate that stays open, and a
-seventh asserts ``hresetn`` in every clk_dp cycle of a register write. An
-eighth tests the banked LUT wrapper of release 4.0 against release 3.0's
-single macro. Each
+seventh asserts ``hresetn`` in every clk_dp cycle of a register write. Two
+more test the banked LUTs of release 4.0: the LUT wrapper against release
+3.0's single macro, and the frames of the block across bank changes. Each
 prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its
 figure, and fails when it cannot run: a missing layout, report or simulation
 summary, a line of the chain table that it does not understand, or a crash.
@@ -68,6 +68,12 @@ power check runs its four netlist simulations side by side, one thread each.
      - ``rtl/lut_ram.sv`` and both LUT macro models
      - the wrapper's read data differ from the single macro's, or a bank
        gate passes an edge without an access to its bank
+   * - ``check-lut-banks``
+     - ``tests/lut_banks/check_lut_banks.sh``,
+       ``tests/lut_banks/lut_banks_tb.sv``
+     - the RTL of ``design.json``, the reference model
+     - a frame differs from the model's, or a LUT commit clocks the other
+       bank
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
@@ -791,6 +797,105 @@ release 4.0's RTL all four failed as expected, in 18 seconds:
 The last patch also fails ``rd_out``, because the stream drives the write
 enable in idle cycles, which a bank must ignore without its chip enable. The
 lane never does so, and at the ports that fault shows only as edges.
+
+Banked LUTs at the ports
+------------------------
+
+``make check-lut-banks`` runs the RTL of ``design.json`` in the testbench's
+harness (``piedmont_pins`` and ``piedmont_harness``) under its own testbench
+(``tests/lut_banks/lut_banks_tb.sv``). As the testbench does, it presents a
+sample at every falling edge of clk_dp, steps the reference model with it,
+and compares the whole frame with the model's in every cycle. clk_dp runs at
+678.1 ps with a 3.5 GHz carrier (``NCO_FCW`` ``0x97E8E38E``, ``NCO_RECIP``
+``0x06BE``). Registers and arrays start random, and the logs are in
+``build/piedmont/checks/lut_banks``.
+
+The LUT is loaded from two random tables whose words differ in all four
+fields from their twin in the other bank (word ``m`` and ``m ^ 0x80``), so
+that a bank swap, a wrong select or a stale mux changes the frame. Widths lie
+from 1024 to 31023 and AM-PM phases anywhere, with width slopes within 600
+and AM-PM slopes within 3000 either way. The runs follow one another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+   * - table A
+     - 256 commits, words 0 to 255, ``DWELL`` 0
+   * - ramp
+     - envelope from 200 to 131,000 and back in steps of 200, which must read
+       every one of the 256 words (from the model's level and residuals)
+   * - crossing
+     - at ``DWELL`` 0 and 1, 400 samples at envelopes 59,000 and 72,000 in
+       turn, 400 within 12,000 of 65,536 at random, and 400 at 60,000 and
+       71,000 in turn with one sample in eight invalid. Each run must cross
+       from level 3 to 4 and from 4 to 3 on consecutive samples at least 200
+       times each
+   * - table B
+     - words ``0x60`` to ``0x9F`` (levels 3 and 4) rewritten, a low-bank and
+       a high-bank word in turn, then a crossing run at ``DWELL`` 0 and a
+       ramp
+   * - hresetn
+     - ``hresetn`` for 16 hclk cycles, ``LUT_LO`` of word ``0x4B`` in the
+       first transfer that the slave takes (its address phase at the fifth
+       hclk edge after the release) and ``LUT_HI`` in the next, both OKAY.
+       The same for word ``0xB4``, then a ramp
+   * - rst_dp_n
+     - ``LUT_LO`` staged, ``rst_dp_n`` for 16 clk_dp cycles, and ``LUT_HI``
+       at the first hclk edge after the release. This is repeated with the
+       next word at the second edge, the third and so on, until a commit
+       ends OKAY. The words start at ``0x20`` and at ``0xC0``. The registers
+       are then written again, and a ramp follows
+
+The frames show every word that a commit wrote and that a refused commit
+left alone. Each commit is also counted at the bank gates of all four lanes:
+the gate of the word's bank must pass exactly one edge and the other gate
+none, and a refused commit must clock neither. The first hclk edge after
+``rst_dp_n`` must refuse the commit, so that the sweep does find the first
+edge allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Fails when
+   * - ``frames``
+     - a frame differs from the model's
+   * - ``commits``
+     - a commit clocks the other bank, or not its own bank exactly once
+   * - ``writes after reset``
+     - a write after a reset ends with ERROR where OKAY is expected, or
+       clocks a bank that it must not
+
+On release 4.0's RTL (commit e5bdcdc), with seed 1, the check compared 22,392
+frames, 8,673 of them with edges, in 10 seconds. The crossing runs made 455
+and 459 crossings at ``DWELL`` 0, 449 and 449 at ``DWELL`` 1, and 439 and 438
+after table B. After ``rst_dp_n`` the first commit taken had its address
+phase at the fifth hclk edge after the release, for both banks.
+
+``make check-lut-banks-bad`` applies two patches in the same way, in
+``build/piedmont/checks/lut_banks_bad``. On release 4.0's RTL both failed as
+expected, in 15 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Failing lines
+   * - ``lut_mux_live_address.patch``
+     - ``lut_banks: frames FAIL 22392 compared, 8672 with edges, 2886
+       wrong``. The three crossing runs held 975, 965 and 937 of the wrong
+       frames, and the four ramps 2 or 3 each
+   * - ``lut_bank_gate_enable.patch``
+     - ``lut_banks: commits FAIL 320 commits, 160 with edges outside the
+       word's bank`` and ``lut_banks: writes after reset FAIL 4 writes, 3
+       wrong``
+
+A select register that loads at every edge (``lut_select_every_edge.patch``)
+passes this check, as it must, because the word register samples the mux at
+the edge after each read, when the select names the bank just read. Only
+``check-lut-ram`` shows it.
 
 Mutants that the ports cannot show
 ----------------------------------

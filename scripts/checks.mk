@@ -20,7 +20,8 @@ CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY
   LAYOUT_COMMAND="$(LAYOUT)"
 
 .PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state \
-  check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad
+  check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad \
+  check-lut-banks check-lut-banks-bad
 
 check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
 
@@ -108,6 +109,14 @@ check-lut-ram:
 # The same check on copies with a faulty wrapper, which must fail at the fault's result
 check-lut-ram-bad:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_ram/check_lut_ram_bad.sh $(CHECK_DIR)/lut_ram_bad
+
+# Frames against the model across bank changes, LUT commits and the first commits after each reset
+check-lut-banks:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_banks/check_lut_banks.sh $(CHECK_DIR)/lut_banks
+
+# The same check on copies with a faulty wrapper, which must fail at the fault's result
+check-lut-banks-bad:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_banks/check_lut_banks_bad.sh $(CHECK_DIR)/lut_banks_bad
 
 # Worst paths and clock gate enables of the routed layout, in both modes. A placed stage
 # (PATHS_STAGE=detail_place) is timed on its estimate, in the functional mode only.
