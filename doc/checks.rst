@@ -458,15 +458,16 @@ without a power row, or a sign-off timing file without slack rows.
 Gated clocks
 ------------
 
-The regional gates of clk_dp, the clk_obs gate and the hclk store gate save
-power only, so no test at the ports can show a gate that opens too often.
+The regional gates of clk_dp, the clk_obs gate, the hclk store gate and the
+LUT bank gates save power only, so no test at the ports can show a gate that
+opens too often.
 ``make check-gating`` counts their edges instead. It builds the RTL of
 ``design.json`` in Verilator with the kit's ICG cell and the SRAM models, and
 runs its own testbench (``tests/gating/gating_tb.sv``), which drives the
 ports and counts the rising edges at the output of each gate. Registers
-start random. The run takes about 10 seconds, prints one line per gate and
-phase, and ends with ``gating: PASS`` or names each gate whose count is
-wrong. Its logs are in ``build/piedmont/checks/gating``.
+start random. The run takes about 15 seconds, most of it the build, prints
+one line per gate and phase, and ends with ``gating: PASS`` or names each
+gate whose count is wrong. Its logs are in ``build/piedmont/checks/gating``.
 
 The bank gate also opens for each saturated sample (specification, Level
 selector, Saturation count), which the ports do not show. The reference model
@@ -477,6 +478,14 @@ phase in which its count lands, 16 clk_dp edges after the input register
 took it. The random samples of the transmit and capture phases saturate a few
 in a hundred at a dwell of 3, and a burst can end with a saturated sample
 whose edge lands in the next phase.
+
+Each lane's two LUT bank gates pass an edge only when the lane reads or
+writes that bank (Piedmont-RFPWM specification, Memories). A valid sample is
+read at the 18th clk_dp edge after the input register takes it, one edge
+after the lane's address stage, and in the bank of its level (levels 0 to 3
+low, 4 to 7 high). The model's level of every valid sample therefore adds
+one edge to each lane's gate of that bank, in the phase in which that edge
+lands, and a LUT commit adds one to the bank that holds the word.
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +500,8 @@ whose edge lands in the next phase.
      - ``u_obs_capture.u_gate_obs``
    * - store
      - ``u_ahb.u_gate_store``
+   * - lut0low to lut3high
+     - ``g_lane[k].u_lane.u_lut.u_gate_low`` and ``u_gate_high``
 
 The phases follow one another after the first reset, which is not judged
 because the enables start random. Each count is compared with the rule of the
@@ -511,8 +522,10 @@ leaves out must pass no edge.
        and ``DPD_TAP[1..3]``, then 14 reads
      - bank 14, store 1 to 14
    * - lut
-     - 8 LUT commits, ``LUT_LO`` then ``LUT_HI``
-     - lane0 to lane3 8 each, bank 8, store 1 to 16
+     - 8 LUT commits, ``LUT_LO`` then ``LUT_HI``, to words ``0x7D`` to
+       ``0x7F`` and five words from ``0x80`` to ``0xFC``
+     - lane0 to lane3 8 each, bank 8, store 1 to 16, each lane's low bank 3
+       and high bank 5
    * - transmit
      - 300 samples with ``iq_tx_on`` high and 10% gaps in ``iq_valid``, a
        write refused while transmitting and a read
@@ -546,9 +559,14 @@ leaves out must pass no edge.
    * - idle again
      - 1000 clk_dp cycles
      - none
+   * - scan
+     - ``scan_mode`` high with ``scan_en`` low, 100 scan_clk cycles, counted
+       from the fourth scan_clk edge after the switch
+     - every gate 100
 
-The bank's counts in the table leave out the saturated samples, which every
-phase adds. In the saturating phase, ``LEVEL_SAT`` must read the model's
+The bank's counts in the table leave out the saturated samples, and the LUT
+bank gates' counts leave out the reads of valid samples, which every phase
+adds. In the saturating phase, ``LEVEL_SAT`` must read the model's
 count, which must equal the saturated samples since the clear and must not
 be 0. The check prints this read-back beside the counts and fails when it is
 wrong.
@@ -565,7 +583,10 @@ each of its 256 samples. The observation capture may pass one more, because
 its input register marks a sample valid only at an edge that the gate passed.
 A reset is asserted in its domain at the second edge after its port falls and
 released at the fourth edge after it rises, so a port held low for 16 edges
-gives 18 gate edges. For the same reason ``hresetn`` stops each running
+gives 18 gate edges. The LUT bank gates pass none in a clk_dp reset. Their
+enable is the bank's chip enable, which the specification's Memories section
+raises only for an access, so they do not take part in the rule of Resets that
+opens every gate of a domain in reset. For the same reason ``hresetn`` stops each running
 capture at the third edge of its clock, and its gate passes 4 edges.
 
 A count is given as a range only where the specification leaves a latency
@@ -573,16 +594,25 @@ open. The store gate opens only for a write, which bounds its count by the
 number of writes. An arm crosses into the capture's clock through a
 synchronizer, which may delay the opening by up to four edges.
 
+In scan mode every gate's test enable is high, so every gate must pass every
+scan_clk edge. The scan shift simulation cannot show this for the LUT bank
+gates, because they clock only the SRAMs, which are in no chain.
+
 On release 1.3's RTL, ``make check-gating`` met all 120 counts of the 10
 gates and the ``LEVEL_SAT`` read-back in 10 seconds. The seed-1 run saturated
 30 samples in the transmit phase, 179 of 400 in the saturating phase and 62
-in the capture phase.
+in the capture phase. On release 4.0's RTL (commit e5bdcdc) it met all 234
+counts of the 18 gates, with the same saturated samples, in 16 seconds. The
+valid samples of the transmit phase read the low bank 78 times and the high
+bank 182 times, those of the saturating phase 160 and 240 times, and those of
+the capture phase 136 and 464 times.
 
 ``make check-gating-bad`` applies each gate patch in ``tests/faults`` to a
 copy of the project in ``build/piedmont/checks/gating_bad``, runs the check
 there, and passes only when the check fails and names the patch's gate and
 no other. On release 1.3's RTL each of the five failed at its own gate, in 45
-seconds for all five.
+seconds for all five. On release 4.0's RTL (commit e5bdcdc) each of the nine
+failed at its own gates, in 63 seconds for all nine.
 
 .. list-table::
    :header-rows: 1
@@ -592,22 +622,42 @@ seconds for all five.
      - Expected line
    * - ``lane1_gate_test_enable.patch``
      - test enable of lane 1's gate tied high
-     - ``gating: lane1 is wrong in 12 of 12 phases``
+     - ``gating: lane1 is wrong in 12 of 13 phases``
    * - ``capture_gate_enable.patch``
      - capture enable stuck at 1
-     - ``gating: capture is wrong in 12 of 12 phases``
+     - ``gating: capture is wrong in 12 of 13 phases``
    * - ``front_gate_enable.patch``
      - ``iq_tx_on`` stuck at 1 in the front enable
-     - ``gating: front is wrong in 12 of 12 phases``
+     - ``gating: front is wrong in 12 of 13 phases``
    * - ``bank_gate_enable.patch``
      - bank enable stuck at 1
-     - ``gating: bank is wrong in 12 of 12 phases``
+     - ``gating: bank is wrong in 12 of 13 phases``
    * - ``bank_gate_saturated.patch``
      - ``saturated`` left out of the bank enable
-     - ``gating: bank is wrong in 3 of 12 phases``, and ``LEVEL_SAT`` reads 0
+     - ``gating: bank is wrong in 3 of 13 phases``, and ``LEVEL_SAT`` reads 0
+   * - ``lut_bank_gate_enable.patch``
+     - low bank gate's enable stuck at 1
+     - ``gating: lut0low is wrong in 6 of 13 phases``, and the same for
+       lut1low to lut3low
+   * - ``lut_high_enable_address.patch``
+     - high bank's chip enable without the access enable
+     - ``gating: lut0high is wrong in 3 of 13 phases``, and the same for
+       lut1high to lut3high
+   * - ``lut_bank_test_enable_high.patch``
+     - bank gates' test enable tied high in ``slot_lane``
+     - ``gating: lut0low is wrong in 6 of 13 phases``, and the same for
+       every LUT bank gate
+   * - ``lut_bank_test_enable_low.patch``
+     - bank gates' test enable tied low in ``slot_lane``
+     - ``gating: lut0low is wrong in 1 of 13 phases`` (scan), and the same
+       for every LUT bank gate
 
-The check runs at ``DPD_DEPTH`` 3 in functional mode only. It does not cover
-scan mode, where every gate is open, or a synthesized netlist.
+A LUT bank gate held open passes every edge of its lane's gate, which runs in
+six phases: lut, transmit, drain, saturating, capture and dp reset. A high
+bank enabled without an access opens for the invalid samples of a burst whose
+level is 4 or above, which the transmit, drain and capture phases contain. The check runs at
+``DPD_DEPTH`` 3, in functional mode and with ``scan_en`` low in scan mode. It
+does not cover scan shift or a synthesized netlist.
 
 Bus reset across register writes
 --------------------------------

@@ -27,7 +27,9 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 echo "gating: building the RTL with Verilator, log $work/build.log"
+# Compile the C++ without optimization, because the build takes far longer than the run
 "$verilator" --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --timescale 1ns/1ps \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   --x-assign unique --x-initial unique --top-module gating_tb --Mdir "$work/obj" -o gating \
   "${sources[@]}" > "$work/build.log" 2>&1 || { tail -n 20 "$work/build.log"; fail "the build failed"; }
 
@@ -66,4 +68,6 @@ stimulus_errors=$(sed -nE 's/^gating: ([0-9]+) stimulus errors$/\1/p' "$work/run
 [ "${stimulus_errors:-1}" -eq 0 ] || fail "${stimulus_errors:-unknown} stimulus errors"
 [ "$verdict" = "GATING PASS" ] && [ "$failures" -eq 0 ] && [ "$read_failures" -eq 0 ] \
   || fail "$failures of $judged counts and $read_failures of $read_backs LEVEL_SAT read-backs are wrong"
-echo "gating: PASS $judged counts of 10 gates and $read_backs LEVEL_SAT read-back"
+gates=$(grep -E "^gating: .* (PASS|FAIL) [0-9]+ edges, expected " "$work/run.log" \
+  | sed -E 's/.* ([a-z0-9]+) +(PASS|FAIL) [0-9]+ edges.*/\1/' | sort -u | wc -l)
+echo "gating: PASS $judged counts of $gates gates and $read_backs LEVEL_SAT read-back"

@@ -4,20 +4,24 @@
 set -uo pipefail
 work=${1:?usage: check_gating_bad.sh WORK_FOLDER}
 
-# Each fault patch and the one gate that the check must name
+# Each fault patch and the gates that the check must name
 faults=(
   "lane1_gate_test_enable lane1"
   "capture_gate_enable capture"
   "front_gate_enable front"
   "bank_gate_enable bank"
   "bank_gate_saturated bank"
+  "lut_bank_gate_enable lut0low lut1low lut2low lut3low"
+  "lut_high_enable_address lut0high lut1high lut2high lut3high"
+  "lut_bank_test_enable_high lut0high lut0low lut1high lut1low lut2high lut2low lut3high lut3low"
+  "lut_bank_test_enable_low lut0high lut0low lut1high lut1low lut2high lut2low lut3high lut3low"
 )
 
 rm -rf "$work"
 mkdir -p "$work"
 missed=0
 for entry in "${faults[@]}"; do
-  read -r name gate <<< "$entry"
+  read -r name gates <<< "$entry"
   patch_file=tests/faults/$name.patch
   copy=$work/$name
   log=$work/$name.log
@@ -31,25 +35,26 @@ for entry in "${faults[@]}"; do
     continue
   fi
 
-  # The check must fail and name this gate and no other
-  echo "gating-bad: $name, expecting $gate"
+  # The check must fail and name these gates and no other
+  echo "gating-bad: $name, expecting $gates"
   (cd "$copy" && make --no-print-directory check-gating) > "$log" 2>&1
   status=$?
   named=$(grep -E "^gating: [a-z0-9]+ is wrong in " "$log" | awk '{print $2}' | sort -u | tr '\n' ' ')
+  expected=$(echo "$gates" | tr ' ' '\n' | sort -u | tr '\n' ' ')
   grep -E "^gating: [a-z0-9]+ is wrong in |^gating: FAIL" "$log"
   if [ "$status" -eq 0 ]; then
     echo "gating-bad: $name FAIL the check passed, see $log"
     missed=1
-  elif [ "$named" != "$gate " ]; then
-    echo "gating-bad: $name FAIL the check named '${named% }', not $gate, see $log"
+  elif [ "$named" != "$expected" ]; then
+    echo "gating-bad: $name FAIL the check named '${named% }', not $gates, see $log"
     missed=1
   else
-    echo "gating-bad: $name PASS the check failed at $gate"
+    echo "gating-bad: $name PASS the check failed at $gates"
   fi
 done
 
 if [ "$missed" -eq 0 ]; then
-  echo "gating-bad: PASS every fault found at its gate"
+  echo "gating-bad: PASS every fault found at its gates"
 else
   echo "gating-bad: FAIL"
 fi

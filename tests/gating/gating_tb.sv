@@ -43,8 +43,10 @@ module gating_tb;
   localparam int RESET_CYCLES = 16;
   localparam int WAIT_LIMIT = 100;
 
-  // A sample taken by the input register at edge t is counted at edge t + 16
+  // A sample taken by the input register at edge t is counted at edge t + 16,
+  // and its lanes read their LUT banks at edge t + 18
   localparam int COUNT_DELAY = 16;
+  localparam int ACCESS_DELAY = 18;
   localparam int SATURATING_SAMPLES = 400;
 
   // Register addresses
@@ -59,7 +61,7 @@ module gating_tb;
   localparam logic [15:0] ADDR_LUT = 16'h1000;
 
   // Gates, in the order of the report
-  localparam int GATES = 10;
+  localparam int GATES = 18;
   localparam int FRONT = 0;
   localparam int LEVEL = 1;
   localparam int LANE0 = 2;
@@ -67,8 +69,11 @@ module gating_tb;
   localparam int BANK = 7;
   localparam int OBS = 8;
   localparam int STORE = 9;
+  localparam int LUT_BANKS = 10;
 
-  string gate_name [GATES] = '{"front", "level", "lane0", "lane1", "lane2", "lane3", "capture", "bank", "obs", "store"};
+  string gate_name [GATES] = '{"front", "level", "lane0", "lane1", "lane2", "lane3", "capture", "bank", "obs", "store",
+                               "lut0low", "lut0high", "lut1low", "lut1high", "lut2low", "lut2high", "lut3low",
+                               "lut3high"};
 
   // Clocks at their functional periods. The offsets keep hclk and clk_obs
   // edges off the clk_dp falling edges, where the phases begin and end.
@@ -103,12 +108,15 @@ module gating_tb;
   longint dp_edges;
   longint obs_edges;
   longint bus_edges;
+  longint scan_edges;
   int edges [GATES];
 
   // Step the model with the sample that the input register takes, and note
-  // the bank edge that counts each saturated sample
+  // the bank edge that counts each saturated sample and the LUT bank edge of
+  // each valid sample
   piedmont_model_pkg::piedmont_model model;
   longint count_edges [$];
+  longint access_edges [2][$];
 
   always @(posedge clk_dp) begin
     dp_edges++;
@@ -119,12 +127,15 @@ module gating_tb;
         void'(model.step(iq_i, iq_q, iq_valid, iq_tx_on));
         if (model.last_saturated())
           count_edges.push_back(dp_edges + COUNT_DELAY);
+        if (model.last_valid())
+          access_edges[model.last_level() / 4].push_back(dp_edges + ACCESS_DELAY);
       end
     end
   end
 
   always @(posedge clk_obs) obs_edges++;
   always @(posedge hclk) bus_edges++;
+  always @(posedge scan_clk) scan_edges++;
 
   always @(posedge dut.u_gate.u_gate_front.gclk) edges[FRONT]++;
   always @(posedge dut.u_gate.u_gate_level.gclk) edges[LEVEL]++;
@@ -136,6 +147,14 @@ module gating_tb;
   always @(posedge dut.u_dp_regs.u_gate_bank.gclk) edges[BANK]++;
   always @(posedge dut.u_obs_capture.u_gate_obs.gclk) edges[OBS]++;
   always @(posedge dut.u_ahb.u_gate_store.gclk) edges[STORE]++;
+  always @(posedge dut.g_lane[0].u_lane.u_lut.u_gate_low.gclk) edges[LUT_BANKS]++;
+  always @(posedge dut.g_lane[0].u_lane.u_lut.u_gate_high.gclk) edges[LUT_BANKS + 1]++;
+  always @(posedge dut.g_lane[1].u_lane.u_lut.u_gate_low.gclk) edges[LUT_BANKS + 2]++;
+  always @(posedge dut.g_lane[1].u_lane.u_lut.u_gate_high.gclk) edges[LUT_BANKS + 3]++;
+  always @(posedge dut.g_lane[2].u_lane.u_lut.u_gate_low.gclk) edges[LUT_BANKS + 4]++;
+  always @(posedge dut.g_lane[2].u_lane.u_lut.u_gate_high.gclk) edges[LUT_BANKS + 5]++;
+  always @(posedge dut.g_lane[3].u_lane.u_lut.u_gate_low.gclk) edges[LUT_BANKS + 6]++;
+  always @(posedge dut.g_lane[3].u_lane.u_lut.u_gate_high.gclk) edges[LUT_BANKS + 7]++;
 
   // Observation samples, valid in every cycle while obs_on is set
   bit obs_on;
@@ -154,6 +173,7 @@ module gating_tb;
   longint phase_dp;
   longint phase_obs;
   longint phase_bus;
+  longint phase_scan;
   int phase_saturated;
   int passed;
   int failed;
@@ -183,28 +203,47 @@ module gating_tb;
       expect_edges(gate, low, high);
   endfunction
 
-  // Saturated samples whose count edge lies in the phase so far
-  function automatic int saturated_in_phase();
+  // Expect LUT commits on each lane's gate of the low and the high bank
+  function automatic void expect_commits(int low, int high);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_edges(LUT_BANKS + 2 * lane, low, low);
+      expect_edges(LUT_BANKS + 2 * lane + 1, high, high);
+    end
+  endfunction
+
+  // Edges of a queue that lie in the phase so far
+  function automatic int edges_in_phase(longint marks [$]);
     int count;
 
     count = 0;
-    foreach (count_edges[index])
-      if (count_edges[index] > phase_dp && count_edges[index] <= dp_edges)
+    foreach (marks[index])
+      if (marks[index] > phase_dp && marks[index] <= dp_edges)
         count++;
     return count;
   endfunction
 
-  // The bank gate passes one more edge for each saturated sample counted in the phase
+  // The bank gate passes one more edge for each saturated sample counted in the phase,
+  // and each lane's LUT bank gate one for each valid sample read from its bank
   task automatic end_phase();
     int count;
     bit good;
     string expected;
+    int reads [2];
 
-    phase_saturated = saturated_in_phase();
+    phase_saturated = edges_in_phase(count_edges);
     minimum[BANK] += phase_saturated;
     maximum[BANK] += phase_saturated;
+    for (int bank = 0; bank < 2; bank++) begin
+      reads[bank] = edges_in_phase(access_edges[bank]);
+      for (int lane = 0; lane < 4; lane++) begin
+        minimum[LUT_BANKS + 2 * lane + bank] += reads[bank];
+        maximum[LUT_BANKS + 2 * lane + bank] += reads[bank];
+      end
+    end
     $display("gating: %s took %0d clk_dp, %0d clk_obs and %0d hclk edges, %0d saturated samples counted",
              phase_name, dp_edges - phase_dp, obs_edges - phase_obs, bus_edges - phase_bus, phase_saturated);
+    $display("gating: %s read levels 0 to 3 in %0d valid samples and levels 4 to 7 in %0d", phase_name, reads[0],
+             reads[1]);
     for (int gate = 0; gate < GATES; gate++) begin
       count = edges[gate] - phase_start[gate];
       good = count >= minimum[gate] && count <= maximum[gate];
@@ -466,15 +505,19 @@ module gating_tb;
     expect_edges(STORE, 1, writes);
     end_phase();
 
-    // Commit eight LUT words, LUT_LO then LUT_HI
+    // Commit eight LUT words, LUT_LO then LUT_HI, the first three in the low bank
     begin_phase("lut");
-    for (int word = 0; word < 8; word++) begin
+    for (int index = 0; index < 8; index++) begin
+      int word;
+
+      word = index < 3 ? 'h7D + index : 'h80 + 31 * (index - 3);
       expect_transfer(ADDR_LUT + 16'(8 * word), 1'b1, 32'(word * 96), 1'b0);
       expect_transfer(ADDR_LUT + 16'(8 * word + 4), 1'b1, 32'h0, 1'b0);
     end
     idle_cycles(40);
     for (int lane = 0; lane < 4; lane++)
       expect_edges(LANE0 + lane, 8, 8);
+    expect_commits(3, 5);
     expect_edges(BANK, 8, 8);
     expect_edges(STORE, 1, 16);
     end_phase();
@@ -598,6 +641,18 @@ module gating_tb;
     // Idle again after the resets
     begin_phase("idle again");
     idle_cycles(1000);
+    end_phase();
+
+    // Scan mode with scan_en low, where every gate passes every scan_clk edge. The
+    // phase starts once the root muxes have switched, so a glitch there is not counted.
+    @(negedge scan_clk);
+    scan_mode = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    begin_phase("scan");
+    phase_scan = scan_edges;
+    repeat (100) @(negedge scan_clk);
+    for (int gate = 0; gate < GATES; gate++)
+      expect_edges(gate, int'(scan_edges - phase_scan), int'(scan_edges - phase_scan));
     end_phase();
 
     $display("gating: %0d stimulus errors", stimulus_errors);
