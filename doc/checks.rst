@@ -1102,3 +1102,50 @@ a register write and drives other data on ``HWDATA`` once the master drops
 the transfer. The margins above rest on the specification's clock periods,
 and the mutant stays a survivor.
 
+Release 4.0's banked LUT
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draw of ``make bench`` on commit e5bdcdc caught 29 of 30 mutants
+and 18 of 20 in control logic, one more being proved equivalent. It drew
+three mutants in ``rtl/lut_ram.sv`` (11, 95 and 108, each on ``addr_in[7]``
+in a high bank's enable), which the testbench caught, and none on the line
+of ``rtl/slot_lane.sv`` that release 4.0 adds. Its survivors lie outside the
+LUT: 93 and 94 are mutants 93 and 94 above, and 29 is the decode of mutant
+24.
+
+Three more draws with ``--seed`` 2, 3 and 4 (``--only mutants``, on the same
+commit) drew five more mutants in ``rtl/lut_ram.sv``. Four were caught by
+the testbench. The fifth survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What the extra edges load
+     - Caught by
+   * - 12 (seed 2)
+     - ``rtl/lut_ram.sv:18``, ``ce_in`` stuck at 1 in lane 3's
+       ``ce_in & addr_in[7]``
+     - lane 3's high bank reads at every cycle whose address names it,
+       without an access. The select register does not follow, and the word
+       register's extra words belong to invalid slots
+     - ``check-gating``, lut3high, and ``check-lut-ram``
+       (``lut_high_enable_address.patch``, in every lane)
+
+Three changes of the new logic show at no port, and each has a test and a
+patch, although no draw has picked them yet:
+
+* The select register's enable stuck at 1 (``lut_select_every_edge.patch``).
+  The word register loads the mux at every edge, and a valid slot takes its
+  word at the edge right after its own read, when the select register holds
+  that read's bank with or without the enable. At any other edge the mux
+  reaches only the word of an invalid slot, whose flags and exported width
+  are 0. No sequence at the ports can show it, and ``check-lut-ram`` does.
+* The bank gates' test enable stuck at 1 in the line that ``slot_lane``
+  adds (``lut_bank_test_enable_high.patch``). Every bank is clocked at every
+  edge of its lane with its chip enable low, so it neither reads nor writes.
+  ``check-gating`` counts the edges.
+* The same test enable stuck at 0 (``lut_bank_test_enable_low.patch``). The
+  bank gates stay closed in scan mode, where the chip enables are low anyway.
+  Only the scan phase of ``check-gating`` shows it.

@@ -98,3 +98,36 @@ says = "gating: bank is wrong in"
 patch = "tests/faults/fcw_bus_reset.patch"
 command = "make check-reset-write"
 says = "write corrupt"
+
+# LUT bank gates held open or closed and a select register that loads at every
+# edge, which no port shows and only the own checks can see
+[[fault]]
+patch = "tests/faults/lut_bank_gate_enable.patch"
+command = "make check-gating"
+says = "gating: lut0low is wrong in"
+
+[[fault]]
+patch = "tests/faults/lut_high_enable_address.patch"
+command = "make check-gating"
+says = "gating: lut3high is wrong in"
+
+[[fault]]
+patch = "tests/faults/lut_bank_test_enable_high.patch"
+command = "make check-gating"
+says = "gating: lut0high is wrong in"
+
+[[fault]]
+patch = "tests/faults/lut_bank_test_enable_low.patch"
+command = "make check-gating"
+says = "gating: lut0low is wrong in"
+
+[[fault]]
+patch = "tests/faults/lut_select_every_edge.patch"
+command = "make check-lut-ram"
+says = "lut_ram: rd_out FAIL"
+
+# A read mux that follows the live address, which the frames show at bank changes
+[[fault]]
+patch = "tests/faults/lut_mux_live_address.patch"
+command = "make check-lut-banks"
+says = "lut_banks: frames FAIL"
