@@ -38,7 +38,8 @@ has no routed layout yet. What stands on main:
 | Clock tree stage | hangs the bank gates above the leaf buffers and puts the scan_clk port buffer at its pin; the shift offset falls from 84.2 to 41.8 ps on the stage's estimate | run 30 |
 | Project clock check | walks through the bank gates to the bank pins, insertion limit 340 ps; on the clock tree stage's estimate it fails (taps 17 to 66 ps over budget, insertion 372.9/414.7 ps), not yet judged on a routed layout | run 30 |
 | Routing and later stages, sign-off | not run for release 4.0 | |
-| Tests of the banks outside the locked bench (tables that differ between banks, level crossings, writes after resets, bank gate edge counts) | not on main (review AA7) | not run |
+| Tests of the banks outside the locked bench | `make check-lut-ram` (wrapper against release 3.0's single macro, 39,719 words, every bank edge at an access), `make check-lut-banks` (frames against the model with tables that differ between banks, 3/4 crossings at dwell 0 and 1, commits to each bank, commits after each reset), `make check-gating` counting the eight bank gates (review AA7); each seen failing on its fault patches, six new sign-off faults | pass |
+| Mutants of the new logic | none survives the project's draw; a review draw (seed 2) left lane 3's `ce_in` stuck at 1 in the high bank's enable, which `check-gating` and `check-lut-ram` catch; the select register's enable stuck at 1 cannot be seen at the ports, and only `check-lut-ram` kills it | |
 
 Release 3.0 below is the signed-off release. It builds from its commit
 a58042a (`git checkout a58042a && make signoff`), and its figures below are
