@@ -581,11 +581,14 @@ word address inside the bank. Nothing at the ports or the registers changes,
 and the lane's pipeline, the latency and the frame are release 3.0's.
 
 1. Access. As in every release, a lane makes at most one LUT access a cycle:
-   a write while the lane's LUT write request is set, else a read while a
-   valid sample is at the address stage (stage 4 of the lane). The access
-   enable is held low in scan mode, so shifting never reads or writes an
-   array. The access address is the write address for a write, else the
-   lane's registered address ``{level, u[13:9]}``.
+   a write while the lane's registered write request is set, else a read
+   while a valid sample is at the address stage (stage 4 of the lane). From
+   release 4.0 on, each lane registers the register bank's LUT write request
+   and the LUT address on its own clock, and writes at the next edge, one
+   edge later than release 3.0. The access enable is held low in scan mode,
+   so shifting never reads or writes an array. The access address is the
+   lane's registered write address for a write, else the lane's registered
+   address ``{level, u[13:9]}``.
 2. Chip enables. A bank's chip enable is the access enable while the select
    names that bank, and 0 otherwise, so exactly one bank acts on an access
    and none acts without one. The write enable goes to both banks; a bank
@@ -612,8 +615,12 @@ and the lane's pipeline, the latency and the frame are release 3.0's.
    cycle without access the word of the last access.
 6. AHB writes. A ``LUT_HI`` commit writes word ``m`` of all four LUTs in one
    clk_dp cycle, as before; in each lane only the bank that holds word ``m``
-   is clocked and written. Commits are refused while transmitting, so a
-   write never meets a read.
+   is clocked and written. The lane gates pass two edges for a commit, one
+   at which the lanes register the request and one at which the bank
+   writes. Commits are refused while transmitting, so a write never meets a
+   read. ``rst`` clears the lanes' registered request, so a commit that the
+   datapath reset meets writes its word or leaves the old one, as the
+   interface allows.
 7. Transmitting. The four lanes of a sample read the same level, so in each
    cycle with a valid sample at the address stage exactly one bank of each
    lane is clocked. When the level crosses between 3 and 4, each lane
@@ -626,9 +633,9 @@ and the lane's pipeline, the latency and the frame are release 3.0's.
    read, so no undefined word reaches a valid frame.
 
 The bank gates are the only clock gates below a regional gate. Their enables
-come from the lane's stage-4 registers and the register bank's LUT write
-request through a few gates, and are timed at the bank gate's clock pin like
-every other gate's.
+come from the lane's own registers only (the stage-4 valid and address, the
+registered write request and write address) through a few gates, and are
+timed at the bank gate's clock pin like every other gate's.
 
 Latency
 -------
@@ -741,7 +748,8 @@ The regional gates of clk_dp and their enables:
      - transmitting or draining, or clk_dp in reset
    * - lane0 to lane3
      - ``slot_lane`` and ``edge_slice`` of the lane, the lane's LUT SRAM
-     - transmitting or draining, a LUT write, or clk_dp in reset
+     - transmitting or draining, two edges for a LUT write (one from release
+       1.0 to 3.0), or clk_dp in reset
    * - capture
      - ``tx_capture`` write side and its SRAM write clock
      - the transmit capture is armed or running, or clk_dp in reset
