@@ -23,6 +23,7 @@ module gating_ctrl (
   logic       enable_front;
   logic       enable_level;
   logic [3:0] enable_lane;
+  logic       lut_open_1;
   logic       enable_capture;
 
   // Count the drain after the transmit window closes.
@@ -54,13 +55,16 @@ module gating_ctrl (
   // Register the enables in leaf flops on the trunk.
   // iq_tx_on is taken from the port, so the gates pass the edge right after
   // the input register takes the first sample of a burst.
+  // A LUT commit opens the lane gates for two edges: the lanes register the
+  // write request at the first and write the bank at the second.
   always_ff @(posedge clk) begin
     enable_front <= iq_tx_on | tx_active | rst;
     enable_level <= iq_tx_on | tx_active | rst;
-    enable_lane[0] <= iq_tx_on | tx_active | lut_open | rst;
-    enable_lane[1] <= iq_tx_on | tx_active | lut_open | rst;
-    enable_lane[2] <= iq_tx_on | tx_active | lut_open | rst;
-    enable_lane[3] <= iq_tx_on | tx_active | lut_open | rst;
+    lut_open_1 <= lut_open;
+    enable_lane[0] <= iq_tx_on | tx_active | lut_open | lut_open_1 | rst;
+    enable_lane[1] <= iq_tx_on | tx_active | lut_open | lut_open_1 | rst;
+    enable_lane[2] <= iq_tx_on | tx_active | lut_open | lut_open_1 | rst;
+    enable_lane[3] <= iq_tx_on | tx_active | lut_open | lut_open_1 | rst;
     enable_capture <= capture_busy | rst;
   end
 

@@ -117,6 +117,25 @@ module slot_lane #(
     fraction_4 <= amplitude[8:0];
   end
 
+  // Register the LUT write request and address in the lane
+  // The bank gates' enables then start at lane flops beside the banks. The
+  // write reaches the bank one edge after the request, and the lane gate stays
+  // open for that edge.
+  logic       write_request;
+  logic [7:0] write_address;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_request <= 1'b0;
+    end else begin
+      write_request <= lut_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= lut_addr;
+  end
+
   // Read LUT and register its word at the macro
   // The enable is held off in scan mode, so shifting never reads or writes the array.
   logic        ram_enable;
@@ -127,9 +146,9 @@ module slot_lane #(
   logic [8:0]  fraction_6;
   logic [63:0] word_6;
 
-  assign ram_enable = ~scan_mode & (lut_write | valid_pipe[4]);
-  assign ram_write = ~scan_mode & lut_write;
-  assign ram_address = lut_write ? lut_addr : address_4;
+  assign ram_enable = ~scan_mode & (write_request | valid_pipe[4]);
+  assign ram_write = ~scan_mode & write_request;
+  assign ram_address = write_request ? write_address : address_4;
 
   lut_ram u_lut (
       .clk    (clk),
