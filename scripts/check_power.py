@@ -177,6 +177,15 @@ def report(work, run, saif, def_file, spef):
     if share < ANNOTATED_LEAST:
         verdict(False, f"the {run} activity reaches only {100 * share:.1f}% of the pins")
     parasitics = "extracted" if "parasitics from" in text else "placement estimate"
+
+    # List each SRAM with the share of clk_dp cycles that clock it
+    macros = re.findall(r"^macro (\S+) (\S+) clocked (\S+) internal \S+ switching \S+ leakage \S+ total (\S+)$",
+                        text, re.MULTILINE)
+    if not macros:
+        verdict(False, f"no SRAM rows in {log}")
+    for name, cell, share, total in macros:
+        clocked = "clock pins on two clocks" if share == "-" else f"clocked in {100 * float(share):.1f}% of clk_dp cycles"
+        say(f"{run}: SRAM {name} ({cell}) {float(total):.3f} mW, {clocked}")
     cells = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
     say(f"{run}: standard cells {cells:.3f} mW (sequential {groups['Sequential'][3]:.3f}, combinational "
         f"{groups['Combinational'][3]:.3f}, clock {groups['Clock'][3]:.3f}, leakage "
