@@ -237,11 +237,12 @@ foreach pair $sram_clocks {
 }
 
 # Hang each bank gate on the level above the leaf buffers, in place of a leaf buffer, and
-# put it beside its bank's clock pin, which it drives alone. The gate takes a leaf buffer's
-# strength and flavour, since its 25 fF pin is as much load as 40 flops.
+# put it beside its bank's clock pin, which it drives alone. An ICGx4 in L took 59 ps at SS
+# into the 25 fF pin, 20 ps more than a leaf buffer, and put the bank pins up to 31 ps after
+# the leaf aim; the strongest ICG in SL lands them with the flops.
 foreach entry $bank_gates {
   lassign $entry gate pin old_net
-  set_master $gate ICGx4_ASAP7_75t_L
+  set_master $gate ICGx8DC_ASAP7_75t_SL
   lassign [$pin getAvgXY] - x y
   set leaf_driver [nearest_leaf_driver [leaf_nets $old_net] $x $y]
   set parent_net [[$leaf_driver findITerm A] getNet]
