@@ -9,9 +9,11 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 IDLE_LIMIT = 0.15
+LIMITS = "signoff/piedmont.limits.toml"
 ANNOTATED_LEAST = 0.95
 SAIF_SCOPE = "power_top/bench_top/harness/dut"
 RUNS = {
@@ -191,7 +193,7 @@ def report(work, run, saif, def_file, spef):
         f"{groups['Combinational'][3]:.3f}, clock {groups['Clock'][3]:.3f}, leakage "
         f"{sum(groups[g][2] for g in ('Sequential', 'Combinational', 'Clock')):.3f}); SRAMs {groups['Macro'][3]:.3f} mW, "
         f"an estimate and left out; {100 * share:.1f}% of pins annotated; parasitics {parasitics}")
-    return cells, parasitics
+    return cells, parasitics, groups["Macro"][3], [(name, cell) for name, cell, _, _ in macros]
 
 
 # Full load on the saturating stream beside the workload. A report only, so it
@@ -199,9 +201,9 @@ def report(work, run, saif, def_file, spef):
 def report_saturating(arguments, activity, saturated):
     if not arguments.reuse and saturated.get("saturating", 0) == 0:
         verdict(False, "the saturating run printed no count of saturated samples, or the count is 0")
-    full, parasitics = report(arguments.work, "workload", activity / "workload.saif", arguments.def_file,
-                              arguments.spef)
-    stream, _ = report(arguments.work, "saturating", activity / "saturating.saif", arguments.def_file,
+    full, parasitics, _, _ = report(arguments.work, "workload", activity / "workload.saif", arguments.def_file,
+                                    arguments.spef)
+    stream, _, _, _ = report(arguments.work, "saturating", activity / "saturating.saif", arguments.def_file,
                        arguments.spef)
     if full <= 0.0 or stream <= 0.0:
         verdict(False, "a full-load power is zero")
@@ -263,16 +265,28 @@ def main():
         report_saturating(arguments, activity, saturated)
 
     # Report both at SS, with the idle activity taken from the run asked for
-    full, parasitics = report(arguments.work, "workload", activity / "workload.saif", arguments.def_file,
-                              arguments.spef)
-    idle, _ = report(arguments.work, "idle", activity / f"{arguments.idle_from}.saif", arguments.def_file,
-                     arguments.spef)
+    full, parasitics, macro_liberty, macros = report(arguments.work, "workload", activity / "workload.saif",
+                                                     arguments.def_file, arguments.spef)
+    idle, _, _, _ = report(arguments.work, "idle", activity / f"{arguments.idle_from}.saif", arguments.def_file,
+                           arguments.spef)
     if full <= 0.0:
         verdict(False, "the full-load power is zero")
     ratio = idle / full
+
+    # Add the specification's stated power of each SRAM to the Liberty figures
+    stated_table = tomllib.loads(Path(LIMITS).read_text()).get("power", {}).get("macro_mw", {})
+    stated = 0.0
+    for name, cell in macros:
+        if cell not in stated_table:
+            verdict(False, f"no stated power for {name} ({cell}) in {LIMITS}")
+        stated += stated_table[cell]
+    total = full + macro_liberty + stated
+    say(f"workload: total {total:.3f} mW, standard cells {full:.3f}, SRAMs {macro_liberty:.3f} by Liberty and "
+        f"{stated:.3f} stated for {len(macros)} macros")
     (arguments.work / "power.txt").write_text(
         f"layout {arguments.def_file}\nparasitics {parasitics}\nactivity gate-level simulation of the netlist\n"
-        f"idle_mw {idle:.4f}\nworkload_mw {full:.4f}\nidle_share {ratio:.4f}\n")
+        f"idle_mw {idle:.4f}\nworkload_mw {full:.4f}\nidle_share {ratio:.4f}\n"
+        f"macro_liberty_mw {macro_liberty:.4f}\nmacro_stated_mw {stated:.4f}\ntotal_mw {total:.4f}\n")
     if parasitics != "extracted":
         say("note: placed layout, so the clock nets are ideal and the tree's power is not counted")
     verdict(ratio <= IDLE_LIMIT, f"idle {idle:.3f} mW is {100 * ratio:.1f}% of full load {full:.3f} mW "

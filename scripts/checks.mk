@@ -23,7 +23,7 @@ CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY
   check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad \
   check-lut-banks check-lut-banks-bad
 
-check-own: check-utilization check-slvt check-scan-shift check-four-state check-power
+check-own: check-utilization check-slvt check-scan-shift check-four-state check-power check-power-goals check-power-goals-bad
 
 # Run a layout script on a DEF; $(1) is the check's name, $(2) the DEF, $(3) the log.
 # The verdict line is required, so a crash or an unread DEF fails.
@@ -67,6 +67,29 @@ check-four-state: $(CELL_MODELS)
 check-power: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_power.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power
+
+# Power goals by the project's check, which stand in while the sign-off's power check cannot
+# read release 4.0's layout: standard cells at most 37.97 mW (the specification's figure for
+# this check) and the total with the SRAMs at most release 3.0's by the same check (run 27's layout)
+POWER_CELLS_MAX ?= 37.97
+POWER_TOTAL_MAX ?= 70.76
+
+.PHONY: check-power-goals check-power-goals-bad
+
+check-power-goals:
+	@python3 scripts/check_power_goals.py $(CHECK_DIR)/power/power.txt --cells-max $(POWER_CELLS_MAX) \
+	  --total-max $(POWER_TOTAL_MAX)
+
+# The same goals on a copy of the figures with the total raised to 80 mW, which must fail
+check-power-goals-bad:
+	@mkdir -p $(CHECK_DIR)/power_goals_bad
+	@test -f $(CHECK_DIR)/power/power.txt || { echo "power goals: no figures, run make check-power first"; exit 1; }
+	@sed 's/^total_mw .*/total_mw 80.0000/' $(CHECK_DIR)/power/power.txt > $(CHECK_DIR)/power_goals_bad/power.txt
+	@python3 scripts/check_power_goals.py $(CHECK_DIR)/power_goals_bad/power.txt --cells-max $(POWER_CELLS_MAX) \
+	  --total-max $(POWER_TOTAL_MAX) > $(CHECK_DIR)/power_goals_bad/check.log 2>&1; \
+	  status=$$?; grep "FAIL" $(CHECK_DIR)/power_goals_bad/check.log; \
+	  test $$status -ne 0 && grep -q "FAIL total with the SRAMs 80.000 mW" $(CHECK_DIR)/power_goals_bad/check.log \
+	  && echo "power goals: the raised total was found"
 
 # Full load on the testbench's saturating stream beside the workload, reported and not judged
 .PHONY: report-power-saturating
