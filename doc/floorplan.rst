@@ -2001,6 +2001,14 @@ The design review (AA1, AA2) showed that buffering leaves the enables some
 leaf level puts the bank pins near 370 ps in shift mode. Remedy 3 is therefore
 the plan, and remedy 2 is struck.
 
+Remedy 3 is in the RTL. Each lane registers ``lut_write[k]`` and ``lut_addr``
+in ``write_request`` and ``write_address``, and the gating controller holds
+the lane gates open for a second edge after ``lut_open``. Every bank gate
+enable now starts at a flop of its own lane. The placed layout of that RTL
+timed them at +16.0 to +117.2 ps at SS with the gates at the leaf budget
+(run 31), and the whole placed block at -17.2 ps, with no endpoint beyond 5%
+of the period.
+
 Clock plan
 ~~~~~~~~~~
 
@@ -2008,12 +2016,14 @@ The trunk, taps, tap budgets (120 ps) and leaf budget (280 ps) are release
 3.0's. Release 3.0 hung each SRAM clock pin on a leaf buffer of its own
 (``clkbuf_sram_*``) on the level above the register tree's leaf buffers.
 Release 4.0 hangs each bank gate's clock pin there in its place, and the gate
-drives the bank's clock pin alone from beside it. The stage makes each bank
-gate an ``ICGx4`` in L, as strong as a leaf buffer. Its delay into the 25 fF
-pin, at most the 32 to 37 ps that an ``ICGx2`` in L takes at SS by the
-Liberty views, takes the place of the
-leaf buffer's (46 ps in run 27), so the bank pins land about 10 ps before the
-flops.
+drives the bank's clock pin alone from beside it. The plan made each bank
+gate an ``ICGx4`` in L, as strong as a leaf buffer, and expected its delay
+into the 25 fF pin to stay under the leaf buffer's. On the first routed
+layout it took 59 ps at SS, 20 ps more than the leaf buffers beside it, and
+the bank pins came up to 30.9 ps after the 280 ps leaf aim (lane 1's high
+bank, run 31). The stage now makes each gate an ``ICGx8DC`` in SL, which
+takes about 30 ps and put the bank pins at 266.3 to 273.9 ps at SS, among
+the flops of their lanes (run 31).
 
 Release 3.0 ended at 348.9 ps of insertion in shift mode, 13 ps over its plan.
 The cause is on the scan_clk side only. In the shift-mode session at SS on
