@@ -505,7 +505,8 @@ module gating_tb;
     expect_edges(STORE, 1, writes);
     end_phase();
 
-    // Commit eight LUT words, LUT_LO then LUT_HI, the first three in the low bank
+    // Commit eight LUT words, LUT_LO then LUT_HI, the first three in the low bank.
+    // Each commit takes two lane edges, one to register the request and one to write.
     begin_phase("lut");
     for (int index = 0; index < 8; index++) begin
       int word;
@@ -516,7 +517,7 @@ module gating_tb;
     end
     idle_cycles(40);
     for (int lane = 0; lane < 4; lane++)
-      expect_edges(LANE0 + lane, 8, 8);
+      expect_edges(LANE0 + lane, 2 * 8, 2 * 8);
     expect_commits(3, 5);
     expect_edges(BANK, 8, 8);
     expect_edges(STORE, 1, 16);
