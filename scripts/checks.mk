@@ -21,7 +21,7 @@ CHECK_ENV = THREADS=$(CHECK_THREADS) FOUR_STATE_SIM="$(FOUR_STATE_SIM)" ACTIVITY
 
 .PHONY: check-netlist check-own check-own-bad check-utilization check-slvt check-power check-scan-shift check-four-state \
   check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad \
-  check-lut-banks check-lut-banks-bad
+  check-lut-banks check-lut-banks-bad check-lut-tx-on
 
 check-own: check-utilization check-slvt check-scan-shift check-four-state check-power check-power-goals check-power-goals-bad
 
@@ -140,6 +140,10 @@ check-lut-banks:
 # The same check on copies with a faulty wrapper, which must fail at the fault's result
 check-lut-banks-bad:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_banks/check_lut_banks_bad.sh $(CHECK_DIR)/lut_banks_bad
+
+# The interface's margin from a LUT commit's write to the first valid sample of a burst that meets it
+check-lut-tx-on:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/lut_banks/check_lut_tx_on.sh $(CHECK_DIR)/lut_tx_on
 
 # Worst paths and clock gate enables of the routed layout, in both modes. A placed stage
 # (PATHS_STAGE=detail_place) is timed on its estimate, in the functional mode only.

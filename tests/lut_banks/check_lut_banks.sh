@@ -41,14 +41,16 @@ timeout 300 "$work/obj/lut_banks" +verilator+rand+reset+2 +verilator+seed+"$seed
 status=${PIPESTATUS[0]}
 [ "$status" -eq 124 ] && fail "the simulation timed out"
 
-# Judge by the exit, the verdict and the three result lines
+# Judge by the exit, the verdict and the six result lines
+names="frames|commits|writes after reset|commit edges|rst_dp_n sweep|iq_tx_on sweep"
 verdict=$(grep -E "^LUT_BANKS (PASS|FAIL)$" "$work/run.log" | tail -n 1)
-results=$(grep -cE "^lut_banks: (frames|commits|writes after reset) (PASS|FAIL) " "$work/run.log")
-failures=$(grep -cE "^lut_banks: (frames|commits|writes after reset) FAIL " "$work/run.log")
+results=$(grep -cE "^lut_banks: ($names) (PASS|FAIL) " "$work/run.log")
+failures=$(grep -cE "^lut_banks: ($names) FAIL " "$work/run.log")
 stimulus_errors=$(sed -nE 's/^lut_banks: ([0-9]+) stimulus errors$/\1/p' "$work/run.log" | tail -n 1)
 compared=$(sed -nE 's/^lut_banks: frames (PASS|FAIL) ([0-9]+) compared.*/\2/p' "$work/run.log" | tail -n 1)
-[ -n "$verdict" ] && [ "$results" -eq 3 ] || fail "the simulation ended without a verdict (exit $status)"
+offsets=$(grep -cE "^lut_banks: (rst_dp_n|iq_tx_on) offset [0-9]+ (PASS|FAIL), " "$work/run.log")
+[ -n "$verdict" ] && [ "$results" -eq 6 ] || fail "the simulation ended without a verdict (exit $status)"
 [ "$status" -eq 0 ] || fail "the simulation exited with $status"
 [ "${stimulus_errors:-1}" -eq 0 ] || fail "${stimulus_errors:-unknown} stimulus errors"
-[ "$verdict" = "LUT_BANKS PASS" ] && [ "$failures" -eq 0 ] || fail "$failures of 3 results are wrong"
-echo "lut_banks: PASS $compared frames equal to the model's, every commit in its own bank"
+[ "$verdict" = "LUT_BANKS PASS" ] && [ "$failures" -eq 0 ] || fail "$failures of 6 results are wrong"
+echo "lut_banks: PASS $compared frames equal to the model's, every commit written at its second lane edge in its own bank, $offsets reset and iq_tx_on offsets"

@@ -6,10 +6,10 @@ work=${1:?usage: check_lut_banks_bad.sh WORK_FOLDER}
 
 # Each fault patch and the results that it must fail; the other results must pass
 faults=(
-  "lut_mux_live_address frames"
+  "lut_mux_live_address frames iq_tx_on-sweep"
   "lut_bank_gate_enable commits writes-after-reset"
 )
-results="frames commits writes-after-reset"
+results="frames commits writes-after-reset commit-edges rst_dp_n-sweep iq_tx_on-sweep"
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -33,7 +33,7 @@ for entry in "${faults[@]}"; do
   echo "lut_banks-bad: $name, expecting ${failing//-/ } to fail"
   (cd "$copy" && bash tests/lut_banks/check_lut_banks.sh build/check) > "$log" 2>&1
   status=$?
-  grep -E "^lut_banks: .* FAIL |^lut_banks: FAIL" "$log"
+  grep -E "^lut_banks: .* FAIL |^lut_banks: FAIL" "$log" | grep -vE " offset [0-9]+ FAIL"
   wrong=""
   for result in $results; do
     text=${result//-/ }

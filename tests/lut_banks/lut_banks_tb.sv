@@ -13,6 +13,17 @@ module lut_banks_tb;
   localparam int REPORT_LIMIT = 12;
   localparam int DRAIN_CYCLES = 120;
 
+  // A sample taken by the input register at edge t is at the lanes' inputs from
+  // edge t + 13 and is read from the LUT at edge t + 18
+  localparam int LANE_DELAY = 13;
+  localparam int ACCESS_DELAY = 18;
+
+  // clk_dp cycles after rst_dp_n rises before the next transfer, and the
+  // words that the reset sweep commits, one bank after the other
+  localparam int RESET_SETTLE_CYCLES = 60;
+  localparam int RESET_SWEEP_LOW = 'h30;
+  localparam int RESET_SWEEP_HIGH = 'hB0;
+
   // Crossings between levels 3 and 4 on consecutive samples that each crossing run must make
   localparam int LEAST_CROSSINGS = 200;
 
@@ -75,6 +86,18 @@ module lut_banks_tb;
   int commit_faults;
   int reset_writes;
   int reset_write_faults;
+  int commit_edge_faults;
+  int reset_offsets;
+  int reset_offset_faults;
+  int reset_written;
+  int reset_left_old;
+  int reset_requests_in_reset;
+  int tx_offsets;
+  int tx_offset_faults;
+  int tx_written;
+  int tx_refused;
+  longint tx_least_margin;
+  longint tx_least_read_margin;
   int stimulus_errors;
   int reports;
 
@@ -148,6 +171,21 @@ module lut_banks_tb;
     previous_level = level;
   endfunction
 
+  // A LUT_HI commit under watch. The model reads the LUT when it steps a sample,
+  // 18 cycles before the lanes do, so a commit that the register bank takes at
+  // the coming edge is written into the model before the sample of that edge.
+  bit watch_commit;
+  bit watch_taken;
+  int watch_word;
+  logic [63:0] watch_value;
+  longint first_valid_cycle;
+  int first_valid_word;
+
+  function automatic bit commit_taken_next();
+    return harness.dut.u_dp_regs.request && harness.dut.u_dp_regs.req_kind == 2'd2
+           && !harness.dut.u_dp_regs.refused;
+  endfunction
+
   // Read the frame, present the next sample and step the model
   bit dp_in_reset;
   longint dp_cycle;
@@ -174,8 +212,16 @@ module lut_banks_tb;
           dp_in_reset = 1'b0;
           model.reset_dp();
         end
+        if (watch_commit && !watch_taken && commit_taken_next()) begin
+          model.write_lut(watch_word, watch_value);
+          watch_taken = 1'b1;
+        end
         expected = model.step(sample.i, sample.q, sample.valid, sample.tx_on);
         note_reads();
+        if (sample.valid && sample.tx_on && first_valid_cycle < 0) begin
+          first_valid_cycle = dp_cycle;
+          first_valid_word = model.last_level() * 32 + model.last_residual(0) / 512;
+        end
         compared++;
         if (frame[47:44] != 0 || frame[3:0] != 0)
           with_edges++;
@@ -188,7 +234,159 @@ module lut_banks_tb;
     end
   end
 
+  // Note each lane's clock edges and each bank write by clk_dp cycle. The bank
+  // pins and the lane's request are taken at the falling edge before the edge.
+  typedef struct {
+    longint cycle;
+    int lane;
+    int bank;
+    int address;
+    logic [63:0] data;
+  } bank_write_t;
+
+  longint lane_edges [4][$];
+  bank_write_t bank_writes [$];
+  int requests_taken [4];
+  int requests_in_reset [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_watch
+    bit write_low;
+    bit write_high;
+    int address_low;
+    int address_high;
+    logic [63:0] data_low;
+    logic [63:0] data_high;
+    bit request;
+    bit in_reset;
+
+    always @(negedge pins.clk_dp) begin
+      write_low = harness.dut.g_lane[lane].u_lane.u_lut.u_ram_low.ce_in
+                  && harness.dut.g_lane[lane].u_lane.u_lut.u_ram_low.we_in;
+      address_low = int'(harness.dut.g_lane[lane].u_lane.u_lut.u_ram_low.addr_in);
+      data_low = harness.dut.g_lane[lane].u_lane.u_lut.u_ram_low.wd_in;
+      write_high = harness.dut.g_lane[lane].u_lane.u_lut.u_ram_high.ce_in
+                   && harness.dut.g_lane[lane].u_lane.u_lut.u_ram_high.we_in;
+      address_high = int'(harness.dut.g_lane[lane].u_lane.u_lut.u_ram_high.addr_in);
+      data_high = harness.dut.g_lane[lane].u_lane.u_lut.u_ram_high.wd_in;
+      request = harness.dut.g_lane[lane].u_lane.lut_write;
+      in_reset = harness.dut.g_lane[lane].u_lane.rst;
+    end
+
+    always @(posedge harness.dut.g_lane[lane].u_lane.clk) begin
+      lane_edges[lane].push_back(dp_cycle);
+      if (request) begin
+        requests_taken[lane]++;
+        if (in_reset)
+          requests_in_reset[lane]++;
+      end
+    end
+
+    always @(posedge harness.dut.g_lane[lane].u_lane.u_lut.gclk_low)
+      if (write_low)
+        bank_writes.push_back('{dp_cycle, lane, 0, address_low, data_low});
+
+    always @(posedge harness.dut.g_lane[lane].u_lane.u_lut.gclk_high)
+      if (write_high)
+        bank_writes.push_back('{dp_cycle, lane, 1, address_high, data_high});
+  end
+
+  function automatic void clear_watch();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_edges[lane].delete();
+      requests_taken[lane] = 0;
+      requests_in_reset[lane] = 0;
+    end
+    bank_writes.delete();
+  endfunction
+
+  // Word of one lane's LUT, read from its bank's array
+  function automatic logic [63:0] stored_word(int lane, int word);
+    case (2 * lane + word / 128)
+      0: return harness.dut.g_lane[0].u_lane.u_lut.u_ram_low.memory[word % 128];
+      1: return harness.dut.g_lane[0].u_lane.u_lut.u_ram_high.memory[word % 128];
+      2: return harness.dut.g_lane[1].u_lane.u_lut.u_ram_low.memory[word % 128];
+      3: return harness.dut.g_lane[1].u_lane.u_lut.u_ram_high.memory[word % 128];
+      4: return harness.dut.g_lane[2].u_lane.u_lut.u_ram_low.memory[word % 128];
+      5: return harness.dut.g_lane[2].u_lane.u_lut.u_ram_high.memory[word % 128];
+      6: return harness.dut.g_lane[3].u_lane.u_lut.u_ram_low.memory[word % 128];
+      default: return harness.dut.g_lane[3].u_lane.u_lut.u_ram_high.memory[word % 128];
+    endcase
+  endfunction
+
+  function automatic int writes_of_lane(int lane);
+    int count;
+
+    count = 0;
+    foreach (bank_writes[index])
+      if (bank_writes[index].lane == lane)
+        count++;
+    return count;
+  endfunction
+
+  // Every lane wrote the word, and nothing else, exactly once. Returns the cycle of
+  // the write, or -1 after reporting what was wrong.
+  function automatic longint single_write(int word, logic [63:0] value, string what);
+    longint cycle;
+
+    cycle = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      bank_write_t write;
+
+      if (writes_of_lane(lane) != 1) begin
+        report($sformatf("%s of word 0x%02h: lane %0d made %0d bank writes, expected 1", what, word, lane,
+                         writes_of_lane(lane)));
+        return -1;
+      end
+      foreach (bank_writes[index])
+        if (bank_writes[index].lane == lane)
+          write = bank_writes[index];
+      if (write.bank != word / 128 || write.address != word % 128 || write.data !== value) begin
+        report($sformatf("%s of word 0x%02h: lane %0d wrote 0x%016h to word 0x%02h of the %s bank", what, word, lane,
+                         write.data, write.address, bank_name[write.bank]));
+        return -1;
+      end
+      if (lane > 0 && write.cycle != cycle) begin
+        report($sformatf("%s of word 0x%02h: lane %0d wrote in cycle %0d, lane 0 in cycle %0d", what, word, lane,
+                         write.cycle, cycle));
+        return -1;
+      end
+      cycle = write.cycle;
+    end
+    return cycle;
+  endfunction
+
+  // Every lane holds the same word, which is returned in value
+  function automatic bit lanes_agree(int word, output logic [63:0] value, input string what);
+    value = stored_word(0, word);
+    for (int lane = 1; lane < 4; lane++)
+      if (stored_word(lane, word) !== value) begin
+        report($sformatf("%s: word 0x%02h holds 0x%016h in lane 0 and 0x%016h in lane %0d", what, word, value,
+                         stored_word(lane, word), lane));
+        return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  // A word that differs from the given one in all four fields
+  function automatic logic [63:0] other_word(logic [63:0] old_value);
+    logic [63:0] value;
+    bit distinct;
+
+    do begin
+      value = random_word();
+      distinct = 1'b1;
+      for (int field = 0; field < 4; field++)
+        if (value[16 * field +: 16] == old_value[16 * field +: 16])
+          distinct = 1'b0;
+    end while (!distinct);
+    return value;
+  endfunction
+
   // One single AHB transfer, ending at the first edge with HREADYOUT high
+  event address_taken;
+  longint address_cycle;
+  longint end_cycle;
+
   task automatic transfer(input logic [15:0] address, input bit write, input logic [31:0] write_data,
                           output logic response);
     int waits;
@@ -198,6 +396,9 @@ module lut_banks_tb;
     pins.ahb_htrans = 2'b10;
     pins.ahb_haddr = address;
     pins.ahb_hwrite = write;
+    @(posedge pins.hclk);
+    address_cycle = dp_cycle;
+    -> address_taken;
     @(negedge pins.hclk);
     pins.ahb_hsel = 1'b0;
     pins.ahb_htrans = 2'b00;
@@ -211,6 +412,7 @@ module lut_banks_tb;
       stimulus_error($sformatf("transfer to 0x%04h never ended", address));
     response = pins.ahb_hresp;
     @(posedge pins.hclk);
+    end_cycle = dp_cycle;
   endtask
 
   task automatic write_register(logic [15:0] address, logic [31:0] data);
@@ -256,12 +458,18 @@ module lut_banks_tb;
     return good;
   endfunction
 
-  // Commit one LUT word, LUT_LO then LUT_HI, and count the bank edges that it takes
+  // Commit one LUT word, LUT_LO then LUT_HI, and count the bank edges that it takes.
+  // Note the longest commit from its address phase to its end, in clk_dp cycles.
+  longint commit_cycles;
+
   task automatic commit(int word, logic [63:0] value);
     longint start_edges [4][2];
     logic response;
+    longint cycle;
+    bit good;
 
     take_edges(start_edges);
+    clear_watch();
     transfer(ADDR_LUT + 16'(8 * word), 1'b1, value[31:0], response);
     if (response !== 1'b0)
       stimulus_error($sformatf("LUT_LO write of word 0x%02h ended ERROR", word));
@@ -270,11 +478,35 @@ module lut_banks_tb;
       stimulus_error($sformatf("LUT_HI commit of word 0x%02h ended ERROR", word));
       return;
     end
+    if (end_cycle - address_cycle > commit_cycles)
+      commit_cycles = end_cycle - address_cycle;
     model.write_lut(word, value);
     repeat (4) @(negedge pins.clk_dp);
     commits++;
     if (!bank_edges_are(start_edges, word, 1, "commit"))
       commit_faults++;
+
+    // Each lane gate passes two edges, and the bank writes the word at the second
+    good = 1'b1;
+    cycle = single_write(word, value, "commit");
+    for (int lane = 0; lane < 4 && good; lane++) begin
+      if (lane_edges[lane].size() != 2) begin
+        report($sformatf("commit of word 0x%02h: lane %0d passed %0d edges, expected 2", word, lane,
+                         lane_edges[lane].size()));
+        good = 1'b0;
+      end else if (cycle >= 0 && cycle != lane_edges[lane][1]) begin
+        report($sformatf("commit of word 0x%02h: the bank wrote in cycle %0d, lane %0d's edges were in cycles %0d and %0d",
+                         word, cycle, lane, lane_edges[lane][0], lane_edges[lane][1]));
+        good = 1'b0;
+      end
+      if (stored_word(lane, word) !== value) begin
+        report($sformatf("commit of word 0x%02h: lane %0d holds 0x%016h, expected 0x%016h", word, lane,
+                         stored_word(lane, word), value));
+        good = 1'b0;
+      end
+    end
+    if (cycle < 0 || !good)
+      commit_edge_faults++;
   endtask
 
   // Run the queued samples, then drop iq_tx_on and wait for the pipeline and TX_ACTIVE
@@ -449,10 +681,261 @@ module lut_banks_tb;
       reset_write_faults++;
   endtask
 
+  // Commit a word with rst_dp_n asserted at the falling clk_dp edge after the given
+  // number of rising edges from the LUT_HI address phase, held for its minimum length.
+  // The word must end old or new in every lane, no other word may change, and the
+  // lanes may write only that word, once, before the reset ends.
+  logic [63:0] lut_before [4][256];
+
+  task automatic reset_commit(int offset, int word);
+    logic [63:0] old_value;
+    logic [63:0] value;
+    logic [63:0] result_value;
+    logic response;
+    string result;
+    string request;
+    bit good;
+    int changed;
+    longint write_cycle;
+    int writes;
+    int reports_before;
+
+    reports_before = reports;
+    good = lanes_agree(word, old_value, "before the reset sweep");
+    value = other_word(old_value);
+    transfer(ADDR_LUT + 16'(8 * word), 1'b1, value[31:0], response);
+    if (response !== 1'b0)
+      stimulus_error($sformatf("LUT_LO write of word 0x%02h ended ERROR", word));
+    foreach (lut_before[lane, index])
+      lut_before[lane][index] = stored_word(lane, index);
+    clear_watch();
+    fork
+      transfer(ADDR_LUT + 16'(8 * word + 4), 1'b1, value[63:32], response);
+      begin
+        @(address_taken);
+        repeat (offset) @(posedge pins.clk_dp);
+        @(negedge pins.clk_dp);
+        pins.rst_dp_n = 1'b0;
+        repeat (RESET_CYCLES) @(posedge pins.clk_dp);
+        @(negedge pins.clk_dp);
+        pins.rst_dp_n = 1'b1;
+      end
+    join
+    repeat (RESET_SETTLE_CYCLES) @(negedge pins.clk_dp);
+
+    // Judge the word, then every other word, then the writes that the lanes made
+    if (!lanes_agree(word, result_value, "after the reset"))
+      good = 1'b0;
+    if (result_value === value) begin
+      result = "new";
+      reset_written++;
+    end else if (result_value === old_value) begin
+      result = "old";
+      reset_left_old++;
+    end else begin
+      result = $sformatf("corrupt 0x%016h", result_value);
+      good = 1'b0;
+    end
+    changed = 0;
+    foreach (lut_before[lane, index])
+      if (index != word && stored_word(lane, index) !== lut_before[lane][index])
+        changed++;
+    if (changed != 0) begin
+      report($sformatf("rst_dp_n offset %0d: %0d other words changed", offset, changed));
+      good = 1'b0;
+    end
+    writes = bank_writes.size();
+    if (result == "new") begin
+      write_cycle = single_write(word, value, $sformatf("rst_dp_n offset %0d", offset));
+      if (write_cycle < 0)
+        good = 1'b0;
+    end else if (writes != 0) begin
+      report($sformatf("rst_dp_n offset %0d: %0d bank writes, and the word is not new", offset, writes));
+      good = 1'b0;
+    end
+
+    // The lanes' reset clears a request that they register in reset
+    if (requests_in_reset[0] != 0) begin
+      request = "lanes took the request in reset";
+      reset_requests_in_reset++;
+      if (result == "new") begin
+        report($sformatf("rst_dp_n offset %0d: the lanes took the request in reset, and the word was written", offset));
+        good = 1'b0;
+      end
+    end else if (requests_taken[0] != 0) begin
+      request = "lanes took the request";
+    end else begin
+      request = "no request at the lanes";
+    end
+    for (int lane = 1; lane < 4; lane++)
+      if (requests_taken[lane] != requests_taken[0] || requests_in_reset[lane] != requests_in_reset[0]) begin
+        report($sformatf("rst_dp_n offset %0d: lane %0d took its request unlike lane 0", offset, lane));
+        good = 1'b0;
+      end
+
+    if (result == "new")
+      model.write_lut(word, value);
+    good = good && reports == reports_before;
+    reset_offsets++;
+    if (!good)
+      reset_offset_faults++;
+    $display("lut_banks: rst_dp_n offset %0d %s, word 0x%02h, LUT_HI ended %s, %s, word %s, %0d bank writes", offset,
+             good ? "PASS" : "FAIL", word, response_name(response), request, result, writes);
+  endtask
+
+  task automatic reset_sweep();
+    int offsets;
+
+    offsets = int'(commit_cycles) + 2;
+    $display("lut_banks: a commit ends %0d clk_dp cycles after its address phase, rst_dp_n swept over %0d offsets",
+             commit_cycles, offsets);
+    for (int offset = 0; offset < offsets; offset++)
+      reset_commit(offset, offset % 2 == 0 ? RESET_SWEEP_LOW + offset : RESET_SWEEP_HIGH + offset);
+    if (reset_written == 0 || reset_left_old == 0 || reset_requests_in_reset == 0)
+      stimulus_error("the rst_dp_n sweep missed a written word, a word left old or a request taken in reset");
+  endtask
+
+  // The word that lane 0 reads for the first sample of a burst, from a model that
+  // starts idle with the same registers
+  function automatic int first_word(sample_t first);
+    piedmont_model probe;
+
+    probe = new(3);
+    for (int index = 0; index < 256; index++)
+      probe.write_lut(index, 64'h0);
+    probe.write_reg(ADDR_DWELL, 32'd0);
+    probe.write_reg(ADDR_NCO_FCW, FCW_3500);
+    probe.write_reg(ADDR_NCO_RECIP, RECIP_3500);
+    void'(probe.step(16'h0, 16'h0, 1'b0, 1'b0));
+    void'(probe.step(first.i, first.q, first.valid, first.tx_on));
+    return probe.last_level() * 32 + probe.last_residual(0) / 512;
+  endfunction
+
+  // Commit the word that a burst reads first, and raise iq_tx_on for the burst at
+  // the falling clk_dp edge after the given number of rising edges from the
+  // LUT_HI address phase
+  task automatic tx_on_commit(int offset, sample_t burst [$]);
+    logic [63:0] old_value;
+    logic [63:0] value;
+    logic [63:0] result_value;
+    logic response;
+    string result;
+    bit good;
+    int word;
+    longint write_cycle;
+    longint margin;
+    longint read_margin;
+    int reports_before;
+
+    reports_before = reports;
+    word = first_word(burst[0]);
+    good = lanes_agree(word, old_value, "before the iq_tx_on sweep");
+    value = other_word(old_value);
+    transfer(ADDR_LUT + 16'(8 * word), 1'b1, value[31:0], response);
+    if (response !== 1'b0)
+      stimulus_error($sformatf("LUT_LO write of word 0x%02h ended ERROR", word));
+    clear_watch();
+    watch_word = word;
+    watch_value = value;
+    watch_taken = 1'b0;
+    watch_commit = 1'b1;
+    first_valid_cycle = -1;
+    run_wrong = 0;
+    fork
+      transfer(ADDR_LUT + 16'(8 * word + 4), 1'b1, value[63:32], response);
+      begin
+        @(address_taken);
+        repeat (offset) @(posedge pins.clk_dp);
+        foreach (burst[index])
+          samples.push_back(burst[index]);
+      end
+    join
+    wait (samples.size() == 0);
+    repeat (DRAIN_CYCLES) @(negedge pins.clk_dp);
+    watch_commit = 1'b0;
+    if (first_valid_word != word)
+      stimulus_error($sformatf("the burst read word 0x%02h first, not 0x%02h", first_valid_word, word));
+
+    // Judge the response against the bank's decision, then the word and its write
+    if ((response === 1'b0) != watch_taken) begin
+      report($sformatf("iq_tx_on offset %0d: LUT_HI ended %s, and the register bank %s the commit", offset,
+                       response_name(response), watch_taken ? "took" : "refused"));
+      good = 1'b0;
+    end
+    if (!lanes_agree(word, result_value, "after the iq_tx_on sweep"))
+      good = 1'b0;
+    margin = 0;
+    read_margin = 0;
+    if (response === 1'b0) begin
+      tx_written++;
+      result = "written";
+      if (result_value !== value) begin
+        report($sformatf("iq_tx_on offset %0d: LUT_HI ended OKAY, and word 0x%02h holds 0x%016h", offset, word,
+                         result_value));
+        good = 1'b0;
+      end
+      write_cycle = single_write(word, value, $sformatf("iq_tx_on offset %0d", offset));
+      if (write_cycle < 0) begin
+        good = 1'b0;
+      end else begin
+        margin = first_valid_cycle + LANE_DELAY - write_cycle;
+        read_margin = first_valid_cycle + ACCESS_DELAY - write_cycle;
+        if (margin < tx_least_margin)
+          tx_least_margin = margin;
+        if (read_margin < tx_least_read_margin)
+          tx_least_read_margin = read_margin;
+        if (read_margin < 1) begin
+          report($sformatf("iq_tx_on offset %0d: the burst's first read came %0d cycles after the write", offset,
+                           read_margin));
+          good = 1'b0;
+        end
+      end
+    end else begin
+      tx_refused++;
+      result = "refused";
+      if (result_value !== old_value || bank_writes.size() != 0) begin
+        report($sformatf("iq_tx_on offset %0d: LUT_HI ended ERROR, and the lanes made %0d bank writes", offset,
+                         bank_writes.size()));
+        good = 1'b0;
+      end
+    end
+
+    good = good && reports == reports_before;
+    tx_offsets++;
+    if (!good)
+      tx_offset_faults++;
+    if (response === 1'b0)
+      $display("lut_banks: iq_tx_on offset %0d %s, word 0x%02h %s, first valid sample at the lanes %0d and read %0d cycles after the write, %0d frames wrong",
+               offset, good ? "PASS" : "FAIL", word, result, margin, read_margin, run_wrong);
+    else
+      $display("lut_banks: iq_tx_on offset %0d %s, word 0x%02h %s, %0d frames wrong", offset, good ? "PASS" : "FAIL",
+               word, result, run_wrong);
+  endtask
+
+  // Two bursts, one reading the low bank first and one the high bank
+  task automatic tx_on_sweep();
+    sample_t burst [2][$];
+    int offsets;
+
+    for (int sample = 0; sample < 30; sample++) begin
+      burst[0].push_back(polar_sample(40000.0, 0.05 * sample));
+      burst[1].push_back(polar_sample(100000.0, 0.07 * sample));
+    end
+    offsets = int'(commit_cycles) + 2;
+    $display("lut_banks: iq_tx_on raised over %0d offsets of a commit, bursts reading words 0x%02h and 0x%02h first",
+             offsets, first_word(burst[0][0]), first_word(burst[1][0]));
+    tx_least_margin = 1000;
+    tx_least_read_margin = 1000;
+    for (int offset = 0; offset < offsets; offset++)
+      tx_on_commit(offset, burst[offset % 2]);
+    if (tx_written == 0 || tx_refused == 0)
+      stimulus_error("the iq_tx_on sweep missed a written or a refused commit");
+  endtask
+
   // Stop a run that hangs
   initial begin
-    #80000;
-    $display("lut_banks: FAIL the run did not end within 80 us");
+    #150000;
+    $display("lut_banks: FAIL the run did not end within 150 us");
     $display("LUT_BANKS FAIL");
     $finish;
   end
@@ -526,6 +1009,12 @@ module lut_banks_tb;
     configure(0);
     ramp("after rst_dp_n");
 
+    // rst_dp_n and then a rising iq_tx_on in each clk_dp cycle around a LUT_HI commit
+    reset_sweep();
+    configure(0);
+    tx_on_sweep();
+    ramp("after the sweeps");
+
     // Summary
     $display("lut_banks: %0d stimulus errors", stimulus_errors);
     verdict = wrong_frames == 0 && compared > 0 ? "PASS" : "FAIL";
@@ -536,9 +1025,21 @@ module lut_banks_tb;
              commit_faults);
     verdict = reset_write_faults == 0 && reset_writes == 4 ? "PASS" : "FAIL";
     $display("lut_banks: writes after reset %s %0d writes, %0d wrong", verdict, reset_writes, reset_write_faults);
+    verdict = commit_edge_faults == 0 && commits > 0 ? "PASS" : "FAIL";
+    $display("lut_banks: commit edges %s %0d commits, %0d not written at the second lane edge", verdict, commits,
+             commit_edge_faults);
+    verdict = reset_offset_faults == 0 && reset_offsets > 0 ? "PASS" : "FAIL";
+    $display("lut_banks: rst_dp_n sweep %s %0d offsets, %0d written, %0d left old, %0d taken by the lanes in reset, %0d wrong",
+             verdict, reset_offsets, reset_written, reset_left_old, reset_requests_in_reset, reset_offset_faults);
+    verdict = tx_offset_faults == 0 && tx_offsets > 0 ? "PASS" : "FAIL";
+    $display("lut_banks: iq_tx_on sweep %s %0d offsets, %0d written, %0d refused, %0d wrong", verdict, tx_offsets,
+             tx_written, tx_refused, tx_offset_faults);
+    $display("lut_banks: a written commit's first valid sample reached the lanes %0d and was read %0d cycles after the write at least",
+             tx_least_margin, tx_least_read_margin);
     if (reports > REPORT_LIMIT)
       $display("lut_banks: %0d more faults not shown", reports - REPORT_LIMIT);
-    if (reports == 0 && stimulus_errors == 0 && compared > 0 && commits > 0 && reset_writes == 4)
+    if (reports == 0 && stimulus_errors == 0 && compared > 0 && commits > 0 && reset_writes == 4 && reset_offsets > 0
+        && tx_offsets > 0)
       $display("LUT_BANKS PASS");
     else
       $display("LUT_BANKS FAIL");
