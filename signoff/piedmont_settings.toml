@@ -131,3 +131,25 @@ says = "lut_ram: rd_out FAIL"
 patch = "tests/faults/lut_mux_live_address.patch"
 command = "make check-lut-banks"
 says = "lut_banks: frames FAIL"
+
+# The lanes' registered LUT write request: the lane gates' second edge for a
+# commit, the bank access on the lanes' own request, and its clear in reset
+[[fault]]
+patch = "tests/faults/lane_gate_one_commit_edge.patch"
+command = "make check-gating"
+says = "gating: lane0 is wrong in"
+
+[[fault]]
+patch = "tests/faults/lut_write_unregistered.patch"
+command = "make check-lut-banks"
+says = "lut_banks: commit edges FAIL"
+
+[[fault]]
+patch = "tests/faults/lut_write_enable_early.patch"
+command = "make check-lut-banks"
+says = "lut_banks: frames FAIL"
+
+[[fault]]
+patch = "tests/faults/write_request_no_reset.patch"
+command = "make check-lut-banks"
+says = "lut_banks: rst_dp_n sweep FAIL"

@@ -8,6 +8,10 @@ work=${1:?usage: check_lut_banks_bad.sh WORK_FOLDER}
 faults=(
   "lut_mux_live_address frames iq_tx_on-sweep"
   "lut_bank_gate_enable commits writes-after-reset"
+  "lane_gate_one_commit_edge frames commits writes-after-reset commit-edges iq_tx_on-sweep"
+  "lut_write_unregistered commit-edges rst_dp_n-sweep"
+  "lut_write_enable_early frames commit-edges rst_dp_n-sweep iq_tx_on-sweep"
+  "write_request_no_reset rst_dp_n-sweep"
 )
 results="frames commits writes-after-reset commit-edges rst_dp_n-sweep iq_tx_on-sweep"
 
