@@ -140,6 +140,11 @@ command = "make check-gating"
 says = "gating: lane0 is wrong in"
 
 [[fault]]
+patch = "tests/faults/lane_gate_commit_held.patch"
+command = "make check-gating"
+says = "gating: lane1 is wrong in"
+
+[[fault]]
 patch = "tests/faults/lut_write_unregistered.patch"
 command = "make check-lut-banks"
 says = "lut_banks: commit edges FAIL"

@@ -16,6 +16,7 @@ faults=(
   "lut_bank_test_enable_high lut0high lut0low lut1high lut1low lut2high lut2low lut3high lut3low"
   "lut_bank_test_enable_low lut0high lut0low lut1high lut1low lut2high lut2low lut3high lut3low"
   "lane_gate_one_commit_edge lane0 lane1 lane2 lane3 lut0high lut1high lut2high lut3high"
+  "lane_gate_commit_held lane0 lane1 lane2 lane3"
 )
 
 rm -rf "$work"
