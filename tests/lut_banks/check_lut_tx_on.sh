@@ -15,7 +15,8 @@ fail() {
 
 # Run the banked LUT check, whose iq_tx_on sweep measures the margin
 echo "lut_tx_on: running the banked LUT check in $work"
-bash tests/lut_banks/check_lut_banks.sh "$work" | grep -E "^lut_banks: (iq_tx_on|a written commit|PASS|FAIL)"
+bash tests/lut_banks/check_lut_banks.sh "$work" \
+  | grep --line-buffered -E "^lut_banks: (building|simulating|iq_tx_on|a written commit|PASS|FAIL)"
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the banked LUT check failed"
 
 # Judge the least margin of the written commits
