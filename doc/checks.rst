@@ -6,12 +6,14 @@ equivalence. Five targets of the specification are left to the project's own
 scripts, which read the layout and simulate the netlist and the RTL. A sixth
 script counts the edges of every gated clock on the RTL, because no sign-off
 check and no port of the block can see a clock gate that stays open, and a
-seventh asserts ``hresetn`` in every clk_dp cycle of a register write. Two
+seventh asserts ``hresetn`` in every clk_dp cycle of a register write. Three
 more test the banked LUTs of release 4.0: the LUT wrapper against release
-3.0's single macro, and the frames of the block across bank changes. Each
-prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries its
-figure, and fails when it cannot run: a missing layout, report or simulation
-summary, a line of the chain table that it does not understand, or a crash.
+3.0's single macro, the frames and LUT writes of the block across bank
+changes, commits and resets, and the margin of a commit that a burst meets.
+Each prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries
+its figure, and fails when it cannot run: a missing layout, report or
+simulation summary, a line of the chain table that it does not understand, or
+a crash.
 
 Running the checks
 ------------------
@@ -72,8 +74,15 @@ power check runs its four netlist simulations side by side, one thread each.
      - ``tests/lut_banks/check_lut_banks.sh``,
        ``tests/lut_banks/lut_banks_tb.sv``
      - the RTL of ``design.json``, the reference model
-     - a frame differs from the model's, or a LUT commit clocks the other
-       bank
+     - a frame differs from the model's, a LUT commit clocks the other bank
+       or writes at another edge than its second lane edge, or a commit cut
+       by ``rst_dp_n`` or met by ``iq_tx_on`` leaves a word other than the
+       old or the new one
+   * - ``check-lut-tx-on``
+     - ``tests/lut_banks/check_lut_tx_on.sh``, with the banked LUT check
+     - the RTL of ``design.json``, the reference model
+     - the first valid sample of a burst that meets a commit reaches the
+       lanes fewer than 12 cycles after the write
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
@@ -485,7 +494,8 @@ read at the 18th clk_dp edge after the input register takes it, one edge
 after the lane's address stage, and in the bank of its level (levels 0 to 3
 low, 4 to 7 high). The model's level of every valid sample therefore adds
 one edge to each lane's gate of that bank, in the phase in which that edge
-lands, and a LUT commit adds one to the bank that holds the word.
+lands, and a LUT commit adds one to the bank that holds the word, at the
+commit's second lane edge.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +534,7 @@ leaves out must pass no edge.
    * - lut
      - 8 LUT commits, ``LUT_LO`` then ``LUT_HI``, to words ``0x7D`` to
        ``0x7F`` and five words from ``0x80`` to ``0xFC``
-     - lane0 to lane3 8 each, bank 8, store 1 to 16, each lane's low bank 3
+     - lane0 to lane3 16 each, bank 8, store 1 to 16, each lane's low bank 3
        and high bank 5
    * - transmit
      - 300 samples with ``iq_tx_on`` high and 10% gaps in ``iq_valid``, a
@@ -573,9 +583,11 @@ wrong.
 
 The enables are registered, so a gate passes one edge for each cycle in which
 its condition holds, one edge later. A write and a LUT commit each take one
-edge of the bank gate, and a commit one edge of every lane gate. At the start
-of a burst the transmit gates take ``iq_tx_on`` from the port and pass the
-edge at which the CORDIC takes the first sample, so 300 samples give 300
+edge of the bank gate. From release 4.0 on a commit takes two edges of every
+lane gate (one before): the lanes register the write request at the first and
+write the bank at the second. At the start of a burst the transmit gates take
+``iq_tx_on`` from the port and pass the edge at which the CORDIC takes the
+first sample, so 300 samples give 300
 edges up to the edge that samples ``iq_tx_on`` low. The 64 drain cycles then
 reach the gates through the enable register, which gives 65 edges after that
 edge. The transmit capture passes one edge for the arm's arrival and one for
@@ -605,14 +617,19 @@ in the capture phase. On release 4.0's RTL (commit e5bdcdc) it met all 234
 counts of the 18 gates, with the same saturated samples, in 16 seconds. The
 valid samples of the transmit phase read the low bank 78 times and the high
 bank 182 times, those of the saturating phase 160 and 240 times, and those of
-the capture phase 136 and 464 times.
+the capture phase 136 and 464 times. With the lanes' registered LUT write
+(commit bc95a89, ``make check-gating``) it met all 234 counts in 7 seconds,
+the lut phase with 16 edges at each lane gate, and every other count and
+figure as before.
 
 ``make check-gating-bad`` applies each gate patch in ``tests/faults`` to a
 copy of the project in ``build/piedmont/checks/gating_bad``, runs the check
 there, and passes only when the check fails and names the patch's gate and
 no other. On release 1.3's RTL each of the five failed at its own gate, in 45
 seconds for all five. On release 4.0's RTL (commit e5bdcdc) each of the nine
-failed at its own gates, in 63 seconds for all nine.
+failed at its own gates, in 63 seconds for all nine. With the lanes'
+registered LUT write (commit 712ba30, ``make check-gating-bad``) each of the
+eleven failed at its own gates, in 67 seconds for all eleven.
 
 .. list-table::
    :header-rows: 1
@@ -651,13 +668,25 @@ failed at its own gates, in 63 seconds for all nine.
      - bank gates' test enable tied low in ``slot_lane``
      - ``gating: lut0low is wrong in 1 of 13 phases`` (scan), and the same
        for every LUT bank gate
+   * - ``lane_gate_one_commit_edge.patch``
+     - ``lut_open_1`` left out of the lane gate enables
+     - ``gating: lane0 is wrong in 1 of 13 phases`` and ``gating: lut0high
+       is wrong in 2 of 13 phases``, and the same for lanes 1 to 3
+   * - ``lane_gate_commit_held.patch``
+     - ``lut_open_1`` stuck at 1
+     - ``gating: lane0 is wrong in 12 of 13 phases``, and the same for lanes
+       1 to 3
 
 A LUT bank gate held open passes every edge of its lane's gate, which runs in
 six phases: lut, transmit, drain, saturating, capture and dp reset. A high
 bank enabled without an access opens for the invalid samples of a burst whose
-level is 4 or above, which the transmit, drain and capture phases contain. The check runs at
-``DPD_DEPTH`` 3, in functional mode and with ``scan_en`` low in scan mode. It
-does not cover scan shift or a synthesized netlist.
+level is 4 or above, which the transmit, drain and capture phases contain.
+A lane gate that passes one edge for a commit leaves the lanes' registered
+request of the last commit set until the lane's next edge, so that commit's
+high bank write moves from the lut phase to the first edge of the transmit
+phase. The check runs at ``DPD_DEPTH`` 3, in functional mode and with
+``scan_en`` low in scan mode. It does not cover scan shift or a synthesized
+netlist.
 
 Bus reset across register writes
 --------------------------------
@@ -897,6 +926,20 @@ and AM-PM slopes within 3000 either way. The runs follow one another:
        next word at the second edge, the third and so on, until a commit
        ends OKAY. The words start at ``0x20`` and at ``0xC0``. The registers
        are then written again, and a ramp follows
+   * - rst_dp_n sweep
+     - a new value for one word, ``LUT_LO`` and then ``LUT_HI`` with
+       ``rst_dp_n`` asserted at the falling clk_dp edge that follows a given
+       number of rising edges after the ``LUT_HI`` address phase, and held
+       for 16 cycles. The number runs from 0 to two cycles past the end of
+       the longest undisturbed commit, one word for each, ``0x30 + n`` and
+       ``0xB0 + n`` in turn
+   * - iq_tx_on sweep
+     - the registers written again, then over the same offsets a new value
+       for the word that a burst reads first, with the burst's first sample
+       (``iq_tx_on`` and ``iq_valid`` high) at the falling clk_dp edge after
+       that many rising edges. The bursts hold 30 samples at an envelope of
+       40,000 or 100,000 in turn, which read words ``0x4E`` and ``0xC3``
+       first. A ramp follows
 
 The frames show every word that a commit wrote and that a refused commit
 left alone. Each commit is also counted at the bank gates of all four lanes:
@@ -904,6 +947,35 @@ the gate of the word's bank must pass exactly one edge and the other gate
 none, and a refused commit must clock neither. The first hclk edge after
 ``rst_dp_n`` must refuse the commit, so that the sweep does find the first
 edge allowed.
+
+The testbench also notes, by clk_dp cycle, every edge of each lane's clock
+and every write at each bank's pins. Each commit of the two tables must pass
+exactly two edges of every lane's clock, and every lane must write the word,
+once and in its own bank, at the second edge (Piedmont-RFPWM specification,
+Memories). The word is then read from the bank's array in every lane.
+
+After each offset of the ``rst_dp_n`` sweep, the word must hold its old or
+its new value, the same in all four lanes, and no other word of any lane may
+change. Each lane may write that word once, and only when it ends new, so a
+write after the reset fails. Where the lanes register the request while
+``rst`` is asserted (``lut_write`` and ``rst`` both high at a lane edge), the
+word must stay old, because ``rst`` clears the lanes' registered request. The
+block's ports allow either outcome there, so this rule is taken at the lane's
+inputs. The model takes the word that resulted, and the ramp checks it in the
+frames.
+
+The model reads the LUT when it steps a sample, 18 cycles before the lanes
+do. In the ``iq_tx_on`` sweep the testbench therefore writes the commit into
+the model at the falling edge before the register bank takes it, which it
+reads from the bank's request, kind and refusal, so that the sample taken at
+that edge already sees the new word. The transfer must end OKAY exactly when
+the register bank took the commit. The word must then be new in every lane,
+written once by each lane in one cycle, and otherwise old with no write. The
+burst's frames must match the model, and the write must come before the
+burst's first LUT read. For each written commit the check prints the cycles
+from the write to the edge from which the burst's first valid sample is at
+the lanes' inputs (edge t + 13 of the specification's latency table) and to
+its LUT read (edge t + 18).
 
 .. list-table::
    :header-rows: 1
@@ -917,12 +989,58 @@ edge allowed.
    * - ``writes after reset``
      - a write after a reset ends with ERROR where OKAY is expected, or
        clocks a bank that it must not
+   * - ``commit edges``
+     - a commit passes other than two edges of a lane's clock, or a lane
+       writes anything but the word, once, at the second
+   * - ``rst_dp_n sweep``
+     - an offset leaves the word other than old or new, or unlike in the
+       four lanes, changes another word, writes more than once or writes a
+       word that stays old, or writes a request that the lanes took in reset
+   * - ``iq_tx_on sweep``
+     - an offset ends OKAY without the word written once in every lane, or
+       ERROR with a write, shows a wrong frame, or reads the word in the
+       cycle of the write or before it
 
 On release 4.0's RTL (commit e5bdcdc), with seed 1, the check compared 22,392
 frames, 8,673 of them with edges, in 10 seconds. The crossing runs made 455
 and 459 crossings at ``DWELL`` 0, 449 and 449 at ``DWELL`` 1, and 439 and 438
 after table B. After ``rst_dp_n`` the first commit taken had its address
 phase at the fifth hclk edge after the release, for both banks.
+
+With the lanes' registered LUT write (commit bc95a89, ``make
+check-lut-banks``, seed 1) the check compared 30,269 frames, 10,733 of them
+with edges, in 8 seconds, and every one of the 320 commits was written at
+its second lane edge. The longest undisturbed commit took 23 clk_dp cycles
+from its address phase, so each sweep ran 25 offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offsets
+     - ``rst_dp_n`` sweep
+     - ``iq_tx_on`` sweep
+   * - 0 to 5
+     - ERROR, no request at the lanes, word old
+     - ERROR, word old
+   * - 6
+     - ERROR, request taken by the lanes in reset, word old
+     - OKAY, word new, burst at the lanes 10 cycles after the write
+   * - 7
+     - ERROR, word new
+     - OKAY, word new, 11 cycles
+   * - 8 to 15
+     - ERROR, word new
+     - OKAY, word new, 12 to 19 cycles
+   * - 16 to 24
+     - OKAY, word new
+     - OKAY, word new, 21 to 28 cycles
+
+At offset 6 of the ``iq_tx_on`` sweep the burst's first valid sample reached
+the lanes 10 cycles after the write, the least of the sweep, and was read 15
+cycles after it. Offsets 7 to 15 of the ``rst_dp_n`` sweep end with ERROR
+although the word was written, which the interface allows (Piedmont-RFPWM
+interface, Concurrent requests), so firmware rewrites every word whose commit
+``rst_dp_n`` may have cut.
 
 ``make check-lut-banks-bad`` applies two patches in the same way, in
 ``build/piedmont/checks/lut_banks_bad``. On release 4.0's RTL both failed as
@@ -942,10 +1060,79 @@ expected, in 15 seconds:
        word's bank`` and ``lut_banks: writes after reset FAIL 4 writes, 3
        wrong``
 
+With the lanes' registered LUT write (commit 405bf35, ``make
+check-lut-banks-bad``) six patches failed as expected, in 53 seconds. Each
+must fail the results below and pass the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Failing results
+   * - ``lut_mux_live_address.patch``
+     - the read mux takes the bank from the live address
+     - frames (2,903 wrong) and iq_tx_on sweep (12 offsets, each with a
+       wrong frame of the high bank's burst)
+   * - ``lut_bank_gate_enable.patch``
+     - the low bank gate's enable stuck at 1
+     - commits (320 with edges outside the word's bank, since both lane
+       edges of a commit now reach the low bank) and writes after reset
+   * - ``lane_gate_one_commit_edge.patch``
+     - ``lut_open_1`` left out of the lane gate enables
+     - frames (9,949 wrong), commits, writes after reset, commit edges (all
+       320) and iq_tx_on sweep (3 offsets)
+   * - ``lut_write_unregistered.patch``
+     - the bank access on the register bank's ``lut_write`` and ``lut_addr``
+     - commit edges (all 320 written at the first lane edge) and rst_dp_n
+       sweep (offset 6, a request taken in reset and written)
+   * - ``lut_write_enable_early.patch``
+     - the write enable on the register bank's ``lut_write``
+     - frames, commit edges, rst_dp_n sweep and iq_tx_on sweep, with a
+       stimulus error because no offset wrote its word
+   * - ``write_request_no_reset.patch``
+     - the lanes' registered request not cleared by ``rst``
+     - rst_dp_n sweep (offset 6)
+
+The last four patches and ``lane_gate_commit_held.patch`` are sign-off faults
+too, the two lane gate patches with the gated-clock check as their command.
+``signoff run signoff/piedmont.toml --only faults`` passed all 16 faults,
+these five among them, on commit bc95a89, in 125 seconds with one job.
+
+A bank access on the register bank's request writes the same word as the
+lanes' own copies would, one edge earlier, so its frames are right and only
+the commit edges and the reset rule show it. A request that ``rst`` does not
+clear shows at no port, because the interface lets a commit cut by
+``rst_dp_n`` end old or new. Only the rule at the lanes' inputs catches it.
+
 A select register that loads at every edge (``lut_select_every_edge.patch``)
 passes this check, as it must, because the word register samples the mux at
 the edge after each read, when the select names the bank just read. Only
 ``check-lut-ram`` shows it.
+
+Commit met by a rising iq_tx_on
+-------------------------------
+
+The interface (Concurrent requests) gives the burst's first valid sample at
+the lanes at least 12 cycles after a commit's write, where ``iq_tx_on`` rises
+while the commit is in its handshake. ``make check-lut-tx-on`` runs the banked
+LUT check in ``build/piedmont/checks/lut_tx_on`` and holds the least margin of
+its ``iq_tx_on`` sweep to that figure. It fails on commit bc95a89:
+
+``lut_tx_on: FAIL the first valid sample reached the lanes 10 cycles after the
+write, at least 12 expected (19 written commits, first read 15 cycles after
+the write)``
+
+The register bank takes a commit at edge ``J`` when ``iq_tx_on`` was low at
+the input register before it, and that input register may take the burst's
+first valid sample at the same edge. The lanes register the request at
+``J + 2`` and write at ``J + 3``, and the latency table puts the sample at the
+lanes' inputs from ``J + 13``, which is 10 cycles after the write (11 in
+release 3.0, whose lanes wrote at ``J + 2``). Counted from ``J``, the 13
+cycles that the interface gave before release 4.0 still hold. No frame was
+wrong, because the lanes read the sample's word at ``J + 18``, 15 cycles
+after the write. The check fails until the interface's figure or the design
+is changed.
 
 Mutants that the ports cannot show
 ----------------------------------
@@ -1149,3 +1336,51 @@ patch, although no draw has picked them yet:
 * The same test enable stuck at 0 (``lut_bank_test_enable_low.patch``). The
   bank gates stay closed in scan mode, where the chip enables are low anyway.
   Only the scan phase of ``check-gating`` shows it.
+
+The lanes' registered LUT write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draw of ``make bench`` on commit 405bf35 caught 29 of 30 mutants
+and 18 of 20 in control logic, one more being proved equivalent, and left
+the same three survivors as the draw on commit e5bdcdc (29, 93 and 94). It
+drew one mutant in the new lines, ``write_request`` stuck at 0 in lane 3's
+access enable (104), which the testbench caught. Three review draws with
+``--seed`` 2, 3 and 4 (``--only mutants``, on the same commit) caught 27, 27
+and 26 of 30 and 19, 18 and 16 of 20. They drew two more mutants in the new
+logic. The inverted ``iq_tx_on | tx_active | lut_open`` of lane 2's gate
+enable (11, seed 2) was caught by the testbench, and one survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What the extra edges load
+     - Caught by
+   * - 17 (seed 3)
+     - ``rtl/gating_ctrl.sv:60``, ``lut_open_1`` stuck at 1
+     - every lane gate passes every edge, which loads only invalid slots, as
+       for mutant 14
+     - ``check-gating``, lane0 to lane3 wrong in 12 of 13 phases
+       (``lane_gate_commit_held.patch``), and ``check-lut-banks``, commit
+       edges
+
+The other survivors of the review draws lie outside the new logic. Two of
+seed 3 (95 and 99) change the length of the drain in ``rtl/gating_ctrl.sv``,
+and ``check-gating`` failed on a copy with each, with the front, level and
+lane gates wrong in 3 of 13 phases. The rest are in ``rtl/lut_ram.sv``
+(mutant 12 of seed 2 above), the level selector, the NCO, the clock mux, the
+reset and bit synchronizers, the captures and the AHB slave.
+
+Three changes of the new logic show at no port:
+
+* ``write_request`` not cleared by ``rst`` (``write_request_no_reset.patch``).
+  The interface lets a commit cut by ``rst_dp_n`` leave the word old or new.
+  Where the lanes take the request in reset, the design leaves it old and
+  the change writes it, so only the rule of the ``rst_dp_n`` sweep at the
+  lanes' inputs catches it.
+* ``write_address`` loaded only while ``lut_write`` is set. The register
+  bank holds ``lut_addr`` from one commit to the next, so the lanes' copy is
+  the same at every write. No test can show it.
+* The bank written at the registered request with the register bank's
+  ``lut_addr``, for the same reason. No test can show it either.
