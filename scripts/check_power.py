@@ -185,8 +185,9 @@ def report(work, run, saif, def_file, spef):
                         text, re.MULTILINE)
     if not macros:
         verdict(False, f"no SRAM rows in {log}")
-    for name, cell, share, total in macros:
-        clocked = "clock pins on two clocks" if share == "-" else f"clocked in {100 * float(share):.1f}% of clk_dp cycles"
+    for name, cell, clocked_share, total in macros:
+        clocked = ("clock pins on two clocks" if clocked_share == "-"
+                   else f"clocked in {100 * float(clocked_share):.1f}% of clk_dp cycles")
         say(f"{run}: SRAM {name} ({cell}) {float(total):.3f} mW, {clocked}")
     cells = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
     say(f"{run}: standard cells {cells:.3f} mW (sequential {groups['Sequential'][3]:.3f}, combinational "
