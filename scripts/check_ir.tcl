@@ -87,10 +87,9 @@ say "layout $::env(ODB): [llength [$block getInsts]] instances, [llength [concat
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
-# Give every metal layer the sheet resistance of the platform's extraction rules, which the
-# flow's extraction reads too. The platform's layer values are fitted to routed signal nets
-# (M1 at 2.25 times the rules' figure) and leave M8 and M9 at zero, which stops the grid
-# analysis (PSM-0021).
+# Give every metal layer the resistance of the platform's extraction rules, which the flow's
+# extraction reads too. The platform's layer values are fitted to routed signal nets (M1 at
+# 2.25 times the rules' figure) and leave M8 and M9 at zero, on which the grid analysis stops.
 set rules_file $platform_dir/rcx_patterns.rules
 set channel [open $rules_file]
 set rules [read $channel]
