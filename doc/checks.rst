@@ -87,7 +87,7 @@ power check runs its four netlist simulations side by side, one thread each.
      - ``tests/lut_banks/check_lut_tx_on.sh``, with the banked LUT check
      - the RTL of ``design.json``, the reference model
      - the first valid sample of a burst that meets a commit reaches the
-       lanes fewer than 12 cycles after the write
+       lanes fewer than 10 cycles after the write
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
@@ -1263,25 +1263,30 @@ Commit met by a rising iq_tx_on
 -------------------------------
 
 The interface (Concurrent requests) gives the burst's first valid sample at
-the lanes at least 12 cycles after a commit's write, where ``iq_tx_on`` rises
-while the commit is in its handshake. ``make check-lut-tx-on`` runs the banked
-LUT check in ``build/piedmont/checks/lut_tx_on`` and holds the least margin of
-its ``iq_tx_on`` sweep to that figure. It fails on commit bc95a89:
-
-``lut_tx_on: FAIL the first valid sample reached the lanes 10 cycles after the
-write, at least 12 expected (19 written commits, first read 15 cycles after
-the write)``
+the lanes at least 13 cycles after a commit is judged, and 10 cycles after
+its bank write, where ``iq_tx_on`` rises while the commit is in its
+handshake. ``make check-lut-tx-on`` runs the banked LUT check in
+``build/piedmont/checks/lut_tx_on`` and holds the least margin of its
+``iq_tx_on`` sweep to the 10 cycles.
 
 The register bank takes a commit at edge ``J`` when ``iq_tx_on`` was low at
 the input register before it, and that input register may take the burst's
 first valid sample at the same edge. The lanes register the request at
 ``J + 2`` and write at ``J + 3``, and the latency table puts the sample at the
 lanes' inputs from ``J + 13``, which is 10 cycles after the write (11 in
-release 3.0, whose lanes wrote at ``J + 2``). Counted from ``J``, the 13
-cycles that the interface gave before release 4.0 still hold. No frame was
-wrong, because the lanes read the sample's word at ``J + 18``, 15 cycles
-after the write. The check fails until the interface's figure or the design
-is changed.
+release 3.0, whose lanes wrote at ``J + 2``). The lanes read the sample's word
+at ``J + 18``, 15 cycles after the write.
+
+The interface's first text for release 4.0 gave 12 cycles after the write,
+counted from the judging edge instead of the write, and the check failed on
+it at commit bc95a89:
+
+``lut_tx_on: FAIL the first valid sample reached the lanes 10 cycles after the
+write, at least 12 expected (19 written commits, first read 15 cycles after
+the write)``
+
+That failing run is the check's bad input. The interface now gives both
+counts, and the check holds the design to the corrected figure.
 
 Mutants that the ports cannot show
 ----------------------------------

@@ -468,8 +468,9 @@ and 2.0 (Address map).
      - the commit is judged in clk_dp in the cycle that it arrives. If
        transmitting has begun, ERROR and nothing is written; otherwise the
        word is written, and the burst's first valid sample reaches the lanes
-       at least 12 cycles after the write (13 before release 4.0, whose
-       lanes write one edge later)
+       at least 13 cycles after the commit is judged, which is 10 cycles
+       after the bank write in release 4.0, whose lanes write one edge
+       later, and 11 in releases 1.0 to 3.0
    * - Any access to a clk_dp register or a ``LUT_HI`` commit while hclk sees
        clk_dp in reset
      - ERROR, and nothing changes

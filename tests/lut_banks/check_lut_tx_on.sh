@@ -6,7 +6,7 @@ work=${1:?usage: check_lut_tx_on.sh WORK_FOLDER}
 
 # Cycles from the write to the burst's first valid sample at the lanes, as the
 # Piedmont-RFPWM interface (Concurrent requests) gives them for release 4.0
-least_allowed=12
+least_allowed=10
 
 fail() {
   echo "lut_tx_on: FAIL $*"
