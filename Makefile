@@ -160,17 +160,19 @@ test:
 # Clock tree, routing, ECO, GDS and hand-off views, once their make file is in the checkout
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds handoff
+SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(HANDOFF_VIEWS)
 else
 SIGNOFF_LAYOUT := detail
 endif
 
-# The layout as far as it goes, then the whole sign-off, the project's own checks, and
-# the integration and path reports. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# The layout as far as it goes, then the views' read-back, the whole sign-off, the project's
+# own checks, and the integration and path reports. A failing check stops none of the
+# others. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory report-integration || status=1; \
