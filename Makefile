@@ -172,7 +172,7 @@ SIGNOFF_ARGS ?=
 
 signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k handoff || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory report-integration || status=1; \
