@@ -353,6 +353,11 @@ loaded, as sign-off does. The derates and uncertainties are those of the
 constraints. Shift mode is timed as the flow times it, with ``scan_mode``
 left free and the functional input of each root clock mux disabled, because
 the timer passes no clock edge through a gate whose test enable is held at 1.
+A port that the mode's constraints hold by case analysis (``scan_mode``) is
+not taken as a launch point of an enable, although it is left free. The
+LUT bank gates' enables hold ``scan_mode`` in their cone, and the shift mode
+holds it at 1, so it launches no path there. Their paths from the lanes'
+registers are timed in both modes.
 
 For each mode the report gives:
 

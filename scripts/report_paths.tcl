@@ -110,6 +110,7 @@ if {![info exists ::env(MODE)]} {
   if {"shift" in $modes} {
     puts $report "Shift mode is timed as the flow times it: scan_mode is left free and the functional input of"
     puts $report "each root clock mux is disabled, so scan_clk reaches every register through the clock gates."
+    puts $report "scan_mode itself, which the mode holds at 1, launches no path into an enable."
   }
   puts $report ""
   if {$placed} {
@@ -260,6 +261,14 @@ read_sdc $sdc($mode)
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# Keep the ports that the mode's constraints hold. Shift mode frees them only to pass the
+# clock through the gates, so they launch nothing into an enable there.
+set held_ports {}
+set file [open $sdc($mode)]
+foreach {- port} [regexp -all -inline -line {^set_case_analysis [01] \[get_ports (\S+)\]} [read $file]] {
+  lappend held_ports $port
+}
+close $file
 if {$mode eq "shift"} {
   free_shift_clock
 }
@@ -501,7 +510,7 @@ proc enable_check {enable check} {
     return [list {} {} {} "no launching register"]
   }
   foreach start $starts {
-    if {[sta::pin_sim_logic_value $start] in {0 1}} {
+    if {[sta::pin_sim_logic_value $start] in {0 1} || [get_full_name $start] in $::held_ports} {
       continue
     }
     set path_end [find_timing_paths -from $start -to $enable -path_delay $kind -unconstrained -group_path_count 1 -endpoint_path_count 1]
