@@ -295,3 +295,21 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      -
      -
      - 11,477
+   * - 31 release 4.0 layouts
+     - 71b43e9
+     - RTL with the lanes' registered LUT write, placed trial (-17.2 ps, none beyond 5%), three routed layouts; bank gates ICGx8DC in SL; clock check met on extraction
+     - +17.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 8,035
+   * - 32 release 4.0 sign-off
+     - 3a67130
+     - whole sign-off with --record: SIGNOFF OPEN, 26 passed, power and drop checks stop on the locked 256x64 macro power (tool rows); own power and drop checks pass; shift read-back 5.28 ps apart
+     - +12.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 8,035
