@@ -305,8 +305,8 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 8,035
    * - 32 release 4.0 sign-off
-     - 3a67130
-     - whole sign-off with --record: SIGNOFF OPEN, 26 passed, power and drop checks stop on the locked 256x64 macro power (tool rows); own power and drop checks pass; shift read-back 5.28 ps apart
+     - a270ed4
+     - whole sign-off with --record: SIGNOFF OPEN, 26 passed, power and drop checks stop on the locked 256x64 macro power (tool rows); own power and drop checks pass; shift read-back 5.28 ps apart; path report passed at 3a67130
      - +12.5
      - 0
      - +11.6
