@@ -22,18 +22,19 @@ missing or empty, can't be read, or times differently from the layout.
 ``make handoff`` at commit a8f1ec4 took 4 min 21 s with four threads, views
 and read-back together. ``make signoff`` builds the views too.
 
-The views are release 3.0's, with clk_dp at 1474.56 MHz (678.1 ps),
-synthesized from release 2.0's sources. The abstract keeps release 1.3's
-outline and every pin's name, layer, shape and place, as release 2.0's does
-(``make check-lef-pins`` compares them with the table of release 1.3's pins),
-so the block drops in where release 1.3 or 2.0 sits. The supply metal keeps
-release 1.3's rails and its straps from M6 up, which carry the supply pins,
-and adds an M5 pair beside each SRAM halo to feed the rail ends (``make
-check-supply-metal``). The netlist, SPEF, GDS and the Liberty models of both
-modes and corners are new, each model written in a session of its own
-corner. Give these to chip integration for a product with clk_dp at 1474.56
-MHz. Release 2.0 remains the database for 1228.8 MHz, and releases 1.0 to 2.0
-wrote their views from the layouts of their own commits (README, table of
+The views are release 4.0's, with clk_dp at 1474.56 MHz (678.1 ps), from the
+sources whose lane LUTs are two ``fakeram7_128x64`` banks each. The abstract
+keeps release 1.3's outline and every pin's name, layer, shape and place, as
+releases 2.0 and 3.0 do (``make check-lef-pins`` compares them with the table
+of release 1.3's pins), so the block drops in where any of them sits. The
+supply metal keeps release 1.3's rails and its straps from M6 up, which carry
+the supply pins, and adds an M5 pair beside each of the ten SRAM halos to
+feed the rail ends (``make check-supply-metal`` against release 4.0's table).
+The netlist, SPEF, GDS and the Liberty models of both modes and corners are
+new, each model written in a session of its own corner. Release 4.0 is not
+signed off (README). Release 3.0 remains the database for the
+``fakeram_256x64`` LUTs and release 2.0 for 1228.8 MHz, and every release
+wrote its views from the layout of its own commit (README, table of
 releases).
 
 Views
@@ -91,7 +92,7 @@ sign-off reads it) and writes the constraints back with
 ``write_sdc``. Each port delay then names its reference pin, every clock is
 set propagated, and the driving cells name no library, so the file reads at
 either corner alone. Read it after the netlist and the SPEF, as it is. On
-release 3.0's views (run 27) the port delays name these reference pins:
+release 4.0's views (run 32) the port delays name these reference pins:
 
 .. list-table::
    :header-rows: 1
@@ -100,23 +101,24 @@ release 3.0's views (run 27) the port delays name these reference pins:
      - Reference pin of the port delays
      - Ports
    * - ``clk_dp``
-     - ``u_dp_regs.g_tap[3].width_coef[13]$_SDFFE_PP0P_/CLK``
+     - ``g_lane[0].u_lane.width_low_10[2][3]$_DFF_P_/CLK``
      - I/Q inputs, edge frame outputs
    * - ``clk_obs``
-     - ``u_obs_capture.write_sample[6]$_DFF_P_/CLK``
+     - ``u_obs_capture.sample[27]$_DFF_P_/CLK``
      - observation inputs
    * - ``hclk``
-     - ``u_tx_capture.u_ram.u_ram/rclk``
+     - ``u_obs_capture.u_ram.u_ram/rclk``
      - AHB-Lite inputs and outputs
    * - ``scan_clk``
-     - ``g_lane[2].u_edge.pulse_offset_1[10]$_DFF_P_/CLK``
+     - ``g_lane[2].u_lane.u_lut.u_ram_low/clk``
      - every port in shift mode
 
 The shift mode file is timed as the layout flow times shift mode. Because the
 timer passes no clock edge through a clock gate whose test enable is held
 at 1, ``scan_mode`` is left free and the functional arcs of the three root
 clock muxes are disabled (``set_disable_timing``), so that every register is
-clocked by ``scan_clk``. The test enables of the ten clock gates are then
+clocked by ``scan_clk``. The test enables of the 18 clock gates (ten regional
+gates and, from release 4.0 on, the eight LUT bank gates) are then
 unconstrained endpoints, and ``scan_mode`` has no input delay.
 
 Note that the functional reference pins are chosen once the parasitics are
@@ -323,8 +325,8 @@ What is not checked
   at each corner, takes the worst setup and hold slack of every port that has
   a port delay, and writes the largest difference in each port group, with
   the stricter timer, to ``build/piedmont/reports/reference_pin.txt``. On
-  release 3.0's views (run 27) and release 2.0's (run 23's layout) the
-  largest differences were (ps):
+  release 4.0's views (run 32), release 3.0's (run 27) and release 2.0's
+  (run 23's layout) the largest differences were (ps):
 
   .. list-table::
      :header-rows: 1
@@ -337,6 +339,13 @@ What is not checked
        - Hold, fast
        - Stricter
      * - ``clk_dp`` outputs (``dtc_*``)
+       - 4.0
+       - 30.56
+       - 30.49
+       - 17.36
+       - 17.36
+       - layout tool
+     * -
        - 3.0
        - 32.18
        - 32.14
@@ -351,6 +360,13 @@ What is not checked
        - 17.56
        - layout tool
      * - ``clk_dp`` inputs (``iq_*``)
+       - 4.0
+       - 0.95
+       - 0.89
+       - 0.31
+       - 0.25
+       - OpenSTA
+     * -
        - 3.0
        - 0.64
        - 0.56
@@ -365,6 +381,13 @@ What is not checked
        - 0.24
        - OpenSTA
      * - AHB-Lite
+       - 4.0
+       - 5.66
+       - 14.67
+       - 3.63
+       - 7.86
+       - layout tool
+     * -
        - 3.0
        - 7.43
        - 7.36
@@ -379,6 +402,13 @@ What is not checked
        - 5.41
        - layout tool
      * - Observation
+       - 4.0
+       - 0.60
+       - 0.61
+       - 0.27
+       - 0.25
+       - OpenSTA
+     * -
        - 3.0
        - 0.18
        - 0.16
@@ -404,6 +434,14 @@ What is not checked
   about as much with the reference pins taken out of the SDC (8.63 ps for
   hold at the slow corner), so that part of the AHB figures does not come
   from the reference pin. This was not measured again on release 3.0's views.
+  On release 4.0's layout one cause was found. The two timers take different
+  conditional arcs of the ``OA331x1`` cells in the AHB decode: the ``A3`` to
+  ``Y`` fall of ``u_ahb._0647_`` reads 67.15 ps in the layout tool and
+  62.57 ps in OpenSTA at the same input slew (16.08 ps) and load (0.97 fF),
+  and its Liberty view holds seven conditional timing groups and a default
+  one for that arc (run 31). The same offset makes the read-back of release
+  4.0's shift mode at the slow corner fail by 5.28 ps, on a path into the
+  observation capture's ``ren_in`` that has 5.6 ns of slack (run 32).
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.
