@@ -225,6 +225,15 @@ out because the model gives each pin a lumped capacitance where the netlist
 has the wire's resistance too, which moves the arrival on ``scan_en``, the
 widest input net, by more than the 1 ps allowed.
 
+The read-back of release 4.0's views in its sign-off run (run 32, commit
+a270ed4) passed 67 of 68 checks. The netlist read 18.07 ps of setup at the
+register and macro endpoints in functional mode at the slow corner against
+the final report's 17.7 ps, and 11.70 ps of hold at the fast corner in both
+modes, equal to the report. Shift mode at the slow corner failed: 5,599.18 ps
+against the final report's 5,593.9 ps, 5.28 ps apart, from the conditional
+arcs of an ``OA331x1`` on the worst path (What is not checked). Every model
+check passed.
+
 Results of the read-back of release 2.0's views in its sign-off run (run 23,
 commit 41cb70b, ``build/piedmont/handoff_check``), 68 checks passed and none
 failed. That read-back compared the worst over every endpoint, before the
