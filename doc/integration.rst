@@ -46,14 +46,111 @@ value) while the transmitter is off to clear it. In releases 1.0 to 1.2 the
 address ends with ERROR, so firmware that must run on every release can tell
 them apart by that response.
 
-Outside the section on release 3.0, the figures of this page are release
-2.0's from run 23, with the layout's reports under ``build/piedmont/`` and
+Outside the sections on releases 3.0 and 4.0, the figures of this page are
+release 2.0's from run 23, with the layout's reports under ``build/piedmont/`` and
 the sign-off's under ``build/signoff/piedmont/``. The release 1.3 figures
 given for comparison are from run 19. The outline, the pin positions and the
 supply pin shapes were read from release 1.0's layout (run 07, commit
 ce3e701), and run 23's checks found them unchanged in release 2.0. Each table
-names its source. Release 3.0, the faster speed grade, is described in the
-next section.
+names its source. Release 4.0 and release 3.0, the faster speed grade, are described in the
+next sections.
+
+Release 4.0
+-----------
+
+Release 4.0 is a derivative of release 3.0 on other memories. Each lane's
+LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks, one
+for levels 0 to 3 and one for levels 4 to 7, and each bank is clocked
+through a clock gate of its own only in the cycles in which it is read or
+written (Piedmont-RFPWM specification, Memories). The block holds ten
+macros. The function, the registers, the address map, the latency of 31
+cycles, ``clk_dp`` at 1474.56 MHz (678.1 ps) and the outline are release
+3.0's. Release 4.0 is not signed off: the sign-off command stops its power
+and drop checks on the locked stated power of a ``fakeram_256x64``, which
+this layout does not hold, and one read-back check of the shift mode fails
+(README, run 32). Release 3.0 stays the database for the ``fakeram_256x64``
+LUTs.
+
+Chip integration
+~~~~~~~~~~~~~~~~
+
+The outline, the 296 signal pins and the ``VDD`` and ``VSS`` supply pins are
+those of releases 2.0 and 3.0, so a copy of release 4.0 drops in where a
+copy of release 3.0 sits, in the same orientations, with the same clocks and
+the same frame (Release 3.0, below). In run 32 ``make check-lef-pins`` found
+the abstract's outline and all 298 pins equal to release 1.3's table, and
+``make check-supply-metal`` found the straps from M6 up and their vias equal
+to release 1.3's and all supply metal equal to release 4.0's table. Inside,
+the grid stage adds an M5 supply pair beside each of the ten SRAM halos.
+
+The memories and their power change. The timing models of both modes and
+corners, the SDC, the netlist, the SPEF and the GDS are written again from
+release 4.0's layout, and so is the power. Time a copy with its own models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0 (run 32)
+     - Release 3.0 (run 27)
+   * - SRAM macros
+     - eight ``fakeram7_128x64``, two ``fakeregfile_128x64``
+     - four ``fakeram_256x64``, two ``fakeregfile_128x64``
+   * - Setup at SS, hold at FF (sign-off)
+     - +12.5 ps, +11.6 ps
+     - +12.7 ps, +9.8 ps
+   * - Mean clock arrival of the port registers at SS and FF, functional
+       mode (clock check)
+     - 274.6 ps, 164.6 ps
+     - 281.8 ps, 174.1 ps
+   * - Insertion at SS, functional and shift mode
+     - 288.0 ps, 312.1 ps
+     - 294.7 ps, 348.9 ps
+   * - Standard-cell power at full load (project's check, SS)
+     - 37.932 mW
+     - 37.583 mW
+   * - SRAM power by Liberty and stated, at full load
+     - 19.305 mW and 12.000 mW
+     - 18.778 mW and 14.400 mW
+   * - Total at full load (project's check, SS)
+     - 69.237 mW
+     - 70.761 mW (sign-off: 70.232 mW)
+   * - Idle share (project's check)
+     - 5.0%
+     - 5.0%
+   * - Block's static drop per rail, ideal feed and through vias (project's
+       check)
+     - 1.00%, 1.11%
+     - 0.85%, 1.05% (sign-off: 0.87%, 0.97%)
+   * - Layout tool stricter than OpenSTA on the ``clk_dp`` outputs, SS and
+       FF (hand-off views document)
+     - 30.6 ps, 17.4 ps
+     - 32.2 ps, 19.1 ps
+
+The power and drop figures of release 4.0 come from the project's own checks,
+because the sign-off's did not run. On release 3.0's layout the same checks
+read 0.57 mW more standard-cell power and 0.08 points more drop through vias
+than the sign-off, so compare releases on the same check, as the table does.
+The worst drop lies at lane 0's low bank, where the drop check draws the
+bank's current at one point.
+
+Each LUT bank draws the same Liberty energy at each clock edge as a
+``fakeram_256x64``, so the LUTs' clock power falls only because one bank of
+each lane is clocked in a cycle: the low banks in 54.5% and the high banks in
+44.9% of the workload's cycles (2.30 and 1.91 mW each). In scan mode all
+eight bank gates are open, and each bank is clocked at every ``scan_clk``
+edge with its chip enable low.
+
+Firmware
+~~~~~~~~
+
+Nothing changes for firmware. The address map, the ``LUT_LO`` and ``LUT_HI``
+words, the commit, every outcome of an access and ``ID`` are release 3.0's
+(Piedmont-RFPWM interface, Address map). A ``LUT_HI`` commit still writes one
+word of all four LUTs in one clk_dp cycle, now one cycle later after its
+handshake, which no bus access can see. A commit met by a rising
+``iq_tx_on`` keeps 13 cycles from the commit to the burst's first valid
+sample at the lanes (Piedmont-RFPWM interface, Concurrent requests).
 
 Release 3.0
 -----------
