@@ -159,5 +159,12 @@ Insertion falls by 37 ps in shift mode, since the scan_clk port buffer now
 drives the root mux alone (run 30), and by 7 ps in functional mode, since no
 SRAM pin lies behind a leaf buffer of its own.
 
+Three further DRC draws on this GDS (``signoff run signoff/piedmont.toml
+--only drc --seed N``, seeds 1 to 3, each with its own ``--out``) passed::
+
+   PASS  drc          3 of 3 items passed, 314 s
+   PASS  drc          3 of 3 items passed, 323 s
+   PASS  drc          3 of 3 items passed, 323 s
+
 Not run here: the sign-off's power, drop and power goals (tool rows), the
-drop maps. The three further DRC draws are recorded below once run.
+drop maps, the power breakdown by class from the sign-off's power report.
