@@ -100,6 +100,30 @@ standard-cell idle share. The bank model holds its output at an edge with
 its chip enable low, and neither bank nor select register is reset, as the
 specification says.
 
+The first routed layouts (run 31) and release 4.0's whole sign-off (run 32)
+settled the AA rows. The lanes' registered LUT write took every bank gate
+enable to +62.9 ps or more at SS and +88.5 ps or more of hold at FF, with no
+exception (AA1, AA6), and the commit margin check found 10 cycles from a
+commit's bank write to a burst's first sample at the lanes, where AA1 had
+counted 12, so the interface now gives 13 cycles from the commit's judging
+edge and 10 from the write. The clock tree stage hung the eight gates as
+planned (AA3), and the clock check walked through them to the bank pins
+(AA4). ``ICGx4`` in L took 59 ps into the bank pin on the first remedied
+layout, not the Liberty estimate of AA13, and put the pins up to 30.9 ps
+after the leaf aim, so the stage now uses ``ICGx8DC`` in SL, and the bank
+pins arrive at 266.3 to 273.9 ps. Insertion is 288.0 ps in functional mode
+and 312.1 ps in shift mode at SS. The hold buffers that the shift clock
+stage added on the AHB inputs (AA5) made the AHB decode's path into the
+observation capture the worst in shift mode, where the two timers differ by
+5.28 ps on a conditional arc, and the read-back fails there (run 32). The
+gating testbench counts every bank gate's edges (AA7). The standard cells
+draw 37.932 mW by the project's check, 0.04 mW under its limit (AA8). The
+drop through vias reads 1.113% at lane 0's low bank, under the goal, by the
+project's check (AA9). Global routing had no overflow and the router left
+no violation at the pin faces (AA10). The scan shift simulation passed and
+the shift-mode hold holds at +11.6 ps (AA11). The four-state check and the
+gating testbench's reset phase passed (AA12).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 30 16
