@@ -1,49 +1,104 @@
 # Piedmont-RFPWM
 
 Piedmont-RFPWM is the multilevel polar RF-PWM modulator of one transmit chain
-of a 5G radio unit. Each cycle of clk_dp (1474.56 MHz in release 3.0,
-1228.8 MHz in release 2.0) it takes one baseband I/Q sample, converts it to
-envelope and phase in a pipelined CORDIC, chooses one of eight supply levels
-with a second-order noise-shaped selector that holds a minimum dwell, and
-drives a 91-bit frame to the DTC drivers: the level and, for each of four PWM
-slots, a rising and a falling edge code with presence flags. It is one flat
-ASAP7 block of about 50,000 cells with six SRAM macros in release 3.0: four
-lane LUTs, written over AHB-Lite, and two capture memories for firmware.
-Release 4.0, in progress on main, holds each lane's LUT in two banks, so ten
-macros.
+of a 5G radio unit. Each cycle of clk_dp (1474.56 MHz in releases 3.0 and
+4.0, 1228.8 MHz in release 2.0) it takes one baseband I/Q sample, converts it
+to envelope and phase in a pipelined CORDIC, chooses one of eight supply
+levels with a second-order noise-shaped selector that holds a minimum dwell,
+and drives a 91-bit frame to the DTC drivers: the level and, for each of four
+PWM slots, a rising and a falling edge code with presence flags. It is one
+flat ASAP7 block of about 50,000 cells. Release 4.0 holds ten SRAM macros:
+each of the four lane LUTs, written over AHB-Lite, is two `fakeram7_128x64`
+banks that are clocked only when read or written, and two
+`fakeregfile_128x64` capture memories serve firmware. Release 3.0 holds one
+`fakeram_256x64` a lane instead.
 
-![Routed layout of piedmont, release 3.0](doc/images/routed.png)
+![Routed layout of piedmont, release 4.0](doc/images/routed.png)
 
-The routed block is 179.7 x 112.3 um. The four slot lanes with their LUTs fill
-the east, the front end, level loop, bus and captures the west, and the clk_dp
-trunk runs along the centre line from the east edge.
+The routed block is 179.7 x 112.3 um. The four slot lanes with their LUT
+banks, stacked two by two in two columns, fill the east, and the front end,
+level loop, bus and captures the west. The clk_dp trunk runs along the centre
+line from the east edge.
 
 ## Status
 
-Main now holds the work on release 4.0, a derivative whose lane LUTs are two
-`fakeram7_128x64` banks each, clocked through a bank gate only when read or
-written (Piedmont-RFPWM specification, Memories). It is not signed off and
-has no routed layout yet. What stands on main:
+### Release 4.0, on main
 
-| Item | State | Run or check |
-| --- | --- | --- |
-| Locked limits with the 128x64 macro's stated power | copied, `signoff lock` passes | LOCK PASS |
-| Banked LUT wrapper, bank gates, select register and read mux | in the RTL | `make bench` at commit 8220b7d: bench 12/12, coverage 100% lines and 99.6% branches, mutants 29 of 30 caught (none of the new logic survives) |
-| Simulation model of `fakeram7_128x64` | own, named in the sign-off settings | design check, bench |
-| Synthesis and equivalence with the RTL | pass | `make equivalence` |
-| Ten macros placed, grid, legal placement, stage checks | pass | `make detail`, `make check-floorplan`, `make check-grid` against release 4.0's supply table |
-| Placed trial at 678.1 ps | -45.5 ps at 10 lane-1 endpoints beyond 5% of the period; bank gate enables down to -18.8 ps | run 29 |
-| Plan and review | floorplan document, Release 4.0; design review AA1 to AA13, before any routed layout | |
-| Bank gate enables | open: the placed trial reads -18.8 ps at the leaf budget, about 65 ps short with the gates hung above the leaves (review AA1); the plan takes remedy 3, registering the LUT write request and address in each lane, which is not yet in the RTL | run 29 |
-| Clock tree stage | hangs the bank gates above the leaf buffers and puts the scan_clk port buffer at its pin; the shift offset falls from 84.2 to 41.8 ps on the stage's estimate | run 30 |
-| Project clock check | walks through the bank gates to the bank pins, insertion limit 340 ps; on the clock tree stage's estimate it fails (taps 17 to 66 ps over budget, insertion 372.9/414.7 ps), not yet judged on a routed layout | run 30 |
-| Routing and later stages, sign-off | not run for release 4.0 | |
-| Tests of the banks outside the locked bench | `make check-lut-ram` (wrapper against release 3.0's single macro, 39,719 words, every bank edge at an access), `make check-lut-banks` (frames against the model with tables that differ between banks, 3/4 crossings at dwell 0 and 1, commits to each bank, commits after each reset), `make check-gating` counting the eight bank gates (review AA7); each seen failing on its fault patches, six new sign-off faults | pass |
-| Mutants of the new logic | none survives the project's draw; a review draw (seed 2) left lane 3's `ce_in` stuck at 1 in the high bank's enable, which `check-gating` and `check-lut-ram` catch; the select register's enable stuck at 1 cannot be seen at the ports, and only `check-lut-ram` kills it | |
+Release 4.0 is main. It keeps release 3.0's function, registers, address
+map, latency of 31 cycles, clock of 678.1 ps, outline and all 298 pins, and
+replaces each lane's `fakeram_256x64` by two `fakeram7_128x64` banks behind
+bank clock gates (specification, Memories). Each lane registers the LUT
+write request and address, so that every bank gate enable starts at a flop
+beside its banks (design review, AA1). Its figures are run 32's, `make
+signoff SIGNOFF_ARGS=--record` at commit a270ed4, whose layout the later
+commits leave unchanged (records, documents, the path report's launch
+points and the sign-off target's read-back order).
 
-Release 3.0 below is the signed-off release. It builds from its commit
-a58042a (`git checkout a58042a && make signoff`), and its figures below are
-that commit's.
+**Release 4.0 is not signed off.** The sign-off ended in SIGNOFF OPEN: 26
+checks passed, and the power and drop checks stopped with `power.macro_mw:
+fakeram_256x64 must be a macro of the layout, with a power above zero`. The
+specification's locked limits give the stated power of each SRAM type, 3.0
+mW for a 256x64 macro among them, and release 4.0's layout holds none, so
+the sign-off cannot measure `power_mw`, `std_cell_power_mw` or
+`ir_drop_pct`. These stand in `tb/pending` with reasons that begin with
+`tool:`, and the project's own power and drop checks stand in for them
+(`make check-power`, `make check-power-goals`, `make check-ir`). One own
+check fails: the read-back of the hand-off views in shift mode at SS (below).
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| clk_dp period (sign-off goal) | <= 678.1 ps | 678.1 ps | 32 |
+| Standard-cell power at sign-off | <= 37.46 mW | not measured: the sign-off's power check stops (tool row) | 32 |
+| Full-load standard-cell power, project's check, standing in | <= 37.97 mW | 37.932 mW | 32, `make check-power-goals` |
+| Total power at SS with the SRAMs at sign-off, at most release 3.0's | <= 70.23 mW | not measured (tool row) | 32 |
+| Total with the SRAMs, project's check, standing in | <= 70.76 mW (release 3.0 by the same check) | 69.237 mW (37.932 cells, 19.305 SRAM Liberty, 12.000 stated) | 32, `make check-power-goals` |
+| Static IR drop per rail at sign-off, ideal feed | <= 1.25% (goal) | not measured (tool row) | 32 |
+| Static IR drop per rail, project's check, ideal feed and through vias | <= 1.25% | 1.004% and 1.113% (VDD, at lane 0's low bank) | 32, `make check-ir` |
+| clk_dp setup at SS, both modes | >= 0 ps | +12.5 ps (func), +5,693 ps (shift) | 32 |
+| Hold at FF, both modes | >= 0 ps | +11.6 ps | 32 |
+| Decision loop at SS (`slot_term`, `slot_sum_1`, `level_now`) | >= 0 ps | +23.2, +24.3, +68.9 ps | 32, `make report-loop` |
+| Every clock gate enable, bank gates included, both modes, SS and FF, no exception | >= 0 ps | setup +62.9 ps (lane 3's high bank gate), hold +44.9 ps | 32, path report at 3a67130 |
+| clk_dp insertion at SS, SRAM pins included, by the project's clock check | <= 340 ps (specification: 350 ps) | 288.0 ps (func), 312.1 ps (shift); SRAM pins up to 275.3 and 299.4 ps | 32, clock check |
+| clk_dp skew | <= 80 ps | 21.7 ps (SS), 18.5 ps (FF) | 32, clock check |
+| Routed tap latency against the trunk plan | <= 30 ps | 4.4 ps at most | 32, clock check |
+| Port registers from their mean arrival | 5% of period | 6.3 ps (SS), 5.4 ps (FF) | 32, clock check |
+| I/Q in to frame out, throughput | 31 cycles as release 3.0 (specification: at most 40), 4 slots per cycle | 31 cycles, 4.000 | 32, bench at 0.6781 ns |
+| SLVT share of cells | <= 28% | 18.6% | 32, own check |
+| Idle over full-load standard-cell power at SS | <= 15% | 5.0% (1.907 of 37.932 mW) | 32, own check |
+| Outline, pins and supply pins | release 3.0's | 298 pins and outline equal to release 1.3's; supply metal equal to release 4.0's table, straps from M6 up equal to release 1.3's | 32, `make check-lef-pins`, `make check-supply-metal` |
+| Signal routing layers, DRC, antennas, LVS | M1 to M7, clean | M2 to M7; DRC, routing and LVS pass, three further DRC draws pass; antennas not applicable (the kit has no antenna rules) | 32 |
+| Placed trial within 5% of the period | >= -33.9 ps | -17.2 ps | 31 |
+| Mutants caught, coverage | 85% and 70%; 90% | 96.7% and 90%; 100% and 99.6% | 32 |
+
+Each lane's low bank is clocked in 54.5% of the workload's cycles and its
+high bank in 44.9% (2.30 and 1.91 mW by Liberty), so one bank of each lane
+is clocked in nearly every cycle of a stream (run 32). Runs 29 to 32 record
+the trial, the clock tree stage, the remedy of the bank gate enables and the
+three routed layouts, and the sign-off with the release 3.0 figures beside
+it. The integration notes (Release 4.0) give what changed for chip
+integration and firmware.
+
+Open on release 4.0:
+
+- The sign-off's power and drop checks and the three goals on power and drop
+  are open as `tool:` rows (above). The project's checks that stand in read
+  release 3.0's layout 0.57 mW higher in standard-cell power and 0.08 points
+  higher in drop through vias than the sign-off did (runs 31 and 32).
+- The hand-off read-back fails in shift mode at SS: 5,599.18 ps in OpenSTA
+  against 5,593.9 ps in the final report, 5.28 ps apart (limit 1 ps), 67 of
+  68 checks passing. Both timers report the same path, from `ahb_haddr[7]`
+  into the observation capture's `ren_in`, with 5.6 ns of slack, and differ
+  at one `OA331x1` arc whose Liberty view has seven conditional timing
+  groups. The hold buffers that the shift clock stage adds on the AHB inputs
+  since the west branch has its own buffer made that path the worst (run 31;
+  design review, AA5).
+- Full-load standard-cell power is 0.04 mW under the project's limit.
+- No drop map of release 4.0 was drawn: `make ir-maps`, `make
+  report-ir-layers` and `make ir-top-vias` read the sign-off's drop results,
+  which its stopped check did not write.
+- No release run from a clean clone has been made for release 4.0 yet.
+
+### Release 3.0, the 256x64 database
 
 Release 3.0, the 1474.56 MHz speed grade (clk_dp at 678.1 ps, 12 times the NR
 rate), is commit a58042a, signed off: `make signoff SIGNOFF_ARGS=--record`
@@ -54,9 +109,11 @@ build folder (run 28, `make signoff SIGNOFF_ARGS=--release`, 27 minutes) ended
 in SIGNOFF PASS under the release bars, with every own check passing and the
 final layout byte for byte run 27's, after `bash .ci/run` passed on a clean
 clone of the same commit (19 passed, 324 s). Three further DRC draws (seeds
-1 to 3) passed on its GDS. The commits after a58042a change records and the
-README only. Release 2.0 (commit c37bd87, 1228.8 MHz) stays the database for a
-10x product. Every figure below is run 27's unless the table says otherwise.
+1 to 3) passed on its GDS. Release 3.0 stays the database for the
+`fakeram_256x64` LUTs and is built and judged from its own commit (`git
+checkout a58042a && make signoff`), since main has moved on to release 4.0.
+Release 2.0 (commit c37bd87, 1228.8 MHz) stays the database for a 10x
+product. Every figure below is run 27's unless the table says otherwise.
 
 Release 3.0 keeps release 2.0's sources, function, outline, all 298 pins and
 the supply pins, so chip integration drops it in where release 2.0 sits. The
@@ -129,14 +186,16 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the model self-test, the level loop analysis at both clk_dp rates with
-its two failing loops, the bench property test, the gated-clock check and the bus reset sweep
-with their failing cases, `signoff run --only
+its two failing loops, the bench property test, the gated-clock check, the
+bus reset sweep and the LUT bank checks (`check-lut-ram`, `check-lut-banks`,
+`check-lut-tx-on`) with their failing cases, `signoff run --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through detailed
 placement with its stage checks, the grid stage's supply metal against
-release 3.0's table and, on the unchanged layers, release 1.3's, equivalence of the placed netlist with the RTL, `signoff run
---early` on the placed layout, and the floorplan and scan check, each with
-its failing case, and the failing case of the integration report. It takes
-about 6 minutes (323 s on a clean clone of commit a563738, release 2.0).
+release 4.0's table and, on the unchanged layers, release 1.3's, equivalence
+of the placed netlist with the RTL, `signoff run --early` on the placed
+layout, and the floorplan and scan check, each with its failing case, and the
+failing case of the integration report. It takes about 8 minutes (473 s on a
+clean clone of commit 7b81165).
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (`make
 handoff`: GDS, abstract LEF, netlist, SPEF, SDC and Liberty for both modes at
@@ -145,8 +204,10 @@ sign-off and then the project's own checks (`doc/checks.rst`): the clock
 check against the trunk plan, the integration and path reports, the
 read-back's failing cases, utilization, SLVT share, idle and full-load
 power, the scan shift simulation through every chain and the four-state
-reset check, the abstract's pins and the supply metal against the reference
-tables, the drop fed through vias (`make ir-top-vias`), the hand-off ports in
+reset check, the power goals and the static drop by the project's checks
+(`make check-power-goals`, `make check-ir`), the abstract's pins and the
+supply metal against the reference tables, the drop fed through vias (`make
+ir-top-vias`), the hand-off ports in
 both timers (`make report-reference-pin`) and the power with clk_dp at
 1228.8 MHz (`make report-power-1228`). It took 32 minutes on eight threads
 from a clean clone in run 24 (release 2.0). Add
@@ -160,7 +221,8 @@ Each release is built and judged from its own commit:
 
 | Release | Commit | Build and judge | Run |
 | --- | --- | --- | --- |
-| 3.0, 1474.56 MHz | a58042a | `make signoff` (27 minutes) | 27, 28 |
+| 4.0, banked 128x64 LUTs, not signed off | main | `make signoff` (30 minutes) | 31, 32 |
+| 3.0, 1474.56 MHz, the 256x64 database | a58042a | `make signoff` (27 minutes) | 27, 28 |
 | 2.0, built anew with `LEVEL_SAT`, 1228.8 MHz | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
 | 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
 | 1.2, threshold swaps | 765ac13 | `make signoff` (releases 1.0 to 1.2); `make power` builds release 1.2's database | 17, 18 |
@@ -176,7 +238,7 @@ Each release is built and judged from its own commit:
 | `flow/`, `scripts/` | layout stages and the project's own checks |
 | `tools/` | tool commands, synthesis script and notes |
 | `signoff/` | sign-off configuration, the via-fed drop configuration and the specification's locked limits |
-| `tests/reference/` | tables of release 1.3's pins and SRAM places and of the supply metal of releases 1.3 and 3.0, with their generators named |
+| `tests/reference/` | tables of release 1.3's pins and SRAM places and of the supply metal of releases 1.3, 3.0 and 4.0, with their generators named |
 | `runs/` | run table and run records |
 
 ## Open items
@@ -186,11 +248,13 @@ Each release is built and judged from its own commit:
   -33.9 ps, run 25). Their start is an `SDFHx1` gain register driving 13 fF,
   which the repair after the tree sizes; no RTL change was made
   (`tb/pending`).
-- Shift-mode insertion at SS is 348.9 ps at lane 3's SRAM clock pin, 1.1 ps
-  under the limit of 350 ps (run 27's clock check; release 2.0: 335.7 ps).
-  A layout whose shift clock path grows can miss it.
-- The hand-off read-back in shift mode at SS passes with 0.93 ps against
-  the 1 ps allowed, and only since the ECO stage gives the scan outputs'
+- Release 3.0's shift-mode insertion at SS is 348.9 ps at lane 3's SRAM
+  clock pin, 1.1 ps under the limit of 350 ps (run 27's clock check). The
+  cause was the scan_clk port buffer, 7 um from its pin with the west branch
+  on its net (floorplan document, Release 4.0); release 4.0 reads 312.1 ps.
+  Release 3.0 is not mended.
+- On release 3.0 the hand-off read-back in shift mode at SS passes with
+  0.93 ps against the 1 ps allowed, and only since the ECO stage gives the scan outputs'
   buffers and inverters the L flavour (run 27). The shift-mode hand-off
   constraints keep the reference register chosen before the parasitics,
   because chosen on them the scan outputs' arcs lay up to 1.25 ps from the
@@ -213,8 +277,9 @@ Each release is built and judged from its own commit:
   (hand-off views document). The read-back therefore compares the two timers
   at register and macro endpoints only.
 - The AHB inputs differ between the two timers by about 5 to 9 ps even
-  without reference pins (measured on release 2.0's views only); the cause
-  was not found.
+  without reference pins (measured on release 2.0's views). On release 4.0
+  one cause was found: the timers take different conditional arcs of
+  `OA331x1` (hand-off views document); it was not shown to be the only one.
 - The level loop's shaping bounds were set at 1228.8 MSPS. At 1474.56 MSPS
   the loop without feedback passes every noise bound and misses the workload
   and paused-noise bounds by only 1.1 to 1.8 dB, though the self-test still
@@ -227,8 +292,10 @@ Each release is built and judged from its own commit:
   (interface, Address map; design review, X6). `make check-reset-write`
   shows it. At 1474.56 MHz the `rst_dp_n` minimum of 16 cycles is 10.85 ns,
   0.85 ns over four hclk edges (specification, Resets).
-- Five mutants of the sign-off's draw survive (run 27, as in run 23). Three
-  hold a clock gate open and change only power: the gated-clock check (`make
+- Three mutants of the sign-off's draw survive on release 4.0 (run 32):
+  the `DPD_TAP[3]` decode and two that hold a clock gate open (capture and
+  front gates). Release 3.0's draw left five (run 27, as in run 23). Those
+  that hold a clock gate open change only power: the gated-clock check (`make
   check-gating`) catches each, and the sign-off's faults check plants them.
   Two (the `DPD_TAP[3]` decode and the load of `req_wdata`) can be shown only
   by a bus master that breaks AHB-Lite (own checks, Mutants that the ports
@@ -243,7 +310,7 @@ Each release is built and judged from its own commit:
   and both corners share one extraction (hand-off views document).
 - Sign-off's DRC ran on 44 of the die's 216 windows in each run, as the
   command draws them. Three more draws (seeds 1 to 3) passed on release
-  3.0's GDS, as on every earlier release's. They may overlap, so the die is
+  4.0's GDS (run 32), as on every earlier release's. They may overlap, so the die is
   not covered whole.
 - In the release run's clean clone the lock check had nothing to compare and
   was not applicable; `signoff lock` passes in the working checkout, and run
