@@ -313,3 +313,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 8,035
+   * - 33 release 4.0
+     - 2eac477
+     - release run from a clean clone on an empty build: SIGNOFF FAIL under the release bars on the tool rows (power, ir, goals), 26 passed; final DEF equal to run 32's; own checks as run 32
+     - +12.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 8,035

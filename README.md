@@ -32,7 +32,8 @@ write request and address, so that every bank gate enable starts at a flop
 beside its banks (design review, AA1). Its figures are run 32's, `make
 signoff SIGNOFF_ARGS=--record` at commit a270ed4, whose layout the later
 commits leave unchanged (records, documents, the path report's launch
-points and the sign-off target's read-back order).
+points and the sign-off target's read-back order); the release run of run
+33 rebuilt the same final DEF from a clean clone of commit 2eac477.
 
 **Release 4.0 is not signed off.** The sign-off ended in SIGNOFF OPEN: 26
 checks passed, and the power and drop checks stopped with `power.macro_mw:
@@ -96,7 +97,11 @@ Open on release 4.0:
 - No drop map of release 4.0 was drawn: `make ir-maps`, `make
   report-ir-layers` and `make ir-top-vias` read the sign-off's drop results,
   which its stopped check did not write.
-- No release run from a clean clone has been made for release 4.0 yet.
+- The release run from a clean clone of commit 2eac477 on an empty build
+  folder (run 33, 37.8 minutes, after CI passed on the same commit) rebuilt
+  run 32's final DEF byte for byte and ended in SIGNOFF FAIL: under the
+  release bars the `tool:` rows do not count, so the power, drop and goals
+  checks fail there, and the other 26 checks pass.
 
 ### Release 3.0, the 256x64 database
 
@@ -221,7 +226,7 @@ Each release is built and judged from its own commit:
 
 | Release | Commit | Build and judge | Run |
 | --- | --- | --- | --- |
-| 4.0, banked 128x64 LUTs, not signed off | main | `make signoff` (30 minutes) | 31, 32 |
+| 4.0, banked 128x64 LUTs, not signed off | 2eac477 | `make signoff` (38 minutes from an empty build) | 31, 32, 33 |
 | 3.0, 1474.56 MHz, the 256x64 database | a58042a | `make signoff` (27 minutes) | 27, 28 |
 | 2.0, built anew with `LEVEL_SAT`, 1228.8 MHz | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
 | 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
