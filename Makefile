@@ -179,7 +179,6 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory report-paths || status=1; \
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	$(MAKE) --no-print-directory check-ir check-ir-bad || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
 	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
 	$(MAKE) --no-print-directory check-supply-metal check-supply-metal-bad || status=1; \

@@ -54,11 +54,6 @@ power check runs its four netlist simulations side by side, one thread each.
      - ``scripts/check_power.py``, ``scripts/report_power.tcl``
      - the layout and its netlist, the testbench
      - idle power is above 15% of full load
-   * - ``check-ir``
-     - ``scripts/check_ir.tcl``, ``scripts/ir_settings.py``
-     - the final layout and its SPEF, the workload's activity of
-       ``check-power``
-     - a rail drops more than the block's goal of 1.25% of the supply
    * - ``check-gating``
      - ``tests/gating/check_gating.sh``, ``tests/gating/gating_tb.sv``
      - the RTL of ``design.json``
@@ -195,149 +190,21 @@ it reaches its verdict in the same code as ``check-power``, whose bad input
 is given under Bad inputs. ``make signoff`` runs it after the sign-off
 command.
 
-Static IR drop
---------------
+Static IR drop (retired)
+------------------------
 
-``make check-ir`` gives the static IR drop of both rails at SS. It stands in
-for the sign-off's power and ir checks, which stop on release 4.0's layout
-because the locked ``[power] macro_mw`` table names ``fakeram_256x64``, a
-macro that the layout no longer holds. The check reads ``final.odb`` and
-``final.spef``, the SS Liberty of the cells and of each macro type in the
-layout, the functional constraints, and the workload's activity that
-``make check-power`` leaves in ``build/piedmont/checks/power/workload.saif``,
-with the power check's scope. You must run ``make check-power`` first. The
-check fails when the activity is missing, older than the layout, or reaches
-fewer than 95% of the pins.
-
-Each SRAM gets its Liberty power plus the stated power of its type from
-``[power] macro_mw`` of the locked limits. Types that the layout does not hold
-are listed and not counted, and a macro of the layout whose type has no
-stated power fails the check. The supply is the ``nom_voltage`` of the SS cell
-libraries (0.63 V). The SRAM views are typical only and state 0.7 V, so they
-are not read for it. The goal is ``ir_drop_pct`` of the sign-off
-configuration's goals (1.25% a rail), and the power corner is the limits'
-``[power] corner``, which must be SS.
-
-Both rails are solved for two feeds:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - Sources
-   * - ideal
-     - every shape of the net's block pins on their highest layer (the eight
-       M9 straps of each net), covered end to end by squares as wide as the
-       strap
-   * - through vias
-     - the 40 feed points of each net in ``[power] sources`` of
-       ``signoff/piedmont_grid_vias.toml``, each a square as wide as the M9
-       pin shape under it. A point that lies on no pin shape of its net fails
-       the check
-
-Every metal layer takes its resistance from the platform's extraction rules
-(``rcx_patterns.rules``), which the flow's extraction reads too, and the vias
-take the platform's values. The platform's layer values give M8 and M9 no
-resistance, on which the grid analysis stops, and their M1 is 2.25 times the
-rules' figure, because they are fitted to routed signal nets. M8 and M9 thus
-get 0.338 and 0.356 ohm/sq. The sign-off's own analysis takes 0.4 ohm/sq for
-both.
-
-The check prints each feed and rail with its drop in mV and in percent of the
-supply and the worst instance pin, with its place and cell. It writes the
-SRAM powers and the table to ``build/piedmont/reports/ir_drop.txt``, and
-the feeds and voltage files to ``build/piedmont/checks/ir``. It passes only
-with its ``ir: PASS`` line and exit 0. To check another release, set
-``BUILD`` and the variables ``IR_SDC``, ``IR_GOALS``, ``IR_LIMITS`` and
-``IR_FEEDS`` to that release's files.
-
-``make check-ir-bad`` runs the same check twice on bad inputs, and each must
-fail with its line. With ``IR_MACRO_SCALE=10`` the stated SRAM power is ten
-times over, and on release 4.0's layout the check ends with ``ir: FAIL ideal
-VDD 4.128%, ideal VSS 3.638%, vias VDD 4.476%, vias VSS 3.737% above the
-goal of 1.25%``. With limits that state no power for ``fakeram7_128x64`` it
-ends with ``ir: FAIL g_lane[0].u_lane.u_lut.u_ram_high (fakeram7_128x64) has
-no stated power in the limits' macro_mw``.
-
-Calibration against release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The check was run on release 3.0's signed-off layout (commit a58042a, the
-layout of sign-off run 27) with that release's constraints, limits and
-activity, beside the sign-off's figures of run 27:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - Rail
-     - Sign-off, run 27 (mV)
-     - ``check-ir`` (mV)
-     - Worst spot by ``check-ir``
-   * - ideal
-     - VDD
-     - 5.42
-     - 5.31
-     - ``u_obs_capture`` SRAM
-   * - ideal
-     - VSS
-     - 5.49, root buffer
-     - 5.35
-     - ``clk_dp_root`` (BUFx16f)
-   * - through vias
-     - VDD
-     - 6.01
-     - 6.07
-     - lane 2's LUT
-   * - through vias
-     - VSS
-     - 6.10, root buffer
-     - 6.62
-     - lane 0's LUT
-
-The worst drop is 0.849% against the sign-off's 0.872% for the ideal feed,
-and 1.051% against 0.968% through vias. Three differences are known. M8
-and M9 are 15% less resistive here, and a trial run of the check on the same
-layout with the sign-off's 0.4 ohm/sq read 5.47 and 5.45 mV for the ideal
-feed, within 1% of run 27. The SRAM spots read higher: through vias the
-check finds 6.62 mV at lane 0's LUT and 5.78 mV at the root buffer, where
-the sign-off's worst is 6.10 mV at the root buffer. The voltage file gives
-one place for each SRAM, so the analysis appears to draw a macro's current
-at one point rather than along its M4 pins, which makes the check about
-0.5 mV pessimistic at the SRAMs. The power differs a little as well: the
-cells draw 37.58 mW with the project's gate-level activity and the flow's
-extraction, against 37.01 mW in run 27.
-
-Release 4.0
-~~~~~~~~~~~
-
-On release 4.0's first routed layout (commit 71b43e9, ``make check-power``
-then ``make check-ir``) every rail meets the goal, and every worst spot is
-lane 0's low LUT bank. The banks draw 1.91 to 2.31 mW by Liberty each, plus
-their stated 1.2 mW.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - VDD (mV)
-     - VDD (%)
-     - VSS (mV)
-     - VSS (%)
-   * - ideal
-     - 6.32
-     - 1.004
-     - 5.79
-     - 0.919
-   * - through vias
-     - 7.01
-     - 1.113
-     - 6.04
-     - 0.959
-
-By the same check release 4.0 reads 1.113% against release 3.0's 1.051%.
-Its worst spots are all SRAMs, which the check reads pessimistically, so the
-sign-off's figure may be lower once its power check can read the layout.
+The project had its own static drop check, ``make check-ir``
+(``scripts/check_ir.tcl``), while the sign-off's power and ir checks stopped
+on release 4.0's layout: the locked limits then named the stated power of
+``fakeram_256x64``, a macro that release 4.0's layout does not hold. Once the
+limits stated the power of the layout's own SRAM types only, the sign-off
+measured the drop itself, and the project's check would only repeat it, so it
+was taken out of the make files and of ``make signoff``. Its last version is
+at commit 63ac4c7, with its calibration on release 3.0 (0.849% ideal and
+1.051% through vias, against the sign-off's 0.872% and 0.968% of run 27).
+On release 4.0's layout it read 1.004% ideal and 1.113% through vias, both at
+lane 0's low LUT bank (run 32); the sign-off's figures on the same layout are
+in the run records and the README.
 
 Worst paths and gate enables
 ----------------------------

@@ -68,9 +68,9 @@ check-power: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_power.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power
 
-# Power goals by the project's check, which stand in while the sign-off's power check cannot
-# read release 4.0's layout: standard cells at most 37.97 mW (the specification's figure for
-# this check) and the total with the SRAMs at most release 3.0's by the same check (run 27's layout)
+# Power limits by the project's check: standard cells at most 37.97 mW (the specification's
+# figure for this check) and the total with the SRAMs at most release 3.0's by the same check
+# (run 27's layout)
 POWER_CELLS_MAX ?= 37.97
 POWER_TOTAL_MAX ?= 70.76
 
@@ -104,57 +104,6 @@ report-power-saturating: check-netlist $(CELL_MODELS)
 report-power-1228: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_power.py --period-ns 0.8138 --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
 	  $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/power_1228
-
-# Static IR drop of the final layout at SS, with the workload's activity that check-power
-# leaves and the SRAMs' stated power, fed at the M9 pins and through the top's vias
-IR_ODB ?= $(BUILD)/final.odb
-IR_SPEF ?= $(BUILD)/final.spef
-IR_SDC ?= $(FUNC_SDC)
-IR_SAIF ?= $(CHECK_DIR)/power/workload.saif
-IR_GOALS ?= $(CONFIG)
-IR_LIMITS ?= signoff/$(DESIGN).limits.toml
-IR_FEEDS ?= signoff/$(DESIGN)_grid_vias.toml
-IR_DIR ?= $(CHECK_DIR)/ir
-IR_REPORT ?= $(BUILD)/reports/ir_drop.txt
-IR_BAD_SCALE := 10
-
-# Run the IR check; $(1) is its folder, $(2) the limits, $(3) the report, $(4) more environment.
-# It passes only with exit 0 and its PASS line, so a crash or an unread input fails.
-ir_run = mkdir -p $(1) && python3 scripts/ir_settings.py --goals $(IR_GOALS) --limits $(2) --feeds $(IR_FEEDS) \
-  --out $(1)/settings.tcl && { $(4) BUILD_DIR=$(BUILD) THREADS=$(CHECK_THREADS) ODB=$(IR_ODB) SPEF=$(IR_SPEF) \
-  SDC=$(IR_SDC) SAIF=$(IR_SAIF) IR_SETTINGS=$(1)/settings.tcl WORK_DIR=$(1) REPORT=$(3) \
-  $(LAYOUT) scripts/check_ir.tcl 2>&1 | tee $(1)/check_ir.log | grep --line-buffered "^ir:"; \
-  status=$${PIPESTATUS[0]}; grep -q "^ir: \(PASS\|FAIL\)" $(1)/check_ir.log || tail -n 20 $(1)/check_ir.log; \
-  test $$status -eq 0 && grep -q "^ir: PASS" $(1)/check_ir.log; }
-
-ir_activity = test -f $(IR_SAIF) || { echo "ir: FAIL no workload activity at $(IR_SAIF), which make check-power writes"; exit 1; }
-
-.PHONY: check-ir check-ir-bad
-
-check-ir:
-	@$(ir_activity)
-	@$(call ir_run,$(IR_DIR),$(IR_LIMITS),$(IR_REPORT),)
-
-# The same check with the stated SRAM power ten times over, and with limits that state
-# none for the LUT banks: both must fail with their line
-check-ir-bad:
-	@$(ir_activity)
-	@rm -rf $(IR_DIR)_bad && mkdir -p $(IR_DIR)_bad/unstated
-	@grep -v "^macro_mw\.fakeram7_128x64 " $(IR_LIMITS) > $(IR_DIR)_bad/unstated/limits.toml
-	@missed=0; \
-	echo "ir bad input: stated SRAM power times $(IR_BAD_SCALE)"; \
-	if $(call ir_run,$(IR_DIR)_bad/scaled,$(IR_LIMITS),$(IR_DIR)_bad/scaled/ir_drop.txt,IR_MACRO_SCALE=$(IR_BAD_SCALE)); then \
-	  echo "ir bad input: the scaled power passed"; missed=1; \
-	elif ! grep -q "^ir: FAIL .* above the goal" $(IR_DIR)_bad/scaled/check_ir.log; then \
-	  echo "ir bad input: the scaled power failed without a drop above the goal"; missed=1; \
-	fi; \
-	echo "ir bad input: limits without the stated power of fakeram7_128x64"; \
-	if $(call ir_run,$(IR_DIR)_bad/unstated,$(IR_DIR)_bad/unstated/limits.toml,$(IR_DIR)_bad/unstated/ir_drop.txt,); then \
-	  echo "ir bad input: the limits without a stated power passed"; missed=1; \
-	elif ! grep -q "^ir: FAIL .*(fakeram7_128x64) has no stated power" $(IR_DIR)_bad/unstated/check_ir.log; then \
-	  echo "ir bad input: the limits without a stated power failed for another reason"; missed=1; \
-	fi; \
-	test $$missed -eq 0 && echo "ir bad inputs: PASS both failed as they must"
 
 # Each check on a bad input must fail with the expected line; power reuses the activity of check-power
 check-own-bad: check-netlist $(CELL_MODELS)
