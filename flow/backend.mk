@@ -145,6 +145,25 @@ FINAL_REPORT_shift := $(BUILD)/reports/final_shift_timing.txt
 # The timing report of the extraction comes with the parasitics
 $(FINAL_REPORT_func): $(BUILD)/final.spef
 
+# The read-back's reference: the final layout's timing with the inputs of a gate that carry
+# one signal timed one by one, as OpenSTA times them. The final reports time such inputs as
+# switching together, the layout tool's default, and are the block's figures.
+SEPARATE_REPORT_func := $(BUILD)/reports/final_func_separate_inputs_timing.txt
+SEPARATE_REPORT_shift := $(BUILD)/reports/final_shift_separate_inputs_timing.txt
+SEPARATE_SDC_func := $(FUNC_SDC)
+SEPARATE_SDC_shift := $(SHIFT_SDC)
+define separate_rules
+$(SEPARATE_REPORT_$(1)): $(BUILD)/final.spef $(FINAL_REPORT_$(1)) $(SEPARATE_SDC_$(1)) tools/separate_inputs_timing.tcl \
+  flow/common.tcl flow/corners.tcl flow/clock_procs.tcl flow/report_procs.tcl
+	@echo "readback: $(1) reference with inputs timed one by one, log $(BUILD)/logs/final_$(1)_separate_inputs.log"
+	@mkdir -p $(BUILD)/logs
+	@rm -f $$@
+	@$$(LAYOUT_ENV) THREADS=$(HANDOFF_THREADS) MODE=$(1) $$(LAYOUT) tools/separate_inputs_timing.tcl \
+	  > $(BUILD)/logs/final_$(1)_separate_inputs.log 2>&1 || { tail -n 30 $(BUILD)/logs/final_$(1)_separate_inputs.log; exit 1; }
+	@grep -q "^setup_registers slow" $$@ && grep -q "^hold_registers fast" $$@ && grep -q "^joined_input_gates" $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call separate_rules,$(mode))))
+
 # Run a read-back; $(1) is the log, and a failing run shows its verdict lines
 define read_back
 @mkdir -p $(@D)
@@ -156,10 +175,10 @@ endef
 # The netlist with its parasitics and constraints at each corner, against the final report
 define timing_read_back_rules
 $(READ_BACK)/timing_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(DESIGN)_$(1).sdc \
-  $(FINAL_REPORT_$(1)) scripts/read_back_timing.tcl
+  $(SEPARATE_REPORT_$(1)) scripts/read_back_timing.tcl
 	@echo "readback: $(1) netlist at $(2), log $(READ_BACK)/timing_$(1)_$(2).log"
 	$$(call read_back,$(READ_BACK)/timing_$(1)_$(2).log,MODE=$(1) CORNER=$(2) VIEWS=$(HANDOFF) RESULT=$$@ \
-	  REFERENCE=$(FINAL_REPORT_$(1)) LIBERTY="$(KIT_LIBERTY_$(2))" $(TIMER) scripts/read_back_timing.tcl)
+	  REFERENCE=$(SEPARATE_REPORT_$(1)) LIBERTY="$(KIT_LIBERTY_$(2))" $(TIMER) scripts/read_back_timing.tcl)
 
 # The netlist's port paths under the top's view of the constraints
 $(READ_BACK)/ports_$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_$(2).spef $(HANDOFF)/$(DESIGN)_$(1).sdc \
@@ -193,6 +212,14 @@ handoff: $(HANDOFF_VIEWS) $(READ_BACK_RESULTS)
 	done; test $$missing -eq 0
 	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 	@cat $(READ_BACK_RESULTS) | sed 's/^/readback: /'
+	@for mode in $(HANDOFF_MODES); do \
+	  joint=$(BUILD)/reports/final_$${mode}_timing.txt; test $$mode = func && joint=$(FINAL_REPORT_func); \
+	  separate=$(BUILD)/reports/final_$${mode}_separate_inputs_timing.txt; \
+	  awk -v mode=$$mode 'FNR == 1 { file++ } /^(setup|hold)_registers / { value[file, $$1] = $$3 } \
+	    /^joined_input_gates / { gates = $$2 } END { printf "readback: %s joined inputs, switching together against one by one: setup at slow %.1f against %.1f ps, hold at fast %.1f against %.1f ps, %d gates\n", \
+	    mode, value[1, "setup_registers"], value[2, "setup_registers"], value[1, "hold_registers"], value[2, "hold_registers"], gates }' \
+	    $$joint $$separate; \
+	done
 	@echo "readback: $$(cat $(READ_BACK_RESULTS) | grep -c '^PASS') passed, $$(cat $(READ_BACK_RESULTS) | grep -c '^FAIL') failed"
 	@! grep -q '^FAIL' $(READ_BACK_RESULTS)
 
@@ -224,7 +251,7 @@ report-integration-bad:
 
 # The read-back against damaged views: every damage must be found
 HANDOFF_DAMAGED := $(BUILD)/handoff_damaged
-handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)/ports_shift_slow.txt \
+handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)/ports_shift_slow.txt $(SEPARATE_REPORT_func) $(FINAL_REPORT_shift) \
   tests/cases/handoff_bad.sh tests/cases/handoff_bad_model.tcl tests/cases/handoff_bad.expect
 	@rm -rf $(HANDOFF_DAMAGED) && mkdir -p $(HANDOFF_DAMAGED)/check
 	@bash tests/cases/handoff_bad.sh $(HANDOFF) $(HANDOFF_DAMAGED)/views
@@ -232,9 +259,13 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	  $(LAYOUT) tests/cases/handoff_bad_model.tcl > $(HANDOFF_DAMAGED)/damage_model.log 2>&1 || { tail -n 20 $(HANDOFF_DAMAGED)/damage_model.log; exit 1; }
 	@grep "^damaged:" $(HANDOFF_DAMAGED)/damage_model.log
 	@MODE=func CORNER=slow VIEWS=$(HANDOFF_DAMAGED)/views RESULT=$(HANDOFF_DAMAGED)/check/timing.txt \
-	  REFERENCE=$(FINAL_REPORT_func) LIBERTY="$(KIT_LIBERTY_slow)" \
+	  REFERENCE=$(SEPARATE_REPORT_func) LIBERTY="$(KIT_LIBERTY_slow)" \
 	  $(TIMER) scripts/read_back_timing.tcl > $(HANDOFF_DAMAGED)/check/timing.log 2>&1; \
 	  test $$? -ne 0 || { echo "readback passed a damaged netlist view"; exit 1; }
+	@MODE=shift CORNER=slow VIEWS=$(HANDOFF) RESULT=$(HANDOFF_DAMAGED)/check/timing_joint.txt \
+	  REFERENCE=$(FINAL_REPORT_shift) LIBERTY="$(KIT_LIBERTY_slow)" \
+	  $(TIMER) scripts/read_back_timing.tcl > $(HANDOFF_DAMAGED)/check/timing_joint.log 2>&1; \
+	  test $$? -ne 0 || { echo "readback passed against a reference with inputs switching together"; exit 1; }
 	@ROLE=model MODE=func CORNER=fast VIEWS=$(HANDOFF_DAMAGED)/views WORK_DIR=$(HANDOFF_DAMAGED)/check/func_fast \
 	  TABLE=$(READ_BACK)/ports_func_fast.txt RESULT=$(HANDOFF_DAMAGED)/check/model_func_fast.txt KIT_LEF="$(KIT_LEF)" \
 	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_fast) $(LAYOUT) scripts/read_back_model.tcl > $(HANDOFF_DAMAGED)/check/model_func_fast.log 2>&1; \

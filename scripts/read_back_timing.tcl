@@ -157,8 +157,9 @@ foreach {check side} {setup max hold min} {
   set worst_register_slack($check) $worst_registers
 }
 
-# Compare with the final stage's report, which gives setup at the slow corner and hold at
-# the fast one
+# Compare with the final layout's report, which gives setup at the slow corner and hold at
+# the fast one. The make file gives the report with the inputs of a gate that carry one
+# signal timed one by one, as OpenSTA times them.
 if {[catch {open $::env(REFERENCE)} reference]} {
   result 0 "no final report: $reference"
   finish
