@@ -59,9 +59,9 @@ stage_files = $(sort flow/common.tcl flow/$(1).tcl $(shell grep -ho 'flow/[A-Za-
 
 define stage_rules
 $(BUILD)/$(1).digest: $(PREVIOUS_$(1)) FORCE
-	$$(call digest,$$@,$$(call stage_files,$(1)) $(FUNC_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
+	$$(call digest,$$@,$$(call stage_files,$(1)) scripts/check_stage.tcl $(FUNC_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
 
-$(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
+$(BUILD)/$(1).def: $(BUILD)/$(1).digest
 	@echo "layout: $(1), log $(BUILD)/logs/$(1).log"
 	@mkdir -p $(BUILD)/logs
 	@$$(LAYOUT_ENV) $$(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }

@@ -23,9 +23,9 @@ SCRIPT_final := flow/eco_shift.tcl flow/eco_procs.tcl
 # Redo a stage when its scripts, constraints or the stage before it change
 define backend_rules
 $(BUILD)/$(1).digest: $(PREVIOUS_$(1)) FORCE
-	$$(call digest,$$@,$(CLOCK_FILES) $(SCRIPT_$(1)) $(FUNC_SDC) $(SHIFT_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
+	$$(call digest,$$@,$(CLOCK_FILES) $(SCRIPT_$(1)) scripts/check_stage.tcl $(FUNC_SDC) $(SHIFT_SDC) $(PREVIOUS_$(1)),$(TOOL_VERSIONS))
 
-$(BUILD)/$(1).def: $(BUILD)/$(1).digest scripts/check_stage.tcl
+$(BUILD)/$(1).def: $(BUILD)/$(1).digest
 	@echo "layout: $(1), log $(BUILD)/logs/$(1).log"
 	@mkdir -p $(BUILD)/logs
 	@$$(LAYOUT_ENV) THREADS=$(BACKEND_THREADS) $$(LAYOUT) $(firstword $(SCRIPT_$(1))) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; exit 1; }
