@@ -115,11 +115,14 @@ pins arrive at 266.3 to 273.9 ps. Insertion is 288.0 ps in functional mode
 and 312.1 ps in shift mode at SS. The hold buffers that the shift clock
 stage added on the AHB inputs (AA5) made the AHB decode's path into the
 observation capture the worst in shift mode, where the two timers differ by
-5.28 ps on a conditional arc, and the read-back fails there (run 32). The
+5.28 ps at a gate with two inputs on one net, which the layout tool times as
+switching together and OpenSTA one by one; the read-back failed there
+(run 32) until its reference timed such inputs one by one (run 34). The
 gating testbench counts every bank gate's edges (AA7). The standard cells
-draw 37.932 mW by the project's check, 0.04 mW under its limit (AA8). The
-drop through vias reads 1.113% at lane 0's low bank, under the goal, by the
-project's check (AA9). Global routing had no overflow and the router left
+draw 37.932 mW by the project's check, 0.04 mW under its limit, and
+37.322 mW by the sign-off, 0.14 mW under its goal (AA8, run 34). The drop
+through vias reads 1.113% at lane 0's low bank by the project's check, and
+0.965% at lane 2's low bank by the sign-off, under the goal (AA9, run 34). Global routing had no overflow and the router left
 no violation at the pin faces (AA10). The scan shift simulation passed and
 the shift-mode hold holds at +11.6 ps (AA11). The four-state check and the
 gating testbench's reset phase passed (AA12).

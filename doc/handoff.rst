@@ -207,9 +207,19 @@ written in the layout flow with both corners loaded. They give setup at the
 slow corner and hold at the fast one only. Each ends with the rows
 ``setup_registers`` and ``hold_registers``, the worst slack over the register
 and macro endpoints, which the extraction and the shift mode timing write
-(``flow/report_procs.tcl``). The read-back compares OpenSTA's worst at the
-same endpoints with these rows, and prints the worst over every endpoint
-beside it. The ports are left out of the comparison because the two timers
+(``flow/report_procs.tcl``).
+
+The layout tool times the inputs of a gate that carry one signal as
+switching together, and OpenSTA times them one by one (Joined inputs, below).
+The final reports keep the layout tool's way, which is the stricter and the
+block's own figure. The read-back's reference is therefore a third report of
+the same final layout, parasitics and constraints with such inputs timed one
+by one, ``final_func_separate_inputs_timing.txt`` and
+``final_shift_separate_inputs_timing.txt``
+(``tools/separate_inputs_timing.tcl``), with the same rows. The read-back
+compares OpenSTA's worst at the register and macro endpoints with these rows,
+within 1 ps, and prints the worst over every endpoint beside it. ``make
+handoff`` prints both reports' rows for each mode side by side. The ports are left out of the comparison because the two timers
 take an output delay's reference pin differently (What is not checked). On
 release 3.0's second layout (run 26) the layout tool's worst setup was a
 frame output at 10.0 ps, where OpenSTA read 17.98 ps. At the register
@@ -225,14 +235,60 @@ out because the model gives each pin a lumped capacitance where the netlist
 has the wire's resistance too, which moves the arrival on ``scan_en``, the
 widest input net, by more than the 1 ps allowed.
 
+Joined inputs
+~~~~~~~~~~~~~
+
+Synthesis ties two or more inputs of some wide gates to one net: 2,897 gates
+of release 4.0's final layout, most of them ``AO32``, ``OA331`` and ``OA332``
+cells. When that net switches, the layout tool times the gate with those
+inputs switching together, and OpenSTA, which has no such model, times each
+input on its own and takes the worst of the Liberty view's timing groups
+for that arc. On release 4.0's worst shift-mode path at the slow corner
+(``ahb_haddr[7]`` into the observation capture's ``ren_in``) the ``A3`` to
+``Y`` fall of ``u_ahb._0647_`` (``OA331x1``, ``A2`` and ``A3`` on one net)
+reads 67.15 ps in the layout tool and 62.57 ps in OpenSTA. Both timers'
+delay calculation of that arc gives the same seven timing groups and the
+same worst, 59.59 ps at 16.08 ps of input slew and 0.968 fF of effective
+load, which the SDC's late derate of 1.05 makes 62.57 ps. With the joined
+inputs timed one by one the layout tool reads 62.57 ps too (run 34).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS, together (ps)
+     - Setup at SS, one by one (ps)
+     - Hold at FF, together (ps)
+     - Hold at FF, one by one (ps)
+   * - func
+     - 17.7
+     - 18.0
+     - 11.7
+     - 11.7
+   * - shift
+     - 5,593.9
+     - 5,599.1
+     - 11.7
+     - 11.7
+
+(register and macro endpoints of release 4.0's final layout, run 34)
+
+The hand-off timing models are written by the layout tool and hold its way.
+An OpenSTA top that times the block's netlist reads paths through such gates
+up to about 5 ps more slack than the block's figures on release 4.0's worst
+shift path, and 0.3 ps on the worst functional one. Where a top must reproduce the
+block's figures, it should time the netlist in the layout tool, or use the
+models.
+
 The read-back of release 4.0's views in its sign-off run (run 32, commit
-a270ed4) passed 67 of 68 checks. The netlist read 18.07 ps of setup at the
+a270ed4) passed 67 of 68 checks, against the final reports as its reference. The netlist read 18.07 ps of setup at the
 register and macro endpoints in functional mode at the slow corner against
 the final report's 17.7 ps, and 11.70 ps of hold at the fast corner in both
 modes, equal to the report. Shift mode at the slow corner failed: 5,599.18 ps
-against the final report's 5,593.9 ps, 5.28 ps apart, from the conditional
-arcs of an ``OA331x1`` on the worst path (What is not checked). Every model
-check passed.
+against the final report's 5,593.9 ps, 5.28 ps apart, from the joined
+inputs of an ``OA331x1`` on the worst path (Joined inputs). Every model
+check passed. Against the reports with inputs timed one by one the same
+views read back within 1 ps in every mode and corner (run 34).
 
 Results of the read-back of release 2.0's views in its sign-off run (run 23,
 commit 41cb70b, ``build/piedmont/handoff_check``), 68 checks passed and none
@@ -320,6 +376,13 @@ five on release 2.0's views:
      - unreadable
    * - GDS cut at 100 kB
      - unreadable
+
+Since run 34 the failing case also reads the undamaged shift-mode views back
+at the slow corner against the final report, whose joined inputs switch
+together, and that must fail: on release 4.0's views it reads 5,599.18 ps
+against 5,593.9 ps, 5.28 ps apart. The damaged functional SDC is judged
+against the report with joined inputs one by one (13.07 ps against 18.0 ps,
+4.93 ps apart, run 34).
 
 What is not checked
 -------------------
@@ -443,14 +506,12 @@ What is not checked
   about as much with the reference pins taken out of the SDC (8.63 ps for
   hold at the slow corner), so that part of the AHB figures does not come
   from the reference pin. This was not measured again on release 3.0's views.
-  On release 4.0's layout one cause was found. The two timers take different
-  conditional arcs of the ``OA331x1`` cells in the AHB decode: the ``A3`` to
-  ``Y`` fall of ``u_ahb._0647_`` reads 67.15 ps in the layout tool and
-  62.57 ps in OpenSTA at the same input slew (16.08 ps) and load (0.97 fF),
-  and its Liberty view holds seven conditional timing groups and a default
-  one for that arc (run 31). The same offset makes the read-back of release
-  4.0's shift mode at the slow corner fail by 5.28 ps, on a path into the
-  observation capture's ``ren_in`` that has 5.6 ns of slack (run 32).
+  On release 4.0's layout one cause was found: the AHB decode holds gates
+  with joined inputs, which the layout tool times as switching together and
+  OpenSTA one by one (Joined inputs). Run 31 first read it as a choice of
+  different conditional timing groups; run 34 showed that both timers take
+  the same group. How much of the port differences above comes from joined
+  inputs rather than from the reference pin was not measured.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.

@@ -65,11 +65,11 @@ through a clock gate of its own only in the cycles in which it is read or
 written (Piedmont-RFPWM specification, Memories). The block holds ten
 macros. The function, the registers, the address map, the latency of 31
 cycles, ``clk_dp`` at 1474.56 MHz (678.1 ps) and the outline are release
-3.0's. Release 4.0 is not signed off: the sign-off command stops its power
-and drop checks on the locked stated power of a ``fakeram_256x64``, which
-this layout does not hold, and one read-back check of the shift mode fails
-(README, run 32). Release 3.0 stays the database for the ``fakeram_256x64``
-LUTs.
+3.0's. Release 4.0 is signed off on its layout of run 32 (run 34). The
+earlier sign-offs of that layout could not measure its power and drop,
+because the locked limits then named the stated power of a
+``fakeram_256x64``, a macro that the layout does not hold. Release 3.0 stays
+the database for the ``fakeram_256x64`` LUTs.
 
 Chip integration
 ~~~~~~~~~~~~~~~~
@@ -77,7 +77,7 @@ Chip integration
 The outline, the 296 signal pins and the ``VDD`` and ``VSS`` supply pins are
 those of releases 2.0 and 3.0, so a copy of release 4.0 drops in where a
 copy of release 3.0 sits, in the same orientations, with the same clocks and
-the same frame (Release 3.0, below). In run 32 ``make check-lef-pins`` found
+the same frame (Release 3.0, below). In run 34 ``make check-lef-pins`` found
 the abstract's outline and all 298 pins equal to release 1.3's table, and
 ``make check-supply-metal`` found the straps from M6 up and their vias equal
 to release 1.3's and all supply metal equal to release 4.0's table. Inside,
@@ -91,7 +91,7 @@ release 4.0's layout, and so is the power. Time a copy with its own models:
    :header-rows: 1
 
    * - Figure
-     - Release 4.0 (run 32)
+     - Release 4.0 (run 34)
      - Release 3.0 (run 27)
    * - SRAM macros
      - eight ``fakeram7_128x64``, two ``fakeregfile_128x64``
@@ -106,38 +106,55 @@ release 4.0's layout, and so is the power. Time a copy with its own models:
    * - Insertion at SS, functional and shift mode
      - 288.0 ps, 312.1 ps
      - 294.7 ps, 348.9 ps
-   * - Standard-cell power at full load (project's check, SS)
-     - 37.932 mW
-     - 37.583 mW
-   * - SRAM power by Liberty and stated, at full load
-     - 19.305 mW and 12.000 mW
-     - 18.778 mW and 14.400 mW
-   * - Total at full load (project's check, SS)
-     - 69.237 mW
-     - 70.761 mW (sign-off: 70.232 mW)
+   * - Standard-cell power at full load (sign-off, SS)
+     - 37.322 mW
+     - 37.009 mW
+   * - SRAM power by Liberty and stated, at full load (sign-off)
+     - 19.349 mW and 12.000 mW
+     - 18.8 mW and 14.400 mW
+   * - Total at full load (sign-off, SS)
+     - 68.671 mW
+     - 70.232 mW
+   * - Standard-cell power and total (project's check, SS)
+     - 37.932 mW, 69.237 mW
+     - 37.583 mW, 70.761 mW
    * - Idle share (project's check)
      - 5.0%
      - 5.0%
-   * - Block's static drop per rail, ideal feed and through vias (project's
-       check)
-     - 1.00%, 1.11%
-     - 0.85%, 1.05% (sign-off: 0.87%, 0.97%)
+   * - Block's static drop per rail, ideal feed and through vias (sign-off)
+     - 0.839%, 0.965%
+     - 0.872%, 0.968%
    * - Layout tool stricter than OpenSTA on the ``clk_dp`` outputs, SS and
        FF (hand-off views document)
      - 30.6 ps, 17.4 ps
      - 32.2 ps, 19.1 ps
+   * - Layout tool stricter than OpenSTA from joined inputs, setup at SS at
+       the register endpoints, functional and shift mode (hand-off views
+       document, Joined inputs)
+     - 0.3 ps, 5.2 ps
+     - not measured
 
-The power and drop figures of release 4.0 come from the project's own checks,
-because the sign-off's did not run. On release 3.0's layout the same checks
-read 0.57 mW more standard-cell power and 0.08 points more drop through vias
-than the sign-off, so compare releases on the same check, as the table does.
-The worst drop lies at lane 0's low bank, where the drop check draws the
-bank's current at one point.
+The worst drop lies at lane 1's low bank with the ideal feed and at lane 2's
+low bank through vias, on VDD; on VSS it lies at the ``clk_dp`` mux at the
+east edge. The project's power check reads 0.61 mW more standard-cell power
+than the sign-off on this layout (0.57 mW on release 3.0's), so compare
+releases on the same check, as the table does.
+
+The layout tool times the inputs of a gate that carry one signal as
+switching together, and OpenSTA times them one by one. The block's figures
+and its timing models follow the layout tool. A top that times the block's
+netlist in OpenSTA with the hand-off SDC reads release 4.0's paths through
+such gates up to 5.2 ps more optimistic (shift mode at SS) and 0.3 ps in
+functional mode; to reproduce the block's figures, time it with the models,
+or in the layout tool with its default setting. The hand-off read-back
+compares OpenSTA with the layout tool set to time joined inputs one by one,
+and then agrees within 0.08 ps in every mode and corner (run 34).
 
 Each LUT bank draws the same Liberty energy at each clock edge as a
 ``fakeram_256x64``, so the LUTs' clock power falls only because one bank of
 each lane is clocked in a cycle: the low banks in 54.5% and the high banks in
-44.9% of the workload's cycles (2.30 and 1.91 mW each). In scan mode all
+44.9% of the workload's cycles (2.32 to 2.33 and 1.91 mW each by Liberty at
+sign-off, run 34). In scan mode all
 eight bank gates are open, and each bank is clocked at every ``scan_clk``
 edge with its chip enable low.
 

@@ -1,6 +1,11 @@
 Run 31: release 4.0, the registered LUT write and the first routed layouts
 ==========================================================================
 
+Cause of the stopped power and drop checks, found after this run: the locked
+limits then named the stated power of a macro that the layout does not hold
+(``fakeram_256x64``). Once they stated the power of the layout's 128x64 SRAMs
+only, the sign-off measured power and drop on the same layout (run 34).
+
 Three layouts of release 4.0 were routed to GDS with the whole flow (``make
 eco gds``) and read by the project's clock check on extracted parasitics
 (``make check-clocks``). Layout A is commit 7b81165, the banked LUTs before

@@ -1,6 +1,11 @@
 Run 32: whole sign-off of release 4.0
 =====================================
 
+Cause of the stopped power and drop checks, found after this run: the locked
+limits then named the stated power of a macro that the layout does not hold
+(``fakeram_256x64``). Once they stated the power of the layout's 128x64 SRAMs
+only, the sign-off measured power and drop on the same layout (run 34).
+
 Release 4.0 is layout C of run 31: the banked LUTs, the lanes' registered
 LUT write and bank gates of ``ICGx8DC`` in SL. ``make signoff
 SIGNOFF_ARGS=--record`` at commit a270ed4 found every stage up to date, wrote

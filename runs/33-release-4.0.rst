@@ -1,6 +1,11 @@
 Run 33: release run of release 4.0
 ==================================
 
+Cause of the stopped power and drop checks, found after this run: the locked
+limits then named the stated power of a macro that the layout does not hold
+(``fakeram_256x64``). Once they stated the power of the layout's 128x64 SRAMs
+only, the sign-off measured power and drop on the same layout (run 34).
+
 After ``bash .ci/run`` passed on a clean clone of commit 2eac477 with no
 ``HOME`` (24 passed, 0 failed, 501 s), a second clean clone of the same
 commit ran ``make signoff SIGNOFF_ARGS=--release`` on an empty build folder,

@@ -306,7 +306,7 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 8,035
    * - 32 release 4.0 sign-off
      - a270ed4
-     - whole sign-off with --record: SIGNOFF OPEN, 26 passed, power and drop checks stop on the locked 256x64 macro power (tool rows); own power and drop checks pass; shift read-back 5.28 ps apart; path report passed at 3a67130
+     - whole sign-off with --record: SIGNOFF OPEN, 26 passed, power and drop checks stop on the locked 256x64 macro power (tool rows), since the limits named a macro the layout does not hold (run 34); own power and drop checks pass; shift read-back 5.28 ps apart; path report passed at 3a67130
      - +12.5
      - 0
      - +11.6
@@ -315,7 +315,16 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 8,035
    * - 33 release 4.0
      - 2eac477
-     - release run from a clean clone on an empty build: SIGNOFF FAIL under the release bars on the tool rows (power, ir, goals), 26 passed; final DEF equal to run 32's; own checks as run 32
+     - release run from a clean clone on an empty build: SIGNOFF FAIL under the release bars on the tool rows (power, ir, goals), 26 passed; final DEF equal to run 32's; own checks as run 32; the cause was the limits, which named a macro the layout does not hold (run 34)
+     - +12.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 8,035
+   * - 34 release 4.0
+     - 486879d, ea90335
+     - whole sign-off with --record on the corrected limits: SIGNOFF PASS, 29 passed; goals met (std-cell power 37.322 mW, total 68.671 mW, drop 0.839% ideal, 0.965% through vias); every stage rebuilt by date, final DEF equal to run 32's; read-back against joined inputs one by one: 68 of 68
      - +12.5
      - 0
      - +11.6

@@ -13,7 +13,9 @@ piedmont,exceptions,16
 piedmont,hold_slack_ns,0.011647
 piedmont,max_delays_ns,2.7126
 piedmont,period_ns,0.6781
+piedmont,power_mw,68.6712
 piedmont,setup_slack_ns,0.012471
+piedmont,std_cell_power_mw,37.3221
 piedmont,synth_cells,49493
 piedmont,timed_endpoints,36321
 piedmont,wire_length_um,285073
