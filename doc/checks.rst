@@ -190,6 +190,19 @@ it reaches its verdict in the same code as ``check-power``, whose bad input
 is given under Bad inputs. ``make signoff`` runs it after the sign-off
 command.
 
+``make check-power-goals`` (``scripts/check_power_goals.py``) judges the
+figures that ``make check-power`` leaves in
+``build/piedmont/checks/power/power.txt``: the full-load standard-cell power
+against 37.97 mW, the specification's limit for the project's check
+(Piedmont-RFPWM specification, Power), and the total with the SRAMs' Liberty
+and stated power against 70.76 mW, release 3.0's total by the same check on
+run 27's layout. It fails when the file or one of its figures is missing, or
+when the figures come from a layout without extracted parasitics. ``make
+check-power-goals-bad`` runs it on a copy of the figures with the total
+raised to 80 mW, which must fail with its line. ``make check-own`` runs both.
+The sign-off judges its own power goals on its own figures; this check
+judges the project's.
+
 Static IR drop (retired)
 ------------------------
 
