@@ -510,8 +510,12 @@ What is not checked
   with joined inputs, which the layout tool times as switching together and
   OpenSTA one by one (Joined inputs). Run 31 first read it as a choice of
   different conditional timing groups; run 34 showed that both timers take
-  the same group. How much of the port differences above comes from joined
-  inputs rather than from the reference pin was not measured.
+  the same group. On release 4.0's functional views, with the layout tool
+  set to time joined inputs one by one (a session of the reference-pin
+  report run by hand, run 34), the AHB ports' hold differs by 5.55 ps at SS
+  and 3.54 ps at FF, against 14.67 and 7.86 ps with its default; the
+  ``clk_dp`` outputs, the AHB setup figures and every other group are
+  unchanged. The rest of the AHB difference, up to 5.7 ps, was not traced.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.

@@ -197,3 +197,16 @@ damaged functional SDC is now judged against the reference with inputs
 one by one (13.07 ps, 4.93 ps apart). The block's own figures, the final
 reports and the hand-off timing models keep the layout tool's way, which is
 the stricter one. The sign-off's slack check passed on the same layout.
+
+The same setting was tried on the hand-off ports, in one session of the
+reference-pin report run by hand with ``set_joint_inputs 0`` after the
+constraints (a copy of ``scripts/reference_pin_slack.tcl`` outside the
+repository), and compared with OpenSTA's sessions of this run::
+
+   AHB ports          slow   hold     89     5.55  layout tool    180.54    174.99  ahb_hrdata[1]
+   AHB ports          fast   hold     89     3.54  layout tool     71.80     68.27  ahb_hrdata[16]
+
+against 14.67 ps (``ahb_haddr[12]``) and 7.86 ps (``ahb_hwrite``) with the
+default. The ``clk_dp`` outputs (30.56 and 17.36 ps, the reference pin), the
+AHB setup figures (5.66 and 3.63 ps) and the other groups are unchanged.
+

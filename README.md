@@ -284,8 +284,9 @@ Each release is built and judged from its own commit:
   without reference pins (measured on release 2.0's views). On release 4.0
   one cause was found: the AHB decode holds gates with joined inputs, which
   the layout tool times as switching together and OpenSTA one by one
-  (hand-off views document, Joined inputs); it was not shown to be the only
-  one.
+  (hand-off views document, Joined inputs). Timed one by one, the AHB hold
+  difference falls from 14.67 to 5.55 ps at SS and from 7.86 to 3.54 ps at
+  FF (run 34); the rest, up to 5.7 ps, was not traced.
 - The level loop's shaping bounds were set at 1228.8 MSPS. At 1474.56 MSPS
   the loop without feedback passes every noise bound and misses the workload
   and paused-noise bounds by only 1.1 to 1.8 dB, though the self-test still
