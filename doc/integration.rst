@@ -65,7 +65,8 @@ through a clock gate of its own only in the cycles in which it is read or
 written (Piedmont-RFPWM specification, Memories). The block holds ten
 macros. The function, the registers, the address map, the latency of 31
 cycles, ``clk_dp`` at 1474.56 MHz (678.1 ps) and the outline are release
-3.0's. Release 4.0 is signed off on its layout of run 32 (run 34). The
+3.0's. Release 4.0 is commit 611d1da, signed off on its layout of run 32
+(run 34) and in its release run from a clean clone (run 35). The
 earlier sign-offs of that layout could not measure its power and drop,
 because the locked limits then named the stated power of a
 ``fakeram_256x64``, a macro that the layout does not hold. Release 3.0 stays

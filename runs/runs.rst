@@ -331,3 +331,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 8,035
+   * - 35 release 4.0
+     - 611d1da
+     - release run from a clean clone on an empty build, after CI passed on the same commit: SIGNOFF PASS under the release bars, 29 passed, record 22 of 22; every own check passed, read-back 68 of 68; final DEF equal to run 32's
+     - +12.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 8,035

@@ -39,8 +39,12 @@ It rebuilt every stage, and the final DEF is byte for byte run 32's and run
 measure power or drop, because the locked limits then named the stated power
 of a `fakeram_256x64`, a macro that the layout does not hold; the limits now
 state 1.2 mW for each 128x64 macro type only, and `tb/pending` holds no row
-for release 4.0. The release run from a clean clone on an empty build folder
-is recorded as run 35.
+for release 4.0. Release 4.0 is commit 611d1da: after `bash .ci/run` passed
+on a clean clone of it (24 passed, 535 s), the release run from a second
+clean clone on an empty build folder (`make signoff SIGNOFF_ARGS=--release`,
+48.5 minutes) ended in SIGNOFF PASS under the release bars, 29 checks
+passed, with every own check passing and the final DEF byte for byte run
+32's (run 35). Later commits on main change records and documents only.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -197,8 +201,8 @@ placement with its stage checks, the grid stage's supply metal against
 release 4.0's table and, on the unchanged layers, release 1.3's, equivalence
 of the placed netlist with the RTL, `signoff run --early` on the placed
 layout, and the floorplan and scan check, each with its failing case, and the
-failing case of the integration report. It takes about 8 minutes (473 s on a
-clean clone of commit 7b81165).
+failing case of the integration report. It takes about 9 minutes (535 s on a
+clean clone of commit 611d1da).
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (`make
 handoff`: GDS, abstract LEF, netlist, SPEF, SDC and Liberty for both modes at
@@ -213,8 +217,8 @@ report-ir-layers`), the abstract's pins and the
 supply metal against the reference tables, the drop fed through vias (`make
 ir-top-vias`), the hand-off ports in
 both timers (`make report-reference-pin`) and the power with clk_dp at
-1228.8 MHz (`make report-power-1228`). It took 32 minutes on eight threads
-from a clean clone in run 24 (release 2.0). Add
+1228.8 MHz (`make report-power-1228`). It took 48.5 minutes
+from a clean clone in run 35 (release 4.0). Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for the release bars, in a run of its own.
 
@@ -225,7 +229,7 @@ Each release is built and judged from its own commit:
 
 | Release | Commit | Build and judge | Run |
 | --- | --- | --- | --- |
-| 4.0, banked 128x64 LUTs | main, this release | `make signoff` (38 minutes from an empty build) | 31 to 35 |
+| 4.0, banked 128x64 LUTs | 611d1da | `make signoff` (49 minutes from an empty build) | 31 to 35 |
 | 3.0, 1474.56 MHz, the 256x64 database | a58042a | `make signoff` (27 minutes) | 27, 28 |
 | 2.0, built anew with `LEVEL_SAT`, 1228.8 MHz | c37bd87 | `make signoff` (32 minutes) | 23, 24 |
 | 1.3, `LEVEL_SAT` as a functional ECO | dd3e5cd | `make signoff` (releases 1.0 to 1.3 in turn, 98 minutes); `make sat` builds release 1.3's database alone | 19, 20 |
