@@ -169,9 +169,9 @@ and the SDC's late derate of 1.05 makes it 62.57 ps, OpenSTA's path figure.
 So both timers take the same timing group, and run 31's reading, a choice
 of different conditional groups, was wrong. The cause is that ``A2`` and
 ``A3`` of that cell are on one net (``u_ahb._0216_``): the layout tool times
-inputs of a gate that carry one signal as switching together (its
-``set_joint_inputs``, 1 by default), and OpenSTA times each input on its
-own. With ``set_joint_inputs 0`` the layout tool reads 62.568 ps on that
+inputs of a gate that carry one signal as switching together (its default
+setting, named in ``tools/README.rst``), and OpenSTA times each input on its
+own. Set to time them one by one, the layout tool reads 62.568 ps on that
 arc and 5,599.138 ps on the path, 0.04 ps from OpenSTA. OpenSTA's
 ``sta_cond_default_arcs_enabled`` is 1 and plays no part: the worst group
 is taken either way. 2,897 gates of the final layout have two or more
@@ -199,8 +199,8 @@ reports and the hand-off timing models keep the layout tool's way, which is
 the stricter one. The sign-off's slack check passed on the same layout.
 
 The same setting was tried on the hand-off ports, in one session of the
-reference-pin report run by hand with ``set_joint_inputs 0`` after the
-constraints (a copy of ``scripts/reference_pin_slack.tcl`` outside the
+reference-pin report run by hand with the layout tool set to time joined
+inputs one by one after the constraints (a copy of ``scripts/reference_pin_slack.tcl`` outside the
 repository), and compared with OpenSTA's sessions of this run::
 
    AHB ports          slow   hold     89     5.55  layout tool    180.54    174.99  ahb_hrdata[1]
