@@ -340,3 +340,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 8,035
+   * - 36 release 4.0 area
+     - run 34's build
+     - area by stage, unit, class and drive read from the stage databases; starting utilization 57.8% at the floorplan stage
+     - +12.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 8,035

@@ -167,6 +167,26 @@ report-units: $(BUILD)/detail_place.def
 	@BUILD_DIR=$(BUILD) $(LAYOUT) scripts/report_units.tcl > $(BUILD)/logs/report_units.log 2>&1 || { tail -n 20 $(BUILD)/logs/report_units.log; exit 1; }
 	@echo "units: report in $(BUILD)/reports/units.txt"
 
+# Standard-cell area by stage, unit, class and drive, from the databases of this folder
+AREA_STAGES ?= floorplan scan_swap global_place detail_place cts shift_clock route eco final
+AREA_SLACK ?= $(BUILD)/reports/power_classes/cells.tsv
+.PHONY: report-area
+
+report-area:
+	@mkdir -p $(BUILD)/reports/area
+	@for stage in $(AREA_STAGES); do \
+	  echo "area: cells of $$stage"; \
+	  STAGE=$$stage OUT_FILE=$(BUILD)/reports/area/$$stage.tsv BUILD_DIR=$(BUILD) \
+	    $(LAYOUT) scripts/report_area_cells.tcl > $(BUILD)/reports/area/$$stage.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/reports/area/$$stage.log; exit 1; }; \
+	done
+	@STAGE=floorplan OUT_FILE=$(BUILD)/reports/area/dead_registers.tsv BUILD_DIR=$(BUILD) \
+	  $(LAYOUT) scripts/report_dead_registers.tcl > $(BUILD)/reports/area/dead_registers.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/reports/area/dead_registers.log; exit 1; }
+	@grep "^dead: " $(BUILD)/reports/area/dead_registers.log
+	@python3 scripts/report_area.py $(BUILD)/reports/area --stages "$(AREA_STAGES)" \
+	  $(if $(wildcard $(AREA_SLACK)),--slack $(AREA_SLACK)) --out $(BUILD)/reports/area.txt
+
 # The path report against exceptions on two gate enables: it must fail and name both
 report-paths-bad:
 	@rm -rf $(BUILD)/paths_bad && mkdir -p $(BUILD)/paths_bad
