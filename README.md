@@ -94,11 +94,11 @@ Build each release from its own commit (Piedmont-RFPWM release history).
   project's own limit, whose check reads 0.61 mW higher (run 34).
 - The flow's repair margin of 18 ps rests on the gap between its timing and the
   sign-off's, +17.7 against +12.5 ps of setup at SS (run 34).
-- The hand-off models follow the layout tool and leave out `-to` exceptions.
-  Timed in OpenSTA, the netlist reads joined-input gates up to 5.2 ps more
-  optimistic (run 34), and the clk_dp outputs' reference pins differ by up to
-  30.6 ps (run 32). Up to 5.7 ps on the AHB ports is not traced (hand-off views
-  document, What is not checked).
+- The hand-off models follow the layout tool, leave out `-to` exceptions and
+  share one extraction between corners. In OpenSTA the netlist reads gates with
+  joined inputs up to 5.2 ps more optimistic (run 34) and the clk_dp outputs'
+  reference pins up to 30.6 ps apart (run 32). Up to 5.7 ps on the AHB ports was
+  not traced (hand-off views document, What is not checked).
 - The level loop's shaping bounds were set at 1228.8 MSPS, and at 1474.56 MSPS
   the self-test fails 13 of them. At a dwell of 3 or more the loop saturates on
   a full-scale, 100 MHz noise-like envelope (Level loop shaping analysis).
