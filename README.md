@@ -22,7 +22,7 @@ PASS under the release bars (run 35). Both rebuilt run 32's layout.
 | Decision loop at SS in one cycle (`slot_term`, `slot_sum_1`, `level_now`) | >= 0 ps | +23.2, +24.3, +68.9 ps | 32, `make report-loop` |
 | Every clock gate enable, bank gates included, both modes, SS and FF, no exception | >= 0 ps | setup +62.9 ps (lane 3's high bank gate), hold +44.9 ps | 34, path report |
 | clk_dp insertion at SS (SRAM clock pins included), skew across all regions | <= 340 ps (specification: 350 ps), <= 80 ps | 288.0 ps (func), 312.1 ps (shift), skew 21.7 ps (SS) and 18.5 ps (FF) | 34, clock check |
-| Routed tap latency against the trunk plan, port registers from their mean | within 30 ps, 15 ps | 4.4 ps, 6.3 ps (SS) and 5.4 ps (FF) | 34, clock check |
+| Routed tap latency against the trunk plan, port registers from their mean | within 30 ps, 15 ps (clock plan; specification: 5% of the period) | 4.4 ps, 6.3 ps (SS) and 5.4 ps (FF) | 34, clock check |
 | I/Q in to frame out, throughput | <= 40 cycles, 4 slots per cycle | 31 cycles, 4.000 | 34, bench at 0.6781 ns |
 | Standard-cell power at full load, sign-off (goal) and project's check | <= 37.46 mW, <= 37.97 mW | 37.322 mW, 37.932 mW | 34 |
 | Total at SS with the SRAMs, sign-off (goal, release 3.0's) and project's check, estimates | <= 70.23 mW, <= 70.76 mW | 68.671 mW (SRAMs 31.349 mW, of it 12.0 mW stated), 69.237 mW | 34 |
