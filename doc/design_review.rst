@@ -20,17 +20,17 @@ the samples after a gap, the rounding remainder, dwells up to 15 with
 full-scale steps, the return to level 0 after a burst, the latency and the
 match of the lanes' residuals with the loop's were worked through and found
 sound. Findings V1 to V6 come from a review of the supply ECO of release 1.1
-(floorplan document, Power grid, and the specification's Supply section).
+(release history, Release 1.1, and the specification's Supply section).
 In that change the strap centres and extents, the spacing and width rules of
 M7 and M8, the via cut spacing, the reach of every via, the M7 track count,
 the clock trunk's distance from the new metal, the abstract's pins and
 obstructions, and the goal's meaning per rail were worked through and found
 sound. Findings W1 to W10 come from a review of the power recovery plan of
-release 1.2 (floorplan document, Power recovery of release 1.2, and the
+release 1.2 (release history, Release 1.2, with run 13, and the
 specification's Power section), made before the ECO's first run. Findings X1
 to X7 come from a review of the functional ECO of release 1.3 (the
 specification's Saturation count, the interface's ``LEVEL_SAT`` rows and the
-floorplan document's Functional ECO of release 1.3), worked on the stage's
+release history, Release 1.3), worked on the stage's
 trial build before the recorded run. In that review a clear while the bank
 gate is closed, a read in the cycle that the count changes, ``rst_dp_n``
 during a clear, the drain of ``saturated`` before the level gate closes (51
@@ -42,7 +42,7 @@ through and found sound. Before that review, the testbench's author found
 that slots 1 and 2 could never decide the mark and that the interface
 described the count by the bound rather than the clamp. Both were fixed
 before the trial build. Findings Y1 to Y8 come from a review of release
-2.0's plan (floorplan document, Release 2.0), made before its first layout
+2.0's plan (release history, Release 2.0), made before its first layout
 run. In that review the shift-mode insertion with the slower trees (about
 337 ps), the port registers' spread at FF (under 10 ps), the decision loop
 at SS with the threshold measure, the SLVT share, the static drop with the
@@ -55,8 +55,8 @@ gained 12 to 16 ps of setup over release 1.3 (Y3), no flop had to go faster
 after the repair (Y4), the gate enables keep +377.8 ps of setup and +40.8 ps
 of hold at the least (Y5), and the sign-off's power goal is met (Y7).
 
-Findings Z1 to Z11 come from a review of release 3.0's plan (floorplan
-document, Release 3.0), made before its first routed layout. The figures
+Findings Z1 to Z11 come from a review of release 3.0's plan (release
+history, Release 3.0), made before its first routed layout. The figures
 marked as the trial's clock tree database were timed again in the layout
 tool on run 25's ``cts`` and ``shift_clock`` databases, with the functional
 constraints read afresh, both corners, and the clock tree stage's own
@@ -78,7 +78,8 @@ root buffer (Z8), and the layout tool is stricter on the frame outputs by
 32.2 ps at SS (Z10).
 
 Findings AA1 to AA13 come from a review of release 4.0's plan (floorplan
-document, Release 4.0, with the specification's Memories section), made
+document, Macros and Clock trunk plan, with the specification's Memories
+section), made
 before its first routed layout. They were worked on the placed trial (run 29),
 the RTL of the banked LUT, the clock tree stage and the clock check as they
 stand, and the kit's Liberty and LEF views. In that review the following
@@ -356,10 +357,11 @@ gating testbench's reset phase passed (AA12).
        46,097, and the legal placement's utilization rises from 55.8% to
        57.0%.
      - low
-     - Fixed. The floorplan document takes its area table, density and
+     - Fixed. The floorplan document took its area table, density and
        east split, regions, SRAM positions, pin stretches, tap positions and
        routed clock table from run 07 (commit ce3e701), and says that the
-       die is frozen and utilization follows from the netlist. The level
+       die is frozen and utilization follows from the netlist. It now gives
+       release 4.0's figures (runs 34 and 36). The level
        region is now 29.86 to 43.74 um with 717.2 um2 of cells, and the
        lanes take the east 76.3%. The specification's RTL freeze section
        gives the change beside the frozen figures: 48,225 synthesized cells
@@ -420,15 +422,15 @@ gating testbench's reset phase passed (AA12).
        gaps between one net's M8 straps alternate 13.4 and 8.2 um, so the
        longest M7 run is 6.7 um, not 5.4 um.
      - low
-     - The estimate in the floorplan document gives the M8 part and the
-       real gaps. No design change, because the model still meets 1.25%.
+     - The plan's estimate took in the M8 part and the real gaps. No
+       design change, because the model still meets 1.25%.
      - ``make report-ir-layers`` on the ECO's sign-off IR files
    * - V5
      - The plan credits 7 mV of M7 run to the top edge too, where its own
        table gives 0.8 mV of M7 in the top row on ``VSS``. The 7.0 mV is
        the bottom row's on ``VDD``.
      - low
-     - The floorplan document gives the 7 mV for the bottom edge only.
+     - The plan gave the 7 mV for the bottom edge only.
      - reading the text against the table
    * - V6
      - The integration notes give the top 2.5% minus the block's drop.
@@ -468,7 +470,7 @@ gating testbench's reset phase passed (AA12).
        only internal power and leakage for removals, no port buffers, and
        the leaves and the tree above them apart. With the flops they add to
        3.189 mW, so the plan says that a miss is likely.
-     - ``make report-power-breakdown``, floorplan document's table
+     - ``make report-power-breakdown``, run 13's bounds
    * - W4
      - Over all 14,353 endpoints at SS, the flow's own extraction read up to
        26.0 ps better than the sign-off
@@ -525,8 +527,8 @@ gating testbench's reset phase passed (AA12).
        fill, and its reroute exceeds 150 nets.
      - medium
      - Fixed. Each attempt has its own keep list and reroute bound
-       (floorplan document, Plan), and the configuration holds the released
-       one's.
+       (release history, Release 1.2, and runs 14 to 16), and the
+       configuration holds the released one's.
      - the sign-off's frozen check on each attempt
    * - W9
      - Lane 1 has no leaf pad and lane 3's only pad is already SL, so

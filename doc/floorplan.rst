@@ -739,7 +739,9 @@ edge. Each strap gets a via stack to every M2 rail of its net and a via to
 every M6 strap of its net. One M3 rectangle covers both via pads of a stack,
 as the grid's own stacks have, since M3 takes rectangles only. The two pads as
 a cross had left 2,436 router violations (run 26). Run 34's grid stage laid
-28 such straps for the ten macros.
+28 such straps for the ten macros. More M5 straps over the whole core would
+displace M5 signal wires everywhere, so the grid adds them only at the rail
+ends (run 09).
 
 Supply pins and checks
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -10,15 +10,21 @@ build of commit 70ecb37.
 Cause and fix
 -------------
 
-``make report-ir-layers`` on run 08's IR files split the drop by layer
-(Piedmont-RFPWM floorplan, Power grid, Supply ECO of release 1.1). Most of it
-was on M7, whose straps stood 21.6 um apart per net and ran up to 12 um from
-the bottom rows to the first ``VDD`` M8 strap, and on M6, which carried the
-observation capture SRAM's current 15 um to its nearest ``VDD`` M7 strap::
+``make report-ir-layers`` on run 08's IR files split the drop by layer. Most
+of it was on M7, whose straps stood 21.6 um apart per net and ran up to
+12 um from the bottom rows to the first ``VDD`` M8 strap, and on M6, which
+carried the observation capture SRAM's current 15 um to its nearest ``VDD``
+M7 strap::
 
    VDD obs_sram at 6.34,18.72 (M4): 14.01 mV: M4 0.24 M5 0.21 M6 11.74 M7 0.75 V4 0.06 V5 0.49 V6 0.48
    VDD vdd_bottom_row at 13.80,3.51 (M1): 8.96 mV: M1 0.15 M5 0.59 M6 0.16 M7 6.96 V1 0.43 ...
    VSS lane1_lut at 119.01,71.28 (M4): 9.26 mV: M4 0.88 M5 0.56 M6 4.77 M7 1.21 V4 0.15 V5 1.11 V6 0.55
+
+In the top row (128.93, 110.16) ``VSS`` dropped 10.1 mV, of which 6.7 mV in
+the M1 and M2 rails, M5 and the rail vias, where a large clock buffer sits
+2.7 um from the nearest M5 strap, and the median pin about 4 mV. That part
+was left as it is, because more M5 straps would displace M5 signal wires all
+over the core.
 
 The ECO (``eco/grid.tcl``, ``make grid``) reads release 1.0's final
 database, adds one M7 strap and one M8 strap per net in every 21.6 um beside
@@ -110,6 +116,14 @@ of them are clock nets, which keep their routing rules: ``clknet_0__0134_``,
 ``clknet_2_2__f__0131_`` and ``clknet_2_2__f__0136_``. With the new metal
 beside them and above the M6 trunk, every tap arrives 0.1 to 2.3 ps and every
 leaf 0.5 to 3.3 ps later than in release 1.0.
+
+By layer (``make report-ir-layers`` on this run's IR files), the observation
+capture SRAM now drops 4.6 mV on ``VDD``, of which 0.7 mV on M6, 0.5 mV on M7
+and 2.1 mV on M8, and the median pin 0.4 mV on M6 and 0.2 to 0.3 mV on M7.
+The worst ``VDD`` pin is the lane 1 LUT's clock buffer in the top row, where
+the rails to the nearest M5 strap (about 3 mV on M1, M2 and their vias) are
+most of the drop. The worst ``VSS`` pin is a regional clock buffer at 108.86,
+33.48, whose largest part is the vias from its M1 rail to M2.
 
 What was not checked
 --------------------

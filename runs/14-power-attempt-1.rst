@@ -1,8 +1,8 @@
 Run 14: power recovery, attempt 1, threshold swaps
 ==================================================
 
-The first attempt of the power recovery plan (floorplan document, Power
-recovery of release 1.2) swaps data cells and flops to R, or SL cells to L,
+The first attempt of the power recovery plan (release history, Release 1.2,
+and run 13) swaps data cells and flops to R, or SL cells to L,
 on release 1.1's final database, keeping 15 ps of setup slack at SS on the
 sign-off's extraction of release 1.1. ``make power
 POWER_MEASURES=threshold`` ran ``eco/power.tcl`` at commit 35365a4 with one

@@ -2,8 +2,8 @@ Run 19: whole sign-off of release 1.3's layout
 ==============================================
 
 Release 1.3 adds ``LEVEL_SAT``, the count of saturated level-loop samples,
-as a functional ECO on release 1.2's routed database (floorplan document,
-Functional ECO of release 1.3). ``make sat`` at commit d4cf376 built it from
+as a functional ECO on release 1.2's routed database (release history,
+Release 1.3). ``make sat`` at commit d4cf376 built it from
 release 1.2's rebuilt ``build/piedmont_power/final.odb``: 48 new registers
 and 318 logic cells, two new clock leaf buffers, the slave's decode and the
 register bank's read data and gate enable edited by hand, 94 start cells

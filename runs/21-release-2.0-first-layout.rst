@@ -1,8 +1,8 @@
 Run 21: release 2.0, first layouts
 ==================================
 
-Release 2.0 is built from synthesis of the merged sources with the plan of
-the floorplan document's Release 2.0 section. The flow from synthesis to GDS
+Release 2.0 is built from synthesis of the merged sources with its plan
+(release history, Release 2.0). The flow from synthesis to GDS
 takes about 11 minutes on eight threads. Each layout was judged with
 ``signoff run signoff/piedmont.toml --only timing,power,ir`` and ``make
 report-power-breakdown``, and the second also with ``make handoff``.

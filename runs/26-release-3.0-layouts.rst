@@ -1,7 +1,7 @@
 Run 26: release 3.0, layouts 1 to 4
 ===================================
 
-The flow of the plan (floorplan document, Release 3.0) built four layouts
+The flow of the plan (release history, Release 3.0) built four layouts
 from synthesis to GDS, each in about 12 minutes on eight threads. Layouts 1
 and 2 were judged with ``signoff run signoff/piedmont.toml --only
 timing,power,ir``, ``make ir-top-vias``, ``make check-own`` and ``make

@@ -3,7 +3,7 @@ Run 29: release 4.0, trial at 678.1 ps
 
 Release 4.0's sources (the banked LUTs, commit ced3d67) were synthesized and
 placed with clk_dp at 678.1 ps on the frozen outline, with the ten macros at
-the places of the floorplan document (Release 4.0, Macro places), and timed at
+the places of the floorplan document (Macros), and timed at
 SS with the clock plan's latencies (``make detail``, ``make report-units``).
 Synthesis took 22 s and gave 49,818 cells (release 3.0's sources, the same
 way: 49,683). The legal placement holds 55,270 instances at 59% of the core,
@@ -47,7 +47,8 @@ paths start at the register bank's LUT write request and address
 cross to the lanes through the address mux and the chip enable's AND. This
 estimate puts the gates' clock at the leaf budget of 280 ps; hung one level
 above the leaves, as the clock plan has it, they are clocked about 40 ps
-earlier, so these paths would read about 40 ps worse. The floorplan document
-(Release 4.0, Bank gates and their enables) takes this up.
+earlier, so these paths would read about 40 ps worse. The remedy, a
+registered LUT write in each lane, is described in the floorplan document
+(Clock trunk plan, Bank gates).
 
 Not run here: the clock tree and later stages, and the shift mode.
