@@ -6,15 +6,15 @@ is high. Samples enter on the west edge and frames leave on the east edge, so
 the data flows from west to east. The front end (input register and CORDIC),
 the bus logic and the two capture SRAMs fill the west part, and the level
 column stands against the lanes. The four slot lanes fill the east part as
-four quadrants, each with its LUT as two SRAM banks stacked in a column at
-the west side of the quadrant, so that the LUT's pin face looks east into the
+four quadrants, each with its LUT as two SRAM banks stacked in a column at the
+west side of the quadrant, so that the LUT's pin face looks east into the
 lane's multipliers. The ``clk_dp`` trunk runs west from the middle of the east
 edge along the die's horizontal centre line, between the north and the south
 lanes.
 
-This document is the plan of release 4.0 as it is built and signed off
-(runs 34 and 35). Every figure names the run that made it. Runs 32, 34 and 35
-built the same layout, and their final DEF files are equal byte for byte. What
+This document is the plan of release 4.0 as it is built and signed off (runs
+34 and 35). Every figure names the run that made it. Runs 32, 34 and 35 built
+the same layout, and their final DEF files are equal byte for byte. What
 earlier releases changed, and the plans that no longer describe the layout,
 are in the release history and in the run records that it names.
 
@@ -53,11 +53,11 @@ later netlist must fit this die, and utilization follows from the netlist.
 At the RTL freeze the core height was solved from the frozen design's area at
 54% utilization and the 1.6:1 outline, and rounded down to a multiple of eight
 rows. The width then followed from the outline, rounded to whole sites. Eight
-rows are 2.16 um, or 45 pitches of the M4 tracks (0.048 um). The SRAMs that lie
-against the north core edge therefore have their M4 pins on the tracks, and
-the centre line falls on a row boundary. A core of 402 rows had put those SRAMs
-12 nm off the track grid, and the router found no access point to their pins
-(run 03). The same 2.16 um is the margin from the core to the die.
+rows are 2.16 um, or 45 pitches of the M4 tracks (0.048 um). The SRAMs that
+lie against the north core edge therefore have their M4 pins on the tracks,
+and the centre line falls on a row boundary. A core of 402 rows had put those
+SRAMs 12 nm off the track grid, and the router found no access point to their
+pins (run 03). The same 2.16 um is the margin from the core to the die.
 
 Utilization
 ~~~~~~~~~~~
@@ -86,24 +86,23 @@ scan swap comes after it. Release 4.0's figures at each stage:
      - 34
 
 The specification's starting utilization is 54%, and release 4.0 starts 3.8
-points over it. The target is not met. The netlist has grown since the die
-was frozen (the level loop change, ``LEVEL_SAT``, synthesis at high effort
-for 678.1 ps and the banked LUTs), and the die cannot grow, because its area
-is a limit too. The floorplan check bounds the legal placement at 60%, which
-leaves about ten points below 70% for the clock tree and hold buffers.
+points over it. The target is not met. The netlist has grown since the die was
+frozen (the level loop change, ``LEVEL_SAT``, synthesis at high effort for
+678.1 ps and the banked LUTs), and the die cannot grow, because its area is a
+limit too. The floorplan check bounds the legal placement at 60%, which leaves
+about ten points below 70% for the clock tree and hold buffers.
 
 Regions
 -------
 
 The east part starts at the LUT column of lanes 0 and 2 (x 43.740 um) and
-takes the east 76.3% of the core width. Release 1.0 set this split by area,
-so that both parts have the same cell density, and releases 2.0 to 4.0 keep
-it with the macro places. By release 4.0's own area the split would lie at
-76.7%, with a density of 0.500 over the core less the macro keep-outs (run
-34).
+takes the east 76.3% of the core width. Release 1.0 set this split by area, so
+that both parts have the same cell density, and releases 2.0 to 4.0 keep it
+with the macro places. By release 4.0's own area the split would lie at 76.7%,
+with a density of 0.500 over the core less the macro keep-outs (run 34).
 
-Each unit is placed in its own region. A flat netlist names only the
-registers and the cells of kept modules by path, so the floorplan stage gives
+Each unit is placed in its own region. A flat netlist names only the registers
+and the cells of kept modules by path. The floorplan stage therefore gives
 each unnamed cell the unit of the nearest register that it feeds, and a cell
 that only feeds others (an output buffer, say) the unit of its driver. Cells
 of no unit, such as the clock muxes and reset synchronizers, join the region
@@ -167,8 +166,9 @@ the common density. The regions of run 34, from
 
 Note that the placer closes every region that holds cells to all other cells.
 The regions therefore guide only the first pass of global placement. They are
-then removed, so that the timing-driven pass, repair and the clock tree can put
-buffers anywhere, and cells stay near the places that the regions gave them.
+then removed, so that the timing-driven pass, repair and the clock tree can
+put buffers anywhere, and cells stay near the places that the regions gave
+them.
 
 Macros
 ------
@@ -209,11 +209,11 @@ The transmit capture (``u_tx_capture.u_ram.u_ram``) has its lower left at
 
 A lane's LUT read feeds its word register and then the interpolation
 multipliers, which fill the rest of the quadrant. Each lane's two banks
-therefore stand at the west side of its quadrant, with the pin face toward
-the lane's logic, and the quadrant's tap and tree lie east of them. The north
+therefore stand at the west side of its quadrant, with the pin face toward the
+lane's logic, and the quadrant's tap and tree lie east of them. The north
 lanes hold their LUT against the north core edge and the south lanes against
-the south edge, so that the middle of the die stays free for the trunk and
-for the wires between the north and south lanes.
+the south edge, so that the middle of the die stays free for the trunk and for
+the wires between the north and south lanes.
 
 A bank is 16.72 x 21.6 um. The floorplan stage takes each LUT's place from
 release 1.3's table (``tests/reference/release_1.3_macros.txt``), where one
@@ -222,12 +222,12 @@ The outer bank lies against the core edge, and the inner one 23.76 um (a bank
 and two halos) further in, which leaves a channel of two halos (2.16 um, eight
 rows) between them. The high bank is the outer one in the north lanes and the
 low bank in the south lanes. The inner banks end 8.64 um from the centre line
-on either side, so the trunk and the lanes' crossing wires keep a corridor of
-17.28 um between the inner banks of one column.
+on either side, which leaves the trunk and the lanes' crossing wires a
+corridor of 17.28 um between the inner banks of one column.
 
 Each bank has 138 signal pins at a pitch of 0.144 um, three M4 tracks. The
-read mux of a lane (64 ``AO22`` cells, since the kit has no two-input mux)
-and its select register join the two faces, which lie 23.76 um apart, and the
+read mux of a lane (64 ``AO22`` cells, since the kit has no two-input mux) and
+its select register join the two faces, which lie 23.76 um apart, and the
 placer puts them in the lane's region beside the faces. Global routing had no
 overflow and the router left no violation at the pin faces (run 32, design
 review AA10).
@@ -240,22 +240,22 @@ both. The I/Q pins enter between them, straight into the front region.
 Halos
 ~~~~~
 
-Every macro has a halo of 1.08 um (four rows, twenty sites) on every side.
-The rows are cut back by the same amount and a placement blockage covers the
-halo, so that no cell blocks the M4 pins. Global placement still lets some
-cells into the halos, and detailed placement moves them out. The outer banks
-and the capture SRAMs lie flush with the core edges, and the banks of one
-column are two halos apart, so no short row is left against an edge or
-between two banks. The pins' hold buffers and a lane's read mux are placed in
-the region beside the pin face, so no wider channel is needed.
+Every macro has a halo of 1.08 um (four rows, twenty sites) on every side. The
+rows are cut back by the same amount and a placement blockage covers the halo,
+so that no cell blocks the M4 pins. Global placement still lets some cells
+into the halos, and detailed placement moves them out. The outer banks and the
+capture SRAMs lie flush with the core edges, and the banks of one column are
+two halos apart. No short row is left against an edge or between two banks.
+The pins' hold buffers and a lane's read mux are placed in the region beside
+the pin face, and no wider channel is needed.
 
 Pins
 ----
 
 The floorplan stage places all 296 signal pins where release 1.3's abstract
-has them (``tests/reference/release_1.3_pins.txt``, written from release
-1.3's views of run 20), so that the block drops in where releases 1.3 to 3.0 sit. Release 1.0 placed
-them by interface and side, from the data flow:
+has them (``tests/reference/release_1.3_pins.txt``, written from release 1.3's
+views of run 20), so that the block drops in where releases 1.3 to 3.0 sit.
+Release 1.0 placed them by interface and side, from the data flow:
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +304,9 @@ Lane ``k``'s frame bits are ``dtc_rise_code[10k+9:10k]``,
 ``dtc_fall_code[10k+9:10k]``, ``dtc_rise_valid[k]`` and ``dtc_fall_valid[k]``.
 The north lanes' bits leave in the upper half of the east edge and the south
 lanes' in the lower half, with the east lanes nearer the centre line.
-``scan_clk`` enters at the
-east end of the scan stretch, near the clk_dp mux. With it at the west end,
-its way to that mux was about 195 um, and hold failed by up to 130 ps in
-shift mode (run 03).
+``scan_clk`` enters at the east end of the scan stretch, near the clk_dp mux.
+With it at the west end, its way to that mux was about 195 um, and hold failed
+by up to 130 ps in shift mode (run 03).
 
 The supply pins are on M8 and M9 (Power grid). ``make check-lef-pins``
 compares the hand-off abstract's 298 pins and its size with release 1.3's
@@ -321,18 +320,18 @@ Trunk
 
 The ``clk_dp`` port, its root mux and the root buffer (``BUFx16f``) sit at the
 middle of the east edge. From there the trunk runs west along the centre line
-on M6, which is horizontal in this kit, 0.16 um wide with a spacing of
-0.144 um. A wire that wide needs 0.072 um by M6's spacing table, so this is
-double spacing. M7 carries only the short vertical drops and jogs of the
-trunk. The power grid leaves the trunk a channel of 4.73 um between two M6
-strap pairs, from y 53.80 to 58.52, centred on the centre line.
+on M6, which is horizontal in this kit, 0.16 um wide with a spacing of 0.144
+um. A wire that wide needs 0.072 um by M6's spacing table, and this is double
+spacing. M7 carries only the short vertical drops and jogs of the trunk. The
+power grid leaves the trunk a channel of 4.73 um between two M6 strap pairs,
+from y 53.80 to 58.52, centred on the centre line.
 
-Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx2`` cell) that
-the floorplan stage fixes at its tap, on the row just above or just below the
-centre line. The clock tree stage puts a tap buffer (``BUFx4``) beside each
-gate and a delay pad before it. A lane's tap lies at the middle of the lane's
-logic, east of its LUT. The front and level taps lie in their regions and the
-capture tap at the west end of the trunk.
+Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx2`` cell)
+that the floorplan stage fixes at its tap, on the row just above or just below
+the centre line. The clock tree stage puts a tap buffer (``BUFx4``) beside
+each gate and a delay pad before it. A lane's tap lies at the middle of the
+lane's logic, east of its LUT. The front and level taps lie in their regions
+and the capture tap at the west end of the trunk.
 
 The register bank's gate (``u_dp_regs.u_gate_bank``) stands in the AHB region
 and has a tap buffer of its own on the trunk. As a leaf of the always-on tree
@@ -447,31 +446,37 @@ clock check on the final layout's extraction
 
 The regional gate positions are the floorplan stage's (run 34's floorplan
 report). The bank gate is placed by placement and the bank and always-on tap
-buffers by the clock tree stage, so their positions come from run 34's final
+buffers by the clock tree stage, and their positions come from run 34's final
 layout.
 
 The tap budget of 120 ps is the trunk's own delay to the farthest tap, with
-room for a pad. On release 1.0's first routed trunk the port and mux took
-27 ps, the root buffer with the trunk wire another 27 ps at the near and far
-taps alike, since the wide M6 trunk adds almost no delay, a pad about 40 ps
-and the tap buffer 24 ps (run 03). With RVT cells the port, mux, root buffer
-and tap buffer alone came to about 160 ps at a far tap, so the mux, the root
-buffer, the tap buffers and the regional gates are SLVT.
+room for a pad. On release 1.0's first routed trunk the port and mux took 27
+ps, the root buffer with the trunk wire another 27 ps at the near and far taps
+alike, since the wide M6 trunk adds almost no delay, a pad about 40 ps and the
+tap buffer 24 ps (run 03). With RVT cells the port, mux, root buffer and tap
+buffer alone came to about 160 ps at a far tap. The mux, the root buffer, the
+tap buffers and the regional gates are SLVT.
 
 The leaf budget adds the gate, one or two pads and a regional tree of two or
-three levels to the tap. On release 1.0's first routed layout the gate took
-14 ps, the pads 25 to 40 ps and an SLVT tree 85 to 100 ps, which set a leaf
+three levels to the tap. On release 1.0's first routed layout the gate took 14
+ps, the pads 25 to 40 ps and an SLVT tree 85 to 100 ps, which set a leaf
 budget of 260 ps (run 03). The trees are now LVT ``BUFx8`` and ``BUFx12``,
 which add about 20 ps from gate to leaf at SS (20.4 ps on lanes 1 and 3, run
-16) and save about 0.6 mW (0.63 mW, run 15), so the leaf budget is 280 ps.
-An RVT tree takes about 55 ps a level, and three levels below a lane gate
-would pass 330 ps (run 03).
+16) and save about 0.6 mW (0.63 mW, run 15), so the leaf budget is 280 ps. An
+RVT tree takes about 55 ps a level, and three levels below a lane gate would
+pass 330 ps (run 03).
 
-The specification accepts a routed tap within 30 ps of its budget, but tap
-and leaf errors add. The plan therefore aims every tap within 10 ps of 120 ps
-and builds each region's tree to the leaf budget, not to a fixed depth below
-its gate, so that the region's tree absorbs its tap's error. The limits that
-the clock check holds:
+The specification accepts a routed tap within 30 ps of its budget, but tap and
+leaf errors add. The plan therefore aims every tap within 10 ps of 120 ps and
+builds each region's tree to the leaf budget, not to a fixed depth below its
+gate, so that the region's tree absorbs its tap's error. The clock tree stage
+pads each tap to its budget on its own estimate, and then aligns every
+region's mean leaf on the leaf budget, or on the latest region where that is
+later, so that no region is left early. The ECO stage trims the pads and tap
+buffers by flavour on the extracted layout, which keeps their outlines and
+pins. The stage's estimate put the taps 17 to 66 ps over their budgets, while
+the routed taps came within 5.3 ps (runs 30 and 31), so only the extracted
+layout judges the tree. The limits that the clock check holds:
 
 .. list-table::
    :header-rows: 1
@@ -502,8 +507,8 @@ the clock check holds:
      - 10 ps under the specification's 350 ps, from release 4.0 on
      - 312.1 ps (shift mode, SS)
 
-A leaf at the top of its band (310 ps) in shift mode, some 24 ps later
-(Shift mode), stays under 340 ps.
+A leaf at the top of its band (310 ps) in shift mode, some 24 ps later (Shift
+mode), stays under 340 ps.
 
 Gates and their enables
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,10 +518,10 @@ at 120 ps, so each enable path gives up 160 ps of its period. The placed
 timing report (``make report-units``) holds the gates' clock pins at their tap
 budget and every other clock pin of ``clk_dp`` at the leaf budget, so that the
 gating checks see this loss before the tree is built. No exception covers an
-enable. In release 4.0 the least enable slack is +62.9 ps of setup at SS
-(lane 3's high bank gate) and +44.9 ps of hold at FF (the clk_obs gate in
-shift mode), and the path report times every gate enable and finds it met
-(runs 32 and 35).
+enable. In release 4.0 the least enable slack is +62.9 ps of setup at SS (lane
+3's high bank gate) and +44.9 ps of hold at FF (the clk_obs gate in shift
+mode), and the path report times every gate enable and finds it met (runs 32
+and 35).
 
 Bank gates
 ~~~~~~~~~~
@@ -528,20 +533,21 @@ leaf buffers, in place of a leaf buffer, and puts it beside its bank's clock
 pin, which it drives alone. The gate is an ``ICGx8DC`` in SLVT, which takes
 about 30 ps into the 25 fF pin. An ``ICGx4`` in LVT took 59 ps there and put
 the bank pins up to 30.9 ps after the leaf budget (run 31). The eight bank
-pins arrive at 266.3 to 273.9 ps at SS, among the flops of their lanes
-(run 32).
+pins arrive at 266.3 to 273.9 ps at SS, among the flops of their lanes (run
+32).
 
-A bank gate is clocked a leaf buffer earlier than the flops, so its enable
-has less time than a flop's data. The enables are the banks' chip enables,
-and each starts at a register of its own lane (the stage-4 valid and address,
-the registered write request and write address). They keep +62.9 to
+Because a bank gate is clocked a leaf buffer earlier than the flops, its
+enable has less time than a flop's data. The enables are the banks' chip
+enables, and each starts at a register of its own lane (the stage-4 valid and
+address, the registered write request and write address). They keep +62.9 to
 +211.4 ps of setup at SS and +88.5 to +125.9 ps of hold at FF (run 32). With
-the register bank's LUT write request driving them directly, about 100 um
-west of the lanes, they had read -18.8 ps at placement even with the gates at
-the leaf budget (run 29). That is why each lane registers the write request
-and address one cycle before use (specification, Memories). The bank gates
-sit below the lane gates, which are closed while idle, so they add no idle
-clock power.
+the register bank's LUT write request driving them directly, about 100 um west
+of the lanes, they had read -18.8 ps at placement even with the gates at the
+leaf budget (run 29). That is why each lane registers the write request and
+address one cycle before use (specification, Memories). Buffering the long
+wires and clocking the gates at the leaf level were dropped (design review,
+AA1 and AA2). The bank gates sit below the lane gates, which are closed while
+idle, so they add no idle clock power.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -555,27 +561,31 @@ own. Each capture SRAM clock pin (``wclk`` and ``rclk``) then gets a leaf
 buffer of its own beside it (``clkbuf_sram_*``), on the level above the
 register tree's leaf buffers, and each bank pin gets its bank gate there. The
 capture SRAMs' read clocks are on hclk and the observation capture writes on
-clk_obs, so nine SRAM clock pins are leaves of ``clk_dp``. The latest of them
-is the transmit capture's write clock, at 275.3 ps at SS (run 34).
+clk_obs. Nine SRAM clock pins are therefore leaves of ``clk_dp``. The latest
+of them is the transmit capture's write clock, at 275.3 ps at SS (run 34).
 
 Shift mode
 ~~~~~~~~~~
 
-In shift mode ``scan_clk`` reaches all three trees through the root muxes.
-The clock tree stage places the scan_clk port buffer at its pin, driving the
+In shift mode ``scan_clk`` reaches all three trees through the root muxes. The
+clock tree stage places the scan_clk port buffer at its pin, driving the
 clk_dp mux alone, and gives the west branch to the hclk and clk_obs muxes a
 buffer of its own beside it. Every clk_dp tap and leaf is then 24.1 to 24.2 ps
-later in shift mode than in the functional mode at SS (run 34). In release
-3.0 the placer had put the port buffer 7 um from its pin, with both branches
-on its net, and the shift offset of the clk_dp leaves had grown from 39.7 ps
+later in shift mode than in the functional mode at SS (run 34). In release 3.0
+the placer had put the port buffer 7 um from its pin, with both branches on
+its net, and the shift offset of the clk_dp leaves had grown from 39.7 ps
 (release 2.0, run 23's layout) to 54.2 ps (run 27's layout), which left the
 shift-mode insertion 1.1 ps under the limit of 350 ps (run 27).
 
-The shift clock stage pads scan_clk into the hclk and clk_obs muxes wherever
-their registers would be clocked before those of clk_dp, to bring them to the
-clk_dp mean. In run 34 they came later on the stage's estimate, and no pad was
-needed. Hold in shift mode, on the scan paths and between the clocks, is
-repaired in the shift clock stage and again after routing.
+The clock tree stage also builds the clk_obs and hclk trees. The tree builder
+leaves their gated branches a gate and a level later than their ungated
+registers, and shift-mode hold could not take that skew, so the stage pads the
+ungated registers to the level of the gated ones (run 03). The shift clock
+stage pads scan_clk into the hclk and clk_obs muxes wherever their registers
+would be clocked before those of clk_dp, to bring them to the clk_dp mean. In
+run 34 they came later on the stage's estimate, and no pad was needed. Hold in
+shift mode, on the scan paths and between the clocks, is repaired in the shift
+clock stage and again after routing.
 
 Note that the timer passes no edge through a clock gate whose test enable is
 held at 1. Every shift-mode timing of the flow and the clock check therefore
@@ -585,16 +595,16 @@ instead. In shift mode the latencies count from the scan_clk port.
 Routed clock
 ~~~~~~~~~~~~
 
-The clock check (``make check-clocks``, ``scripts/check_clocks.tcl``)
-extracts the final layout and times it once for each mode and corner. It
-walks through the bank gates to the bank pins and counts them as leaves of
-their lane. It fails on any limit of the table above, and on any session
-that gives no table. The tap and leaf limits are judged in the functional
-mode at SS, where the budgets hold, and the port registers in the functional
-mode. ``make check-clocks-selftest`` runs the check against a plan with the
-lane1 tap detuned to 60 ps, which must fail on that tap, and against a plan
-with an unreadable line, which must be refused. It passed on run 32's layout
-(run 33). Run 34's clock check in every session:
+You run the clock check (``scripts/check_clocks.tcl``) with ``make
+check-clocks``. It extracts the final layout and times it once for each mode
+and corner. It walks through the bank gates to the bank pins and counts them
+as leaves of their lane. It fails on any limit of the table above, and on any
+session that gives no table. The tap and leaf limits are judged in the
+functional mode at SS, where the budgets hold, and the port registers in the
+functional mode. ``make check-clocks-selftest`` runs the check against a plan
+with the lane1 tap detuned to 60 ps, which must fail on that tap, and against
+a plan with an unreadable line, which must be refused. It passed on run 32's
+layout (run 33). Run 34's clock check in every session:
 
 .. list-table::
    :header-rows: 1
@@ -632,15 +642,14 @@ with an unreadable line, which must be refused. It passed on run 32's layout
 
 The latest leaf is a register bank flop (``u_dp_regs.lut_wdata[41]``) at SS
 and a lane 0 word register flop at FF. Every figure that times an SRAM rests
-on the SRAMs' typical-only views with a 10% derate, so it is an estimate.
+on the SRAMs' typical-only views with a 10% derate and is an estimate.
 
 Power grid
 ----------
 
 The grid is built by the grid stage (``flow/pdn.tcl``). It lays the core grid,
 the straps over the macros, the second M7 and M8 strap of each net that
-release 1.1 added, and the M5 pairs at the macro halos that release 3.0
-added:
+release 1.1 added, and the M5 pairs at the macro halos that release 3.0 added:
 
 .. list-table::
    :header-rows: 1
@@ -694,12 +703,12 @@ added:
      - supply pins, where the chip feeds the block
 
 The M6 offset puts the centre line in the middle of the gap between two strap
-pairs. The grid places the centre of a strap, not its edge, at the offset,
-so the offset allows half a strap width. With it set as an edge, the channel
-had stood 0.144 um below the centre line (run 05). The vias between M6 and M7 are cut
-at a pitch of 0.078 um and those from M7 to M9 at 0.114 um, because the
+pairs. The grid places the centre of a strap, not its edge, at the offset, so
+the offset allows half a strap width. With it set as an edge, the channel had
+stood 0.144 um below the centre line (run 05). The vias between M6 and M7 are
+cut at a pitch of 0.078 um and those from M7 to M9 at 0.114 um, because the
 default arrays break the via spacing rules there. The platform's layer values
-give M8 and M9 no resistance, so the flow gives them the extraction rules'
+give M8 and M9 no resistance, and the flow gives them the extraction rules'
 values (8.4e-3 and 8.9e-3) for its own analysis.
 
 Second M7 and M8 straps
@@ -712,25 +721,25 @@ at the bottom rows the M7 run alone gave 7.0 mV (runs 08 and 09). Each net
 therefore has a second M7 strap beside each M7 strap of the other net, and a
 second M8 strap beside each M8 strap of the other net, so that every net has
 an M7 and an M8 strap about every 10.8 um. The gaps between one net's M8
-straps alternate between 13.4 and 8.2 um, so the longest M7 run is 6.7 um.
-Every M7 strap runs from the lowest to the highest M6 or M8 strap edge of its
-net, so that it reaches the added M8 straps at the core edges.
+straps alternate between 13.4 and 8.2 um, which makes the longest M7 run 6.7
+um. Every M7 strap runs from the lowest to the highest M6 or M8 strap edge of
+its net, so that it reaches the added M8 straps at the core edges.
 
 A new strap stands 0.096 um from its neighbour on M7 and 1.0 um on M8, the
 layers' spacing for wide metal. Vias join each added M7 strap to every M6
-strap of its net (4 x 7 cuts), every M7 strap to every M8 strap of its net
-(14 x 5 cuts), and each added M8 strap to the M9 straps of its net (14 x 14
-cuts). Run 34's grid stage laid 24 M7 straps and extensions, 10 M8 straps and
-320, 240 and 80 of these via arrays. The added M8 straps are not pins, and
-the abstract already obstructs M8 over the whole block, so the chip sees no
-change. M8 and M9 carry no signals. Each added M7 strap takes ten of the
-0.064 um M7 tracks, about 6% of the M7 tracks across the core.
+strap of its net (4 x 7 cuts), every M7 strap to every M8 strap of its net (14
+x 5 cuts), and each added M8 strap to the M9 straps of its net (14 x 14 cuts).
+Run 34's grid stage laid 24 M7 straps and extensions, 10 M8 straps and 320,
+240 and 80 of these via arrays. The added M8 straps are not pins, and the
+abstract already obstructs M8 over the whole block. The chip sees no change.
+M8 and M9 carry no signals. Each added M7 strap takes ten of the 0.064 um M7
+tracks, about 6% of the M7 tracks across the core.
 
 Rail ends at the halos
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The rows end at each macro's halo, so their M1 and M2 rails are fed from one
-side only, up to 4.3 um from the nearest M5 strap. On release 3.0's first
+The rows end at each macro's halo, where their M1 and M2 rails are fed from
+one side only, up to 4.3 um from the nearest M5 strap. On release 3.0's first
 layout the drop through vias read 1.255% at lane 1's SRAM clock buffer, where
 the rows start east of the LUT halo (run 26). The grid stage therefore lays a
 VDD and a VSS strap on M5 beside each halo side that rows abut, unless a grid
@@ -738,8 +747,8 @@ strap already runs within 1.2 um or the side lies within 1 um of the core
 edge. Each strap gets a via stack to every M2 rail of its net and a via to
 every M6 strap of its net. One M3 rectangle covers both via pads of a stack,
 as the grid's own stacks have, since M3 takes rectangles only. The two pads as
-a cross had left 2,436 router violations (run 26). Run 34's grid stage laid
-28 such straps for the ten macros. More M5 straps over the whole core would
+a cross had left 2,436 router violations (run 26). Run 34's grid stage laid 28
+such straps for the ten macros. More M5 straps over the whole core would
 displace M5 signal wires everywhere, so the grid adds them only at the rail
 ends (run 09).
 
@@ -749,9 +758,10 @@ Supply pins and checks
 The supply pins on M8 and M9 are release 1.3's. The rails and M5 follow the
 halos of the ten macros, and the straps and vias from M6 up stay release
 1.3's. ``make check-grid`` (in CI) and ``make check-supply-metal`` compare the
-supply metal with release 4.0's table (``tests/reference/release_4.0_supply.txt``)
-on every layer and via, and with release 1.3's table on M6 to M9 and their
-vias. Both comparisons passed in run 35.
+supply metal with release 4.0's table
+(``tests/reference/release_4.0_supply.txt``) on every layer and via, and with
+release 1.3's table on M6 to M9 and their vias. Both comparisons passed in run
+35.
 
 Static drop
 ~~~~~~~~~~~
@@ -775,26 +785,25 @@ one via on each M9 strap every 21.6 um, as a top grid would feed it. Run 34:
      - 5.75 mV (0.913%), the clk_dp mux
 
 The worst spots lie on M4 at the banks' pin side, and on the M1 rail at the
-clk_dp mux at the east edge for VSS. M6 and M7 carry most of each drop
-(``make report-ir-layers`` and the drop maps, run 34). The figures rest on
-the SRAMs' stated power (1.2 mW for each 128x64 macro), so they are
-estimates.
+clk_dp mux at the east edge for VSS. M6 and M7 carry most of each drop (``make
+report-ir-layers`` and the drop maps, run 34). The figures rest on the SRAMs'
+stated power (1.2 mW for each 128x64 macro) and are estimates.
 
-Release 2.0's worst drop sat in the M1 rail under one ``BUFx16f`` of lane
-1's tree, where the rows end at the LUT halo and the rail is fed from one
-side (design review, Z7). The rail-end pairs mend the place, and the regional
-trees and every repair leave ``BUFx16f`` out, which lowers the current. The
-root buffer stays a ``BUFx16f`` in SLVT at the east edge.
+Release 2.0's worst drop sat in the M1 rail under one ``BUFx16f`` of lane 1's
+tree, where the rows end at the LUT halo and the rail is fed from one side
+(design review, Z7). The rail-end pairs mend the place, and the regional trees
+and every repair leave ``BUFx16f`` out, which lowers the current. The root
+buffer stays a ``BUFx16f`` in SLVT at the east edge.
 
 Threshold voltage and power
 ---------------------------
 
-The kit's R, L and SL cells of one function share their outline and pins, so
+The kit's R, L and SL cells of one function share their outline and pins, and
 a cell's flavour can change without moving a cell or a wire. L and SL cells
 cost more internal energy than the R cell of the same function and size.
 Averaged over the kit's SS tables, an SL inverter takes 3.8 times an R
-inverter's, an SL full adder 2.8 times and an SL ``BUFx12`` 2.0 times, and
-the L cells 1.2 to 1.7 times. Leakage is small beside that, so the flow takes
+inverter's, an SL full adder 2.8 times and an SL ``BUFx12`` 2.0 times, and the
+L cells 1.2 to 1.7 times. Leakage is small beside that, so the flow takes
 every cell to R where its paths allow, and saves internal energy rather than
 leakage. The flavours by group:
 
@@ -830,21 +839,21 @@ leakage. The flavours by group:
      - R where every path through them keeps 18 ps of setup, else L or SL
      - internal energy
 
-Synthesis offers R and L. With R alone it missed release 2.0's period by
-322 ps on the slot error sum and then relaxed the whole clock, which would
-leave every other path unsized. SLVT offered to synthesis placed 94 ps short
-with 45% of the cells in SLVT (run 25). After the clock tree the setup repair
-may use L and SL, and the threshold measure then takes every data cell and
-flop back to R, or an SL cell to L, where every path through it keeps 18 ps.
-It runs after the tree, before hold repair, so that hold repair sees the
-slower cells, and again on the global routes. The repairs that follow change
-only the cells of failing paths. Sized all together, the global-route repair
-had taken 19,248 cells of paths that met back to L or SL (run 21). The flops
-at the ends of paths that the repair leaves under its margin get a faster
-flavour by the flow's own loop, because the resizer may not touch scan flops.
-If the SLVT share passes 25% on a layout, the clock tree stage's setup repair
-first runs with SL excluded, and SL is allowed only for the endpoints still
-failing after that pass (design review, Z6).
+Synthesis offers R and L. With R alone it missed release 2.0's period by 322
+ps on the slot error sum and then relaxed the whole clock, which would leave
+every other path unsized. SLVT offered to synthesis placed 94 ps short with
+45% of the cells in SLVT (run 25). After the clock tree the setup repair may
+use L and SL, and the threshold measure then takes every data cell and flop
+back to R, or an SL cell to L, where every path through it keeps 18 ps. It
+runs after the tree, before hold repair, so that hold repair sees the slower
+cells, and again on the global routes. The repairs that follow change only the
+cells of failing paths. Sized all together, the global-route repair had taken
+19,248 cells of paths that met back to L or SL (run 21). The flops at the ends
+of paths that the repair leaves under its margin get a faster flavour by the
+flow's own loop, because the resizer may not touch scan flops. If the SLVT
+share passes 25% on a layout, the clock tree stage's setup repair first runs
+with SL excluded, and SL is allowed only for the endpoints still failing after
+that pass (design review, Z6).
 
 Release 4.0 holds 36,008 R, 9,182 L and 10,355 SL cells (run 34), an SLVT
 share of 18.6% against the specification's 28% (run 35).
@@ -895,15 +904,15 @@ workload's sustained stream:
      - 1.205 mW, plus 1.2 mW stated each
 
 Each lane's low bank is clocked in 54.5% of the workload's cycles and its high
-bank in 44.9%, so one bank of each lane is clocked in nearly every cycle of
+bank in 44.9%. One bank of each lane is thus clocked in nearly every cycle of
 the stream (run 34). A bank's Liberty view charges 1.345 pJ at each clock
 edge, rising and falling, as the 256x64 macro's did, and leaks 129 uW. The
 split therefore saves no energy for each access, and only the stated power
 falls, from 3.0 mW for each 256x64 macro to 1.2 mW for each bank. The total
-with the SRAMs is 1.56 mW under release 3.0's (run 34). The project's power check reads 0.61 mW above the
-sign-off on this layout, and its full-load figure lies only 0.04 mW under its
-own limit. The SRAM figures rest on the SRAMs' views and stated power, so
-they are estimates.
+with the SRAMs is 1.56 mW under release 3.0's (run 34). The project's power
+check reads 0.61 mW above the sign-off on this layout, and its full-load
+figure lies only 0.04 mW under its own limit. The SRAM figures rest on the
+SRAMs' views and stated power and are estimates.
 
 Stages and margins
 ------------------
@@ -963,20 +972,23 @@ the stages up to the legal placement, and ``make eco gds`` the rest:
      - ``flow/eco_shift.tcl``
      - hold repair in shift mode on the extracted parasitics, reroute
 
-``flow/extract.tcl`` extracts each routed stage and times it on its SPEF, and
-``flow/gds.py`` streams the final layout with the SRAMs as black boxes. The
-route, ECO and final stages stop on any router violation. Global routing
-stops on any overflow, so detailed routing never starts on a congested
-placement. The ECO stages change cells and their flavours, and reroute only
-the nets of new, resized or moved cells.
+``make report-units`` times the legal placement at SS with the plan's
+latencies, unit by unit, and ``flow/report_placed.tcl``, which no make target
+runs, writes the same timing with a placed density map. ``flow/extract.tcl``
+extracts each routed stage and times it on its SPEF, and ``flow/gds.py``
+streams the final layout with the SRAMs as black boxes. The route, ECO and
+final stages stop on any router violation. Global routing stops on any
+overflow, so detailed routing never starts on a congested placement. The ECO
+stages change cells and their flavours, and reroute only the nets of new,
+resized or moved cells.
 
 The clock tree, route, ECO and final stages read the constraints again once
 their parasitics exist. The port budgets take as reference the register
 nearest the mean clock arrival, chosen when the constraints are read, and
-chosen without wires it can differ from the sign-off's. The shift
-clock stage likewise reads them again on the padded tree's wires before its
-hold repair. Chosen before the wires, the reference had made that stage put
-seven hold buffers on ``iq_tx_on`` that functional setup then lost (run 26).
+chosen without wires it can differ from the sign-off's. The shift clock stage
+likewise reads them again on the padded tree's wires before its hold repair.
+Chosen before the wires, the reference had made that stage put seven hold
+buffers on ``iq_tx_on`` that functional setup then lost (run 26).
 
 Global placement and the later stages route signals on M2 to M7, within the
 specification's M1 to M7. The clock tree stage sends the upper clock nets to
@@ -1016,13 +1028,12 @@ two registers in different regions:
      - about 485 ps
      - what is left
 
-No path between regions is planned with useful skew. The port budgets stay
-in ps as the specification gives them, because they
-describe the circuits outside the block, so the port paths lost the whole cut
-from 813.8 to 678.1 ps. From the reference register to a frame port 243.1 ps
-remain (design review, Z3). Release 4.0 meets setup at SS with +12.5 ps by the
-sign-off, and the I/Q inputs and frame outputs keep +29.3 and +38.3 ps (run
-32).
+No path between regions is planned with useful skew. The port budgets stay in
+ps as the specification gives them, because they describe the circuits outside
+the block. The port paths therefore lost the whole cut from 813.8 to 678.1 ps.
+From the reference register to a frame port 243.1 ps remain (design review,
+Z3). Release 4.0 meets setup at SS with +12.5 ps by the sign-off, and the I/Q
+inputs and frame outputs keep +29.3 and +38.3 ps (run 32).
 
 Margins
 ~~~~~~~
@@ -1115,9 +1126,9 @@ Scan chains
 After the power grid, every flop that has a scan twin is swapped in place for
 it (``DFFHQNx1`` to ``SDFHx1`` and so on), keeping its name, region, data,
 clock and output. The reset synchronizers' flops have an asynchronous reset
-and no scan twin, so they stay as they are (14 flops in run 34). Each scan flop's SE pin joins
-``scan_en``, and its SI pin is held on its own output until the chains are
-stitched.
+and no scan twin, and they stay as they are (14 flops in run 34). Each scan
+flop's SE pin joins ``scan_en``, and its SI pin is held on its own output
+until the chains are stitched.
 
 After global placement the flops are stitched by location. The stage traces
 each flop's clock pin back through gates and muxes to one of ``clk_dp``,
@@ -1148,10 +1159,10 @@ snake from north to south in bands of 5.4 um. The chains are matched to
      - 1
      - 93
 
-A chain never ends on a synchronizer's first stage, so a flop whose data come from a
-flop of another domain, or from a reset synchronizer, is moved off the end of
-its chain. A scan flop has only QN and shifts in the complement of SI, so
-every flop of a chain inverts, and a chain of odd length delivers the
+To keep a chain from ending on a synchronizer's first stage, a flop whose data
+come from a flop of another domain, or from a reset synchronizer, is moved off
+the end of its chain. A scan flop has only QN and shifts in the complement of
+SI, so every flop of a chain inverts, and a chain of odd length delivers the
 complement of its input at ``scan_out``. The stitch writes each chain in
 order, with its domain, length and polarity, to
 ``build/piedmont/reports/scan_chains.txt`` for the scan shift simulation. In
@@ -1173,9 +1184,9 @@ stated, because the kit gives no resolution time constant.
 Floorplan check
 ---------------
 
-``make check-floorplan`` (``scripts/check_floorplan.tcl``) reads the DEF of
-the legal placement and fails unless every rule holds. A rule that cannot run
-is a failure.
+You run the floorplan check (``scripts/check_floorplan.tcl``) with ``make
+check-floorplan``. It reads the DEF of the legal placement and fails unless
+every rule holds. A rule that cannot run is a failure.
 
 .. list-table::
    :header-rows: 1
@@ -1220,8 +1231,8 @@ is a failure.
 
 CI runs the check on every landing. It passed in the CI run on commit 611d1da
 that preceded release 4.0's release run (run 35). No run record gives the
-check's own utilization figure for release 4.0. The detailed placement
-stage's report gives about 59% (run 34).
+check's own utilization figure for release 4.0. The detailed placement stage's
+report gives about 59% (run 34).
 
 ``make check-floorplan-bad`` runs the check against
 ``tests/cases/floorplan_bad.def``, which breaks six of the rules, with the
