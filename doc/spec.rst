@@ -896,15 +896,15 @@ drop.
 
 Release 1.2 reaches 28.71 mW by the project's power check and 28.39 mW by
 the sign-off's figure (run 17), 4.6% and 4.7% below release 1.1, and so
-misses this limit, which stays open (Piedmont-RFPWM floorplan, Power
-recovery of release 1.2). Every other limit holds for release 1.2.
+misses this limit, which stays open (Piedmont-RFPWM release history,
+Release 1.2). Every other limit holds for release 1.2.
 
 Release 2.0, implemented anew with ``LEVEL_SAT`` inside, must draw no more
 than release 1.2: 28.386 mW by the sign-off's figure, a goal of its sign-off
 configuration, and 28.710 mW by the project's power check. It reaches
 28.382 mW and 28.768 mW (run 23), so it meets the first and misses the
 second by 0.058 mW, and misses the 10% limit above as release 1.2 does
-(Piedmont-RFPWM floorplan, Release 2.0). Every other limit holds for release
+(Piedmont-RFPWM release history, Release 2.0). Every other limit holds for release
 2.0.
 
 Release 3.0 runs ``clk_dp`` at 1474.56 MHz and may use at most 10% more
