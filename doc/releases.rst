@@ -70,6 +70,13 @@ bars in 35 minutes, with a final layout byte for byte run 07's (run 08).
      - 93.3% and 85%, 100% and 99.6%
      - 08
 
+Release 1.0 set the frozen outline, the regions, the pins and the clock
+trunk that every later release keeps (floorplan document). Each lane's
+``fakeram_256x64`` LUT (16.72 x 42.0 um) stood at the west side of its
+quadrant, with its lower left corner at x 43.740 or 110.646 um and y 68.160
+um (north) or 2.160 um (south), which left 24 um around the centre line. The
+trees were SLVT cells built to a leaf budget of 260 ps (run 07).
+
 Open on release 1.0:
 
 * The static drop used 2.31% of the specification's 2.5% on VDD, which left
@@ -132,6 +139,9 @@ layouts byte for byte run 09's (run 10).
      - 5.2%
      - 10
 
+The grid stage has laid these straps itself since release 2.0 (floorplan
+document, Power grid).
+
 Open on release 1.1:
 
 * The drop through vias was judged for one pattern of top straps, laid over
@@ -188,6 +198,10 @@ therefore not signed off.
      - 0.81%, 0.77%
      - 17
 
+The second and third attempts also moved the clock trees to L and saved
+0.63 mW more, but failed the port-register spread (21.9 ps, run 15) or the
+shift-mode read-back at ``scan_out[0]`` (1.12 and 1.11 ps, runs 15 and 16).
+
 Open on release 1.2:
 
 * The power limit is missed by both measures and stays in ``tb/pending``.
@@ -236,6 +250,11 @@ Release 1.3 is therefore not signed off.
      - at most 1.25%
      - 0.81%, 1.01%
      - 19
+
+The ECO added 48 registers, 318 logic cells and two clock leaf buffers,
+edited the bus decode and the register bank's read data by hand, and swapped
+94 start cells to faster flavours, with every other start cell locked (run
+19). These ECO stages have since left main.
 
 Open on release 1.3:
 
@@ -307,6 +326,11 @@ with clk_dp at 1228.8 MHz.
 
 On the testbench's saturating burst the project's check read 28.688 mW,
 against 28.768 mW on the workload (run 24, on run 23's layout).
+
+The threshold voltage measure moved into the flow: cells go to R where paths
+keep 18 ps after the tree and on the global routes, and the bus trees stay
+SLVT for the read-back (runs 21 and 22; floorplan document, Threshold voltage
+and power).
 
 Open on release 2.0:
 
@@ -420,6 +444,13 @@ The picture shows the worst VSS drop in each 2.16 um square of release 3.0
 (``make ir-maps``, run 27). The worst point is the clk_dp root buffer at the
 east edge.
 
+Release 3.0 also brought the L slew buffers at placement, no ``BUFx16f`` in
+any tree or repair, constraints read again once parasitics exist, and the
+scan outputs' cells in L (runs 25 to 27). Its shift-mode insertion reached
+348.9 ps, because the scan_clk port buffer sat 7 um from its pin with the
+west branch on its net (run 27's clock check; floorplan document, Clock
+trunk plan, Shift mode).
+
 Open on release 3.0:
 
 * At placement, before the first clock tree, two endpoints of lane 3's
@@ -466,7 +497,9 @@ request and address, so that every bank gate enable starts at a flop beside
 its banks (design review, AA1). The clock tree stage hangs each bank gate one
 level above the leaf buffers and puts the scan_clk port buffer at its pin for
 the clk_dp mux alone (run 30). The bank gates are ``ICGx8DC`` in SL, so that
-the bank clock pins land with their lanes' flops (run 31).
+the bank clock pins land with their lanes' flops (run 31). The two banks
+stand in the old LUT column, the inner bank 3.36 um nearer the centre line
+than the old LUT (floorplan document, Macros).
 
 The first whole sign-off of this layout ended in SIGNOFF OPEN (run 32) and
 the first release run in SIGNOFF FAIL (run 33), because the locked limits
