@@ -10,362 +10,39 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 2.0, the block implemented anew from synthesis
-of the sources that hold ``LEVEL_SAT``, with power planned into synthesis,
-the clock tree and placement (Piedmont-RFPWM floorplan, Release 2.0). It
-replaces release 1.3, which was release 1.2 with ``LEVEL_SAT`` added as a
-functional ECO. Release 2.0 was signed off in run 23 (``make signoff
-SIGNOFF_ARGS=--record`` at commit 41cb70b), which ended with SIGNOFF PASS,
-and every one of the project's own checks passed. The hand-off views were
-written from that layout, and reading them back gave 68 checks passed and
-none failed (Piedmont-RFPWM hand-off views, Reading the views back).
+This page describes release 4.0, commit 611d1da. Its ``clk_dp`` runs at
+1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and the
+block takes one sample and delivers four slots in every cycle. Each lane's
+LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for
+levels 0 to 3 and one for levels 4 to 7, and each bank is clocked through a
+clock gate of its own only in the cycles in which it is read or written
+(Piedmont-RFPWM specification, Memories). With the two capture memories the
+block holds ten SRAM macros.
 
-For chip integration, release 2.0 drops in where release 1.3 sits. The
-outline, all 298 pins and the supply metal are release 1.3's. In run 23,
-``make check-lef-pins`` found the abstract's outline and every pin equal to a
-table of release 1.3's pins, and ``make check-supply-metal`` found the same
-supply metal on all 40 layers and vias of both nets. The netlist, SPEF and
-GDS are new, and the Liberty models of both modes and corners were written
-again, each corner in a session of its own. By the sign-off, the worst setup
-slack inside the block is +23.8 ps at SS and the worst hold slack +10.0 ps at
-FF. The clock
-trunk, its taps and gates are planned as before, but the trees below the
-regional gates are now LVT cells, and the leaf budget is 280 ps instead of
-260 ps. The ``clk_dp`` insertion at SS therefore rose from 273.3 to
-296.0 ps, and the mean arrival at the port registers from 258.0 to 276.2 ps
-at SS and from 156.6 to 162.7 ps at FF (Clocks, below). The scan chains were
-stitched again and hold 6,929 flops. Full-load standard-cell power falls
-from 28.856 to 28.768 mW by the project's power check and from 28.570 to
-28.382 mW by the sign-off's figure, and idle from 1.213 to 1.137 mW (Power,
-below).
+Release 4.0 was signed off on the layout of run 32. ``make signoff
+SIGNOFF_ARGS=--record`` at commit 486879d ended in SIGNOFF PASS with 29
+checks passed (run 34), and the release run from a clean clone of 611d1da
+ended in SIGNOFF PASS under the release bars (run 35). Every one of the
+project's own checks passed, and the final layout of runs 32, 34 and 35 is
+the same byte for byte. The hand-off views were written from that layout,
+and reading them back gave 68 checks passed and none failed
+(Piedmont-RFPWM hand-off views, Reading the views back).
 
-For firmware, nothing changes since release 1.3. ``0x001C`` is
-``LEVEL_SAT`` (Piedmont-RFPWM interface, Address map) and ends OKAY. Read it
-after ``TX_ACTIVE`` has fallen to get a burst's count, and write it (any
-value) while the transmitter is off to clear it. In releases 1.0 to 1.2 the
-address ends with ERROR, so firmware that must run on every release can tell
-them apart by that response.
-
-Outside the sections on releases 3.0 and 4.0, the figures of this page are
-release 2.0's from run 23, with the layout's reports under ``build/piedmont/`` and
-the sign-off's under ``build/signoff/piedmont/``. The release 1.3 figures
-given for comparison are from run 19. The outline, the pin positions and the
-supply pin shapes were read from release 1.0's layout (run 07, commit
-ce3e701), and run 23's checks found them unchanged in release 2.0. Each table
-names its source. Release 4.0 and release 3.0, the faster speed grade, are described in the
-next sections.
-
-Release 4.0
------------
-
-Release 4.0 is a derivative of release 3.0 on other memories. Each lane's
-LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks, one
-for levels 0 to 3 and one for levels 4 to 7, and each bank is clocked
-through a clock gate of its own only in the cycles in which it is read or
-written (Piedmont-RFPWM specification, Memories). The block holds ten
-macros. The function, the registers, the address map, the latency of 31
-cycles, ``clk_dp`` at 1474.56 MHz (678.1 ps) and the outline are release
-3.0's. Release 4.0 is commit 611d1da, signed off on its layout of run 32
-(run 34) and in its release run from a clean clone (run 35). The
-earlier sign-offs of that layout could not measure its power and drop,
-because the locked limits then named the stated power of a
-``fakeram_256x64``, a macro that the layout does not hold. Release 3.0 stays
-the database for the ``fakeram_256x64`` LUTs.
-
-Chip integration
-~~~~~~~~~~~~~~~~
-
-The outline, the 296 signal pins and the ``VDD`` and ``VSS`` supply pins are
-those of releases 2.0 and 3.0, so a copy of release 4.0 drops in where a
-copy of release 3.0 sits, in the same orientations, with the same clocks and
-the same frame (Release 3.0, below). In run 34 ``make check-lef-pins`` found
-the abstract's outline and all 298 pins equal to release 1.3's table, and
-``make check-supply-metal`` found the straps from M6 up and their vias equal
-to release 1.3's and all supply metal equal to release 4.0's table. Inside,
-the grid stage adds an M5 supply pair beside each of the ten SRAM halos.
-
-The memories and their power change. The timing models of both modes and
-corners, the SDC, the netlist, the SPEF and the GDS are written again from
-release 4.0's layout, and so is the power. Time a copy with its own models:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 4.0 (run 34)
-     - Release 3.0 (run 27)
-   * - SRAM macros
-     - eight ``fakeram7_128x64``, two ``fakeregfile_128x64``
-     - four ``fakeram_256x64``, two ``fakeregfile_128x64``
-   * - Setup at SS, hold at FF (sign-off)
-     - +12.5 ps, +11.6 ps
-     - +12.7 ps, +9.8 ps
-   * - Mean clock arrival of the port registers at SS and FF, functional
-       mode (clock check)
-     - 274.6 ps, 164.6 ps
-     - 281.8 ps, 174.1 ps
-   * - Insertion at SS, functional and shift mode
-     - 288.0 ps, 312.1 ps
-     - 294.7 ps, 348.9 ps
-   * - Standard-cell power at full load (sign-off, SS)
-     - 37.322 mW
-     - 37.009 mW
-   * - SRAM power by Liberty and stated, at full load (sign-off)
-     - 19.349 mW and 12.000 mW
-     - 18.8 mW and 14.400 mW
-   * - Total at full load (sign-off, SS)
-     - 68.671 mW
-     - 70.232 mW
-   * - Standard-cell power and total (project's check, SS)
-     - 37.932 mW, 69.237 mW
-     - 37.583 mW, 70.761 mW
-   * - Idle share (project's check)
-     - 5.0%
-     - 5.0%
-   * - Block's static drop per rail, ideal feed and through vias (sign-off)
-     - 0.839%, 0.965%
-     - 0.872%, 0.968%
-   * - Layout tool stricter than OpenSTA on the ``clk_dp`` outputs, SS and
-       FF (hand-off views document)
-     - 30.6 ps, 17.4 ps
-     - 32.2 ps, 19.1 ps
-   * - Layout tool stricter than OpenSTA from joined inputs, setup at SS at
-       the register endpoints, functional and shift mode (hand-off views
-       document, Joined inputs)
-     - 0.3 ps, 5.2 ps
-     - not measured
-
-The worst drop lies at lane 1's low bank with the ideal feed and at lane 2's
-low bank through vias, on VDD; on VSS it lies at the ``clk_dp`` mux at the
-east edge. The project's power check reads 0.61 mW more standard-cell power
-than the sign-off on this layout (0.57 mW on release 3.0's), so compare
-releases on the same check, as the table does.
-
-The layout tool times the inputs of a gate that carry one signal as
-switching together, and OpenSTA times them one by one. The block's figures
-and its timing models follow the layout tool. A top that times the block's
-netlist in OpenSTA with the hand-off SDC reads release 4.0's paths through
-such gates up to 5.2 ps more optimistic (shift mode at SS) and 0.3 ps in
-functional mode; to reproduce the block's figures, time it with the models,
-or in the layout tool with its default setting. The hand-off read-back
-compares OpenSTA with the layout tool set to time joined inputs one by one,
-and then agrees within 0.08 ps in every mode and corner (run 34).
-
-Each LUT bank draws the same Liberty energy at each clock edge as a
-``fakeram_256x64``, so the LUTs' clock power falls only because one bank of
-each lane is clocked in a cycle: the low banks in 54.5% and the high banks in
-44.9% of the workload's cycles (2.32 to 2.33 and 1.91 mW each by Liberty at
-sign-off, run 34). In scan mode all
-eight bank gates are open, and each bank is clocked at every ``scan_clk``
-edge with its chip enable low.
-
-Firmware
-~~~~~~~~
-
-Nothing changes for firmware. The address map, the ``LUT_LO`` and ``LUT_HI``
-words, the commit, every outcome of an access and ``ID`` are release 3.0's
-(Piedmont-RFPWM interface, Address map). A ``LUT_HI`` commit still writes one
-word of all four LUTs in one clk_dp cycle, now one cycle later after its
-handshake, which no bus access can see. A commit met by a rising
-``iq_tx_on`` keeps 13 cycles from the commit to the burst's first valid
-sample at the lanes (Piedmont-RFPWM interface, Concurrent requests).
-
-Release 3.0
------------
-
-Release 3.0 is the faster speed grade of the block. Its ``clk_dp`` runs at
-1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, where
-release 2.0 runs at 1228.8 MHz (813.8 ps), 10 times that rate. The block
-still takes one sample and delivers four slots in every cycle, and its
-function, registers and latency in cycles are those of release 2.0. Release
-2.0 remains the database for a product with ``clk_dp`` at 1228.8 MHz.
-
-Chip integration
-~~~~~~~~~~~~~~~~
-
-The outline, the 296 signal pins and the ``VDD`` and ``VSS`` supply pins are
-those of release 2.0 (Outline and pins, Supply), so a copy of release 3.0
-drops in where a copy of release 2.0 sits, in the same orientations. The TX
-PLL must deliver ``clk_dp`` at 1474.56 MHz, and the DFE upsampler one sample
-in each of its cycles. The DTC drivers take the same frame, but a slot lasts
-169.5 ps instead of 203.5 ps, so one step of an edge code is 0.1656 ps
-instead of 0.1987 ps (Piedmont-RFPWM interface, Carrier and dwell settings).
-
-The timing models of both modes and corners, the SDC, the netlist, the SPEF
-and the GDS are written again from release 3.0's own layout, and so are the
-figures that rest on it: the slack, the clock arrival at the port registers,
-the port timing, the IR drop and the power. Run 27 gives them in full. The
-figures in the other sections of this page are those of release 2.0 and
-earlier releases. Time a copy of release 3.0 with its own models and
-arrivals, and take its power from its own run, not from release 2.0's:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 3.0 (run 27)
-     - Release 2.0 (run 23)
-   * - ``clk_dp`` period
-     - 678.1 ps
-     - 813.8 ps
-   * - Setup at SS, hold at FF (sign-off)
-     - +12.7 ps, +9.8 ps
-     - +23.8 ps, +10.0 ps
-   * - Mean clock arrival of the port registers at SS and FF, functional
-       mode (clock check)
-     - 281.8 ps, 174.1 ps
-     - see Clocks
-   * - Insertion at SS, functional and shift mode
-     - 294.7 ps, 348.9 ps
-     - 296.0 ps, 335.7 ps
-   * - Standard-cell power at full load (sign-off, SS)
-     - 37.009 mW
-     - 28.382 mW
-   * - The same layout with ``clk_dp`` at 1228.8 MHz (project's check)
-     - 31.317 mW
-     - 28.768 mW
-   * - Idle share (project's check)
-     - 5.0%
-     - 4.0%
-   * - Block's static drop per rail, ideal feed and through vias
-     - 0.87%, 0.97%
-     - 1.01%, 1.14%
-   * - Layout tool stricter than OpenSTA on the ``clk_dp`` outputs, SS and
-       FF (hand-off views document)
-     - 32.2 ps, 19.1 ps
-     - 31.8 ps, 17.6 ps
-
-The supply pins and the straps from M6 up are release 2.0's. The grid stage
-adds an M5 supply pair beside each SRAM halo inside the block, which the
-abstract does not show. For a product with ``clk_dp`` at 1228.8 MHz, take
-release 2.0: release 3.0's layout draws 2.55 mW more there, for its faster
-cells.
-
-Firmware
-~~~~~~~~
-
-The register map and the outcome of every access are those of release 2.0,
-and ``ID`` reads ``0x50494544`` in both releases. The carrier words and the
-dwell depend on the speed grade, so firmware must take the grade from the
-chip's configuration.
-
-For a carrier ``f_c``, write
-``NCO_FCW = round(f_c * 2^32 / 5898.24 MHz)``, where 5898.24 MHz is the slot
-rate of four times ``clk_dp``, and
-``NCO_RECIP = min(round(2^26 / (NCO_FCW >> 16)), 65535)``. The carrier then
-moves in steps of 1.373 Hz. A word of release 2.0 puts the carrier 1.2 times
-as high on release 3.0, so release 2.0's 3.5 GHz word (``0xB64AAAAB``) gives
-4.2 GHz. The words at 1474.56 MHz for some carriers of the 3.5 GHz band:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Carrier
-     - ``NCO_FCW``
-     - ``NCO_RECIP``
-   * - 3300 MHz
-     - ``0x8F3AAAAB``
-     - ``0x0726`` (1830)
-   * - 3500 MHz
-     - ``0x97E8E38E``
-     - ``0x06BE`` (1726)
-   * - 3600 MHz
-     - ``0x9C400000``
-     - ``0x068E`` (1678)
-   * - 3700 MHz
-     - ``0xA0971C72``
-     - ``0x0660`` (1632)
-   * - 3800 MHz
-     - ``0xA4EE38E4``
-     - ``0x0635`` (1589)
-
-``DWELL`` counts ``clk_dp`` cycles, and a level is held for at least
-``max(DWELL, 1)`` cycles. At 1474.56 MHz the same value therefore holds a
-level for 5/6 of the time that it does on release 2.0. If the supply
-modulator needs the hold that it had on release 2.0, write the value of the
-last column, which is release 2.0's value times 1.2, rounded up:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``DWELL``
-     - Shortest hold, release 3.0 (ns)
-     - Shortest hold, release 2.0 (ns)
-     - ``DWELL`` on release 3.0 for release 2.0's hold
-   * - 0 or 1
-     - 0.68
-     - 0.81
-     - 2
-   * - 2 (reset value)
-     - 1.36
-     - 1.63
-     - 3
-   * - 3
-     - 2.03
-     - 2.44
-     - 4
-   * - 4
-     - 2.71
-     - 3.26
-     - 5
-   * - 5
-     - 3.39
-     - 4.07
-     - 6
-   * - 8
-     - 5.43
-     - 6.51
-     - 10
-   * - 12
-     - 8.14
-     - 9.77
-     - 15
-   * - 13 to 15
-     - 8.82 to 10.17
-     - 10.58 to 12.21
-     - none
-
-A longer dwell costs in-band error. On the workload's signal
-the level loop gives -66.5 dB in the channel at a dwell of 2 and -51.9 dB at
-a dwell of 3 on release 3.0, against -61.2 dB at release 2.0's reset dwell
-(Level loop shaping analysis, Results at both clk_dp rates).
-
-The other times that are counted in ``clk_dp`` cycles shrink in the same
-ratio:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interval
-     - Cycles
-     - Release 3.0
-     - Release 2.0
-   * - From a sample on ``iq_*`` to its frame on ``dtc_*``
-     - 31
-     - 21.0 ns
-     - 25.2 ns
-   * - Drain after ``iq_tx_on`` falls
-     - 64
-     - 43.4 ns
-     - 52.1 ns
-   * - Return of ``dtc_level`` to 0 after the last valid frame, at most
-     - 15
-     - 10.2 ns
-     - 12.2 ns
-   * - ``rst_dp_n`` low, at least
-     - 16
-     - 10.9 ns
-     - 13.0 ns
-   * - Transmit capture of 256 samples in an unbroken stream
-     - 256
-     - 173.6 ns
-     - 208.3 ns
+The figures of this page are release 4.0's from those runs, with the
+layout's reports under ``build/piedmont/reports/`` and the sign-off's under
+``build/signoff/piedmont/``. The outline, the pin positions and the supply
+pin shapes were read from release 1.0's abstract (run 07, commit ce3e701),
+and run 34 found release 4.0's abstract equal to them. Each table names its
+source. What changed for chip integration and firmware at each release is
+given at the end of this page (Changes from earlier releases). Release 3.0
+stays the database for a product with ``fakeram_256x64`` LUTs, and release
+2.0 for one with ``clk_dp`` at 1228.8 MHz.
 
 Outline and pins
 ----------------
 
-The outline and pins as routed in run 07, which run 23 found unchanged in
-release 2.0, and release 2.0's contents (run 23):
+The outline and pins as routed in run 07, which every later release keeps,
+and release 4.0's contents (run 34):
 
 .. list-table::
    :header-rows: 1
@@ -382,15 +59,16 @@ release 2.0, and release 2.0's contents (run 23):
    * - Supply pins
      - ``VDD`` and ``VSS``, straps on M8 and M9 (see Supply)
    * - Contents
-     - 52,720 standard cells and six SRAMs
+     - 55,545 standard cells and ten SRAMs
 
 The outline was frozen with the RTL and is held by the specification's limit
-on die area, so later releases keep it.
+on die area, so later releases keep it. In run 34 ``make check-lef-pins``
+found the abstract's outline and all 298 pins equal to release 1.3's table,
+which holds release 1.0's pins.
 
 The pins are grouped by interface, each on the edge that faces its partner.
 The stretches below are read from the hand-off abstract of run 07, in block
-coordinates, and release 2.0's abstract holds every pin in the same place
-(run 23):
+coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -505,14 +183,15 @@ M7, within the specification's limit of M1 to M7, and its grid uses M1, M2
 and M5 to M9. The top reaches the west and east pins on M4 and the north and
 south pins on M5, from outside the outline.
 
+
 Supply
 ------
 
 The supply pins are the block's top straps. The grid script places them at
 offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
 with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
-coordinates (run 07 abstract, the same up to release 2.0 by run 23's check of
-the supply metal):
+coordinates (run 07 abstract, which release 4.0's abstract equals by run 34's
+check of the pins):
 
 .. list-table::
    :header-rows: 1
@@ -559,75 +238,80 @@ with Pad-layer straps across the block and V9 vias onto the M9 straps, at the
 pitch given at the end of this section. The M8 straps are joined to the M9
 straps inside the block and need no connection of their own.
 
-Since release 1.1 the block also holds, inside, one M8 strap per net in every
-21.6 um (``VDD`` at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7
-strap per net in every 21.6 um. Release 1.1 added them as an ECO, and release
-2.0 lays them with its power grid. These straps are not pins. The inner M8
-straps lie under the obstruction of M8 and M9 that the abstract has, so the
-top sees nothing of them. The rest of the block's grid and release 1.1's ECO
-are described in Piedmont-RFPWM floorplan, Power grid.
+Inside, the grid also holds one M8 strap per net in every 21.6 um (``VDD``
+at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7 strap per net in
+every 21.6 um, M5 straps over every LUT bank, and an M5 supply pair beside
+each SRAM halo side that cuts the rails. These are not pins, and the inner M8
+straps lie under the abstract's obstruction of M8 and M9, so the top sees
+none of them. In run 34 ``make check-supply-metal`` found the final layout's
+supply metal equal to release 4.0's table on every layer and via, and the
+straps from M6 up and their vias equal to release 1.3's. Piedmont-RFPWM
+floorplan, Power grid, describes the rest of the grid.
 
 The specification shares the static drop of 2.5% per rail between the block
-and the chip's grid, 1.25% each, because their drops add
-(Piedmont-RFPWM specification, Supply). The block's drop in the sign-off IR
-check of run 23 (``build/signoff/piedmont/ir/VDD.log`` and ``VSS.log``),
-beside release 1.3's:
+and the chip's grid, 1.25% (7.9 mV) each, because their drops add
+(Piedmont-RFPWM specification, Supply). The sign-off's IR check feeds each
+rail as an ideal source along the whole length of its eight M9 straps.
+``make ir-top-vias`` feeds it instead through one via on each M9 strap where
+a top strap of the same net crosses it, with the top's straps over the
+block's own M8 supply straps (21.6 um apart for each net, 40 points a rail,
+``signoff/piedmont_grid_vias.toml``). The block's drop at full load (run 34,
+``build/signoff/piedmont/ir/`` and ``build/signoff/piedmont-grid-vias/ir/``):
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's share
-     - Block's drop, release 2.0 (run 23)
-     - Worst point, release 2.0 (um)
+     - Feed
+     - Block's drop
+     - Worst point (um)
      - Margin under the share
-     - Block's drop, release 1.3 (run 19)
    * - ``VDD``
-     - 1.25% (7.9 mV)
-     - 0.78% (4.94 mV), estimate
-     - clock buffer ``clkbuf_2_2__f__0131_``, 108.864, 81.81
-     - 0.47% (2.9 mV)
-     - 0.81% (5.12 mV)
+     - ideal
+     - 0.839% (5.29 mV), estimate
+     - lane 1's low LUT bank, 119.01, 75.60
+     - 0.41% (2.6 mV)
    * - ``VSS``
-     - 1.25% (7.9 mV)
-     - 1.01% (6.38 mV), estimate
-     - the same clock buffer, 108.864, 81.54
-     - 0.24% (1.5 mV)
-     - 0.77% (4.84 mV)
+     - ideal
+     - 0.814% (5.13 mV), estimate
+     - ``clk_dp`` root mux (``u_clk_rst.u_mux_dp.u_cell``), 177.17, 56.16
+     - 0.44% (2.7 mV)
+   * - ``VDD``
+     - through vias
+     - 0.965% (6.08 mV), estimate
+     - lane 2's low LUT bank, 52.10, 12.96
+     - 0.29% (1.8 mV)
+   * - ``VSS``
+     - through vias
+     - 0.913% (5.75 mV), estimate
+     - ``clk_dp`` root mux, 177.17, 56.16
+     - 0.34% (2.1 mV)
 
-The worst point on both rails is a level-2 buffer of the lane 1 clock tree,
-a ``BUFx16f`` in LVT. Release 2.0 draws less power than release 1.3 through
-the same grid, but its ``VSS`` drop is 0.24 points higher. Release 1.3's
-worst points were the lane 1 LUT clock buffer on ``VDD`` and a clock buffer
-of the lane 3 tree on ``VSS``.
+The worst ``VDD`` points lie on M4 at the banks' pin side, and the worst
+``VSS`` point on the M1 rail at the ``clk_dp`` mux by the east edge. M6 and
+M7 carry most of each drop. ``doc/images/ir_4.0_VDD.png``,
+``ir_4.0_VSS.png`` and ``ir_4.0_vias_VDD.png`` map it (``make ir-maps``,
+run 34).
 
-The drop is static, at SS (0.63 V), with the standard cells at the activity of
-the sustained workload and each SRAM at its Liberty power plus the stated
-3.0 mW for a 256x64 and 1.2 mW for a 128x64 macro. It rests on the SRAMs'
-typical-only views and stated power, so it is an estimate, and it exists for
-SS only.
+The drop is static, at SS (0.63 V), with the standard cells at the activity
+of the sustained workload and each SRAM at its Liberty power plus the stated
+1.2 mW of a 128x64 macro. It rests on the SRAMs' typical-only views and
+stated power, so it is an estimate, and it exists for SS only.
 
-Sign-off feeds each rail as an ideal source along the whole length of its
-eight M9 straps. Every release has been judged with the same feed points, so
-that the releases compare. The chip's 1.25% must therefore cover
-its own grid down to the block's M9 straps, including the run along each strap
-between the top's vias. An M9 strap is 1.6 um wide, and the sign-off's M9
-resistance of 0.401 ohm per square gives 0.25 ohm/um along it. At full load
-each ``VDD`` strap carries about 12 mA (58.9 mW at 0.63 V over eight straps).
-Fed instead through one via on each M9 strap where a top strap of the same
-net crosses it, with the top's straps over the block's own M8 supply straps
-(21.6 um apart for each net, 40 points a rail), the block drops 0.85%
-(5.38 mV) on ``VDD`` and 1.14% (7.21 mV) on ``VSS``, still within its share
-(run 23, ``make ir-top-vias``, ``signoff/piedmont_grid_vias.toml``). That
-leaves 0.11% (0.7 mV) of the share on ``VSS``, and the difference grows with
-the square of the via pitch along the straps.
-Cross each copy with the top's straps at most 21.6 um apart, and place a V9
-via onto every M9 strap of the net at each crossing.
+Every release has been judged with the same feed points, so that the
+releases compare. The chip's 1.25% must therefore cover its own grid down to
+the block's M9 straps, including the run along each strap between the top's
+vias. An M9 strap is 1.6 um wide, and the sign-off's M9 resistance of 0.401
+ohm per square gives 0.25 ohm/um along it. At full load each ``VDD`` strap
+carries about 14 mA (68.671 mW at 0.63 V over eight straps). The difference
+between the two feeds grows with the square of the via pitch along the
+straps. Cross each copy with the top's straps at most 21.6 um apart, and
+place a V9 via onto every M9 strap of the net at each crossing.
 
 Clocks
 ------
 
-The pin positions are those of the run 07 abstract, unchanged in release 2.0:
+The pin positions are those of the run 07 abstract:
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +323,7 @@ The pin positions are those of the run 07 abstract, unchanged in release 2.0:
      - Mode
    * - ``clk_dp``
      - TX PLL
-     - 1228.8 MHz (813.8 ps)
+     - 1474.56 MHz (678.1 ps)
      - east edge, y 56.172, M4
      - functional
    * - ``clk_obs``
@@ -692,95 +376,92 @@ mean arrival over all registers of the clock, midway between early and late.
    * - ``clk_dp``
      - functional
      - SS
-     - 296.0
+     - 288.0
      - 132
-     - 276.2
-     - 268.8 to 284.7
-     - 265.0
+     - 274.6
+     - 268.3 to 280.3
+     - 264.5
    * - ``clk_dp``
      - functional
      - FF
-     - 174.1
+     - 175.6
      - 132
-     - 162.7
-     - 155.9 to 169.9
-     - 163.0
+     - 164.6
+     - 159.1 to 169.9
+     - 164.1
    * - ``clk_obs``
      - functional
      - SS
-     - 323.2
+     - 299.7
      - 33
-     - 313.8
-     - 232.5 to 316.7
-     - 278.6
+     - 290.8
+     - 205.8 to 293.7
+     - 255.7
    * - ``clk_obs``
      - functional
      - FF
-     - 180.8
+     - 167.0
      - 33
-     - 174.7
-     - 125.6 to 176.8
-     - 154.6
+     - 161.4
+     - 111.3 to 163.4
+     - 141.8
    * - ``hclk``
      - functional
      - SS
-     - 302.1
+     - 306.4
      - 123
-     - 260.8
-     - 215.5 to 302.1
+     - 262.2
+     - 212.9 to 306.4
      - 236.9
    * - ``hclk``
      - functional
      - FF
-     - 170.6
+     - 169.6
      - 123
-     - 146.0
-     - 118.5 to 170.6
-     - 132.8
+     - 143.5
+     - 113.8 to 169.6
+     - 129.8
    * - ``scan_clk``
      - shift
      - SS
-     - 446.8
+     - 484.4
      - 32
-     - 328.9
-     - 311.0 to 446.6
-     - 304.7
+     - 321.6
+     - 297.5 to 483.8
+     - 290.4
    * - ``scan_clk``
      - shift
      - FF
-     - 245.4
+     - 268.9
      - 32
-     - 191.3
-     - 178.6 to 245.1
-     - 184.2
+     - 190.6
+     - 176.9 to 266.6
+     - 178.7
 
 The latest-leaf and port-register figures are those of the integration
-report (``scripts/report_integration.tcl``) on release 2.0's final layout and
-its extraction in run 23, ``build/piedmont/reports/integration_clocks.txt``.
+report (``scripts/report_integration.tcl``) on release 4.0's final layout and
+its extraction in run 34, ``build/piedmont/reports/integration_clocks.txt``.
 Its ``clk_dp`` figures in the functional mode agree with those of the clock
 check (``build/piedmont/reports/clocks.txt``). The budget references are
-copied from run 23's sign-off report (``build/signoff/piedmont/report.json``,
+copied from run 34's sign-off report (``build/signoff/piedmont/report.json``,
 figures ``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the
-project computes them. The ``clk_dp`` trees below the regional gates are LVT
-cells with a leaf budget of 280 ps, so ``clk_dp`` arrives later than in
-release 1.3 (run 19): at the port registers by 18.2 ps at SS and 6.1 ps at
-FF on the mean, and at the latest leaf by 22.7 ps at SS. The specification's
-insertion limit of 350 ps binds ``clk_dp`` alone. In shift mode ``scan_clk``
-reaches the ``clk_dp`` leaves by 335.7 ps at SS (clock check), and its latest
-leaf, a register of the AHB-Lite slave in the hclk tree, 111.1 ps later.
+project computes them. The specification's insertion limit of 350 ps binds
+``clk_dp`` alone, and the project's clock check holds it to 340 ps. In shift
+mode ``scan_clk`` reaches the ``clk_dp`` leaves by 312.1 ps at SS (clock
+check), and its latest leaf, a register of the AHB-Lite slave in the hclk
+tree, 172.3 ps later, because the buffer of the west branch adds a level to
+the hclk and clk_obs trees in shift mode only (run 31).
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
-arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 276.2 ps later
-at SS and 162.7 ps at FF. A top tree that is early or late moves that
-difference from one side of each budget to the other. A top tree balanced
-for release 1.3 is now 18.2 ps early at SS and 6.1 ps early at FF, and must
-be lengthened by as much. The block's trunk is built of SLVT cells and its
-regional trees of LVT cells, and the tree is 1.70 times as slow at SS as at
-FF, so a top tree of other cells matches it at one corner only. Time both
-corners with the hand-off models, which carry the block's own arrivals. The
-same applies to ``clk_obs`` against the observation ADC and to ``hclk``
-against the bus fabric, where the budgets are wide.
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 274.6 ps later
+at SS and 164.6 ps at FF. A top tree that is early or late moves that
+difference from one side of each budget to the other. The block's trunk is
+built of SLVT cells and its regional trees of LVT cells, and the tree is 1.67
+times as slow at SS as at FF, so a top tree of other cells matches it at one
+corner only. Time both corners with the hand-off models, which carry the
+block's own arrivals. The same applies to ``clk_obs`` against the observation
+ADC and to ``hclk`` against the bus fabric, where the budgets are wide.
 
 Port timing
 -----------
@@ -832,7 +513,7 @@ limits of ``signoff/piedmont.limits.toml``:
      - ``scan_out*``
      -
      -
-     - carries nothing, bounded to 813.8 ps inside the block
+     - carries nothing, bounded to 678.1 ps inside the block
    * - Every port, shift mode
      - all but ``scan_clk`` and ``scan_mode``
      - ``scan_clk``
@@ -841,12 +522,25 @@ limits of ``signoff/piedmont.limits.toml``:
 
 Every input was driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 10 fF, in both modes. Sign-off timed every corner, and setup is tightest at
-SS (0.63 V, 100 C) and hold at FF. The setup uncertainty is 3% of each period (25.0 ps on ``clk_dp``, 61.1 ps on
-``clk_obs``, 75.0 ps on ``hclk``) and 300 ps on ``scan_clk``, and the hold
-uncertainty is 8 ps on every clock. Cells and wires carry 5% on-chip
-variation and the SRAMs 10%. The hand-off Liberty models leave out the
-driving cell and take the top's own slew and load (Piedmont-RFPWM hand-off
-views, Timing models).
+SS (0.63 V, 100 C) and hold at FF. The setup uncertainty is 25.0 ps on
+``clk_dp``, the specification's figure, which release 4.0 keeps at its
+shorter period, 3% of the period on ``clk_obs`` (61.1 ps) and ``hclk``
+(75.0 ps), and 300 ps on ``scan_clk``. The hold uncertainty is 8 ps on every
+clock. Cells and wires carry 5% on-chip variation and the SRAMs 10%. The
+hand-off Liberty models leave out the driving cell and take the top's own
+slew and load (Piedmont-RFPWM hand-off views, Timing models).
+
+By the sign-off of run 34, the worst setup slack inside the block is +12.5 ps
+at SS in functional mode and +5,693 ps in shift mode, and the worst hold
+slack is +11.6 ps at FF in both modes.
+
+The block's figures and its timing models follow the layout tool, which times
+the inputs of a gate that carry one signal as switching together and takes an
+output delay's reference pin in its own way. If you time the block's netlist
+in OpenSTA with the hand-off SDC, the ``clk_dp`` outputs and the AHB ports
+read more slack than the block's figures. Time a copy with the hand-off
+models, or add the margins that Piedmont-RFPWM hand-off views gives under
+Joined inputs and What is not checked.
 
 The resets need no timing relation to any clock. Each reset pin reaches only
 the clear pins of its reset synchronizers, whose spread inside the block is
@@ -873,7 +567,7 @@ a synchronizer and two delay flops in every domain that they enter
      - Alone, it resets
      - AHB-Lite during and after it
    * - ``rst_dp_n``
-     - 16 clk_dp cycles (13.0 ns)
+     - 16 clk_dp cycles (10.9 ns)
      - clk_dp, hclk
      - the whole clk_dp domain (pipeline, frame to 0, level loop, NCO,
        configuration registers, transmit capture). The LUT contents are
@@ -916,9 +610,9 @@ so shift and capture were both timed at 100 MHz. Hold ``rst_dp_n``,
 ``rst_obs_n`` and ``hresetn`` high through the test, because the 14 reset
 synchronizer flops clear straight from the pins and lie in no chain.
 
-The 6,929 scan flops form 16 chains, each in one clock domain, from
+The 6,970 scan flops form 16 chains, each in one clock domain, from
 ``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on
-release 2.0's final layout in run 23
+release 4.0's final layout in run 34
 (``build/piedmont/reports/integration_scan.txt``):
 
 .. list-table::
@@ -928,15 +622,15 @@ release 2.0's final layout in run 23
      - Domain
      - Flops each
      - ``scan_out``
-   * - 0, 1
+   * - 0
      - clk_dp
-     - 479
-     - inverted
-   * - 2, 3, 5 to 8, 10 to 15
-     - clk_dp
-     - 478
+     - 482
      - true
-   * - 4
+   * - 1 to 5, 7, 8, 10 to 15
+     - clk_dp
+     - 481
+     - inverted
+   * - 6
      - hclk
      - 142
      - true
@@ -945,18 +639,23 @@ release 2.0's final layout in run 23
      - 93
      - inverted
 
-The chains were stitched again for release 2.0, so their lengths, their
-polarities and the place of the hclk chain (chain 5 in release 1.3) differ
-from release 1.3's. Take a chip-level test program's chains from this
-table. The kit's scan flops have only an inverting output, so a chain of odd
+The chains are stitched by location at every release, so their lengths,
+polarities and the place of the hclk chain differ between releases. Take a
+chip-level test program's chains from the table of the release that you
+place. The kit's scan flops have only an inverting output, so a chain of odd
 length delivers the complement of its input. Shifting a whole pattern takes
-479 cycles, 4.79 us at 100 MHz. The RTL ties ``scan_out`` to 0
+482 cycles, 4.82 us at 100 MHz. The RTL ties ``scan_out`` to 0
 (Piedmont-RFPWM interface, Ports), so a chip-level scan simulation must use
 the hand-off netlist.
 
-Run 23's scan shift simulation, on the netlist of the final layout, shifted a
-pattern through every chain and found each length and polarity as stitched.
-No test patterns were generated, and capture was timed but not simulated.
+The SRAMs lie in no chain. In scan mode the eight LUT bank gates are open,
+and each bank is clocked at every ``scan_clk`` edge with its chip enable low,
+so that it neither reads nor writes.
+
+The scan shift simulation of run 35, on the netlist of the final layout,
+shifted a pattern through every chain and found each length and polarity as
+stitched. No test patterns were generated, and capture was timed but not
+simulated.
 
 Firmware sequences
 ------------------
@@ -975,12 +674,13 @@ is taken only while ``iq_tx_on`` and ``iq_valid`` are both 1. Its frame
 leaves 31 cycles after the sample is presented, whatever the data, registers
 or gating.
 
-When the DFE lowers ``iq_tx_on``, the block drains for 64 cycles (52 ns). The
-last frames leave, and ``dtc_level`` returns to 0 at most 15 cycles after the
-last valid sample's frame. The gates then close, and ``STATUS.TX_ACTIVE``
-falls a few hclk cycles later. The DFE must hold ``iq_tx_on`` low through the
-uplink slots, because a high ``iq_tx_on`` keeps every gate open even without
-valid samples, and the idle power of the Power section no longer holds.
+When the DFE lowers ``iq_tx_on``, the block drains for 64 cycles (43.4 ns).
+The last frames leave, and ``dtc_level`` returns to 0 at most 15 cycles
+(10.2 ns) after the last valid sample's frame. The gates then close, and
+``STATUS.TX_ACTIVE`` falls a few hclk cycles later. The DFE must hold
+``iq_tx_on`` low through the uplink slots, because a high ``iq_tx_on`` keeps
+every gate open even without valid samples, and the idle power of the Power
+section no longer holds.
 
 LUT writes
 ~~~~~~~~~~
@@ -990,12 +690,16 @@ Write the clk_dp registers and the LUT only between transmit slots, while
 made while clk_dp is transmitting or draining ends with ERROR and changes
 nothing. For each word ``m``, write ``LUT_LO`` and then ``LUT_HI``, which
 commits the word to all four lane LUTs in one clk_dp cycle after a handshake
-of about ten hclk cycles. A full table of 256 words takes roughly 3,000 hclk
-cycles (about 8 us), an estimate from those wait states. A commit whose
-handshake meets the rise of ``iq_tx_on`` is judged when it reaches clk_dp, and
-if transmitting has begun there it ends with ERROR and writes nothing. Finish
-the table before the DFE's next transmit slot, and repeat every commit that
-ended with ERROR. The lane gates open only for the commit.
+of about ten hclk cycles. The lanes register the commit at one edge and write
+the bank that holds the word at the next (Piedmont-RFPWM specification,
+Memories). A full table of 256 words takes roughly 3,000 hclk cycles (about
+8 us), an estimate from those wait states. A commit whose handshake meets the
+rise of ``iq_tx_on`` is judged when it reaches clk_dp. If transmitting has
+begun there, it ends with ERROR and writes nothing, and otherwise the word is
+written ahead of the burst's first LUT read (Piedmont-RFPWM interface,
+Concurrent requests). Finish the table before the DFE's next transmit slot,
+and repeat every commit that ended with ERROR. The lane gates and the gate of
+the word's bank open only for the commit.
 
 Captures
 ~~~~~~~~
@@ -1003,12 +707,23 @@ Captures
 Write ``CAPTURE_ARM`` with bit 0 for the transmit capture, bit 1 for the
 observation capture, or both. The write ends with ERROR, and arms nothing,
 while a named capture is still pending or its domain is in reset. The
-capture then takes the next 256 valid samples of its own domain. Poll
-``STATUS.TX_DONE`` or ``STATUS.OBS_DONE``, then read ``TX_CAPTURE[m]``
-(``0x2000 + 4m``) or ``OBS_CAPTURE[m]`` (``0x3000 + 4m``), each ``{Q, I}``. A
-read while its capture runs returns the entry's old or new sample. An armed
-capture keeps its clock gate open until it has its 256 samples, so arm it
-just before the slot that you want to capture.
+capture then takes the next 256 valid samples of its own domain, which an
+unbroken transmit stream delivers in 173.6 ns. Poll ``STATUS.TX_DONE`` or
+``STATUS.OBS_DONE``, then read ``TX_CAPTURE[m]`` (``0x2000 + 4m``) or
+``OBS_CAPTURE[m]`` (``0x3000 + 4m``), each ``{Q, I}``. A read while its
+capture runs returns the entry's old or new sample. An armed capture keeps
+its clock gate open until it has its 256 samples, so arm it just before the
+slot that you want to capture.
+
+Carrier and dwell
+~~~~~~~~~~~~~~~~~
+
+The carrier words and the dwell are counted in slots and ``clk_dp`` cycles,
+so their values in frequency and time follow the ``clk_dp`` frequency. Take
+the words for 1474.56 MHz from Piedmont-RFPWM interface, Carrier and dwell
+settings. Firmware that must also run on release 2.0 must take the speed
+grade from the chip's configuration, because the same words give another
+carrier and dwell there (Changes from earlier releases).
 
 Several copies
 ~~~~~~~~~~~~~~
@@ -1027,17 +742,29 @@ SRAMs
    * - Instances
      - Cell
      - Use
-   * - ``g_lane[0..3].u_lane.u_lut.u_ram``
-     - ``fakeram_256x64``
-     - lane LUTs, one per lane
+   * - ``g_lane[0..3].u_lane.u_lut.u_ram_low``
+     - ``fakeram7_128x64``
+     - each lane's LUT words of levels 0 to 3
+   * - ``g_lane[0..3].u_lane.u_lut.u_ram_high``
+     - ``fakeram7_128x64``
+     - each lane's LUT words of levels 4 to 7
    * - ``u_tx_capture.u_ram.u_ram``, ``u_obs_capture.u_ram.u_ram``
      - ``fakeregfile_128x64``
      - transmit and observation captures
 
 The kit provides no layout for these memories, and the block's GDS holds both
-cells empty. You must merge the memories' own GDS at the top under these cell
-names before DRC, LVS or tape-out. Their Liberty views are typical only, and
-the SDC derates them by 10% each way at both corners.
+cells empty (the read-back of run 34 found them as its only black boxes). You
+must merge the memories' own GDS at the top under these cell names before
+DRC, LVS or tape-out. Their Liberty views are typical only, and the SDC
+derates them by 10% each way at both corners.
+
+Each bank's gate passes an edge only in a cycle in which its lane reads or
+writes that bank. On the workload the low banks are clocked in 54.5% of the
+cycles and the high banks in 44.9% (run 34, project's power check), so one
+bank of each lane is clocked in nearly every cycle of a stream. A bank draws
+the same Liberty energy at each clock edge as the ``fakeram_256x64`` that it
+replaces, so the LUTs' clock power falls only by the cycles in which a bank
+is not clocked.
 
 Every figure that rests on these views or on the stated macro power is an
 estimate: the IR drop of the Supply section, the power figures that include
@@ -1051,10 +778,11 @@ Clock trunk plan and routed latencies
 ``clk_dp`` is built as a planned trunk with one regional gate per region
 (Piedmont-RFPWM floorplan, Clock trunk plan). The plan budgets each tap and
 each region's leaves at SS in the functional mode, and the specification
-accepts a routed tap within 30 ps of its budget. Release 2.0 keeps the tap
-budgets of 120 ps, and its leaf budget is 280 ps instead of release 1.3's
-260 ps because the trees below the regional gates are LVT cells
-(Piedmont-RFPWM floorplan, Release 2.0). Run 23, clock check
+accepts a routed tap within 30 ps of its budget. Every tap is budgeted at
+120 ps and every region's leaves at 280 ps, the trees below the regional
+gates being LVT cells. Each LUT bank gate hangs on the level above its lane's
+leaf buffers and drives its bank's clock pin alone, and the clock check
+counts the bank pins as leaves of their lane. Run 34, clock check
 (``build/piedmont/reports/clocks.txt``), SS, functional mode:
 
 .. list-table::
@@ -1068,120 +796,133 @@ budgets of 120 ps, and its leaf budget is 280 ps instead of release 1.3's
      - Routed leaf mean (ps)
    * - lane1
      - 120
-     - 120.8
-     - +0.8
+     - 123.6
+     - +3.6
      - 280
-     - 278.4
+     - 277.5
    * - lane3
      - 120
-     - 120.9
-     - +0.9
+     - 123.6
+     - +3.6
      - 280
-     - 284.9
+     - 279.1
    * - lane0
      - 120
-     - 116.3
-     - -3.7
+     - 121.6
+     - +1.6
      - 280
-     - 276.2
+     - 280.4
    * - lane2
      - 120
-     - 116.4
-     - -3.6
+     - 121.7
+     - +1.7
      - 280
-     - 279.8
+     - 278.9
    * - level
      - 120
-     - 118.1
-     - -1.9
+     - 117.1
+     - -2.9
      - 280
-     - 276.7
+     - 275.4
    * - front
      - 120
-     - 118.6
-     - -1.4
+     - 117.7
+     - -2.3
      - 280
-     - 271.2
+     - 274.1
    * - capture
      - 120
-     - 119.2
-     - -0.8
+     - 117.9
+     - -2.1
      - 280
-     - 276.4
+     - 274.7
    * - bank
      - 120
-     - 114.5
-     - -5.5
+     - 119.0
+     - -1.0
      - 280
-     - 280.1
+     - 284.0
    * - always-on
      - 120
-     - 116.9
-     - -3.1
+     - 115.6
+     - -4.4
      - 280
-     - 270.7
+     - 269.5
 
-Every tap lies within 5.5 ps of its budget, and every region's leaves within
-16.0 ps of 280 ps (lane3, up to 296.0 ps). The budgets exist for SS in the
-functional mode only. The same report gives the leaf ranges, the FF corner
-and shift mode, and Piedmont-RFPWM floorplan, Routed clock, describes the
-check.
+Every tap lies within 4.4 ps of its budget, and every region's leaves within
+13.7 ps of 280 ps (lane3, down to 266.3 ps). The eight bank clock pins arrive
+at 266.3 to 273.9 ps (run 32). The skew is 21.7 ps at SS and 18.5 ps at FF,
+against the specification's 80 ps. The budgets exist for SS in the functional
+mode only. The same report gives the leaf ranges, the FF corner and shift
+mode, and Piedmont-RFPWM floorplan, Routed clock, describes the check.
 
 Power
 -----
 
-Release 1.2 was to cut the full-load standard-cell power by at least 10%
-against release 1.1 (30.110 mW by the project's power check, 29.786 mW by the
-sign-off's figure), to at most 27.09 and 26.80 mW, because the chip carries
-eight copies and 3 mW a chain is 24 mW of the chip's thermal budget
-(Piedmont-RFPWM specification, Power). Releases 1.2 and 1.3 missed that
-target, and release 2.0 misses it too. Release 2.0 draws 28.382 mW by the
-sign-off's figure, 0.188 mW less than release 1.3 and within the goal of its
-sign-off configuration (28.386 mW, release 1.2's figure with ``LEVEL_SAT``
-added). By the power check it draws 28.768 mW, 0.172 mW less than release
-1.3 and 0.058 mW more than release 1.2. For eight copies the chip saves
-about 1.5 mW at full load against release 1.3. Each saturated sample clocks
-the register bank once more (Piedmont-RFPWM specification, Saturation count).
-
 Power was computed at SS only, on the final layout with its extraction, with
 activity from a gate-level simulation of the testbench. Idle is the
 testbench's idle window, with the transmitter off, the bus idle and every
-clock running. Full load is its sustained stream of one sample a cycle.
+clock running. Full load is its sustained stream of one sample a cycle. The
+sign-off and the project's power check each compute their own figure, and
+the project's check reads 0.61 mW more standard-cell power on this layout,
+so compare releases on one figure only. The limits are those of the
+specification (Piedmont-RFPWM specification, Power) and of the sign-off
+configuration's goals.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 (run 19)
-     - Release 2.0 (run 23)
+     - Release 4.0 (run 34)
+     - Limit
      - Source
-   * - Standard cells, idle
-     - 1.213 mW
-     - 1.137 mW
-     - power check
+   * - Standard cells, full load (``power_mw - macro_power_mw``)
+     - 37.322 mW
+     - 37.46 mW
+     - sign-off
+   * - Whole block, full load, SRAMs at their Liberty power plus the
+       stated 1.2 mW each
+     - 68.671 mW, of which 31.349 mW in the SRAMs (12.0 mW stated),
+       estimate
+     - 70.23 mW
+     - sign-off
+   * - Each LUT bank at full load, by Liberty
+     - low banks 2.320 to 2.332 mW, high banks 1.905 to 1.912 mW, estimate
+     -
+     - sign-off's power report
+   * - Each capture SRAM at full load, by Liberty
+     - 1.205 mW, estimate
+     -
+     - sign-off's power report
    * - Standard cells, full load
-     - 28.856 mW (28.940 mW in run 19, with the check's groups rounded to
-       three digits)
-     - 28.768 mW
+     - 37.932 mW
+     - 37.97 mW
+     - power check
+   * - Whole block, full load
+     - 69.237 mW, of which 19.305 mW by the SRAMs' Liberty views and
+       12.000 mW stated, estimate
+     - 70.76 mW
+     - power check
+   * - Standard cells, idle
+     - 1.907 mW
+     -
      - power check
    * - Idle over full load, standard cells
-     - 4.2%
-     - 4.0% (the specification's limit is 15%)
+     - 5.0%
+     - 15%
      - power check
-   * - Standard cells, full load, sign-off's figure
-       (``power_mw - macro_power_mw``)
-     - 28.570 mW
-     - 28.382 mW
-     - sign-off
    * - SRAMs, idle, from their Liberty views alone
-     - 2.92 mW, estimate
-     - 2.93 mW, estimate
+     - 3.44 mW, estimate
+     -
      - power check, idle report
-   * - Whole block, full load, SRAMs at their Liberty power plus the stated
-       3.0 and 1.2 mW each
-     - 59.1 mW, of which 30.6 mW in the SRAMs, estimate
-     - 58.9 mW, of which 30.6 mW in the SRAMs, estimate
-     - sign-off
+   * - Standard cells at full load with ``clk_dp`` at 1228.8 MHz
+     - 31.612 mW, idle 5.8%
+     -
+     - ``make report-power-1228``
+
+A saturated sample clocks the register bank once more (Piedmont-RFPWM
+specification, Saturation count), so a stream that saturates often draws a
+little more. That was measured on release 2.0 only (run 24).
 
 Not covered
 -----------
@@ -1191,13 +932,99 @@ Not covered
 * The IR drop, the SRAM power and every SRAM path are estimates, for the
   reasons given under SRAMs. The IR drop and power exist for SS only.
 * The feed through the top's vias was judged for one strap pattern only
-  (top straps over the block's M8 supply straps, run 23). A sparser pattern
+  (top straps over the block's M8 supply straps, run 34). A sparser pattern
   drops more.
 * The SRAMs' layouts are not part of the hand-off and must come from the
   memory provider.
 * Both SPEF files hold the same extraction, and the Liberty models leave out
   the path exceptions given with ``-to`` (Piedmont-RFPWM hand-off views).
+* An OpenSTA top that times the block's netlist reads the ``clk_dp`` outputs,
+  the AHB ports and the paths through gates with joined inputs differently
+  from the block's figures (Port timing).
 * The clock check judges the port registers in the functional mode only. The
   shift-mode figures of the Clocks section are reported but have no limit.
-* No scan test patterns exist, and sign-off's DRC ran on 44 of the die's 216
-  windows.
+* No scan test patterns exist. Sign-off's DRC ran on 44 of the die's 216
+  windows in each run, and three further draws passed on release 4.0's GDS
+  (run 32). The draws may overlap, so the die is not covered whole.
+
+Changes from earlier releases
+-----------------------------
+
+Every release keeps release 1.0's outline, its 296 signal pins and its
+supply pins, so a copy of any release fits where another sits, in the same
+orientations. Each release wrote its views from the layout of its own
+commit, and its run records give its figures in full.
+
+Release 4.0 (commit 611d1da, runs 32, 34 and 35) replaces each lane's
+``fakeram_256x64`` by two ``fakeram7_128x64`` banks behind bank gates. The
+function, registers, address map, latency, clocks and frame are release
+3.0's. The timing models, SDC, netlist, SPEF, GDS and power are new, and the
+grid adds an M5 pair beside each of the ten SRAM halos inside the block. The
+mean ``clk_dp`` arrival at the port registers fell from 281.8 to 274.6 ps at
+SS and from 174.1 to 164.6 ps at FF (run 27 against run 34), so a top tree
+balanced for release 3.0 must be shortened by 7.2 ps at SS and 9.5 ps at FF.
+Insertion at SS fell from 294.7 to 288.0 ps in functional mode and from
+348.9 to 312.1 ps in shift mode. By the sign-off the standard cells rose
+from 37.009 to 37.322 mW and the whole block fell from 70.232 to 68.671 mW.
+For firmware nothing changes. A ``LUT_HI`` commit writes the banks one
+``clk_dp`` cycle later, which no bus access can see. A commit met by a rising ``iq_tx_on`` still leaves at least
+13 cycles from the edge that judges it to the burst's first valid sample at
+the lanes, which is now 10 cycles after the bank write instead of 11.
+
+Release 3.0 (commit a58042a, runs 27 and 28) is the faster speed grade,
+with ``clk_dp`` at 1474.56 MHz (678.1 ps) instead of 1228.8 MHz (813.8 ps)
+on release 2.0's sources. The TX PLL must deliver the new clock and the DFE
+one sample in each of its cycles. A slot lasts 169.5 ps instead of 203.5 ps,
+so one step of an edge code is 0.1656 ps instead of 0.1987 ps. The models,
+SDC, netlist, SPEF, GDS and power were new, and the grid added an M5 supply
+pair beside each SRAM halo, which the abstract does not show. Its layout
+draws 31.317 mW at 1228.8 MHz by the power check, 2.55 mW more than release
+2.0 for its faster cells (run 27), so release 2.0 stays the database for
+that clock. For firmware the registers, the outcomes and ``ID`` are release
+2.0's, but a carrier word of release 2.0 puts the carrier 1.2 times as high
+(its 3.5 GHz word ``0xB64AAAAB`` gives 4.2 GHz), and every time counted in
+``clk_dp`` cycles shrinks to 5/6. To keep release 2.0's shortest hold of a
+level, write release 2.0's ``DWELL`` times 1.2, rounded up. Values up to 12
+have such an equivalent (12 becomes 15), and 13 to 15 have none. A longer
+dwell costs in-band error: on the workload the level loop gives -66.5 dB at
+a dwell of 2 and -51.9 dB at 3 on release 3.0, against -61.2 dB at release
+2.0's reset dwell (Level loop shaping analysis, Results at both clk_dp
+rates).
+
+Release 2.0 (commit c37bd87, runs 23 and 24) is the block implemented anew
+from synthesis of the sources that hold ``LEVEL_SAT``, with power planned
+into synthesis, the clock tree and placement. Its outline, pins and supply
+metal are release 1.3's (run 23). The trees below the regional gates became
+LVT cells with a leaf budget of 280 ps instead of 260 ps, so the ``clk_dp``
+insertion at SS rose from 273.3 to 296.0 ps and the mean arrival at the port
+registers from 258.0 to 276.2 ps at SS and from 156.6 to 162.7 ps at FF. A
+top tree balanced for release 1.3 had to be lengthened by 18.2 ps at SS and
+6.1 ps at FF. The scan chains were stitched again (6,929 flops, with the
+hclk chain moved from chain 5 to chain 4). Full-load standard-cell power
+fell from 28.856 to 28.768 mW by the power check and from 28.570 to
+28.382 mW by the sign-off, and idle from 1.213 to 1.137 mW. Nothing changed
+for firmware.
+
+Release 1.3 (commit dd3e5cd, runs 19 and 20) is release 1.2 with
+``LEVEL_SAT`` at ``0x001C`` added as a functional ECO (Piedmont-RFPWM
+interface, Address map). The netlist, models and power changed, while the
+abstract, pins and supply metal are release 1.2's. Scan chains 3 and 8 grew
+to 505 and 492 flops (run 19). For firmware the address ends OKAY from
+release 1.3 on and with ERROR in releases 1.0 to 1.2, so firmware that must
+run on every release can tell them apart by that response. Read it after ``TX_ACTIVE`` has fallen to get a burst's count, and
+write it (any value) while the transmitter is off to clear it.
+
+Release 1.2 (commit 765ac13, runs 17 and 18) is release 1.1 with a power
+recovery ECO that moved 17,446 cells to a slower threshold voltage in place.
+Only the timing models and the power changed for chip integration.
+Full-load standard-cell power fell from 30.110 to 28.710 mW by the power
+check, 4.6% less, which misses the specification's limit of 10% less.
+Release 2.0 misses it too.
+
+Release 1.1 (commit 70cbaba, runs 09 and 10) is release 1.0 with a supply
+ECO that added the inner M7 and M8 straps and rerouted 141 signal nets around
+them. Release 1.0 (commit 2d4cc2e, runs 07 and 08) dropped 2.31% on
+``VDD``, which left the chip's grid 0.19% of the specification's 2.5%.
+Release 1.1 dropped 0.82% and 0.78% (run 09), and 0.90% and 1.02% fed
+through the top's vias (run 11), within the block's share of 1.25% a rail,
+which every later release meets.
