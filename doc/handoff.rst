@@ -9,6 +9,19 @@ judges. Every view reads without the project's scripts and without the
 sign-off command: you need only the views, the ASAP7 platform's cell LEF and
 Liberty files, and the SRAMs' own views.
 
+The views described here are release 4.0's (commit 611d1da), with ``clk_dp``
+at 1474.56 MHz (678.1 ps), from the sources whose lane LUTs are two
+``fakeram7_128x64`` banks each. They were written from the layout of run 32,
+which runs 34 and 35 rebuilt byte for byte, and release 4.0 is signed off
+(runs 34 and 35). The abstract keeps release 1.3's outline and every pin's
+name, layer, shape and place (``make check-lef-pins`` compares them with the
+table of release 1.3's pins), so the block drops in where any earlier release
+sits. The supply metal keeps release 1.3's rails and its straps from M6 up,
+which carry the supply pins, and adds an M5 pair beside each of the ten SRAM
+halos to feed the rail ends (``make check-supply-metal`` against release
+4.0's table). Earlier releases wrote their views from the layouts of their
+own commits (Earlier releases, below).
+
 Building the views
 ------------------
 
@@ -19,23 +32,7 @@ each view back in the tool that would use it (see below), with one result file
 and log a session in ``build/piedmont/handoff_check``, and prints every result
 line and a count of passes and failures. The target fails when a view is
 missing or empty, can't be read, or times differently from the layout.
-``make handoff`` at commit a8f1ec4 took 4 min 21 s with four threads, views
-and read-back together. ``make signoff`` builds the views too.
-
-The views are release 4.0's, with clk_dp at 1474.56 MHz (678.1 ps), from the
-sources whose lane LUTs are two ``fakeram7_128x64`` banks each. The abstract
-keeps release 1.3's outline and every pin's name, layer, shape and place, as
-releases 2.0 and 3.0 do (``make check-lef-pins`` compares them with the table
-of release 1.3's pins), so the block drops in where any of them sits. The
-supply metal keeps release 1.3's rails and its straps from M6 up, which carry
-the supply pins, and adds an M5 pair beside each of the ten SRAM halos to
-feed the rail ends (``make check-supply-metal`` against release 4.0's table).
-The netlist, SPEF, GDS and the Liberty models of both modes and corners are
-new, each model written in a session of its own corner. Release 4.0 is not
-signed off (README). Release 3.0 remains the database for the
-``fakeram_256x64`` LUTs and release 2.0 for 1228.8 MHz, and every release
-wrote its views from the layout of its own commit (README, table of
-releases).
+``make signoff`` builds the views too.
 
 Views
 -----
@@ -70,12 +67,11 @@ Views
 The abstract carries every pin shape, the signal pins on M4 and M5 and the
 supply pins on M8 and M9, and blocks M1 to M9 over the whole die, so the top
 cannot route across the block. You must merge the SRAMs' own GDS at the top,
-because the block's GDS holds them only as black boxes.
+because the block's GDS holds ``fakeram7_128x64`` and ``fakeregfile_128x64``
+only as black boxes.
 
 The netlist also holds the fill, decap and tap cells, which have no timing
-view. A timer makes black boxes of their 22 masters, which is harmless. It
-also holds two inverters that repair left without a load (``rebuffer1065``
-and ``rebuffer1072``).
+view. A timer makes black boxes of their 22 masters, which is harmless.
 
 The platform's extraction rules hold one model, so both corners get the same
 SPEF file.
@@ -118,23 +114,13 @@ timer passes no clock edge through a clock gate whose test enable is held
 at 1, ``scan_mode`` is left free and the functional arcs of the three root
 clock muxes are disabled (``set_disable_timing``), so that every register is
 clocked by ``scan_clk``. The test enables of the 18 clock gates (ten regional
-gates and, from release 4.0 on, the eight LUT bank gates) are then
-unconstrained endpoints, and ``scan_mode`` has no input delay.
+gates and the eight LUT bank gates) are then unconstrained endpoints, and
+``scan_mode`` has no input delay.
 
 Note that the functional reference pins are chosen once the parasitics are
 read, as the final timing report and the sign-off choose them, while the shift
-mode's are chosen before, as the shift mode's final report reads them. Chosen
-on the parasitics, the shift model's arcs to the scan outputs lay up to 1.25 ps
-from the netlist on release 3.0's fourth layout, over the read-back's 1 ps.
-The ``hclk`` reference is an SRAM read clock
-pin, not a register. Timed in the layout tool on the views of commit a8f1ec4
-at the slow corner, the ``hclk`` reference (then the transmit capture SRAM's)
-arrived 18.3 ps before the mean of the 150 ``hclk`` registers, the ``clk_obs``
-reference 19.4 ps after the mean of its 97 registers, and the ``clk_dp``
-reference 3.3 ps before the mean of its 6,489. The least slack on the ``hclk``
-and ``clk_obs`` ports of those views was 26.8 ps (hold of the ``hclk`` inputs
-at the fast corner, in OpenSTA), more than the 11.6 ps by which the ``hclk``
-reference missed the mean at that corner.
+mode's are chosen before, as the shift mode's final report reads them. The
+``hclk`` and ``scan_clk`` references are SRAM clock pins, not registers.
 
 Timing models
 -------------
@@ -145,11 +131,11 @@ is read from the slow models and hold from the fast ones.
 
 Every model is written in a session of its own, with only its corner's
 Liberty loaded, because a fast model written with both corners loaded differs
-from the block (the read-back's failing case below finds it 5 ps off). The
-model reads a copy of its mode's hand-off SDC without the ``set_driving_cell``
-lines (``build/piedmont/handoff_sdc``), because a model writer may count the
-clock port's driver into every arc. At the top, the block's inputs are then
-timed with the top's own drivers.
+from the block (the read-back's failing case below finds it up to 9.5 ps
+off). The model reads a copy of its mode's hand-off SDC without the
+``set_driving_cell`` lines (``build/piedmont/handoff_sdc``), because a model
+writer may count the clock port's driver into every arc. At the top, the
+block's inputs are then timed with the top's own drivers.
 
 The setup and hold arcs of a model already hold the block's 5% derates and
 the SRAMs' 10%. Its clock-to-output arcs carry no derate. Apply your own
@@ -166,6 +152,10 @@ nothing in functional mode. The clock-to-output arcs of ``scan_out*`` in the
 functional models can be ignored for that reason. The reset inputs are
 bounded with ``-ignore_clock_latency`` in the block, while their recovery and
 removal arcs in the models hold the clock latency.
+
+The models are written by the layout tool and follow its timer, which times
+joined inputs together and takes an output delay's reference pin in its own
+way (Joined inputs and What is not checked, below).
 
 Reading the views back
 ----------------------
@@ -190,9 +180,9 @@ project's scripts:
      - no message on reading and linking but the black boxes of fill, decap
        and tap cells, no file sourced by the SDC, parasitics on every net
        with a load, every endpoint constrained (in shift mode, all but the
-       ten test enables), and the worst setup at the slow corner and hold at
+       18 test enables), and the worst setup at the slow corner and hold at
        the fast one over the register and macro endpoints within 1 ps of the
-       final timing report
+       reference report
    * - Abstract, model
      - the layout tool, ``scripts/read_back_model.tcl``, one session a mode
        and corner
@@ -219,11 +209,9 @@ by one, ``final_func_separate_inputs_timing.txt`` and
 (``tools/separate_inputs_timing.tcl``), with the same rows. The read-back
 compares OpenSTA's worst at the register and macro endpoints with these rows,
 within 1 ps, and prints the worst over every endpoint beside it. ``make
-handoff`` prints both reports' rows for each mode side by side. The ports are left out of the comparison because the two timers
-take an output delay's reference pin differently (What is not checked). On
-release 3.0's second layout (run 26) the layout tool's worst setup was a
-frame output at 10.0 ps, where OpenSTA read 17.98 ps. At the register
-endpoints the layout tool read 17.9 ps.
+handoff`` prints both reports' rows for each mode side by side. The ports are
+left out of the comparison because the two timers take an output delay's
+reference pin differently (What is not checked).
 
 For the model, the port constraints are the hand-off SDC as the top sees the
 block: the port delays count from the ideal clock at the block's pins, with
@@ -275,25 +263,18 @@ inputs timed one by one the layout tool reads 62.57 ps too (run 34).
 
 The hand-off timing models are written by the layout tool and hold its way.
 An OpenSTA top that times the block's netlist reads paths through such gates
-up to about 5 ps more slack than the block's figures on release 4.0's worst
-shift path, and 0.3 ps on the worst functional one. Where a top must reproduce the
-block's figures, it should time the netlist in the layout tool, or use the
-models.
+with up to about 5 ps more slack than the block's figures on release 4.0's
+worst shift path, and 0.3 ps more on the worst functional one. Where a top
+must reproduce the block's figures, it should time the netlist in the layout
+tool with its default setting, or use the models.
 
-The read-back of release 4.0's views in its sign-off run (run 32, commit
-a270ed4) passed 67 of 68 checks, against the final reports as its reference. The netlist read 18.07 ps of setup at the
-register and macro endpoints in functional mode at the slow corner against
-the final report's 17.7 ps, and 11.70 ps of hold at the fast corner in both
-modes, equal to the report. Shift mode at the slow corner failed: 5,599.18 ps
-against the final report's 5,593.9 ps, 5.28 ps apart, from the joined
-inputs of an ``OA331x1`` on the worst path (Joined inputs). Every model
-check passed. Against the reports with inputs timed one by one the same
-views read back within 1 ps in every mode and corner (run 34).
+Results
+~~~~~~~
 
-Results of the read-back of release 2.0's views in its sign-off run (run 23,
-commit 41cb70b, ``build/piedmont/handoff_check``), 68 checks passed and none
-failed. That read-back compared the worst over every endpoint, before the
-final reports had register rows:
+The read-back of release 4.0's views passed 68 of 68 checks in run 34
+(``make handoff`` at commit ea90335) and in run 35. The netlist against the
+reports with joined inputs timed one by one, at the register and macro
+endpoints (run 34, ``build/piedmont/handoff_check``):
 
 .. list-table::
    :header-rows: 1
@@ -302,32 +283,32 @@ final reports had register rows:
      - Corner
      - Setup (ps)
      - Hold (ps)
-     - Final report (ps)
+     - Reference report (ps)
      - Apart (ps)
    * - func
      - slow
-     - 18.56
-     - 32.24
-     - setup 18.6
-     - 0.04
+     - 18.07
+     - 34.39
+     - setup 18.0
+     - 0.07
    * - func
      - fast
-     - 236.19
-     - 10.22
-     - hold 10.2
-     - 0.02
+     - 166.51
+     - 11.70
+     - hold 11.7
+     - 0.00
    * - shift
      - slow
-     - 5,766.47
-     - 32.24
-     - setup 5,766.1
-     - 0.37
+     - 5,599.18
+     - 34.39
+     - setup 5,599.1
+     - 0.08
    * - shift
      - fast
-     - 6,244.40
-     - 10.22
-     - hold 10.2
-     - 0.02
+     - 6,137.35
+     - 11.70
+     - hold 11.7
+     - 0.00
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +318,20 @@ final reports had register rows:
      - Largest difference from the netlist (ps)
    * - ``piedmont_func_slow``
      - 494
-     - 0.41 (setup, ``hclk`` outputs)
+     - 0.42 (setup, ``clk_dp`` outputs)
    * - ``piedmont_func_fast``
      - 494
-     - 0.31 (setup, ``clk_dp`` outputs)
+     - 0.33 (setup, ``clk_dp`` outputs)
    * - ``piedmont_shift_slow``
      - 566
-     - 0.97 (setup, outputs)
+     - 0.76 (setup, outputs)
    * - ``piedmont_shift_fast``
      - 566
-     - 0.65 (setup, outputs)
+     - 0.60 (setup, outputs)
 
 The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
-pins, and the two SRAM masters as its only empty cells.
+pins, and the two SRAM masters ``fakeram7_128x64`` and
+``fakeregfile_128x64`` as its only empty cells.
 
 Failing case
 ------------
@@ -357,8 +339,10 @@ Failing case
 ``make handoff-selftest`` damages copies of the views with
 ``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
 reads them back and fails unless every line of
-``tests/cases/handoff_bad.expect`` is found. In run 23 it found all
-five on release 2.0's views:
+``tests/cases/handoff_bad.expect`` is found. It also reads the undamaged
+shift-mode views back at the slow corner against the final report, whose
+joined inputs switch together, and that must fail. In run 34 it found all
+six on release 4.0's views:
 
 .. list-table::
    :header-rows: 1
@@ -366,23 +350,18 @@ five on release 2.0's views:
    * - Damage
      - Found as
    * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
-     - setup 13.56 ps at the slow corner, 5.04 ps from the final report
+     - setup 13.07 ps at the slow corner, 4.93 ps from the reference report
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
    * - fast functional model written with both corners loaded
-     - ``clk_dp`` inputs and outputs and two ``ahb_hwdata`` inputs up to
-       5.31 ps from the netlist
+     - ``ahb_hwdata`` inputs up to 9.49 ps, ``clk_dp`` inputs up to 5.03 ps
+       and ``clk_dp`` outputs up to 5.33 ps from the netlist
    * - slow shift model cut at 200 kB
      - unreadable
    * - GDS cut at 100 kB
      - unreadable
-
-Since run 34 the failing case also reads the undamaged shift-mode views back
-at the slow corner against the final report, whose joined inputs switch
-together, and that must fail: on release 4.0's views it reads 5,599.18 ps
-against 5,593.9 ps, 5.28 ps apart. The damaged functional SDC is judged
-against the report with joined inputs one by one (13.07 ps against 18.0 ps,
-4.93 ps apart, run 34).
+   * - none, shift mode judged against the final report
+     - setup 5,599.18 ps against 5,593.9 ps, 5.28 ps apart
 
 What is not checked
 -------------------
@@ -397,131 +376,67 @@ What is not checked
   at each corner, takes the worst setup and hold slack of every port that has
   a port delay, and writes the largest difference in each port group, with
   the stricter timer, to ``build/piedmont/reports/reference_pin.txt``. On
-  release 4.0's views (run 32), release 3.0's (run 27) and release 2.0's
-  (run 23's layout) the largest differences were (ps):
+  release 4.0's views (run 32) the largest differences were (ps):
 
   .. list-table::
      :header-rows: 1
 
      * - Ports
-       - Release
        - Setup, slow
        - Hold, slow
        - Setup, fast
        - Hold, fast
        - Stricter
      * - ``clk_dp`` outputs (``dtc_*``)
-       - 4.0
        - 30.56
        - 30.49
        - 17.36
        - 17.36
        - layout tool
-     * -
-       - 3.0
-       - 32.18
-       - 32.14
-       - 19.06
-       - 19.02
-       - layout tool
-     * -
-       - 2.0
-       - 31.82
-       - 31.72
-       - 17.64
-       - 17.56
-       - layout tool
      * - ``clk_dp`` inputs (``iq_*``)
-       - 4.0
        - 0.95
        - 0.89
        - 0.31
        - 0.25
        - OpenSTA
-     * -
-       - 3.0
-       - 0.64
-       - 0.56
-       - 0.29
-       - 0.26
-       - OpenSTA
-     * -
-       - 2.0
-       - 0.64
-       - 0.59
-       - 0.28
-       - 0.24
-       - OpenSTA
      * - AHB-Lite
-       - 4.0
        - 5.66
        - 14.67
        - 3.63
        - 7.86
        - layout tool
-     * -
-       - 3.0
-       - 7.43
-       - 7.36
-       - 4.71
-       - 7.06
-       - layout tool
-     * -
-       - 2.0
-       - 5.74
-       - 8.68
-       - 3.83
-       - 5.41
-       - layout tool
      * - Observation
-       - 4.0
        - 0.60
        - 0.61
        - 0.27
        - 0.25
        - OpenSTA
-     * -
-       - 3.0
-       - 0.18
-       - 0.16
-       - 0.10
-       - 0.07
-       - OpenSTA
-     * -
-       - 2.0
-       - 0.33
-       - 0.36
-       - 0.12
-       - 0.12
-       - OpenSTA
 
   The timing models are written by the layout tool's ``write_timing_model``
   and read back in the layout tool, so they follow the layout tool. Their arcs
   count from the block's clock pins and hold no reference pin. If you time the
-  block's netlist in OpenSTA with the hand-off SDC instead, you must add
-  release 3.0's differences above as margin at each corner on the ports where
-  the layout tool is stricter (the ``clk_dp`` outputs and the AHB ports) to
-  get the layout tool's slack. Raise the ``-max`` port delay and lower the
-  ``-min`` one by that much. On release 2.0's views the AHB inputs differed by
-  about as much with the reference pins taken out of the SDC (8.63 ps for
-  hold at the slow corner), so that part of the AHB figures does not come
-  from the reference pin. This was not measured again on release 3.0's views.
-  On release 4.0's layout one cause was found: the AHB decode holds gates
-  with joined inputs, which the layout tool times as switching together and
-  OpenSTA one by one (Joined inputs). Run 31 first read it as a choice of
-  different conditional timing groups; run 34 showed that both timers take
-  the same group. On release 4.0's functional views, with the layout tool
-  set to time joined inputs one by one (a session of the reference-pin
-  report run by hand, run 34), the AHB ports' hold differs by 5.55 ps at SS
-  and 3.54 ps at FF, against 14.67 and 7.86 ps with its default; the
-  ``clk_dp`` outputs, the AHB setup figures and every other group are
-  unchanged. The rest of the AHB difference, up to 5.7 ps, was not traced.
+  block's netlist in OpenSTA with the hand-off SDC instead, you must add the
+  differences above as margin at each corner on the ports where the layout
+  tool is stricter (the ``clk_dp`` outputs and the AHB ports) to get the
+  layout tool's slack. Raise the ``-max`` port delay and lower the ``-min``
+  one by that much.
+
+  Part of the AHB difference does not come from the reference pin. The AHB
+  decode holds gates with joined inputs (Joined inputs). With the layout tool
+  set to time joined inputs one by one (a session of the reference-pin report
+  run by hand, run 34), the AHB ports' hold differs by 5.55 ps at SS and
+  3.54 ps at FF, against 14.67 and 7.86 ps with its default. The ``clk_dp``
+  outputs, the AHB setup figures and every other group are unchanged. The
+  rest of the AHB difference, up to 5.7 ps, was not traced.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.
 * The GDS read-back runs no DRC or LVS. Sign-off runs both on the block.
 * The abstract's blockages are not compared with the GDS.
 * The SPEF check finds nets without parasitics, and does not judge values.
+* How far an SRAM clock pin taken as reference lies from the mean arrival
+  of its clock's registers was measured only on views before release 1.0
+  (Earlier releases).
 
 Estimates
 ---------
@@ -542,7 +457,99 @@ therefore an estimate:
        (``fakeregfile_128x64``)
 
 No output arc starts at an SRAM, and no other input reaches one without a
-register between. The LUT SRAMs (``fakeram_256x64``) are reached from
+register between. The LUT banks (``fakeram7_128x64``) are reached from
 registers alone, so their typical view affects only paths inside the block,
 which sign-off judges on the flat layout. The model comparison's checks of
 the ``hclk`` inputs rest on the same SRAM views, and are estimates too.
+
+Earlier releases
+----------------
+
+Every release wrote its views from the layout of its own commit, and each
+release's sign-off run read them back. What differs from release 4.0:
+
+* Up to release 2.0 the read-back compared the worst over every endpoint,
+  before the final reports had register rows. Release 2.0's views (run 23,
+  commit 41cb70b, ``clk_dp`` at 1228.8 MHz) passed 68 of 68 that way:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode and corner
+       - Setup, hold (ps)
+       - Final report, apart (ps)
+       - Model, largest difference (ps)
+     * - func, slow
+       - 18.56, 32.24
+       - setup 18.6, 0.04
+       - 0.41 (setup, ``hclk`` outputs)
+     * - func, fast
+       - 236.19, 10.22
+       - hold 10.2, 0.02
+       - 0.31 (setup, ``clk_dp`` outputs)
+     * - shift, slow
+       - 5,766.47, 32.24
+       - setup 5,766.1, 0.37
+       - 0.97 (setup, outputs)
+     * - shift, fast
+       - 6,244.40, 10.22
+       - hold 10.2, 0.02
+       - 0.65 (setup, outputs)
+
+  Its failing case held the first five damages of the table above. The
+  raised uncertainty read 13.56 ps of setup, 5.04 ps from the final report,
+  and the fast model written with both corners loaded put the ``clk_dp``
+  inputs and outputs and two ``ahb_hwdata`` inputs up to 5.31 ps from the
+  netlist (run 23).
+* On release 3.0's second layout (run 26) the layout tool's worst setup was a
+  frame output at 10.0 ps, where OpenSTA read 17.98 ps at a register. The
+  layout tool read 17.9 ps at the register endpoints. Since then the
+  read-back compares the register and macro endpoints only. Chosen on the
+  parasitics, the shift model's arcs to the scan outputs lay up to 1.25 ps
+  from the netlist on release 3.0's fourth layout (run 27 gives 1.10 to
+  1.25 ps on that layout), so the shift mode's reference pins are chosen
+  before the parasitics are read.
+* The read-back of release 4.0's views in run 32 (commit a270ed4) was judged
+  against the final reports, whose joined inputs switch together, and passed
+  67 of 68. Shift mode at the slow corner read 5,599.18 ps against the final
+  report's 5,593.9 ps, 5.28 ps apart. Run 31 first took this for a choice of
+  different conditional timing groups, and run 34 found the joined inputs.
+  From run 34 the reference is the report with joined inputs one by one, and
+  the old comparison is part of the failing case.
+* The reference-pin differences between the two timers of earlier views, in
+  ps (setup slow, hold slow, setup fast, hold fast):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports
+       - Release 3.0 (run 27)
+       - Release 2.0 (run 23's layout)
+     * - ``clk_dp`` outputs, layout tool stricter
+       - 32.18, 32.14, 19.06, 19.02
+       - 31.82, 31.72, 17.64, 17.56
+     * - ``clk_dp`` inputs, OpenSTA stricter
+       - 0.64, 0.56, 0.29, 0.26
+       - 0.64, 0.59, 0.28, 0.24
+     * - AHB-Lite, layout tool stricter
+       - 7.43, 7.36, 4.71, 7.06
+       - 5.74, 8.68, 3.83, 5.41
+     * - Observation, OpenSTA stricter
+       - 0.18, 0.16, 0.10, 0.07
+       - 0.33, 0.36, 0.12, 0.12
+
+  On release 2.0's views the AHB inputs differed by about as much with the
+  reference pins taken out of the SDC (8.63 ps for hold at the slow corner),
+  which no run record holds. This was not measured again on later views.
+* Before release 1.0, on the views of commit a8f1ec4, ``make handoff`` took
+  4 min 21 s with four threads, views and read-back together. Timed in the
+  layout tool on those views at the slow corner, the ``hclk`` reference (then
+  the transmit capture SRAM's read clock pin) arrived 18.3 ps before the mean
+  of the 150 ``hclk`` registers, the ``clk_obs`` reference 19.4 ps after the
+  mean of its 97 registers, and the ``clk_dp`` reference 3.3 ps before the
+  mean of its 6,489. The least slack on the ``hclk`` and ``clk_obs`` ports of
+  those views was 26.8 ps (hold of the ``hclk`` inputs at the fast corner, in
+  OpenSTA), more than the 11.6 ps by which the ``hclk`` reference missed the
+  mean at that corner. The netlist then held two inverters that repair had
+  left without a load (``rebuffer1065`` and ``rebuffer1072``). No run record
+  holds these figures.
