@@ -1,31 +1,35 @@
 Piedmont-RFPWM own checks
 =========================
 
-The sign-off command judges timing, layout, power grid, the testbench and
-equivalence. Five targets of the specification are left to the project's own
-scripts, which read the layout and simulate the netlist and the RTL. A sixth
-script counts the edges of every gated clock on the RTL, because no sign-off
-check and no port of the block can see a clock gate that stays open, and a
-seventh asserts ``hresetn`` in every clk_dp cycle of a register write. Three
-more test the banked LUTs of release 4.0: the LUT wrapper against release
-3.0's single macro, the frames and LUT writes of the block across bank
-changes, commits and resets, and the margin of a commit that a burst meets.
-Each prints its progress, ends with one ``PASS`` or ``FAIL`` line that carries
-its figure, and fails when it cannot run: a missing layout, report or
-simulation summary, a line of the chain table that it does not understand, or
-a crash.
+The sign-off command judges timing, layout, the power grid and its static
+drop, power, the testbench and equivalence. Five targets of the specification
+are left to the project's own scripts, which read the layout and simulate the
+netlist and the RTL: utilization, the SLVT share, the scan shift through every
+chain, the control outputs after reset, and idle power. Two more scripts hold
+the power of the standard cells and of the whole block to the specification's
+limits for the project's own power check. A gated-clock check counts the edges
+of every gated clock on the RTL, because no sign-off check and no port of the
+block can see a clock gate that stays open, and a bus reset check asserts
+``hresetn`` in every clk_dp cycle of a register write. Three checks test the
+banked LUTs: the LUT wrapper against release 3.0's single macro, the frames
+and LUT writes of the block across bank changes, commits and resets, and the
+margin of a commit that a burst meets. Each prints its progress, ends with
+one ``PASS`` or ``FAIL`` line that carries its figure, and fails when it
+cannot run: a missing layout, report or simulation summary, a line of the
+chain table that it does not understand, or a crash.
 
 Running the checks
 ------------------
 
-Run every check with ``make check-own``, or one at a time with the targets
-below. They judge the furthest layout in ``build/piedmont``: ``final.def``,
-else ``route.def``, else ``detail_place.def``. Set ``CHECK_STAGE`` to judge
-another stage, and ``CHECK_SPEF`` to give the power check a parasitics file
-other than ``STAGE.spef``. The checks never start a layout stage, so you must
-build the layout first. Their logs and simulations are written to
-``build/piedmont/checks``. No check uses more than four threads, and the
-power check runs its four netlist simulations side by side, one thread each.
+Run each check with its target below. The layout checks judge the furthest
+layout in ``build/piedmont``: ``final.def``, else ``route.def``, else
+``detail_place.def``. Set ``CHECK_STAGE`` to judge another stage, and
+``CHECK_SPEF`` to give the power check a parasitics file other than
+``STAGE.spef``. These checks never start a layout stage, so you must build
+the layout first. The RTL checks build the RTL of ``design.json`` themselves.
+Logs and simulations are written to ``build/piedmont/checks``. No check uses
+more than four threads, and the power check runs its four netlist
+simulations side by side, one thread each.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +58,11 @@ power check runs its four netlist simulations side by side, one thread each.
      - ``scripts/check_power.py``, ``scripts/report_power.tcl``
      - the layout and its netlist, the testbench
      - idle power is above 15% of full load
+   * - ``check-power-goals``
+     - ``scripts/check_power_goals.py``
+     - the figures that ``check-power`` leaves
+     - the standard cells or the whole block draw more than the limits of
+       the project's power check
    * - ``check-gating``
      - ``tests/gating/check_gating.sh``, ``tests/gating/gating_tb.sv``
      - the RTL of ``design.json``
@@ -83,6 +92,59 @@ power check runs its four netlist simulations side by side, one thread each.
      - the RTL of ``design.json``, the reference model
      - the first valid sample of a burst that meets a commit reaches the
        lanes fewer than 10 cycles after the write
+   * - ``report-paths``
+     - ``scripts/report_paths.tcl``
+     - the final layout and its extraction
+     - a clock gate enable misses setup or hold, or is covered by an
+       exception
+   * - ``check-lef-pins``, ``check-supply-metal``, ``check-grid``
+     - ``scripts/compare_lef_pins.py``, ``scripts/compare_supply.py``
+     - the hand-off abstract, the final or the grid stage's layout
+     - the pins, the outline or the supply metal differ from their tables
+   * - ``report-reference-pin``
+     - ``scripts/reference_pin_slack.tcl``,
+       ``scripts/compare_reference_pin.py``
+     - the functional hand-off views
+     - a port is timed in one timer only, or a session gives no result
+
+Most checks have a failing case of their own, a target whose name ends in
+``-bad`` that runs the check on a bad input or a faulty copy of the project
+and passes only when the check fails with the expected line. The clock
+check, the floorplan check, the integration report and the hand-off
+read-back are described with the layout and the views (Piedmont-RFPWM
+floorplan, Routed clock and Floorplan check, Piedmont-RFPWM integration
+notes, Piedmont-RFPWM hand-off views). The checks run in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run by
+     - Targets
+   * - CI (``make test``)
+     - ``check-gating``, ``check-reset-write``, ``check-lut-ram``,
+       ``check-lut-banks``, each with its ``-bad`` target,
+       ``check-lut-tx-on``, ``check-grid``, ``check-floorplan`` and
+       ``check-floorplan-bad``, and ``report-integration-bad``
+   * - ``make signoff``, after the sign-off command
+     - ``check-clocks``, ``report-integration``, ``report-paths``,
+       ``handoff-selftest``, ``check-own`` (utilization, SLVT, scan shift,
+       four-state, power, ``check-power-goals`` and
+       ``check-power-goals-bad``), ``report-ir-layers``, ``ir-maps``,
+       ``check-lef-pins``, ``check-supply-metal`` and their ``-bad``
+       targets, ``ir-top-vias``, ``report-reference-pin`` and
+       ``report-power-1228``
+   * - the sign-off's faults check
+     - ``check-gating``, ``check-reset-write``, ``check-lut-ram`` and
+       ``check-lut-banks``, each on the copies with a planted fault that
+       ``signoff/piedmont_settings.toml`` names
+
+Neither CI nor ``make signoff`` runs ``check-own-bad``,
+``report-paths-bad``, ``check-clocks-selftest`` or
+``report-reference-pin-bad``, so run them yourself after a change to their
+checks. ``make check-clocks-selftest`` passed on release 4.0's layout in
+run 33. The reports ``report-power-saturating``, ``report-units``,
+``report-loop`` and ``report-power-breakdown`` judge nothing and run only by
+hand.
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
@@ -92,7 +154,8 @@ The floorplan check (``scripts/check_floorplan.tcl``) holds the placed design
 to its own band.
 
 The SLVT share is the number of SLVT cells (names ending in ``_SL``) over
-every standard cell but taps, fill and decap.
+every standard cell but taps, fill and decap. On release 4.0's final layout
+utilization is 61.1% and the SLVT share 18.6% (run 35).
 
 Scan shift
 ----------
@@ -105,7 +168,8 @@ four-state and every flop starts unknown, so the first known bit at a chain's
 shifted in that many cycles before, inverted where the chain table marks the
 chain inverted. The kit's scan flops have only ``QN``, so every flop inverts
 and a chain of odd length is inverted. The script checks that the table
-agrees with this before it simulates.
+agrees with this before it simulates. On release 4.0's final layout the
+check passed on all 16 chains (run 35).
 
 The kit ships cell models for RVT only. ``scripts/kit_cell_models.sh``
 copies them into the build folder with the LVT and SLVT names, since the
@@ -148,10 +212,14 @@ must pass. The power is then reported from the layout with parasitics from
 fails when fewer than 95% of the pins get their activity from the
 simulation.
 
-SRAM power is reported but left out of the figure. It rests on the SRAMs'
-typical-only views, so it is an estimate. On a placed layout the clock nets
-are ideal, so the clock tree's own power is not counted and the idle figure
-is low by that amount.
+SRAM power is reported beside the figure and left out of it. The check prints
+each SRAM's Liberty power with the share of clk_dp cycles that clock it, and
+writes the total of the block with the SRAMs at their Liberty power plus the
+stated power of each macro type from ``signoff/piedmont.limits.toml``. It
+fails when a macro of the layout has no stated power there. The SRAM figures
+rest on the SRAMs' typical-only views, so they are estimates. On a placed
+layout the clock nets are ideal, so the clock tree's own power is not counted
+and the idle figure is low by that amount.
 
 The workload's stream is not free of saturation. Its last quarter is random
 full-scale samples, of which 167 saturate the level loop at the workload's
@@ -171,13 +239,12 @@ saturated samples, and the combinational group loses the lanes'
 multiplications. The report fails when a run fails on the RTL or the
 netlist, when the window is missing or broken, or when the run saturates no
 sample. It writes ``power_saturating.txt`` in
-``build/piedmont/checks/power_saturating``. Set ``BUILD`` to report another
-release's layout, for example ``make report-power-saturating
-BUILD=build/piedmont_sat`` for a copy of release 1.3's build.
+``build/piedmont/checks/power_saturating``. Set ``BUILD`` to report the
+layout of another build folder.
 
 ``make report-power-1228`` runs the power check with clk_dp at 1228.8 MHz,
-release 2.0's clock, so that a layout of release 3.0 can be compared with
-release 2.0's at the same clock. It passes ``--period-ns 0.8138`` to
+release 2.0's clock, so that a layout of release 3.0 or 4.0 can be compared
+with release 2.0's at the same clock. It passes ``--period-ns 0.8138`` to
 ``scripts/check_power.py``, which runs the testbench on the RTL and the
 netlist at that period and has ``scripts/report_power.tcl`` define clk_dp at
 813.8 ps before the power is reported. It reports full load and idle as
@@ -200,24 +267,41 @@ run 27's layout. It fails when the file or one of its figures is missing, or
 when the figures come from a layout without extracted parasitics. ``make
 check-power-goals-bad`` runs it on a copy of the figures with the total
 raised to 80 mW, which must fail with its line. ``make check-own`` runs both.
-The sign-off judges its own power goals on its own figures; this check
-judges the project's.
+The sign-off judges its own power goals on its own figures, and this check
+judges the project's. Release 4.0's figures by both are given in the
+integration notes (Piedmont-RFPWM integration notes, Power).
 
-Static IR drop (retired)
-------------------------
+Bad inputs
+----------
 
-The project had its own static drop check, ``make check-ir``
-(``scripts/check_ir.tcl``), while the sign-off's power and ir checks stopped
-on release 4.0's layout: the locked limits then named the stated power of
-``fakeram_256x64``, a macro that release 4.0's layout does not hold. Once the
-limits stated the power of the layout's own SRAM types only, the sign-off
-measured the drop itself, and the project's check would only repeat it, so it
-was taken out of the make files and of ``make signoff``. Its last version is
-at commit 63ac4c7, with its calibration on release 3.0 (0.849% ideal and
-1.051% through vias, against the sign-off's 0.872% and 0.968% of run 27).
-On release 4.0's layout it read 1.004% ideal and 1.113% through vias, both at
-lane 0's low LUT bank (run 32); the sign-off's figures on the same layout are
-in the run records and the README.
+``make check-own-bad`` runs each check on a bad input and passes only when
+every one fails with the expected line. The power case reuses the activity
+of the last ``check-power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Expected line
+   * - utilization
+     - ``tests/cases/cells_bad.def``, a layout without rows
+     - ``utilization: FAIL no core rows``
+   * - SLVT share
+     - the same layout, three SLVT cells in four
+     - ``slvt: FAIL 75.0% of standard cells are SLVT``
+   * - scan shift
+     - the netlist with chain 5 cut at its 200th flop
+       (``tests/cases/scan_cut_chain.py``)
+     - ``scan: chain 5 FAIL``
+   * - four-state reset
+     - the RTL without the reset of the AHB slave's state
+       (``tests/cases/four_state_bad_rtl.py``)
+     - ``four-state: ahb_hreadyout is ... X``
+   * - power
+     - the workload's activity taken for idle
+     - ``power: FAIL idle ... is 100.0% of full load``
+
 
 Worst paths and gate enables
 ----------------------------
@@ -279,7 +363,10 @@ result, a section is empty, a loaded net has no parasitics, a gate enable has
 no timed path, an exception covers one, or an enable misses setup or hold.
 Note that the worst paths are reported, not judged. Sign-off extracts the
 layout again with its own extraction, so its slack differs from the report's
-path by path, and sign-off's figure counts.
+path by path, and sign-off's figure counts. On release 4.0's final layout
+every gate enable was timed with no exception and met (run 35). The least
+slack was +62.9 ps of setup at SS, at lane 3's high bank gate, and +44.9 ps
+of hold at FF, at the clk_obs gate in shift mode (run 32).
 
 Set ``PATHS_STAGE`` to report another routed stage that has its SPEF. A
 placed stage has no tree, so ``make report-paths PATHS_STAGE=detail_place
@@ -317,10 +404,11 @@ Note that the 5% threshold is written into the script, and does not follow
 another clk_dp period. Below the units, the
 report gives the worst slack and both ends of the decision loop's paths into
 ``slot_term``, ``slot_sum_1``, ``level_now``, ``error_1`` and ``partial``, of
-each lane's LUT SRAM read, of the I/Q inputs and of the edge frame outputs. A
+each LUT bank's read and bank gate enable, of the I/Q inputs and of the edge
+frame outputs. A
 named path that is not found is printed as ``no path found``. Nothing in the
 report is judged. It fails when the clock plan gives more than one leaf
-budget, when a lane has no LUT SRAM, or when the session stops on an error,
+budget, when a lane lacks a LUT bank, or when the session stops on an error,
 and then prints the end of ``build/piedmont/logs/report_units.log``. Unlike
 the own checks, it builds the placement first where that is out of date. No
 bad input is kept for it.
@@ -371,8 +459,8 @@ you must build them with ``make handoff`` first.
    * - observation ports
      - ``obs_*``
 
-The differences are reported and not judged. The figures of each release and
-the margin that they call for are given in the hand-off views document
+The differences are reported and not judged. Release 4.0's figures and the
+margin that they call for are given in the hand-off views document
 (Piedmont-RFPWM hand-off views, What is not checked). The report fails, and
 writes no file, when a session gives no result, a line of a result can't be
 read, a port is missing in one timer, is timed in one alone or has another
@@ -398,60 +486,30 @@ its lines of ``tests/cases/reference_pin_bad.expect``:
    * - the hold slack on the first line of that result replaced by ``n/a``
      - ``reference pin: FAIL unreadable line 1 in ...``
 
-Bad inputs
-----------
+Pins and supply metal
+---------------------
 
-``make check-own-bad`` runs each check on a bad input and passes only when
-every one fails with the expected line. The power case reuses the activity
-of the last ``check-power``.
+Every release must drop in where release 1.3 sits. The floorplan stage
+places the SRAMs and every signal pin from tables written from release 1.3's
+layout, and the hand-off abstract is compared with release 1.3's table of
+pins. The grid stage lays release 1.1's straps, M5 straps over every LUT
+bank, and an M5 pair beside each SRAM halo side that the rows abut where no
+strap feeds the rail ends. The supply metal is therefore compared with two
+tables in ``tests/reference``:
 
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Bad input
-     - Expected line
-   * - utilization
-     - ``tests/cases/cells_bad.def``, a layout without rows
-     - ``utilization: FAIL no core rows``
-   * - SLVT share
-     - the same layout, three SLVT cells in four
-     - ``slvt: FAIL 75.0% of standard cells are SLVT``
-   * - scan shift
-     - the netlist with chain 5 cut at its 200th flop
-       (``tests/cases/scan_cut_chain.py``)
-     - ``scan: chain 5 FAIL``
-   * - four-state reset
-     - the RTL without the reset of the AHB slave's state
-       (``tests/cases/four_state_bad_rtl.py``)
-     - ``four-state: ahb_hreadyout is ... X``
-   * - power
-     - the workload's activity taken for idle
-     - ``power: FAIL idle ... is 100.0% of full load``
-
-Drop-in against earlier releases
---------------------------------
-
-Releases 2.0 and 3.0 must drop in where release 1.3 sits. The floorplan
-stage places the SRAMs and every signal pin from tables written from release
-1.3's layout, and the hand-off abstract is compared with release 1.3's table
-of pins. The grid stage lays release 1.1's straps and, in release 3.0, an M5
-pair beside each SRAM halo side that the rows abut where no strap feeds the
-rail ends. The supply metal is therefore compared with two tables in
-``tests/reference``:
-
-* Release 3.0's table (``release_3.0_supply.txt``) is compared on every
+* Release 4.0's table (``release_4.0_supply.txt``) is compared on every
   layer and via. It was written by ``scripts/compare_supply.py --table``
-  from the grid stage of commit 07c0deb.
+  from the grid stage of commit ced3d67.
 * Release 1.3's table (``release_1.3_supply.txt``) is compared on the
-  layers and vias that release 3.0 leaves unchanged.
+  layers and vias that release 4.0 leaves unchanged.
 
 The unchanged layers are set in ``SUPPLY_UNCHANGED`` and given to the script
 with ``--only``, which keeps the layers and vias whose names start as given
-(``--only M1 M2 M6 M7 M8 M9 via1_2_ via6_7_ via7_8_ via8_9_``). They hold the
-rails, the straps from M6 up that carry the supply pins, and their vias.
-Release 1.3's tables were each written by the script named in their first
-lines from release 1.3's views at commit dd3e5cd.
+(``--only M6 M7 M8 M9 via6_7_ via7_8_ via8_9_``). They hold the straps from
+M6 up that carry the supply pins, and their vias. The rails and M5 follow
+the halos of the ten macros, so they are judged against release 4.0's table
+only. Release 1.3's tables were each written by the script named in their
+first lines from release 1.3's views at commit dd3e5cd.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +518,8 @@ lines from release 1.3's views at commit dd3e5cd.
      - Script
      - Fails when
    * - ``check-grid``
-     - ``scripts/compare_supply.py``, in CI
-     - the grid stage's supply metal differs from release 3.0's on any
+     - ``scripts/compare_supply.py``
+     - the grid stage's supply metal differs from release 4.0's on any
        layer or via of either net, or from release 1.3's on an unchanged
        one (count or shapes, by a digest of each layer's sorted shapes)
    * - ``check-supply-metal``
@@ -483,13 +541,16 @@ lines from release 1.3's views at commit dd3e5cd.
    * - ``ir-top-vias``
      - the sign-off's IR check with ``signoff/piedmont_grid_vias.toml``
      - the drop with each rail fed through one via on each M9 strap every
-       21.6 um exceeds the block's share
+       21.6 um exceeds the limit of 2.5% per rail
 
-``make signoff`` runs all but ``check-grid``, which CI runs on the placed
-layout. ``make report-ir-layers`` and ``make ir-maps`` report, and do not
-judge, the drop of a sign-off run's IR files by layer and as a picture per
-rail (``scripts/report_ir_layers.py``, ``scripts/ir_map.py``). Both fail on a
-missing or unreadable file.
+``make signoff`` runs all but ``check-grid``, which CI runs on the grid
+stage. Note that ``ir-top-vias`` does not judge the block's share of 1.25%
+per rail. The integration notes give its figure against that share
+(Piedmont-RFPWM integration notes, Supply). In run 35 the supply metal matched on all 40 layers and vias and on
+the 14 unchanged ones. ``make report-ir-layers`` and ``make ir-maps``
+report, and do not judge, the drop of a sign-off run's IR files by layer and
+as a picture per rail (``scripts/report_ir_layers.py``,
+``scripts/ir_map.py``). Both fail on a missing or unreadable file.
 
 ``make report-power-breakdown`` reports, and does not judge, the power of
 a sign-off run by class, region and threshold voltage, the endpoints' slack,
@@ -617,9 +678,8 @@ wrong.
 
 The enables are registered, so a gate passes one edge for each cycle in which
 its condition holds, one edge later. A write and a LUT commit each take one
-edge of the bank gate. From release 4.0 on a commit takes two edges of every
-lane gate (one before): the lanes register the write request at the first and
-write the bank at the second. At the start of a burst the transmit gates take
+edge of the bank gate. A commit takes two edges of every lane gate: the lanes
+register the write request at the first and write the bank at the second. At the start of a burst the transmit gates take
 ``iq_tx_on`` from the port and pass the edge at which the CORDIC takes the
 first sample, so 300 samples give 300
 edges up to the edge that samples ``iq_tx_on`` low. The 64 drain cycles then
@@ -644,26 +704,23 @@ In scan mode every gate's test enable is high, so every gate must pass every
 scan_clk edge. The scan shift simulation cannot show this for the LUT bank
 gates, because they clock only the SRAMs, which are in no chain.
 
-On release 1.3's RTL, ``make check-gating`` met all 120 counts of the 10
-gates and the ``LEVEL_SAT`` read-back in 10 seconds. The seed-1 run saturated
-30 samples in the transmit phase, 179 of 400 in the saturating phase and 62
-in the capture phase. On release 4.0's RTL (commit e5bdcdc) it met all 234
-counts of the 18 gates, with the same saturated samples, in 16 seconds. The
+On release 4.0's RTL ``make check-gating`` met all 234 counts of the 18
+gates and the ``LEVEL_SAT`` read-back in 7 seconds, with 16 edges at each lane
+gate in the lut phase. The seed-1 run saturated 30 samples in the transmit
+phase, 179 of 400 in the saturating phase and 62 in the capture phase. The
 valid samples of the transmit phase read the low bank 78 times and the high
 bank 182 times, those of the saturating phase 160 and 240 times, and those of
-the capture phase 136 and 464 times. With the lanes' registered LUT write
-(commit bc95a89, ``make check-gating``) it met all 234 counts in 7 seconds,
-the lut phase with 16 edges at each lane gate, and every other count and
-figure as before.
+the capture phase 136 and 464 times. On release 1.3's RTL the check met all
+120 counts of its 10 gates in 10 seconds, with the same saturated samples.
+No run record holds these results. CI passed the check and its failing case
+on commit 611d1da before run 35.
 
 ``make check-gating-bad`` applies each gate patch in ``tests/faults`` to a
 copy of the project in ``build/piedmont/checks/gating_bad``, runs the check
 there, and passes only when the check fails and names the patch's gate and
-no other. On release 1.3's RTL each of the five failed at its own gate, in 45
-seconds for all five. On release 4.0's RTL (commit e5bdcdc) each of the nine
-failed at its own gates, in 63 seconds for all nine. With the lanes'
-registered LUT write (commit 712ba30, ``make check-gating-bad``) each of the
-eleven failed at its own gates, in 67 seconds for all eleven.
+no other. On release 4.0's RTL each of the eleven failed at its own gates,
+in 67 seconds for all eleven. On release 1.3's RTL each of the first five
+failed at its own gate, in 45 seconds for all five.
 
 .. list-table::
    :header-rows: 1
@@ -768,8 +825,11 @@ request had left hclk when ``hresetn`` fell, how the transfer ended and
 whether the write was performed. The run ends with ``reset_write: PASS`` and
 the number of offsets of each outcome.
 
-On release 1.3's RTL an undisturbed write ends 18 clk_dp edges after its
-address phase, and all 40 offsets passed:
+The offsets below are those of release 1.3's RTL, where an undisturbed write
+ends 18 clk_dp edges after its address phase and all 40 offsets passed. No
+run record holds them, and the sweep of release 4.0's RTL was not recorded
+offset by offset. CI passed the check and its failing case on commit 611d1da
+before run 35.
 
 .. list-table::
    :header-rows: 1
@@ -815,9 +875,9 @@ clk_dp are not related.
 Banked LUT wrapper
 ------------------
 
-From release 4.0 each lane's LUT is two banks of 128 words, each behind its
-own clock gate, with a select register and a read mux (Piedmont-RFPWM
-specification, Memories). The lane's word register samples the mux at the
+Each lane's LUT is two banks of 128 words, each behind its own clock gate,
+with a select register and a read mux (Piedmont-RFPWM specification,
+Memories). The lane's word register samples the mux at the
 edge after every read, so the ports cannot show whether the mux still names
 the bank of the last access after a cycle without one. ``make check-lut-ram``
 therefore tests the wrapper ``rtl/lut_ram.sv`` alone. It builds the wrapper
@@ -873,12 +933,14 @@ word and scan-mode cycles, and at least 10 first accesses after scan mode.
    * - ``low bank in scan mode``, ``high bank in scan mode``
      - the gate passes fewer edges than there are scan-mode cycles
 
-On release 4.0's RTL (commit e5bdcdc), with seed 1, the check compared
-39,719 words in 5 seconds. The stream held 14,652 reads and 8,657 writes,
+On release 4.0's wrapper, with seed 1, the check compared 39,719 words in
+5 seconds. The stream held 14,652 reads and 8,657 writes,
 12,108 bank changes between back-to-back accesses and 1,091 across idle
 cycles, 4,208 idle cycles addressing the other bank and 8,227 scan-mode
 cycles. The gates passed 11,778 edges to the low bank and 11,531 to the high
-bank, one for each access, and every edge in scan mode.
+bank, one for each access, and every edge in scan mode. No run record holds
+these results. CI passed the check and its failing case on commit 611d1da
+before run 35.
 
 ``make check-lut-ram-bad`` applies four patches from ``tests/faults``, each
 to a copy of the project in ``build/piedmont/checks/lut_ram_bad``, and passes
@@ -1035,17 +1097,10 @@ its LUT read (edge t + 18).
        ERROR with a write, shows a wrong frame, or reads the word in the
        cycle of the write or before it
 
-On release 4.0's RTL (commit e5bdcdc), with seed 1, the check compared 22,392
-frames, 8,673 of them with edges, in 10 seconds. The crossing runs made 455
-and 459 crossings at ``DWELL`` 0, 449 and 449 at ``DWELL`` 1, and 439 and 438
-after table B. After ``rst_dp_n`` the first commit taken had its address
-phase at the fifth hclk edge after the release, for both banks.
-
-With the lanes' registered LUT write (commit bc95a89, ``make
-check-lut-banks``, seed 1) the check compared 30,269 frames, 10,733 of them
-with edges, in 8 seconds, and every one of the 320 commits was written at
-its second lane edge. The longest undisturbed commit took 23 clk_dp cycles
-from its address phase, so each sweep ran 25 offsets:
+On release 4.0's RTL, with seed 1, the check compared 30,269 frames, 10,733
+of them with edges, in 8 seconds, and every one of the 320 commits was
+written at its second lane edge. The longest undisturbed commit took 23
+clk_dp cycles from its address phase, so each sweep ran 25 offsets:
 
 .. list-table::
    :header-rows: 1
@@ -1076,27 +1131,18 @@ although the word was written, which the interface allows (Piedmont-RFPWM
 interface, Concurrent requests), so firmware rewrites every word whose commit
 ``rst_dp_n`` may have cut.
 
-``make check-lut-banks-bad`` applies two patches in the same way, in
-``build/piedmont/checks/lut_banks_bad``. On release 4.0's RTL both failed as
-expected, in 15 seconds:
+Before the lanes registered the LUT write, the same check with seed 1
+compared 22,392 frames, 8,673 of them with edges, in 10 seconds. Its
+crossing runs made 455 and 459 crossings at ``DWELL`` 0, 449 and 449 at
+``DWELL`` 1, and 439 and 438 after table B, and after ``rst_dp_n`` the first
+commit taken had its address phase at the fifth hclk edge after the release,
+for both banks. No run record holds the results of this section. CI passed
+the check and its failing case on commit 611d1da before run 35.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Failing lines
-   * - ``lut_mux_live_address.patch``
-     - ``lut_banks: frames FAIL 22392 compared, 8672 with edges, 2886
-       wrong``. The three crossing runs held 975, 965 and 937 of the wrong
-       frames, and the four ramps 2 or 3 each
-   * - ``lut_bank_gate_enable.patch``
-     - ``lut_banks: commits FAIL 320 commits, 160 with edges outside the
-       word's bank`` and ``lut_banks: writes after reset FAIL 4 writes, 3
-       wrong``
-
-With the lanes' registered LUT write (commit 405bf35, ``make
-check-lut-banks-bad``) six patches failed as expected, in 53 seconds. Each
-must fail the results below and pass the others:
+``make check-lut-banks-bad`` applies six patches in the same way, in
+``build/piedmont/checks/lut_banks_bad``. On release 4.0's RTL all six failed
+as expected, in 53 seconds. Each must fail the results below and pass the
+others:
 
 .. list-table::
    :header-rows: 1
@@ -1130,8 +1176,8 @@ must fail the results below and pass the others:
 
 The last four patches and ``lane_gate_commit_held.patch`` are sign-off faults
 too, the two lane gate patches with the gated-clock check as their command.
-``signoff run signoff/piedmont.toml --only faults`` passed all 16 faults,
-these five among them, on commit bc95a89, in 125 seconds with one job.
+The sign-off's faults check passed all 16 faults, these five among them, in
+runs 32, 34 and 35.
 
 A bank access on the register bank's request writes the same word as the
 lanes' own copies would, one edge earlier, so its frames are right and only
@@ -1143,6 +1189,13 @@ A select register that loads at every edge (``lut_select_every_edge.patch``)
 passes this check, as it must, because the word register samples the mux at
 the edge after each read, when the select names the bank just read. Only
 ``check-lut-ram`` shows it.
+
+Before the lanes registered the LUT write, the failing case held the first
+two patches, which failed in 15 seconds. The live-address mux put 2,886 of
+22,392 frames wrong (975, 965 and 937 of them in the three crossing runs,
+2 or 3 in each of the four ramps), and the low bank gate held open clocked
+the other bank in 160 of 320 commits and left 3 of 4 writes after reset
+wrong.
 
 Commit met by a rising iq_tx_on
 -------------------------------
@@ -1162,16 +1215,16 @@ lanes' inputs from ``J + 13``, which is 10 cycles after the write (11 in
 release 3.0, whose lanes wrote at ``J + 2``). The lanes read the sample's word
 at ``J + 18``, 15 cycles after the write.
 
-The interface's first text for release 4.0 gave 12 cycles after the write,
-counted from the judging edge instead of the write, and the check failed on
-it at commit bc95a89:
+The check has no failing case of its own. Its only failure was on the
+interface's first text for release 4.0, which gave 12 cycles after the
+write, counted from the judging edge instead of the write:
 
 ``lut_tx_on: FAIL the first valid sample reached the lanes 10 cycles after the
 write, at least 12 expected (19 written commits, first read 15 cycles after
 the write)``
 
-That failing run is the check's bad input. The interface now gives both
-counts, and the check holds the design to the corrected figure.
+Commit e254972 corrected the interface, which now gives both counts, and the
+check holds the design to the corrected figure.
 
 Mutants that the ports cannot show
 ----------------------------------
@@ -1180,7 +1233,9 @@ The mutant analysis of runs 04 and 05 left four survivors that this section
 accounts for, and the testbench of the release leaves a fifth (108). Three
 hold a clock gate open and are caught by the gated-clock check, as its
 patches plant them. The other two cannot be shown by any sequence of legal
-bus transfers.
+bus transfers. The lines named below are those of the RTL of runs 04 and
+05. In release 4.0's RTL the enables of mutants 93 and 94 lie at lines 68
+and 61 of ``rtl/gating_ctrl.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -1316,7 +1371,7 @@ neither value:
   after ``hresetn`` falls (two delay flops, the enable register and the gate),
   which is at least 5.0 ns after the toggle of a request that the slave sent
   before its state was reset. clk_dp loads that request's data at most four
-  clk_dp edges (3.3 ns) after the toggle. Where ``hresetn`` falls early
+  clk_dp edges (2.7 ns at 678.1 ps) after the toggle. Where ``hresetn`` falls early
   enough to shorten that gap, the clk_dp copy of the reset reaches the
   request receiver, two clk_dp edges after the fall, before the request is
   registered, and the request is refused without a load.
@@ -1328,20 +1383,27 @@ a register write and drives other data on ``HWDATA`` once the master drops
 the transfer. The margins above rest on the specification's clock periods,
 and the mutant stays a survivor.
 
-Release 4.0's banked LUT
-~~~~~~~~~~~~~~~~~~~~~~~~
+Mutants of the banked LUT
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant draw of ``make bench`` on commit e5bdcdc caught 29 of 30 mutants
-and 18 of 20 in control logic, one more being proved equivalent. It drew
-three mutants in ``rtl/lut_ram.sv`` (11, 95 and 108, each on ``addr_in[7]``
-in a high bank's enable), which the testbench caught, and none on the line
-of ``rtl/slot_lane.sv`` that release 4.0 adds. Its survivors lie outside the
-LUT: 93 and 94 are mutants 93 and 94 above, and 29 is the decode of mutant
-24.
+The mutant draw of ``make bench`` on release 4.0's RTL caught 29 of 30
+mutants and 18 of 20 in control logic, one more being proved equivalent, and
+the sign-off's draw gave the same shares in runs 32 and 34 (96.7% and 90%).
+Its survivors lie outside the LUT: 93 and 94 are mutants 93 and 94 above,
+and 29 is the decode of mutant 24. It drew one mutant in the lines of the
+lanes' registered LUT write, ``write_request`` stuck at 0 in lane 3's access
+enable (104), which the testbench caught. The draw on the RTL before the
+lanes registered the LUT write left the same survivors and drew three
+mutants in ``rtl/lut_ram.sv`` (11, 95 and 108, each on ``addr_in[7]`` in a
+high bank's enable), which the testbench caught.
 
-Three more draws with ``--seed`` 2, 3 and 4 (``--only mutants``, on the same
-commit) drew five more mutants in ``rtl/lut_ram.sv``. Four were caught by
-the testbench. The fifth survived:
+Review draws with ``--seed`` 2, 3 and 4 (``--only mutants``) were made on
+both. On the RTL before the registered write they drew five more mutants in
+``rtl/lut_ram.sv``, four of which the testbench caught. On release 4.0's RTL
+they caught 27, 27 and 26 of 30 and 19, 18 and 16 of 20, and drew two more
+mutants in the new logic. The inverted ``iq_tx_on | tx_active | lut_open``
+of lane 2's gate enable (11, seed 2) was caught by the testbench. Two
+mutants of the new logic survived a draw:
 
 .. list-table::
    :header-rows: 1
@@ -1358,9 +1420,25 @@ the testbench. The fifth survived:
        register's extra words belong to invalid slots
      - ``check-gating``, lut3high, and ``check-lut-ram``
        (``lut_high_enable_address.patch``, in every lane)
+   * - 17 (seed 3)
+     - ``rtl/gating_ctrl.sv:60``, ``lut_open_1`` stuck at 1
+     - every lane gate passes every edge, which loads only invalid slots, as
+       for mutant 14
+     - ``check-gating``, lane0 to lane3 wrong in 12 of 13 phases
+       (``lane_gate_commit_held.patch``), and ``check-lut-banks``, commit
+       edges
 
-Three changes of the new logic show at no port, and each has a test and a
-patch, although no draw has picked them yet:
+The other survivors of the review draws on release 4.0's RTL lie outside the
+new logic. Two of seed 3 (95 and 99) change the length of the drain in
+``rtl/gating_ctrl.sv``, and ``check-gating`` failed on a copy with each, with
+the front, level and lane gates wrong in 3 of 13 phases. The rest are in
+``rtl/lut_ram.sv`` (mutant 12 of seed 2 above), the level selector, the NCO,
+the clock mux, the reset and bit synchronizers, the captures and the AHB
+slave. No run record holds the draws of this section beyond the sign-off's
+shares.
+
+Six changes of the new logic show at no port, and no draw has picked them
+yet. Four have a test and a patch, and two cannot be shown by any test:
 
 * The select register's enable stuck at 1 (``lut_select_every_edge.patch``).
   The word register loads the mux at every edge, and a valid slot takes its
@@ -1375,44 +1453,6 @@ patch, although no draw has picked them yet:
 * The same test enable stuck at 0 (``lut_bank_test_enable_low.patch``). The
   bank gates stay closed in scan mode, where the chip enables are low anyway.
   Only the scan phase of ``check-gating`` shows it.
-
-The lanes' registered LUT write
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mutant draw of ``make bench`` on commit 405bf35 caught 29 of 30 mutants
-and 18 of 20 in control logic, one more being proved equivalent, and left
-the same three survivors as the draw on commit e5bdcdc (29, 93 and 94). It
-drew one mutant in the new lines, ``write_request`` stuck at 0 in lane 3's
-access enable (104), which the testbench caught. Three review draws with
-``--seed`` 2, 3 and 4 (``--only mutants``, on the same commit) caught 27, 27
-and 26 of 30 and 19, 18 and 16 of 20. They drew two more mutants in the new
-logic. The inverted ``iq_tx_on | tx_active | lut_open`` of lane 2's gate
-enable (11, seed 2) was caught by the testbench, and one survived:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - What the extra edges load
-     - Caught by
-   * - 17 (seed 3)
-     - ``rtl/gating_ctrl.sv:60``, ``lut_open_1`` stuck at 1
-     - every lane gate passes every edge, which loads only invalid slots, as
-       for mutant 14
-     - ``check-gating``, lane0 to lane3 wrong in 12 of 13 phases
-       (``lane_gate_commit_held.patch``), and ``check-lut-banks``, commit
-       edges
-
-The other survivors of the review draws lie outside the new logic. Two of
-seed 3 (95 and 99) change the length of the drain in ``rtl/gating_ctrl.sv``,
-and ``check-gating`` failed on a copy with each, with the front, level and
-lane gates wrong in 3 of 13 phases. The rest are in ``rtl/lut_ram.sv``
-(mutant 12 of seed 2 above), the level selector, the NCO, the clock mux, the
-reset and bit synchronizers, the captures and the AHB slave.
-
-Three changes of the new logic show at no port:
-
 * ``write_request`` not cleared by ``rst`` (``write_request_no_reset.patch``).
   The interface lets a commit cut by ``rst_dp_n`` leave the word old or new.
   Where the lanes take the request in reset, the design leaves it old and
@@ -1423,3 +1463,32 @@ Three changes of the new logic show at no port:
   the same at every write. No test can show it.
 * The bank written at the registered request with the register bank's
   ``lut_addr``, for the same reason. No test can show it either.
+
+Retired checks
+--------------
+
+The project had its own static drop check, ``make check-ir``
+(``scripts/check_ir.tcl``), while the sign-off's power and IR checks stopped
+on release 4.0's layout: the locked limits then named the stated power of
+``fakeram_256x64``, a macro that release 4.0's layout does not hold. Once the
+limits stated the power of the layout's own SRAM types only, the sign-off
+measured the drop itself (run 34), and the project's check would only repeat
+it, so commit 1e92b75 took it out of the make files and of ``make signoff``.
+Its last version is at commit 63ac4c7. On release 3.0's layout it read
+0.849% with the ideal feed and 1.051% through vias, against the sign-off's
+0.872% and 0.968% of run 27 (run 31). It drew each macro's current at one
+point and gave M8 and M9 15% less resistance than the sign-off, so it read
+about 0.5 mV high near an SRAM. On release 4.0's layout it read 1.004% and
+1.113%, both at lane 0's low LUT bank (run 32), where the sign-off later read
+0.839% and 0.965% (run 34).
+
+Up to release 1.3, ``make signoff`` ran every own check on the layout of each
+ECO as well (``build/piedmont_grid``, ``build/piedmont_power`` and
+``build/piedmont_sat``), with comparisons of each ECO's abstract and supply
+metal against the release before (``check-lef-pins-power``,
+``check-supply-metal-power`` and its failing case, ``check-lef-pins-sat``,
+``check-supply-metal-sat``), the function and equivalence of release 1.3's
+patched copy (``sat-function``, ``sat-equivalence``) and its drop through
+vias (``ir-top-vias-sat``). They left main with the ECO chain in commit
+e95fca2, because it was built on release 1.0's sources, and they run only
+from the commits of releases 1.1 to 1.3.
