@@ -567,7 +567,7 @@ a synchronizer and two delay flops in every domain that they enter
      - Alone, it resets
      - AHB-Lite during and after it
    * - ``rst_dp_n``
-     - 16 clk_dp cycles (10.9 ns)
+     - 16 clk_dp cycles (10.85 ns)
      - clk_dp, hclk
      - the whole clk_dp domain (pipeline, frame to 0, level loop, NCO,
        configuration registers, transmit capture). The LUT contents are
