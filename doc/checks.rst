@@ -346,7 +346,7 @@ The clock term is the launching clock's arrival less the capturing clock's,
 net of the common path's pessimism. It comes off setup slack and adds to hold
 slack. Within one region it is a few ps. Between two regions it is larger,
 because the regional trees part at the root, so only the trunk's pessimism
-is removed. The wire column holds only the nets' own delay; a wire's
+is removed. The wire column holds only the nets' own delay, and a wire's
 capacitance shows in its driver's delay. A path between units is found among
 the ten worst paths into each endpoint within 200 ps of the worst slack. A
 unit is a top-level instance, with each lane's two counted apart

@@ -466,7 +466,9 @@ Earlier releases
 ----------------
 
 Every release wrote its views from the layout of its own commit, and each
-release's sign-off run read them back. What differs from release 4.0:
+release's sign-off run read them back. The commit of each release holds the
+hand-off views document that describes its views. What differs from release
+4.0:
 
 * Up to release 2.0 the read-back compared the worst over every endpoint,
   before the final reports had register rows. Release 2.0's views (run 23,

@@ -953,7 +953,9 @@ Changes from earlier releases
 Every release keeps release 1.0's outline, its 296 signal pins and its
 supply pins, so a copy of any release fits where another sits, in the same
 orientations. Each release wrote its views from the layout of its own
-commit, and its run records give its figures in full.
+commit, and that commit holds the integration notes of its time, with the
+tables of the release as they then stood. Its run records give its sign-off
+figures.
 
 Release 4.0 (commit 611d1da, runs 32, 34 and 35) replaces each lane's
 ``fakeram_256x64`` by two ``fakeram7_128x64`` banks behind bank gates. The
