@@ -12,8 +12,8 @@ Liberty files, and the SRAMs' own views.
 The views described here are release 4.0's (commit 611d1da), with ``clk_dp``
 at 1474.56 MHz (678.1 ps), from the sources whose lane LUTs are two
 ``fakeram7_128x64`` banks each. They were written from the layout of run 32,
-which runs 34 and 35 rebuilt byte for byte, and release 4.0 is signed off
-(runs 34 and 35). The abstract keeps release 1.3's outline and every pin's
+on which release 4.0 signed off in runs 34 and 35, each of which rebuilt that
+layout byte for byte. The abstract keeps release 1.3's outline and every pin's
 name, layer, shape and place (``make check-lef-pins`` compares them with the
 table of release 1.3's pins), so the block drops in where any earlier release
 sits. The supply metal keeps release 1.3's rails and its straps from M6 up,
