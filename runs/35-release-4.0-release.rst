@@ -26,7 +26,7 @@ The figures equal run 34's: ``power_mw`` 68.671, ``std_cell_power_mw``
 locked files beside the clone and was not applicable; ``signoff lock``
 passes in the working checkout, and run 34's lock check passed.
 
-Every own check passed, each with its failing case: the hand-off read-back
+Every own check that ``make signoff`` runs passed: the hand-off read-back
 (68 passed, 0 failed, and every damage found, the joined-inputs reference
 among them), the clock check (every limit met), the path report (every gate
 enable timed with no exception and met), utilization 61.1%, SLVT 18.6%, the
@@ -40,5 +40,13 @@ drop layers and maps of both feeds, the drop through vias (``PASS ir 2 of
    readback: func joined inputs, switching together against one by one: setup at slow 17.7 against 18.0 ps, hold at fast 11.7 against 11.7 ps, 2897 gates
    readback: shift joined inputs, switching together against one by one: setup at slow 5593.9 against 5599.1 ps, hold at fast 11.7 against 11.7 ps, 2897 gates
    readback: 68 passed, 0 failed
+
+The failing cases that ran beside them are those of the read-back
+(``handoff-selftest``), the power limits (``check-power-goals-bad``), the
+abstract's pins and the supply metal. The failing cases of the clock check
+(``check-clocks-selftest``), the path report (``report-paths-bad``), the
+utilization, SLVT, scan and four-state checks (``check-own-bad``) and the
+hand-off ports (``report-reference-pin-bad``) are not part of ``make
+signoff`` or of ``make test``, so they did not run in this release run.
 
 Release 4.0 is therefore commit 611d1da, signed off under the release bars.
