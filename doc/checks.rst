@@ -143,8 +143,18 @@ Neither CI nor ``make signoff`` runs ``check-own-bad``,
 ``report-reference-pin-bad``, so run them yourself after a change to their
 checks. ``make check-clocks-selftest`` passed on release 4.0's layout in
 run 33. The reports ``report-power-saturating``, ``report-units``,
-``report-loop`` and ``report-power-breakdown`` judge nothing and run only by
-hand.
+``report-loop``, ``report-power-breakdown`` and ``report-area`` judge nothing
+and run only by hand.
+
+``make report-area`` reads the database of every stage in
+``build/piedmont`` and writes ``build/piedmont/reports/area.txt``: the
+standard-cell area by stage, unit, class (flops, clock gates, arithmetic,
+other logic, placement buffers, timing repair cells, hold buffers, clock tree
+buffers) and drive strength, the gates with joined inputs, and the registers
+that reach no output port or SRAM input. It stops on a missing stage database.
+``AREA_STAGES`` names the stages to read (the floorplan and scan swap stages
+first), so that a placed trial can be reported before the clock tree. Run 36
+gives release 4.0's figures.
 
 Utilization counts standard cells, taps and SRAMs over the core area, which
 is the bounding box of the rows, as ``initialize_floorplan -utilization``
