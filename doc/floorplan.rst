@@ -1239,3 +1239,164 @@ report gives about 59% (run 34).
 flow folder set to ``tests/cases``, where ``floorplan_bad_layers.tcl`` sets a
 routing layer above M7. The check must exit 1 and report each line of
 ``tests/cases/floorplan_bad.expect``.
+
+Area recovery of release 5.0
+----------------------------
+
+Release 5.0 recovers standard-cell area in release 4.0's outline, at its clock
+of 678.1 ps, with its function, registers, address map, latency of 31 cycles,
+ten macros, 298 pins and supply pins, so that chip integration drops it in
+where release 4.0 sits. The chip holds eight copies of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - Release 4.0
+   * - standard-cell area, routed
+     - at most 7,231 um2 (10% under release 4.0)
+     - 8,035.11 um2 (run 34)
+   * - starting utilization at the floorplan stage
+     - at most 54.0% (the specification's figure), so at most 6,777.8 um2
+       of synthesized cells with each flop at its scan twin's area
+     - 57.8%, 7,489.1 um2 (run 36)
+   * - standard-cell power at full load, sign-off
+     - at most 37.33 mW
+     - 37.322 mW (run 34)
+   * - total power at SS with the SRAMs, sign-off
+     - at most 68.68 mW
+     - 68.671 mW (run 34)
+   * - static drop per rail, ideal feed and through vias
+     - at most 1.25%
+     - 0.839% and 0.965% (run 34)
+
+Every other limit holds as in release 4.0, in both modes at SS and FF, and
+the margins of Stages and margins stay as derived.
+
+Where the area lies
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis gives 7,489.1 um2, of which 2,558.8 um2 are the 6,984 scan flops,
+which the registers and the scan chains fix. The layout adds 546.0 um2:
+placement buffers 199.6, timing repair cells 188.5, hold buffers 205.0 and
+clock tree buffers 65.2 um2 (run 36). Every register reaches an output port or
+an SRAM input. The lanes hold 73.0% of the final area. Each lane's
+predistortion taps (12 multipliers of 16 by 8 bits and their partial
+products) take about 555 um2, which the specification's depth, coefficient
+width and width range fix. The CORDIC carries ``y`` in 20 bits through every
+stage, and the phase waits 13 stages in the phase unit while the lane's own
+phase waits as a plain delay (run 37, RTL measures).
+
+Measures
+~~~~~~~~
+
+Each measure below was tried alone (run 37). Savings are against release
+4.0's figures at the same stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving
+     - Setup at SS
+     - Hold at FF
+     - Power
+     - Decision
+   * - CORDIC ``y`` in the bits that it reaches after each stage
+     - CORDIC -159 to -173 um2 at synthesis, 51 flops
+     - carries shorter, the CORDIC's own worst path better by the estimate
+     - none
+     - less
+     - taken, first
+   * - slot and carrier start phase added in the lane at stage 9
+     - 129 flops (about 47 um2), edge slices -58 um2
+     - a three-input add after the route from the level region into lane
+       stage 9; the edge slice's stage 2 shorter
+     - none
+     - less
+     - taken, second
+   * - delay-2 tap widths taken from the source lane's delayed width
+     - 96 flops (about 35 um2)
+     - a route between lanes ends in a register of the reading lane
+     - a path between lanes, which hold repair sees
+     - less
+     - taken, third
+   * - high byte of each tap width multiplied as 7 bits
+     - not resolved from the synthesis noise
+     - on the lane's critical stage
+     - none
+     - unknown
+     - left out
+   * - chains stitched again by clock leaf after the tree
+     - -85.8 um2 after the shift clock stage
+     - scan inputs move between functional nets of neighbouring flops
+     - shift paths between leaves fall from 2,144 to 416
+     - fewer hold buffers
+     - taken
+   * - hold repair with the kit's hold buffers in R
+     - -74.7 um2 after the shift clock stage
+     - a hold buffer on a path with little setup slack is slower
+     - none, the repair keeps its 5 ps
+     - fewer buffers
+     - taken
+   * - downsizing with 18 ps kept, at the clock tree stage
+     - with the two above, -265.5 um2 after the shift clock stage
+     - each path keeps 18 ps, as the threshold measure does
+     - smaller drivers slow the paths through them, which helps hold; their
+       smaller inputs speed their drivers a little
+     - less
+     - taken
+   * - setup margin of the clock tree stage at 18 ps
+     - -36.6 um2 more
+     - 3.5 ps less at the stage, to be won back on the routes
+     - none
+     - less
+     - held back as an attempt, since the margin's derivation stands
+   * - synthesis with the area goal
+     - -16.3 um2 after the tree
+     - -42.7 ps placed, 8 endpoints beyond 5% of the period
+     - none
+     - more SLVT
+     - rejected
+   * - timing-driven placement without its resizing
+     - not measured
+     - -298.2 ps placed
+     - none
+     - unknown
+     - rejected
+   * - constant and equal registers left to synthesis
+     - +194 um2 in that draw, 84 registers
+     - none
+     - none
+     - none
+     - rejected, since equivalence pairs registers one to one
+   * - gates with joined inputs remapped
+     - adds area (``AO32x1`` 0.117, ``AO22x1`` 0.131 um2)
+     - none
+     - none
+     - none
+     - rejected
+
+The measures go in this order: the RTL changes, synthesis, placement as in
+release 4.0, then at the clock tree stage the restitched chains, the setup
+repair at 30 ps, downsizing, the threshold measure, and hold repair with the
+hold buffers. Hold repair uses the hold buffers in every later stage too.
+
+Expected result
+~~~~~~~~~~~~~~~
+
+The three RTL changes save about 300 um2 at synthesis by their units' own
+figures, which brings the start to about 7,190 um2 of synthesized cells, or
+56.2% of the core. The flow measures save about 265 um2 by the clock tree
+stage, so the routed area should come to about 7,450 to 7,500 um2. Both are
+short of the goals: 7,231 um2 routed and 54.0% at the start. What stays
+is scan flops (2,559 um2, fixed by the registers), the taps' multipliers,
+which the specification fixes, and a netlist that is within about 20 ps of
+the period in every lane at placement, so that mapping for area is repaired
+back (run 37, E). The first implementation is therefore expected to miss the
+area goal, and the attempts that follow are to be chosen from its figures.
+The setup margin of the clock tree stage, the seven-bit high byte, and
+mapping the phase, NCO and register bank for area, which have 80 to 200 ps
+more slack than the lanes by the synthesis estimate, are the candidates held
+back.

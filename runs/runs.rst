@@ -349,3 +349,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 8,035
+   * - 37 release 5.0 measures
+     - a921d22 and scratch changes
+     - clock tree stage; area measures tried alone (chains by leaf, hold buffers, downsizing, margin, area goal, RTL widths); best flow combination -302.1 um2 after the shift clock stage
+     - +12.3 to +17.7 (stage estimate)
+     - 0
+     - +5.0 to +9.8
+     -
+     -
+     - 7,708 to 7,994 (shift clock stage)
