@@ -174,16 +174,16 @@ signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
 	$(MAKE) --no-print-directory -k handoff || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-clocks-selftest || status=1; \
 	$(MAKE) --no-print-directory report-integration || status=1; \
-	$(MAKE) --no-print-directory report-paths || status=1; \
+	$(MAKE) --no-print-directory report-paths report-paths-bad || status=1; \
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory check-own check-own-bad || status=1; \
 	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
 	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
 	$(MAKE) --no-print-directory check-supply-metal check-supply-metal-bad || status=1; \
 	$(MAKE) --no-print-directory ir-top-vias || status=1; \
-	$(MAKE) --no-print-directory report-reference-pin || status=1; \
+	$(MAKE) --no-print-directory report-reference-pin report-reference-pin-bad || status=1; \
 	$(MAKE) --no-print-directory report-power-1228 || status=1; \
 	exit $$status
 

@@ -126,22 +126,24 @@ notes, Piedmont-RFPWM hand-off views). The checks run in three places:
        ``check-lut-tx-on``, ``check-grid``, ``check-floorplan`` and
        ``check-floorplan-bad``, and ``report-integration-bad``
    * - ``make signoff``, after the sign-off command
-     - ``check-clocks``, ``report-integration``, ``report-paths``,
+     - ``check-clocks`` and ``check-clocks-selftest``,
+       ``report-integration``, ``report-paths`` and ``report-paths-bad``,
        ``handoff-selftest``, ``check-own`` (utilization, SLVT, scan shift,
        four-state, power, ``check-power-goals`` and
-       ``check-power-goals-bad``), ``report-ir-layers``, ``ir-maps``,
-       ``check-lef-pins``, ``check-supply-metal`` and their ``-bad``
-       targets, ``ir-top-vias``, ``report-reference-pin`` and
+       ``check-power-goals-bad``) and ``check-own-bad``,
+       ``report-ir-layers``, ``ir-maps``, ``check-lef-pins``,
+       ``check-supply-metal`` and their ``-bad`` targets, ``ir-top-vias``,
+       ``report-reference-pin`` and ``report-reference-pin-bad``, and
        ``report-power-1228``
    * - the sign-off's faults check
      - ``check-gating``, ``check-reset-write``, ``check-lut-ram`` and
        ``check-lut-banks``, each on the copies with a planted fault that
        ``signoff/piedmont_settings.toml`` names
 
-Neither CI nor ``make signoff`` runs ``check-own-bad``,
-``report-paths-bad``, ``check-clocks-selftest`` or
-``report-reference-pin-bad``, so run them yourself after a change to their
-checks. ``make check-clocks-selftest`` passed on release 4.0's layout in
+Up to release 4.0, ``make signoff`` left out ``check-own-bad``,
+``report-paths-bad``, ``check-clocks-selftest`` and
+``report-reference-pin-bad``, so release 4.0's release run (run 35) did not
+run them. ``make check-clocks-selftest`` passed on release 4.0's layout in
 run 33. The reports ``report-power-saturating``, ``report-units``,
 ``report-loop``, ``report-power-breakdown`` and ``report-area`` judge nothing
 and run only by hand.

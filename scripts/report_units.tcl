@@ -148,6 +148,9 @@ foreach lane {0 1 2 3} {
       -to [get_pins "g_lane\\\[$lane\\\].u_lane.u_lut.u_gate_$bank.u_cell/ENA"]
   }
 }
+foreach lane {0 1 2 3} {
+  group_row $report "lane $lane phase into stage 9" -to [get_pins -hierarchical "g_lane\\\[$lane\\\].u_lane.phase_9*/D"]
+}
 group_row $report "I/Q ports in" -from [get_ports {iq_i* iq_q* iq_valid iq_tx_on}]
 group_row $report "edge frame out" -to [get_ports dtc_*]
 close $report

@@ -1,4 +1,4 @@
-# Piedmont-RFPWM sign-off configuration, release 4.0
+# Piedmont-RFPWM sign-off configuration, release 5.0
 
 include = "signoff/piedmont_design.toml"
 
@@ -18,15 +18,18 @@ max = 0.6781
 figure = "ir_drop_pct"
 max = 1.25
 
-# Standard-cell energy per clk_dp cycle at most 10% above release 2.0's 23.10 pJ (28.382 mW
-# at 1228.8 MHz, run 23), that is 37.46 mW at 1474.56 MHz
+# Standard-cell area at most 10% under release 4.0's 8,035.11 um2 (run 34)
+[[goal]]
+figure = "cell_area_um2"
+max = 7231
+
+# Standard-cell and total power at SS at most release 4.0's 37.322 and 68.671 mW (run 34),
+# so that no area is bought with power
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 37.46
+max = 37.33
 
-# Total power at SS with the SRAMs' Liberty and stated power at most release 3.0's
-# 70.23 mW (run 27)
 [[goal]]
 figure = "power_mw"
-max = 70.23
+max = 68.68
