@@ -1130,3 +1130,193 @@ gating testbench's reset phase passed (AA12).
      - The plan names the bank gates' flavour (R), and the clock tree stage
        leaves them out of its fastest-flavour step.
      - the clock check's leaves per lane on the first clock tree database
+
+Findings BB1 to BB7 come from a review of release 5.0's plan (floorplan
+document, Area recovery of release 5.0, with runs 36 and 37), made before its
+first synthesis. They were worked on the three RTL commits that the plan
+takes (ba50792, 6dcc884 and 8a36663, with 6ee8d82 left out), the flow
+changes that the plan names (the restitch by clock leaf in the clock tree
+stage, ``recover_drive`` at 18 ps and ``repair_hold`` with ``HB*xp67`` in R),
+release 4.0's run records and the kit's Liberty views. In that review the
+following were worked through and found sound. The CORDIC keeps every value
+of ``y`` in its new widths. A sweep of all 2^32 I/Q pairs through the unit's
+arithmetic with its 20-bit wrap (a C program of this review, not kept) gave exactly the ranges of commit ba50792
+and no value outside its width, and the old and the new ``polar_cordic``
+simulated side by side in Verilator gave equal ``env`` and ``phase`` on
+21,048,588 samples (every 16-bit value against eight edge values in each
+input, among them -32768, and 20 million random pairs). The envelope clamp
+and ``LEVEL_SAT`` therefore see the same values. The shared delay-2 history
+is exact at every output cycle for any reset that the lanes see for two
+edges or more. The four lane gates have the same enable, so ``own_width_9``
+of a lane and the old ``history[1]`` copy of it change at the same edges,
+whatever ``iq_tx_on`` does. At the first edge after ``rst_dp`` falls,
+``own_width_9`` holds the ``width_out`` of the last reset edge, which is 0,
+as the old copy was. The 16-cycle minimum of ``rst_dp_n`` gives the lanes at
+least 15 reset edges, since the enable registers the reset one edge late.
+Moving the slot phase and the carrier start phase into the lane is a
+reassociation modulo 2^16, and the phase delay line and the NCO's first-flag
+delay both lose four stages, so each valid sample meets the same accumulator
+count and the same ``p[k]``. The level and lane gates stay open for the whole
+life of a valid sample, since the drain (64 edges) outlasts the 30 edges
+from the input register to the frame. On a copy of commit 8a36663 with
+6ee8d82 reverted, the property check (12 of 12), ``make check-lut-banks``
+(30,269 frames equal to the model's, with the ``rst_dp_n`` and ``iq_tx_on``
+sweeps of a commit), ``make check-lut-tx-on``, ``make check-gating`` (234 of
+234 counts and the ``LEVEL_SAT`` read-back), ``make check-reset-write`` (40
+offsets) and the depth-5 bench (``dpd`` and ``workload``) passed. Under
+``recover_drive`` a cell is tried only where its worst setup slack over every
+pin is 20 ps or more, so the cells of the decision loop's paths into
+``slot_term`` and ``slot_sum_1`` stay as they are, and a cell that feeds only
+``level_now`` can give that path's slack down to 18 ps at the estimate. A
+clock gate's enable check is a setup check of the functional constraints, so
+every gate enable, the bank gates' among them, keeps 18 ps at the estimate,
+where release 4.0's least bank gate enable read +16.0 ps placed and +62.9 ps
+signed off (runs 31 and 32). Downsizing comes before hold repair, and the
+enables' hold in shift mode (+44.9 ps at the least) is repaired in the shift
+clock stage, which comes after it. With 283 fewer registers, clk_dp holds
+6,452 scan flops, so the stitch gives it 14 chains of 460 or 461 flops
+beside the hclk and clk_obs chains of 142 and 93, and the restitch keeps each
+chain's flops, domain and last flop by construction. By the kit's RVT views
+an ``HB*xp67`` buffer is 1.95 to 2.2 times slower at SS than at FF (``HB4xp67``
+75 to 112 ps against 38 to 52 ps), and ``BUFx2`` 1.9 to 2.0 times, so a hold
+repair of a given size costs about a tenth more setup at SS, which the 18 ps
+margin covers. The static drop falls with the standard cells' current, and
+its worst spots (a bank's pin face and the root buffer) do not change.
+Equivalence pairs the new RTL with its own netlist, and the keep policy of
+synthesis holds the registers that are equal from reset on (``own_width_9``
+and the ``history[1]`` copies) one to one. The locked testbench, mutants,
+coverage, equivalence and every layout step were not run by this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BB1
+     - The plan's set of three RTL commits has never been run as a set. The
+       parent of 6dcc884 is 6ee8d82, so 6dcc884 and 8a36663 were written and tried on top of the commit that
+       the plan leaves out, and run 37's locked testbench, mutants and
+       coverage ran on all four. That run also names its survivors by
+       number alone (29, 93 and 94 "as in release 4.0"), but the draw's
+       numbers move with the RTL (the own checks' mutant 24 was 25 in run
+       07), so the record does not show which lines survived. 6ee8d82
+       reverts cleanly, and the quick checks above pass on the set.
+     - medium
+     - Fixed in the plan: release 5.0's RTL is the three commits alone on
+       release 4.0's, and ``make bench`` (lock, design, bench, mutants,
+       coverage) runs on that commit before synthesis. Each survivor is
+       named by its file and line, and any that falls on a changed line
+       gets a test.
+     - ``make bench`` on the release 5.0 RTL commit, and the own checks'
+       mutant table
+   * - BB2
+     - Nothing has placed the new path into lane stage 9.
+       ``phase_9 <= phase_8 + slot_phase + slot_start`` takes a 16-bit
+       three-input add after the route from the level column, where
+       release 4.0 registered ``slot_start + slot_phase`` first because the
+       phases come from the level region. In release 1.0 that route was
+       the worst path of the first placement with about 150 ps of wire
+       (run 06). ``phase_8`` now pulls the register toward the lane's
+       interpolation beside its LUT, which for lanes 1 and 3 lies at least
+       67 um east of the level column (x 110.646 against 43.74 um). Run 37
+       timed the RTL changes by the synthesis estimate only, which has no
+       wire.
+     - medium
+     - Fixed in the plan: the release 5.0 RTL is placed (``make detail``)
+       before the RTL is frozen, and ``make report-units`` is read for
+       ``g_lane[k].u_lane.phase_9``. Should any of them read worse than its
+       lane's own worst placed path, the lane registers ``slot_phase +
+       slot_start`` at stage 8 (16 flops a lane) and adds it at stage 9.
+     - ``make report-units`` on the first placement of release 5.0
+   * - BB3
+     - ``recover_drive`` reads only the functional constraints, so cells
+       that only shift mode uses read infinite or very large slack and go
+       to their smallest drive unchecked. These are the ``scan_en`` tree,
+       which the functional constraints hold at 0 (repair had to be told to
+       buffer it), and the buffers and inverters from each chain's last
+       flop to its ``scan_out``, whose functional bound carries nothing. On release 3.0's fourth layout the shift model's arcs
+       to three scan outputs, through R inverters at slews of up to 78 ps,
+       lay 1.10 to 1.25 ps from the netlist, over the hand-off read-back's
+       1 ps, and only the ECO stage's L flavour on that path brought them
+       back. A smaller drive on the same path raises those slews again.
+     - medium
+     - Fixed in the flow: ``recover_drive`` skips a cell whose slack is not
+       finite, the ``scan_en`` tree, and the cells that the ECO stage walks
+       from each scan output back to its last flop.
+     - the stage log's count of candidates, and the hand-off read-back in
+       shift mode at SS on the first layout
+   * - BB4
+     - The power goals cannot be judged from the plan. They lie 8 and 9 uW
+       above release 4.0's 37.322 and 68.671 mW, and run 37 measured the
+       power of no measure. Each new synthesis draws every unit's cells
+       anew, and the units that a change does not touch moved by -61 to
+       -278 um2 between draws. At release 4.0's 4.64 uW per um2 of
+       standard cells (37.322 mW over 8,035.1 um2), 61 um2 is about
+       0.28 mW, 35 times the margin. The restitch also changes the wire
+       that every flop's ``QN`` drives in functional mode.
+     - medium
+     - Judged on the first layout. The sign-off's power with the workload
+       and ``make report-power-breakdown`` are read against run 34 by
+       class (flops, hold buffers, repair, clock tree). Any excess is
+       recovered by the threshold measure, not by moving the goal.
+     - the sign-off's ``power_mw`` and ``std_cell_power_mw`` on the first
+       layout
+   * - BB5
+     - The restitched chains are checked only by the scan shift simulation.
+       The floorplan check's ``scan_chains`` rule reads the legal
+       placement, which comes before the clock tree stage. The restitch
+       walks each chain through at most three buffers, and a chain whose
+       next scan input lies deeper is cut short there, so it reorders the
+       front part, writes that length to ``scan_chains.txt`` and leaves
+       the tail behind its last listed flop. Only the flush at ``make
+       signoff`` then fails. Its buffer removal runs once over the
+       instances, so a buffer that fed another removed buffer is left
+       driving nothing, and no stage after detailed placement repairs a
+       slew or load limit that a scan input moved onto a ``QN`` net
+       causes.
+     - low
+     - Fixed in the flow: the restitch stops with an error when a chain's
+       count differs from its length in the stitch's report, repeats the
+       removal until no buffer is removed, and ``make check-floorplan``
+       also runs its ``scan_chains`` rule on the clock tree stage's DEF.
+     - the clock tree stage's log, the floorplan check on ``cts.def``, and
+       the route stage's limit report on the first layout
+   * - BB6
+     - The expected start is too low. Commit 8a36663 and the plan give 129
+       flops for the phase change, but the phase unit's valid delay and the
+       NCO's first-flag delay each lose four stages, so it removes 136, and
+       the three commits remove 283 registers (51, 96 and 136), not the 300
+       of run 37's draw of four. The plan's "about 300 um2" adds the edge
+       slices' -58 um2 to the flops' 47 um2, although 64 of those flops are
+       the edge slices' own, and leaves out the lanes' +112.4 um2 of the
+       same trial, which took the two adders. That trial's changed units
+       sum to +25.4 um2. What the RTL removes for certain is the CORDIC's
+       159.0 to 172.8 um2 and 232 more flops at 0.3645 um2 (84.6 um2),
+       which gives 7,232 to 7,246 um2, 56.4% to 56.5%, and about 7,510 to
+       7,530 um2 routed with the flow measures.
+     - low
+     - Fixed in the plan: the Expected result takes these figures and the
+       commit's count of 136.
+     - ``make report-area`` on the first synthesis (6,701 registers)
+   * - BB7
+     - The specification now says ``corr`` twice over. Its Phase
+       interpolation section says that ``corr`` reaches the edge slice with
+       ``p[k]`` and ``phi[k]`` in it, while the slot lane's step 8 still
+       defines ``corr = (ai + cp) mod 2^16`` and the edge slice's step 1
+       still forms ``psi = p[k] + corr``, which read together add ``p[k]``
+       twice. The own checks' case for mutant 14 still says that the
+       history loads the held ``width_all``. With 6dcc884 the delay-2
+       history loads the other lanes' held ``own_width_9``, which is 0
+       once the drain has passed, so the case stands, but the text does
+       not say so.
+     - low
+     - Fixed in the specification: the lane's output phase is named apart
+       from ``corr`` (``(p[k] + phi[k] + corr) mod 2^16``) and the edge
+       slice's steps use it. The own checks' mutant 14 names both
+       history sources.
+     - reading of the specification and the own checks with the release
+       5.0 RTL
