@@ -27,6 +27,11 @@ module polar_cordic (
     // Gain correction, 2^15 / K rounded
     localparam logic [14:0] GAIN = 15'd19898;
 
+    // Signed widths of y after the first rotation of each stage and after the
+    // stage, which hold every value that a 16-bit I and Q can give
+    localparam int MID_WIDTH [ROTATIONS] = '{18, 17, 16, 14, 12, 10, 8, 6};
+    localparam int OUT_WIDTH [ROTATIONS-1] = '{18, 16, 15, 13, 11, 9, 7};
+
     // x never goes negative and stays below 305250, so it is held in 19 bits
     // unsigned. Each stage's two rotation directions are registered and
     // applied to z one stage later, which keeps the angle sums off the x and
@@ -76,9 +81,12 @@ module polar_cordic (
         localparam int FIRST = 2 * stage;
         localparam int SECOND = 2 * stage + 1;
 
+        localparam int MID = MID_WIDTH[stage];
+
         logic signed [19:0] x_in;
         logic signed [19:0] y_in;
         logic signed [19:0] x_mid;
+        logic signed [19:0] y_sum;
         logic signed [19:0] y_mid;
         logic signed [19:0] x_out;
         logic signed [19:0] y_out;
@@ -94,11 +102,12 @@ module polar_cordic (
         always_comb begin
             if (!y_in[19]) begin
                 x_mid = x_in + (y_in >>> FIRST);
-                y_mid = y_in - (x_in >>> FIRST);
+                y_sum = y_in - (x_in >>> FIRST);
             end else begin
                 x_mid = x_in - (y_in >>> FIRST);
-                y_mid = y_in + (x_in >>> FIRST);
+                y_sum = y_in + (x_in >>> FIRST);
             end
+            y_mid = 20'(signed'(y_sum[MID-1:0]));
             if (!y_mid[19]) begin
                 x_out = x_mid + (y_mid >>> SECOND);
                 y_out = y_mid - (x_mid >>> SECOND);
@@ -113,11 +122,17 @@ module polar_cordic (
             turn[stage+1] <= {y_mid[19], y_in[19]};
         end
 
-        // Drop y after the last rotation
+        // Keep y in the bits that it can reach, and drop it after the last rotation
         if (stage < ROTATIONS - 1) begin : g_keep_y
+            localparam int OUT = OUT_WIDTH[stage];
+
+            logic signed [OUT-1:0] y_kept;
+
             always_ff @(posedge clk) begin
-                y[stage+1] <= y_out;
+                y_kept <= y_out[OUT-1:0];
             end
+
+            assign y[stage+1] = 20'(y_kept);
         end
 
         // Apply the previous stage's two angles
