@@ -90,6 +90,7 @@ module piedmont #(
   logic [63:0]  slot_phase;
   logic [63:0]  slot_start;
   logic [63:0]  width_all;
+  logic [63:0]  width_delayed_all;
   logic [3:0]   h_early;
   logic [3:0]   h_late;
   logic [2:0]   edge_level [0:3];
@@ -251,6 +252,8 @@ module piedmont #(
       .pcoef     (pcoef),
       .width_out (width_all[16*k +: 16]),
       .width_all (width_all),
+      .width_delayed (width_delayed_all[16*k +: 16]),
+      .width_delayed_all (width_delayed_all),
       .lut_write (lut_write[k]),
       .lut_addr  (lut_addr),
       .lut_wdata (lut_wdata),

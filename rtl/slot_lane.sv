@@ -16,6 +16,8 @@ module slot_lane #(
     input  logic [79:0]        pcoef,
     output logic [15:0]        width_out,
     input  logic [63:0]        width_all,
+    output logic [15:0]        width_delayed,
+    input  logic [63:0]        width_delayed_all,
     input  logic               lut_write,
     input  logic [7:0]         lut_addr,
     input  logic [63:0]        lut_wdata,
@@ -37,11 +39,13 @@ module slot_lane #(
     return (j > LANE) ? (j - LANE + 3) / 4 : 0;
   endfunction
 
+  // A history register of delay 1 feeds only taps of no further delay, and one of delay 2
+  // is taken from the other lane's own delayed width
   function automatic bit history_used(int delay, int lane_index);
     bit used;
     used = 1'b0;
     for (int j = 1; j <= DPD_DEPTH; j++) begin
-      if (tap_lane(j) == lane_index && tap_delay(j) >= delay) begin
+      if (tap_lane(j) == lane_index && (delay == 1 ? tap_delay(j) == 0 : tap_delay(j) >= delay - 1)) begin
         used = 1'b1;
       end
     end
@@ -212,11 +216,13 @@ module slot_lane #(
 
       if (delay == 1) begin : g_first
         assign previous = width_all[16*lane_index+:16];
+      end else if (delay == 2) begin : g_second
+        assign previous = width_delayed_all[16*lane_index+:16];
       end else begin : g_older
         assign previous = history[delay-1][lane_index];
       end
 
-      if (history_used(delay - 1, lane_index)) begin : g_used
+      if (history_used(delay, lane_index)) begin : g_used
         always_ff @(posedge clk) begin
           if (rst) begin
             history[delay][lane_index] <= '0;
@@ -251,6 +257,8 @@ module slot_lane #(
     own_width_9 <= width_out;
     phase_9 <= phase_8;
   end
+
+  assign width_delayed = own_width_9;
 
   // Multiply coefficients by tap width bytes
   logic [23:0] width_low_10 [1:DPD_DEPTH];
