@@ -433,7 +433,9 @@ Phase interpolation (``phase_align``)
 else the current phase. ``dp`` is ``phase_cur - phase_prev`` as a 16-bit
 signed value, and slot ``k`` gets
 ``p[k] = (phase_prev + ((dp * (k + 1)) >>> 2)) mod 2^16``. The unit delays
-``p[k]`` to the edge slices, 15 cycles after the CORDIC output.
+``p[k]`` to the lanes, 11 cycles after the CORDIC output. Lane ``k`` adds it
+and the slot's carrier start phase ``phi[k]`` to its own AM-PM phase at its
+ninth stage, so ``corr`` reaches the edge slice with both already in it.
 
 Carrier NCO (``carrier_nco``)
 -----------------------------

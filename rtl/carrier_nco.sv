@@ -9,7 +9,8 @@ module carrier_nco (
 );
 
     // Only the first flag is delayed, and the accumulator sits at the end.
-    localparam int DELAY = 13;
+    // The start phases join the lanes' own phase at their ninth stage.
+    localparam int DELAY = 9;
 
     logic [DELAY-1:0] first_pipe;
 

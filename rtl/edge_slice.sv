@@ -9,8 +9,6 @@ module edge_slice #(
     input  logic [15:0] corr,
     input  logic [2:0]  level,
     input  logic        in_valid,
-    input  logic [15:0] slot_phase,
-    input  logic [15:0] slot_start,
     input  logic [15:0] recip,
     output logic        h_early,
     output logic        h_late,
@@ -36,14 +34,12 @@ module edge_slice #(
     end
   end
 
-  // Offset slot start from rise target, in two sums
-  // The phases come from the level region, so their sum is registered before the rest.
-  logic [15:0] phase_sum_1;
+  // Offset slot start from rise target
+  // corr already holds the slot's phase and its carrier start phase.
   logic [15:0] pulse_offset_1;
   logic [15:0] width_1;
 
   always_ff @(posedge clk) begin
-    phase_sum_1 <= slot_start + slot_phase;
     pulse_offset_1 <= corr + {1'b0, width[15:1]};
     width_1 <= width;
   end
@@ -58,7 +54,7 @@ module edge_slice #(
   logic [16:0] fall_distance_2;
   logic        high_2;
 
-  assign offset = phase_sum_1 + pulse_offset_1;
+  assign offset = pulse_offset_1;
   assign fall_offset = width_1 + ~offset;
   assign previous_valid = (LANE == 0) ? valid_pipe[2] : 1'b1;
 

@@ -10,8 +10,9 @@ module phase_align (
 
     // The sample is delayed as it arrives, and the previous phase and the
     // step are formed only in the last two stages, which keeps the delay
-    // line at 17 bits wide.
-    localparam int DELAY = 13;
+    // line at 17 bits wide. The slot phases join the lanes' own phase at
+    // their ninth stage.
+    localparam int DELAY = 9;
 
     logic [15:0]      phase_pipe [DELAY];
     logic [DELAY-1:0] valid_pipe;

@@ -14,6 +14,8 @@ module slot_lane #(
     input  logic [127:0]       gain,
     input  logic [79:0]        wcoef,
     input  logic [79:0]        pcoef,
+    input  logic [15:0]        slot_phase,
+    input  logic [15:0]        slot_start,
     output logic [15:0]        width_out,
     input  logic [63:0]        width_all,
     output logic [15:0]        width_delayed,
@@ -249,13 +251,15 @@ module slot_lane #(
     end
   end
 
-  // Delay own width and phase
+  // Delay own width, add slot and carrier start phase to own phase
+  // Every phase term of the edge is a sum modulo 2^16, so the slot's interpolated phase
+  // and its carrier start phase are added here, where the phase waits for the taps.
   logic [15:0] own_width_9;
   logic [15:0] phase_9;
 
   always_ff @(posedge clk) begin
     own_width_9 <= width_out;
-    phase_9 <= phase_8;
+    phase_9 <= phase_8 + slot_phase + slot_start;
   end
 
   assign width_delayed = own_width_9;
