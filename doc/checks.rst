@@ -1329,7 +1329,8 @@ Mutant 14. While lane 1 takes an extra edge, every other transmit gate is
 closed, so its inputs from the level region and the other lanes are held,
 and ``lut_write`` is 0 because it follows ``lut_open``, which was 0. The LUT
 neither reads nor writes. The flag pipelines load 0, and the history loads
-the held ``width_all``, which is 0. The coefficient and reciprocal copies load
+the held ``width_all``, which is 0, and for delay 2 the other lanes' held
+``own_width_9``, which is 0 once the drain has passed. The coefficient and reciprocal copies load
 the bank's values, which the design's copies also hold before any valid slot
 uses them, since a register write is refused while transmitting and the first
 valid sample reaches the multipliers many edges after the gates open. The

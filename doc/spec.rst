@@ -413,7 +413,8 @@ slot 3 lies on the sample itself.
    ``cp = (sum over j of PCOEF[j] * uw[s - j]) >>> 15``, with the
    coefficients 16-bit signed (Q15). Then
    ``width = sat(uw + cw, 0, 32768)`` and
-   ``corr = (ai + cp) mod 2^16``.
+   ``corr = (ai + cp) mod 2^16``. The lane passes ``width`` and the slot
+   phase ``q = (p[k] + phi[k] + corr) mod 2^16`` to its edge slice.
 
 Slot ``s - j`` lies in lane ``(k - j) mod 4`` of sample ``n`` (when
 ``k >= j``), ``n - 1`` or ``n - 2``. No lane waits for another lane's result
@@ -435,7 +436,7 @@ signed value, and slot ``k`` gets
 ``p[k] = (phase_prev + ((dp * (k + 1)) >>> 2)) mod 2^16``. The unit delays
 ``p[k]`` to the lanes, 11 cycles after the CORDIC output. Lane ``k`` adds it
 and the slot's carrier start phase ``phi[k]`` to its own AM-PM phase at its
-ninth stage, so ``corr`` reaches the edge slice with both already in it.
+ninth stage and passes the sum, the slot phase ``q``, to its edge slice.
 
 Carrier NCO (``carrier_nco``)
 -----------------------------
@@ -465,7 +466,8 @@ Edge slices (``edge_slice``)
 The edge slice of lane ``k`` turns the slot's width and phase into edge codes.
 All phase arithmetic is modulo ``2^16``.
 
-1. Output phase ``psi = p[k] + corr``. The pulse is centred where the carrier
+1. Output phase ``psi = p[k] + corr``, which is ``q - phi[k]``, so the edge
+   slice forms every term below from ``q`` and ``width``. The pulse is centred where the carrier
    phase equals ``theta = -psi``, because the upconverted signal
    ``A cos(wt + psi)`` peaks there.
 2. Rise target ``rho = theta - (width >> 1)``; the fall target is
