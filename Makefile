@@ -19,7 +19,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad model-selftest check-selftest check-grid equivalence-selftest bench test signoff clean FORCE
+.PHONY: all synth floorplan place detail equivalence early check-floorplan check-floorplan-bad check-chains model-selftest check-selftest check-grid equivalence-selftest bench test signoff clean FORCE
 
 all: place
 
@@ -98,6 +98,15 @@ check-floorplan: $(BUILD)/$(PLACED).def
 	@$(LAYOUT_ENV) DEF=$< $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 || { grep -v "^read \|^\[INFO" $(BUILD)/logs/check_floorplan.log | tail -n 30; exit 1; }
 	@grep -v "^read \|^\[INFO" $(BUILD)/logs/check_floorplan.log | tail -n 20
 
+# Scan chains of the clock tree stage, which stitches them again, and of the final layout
+check-chains: $(BUILD)/cts.def $(BUILD)/final.def
+	@mkdir -p $(BUILD)/logs
+	@for stage in cts final; do \
+	  $(LAYOUT_ENV) DEF=$(BUILD)/$$stage.def ONLY=scan_chains $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/logs/check_chains_$$stage.log 2>&1 \
+	    || { grep -v "^read \|^\[INFO" $(BUILD)/logs/check_chains_$$stage.log | tail -n 10; exit 1; }; \
+	  grep "scan_chains\|floorplan check:" $(BUILD)/logs/check_chains_$$stage.log; \
+	done
+
 # Floorplan check against a layout that breaks every target
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/logs
@@ -174,7 +183,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
 	$(MAKE) --no-print-directory -k handoff || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-clocks check-clocks-selftest || status=1; \
+	$(MAKE) --no-print-directory check-clocks check-clocks-selftest check-chains || status=1; \
 	$(MAKE) --no-print-directory report-integration || status=1; \
 	$(MAKE) --no-print-directory report-paths report-paths-bad || status=1; \
 	$(MAKE) --no-print-directory handoff-selftest || status=1; \

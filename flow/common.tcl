@@ -89,3 +89,11 @@ proc scan_master_name {master_name} {
   }
   return ""
 }
+
+# Repair hold with the kit's hold buffers, which the platform bars from every other repair
+proc repair_hold {} {
+  set hold_buffers [get_lib_cells HB*xp67_ASAP7_75t_R]
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin 5
+  set_dont_use $hold_buffers
+}

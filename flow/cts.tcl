@@ -347,6 +347,134 @@ foreach port {clk_obs hclk} {
 set ::clock_tree_built 1
 clock_estimate
 read_sdc $sdc_file
+
+# Stitch each chain again with the flops of one leaf net next to each other. A shift path
+# between two leaves carries their skew, and in release 4.0 every one of the 589 scan
+# inputs that needed hold buffers was fed from another leaf. The chains keep their flops,
+# lengths and last flop, so their balance and their end away from a synchronizer stay.
+proc next_scan_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [next_scan_flop [output_net $inst] [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Keep each chain's clock domain and length from the stitch's report
+set domains {}
+set lengths {}
+set chain_file [open $report_dir/scan_chains.txt]
+while {[gets $chain_file line] >= 0} {
+  if {[lindex $line 0] eq "chain"} {
+    dict set domains [lindex $line 1] [lindex $line 2]
+    dict set lengths [lindex $line 1] [lindex $line 3]
+  }
+}
+close $chain_file
+
+set hops_before 0
+set hops_after 0
+set chain_count 16
+set report [open $report_dir/scan_chains.txt w]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set flops {}
+  set flop [next_scan_flop [$scan_in getNet] 3]
+  while {$flop ne ""} {
+    lappend flops $flop
+    set flop [next_scan_flop [[$flop findITerm QN] getNet] 3]
+  }
+  if {[llength $flops] != [dict get $lengths $index]} {
+    error "scan chain $index: [llength $flops] flops traced, [dict get $lengths $index] stitched"
+  }
+  set last [lindex $flops end]
+
+  # Order the leaves by the mean position of their flops in the chain
+  set groups {}
+  set position 0
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $position $flop]
+    incr position
+  }
+  set keyed {}
+  dict for {leaf members} $groups {
+    set positions [lmap member $members {lindex $member 0}]
+    set mean [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}]
+    lappend keyed [list $mean [lmap member $members {lindex $member 1}]]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $keyed] {
+    lappend order {*}[lindex $group 1]
+  }
+  set at [lsearch -exact $order $last]
+  set order [linsert [lreplace $order $at $at] end $last]
+
+  # Count the shift paths between leaves before and after
+  foreach list [list $flops $order] counter {hops_before hops_after} {
+    for {set k 1} {$k < [llength $list]} {incr k} {
+      if {[[[lindex $list $k] findITerm CLK] getNet] ne [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+
+  # Connect scan_in to the first SI and each QN to the next SI
+  set first_net [[[lindex $flops 0] findITerm SI] getNet]
+  set previous $first_net
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  set polarity [expr {[llength $order] % 2 ? "inverted" : "true"}]
+  puts $report "chain $index [dict get $domains $index] [llength $order] $polarity"
+  foreach flop $order {
+    puts $report "  [plain_name $flop]"
+  }
+}
+close $report
+puts "scan chains: $hops_before shift paths between leaves before, $hops_after after"
+
+# Remove buffers that fed a scan input alone and now drive nothing, until none is left
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "scan chains: $removed buffers left without a load removed"
 report_stage_timing cts_before_repair
 
 # Repair setup at SS and hold at FF; both corners are loaded
@@ -354,11 +482,15 @@ report_stage_timing cts_before_repair
 # loses to the tree. Every repair keeps it, so a later one does not give it back.
 repair_timing -setup -setup_margin 30
 
-# Take every data cell and flop to R where its paths keep 18 ps of setup, ahead of hold
-# repair, so that hold repair sees the slower cells. The placement estimate reads these
-# paths 20 to 40 ps worse than the routes do, and the later stages keep 18 ps.
+# Give every data cell and flop the smallest drive, then the slowest flavour, that keeps 18
+# ps of setup on its paths, ahead of hold repair, so that hold repair sees the slower cells.
+# The placement estimate reads these paths 20 to 40 ps worse than the routes do, and the
+# later stages keep 18 ps.
+recover_drive "drive strength" 18
 recover_threshold "threshold voltage" 18
-repair_timing -hold -hold_margin 5
+
+# Repair hold with the kit's hold buffers
+repair_hold
 detailed_placement
 check_placement -verbose
 clock_estimate

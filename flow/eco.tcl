@@ -114,7 +114,7 @@ repair_timing -setup -setup_margin 18 -few_cells
 if {[speed_up_flops "flops" 18] > 0} {
   repair_timing -setup -setup_margin 18 -few_cells
 }
-repair_timing -hold -hold_margin 5
+repair_hold
 finish_eco eco
 
 # Stop on any violation the reroute leaves. With no net to reroute the router never ran, and

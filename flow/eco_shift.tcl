@@ -21,7 +21,7 @@ report_stage_timing shift_eco_before
 note_cells
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+repair_hold
 finish_eco final
 
 # Stop on any violation the reroute leaves. With no net to reroute the router never ran, and

@@ -378,3 +378,129 @@ proc speed_up_flops {label margin} {
   }
   return $total
 }
+
+# Give every data cell and flop with setup slack to spare the smallest drive of its function
+# and flavour that keeps each path through it at the setup margin, most slack first. A
+# smaller drive has a narrower outline at the same origin, so the placement stays legal. The
+# clock network, hold buffers, SRAMs and physical cells keep their cells. Changes on a cell
+# that then drives a pin over a slew, load or fanout limit, or that sit on a path under the
+# margin, are undone.
+proc recover_drive {label setup_margin} {
+  set block [ord::get_db_block]
+  find_clock_network scan_clk
+  note_cells
+  set violators_before [limit_violators]
+
+  # List each function's drives in one flavour, smallest first
+  set drives [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^(.*?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $name -> kind drive flavour] && $name ne "BUFx16f_ASAP7_75t_$flavour"} {
+        dict lappend drives "$kind $flavour" [list [expr {[$master getWidth] * [$master getHeight]}] $name]
+      }
+    }
+  }
+
+  # Leave out the cells that only shift mode times: the scan_en tree and the cells from each
+  # chain's last flop to its scan output, whose slews the shift model's read-back depends on
+  set shift_only {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        dict set shift_only [$inst getName] 1
+        lappend queue [output_net $inst]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      dict set shift_only [$driver getName] 1
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  puts "$label: [dict size $shift_only] cells of the scan enable and scan outputs left out"
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [dict exists $shift_only [$inst getName]] ||
+        [cell_class $inst] ni {logic arithmetic repair flop}} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(.*?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind drive flavour]} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set smaller [lmap entry [lsort -integer -index 0 [dict get $drives "$kind $flavour"]] {
+      expr {[lindex $entry 0] < $area ? [lindex $entry 1] : [continue]}
+    }]
+    if {$smaller eq {}} {
+      continue
+    }
+    set slack [cell_slack $inst]
+    if {$slack ne "inf" && $slack >= $setup_margin + 2.0} {
+      lappend candidates [list $slack [$inst getName] $smaller]
+    }
+  }
+  puts "$label: [llength $candidates] candidates with [expr {$setup_margin + 2.0}] ps of setup slack or more"
+
+  set tried 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack name smaller
+    set inst [find_inst $name]
+    set master [[$inst getMaster] getName]
+    set kept 0
+    foreach trial $smaller {
+      set_master $inst $trial
+      if {[cell_slack $inst] >= $setup_margin} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      set_master $inst $master
+    }
+    if {[incr tried] % 5000 == 0} {
+      puts "$label: $tried tried, setup [format %.1f [worst_slack max slow]] ps"
+    }
+  }
+
+  for {set round 1} {$round <= 5} {incr round} {
+    set undone 0
+    dict for {name corner} [limit_violators] {
+      if {[dict exists $violators_before $name] || ![dict exists $::cells_before $name]} {
+        continue
+      }
+      set inst [find_inst $name]
+      set master [lindex [dict get $::cells_before $name] 0]
+      if {[[$inst getMaster] getName] ne $master} {
+        set_master $inst $master
+        incr undone
+      }
+    }
+    incr undone [undo_on_paths max slow $setup_margin]
+    puts "$label, round $round: $undone changes undone on limits and the margin"
+    if {$undone == 0} {
+      break
+    }
+  }
+  report_changes $label
+}

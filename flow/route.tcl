@@ -34,7 +34,7 @@ repair_timing -setup -setup_margin 18 -few_cells
 if {[speed_up_flops "flops" 18] > 0} {
   repair_timing -setup -setup_margin 18 -few_cells
 }
-repair_timing -hold -hold_margin 5
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -68,7 +68,7 @@ clock_estimate
 read_sdc $sdc_file
 free_shift_clock
 report_stage_timing shift_clock_before_repair
-repair_timing -hold -hold_margin 5
+repair_hold
 detailed_placement
 check_placement -verbose
 clock_estimate

@@ -47,8 +47,16 @@ proc result {name passed detail} {
   }
 }
 
-# Run one check; an error inside it is a failure, never a pass
+# Run one check; an error inside it is a failure, never a pass. ONLY names the checks to run
+# on a later stage's layout, where the floorplan's own rules no longer hold.
+set only [expr {[info exists ::env(ONLY)] ? $::env(ONLY) : ""}]
+if {$only ne ""} {
+  puts "floorplan check: only $only on $def_file"
+}
 proc check {name body} {
+  if {$::only ne "" && $name ni $::only} {
+    return
+  }
   if {[catch {uplevel 1 $body} message]} {
     result $name 0 "could not run: $message"
   }
@@ -491,5 +499,6 @@ check routing_layers {
     [expr {[llength $problems] ? [join $problems "; "] : "$settings settings, all within M1 to M$top_layer"}]
 }
 
-puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+set checked [expr {$only eq "" ? "all" : "all of $only"}]
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: $checked passed"}]
 exit [expr {$failures ? 1 : 0}]
