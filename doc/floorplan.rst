@@ -954,8 +954,8 @@ the stages up to the legal placement, and ``make eco gds`` the rest:
    * - ``cts``
      - ``flow/cts.tcl``
      - trunk, tap buffers, regional trees, SRAM clock buffers and bank gates,
-       delay pads, setup repair at 30 ps, threshold measure at 18 ps, hold
-       repair
+       delay pads, chains stitched again by clock leaf, setup repair at
+       30 ps, downsizing and threshold measure at 18 ps, hold repair
    * - ``shift_clock``
      - ``flow/shift_clock.tcl``
      - scan_clk port buffer, pads into the hclk and clk_obs muxes, hold
@@ -981,6 +981,18 @@ final stages stop on any router violation. Global routing stops on any
 overflow, so detailed routing never starts on a congested placement. The ECO
 stages change cells and their flavours, and reroute only the nets of new,
 resized or moved cells.
+
+Every hold repair may use the kit's hold buffers (``HB1xp67`` to ``HB4xp67``
+in R), which the platform keeps out of every other repair. They give more
+delay for their area than the ``BUFx2`` and ``BUFx4`` that release 4.0's hold
+repair used (run 37, trial B). The downsizing step gives every data cell and
+flop with 20 ps of setup slack or more the smallest drive of its function and
+flavour that keeps 18 ps on its paths, most slack first, and undoes any
+change on a path under 18 ps or on a pin over a slew, load or fanout limit. A
+smaller drive keeps the cell's origin, so the placement stays legal. It
+leaves out the clock network, hold buffers, the scan enable tree and the
+cells from each chain's last flop to its scan output, which only shift mode
+times (design review, BB3).
 
 The clock tree, route, ECO and final stages read the constraints again once
 their parasitics exist. The port budgets take as reference the register
@@ -1168,6 +1180,20 @@ order, with its domain, length and polarity, to
 ``build/piedmont/reports/scan_chains.txt`` for the scan shift simulation. In
 the detailed placement stage ``scan_en`` gets its buffer tree from repair,
 which must be told to buffer a port under case analysis.
+
+Once the clock tree is built, the clock tree stage stitches each chain again.
+A shift path between flops on two leaf nets carries the skew between them,
+and in release 4.0 every one of the 589 scan inputs that needed hold buffers
+was fed from another leaf (run 37). The stage traces each chain from its
+``scan_in`` through buffers, stops if the count differs from the stitch's
+report, and orders the chain's flops so that those of one leaf net follow each
+other, the leaves in the order of their flops' mean place in the chain. Each
+chain keeps its flops, its length and its last flop, so its domain, its
+balance and its end away from a synchronizer stay. Buffers that fed a scan
+input alone are removed. The stage writes the new order to the same report,
+and ``make check-chains`` runs the floorplan check's chain rule on the clock
+tree stage's and the final layout. Release 5.0 has 6,687 scan flops; in run
+38's trial the restitch cut the shift paths between leaves from 2,080 to 426.
 
 Crossings and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1386,17 +1412,19 @@ hold buffers. Hold repair uses the hold buffers in every later stage too.
 Expected result
 ~~~~~~~~~~~~~~~
 
-The three RTL changes save about 300 um2 at synthesis by their units' own
-figures, which brings the start to about 7,190 um2 of synthesized cells, or
-56.2% of the core. The flow measures save about 265 um2 by the clock tree
-stage, so the routed area should come to about 7,450 to 7,500 um2. Both are
-short of the goals: 7,231 um2 routed and 54.0% at the start. What stays
-is scan flops (2,559 um2, fixed by the registers), the taps' multipliers,
-which the specification fixes, and a netlist that is within about 20 ps of
-the period in every lane at placement, so that mapping for area is repaired
-back (run 37, E). The first implementation is therefore expected to miss the
-area goal, and the attempts that follow are to be chosen from its figures.
-The setup margin of the clock tree stage, the seven-bit high byte, and
-mapping the phase, NCO and register bank for area, which have 80 to 200 ps
-more slack than the lanes by the synthesis estimate, are the candidates held
-back.
+The trial of the three RTL changes with the flow measures (run 38) gave
+7,094.8 um2 of synthesized cells, a start of 55.7% of the core, and 7,498.0
+um2 after the shift clock stage, against release 4.0's 8,009.7 um2 there.
+The routed area should come to about 7,520 um2. Both figures are short of the
+goals, 7,231 um2 routed and 54.0% at the start. What stays is the scan flops
+(2,444 um2, fixed by the registers), the taps' multipliers, which the
+specification fixes, and a netlist that is within about 10 ps of the period
+in every lane at placement, so that mapping for area is repaired back (run
+37, E). The review's figures from the changed units alone (design review,
+BB6) gave 7,232 to 7,246 um2 and 56.4 to 56.5%, and the trial's draw came out
+140 um2 better. The first implementation is therefore expected to miss the
+area goal and the starting utilization, and the attempts that follow are
+chosen from its figures. The candidates held back are the setup margin of the
+clock tree stage (run 37, D), the seven-bit high byte, and mapping the phase,
+NCO and register bank for area, which have 80 to 200 ps more slack than the
+lanes by the synthesis estimate.

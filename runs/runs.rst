@@ -358,3 +358,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      -
      -
      - 7,708 to 7,994 (shift clock stage)
+   * - 38 release 5.0 trial
+     - 4c10555 with the RTL and flow of b4cb650 to 8d9f952
+     - shift clock stage; synthesis 7,094.8 um2 (55.7% start), placed -10.7 ps with none beyond 5%, 7,498.0 um2 after the shift clock stage
+     - -0.2 (clock tree stage)
+     - -0.2
+     - +5.7
+     -
+     -
+     - 7,498 (shift clock stage)
