@@ -478,9 +478,9 @@ puts "scan chains: $removed buffers left without a load removed"
 report_stage_timing cts_before_repair
 
 # Repair setup at SS and hold at FF; both corners are loaded
-# The setup margin of 30 ps is about the clock term that a path between two regions
-# loses to the tree. Every repair keeps it, so a later one does not give it back.
-repair_timing -setup -setup_margin 30
+# The tree is in the timing from here on, so the margin is the 18 ps of every later stage.
+# On a placement the repair aims a further 1 to 1.5% of the period for the wires to come.
+repair_timing -setup -setup_margin 18
 
 # Give every data cell and flop the smallest drive, then the slowest flavour, that keeps 18
 # ps of setup on its paths, ahead of hold repair, so that hold repair sees the slower cells.

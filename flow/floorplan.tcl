@@ -146,6 +146,12 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f
   $die_width $die_height $core_width $core_height $rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Report the starting utilization against the specification's figure; the die is frozen, so
+# a netlist over it is reported and placed all the same
+set starting_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "starting utilization: %s %.1f%% of the core, specification 54.0%%" \
+  [expr {$starting_utilization <= 54.0 ? "MET" : "OVER"}] $starting_utilization]
+
 # Split west and east so that both halves have the same cell density
 set halo 1.08
 set lut_keepout [expr {4 * ($lut_width + $halo) * (2 * $bank_height + 3 * $halo)}]

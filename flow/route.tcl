@@ -34,6 +34,15 @@ repair_timing -setup -setup_margin 18 -few_cells
 if {[speed_up_flops "flops" 18] > 0} {
   repair_timing -setup -setup_margin 18 -few_cells
 }
+
+# Downsize again on the global routes, which read many paths 20 to 40 ps better than the
+# placement estimate that the clock tree stage sized on
+recover_drive "drive strength on global routes" 18
+
+# Repair slew, load and fanout on the global routes. The clock tree stage downsized cells and
+# moved scan inputs on the placement's estimate, and release 5.0's first layout left 15
+# drivers of SRAM write data and one hold buffer over the slew limit.
+repair_design -slew_margin 10 -cap_margin 10
 repair_hold
 detailed_placement
 check_placement -verbose
