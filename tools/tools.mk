@@ -21,6 +21,9 @@ LIBERTY := $(call vt_liberty,RVT LVT) $(MACRO_LIBERTY)
 EQUIV_LIBERTY := $(call vt_liberty,RVT LVT SLVT) $(MACRO_LIBERTY)
 export LIBERTY EQUIV_LIBERTY
 
+# Line of the synthesis log that sums up cells, area and the estimate of the clock
+SYNTH_SUMMARY := FLOW-040
+
 # Synthesis script: output folder, predistortion depth and thread count follow
 SYNTHESIZE = $(SYNTH_TOOL) --run-record $(BUILD)/synth_record.json tools/synth.tcl
 
