@@ -39,7 +39,7 @@ $(BUILD)/synth.digest: FORCE
 $(BUILD)/synth.v: $(BUILD)/synth.digest
 	@echo "synthesis: DPD_DEPTH=$(DPD_DEPTH), log $(BUILD)/synth.log"
 	@$(SYNTHESIZE) $(BUILD) $(DPD_DEPTH) $(THREADS) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/synth.log | cut -c 1-240
+	@grep -h "$(SYNTH_SUMMARY)" $(BUILD)/synth.log | cut -c 1-240
 	@python3 scripts/unit_cells.py $@ > $(BUILD)/unit_cells.txt
 	@cat $(BUILD)/unit_cells.txt
 
