@@ -954,16 +954,17 @@ the stages up to the legal placement, and ``make eco gds`` the rest:
    * - ``cts``
      - ``flow/cts.tcl``
      - trunk, tap buffers, regional trees, SRAM clock buffers and bank gates,
-       delay pads, chains stitched again by clock leaf, setup repair at
-       30 ps, downsizing and threshold measure at 18 ps, hold repair
+       delay pads, chains stitched again by clock leaf, setup repair,
+       downsizing and threshold measure at 18 ps, hold repair
    * - ``shift_clock``
      - ``flow/shift_clock.tcl``
      - scan_clk port buffer, pads into the hclk and clk_obs muxes, hold
        repair in shift mode
    * - ``route``
      - ``flow/route.tcl``
-     - global route, repair on the global routes at 18 ps, threshold measure,
-       fill, detailed route
+     - global route, repair on the global routes at 18 ps, downsizing, slew
+       and load repair with 10% in hand, threshold measure, fill, detailed
+       route
    * - ``eco``
      - ``flow/eco.tcl``
      - trim of taps and leaves by flavour, scan output cells in L, repair on
@@ -1056,17 +1057,17 @@ Margins
    * - Setting
      - Value
      - Derivation
-   * - setup margin of the repair at the clock tree stage
-     - 30 ps
-     - the clock term between regions, which a path across a region
-       boundary loses to the tree. Every later repair keeps its own margin,
-       so none gives it back.
-   * - setup margin of every repair after the tree, and of the threshold
-       measure
+   * - setup margin of every repair from the clock tree stage on, of the
+       downsizing and of the threshold measure
      - 18 ps
      - own timing read at most 14.3 ps better than the sign-off's on release
        2.0's layouts (run 22). On release 4.0 it reads +17.7 ps against the
-       sign-off's +12.5 ps (runs 32 and 34).
+       sign-off's +12.5 ps (runs 32 and 34). Up to release 4.0 the clock
+       tree stage kept 30 ps for the clock term between regions, which the
+       propagated tree already holds, and on a placement the repair aims a
+       further 1 to 1.5% of the period for the wires to come. At 18 ps
+       release 5.0's layout came out 65.7 um2 smaller with the same final
+       setup (run 40).
    * - threshold measure at the clock tree stage
      - 18 ps on the placement estimate
      - the estimate reads the remaining L and SL paths 20 to 40 ps worse
@@ -1428,3 +1429,19 @@ chosen from its figures. The candidates held back are the setup margin of the
 clock tree stage (run 37, D), the seven-bit high byte, and mapping the phase,
 NCO and register bank for area, which have 80 to 200 ps more slack than the
 lanes by the synthesis estimate.
+
+Attempts
+~~~~~~~~
+
+The first layout came to 7,535.4 um2 with every other goal met, and left 16
+drivers over the slew limit (run 39). Three attempts on the area (run 40):
+downsizing again on the global routes (-9.5 um2), the clock tree stage's
+setup repair at 18 ps (-65.7 um2), and the layout tool's setting that gives
+spare slack to area in placement and repair (+38.2 um2, dropped). The first
+two together gave 7,460.5 um2, 3.2% over the goal, and the flow keeps both,
+with a slew and load repair on the global routes. Three attempts on the
+starting utilization, synthesis with the area goal, the best of four draws
+and the seven-bit high byte, came to about 55.1%, 55.4% and 55.9%, and none
+went into the flow. Both goals stay open in ``tb/pending`` with their best
+figures.
+

@@ -367,3 +367,21 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      -
      -
      - 7,498 (shift clock stage)
+   * - 39 release 5.0 first layout
+     - 421c779
+     - make signoff: SIGNOFF FAIL, 27 passed; cell area 7,535.4 um2 over the goal of 7,231, 16 pins over the slew limit, record of release 4.0
+     - +20.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 7,535
+   * - 40 release 5.0 attempts
+     - 421c779 and scratch changes
+     - final layout in each area attempt, synthesis in each start attempt; best 7,460.5 um2 (clock tree stage at 18 ps with downsizing on the global routes), start 55.1% at best
+     - +17.7 to +18.1 (flow)
+     - 0
+     - +8.6 to +10.2
+     - 0
+     -
+     - 7,461 to 7,574
