@@ -385,3 +385,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      -
      - 7,461 to 7,574
+   * - 41 release 5.0 sign-off
+     - 3872b60
+     - make signoff --record: SIGNOFF FAIL on the area goal alone (7,465.9 um2 against 7,231), 28 passed; power 36.484 and 67.832 mW, drop 0.835%, every own check passed, read-back 68 of 68
+     - +20.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 7,466
