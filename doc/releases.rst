@@ -7,7 +7,8 @@ routed database, each with a sign-off configuration of its own, so the
 release run of each one rebuilds the releases before it. From release 2.0 on,
 every release is built anew from synthesis. A release is signed off only when
 its release run ends in SIGNOFF PASS. Releases 1.2 and 1.3 did not, because
-each missed its power goal.
+each missed its power goal, and release 5.0 did not, because it missed its
+area goal.
 
 The figures below are each release's own, against the limits and goals that
 it was built for. Power with the SRAMs and static drop rest on the SRAMs'
@@ -547,4 +548,71 @@ with the ideal feed (``make ir-maps``, run 34). The worst point is lane 1's
 low bank. ``ir_4.0_VSS.png`` beside it gives VSS, and ``ir_4.0_vias_VDD.png``
 VDD fed through vias.
 
-What stays open on release 4.0 is listed in the README (Open items).
+Open on release 4.0:
+
+* Standard-cell power was 0.14 mW under the sign-off goal and 0.04 mW under
+  the project's own limit, whose check read 0.61 mW higher (run 34).
+* The starting utilization was 57.8%, 3.8 points over the specification's
+  54% (run 36).
+* In OpenSTA the netlist read gates with joined inputs up to 5.2 ps more
+  optimistic than the block's figures (run 34), and up to 5.7 ps of the
+  difference between the timers on the AHB ports was not traced.
+* The release run did not run the failing cases of the clock check, the path
+  report, the own checks and the hand-off ports, which ``make signoff`` did
+  not then call (run 35).
+
+Release 5.0
+-----------
+
+Release 5.0 is commit 854a926. It recovers standard-cell area, since the chip
+holds eight copies of the block, in release 4.0's outline and at its clock,
+function, registers, address map, latency, ten macros, pins and supply pins
+(floorplan document, Area recovery of release 5.0). Run 36 gives release
+4.0's area by stage, unit and class, run 37 the measures tried alone, and the
+design review's rows BB1 to BB7 the review of the plan. Three RTL changes
+keep every port bit in every cycle: the CORDIC holds ``y`` in the bits that
+it reaches after each stage, each lane takes its delay-2 tap widths from the
+source lane's delayed width, and each lane adds the slot and carrier start
+phase at its ninth stage, which shortens the phase delay line by four stages.
+In the flow the clock tree stage stitches the scan chains again by clock leaf
+and repairs setup at 18 ps, cells with slack are downsized at the clock tree
+and route stages, hold repair uses the kit's hold buffers, and a slew and load
+repair runs on the global routes. ``make signoff`` now also runs the failing
+cases of the clock check, path report, own checks and hand-off ports.
+
+The trial placed with no endpoint beyond 5% of the period (run 38). The first
+layout missed the area goal and left 16 pins over the slew limit (run 39),
+and three attempts on each missed goal followed (run 40). The sign-off at
+commit 3872b60 ended in SIGNOFF FAIL on the area goal alone, 28 checks passed
+(run 41). The release run from a clean clone of 854a926 is run 42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - Measured
+     - Run
+   * - Standard-cell area
+     - at most 7,231 um2
+     - 7,465.9 um2 (release 4.0: 8,035.1), not met
+     - 41
+   * - Starting utilization
+     - 54.0%
+     - 55.7%, not met
+     - 38
+   * - clk_dp period
+     - at most 678.1 ps
+     - 678.1 ps
+     - 41
+   * - Standard-cell power, total at SS
+     - at most 37.33 mW, 68.68 mW
+     - 36.484 mW, 67.832 mW
+     - 41
+   * - Static drop, worst rail, ideal feed and through vias
+     - at most 1.25%
+     - 0.835%, 0.953%
+     - 41
+
+Open on release 5.0: the area goal and the starting utilization (``tb/pending``),
+and the items that the README lists.
