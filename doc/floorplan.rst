@@ -13,14 +13,19 @@ edge along the die's horizontal centre line, between the north and the south
 lanes.
 
 This document is the plan of release 4.0 as it is built and signed off (runs
-34 and 35). Every figure names the run that made it. Runs 32, 34 and 35 built
-the same layout, and their final DEF files are equal byte for byte. What
+34 and 35), and of release 5.0, which keeps its outline, regions, macros,
+pins, clock trunk and power grid and changes the cells and the stages'
+settings. Figures are release 4.0's unless they name a run of release 5.0
+(runs 38 to 42), and the last section gives release 5.0's plan and results.
+Every figure names the run that made it. Runs 32, 34 and 35 built the same
+layout, and their final DEF files are equal byte for byte. What
 earlier releases changed, and the plans that no longer describe the layout,
 are in the release history and in the run records that it names.
 
 .. figure:: images/routed.png
 
-   Release 4.0 routed, drawn by ``flow/picture.tcl`` from run 32's final DEF.
+   Release 5.0 routed, drawn by ``flow/picture.tcl`` from run 41's final DEF.
+   Release 4.0's layout has the same macros, regions and trunk.
 
 You build the layout with ``make detail`` (up to the legal placement) and
 ``make eco gds`` (up to the final layout and its GDS). Each stage reads the
