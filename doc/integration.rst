@@ -10,39 +10,49 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 4.0, commit 611d1da. Its ``clk_dp`` runs at
+This page describes release 5.0, on main. Its ``clk_dp`` runs at
 1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and the
 block takes one sample and delivers four slots in every cycle. Each lane's
 LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for
 levels 0 to 3 and one for levels 4 to 7, and each bank is clocked through a
 clock gate of its own only in the cycles in which it is read or written
 (Piedmont-RFPWM specification, Memories). With the two capture memories the
-block holds ten SRAM macros.
+block holds ten SRAM macros. Release 5.0 has release 4.0's function,
+registers, address map, latency, clocks, outline, pins and supply pins, with
+less standard-cell area (Changes from earlier releases).
 
-Release 4.0 was signed off on the layout of run 32. ``make signoff
-SIGNOFF_ARGS=--record`` at commit 486879d ended in SIGNOFF PASS with 29
-checks passed (run 34), and the release run from a clean clone of 611d1da
-ended in SIGNOFF PASS under the release bars (run 35). Every one of the
-project's own checks passed, and the final layout of runs 32, 34 and 35 is
-the same byte for byte. The hand-off views were written from that layout,
-and reading them back gave 68 checks passed and none failed
-(Piedmont-RFPWM hand-off views, Reading the views back).
+``make signoff SIGNOFF_ARGS=--record`` at commit 3872b60 built release 5.0
+from synthesis to GDS and ended in SIGNOFF FAIL with 28 checks passed
+(run 41). The goals check failed on the cell area alone, 7,465.9 um2 against
+the goal of 7,231 um2. Every other goal and limit of the sign-off was met,
+and every one of the project's own checks passed. The area goal stays open,
+as does the starting utilization at the floorplan stage, 55.7% against the
+specification's 54% (runs 40 and 41), so release 5.0 is not signed off. The
+hand-off views were written from the layout of run 41, and reading them back
+gave 68 checks passed and none failed (Piedmont-RFPWM hand-off views,
+Reading the views back). The release run from a clean clone is recorded as
+run 42.
 
-The figures of this page are release 4.0's from those runs, with the
-layout's reports under ``build/piedmont/reports/`` and the sign-off's under
-``build/signoff/piedmont/``. The outline, the pin positions and the supply
-pin shapes were read from release 1.0's abstract (run 07, commit ce3e701),
-and run 34 found release 4.0's abstract equal to them. Each table names its
-source. What changed for chip integration and firmware at each release is
-given at the end of this page (Changes from earlier releases). Release 3.0
-stays the database for a product with ``fakeram_256x64`` LUTs, and release
-2.0 for one with ``clk_dp`` at 1228.8 MHz.
+Release 4.0 (commit 611d1da) stays the previous database. It is the last
+release signed off under the release bars, on the layout of run 32 (runs 34
+and 35).
+
+The figures of this page are release 5.0's from run 41, with the layout's
+reports under ``build/piedmont/reports/`` and the sign-off's under
+``build/signoff/piedmont/``, unless a sentence names another release and
+run. The outline, the pin positions and the supply pin shapes were read from
+release 1.0's abstract (run 07, commit ce3e701), and run 41 found release
+5.0's abstract equal to them. Each table names its source. What changed for
+chip integration and firmware at each release is given at the end of this
+page (Changes from earlier releases). Release 3.0 stays the database for a
+product with ``fakeram_256x64`` LUTs, and release 2.0 for one with
+``clk_dp`` at 1228.8 MHz.
 
 Outline and pins
 ----------------
 
 The outline and pins as routed in run 07, which every later release keeps,
-and release 4.0's contents (run 34):
+and release 5.0's contents (run 41):
 
 .. list-table::
    :header-rows: 1
@@ -59,10 +69,10 @@ and release 4.0's contents (run 34):
    * - Supply pins
      - ``VDD`` and ``VSS``, straps on M8 and M9 (see Supply)
    * - Contents
-     - 55,545 standard cells and ten SRAMs
+     - 52,333 standard cells and ten SRAMs
 
 The outline was frozen with the RTL and is held by the specification's limit
-on die area, so later releases keep it. In run 34 ``make check-lef-pins``
+on die area, so later releases keep it. In run 41 ``make check-lef-pins``
 found the abstract's outline and all 298 pins equal to release 1.3's table,
 which holds release 1.0's pins.
 
@@ -190,7 +200,7 @@ Supply
 The supply pins are the block's top straps. The grid script places them at
 offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
 with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
-coordinates (run 07 abstract, which release 4.0's abstract equals by run 34's
+coordinates (run 07 abstract, which release 5.0's abstract equals by run 41's
 check of the pins):
 
 .. list-table::
@@ -243,8 +253,8 @@ at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7 strap per net in
 every 21.6 um, M5 straps over every LUT bank, and an M5 supply pair beside
 each SRAM halo side that cuts the rails. These are not pins, and the inner M8
 straps lie under the abstract's obstruction of M8 and M9, so the top sees
-none of them. In run 34 ``make check-supply-metal`` found the final layout's
-supply metal equal to release 4.0's table on every layer and via, and the
+none of them. In run 41 ``make check-supply-metal`` found release 5.0's
+supply metal equal to release 4.0's table on all 40 layers and vias, and the
 straps from M6 up and their vias equal to release 1.3's. Piedmont-RFPWM
 floorplan, Power grid, describes the rest of the grid.
 
@@ -255,8 +265,9 @@ rail as an ideal source along the whole length of its eight M9 straps.
 ``make ir-top-vias`` feeds it instead through one via on each M9 strap where
 a top strap of the same net crosses it, with the top's straps over the
 block's own M8 supply straps (21.6 um apart for each net, 40 points a rail,
-``signoff/piedmont_grid_vias.toml``). The block's drop at full load (run 34,
-``build/signoff/piedmont/ir/`` and ``build/signoff/piedmont-grid-vias/ir/``):
+``signoff/piedmont_grid_vias.toml``). The block's drop at full load (run 41,
+``build/signoff/piedmont/report.json`` and
+``build/signoff/piedmont-grid-vias/report.json``):
 
 .. list-table::
    :header-rows: 1
@@ -268,30 +279,32 @@ block's own M8 supply straps (21.6 um apart for each net, 40 points a rail,
      - Margin under the share
    * - ``VDD``
      - ideal
-     - 0.839% (5.29 mV), estimate
+     - 0.835% (5.26 mV), estimate
      - lane 1's low LUT bank, 119.01, 75.60
      - 0.41% (2.6 mV)
    * - ``VSS``
      - ideal
-     - 0.814% (5.13 mV), estimate
-     - ``clk_dp`` root mux (``u_clk_rst.u_mux_dp.u_cell``), 177.17, 56.16
-     - 0.44% (2.7 mV)
+     - 0.803% (5.06 mV), estimate
+     - a buffer of lane 3's clock tree (``clkbuf_2_0__f__0129_``), 120.31,
+       48.60
+     - 0.45% (2.8 mV)
    * - ``VDD``
      - through vias
-     - 0.965% (6.08 mV), estimate
+     - 0.953% (6.00 mV), estimate
      - lane 2's low LUT bank, 52.10, 12.96
-     - 0.29% (1.8 mV)
+     - 0.30% (1.9 mV)
    * - ``VSS``
      - through vias
-     - 0.913% (5.75 mV), estimate
-     - ``clk_dp`` root mux, 177.17, 56.16
+     - 0.910% (5.73 mV), estimate
+     - lane 1's high LUT bank, 119.01, 98.98
      - 0.34% (2.1 mV)
 
-The worst ``VDD`` points lie on M4 at the banks' pin side, and the worst
-``VSS`` point on the M1 rail at the ``clk_dp`` mux by the east edge. M6 and
-M7 carry most of each drop. ``doc/images/ir_4.0_VDD.png``,
-``ir_4.0_VSS.png`` and ``ir_4.0_vias_VDD.png`` map it (``make ir-maps``,
-run 34).
+The worst points lie on M4 at the banks' pin side, except the worst ``VSS``
+point with the ideal feed, which lies on the M1 rail under the clock buffer.
+M6 and M7 carry most of each ``VDD`` drop. ``doc/images/ir_4.0_VDD.png``,
+``ir_4.0_VSS.png`` and ``ir_4.0_vias_VDD.png`` map release 4.0's drop
+(``make ir-maps``, run 34), whose worst ``VSS`` point lay at the ``clk_dp``
+root mux by the east edge. No map of release 5.0's drop is committed.
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity
 of the sustained workload and each SRAM at its Liberty power plus the stated
@@ -303,7 +316,7 @@ releases compare. The chip's 1.25% must therefore cover its own grid down to
 the block's M9 straps, including the run along each strap between the top's
 vias. An M9 strap is 1.6 um wide, and the sign-off's M9 resistance of 0.401
 ohm per square gives 0.25 ohm/um along it. At full load each ``VDD`` strap
-carries about 14 mA (68.671 mW at 0.63 V over eight straps). The difference
+carries about 13 mA (67.832 mW at 0.63 V over eight straps). The difference
 between the two feeds grows with the square of the via pitch along the
 straps. Cross each copy with the top's straps at most 21.6 um apart, and
 place a V9 via onto every M9 strap of the net at each crossing.
@@ -376,88 +389,88 @@ mean arrival over all registers of the clock, midway between early and late.
    * - ``clk_dp``
      - functional
      - SS
-     - 288.0
+     - 291.9
      - 132
-     - 274.6
-     - 268.3 to 280.3
-     - 264.5
+     - 275.2
+     - 272.5 to 278.2
+     - 264.4
    * - ``clk_dp``
      - functional
      - FF
-     - 175.6
+     - 174.3
      - 132
-     - 164.6
-     - 159.1 to 169.9
-     - 164.1
+     - 163.7
+     - 160.7 to 167.0
+     - 163.1
    * - ``clk_obs``
      - functional
      - SS
-     - 299.7
+     - 293.6
      - 33
-     - 290.8
-     - 205.8 to 293.7
-     - 255.7
+     - 278.3
+     - 200.2 to 280.9
+     - 243.2
    * - ``clk_obs``
      - functional
      - FF
-     - 167.0
+     - 164.8
      - 33
-     - 161.4
-     - 111.3 to 163.4
-     - 141.8
+     - 155.8
+     - 109.8 to 157.4
+     - 136.2
    * - ``hclk``
      - functional
      - SS
-     - 306.4
+     - 297.8
      - 123
-     - 262.2
-     - 212.9 to 306.4
-     - 236.9
+     - 258.1
+     - 213.9 to 297.8
+     - 235.2
    * - ``hclk``
      - functional
      - FF
-     - 169.6
+     - 166.2
      - 123
-     - 143.5
-     - 113.8 to 169.6
-     - 129.8
+     - 142.3
+     - 115.5 to 166.2
+     - 129.7
    * - ``scan_clk``
      - shift
      - SS
-     - 484.4
+     - 469.1
      - 32
-     - 321.6
-     - 297.5 to 483.8
-     - 290.4
+     - 319.9
+     - 297.6 to 461.0
+     - 289.6
    * - ``scan_clk``
      - shift
      - FF
-     - 268.9
+     - 268.6
      - 32
-     - 190.6
-     - 176.9 to 266.6
-     - 178.7
+     - 189.0
+     - 176.0 to 262.0
+     - 177.5
 
 The latest-leaf and port-register figures are those of the integration
-report (``scripts/report_integration.tcl``) on release 4.0's final layout and
-its extraction in run 34, ``build/piedmont/reports/integration_clocks.txt``.
+report (``scripts/report_integration.tcl``) on release 5.0's final layout and
+its extraction in run 41, ``build/piedmont/reports/integration_clocks.txt``.
 Its ``clk_dp`` figures in the functional mode agree with those of the clock
 check (``build/piedmont/reports/clocks.txt``). The budget references are
-copied from run 34's sign-off report (``build/signoff/piedmont/report.json``,
+copied from run 41's sign-off report (``build/signoff/piedmont/report.json``,
 figures ``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the
 project computes them. The specification's insertion limit of 350 ps binds
 ``clk_dp`` alone, and the project's clock check holds it to 340 ps. In shift
-mode ``scan_clk`` reaches the ``clk_dp`` leaves by 312.1 ps at SS (clock
-check), and its latest leaf, a register of the AHB-Lite slave in the hclk
-tree, 172.3 ps later, because the buffer of the west branch adds a level to
-the hclk and clk_obs trees in shift mode only (run 31).
+mode ``scan_clk`` reaches the ``clk_dp`` leaves by 316.0 ps at SS (clock
+check), and its latest leaf, the write clock pin of the observation capture
+SRAM in the clk_obs tree, 153.1 ps later. The buffer of the west branch adds
+a level to the hclk and clk_obs trees in shift mode only (run 31).
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
-arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 274.6 ps later
-at SS and 164.6 ps at FF. A top tree that is early or late moves that
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 275.2 ps later
+at SS and 163.7 ps at FF. A top tree that is early or late moves that
 difference from one side of each budget to the other. The block's trunk is
-built of SLVT cells and its regional trees of LVT cells, and the tree is 1.67
+built of SLVT cells and its regional trees of LVT cells, and the tree is 1.68
 times as slow at SS as at FF, so a top tree of other cells matches it at one
 corner only. Time both corners with the hand-off models, which carry the
 block's own arrivals. The same applies to ``clk_obs`` against the observation
@@ -466,8 +479,8 @@ ADC and to ``hclk`` against the bus fabric, where the budgets are wide.
 Port timing
 -----------
 
-Each budget was signed off against the mean clock arrival of the previous
-section, at every corner, with the committed SDC of each mode
+Each budget is judged by the sign-off against the mean clock arrival of the
+previous section, at every corner, with the committed SDC of each mode
 (``constraints/piedmont_func.sdc``, ``constraints/piedmont_shift.sdc``) and the
 limits of ``signoff/piedmont.limits.toml``:
 
@@ -523,16 +536,17 @@ limits of ``signoff/piedmont.limits.toml``:
 Every input was driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 10 fF, in both modes. Sign-off timed every corner, and setup is tightest at
 SS (0.63 V, 100 C) and hold at FF. The setup uncertainty is 25.0 ps on
-``clk_dp``, the specification's figure, which release 4.0 keeps at its
+``clk_dp``, the specification's figure, which release 5.0 keeps at its
 shorter period, 3% of the period on ``clk_obs`` (61.1 ps) and ``hclk``
 (75.0 ps), and 300 ps on ``scan_clk``. The hold uncertainty is 8 ps on every
 clock. Cells and wires carry 5% on-chip variation and the SRAMs 10%. The
 hand-off Liberty models leave out the driving cell and take the top's own
 slew and load (Piedmont-RFPWM hand-off views, Timing models).
 
-By the sign-off of run 34, the worst setup slack inside the block is +12.5 ps
-at SS in functional mode and +5,693 ps in shift mode, and the worst hold
-slack is +11.6 ps at FF in both modes.
+By the sign-off of run 41, every port budget is met. The worst setup slack
+inside the block is +20.2 ps at SS in functional mode and +5,708 ps in shift
+mode. The worst hold slack at FF is +8.6 ps in functional mode and +3.3 ps
+in shift mode, from ``scan_in[6]`` into the first flop of chain 6.
 
 The block's figures and its timing models follow the layout tool, which times
 the inputs of a gate that carry one signal as switching together and takes an
@@ -610,9 +624,9 @@ so shift and capture were both timed at 100 MHz. Hold ``rst_dp_n``,
 ``rst_obs_n`` and ``hresetn`` high through the test, because the 14 reset
 synchronizer flops clear straight from the pins and lie in no chain.
 
-The 6,970 scan flops form 16 chains, each in one clock domain, from
+The 6,687 scan flops form 16 chains, each in one clock domain, from
 ``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on
-release 4.0's final layout in run 34
+release 5.0's final layout in run 41
 (``build/piedmont/reports/integration_scan.txt``):
 
 .. list-table::
@@ -622,15 +636,15 @@ release 4.0's final layout in run 34
      - Domain
      - Flops each
      - ``scan_out``
-   * - 0
+   * - 0 to 6, 10 to 14
      - clk_dp
-     - 482
-     - true
-   * - 1 to 5, 7, 8, 10 to 15
-     - clk_dp
-     - 481
+     - 461
      - inverted
-   * - 6
+   * - 8, 15
+     - clk_dp
+     - 460
+     - true
+   * - 7
      - hclk
      - 142
      - true
@@ -639,12 +653,13 @@ release 4.0's final layout in run 34
      - 93
      - inverted
 
-The chains are stitched by location at every release, so their lengths,
-polarities and the place of the hclk chain differ between releases. Take a
-chip-level test program's chains from the table of the release that you
-place. The kit's scan flops have only an inverting output, so a chain of odd
-length delivers the complement of its input. Shifting a whole pattern takes
-482 cycles, 4.82 us at 100 MHz. The RTL ties ``scan_out`` to 0
+The chains are stitched again at every release, by location up to release
+4.0 and by clock leaf after the clock tree from release 5.0 on, so their
+lengths, polarities and the place of the hclk chain differ between releases.
+Take a chip-level test program's chains from the table of the release that
+you place. The kit's scan flops have only an inverting output, so a chain of
+odd length delivers the complement of its input. Shifting a whole pattern
+takes 461 cycles, 4.61 us at 100 MHz. The RTL ties ``scan_out`` to 0
 (Piedmont-RFPWM interface, Ports), so a chip-level scan simulation must use
 the hand-off netlist.
 
@@ -652,7 +667,7 @@ The SRAMs lie in no chain. In scan mode the eight LUT bank gates are open,
 and each bank is clocked at every ``scan_clk`` edge with its chip enable low,
 so that it neither reads nor writes.
 
-The scan shift simulation of run 35, on the netlist of the final layout,
+The scan shift simulation of run 41, on the netlist of the final layout,
 shifted a pattern through every chain and found each length and polarity as
 stitched. No test patterns were generated, and capture was timed but not
 simulated.
@@ -753,14 +768,14 @@ SRAMs
      - transmit and observation captures
 
 The kit provides no layout for these memories, and the block's GDS holds both
-cells empty (the read-back of run 34 found them as its only black boxes). You
+cells empty (the read-back of run 41 found them as its only black boxes). You
 must merge the memories' own GDS at the top under these cell names before
 DRC, LVS or tape-out. Their Liberty views are typical only, and the SDC
 derates them by 10% each way at both corners.
 
 Each bank's gate passes an edge only in a cycle in which its lane reads or
 writes that bank. On the workload the low banks are clocked in 54.5% of the
-cycles and the high banks in 44.9% (run 34, project's power check), so one
+cycles and the high banks in 44.9% (run 41, project's power check), so one
 bank of each lane is clocked in nearly every cycle of a stream. A bank draws
 the same Liberty energy at each clock edge as the ``fakeram_256x64`` that it
 replaces, so the LUTs' clock power falls only by the cycles in which a bank
@@ -782,7 +797,7 @@ accepts a routed tap within 30 ps of its budget. Every tap is budgeted at
 120 ps and every region's leaves at 280 ps, the trees below the regional
 gates being LVT cells. Each LUT bank gate hangs on the level above its lane's
 leaf buffers and drives its bank's clock pin alone, and the clock check
-counts the bank pins as leaves of their lane. Run 34, clock check
+counts the bank pins as leaves of their lane. Run 41, clock check
 (``build/piedmont/reports/clocks.txt``), SS, functional mode:
 
 .. list-table::
@@ -796,65 +811,67 @@ counts the bank pins as leaves of their lane. Run 34, clock check
      - Routed leaf mean (ps)
    * - lane1
      - 120
-     - 123.6
-     - +3.6
+     - 122.8
+     - +2.8
      - 280
-     - 277.5
+     - 279.9
    * - lane3
      - 120
-     - 123.6
-     - +3.6
+     - 122.9
+     - +2.9
      - 280
-     - 279.1
+     - 278.1
    * - lane0
      - 120
-     - 121.6
-     - +1.6
+     - 118.0
+     - -2.0
      - 280
-     - 280.4
+     - 279.6
    * - lane2
      - 120
-     - 121.7
-     - +1.7
+     - 118.1
+     - -1.9
      - 280
-     - 278.9
+     - 276.5
    * - level
      - 120
-     - 117.1
-     - -2.9
+     - 115.9
+     - -4.1
      - 280
-     - 275.4
+     - 276.8
    * - front
      - 120
-     - 117.7
-     - -2.3
+     - 116.8
+     - -3.2
      - 280
-     - 274.1
+     - 275.2
    * - capture
      - 120
-     - 117.9
-     - -2.1
+     - 117.0
+     - -3.0
      - 280
-     - 274.7
+     - 272.9
    * - bank
      - 120
-     - 119.0
-     - -1.0
+     - 118.8
+     - -1.2
      - 280
-     - 284.0
+     - 283.0
    * - always-on
      - 120
-     - 115.6
-     - -4.4
+     - 120.9
+     - +0.9
      - 280
-     - 269.5
+     - 275.1
 
-Every tap lies within 4.4 ps of its budget, and every region's leaves within
-13.7 ps of 280 ps (lane3, down to 266.3 ps). The eight bank clock pins arrive
-at 266.3 to 273.9 ps (run 32). The skew is 21.7 ps at SS and 18.5 ps at FF,
-against the specification's 80 ps. The budgets exist for SS in the functional
-mode only. The same report gives the leaf ranges, the FF corner and shift
-mode, and Piedmont-RFPWM floorplan, Routed clock, describes the check.
+Every tap lies within 4.1 ps of its budget, and every region's leaves within
+12.4 ps of 280 ps (lane0 and lane3, down to 267.6 ps). The latest of the nine
+SRAM clock pins on ``clk_dp`` is lane 1's high bank at 278.7 ps, and the
+check does not report the earliest. The skew is 24.3 ps at SS and 18.7 ps at
+FF, against the specification's 80 ps. The budgets exist for SS in the
+functional mode only. The same report gives the leaf ranges, the FF corner
+and shift mode, and Piedmont-RFPWM floorplan, Routed clock, describes the
+check.
 
 Power
 -----
@@ -864,7 +881,7 @@ activity from a gate-level simulation of the testbench. Idle is the
 testbench's idle window, with the transmitter off, the bus idle and every
 clock running. Full load is its sustained stream of one sample a cycle. The
 sign-off and the project's power check each compute their own figure, and
-the project's check reads 0.61 mW more standard-cell power on this layout,
+the project's check reads 0.58 mW more standard-cell power on this layout,
 so compare releases on one figure only. The limits are those of the
 specification (Piedmont-RFPWM specification, Power) and of the sign-off
 configuration's goals.
@@ -873,21 +890,21 @@ configuration's goals.
    :header-rows: 1
 
    * - Figure
-     - Release 4.0 (run 34)
+     - Release 5.0 (run 41)
      - Limit
      - Source
    * - Standard cells, full load (``power_mw - macro_power_mw``)
-     - 37.322 mW
-     - 37.46 mW
+     - 36.484 mW
+     - 37.33 mW
      - sign-off
    * - Whole block, full load, SRAMs at their Liberty power plus the
        stated 1.2 mW each
-     - 68.671 mW, of which 31.349 mW in the SRAMs (12.0 mW stated),
+     - 67.832 mW, of which 31.348 mW in the SRAMs (12.0 mW stated),
        estimate
-     - 70.23 mW
+     - 68.68 mW
      - sign-off
    * - Each LUT bank at full load, by Liberty
-     - low banks 2.320 to 2.332 mW, high banks 1.905 to 1.912 mW, estimate
+     - low banks 2.319 to 2.330 mW, high banks 1.905 to 1.914 mW, estimate
      -
      - sign-off's power report
    * - Each capture SRAM at full load, by Liberty
@@ -895,20 +912,20 @@ configuration's goals.
      -
      - sign-off's power report
    * - Standard cells, full load
-     - 37.932 mW
+     - 37.059 mW
      - 37.97 mW
      - power check
    * - Whole block, full load
-     - 69.237 mW, of which 19.305 mW by the SRAMs' Liberty views and
+     - 68.364 mW, of which 19.305 mW by the SRAMs' Liberty views and
        12.000 mW stated, estimate
      - 70.76 mW
      - power check
    * - Standard cells, idle
-     - 1.907 mW
+     - 2.078 mW
      -
      - power check
    * - Idle over full load, standard cells
-     - 5.0%
+     - 5.6%
      - 15%
      - power check
    * - SRAMs, idle, from their Liberty views alone
@@ -916,7 +933,7 @@ configuration's goals.
      -
      - power check, idle report
    * - Standard cells at full load with ``clk_dp`` at 1228.8 MHz
-     - 31.612 mW, idle 5.8%
+     - 30.901 mW, idle 6.5%
      -
      - ``make report-power-1228``
 
@@ -927,12 +944,14 @@ little more. That was measured on release 2.0 only (run 24).
 Not covered
 -----------
 
+* Release 5.0 is not signed off. Its standard cells take 7,465.9 um2 against
+  the goal of 7,231 um2 (run 41), and that goal stays open.
 * The ``FS`` orientation and the top's connection to the supply straps are
   derived from the views. No top-level run has tried them.
 * The IR drop, the SRAM power and every SRAM path are estimates, for the
   reasons given under SRAMs. The IR drop and power exist for SS only.
 * The feed through the top's vias was judged for one strap pattern only
-  (top straps over the block's M8 supply straps, run 34). A sparser pattern
+  (top straps over the block's M8 supply straps, run 41). A sparser pattern
   drops more.
 * The SRAMs' layouts are not part of the hand-off and must come from the
   memory provider.
@@ -944,8 +963,9 @@ Not covered
 * The clock check judges the port registers in the functional mode only. The
   shift-mode figures of the Clocks section are reported but have no limit.
 * No scan test patterns exist. Sign-off's DRC ran on 44 of the die's 216
-  windows in each run, and three further draws passed on release 4.0's GDS
-  (run 32). The draws may overlap, so the die is not covered whole.
+  windows in each run. Three further draws passed on release 4.0's GDS
+  (run 32), and none was made on release 5.0's. The draws may overlap, so
+  the die is not covered whole.
 
 Changes from earlier releases
 -----------------------------
@@ -956,6 +976,25 @@ orientations. Each release wrote its views from the layout of its own
 commit, and that commit holds the integration notes of its time, with the
 tables of the release as they then stood. Its run records give its sign-off
 figures.
+
+Release 5.0 (runs 37 to 41, with its release run recorded as run 42)
+recovers standard-cell area, from 8,035.1 to 7,465.9 um2 (run 34 against
+run 41), through three RTL changes inside the datapath, scan chains stitched
+again by clock leaf, downsizing and the kit's hold buffers (Piedmont-RFPWM
+floorplan, Area recovery of release 5.0). The pins, outline, supply pins,
+supply metal and the ten macros are release 4.0's. The timing models, SDC,
+netlist, SPEF, GDS and power are new. The mean ``clk_dp`` arrival at the port
+registers moved from 274.6 to 275.2 ps at SS and from 164.6 to 163.7 ps at
+FF (run 34 against run 41), so a top tree balanced for release 4.0 must be
+lengthened by 0.6 ps at SS and shortened by 0.9 ps at FF. Insertion at SS
+rose from 288.0 to 291.9 ps in functional mode and from 312.1 to 316.0 ps in
+shift mode. By the sign-off the standard cells fell from 37.322 to
+36.484 mW and the whole block from 68.671 to 67.832 mW. The chains hold
+6,687 flops instead of 6,970, the hclk chain moved from chain 6 to chain 7,
+and a pattern shifts in 461 cycles instead of 482. For firmware nothing
+changes, because the register map, address map, sequences and latency of 31
+cycles are release 4.0's. Release 5.0 misses its area goal of 7,231 um2 and
+is not signed off.
 
 Release 4.0 (commit 611d1da, runs 32, 34 and 35) replaces each lane's
 ``fakeram_256x64`` by two ``fakeram7_128x64`` banks behind bank gates. The
