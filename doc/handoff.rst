@@ -9,18 +9,19 @@ judges. Every view reads without the project's scripts and without the
 sign-off command: you need only the views, the ASAP7 platform's cell LEF and
 Liberty files, and the SRAMs' own views.
 
-The views described here are release 4.0's (commit 611d1da), with ``clk_dp``
-at 1474.56 MHz (678.1 ps), from the sources whose lane LUTs are two
-``fakeram7_128x64`` banks each. They were written from the layout of run 32,
-on which release 4.0 signed off in runs 34 and 35, each of which rebuilt that
-layout byte for byte. The abstract keeps release 1.3's outline and every pin's
-name, layer, shape and place (``make check-lef-pins`` compares them with the
-table of release 1.3's pins), so the block drops in where any earlier release
-sits. The supply metal keeps release 1.3's rails and its straps from M6 up,
-which carry the supply pins, and adds an M5 pair beside each of the ten SRAM
-halos to feed the rail ends (``make check-supply-metal`` against release
-4.0's table). Earlier releases wrote their views from the layouts of their
-own commits (Earlier releases, below).
+The views described here are release 5.0's, on main, with ``clk_dp`` at
+1474.56 MHz (678.1 ps), from the sources whose lane LUTs are two
+``fakeram7_128x64`` banks each. They were written from the layout that run 41
+built at commit 3872b60. Release 5.0 is not signed off, because its area
+goal stays open, and its release run is recorded as run 42. The abstract
+keeps release 1.3's outline and every pin's name, layer, shape and place
+(``make check-lef-pins`` compares them with the table of release 1.3's
+pins), so the block drops in where any earlier release sits. The supply
+metal keeps release 1.3's rails and its straps from M6 up, which carry the
+supply pins, and adds an M5 pair beside each of the ten SRAM halos to feed
+the rail ends (``make check-supply-metal`` against release 4.0's table).
+Earlier releases wrote their views from the layouts of their own commits
+(Earlier releases, below).
 
 Building the views
 ------------------
@@ -88,7 +89,7 @@ sign-off reads it) and writes the constraints back with
 ``write_sdc``. Each port delay then names its reference pin, every clock is
 set propagated, and the driving cells name no library, so the file reads at
 either corner alone. Read it after the netlist and the SPEF, as it is. On
-release 4.0's views (run 32) the port delays name these reference pins:
+release 5.0's views (run 41) the port delays name these reference pins:
 
 .. list-table::
    :header-rows: 1
@@ -97,16 +98,16 @@ release 4.0's views (run 32) the port delays name these reference pins:
      - Reference pin of the port delays
      - Ports
    * - ``clk_dp``
-     - ``g_lane[0].u_lane.width_low_10[2][3]$_DFF_P_/CLK``
+     - ``g_lane[0].u_edge.rise_low_3[9]$_DFF_P_/CLK``
      - I/Q inputs, edge frame outputs
    * - ``clk_obs``
-     - ``u_obs_capture.sample[27]$_DFF_P_/CLK``
+     - ``u_obs_capture.write_sample[3]$_DFF_P_/CLK``
      - observation inputs
    * - ``hclk``
-     - ``u_obs_capture.u_ram.u_ram/rclk``
+     - ``u_tx_capture.u_ram.u_ram/rclk``
      - AHB-Lite inputs and outputs
    * - ``scan_clk``
-     - ``g_lane[2].u_lane.u_lut.u_ram_low/clk``
+     - ``u_level.error_1[0]$_SDFFE_PP0P_/CLK``
      - every port in shift mode
 
 The shift mode file is timed as the layout flow times shift mode. Because the
@@ -120,7 +121,7 @@ gates and the eight LUT bank gates) are then unconstrained endpoints, and
 Note that the functional reference pins are chosen once the parasitics are
 read, as the final timing report and the sign-off choose them, while the shift
 mode's are chosen before, as the shift mode's final report reads them. The
-``hclk`` and ``scan_clk`` references are SRAM clock pins, not registers.
+``hclk`` reference is an SRAM clock pin, not a register.
 
 Timing models
 -------------
@@ -131,7 +132,7 @@ is read from the slow models and hold from the fast ones.
 
 Every model is written in a session of its own, with only its corner's
 Liberty loaded, because a fast model written with both corners loaded differs
-from the block (the read-back's failing case below finds it up to 9.5 ps
+from the block (the read-back's failing case below finds it up to 8.8 ps
 off). The model reads a copy of its mode's hand-off SDC without the
 ``set_driving_cell`` lines (``build/piedmont/handoff_sdc``), because a model
 writer may count the clock port's driver into every arc. At the top, the
@@ -226,19 +227,21 @@ widest input net, by more than the 1 ps allowed.
 Joined inputs
 ~~~~~~~~~~~~~
 
-Synthesis ties two or more inputs of some wide gates to one net: 2,897 gates
-of release 4.0's final layout, most of them ``AO32``, ``OA331`` and ``OA332``
-cells. When that net switches, the layout tool times the gate with those
-inputs switching together, and OpenSTA, which has no such model, times each
-input on its own and takes the worst of the Liberty view's timing groups
-for that arc. On release 4.0's worst shift-mode path at the slow corner
-(``ahb_haddr[7]`` into the observation capture's ``ren_in``) the ``A3`` to
-``Y`` fall of ``u_ahb._0647_`` (``OA331x1``, ``A2`` and ``A3`` on one net)
-reads 67.15 ps in the layout tool and 62.57 ps in OpenSTA. Both timers'
-delay calculation of that arc gives the same seven timing groups and the
-same worst, 59.59 ps at 16.08 ps of input slew and 0.968 fF of effective
-load, which the SDC's late derate of 1.05 makes 62.57 ps. With the joined
-inputs timed one by one the layout tool reads 62.57 ps too (run 34).
+Synthesis ties two or more inputs of some wide gates to one net: 3,406
+gates of release 5.0's final layout, most of them ``AO32`` cells and the
+rest mainly ``AO332`` and ``OA332`` (run 41,
+``final_func_separate_inputs_timing.txt``). When that net switches, the
+layout tool times the gate with those inputs switching together, and
+OpenSTA, which has no such model, times each input on its own and takes the
+worst of the Liberty view's timing groups for that arc. Release 4.0's worst
+shift-mode path at the slow corner (``ahb_haddr[7]`` into the observation
+capture's ``ren_in``, run 34) shows it. There, the ``A3`` to ``Y`` fall of
+``u_ahb._0647_`` (``OA331x1``, ``A2`` and ``A3`` on one net) read 67.15 ps
+in the layout tool and 62.57 ps in OpenSTA. Both timers' delay
+calculation of that arc gave the same seven timing groups and the same
+worst, 59.59 ps at 16.08 ps of input slew and 0.968 fF of effective load,
+which the SDC's late derate of 1.05 makes 62.57 ps. With the joined inputs
+timed one by one the layout tool read 62.57 ps too.
 
 .. list-table::
    :header-rows: 1
@@ -251,30 +254,30 @@ inputs timed one by one the layout tool reads 62.57 ps too (run 34).
    * - func
      - 17.7
      - 18.0
-     - 11.7
-     - 11.7
+     - 8.8
+     - 8.8
    * - shift
-     - 5,593.9
-     - 5,599.1
-     - 11.7
-     - 11.7
+     - 5,571.8
+     - 5,575.6
+     - 8.8
+     - 8.8
 
-(register and macro endpoints of release 4.0's final layout, run 34)
+(register and macro endpoints of release 5.0's final layout, run 41)
 
 The hand-off timing models are written by the layout tool and hold its way.
 An OpenSTA top that times the block's netlist reads paths through such gates
-with up to about 5 ps more slack than the block's figures on release 4.0's
-worst shift path, and 0.3 ps more on the worst functional one. Where a top
-must reproduce the block's figures, it should time the netlist in the layout
-tool with its default setting, or use the models.
+with more slack than the block's figures: 3.8 ps more on release 5.0's worst
+shift path and 0.3 ps more on the worst functional one. Where a top must
+reproduce the block's figures, it should time the netlist in the layout tool
+with its default setting, or use the models.
 
 Results
 ~~~~~~~
 
-The read-back of release 4.0's views passed 68 of 68 checks in run 34
-(``make handoff`` at commit ea90335) and in run 35. The netlist against the
-reports with joined inputs timed one by one, at the register and macro
-endpoints (run 34, ``build/piedmont/handoff_check``):
+The read-back of release 5.0's views passed 68 of 68 checks in run 41
+(``make signoff`` at commit 3872b60). The netlist against the reports with
+joined inputs timed one by one, at the register and macro endpoints (run 41,
+``build/piedmont/handoff_check``):
 
 .. list-table::
    :header-rows: 1
@@ -287,28 +290,28 @@ endpoints (run 34, ``build/piedmont/handoff_check``):
      - Apart (ps)
    * - func
      - slow
-     - 18.07
-     - 34.39
+     - 18.08
+     - 25.75
      - setup 18.0
-     - 0.07
+     - 0.08
    * - func
      - fast
-     - 166.51
-     - 11.70
-     - hold 11.7
-     - 0.00
+     - 174.41
+     - 8.82
+     - hold 8.8
+     - 0.02
    * - shift
      - slow
-     - 5,599.18
-     - 34.39
-     - setup 5,599.1
-     - 0.08
+     - 5,575.85
+     - 25.38
+     - setup 5,575.6
+     - 0.25
    * - shift
      - fast
-     - 6,137.35
-     - 11.70
-     - hold 11.7
-     - 0.00
+     - 6,141.33
+     - 8.82
+     - hold 8.8
+     - 0.02
 
 .. list-table::
    :header-rows: 1
@@ -318,16 +321,16 @@ endpoints (run 34, ``build/piedmont/handoff_check``):
      - Largest difference from the netlist (ps)
    * - ``piedmont_func_slow``
      - 494
-     - 0.42 (setup, ``clk_dp`` outputs)
+     - 0.45 (setup, ``hclk`` outputs)
    * - ``piedmont_func_fast``
      - 494
-     - 0.33 (setup, ``clk_dp`` outputs)
+     - 0.31 (setup, ``clk_dp`` outputs)
    * - ``piedmont_shift_slow``
      - 566
-     - 0.76 (setup, outputs)
+     - 0.68 (setup, outputs)
    * - ``piedmont_shift_fast``
      - 566
-     - 0.60 (setup, outputs)
+     - 0.55 (setup, outputs)
 
 The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
 pins, and the two SRAM masters ``fakeram7_128x64`` and
@@ -341,8 +344,8 @@ Failing case
 reads them back and fails unless every line of
 ``tests/cases/handoff_bad.expect`` is found. It also reads the undamaged
 shift-mode views back at the slow corner against the final report, whose
-joined inputs switch together, and that must fail. In run 34 it found all
-six on release 4.0's views:
+joined inputs switch together, and that must fail. In run 41 it found all
+six on release 5.0's views:
 
 .. list-table::
    :header-rows: 1
@@ -350,18 +353,18 @@ six on release 4.0's views:
    * - Damage
      - Found as
    * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
-     - setup 13.07 ps at the slow corner, 4.93 ps from the reference report
+     - setup 13.08 ps at the slow corner, 4.92 ps from the reference report
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
    * - fast functional model written with both corners loaded
-     - ``ahb_hwdata`` inputs up to 9.49 ps, ``clk_dp`` inputs up to 5.03 ps
-       and ``clk_dp`` outputs up to 5.33 ps from the netlist
+     - ``ahb_hwdata`` inputs up to 8.78 ps, ``clk_dp`` inputs up to 5.04 ps
+       and ``clk_dp`` outputs up to 5.31 ps from the netlist
    * - slow shift model cut at 200 kB
      - unreadable
    * - GDS cut at 100 kB
      - unreadable
    * - none, shift mode judged against the final report
-     - setup 5,599.18 ps against 5,593.9 ps, 5.28 ps apart
+     - setup 5,575.85 ps against 5,571.8 ps, 4.05 ps apart
 
 What is not checked
 -------------------
@@ -376,7 +379,7 @@ What is not checked
   at each corner, takes the worst setup and hold slack of every port that has
   a port delay, and writes the largest difference in each port group, with
   the stricter timer, to ``build/piedmont/reports/reference_pin.txt``. On
-  release 4.0's views (run 32) the largest differences were (ps):
+  release 5.0's views (run 41) the largest differences were (ps):
 
   .. list-table::
      :header-rows: 1
@@ -388,28 +391,28 @@ What is not checked
        - Hold, fast
        - Stricter
      * - ``clk_dp`` outputs (``dtc_*``)
-       - 30.56
-       - 30.49
-       - 17.36
-       - 17.36
+       - 31.86
+       - 31.74
+       - 17.71
+       - 17.77
        - layout tool
      * - ``clk_dp`` inputs (``iq_*``)
-       - 0.95
-       - 0.89
-       - 0.31
-       - 0.25
+       - 0.94
+       - 0.88
+       - 0.28
+       - 0.26
        - OpenSTA
      * - AHB-Lite
-       - 5.66
-       - 14.67
-       - 3.63
-       - 7.86
+       - 6.28
+       - 6.96
+       - 6.30
+       - 9.33
        - layout tool
      * - Observation
-       - 0.60
-       - 0.61
-       - 0.27
-       - 0.25
+       - 0.35
+       - 0.41
+       - 0.17
+       - 0.20
        - OpenSTA
 
   The timing models are written by the layout tool's ``write_timing_model``
@@ -421,13 +424,10 @@ What is not checked
   layout tool's slack. Raise the ``-max`` port delay and lower the ``-min``
   one by that much.
 
-  Part of the AHB difference does not come from the reference pin. The AHB
-  decode holds gates with joined inputs (Joined inputs). With the layout tool
-  set to time joined inputs one by one (a session of the reference-pin report
-  run by hand, run 34), the AHB ports' hold differs by 5.55 ps at SS and
-  3.54 ps at FF, against 14.67 and 7.86 ps with its default. The ``clk_dp``
-  outputs, the AHB setup figures and every other group are unchanged. The
-  rest of the AHB difference, up to 5.7 ps, was not traced.
+  Part of the AHB difference can come from the gates with joined inputs in
+  the AHB decode (Joined inputs) rather than from the reference pin. That
+  part was measured by hand on release 4.0's views (Earlier releases) and
+  not on release 5.0's, so the AHB figures above are not split by cause.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.
@@ -468,8 +468,20 @@ Earlier releases
 Every release wrote its views from the layout of its own commit, and each
 release's sign-off run read them back. The commit of each release holds the
 hand-off views document that describes its views. What differs from release
-4.0:
+5.0:
 
+* Release 4.0's views (commit 611d1da) were written from the layout of
+  run 32, on which release 4.0 signed off, and passed 68 of 68 in run 34
+  (``make handoff`` at commit ea90335) and in run 35, with the netlist at
+  most 0.08 ps from the reference reports and the models at most 0.76 ps
+  from the netlist. Its 2,897 gates with joined inputs gave an OpenSTA top
+  about 5 ps more slack on the worst shift path (5,599.1 against
+  5,593.9 ps) and 0.3 ps more on the worst functional one (18.0 against
+  17.7 ps). With the layout tool set to time joined inputs one by one (a
+  session of the reference-pin report run by hand, run 34), the AHB ports'
+  hold differed between the timers by 5.55 ps at SS and 3.54 ps at FF,
+  against 14.67 and 7.86 ps with its default, and the rest, up to 5.7 ps,
+  was not traced.
 * Up to release 2.0 the read-back compared the worst over every endpoint,
   before the final reports had register rows. Release 2.0's views (run 23,
   commit 41cb70b, ``clk_dp`` at 1228.8 MHz) passed 68 of 68 that way:
@@ -525,18 +537,23 @@ hand-off views document that describes its views. What differs from release
      :header-rows: 1
 
      * - Ports
+       - Release 4.0 (run 32)
        - Release 3.0 (run 27)
        - Release 2.0 (run 23's layout)
      * - ``clk_dp`` outputs, layout tool stricter
+       - 30.56, 30.49, 17.36, 17.36
        - 32.18, 32.14, 19.06, 19.02
        - 31.82, 31.72, 17.64, 17.56
      * - ``clk_dp`` inputs, OpenSTA stricter
+       - 0.95, 0.89, 0.31, 0.25
        - 0.64, 0.56, 0.29, 0.26
        - 0.64, 0.59, 0.28, 0.24
      * - AHB-Lite, layout tool stricter
+       - 5.66, 14.67, 3.63, 7.86
        - 7.43, 7.36, 4.71, 7.06
        - 5.74, 8.68, 3.83, 5.41
      * - Observation, OpenSTA stricter
+       - 0.60, 0.61, 0.27, 0.25
        - 0.18, 0.16, 0.10, 0.07
        - 0.33, 0.36, 0.12, 0.12
 
@@ -545,13 +562,13 @@ hand-off views document that describes its views. What differs from release
   which no run record holds. This was not measured again on later views.
 * Before release 1.0, on the views of commit a8f1ec4, ``make handoff`` took
   4 min 21 s with four threads, views and read-back together. Timed in the
-  layout tool on those views at the slow corner, the ``hclk`` reference (then
-  the transmit capture SRAM's read clock pin) arrived 18.3 ps before the mean
-  of the 150 ``hclk`` registers, the ``clk_obs`` reference 19.4 ps after the
-  mean of its 97 registers, and the ``clk_dp`` reference 3.3 ps before the
-  mean of its 6,489. The least slack on the ``hclk`` and ``clk_obs`` ports of
-  those views was 26.8 ps (hold of the ``hclk`` inputs at the fast corner, in
-  OpenSTA), more than the 11.6 ps by which the ``hclk`` reference missed the
-  mean at that corner. The netlist then held two inverters that repair had
-  left without a load (``rebuffer1065`` and ``rebuffer1072``). No run record
-  holds these figures.
+  layout tool on those views at the slow corner, the ``hclk`` reference (the
+  transmit capture SRAM's read clock pin, as in release 5.0) arrived 18.3 ps
+  before the mean of the 150 ``hclk`` registers, the ``clk_obs`` reference
+  19.4 ps after the mean of its 97 registers, and the ``clk_dp`` reference
+  3.3 ps before the mean of its 6,489. The least slack on the ``hclk`` and
+  ``clk_obs`` ports of those views was 26.8 ps (hold of the ``hclk`` inputs
+  at the fast corner, in OpenSTA), more than the 11.6 ps by which the
+  ``hclk`` reference missed the mean at that corner. The netlist then held
+  two inverters that repair had left without a load (``rebuffer1065`` and
+  ``rebuffer1072``). No run record holds these figures.
