@@ -3,32 +3,33 @@
 source flow/common.tcl
 load_stage detail_place
 set block [ord::get_db_block]
-set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
 
-# Turn the first AND of the level selector that feeds a register's data pin into an OR.
-# Deeper in the logic the first AND can sit where the change never shows, and the proof
-# then runs out of time instead of finding the difference.
-proc feeds_register {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
+# Put an inverter before the data pin of lane 0's first rise code register, which drives
+# only its frame output and the next scan input. A changed gate deeper in the logic can
+# sit where the change never shows, or spread over so many registers that the check finds
+# no relation between them: an AND of the level selector turned into an OR or a NAND fell
+# on the saturation mark in release 5.0's netlist, and the check gave no verdict in 11
+# minutes.
+set flop {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "AND2x2_ASAP7_75t_R" && [string match "u_level.*" [plain_name $inst]] &&
-      [feeds_register $inst]} {
-    $inst swapMaster $or_master
-    puts "damaged: [plain_name $inst] is now an OR"
-    break
+  if {[string match {g_lane\[0\].u_edge.rise_code\[0\]*} [plain_name $inst]]} {
+    set flop $inst
   }
 }
+if {$flop eq {}} {
+  error "no rise code register of lane 0"
+}
+set data_pin [$flop findITerm D]
+set data_net [$data_pin getNet]
+set inverted_net [odb::dbNet_create $block damaged_data]
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] damaged_inverter]
+$data_pin disconnect
+$data_pin connect $inverted_net
+[$inverter findITerm A] connect $data_net
+[$inverter findITerm Y] connect $inverted_net
+lassign [$flop getLocation] x y
+$inverter setLocation $x $y
+$inverter setPlacementStatus PLACED
+puts "damaged: [plain_name $flop] takes its data through [$inverter getName]"
 
 write_db $::env(DAMAGED_DIR)/detail_place.odb
