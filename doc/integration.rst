@@ -10,7 +10,7 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 5.0, on main. Its ``clk_dp`` runs at
+This page describes release 5.0, commit 905618d on main. Its ``clk_dp`` runs at
 1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and the
 block takes one sample and delivers four slots in every cycle. Each lane's
 LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for

@@ -564,7 +564,7 @@ Open on release 4.0:
 Release 5.0
 -----------
 
-Release 5.0 is commit 854a926. It recovers standard-cell area, since the chip
+Release 5.0 is commit 905618d. It recovers standard-cell area, since the chip
 holds eight copies of the block, in release 4.0's outline and at its clock,
 function, registers, address map, latency, ten macros, pins and supply pins
 (floorplan document, Area recovery of release 5.0). Run 36 gives release
@@ -584,7 +584,7 @@ The trial placed with no endpoint beyond 5% of the period (run 38). The first
 layout missed the area goal and left 16 pins over the slew limit (run 39),
 and three attempts on each missed goal followed (run 40). The sign-off at
 commit 3872b60 ended in SIGNOFF FAIL on the area goal alone, 28 checks passed
-(run 41). The release run from a clean clone of 854a926 is run 42.
+(run 41). The release run from a clean clone of 905618d is run 42.
 
 .. list-table::
    :header-rows: 1

@@ -8,7 +8,7 @@ selector, and drives a 91-bit frame of the level and four PWM slots' edge codes
 to the DTC drivers. Each slot lane's LUT is two `fakeram7_128x64` banks clocked
 only when accessed, and two `fakeregfile_128x64` memories capture samples.
 
-This page describes release 5.0, commit 854a926 on main, and gives its
+This page describes release 5.0, commit 905618d on main, and gives its
 figures. Release 5.0 recovers standard-cell area in release 4.0's outline, at
 its clock, function, registers, address map, latency, ten macros, 298 pins and
 supply pins (floorplan document, Area recovery of release 5.0). Its sign-off
@@ -74,7 +74,7 @@ Build each release from its own commit (Piedmont-RFPWM release history).
 
 | Release | Commit | What changed | Sign-off and release runs | Build |
 | --- | --- | --- | --- | --- |
-| 5.0 | 854a926 | area recovery: three RTL changes, chains stitched by clock leaf, downsizing, the kit's hold buffers | 41, 42, SIGNOFF FAIL on its area goal only | `make signoff` |
+| 5.0 | 905618d | area recovery: three RTL changes, chains stitched by clock leaf, downsizing, the kit's hold buffers | 41, 42, SIGNOFF FAIL on its area goal only | `make signoff` |
 | 4.0 | 611d1da | each lane's LUT as two `fakeram7_128x64` banks behind bank clock gates, the previous database | 34, 35, SIGNOFF PASS | `make signoff`, 48.5 minutes |
 | 3.0 | a58042a | clk_dp at 1474.56 MHz, kept as the database for `fakeram_256x64` LUTs | 27, 28, SIGNOFF PASS | `make signoff`, 27 minutes |
 | 2.0 | c37bd87 | built anew with `LEVEL_SAT` and power planned in, kept as the database at 1228.8 MHz | 23, 24, SIGNOFF PASS | `make signoff`, 32 minutes |
