@@ -110,3 +110,10 @@ worst hold path runs in shift mode from ``scan_in[6]`` to the scan input of
 ``u_dp_regs.lut_wdata[25]``, which the restitch made chain 6's first flop; the
 flow's reports time the functional mode, where the worst hold is +8.6 ps at FF
 (a scan input in lane 3's edge slice), as the flow's extraction reads.
+
+Three further DRC draws on this GDS (``signoff run signoff/piedmont.toml
+--only drc --seed N``, seeds 1 to 3, each with its own ``--out``) passed::
+
+   PASS  drc          3 of 3 items passed, 152 s
+   PASS  drc          3 of 3 items passed, 204 s
+   PASS  drc          3 of 3 items passed, 291 s

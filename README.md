@@ -55,7 +55,7 @@ property test, the gated-clock, bus reset and LUT bank checks, `signoff run
 with its stage checks, the supply metal against the reference tables, the
 equivalence of the placed netlist with the RTL, `signoff run --early` and the
 floorplan and scan check, each with its failing case. It takes 9 to 12
-minutes, 697 s on a clean clone of a921d22.
+minutes, 416 s on a clean clone of 905618d.
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (GDS,
 abstract LEF, netlist, SPEF, SDC and Liberty for both modes at the slow and
