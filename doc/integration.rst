@@ -304,7 +304,8 @@ point with the ideal feed, which lies on the M1 rail under the clock buffer.
 M6 and M7 carry most of each ``VDD`` drop. ``doc/images/ir_4.0_VDD.png``,
 ``ir_4.0_VSS.png`` and ``ir_4.0_vias_VDD.png`` map release 4.0's drop
 (``make ir-maps``, run 34), whose worst ``VSS`` point lay at the ``clk_dp``
-root mux by the east edge. No map of release 5.0's drop is committed.
+root mux by the east edge. ``ir_5.0_VDD.png``, ``ir_5.0_VSS.png`` and
+``ir_5.0_vias_VDD.png`` map release 5.0's (``make ir-maps``, run 41).
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity
 of the sustained workload and each SRAM at its Liberty power plus the stated
