@@ -1280,9 +1280,11 @@ coverage, equivalence and every layout step were not run by this review.
        causes.
      - low
      - Fixed in the flow: the restitch stops with an error when a chain's
-       count differs from its length in the stitch's report, repeats the
-       removal until no buffer is removed, and ``make check-floorplan``
-       also runs its ``scan_chains`` rule on the clock tree stage's DEF.
+       count differs from its length in the stitch's report, and repeats the
+       removal until no buffer is removed. ``make check-chains``, which
+       ``make signoff`` runs, applies the floorplan check's ``scan_chains``
+       rule to the clock tree stage's and the final DEF, and the route
+       stage repairs slew and load on the global routes.
      - the clock tree stage's log, the floorplan check on ``cts.def``, and
        the route stage's limit report on the first layout
    * - BB6
@@ -1320,3 +1322,17 @@ coverage, equivalence and every layout step were not run by this review.
        history sources.
      - reading of the specification and the own checks with the release
        5.0 RTL
+
+Results of BB1 to BB7 on release 5.0's layouts: the three RTL commits alone
+passed the locked testbench, mutants and coverage through the sign-off
+command, with the survivors named by file and line as in release 4.0
+(``rtl/dp_register_bank.sv`` line 108, ``rtl/gating_ctrl.sv`` lines 61 and
+68), and the equivalence of the placed netlist passed (BB1). The stage-9 phase
+paths read +0.1 to +12.0 ps placed, no worse than their lanes (BB2, run 38).
+The downsizing left out 492 cells of the scan enable and scan outputs, and
+the shift-mode read-back passed within 1 ps (BB3, runs 39 and 41). Power fell
+to 36.484 and 67.832 mW (BB4, run 41). The chain rule passed on both DEFs,
+and the first layout's 16 slew pins, which the downsizing caused, led to the
+route stage's slew repair (BB5, runs 39 and 41). The start came to 55.7%
+(BB6, run 38).
+
