@@ -1329,7 +1329,7 @@ command, with the survivors named by file and line as in release 4.0
 (``rtl/dp_register_bank.sv`` line 108, ``rtl/gating_ctrl.sv`` lines 61 and
 68), and the equivalence of the placed netlist passed (BB1). The stage-9 phase
 paths read +0.1 to +12.0 ps placed, no worse than their lanes (BB2, run 38).
-The downsizing left out 492 cells of the scan enable and scan outputs, and
+The downsizing left out 498 cells of the scan enable and scan outputs, and
 the shift-mode read-back passed within 1 ps (BB3, runs 39 and 41). Power fell
 to 36.484 and 67.832 mW (BB4, run 41). The chain rule passed on both DEFs,
 and the first layout's 16 slew pins, which the downsizing caused, led to the
