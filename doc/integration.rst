@@ -30,8 +30,9 @@ as does the starting utilization at the floorplan stage, 55.7% against the
 specification's 54% (runs 40 and 41), so release 5.0 is not signed off. The
 hand-off views were written from the layout of run 41, and reading them back
 gave 68 checks passed and none failed (Piedmont-RFPWM hand-off views,
-Reading the views back). The release run from a clean clone is recorded as
-run 42.
+Reading the views back). The release run from a clean clone of 905618d ended
+in SIGNOFF FAIL under the release bars on the open area goal alone, with the
+same final layout (run 42).
 
 Release 4.0 (commit 611d1da) stays the previous database. It is the last
 release signed off under the release bars, on the layout of run 32 (runs 34
@@ -978,7 +979,7 @@ commit, and that commit holds the integration notes of its time, with the
 tables of the release as they then stood. Its run records give its sign-off
 figures.
 
-Release 5.0 (runs 37 to 41, with its release run recorded as run 42)
+Release 5.0 (commit 905618d, runs 37 to 42)
 recovers standard-cell area, from 8,035.1 to 7,465.9 um2 (run 34 against
 run 41), through three RTL changes inside the datapath, scan chains stitched
 again by clock leaf, downsizing and the kit's hold buffers (Piedmont-RFPWM

@@ -584,7 +584,10 @@ The trial placed with no endpoint beyond 5% of the period (run 38). The first
 layout missed the area goal and left 16 pins over the slew limit (run 39),
 and three attempts on each missed goal followed (run 40). The sign-off at
 commit 3872b60 ended in SIGNOFF FAIL on the area goal alone, 28 checks passed
-(run 41). The release run from a clean clone of 905618d is run 42.
+(run 41). The release run from a clean clone of 905618d, after CI passed on
+it (416 s), ended in SIGNOFF FAIL under the release bars on the area goal
+alone, with every own check passing and the final DEF equal to run 41's (run
+42).
 
 .. list-table::
    :header-rows: 1

@@ -394,3 +394,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,466
+   * - 42 release 5.0
+     - 905618d
+     - release run from a clean clone on an empty build, after CI passed on the same commit: SIGNOFF FAIL under the release bars on the open area goal alone, 28 passed, record 22 of 22; every own check passed; final DEF equal to run 41's
+     - +20.2
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 7,466

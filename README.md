@@ -15,8 +15,10 @@ supply pins (floorplan document, Area recovery of release 5.0). Its sign-off
 at commit 3872b60 (run 41) met every limit and every goal but the area goal:
 7,465.9 um2 of standard cells, 7.1% under release 4.0 and 3.2% over the goal
 of 7,231 um2, after three attempts (run 40). The goal stays open in
-`tb/pending`, so release 5.0 is not signed off, and the release run under the
-release bars (run 42) fails on that item. Release 4.0 (commit 611d1da, runs 34
+`tb/pending`, so release 5.0 is not signed off: the release run from a clean
+clone of 905618d (run 42, 38 minutes) ended in SIGNOFF FAIL under the release
+bars on that item alone, with every own check passing and the final DEF equal
+to run 41's. Release 4.0 (commit 611d1da, runs 34
 and 35) stays the last release signed off and the previous database.
 
 ![Routed layout of release 5.0, run 41, with the slot lanes and LUT banks in the east](doc/images/routed.png)
