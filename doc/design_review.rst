@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had taken no
-part in it and had only the requirements and the plan. Each finding below is a
+The plan was reviewed before any design work, apart from the work that wrote
+it and from the requirements and the plan alone. Each finding below is a
 concrete case that broke the plan, with its fix in the specification and the
 test or run that covers it. Findings R1 to R11 come from the first round on
 the architecture. Findings S1 to S6 come from a second reading of the plan,
