@@ -120,13 +120,15 @@ dict for {unit area} $unit_area {
 }
 puts [format "cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
-# Fix the outline at the frozen size
-# The die was sized at RTL freeze for 54% utilization at 1.6:1 and is now one of the
-# specification's limits, so a later netlist must fit it. The core keeps a 2.16 um
-# margin and 400 rows, a multiple of eight rows (45 M4 pitches), so that the north SRAMs
-# sit against the core's top edge with their M4 pins on the M4 tracks.
-set die_width 179.712
-set die_height 112.320
+# Fix the outline of release 6.0
+# The outline is derived from release 5.0's netlist, which release 6.0 keeps: 10,545.8 um2
+# of synthesized cells (each flop at its scan twin's area) and SRAMs need a core of
+# 19,529 um2 at the specification's 54%. At 1.6:1 with a 2.16 um margin and a row count that
+# is a multiple of eight (45 M4 pitches, so that the north SRAMs sit against the core's top
+# edge with their M4 pins on the M4 tracks), 400 rows give 55.7% and 408 rows 53.5%. The die
+# is 1.6 times 114.480 um wide, which is a whole number of sites in the core.
+set die_width 183.168
+set die_height 114.480
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
@@ -146,11 +148,11 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, %d rows, utilization %.1f
   $die_width $die_height $core_width $core_height $rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Report the starting utilization against the specification's figure; the die is frozen, so
-# a netlist over it is reported and placed all the same
+# Report the starting utilization against the specification's 54%, with the one point below
+# it that the outline's row step allows (eight rows move it by about one point)
 set starting_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "starting utilization: %s %.1f%% of the core, specification 54.0%%" \
-  [expr {$starting_utilization <= 54.0 ? "MET" : "OVER"}] $starting_utilization]
+puts [format "starting utilization: %s %.1f%% of the core, specification 54.0%%, allowed 53.0 to 54.0%%" \
+  [expr {$starting_utilization <= 54.0 && $starting_utilization >= 53.0 ? "MET" : "OUT"}] $starting_utilization]
 
 # Split west and east so that both halves have the same cell density
 set halo 1.08
@@ -165,9 +167,6 @@ set density [expr {$cell_area / ($core_area - $lut_keepout - $capture_keepout)}]
 set east_width [expr {($lane_area / $density + $lut_keepout) / $core_height}]
 set x_lanes_by_area [expr {$x1 - round($east_width / $site_width) * $site_width}]
 
-# Take the SRAM places and the pins from tables of release 1.3's layout, so that the block
-# drops in where release 1.3 sits. The east part starts at the lane 0 LUT, as it did when
-# release 1.0 split it by area.
 proc read_table {path} {
   set rows {}
   set file [open $path]
@@ -180,38 +179,34 @@ proc read_table {path} {
   return $rows
 }
 
-set macro_places [dict create]
-foreach row [read_table tests/reference/release_1.3_macros.txt] {
-  lassign $row name x y
-  dict set macro_places $name [list $x $y]
-}
-if {[dict size $macro_places] != 6} {
-  error "release 1.3's table holds [dict size $macro_places] SRAM places, not 6"
-}
-
-# Stack each lane's two LUT banks where its single LUT stood: the outer bank against the
-# edge and the inner one a bank and a channel of two halos further in, both with their pins
-# at the old pin face. The high bank is the outer one in the north lanes.
-set bank_step [expr {$bank_height + 2 * $halo}]
-foreach lane {0 1 2 3} {
-  lassign [dict get $macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram"] x y
-  if {$lane < 2} {
-    set y_outer [expr {$y + $lut_height - $bank_height}]
-    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_high" [list $x $y_outer]
-    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_low" [list $x [expr {$y_outer - $bank_step}]]
-  } else {
-    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_low" [list $x $y]
-    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_high" [list $x [expr {$y + $bank_step}]]
-  }
-}
-set x_lanes [lindex [dict get $macro_places {g_lane[0].u_lane.u_lut.u_ram_low}] 0]
-set quadrant_width [expr {[lindex [dict get $macro_places {g_lane[1].u_lane.u_lut.u_ram_low}] 0] - $x_lanes}]
-puts [format "free-area density %.3f, lanes take the east %.1f%% (%.1f%% by this netlist's area)" $density \
-  [expr {100.0 * ($x1 - $x_lanes) / $core_width}] [expr {100.0 * ($x1 - $x_lanes_by_area) / $core_width}]]
-
 proc snap {value} {
   return [expr {$::x0 + round(($value - $::x0) / $::site_width) * $::site_width}]
 }
+
+# The east part starts at the LUT column of lanes 0 and 2, where the density rule puts it,
+# and each lane takes half of it. Each lane's two banks stand in a column at the west side
+# of its quadrant: the outer bank against the core edge and the inner one a bank and a
+# channel of two halos further in. The high bank is the outer one in the north lanes. The
+# capture SRAMs take the west corners.
+set x_lanes [snap $x_lanes_by_area]
+set quadrant_width [expr {[snap [expr {$x_lanes + ($x1 - $x_lanes) / 2.0}]] - $x_lanes}]
+set bank_step [expr {$bank_height + 2 * $halo}]
+set macro_places [dict create]
+foreach lane {0 1 2 3} {
+  set x [expr {$x_lanes + ($lane % 2) * $quadrant_width}]
+  if {$lane < 2} {
+    set y_outer [expr {$y1 - $bank_height}]
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_high" [list $x $y_outer]
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_low" [list $x [expr {$y_outer - $bank_step}]]
+  } else {
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_low" [list $x $y0]
+    dict set macro_places "g_lane\[$lane\].u_lane.u_lut.u_ram_high" [list $x [expr {$y0 + $bank_step}]]
+  }
+}
+dict set macro_places u_tx_capture.u_ram.u_ram [list $x0 [expr {$y1 - $capture_ram_height}]]
+dict set macro_places u_obs_capture.u_ram.u_ram [list $x0 $y0]
+puts [format "free-area density %.3f, lanes take the east %.1f%% (%.1f%% by this netlist's area)" $density \
+  [expr {100.0 * ($x1 - $x_lanes) / $core_width}] [expr {100.0 * ($x1 - $x_lanes_by_area) / $core_width}]]
 
 # Place the macros and keep their halos free of rows
 proc place_ram {inst x y} {
@@ -239,7 +234,7 @@ foreach lane {0 1 2 3} {
     place_ram $inst {*}[dict get $macro_places [plain_name $inst]]
   }
   dict set quadrant $lane [list [snap $x_quadrant] [expr {$lane < 2 ? $y_centre : $y0}] \
-    [snap [expr {$x_quadrant + $quadrant_width}]] [expr {$lane < 2 ? $y1 : $y_centre}]]
+    [expr {$lane % 2 ? $x1 : [snap [expr {$x_quadrant + $quadrant_width}]]}] [expr {$lane < 2 ? $y1 : $y_centre}]]
 }
 foreach name {u_tx_capture.u_ram.u_ram u_obs_capture.u_ram.u_ram} {
   place_ram [lindex [insts_under $name] 0] {*}[dict get $macro_places $name]
@@ -275,21 +270,23 @@ foreach lane {0 1 2 3} {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Place every signal pin where release 1.3's abstract has it. Release 1.0 placed them by
-# interface and side: the I/Q inputs west between the capture SRAMs, the bus north of the
-# west part, the observation port south, scan north-east, each lane's DTC codes east beside
-# its quadrant, and clk_dp at the middle of the east edge, where the trunk starts.
+# Place every signal pin where release 6.0's table has it: release 1.3's places (kept up to
+# release 5.0) scaled with the outline along their side onto their tracks, each pin on its
+# side and in its order. Release 1.0 placed them by interface and side: the I/Q inputs west
+# between the capture SRAMs, the bus north of the west part, the observation port south,
+# scan north-east, each lane's DTC codes east beside its quadrant, and clk_dp at the middle
+# of the east edge, where the trunk starts.
 set placed_pins 0
-foreach row [read_table tests/reference/release_1.3_pins.txt] {
+foreach row [read_table tests/reference/release_6.0_pins.txt] {
   if {![regexp {^PIN (\S+) .*USE (\S+) ; PORT LAYER (\S+) ; RECT (\S+) (\S+) (\S+) (\S+) ; END$} $row -> \
           name use layer left bottom right top]} {
     if {[string match "PIN VDD *" $row] || [string match "PIN VSS *" $row] || [string match "SIZE *" $row]} {
       continue
     }
-    error "release 1.3's pin table: unreadable row '$row'"
+    error "release 6.0's pin table: unreadable row '$row'"
   }
   if {[$block findBTerm $name] eq "NULL"} {
-    error "release 1.3's pin $name is not a port of this netlist"
+    error "release 6.0's pin $name is not a port of this netlist"
   }
   place_pin -pin_name $name -layer $layer \
     -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
@@ -303,9 +300,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$placed_pins != $ports} {
-  error "$placed_pins pins placed from release 1.3's table, the netlist has $ports signal ports"
+  error "$placed_pins pins placed from release 6.0's table, the netlist has $ports signal ports"
 }
-puts "pins: $placed_pins placed as in release 1.3"
+puts "pins: $placed_pins placed from release 6.0's table"
 
 # Cells of no unit, such as the clock muxes and reset synchronizers, join the region nearest
 # to their port

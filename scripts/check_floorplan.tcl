@@ -7,9 +7,13 @@ set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
 # Targets of the specification
 set aspect_target 1.6
 set aspect_tolerance 0.02
-set die_frozen {179.712 112.320}
-set core_frozen {2.160 2.160 177.552 110.160}
-set utilization_low 54.0
+# Release 6.0's outline, derived from the netlist at the starting utilization of 54%, and
+# its SRAM places; the legal placement lies between the starting utilization's lower bound
+# and ten points under 70%, which leaves the clock tree and hold buffers room
+set die_planned {183.168 114.480}
+set core_planned {2.160 2.160 181.008 112.320}
+set macro_table [expr {[info exists ::env(MACRO_TABLE)] ? $::env(MACRO_TABLE) : "tests/reference/release_6.0_macros.txt"}]
+set utilization_low 53.0
 set utilization_high 60.0
 set halo_least 1.08
 set chain_count 16
@@ -85,17 +89,17 @@ check outline {
     [format "die %.3f x %.3f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 }
 
-check frozen {
+check outline_size {
   set die_size [list [um [$die dx]] [um [$die dy]]]
   set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
   set equal 1
-  foreach have [concat $die_size $core_box] want [concat $die_frozen $core_frozen] {
+  foreach have [concat $die_size $core_box] want [concat $die_planned $core_planned] {
     if {abs($have - $want) > 0.0005} {
       set equal 0
     }
   }
-  result frozen $equal [format "die %.3f x %.3f um (%.0f um2), core %.3f %.3f %.3f %.3f, frozen %s and %s" \
-    {*}$die_size [expr {[lindex $die_size 0] * [lindex $die_size 1]}] {*}$core_box $die_frozen $core_frozen]
+  result outline_size $equal [format "die %.3f x %.3f um (%.0f um2), core %.3f %.3f %.3f %.3f, planned %s and %s" \
+    {*}$die_size [expr {[lindex $die_size 0] * [lindex $die_size 1]}] {*}$core_box $die_planned $core_planned]
 }
 
 check placement {
@@ -120,7 +124,7 @@ check utilization {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set percent [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-  result utilization [expr {$percent >= $utilization_low - 0.5 && $percent <= $utilization_high}] \
+  result utilization [expr {$percent >= $utilization_low && $percent <= $utilization_high}] \
     [format "%.1f%% of the core, allowed %.0f to %.0f%%" $percent $utilization_low $utilization_high]
 }
 
@@ -230,6 +234,44 @@ check macro_orientation {
   }
   result macro_orientation [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join $problems "; "] : "pin faces toward the logic, LUT banks stacked on their edges"}]
+}
+
+# Each SRAM at its place in release 6.0's table, in its orientation
+check macro_places {
+  set problems {}
+  set file [open $macro_table]
+  set listed 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 4} {
+      lappend problems "unreadable row '$line'"
+      continue
+    }
+    lassign $line name x y orient
+    incr listed
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      lappend problems "$name missing"
+      continue
+    }
+    lassign [$inst getLocation] have_x have_y
+    set have_orient [expr {[$inst getOrient] eq "MY" ? "FN" : [$inst getOrient]}]
+    if {$have_x != round($x * $units) || $have_y != round($y * $units) || $have_orient ne $orient} {
+      lappend problems [format "%s at %.3f %.3f %s, table %s %s %s" $name [um $have_x] [um $have_y] $have_orient $x $y $orient]
+    }
+  }
+  close $file
+  set placed [expr {[llength $luts] + [llength $captures]}]
+  if {$listed != $placed} {
+    lappend problems "$listed SRAMs in the table, $placed in the layout"
+  }
+  result macro_places [expr {$listed > 0 && [llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join [lrange $problems 0 4] "; "] : "$listed SRAMs at the places of $macro_table"}]
 }
 
 check pin_sides {
