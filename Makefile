@@ -130,10 +130,9 @@ check-selftest: $(BUILD)/pdn.def
 	@grep -o "^check: FAIL [a-z_]* [a-z]*" $(BUILD)/damaged/check.log | sed 's/^check: //' | diff tests/cases/stage_bad.expect - \
 	  && echo "stage check: every damage found"
 
-# Supply metal of the grid stage against release 4.0's, and the upper layers against release 1.3's
+# Supply metal of the grid stage against release 6.0's
 check-grid: $(BUILD)/pdn.def
-	@python3 scripts/compare_supply.py tests/reference/release_4.0_supply.txt $<
-	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $< --only $(SUPPLY_UNCHANGED)
+	@python3 scripts/compare_supply.py $(SUPPLY_REFERENCE) $<
 
 # Equivalence against a placed netlist with one gate changed, which must differ
 equivalence-selftest: $(BUILD)/$(PLACED).def

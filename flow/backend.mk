@@ -283,15 +283,12 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	grep -h "^readback: FAIL" $(HANDOFF_DAMAGED)/check/*.log; \
 	test $$missed -eq 0 && echo "readback: every damage found"
 
-# Drop-in: the abstract's pins and size against release 1.3's, which releases 2.0 to 4.0
-# keep, and the supply metal against release 4.0's and, on the unchanged layers, release
-# 1.3's (tables in tests/reference)
+# The abstract's pins and size against release 6.0's pin table (release 1.3's pins scaled
+# with the outline, supply pins by the grid's rule), and the supply metal against release
+# 6.0's grid stage (tables in tests/reference)
 .PHONY: check-lef-pins check-lef-pins-bad check-supply-metal check-supply-metal-bad ir-top-vias
-PINS_REFERENCE := tests/reference/release_1.3_pins.txt
-SUPPLY_REFERENCE := tests/reference/release_4.0_supply.txt
-# The rails and M5 follow the halos of release 4.0's ten macros, and the straps from M6
-# up, which hold the supply pins, and their vias stay release 1.3's
-SUPPLY_UNCHANGED := M6 M7 M8 M9 via6_7_ via7_8_ via8_9_
+PINS_REFERENCE := tests/reference/release_6.0_pins.txt
+SUPPLY_REFERENCE := tests/reference/release_6.0_supply.txt
 
 check-lef-pins: $(HANDOFF)/$(DESIGN).lef
 	@python3 scripts/compare_lef_pins.py $(PINS_REFERENCE) $<
@@ -308,23 +305,17 @@ check-lef-pins-bad: $(HANDOFF)/$(DESIGN).lef
 
 check-supply-metal: $(BUILD)/final.def
 	@python3 scripts/compare_supply.py $(SUPPLY_REFERENCE) $<
-	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $< --only $(SUPPLY_UNCHANGED)
 
 # The same comparison against a copy with one M6 strap moved by 48 nm, which must fail
 check-supply-metal-bad: $(BUILD)/final.def
 	@mkdir -p $(BUILD)/supply_metal_bad
-	@sed '0,/NEW M6 288 + SHAPE STRIPE ( 2892 107652 )/s//NEW M6 288 + SHAPE STRIPE ( 2892 107700 )/' $< \
+	@sed '0,/NEW M6 288 + SHAPE STRIPE ( 2892 108732 )/s//NEW M6 288 + SHAPE STRIPE ( 2892 108780 )/' $< \
 	  > $(BUILD)/supply_metal_bad/final.def
 	@python3 scripts/compare_supply.py $(SUPPLY_REFERENCE) $(BUILD)/supply_metal_bad/final.def \
 	  > $(BUILD)/supply_metal_bad/compare.log 2>&1; \
 	  status=$$?; grep "FAIL VDD" $(BUILD)/supply_metal_bad/compare.log; \
 	  test $$status -ne 0 && grep -q "FAIL VDD M6: 20 shapes against 20, same count, other shapes" \
 	  $(BUILD)/supply_metal_bad/compare.log && echo "supply metal: the moved M6 strap was found"
-	@python3 scripts/compare_supply.py tests/reference/release_1.3_supply.txt $(BUILD)/supply_metal_bad/final.def \
-	  --only $(SUPPLY_UNCHANGED) > $(BUILD)/supply_metal_bad/compare_unchanged.log 2>&1; \
-	  status=$$?; grep "FAIL VDD" $(BUILD)/supply_metal_bad/compare_unchanged.log; \
-	  test $$status -ne 0 && grep -q "FAIL VDD M6: 20 shapes against 20, same count, other shapes" \
-	  $(BUILD)/supply_metal_bad/compare_unchanged.log && echo "supply metal: the moved M6 strap was found on the unchanged layers"
 
 # The drop with each rail fed through one via on each M9 strap at every 21.6 um, as a top
 # grid would feed it, beside the sign-off's ideal feed along the whole strap

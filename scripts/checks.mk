@@ -201,7 +201,7 @@ report-paths-bad:
 # Supply drop by layer, from the IR files of a sign-off run, at the worst pin and at the
 # places that the floorplan document names
 IR_RUN ?= build/signoff/$(DESIGN)
-IR_PLACES := obs_sram=6.34,19.104;vdd_bottom_row=13.80,3.51;vss_top_row=128.93,110.16;lane1_lut=119.01,71.28
+IR_PLACES := obs_sram=6.34,19.104;vdd_bottom_row=13.80,3.51;vss_top_row=128.93,112.32;lane1_lut=119.496,73.44
 
 .PHONY: report-ir-layers
 

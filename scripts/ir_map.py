@@ -10,7 +10,7 @@ import numpy as np
 import pandas as pd
 
 SUPPLY = 0.63
-CORE = (2.16, 2.16, 177.552, 110.16)
+CORE = (2.16, 2.16, 181.008, 112.32)
 SQUARE = 2.16
 SCALE_MV = 16.0
 STEPS = 64
