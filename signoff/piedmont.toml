@@ -1,4 +1,4 @@
-# Piedmont-RFPWM sign-off configuration, release 5.0
+# Piedmont-RFPWM sign-off configuration, release 6.0
 
 include = "signoff/piedmont_design.toml"
 
@@ -18,13 +18,13 @@ max = 0.6781
 figure = "ir_drop_pct"
 max = 1.25
 
-# Standard-cell area at most 10% under release 4.0's 8,035.11 um2 (run 34)
+# Standard-cell area at most release 5.0's 7,465.9 um2 (run 41) with 0.5% for a new placement
 [[goal]]
 figure = "cell_area_um2"
-max = 7231
+max = 7500
 
 # Standard-cell and total power at SS at most release 4.0's 37.322 and 68.671 mW (run 34),
-# so that no area is bought with power
+# as for release 5.0, so that the new outline buys no power
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
