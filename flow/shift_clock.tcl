@@ -48,6 +48,10 @@ foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
 }
 $scan_port_buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 
+# Let the legalizer move the wider buffer. The port buffers are fixed beside their pins, and
+# on release 6.0's outline the scan_clk buffer ends one site from a tap in the top row.
+$scan_port_buffer setPlacementStatus PLACED
+
 # Delay scan_clk into the hclk and clk_obs muxes where their registers are clocked before
 # those of clk_dp. With the scan_clk pin at the west end, hclk came 190 ps before clk_dp at
 # FF, and hold failed by up to 130 ps on the paths from hclk into clk_dp.
