@@ -12,20 +12,27 @@ lane's multipliers. The ``clk_dp`` trunk runs west from the middle of the east
 edge along the die's horizontal centre line, between the north and the south
 lanes.
 
-This document is the plan of release 4.0 as it is built and signed off (runs
-34 and 35), and of release 5.0, which keeps its outline, regions, macros,
-pins, clock trunk and power grid and changes the cells and the stages'
-settings. Figures are release 4.0's unless they name a run of release 5.0
-(runs 38 to 42), and the last section gives release 5.0's plan and results.
-Every figure names the run that made it. Runs 32, 34 and 35 built the same
-layout, and their final DEF files are equal byte for byte. What
-earlier releases changed, and the plans that no longer describe the layout,
-are in the release history and in the run records that it names.
+This document is the plan of release 6.0. Release 6.0 places release 5.0's
+netlist on a new outline, derived from that netlist at the specification's
+starting utilization of 54%. It keeps release 5.0's RTL, function, registers,
+address map, latency of 31 cycles, ten macros, clk_dp at 678.1 ps, pin list,
+each pin's side and the pins' order along each side. The outline, the macro
+and pin places, the taps and the power grid are new, so chip integration
+receives a new abstract and places its eight copies anew. The planned figures
+come from the trial of run 43, which built the floorplan to the legal
+placement. Release 6.0's routed figures will come from the run that routes
+it. Where a figure does not depend on the outline, such as the derivation of
+the tap budgets, the routed figure of an earlier release is kept with its run.
+Where it does, release 5.0's routed figure is given for comparison and named
+as release 5.0's (run 41). The outline, places and routed clock of releases
+1.0 to 5.0 are kept in the release history, with the run records that it
+names.
 
 .. figure:: images/routed.png
 
    Release 5.0 routed, drawn by ``flow/picture.tcl`` from run 41's final DEF.
-   Release 4.0's layout has the same macros, regions and trunk.
+   It stands until release 6.0 is routed, and shows release 5.0's narrower
+   outline and LUT columns.
 
 You build the layout with ``make detail`` (up to the legal placement) and
 ``make eco gds`` (up to the final layout and its GDS). Each stage reads the
@@ -36,10 +43,37 @@ settings are described in Stages and margins.
 Outline
 -------
 
-The die is frozen at the size that it was given at the RTL freeze, and its
-area is one of the specification's limits (at most 20,186 um2). The floorplan
-stage therefore fixes the outline and does not derive it from the netlist. A
-later netlist must fit this die, and utilization follows from the netlist.
+The outline is derived from the netlist that it holds. The floorplan stage
+counts release 5.0's netlist, which release 6.0 keeps, as 7,094.8 um2 of
+synthesized cells, each flop at its scan twin's area, and 3,451.0 um2 of
+SRAMs, 10,545.8 um2 in all (run 38, and the same in run 43). At the
+specification's starting utilization of 54% that needs a core of 19,529.3
+um2. Three rules fix the shape. The core keeps a margin of 2.16 um to the die
+on every side, the die is 1.6 times as wide as it is high, and the core's row
+count is a multiple of eight. The core can therefore grow only in steps of
+eight rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Core (um)
+     - Core area (um2)
+     - Starting utilization
+   * - 400
+     - 175.392 x 108.000
+     - 18,942.3
+     - 55.7%, release 5.0's die
+   * - 408
+     - 178.848 x 110.160
+     - 19,701.9
+     - 53.5%
+   * - 416
+     - 182.304 x 112.320
+     - 20,476.4
+     - 51.5%
+
+Only 408 rows fall between 53.0% and 54.0%, and release 6.0 takes them:
 
 .. list-table::
    :header-rows: 1
@@ -47,28 +81,36 @@ later netlist must fit this die, and utilization follows from the netlist.
    * - Quantity
      - Value
    * - Die
-     - 179.712 x 112.320 um, 1.600 to 1
+     - 183.168 x 114.480 um (20,969.1 um2), 1.600 to 1
    * - Core
-     - 175.392 x 108.000 um (18,942.3 um2), 2.16 um in from every die edge
+     - 2.160, 2.160 to 181.008, 112.320 um, 178.848 x 110.160 um
+       (19,701.9 um2)
    * - Rows
-     - 400 rows of 0.27 um, each of 3,248 sites of 0.054 um
+     - 408 rows of 0.27 um, each of 3,312 sites of 0.054 um
    * - Centre line
-     - y 56.16 um, the boundary between rows 200 and 201
+     - y 57.240 um, the boundary between rows 204 and 205
 
-At the RTL freeze the core height was solved from the frozen design's area at
-54% utilization and the 1.6:1 outline, and rounded down to a multiple of eight
-rows. The width then followed from the outline, rounded to whole sites. Eight
-rows are 2.16 um, or 45 pitches of the M4 tracks (0.048 um). The SRAMs that
-lie against the north core edge therefore have their M4 pins on the tracks,
-and the centre line falls on a row boundary. A core of 402 rows had put those
-SRAMs 12 nm off the track grid, and the router found no access point to their
-pins (run 03). The same 2.16 um is the margin from the core to the die.
+Against release 5.0's die of 179.712 x 112.320 um the die grows by 3.456 um in
+x and 2.16 um in y, a scale of 53/52 on both axes. The locked limits hold the
+die area as a goal of at most 20,970 um2. The floorplan stage fixes this
+outline and does not solve it again on each run. A netlist that moves the
+starting utilization out of 53.0 to 54.0% needs a new outline.
+
+Eight rows are 2.16 um, or 45 pitches of the M4 tracks (0.048 um). The SRAMs
+that lie against the north core edge therefore have their M4 pins on the
+tracks, and the centre line falls on a row boundary. A core of 402 rows had
+put those SRAMs 12 nm off the track grid, and the router found no access point
+to their pins (run 03). The same 2.16 um is the margin from the core to the
+die.
 
 Utilization
 ~~~~~~~~~~~
 
 The floorplan stage counts each flop at the area of its scan twin, because the
-scan swap comes after it. Release 4.0's figures at each stage:
+scan swap comes after it. It prints the starting utilization against a band
+of 53.0 to 54.0%, as MET inside the band and OUT outside it. The band reaches
+one point below the specification's 54%, because a step of eight rows moves
+the utilization by about one point. Release 6.0's figures at each stage:
 
 .. list-table::
    :header-rows: 1
@@ -78,33 +120,43 @@ scan swap comes after it. Release 4.0's figures at each stage:
      - Utilization
      - Run
    * - floorplan
-     - 7,489.1 um2 of synthesized cells and 3,451.0 um2 of SRAMs
-     - 57.8%
-     - 36
+     - 7,094.8 um2 of synthesized cells and 3,451.0 um2 of SRAMs
+     - 53.5%, MET
+     - 43
    * - legal placement
      - the detailed placement stage's own report
-     - about 59%
-     - 34
+     - 55.2%
+     - 43
+   * - legal placement
+     - cells and macros without taps, end caps and fill (floorplan check)
+     - 54.6%
+     - 43
    * - routed
-     - 8,035.1 um2 of standard cells, 84.5 um2 of taps and the SRAMs
-     - 61.1%
-     - 34
+     - standard cells, taps and SRAMs
+     - follows from the run that routes release 6.0
+     -
 
-The specification's starting utilization is 54%, and release 4.0 starts 3.8
-points over it. The target is not met. The netlist has grown since the die was
-frozen (the level loop change, ``LEVEL_SAT``, synthesis at high effort for
-678.1 ps and the banked LUTs), and the die cannot grow, because its area is a
-limit too. The floorplan check bounds the legal placement at 60%, which leaves
-about ten points below 70% for the clock tree and hold buffers.
+The floorplan check holds the layout to the planned outline and the legal
+placement between 53% and 60%, which leaves about ten points below 70% for
+the clock tree and hold buffers. Release 5.0 started at 55.7% on its frozen
+die (run 38).
 
 Regions
 -------
 
-The east part starts at the LUT column of lanes 0 and 2 (x 43.740 um) and
-takes the east 76.3% of the core width. Release 1.0 set this split by area, so
-that both parts have the same cell density, and releases 2.0 to 4.0 keep it
-with the macro places. By release 4.0's own area the split would lie at 76.7%,
-with a density of 0.500 over the core less the macro keep-outs (run 34).
+The west and east parts hold their cells at the same density over the core
+less the macro keep-outs, which are the SRAMs with their halos. The floorplan
+stage divides the whole cell area by that free area, gives the east part the
+lanes' cell area at this density plus the four LUT keep-outs, and puts the
+east part's west edge, where the LUT column of lanes 0 and 2 stands, on the
+nearest site (``x_lanes_by_area`` in ``flow/floorplan.tcl``). With release
+5.0's netlist the density is 0.451, and the lanes take the east 78.2% of the
+core width, from x 41.202 um (run 43). Release 5.0 kept release 1.3's LUT
+columns at x 43.740 and 110.646 um, which gave the lanes the east 76.3%,
+while its own netlist's area asked for 78.2% at a density of 0.474. Each lane
+takes half of the east part, so a quadrant is 69.930 um wide in the west
+column and 69.876 um (one site less) in the east column, against 66.906 um in
+release 5.0.
 
 Each unit is placed in its own region. A flat netlist names only the registers
 and the cells of kept modules by path. The floorplan stage therefore gives
@@ -112,7 +164,7 @@ each unnamed cell the unit of the nearest register that it feeds, and a cell
 that only feeds others (an output buffer, say) the unit of its driver. Cells
 of no unit, such as the clock muxes and reset synchronizers, join the region
 nearest to their port. The west regions are sized from their unit's area at
-the common density. The regions of run 34, from
+the common density. The regions of run 43, from
 ``build/piedmont/reports/floorplan.txt`` and the floorplan log:
 
 .. list-table::
@@ -123,51 +175,64 @@ the common density. The regions of run 34, from
      - Box (um, from the die origin)
      - Cells
      - Cell area (um2)
+     - Box area (um2)
    * - front
      - ``u_input``, ``u_cordic``
-     - 2.16-11.61 x 36.84-75.48 and 11.61-29.70 x 6.48-69.66
-     - 5,103
-     - 706.3
+     - 2.160-11.610 x 36.840-77.640 and 11.610-27.432 x 7.830-60.750
+     - 3,639
+     - 540.5
+     - 1,222.9
    * - level
      - ``u_level``, ``u_phase``, ``u_nco``, ``u_gate``
-     - 29.70-43.74 x 2.16-110.16
-     - 5,023
-     - 757.8
+     - 27.432-41.202 x 2.160-112.320
+     - 4,543
+     - 684.7
+     - 1,516.9
    * - ahb
      - ``u_ahb``, ``u_dp_regs``
-     - 11.61-29.70 x 69.66-107.46
-     - 2,080
-     - 342.7
+     - 11.610-27.432 x 60.750-108.810
+     - 2,096
+     - 342.4
+     - 760.4
    * - tx_cap
      - ``u_tx_capture``
-     - 11.61-29.70 x 107.46-110.16
-     - 151
-     - 25.6
+     - 11.610-27.432 x 108.810-112.320
+     - 153
+     - 25.7
+     - 55.5
    * - obs_cap
      - ``u_obs_capture``
-     - 11.61-29.70 x 2.16-6.48
-     - 221
+     - 11.610-27.432 x 2.160-7.830
+     - 222
      - 40.1
+     - 89.7
    * - lane0
      - ``g_lane[0].u_lane``, ``g_lane[0].u_edge``
-     - 43.740-110.646 x 56.16-110.16
-     - 9,424
-     - 1,437.4
+     - 41.202-111.132 x 57.240-112.320
+     - 9,422
+     - 1,404.8
+     - 3,851.7
    * - lane1
      - the same for lane 1
-     - 110.646-177.552 x 56.16-110.16
-     - 9,194
-     - 1,397.2
+     - 111.132-181.008 x 57.240-112.320
+     - 9,196
+     - 1,366.2
+     - 3,848.8
    * - lane2
      - the same for lane 2
-     - 43.740-110.646 x 2.16-56.16
-     - 9,206
-     - 1,394.4
+     - 41.202-111.132 x 2.160-57.240
+     - 8,985
+     - 1,350.3
+     - 3,851.7
    * - lane3
      - the same for lane 3
-     - 110.646-177.552 x 2.16-56.16
-     - 9,084
-     - 1,376.3
+     - 111.132-181.008 x 2.160-57.240
+     - 8,770
+     - 1,328.9
+     - 3,848.8
+
+A lane's box includes its LUT column. The remaining 11.4 um2 of cells belong
+to no unit and join the regions as described above.
 
 Note that the placer closes every region that holds cells to all other cells.
 The regions therefore guide only the first pass of global placement. They are
@@ -184,6 +249,18 @@ and observation captures as one ``fakeregfile_128x64`` each. Every macro has
 its signal pins on its west face on M4, and each is placed in orientation FN
 (``MY``), which turns that face east, toward its logic.
 
+A lane's LUT read feeds its word register and then the interpolation
+multipliers, which fill the rest of the quadrant. Each lane's two banks
+therefore stand in a column at the west side of its quadrant, with the pin
+face toward the lane's logic, and the quadrant's tap and tree lie east of
+them. The north lanes hold their LUT against the north core edge and the
+south lanes against the south edge, so that the middle of the die stays free
+for the trunk and for the wires between the north and south lanes. The outer
+bank lies against the core edge, and the inner one 23.76 um (a bank and two
+halos) further in, which leaves a channel of two halos (2.16 um, eight rows)
+between them. The high bank is the outer one in the north lanes and the low
+bank in the south lanes. The places of run 43:
+
 .. list-table::
    :header-rows: 1
 
@@ -192,55 +269,46 @@ its signal pins on its west face on M4, and each is placed in orientation FN
      - High bank, lower left (um)
      - Outer bank
    * - lane 0
-     - 43.740, 64.800
-     - 43.740, 88.560
+     - 41.202, 66.960
+     - 41.202, 90.720
      - high, against the north edge
    * - lane 1
-     - 110.646, 64.800
-     - 110.646, 88.560
+     - 111.132, 66.960
+     - 111.132, 90.720
      - high, against the north edge
    * - lane 2
-     - 43.740, 2.160
-     - 43.740, 25.920
+     - 41.202, 2.160
+     - 41.202, 25.920
      - low, against the south edge
    * - lane 3
-     - 110.646, 2.160
-     - 110.646, 25.920
+     - 111.132, 2.160
+     - 111.132, 25.920
      - low, against the south edge
 
-The transmit capture (``u_tx_capture.u_ram.u_ram``) has its lower left at
-2.160, 76.560 um in the north-west corner, and the observation capture
-(``u_obs_capture.u_ram.u_ram``) at 2.160, 2.160 um in the south-west corner.
+The capture SRAMs take the west corners, beside their own regions. The
+observation capture (``u_obs_capture.u_ram.u_ram``) has its lower left at
+2.160, 2.160 um in the south-west corner, beside the observation port. The
+transmit capture (``u_tx_capture.u_ram.u_ram``) has its lower left at 2.160,
+78.720 um in the north-west corner, beside the AHB region, whose bus reads
+both. The I/Q pins enter between them, straight into the front region.
 
-A lane's LUT read feeds its word register and then the interpolation
-multipliers, which fill the rest of the quadrant. Each lane's two banks
-therefore stand at the west side of its quadrant, with the pin face toward the
-lane's logic, and the quadrant's tap and tree lie east of them. The north
-lanes hold their LUT against the north core edge and the south lanes against
-the south edge, so that the middle of the die stays free for the trunk and for
-the wires between the north and south lanes.
-
-A bank is 16.72 x 21.6 um. The floorplan stage takes each LUT's place from
-release 1.3's table (``tests/reference/release_1.3_macros.txt``), where one
-256x64 macro of 16.72 x 42.0 um stood, and stacks the two banks in its column.
-The outer bank lies against the core edge, and the inner one 23.76 um (a bank
-and two halos) further in, which leaves a channel of two halos (2.16 um, eight
-rows) between them. The high bank is the outer one in the north lanes and the
-low bank in the south lanes. The inner banks end 8.64 um from the centre line
-on either side, which leaves the trunk and the lanes' crossing wires a
-corridor of 17.28 um between the inner banks of one column.
+A bank is 16.72 x 21.6 um and a capture SRAM 8.36 x 33.6 um. The floorplan
+stage computes every place from the core edges and the LUT column, and
+``scripts/macro_places.py`` wrote them from release 6.0's floorplan stage to
+``tests/reference/release_6.0_macros.txt``. The floorplan check's
+``macro_places`` rule holds every SRAM at its place and orientation in that
+table, so a change of the netlist or the script that moves a macro fails the
+check. The inner banks end 9.72 um from the centre line on either side, which
+leaves the trunk and the lanes' crossing wires a corridor of 19.44 um between
+the inner banks of one column (17.28 um in release 5.0).
 
 Each bank has 138 signal pins at a pitch of 0.144 um, three M4 tracks. The
 read mux of a lane (64 ``AO22`` cells, since the kit has no two-input mux) and
 its select register join the two faces, which lie 23.76 um apart, and the
-placer puts them in the lane's region beside the faces. Global routing had no
-overflow and the router left no violation at the pin faces (run 32, design
-review AA10).
-
-The capture SRAMs take the west corners, beside their own regions. The
-observation capture sits at the south-west beside the observation port, and
-the transmit capture at the north-west beside the AHB region, whose bus reads
-both. The I/Q pins enter between them, straight into the front region.
+placer puts them in the lane's region beside the faces. On release 4.0's
+layout, with the faces at the same distance, global routing had no overflow
+and the router left no violation at the pin faces (run 32, design review
+AA10).
 
 Halos
 ~~~~~
@@ -257,10 +325,20 @@ the pin face, and no wider channel is needed.
 Pins
 ----
 
-The floorplan stage places all 296 signal pins where release 1.3's abstract
-has them (``tests/reference/release_1.3_pins.txt``, written from release 1.3's
-views of run 20), so that the block drops in where releases 1.3 to 3.0 sit.
-Release 1.0 placed them by interface and side, from the data flow:
+The block has 298 pins. The floorplan stage places the 296 signal pins from
+release 6.0's pin table (``tests/reference/release_6.0_pins.txt``), and the
+grid stage lays VDD and VSS on M8 and M9 (Power grid). ``scripts/scale_pins.py``
+writes the table from release 1.3's (``tests/reference/release_1.3_pins.txt``,
+written from release 1.3's views of run 20), whose places releases 1.3 to 5.0
+keep. It moves each signal pin along its side by the outline's scale of 53/52
+and puts it on the nearest track of its layer, the M4 tracks at y 0.012 + k x
+0.048 um on the west and east edges and the M5 tracks at x 0.012 + k x 0.048
+um on the north and south edges. Every pin keeps its side, layer, depth and
+order along its side. The supply pins follow the grid's rule. At a scale of
+one the script gives release 1.3's table exactly.
+
+Release 1.0 placed the pins by interface and side, from the data flow. Their
+places in release 6.0 (pin centres):
 
 .. list-table::
    :header-rows: 1
@@ -270,40 +348,42 @@ Release 1.0 placed them by interface and side, from the data flow:
      - Place (um)
    * - ``iq_i``, ``iq_q``, ``iq_valid``, ``iq_tx_on``
      - west, M4
-     - y 70.28 to 75.47, between the capture SRAMs
+     - y 71.63 to 76.91, between the capture SRAMs
    * - ``obs_i``, ``obs_q``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
      - south, M5
-     - x 11.63 to 20.36, under the observation capture region
+     - x 11.87 to 20.75, under the observation capture region
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - north, M5
-     - x 11.63 to 43.69, over the AHB and level regions
+     - x 11.87 to 44.56, over the AHB and level regions and the west end of
+       lane 0's high bank
    * - ``scan_out``
      - north, M5
-     - x 43.79 to 45.23
+     - x 44.65 to 46.09, over lane 0's high bank
    * - ``scan_mode``
      - north, M5
-     - x 120.30
+     - x 122.60
    * - ``scan_in``, ``scan_clk``, ``scan_en``
      - north, M5
-     - x 174.16 to 177.52, at the east end
+     - x 177.52 to 180.92, at the east end
    * - lane 0 frame bits and ``dtc_level``
      - east, M4
-     - y 88.14 to 97.64
+     - y 89.82 to 99.52
    * - lane 1 frame bits
      - east, M4
-     - y 62.51 to 83.15
+     - y 63.71 to 84.73
    * - ``clk_dp``
      - east, M4
-     - y 56.16, at the centre line, where the trunk starts
+     - y 57.264 to 57.288 (the pin), at the centre line, where the trunk
+       starts
    * - ``rst_dp_n``
      - east, M4
-     - y 55.12
+     - y 56.17
    * - lane 3 frame bits
      - east, M4
-     - y 35.24 to 50.32
+     - y 35.92 to 51.28
    * - lane 2 frame bits
      - east, M4
-     - y 19.02 to 29.10
+     - y 19.40 to 29.68
 
 Lane ``k``'s frame bits are ``dtc_rise_code[10k+9:10k]``,
 ``dtc_fall_code[10k+9:10k]``, ``dtc_rise_valid[k]`` and ``dtc_fall_valid[k]``.
@@ -313,9 +393,21 @@ lanes' in the lower half, with the east lanes nearer the centre line.
 With it at the west end, its way to that mux was about 195 um, and hold failed
 by up to 130 ps in shift mode (run 03).
 
-The supply pins are on M8 and M9 (Power grid). ``make check-lef-pins``
-compares the hand-off abstract's 298 pins and its size with release 1.3's
-table, and they were equal in run 35.
+The scale moves the bus pins east while the density rule moves the LUT column
+west. In release 6.0, 30 of the ``ahb_hwdata`` pins (x 41.68 to 44.56) and
+the 16 scan outputs lie over lane 0's high bank (x 41.202 to 57.922), where
+in release 5.0 only the scan outputs did. The bank blocks M1 to M4 only, so
+their nets can pass over it on M5 and above. Release 5.0's scan
+outputs already lay there, and its route, ECO and final stages, which stop on
+any router violation, completed (run 41). Release 6.0's routes past the bank
+follow from the run that routes it.
+
+``make check-floorplan`` holds every signal pin on its planned side and
+``clk_dp`` within 1 um of the middle of the east edge, and it passed on
+run 43's legal placement with 296 signal pins on their sides. ``make
+check-lef-pins`` compares the hand-off abstract's 298 pins and its size with
+release 6.0's table. It runs on the views of a routed layout, and release
+6.0's result follows from the run that writes them.
 
 Clock trunk plan
 ----------------
@@ -324,19 +416,20 @@ Trunk
 ~~~~~
 
 The ``clk_dp`` port, its root mux and the root buffer (``BUFx16f``) sit at the
-middle of the east edge. From there the trunk runs west along the centre line
-on M6, which is horizontal in this kit, 0.16 um wide with a spacing of 0.144
-um. A wire that wide needs 0.072 um by M6's spacing table, and this is double
-spacing. M7 carries only the short vertical drops and jogs of the trunk. The
-power grid leaves the trunk a channel of 4.73 um between two M6 strap pairs,
-from y 53.80 to 58.52, centred on the centre line.
+middle of the east edge, and the trunk starts where it enters the core, at
+181.008, 57.240 um. From there it runs west along the centre line on M6, which
+is horizontal in this kit, 0.16 um wide with a spacing of 0.144 um. A wire
+that wide needs 0.072 um by M6's spacing table, and this is double spacing. M7
+carries only the short vertical drops and jogs of the trunk. The power grid
+leaves the trunk a channel of 4.73 um between two M6 strap pairs, from y 54.88
+to 59.60 um, centred on the centre line (run 43's grid stage).
 
 Each region has one regional gate (``u_gate.u_gate_*``, an ``ICGx2`` cell)
 that the floorplan stage fixes at its tap, on the row just above or just below
 the centre line. The clock tree stage puts a tap buffer (``BUFx4``) beside
 each gate and a delay pad before it. A lane's tap lies at the middle of the
-lane's logic, east of its LUT. The front and level taps lie in their regions
-and the capture tap at the west end of the trunk.
+lane's logic, east of its LUT. The front and level taps lie in the middle of
+their regions and the capture tap at the west end of the trunk.
 
 The register bank's gate (``u_dp_regs.u_gate_bank``) stands in the AHB region
 and has a tap buffer of its own on the trunk. As a leaf of the always-on tree
@@ -351,9 +444,9 @@ Taps and budgets
 The budgets are kept in ``flow/clock_plan.txt``, which the clock tree stage,
 the ECO stage and the clock check read. A latency is the late arrival of the
 rising edge at SS from the ``clk_dp`` port, with the 5% timing derate. The
-budgets hold in the functional mode at SS. The routed figures are run 34's
-clock check on the final layout's extraction
-(``build/piedmont/reports/clocks.txt``):
+budgets hold in the functional mode at SS. The tap points are run 43's
+floorplan report (``build/piedmont/reports/floorplan.txt``), and the distance
+is taken along the trunk from the root at 181.008, 57.240 um:
 
 .. list-table::
    :header-rows: 1
@@ -361,98 +454,64 @@ clock check on the final layout's extraction
    * - Tap
      - Clock pin of the tap
      - Tap at x, y (um)
+     - From the root (um)
      - Tap budget (ps)
-     - Routed tap (ps)
      - Leaf budget (ps)
-     - Leaves
-     - Leaf mean (ps)
-     - Leaf range (ps)
    * - lane1
      - ``u_gate.u_gate_lane1``
-     - 152.982, 56.160
+     - 154.980, 57.240
+     - 26.0
      - 120
-     - 123.6
      - 280
-     - 1,194
-     - 277.5
-     - 271.0 to 286.6
    * - lane3
      - ``u_gate.u_gate_lane3``
-     - 152.982, 55.890
+     - 154.980, 56.970
+     - 26.0
      - 120
-     - 123.6
      - 280
-     - 1,162
-     - 279.1
-     - 266.3 to 284.1
    * - lane0
      - ``u_gate.u_gate_lane0``
-     - 86.076, 56.160
+     - 85.050, 57.240
+     - 96.0
      - 120
-     - 121.6
      - 280
-     - 1,252
-     - 280.4
-     - 273.7 to 287.6
    * - lane2
      - ``u_gate.u_gate_lane2``
-     - 86.076, 55.890
+     - 85.050, 56.970
+     - 96.0
      - 120
-     - 121.7
      - 280
-     - 1,178
-     - 278.9
-     - 272.7 to 284.0
    * - level
      - ``u_gate.u_gate_level``
-     - 36.720, 55.890
+     - 34.290, 56.970
+     - 146.7
      - 120
-     - 117.1
      - 280
-     - 882
-     - 275.4
-     - 273.4 to 276.6
    * - front
      - ``u_gate.u_gate_front``
-     - 20.682, 56.160
+     - 19.548, 57.240
+     - 161.5
      - 120
-     - 117.7
      - 280
-     - 538
-     - 274.1
-     - 272.7 to 275.5
    * - capture
      - ``u_gate.u_gate_capture``
-     - 12.636, 56.160
+     - 12.636, 57.240
+     - 168.4
      - 120
-     - 117.9
      - 280
-     - 42
-     - 274.7
-     - 273.5 to 275.3
    * - bank
      - ``u_dp_regs.u_gate_bank``
-     - tap buffer at 19.926, 56.160, gate at 20.898, 83.970
+     - tap buffer placed by the clock tree stage, gate by placement in the
+       AHB region
+     - follows from the clock tree stage
      - 120
-     - 119.0
      - 280
-     - 364
-     - 284.0
-     - 281.8 to 288.0
    * - always-on
      - output of ``clk_dp_tap_always_on``
-     - 6.912, 56.160
+     - 6.885, 57.240, planned
+     - 174.1
      - 120
-     - 115.6
      - 280
-     - 136
-     - 269.5
-     - 267.8 to 270.9
-
-The regional gate positions are the floorplan stage's (run 34's floorplan
-report). The bank gate is placed by placement and the bank and always-on tap
-buffers by the clock tree stage, and their positions come from run 34's final
-layout.
 
 The tap budget of 120 ps is the trunk's own delay to the farthest tap, with
 room for a pad. On release 1.0's first routed trunk the port and mux took 27
@@ -461,6 +520,13 @@ alike, since the wide M6 trunk adds almost no delay, a pad about 40 ps and the
 tap buffer 24 ps (run 03). With RVT cells the port, mux, root buffer and tap
 buffer alone came to about 160 ps at a far tap. The mux, the root buffer, the
 tap buffers and the regional gates are SLVT.
+
+Release 6.0's trunk runs 168.4 um from the root to the capture tap, 3.5 um
+(3.456 um) more than release 5.0's 164.9 um. Because the root buffer and
+trunk wire took the same 27 ps at the near and the far taps of run 03, the
+length of the wide trunk barely enters a tap's delay, and 3.5 um more of it
+is lost in the aim of 10 ps. The budgets of 120 ps a tap and 280 ps a leaf
+therefore stay.
 
 The leaf budget adds the gate, one or two pads and a regional tree of two or
 three levels to the tap. On release 1.0's first routed layout the gate took 14
@@ -481,7 +547,8 @@ later, so that no region is left early. The ECO stage trims the pads and tap
 buffers by flavour on the extracted layout, which keeps their outlines and
 pins. The stage's estimate put the taps 17 to 66 ps over their budgets, while
 the routed taps came within 5.3 ps (runs 30 and 31), so only the extracted
-layout judges the tree. The limits that the clock check holds:
+layout judges the tree. The limits that the clock check holds, with release
+5.0's routed figures for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -489,31 +556,32 @@ layout judges the tree. The limits that the clock check holds:
    * - Figure
      - Limit
      - Reason
-     - Run 34
+     - Release 5.0 (run 41)
    * - tap from its budget
      - 30 ps, aim 10 ps
      - the specification's limit
-     - 4.4 ps at most (always-on)
+     - 4.1 ps at most
    * - leaf from its region's budget
      - 30 ps
      - leaves at 250 to 310 ps keep the skew under 60 ps
-     - 13.7 ps at most (lane 3)
+     - 12.4 ps at most (lanes 0 and 3)
    * - skew over all regions, SRAM clock pins included
      - 80 ps
      - the specification's limit
-     - 21.7 ps
+     - 24.3 ps
    * - port registers from their mean (input register and the four frame
        registers, functional mode)
      - 15 ps
      - well inside the sign-off's bound of 5% of the period (33.9 ps)
-     - 6.3 ps
+     - 3.0 ps (SS)
    * - insertion, both modes and corners
      - 340 ps
      - 10 ps under the specification's 350 ps, from release 4.0 on
-     - 312.1 ps (shift mode, SS)
+     - 316.0 ps (shift mode, SS)
 
 A leaf at the top of its band (310 ps) in shift mode, some 24 ps later (Shift
-mode), stays under 340 ps.
+mode), stays under 340 ps. Release 6.0's figures follow from the clock check
+of the run that routes it.
 
 Gates and their enables
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +594,8 @@ gating checks see this loss before the tree is built. No exception covers an
 enable. In release 4.0 the least enable slack is +62.9 ps of setup at SS (lane
 3's high bank gate) and +44.9 ps of hold at FF (the clk_obs gate in shift
 mode), and the path report times every gate enable and finds it met (runs 32
-and 35).
+and 35). Release 5.0 kept +51.5 ps of setup (lane 1's high bank gate) and
++45.4 ps of hold (the clk_obs gate) (run 41).
 
 Bank gates
 ~~~~~~~~~~
@@ -537,22 +606,22 @@ gate. The clock tree stage hangs each bank gate on the level above the lane's
 leaf buffers, in place of a leaf buffer, and puts it beside its bank's clock
 pin, which it drives alone. The gate is an ``ICGx8DC`` in SLVT, which takes
 about 30 ps into the 25 fF pin. An ``ICGx4`` in LVT took 59 ps there and put
-the bank pins up to 30.9 ps after the leaf budget (run 31). The eight bank
-pins arrive at 266.3 to 273.9 ps at SS, among the flops of their lanes (run
-32).
+the bank pins up to 30.9 ps after the leaf budget (run 31). In release 4.0 the
+eight bank pins arrive at 266.3 to 273.9 ps at SS, among the flops of their
+lanes (run 32).
 
 Because a bank gate is clocked a leaf buffer earlier than the flops, its
 enable has less time than a flop's data. The enables are the banks' chip
 enables, and each starts at a register of its own lane (the stage-4 valid and
-address, the registered write request and write address). They keep +62.9 to
-+211.4 ps of setup at SS and +88.5 to +125.9 ps of hold at FF (run 32). With
-the register bank's LUT write request driving them directly, about 100 um west
-of the lanes, they had read -18.8 ps at placement even with the gates at the
-leaf budget (run 29). That is why each lane registers the write request and
-address one cycle before use (specification, Memories). Buffering the long
-wires and clocking the gates at the leaf level were dropped (design review,
-AA1 and AA2). The bank gates sit below the lane gates, which are closed while
-idle, so they add no idle clock power.
+address, the registered write request and write address). In release 4.0
+they keep +62.9 to +211.4 ps of setup at SS and +88.5 to +125.9 ps of hold at
+FF (run 32). With the register bank's LUT write request driving them
+directly, about 100 um west of the lanes, they had read -18.8 ps at placement
+even with the gates at the leaf budget (run 29). That is why each lane
+registers the write request and address one cycle before use (specification,
+Memories). Buffering the long wires and clocking the gates at the leaf level
+were dropped (design review, AA1 and AA2). The bank gates sit below the lane
+gates, which are closed while idle, so they add no idle clock power.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -566,8 +635,8 @@ own. Each capture SRAM clock pin (``wclk`` and ``rclk``) then gets a leaf
 buffer of its own beside it (``clkbuf_sram_*``), on the level above the
 register tree's leaf buffers, and each bank pin gets its bank gate there. The
 capture SRAMs' read clocks are on hclk and the observation capture writes on
-clk_obs. Nine SRAM clock pins are therefore leaves of ``clk_dp``. The latest
-of them is the transmit capture's write clock, at 275.3 ps at SS (run 34).
+clk_obs. Nine SRAM clock pins are therefore leaves of ``clk_dp``. In release
+5.0 the latest of them is lane 1's high bank at 278.7 ps at SS (run 41).
 
 Shift mode
 ~~~~~~~~~~
@@ -575,12 +644,12 @@ Shift mode
 In shift mode ``scan_clk`` reaches all three trees through the root muxes. The
 clock tree stage places the scan_clk port buffer at its pin, driving the
 clk_dp mux alone, and gives the west branch to the hclk and clk_obs muxes a
-buffer of its own beside it. Every clk_dp tap and leaf is then 24.1 to 24.2 ps
-later in shift mode than in the functional mode at SS (run 34). In release 3.0
-the placer had put the port buffer 7 um from its pin, with both branches on
-its net, and the shift offset of the clk_dp leaves had grown from 39.7 ps
-(release 2.0, run 23's layout) to 54.2 ps (run 27's layout), which left the
-shift-mode insertion 1.1 ps under the limit of 350 ps (run 27).
+buffer of its own beside it. Every clk_dp tap and leaf of release 4.0 is then
+24.1 to 24.2 ps later in shift mode than in the functional mode at SS (run
+34). In release 3.0 the placer had put the port buffer 7 um from its pin, with
+both branches on its net, and the shift offset of the clk_dp leaves had grown
+from 39.7 ps (release 2.0, run 23's layout) to 54.2 ps (run 27's layout),
+which left the shift-mode insertion 1.1 ps under the limit of 350 ps (run 27).
 
 The clock tree stage also builds the clk_obs and hclk trees. The tree builder
 leaves their gated branches a gate and a level later than their ungated
@@ -609,45 +678,12 @@ functional mode at SS, where the budgets hold, and the port registers in the
 functional mode. ``make check-clocks-selftest`` runs the check against a plan
 with the lane1 tap detuned to 60 ps, which must fail on that tap, and against
 a plan with an unreadable line, which must be refused. It passed on run 32's
-layout (run 33). Run 34's clock check in every session:
+layout (run 33).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Mode and corner
-     - Taps (ps)
-     - Insertion (ps)
-     - Skew (ps)
-     - Port registers from their mean (ps)
-     - Latest SRAM clock pin (ps)
-   * - functional, SS
-     - 115.6 to 123.6
-     - 288.0
-     - 21.7
-     - 6.3
-     - 275.3, transmit capture write clock
-   * - functional, FF
-     - 74.8 to 77.5
-     - 175.6
-     - 18.5
-     - 5.4
-     - 167.5, lane 0's high bank
-   * - shift, SS
-     - 139.7 to 147.8
-     - 312.1
-     - 21.7
-     - not judged
-     - 299.4, transmit capture write clock
-   * - shift, FF
-     - 88.9 to 91.6
-     - 189.7
-     - 18.5
-     - not judged
-     - 181.6, lane 0's high bank
-
-The latest leaf is a register bank flop (``u_dp_regs.lut_wdata[41]``) at SS
-and a lane 0 word register flop at FF. Every figure that times an SRAM rests
-on the SRAMs' typical-only views with a 10% derate and is an estimate.
+Release 6.0's sessions follow from the run that routes it. Release 5.0's
+routed taps (run 41) and release 4.0's sessions (run 34) are kept in the
+release history. Every figure that times an SRAM rests on the SRAMs'
+typical-only views with a 10% derate and is an estimate.
 
 Power grid
 ----------
@@ -687,7 +723,7 @@ release 1.1 added, and the M5 pairs at the macro halos that release 3.0 added:
    * - M6
      - horizontal straps
      - 0.288
-     - 5.4, offset 2.508
+     - 5.4, offset 3.588
      - joins M5, keeps the trunk channel free
    * - M7
      - vertical straps, one under each M9 strap and a second one 0.64 um
@@ -708,13 +744,24 @@ release 1.1 added, and the M5 pairs at the macro halos that release 3.0 added:
      - supply pins, where the chip feeds the block
 
 The M6 offset puts the centre line in the middle of the gap between two strap
-pairs. The grid places the centre of a strap, not its edge, at the offset, so
-the offset allows half a strap width. With it set as an edge, the channel had
-stood 0.144 um below the centre line (run 05). The vias between M6 and M7 are
-cut at a pitch of 0.078 um and those from M7 to M9 at 0.114 um, because the
-default arrays break the via spacing rules there. The platform's layer values
-give M8 and M9 no resistance, and the flow gives them the extraction rules'
-values (8.4e-3 and 8.9e-3) for its own analysis.
+pairs. The grid stage computes it from the core's half height, 3.588 um for
+release 6.0's core against 2.508 um in release 5.0 (run 43's grid stage). The
+grid places the centre of a strap, not its edge, at the offset, so the offset
+allows half a strap width. With it set as an edge, the channel had stood 0.144
+um below the centre line (run 05). The vias between M6 and M7 are cut at a
+pitch of 0.078 um and those from M7 to M9 at 0.114 um, because the default
+arrays break the via spacing rules there. The platform's layer values give M8
+and M9 no resistance, and the flow gives them the extraction rules' values
+(8.4e-3 and 8.9e-3) for its own analysis.
+
+Every other pitch and offset is release 5.0's, so the straps on M5, M7, M8
+and M9 keep their places from the core's lower left corner, and only their
+number and length follow the new core. The M9 straps stand at x 6.76 +
+21.6k um for VSS and 17.56 + 21.6k um for VDD (strap centres). Release 6.0's
+core reaches x 181.008 um, so it holds nine VSS straps, the new one at x
+179.56 um, and eight VDD straps, where release 5.0 held eight of each. The M8
+pins are five VDD straps at y 16.96 + 21.6k um and five VSS straps at y 6.16 +
+21.6k um, as in release 5.0, each 3.456 um longer.
 
 Second M7 and M8 straps
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,11 +781,12 @@ A new strap stands 0.096 um from its neighbour on M7 and 1.0 um on M8, the
 layers' spacing for wide metal. Vias join each added M7 strap to every M6
 strap of its net (4 x 7 cuts), every M7 strap to every M8 strap of its net (14
 x 5 cuts), and each added M8 strap to the M9 straps of its net (14 x 14 cuts).
-Run 34's grid stage laid 24 M7 straps and extensions, 10 M8 straps and 320,
-240 and 80 of these via arrays. The added M8 straps are not pins, and the
-abstract already obstructs M8 over the whole block. The chip sees no change.
-M8 and M9 carry no signals. Each added M7 strap takes ten of the 0.064 um M7
-tracks, about 6% of the M7 tracks across the core.
+Run 43's grid stage laid 25 M7 straps and extensions, 10 M8 straps and 340,
+255 and 85 of these via arrays, against 24, 10 and 320, 240 and 80 on release
+4.0's core (run 34), because the wider core holds one more M9 strap. The added
+M8 straps are not pins, and the abstract already obstructs M8 over the whole
+block. M8 and M9 carry no signals. Each added M7 strap takes ten of the 0.064
+um M7 tracks, about 6% of the M7 tracks across the core.
 
 Rail ends at the halos
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -752,47 +800,49 @@ strap already runs within 1.2 um or the side lies within 1 um of the core
 edge. Each strap gets a via stack to every M2 rail of its net and a via to
 every M6 strap of its net. One M3 rectangle covers both via pads of a stack,
 as the grid's own stacks have, since M3 takes rectangles only. The two pads as
-a cross had left 2,436 router violations (run 26). Run 34's grid stage laid 28
-such straps for the ten macros. More M5 straps over the whole core would
-displace M5 signal wires everywhere, so the grid adds them only at the rail
-ends (run 09).
+a cross had left 2,436 router violations (run 26). Run 43's grid stage laid 36
+such straps for the ten macros, where run 34 laid 28 on release 4.0's places.
+More M5 straps over the whole core would displace M5 signal wires everywhere,
+so the grid adds them only at the rail ends (run 09).
+
+The grid stage of run 43 warns four times about a stretch of VSS rail on M2,
+longer than two strap pitches, that no via joins to the straps above. Each is
+the rail along the halo edge of an inner bank that faces the centre line, at y
+65.88 um beside the low banks of lanes 0 and 1 and at y 48.60 um beside the
+high banks of lanes 2 and 3. The rails run from x 34.92 to 61.80 um in the
+west column and from 105.12 to 132.00 um in the east column. Release 5.0's
+floorplan and grid stages, built again for this comparison, give the same four
+warnings. They have not been judged against the drop, and they stay a listed
+weakness until release 6.0's drop has been measured.
 
 Supply pins and checks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The supply pins on M8 and M9 are release 1.3's. The rails and M5 follow the
-halos of the ten macros, and the straps and vias from M6 up stay release
-1.3's. ``make check-grid`` (in CI) and ``make check-supply-metal`` compare the
-supply metal with release 4.0's table
-(``tests/reference/release_4.0_supply.txt``) on every layer and via, and with
-release 1.3's table on M6 to M9 and their vias. Both comparisons passed in run
-35.
+The supply pins on M8 and M9 are those of release 6.0's pin table, laid by
+the grid's rule. ``make check-grid`` (in CI) and ``make check-supply-metal``
+compare the supply metal on every layer and via with release 6.0's table
+(``tests/reference/release_6.0_supply.txt``), which ``scripts/compare_supply.py
+--table`` wrote from the grid stage of run 43. ``make check-grid`` passes
+against it on run 43's grid stage. ``make check-supply-metal`` reads the final
+layout, and its result follows from the run that routes release 6.0.
 
 Static drop
 ~~~~~~~~~~~
 
 The block's share of the specification's static drop is 1.25% per rail
 (specification, Supply). The sign-off measures it with the chip's feed ideal
-along every M9 strap, and ``make ir-top-vias`` measures it again fed through
-one via on each M9 strap every 21.6 um, as a top grid would feed it. Run 34:
+along every M9 strap. ``make ir-top-vias`` measures it again fed through one
+V9 via on each M9 strap where a top strap over each M8 strap of the same net
+crosses it, as a top grid would feed it. On release 6.0's core these are 40
+feed points on VDD and 45 on VSS (``signoff/piedmont_grid_vias.toml``),
+against 40 on each rail in release 5.0.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Feed
-     - VDD
-     - VSS
-   * - ideal, along every M9 strap
-     - 5.29 mV (0.839%), lane 1's low bank
-     - 5.13 mV (0.814%), the clk_dp mux
-   * - one via on each M9 strap
-     - 6.08 mV (0.965%), lane 2's low bank
-     - 5.75 mV (0.913%), the clk_dp mux
-
-The worst spots lie on M4 at the banks' pin side, and on the M1 rail at the
-clk_dp mux at the east edge for VSS. M6 and M7 carry most of each drop (``make
-report-ir-layers`` and the drop maps, run 34). The figures rest on the SRAMs'
-stated power (1.2 mW for each 128x64 macro) and are estimates.
+Release 6.0's drop follows from its sign-off run. Release 5.0 read 0.835%
+(5.26 mV) on VDD with the ideal feed, at lane 1's low bank, and 0.953% (6.00
+mV) on VDD through vias, at lane 2's low bank (run 41). Its worst spots lay on
+M4 at the banks' pin side, and M6 and M7 carried most of each VDD drop (``make
+report-ir-layers`` and the drop maps). The figures rest on the SRAMs' stated
+power (1.2 mW for each 128x64 macro) and are estimates.
 
 Release 2.0's worst drop sat in the M1 rail under one ``BUFx16f`` of lane 1's
 tree, where the rows end at the LUT halo and the rail is fed from one side
@@ -861,63 +911,75 @@ with SL excluded, and SL is allowed only for the endpoints still failing after
 that pass (design review, Z6).
 
 Release 4.0 holds 36,008 R, 9,182 L and 10,355 SL cells (run 34), an SLVT
-share of 18.6% against the specification's 28% (run 35).
+share of 18.6% against the specification's 28% (run 35). Release 5.0's share
+rose to 26.2% (run 41), because its downsizing spends slack that the
+threshold measure used before.
 
 Power
 ~~~~~
 
 The sign-off's power is the standard cells' Liberty power at full load, plus
-the macros' Liberty power and their stated power. The standard-cell goals
-allow 10% more energy per cycle than release 2.0 (specification, Power), and
-the totals with the SRAMs are held to release 3.0's (run 27). Run 34, on the
+the macros' Liberty power and their stated power. Release 6.0's goals are
+release 5.0's, at most 37.33 mW of standard cells and 68.68 mW in all at SS,
+so that the new outline buys no power. The project's power check keeps its
+own limits. Release 6.0's figures follow from its sign-off run. On the
 workload's sustained stream:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Goal or limit
-     - Run 34
+     - Release 6.0 goal or limit
+     - Release 5.0 (run 41)
+     - Release 4.0 (run 34)
    * - standard cells, sign-off
-     - 37.46 mW
+     - 37.33 mW
+     - 36.484 mW
      - 37.322 mW
    * - total with the SRAMs, sign-off
-     - 70.23 mW
+     - 68.68 mW
+     - 67.832 mW, of which 31.348 mW SRAMs (12.0 mW stated)
      - 68.671 mW, of which 31.349 mW SRAMs (12.0 mW stated)
    * - standard cells, project's power check
      - 37.97 mW
+     - 37.059 mW
      - 37.932 mW
    * - total with the SRAMs, project's power check
      - 70.76 mW
+     - 68.364 mW
      - 69.237 mW
    * - idle, project's power check
      - 15% of full load
+     - 2.078 mW, 5.6%
      - 1.907 mW, 5.0%
    * - flops, clock network, hold buffers, repair buffers, arithmetic,
        other logic (sign-off)
      -
+     - 13.080, 4.200, 0.080, 2.168, 6.404, 10.552 mW
      - 13.504, 4.451, 0.372, 2.122, 6.420, 10.454 mW
    * - R, L and SL cells (sign-off)
      -
+     - not recorded
      - 18.763, 10.801, 7.759 mW
    * - each LUT bank by Liberty
      -
+     - low banks 2.319 to 2.330 mW, high banks 1.905 to 1.914 mW, plus
+       1.2 mW stated each
      - low banks 2.320 to 2.332 mW, high banks 1.905 to 1.912 mW, plus
        1.2 mW stated each
    * - each capture SRAM by Liberty
      -
      - 1.205 mW, plus 1.2 mW stated each
+     - 1.205 mW, plus 1.2 mW stated each
 
-Each lane's low bank is clocked in 54.5% of the workload's cycles and its high
-bank in 44.9%. One bank of each lane is thus clocked in nearly every cycle of
-the stream (run 34). A bank's Liberty view charges 1.345 pJ at each clock
-edge, rising and falling, as the 256x64 macro's did, and leaks 129 uW. The
-split therefore saves no energy for each access, and only the stated power
-falls, from 3.0 mW for each 256x64 macro to 1.2 mW for each bank. The total
-with the SRAMs is 1.56 mW under release 3.0's (run 34). The project's power
-check reads 0.61 mW above the sign-off on this layout, and its full-load
-figure lies only 0.04 mW under its own limit. The SRAM figures rest on the
-SRAMs' views and stated power and are estimates.
+Each lane's low bank is clocked in 54.5% of the workload's cycles and its
+high bank in 44.9%. One bank of each lane is thus clocked in nearly every
+cycle of the stream (runs 34 and 41). A bank's Liberty view charges 1.345 pJ
+at each clock edge, rising and falling, as the 256x64 macro's did, and leaks
+129 uW. The split therefore saves no energy for each access, and only the
+stated power falls, from 3.0 mW for each 256x64 macro to 1.2 mW for each
+bank. The SRAM figures rest on the SRAMs' views and stated power and are
+estimates.
 
 Stages and margins
 ------------------
@@ -1051,7 +1113,8 @@ ps as the specification gives them, because they describe the circuits outside
 the block. The port paths therefore lost the whole cut from 813.8 to 678.1 ps.
 From the reference register to a frame port 243.1 ps remain (design review,
 Z3). Release 4.0 meets setup at SS with +12.5 ps by the sign-off, and the I/Q
-inputs and frame outputs keep +29.3 and +38.3 ps (run 32).
+inputs and frame outputs keep +29.3 and +38.3 ps (run 32). Release 5.0 meets
+it with +20.2 ps (run 41).
 
 Margins
 ~~~~~~~
@@ -1091,11 +1154,71 @@ Margins
      - 16, at most 600 flops each
      - the 16 scan ports
 
+Trial of release 6.0
+~~~~~~~~~~~~~~~~~~~~
+
+Run 43 built release 6.0 from the floorplan to the legal placement and timed
+it with ``make report-units``. Global placement ended at an overflow of 0.099
+at its target density of 0.55. No endpoint lies beyond 5% of the period (33.9
+ps). Placed setup at SS by unit, against release 5.0's trial on its frozen
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 5.0 trial (run 38, ps)
+     - Release 6.0 trial (run 43, ps)
+   * - ``g_lane[3].u_lane``
+     - -9.9
+     - -17.4
+   * - ``g_lane[1].u_lane``
+     - -10.7
+     - -14.7
+   * - ``g_lane[2].u_lane``
+     - -8.3
+     - -14.6
+   * - ``g_lane[0].u_lane``
+     - -6.2
+     - -5.4
+   * - ``u_cordic``
+     - -8.6
+     - -13.1
+   * - ``u_level``
+     - -9.6
+     - -7.3
+   * - edge slices
+     - -2.2 to +4.2
+     - -9.5 (lane 3) to +3.3 (lane 1)
+   * - ``u_phase``
+     - +0.3
+     - +0.1
+
+Into the decision loop run 43 reads -7.3 ps into ``slot_term``, +7.8 ps into
+``slot_sum_1``, +84.1 ps into ``level_now``, +1.4 ps into ``error_1`` and
+-6.8 ps into ``partial`` (run 38: -8.1, +0.2 and +83.2 ps on the first
+three). The lanes' stage-9 phase paths read +10.9, +0.9, -6.4 and -17.4 ps in
+lanes 0 to 3 (run 38: +4.3, +0.1, +12.0 and +12.0 ps). In lane 3 that path,
+from ``u_nco.slot_start[49]`` in the level region to
+``g_lane[3].u_lane.phase_9[15]`` in the far lane, is now the lane's worst,
+where run 38 found every lane's stage-9 path above the lane's own worst. It
+stays a listed weakness until a routed run times it.
+
+The bank reads keep +288.2 to +324.4 ps, and the bank gate enables +17.0 ps
+(lane 2's high bank) to +120.2 ps (run 38: +305.9 to +329.1 ps, and +1.9 ps
+at the least). The I/Q inputs keep +89.5 ps (``iq_tx_on`` into
+``u_gate.enable_lane[1]``) and the frame outputs +82.4 ps
+(``g_lane[2].u_edge.rise_code[1]`` to ``dtc_rise_code[21]``). ``u_input``
+keeps +175.9 ps, ``u_dp_regs`` +86.9 ps and ``u_tx_capture`` +70.6 ps. The
+figures of the later stages follow in the run records.
+
 Timing by stage
 ~~~~~~~~~~~~~~~
 
-Run 34's stage reports, with the placement estimate up to the global routes
-and the flow's extraction after routing (setup at SS, hold at FF):
+Release 4.0's stage reports (run 34), with the placement estimate up to the
+global routes and the flow's extraction after routing (setup at SS, hold at
+FF), show how the stages close a layout. Release 6.0's follow from the run
+that routes it.
 
 .. list-table::
    :header-rows: 1
@@ -1155,7 +1278,8 @@ gets as many chains as it needs for 600 flops at most, and the rest go to the
 domain with the longest chains. Within a domain the flops are cut into
 vertical strips of equal count, and each chain runs through its strip as a
 snake from north to south in bands of 5.4 um. The chains are matched to
-``scan_in[i]`` and ``scan_out[i]`` from west to east. Run 34:
+``scan_in[i]`` and ``scan_out[i]`` from west to east. Run 43's legal
+placement:
 
 .. list-table::
    :header-rows: 1
@@ -1165,9 +1289,9 @@ snake from north to south in bands of 5.4 um. The chains are matched to
      - Chains
      - Flops per chain
    * - ``clk_dp``
-     - 6,735
+     - 6,452
      - 14
-     - 481 or 482
+     - 460 or 461
    * - ``hclk``
      - 142
      - 1
@@ -1198,8 +1322,8 @@ chain keeps its flops, its length and its last flop, so its domain, its
 balance and its end away from a synchronizer stay. Buffers that fed a scan
 input alone are removed. The stage writes the new order to the same report,
 and ``make check-chains`` runs the floorplan check's chain rule on the clock
-tree stage's and the final layout. Release 5.0 has 6,687 scan flops; in run
-38's trial the restitch cut the shift paths between leaves from 2,080 to 426.
+tree stage's and the final layout. In run 38's trial the restitch cut the
+shift paths between leaves from 2,080 to 426.
 
 Crossings and synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1227,14 +1351,14 @@ every rule holds. A rule that cannot run is a failure.
      - Holds when
    * - ``outline``
      - the die aspect is 1.6 to within 0.02
-   * - ``frozen``
-     - the die is 179.712 x 112.320 um and the core 2.160, 2.160 to
-       177.552, 110.160 um
+   * - ``outline_size``
+     - the die is 183.168 x 114.480 um and the core 2.160, 2.160 to
+       181.008, 112.320 um
    * - ``placement``
      - every instance is placed
    * - ``utilization``
-     - cells and macros, without taps, end caps and fill, cover between 54%
-       and 60% of the core (the low bound is taken with 0.5 points of slack)
+     - cells and macros, without taps, end caps and fill, cover between 53%
+       and 60% of the core
    * - ``macro_count``
      - eight LUT banks and two capture SRAMs
    * - ``keepouts``
@@ -1246,6 +1370,9 @@ every rule holds. A rule that cannot run is a failure.
        (north for lanes 0 and 1) and the inner one 23.76 um further in, lane
        0 lies west of lane 1 and lane 2 west of lane 3, and the capture SRAMs
        lie in the west corners
+   * - ``macro_places``
+     - every SRAM stands at its place and orientation in
+       ``tests/reference/release_6.0_macros.txt``
    * - ``pin_sides``
      - every signal port is on its side as in the Pins table, and ``clk_dp``
        within 1 um of the middle of the east edge
@@ -1261,192 +1388,12 @@ every rule holds. A rule that cannot run is a failure.
    * - ``routing_layers``
      - every ``set_routing_layers`` in ``flow/`` stays within M1 to M7
 
-CI runs the check on every landing. It passed in the CI run on commit 611d1da
-that preceded release 4.0's release run (run 35). No run record gives the
-check's own utilization figure for release 4.0. The detailed placement stage's
-report gives about 59% (run 34).
+CI runs the check on every landing. On run 43's legal placement every rule
+passed, with 54.6% of the core covered.
 
 ``make check-floorplan-bad`` runs the check against
-``tests/cases/floorplan_bad.def``, which breaks six of the rules, with the
-flow folder set to ``tests/cases``, where ``floorplan_bad_layers.tcl`` sets a
-routing layer above M7. The check must exit 1 and report each line of
-``tests/cases/floorplan_bad.expect``.
-
-Area recovery of release 5.0
-----------------------------
-
-Release 5.0 recovers standard-cell area in release 4.0's outline, at its clock
-of 678.1 ps, with its function, registers, address map, latency of 31 cycles,
-ten macros, 298 pins and supply pins, so that chip integration drops it in
-where release 4.0 sits. The chip holds eight copies of the block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Goal
-     - Limit
-     - Release 4.0
-   * - standard-cell area, routed
-     - at most 7,231 um2 (10% under release 4.0)
-     - 8,035.11 um2 (run 34)
-   * - starting utilization at the floorplan stage
-     - at most 54.0% (the specification's figure), so at most 6,777.8 um2
-       of synthesized cells with each flop at its scan twin's area
-     - 57.8%, 7,489.1 um2 (run 36)
-   * - standard-cell power at full load, sign-off
-     - at most 37.33 mW
-     - 37.322 mW (run 34)
-   * - total power at SS with the SRAMs, sign-off
-     - at most 68.68 mW
-     - 68.671 mW (run 34)
-   * - static drop per rail, ideal feed and through vias
-     - at most 1.25%
-     - 0.839% and 0.965% (run 34)
-
-Every other limit holds as in release 4.0, in both modes at SS and FF, and
-the margins of Stages and margins stay as derived.
-
-Where the area lies
-~~~~~~~~~~~~~~~~~~~
-
-Synthesis gives 7,489.1 um2, of which 2,558.8 um2 are the 6,984 scan flops,
-which the registers and the scan chains fix. The layout adds 546.0 um2:
-placement buffers 199.6, timing repair cells 188.5, hold buffers 205.0 and
-clock tree buffers 65.2 um2 (run 36). Every register reaches an output port or
-an SRAM input. The lanes hold 73.0% of the final area. Each lane's
-predistortion taps (12 multipliers of 16 by 8 bits and their partial
-products) take about 555 um2, which the specification's depth, coefficient
-width and width range fix. The CORDIC carries ``y`` in 20 bits through every
-stage, and the phase waits 13 stages in the phase unit while the lane's own
-phase waits as a plain delay (run 37, RTL measures).
-
-Measures
-~~~~~~~~
-
-Each measure below was tried alone (run 37). Savings are against release
-4.0's figures at the same stage.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Measure
-     - Saving
-     - Setup at SS
-     - Hold at FF
-     - Power
-     - Decision
-   * - CORDIC ``y`` in the bits that it reaches after each stage
-     - CORDIC -159 to -173 um2 at synthesis, 51 flops
-     - carries shorter, the CORDIC's own worst path better by the estimate
-     - none
-     - less
-     - taken, first
-   * - slot and carrier start phase added in the lane at stage 9
-     - 129 flops (about 47 um2), edge slices -58 um2
-     - a three-input add after the route from the level region into lane
-       stage 9; the edge slice's stage 2 shorter
-     - none
-     - less
-     - taken, second
-   * - delay-2 tap widths taken from the source lane's delayed width
-     - 96 flops (about 35 um2)
-     - a route between lanes ends in a register of the reading lane
-     - a path between lanes, which hold repair sees
-     - less
-     - taken, third
-   * - high byte of each tap width multiplied as 7 bits
-     - not resolved from the synthesis noise
-     - on the lane's critical stage
-     - none
-     - unknown
-     - left out
-   * - chains stitched again by clock leaf after the tree
-     - -85.8 um2 after the shift clock stage
-     - scan inputs move between functional nets of neighbouring flops
-     - shift paths between leaves fall from 2,144 to 416
-     - fewer hold buffers
-     - taken
-   * - hold repair with the kit's hold buffers in R
-     - -74.7 um2 after the shift clock stage
-     - a hold buffer on a path with little setup slack is slower
-     - none, the repair keeps its 5 ps
-     - fewer buffers
-     - taken
-   * - downsizing with 18 ps kept, at the clock tree stage
-     - with the two above, -265.5 um2 after the shift clock stage
-     - each path keeps 18 ps, as the threshold measure does
-     - smaller drivers slow the paths through them, which helps hold; their
-       smaller inputs speed their drivers a little
-     - less
-     - taken
-   * - setup margin of the clock tree stage at 18 ps
-     - -36.6 um2 more
-     - 3.5 ps less at the stage, to be won back on the routes
-     - none
-     - less
-     - held back as an attempt, since the margin's derivation stands
-   * - synthesis with the area goal
-     - -16.3 um2 after the tree
-     - -42.7 ps placed, 8 endpoints beyond 5% of the period
-     - none
-     - more SLVT
-     - rejected
-   * - timing-driven placement without its resizing
-     - not measured
-     - -298.2 ps placed
-     - none
-     - unknown
-     - rejected
-   * - constant and equal registers left to synthesis
-     - +194 um2 in that draw, 84 registers
-     - none
-     - none
-     - none
-     - rejected, since equivalence pairs registers one to one
-   * - gates with joined inputs remapped
-     - adds area (``AO32x1`` 0.117, ``AO22x1`` 0.131 um2)
-     - none
-     - none
-     - none
-     - rejected
-
-The measures go in this order: the RTL changes, synthesis, placement as in
-release 4.0, then at the clock tree stage the restitched chains, the setup
-repair at 30 ps, downsizing, the threshold measure, and hold repair with the
-hold buffers. Hold repair uses the hold buffers in every later stage too.
-
-Expected result
-~~~~~~~~~~~~~~~
-
-The trial of the three RTL changes with the flow measures (run 38) gave
-7,094.8 um2 of synthesized cells, a start of 55.7% of the core, and 7,498.0
-um2 after the shift clock stage, against release 4.0's 8,009.7 um2 there.
-The routed area should come to about 7,520 um2. Both figures are short of the
-goals, 7,231 um2 routed and 54.0% at the start. What stays is the scan flops
-(2,444 um2, fixed by the registers), the taps' multipliers, which the
-specification fixes, and a netlist that is within about 10 ps of the period
-in every lane at placement, so that mapping for area is repaired back (run
-37, E). The review's figures from the changed units alone (design review,
-BB6) gave 7,232 to 7,246 um2 and 56.4 to 56.5%, and the trial's draw came out
-140 um2 better. The first implementation is therefore expected to miss the
-area goal and the starting utilization, and the attempts that follow are
-chosen from its figures. The candidates held back are the setup margin of the
-clock tree stage (run 37, D), the seven-bit high byte, and mapping the phase,
-NCO and register bank for area, which have 80 to 200 ps more slack than the
-lanes by the synthesis estimate.
-
-Attempts
-~~~~~~~~
-
-The first layout came to 7,535.4 um2 with every other goal met, and left 16
-drivers over the slew limit (run 39). Three attempts on the area (run 40):
-downsizing again on the global routes (-9.5 um2), the clock tree stage's
-setup repair at 18 ps (-65.7 um2), and the layout tool's setting that gives
-spare slack to area in placement and repair (+38.2 um2, dropped). The first
-two together gave 7,460.5 um2, 3.2% over the goal, and the flow keeps both,
-with a slew and load repair on the global routes. Three attempts on the
-starting utilization, synthesis with the area goal, the best of four draws
-and the seven-bit high byte, came to about 55.1%, 55.4% and 55.9%, and none
-went into the flow. Both goals stay open in ``tb/pending`` with their best
-figures.
-
+``tests/cases/floorplan_bad.def`` with the flow folder set to
+``tests/cases``, where ``floorplan_bad_layers.tcl`` sets a routing layer above
+M7. The check must exit 1 and report the failure of each of the eight rules
+that ``tests/cases/floorplan_bad.expect`` lists, ``outline_size`` and
+``macro_places`` among them.
