@@ -71,8 +71,9 @@ bars in 35 minutes, with a final layout byte for byte run 07's (run 08).
      - 93.3% and 85%, 100% and 99.6%
      - 08
 
-Release 1.0 set the frozen outline, the regions, the pins and the clock
-trunk that every later release keeps (floorplan document). Each lane's
+Release 1.0 set the outline, the regions, the pins and the clock trunk that
+releases 1.1 to 5.0 keep (Release 5.0, Outline of releases 1.0 to 5.0). Each
+lane's
 ``fakeram_256x64`` LUT (16.72 x 42.0 um) stood at the west side of its
 quadrant, with its lower left corner at x 43.740 or 110.646 um and y 68.160
 um (north) or 2.160 um (south), which left 24 um around the centre line. The
@@ -500,7 +501,7 @@ level above the leaf buffers and puts the scan_clk port buffer at its pin for
 the clk_dp mux alone (run 30). The bank gates are ``ICGx8DC`` in SL, so that
 the bank clock pins land with their lanes' flops (run 31). The two banks
 stand in the old LUT column, the inner bank 3.36 um nearer the centre line
-than the old LUT (floorplan document, Macros).
+than the old LUT (Release 5.0, Outline of releases 1.0 to 5.0).
 
 The first whole sign-off of this layout ended in SIGNOFF OPEN (run 32) and
 the first release run in SIGNOFF FAIL (run 33), because the locked limits
@@ -546,7 +547,140 @@ against their measured figures.
 The picture shows the worst VDD drop in each 2.16 um square of release 4.0
 with the ideal feed (``make ir-maps``, run 34). The worst point is lane 1's
 low bank. ``ir_4.0_VSS.png`` beside it gives VSS, and ``ir_4.0_vias_VDD.png``
-VDD fed through vias.
+VDD fed through vias. The worst points of run 34:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+   * - ideal, along every M9 strap
+     - 5.29 mV (0.839%), lane 1's low bank
+     - 5.13 mV (0.814%), the clk_dp mux
+   * - one via on each M9 strap every 21.6 um
+     - 6.08 mV (0.965%), lane 2's low bank
+     - 5.75 mV (0.913%), the clk_dp mux
+
+Release 4.0 started at 57.8% at the floorplan stage, with 7,489.1 um2 of
+synthesized cells and 3,451.0 um2 of SRAMs (run 36). Its legal placement
+covered about 59% by the detailed placement stage's report, and the routed
+layout 61.1% with 8,035.1 um2 of standard cells, 84.5 um2 of taps and the
+SRAMs (run 34). The floorplan check then held the frozen outline and the
+legal placement between 54% and 60%, with half a point of slack below, and
+it passed in the CI run on commit 611d1da (run 35). No run record gives the
+check's own utilization figure for release 4.0.
+
+Release 4.0's routed clock, by run 34's clock check on the final layout's
+extraction, at SS in the functional mode. The regional gates stood where run
+34's floorplan report puts them, and the bank gate and the bank and
+always-on tap buffers where run 34's final layout has them. Every tap was
+budgeted at 120 ps and every leaf at 280 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Tap at x, y (um)
+     - Routed tap (ps)
+     - Leaves
+     - Leaf mean (ps)
+     - Leaf range (ps)
+   * - lane1
+     - 152.982, 56.160
+     - 123.6
+     - 1,194
+     - 277.5
+     - 271.0 to 286.6
+   * - lane3
+     - 152.982, 55.890
+     - 123.6
+     - 1,162
+     - 279.1
+     - 266.3 to 284.1
+   * - lane0
+     - 86.076, 56.160
+     - 121.6
+     - 1,252
+     - 280.4
+     - 273.7 to 287.6
+   * - lane2
+     - 86.076, 55.890
+     - 121.7
+     - 1,178
+     - 278.9
+     - 272.7 to 284.0
+   * - level
+     - 36.720, 55.890
+     - 117.1
+     - 882
+     - 275.4
+     - 273.4 to 276.6
+   * - front
+     - 20.682, 56.160
+     - 117.7
+     - 538
+     - 274.1
+     - 272.7 to 275.5
+   * - capture
+     - 12.636, 56.160
+     - 117.9
+     - 42
+     - 274.7
+     - 273.5 to 275.3
+   * - bank
+     - tap buffer at 19.926, 56.160, gate at 20.898, 83.970
+     - 119.0
+     - 364
+     - 284.0
+     - 281.8 to 288.0
+   * - always-on
+     - 6.912, 56.160
+     - 115.6
+     - 136
+     - 269.5
+     - 267.8 to 270.9
+
+Every tap lay within 4.4 ps of its budget (always-on) and every region's
+leaves within 13.7 ps of theirs (lane 3). Run 34's clock check in every
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Taps (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers from their mean (ps)
+     - Latest SRAM clock pin (ps)
+   * - functional, SS
+     - 115.6 to 123.6
+     - 288.0
+     - 21.7
+     - 6.3
+     - 275.3, transmit capture write clock
+   * - functional, FF
+     - 74.8 to 77.5
+     - 175.6
+     - 18.5
+     - 5.4
+     - 167.5, lane 0's high bank
+   * - shift, SS
+     - 139.7 to 147.8
+     - 312.1
+     - 21.7
+     - not judged
+     - 299.4, transmit capture write clock
+   * - shift, FF
+     - 88.9 to 91.6
+     - 189.7
+     - 18.5
+     - not judged
+     - 181.6, lane 0's high bank
+
+The latest leaf was a register bank flop (``u_dp_regs.lut_wdata[41]``) at SS
+and a lane 0 word register flop at FF (run 34).
 
 Open on release 4.0:
 
@@ -567,7 +701,7 @@ Release 5.0
 Release 5.0 is commit 905618d. It recovers standard-cell area, since the chip
 holds eight copies of the block, in release 4.0's outline and at its clock,
 function, registers, address map, latency, ten macros, pins and supply pins
-(floorplan document, Area recovery of release 5.0). Run 36 gives release
+(Area recovery, below). Run 36 gives release
 4.0's area by stage, unit and class, run 37 the measures tried alone, and the
 design review's rows BB1 to BB7 the review of the plan. Three RTL changes
 keep every port bit in every cycle: the CORDIC holds ``y`` in the bits that
@@ -619,3 +753,343 @@ alone, with every own check passing and the final DEF equal to run 41's (run
 
 Open on release 5.0: the area goal and the starting utilization (``tb/pending``),
 and the items that the README lists.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Release 5.0 recovers standard-cell area in release 4.0's outline, so that chip
+integration drops it in where release 4.0 sits. Its goals against release
+4.0's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - Release 4.0
+   * - standard-cell area, routed
+     - at most 7,231 um2 (10% under release 4.0)
+     - 8,035.11 um2 (run 34)
+   * - starting utilization at the floorplan stage
+     - at most 54.0% (the specification's figure), so at most 6,777.8 um2
+       of synthesized cells with each flop at its scan twin's area
+     - 57.8%, 7,489.1 um2 (run 36)
+   * - standard-cell power at full load, sign-off
+     - at most 37.33 mW
+     - 37.322 mW (run 34)
+   * - total power at SS with the SRAMs, sign-off
+     - at most 68.68 mW
+     - 68.671 mW (run 34)
+   * - static drop per rail, ideal feed and through vias
+     - at most 1.25%
+     - 0.839% and 0.965% (run 34)
+
+In release 4.0 synthesis gives 7,489.1 um2, of which 2,558.8 um2 are the
+6,984 scan flops, which the registers and the scan chains fix. The layout adds
+546.0 um2 in placement buffers (199.6 um2), timing repair cells (188.5 um2),
+hold buffers (205.0 um2) and clock tree buffers (65.2 um2) (run 36). Every
+register reaches an output port or an SRAM input, and the lanes hold 73.0%
+of the final area. Each lane's predistortion taps (12 multipliers of 16 by 8
+bits and their partial products) take about 555 um2, which the
+specification's depth, coefficient width and width range fix (run 37, RTL
+measures). Each measure was tried alone, against release 4.0's figures at the
+same stage (run 37):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving
+     - Decision
+   * - CORDIC ``y`` in the bits that it reaches after each stage
+     - CORDIC -159 to -173 um2 at synthesis, 51 flops
+     - taken
+   * - slot and carrier start phase added in the lane at stage 9
+     - 129 flops (about 47 um2), edge slices -58 um2
+     - taken, with a three-input add after the route from the level region
+   * - delay-2 tap widths taken from the source lane's delayed width
+     - 96 flops (about 35 um2)
+     - taken, with a path between lanes that hold repair sees
+   * - high byte of each tap width multiplied as 7 bits
+     - not resolved from the synthesis noise
+     - left out
+   * - chains stitched again by clock leaf after the tree
+     - -85.8 um2 after the shift clock stage, shift paths between leaves
+       from 2,144 to 416
+     - taken
+   * - hold repair with the kit's hold buffers in R
+     - -74.7 um2 after the shift clock stage
+     - taken
+   * - downsizing with 18 ps kept, at the clock tree stage
+     - with the two above, -265.5 um2 after the shift clock stage
+     - taken
+   * - setup margin of the clock tree stage at 18 ps
+     - -36.6 um2 more, 3.5 ps less setup at the stage
+     - held back as an attempt, taken in run 40
+   * - synthesis with the area goal
+     - -16.3 um2 after the tree
+     - rejected, -42.7 ps placed with 8 endpoints beyond 5% of the period
+       and more SLVT
+   * - timing-driven placement without its resizing
+     - not measured
+     - rejected, -298.2 ps placed
+   * - constant and equal registers left to synthesis
+     - +194 um2 in that draw, 84 registers
+     - rejected, since equivalence pairs registers one to one
+   * - gates with joined inputs remapped
+     - adds area (``AO32x1`` 0.117, ``AO22x1`` 0.131 um2)
+     - rejected
+
+The trial of the three RTL changes with the flow measures gave 7,094.8 um2 of
+synthesized cells, a start of 55.7% of the core, and 7,498.0 um2 after the
+shift clock stage, against release 4.0's 8,009.7 um2 there (run 38). It
+expected about 7,520 um2 routed, short of both goals. What stays is the scan
+flops (2,444 um2, fixed by the registers), the taps' multipliers, which the
+specification fixes, and a netlist within about 10 ps of the period in every
+lane at placement, so that mapping for area is repaired back (run 37, E). The
+review's figures from the changed units alone gave 7,232 to 7,246 um2 and
+56.4 to 56.5% (design review, BB6).
+
+The first layout came to 7,535.4 um2 with every other goal met, and left 16
+drivers over the slew limit (run 39). Three attempts on the area followed
+(run 40): downsizing again on the global routes (-9.5 um2), the clock tree
+stage's setup repair at 18 ps (-65.7 um2), and the layout tool's setting that
+gives spare slack to area in placement and repair (+38.2 um2, dropped). The
+first two together gave 7,460.5 um2, and the flow keeps both, with a slew and
+load repair on the global routes. Three attempts on the starting utilization,
+synthesis with the area goal, the best of four draws and the seven-bit high
+byte, came to about 55.1%, 55.4% and 55.9%, and none went into the flow.
+
+Outline of releases 1.0 to 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 5.0 share one outline, frozen at the RTL freeze, when its area
+was the limit (at most 20,186 um2). The core height was solved from the frozen
+design's area at 54% and the 1.6:1 outline and rounded down to a multiple of
+eight rows, and the width followed from the outline, rounded to whole sites.
+A later netlist had to fit this die, so utilization followed from the
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 179.712 x 112.320 um, 1.600 to 1
+   * - Core
+     - 2.160, 2.160 to 177.552, 110.160 um, 175.392 x 108.000 um
+       (18,942.3 um2)
+   * - Rows
+     - 400 rows of 0.27 um, each of 3,248 sites of 0.054 um
+   * - Centre line
+     - y 56.16 um, the boundary between rows 200 and 201
+   * - LUT columns
+     - x 43.740 and 110.646 um, release 1.3's
+       (``tests/reference/release_1.3_macros.txt``), the lanes taking the
+       east 76.3% of the core width
+   * - Starting utilization
+     - 57.8% in release 4.0 (run 36), 55.7% in release 5.0 (run 38)
+
+Release 1.0 set the split between west and east by area, so that both parts
+had the same cell density, and releases 2.0 to 5.0 kept it with the macro
+places. By release 4.0's own area the split would have lain at 76.7%, with a
+density of 0.500 over the core less the macro keep-outs (run 34). By release
+5.0's it would have lain at 78.2%, with a density of 0.474.
+
+From release 4.0 on each LUT column holds two banks. The outer bank lay
+against the core edge and the inner one 23.76 um further in, ending 8.64 um
+from the centre line, which left a corridor of 17.28 um between the inner
+banks of one column. The places (lower left, um, orientation FN):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Low bank
+     - High bank
+   * - lane 0
+     - 43.740, 64.800
+     - 43.740, 88.560
+   * - lane 1
+     - 110.646, 64.800
+     - 110.646, 88.560
+   * - lane 2
+     - 43.740, 2.160
+     - 43.740, 25.920
+   * - lane 3
+     - 110.646, 2.160
+     - 110.646, 25.920
+
+The transmit capture stood at 2.160, 76.560 um and the observation capture
+at 2.160, 2.160 um. The regions of release 4.0 (run 34, from the floorplan
+report and log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um, from the die origin)
+     - Cells
+     - Cell area (um2)
+   * - front
+     - 2.16-11.61 x 36.84-75.48 and 11.61-29.70 x 6.48-69.66
+     - 5,103
+     - 706.3
+   * - level
+     - 29.70-43.74 x 2.16-110.16
+     - 5,023
+     - 757.8
+   * - ahb
+     - 11.61-29.70 x 69.66-107.46
+     - 2,080
+     - 342.7
+   * - tx_cap
+     - 11.61-29.70 x 107.46-110.16
+     - 151
+     - 25.6
+   * - obs_cap
+     - 11.61-29.70 x 2.16-6.48
+     - 221
+     - 40.1
+   * - lane0
+     - 43.740-110.646 x 56.16-110.16
+     - 9,424
+     - 1,437.4
+   * - lane1
+     - 110.646-177.552 x 56.16-110.16
+     - 9,194
+     - 1,397.2
+   * - lane2
+     - 43.740-110.646 x 2.16-56.16
+     - 9,206
+     - 1,394.4
+   * - lane3
+     - 110.646-177.552 x 2.16-56.16
+     - 9,084
+     - 1,376.3
+
+The 296 signal pins stood where release 1.3's abstract has them
+(``tests/reference/release_1.3_pins.txt``, from release 1.3's views of run
+20), and ``make check-lef-pins`` found the abstract equal to that table in
+runs 35 and 41. Pin centres by interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and layer
+     - Place (um)
+   * - ``iq_*``
+     - west, M4
+     - y 70.28 to 75.47
+   * - ``obs_*``, ``clk_obs``, ``rst_obs_n``
+     - south, M5
+     - x 11.63 to 20.36
+   * - ``ahb_*``, ``hclk``, ``hresetn``
+     - north, M5
+     - x 11.63 to 43.69
+   * - ``scan_out``
+     - north, M5
+     - x 43.79 to 45.23
+   * - ``scan_mode``
+     - north, M5
+     - x 120.30
+   * - ``scan_in``, ``scan_clk``, ``scan_en``
+     - north, M5
+     - x 174.16 to 177.52
+   * - lane 0 frame bits and ``dtc_level``
+     - east, M4
+     - y 88.14 to 97.64
+   * - lane 1 frame bits
+     - east, M4
+     - y 62.51 to 83.15
+   * - ``clk_dp``
+     - east, M4
+     - y 56.16
+   * - ``rst_dp_n``
+     - east, M4
+     - y 55.12
+   * - lane 3 frame bits
+     - east, M4
+     - y 35.24 to 50.32
+   * - lane 2 frame bits
+     - east, M4
+     - y 19.02 to 29.10
+
+The clock root stood at x 177.552 um on the centre line, and the trunk ran
+164.9 um to the capture tap. The M6 straps had an offset of 2.508 um, which
+left the trunk a channel from y 53.80 to 58.52 um. The M9 straps were eight
+of each net, and the grid stage laid 28 rail-end straps (run 34). Release
+5.0's regional gates and its routed clock, by run 41's floorplan and clock
+check at SS in the functional mode (release 4.0's are given above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Tap at x (um)
+     - Routed tap (ps)
+     - Routed leaf mean (ps)
+   * - lane1
+     - 152.982
+     - 122.8
+     - 279.9
+   * - lane3
+     - 152.982
+     - 122.9
+     - 278.1
+   * - lane0
+     - 86.076
+     - 118.0
+     - 279.6
+   * - lane2
+     - 86.076
+     - 118.1
+     - 276.5
+   * - level
+     - 37.044
+     - 115.9
+     - 276.8
+   * - front
+     - 21.006
+     - 116.8
+     - 275.2
+   * - capture
+     - 12.636
+     - 117.0
+     - 272.9
+   * - bank
+     - placed by the clock tree stage
+     - 118.8
+     - 283.0
+   * - always-on
+     - placed by the clock tree stage
+     - 120.9
+     - 275.1
+
+Every tap lay within 4.1 ps of its budget of 120 ps and every region's leaves
+within 12.4 ps of 280 ps. Insertion at SS was 291.9 ps in the functional mode
+and 316.0 ps in shift mode, the skew 24.3 ps at SS and 18.7 ps at FF, and the
+port registers lay within 3.0 ps (SS) and 3.3 ps (FF) of their mean (run 41).
+
+Release 6.0
+-----------
+
+Release 6.0 is in progress. It places release 5.0's netlist on a new outline
+of 183.168 x 114.480 um with a core of 408 rows, derived from that netlist at
+the specification's starting utilization of 54% and 1.6:1 (floorplan
+document, Outline). It keeps release 5.0's RTL, function, registers, address
+map, latency of 31 cycles, ten macros, clk_dp at 678.1 ps, pin list, each
+pin's side and the pins' order along each side. The LUT columns stand where
+the density rule puts them, the pins are scaled with the outline onto their
+tracks, and the taps, grid and supply pins follow the new core, so chip
+integration receives a new abstract and places its eight copies anew. Its
+sign-off configuration holds the period, a drop of 1.25% per rail, at most
+7,500 um2 of standard cells (release 5.0's 7,465.9 um2 with 0.5% for a new
+placement) and release 5.0's power goals, and the locked limits hold the die
+to at most 20,970 um2.
+
+The trial of run 43 built the floorplan to the legal placement, with a
+starting utilization of 53.5% (floorplan document, Stages and margins). No
+layout of release 6.0 has been routed or signed off yet.
