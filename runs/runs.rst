@@ -403,3 +403,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,466
+   * - 43 release 6.0 trial
+     - 59b9cf2 to 131c7c6
+     - shift clock stage on the new outline (183.168 x 114.480 um), starting utilization 53.5%
+     - -17.4 (placed), -7.1 (clock tree)
+     - -7.5 (clock tree)
+     - +10.5 (shift clock)
+     -
+     -
+     - 7,473
