@@ -1336,3 +1336,291 @@ and the first layout's 16 slew pins, which the downsizing caused, led to the
 route stage's slew repair (BB5, runs 39 and 41). The start came to 55.7%
 (BB6, run 38).
 
+
+Findings CC1 to CC14 come from a review of release 6.0's plan (floorplan
+document, Outline to Power grid and Trial of release 6.0, with the flow,
+constraints and reference tables of commits b20549e to d207eb1), made before
+its first routed run. They were worked on run 43's floorplan, grid, legal
+placement and clock tree databases and logs, the pin table and the kit's LEF
+views. Distances are Manhattan, from a pin's centre or a cell's lower left
+corner, on run 43's legal placement. The figures marked as the clock tree
+database's were timed again in the layout tool on a copy of run 43's ``cts``
+database at both corners, on the stage's own estimate, with the functional
+constraints read after it and the trunk's nets typed as clock nets (CC7). That
+session gives the stage's own setup result, -7.1 ps on two endpoints
+(``u_cordic.turn[6][1]`` into ``u_cordic.z[7][19]`` and ``z[7][18]``), and
+reads hold at FF 4.3 ps under the stage's +9.4 ps.
+
+In that review the following were worked through and found sound. Release 5.0's
+10,545.8 um2 needs a core of 19,529.3 um2 at 54%, and of the steps of eight
+rows only 408 rows (53.5%) fall between 53.0 and 54.0%. The die of 183.168 x
+114.480 um is 1.6 to 1 and 20,969.1 um2, under the goal of 20,970 um2. Every
+SRAM origin lies on a whole number of M4 pitches (0.048 um) in y, as in release
+5.0, so the pins keep their tracks. The lane taps stand at the middle of each
+quadrant's logic (x 85.050 and 154.980 um). The M6 offset of 3.588 um leaves
+the trunk channel from y 54.88 to 59.60 um, centred on the centre line, and the
+``clk_dp`` pin's centre lies 0.036 um above it. The pins keep their sides and
+their order, and the floorplan check passed on the legal placement (54.6%). The
+RTL is release 5.0's, so the latency stays 31 cycles. The routed layout, the
+drop, the shift mode's gate enables and the scan shift simulation were not run
+by this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CC1
+     - The shift clock stage of run 43 stopped at its placement check, so the
+       trial has no shift clock database. The clock tree stage puts the
+       ``scan_clk`` port buffer, a ``BUFx3`` in SL 0.324 um wide, on the free
+       site of the top row nearest the pin and fixes it there. With the pin
+       scaled from x 175.548 to 178.908 um, that site is x 178.524 um, just
+       west of the row's tap cell (x 178.848 to 178.956 um). The shift clock
+       stage then swaps the buffer to ``BUFx6f``, 0.54 um wide, in place, so it
+       covers the tap cell, and detailed placement moves no fixed cell. CI
+       builds only to global placement and does not reach this stage. Run 44
+       stops at the same place unless the flow changes.
+     - high
+     - Fixed in the flow before run 44. The shift clock stage places the port
+       buffer again on the nearest free site of its row once it is a
+       ``BUFx6f``, as the clock tree stage places its trunk cells, or the clock
+       tree stage gives it ``BUFx6f`` before it places it. No pin moves.
+     - the shift clock stage's placement check on run 44, and its log of the
+       port buffer's place
+   * - CC2
+     - BB2's condition is now met in lane 3. Its stage-9 path,
+       ``u_nco.slot_start[49]`` (59.13, 24.03 um) into
+       ``g_lane[3].u_lane.phase_9[15]`` (130.84, 12.96 um), 82.8 um apart,
+       reads -17.4 ps placed, while the lane's worst other path reads -15.4 ps
+       (``history[1][2][9]`` into ``phase_high_10[1][22]``). The launch flop is
+       an ``SDFHx1`` in R, 110.6 ps to QN into 5.1 fF. Each quadrant is about
+       3.0 um wider and the level column stands 2.538 um further west than in
+       release 5.0. BB2's remedy adds 16 registers a lane at stage 8, and
+       release 6.0 keeps release 5.0's registers, so the plan has no remedy
+       left. On the clock tree database the stage-9 paths read +13.6, +9.1,
+       +15.7 and +8.7 ps in lanes 0 to 3, all under the 18 ps margin, and the
+       launch flop (``u_nco.slot_start[52]``) is still in R with 132.5 ps to
+       QN.
+     - medium
+     - Fixed in the plan. BB2's remedy is struck for release 6.0, and stage 9
+       is closed by the flow's repair and by its own loop that gives the flops
+       at the ends of paths left under the repair's margin a faster flavour
+       (floorplan document, Threshold voltage and power). It is judged on the
+       first routed run, and a miss there stays open with its figure, because
+       the remedy changes the registers.
+     - ``make report-units`` on run 44's placement, and the sign-off's setup at
+       SS into ``phase_9`` of lanes 1 and 3
+   * - CC3
+     - I/Q enters at x 0 (y 71.63 to 76.91 um) into the input register,
+       ``u_input.s_i`` and ``s_q`` within 8.9 um of their pins and ``s_valid``
+       21.8 um from ``iq_valid``. The CORDIC fills the front region, the
+       decision loop lies at the north end of the level column (CC8), and the
+       phase and NCO units lie in and beside its south half. The longest
+       one-cycle hop is stage 9 into lanes 1 and 3 (CC2). The frame leaves from
+       the edge slices' frame registers, those of lanes 1 and 3 within 20.5 um
+       of their pins at the east edge, those of lane 0 at x 104.2 to 153.0 um
+       (30.3 to 51.3 um from their pins, ``dtc_level`` included) and those of
+       lane 2 at x 106.2 to 133.2 um (50.5 to 56.3 um). The die is 3.456 um
+       wider, but the west part narrows from 41.58 to 39.04 um and each
+       quadrant widens by about 3.0 um, so only the lanes' own distances grow.
+       No register is added, so the latency stays 31 cycles against the
+       specification's 40.
+     - low
+     - None needed. No stage is added or moved, and the placer pulls the frame
+       registers of lanes 0 and 2 toward their pins.
+     - the sign-off's testbench on the netlist, which is release 5.0's, and the
+       port budgets of CC4
+   * - CC4
+     - The I/Q data inputs reach their registers within 21.8 um. ``iq_tx_on``
+       also feeds the four lane enable registers ``u_gate.enable_lane[0]`` to
+       ``[3]``, which the placer pulled east to x 79.3 to 96.0 um, 100.8 to
+       117.3 um from the pin. That path keeps +89.5 ps placed and +48.9 ps on
+       the clock tree database (``enable_lane[2]``), and the I/Q inputs keep
+       +8.2 ps of hold at FF (``iq_q[9]``). The shift clock stage's hold
+       buffers on ``iq_tx_on`` still come off the setup figure (Z4). The frame
+       has 243.1 ps from the reference register. Lane 2's frame registers, 50.5
+       to 56.3 um from their pins, keep +82.4 ps placed and +15.1 ps on the
+       clock tree database (``fall_code[8]`` to ``dtc_fall_code[28]``, launched
+       at 289.6 ps against 251.8 ps at the reference register
+       ``u_tx_capture.write_sample[12]``), under the 18 ps margin. The
+       observation inputs reach ``u_obs_capture`` within 10.0 um and keep
+       +948.4 ps. The AHB region now reaches down to y 60.75 um, so the AHB
+       inputs run up to 60.4 um (``ahb_hwdata[1]`` to ``u_ahb.obs_done``) and
+       the outputs up to 46.8 um (``u_ahb.hrdata[7]``), with +458.0 and +947.8
+       ps.
+     - low
+     - None needed before run 44. The route stage repairs the frame paths to 18
+       ps with the port reference chosen on its own wires. If the sign-off's
+       frame outputs fail, the frame registers of lanes 0 and 2 and the cells
+       up to their ports leave the threshold measure (Z3).
+     - ``make report-loop`` (I/Q inputs and frame outputs), and the sign-off's
+       port budgets at SS and FF on run 44
+   * - CC5
+     - The LUT columns stand at x 41.202 and 111.132 um, so the pin faces lie
+       at x 57.922 and 127.852 um, and each quadrant is 69.930 um wide (69.876
+       um in the east column). The word registers (``word_6``) lie 1.2 to 12.8
+       um east of their faces. The reads keep +288.2 to +324.4 ps placed and
+       +289.1 (lane 1's low bank) to +336.3 ps on the clock tree database. The
+       worst path from a word register into the stage-7 multipliers reads -2.6
+       ps placed (lane 2, ``word_6[56]`` to ``phase_step_7[7]``, 19.9 um along
+       the path), an ordinary path inside the lane. The corridor between the
+       inner banks grows from 17.28 to 19.44 um.
+     - low
+     - None needed. The read crosses only the pin face, and the multipliers
+       follow the word register inside the lane's region.
+     - the path report and ``make report-units`` on run 44
+   * - CC6
+     - The trunk starts at 181.008, 57.240 um, and its longest branch runs
+       174.1 um to the always-on tap (168.4 um to the capture tap), 3.456 um
+       more than release 5.0's. By the kit's M6 values, about 2.4 ohm and 0.18
+       fF per um at 0.16 um, that adds well under 1 ps at the far taps. Release
+       5.0's routed tree inserts 291.9 and 316.0 ps against 340 ps, with the
+       taps within 4.1 ps, a skew of 24.3 ps and the port registers within 3.0
+       and 3.3 ps (run 41). The clock tree stage of run 43 padded the taps to
+       114.5 to 120.0 ps and the leaves to 274.4 to 287.6 ps (lane 0, 6.6 ps
+       over its aim of 281.0 ps) on its estimate. In shift mode the
+       ``scan_clk`` pin moved from x 175.548 to 178.908 um, and its way down to
+       the ``clk_dp`` mux grows by about 1 um.
+     - low
+     - None needed. The budgets of 120 ps a tap and 280 ps a leaf stay.
+     - the clock check (``make check-clocks``) on run 44 in both modes and
+       corners
+   * - CC7
+     - The clock tree stage saves the trunk and the nets from its pads to the
+       tap buffers as signal nets. Loaded again, as the shift clock stage loads
+       it, run 43's clock tree database estimates them as ordinary signal wire
+       and reads its taps at 140.2 to 186.6 ps, against 120.9 to 131.9 ps with
+       the same nets typed as clock nets, which gives the stage's own setup
+       result. The shift clock stage of run 43 therefore reads the ``clk_dp``
+       registers in shift mode at 364.6 ps on average, while the clock tree
+       stage aimed the leaves at 281.0 ps and release 4.0's routed shift offset
+       was 24.1 ps (run 34). Its pads into the hclk and clk_obs muxes and its
+       hold repair work on that picture. Release 5.0's clock tree database
+       types these nets the same way, so this is not new.
+     - low
+     - Fixed in the flow. The clock tree stage types the trunk and pad nets as
+       clock nets before it saves its database.
+     - the shift clock stage's log on run 44, where the ``clk_dp`` mean in
+       shift mode must lie near the leaf aim plus the shift offset
+   * - CC8
+     - The decision loop's registers (``level_now``, ``slot_term``,
+       ``slot_sum_1``, ``error_1``, ``partial``, ``slot_loop`` and ``fb_1``)
+       lie at x 14.2 to 37.8 um and y 70.2 to 104.0 um, partly west of the
+       level region (x 27.432 to 41.202 um), because the regions guide only the
+       first pass of placement. The worst path into ``slot_term`` runs 35.9 um
+       through 20 cells. Placed, the three endpoints read -7.3, +7.8 and +84.1
+       ps (run 38: -8.1, +0.2 and +83.2 ps), and on the clock tree database
+       +17.1, +18.3 and +23.7 ps, with ``error_1`` at +18.1 ps and ``partial``
+       at +15.2 ps. Release 5.0 signed off at +24.8, +25.9 and +92.4 ps (run
+       41) from a similar placed start.
+     - low
+     - None needed. The loop keeps its one-cycle form, and its registers share
+       the level tree.
+     - ``make report-loop`` on the sign-off's parasitics of run 44
+   * - CC9
+     - The regional gates are clocked at their taps, and their enables launch
+       from the always-on leaves of ``u_gate``. The farthest,
+       ``u_gate.enable_lane[1]`` at 95.96, 57.24 um, lies 59.0 um from the lane
+       1 gate. On the clock tree database the regional gate enables keep +233.8
+       ps of setup at SS and +111.4 ps of hold at FF, and the bank gate enables
+       +24.9 ps (lane 1's high bank) to +119.9 ps of setup and +87.6 ps of hold
+       at the least, in the functional mode. The placed report clocks a bank
+       gate at its lane gate's 120 ps, while the clock tree stage hangs it on
+       the level above the leaf buffers, so the placed +17.0 ps (lane 2's high
+       bank, a path of 11.7 um inside the lane) understates it. Shift mode was
+       not timed in this review.
+     - low
+     - None needed. The margins are wide at both corners, and release 5.0 kept
+       +51.5 ps of setup and +45.4 ps of hold (run 41).
+     - the path report (``make report-paths``) in both modes at SS and FF on
+       run 44
+   * - CC10
+     - The core reaches x 181.008 um, so a ninth ``VSS`` M9 strap stands at x
+       179.56 um, beside the ``clk_dp`` mux at the east edge, where release
+       4.0's worst ``VSS`` point lay (run 34). The root mux and buffer now
+       stand 11.6 and 10.4 um east of the last ``VDD`` M9 strap (x 168.76 um),
+       about 3.5 um more than in release 5.0, and a ``VDD`` M7 strap at x
+       179.32 um, beside the new ``VSS`` strap, joins their M6 straps to the
+       ``VDD`` M8 straps. The eight ``VDD`` straps still carry the whole
+       ``VDD`` current, about 13.6 mA each at the goal of 68.68 mW, and the
+       nine ``VSS`` straps about 12.1 mA each. The M8 pins keep their places
+       and grow 3.456 um. The drop rests on the SRAMs' stated 1.2 mW for each
+       of the ten 128x64 macros and stays an estimate.
+     - low
+     - None needed. The new metal shortens the ``VSS`` path at the root, and
+       the ``VDD`` path grows by a few um of M8.
+     - the sign-off's IR check and ``make ir-top-vias`` (45 ``VSS`` and 40
+       ``VDD`` feed points) on run 44's sign-off
+   * - CC11
+     - Each of the four ``VSS`` rail stretches that the grid stage warns about
+       (floorplan document, Rail ends at the halos) runs 26.88 um along the
+       halo edge of an inner bank that faces the centre line, and is fed at its
+       ends only. Run 41's worst ``VSS`` point with the ideal feed, 0.803%
+       (5.06 mV) at ``clkbuf_2_0__f__0129_`` (120.31, 48.60 um), lay on the
+       same stretch of release 5.0's grid, beside lane 3's high bank. On run
+       43's clock tree database a ``BUFx12`` of lane 1's tree
+       (``clkbuf_3_0__f__0132_``, x 123.93 um) draws from the stretch at y
+       65.88 um beside lane 1's low bank, and lane 2's high bank gate
+       (``ICGx8DC`` in SL, x 56.16 um) from the stretch at y 48.60 um. The
+       bank's clock pin lies 0.23 um below its top edge, and the clock tree
+       stage puts the gate beside it, so the gate of a south inner bank lands
+       in the first rows above the halo.
+     - medium
+     - Judged on the first routed run. The ``VSS`` figures and the drop map at
+       the four stretches are read against run 41's 5.06 mV. If a stretch holds
+       a worse ``VSS`` point, the grid stage joins each stretch to the M5
+       straps that cross it, as the rail-end pairs feed the rail ends, and the
+       supply table is written again.
+     - the sign-off's IR check, ``make ir-top-vias`` and ``make ir-maps`` at
+       the four stretches on run 44's sign-off
+   * - CC12
+     - The scan inputs moved with the north edge from x 174.16 to 177.52 um to
+       x 177.52 to 180.92 um. Run 43's restitch again starts chain 6 at a
+       register bank flop, ``u_dp_regs.lut_wdata[14]`` at 30.56, 109.62 um,
+       152.1 um from ``scan_in[6]``, and chains 4 and 7 at ``lut_wdata[4]`` and
+       ``lut_wdata[32]``, 145.2 and 158.3 um from theirs. These flops hang on
+       the register bank's tap, whose leaves the clock tree stage left at 282.3
+       ps, later than most regions. Their hold at FF in shift mode therefore
+       rests on the hold repair's 5 ps, which release 5.0's sign-off read as
+       +3.3 ps at chain 6's first flop (run 41). The restitch keeps each
+       chain's last flop, not its first, so the new outline does not change
+       this.
+     - low
+     - None needed. The final stage repairs shift-mode hold on the extracted
+       layout, and the sign-off times it in both modes.
+     - ``make check-chains`` on the clock tree and final layouts, and the
+       sign-off's hold at FF in shift mode on run 44
+   * - CC13
+     - Run 43's clock tree database holds 14,518 SL of 51,707 standard cells
+       (28.1%), over the specification's 28% before the route stage's threshold
+       measure. Release 5.0 ended at 26.2% (run 41). The plan says that above
+       25% the clock tree stage's setup repair first runs with SL excluded
+       (floorplan document, Threshold voltage and power, and Z6), but the clock
+       tree stage has no such pass, and release 5.0 passed 25% without it.
+     - low
+     - Fixed in the plan or the flow before run 44. Either the clock tree stage
+       gets the pass without SL, or the plan drops the 25% rule and names the
+       SLVT check on the final layout as the bound.
+     - ``make check-slvt`` on run 44's final layout
+   * - CC14
+     - The repair of global placement buffers the ``scan_clk`` west branch as a
+       signal net, and after the clock tree stage it holds four R inverters
+       (``INVx3``, ``INVx2``, ``INVx2`` and ``INVx1`` at x 155.36, 61.24, 18.68
+       and 18.47 um). The ``INVx1`` drives 43 um to the clk_obs mux. The shift
+       clock stage of run 43 then reads the hclk and clk_obs registers at 472.6
+       and 647.6 ps against 364.6 ps for ``clk_dp``, pads nothing, since it
+       pads only an early clock, and starts its hold repair from -274.7 ps at
+       FF (the reset pin of ``u_clk_rst.u_rst_obs.u_sync.stage1``). It inserted
+       479 hold buffers. In release 5.0 the latest routed clk_obs leaf in shift
+       mode came 153.1 ps after the ``clk_dp`` insertion (run 41).
+     - low
+     - Fixed in the flow. The clock tree stage takes the repair's inverters off
+       the west branch and buffers it with SL buffers at fixed places toward
+       each mux, as it places the port buffer.
+     - the shift clock stage's log and hold buffer count, and the integration
+       report's shift-mode arrivals on run 44
