@@ -1375,21 +1375,19 @@ by this review.
      - Fix
      - Covered by
    * - CC1
-     - The shift clock stage of run 43 stopped at its placement check, so the
-       trial has no shift clock database. The clock tree stage puts the
+     - The shift clock stage of run 43 first stopped at its placement check. The clock tree stage puts the
        ``scan_clk`` port buffer, a ``BUFx3`` in SL 0.324 um wide, on the free
        site of the top row nearest the pin and fixes it there. With the pin
        scaled from x 175.548 to 178.908 um, that site is x 178.524 um, just
        west of the row's tap cell (x 178.848 to 178.956 um). The shift clock
        stage then swaps the buffer to ``BUFx6f``, 0.54 um wide, in place, so it
        covers the tap cell, and detailed placement moves no fixed cell. CI
-       builds only to global placement and does not reach this stage. Run 44
-       stops at the same place unless the flow changes.
+       builds only to detailed placement and does not reach this stage.
      - high
-     - Fixed in the flow before run 44. The shift clock stage places the port
-       buffer again on the nearest free site of its row once it is a
-       ``BUFx6f``, as the clock tree stage places its trunk cells, or the clock
-       tree stage gives it ``BUFx6f`` before it places it. No pin moves.
+     - Fixed in the flow before run 44 (commit 131c7c6). The shift clock stage
+       sets the widened buffer back to placed, and the legalizer moves it off
+       the tap. No pin moves. The stage then passed in run 43, with hold at
+       +10.5 ps at FF on its estimate.
      - the shift clock stage's placement check on run 44, and its log of the
        port buffer's place
    * - CC2
@@ -1503,8 +1501,11 @@ by this review.
        hold repair work on that picture. Release 5.0's clock tree database
        types these nets the same way, so this is not new.
      - low
-     - Fixed in the flow. The clock tree stage types the trunk and pad nets as
-       clock nets before it saves its database.
+     - Not changed for release 6.0, and listed as open. The clock tree stage
+       would type the trunk and pad nets as clock nets before it saves its
+       database. Release 5.0's flow worked on the same picture and met hold in
+       shift mode (+3.3 ps, run 41), and the change would alter the shift clock
+       stage's pads and hold repair after the plan was set.
      - the shift clock stage's log on run 44, where the ``clk_dp`` mean in
        shift mode must lie near the leaf aim plus the shift offset
    * - CC8
@@ -1603,9 +1604,10 @@ by this review.
        (floorplan document, Threshold voltage and power, and Z6), but the clock
        tree stage has no such pass, and release 5.0 passed 25% without it.
      - low
-     - Fixed in the plan or the flow before run 44. Either the clock tree stage
-       gets the pass without SL, or the plan drops the 25% rule and names the
-       SLVT check on the final layout as the bound.
+     - Fixed in the plan before run 44. The plan drops the 25% rule and names
+       the SLVT check on the final layout as the bound, since the route stage's
+       threshold measure lowers the share after the tree (release 5.0: 26.2%
+       routed, run 41).
      - ``make check-slvt`` on run 44's final layout
    * - CC14
      - The repair of global placement buffers the ``scan_clk`` west branch as a
@@ -1619,8 +1621,11 @@ by this review.
        479 hold buffers. In release 5.0 the latest routed clk_obs leaf in shift
        mode came 153.1 ps after the ``clk_dp`` insertion (run 41).
      - low
-     - Fixed in the flow. The clock tree stage takes the repair's inverters off
-       the west branch and buffers it with SL buffers at fixed places toward
-       each mux, as it places the port buffer.
+     - Not changed for release 6.0, and listed as open. The clock tree stage
+       would take the repair's inverters off the west branch and buffer it
+       with SL buffers at fixed places toward each mux. Release 5.0 has the
+       same branch (418 hold buffers in its shift clock stage on the flow of
+       commit 905618d, no run record), and the hold buffers it costs count in
+       the area goal of 7,500 um2.
      - the shift clock stage's log and hold buffer count, and the integration
        report's shift-mode arrivals on run 44

@@ -905,10 +905,11 @@ cells, and again on the global routes. The repairs that follow change only the
 cells of failing paths. Sized all together, the global-route repair had taken
 19,248 cells of paths that met back to L or SL (run 21). The flops at the ends
 of paths that the repair leaves under its margin get a faster flavour by the
-flow's own loop, because the resizer may not touch scan flops. If the SLVT
-share passes 25% on a layout, the clock tree stage's setup repair first runs
-with SL excluded, and SL is allowed only for the endpoints still failing after
-that pass (design review, Z6).
+flow's own loop, because the resizer may not touch scan flops. Design review
+Z6 planned a first pass of the clock tree stage's setup repair without SL once
+the SLVT share passed 25%. The flow never received that pass, and the bound is
+the SLVT check on the final layout (``make check-slvt``) against the
+specification's 28% (design review, CC13).
 
 Release 4.0 holds 36,008 R, 9,182 L and 10,355 SL cells (run 34), an SLVT
 share of 18.6% against the specification's 28% (run 35). Release 5.0's share
