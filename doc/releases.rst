@@ -206,9 +206,10 @@ shift-mode read-back at ``scan_out[0]`` (1.12 and 1.11 ps, runs 15 and 16).
 
 Open on release 1.2:
 
-* The power limit is missed by both measures and stays in ``tb/pending``.
-  The best attempt reached 27.760 mW by the sign-off's figure, with the
-  hand-off model's read-back 1.11 ps apart, over the 1 ps allowed (run 16).
+* The power limit is missed by both measures. The best attempt reached
+  27.760 mW by the sign-off's figure and 28.170 mW by the project's check,
+  with the hand-off model's read-back 1.11 ps apart, over the 1 ps allowed
+  (runs 15 and 16).
 * The drop through vias was not judged on release 1.2 (run 17).
 
 Release 1.3
@@ -260,7 +261,8 @@ edited the bus decode and the register bank's read data by hand, and swapped
 
 Open on release 1.3:
 
-* The power goal is missed by 0.084 mW and stays in ``tb/pending``. The
+* The power goal is missed by 0.084 mW, listed in ``tb/pending`` up to
+  release 5.0. The
   mark's logic toggles in every cycle of the workload, and the repair of the
   touched paths took 94 cells to faster flavours (run 19).
 * The slot error sum's ``slot_sum_1`` ends 0.07 ps under release 1.2's
@@ -337,7 +339,7 @@ and power).
 Open on release 2.0:
 
 * The project's power check and the specification's 10% limit are missed,
-  and both stay in ``tb/pending``.
+  both listed in ``tb/pending`` up to release 5.0.
 * The AHB ports differ between OpenSTA and the layout tool by about 5 to
   9 ps even with the reference pins taken out of the SDC (hand-off views
   document, What is not checked).
@@ -459,7 +461,7 @@ Open on release 3.0:
   scaling multiplier lay 1.5 ps beyond 5% of the period (-35.4 against
   -33.9 ps, run 25). Their start is an ``SDFHx1`` gain register driving
   13 fF, which the repair after the tree sizes. No RTL change was made, and
-  the miss stays in ``tb/pending``.
+  the miss was listed in ``tb/pending`` up to release 5.0.
 * Shift-mode insertion at SS is 348.9 ps at lane 3's SRAM clock pin, 1.1 ps
   under the limit (run 27). The cause was the scan_clk port buffer, 7 um from
   its pin with the west branch on its net. Release 4.0 moves it (run 30), and
@@ -751,8 +753,10 @@ alone, with every own check passing and the final DEF equal to run 41's (run
      - 0.835%, 0.953%
      - 41
 
-Open on release 5.0: the area goal and the starting utilization (``tb/pending``),
-and the items that the README lists.
+Open on release 5.0: the area goal (7,465.9 um2 against 7,231 um2, run 41) and
+the starting utilization (55.7% against 54.0%, run 38; the best of three
+attempts about 55.1%, run 40), listed in ``tb/pending`` until release 6.0, and
+the items that release 5.0's README listed.
 
 Area recovery
 ~~~~~~~~~~~~~
