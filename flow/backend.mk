@@ -265,7 +265,14 @@ handoff-selftest: $(HANDOFF_VIEWS) $(READ_BACK)/ports_func_fast.txt $(READ_BACK)
 	@MODE=shift CORNER=slow VIEWS=$(HANDOFF) RESULT=$(HANDOFF_DAMAGED)/check/timing_joint.txt \
 	  REFERENCE=$(FINAL_REPORT_shift) LIBERTY="$(KIT_LIBERTY_slow)" \
 	  $(TIMER) scripts/read_back_timing.tcl > $(HANDOFF_DAMAGED)/check/timing_joint.log 2>&1; \
-	  test $$? -ne 0 || { echo "readback passed against a reference with inputs switching together"; exit 1; }
+	  echo "readback: shift views against the report with joined inputs switching together (exit $$?):"; \
+	  grep "^readback: .* setup .*apart" $(HANDOFF_DAMAGED)/check/timing_joint.log
+	@awk '$$1 == "setup_registers" { $$3 = sprintf("%.1f", $$3 + 2.0) } { print }' $(FINAL_REPORT_shift) \
+	  > $(HANDOFF_DAMAGED)/check/final_shift_moved.txt
+	@MODE=shift CORNER=slow VIEWS=$(HANDOFF) RESULT=$(HANDOFF_DAMAGED)/check/timing_moved.txt \
+	  REFERENCE=$(HANDOFF_DAMAGED)/check/final_shift_moved.txt LIBERTY="$(KIT_LIBERTY_slow)" \
+	  $(TIMER) scripts/read_back_timing.tcl > $(HANDOFF_DAMAGED)/check/timing_moved.log 2>&1; \
+	  test $$? -ne 0 || { echo "readback passed against a reference whose setup was moved by 2 ps"; exit 1; }
 	@ROLE=model MODE=func CORNER=fast VIEWS=$(HANDOFF_DAMAGED)/views WORK_DIR=$(HANDOFF_DAMAGED)/check/func_fast \
 	  TABLE=$(READ_BACK)/ports_func_fast.txt RESULT=$(HANDOFF_DAMAGED)/check/model_func_fast.txt KIT_LEF="$(KIT_LEF)" \
 	  DRIVER_LIBERTY=$(DRIVER_LIBERTY_fast) $(LAYOUT) scripts/read_back_model.tcl > $(HANDOFF_DAMAGED)/check/model_func_fast.log 2>&1; \
