@@ -10,50 +10,53 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 5.0, commit 905618d on main. Its ``clk_dp`` runs at
-1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and the
-block takes one sample and delivers four slots in every cycle. Each lane's
-LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for
-levels 0 to 3 and one for levels 4 to 7, and each bank is clocked through a
-clock gate of its own only in the cycles in which it is read or written
-(Piedmont-RFPWM specification, Memories). With the two capture memories the
-block holds ten SRAM macros. Release 5.0 has release 4.0's function,
-registers, address map, latency, clocks, outline, pins and supply pins, with
-less standard-cell area (Changes from earlier releases).
+This page describes release 6.0 on main. Its ``clk_dp`` runs at 1474.56 MHz
+(678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and the block takes
+one sample and delivers four slots in every cycle. Each lane's LUT of 256
+words of 64 bits is held in two ``fakeram7_128x64`` banks, one for levels 0
+to 3 and one for levels 4 to 7, and each bank is clocked through a clock gate
+of its own only in the cycles in which it is read or written (Piedmont-RFPWM
+specification, Memories). With the two capture memories the block holds ten
+SRAM macros. Release 6.0 places release 5.0's netlist on a new outline,
+derived at the specification's starting utilization of 54%. It keeps release
+5.0's function, registers, address map, latency, clocks, macros, pin list,
+each pin's side and the pins' order along each side. The outline, the pin
+places, the supply pins and the macro places are new, so every copy must be
+placed anew (Changes from earlier releases).
 
-``make signoff SIGNOFF_ARGS=--record`` at commit 3872b60 built release 5.0
-from synthesis to GDS and ended in SIGNOFF FAIL with 28 checks passed
-(run 41). The goals check failed on the cell area alone, 7,465.9 um2 against
-the goal of 7,231 um2. Every other goal and limit of the sign-off was met,
-and every one of the project's own checks passed. The area goal stays open,
-as does the starting utilization at the floorplan stage, 55.7% against the
-specification's 54% (runs 40 and 41), so release 5.0 is not signed off. The
-hand-off views were written from the layout of run 41, and reading them back
-gave 68 checks passed and none failed (Piedmont-RFPWM hand-off views,
-Reading the views back). The release run from a clean clone of 905618d ended
-in SIGNOFF FAIL under the release bars on the open area goal alone, with the
-same final layout (run 42).
+Run 44 routed release 6.0's first layout at commit 3512fcc, and ``make signoff
+SIGNOFF_ARGS=--record`` judged it at commit e4c8318, whose flow differs only in
+the picture script. The sign-off ended in SIGNOFF PASS with 29 checks passed,
+every goal met, the cell area among them (7,491.1 um2 against the goal of
+7,500 um2). The hand-off views were written from this layout, and reading them
+back gave 68 checks passed and none failed (Piedmont-RFPWM hand-off views,
+Reading the views back). Every one of the project's own checks passed but
+one. The read-back's failing case (``make handoff-selftest``) stopped at its
+undamaged shift-mode case, which must fail and passed, because on this layout
+the gates with joined inputs move the shift-mode setup by 0.2 ps only. The
+three damages after it were not read back (Piedmont-RFPWM hand-off views,
+Failing case). ``make signoff`` therefore failed, and run 44 does not sign
+release 6.0 off.
 
-Release 4.0 (commit 611d1da) stays the previous database. It is the last
+Release 5.0 (commit 905618d, run 42) is the previous release. It missed its
+area goal and is not signed off. Release 4.0 (commit 611d1da) is the last
 release signed off under the release bars, on the layout of run 32 (runs 34
 and 35).
 
-The figures of this page are release 5.0's from run 41, with the layout's
+The figures of this page are release 6.0's from run 44, with the layout's
 reports under ``build/piedmont/reports/`` and the sign-off's under
-``build/signoff/piedmont/``, unless a sentence names another release and
-run. The outline, the pin positions and the supply pin shapes were read from
-release 1.0's abstract (run 07, commit ce3e701), and run 41 found release
-5.0's abstract equal to them. Each table names its source. What changed for
-chip integration and firmware at each release is given at the end of this
-page (Changes from earlier releases). Release 3.0 stays the database for a
-product with ``fakeram_256x64`` LUTs, and release 2.0 for one with
-``clk_dp`` at 1228.8 MHz.
+``build/signoff/piedmont/``, unless a sentence names another release and run.
+The outline, the pin positions and the supply pin shapes are those of release
+6.0's pin table, and run 44 found the abstract equal to it. Each table names
+its source. What changed for chip integration and firmware at each release is
+given at the end of this page (Changes from earlier releases). Release 3.0
+stays the database for a product with ``fakeram_256x64`` LUTs, and release
+2.0 for one with ``clk_dp`` at 1228.8 MHz.
 
 Outline and pins
 ----------------
 
-The outline and pins as routed in run 07, which every later release keeps,
-and release 5.0's contents (run 41):
+Release 6.0's outline and pins, as written to its abstract in run 44:
 
 .. list-table::
    :header-rows: 1
@@ -61,25 +64,32 @@ and release 5.0's contents (run 41):
    * - Quantity
      - Value
    * - Die
-     - 179.712 x 112.320 um, 3,328 sites wide and 416 rows high
+     - 183.168 x 114.480 um (20,969.1 um2), 3,392 sites wide and 424 rows
+       high
    * - Core
-     - 175.392 x 108.000 um, 2.16 um inside the die on every side
+     - 178.848 x 110.160 um, 2.16 um inside the die on every side
    * - Signal pins
      - 296, on M4 on the west and east edges and on M5 on the north and
        south edges, each 0.024 x 0.084 um on a track of its layer
    * - Supply pins
      - ``VDD`` and ``VSS``, straps on M8 and M9 (see Supply)
    * - Contents
-     - 52,333 standard cells and ten SRAMs
+     - 52,494 standard cells and ten SRAMs (run 44)
 
-The outline was frozen with the RTL and is held by the specification's limit
-on die area, so later releases keep it. In run 41 ``make check-lef-pins``
-found the abstract's outline and all 298 pins equal to release 1.3's table,
-which holds release 1.0's pins.
+The outline is derived from release 5.0's netlist at the specification's
+starting utilization of 54%, 1.6 times as wide as it is high, and the core
+starts at 53.5% at the floorplan stage (run 43). The die is a whole number of
+sites (183.168 / 0.054 = 3,392) and of rows (114.480 / 0.27 = 424). The
+floorplan stage fixes this outline, and the locked limits hold the die area
+to at most 20,970 um2 (Piedmont-RFPWM floorplan, Outline).
 
-The pins are grouped by interface, each on the edge that faces its partner.
-The stretches below are read from the hand-off abstract of run 07, in block
-coordinates:
+The pins are grouped by interface, each on the edge that faces its partner,
+and release 6.0 keeps release 5.0's pin list, each pin's side, layer and
+depth, and the order of the pins along each side. Each pin is moved from its
+release 5.0 place along its side by the outline's scale of 53/52 and then put
+on the nearest track of its layer (M4 at y 0.012 + k x 0.048 um, M5 at x
+0.012 + k x 0.048 um). The stretches below are pin centres from release 6.0's
+pin table (``tests/reference/release_6.0_pins.txt``), in block coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -92,54 +102,57 @@ coordinates:
    * - ``iq_i``, ``iq_q``, ``iq_valid``, ``iq_tx_on``
      - west
      - M4
-     - y 70.284 to 75.468
+     - y 71.628 to 76.908
      - The DFE upsampler lies west, and the input register and CORDIC sit
        in the west part of the block.
    * - ``dtc_level`` and lane 0 frame bits
      - east
      - M4
-     - y 88.140 to 97.644
+     - y 89.820 to 99.516
      - The DTC drivers lie east. The north lanes' bits leave above the
        centre line and the south lanes' below it, each near its quadrant.
    * - lane 1 frame bits
      - east
      - M4
-     - y 62.508 to 83.148
+     - y 63.708 to 84.732
      - as above
    * - ``clk_dp``
      - east
      - M4
-     - y 56.172
+     - y 57.276
      - The TX PLL lies east. The trunk runs west from this pin along the
-       centre line, between the north and south lanes.
+       centre line (y 57.240), between the north and south lanes.
    * - ``rst_dp_n`` and lane 3 frame bits
      - east
      - M4
-     - y 35.244 to 55.116
+     - y 35.916 to 56.172
      - as for the frame, and ``rst_dp_n`` beside its clock
    * - lane 2 frame bits
      - east
      - M4
-     - y 19.020 to 29.100
+     - y 19.404 to 29.676
      - as for the frame
    * - ``obs_i``, ``obs_q``, ``obs_valid``, ``clk_obs``, ``rst_obs_n``
      - south
      - M5
-     - x 11.628 to 20.364
+     - x 11.868 to 20.748
      - The observation ADC lies south, under the observation capture.
    * - ``ahb_*``, ``hclk``, ``hresetn``
      - north
      - M5
-     - x 11.628 to 43.692
+     - x 11.868 to 44.556
      - The bus fabric lies north, over the AHB slave.
    * - ``scan_*``
      - north
      - M5
-     - x 43.788 to 177.516, ``scan_clk`` at 175.548
+     - x 44.652 to 180.924, ``scan_clk`` at 178.908
      - over the lanes, with ``scan_clk`` next to the clk_dp root
 
 Lane ``k``'s frame bits are ``dtc_rise_code[10k+9:10k]``,
 ``dtc_fall_code[10k+9:10k]``, ``dtc_rise_valid[k]`` and ``dtc_fall_valid[k]``.
+
+In run 44 ``make check-lef-pins`` found the abstract's size and all 298 pins
+equal to release 6.0's table.
 
 Orientation
 ~~~~~~~~~~~
@@ -147,9 +160,9 @@ Orientation
 A copy must keep the data flowing from west to east and its pins on the tracks
 of their layers. Signal pins lie on the platform's M4 and M5 tracks (pitch
 0.048 um, offset 0.012 um from the origin), and the outline is a whole number
-of sites (0.054 um) and rows (0.27 um). The table gives the grid that the
-lower-left corner of the placed outline must lie on, counted from the origin
-of the top's tracks and rows:
+of sites (0.054 um) wide and of rows (0.27 um) high. The table gives the grid
+that the lower-left corner of the placed outline must lie on, counted from the
+origin of the top's tracks and rows:
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +172,7 @@ of the top's tracks and rows:
      - Lower-left corner
      - Use
    * - ``N`` (R0)
-     - as signed off
+     - as in the abstract
      - x a multiple of 0.432 um, y a multiple of 2.16 um
      - allowed
    * - ``FS`` (MX)
@@ -174,15 +187,22 @@ of the top's tracks and rows:
      - not allowed
    * - ``E``, ``W``, ``FE``, ``FW``
      - M4 pins land on the north and south edges, across their layer's
-       direction, and the 179.712 um side is not a whole number of rows
+       direction, and the 183.168 um side is not a whole number of rows
+       (678.4)
      -
      - not allowed
 
 The grid of ``N`` is the least common multiple of the site width and the M5
-pitch in x, and of two rows and the M4 pitch in y. ``FS`` mirrors the M4 pins
-about the middle of the block, which puts them half a track off unless the
-copy moves by 1.08 um (four rows). The flip changes no timing, and the
-hand-off views serve both orientations. No run has placed a copy in ``FS``.
+pitch in x, and of two rows and the M4 pitch in y, because the rows alternate
+between ``VDD`` and ``VSS`` rails. ``FS`` mirrors the M4 pins about the middle
+of the block. The die is 2,385 M4 pitches high (114.480 / 0.048), and a pin at
+0.012 um above a pitch lands 0.012 um below one once mirrored, half a track
+off the top's tracks unless the copy moves by 1.08 um (four rows). The die is
+424 rows high, an even number, so the mirrored rows keep their rails on the
+top's rails at that shift. These grids are those of releases 1.0 to 5.0,
+because the new outline is again a whole number of sites, rows and pitches.
+The flip changes no timing, and the hand-off views serve both orientations.
+No run has placed a copy in ``FS``.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -200,9 +220,9 @@ Supply
 
 The supply pins are the block's top straps. The grid script places them at
 offsets from the core's lower-left corner (4.0 um on M8 and 4.6 um on M9),
-with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap. In block
-coordinates (run 07 abstract, which release 5.0's abstract equals by run 41's
-check of the pins):
+with 9.2 um between a ``VSS`` strap and the next ``VDD`` strap, so they keep
+release 5.0's places and only their number and length follow the new core. In
+block coordinates, from release 6.0's pin table:
 
 .. list-table::
    :header-rows: 1
@@ -219,29 +239,29 @@ check of the pins):
      - ``VSS``
      - 1.6
      - 21.6
-     - x 6.76 to 157.96, eight straps
-     - y 2.151 to 110.169
+     - x 6.76 to 179.56, nine straps
+     - y 2.151 to 112.329
    * - M9
      - vertical
      - ``VDD``
      - 1.6
      - 21.6
      - x 17.56 to 168.76, eight straps
-     - y 2.151 to 110.169
+     - y 2.151 to 112.329
    * - M8
      - horizontal
      - ``VSS``
      - 1.6
      - 21.6
      - y 6.16 to 92.56, five straps
-     - x 2.16 to 177.552
+     - x 2.16 to 181.008
    * - M8
      - horizontal
      - ``VDD``
      - 1.6
      - 21.6
      - y 16.96 to 103.36, five straps
-     - x 2.16 to 177.552
+     - x 2.16 to 181.008
 
 The straps stop at the core edge, and the abstract obstructs M8 and M9 around
 them, so the top cannot reach them from the side. Connect them from above,
@@ -254,19 +274,20 @@ at y 3.56 to 89.96, ``VSS`` at y 19.56 to 105.96) and one M7 strap per net in
 every 21.6 um, M5 straps over every LUT bank, and an M5 supply pair beside
 each SRAM halo side that cuts the rails. These are not pins, and the inner M8
 straps lie under the abstract's obstruction of M8 and M9, so the top sees
-none of them. In run 41 ``make check-supply-metal`` found release 5.0's
-supply metal equal to release 4.0's table on all 40 layers and vias, and the
-straps from M6 up and their vias equal to release 1.3's. Piedmont-RFPWM
-floorplan, Power grid, describes the rest of the grid.
+none of them. In run 44 ``make check-supply-metal`` found the final layout's
+supply metal equal to release 6.0's table, written from the grid stage of run
+43, on all 40 layers and vias of both nets. Piedmont-RFPWM floorplan, Power
+grid, describes the rest of the grid.
 
 The specification shares the static drop of 2.5% per rail between the block
 and the chip's grid, 1.25% (7.9 mV) each, because their drops add
 (Piedmont-RFPWM specification, Supply). The sign-off's IR check feeds each
-rail as an ideal source along the whole length of its eight M9 straps.
-``make ir-top-vias`` feeds it instead through one via on each M9 strap where
-a top strap of the same net crosses it, with the top's straps over the
-block's own M8 supply straps (21.6 um apart for each net, 40 points a rail,
-``signoff/piedmont_grid_vias.toml``). The block's drop at full load (run 41,
+rail as an ideal source along the whole length of its M9 straps, eight for
+``VDD`` and nine for ``VSS``. ``make ir-top-vias`` feeds it instead through one
+via on each M9 strap where a top strap of the same net crosses it, with the
+top's straps over the block's own M8 supply straps, 21.6 um apart for each
+net. That gives 40 feed points on ``VDD`` and 45 on ``VSS``
+(``signoff/piedmont_grid_vias.toml``). The block's drop at full load (run 44,
 ``build/signoff/piedmont/report.json`` and
 ``build/signoff/piedmont-grid-vias/report.json``):
 
@@ -280,53 +301,58 @@ block's own M8 supply straps (21.6 um apart for each net, 40 points a rail,
      - Margin under the share
    * - ``VDD``
      - ideal
-     - 0.835% (5.26 mV), estimate
-     - lane 1's low LUT bank, 119.01, 75.60
-     - 0.41% (2.6 mV)
+     - 0.793% (4.99 mV), estimate
+     - lane 1's low LUT bank, 119.49, 77.76
+     - 0.46% (2.9 mV)
    * - ``VSS``
      - ideal
-     - 0.803% (5.06 mV), estimate
-     - a buffer of lane 3's clock tree (``clkbuf_2_0__f__0129_``), 120.31,
-       48.60
-     - 0.45% (2.8 mV)
+     - 0.730% (4.60 mV), estimate
+     - lane 3's low LUT bank, 119.49, 12.58
+     - 0.52% (3.3 mV)
    * - ``VDD``
      - through vias
-     - 0.953% (6.00 mV), estimate
-     - lane 2's low LUT bank, 52.10, 12.96
-     - 0.30% (1.9 mV)
+     - 0.909% (5.73 mV), estimate
+     - lane 2's low LUT bank, 49.56, 12.96
+     - 0.34% (2.1 mV)
    * - ``VSS``
      - through vias
-     - 0.910% (5.73 mV), estimate
-     - lane 1's high LUT bank, 119.01, 98.98
-     - 0.34% (2.1 mV)
+     - 0.894% (5.63 mV), estimate
+     - lane 1's high LUT bank, 119.49, 101.14
+     - 0.36% (2.2 mV)
 
-The worst points lie on M4 at the banks' pin side, except the worst ``VSS``
-point with the ideal feed, which lies on the M1 rail under the clock buffer.
-M6 and M7 carry most of each ``VDD`` drop. ``doc/images/ir_4.0_VDD.png``,
-``ir_4.0_VSS.png`` and ``ir_4.0_vias_VDD.png`` map release 4.0's drop
-(``make ir-maps``, run 34), whose worst ``VSS`` point lay at the ``clk_dp``
-root mux by the east edge. ``ir_5.0_VDD.png``, ``ir_5.0_VSS.png`` and
-``ir_5.0_vias_VDD.png`` map release 5.0's (``make ir-maps``, run 41).
+All four worst points lie on M4 in a LUT bank (``make report-ir-layers``). M6
+and M7 carry most of each ``VDD`` drop, and M4 and M7 most of each ``VSS``
+drop. With the ideal feed no point of the ``VSS`` rail drops more than
+4.60 mV, so the four ``VSS`` rail stretches along the inner banks' halos that
+no via joins to the straps above (Piedmont-RFPWM floorplan, Rail ends at the
+halos) stay under release 5.0's worst ``VSS`` point of 5.06 mV (run 41). With
+the feed through vias they were not read on their own. ``make ir-maps`` draws
+release 6.0's drop to ``build/piedmont/reports/ir_map`` and ``ir_map_vias``
+(run 44), and these maps are not kept in ``doc/images``.
+``doc/images/ir_5.0_VDD.png``, ``ir_5.0_VSS.png`` and ``ir_5.0_vias_VDD.png``
+map release 5.0's drop (run 41), and ``ir_4.0_VDD.png``, ``ir_4.0_VSS.png``
+and ``ir_4.0_vias_VDD.png`` release 4.0's (run 34).
 
 The drop is static, at SS (0.63 V), with the standard cells at the activity
 of the sustained workload and each SRAM at its Liberty power plus the stated
 1.2 mW of a 128x64 macro. It rests on the SRAMs' typical-only views and
 stated power, so it is an estimate, and it exists for SS only.
 
-Every release has been judged with the same feed points, so that the
-releases compare. The chip's 1.25% must therefore cover its own grid down to
+Every release has been judged with feed points of the same pattern, top
+straps over the block's M8 supply straps, so that the releases compare. The
+chip's 1.25% must therefore cover its own grid down to
 the block's M9 straps, including the run along each strap between the top's
 vias. An M9 strap is 1.6 um wide, and the sign-off's M9 resistance of 0.401
 ohm per square gives 0.25 ohm/um along it. At full load each ``VDD`` strap
-carries about 13 mA (67.832 mW at 0.63 V over eight straps). The difference
-between the two feeds grows with the square of the via pitch along the
-straps. Cross each copy with the top's straps at most 21.6 um apart, and
+carries about 13 mA (67.624 mW at 0.63 V over eight straps, run 44). The
+difference between the two feeds grows with the square of the via pitch along
+the straps. Cross each copy with the top's straps at most 21.6 um apart, and
 place a V9 via onto every M9 strap of the net at each crossing.
 
 Clocks
 ------
 
-The pin positions are those of the run 07 abstract:
+The pin positions are pin centres from release 6.0's pin table:
 
 .. list-table::
    :header-rows: 1
@@ -339,22 +365,22 @@ The pin positions are those of the run 07 abstract:
    * - ``clk_dp``
      - TX PLL
      - 1474.56 MHz (678.1 ps)
-     - east edge, y 56.172, M4
+     - east edge, y 57.276, M4
      - functional
    * - ``clk_obs``
      - observation ADC
      - 491.52 MHz (2034.5 ps)
-     - south edge, x 20.364, M5
+     - south edge, x 20.748, M5
      - functional
    * - ``hclk``
      - bus fabric
      - 400 MHz (2500 ps)
-     - north edge, x 20.844, M5
+     - north edge, x 21.228, M5
      - functional
    * - ``scan_clk``
      - tester
      - 100 MHz (10 ns)
-     - north edge, x 175.548, M5
+     - north edge, x 178.908, M5
      - scan shift
 
 The three functional clocks are asynchronous to one another, and every
@@ -391,88 +417,92 @@ mean arrival over all registers of the clock, midway between early and late.
    * - ``clk_dp``
      - functional
      - SS
-     - 291.9
+     - 303.4
      - 132
-     - 275.2
-     - 272.5 to 278.2
-     - 264.4
+     - 277.3
+     - 271.4 to 284.9
+     - 265.4
    * - ``clk_dp``
      - functional
      - FF
-     - 174.3
+     - 188.8
      - 132
-     - 163.7
-     - 160.7 to 167.0
-     - 163.1
+     - 167.0
+     - 157.6 to 176.5
+     - 164.4
    * - ``clk_obs``
      - functional
      - SS
+     - 298.9
+     - 33
+     - 284.0
+     - 205.6 to 287.0
+     - 248.2
+   * - ``clk_obs``
+     - functional
+     - FF
+     - 166.8
+     - 33
+     - 158.3
+     - 111.9 to 160.2
+     - 138.4
+   * - ``hclk``
+     - functional
+     - SS
+     - 308.6
+     - 123
+     - 266.7
+     - 220.6 to 308.6
+     - 242.9
+   * - ``hclk``
+     - functional
+     - FF
+     - 172.9
+     - 123
+     - 148.0
+     - 120.2 to 172.9
+     - 134.9
+   * - ``scan_clk``
+     - shift
+     - SS
+     - 577.4
+     - 32
+     - 326.9
+     - 297.7 to 564.4
      - 293.6
-     - 33
-     - 278.3
-     - 200.2 to 280.9
-     - 243.2
-   * - ``clk_obs``
-     - functional
-     - FF
-     - 164.8
-     - 33
-     - 155.8
-     - 109.8 to 157.4
-     - 136.2
-   * - ``hclk``
-     - functional
-     - SS
-     - 297.8
-     - 123
-     - 258.1
-     - 213.9 to 297.8
-     - 235.2
-   * - ``hclk``
-     - functional
-     - FF
-     - 166.2
-     - 123
-     - 142.3
-     - 115.5 to 166.2
-     - 129.7
-   * - ``scan_clk``
-     - shift
-     - SS
-     - 469.1
-     - 32
-     - 319.9
-     - 297.6 to 461.0
-     - 289.6
    * - ``scan_clk``
      - shift
      - FF
-     - 268.6
+     - 307.5
      - 32
-     - 189.0
-     - 176.0 to 262.0
-     - 177.5
+     - 192.8
+     - 173.4 to 300.1
+     - 180.2
 
 The latest-leaf and port-register figures are those of the integration
-report (``scripts/report_integration.tcl``) on release 5.0's final layout and
-its extraction in run 41, ``build/piedmont/reports/integration_clocks.txt``.
+report (``scripts/report_integration.tcl``) on release 6.0's final layout and
+its extraction in run 44, ``build/piedmont/reports/integration_clocks.txt``.
 Its ``clk_dp`` figures in the functional mode agree with those of the clock
 check (``build/piedmont/reports/clocks.txt``). The budget references are
-copied from run 41's sign-off report (``build/signoff/piedmont/report.json``,
+copied from run 44's sign-off report (``build/signoff/piedmont/report.json``,
 figures ``clock_arrival_<clock>_<mode>_<corner>_ns``), and no script of the
 project computes them. The specification's insertion limit of 350 ps binds
 ``clk_dp`` alone, and the project's clock check holds it to 340 ps. In shift
-mode ``scan_clk`` reaches the ``clk_dp`` leaves by 316.0 ps at SS (clock
+mode ``scan_clk`` reaches the ``clk_dp`` leaves by 328.8 ps at SS (clock
 check), and its latest leaf, the write clock pin of the observation capture
-SRAM in the clk_obs tree, 153.1 ps later. The buffer of the west branch adds
-a level to the hclk and clk_obs trees in shift mode only (run 31).
+SRAM in the clk_obs tree, 248.6 ps later, where release 5.0's came 153.1 ps
+later (run 41). The branch of ``scan_clk`` west to the hclk and clk_obs muxes
+is buffered by repair as a signal net, with inverters that add delay in shift
+mode only, and is left open (design review, CC14). The sign-off allows the
+shift-mode registers 500 ps from their mean and read 230.5 ps at SS, and it
+times shift mode with these arrivals.
 
 To meet the budgets of the next section as they stand, clock the DFE's output
 registers and the DTC drivers' input registers at the mean port-register
-arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 275.2 ps later
-at SS and 163.7 ps at FF. A top tree that is early or late moves that
+arrival of ``clk_dp``, counted from the copy's ``clk_dp`` pin: 277.3 ps later
+at SS and 167.0 ps at FF. A top tree that is early or late moves that
 difference from one side of each budget to the other. The block's trunk is
-built of SLVT cells and its regional trees of LVT cells, and the tree is 1.68
+built of SLVT cells and its regional trees of LVT cells, and the tree is 1.66
 times as slow at SS as at FF, so a top tree of other cells matches it at one
 corner only. Time both corners with the hand-off models, which carry the
 block's own arrivals. The same applies to ``clk_obs`` against the observation
@@ -538,17 +568,20 @@ limits of ``signoff/piedmont.limits.toml``:
 Every input was driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 10 fF, in both modes. Sign-off timed every corner, and setup is tightest at
 SS (0.63 V, 100 C) and hold at FF. The setup uncertainty is 25.0 ps on
-``clk_dp``, the specification's figure, which release 5.0 keeps at its
+``clk_dp``, the specification's figure, which release 6.0 keeps at its
 shorter period, 3% of the period on ``clk_obs`` (61.1 ps) and ``hclk``
 (75.0 ps), and 300 ps on ``scan_clk``. The hold uncertainty is 8 ps on every
 clock. Cells and wires carry 5% on-chip variation and the SRAMs 10%. The
 hand-off Liberty models leave out the driving cell and take the top's own
 slew and load (Piedmont-RFPWM hand-off views, Timing models).
 
-By the sign-off of run 41, every port budget is met. The worst setup slack
-inside the block is +20.2 ps at SS in functional mode and +5,708 ps in shift
-mode. The worst hold slack at FF is +8.6 ps in functional mode and +3.3 ps
-in shift mode, from ``scan_in[6]`` into the first flop of chain 6.
+By the sign-off of run 44, every port budget is met. The frame outputs keep
++57.7 ps of setup at SS and +47.2 ps of hold at FF. The worst setup slack
+inside the block is +13.7 ps at SS in functional mode, from
+``u_phase.slot_phase[17]`` into lane 1's stage-9 register
+``g_lane[1].u_lane.phase_9[15]``, and +5,756.8 ps in shift mode. The worst
+hold slack at FF is +10.0 ps in both modes, from ``u_level.slot_term[9]``
+into the scan input of ``u_level.slot_term[8]``.
 
 The block's figures and its timing models follow the layout tool, which times
 the inputs of a gate that carry one signal as switching together and takes an
@@ -628,7 +661,7 @@ synchronizer flops clear straight from the pins and lie in no chain.
 
 The 6,687 scan flops form 16 chains, each in one clock domain, from
 ``scan_in[i]`` to ``scan_out[i]``. The integration report traced them on
-release 5.0's final layout in run 41
+release 6.0's final layout in run 44
 (``build/piedmont/reports/integration_scan.txt``):
 
 .. list-table::
@@ -638,7 +671,7 @@ release 5.0's final layout in run 41
      - Domain
      - Flops each
      - ``scan_out``
-   * - 0 to 6, 10 to 14
+   * - 0 to 4, 6, 7, 10 to 14
      - clk_dp
      - 461
      - inverted
@@ -646,7 +679,7 @@ release 5.0's final layout in run 41
      - clk_dp
      - 460
      - true
-   * - 7
+   * - 5
      - hclk
      - 142
      - true
@@ -669,7 +702,7 @@ The SRAMs lie in no chain. In scan mode the eight LUT bank gates are open,
 and each bank is clocked at every ``scan_clk`` edge with its chip enable low,
 so that it neither reads nor writes.
 
-The scan shift simulation of run 41, on the netlist of the final layout,
+The scan shift simulation of run 44, on the netlist of the final layout,
 shifted a pattern through every chain and found each length and polarity as
 stitched. No test patterns were generated, and capture was timed but not
 simulated.
@@ -769,15 +802,46 @@ SRAMs
      - ``fakeregfile_128x64``
      - transmit and observation captures
 
+Every SRAM is placed in orientation ``FN`` (``MY``), with its pin face toward
+its logic. A bank is 16.72 x 21.6 um and a capture SRAM 8.36 x 33.6 um. The
+places are release 6.0's SRAM table (``tests/reference/release_6.0_macros.txt``),
+which the floorplan check holds, in block coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+   * - ``g_lane[0].u_lane.u_lut.u_ram_low``
+     - 41.202, 66.960
+   * - ``g_lane[0].u_lane.u_lut.u_ram_high``
+     - 41.202, 90.720
+   * - ``g_lane[1].u_lane.u_lut.u_ram_low``
+     - 111.132, 66.960
+   * - ``g_lane[1].u_lane.u_lut.u_ram_high``
+     - 111.132, 90.720
+   * - ``g_lane[2].u_lane.u_lut.u_ram_low``
+     - 41.202, 2.160
+   * - ``g_lane[2].u_lane.u_lut.u_ram_high``
+     - 41.202, 25.920
+   * - ``g_lane[3].u_lane.u_lut.u_ram_low``
+     - 111.132, 2.160
+   * - ``g_lane[3].u_lane.u_lut.u_ram_high``
+     - 111.132, 25.920
+   * - ``u_obs_capture.u_ram.u_ram``
+     - 2.160, 2.160
+   * - ``u_tx_capture.u_ram.u_ram``
+     - 2.160, 78.720
+
 The kit provides no layout for these memories, and the block's GDS holds both
-cells empty (the read-back of run 41 found them as its only black boxes). You
+cells empty (the read-back of run 44 found them as its only black boxes). You
 must merge the memories' own GDS at the top under these cell names before
 DRC, LVS or tape-out. Their Liberty views are typical only, and the SDC
 derates them by 10% each way at both corners.
 
 Each bank's gate passes an edge only in a cycle in which its lane reads or
 writes that bank. On the workload the low banks are clocked in 54.5% of the
-cycles and the high banks in 44.9% (run 41, project's power check), so one
+cycles and the high banks in 44.9% (run 44, project's power check), so one
 bank of each lane is clocked in nearly every cycle of a stream. A bank draws
 the same Liberty energy at each clock edge as the ``fakeram_256x64`` that it
 replaces, so the LUTs' clock power falls only by the cycles in which a bank
@@ -799,7 +863,7 @@ accepts a routed tap within 30 ps of its budget. Every tap is budgeted at
 120 ps and every region's leaves at 280 ps, the trees below the regional
 gates being LVT cells. Each LUT bank gate hangs on the level above its lane's
 leaf buffers and drives its bank's clock pin alone, and the clock check
-counts the bank pins as leaves of their lane. Run 41, clock check
+counts the bank pins as leaves of their lane. Run 44, clock check
 (``build/piedmont/reports/clocks.txt``), SS, functional mode:
 
 .. list-table::
@@ -813,67 +877,68 @@ counts the bank pins as leaves of their lane. Run 41, clock check
      - Routed leaf mean (ps)
    * - lane1
      - 120
-     - 122.8
-     - +2.8
-     - 280
-     - 279.9
-   * - lane3
-     - 120
-     - 122.9
-     - +2.9
-     - 280
-     - 278.1
-   * - lane0
-     - 120
-     - 118.0
-     - -2.0
-     - 280
-     - 279.6
-   * - lane2
-     - 120
-     - 118.1
-     - -1.9
+     - 118.3
+     - -1.7
      - 280
      - 276.5
+   * - lane3
+     - 120
+     - 118.3
+     - -1.7
+     - 280
+     - 275.8
+   * - lane0
+     - 120
+     - 124.8
+     - +4.8
+     - 280
+     - 288.6
+   * - lane2
+     - 120
+     - 124.9
+     - +4.9
+     - 280
+     - 283.9
    * - level
      - 120
-     - 115.9
-     - -4.1
+     - 122.3
+     - +2.3
      - 280
-     - 276.8
+     - 283.4
    * - front
      - 120
-     - 116.8
-     - -3.2
+     - 122.6
+     - +2.6
      - 280
-     - 275.2
+     - 276.9
    * - capture
      - 120
-     - 117.0
-     - -3.0
+     - 123.0
+     - +3.0
      - 280
-     - 272.9
+     - 280.5
    * - bank
      - 120
-     - 118.8
-     - -1.2
+     - 116.2
+     - -3.8
      - 280
-     - 283.0
+     - 281.1
    * - always-on
      - 120
      - 120.9
      - +0.9
      - 280
-     - 275.1
+     - 275.8
 
-Every tap lies within 4.1 ps of its budget, and every region's leaves within
-12.4 ps of 280 ps (lane0 and lane3, down to 267.6 ps). The latest of the nine
-SRAM clock pins on ``clk_dp`` is lane 1's high bank at 278.7 ps, and the
-check does not report the earliest. The skew is 24.3 ps at SS and 18.7 ps at
-FF, against the specification's 80 ps. The budgets exist for SS in the
-functional mode only. The same report gives the leaf ranges, the FF corner
-and shift mode, and Piedmont-RFPWM floorplan, Routed clock, describes the
-check.
+Every tap lies within 4.9 ps of its budget, and every region's leaves within
+23.4 ps of 280 ps (lane0, up to 303.4 ps). Lane 0's leaves come 8.6 ps late on
+average, on a tap 4.8 ps late. The latest of the nine SRAM clock pins on
+``clk_dp`` is the transmit capture's write clock at 292.6 ps, and the check
+does not report the earliest. The skew is 38.5 ps at SS and 35.0 ps at FF,
+against the specification's 80 ps, where release 5.0 had 24.3 and 18.7 ps
+(run 41). The budgets exist for SS in the functional mode only. The same
+report gives the leaf ranges, the FF corner and shift mode, and
+Piedmont-RFPWM floorplan, Routed clock, describes the check.
 
 Power
 -----
@@ -883,7 +948,7 @@ activity from a gate-level simulation of the testbench. Idle is the
 testbench's idle window, with the transmitter off, the bus idle and every
 clock running. Full load is its sustained stream of one sample a cycle. The
 sign-off and the project's power check each compute their own figure, and
-the project's check reads 0.58 mW more standard-cell power on this layout,
+the project's check reads 0.59 mW more standard-cell power on this layout,
 so compare releases on one figure only. The limits are those of the
 specification (Piedmont-RFPWM specification, Power) and of the sign-off
 configuration's goals.
@@ -892,21 +957,21 @@ configuration's goals.
    :header-rows: 1
 
    * - Figure
-     - Release 5.0 (run 41)
+     - Release 6.0 (run 44)
      - Limit
      - Source
    * - Standard cells, full load (``power_mw - macro_power_mw``)
-     - 36.484 mW
+     - 36.275 mW
      - 37.33 mW
      - sign-off
    * - Whole block, full load, SRAMs at their Liberty power plus the
        stated 1.2 mW each
-     - 67.832 mW, of which 31.348 mW in the SRAMs (12.0 mW stated),
+     - 67.624 mW, of which 31.349 mW in the SRAMs (12.0 mW stated),
        estimate
      - 68.68 mW
      - sign-off
    * - Each LUT bank at full load, by Liberty
-     - low banks 2.319 to 2.330 mW, high banks 1.905 to 1.914 mW, estimate
+     - low banks 2.321 to 2.331 mW, high banks 1.906 to 1.912 mW, estimate
      -
      - sign-off's power report
    * - Each capture SRAM at full load, by Liberty
@@ -914,16 +979,16 @@ configuration's goals.
      -
      - sign-off's power report
    * - Standard cells, full load
-     - 37.059 mW
+     - 36.869 mW
      - 37.97 mW
      - power check
    * - Whole block, full load
-     - 68.364 mW, of which 19.305 mW by the SRAMs' Liberty views and
+     - 68.174 mW, of which 19.305 mW by the SRAMs' Liberty views and
        12.000 mW stated, estimate
      - 70.76 mW
      - power check
    * - Standard cells, idle
-     - 2.078 mW
+     - 2.072 mW
      -
      - power check
    * - Idle over full load, standard cells
@@ -935,7 +1000,7 @@ configuration's goals.
      -
      - power check, idle report
    * - Standard cells at full load with ``clk_dp`` at 1228.8 MHz
-     - 30.901 mW, idle 6.5%
+     - 30.745 mW, idle 6.5%
      -
      - ``make report-power-1228``
 
@@ -946,14 +1011,15 @@ little more. That was measured on release 2.0 only (run 24).
 Not covered
 -----------
 
-* Release 5.0 is not signed off. Its standard cells take 7,465.9 um2 against
-  the goal of 7,231 um2 (run 41), and that goal stays open.
+* Release 6.0 is not signed off by run 44. The sign-off passed, but the
+  read-back's failing case failed (Piedmont-RFPWM hand-off views, Failing
+  case), and its last three damages were not read back in that run.
 * The ``FS`` orientation and the top's connection to the supply straps are
   derived from the views. No top-level run has tried them.
 * The IR drop, the SRAM power and every SRAM path are estimates, for the
   reasons given under SRAMs. The IR drop and power exist for SS only.
 * The feed through the top's vias was judged for one strap pattern only
-  (top straps over the block's M8 supply straps, run 41). A sparser pattern
+  (top straps over the block's M8 supply straps, run 44). A sparser pattern
   drops more.
 * The SRAMs' layouts are not part of the hand-off and must come from the
   memory provider.
@@ -963,11 +1029,14 @@ Not covered
   the AHB ports and the paths through gates with joined inputs differently
   from the block's figures (Port timing).
 * The clock check judges the port registers in the functional mode only. The
-  shift-mode figures of the Clocks section are reported but have no limit.
-* No scan test patterns exist. Sign-off's DRC ran on 44 of the die's 216
-  windows in each run. Three further draws passed on release 4.0's GDS
-  (run 32), and none was made on release 5.0's. The draws may overlap, so
-  the die is not covered whole.
+  shift-mode figures of the Clocks section have no limit there, and the
+  latest clk_obs leaf comes 248.6 ps after the latest ``clk_dp`` leaf in
+  shift mode (design review, CC14).
+* The four ``VSS`` rail stretches that no via joins to the straps above were
+  judged with the ideal feed only (Supply).
+* No scan test patterns exist. Sign-off's DRC ran on 46 of the die's 228
+  windows in run 44, and no further draw was made on release 6.0's GDS. The
+  die is not covered whole.
 
 Changes from earlier releases
 -----------------------------
@@ -983,7 +1052,7 @@ Release 5.0 (commit 905618d, runs 37 to 42)
 recovers standard-cell area, from 8,035.1 to 7,465.9 um2 (run 34 against
 run 41), through three RTL changes inside the datapath, scan chains stitched
 again by clock leaf, downsizing and the kit's hold buffers (Piedmont-RFPWM
-floorplan, Area recovery of release 5.0). The pins, outline, supply pins,
+release history, Area recovery). The pins, outline, supply pins,
 supply metal and the ten macros are release 4.0's. The timing models, SDC,
 netlist, SPEF, GDS and power are new. The mean ``clk_dp`` arrival at the port
 registers moved from 274.6 to 275.2 ps at SS and from 164.6 to 163.7 ps at
