@@ -1041,12 +1041,32 @@ Not covered
 Changes from earlier releases
 -----------------------------
 
-Every release keeps release 1.0's outline, its 296 signal pins and its
-supply pins, so a copy of any release fits where another sits, in the same
-orientations. Each release wrote its views from the layout of its own
-commit, and that commit holds the integration notes of its time, with the
-tables of the release as they then stood. Its run records give its sign-off
-figures.
+Releases 1.0 to 5.0 keep release 1.0's outline of 179.712 x 112.320 um, its
+296 signal pins and its supply pins, so a copy of any of them fits where
+another sits, in the same orientations. Release 6.0 has a new outline and
+does not. Each release wrote its views from the layout of its own commit, and
+that commit holds the integration notes of its time, with the tables of the
+release as they then stood. Its run records give its sign-off figures.
+
+Release 6.0 (runs 43 and 44) places release 5.0's netlist on a new outline of
+183.168 x 114.480 um, derived at the specification's starting utilization of
+54% (Piedmont-RFPWM floorplan, Outline). For chip integration the outline,
+the pin places, the supply pins, the macro places and the abstract are new,
+and so are the timing models, SDC, netlist, SPEF, GDS and power. A copy does
+not fit where an earlier release sits, so the eight copies must be placed
+anew, on the grid of the Orientation section. The pin list, each pin's side
+and the pins' order along each side are release 5.0's. Each pin moved along
+its side by the scale of 53/52 onto the nearest track of its layer, and the
+supply pins gained a ninth ``VSS`` strap on M9, with every M8 and M9 strap
+longer. The mean ``clk_dp`` arrival at the port registers moved from 275.2 to
+277.3 ps at SS and from 163.7 to 167.0 ps at FF (run 41 against run 44), so a
+top tree balanced for release 5.0 must be lengthened by 2.1 ps at SS and 3.3
+ps at FF. Insertion at SS rose from 291.9 to 303.4 ps in functional mode and
+from 316.0 to 328.8 ps in shift mode. By the sign-off the standard cells fell
+from 36.484 to 36.275 mW and the whole block from 67.832 to 67.624 mW. The
+chains keep their lengths, and the hclk chain moved from chain 7 to chain 5.
+For firmware nothing changes, because the register map, address map,
+sequences and latency of 31 cycles are release 5.0's.
 
 Release 5.0 (commit 905618d, runs 37 to 42)
 recovers standard-cell area, from 8,035.1 to 7,465.9 um2 (run 34 against
