@@ -1,7 +1,7 @@
 Piedmont-RFPWM hand-off views
 =============================
 
-``piedmont`` goes to chip integration as a hard block of 179.712 x 112.32 um
+``piedmont`` goes to chip integration as a hard block of 183.168 x 114.48 um
 with 296 signal pins and the ``VDD`` and ``VSS`` pins, placed eight times, once
 per transmit chain. Its views are written from the final layout, after the
 shift mode hold ECO, so they match the GDS and the extraction that sign-off
@@ -9,19 +9,24 @@ judges. Every view reads without the project's scripts and without the
 sign-off command: you need only the views, the ASAP7 platform's cell LEF and
 Liberty files, and the SRAMs' own views.
 
-The views described here are release 5.0's, on main, with ``clk_dp`` at
-1474.56 MHz (678.1 ps), from the sources whose lane LUTs are two
-``fakeram7_128x64`` banks each. They were written from the layout that run 41
-built at commit 3872b60. Release 5.0 is not signed off, because its area
-goal stays open, and its release run is recorded as run 42. The abstract
-keeps release 1.3's outline and every pin's name, layer, shape and place
-(``make check-lef-pins`` compares them with the table of release 1.3's
-pins), so the block drops in where any earlier release sits. The supply
-metal keeps release 1.3's rails and its straps from M6 up, which carry the
-supply pins, and adds an M5 pair beside each of the ten SRAM halos to feed
-the rail ends (``make check-supply-metal`` against release 4.0's table).
-Earlier releases wrote their views from the layouts of their own commits
-(Earlier releases, below).
+The views described here are release 6.0's, on main, with ``clk_dp`` at
+1474.56 MHz (678.1 ps), from release 5.0's sources, whose lane LUTs are two
+``fakeram7_128x64`` banks each. They were written from the layout that run 44
+routed at commit 3512fcc, and ``make signoff`` read them back at commit
+e4c8318, whose flow differs only in the picture script. Release 6.0 places
+release 5.0's netlist on a new outline, so its abstract is new. Every pin
+keeps release 5.0's name, layer, shape, depth, side and order along its side,
+and sits where the outline's scale of 53/52 along its side puts it, on the
+nearest track of its layer (``make check-lef-pins`` compares the abstract with
+the table of release 6.0's pins). A copy of release 6.0 therefore does not
+drop in where an earlier release sits. The supply metal keeps release 5.0's
+pitches and offsets from the core's lower left corner, with one more ``VSS``
+strap on M9 and every strap as long as the new core (``make
+check-supply-metal`` against release 6.0's table). In run 44 both
+comparisons passed, and the read-back passed 68 of 68 checks, but the
+read-back's failing case failed (Failing case), so run 44 does not sign
+release 6.0 off. Earlier releases wrote their views from the layouts of their
+own commits (Earlier releases, below).
 
 Building the views
 ------------------
@@ -80,16 +85,16 @@ SPEF file.
 Constraints
 -----------
 
-The committed SDC of each mode computes its port delays with the sign-off
-command's helper, which finds the register nearest the mean clock arrival. The
-hand-off SDC has that resolved. A layout session of its own for each mode
-loads the final layout with both corners and the clock tree built, reads the
-committed SDC (the functional one again once the extraction is loaded, as the
-sign-off reads it) and writes the constraints back with
+The committed SDC of each mode computes its port delays with a procedure of
+the sign-off command, which finds the register nearest the mean clock
+arrival. The hand-off SDC has that resolved. A layout session of its own for
+each mode loads the final layout with both corners and the clock tree built,
+reads the committed SDC (the functional one again once the extraction is
+loaded, as the sign-off reads it) and writes the constraints back with
 ``write_sdc``. Each port delay then names its reference pin, every clock is
 set propagated, and the driving cells name no library, so the file reads at
 either corner alone. Read it after the netlist and the SPEF, as it is. On
-release 5.0's views (run 41) the port delays name these reference pins:
+release 6.0's views (run 44) the port delays name these reference pins:
 
 .. list-table::
    :header-rows: 1
@@ -98,16 +103,16 @@ release 5.0's views (run 41) the port delays name these reference pins:
      - Reference pin of the port delays
      - Ports
    * - ``clk_dp``
-     - ``g_lane[0].u_edge.rise_low_3[9]$_DFF_P_/CLK``
+     - ``u_dp_regs.recip[1]$_SDFFE_PP0P_/CLK``
      - I/Q inputs, edge frame outputs
    * - ``clk_obs``
-     - ``u_obs_capture.write_sample[3]$_DFF_P_/CLK``
+     - ``u_obs_capture.sample[9]$_DFF_P_/CLK``
      - observation inputs
    * - ``hclk``
      - ``u_tx_capture.u_ram.u_ram/rclk``
      - AHB-Lite inputs and outputs
    * - ``scan_clk``
-     - ``u_level.error_1[0]$_SDFFE_PP0P_/CLK``
+     - ``g_lane[2].u_lane.history[1][1][10]$_SDFF_PP0_/CLK``
      - every port in shift mode
 
 The shift mode file is timed as the layout flow times shift mode. Because the
@@ -132,11 +137,11 @@ is read from the slow models and hold from the fast ones.
 
 Every model is written in a session of its own, with only its corner's
 Liberty loaded, because a fast model written with both corners loaded differs
-from the block (the read-back's failing case below finds it up to 8.8 ps
-off). The model reads a copy of its mode's hand-off SDC without the
-``set_driving_cell`` lines (``build/piedmont/handoff_sdc``), because a model
-writer may count the clock port's driver into every arc. At the top, the
-block's inputs are then timed with the top's own drivers.
+from the block (the read-back's failing case found it up to 8.78 ps off on
+release 5.0's views, run 41). The model reads a copy of its mode's hand-off
+SDC without the ``set_driving_cell`` lines (``build/piedmont/handoff_sdc``),
+because a model writer may count the clock port's driver into every arc. At
+the top, the block's inputs are then timed with the top's own drivers.
 
 The setup and hold arcs of a model already hold the block's 5% derates and
 the SRAMs' 10%. Its clock-to-output arcs carry no derate. Apply your own
@@ -227,9 +232,9 @@ widest input net, by more than the 1 ps allowed.
 Joined inputs
 ~~~~~~~~~~~~~
 
-Synthesis ties two or more inputs of some wide gates to one net: 3,406
-gates of release 5.0's final layout, most of them ``AO32`` cells and the
-rest mainly ``AO332`` and ``OA332`` (run 41,
+Synthesis ties two or more inputs of some wide gates to one net: 3,374
+gates of release 6.0's final layout, most of them ``AO32`` cells and the
+rest mainly ``AO332`` and ``OA332`` (run 44,
 ``final_func_separate_inputs_timing.txt``). When that net switches, the
 layout tool times the gate with those inputs switching together, and
 OpenSTA, which has no such model, times each input on its own and takes the
@@ -252,31 +257,32 @@ timed one by one the layout tool read 62.57 ps too.
      - Hold at FF, together (ps)
      - Hold at FF, one by one (ps)
    * - func
+     - 17.4
      - 17.7
-     - 18.0
-     - 8.8
-     - 8.8
+     - 10.1
+     - 10.1
    * - shift
-     - 5,571.8
-     - 5,575.6
-     - 8.8
-     - 8.8
+     - 5,721.5
+     - 5,721.7
+     - 10.1
+     - 10.1
 
-(register and macro endpoints of release 5.0's final layout, run 41)
+(register and macro endpoints of release 6.0's final layout, run 44)
 
 The hand-off timing models are written by the layout tool and hold its way.
 An OpenSTA top that times the block's netlist reads paths through such gates
-with more slack than the block's figures: 3.8 ps more on release 5.0's worst
-shift path and 0.3 ps more on the worst functional one. Where a top must
-reproduce the block's figures, it should time the netlist in the layout tool
-with its default setting, or use the models.
+with more slack than the block's figures: 0.2 ps more on release 6.0's worst
+shift path and 0.3 ps more on the worst functional one, where release 5.0's
+worst shift path read 3.8 ps more (run 41). Where a top must reproduce the
+block's figures, it should time the netlist in the layout tool with its
+default setting, or use the models.
 
 Results
 ~~~~~~~
 
-The read-back of release 5.0's views passed 68 of 68 checks in run 41
-(``make signoff`` at commit 3872b60). The netlist against the reports with
-joined inputs timed one by one, at the register and macro endpoints (run 41,
+The read-back of release 6.0's views passed 68 of 68 checks in run 44
+(``make signoff`` at commit e4c8318). The netlist against the reports with
+joined inputs timed one by one, at the register and macro endpoints (run 44,
 ``build/piedmont/handoff_check``):
 
 .. list-table::
@@ -290,28 +296,28 @@ joined inputs timed one by one, at the register and macro endpoints (run 41,
      - Apart (ps)
    * - func
      - slow
-     - 18.08
-     - 25.75
-     - setup 18.0
-     - 0.08
+     - 17.77
+     - 27.03
+     - setup 17.7
+     - 0.07
    * - func
      - fast
-     - 174.41
-     - 8.82
-     - hold 8.8
-     - 0.02
+     - 172.49
+     - 10.10
+     - hold 10.1
+     - 0.00
    * - shift
      - slow
-     - 5,575.85
-     - 25.38
-     - setup 5,575.6
-     - 0.25
+     - 5,721.80
+     - 27.03
+     - setup 5,721.7
+     - 0.10
    * - shift
      - fast
-     - 6,141.33
-     - 8.82
-     - hold 8.8
-     - 0.02
+     - 6,209.95
+     - 10.10
+     - hold 10.1
+     - 0.00
 
 .. list-table::
    :header-rows: 1
@@ -321,19 +327,19 @@ joined inputs timed one by one, at the register and macro endpoints (run 41,
      - Largest difference from the netlist (ps)
    * - ``piedmont_func_slow``
      - 494
-     - 0.45 (setup, ``hclk`` outputs)
+     - 0.50 (setup, ``clk_dp`` outputs)
    * - ``piedmont_func_fast``
      - 494
-     - 0.31 (setup, ``clk_dp`` outputs)
+     - 0.34 (setup, ``clk_dp`` outputs)
    * - ``piedmont_shift_slow``
      - 566
-     - 0.68 (setup, outputs)
+     - 0.72 (setup, outputs)
    * - ``piedmont_shift_fast``
      - 566
-     - 0.55 (setup, outputs)
+     - 0.48 (setup, outputs)
 
-The GDS has one top cell, the abstract's outline, 298 pin labels for the 298
-pins, and the two SRAM masters ``fakeram7_128x64`` and
+The GDS has one top cell, the abstract's outline of 183.168 x 114.480 um, 298
+pin labels for the 298 pins, and the two SRAM masters ``fakeram7_128x64`` and
 ``fakeregfile_128x64`` as its only empty cells.
 
 Failing case
@@ -344,27 +350,46 @@ Failing case
 reads them back and fails unless every line of
 ``tests/cases/handoff_bad.expect`` is found. It also reads the undamaged
 shift-mode views back at the slow corner against the final report, whose
-joined inputs switch together, and that must fail. In run 41 it found all
-six on release 5.0's views:
+joined inputs switch together, and that must fail. The reads run in the order
+of the table, and the target stops at the first read that passes where it
+must fail.
+
+In run 44 the target failed on release 6.0's views. The damaged SDC and SPEF
+failed to read back as they must, but the undamaged shift-mode views read
+5,721.80 ps of setup against the final report's 5,721.5 ps, 0.30 ps apart,
+within the read-back's 1 ps, and passed. On this layout the joined inputs
+move the worst shift-mode setup by 0.2 ps only (Joined inputs), so the final
+report no longer differs enough from the reference for that case to fail. The
+target stopped there, and the damaged models and GDS were written but not read
+back, so the lines of ``tests/cases/handoff_bad.expect`` were not compared.
+The case stays open until it fails again on release 6.0's views. Release
+5.0's views found all six damages (run 41):
 
 .. list-table::
    :header-rows: 1
 
    * - Damage
-     - Found as
+     - Release 6.0 (run 44)
+     - Release 5.0 (run 41)
    * - ``clk_dp`` setup uncertainty 30 ps in the functional SDC
-     - setup 13.08 ps at the slow corner, 4.92 ps from the reference report
+     - setup 12.77 ps at the slow corner, 4.93 ps from the reference report
+     - setup 13.08 ps, 4.92 ps from the reference report
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
+     - one loaded net without parasitics
+   * - none, shift mode judged against the final report
+     - not found, setup 5,721.80 ps against 5,721.5 ps, 0.30 ps apart
+     - setup 5,575.85 ps against 5,571.8 ps, 4.05 ps apart
    * - fast functional model written with both corners loaded
+     - not read back
      - ``ahb_hwdata`` inputs up to 8.78 ps, ``clk_dp`` inputs up to 5.04 ps
        and ``clk_dp`` outputs up to 5.31 ps from the netlist
    * - slow shift model cut at 200 kB
+     - not read back
      - unreadable
    * - GDS cut at 100 kB
+     - not read back
      - unreadable
-   * - none, shift mode judged against the final report
-     - setup 5,575.85 ps against 5,571.8 ps, 4.05 ps apart
 
 What is not checked
 -------------------
@@ -379,7 +404,7 @@ What is not checked
   at each corner, takes the worst setup and hold slack of every port that has
   a port delay, and writes the largest difference in each port group, with
   the stricter timer, to ``build/piedmont/reports/reference_pin.txt``. On
-  release 5.0's views (run 41) the largest differences were (ps):
+  release 6.0's views (run 44) the largest differences were (ps):
 
   .. list-table::
      :header-rows: 1
@@ -391,28 +416,28 @@ What is not checked
        - Hold, fast
        - Stricter
      * - ``clk_dp`` outputs (``dtc_*``)
-       - 31.86
-       - 31.74
-       - 17.71
-       - 17.77
+       - 31.57
+       - 31.47
+       - 18.05
+       - 18.07
        - layout tool
      * - ``clk_dp`` inputs (``iq_*``)
-       - 0.94
-       - 0.88
-       - 0.28
-       - 0.26
+       - 0.81
+       - 0.79
+       - 0.25
+       - 0.25
        - OpenSTA
      * - AHB-Lite
-       - 6.28
-       - 6.96
-       - 6.30
-       - 9.33
+       - 6.93
+       - 11.31
+       - 4.62
+       - 7.32
        - layout tool
      * - Observation
-       - 0.35
-       - 0.41
-       - 0.17
-       - 0.20
+       - 0.27
+       - 0.38
+       - 0.15
+       - 0.21
        - OpenSTA
 
   The timing models are written by the layout tool's ``write_timing_model``
@@ -427,7 +452,7 @@ What is not checked
   Part of the AHB difference can come from the gates with joined inputs in
   the AHB decode (Joined inputs) rather than from the reference pin. That
   part was measured by hand on release 4.0's views (Earlier releases) and
-  not on release 5.0's, so the AHB figures above are not split by cause.
+  not on later views, so the AHB figures above are not split by cause.
 * The model comparison leaves out the paths under a ``set_max_delay`` (reset
   inputs, ``scan_out*`` in functional mode, the crossings), the models'
   minimum period and pulse width arcs, and their pin capacitances.
@@ -468,8 +493,20 @@ Earlier releases
 Every release wrote its views from the layout of its own commit, and each
 release's sign-off run read them back. The commit of each release holds the
 hand-off views document that describes its views. What differs from release
-5.0:
+6.0:
 
+* Release 5.0's views (commit 905618d) were written from the layout of run 41
+  on release 1.0's outline and pins, and passed 68 of 68 in run 41 (``make
+  signoff`` at commit 3872b60) and in run 42, with the netlist at most 0.25 ps
+  from the reference reports and the models at most 0.68 ps from the netlist.
+  Its 3,406 gates with joined inputs gave an OpenSTA top 3.8 ps more slack on
+  the worst shift path (5,575.6 against 5,571.8 ps) and 0.3 ps more on the
+  worst functional one (18.0 against 17.7 ps), so its failing case found the
+  shift mode judged against the final report 4.05 ps apart. Its port delays
+  named ``g_lane[0].u_edge.rise_low_3[9]$_DFF_P_/CLK`` for ``clk_dp``,
+  ``u_obs_capture.write_sample[3]$_DFF_P_/CLK`` for ``clk_obs``,
+  ``u_tx_capture.u_ram.u_ram/rclk`` for ``hclk`` and
+  ``u_level.error_1[0]$_SDFFE_PP0P_/CLK`` for ``scan_clk``.
 * Release 4.0's views (commit 611d1da) were written from the layout of
   run 32, on which release 4.0 signed off, and passed 68 of 68 in run 34
   (``make handoff`` at commit ea90335) and in run 35, with the netlist at
@@ -537,22 +574,27 @@ hand-off views document that describes its views. What differs from release
      :header-rows: 1
 
      * - Ports
+       - Release 5.0 (run 41)
        - Release 4.0 (run 32)
        - Release 3.0 (run 27)
        - Release 2.0 (run 23's layout)
      * - ``clk_dp`` outputs, layout tool stricter
+       - 31.86, 31.74, 17.71, 17.77
        - 30.56, 30.49, 17.36, 17.36
        - 32.18, 32.14, 19.06, 19.02
        - 31.82, 31.72, 17.64, 17.56
      * - ``clk_dp`` inputs, OpenSTA stricter
+       - 0.94, 0.88, 0.28, 0.26
        - 0.95, 0.89, 0.31, 0.25
        - 0.64, 0.56, 0.29, 0.26
        - 0.64, 0.59, 0.28, 0.24
      * - AHB-Lite, layout tool stricter
+       - 6.28, 6.96, 6.30, 9.33
        - 5.66, 14.67, 3.63, 7.86
        - 7.43, 7.36, 4.71, 7.06
        - 5.74, 8.68, 3.83, 5.41
      * - Observation, OpenSTA stricter
+       - 0.35, 0.41, 0.17, 0.20
        - 0.60, 0.61, 0.27, 0.25
        - 0.18, 0.16, 0.10, 0.07
        - 0.33, 0.36, 0.12, 0.12
@@ -563,7 +605,7 @@ hand-off views document that describes its views. What differs from release
 * Before release 1.0, on the views of commit a8f1ec4, ``make handoff`` took
   4 min 21 s with four threads, views and read-back together. Timed in the
   layout tool on those views at the slow corner, the ``hclk`` reference (the
-  transmit capture SRAM's read clock pin, as in release 5.0) arrived 18.3 ps
+  transmit capture SRAM's read clock pin, as in release 6.0) arrived 18.3 ps
   before the mean of the 150 ``hclk`` registers, the ``clk_obs`` reference
   19.4 ps after the mean of its 97 registers, and the ``clk_dp`` reference
   3.3 ps before the mean of its 6,489. The least slack on the ``hclk`` and

@@ -804,8 +804,9 @@ SRAMs
 
 Every SRAM is placed in orientation ``FN`` (``MY``), with its pin face toward
 its logic. A bank is 16.72 x 21.6 um and a capture SRAM 8.36 x 33.6 um. The
-places are release 6.0's SRAM table (``tests/reference/release_6.0_macros.txt``),
-which the floorplan check holds, in block coordinates:
+places are those of release 6.0's SRAM table
+(``tests/reference/release_6.0_macros.txt``), which the floorplan check holds,
+in block coordinates:
 
 .. list-table::
    :header-rows: 1
