@@ -412,3 +412,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      -
      -
      - 7,473
+   * - 44 release 6.0 sign-off
+     - 3512fcc
+     - first layout; make signoff --record: SIGNOFF PASS, 29 passed; area 7,491.1 um2, power 36.275 and 67.624 mW, drop 0.793%; the hand-off self-test's joined-inputs case no longer failed (fixed in e991d5a)
+     - +13.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,491
