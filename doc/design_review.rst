@@ -1131,8 +1131,9 @@ gating testbench's reset phase passed (AA12).
        leaves them out of its fastest-flavour step.
      - the clock check's leaves per lane on the first clock tree database
 
-Findings BB1 to BB7 come from a review of release 5.0's plan (floorplan
-document, Area recovery of release 5.0, with runs 36 and 37), made before its
+Findings BB1 to BB7 come from a review of release 5.0's plan (then the
+floorplan document's section on area recovery, now in the release history,
+Release 5.0, with runs 36 and 37), made before its
 first synthesis. They were worked on the three RTL commits that the plan
 takes (ba50792, 6dcc884 and 8a36663, with 6ee8d82 left out), the flow
 changes that the plan names (the restitch by clock leaf in the clock tree

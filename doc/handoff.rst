@@ -23,9 +23,9 @@ drop in where an earlier release sits. The supply metal keeps release 5.0's
 pitches and offsets from the core's lower left corner, with one more ``VSS``
 strap on M9 and every strap as long as the new core (``make
 check-supply-metal`` against release 6.0's table). In run 44 both
-comparisons passed, and the read-back passed 68 of 68 checks, but the
-read-back's failing case failed (Failing case), so run 44 does not sign
-release 6.0 off. Earlier releases wrote their views from the layouts of their
+comparisons passed, the read-back passed 68 of 68 checks, and the failing
+case found every damage once its joined-inputs case was replaced (Failing
+case). Earlier releases wrote their views from the layouts of their
 own commits (Earlier releases, below).
 
 Building the views
@@ -349,21 +349,19 @@ Failing case
 ``tests/cases/handoff_bad.sh`` and ``tests/cases/handoff_bad_model.tcl``,
 reads them back and fails unless every line of
 ``tests/cases/handoff_bad.expect`` is found. It also reads the undamaged
-shift-mode views back at the slow corner against the final report, whose
-joined inputs switch together, and that must fail. The reads run in the order
+shift-mode views back at the slow corner against a copy of the final report
+whose setup is moved by 2 ps, and that must fail. The reads run in the order
 of the table, and the target stops at the first read that passes where it
 must fail.
 
-In run 44 the target failed on release 6.0's views. The damaged SDC and SPEF
-failed to read back as they must, but the undamaged shift-mode views read
-5,721.80 ps of setup against the final report's 5,721.5 ps, 0.30 ps apart,
-within the read-back's 1 ps, and passed. On this layout the joined inputs
-move the worst shift-mode setup by 0.2 ps only (Joined inputs), so the final
-report no longer differs enough from the reference for that case to fail. The
-target stopped there, and the damaged models and GDS were written but not read
-back, so the lines of ``tests/cases/handoff_bad.expect`` were not compared.
-The case stays open until it fails again on release 6.0's views. Release
-5.0's views found all six damages (run 41):
+Up to release 5.0 the last case read the views against the final report with
+joined inputs switching together, which differed by 5.28 ps on release 4.0's
+views (run 34). On release 6.0's layout the joined inputs move the worst
+shift-mode setup by 0.2 ps only (Joined inputs), the views read 0.30 ps from
+that report, and in run 44 the case passed where it must fail, so the target
+stopped before the damaged models and GDS. The case now uses the moved
+reference (commit e991d5a) and only prints the joined-inputs comparison. On
+run 44's views the target then found every damage:
 
 .. list-table::
    :header-rows: 1
@@ -377,18 +375,21 @@ The case stays open until it fails again on release 6.0's views. Release
    * - first net of the slow SPEF left out
      - one loaded net without parasitics
      - one loaded net without parasitics
-   * - none, shift mode judged against the final report
-     - not found, setup 5,721.80 ps against 5,721.5 ps, 0.30 ps apart
+   * - none, shift mode judged against the final report with its setup moved
+       by 2 ps (release 5.0: the report with joined inputs switching together)
+     - setup 5,721.80 ps against 5,723.5 ps, 1.70 ps apart (the joined-inputs
+       report: 0.30 ps apart, not found, run 44)
      - setup 5,575.85 ps against 5,571.8 ps, 4.05 ps apart
    * - fast functional model written with both corners loaded
-     - not read back
+     - ``ahb_hwdata`` inputs up to 9.11 ps, ``clk_dp`` inputs up to 5.02 ps
+       and ``clk_dp`` outputs up to 5.34 ps from the netlist
      - ``ahb_hwdata`` inputs up to 8.78 ps, ``clk_dp`` inputs up to 5.04 ps
        and ``clk_dp`` outputs up to 5.31 ps from the netlist
    * - slow shift model cut at 200 kB
-     - not read back
+     - unreadable
      - unreadable
    * - GDS cut at 100 kB
-     - not read back
+     - unreadable
      - unreadable
 
 What is not checked

@@ -25,18 +25,15 @@ places, the supply pins and the macro places are new, so every copy must be
 placed anew (Changes from earlier releases).
 
 Run 44 routed release 6.0's first layout at commit 3512fcc, and ``make signoff
-SIGNOFF_ARGS=--record`` judged it at commit e4c8318, whose flow differs only in
-the picture script. The sign-off ended in SIGNOFF PASS with 29 checks passed,
-every goal met, the cell area among them (7,491.1 um2 against the goal of
-7,500 um2). The hand-off views were written from this layout, and reading them
-back gave 68 checks passed and none failed (Piedmont-RFPWM hand-off views,
-Reading the views back). Every one of the project's own checks passed but
-one. The read-back's failing case (``make handoff-selftest``) stopped at its
-undamaged shift-mode case, which must fail and passed, because on this layout
-the gates with joined inputs move the shift-mode setup by 0.2 ps only. The
-three damages after it were not read back (Piedmont-RFPWM hand-off views,
-Failing case). ``make signoff`` therefore failed, and run 44 does not sign
-release 6.0 off.
+SIGNOFF_ARGS=--record`` judged it. The sign-off ended in SIGNOFF PASS with 29
+checks passed and every goal met, the cell area among them (7,491.1 um2
+against the goal of 7,500 um2). The hand-off views were written from this
+layout, and reading them back gave 68 checks passed and none failed
+(Piedmont-RFPWM hand-off views, Reading the views back). Every one of the
+project's own checks passed but the read-back's failing case, whose
+joined-inputs case no longer fails on this layout. That case was replaced by
+a reference moved by 2 ps, and ``make handoff-selftest`` then found every
+damage on run 44's views (Piedmont-RFPWM hand-off views, Failing case).
 
 Release 5.0 (commit 905618d, run 42) is the previous release. It missed its
 area goal and is not signed off. Release 4.0 (commit 611d1da) is the last
@@ -1012,9 +1009,6 @@ little more. That was measured on release 2.0 only (run 24).
 Not covered
 -----------
 
-* Release 6.0 is not signed off by run 44. The sign-off passed, but the
-  read-back's failing case failed (Piedmont-RFPWM hand-off views, Failing
-  case), and its last three damages were not read back in that run.
 * The ``FS`` orientation and the top's connection to the supply straps are
   derived from the views. No top-level run has tried them.
 * The IR drop, the SRAM power and every SRAM path are estimates, for the

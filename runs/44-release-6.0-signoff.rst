@@ -3,8 +3,10 @@ Run 44: release 6.0, first layout and sign-off
 
 ``make gds handoff`` at commit 3512fcc routed release 6.0's first layout from
 run 43's shift clock stage, wrote the hand-off views and read them back (68
-passed). ``make signoff SIGNOFF_ARGS=--record`` on the same commit then ran
-the whole sign-off and every own check, and renewed ``runs/signoff.csv``. The
+passed). ``make signoff SIGNOFF_ARGS=--record``, started on the same commit,
+then ran the whole sign-off and every own check, and renewed
+``runs/signoff.csv``. The picture script was committed while it ran (commit
+e4c8318), and no check reads it. The
 sign-off passed on the first layout::
 
    PASS  goals        8 of 8 items passed, 0 s
