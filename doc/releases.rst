@@ -1080,7 +1080,7 @@ port registers lay within 3.0 ps (SS) and 3.3 ps (FF) of their mean (run 41).
 Release 6.0
 -----------
 
-Release 6.0 is in progress. It places release 5.0's netlist on a new outline
+Release 6.0 places release 5.0's netlist on a new outline
 of 183.168 x 114.480 um with a core of 408 rows, derived from that netlist at
 the specification's starting utilization of 54% and 1.6:1 (floorplan
 document, Outline). It keeps release 5.0's RTL, function, registers, address
@@ -1094,6 +1094,43 @@ sign-off configuration holds the period, a drop of 1.25% per rail, at most
 placement) and release 5.0's power goals, and the locked limits hold the die
 to at most 20,970 um2.
 
-The trial of run 43 built the floorplan to the legal placement, with a
-starting utilization of 53.5% (floorplan document, Stages and margins). No
-layout of release 6.0 has been routed or signed off yet.
+The trial of run 43 built the floorplan to the shift clock stage, with a
+starting utilization of 53.5% (floorplan document, Stages and margins). The
+first routed layout signed off (run 44, ``make signoff --record`` at commit
+3512fcc): SIGNOFF PASS with 29 checks passed and every goal met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 6.0 (run 44)
+   * - die area, starting utilization
+     - at most 20,970 um2, 53.0 to 54.0%
+     - 20,969.1 um2, 53.5% (run 43)
+   * - standard-cell area
+     - at most 7,500 um2
+     - 7,491.1 um2
+   * - setup at SS, hold at FF
+     - at least 0 ps
+     - +13.7 ps, +10.0 ps
+   * - standard-cell power, total at SS
+     - at most 37.33 mW, 68.68 mW
+     - 36.275 mW, 67.624 mW
+   * - static drop, ideal feed and through vias
+     - at most 1.25%
+     - 0.793%, 0.909%
+   * - insertion at SS (func, shift), skew
+     - at most 340 ps, 80 ps
+     - 303.4 ps, 328.8 ps, 38.5 ps
+   * - SLVT share, idle
+     - at most 28%, 15%
+     - 26.2%, 5.6%
+
+The flow changed in two places for the new outline: the shift clock stage lets
+the legalizer move the widened ``scan_clk`` port buffer, which overlapped a
+tap in the top row (run 43), and the hand-off self-test reads the views
+against a reference moved by 2 ps, since the joined-inputs report lies only
+0.3 ps from the views on this layout (run 44). Open on release 6.0: the area
+goal holds with 8.9 um2 to spare, lane 0's leaves set the insertion and the
+skew, and the design review's rows CC7, CC11 and CC14 stay open.
