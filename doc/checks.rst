@@ -501,27 +501,24 @@ its lines of ``tests/cases/reference_pin_bad.expect``:
 Pins and supply metal
 ---------------------
 
-Every release must drop in where release 1.3 sits. The floorplan stage
-places the SRAMs and every signal pin from tables written from release 1.3's
-layout, and the hand-off abstract is compared with release 1.3's table of
-pins. The grid stage lays release 1.1's straps, M5 straps over every LUT
-bank, and an M5 pair beside each SRAM halo side that the rows abut where no
-strap feeds the rail ends. The supply metal is therefore compared with two
-tables in ``tests/reference``:
+Release 6.0 has its own outline, so the tables of release 6.0 in
+``tests/reference`` are the references:
 
-* Release 4.0's table (``release_4.0_supply.txt``) is compared on every
-  layer and via. It was written by ``scripts/compare_supply.py --table``
-  from the grid stage of commit ced3d67.
-* Release 1.3's table (``release_1.3_supply.txt``) is compared on the
-  layers and vias that release 4.0 leaves unchanged.
+* The pin table (``release_6.0_pins.txt``) is written by
+  ``scripts/scale_pins.py`` from release 1.3's table, which releases 1.3 to
+  5.0 keep. Each signal pin stays on its side, layer and depth and in its
+  order, and moves with the outline's scale along its side onto the nearest
+  track of its layer. The supply pins follow the grid's rule. The floorplan
+  stage places every signal pin from this table, and at a scale of one the
+  script gives release 1.3's table back unchanged.
+* The SRAM places (``release_6.0_macros.txt``) are written by
+  ``scripts/macro_places.py`` from release 6.0's floorplan stage, and the
+  floorplan check holds each SRAM to its place (``macro_places``).
+* The supply metal table (``release_6.0_supply.txt``) is written by
+  ``scripts/compare_supply.py --table`` from release 6.0's grid stage (run
+  43) and compared on every layer and via.
 
-The unchanged layers are set in ``SUPPLY_UNCHANGED`` and given to the script
-with ``--only``, which keeps the layers and vias whose names start as given
-(``--only M6 M7 M8 M9 via6_7_ via7_8_ via8_9_``). They hold the straps from
-M6 up that carry the supply pins, and their vias. The rails and M5 follow
-the halos of the ten macros, so they are judged against release 4.0's table
-only. Release 1.3's tables were each written by the script named in their
-first lines from release 1.3's views at commit dd3e5cd.
+Release 1.3's and release 4.0's tables stay for the releases that used them.
 
 .. list-table::
    :header-rows: 1
@@ -531,21 +528,21 @@ first lines from release 1.3's views at commit dd3e5cd.
      - Fails when
    * - ``check-grid``
      - ``scripts/compare_supply.py``
-     - the grid stage's supply metal differs from release 4.0's on any
-       layer or via of either net, or from release 1.3's on an unchanged
-       one (count or shapes, by a digest of each layer's sorted shapes)
+     - the grid stage's supply metal differs from release 6.0's on any
+       layer or via of either net (count or shapes, by a digest of each
+       layer's sorted shapes)
    * - ``check-supply-metal``
      - the same script
-     - the final layout's supply metal differs from either table as
+     - the final layout's supply metal differs from the table as
        ``check-grid`` compares it
    * - ``check-supply-metal-bad``
      - the same script
-     - either comparison passes a copy of the final layout with one ``VDD``
-       M6 strap moved by 48 nm, or does not name ``VDD M6`` in its report
+     - the comparison passes a copy of the final layout with one ``VDD`` M6
+       strap moved by 48 nm, or does not name ``VDD M6`` in its report
    * - ``check-lef-pins``
      - ``scripts/compare_lef_pins.py``
-     - the hand-off abstract differs from release 1.3's in its size or in
-       any pin (a missing, added or changed port or shape)
+     - the hand-off abstract differs from release 6.0's table in its size or
+       in any pin (a missing, added or changed port or shape)
    * - ``check-lef-pins-bad``
      - the same script
      - the comparison passes a copy of the abstract with one ``VDD`` strap
@@ -558,8 +555,9 @@ first lines from release 1.3's views at commit dd3e5cd.
 ``make signoff`` runs all but ``check-grid``, which CI runs on the grid
 stage. Note that ``ir-top-vias`` does not judge the block's share of 1.25%
 per rail. The integration notes give its figure against that share
-(Piedmont-RFPWM integration notes, Supply). In run 35 the supply metal matched on all 40 layers and vias and on
-the 14 unchanged ones. ``make report-ir-layers`` and ``make ir-maps``
+(Piedmont-RFPWM integration notes, Supply). In run 44 the abstract's 298 pins
+and size matched release 6.0's table, and the supply metal matched on all 40
+layers and vias. ``make report-ir-layers`` and ``make ir-maps``
 report, and do not judge, the drop of a sign-off run's IR files by layer and
 as a picture per rail (``scripts/report_ir_layers.py``,
 ``scripts/ir_map.py``). Both fail on a missing or unreadable file.
