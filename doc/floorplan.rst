@@ -30,9 +30,8 @@ names.
 
 .. figure:: images/routed.png
 
-   Release 5.0 routed, drawn by ``flow/picture.tcl`` from run 41's final DEF.
-   It stands until release 6.0 is routed, and shows release 5.0's narrower
-   outline and LUT columns.
+   Release 6.0 routed, drawn by ``flow/picture.tcl`` from run 44's final DEF
+   with the regions of its floorplan report.
 
 You build the layout with ``make detail`` (up to the legal placement) and
 ``make eco gds`` (up to the final layout and its GDS). Each stage reads the
@@ -133,8 +132,8 @@ the utilization by about one point. Release 6.0's figures at each stage:
      - 43
    * - routed
      - standard cells, taps and SRAMs
-     - follows from the run that routes release 6.0
-     -
+     - 56.0%
+     - 44
 
 The floorplan check holds the layout to the planned outline and the legal
 placement between 53% and 60%, which leaves about ten points below 70% for
@@ -400,14 +399,14 @@ in release 5.0 only the scan outputs did. The bank blocks M1 to M4 only, so
 their nets can pass over it on M5 and above. Release 5.0's scan
 outputs already lay there, and its route, ECO and final stages, which stop on
 any router violation, completed (run 41). Release 6.0's routes past the bank
-follow from the run that routes it.
+completed too, and the router left no violation (run 44).
 
 ``make check-floorplan`` holds every signal pin on its planned side and
 ``clk_dp`` within 1 um of the middle of the east edge, and it passed on
 run 43's legal placement with 296 signal pins on their sides. ``make
 check-lef-pins`` compares the hand-off abstract's 298 pins and its size with
-release 6.0's table. It runs on the views of a routed layout, and release
-6.0's result follows from the run that writes them.
+release 6.0's table. It runs on the views of a routed layout, and it passed
+on run 44's views.
 
 Clock trunk plan
 ----------------
@@ -580,8 +579,11 @@ layout judges the tree. The limits that the clock check holds, with release
      - 316.0 ps (shift mode, SS)
 
 A leaf at the top of its band (310 ps) in shift mode, some 24 ps later (Shift
-mode), stays under 340 ps. Release 6.0's figures follow from the clock check
-of the run that routes it.
+mode), stays under 340 ps. On release 6.0's first layout the taps came within
+4.9 ps of their budgets, the leaves within 23.4 ps of the leaf aim (lane 0, whose
+mean lies 8.6 ps over it), insertion was 303.4 ps in functional mode and
+328.8 ps in shift mode at SS, skew 38.5 ps and the port registers within 7.6
+ps of their mean (run 44, clock check).
 
 Gates and their enables
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -824,7 +826,7 @@ compare the supply metal on every layer and via with release 6.0's table
 (``tests/reference/release_6.0_supply.txt``), which ``scripts/compare_supply.py
 --table`` wrote from the grid stage of run 43. ``make check-grid`` passes
 against it on run 43's grid stage. ``make check-supply-metal`` reads the final
-layout, and its result follows from the run that routes release 6.0.
+layout, and it passed on run 44's final layout.
 
 Static drop
 ~~~~~~~~~~~
@@ -837,7 +839,9 @@ crosses it, as a top grid would feed it. On release 6.0's core these are 40
 feed points on VDD and 45 on VSS (``signoff/piedmont_grid_vias.toml``),
 against 40 on each rail in release 5.0.
 
-Release 6.0's drop follows from its sign-off run. Release 5.0 read 0.835%
+Release 6.0 read 0.793% (4.99 mV) on VDD and 0.730% (4.60 mV) on VSS with the
+ideal feed, and 0.909% (5.73 mV) on VDD at lane 2's low bank and 0.894% (5.63
+mV) on VSS at lane 1's high bank through vias (run 44). Release 5.0 read 0.835%
 (5.26 mV) on VDD with the ideal feed, at lane 1's low bank, and 0.953% (6.00
 mV) on VDD through vias, at lane 2's low bank (run 41). Its worst spots lay on
 M4 at the banks' pin side, and M6 and M7 carried most of each VDD drop (``make
@@ -923,7 +927,9 @@ The sign-off's power is the standard cells' Liberty power at full load, plus
 the macros' Liberty power and their stated power. Release 6.0's goals are
 release 5.0's, at most 37.33 mW of standard cells and 68.68 mW in all at SS,
 so that the new outline buys no power. The project's power check keeps its
-own limits. Release 6.0's figures follow from its sign-off run. On the
+own limits. Release 6.0 drew 36.275 mW of standard cells and 67.624 mW in
+all by the sign-off, and 36.869 mW and 68.174 mW by the project's check (run
+44). On the
 workload's sustained stream:
 
 .. list-table::
