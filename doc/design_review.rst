@@ -1630,3 +1630,24 @@ by this review.
        the area goal of 7,500 um2.
      - the shift clock stage's log and hold buffer count, and the integration
        report's shift-mode arrivals on run 44
+
+Results of CC1 to CC14 on release 6.0's first layout (run 44, SIGNOFF PASS):
+the shift clock stage passed with the port buffer moved (CC1, run 43). The
+stage-9 phase paths were closed by the flow's repair, and lane 1's is the
+worst setup path of the block at +13.7 ps (CC2). The I/Q inputs read +23.8 ps
+and the frame outputs +57.7 ps at SS (CC3, CC4, ``make report-loop``). The
+taps came within 4.9 ps of their budgets, insertion was 303.4 ps in
+functional mode and 328.8 ps in shift mode at SS, skew 38.5 ps and the port
+registers within 7.6 ps (SS) and 9.4 ps (FF) of their mean, with lane 0's
+leaves 8.6 ps over the aim (CC6). The decision loop read +23.3, +24.5 and
++43.8 ps (CC8), and the worst gate enable +56.3 ps of setup at SS and +47.7 ps
+of hold at FF (CC9). The drop was 0.793% (VDD) and 0.730% (VSS) with the ideal
+feed and 0.909% and 0.894% through vias, and no VSS point on the four unfed
+stretches exceeded 4.60 mV with the ideal feed, under run 41's 5.06 mV, so the
+grid stage was not changed (CC10, CC11). Hold at FF was +10.0 ps at worst, on a
+scan path inside the level unit, so no scan input reads lower (CC12). The SLVT
+share on the final layout was 26.2% (CC13). In shift mode the latest
+``scan_clk`` leaf came at 577.4 ps at SS (the observation capture's write
+clock), and the shift clock stage inserted 479 hold buffers. The final layout
+holds 85.6 um2 of hold buffers and the area goal holds with 8.9 um2 to spare
+(CC7, CC14, still open).
