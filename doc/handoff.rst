@@ -9,7 +9,7 @@ judges. Every view reads without the project's scripts and without the
 sign-off command: you need only the views, the ASAP7 platform's cell LEF and
 Liberty files, and the SRAMs' own views.
 
-The views described here are release 6.0's, on main, with ``clk_dp`` at
+The views described here are release 6.0's (commit 2fd1c66), with ``clk_dp`` at
 1474.56 MHz (678.1 ps), from release 5.0's sources, whose lane LUTs are two
 ``fakeram7_128x64`` banks each. They were written from the layout that run 44
 routed at commit 3512fcc, and ``make signoff`` read them back at commit

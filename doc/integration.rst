@@ -10,9 +10,9 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 6.0 on main. Its ``clk_dp`` runs at 1474.56 MHz
-(678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and the block takes
-one sample and delivers four slots in every cycle. Each lane's LUT of 256
+This page describes release 6.0, commit 2fd1c66 on main. Its ``clk_dp`` runs
+at 1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and
+the block takes one sample and delivers four slots in every cycle. Each lane's LUT of 256
 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for levels 0
 to 3 and one for levels 4 to 7, and each bank is clocked through a clock gate
 of its own only in the cycles in which it is read or written (Piedmont-RFPWM
@@ -34,6 +34,9 @@ project's own checks passed but the read-back's failing case, whose
 joined-inputs case no longer fails on this layout. That case was replaced by
 a reference moved by 2 ps, and ``make handoff-selftest`` then found every
 damage on run 44's views (Piedmont-RFPWM hand-off views, Failing case).
+The release run from a clean clone of 2fd1c66 on an empty build folder ended
+in SIGNOFF PASS under the release bars, with every own check passing and the
+final layout equal to run 44's (run 45), so release 6.0 is signed off.
 
 Release 5.0 (commit 905618d, run 42) is the previous release. It missed its
 area goal and is not signed off. Release 4.0 (commit 611d1da) is the last

@@ -1080,7 +1080,7 @@ port registers lay within 3.0 ps (SS) and 3.3 ps (FF) of their mean (run 41).
 Release 6.0
 -----------
 
-Release 6.0 places release 5.0's netlist on a new outline
+Release 6.0 is commit 2fd1c66. It places release 5.0's netlist on a new outline
 of 183.168 x 114.480 um with a core of 408 rows, derived from that netlist at
 the specification's starting utilization of 54% and 1.6:1 (floorplan
 document, Outline). It keeps release 5.0's RTL, function, registers, address
@@ -1097,7 +1097,10 @@ to at most 20,970 um2.
 The trial of run 43 built the floorplan to the shift clock stage, with a
 starting utilization of 53.5% (floorplan document, Stages and margins). The
 first routed layout signed off (run 44, ``make signoff --record`` at commit
-3512fcc): SIGNOFF PASS with 29 checks passed and every goal met.
+3512fcc): SIGNOFF PASS with 29 checks passed and every goal met. The release
+run from a clean clone of 2fd1c66 on an empty build folder rebuilt the same
+final layout and ended in SIGNOFF PASS under the release bars, with every own
+check passing (run 45).
 
 .. list-table::
    :header-rows: 1

@@ -421,3 +421,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,491
+   * - 45 release 6.0
+     - 2fd1c66
+     - release run from a clean clone on an empty build: SIGNOFF PASS under --release, 29 passed, record 22 of 22, every own check passed, final DEF equal to run 44's, 39 minutes
+     - +13.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,491

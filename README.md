@@ -8,18 +8,20 @@ selector, and drives a 91-bit frame of the level and four PWM slots' edge codes
 to the DTC drivers. Each slot lane's LUT is two `fakeram7_128x64` banks clocked
 only when accessed, and two `fakeregfile_128x64` memories capture samples.
 
-This page describes release 6.0 on main and gives its figures, from run 44
-(commit 3512fcc, the layout and `make signoff SIGNOFF_ARGS=--record`) and run
-43 (the trial). Release 6.0 is a derivative of release 5.0 with a new outline
-derived from the netlist at the specification's starting utilization of 54%
-and 1.6:1 (floorplan document, Outline). It keeps release 5.0's RTL, netlist,
-function, registers, address map, latency, ten macros, clock, pin list, each
-pin's side and the pins' order along each side, so chip integration receives a
-new abstract and places its copies anew (integration notes, Changes from
-earlier releases). Run 44 signed the first layout off: SIGNOFF PASS with 29
-checks passed and every goal met. Release 5.0 (commit 905618d) missed its
-area goal and was not signed off; release 4.0 (commit 611d1da) was the last
-release signed off before release 6.0.
+This page describes release 6.0, commit 2fd1c66 on main, and gives its
+figures, from run 44 (the first layout and `make signoff SIGNOFF_ARGS=--record`
+at commit 3512fcc, whose layout flow 2fd1c66 keeps) and run 43 (the trial).
+Release 6.0 is a derivative of release 5.0 with a new outline derived from the
+netlist at the specification's starting utilization of 54% and 1.6:1
+(floorplan document, Outline). It keeps release 5.0's RTL, netlist, function,
+registers, address map, latency, ten macros, clock, pin list, each pin's side
+and the pins' order along each side, so chip integration receives a new
+abstract and places its copies anew (integration notes, Changes from earlier
+releases). Release 6.0 is signed off: the release run from a clean clone of
+2fd1c66 on an empty build folder (run 45, 39 minutes, after CI passed on the
+same commit in 446 s) ended in SIGNOFF PASS under the release bars, with every
+own check passing and the final DEF equal to run 44's. Release 5.0 (commit
+905618d) missed its area goal and was not signed off.
 
 ![Routed layout of release 6.0, run 44, with the floorplan regions: I/Q enters at the west edge into the front end, the level column feeds the four slot lanes, and the frames leave at the east edge](doc/images/routed.png)
 
@@ -58,7 +60,7 @@ property test, the gated-clock, bus reset and LUT bank checks, `signoff run
 with its stage checks, the supply metal against the reference tables, the
 equivalence of the placed netlist with the RTL, `signoff run --early` and the
 floorplan and scan check, each with its failing case. It takes 7 to 12
-minutes, 416 s on a clean clone of 905618d.
+minutes, 446 s on a clean clone of 2fd1c66.
 
 `make signoff` rebuilds every stage to GDS, writes the hand-off views (GDS,
 abstract LEF, netlist, SPEF, SDC and Liberty for both modes at the slow and
@@ -66,7 +68,7 @@ fast corners) and reads each back. It then runs the whole sign-off and the
 project's own checks (Piedmont-RFPWM own checks), which cover the clock, paths,
 scan chains, power, scan shift, four-state reset, drop maps and via feed, pins,
 supply metal and both timers on the hand-off ports, with their failing cases.
-It took 48.5 minutes in run 35 and 38 minutes in run 42. `make report-area` gives the area by stage,
+It took 39 minutes in run 45. `make report-area` gives the area by stage,
 unit and class. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or `SIGNOFF_ARGS=--release`
 for the release bars, each in a run of its own.
@@ -77,9 +79,9 @@ Build each release from its own commit (Piedmont-RFPWM release history).
 
 | Release | Commit | What changed | Sign-off and release runs | Build |
 | --- | --- | --- | --- | --- |
-| 6.0 | main | release 5.0's netlist on a new outline at the starting utilization of 54%, pins scaled along their sides | 44, SIGNOFF PASS; release run to follow | `make signoff` |
+| 6.0 | 2fd1c66 | release 5.0's netlist on a new outline at the starting utilization of 54%, pins scaled along their sides | 44, 45, SIGNOFF PASS | `make signoff`, 39 minutes |
 | 5.0 | 905618d | area recovery: three RTL changes, chains stitched by clock leaf, downsizing, the kit's hold buffers | 41, 42, SIGNOFF FAIL on its area goal only | `make signoff`, 38 minutes |
-| 4.0 | 611d1da | each lane's LUT as two `fakeram7_128x64` banks behind bank clock gates, the previous database | 34, 35, SIGNOFF PASS | `make signoff`, 48.5 minutes |
+| 4.0 | 611d1da | each lane's LUT as two `fakeram7_128x64` banks behind bank clock gates | 34, 35, SIGNOFF PASS | `make signoff`, 48.5 minutes |
 | 3.0 | a58042a | clk_dp at 1474.56 MHz, kept as the database for `fakeram_256x64` LUTs | 27, 28, SIGNOFF PASS | `make signoff`, 27 minutes |
 | 2.0 | c37bd87 | built anew with `LEVEL_SAT` and power planned in, kept as the database at 1228.8 MHz | 23, 24, SIGNOFF PASS | `make signoff`, 32 minutes |
 | 1.3 | dd3e5cd | `LEVEL_SAT` as a functional ECO on release 1.2 | 19, 20, SIGNOFF FAIL on its power goal only | `make signoff` (releases 1.0 to 1.3, 98 minutes), `make sat` |
