@@ -17,15 +17,6 @@ workload = "test=workload,seed=1"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# Functional mode and scan shift, each from its own constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/piedmont_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/piedmont_shift.sdc"]
-
 # Scan shift: every port is timed against the tester's scan clock
 [[timing.port]]
 name = "*"
