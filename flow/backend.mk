@@ -327,8 +327,8 @@ check-supply-metal-bad: $(BUILD)/final.def
 # The drop with each rail fed through one via on each M9 strap at every 21.6 um, as a top
 # grid would feed it, beside the sign-off's ideal feed along the whole strap
 ir-top-vias: $(BUILD)/final.def $(BUILD)/$(DESIGN).gds
-	signoff run signoff/$(DESIGN)_grid_vias.toml --only ir --out build/signoff/$(DESIGN)-grid-vias
-	@$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(DESIGN)-grid-vias \
+	signoff run signoff/$(DESIGN)_grid_vias.toml -D layout_build=$(BUILD) --only ir --out build/signoff/$(notdir $(BUILD))-grid-vias
+	@$(MAKE) --no-print-directory report-ir-layers ir-maps IR_RUN=build/signoff/$(notdir $(BUILD))-grid-vias \
 	  IR_MAP_DIR=$(BUILD)/reports/ir_map_vias
 
 # Port slack of the functional hand-off views in OpenSTA and in the layout tool, one

@@ -23,7 +23,9 @@ if {$view eq "abstract"} {
 # 2.0: chosen on the parasitics, the shift model's scan_out arcs lay up to 1.25 ps from the
 # netlist, over the read-back's 1 ps.
 if {[regexp {^constraints_(func|shift)$} $view -> mode]} {
-  set sdc_file constraints/piedmont_$mode.sdc
+  if {$mode eq "shift"} {
+    set sdc_file constraints/piedmont_shift.sdc
+  }
   set ::clock_tree_built 1
   load_corners final
   if {$mode eq "func"} {

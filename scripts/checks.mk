@@ -61,8 +61,12 @@ check-scan-shift: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_scan_shift.py --chains $(CHAIN_REPORT) --netlist $(CHECK_NETLIST) \
 	  --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/scan_shift
 
+# The RTL of the four-state run: the frozen design's, or an ECO's patched copy
+FOUR_STATE_RTL ?= rtl
+
 check-four-state: $(CELL_MODELS)
-	@$(CHECK_ENV) python3 scripts/check_four_state.py --cells $(CHECK_DIR)/cells --work $(CHECK_DIR)/four_state
+	@$(CHECK_ENV) python3 scripts/check_four_state.py --rtl-dir $(FOUR_STATE_RTL) --cells $(CHECK_DIR)/cells \
+	  --work $(CHECK_DIR)/four_state
 
 check-power: check-netlist $(CELL_MODELS)
 	@$(CHECK_ENV) python3 scripts/check_power.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
