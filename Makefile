@@ -150,7 +150,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping-rates shaping-broken shaping-range test-properties check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad check-lut-banks check-lut-banks-bad check-lut-tx-on bench detail check-grid check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping-rates shaping-broken shaping-range test-properties check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad check-lut-banks check-lut-banks-bad check-lut-tx-on bench eco-bench detail check-grid check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \
@@ -168,31 +168,34 @@ test:
 # Clock tree, routing, ECO, GDS and hand-off views, once their make file is in the checkout
 ifneq ($(wildcard flow/backend.mk),)
 include flow/backend.mk
-SIGNOFF_LAYOUT := $(BUILD)/final.def $(BUILD)/$(DESIGN).gds $(HANDOFF_VIEWS)
+include eco/bus_reset.mk
+SIGNOFF_LAYOUT := eco-views
 else
 SIGNOFF_LAYOUT := detail
 endif
 
-# The layout as far as it goes, then the views' read-back, the whole sign-off, the project's
-# own checks, and the integration and path reports. A failing check stops none of the
-# others. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# Release 6.0's layout, the bus reset ECO on it and its views, then the views' read-back, the
+# whole sign-off of release 6.1, the project's own checks on the ECO's layout, equivalence
+# with the patched RTL, and the integration and path reports. A failing check stops none of
+# the others. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 signoff: $(SIGNOFF_LAYOUT)
 	@status=0; \
-	$(MAKE) --no-print-directory -k handoff || status=1; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory check-clocks check-clocks-selftest check-chains || status=1; \
-	$(MAKE) --no-print-directory report-integration || status=1; \
-	$(MAKE) --no-print-directory report-paths report-paths-bad || status=1; \
-	$(MAKE) --no-print-directory handoff-selftest || status=1; \
-	$(MAKE) --no-print-directory check-own check-own-bad || status=1; \
-	$(MAKE) --no-print-directory report-ir-layers ir-maps || status=1; \
-	$(MAKE) --no-print-directory check-lef-pins check-lef-pins-bad || status=1; \
-	$(MAKE) --no-print-directory check-supply-metal check-supply-metal-bad || status=1; \
-	$(MAKE) --no-print-directory ir-top-vias || status=1; \
-	$(MAKE) --no-print-directory report-reference-pin report-reference-pin-bad || status=1; \
-	$(MAKE) --no-print-directory report-power-1228 || status=1; \
+	$(ECO_MAKE) -k handoff || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(ECO_MAKE) check-clocks check-clocks-selftest check-chains || status=1; \
+	$(ECO_MAKE) report-integration || status=1; \
+	$(ECO_MAKE) report-paths report-paths-bad || status=1; \
+	$(ECO_MAKE) handoff-selftest || status=1; \
+	$(ECO_MAKE) check-own check-own-bad || status=1; \
+	$(ECO_MAKE) report-ir-layers ir-maps || status=1; \
+	$(ECO_MAKE) check-lef-pins check-lef-pins-bad || status=1; \
+	$(ECO_MAKE) check-supply-metal check-supply-metal-bad || status=1; \
+	$(ECO_MAKE) ir-top-vias || status=1; \
+	$(ECO_MAKE) report-reference-pin report-reference-pin-bad || status=1; \
+	$(ECO_MAKE) report-power-1228 || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
 clean:
