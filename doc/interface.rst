@@ -175,6 +175,14 @@ and a clk_dp register or a LUT commit after its handshake with clk_dp (about
 ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
 capture is pending or its domain is in reset, and none otherwise.
 
+While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 at
+every hclk edge, from the fall of ``hresetn`` on and whatever transfer was in
+progress, as AHB-Lite requires of a slave in reset. The port drives both
+outputs directly, ahead of the slave's synchronized reset. A clk_dp register
+or capture read that ``hresetn`` cuts in its wait states therefore ends at the
+first edge after the fall, and its data can still reach ``ahb_hrdata`` at a
+later edge, until the slave's own reset acts.
+
 ``ahb_hrdata`` is defined in every cycle, inside a data phase or not. While
 the slave is in reset, from the third hclk edge after ``hresetn`` falls to the
 fourth after it rises, it is 0. Every address phase that the slave takes
@@ -183,7 +191,7 @@ whatever the direction, size or response: with the ID for an address in the
 ``ID`` word, with STATUS for one in the ``STATUS`` word, and with 0 for any
 other. A read of a clk_dp register or a capture entry that ends OKAY puts its
 data on it in the last cycle of its data phase. In every other cycle it keeps
-its value.
+its value, apart from a read that ``hresetn`` cuts (above).
 
 A reset that cuts a clk_dp access during its handshake can meet a write that
 clk_dp has already performed, because clk_dp acts on a request two edges

@@ -791,12 +791,15 @@ synchronizer (asserted asynchronously, released on the clock) followed by two
 ordinary flops in that domain. Logic and clock-gate enables use only the
 output of those two flops, so a reset asserts and releases synchronously in
 every domain that uses it, and no gate latch sees an enable that changes
-asynchronously. The synchronizer flops are the only flops with an asynchronous
-reset. Every other control flop resets synchronously. While a domain's reset
-is asserted, every regional clock gate of that domain is open. The LUT bank
-gates of release 4.0 are not, since their enables are the banks' chip
-enables, and neither the banks nor the select register are reset. In scan
-mode the synchronized resets are held inactive.
+asynchronously. The AHB-Lite response is the one exception: ``hresetn``
+itself holds ``ahb_hreadyout`` high and ``ahb_hresp`` low while it is low,
+because AHB-Lite asks this of a slave in reset and the delay flops reach the
+slave only some edges later. The synchronizer flops are the only flops with
+an asynchronous reset. Every other control flop resets synchronously. While
+a domain's reset is asserted, every regional clock gate of that domain is
+open. The LUT bank gates of release 4.0 are not, since their enables are the
+banks' chip enables, and neither the banks nor the select register are reset.
+In scan mode the synchronized resets are held inactive.
 
 A domain leaves reset four of its own rising edges after its reset input is
 released (two synchronizer stages and two delay flops).
