@@ -386,10 +386,12 @@ The pin positions are pin centres from release 6.0's pin table:
 The three functional clocks are asynchronous to one another, and every
 crossing between them is synchronized inside the block, so the top needs no
 relation between them. While ``scan_mode`` is 1, a mux at the root of each
-functional clock selects ``scan_clk``. Keep ``clk_dp`` running while the
-transmitter is off. The idle figures assume it, and every clk_dp register
-access and LUT commit waits for a handshake with clk_dp. Stopping it has not
-been verified.
+functional clock selects ``scan_clk``. All three functional clocks must run
+in functional mode, ``clk_dp`` also while the transmitter is off. The idle
+figures assume it, and every clk_dp register access and LUT commit waits for
+a handshake with clk_dp. With ``clk_obs`` stopped, an observation arm stays
+pending and every later arm that names it is refused, and with ``hclk``
+stopped no handshake completes. Stopping a clock has not been verified.
 
 Insertion delay and arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -591,11 +593,16 @@ read more slack than the block's figures. Time a copy with the hand-off
 models, or add the margins that Piedmont-RFPWM hand-off views gives under
 Joined inputs and What is not checked.
 
-The resets need no timing relation to any clock. Each reset pin reaches only
-the clear pins of its reset synchronizers, whose spread inside the block is
+The resets need no timing relation to any clock. Each reset pin reaches the
+clear pins of its reset synchronizers, whose spread inside the block is
 bounded to one ``clk_dp`` period, and its release is taken on each clock by
-the synchronizers. A reset must still be free of glitches, because any low
-pulse clears the synchronizers.
+the synchronizers. Recovery and removal at those synchronizers are not timed,
+so a release inside the recovery window is taken at that edge or the next, and
+the edge counts of the Resets section then hold to one edge. ``hresetn`` also
+reaches ``ahb_hreadyout`` and ``ahb_hresp`` through one gate each, a path
+bounded to one hclk period less the output budget (Piedmont-RFPWM interface,
+AHB-Lite slave). A reset must still be free of glitches, because any low pulse
+clears the synchronizers.
 
 Functional mode takes ``scan_mode``, ``scan_en`` and ``scan_in`` as 0. Tie
 them low at the top, or have the test controller hold them low outside test.
@@ -622,31 +629,46 @@ a synchronizer and two delay flops in every domain that they enter
        configuration registers, transmit capture). The LUT contents are
        kept.
      - A clk_dp register access, a ``LUT_HI`` commit or a transmit arm ends
-       with ERROR while ``STATUS.DP_RESET`` is 1, which lasts until four
-       hclk edges after release. hclk registers answer throughout.
+       with ERROR while ``STATUS.DP_RESET`` is 1, which lasts through the
+       fourth hclk edge after release, or the fifth. hclk registers answer
+       throughout.
    * - ``rst_obs_n``
      - 16 clk_obs cycles (32.6 ns)
      - clk_obs, hclk
      - the observation input and capture
      - An observation arm ends with ERROR while ``STATUS.OBS_RESET`` is 1,
-       until four hclk edges after release.
+       through the fourth hclk edge after release, or the fifth.
    * - ``hresetn``
      - 16 hclk cycles (40 ns)
      - hclk, clk_dp, clk_obs
-     - the AHB-Lite slave and the hclk registers. The handshake receivers
+     - the AHB-Lite slave and the hclk registers except the ``LUT_LO``
+       staging register. The handshake receivers
        return to idle and a running capture stops. The clk_dp registers,
        the LUT and the pipeline are not affected.
-     - Every transfer in the first four hclk edges after release ends with
-       ERROR.
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 while ``hresetn`` is low.
+       Every transfer in the first four hclk edges after release, or five,
+       ends with ERROR.
 
-A domain leaves reset four of its own rising edges after its reset pin rises.
-While a domain is in reset its port takes nothing: samples on ``iq_*`` or
-``obs_*`` are dropped and the frame is 0. A reset of one domain never
-disturbs the datapath of another.
+The logic of a domain is in reset at the first four of its own rising edges
+after its reset pin rises, or at the first five for a release inside the
+recovery window of the first synchronizer flop, and it takes its first sample
+or transfer at the next edge. An assertion acts on the logic at the third or
+fourth edge after it (Piedmont-RFPWM specification, Resets). While a domain is
+in reset its port takes nothing: samples on ``iq_*`` or ``obs_*`` are dropped
+and the frame is 0. A reset of one domain never disturbs the datapath of
+another.
+
+``hresetn`` is the bus's HRESETn. Hold every master that can address the
+block in reset, with ``ahb_htrans`` IDLE, while ``hresetn`` is low. A
+transfer in progress when it falls is abandoned.
 
 After ``rst_dp_n``, wait until ``DP_RESET`` reads 0, then rewrite every clk_dp
 register and any LUT word whose commit the reset may have cut
-(Piedmont-RFPWM interface, AHB-Lite slave).
+(Piedmont-RFPWM interface, AHB-Lite slave). ``DP_RESET`` is not sticky, and
+the clk_dp registers return to their reset values without a sign. If
+``rst_dp_n`` can be asserted without firmware's request, firmware detects a
+datapath reset by reading back a clk_dp register that it has set away from
+its reset value, for example ``NCO_FCW``, whose reset value is 0.
 
 Scan
 ----

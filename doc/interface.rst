@@ -173,7 +173,9 @@ two cycles, as AHB-Lite requires, and nothing changes.
 Wait states: the hclk registers answer with none, a capture read with one,
 and a clk_dp register or a LUT commit after its handshake with clk_dp (about
 ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
-capture is pending or its domain is in reset, and none otherwise.
+capture is pending or its domain is in reset, and none otherwise. A refused
+arm takes that wait state, with ``ahb_hresp`` 0, and then the two ERROR
+cycles, three cycles in all.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 at
 every hclk edge, from the fall of ``hresetn`` on and whatever transfer was in
@@ -181,29 +183,36 @@ progress, as AHB-Lite requires of a slave in reset. The port drives both
 outputs directly, ahead of the slave's synchronized reset. A clk_dp register
 or capture read that ``hresetn`` cuts in its wait states therefore ends at the
 first edge after the fall, and its data can still reach ``ahb_hrdata`` at a
-later edge, until the slave's own reset acts.
+later edge, until the slave's own reset acts. ``hresetn`` is the bus's
+HRESETn. Every master that can address the block must be held in reset, with
+``ahb_htrans`` IDLE, while ``hresetn`` is low, and a transfer in progress when
+it falls is abandoned. A master that runs through ``hresetn`` can be told OKAY
+for a write that clk_dp dropped, or OKAY with wrong data for a read.
 
 ``ahb_hrdata`` is defined in every cycle, inside a data phase or not. While
-the slave is in reset, from the third hclk edge after ``hresetn`` falls to the
-fourth after it rises, it is 0. Every address phase that the slave takes
-(``ahb_hsel`` and ``ahb_hready`` high, ``ahb_htrans`` NONSEQ or SEQ) loads it,
-whatever the direction, size or response: with the ID for an address in the
-``ID`` word, with STATUS for one in the ``STATUS`` word, and with 0 for any
-other. A read of a clk_dp register or a capture entry that ends OKAY puts its
-data on it in the last cycle of its data phase. In every other cycle it keeps
-its value, apart from a read that ``hresetn`` cuts (above).
+the slave is in reset, from the third or fourth hclk edge after ``hresetn``
+falls to the fourth or fifth after it rises (Piedmont-RFPWM specification,
+Resets), it is 0. Every address phase that the slave takes (``ahb_hsel`` and
+``ahb_hready`` high, ``ahb_htrans`` NONSEQ or SEQ) loads it, whatever the
+direction, size or response: with the ID for an address in the ``ID`` word,
+with STATUS for one in the ``STATUS`` word, and with 0 for any other. A read
+of a clk_dp register or a capture entry that ends OKAY puts its data on it in
+the last cycle of its data phase. In every other cycle it keeps its value,
+apart from a read that ``hresetn`` cuts (above).
 
 A reset that cuts a clk_dp access during its handshake can meet a write that
-clk_dp has already performed, because clk_dp acts on a request two edges
-before the asserted reset reaches its logic. The access then ends with OKAY
-or ERROR. A configuration register named by it holds its reset value or the
-new value, and a LUT word its old or new value, since ``rst_dp_n`` resets the
+clk_dp has already performed, because clk_dp still acts on a request at the
+first two edges after the reset is asserted, or the first three
+(Piedmont-RFPWM specification, Resets). The access then ends with OKAY or
+ERROR. A configuration register named by it holds its reset value or the new
+value, and a LUT word its old or new value, since ``rst_dp_n`` resets the
 registers but not the LUT. After ``rst_dp_n``, rewrite every register and any
 LUT word whose commit the reset may have cut. ``hresetn`` asserted after a
 request has left hclk can meet the request in clk_dp within about one clk_dp
 cycle of its arrival, and clk_dp then drops it. Such a write, a clear of
 ``LEVEL_SAT`` among them, may or may not be performed, so read the register
-back after ``hresetn``.
+back after ``hresetn``. LUT words cannot be read, so repeat every LUT commit
+that ``hresetn`` may have cut.
 
 Address map
 -----------
@@ -278,7 +287,8 @@ Address map
      - W
      - hclk
      -
-     - low half of a LUT word, held in a staging register
+     - low half of a LUT word, held in one staging register for every ``m``,
+       which no reset clears
    * - ``0x1004 + 8m``
      - ``LUT_HI``, m = 0 .. 255
      - W
@@ -472,6 +482,11 @@ and 2.0 (Address map).
    * - A write to a clk_dp register or a ``LUT_HI`` commit while
        ``TX_ACTIVE`` is 1 in clk_dp
      - ERROR, and nothing changes. A ``LUT_LO`` write is taken.
+   * - ``iq_tx_on`` rises while a clk_dp register write is in its handshake
+     - the write is judged in clk_dp in the cycle that it arrives. If
+       transmitting has begun, ERROR and nothing changes; otherwise the
+       register takes the new value, and the burst uses it from its first
+       sample
    * - ``iq_tx_on`` rises while a LUT commit is in its handshake
      - the commit is judged in clk_dp in the cycle that it arrives. If
        transmitting has begun, ERROR and nothing is written; otherwise the
@@ -491,7 +506,9 @@ and 2.0 (Address map).
    * - A ``CAPTURE_ARM`` write whose set bit names a capture that is pending
        or whose domain is in reset
      - ERROR, and neither capture is armed
-   * - A transfer in the first four hclk edges after ``hresetn`` rises
+   * - A transfer in the first four hclk edges after ``hresetn`` rises, or
+       five for a release inside the recovery window (Piedmont-RFPWM
+       specification, Resets)
      - ERROR
    * - A status read in the transfer right after an arm
      - the done flag of that capture reads 0

@@ -801,8 +801,13 @@ open. The LUT bank gates of release 4.0 are not, since their enables are the
 banks' chip enables, and neither the banks nor the select register are reset.
 In scan mode the synchronized resets are held inactive.
 
-A domain leaves reset four of its own rising edges after its reset input is
-released (two synchronizer stages and two delay flops).
+The logic of a domain is in reset at the first four of its own rising edges
+after its reset input rises (two synchronizer stages and two delay flops), or
+at the first five for a release inside the recovery window of the first
+synchronizer flop, whose recovery and removal are not timed, and it takes its
+first sample or transfer at the next edge. An assertion acts on the logic at
+the third or fourth edge after it, since the first delay flop takes the
+cleared synchronizer at the first or the second edge.
 
 .. list-table::
    :header-rows: 1
@@ -826,7 +831,8 @@ released (two synchronizer stages and two delay flops).
        the hclk observation flags clear
    * - ``hresetn``
      - 16 hclk cycles (40 ns)
-     - the AHB slave and every hclk register
+     - the AHB slave and every hclk register except the ``LUT_LO`` staging
+       register
      - the handshake receivers in clk_dp and clk_obs return to idle, and a
        running capture stops. The clk_dp configuration registers, the LUT
        and the transmit pipeline are not affected.
@@ -836,8 +842,9 @@ through its synchronizer and delay flops (four edges of hclk are 10 ns), with
 margin. A reset of one domain alone never disturbs another domain's datapath.
 
 A transfer whose address phase is sampled by the slave while its own reset is
-still held after ``hresetn`` has risen (the first four hclk edges) is seen by
-a decode flop outside the synchronous reset and ends with an ERROR response.
+still held after ``hresetn`` has risen (the first four hclk edges, or five for
+a release inside the recovery window) is seen by a decode flop outside the
+synchronous reset and ends with an ERROR response.
 A transfer that ends OKAY always takes effect.
 
 No port accepts a transfer while the logic behind it is in reset: samples on
