@@ -150,7 +150,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
 # What CI runs: every step is tried, and each one that fails is counted
-TEST_STEPS := model-selftest shaping-rates shaping-broken shaping-range test-properties check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad check-lut-banks check-lut-banks-bad check-lut-tx-on bench eco-bench detail check-grid check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
+TEST_STEPS := model-selftest shaping-rates shaping-broken shaping-range test-properties check-gating check-gating-bad check-reset-write check-reset-write-bad check-lut-ram check-lut-ram-bad check-lut-banks check-lut-banks-bad check-lut-tx-on bench eco-bench check-bus-reset check-bus-reset-bad detail check-grid check-selftest equivalence equivalence-selftest early check-floorplan check-floorplan-bad report-integration-bad
 
 test:
 	@passed=0; failed=0; \

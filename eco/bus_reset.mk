@@ -13,7 +13,7 @@ ECO_SCRIPTS := eco/bus_reset.tcl eco/bus_reset_edit.tcl flow/common.tcl flow/cor
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) CONFIG=$(ECO_CONFIG) \
   FOUR_STATE_RTL=$(ECO_SRC)/rtl STAGES= BACKEND_STAGES=
 
-.PHONY: eco-src eco-netlist eco-layout eco-views eco-bench eco-equivalence
+.PHONY: eco-src eco-netlist eco-layout eco-views eco-bench check-bus-reset check-bus-reset-bad eco-equivalence
 
 # Copy the frozen RTL and constraints and apply the patches; rtl/ and constraints/ stay as they are
 eco-src: $(ECO_SRC)/applied
@@ -79,6 +79,14 @@ endif
 # The patched design with the testbench, mutants and coverage, which need no layout
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN)_bus_reset.bench
+
+# HREADYOUT high and HRESP low while hresetn is low, from power-up and across cut transfers, on the patched RTL
+check-bus-reset: $(ECO_SRC)/applied
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/bus_reset/check_bus_reset.sh $(CHECK_DIR)/bus_reset $(ECO_SRC)/rtl
+
+# The same check on release 6.0's RTL, which must fail there by the response alone
+check-bus-reset-bad:
+	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/bus_reset/check_bus_reset_bad.sh $(CHECK_DIR)/bus_reset_bad
 
 # Equivalence of the ECO's layout netlist with the patched RTL
 eco-equivalence: $(ECO_BUILD)/final.def $(ECO_SRC)/applied
