@@ -9,8 +9,10 @@ chain, the control outputs after reset, and idle power. Two more scripts hold
 the power of the standard cells and of the whole block to the specification's
 limits for the project's own power check. A gated-clock check counts the edges
 of every gated clock on the RTL, because no sign-off check and no port of the
-block can see a clock gate that stays open, and a bus reset check asserts
-``hresetn`` in every clk_dp cycle of a register write. Three checks test the
+block can see a clock gate that stays open. Two bus reset checks assert
+``hresetn`` in every clk_dp cycle of a register write, and in every hclk
+cycle of four transfers and from power-up, where they hold the slave's
+response to the AHB-Lite reset rule. Three checks test the
 banked LUTs: the LUT wrapper against release 3.0's single macro, the frames
 and LUT writes of the block across bank changes, commits and resets, and the
 margin of a commit that a burst meets. Each prints its progress, ends with
@@ -74,6 +76,12 @@ simulations side by side, one thread each.
      - the RTL of ``design.json``
      - a register write cut by ``hresetn`` leaves a value other than the old
        or the new one, or leaves the bus busy
+   * - ``check-bus-reset``
+     - ``tests/bus_reset/check_bus_reset.sh``,
+       ``tests/bus_reset/bus_reset_tb.sv``
+     - the RTL of ``design.json`` with release 6.1's patch
+     - ``ahb_hreadyout`` is 0 or ``ahb_hresp`` is 1 at an hclk edge while
+       ``hresetn`` is low, or the slave does not work again after it
    * - ``check-lut-ram``
      - ``tests/lut_ram/check_lut_ram.sh``, ``tests/lut_ram/lut_ram_tb.sv``
      - ``rtl/lut_ram.sv`` and both LUT macro models
@@ -121,8 +129,8 @@ notes, Piedmont-RFPWM hand-off views). The checks run in three places:
    * - Run by
      - Targets
    * - CI (``make test``)
-     - ``check-gating``, ``check-reset-write``, ``check-lut-ram``,
-       ``check-lut-banks``, each with its ``-bad`` target,
+     - ``check-gating``, ``check-reset-write``, ``check-bus-reset``,
+       ``check-lut-ram``, ``check-lut-banks``, each with its ``-bad`` target,
        ``check-lut-tx-on``, ``check-grid``, ``check-floorplan`` and
        ``check-floorplan-bad``, and ``report-integration-bad``
    * - ``make signoff``, after the sign-off command
@@ -881,6 +889,86 @@ The patch is also one of the sign-off's faults. The check runs at
 ``DPD_DEPTH`` 3 in functional mode on the RTL only, and each offset meets
 the clocks at one phase, which moves from offset to offset because hclk and
 clk_dp are not related.
+
+Bus response in reset
+---------------------
+
+AHB-Lite requires a slave to hold HREADYOUT high while HRESETn is low
+(AMBA 3 AHB-Lite protocol specification, Reset). Release 6.0's slave takes
+its response from its transfer state, which the synchronized ``hresetn``
+clears only at the third or fourth hclk edge after the fall, so a transfer in
+its wait states keeps ``ahb_hreadyout`` low and can show ``ahb_hresp`` high
+for up to three edges of the reset. Release 6.1 drives both outputs from
+``hresetn`` itself (Piedmont-RFPWM interface, AHB-Lite slave).
+``make check-bus-reset`` builds release 6.1's RTL, which ``make eco-src``
+patches into ``build/piedmont_bus_reset/src/rtl``, with the kit's cells, the
+SRAM models, the testbench harness and its own top
+(``tests/bus_reset/bus_reset_tb.sv``). Registers start random, and the run
+is repeated for four seeds, each a different start state. The build takes
+about 10 seconds and each run well under one. Logs are in
+``build/piedmont/checks/bus_reset``.
+
+The top judges ``ahb_hreadyout`` and ``ahb_hresp`` 1 ps before every rising
+hclk edge at which ``hresetn`` is low. Its master drives IDLE, and
+``0xDEADBEEF`` on ``ahb_hwdata``, from the fall of ``hresetn``, as a master in
+reset does. Every reset is held for its minimum length (Piedmont-RFPWM
+specification, Resets), and ``hresetn`` is the only reset after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``hresetn``
+     - After the release
+   * - power-up
+     - low with ``rst_dp_n`` and ``rst_obs_n`` from 1 ps after time 0, ahead
+       of the first edge of every clock
+     - an ``ID`` read must return ``0x50494544``
+   * - ``NCO_FCW`` write of ``0xAAAA5555`` over ``0x12345678``
+     - falls 0.2 ns after the address phase's edge or one of the edges
+       after it, up to one edge past the end of the undisturbed transfer
+     - the register must hold the old or the new value
+   * - ``NCO_RECIP`` read
+     - as above
+     - the register must read 1438, as written before
+   * - ``GAIN[3]`` write of ``0x3A00`` over ``0x4000``
+     - as above
+     - the register must hold the old or the new value
+   * - ``OBS_CAPTURE[3]`` read
+     - as above, so that one case meets the read's wait state
+     - the entry must read as it did before the sweep
+
+In every case an access on the first hclk edge after the release must end
+with ERROR (Piedmont-RFPWM interface, Concurrent requests), and the read-back
+follows four edges after that response. A case also fails when its transfer
+was not taken or never ended, when a write is not performed after OKAY, and
+when ``hresetn`` was not low at exactly 16 edges. ``ahb_hrdata`` is not
+judged while ``hresetn`` is low, because a cut read can still load its data
+before the slave's reset acts. Each case prints one line, with the first
+wrong edge's time and values when it fails. A seed passes when its run ends
+with ``BUS_RESET PASS`` and its case lines add up to its summary line. The
+check ends with ``bus_reset: PASS`` and the number of cases.
+
+On release 6.1's RTL the undisturbed transfers took 5 wait states
+(``NCO_FCW``), 4 (``NCO_RECIP`` and ``GAIN``) and 1 (capture), so each seed
+judged 23 cases and 368 edges with ``hresetn`` low. All 92 cases passed, and
+11 of the 13 cut writes of each seed were performed.
+
+``make check-bus-reset-bad`` runs the same check on release 6.0's RTL in
+``rtl/``, in ``build/piedmont/checks/bus_reset_bad``. It passes only when
+every seed fails, every failing case by its response alone, and at least one
+case shows ``ahb_hreadyout`` 0. Release 6.0 failed at 55 of the 92 cases:
+the power-up case of three seeds, whose start states were not ready, and in
+every seed the 13 cases whose fall came before the transfer's last cycle,
+for example
+
+``bus_reset: NCO_FCW write edge 0 FAIL, HREADYOUT 0 HRESP 0 at the edge at 199.650 ns, 3 of 16 edges with hresetn low wrong (HREADYOUT 0 at 3, HRESP 1 at 0)``
+
+``bus_reset: power-up FAIL, HREADYOUT 0 HRESP 1 at the edge at 2.150 ns, 3 of 16 edges with hresetn low wrong (HREADYOUT 0 at 2, HRESP 1 at 3)``
+
+The check runs on the RTL only, in functional mode at ``DPD_DEPTH`` 3.
+``hresetn`` falls at one point of the hclk cycle, while the phase of clk_dp
+moves from case to case. LUT commits and ``CAPTURE_ARM`` writes are not cut.
 
 Banked LUT wrapper
 ------------------
