@@ -342,6 +342,7 @@ module bus_reset_tb;
     outcome_t outcome;
     logic [31:0] read_data;
     int waits;
+    string plural;
 
     if (write)
       write_register(address, old_value);
@@ -350,7 +351,9 @@ module bus_reset_tb;
       fail($sformatf("the undisturbed %s ended %s", name, outcome_text(outcome)));
     if (waits == 0)
       fail($sformatf("the undisturbed %s took no wait state", name));
-    $display("bus_reset: %s, %0d wait states undisturbed, hresetn after each of %0d edges", name, waits, waits + 2);
+    plural = waits == 1 ? "" : "s";
+    $display("bus_reset: %s, %0d wait state%s undisturbed, hresetn after each of %0d edges", name, waits, plural,
+             waits + 2);
     expected_cases += waits + 2;
 
     // Go one edge further, because the wait states vary by one with the
