@@ -762,10 +762,10 @@ Write the clk_dp registers and the LUT only between transmit slots, while
 made while clk_dp is transmitting or draining ends with ERROR and changes
 nothing. For each word ``m``, write ``LUT_LO`` and then ``LUT_HI``, which
 commits the word to all four lane LUTs in one clk_dp cycle after a handshake
-of about ten hclk cycles. The lanes register the commit at one edge and write
+of four or five hclk cycles. The lanes register the commit at one edge and write
 the bank that holds the word at the next (Piedmont-RFPWM specification,
-Memories). A full table of 256 words takes roughly 3,000 hclk cycles (about
-8 us), an estimate from those wait states. A commit whose handshake meets the
+Memories). A full table of 256 words takes roughly 1,800 hclk cycles (about
+4.5 us), an estimate from those wait states. A commit whose handshake meets the
 rise of ``iq_tx_on`` is judged when it reaches clk_dp. If transmitting has
 begun there, it ends with ERROR and writes nothing, and otherwise the word is
 written ahead of the burst's first LUT read (Piedmont-RFPWM interface,

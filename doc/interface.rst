@@ -171,8 +171,8 @@ ERROR. IDLE and BUSY transfers get a zero-wait OKAY. An ERROR response takes
 two cycles, as AHB-Lite requires, and nothing changes.
 
 Wait states: the hclk registers answer with none, a capture read with one,
-and a clk_dp register or a LUT commit after its handshake with clk_dp (about
-ten hclk cycles). A ``CAPTURE_ARM`` write takes one wait state while either
+and a clk_dp register or a LUT commit after its handshake with clk_dp (four or
+five wait states for a register at 1474.56 MHz). A ``CAPTURE_ARM`` write takes one wait state while either
 capture is pending or its domain is in reset, and none otherwise. A refused
 arm takes that wait state, with ``ahb_hresp`` 0, and then the two ERROR
 cycles, three cycles in all.
