@@ -27,6 +27,9 @@ SYNTH_SUMMARY := FLOW-040
 # Synthesis script: output folder, predistortion depth and thread count follow
 SYNTHESIZE = $(SYNTH_TOOL) --run-record $(BUILD)/synth_record.json tools/synth.tcl
 
+# Synthesis of a patched copy, run in the copy's folder: output folder, depth and thread count follow
+SYNTHESIZE_PATCHED = $(SYNTH_TOOL) --run-record synth_record.json $(abspath tools/synth.tcl)
+
 # Layout script runner: the script follows
 LAYOUT = $(LAYOUT_TOOL) -exit
 
