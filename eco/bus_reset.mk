@@ -88,8 +88,21 @@ check-bus-reset: $(ECO_SRC)/applied
 check-bus-reset-bad:
 	@THREADS=$(CHECK_THREADS) FLOW_HOME=$(FLOW_HOME) bash tests/bus_reset/check_bus_reset_bad.sh $(CHECK_DIR)/bus_reset_bad
 
+# Synthesis of the patched copy, whose stages are the hints of the proof below. With release
+# 6.0's stages as hints the proof gave no verdict in 30 minutes (run 47).
+ECO_HINTS := $(ECO_BUILD)/hints
+
+$(ECO_BUILD)/hints.digest: $(ECO_SRC)/applied FORCE
+	$(call digest,$@,tools/synth.tcl tools/tools.mk $(ECO_PATCHES) $(RTL) $(LIBERTY),$(DPD_DEPTH) $(TOOL_VERSIONS))
+
+$(ECO_HINTS)/synth.v: $(ECO_BUILD)/hints.digest
+	@echo "synthesis: patched copy for the equivalence hints, log $(ECO_HINTS).log"
+	@rm -rf $(ECO_HINTS) && mkdir -p $(ECO_HINTS)
+	@cd $(ECO_SRC) && $(SYNTHESIZE_PATCHED) $(abspath $(ECO_HINTS)) $(DPD_DEPTH) $(THREADS) > $(abspath $(ECO_HINTS)).log 2>&1 \
+	  || { tail -n 30 $(ECO_HINTS).log; exit 1; }
+
 # Equivalence of the ECO's layout netlist with the patched RTL
-eco-equivalence: $(ECO_BUILD)/final.def $(ECO_SRC)/applied
+eco-equivalence: $(ECO_BUILD)/final.def $(ECO_SRC)/applied $(ECO_HINTS)/synth.v
 	@rm -rf $(ECO_BUILD)/equivalence
-	@BUILD_DIR=$(ECO_BUILD) HINTS_DIR=$(BASE_BUILD)/synth_stages RTL_DIR=$(ECO_SRC)/rtl THREADS=$(THREADS) \
+	@BUILD_DIR=$(ECO_BUILD) HINTS_DIR=$(ECO_HINTS)/synth_stages RTL_DIR=$(ECO_SRC)/rtl THREADS=$(THREADS) \
 	  $(EQUIVALENCE) final $(ECO_BUILD)/equivalence $(DPD_DEPTH)
