@@ -430,3 +430,21 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,491
+   * - 46 release 6.1 resynthesis
+     - f7d0e99 with the ECO's patches in place
+     - final layout of the resynthesized fix (45,473 cells, starting utilization 52.9%), not kept
+     - +14.3 (flow)
+     - 0
+     - +8.6 (flow)
+     - 0
+     -
+     - 7,456
+   * - 47 release 6.1
+     - 35bd2da
+     - bus reset ECO on release 6.0's final layout, whole sign-off with --record: SIGNOFF PASS, 30 passed; own equivalence without a verdict, then passed at 73cb07b with the patched copy's hints
+     - +13.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,491
