@@ -10,7 +10,10 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 6.0, commit 2fd1c66 on main. Its ``clk_dp`` runs
+This page describes release 6.1, a functional ECO on release 6.0 (commit
+2fd1c66) that makes ``hresetn`` hold ``ahb_hreadyout`` high and ``ahb_hresp``
+low from its fall. Everything below holds for both releases unless it names
+one. The block's ``clk_dp`` runs
 at 1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and
 the block takes one sample and delivers four slots in every cycle. Each lane's LUT of 256
 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for levels 0
@@ -1067,6 +1070,17 @@ another sits, in the same orientations. Release 6.0 has a new outline and
 does not. Each release wrote its views from the layout of its own commit, and
 that commit holds the integration notes of its time, with the tables of the
 release as they then stood. Its run records give its sign-off figures.
+
+Release 6.1 (run 47) is a functional ECO on release 6.0's final layout. For
+chip integration the outline, pins, supply pins, macro places, abstract,
+clock tree and port timing are release 6.0's, so a copy of release 6.1 drops
+in where release 6.0 sits. The netlist, SPEF, GDS and timing models carry
+three new gates beside the output buffers of ``ahb_hreadyout`` and
+``ahb_hresp``, and the functional SDC adds the bound from ``hresetn`` to those
+two outputs (Port timing). A bus master held in reset with ``hresetn`` now
+sees ``ahb_hreadyout`` high from the fall of ``hresetn``, where release 6.0
+could hold it low for up to three hclk edges. Power and every timing figure
+are release 6.0's (run 47 against run 44). For firmware nothing changes.
 
 Release 6.0 (runs 43 and 44) places release 5.0's netlist on a new outline of
 183.168 x 114.480 um, derived at the specification's starting utilization of

@@ -4,8 +4,9 @@ Piedmont-RFPWM release history
 You build and judge each release of the block from its own commit with
 ``make signoff``. Releases 1.1 to 1.3 were ECOs in a chain on release 1.0's
 routed database, each with a sign-off configuration of its own, so the
-release run of each one rebuilds the releases before it. From release 2.0 on,
-every release is built anew from synthesis. A release is signed off only when
+release run of each one rebuilds the releases before it. Releases 2.0 to 6.0
+were built anew from synthesis, and release 6.1 is again an ECO, on release
+6.0's final layout. A release is signed off only when
 its release run ends in SIGNOFF PASS. Releases 1.2 and 1.3 did not, because
 each missed its power goal, and release 5.0 did not, because it missed its
 area goal.
@@ -1137,3 +1138,56 @@ against a reference moved by 2 ps, since the joined-inputs report lies only
 0.3 ps from the views on this layout (run 44). Open on release 6.0: the area
 goal holds with 8.9 um2 to spare, lane 0's leaves set the insertion and the
 skew, and the design review's rows CC7, CC11 and CC14 stay open.
+
+Release 6.1
+-----------
+
+Release 6.1 makes ``hresetn`` hold ``ahb_hreadyout`` high and ``ahb_hresp``
+low from its fall, as AHB-Lite requires of a slave in reset (Piedmont-RFPWM
+interface, AHB-Lite slave). Release 6.0's slave decoded both outputs from its
+transfer state, which the synchronized reset clears only at the third hclk
+edge, so a transfer in its wait states or a random power-up state left
+``ahb_hreadyout`` low for up to three edges of the bus reset.
+
+A resynthesis of the changed RTL came out different in every unit and started
+release 6.0's locked outline at 52.9% (run 46), so the change is a functional
+ECO on release 6.0's final layout (``make eco-layout``). ``rtl/`` and
+``constraints/`` stay release 6.0's. ``eco/bus_reset_rtl.patch`` and
+``eco/bus_reset_sdc.patch`` hold the RTL change and the bound on the new path
+from ``hresetn`` to the two outputs, and make applies them to a copy in
+``build/piedmont_bus_reset/src``. The ECO adds an inverter on the buffered
+``hresetn``, an OR gate ahead of ``ahb_hreadyout``'s output buffer and an AND
+gate ahead of ``ahb_hresp``'s, legalizes them into the fill beside those
+buffers with every start cell locked, and routes the touched nets. The same
+edit on release 6.0's synthesized netlist is the reference for equivalence.
+``make check-bus-reset`` tests the response on the patched RTL, and its
+failing case runs the same test on release 6.0's RTL.
+
+The ECO's configuration (``signoff/piedmont_bus_reset.toml``) holds release
+6.0's goals and the locked limits, and a ``[frozen]`` table that keeps the
+ports, pins, pin order, outline, clock tree and the place of every start cell.
+Its own targets were set from the edit before the recorded run: three cells
+added, none removed, resized or moved, and at most ten nets rerouted (the six
+nets that the edit touches, with margin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 6.1 (run 47)
+   * - cells added, removed, resized, moved; nets rerouted
+     - at most 3, 0, 0, 0; 10
+     - 3, 0, 0, 0; 6
+   * - standard-cell area
+     - at most 7,500 um2
+     - 7,491.3 um2
+   * - setup at SS, hold at FF
+     - at least 0 ps
+     - +13.7 ps, +10.0 ps
+   * - standard-cell power, total at SS
+     - at most 37.33 mW, 68.68 mW
+     - 36.275 mW, 67.624 mW
+   * - static drop, ideal feed
+     - at most 1.25%
+     - 0.793%
