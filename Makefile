@@ -195,7 +195,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	$(ECO_MAKE) ir-top-vias || status=1; \
 	$(ECO_MAKE) report-reference-pin report-reference-pin-bad || status=1; \
 	$(ECO_MAKE) report-power-1228 || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence eco-equivalence-bad || status=1; \
 	exit $$status
 
 clean:

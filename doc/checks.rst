@@ -797,6 +797,37 @@ phase. The check runs at ``DPD_DEPTH`` 3, in functional mode and with
 ``scan_en`` low in scan mode. It does not cover scan shift or a synthesized
 netlist.
 
+Release 6.1's ECO
+-----------------
+
+``make signoff`` runs every check of this page on the bus reset ECO's build
+folder, ``build/piedmont_bus_reset``, with the ECO's functional constraints
+and, for the four-state run, the patched RTL copy. The ECO's own targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Failing case
+   * - ``make eco-bench``
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on the
+       patched copy with the locked testbench
+     - the sign-off's own
+   * - ``make check-bus-reset``
+     - the bus response check (Bus response in reset) on the patched copy
+     - ``make check-bus-reset-bad``, the same check on release 6.0's RTL
+   * - ``make eco-equivalence``
+     - proves the ECO's final netlist equal to the patched RTL, with the
+       stages of a synthesis of the patched copy as hints; only a proof
+       passes
+     - ``make eco-equivalence-bad``, the same proof against release 6.0's
+       RTL, which must end with a difference (it names the ECO's two output
+       gates, run 47's layout)
+
+With release 6.0's synthesis stages as hints the proof gave no verdict in 30
+minutes, and with the patched copy's it ends in about a minute (run 47).
+
 Bus reset across register writes
 --------------------------------
 

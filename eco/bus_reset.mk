@@ -13,7 +13,8 @@ ECO_SCRIPTS := eco/bus_reset.tcl eco/bus_reset_edit.tcl flow/common.tcl flow/cor
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) CONFIG=$(ECO_CONFIG) \
   FOUR_STATE_RTL=$(ECO_SRC)/rtl STAGES= BACKEND_STAGES=
 
-.PHONY: eco-src eco-netlist eco-layout eco-views eco-bench check-bus-reset check-bus-reset-bad eco-equivalence
+.PHONY: eco-src eco-netlist eco-layout eco-views eco-bench check-bus-reset check-bus-reset-bad eco-equivalence \
+  eco-equivalence-bad
 
 # Copy the frozen RTL and constraints and apply the patches; rtl/ and constraints/ stay as they are
 eco-src: $(ECO_SRC)/applied
@@ -106,3 +107,12 @@ eco-equivalence: $(ECO_BUILD)/final.def $(ECO_SRC)/applied $(ECO_HINTS)/synth.v
 	@rm -rf $(ECO_BUILD)/equivalence
 	@BUILD_DIR=$(ECO_BUILD) HINTS_DIR=$(ECO_HINTS)/synth_stages RTL_DIR=$(ECO_SRC)/rtl THREADS=$(THREADS) \
 	  $(EQUIVALENCE) final $(ECO_BUILD)/equivalence $(DPD_DEPTH)
+
+# The same proof against release 6.0's RTL, which lacks the change and must differ
+eco-equivalence-bad: $(ECO_BUILD)/final.def $(ECO_HINTS)/synth.v
+	@rm -rf $(ECO_BUILD)/equivalence_bad
+	@BUILD_DIR=$(ECO_BUILD) HINTS_DIR=$(ECO_HINTS)/synth_stages RTL_DIR=rtl THREADS=$(THREADS) \
+	  $(EQUIVALENCE) final $(ECO_BUILD)/equivalence_bad $(DPD_DEPTH); \
+	  status=$$?; test $$status -eq 1 || { echo "equivalence passed or gave no verdict against release 6.0's RTL (exit $$status)"; exit 1; }
+	@echo "equivalence: the ECO's netlist differs from release 6.0's RTL"
+
