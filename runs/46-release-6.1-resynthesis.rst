@@ -9,10 +9,26 @@ applied to ``rtl/`` and that of ``eco/bus_reset_sdc.patch`` to the functional
 constraints. Nothing of this run is kept.
 
 The change adds two gates to the slave, yet synthesis came out different in
-every unit::
+every unit:
 
-   release 6.0: 47043 cells, 6701 of them registers, area 9909.6; missed by 245 ps (estimate)
-   this run:    45473 cells, 6701 of them registers, area 9777.7; missed by 268 ps (estimate)
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Area with the SRAMs
+     - clk_dp period missed by the synthesis estimate
+   * - release 6.0
+     - 47,043
+     - 6,701
+     - 9,909.6 um2
+     - 245 ps
+   * - this run
+     - 45,473
+     - 6,701
+     - 9,777.7 um2
+     - 268 ps
 
 .. list-table::
    :header-rows: 1

@@ -89,17 +89,20 @@ Equivalence with the patched RTL
 
 The project's own proof of the ECO's final netlist against the patched RTL,
 with release 6.0's synthesis stages as hints, gave no verdict in the trial
-after its full budget of 30 minutes::
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+after its full budget of 30 minutes (exit 2, no relation found between the
+registers of the two designs).
 
 In run 47 it was stopped while it ran, with every other check done. The same
 proof with the stages of a synthesis of the patched copy as hints ended in
 about a minute (``make eco-equivalence`` at commit 73cb07b on run 47's
 layout)::
 
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+   equivalence: netlist of final
+   equivalence: reference from build/piedmont_bus_reset/src/rtl, DPD_DEPTH=3
    equivalence: PASS
+
+The same proof against release 6.0's RTL ends with a difference at the two
+new output gates in 40 s (``make eco-equivalence-bad``).
 
 The sign-off's own ``equiv`` (the layout against the edited synthesized
 netlist) and ``rtl`` (the layout against the patched RTL) checks passed in
