@@ -12,8 +12,9 @@ are described in Piedmont-RFPWM hand-off views.
 
 This page describes release 6.1, a functional ECO on release 6.0 (commit
 2fd1c66) that makes ``hresetn`` hold ``ahb_hreadyout`` high and ``ahb_hresp``
-low from its fall. Everything below holds for both releases unless it names
-one. The block's ``clk_dp`` runs
+low from its fall. The ECO keeps release 6.0's layout, so the figures below
+that name release 6.0's runs hold for release 6.1 too. The block's ``clk_dp``
+runs
 at 1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS, and
 the block takes one sample and delivers four slots in every cycle. Each lane's LUT of 256
 words of 64 bits is held in two ``fakeram7_128x64`` banks, one for levels 0
