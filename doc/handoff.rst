@@ -9,18 +9,19 @@ judges. Every view reads without the project's scripts and without the
 sign-off command: you need only the views, the ASAP7 platform's cell LEF and
 Liberty files, and the SRAMs' own views.
 
-The views described here are release 6.1's, a functional ECO on release 6.0's
-final layout that makes ``hresetn`` hold ``ahb_hreadyout`` high and
-``ahb_hresp`` low (Piedmont-RFPWM release history, Release 6.1). ``make
-signoff`` writes them to ``build/piedmont_bus_reset/handoff`` and reads them
-back there (68 of 68 in run 47). They keep release 6.0's outline, pins,
-supply metal and macros, so the abstract equals release 6.0's, and a copy of
-release 6.1 drops in where release 6.0 sits. The netlist, SPEF, GDS and
-models carry the ECO's three gates, and the functional SDC has one more
-line, the bound of one hclk period from ``hresetn`` to ``ahb_hreadyout`` and
-``ahb_hresp``. The rest of this page is written for release 6.0's views, which
-``make handoff`` still builds in ``build/piedmont``, and holds for release
-6.1's in the ECO's folder.
+The views described here are release 6.1's (commit b3aade5, run 48), a
+functional ECO on release 6.0's final layout that makes ``hresetn`` hold
+``ahb_hreadyout`` high and ``ahb_hresp`` low (Piedmont-RFPWM release history,
+Release 6.1). ``make signoff`` writes them to
+``build/piedmont_bus_reset/handoff`` and reads them back there (68 of 68 in
+run 47). They keep release 6.0's outline, pins, supply metal and macros, so
+the abstract's size and pins equal release 6.0's (``make check-lef-pins``),
+and a copy of release 6.1 drops in where release 6.0 sits. The netlist, SPEF,
+GDS and models carry the ECO's three gates, and the functional SDC has one
+more line, the bound of one hclk period from ``hresetn`` to ``ahb_hreadyout``
+and ``ahb_hresp``. The rest of this page is written for release 6.0's views,
+which ``make handoff`` still builds in ``build/piedmont``, and holds for
+release 6.1's in the ECO's folder.
 
 Release 6.0's views (commit 2fd1c66) have ``clk_dp`` at
 1474.56 MHz (678.1 ps), from release 5.0's sources, whose lane LUTs are two

@@ -10,22 +10,23 @@ edge. This page gives what you need, beyond the hand-off views, to place,
 supply, clock, constrain and program a copy. The views and how they are built
 are described in Piedmont-RFPWM hand-off views.
 
-This page describes release 6.1, a functional ECO on release 6.0 (commit
-2fd1c66) that makes ``hresetn`` hold ``ahb_hreadyout`` high and ``ahb_hresp``
-low from its fall. The ECO keeps release 6.0's layout, so the figures below
-that name release 6.0's runs hold for release 6.1 too. The block's ``clk_dp``
-runs at 1474.56 MHz (678.1 ps), 12 times the NR sample rate of 122.88 MSPS,
-and the block takes one sample and delivers four slots in every cycle. Each
-lane's LUT of 256 words of 64 bits is held in two ``fakeram7_128x64`` banks,
-one for levels 0 to 3 and one for levels 4 to 7, and each bank is clocked
-through a clock gate of its own only in the cycles in which it is read or
-written (Piedmont-RFPWM specification, Memories). With the two capture
-memories the block holds ten SRAM macros. Release 6.0 places release 5.0's
-netlist on a new outline, derived at the specification's starting utilization
-of 54%. It keeps release 5.0's function, registers, address map, latency,
-clocks, macros, pin list, each pin's side and the pins' order along each side.
-The outline, the pin places, the supply pins and the macro places are new, so
-every copy must be placed anew (Changes from earlier releases).
+This page describes release 6.1, commit b3aade5 on main, a functional ECO on
+release 6.0 (commit 2fd1c66) that makes ``hresetn`` hold ``ahb_hreadyout``
+high and ``ahb_hresp`` low from its fall. The ECO keeps release 6.0's layout,
+so the figures below that name release 6.0's runs hold for release 6.1 too.
+The block's ``clk_dp`` runs at 1474.56 MHz (678.1 ps), 12 times the NR sample
+rate of 122.88 MSPS, and the block takes one sample and delivers four slots in
+every cycle. Each lane's LUT of 256 words of 64 bits is held in two
+``fakeram7_128x64`` banks, one for levels 0 to 3 and one for levels 4 to 7,
+and each bank is clocked through a clock gate of its own only in the cycles in
+which it is read or written (Piedmont-RFPWM specification, Memories). With the
+two capture memories the block holds ten SRAM macros. Release 6.0 places
+release 5.0's netlist on a new outline, derived at the specification's
+starting utilization of 54%. It keeps release 5.0's function, registers,
+address map, latency, clocks, macros, pin list, each pin's side and the pins'
+order along each side. The outline, the pin places, the supply pins and the
+macro places are new, so every copy must be placed anew (Changes from earlier
+releases).
 
 Run 44 routed release 6.0's first layout at commit 3512fcc, and ``make signoff
 SIGNOFF_ARGS=--record`` judged it. The sign-off ended in SIGNOFF PASS with 29

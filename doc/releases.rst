@@ -1149,19 +1149,20 @@ transfer state, which the synchronized reset clears only at the third hclk
 edge, so a transfer in its wait states or a random power-up state left
 ``ahb_hreadyout`` low for up to three edges of the bus reset.
 
-A resynthesis of the changed RTL came out different in every unit and started
-release 6.0's locked outline at 52.9% (run 46), so the change is a functional
-ECO on release 6.0's final layout (``make eco-layout``). ``rtl/`` and
-``constraints/`` stay release 6.0's. ``eco/bus_reset_rtl.patch`` and
-``eco/bus_reset_sdc.patch`` hold the RTL change and the bound on the new path
-from ``hresetn`` to the two outputs, and make applies them to a copy in
-``build/piedmont_bus_reset/src``. The ECO adds an inverter on the buffered
-``hresetn``, an OR gate ahead of ``ahb_hreadyout``'s output buffer and an AND
-gate ahead of ``ahb_hresp``'s, legalizes them into the fill beside those
-buffers with every start cell locked, and routes the touched nets. The same
-edit on release 6.0's synthesized netlist is the reference for equivalence.
-``make check-bus-reset`` tests the response on the patched RTL, and its
-failing case runs the same test on release 6.0's RTL.
+Release 6.1 is commit b3aade5. A resynthesis of the changed RTL came out
+different in every unit and started release 6.0's locked outline at 52.9% (run
+46), so the change is a functional ECO on release 6.0's final layout (``make
+eco-layout``). ``rtl/`` and ``constraints/`` stay release 6.0's.
+``eco/bus_reset_rtl.patch`` and ``eco/bus_reset_sdc.patch`` hold the RTL
+change and the bound on the new path from ``hresetn`` to the two outputs, and
+make applies them to a copy in ``build/piedmont_bus_reset/src``. The ECO adds
+an inverter on the buffered ``hresetn``, an OR gate ahead of
+``ahb_hreadyout``'s output buffer and an AND gate ahead of ``ahb_hresp``'s,
+legalizes them into the fill beside those buffers with every start cell
+locked, and routes the touched nets. The same edit on release 6.0's
+synthesized netlist is the reference for equivalence. ``make check-bus-reset``
+tests the response on the patched RTL, and its failing case runs the same test
+on release 6.0's RTL.
 
 The ECO's configuration (``signoff/piedmont_bus_reset.toml``) holds release
 6.0's goals and the locked limits, and a ``[frozen]`` table that keeps the
@@ -1191,3 +1192,11 @@ nets that the edit touches, with margin).
    * - static drop, ideal feed
      - at most 1.25%
      - 0.793%
+
+The whole sign-off of the ECO at commit 35bd2da ended in SIGNOFF PASS with
+every goal met (run 47). The release run from a clean clone of b3aade5 on an
+empty build folder rebuilt release 6.0's layout and the same ECO, and ended
+in SIGNOFF PASS under the release bars, with every own check passing (run
+48). Open on release 6.1: the change stands only in the ECO's patches, the
+locked testbench does not judge the response while ``hresetn`` is low, and
+release 6.0's open items stay.

@@ -448,3 +448,12 @@ SS for setup and FF for hold, in ps; area is the standard-cell area.
      - 0
      - 0
      - 7,491
+   * - 48 release 6.1
+     - b3aade5
+     - release run from a clean clone on an empty build: SIGNOFF PASS under --release, 30 passed, record 22 of 22, every own check passed, both final DEFs equal to run 47's, 55 minutes
+     - +13.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 7,491

@@ -8,8 +8,9 @@ selector, and drives a 91-bit frame of the level and four PWM slots' edge codes
 to the DTC drivers. Each slot lane's LUT is two `fakeram7_128x64` banks clocked
 only when accessed, and two `fakeregfile_128x64` memories capture samples.
 
-This page describes release 6.1 and gives its figures from run 47 (`make
-signoff SIGNOFF_ARGS=--record` at commit 35bd2da). Release 6.1 is a functional
+This page describes release 6.1, commit b3aade5 on main, and gives its figures
+from run 47 (`make signoff SIGNOFF_ARGS=--record` at commit 35bd2da, whose
+layout b3aade5 keeps). Release 6.1 is a functional
 ECO on release 6.0's final layout: `hresetn` now holds `ahb_hreadyout` high and
 `ahb_hresp` low from its fall, as AHB-Lite requires of a slave in reset
 (interface, AHB-Lite slave). `rtl/` and `constraints/` stay release 6.0's, so
@@ -19,8 +20,11 @@ make still rebuilds that layout. The change is `eco/bus_reset_rtl.patch` and
 ports' output buffers with every start cell locked. The outline, pins, macros,
 clock tree, scan chains and every cell of release 6.0 keep their places, so a
 copy of release 6.1 fits where release 6.0 sits (integration notes, Changes
-from earlier releases). Release 6.0 (commit 2fd1c66) is signed off by runs 44
-and 45.
+from earlier releases). Release 6.1 is signed off: the release run from a
+clean clone of b3aade5 on an empty build folder (run 48, 55 minutes, after CI
+passed on the same commit in 717 s) ended in SIGNOFF PASS under the release
+bars, with every own check passing and both final DEFs equal to run 47's.
+Release 6.0 (commit 2fd1c66) is signed off by runs 44 and 45.
 
 ![Routed layout of release 6.0, run 44, which release 6.1 keeps but for three gates, with the floorplan regions: I/Q enters at the west edge into the front end, the level column feeds the four slot lanes, and the frames leave at the east edge](doc/images/routed.png)
 
@@ -64,7 +68,7 @@ property test, the gated-clock, bus reset and LUT bank checks, `signoff run
 stage checks, the supply metal against the reference tables, the equivalence
 of the placed netlist with the RTL, `signoff run --early` and the floorplan
 and scan check, each with its failing case. It took 928 s on a clean clone of
-35bd2da.
+35bd2da and 717 s on one of b3aade5.
 
 `make signoff` rebuilds release 6.0's layout to its final stage, runs the
 bus reset ECO on it (`eco/bus_reset.mk`), writes the ECO's hand-off views (GDS,
@@ -85,7 +89,7 @@ Build each release from its own commit (Piedmont-RFPWM release history).
 
 | Release | Commit | What changed | Sign-off and release runs | Build |
 | --- | --- | --- | --- | --- |
-| 6.1 | to be named by its release run | `hresetn` holds `ahb_hreadyout` high and `ahb_hresp` low, a functional ECO on release 6.0's final layout | 47, SIGNOFF PASS | `make signoff` |
+| 6.1 | b3aade5 | `hresetn` holds `ahb_hreadyout` high and `ahb_hresp` low, a functional ECO on release 6.0's final layout | 47, 48, SIGNOFF PASS | `make signoff`, 55 minutes |
 | 6.0 | 2fd1c66 | release 5.0's netlist on a new outline at the starting utilization of 54%, pins scaled along their sides | 44, 45, SIGNOFF PASS | `make signoff`, 39 minutes |
 | 5.0 | 905618d | area recovery: three RTL changes, chains stitched by clock leaf, downsizing, the kit's hold buffers | 41, 42, SIGNOFF FAIL on its area goal only | `make signoff`, 38 minutes |
 | 4.0 | 611d1da | each lane's LUT as two `fakeram7_128x64` banks behind bank clock gates | 34, 35, SIGNOFF PASS | `make signoff`, 48.5 minutes |
