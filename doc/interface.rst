@@ -287,8 +287,9 @@ Address map
      - W
      - hclk
      -
-     - low half of a LUT word, held in one staging register for every ``m``,
-       which no reset clears
+     - low half of a LUT word, held in a single staging register that every
+       ``m`` shares and no reset clears. Each ``LUT_HI`` commits the half
+       staged last
    * - ``0x1004 + 8m``
      - ``LUT_HI``, m = 0 .. 255
      - W
